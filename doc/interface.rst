@@ -1,0 +1,411 @@
+Karaj-CCE interface
+===================
+
+Karaj-CCE is seen from outside through four interfaces on the core clock, the pass-through bus on the receive bus clock, and the test ports.
+Every output is driven by a register and every input is taken into a register at the pin.
+Field positions are also given as constants in ``rtl/karaj_pkg.sv``, which this document and the RTL share.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 900 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - ``core_clk``
+     - core reset, synchronous, active low
+   * - ``ctl_in_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - a control flit is on ``ctl_in_flit``
+   * - ``ctl_in_flit``
+     - in
+     - 64
+     - ``core_clk``
+     - incoming control flit
+   * - ``ctl_in_credit``
+     - out
+     - 2
+     - ``core_clk``
+     - one pulse for each input buffer entry freed, bit ``v`` for virtual channel ``v``
+   * - ``ctl_out_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a control flit is on ``ctl_out_flit``
+   * - ``ctl_out_flit``
+     - out
+     - 64
+     - ``core_clk``
+     - outgoing control flit
+   * - ``ctl_out_credit``
+     - in
+     - 2
+     - ``core_clk``
+     - one pulse for each router buffer entry freed, bit ``v`` for virtual channel ``v``
+   * - ``desc_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - a descriptor is on ``desc_data``
+   * - ``desc_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - the engine takes the descriptor in this cycle
+   * - ``desc_data``
+     - in
+     - 64
+     - ``core_clk``
+     - message descriptor
+   * - ``tx_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a transmit decision is on ``tx_data``
+   * - ``tx_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - the packet builder takes the decision in this cycle
+   * - ``tx_data``
+     - out
+     - 81
+     - ``core_clk``
+     - transmit decision
+   * - ``rx_clk``
+     - in
+     - 1
+     -
+     - receive bus clock, 781.25 MHz, asynchronous to ``core_clk``
+   * - ``rx_rst_n``
+     - in
+     - 1
+     - ``rx_clk``
+     - pass-through reset, synchronous, active low
+   * - ``rx_in_data``, ``rx_in_sideband``
+     - in
+     - 512, 64
+     - ``rx_clk``
+     - receive bus from the MAC
+   * - ``rx_out_data``, ``rx_out_sideband``
+     - out
+     - 512, 64
+     - ``rx_clk``
+     - receive bus to the DMA engine
+   * - ``scan_clk0`` to ``scan_clk3``
+     - in
+     - 1 each
+     -
+     - shift clocks of the four shift groups, 100 MHz
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - selects the scan clocks at every clock root
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan clocks
+     - chain inputs and outputs; ``scan_out`` is low in the RTL and driven by the chains after scan insertion
+
+A transfer on a valid/ready port happens at a rising edge at which both are high.
+A valid output stays high with its data unchanged until the transfer.
+``ctl_in_valid`` and ``ctl_out_valid`` have no ready: the sender holds a credit for every flit it sends.
+
+Descriptor
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - destination
+     - destination node, which selects one of the 256 send queues
+   * - 9:8
+     - class
+     - traffic class, 0 to 3
+   * - 21:10
+     - size
+     - message length in packets, less one (1 to 4096 packets)
+   * - 49:22
+     - handle
+     - the host's reference to the message, returned in every transmit decision
+   * - 63:50
+     - reserved
+     - ignored
+
+Transmit decision
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 27:0
+     - handle
+     - the message's handle
+   * - 35:28
+     - destination
+     - the message's destination
+   * - 37:36
+     - class
+     - the message's class
+   * - 49:38
+     - index
+     - packet number within the message, from 0
+   * - 50
+     - last
+     - the packet is the last of its message
+   * - 51
+     - speculative
+     - send on the speculative channel with a queuing-time limit
+   * - 52
+     - replay
+     - a resend, at the start time, of a speculative packet that was not acknowledged
+   * - 64:53
+     - tag
+     - speculation slot (64:60), offset in the slot (59:56) and generation (55:53); zero unless speculative or replay
+   * - 80:65
+     - time-to-wait
+     - queuing-time limit in core cycles; the configured value when speculative, else zero
+
+Control flits
+-------------
+
+Every flit has the same header.
+The type selects the virtual channel: types below 8 travel on channel 0 and types 8 and above on channel 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - type
+   * - 59:52
+     - destination node
+   * - 51:44
+     - source node
+   * - 43:0
+     - payload, by type as below; bits not named are zero when sent and ignored when received
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Channel
+     - Payload
+   * - 1
+     - reserve
+     - 0
+     - class (43:42), packet count less one (41:30), chunk number (29:28)
+   * - 2
+     - configure
+     - 0
+     - register (35:32), value (31:0)
+   * - 8
+     - grant
+     - 1
+     - class (43:42), chunk number (41:40), grant sequence (39:32), wait in core cycles (31:0)
+   * - 9
+     - ack
+     - 1
+     - tag (11:0)
+   * - 10
+     - nack
+     - 1
+     - tag (11:0)
+
+A received flit whose destination is not the configured node identifier, or whose type is not listed, is dropped, and its credit is returned.
+
+Credits
+-------
+
+Each direction has two virtual channels with eight buffer entries each.
+After initialisation the engine returns eight credits on each bit of ``ctl_in_credit``, and from then on one for every flit that leaves its input buffer.
+The engine's counters for the router's buffers start at zero after a core reset, and count the pulses on ``ctl_out_credit``.
+The router's end of both credit loops is reset with ``core_rst_n``, so that neither end holds a credit across a core reset.
+Channel 1 is always drained, because a response needs no output credit to be handled.
+A reservation is taken from channel 0 only when the engine holds room to send its grant.
+The transmitter sends channel 1 first.
+
+Configuration registers
+-----------------------
+
+Registers are written by configure flits, one register a flit, and cannot be read back.
+A value beyond a register's width is truncated, and a write to an address not listed is dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Width
+     - Reset
+     - Meaning
+   * - 0
+     - ``nmin``
+     - 12
+     - 4
+     - a message shorter than ``nmin`` packets is sent without a reservation
+   * - 1
+     - ``nmax``
+     - 7
+     - 16
+     - largest chunk in packets, 1 to 64; 0 reads as 64
+   * - 2
+     - ``ttw``
+     - 16
+     - 1024
+     - time-to-wait carried by speculative packets, in core cycles
+   * - 3
+     - ``packet_time``
+     - 12
+     - 0x4D0 (77.0)
+     - time per granted packet with the control overhead, in sixteenths of a core cycle
+   * - 4
+     - ``node_id``
+     - 8
+     - 0
+     - this node's identifier, sent as the source of every flit
+   * - 5
+     - ``class_policy``
+     - 4
+     - 0
+     - bit ``c`` set gives class ``c`` priority over the classes whose bit is clear
+   * - 6
+     - ``spec_enable``
+     - 1
+     - 1
+     - speculative packets are sent only while set
+
+A written value applies to every chunk and message started, and every reservation granted, from the fourth cycle after the flit is accepted.
+Chunks already started keep their size and time-to-wait.
+
+Sending a message
+-----------------
+
+Messages leave in the order of their descriptors for each destination, and in any order between destinations.
+
+A message of fewer than ``nmin`` packets is sent at once, every packet a non-speculative decision, with no reservation.
+
+A longer message is sent in chunks of ``nmax`` packets, the last one shorter.
+Each chunk starts with one reserve flit to the destination, with the chunk's class and size and a chunk number that counts chunks to that destination modulo 4.
+While ``spec_enable`` is set and a speculation slot is free, the chunk then takes a slot and sends speculative decisions, in packet order, each with the slot, its offset in the chunk and the slot's generation as tag.
+Speculation stops at the first of: the grant arrives, a nack for the chunk arrives, the chunk or the slot's 16 tags are used up.
+A grant or nack stops it at most eight cycles after the flit is accepted.
+
+A grant with wait ``w`` accepted in cycle ``t`` sets the chunk's start time to ``t + w``.
+No non-speculative or replay decision of the chunk leaves before the start time.
+From the start time the engine first replays every speculative packet of the chunk that has no ack, in offset order, with its original tag and the replay bit set, and then sends the rest of the chunk non-speculatively.
+The chunk is then done, and its slot is freed with a new generation.
+A destination has at most one chunk in flight: the next chunk or message to it starts only after the previous chunk is done.
+
+With ``tx_ready`` high and no other work, the first decision after a grant with wait 0 appears on ``tx_data`` no later than ten cycles after the grant flit is accepted.
+The grant makes the chunk selectable within six cycles.
+
+Speculative packets that leave are delivered under the receiving node's rule: it accepts speculative packets of a slot only in offset order, nacks one that follows a gap, and acks and discards a duplicate.
+A replay is accepted as a duplicate if the speculative packet had arrived.
+
+Responses
+---------
+
+A grant is matched on its source node, which is the destination of the chunk, and on the chunk number.
+One that matches no chunk waiting for its grant is dropped.
+An ack or nack is matched on its source node and tag: the slot must be held by a chunk to that destination, and the generation must be the slot's.
+One that matches no such slot, or arrives after the replay has begun, is dropped.
+A nack marks the packet for replay and stops speculation for the chunk.
+
+Granting reservations
+---------------------
+
+The engine keeps one lead counter a class, in sixteenths of a cycle.
+A reserve flit from node ``s`` of class ``c`` for ``n`` packets is answered with a grant to ``s`` that carries the class, the chunk number, the grant sequence and the wait ``ceil(lead[c] / 16)``.
+The counter then grows by ``n`` times ``packet_time``.
+Every counter falls by 16 each cycle and stops at zero.
+The wait is taken in the cycle that the reservation leaves the input buffer, and the grant flit follows in at most eight cycles when a channel 1 credit is held.
+The grant sequence counts the grants sent to each source node since initialisation, modulo 256, from 0.
+
+Reservations of one class are granted in the order they were received.
+Two reservations of one class from different sources are never given overlapping times: the second one's start is at least the first one's start plus its granted time.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a descriptor arrives for a destination whose last message is finishing in the same cycle
+     - the new message is sent after the old one; it is never lost or sent twice
+   * - descriptors for destinations ``2k`` and ``2k+1`` in consecutive cycles
+     - both are queued in order; the two share one word of queue state
+   * - a grant for a destination whose queue is being parked, refilled or evicted
+     - the grant is applied once, and the chunk becomes selectable within six cycles
+   * - two grants for one class in consecutive cycles
+     - both chunks become selectable; neither is lost
+   * - a window full of granted queues whose start is far off, and a message to another destination that can be sent at once
+     - the new message is sent without waiting for those starts
+   * - reserve flits from nodes ``2k`` and ``2k+1`` in consecutive cycles
+     - each gets its own grant sequence, and both are counted
+   * - an ack that arrives after the replay began
+     - dropped; the packet has already been resent
+   * - a nack that arrives after the grant, before the start time
+     - the packet is replayed at the start time
+   * - a configure flit in mid-traffic
+     - applies as stated under configuration registers; nothing in flight changes
+   * - a grant and an ack for one destination in consecutive cycles
+     - both are applied
+
+Resets
+------
+
+A core reset is taken from the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled low.
+From the second cycle after that edge, ``desc_ready``, ``tx_valid``, ``ctl_out_valid`` and ``ctl_in_credit`` are low, and they stay low until initialisation ends.
+A descriptor or flit accepted in the cycle between is discarded with the rest of the state.
+The reset discards every queued message, speculation slot, lead counter and configuration value.
+Initialisation starts when ``core_rst_n`` has been sampled high and takes at most 200 cycles.
+It ends with ``desc_ready`` high (unless the bench holds no descriptor, ``desc_ready`` is high in the first cycle after initialisation) and the credit return described above.
+
+For 4096 cycles after initialisation, responses from before the reset may still be in the network.
+In that time the engine takes channel 1 flits and discards them, and starts no chunk that needs a reservation.
+Messages shorter than ``nmin``, and reserve and configure flits from other nodes, are handled as usual.
+
+A core reset leaves the pass-through bus running.
+
+A pass-through reset is taken at every rising edge of ``rx_clk`` at which ``rx_rst_n`` is sampled low.
+Two edges later both pass-through stages load zeros, for as long as the reset stays sampled low.
+Outside those cycles ``rx_out_data`` and ``rx_out_sideband`` equal ``rx_in_data`` and ``rx_in_sideband`` two edges earlier.
+A pass-through reset leaves the core running.
+
+Test
+----
+
+``test_mode`` high selects ``scan_clk0`` to ``scan_clk3`` at the clock roots, and ``scan_en`` high shifts the chains.
+In functional use both are low and the scan clocks may be left still.
