@@ -1,0 +1,941 @@
+module class_window
+  import karaj_pkg::*;
+#(
+  parameter int WINDOW_DEPTH = 16,
+  parameter logic [1:0] CLASS_ID = 2'd0,
+  localparam int ENTRY_W = $clog2(WINDOW_DEPTH)
+) (
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic [11:0]           now_low,
+  input  logic                  spec_enable,
+  input  logic                  quiet,
+  input  logic                  refill_wanted,
+
+  // entry reservation for a refill read
+  input  logic                  reserve_valid,
+  input  logic [7:0]            reserve_destination,
+  output logic                  reserve_ready,
+  output logic                  reserve_spare,
+  output logic [ENTRY_W-1:0]    reserve_entry,
+
+  // insert write
+  input  logic                  insert_valid,
+  input  logic                  insert_victim,
+  input  logic                  insert_free_only,
+  input  logic                  insert_release,
+  input  logic [ENTRY_W-1:0]    insert_entry,
+  input  logic [3:0]            insert_phase,
+  input  logic [7:0]            insert_destination,
+  input  logic [9:0]            insert_slot,
+  input  logic [9:0]            insert_link,
+  input  logic [11:0]           insert_size,
+  input  logic [11:0]           insert_index,
+  input  logic [27:0]           insert_handle,
+  input  logic [6:0]            insert_left,
+  input  logic [1:0]            insert_chunk,
+  input  logic [11:0]           insert_start,
+  input  logic                  insert_started,
+  input  logic                  insert_far,
+  input  logic                  insert_has_slot,
+  input  logic [4:0]            insert_spec_slot,
+  input  logic                  insert_tail,
+  input  logic                  insert_dirty,
+  output logic                  insert_done,
+
+  // entry read port: the evicted victim, or the service stage
+  output logic                  evict_valid,
+  output logic [3:0]            read_phase,
+  output logic [7:0]            read_destination,
+  output logic [9:0]            read_slot,
+  output logic [9:0]            read_link,
+  output logic [11:0]           read_size,
+  output logic [11:0]           read_index,
+  output logic [27:0]           read_handle,
+  output logic [6:0]            read_left,
+  output logic [1:0]            read_chunk,
+  output logic [11:0]           read_start,
+  output logic [11:0]           read_lead,
+  output logic                  read_dirty,
+
+  // response lookup, applied in the next cycle
+  input  logic                  lookup_valid,
+  input  logic                  lookup_stop,
+  input  logic [7:0]            lookup_destination,
+  input  logic [1:0]            lookup_chunk,
+  input  logic [11:0]           lookup_start,
+  input  logic                  lookup_started,
+  input  logic                  lookup_far,
+  input  logic                  lookup_distant,
+  input  logic [10:0]           lookup_code,
+  output logic                  lookup_hit,
+
+  // service stage
+  output logic                  service_valid,
+  output logic [2:0]            service_kind,
+  output logic [7:0]            service_destination,
+  output logic [9:0]            service_slot,
+  output logic [9:0]            service_link,
+  output logic [11:0]           service_size,
+  output logic [11:0]           service_index,
+  output logic [27:0]           service_handle,
+  output logic [6:0]            service_left,
+  output logic [1:0]            service_chunk,
+  output logic [11:0]           service_start,
+  output logic [11:0]           service_lead,
+  output logic                  service_dirty,
+  output logic [3:0]            service_phase,
+  output logic [ENTRY_W-1:0]    service_entry,
+  input  logic                  service_accept,
+  input  logic                  service_continue,
+  input  logic [1:0]            service_result,
+  input  logic [6:0]            service_result_left,
+  input  logic                  service_result_has_slot,
+  input  logic [4:0]            service_result_spec_slot,
+
+  // replay start and end
+  output logic                  go_valid,
+  output logic [4:0]            go_slot,
+  input  logic                  done_valid,
+  input  logic [4:0]            done_slot,
+
+  // candidate to the transmit arbiter
+  output logic                  candidate_valid,
+  output logic [7:0]            candidate_destination,
+  output logic [27:0]           candidate_handle,
+  output logic [11:0]           candidate_index,
+  output logic                  candidate_last,
+  output logic                  candidate_spec,
+  output logic [4:0]            candidate_spec_slot,
+  output logic [3:0]            candidate_offset,
+  output logic                  candidate_urgent,
+  input  logic                  candidate_take
+);
+
+  localparam logic [3:0] P_FREE = 4'd0;
+  localparam logic [3:0] P_RSVD = 4'd1;
+  localparam logic [3:0] P_NEW = 4'd2;
+  localparam logic [3:0] P_PLAIN = 4'd3;
+  localparam logic [3:0] P_SPEC = 4'd4;
+  localparam logic [3:0] P_WAIT = 4'd5;
+  localparam logic [3:0] P_GRANT = 4'd6;
+  localparam logic [3:0] P_REPLAY = 4'd7;
+  localparam logic [3:0] P_SEND = 4'd8;
+  localparam logic [3:0] P_DONE = 4'd9;
+  localparam logic [3:0] P_FAR = 4'd10;
+
+  localparam logic [2:0] S_DONE = 3'd0;
+  localparam logic [2:0] S_PARK = 3'd1;
+  localparam logic [2:0] S_FAR = 3'd2;
+  localparam logic [2:0] S_NEW = 3'd3;
+  localparam logic [2:0] S_EVICT = 3'd4;
+
+  localparam logic [1:0] R_PLAIN = 2'd0;
+  localparam logic [1:0] R_SPEC = 2'd1;
+  localparam logic [1:0] R_WAIT = 2'd2;
+  localparam logic [1:0] R_HOLD = 2'd3;
+
+  localparam int D = WINDOW_DEPTH;
+
+  // bit i set when any bit at or below i is set, by a log-depth prefix or
+  function automatic logic [WINDOW_DEPTH-1:0] at_or_above_first(input logic [WINDOW_DEPTH-1:0] vector);
+    logic [WINDOW_DEPTH-1:0] prefix;
+    prefix = vector;
+    for (int shift = 1; shift < WINDOW_DEPTH; shift = shift * 2)
+      prefix = prefix | (prefix << shift);
+    at_or_above_first = prefix;
+  endfunction
+
+  function automatic logic [WINDOW_DEPTH-1:0] lowest_one(input logic [WINDOW_DEPTH-1:0] vector);
+    lowest_one = vector & ~(at_or_above_first(vector) << 1);
+  endfunction
+
+  // entry state
+  logic [3:0]  phase [D];
+  logic [7:0]  destination [D];
+  logic [9:0]  slot [D];
+  logic [9:0]  link [D];
+  logic [11:0] size [D];
+  logic [11:0] index [D];
+  logic [27:0] handle [D];
+  logic [6:0]  left [D];
+  logic [1:0]  chunk [D];
+  logic [11:0] start [D];
+  logic        started [D];
+  logic        far [D];
+  logic        has_slot [D];
+  logic [4:0]  spec_slot [D];
+  logic [4:0]  offset [D];
+  logic        tail [D];
+  logic        dirty [D];
+  logic        blocked [D];
+  logic [D-1:0] ready;
+
+  logic [3:0]  phase_next [D];
+  logic [7:0]  destination_next [D];
+  logic [9:0]  slot_next [D];
+  logic [9:0]  link_next [D];
+  logic [11:0] size_next [D];
+  logic [11:0] index_next [D];
+  logic [27:0] handle_next [D];
+  logic [6:0]  left_next [D];
+  logic [1:0]  chunk_next [D];
+  logic [11:0] start_next [D];
+  logic        started_next [D];
+  logic        far_next [D];
+  logic        has_slot_next [D];
+  logic [4:0]  spec_slot_next [D];
+  logic [4:0]  offset_next [D];
+  logic        tail_next [D];
+  logic        dirty_next [D];
+  logic        blocked_next [D];
+  logic [D-1:0] ready_next;
+  logic [D-1:0] ready_other;
+
+  // candidate buffer, two deep
+  logic                buffer_valid [2];
+  logic [ENTRY_W-1:0]  buffer_entry [2];
+  logic [7:0]          buffer_destination [2];
+  logic [27:0]         buffer_handle [2];
+  logic [11:0]         buffer_index [2];
+  logic                buffer_last [2];
+  logic                buffer_spec [2];
+  logic [4:0]          buffer_spec_slot [2];
+  logic [3:0]          buffer_offset [2];
+  logic                buffer_stale [2];
+
+  // lookup applied this cycle
+  logic [D-1:0]  update_hit;
+  logic          update_stop;
+  logic [1:0]    update_chunk;
+  logic [11:0]   update_start;
+  logic          update_started;
+  logic          update_far;
+  logic          update_distant;
+  logic [10:0]   update_code;
+
+  // service pipeline
+  logic                select_valid;
+  logic [ENTRY_W-1:0]  select_entry;
+  logic [2:0]          select_kind;
+  logic                stage_valid;
+  logic [ENTRY_W-1:0]  stage_entry;
+  logic [2:0]          stage_kind;
+  logic [D-1:0]        select_here;
+  logic [D-1:0]        stage_here;
+
+  logic [D-1:0] rr_mask;
+
+  logic [11:0] now_plus_one;
+  assign now_plus_one = now_low + 12'd1;
+
+  // per-entry classification
+  logic [D-1:0] is_free;
+  logic [D-1:0] in_buffer;
+  logic [D-1:0] pick_final;
+  logic [D-1:0] lookup_match;
+  logic [D-1:0] spec_over;
+
+  always_comb begin
+    for (int i = 0; i < D; i++) begin
+      is_free[i] = phase[i] == P_FREE;
+      in_buffer[i] = (buffer_valid[0] && buffer_entry[0] == ENTRY_W'(i))
+                   || (buffer_valid[1] && buffer_entry[1] == ENTRY_W'(i));
+      lookup_match[i] = lookup_valid && phase[i] != P_FREE && destination[i] == lookup_destination;
+      spec_over[i] = offset[i][4] || left[i] == 7'd0 || !spec_enable;
+      case (phase[i])
+        P_PLAIN: pick_final[i] = index[i] == size[i];
+        P_SPEC:  pick_final[i] = left[i] == 7'd1 || offset[i] == 5'd15;
+        default: pick_final[i] = left[i] == 7'd1;
+      endcase
+    end
+  end
+
+  assign lookup_hit = |lookup_match;
+
+  // round-robin pick
+  logic          pick_enable;
+  logic [D-1:0]  request;
+  logic [D-1:0]  request_high;
+  logic [D-1:0]  first_high;
+  logic [D-1:0]  first_any;
+  logic [D-1:0]  winner;
+  logic          winner_valid;
+
+  assign pick_enable = !buffer_valid[1];
+  assign request = pick_enable ? ready : '0;
+  assign request_high = request & rr_mask;
+  logic [D-1:0]  prefix_high;
+  logic [D-1:0]  prefix_any;
+  logic [D-1:0]  rr_mask_next;
+
+  assign prefix_high = at_or_above_first(request_high);
+  assign prefix_any = at_or_above_first(request);
+  assign first_high = request_high & ~(prefix_high << 1);
+  assign first_any = request & ~(prefix_any << 1);
+  assign winner = (request_high != '0) ? first_high : first_any;
+  assign winner_valid = request != '0;
+
+  // entries above the winner, from the same prefixes
+  assign rr_mask_next = (request_high != '0) ? (prefix_high << 1) : (prefix_any << 1);
+
+  // winner fields for the candidate
+  logic [ENTRY_W-1:0] winner_entry;
+  logic [7:0]         winner_destination;
+  logic [27:0]        winner_handle;
+  logic [11:0]        winner_index;
+  logic               winner_last;
+  logic               winner_spec;
+  logic [4:0]         winner_spec_slot;
+  logic [3:0]         winner_offset;
+
+  always_comb begin
+    winner_entry = '0;
+    winner_destination = '0;
+    winner_handle = '0;
+    winner_index = '0;
+    winner_last = 1'b0;
+    winner_spec = 1'b0;
+    winner_spec_slot = '0;
+    winner_offset = '0;
+    for (int i = 0; i < D; i++) begin
+      if (winner[i]) begin
+        winner_entry = winner_entry | ENTRY_W'(i);
+        winner_destination = winner_destination | destination[i];
+        winner_handle = winner_handle | handle[i];
+        winner_index = winner_index | index[i];
+        winner_last = winner_last | (index[i] == size[i]);
+        winner_spec = winner_spec | (phase[i] == P_SPEC);
+        winner_spec_slot = winner_spec_slot | spec_slot[i];
+        winner_offset = winner_offset | offset[i][3:0];
+      end
+    end
+  end
+
+  // victim for a grant insert, chosen against the window as written
+  logic [D-1:0] victim_ok;
+  logic [D-1:0] victim_free;
+  logic [D-1:0] victim_wait;
+  logic [D-1:0] victim_new;
+  logic [D-1:0] victim_far;
+  logic [D-1:0] victim_granted;
+  logic [D-1:0] victim_vector;
+  logic [D-1:0] victim;
+  logic [D-1:0] reserve_vector;
+
+  always_comb begin
+    for (int i = 0; i < D; i++) begin
+      victim_ok[i] = !in_buffer[i] && !update_hit[i] && !lookup_match[i] && !select_here[i] && !stage_here[i];
+      victim_free[i] = is_free[i];
+      victim_wait[i] = victim_ok[i] && phase[i] == P_WAIT;
+      victim_new[i] = victim_ok[i] && phase[i] == P_NEW;
+      victim_granted[i] = victim_ok[i] && phase[i] == P_GRANT && !started[i];
+      victim_far[i] = victim_granted[i] && far[i];
+    end
+    if (victim_free != '0 || insert_free_only)
+      victim_vector = victim_free;
+    else if (victim_wait != '0)
+      victim_vector = victim_wait;
+    else if (victim_new != '0)
+      victim_vector = victim_new;
+    else if (victim_far != '0)
+      victim_vector = victim_far;
+    else
+      victim_vector = victim_granted;
+  end
+
+  // the free entry taken by a victim insert is the highest one, a reservation takes the lowest
+  always_comb begin
+    victim = '0;
+    for (int i = 0; i < D; i++) begin
+      if (victim_vector[i])
+        victim = D'(1) << i;
+    end
+  end
+
+  assign reserve_vector = lowest_one(is_free);
+  assign reserve_ready = is_free != '0;
+  assign reserve_spare = (is_free & (is_free - D'(1))) != '0;
+
+  always_comb begin
+    reserve_entry = '0;
+    for (int i = 0; i < D; i++) begin
+      if (reserve_vector[i])
+        reserve_entry = reserve_entry | ENTRY_W'(i);
+    end
+  end
+
+  logic [D-1:0] insert_target;
+  logic         insert_lost;
+
+  always_comb begin
+    insert_target = '0;
+    if (insert_valid && !insert_release) begin
+      if (insert_victim)
+        insert_target = victim;
+      else
+        insert_target = D'(1) << insert_entry;
+    end
+  end
+
+  assign insert_lost = insert_valid && !insert_release && insert_victim && victim == '0;
+  assign insert_done = insert_valid && !insert_lost;
+
+  // entry read port
+  logic [D-1:0]       read_select;
+  logic               victim_read;
+
+  assign victim_read = insert_valid && insert_victim && !insert_release && (victim & ~is_free) != '0;
+  assign evict_valid = victim_read;
+
+  always_comb begin
+    if (victim_read)
+      read_select = victim;
+    else
+      read_select = D'(1) << select_entry;
+  end
+
+  always_comb begin
+    read_phase = '0;
+    read_destination = '0;
+    read_slot = '0;
+    read_link = '0;
+    read_size = '0;
+    read_index = '0;
+    read_handle = '0;
+    read_left = '0;
+    read_chunk = '0;
+    read_start = '0;
+    read_dirty = 1'b0;
+    for (int i = 0; i < D; i++) begin
+      if (read_select[i]) begin
+        read_phase = read_phase | phase[i];
+        read_destination = read_destination | destination[i];
+        read_slot = read_slot | slot[i];
+        read_link = read_link | link[i];
+        read_size = read_size | size[i];
+        read_index = read_index | index[i];
+        read_handle = read_handle | handle[i];
+        read_left = read_left | left[i];
+        read_chunk = read_chunk | chunk[i];
+        read_start = read_start | start[i];
+        read_dirty = read_dirty | dirty[i];
+      end
+    end
+  end
+
+  assign read_lead = read_start - now_low;
+
+  // service selection: the needs are registered, the choice excludes entries already in service,
+  // and the stage checks the entry again before it is offered
+  logic [D-1:0] need_done;
+  logic [D-1:0] need_far;
+  logic [D-1:0] need_leave;
+  logic [D-1:0] need_new;
+  logic [D-1:0] need_evict;
+  logic [D-1:0] service_busy;
+  logic [D-1:0] service_vector;
+  logic [D-1:0] service_first;
+  logic         no_free;
+  logic [2:0]   service_pick_kind;
+  logic [ENTRY_W-1:0] service_pick_entry;
+  assign no_free = is_free == '0;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < D; i++) begin
+      need_done[i] <= !in_buffer[i] && phase[i] == P_DONE;
+      need_far[i] <= !in_buffer[i] && phase[i] == P_FAR;
+      need_leave[i] <= !in_buffer[i]
+                    && (phase[i] == P_DONE || phase[i] == P_WAIT || phase[i] == P_FAR
+                        || (phase[i] == P_SPEC && !ready[i] && spec_over[i]));
+      need_new[i] <= !in_buffer[i] && phase[i] == P_NEW && !(blocked[i] && quiet);
+      need_evict[i] <= refill_wanted && no_free
+                    && ((phase[i] == P_GRANT && !started[i] && far[i])
+                        || (phase[i] == P_NEW && blocked[i] && quiet));
+    end
+  end
+
+  always_comb begin
+    service_busy = select_here | stage_here;
+    if ((need_leave & ~service_busy) != '0)
+      service_vector = need_leave & ~service_busy;
+    else if ((need_new & ~service_busy) != '0)
+      service_vector = need_new & ~service_busy;
+    else
+      service_vector = need_evict & ~service_busy;
+    service_first = lowest_one(service_vector);
+    service_pick_entry = '0;
+    for (int i = 0; i < D; i++) begin
+      if (service_first[i])
+        service_pick_entry = service_pick_entry | ENTRY_W'(i);
+    end
+    if ((service_first & need_done) != '0)
+      service_pick_kind = S_DONE;
+    else if ((service_first & need_far) != '0)
+      service_pick_kind = S_FAR;
+    else if ((service_first & need_leave) != '0)
+      service_pick_kind = S_PARK;
+    else if ((service_first & need_new) != '0)
+      service_pick_kind = S_NEW;
+    else
+      service_pick_kind = S_EVICT;
+  end
+
+  // the stage register samples the read port unless a victim uses it
+  logic stage_load;
+  assign stage_load = !victim_read;
+
+  logic [3:0]  stage_phase;
+  logic [7:0]  stage_destination;
+  logic [9:0]  stage_slot;
+  logic [9:0]  stage_link;
+  logic [11:0] stage_size;
+  logic [11:0] stage_index;
+  logic [27:0] stage_handle;
+  logic [6:0]  stage_left;
+  logic [1:0]  stage_chunk;
+  logic [11:0] stage_start;
+  logic        stage_dirty;
+
+  // a lookup or update on the selected entry while it is read makes the copy stale
+  logic select_touched;
+  always_comb begin
+    select_touched = 1'b0;
+    for (int i = 0; i < D; i++) begin
+      if (select_entry == ENTRY_W'(i))
+        select_touched = update_hit[i] || lookup_match[i];
+    end
+  end
+
+  // service still stands: the entry has not changed under it
+  logic [D-1:0] stage_current;
+  always_comb begin
+    for (int i = 0; i < D; i++) begin
+      case (stage_kind)
+        S_DONE:  stage_current[i] = phase[i] == P_DONE;
+        S_FAR:   stage_current[i] = phase[i] == P_FAR;
+        S_PARK:  stage_current[i] = phase[i] == P_WAIT || (phase[i] == P_SPEC && !ready[i] && spec_over[i]);
+        S_NEW:   stage_current[i] = phase[i] == P_NEW;
+        default: stage_current[i] = refill_wanted && no_free
+                                 && ((phase[i] == P_GRANT && !started[i])
+                                     || (phase[i] == P_NEW && blocked[i] && quiet));
+      endcase
+      stage_current[i] = stage_current[i] && stage_here[i]
+                      && !update_hit[i] && !lookup_match[i] && !in_buffer[i];
+    end
+  end
+
+  assign service_valid = stage_current != '0;
+  assign service_kind = stage_kind;
+  assign service_destination = stage_destination;
+  assign service_slot = stage_slot;
+  assign service_link = stage_link;
+  assign service_size = stage_size;
+  assign service_index = stage_index;
+  assign service_handle = stage_handle;
+  assign service_left = stage_left;
+  assign service_chunk = stage_chunk;
+  assign service_start = stage_start;
+  assign service_lead = stage_start - now_low;
+  assign service_dirty = stage_dirty;
+  assign service_phase = stage_phase;
+  assign service_entry = stage_entry;
+
+  logic [D-1:0] service_done;
+  assign service_done = service_accept ? stage_current : '0;
+
+  // replay start, one entry a cycle
+  logic [D-1:0] go_vector;
+  logic [D-1:0] go_first;
+  always_comb begin
+    for (int i = 0; i < D; i++)
+      go_vector[i] = phase[i] == P_GRANT && started[i] && has_slot[i] && !update_hit[i] && !in_buffer[i];
+    go_first = lowest_one(go_vector);
+    go_slot = '0;
+    for (int i = 0; i < D; i++) begin
+      if (go_first[i])
+        go_slot = go_slot | spec_slot[i];
+    end
+  end
+  assign go_valid = go_vector != '0;
+
+  // a grant or stop for an entry leaves its speculative candidates stale: they go out first
+  logic [D-1:0] update_apply;
+  logic         stale [2];
+
+  always_comb begin
+    for (int i = 0; i < D; i++) begin
+      if (update_stop)
+        update_apply[i] = update_hit[i] && phase[i] == P_SPEC;
+      else
+        update_apply[i] = update_hit[i] && (phase[i] == P_SPEC || phase[i] == P_WAIT) && chunk[i] == update_chunk;
+    end
+    for (int k = 0; k < 2; k++)
+      stale[k] = buffer_stale[k] || (buffer_spec[k] && update_apply[buffer_entry[k]]);
+  end
+
+  assign candidate_valid = buffer_valid[0];
+  assign candidate_urgent = (buffer_valid[0] && buffer_stale[0]) || (buffer_valid[1] && buffer_stale[1]);
+  assign candidate_destination = buffer_destination[0];
+  assign candidate_handle = buffer_handle[0];
+  assign candidate_index = buffer_index[0];
+  assign candidate_last = buffer_last[0];
+  assign candidate_spec = buffer_spec[0];
+  assign candidate_spec_slot = buffer_spec_slot[0];
+  assign candidate_offset = buffer_offset[0];
+
+  // entry next state
+  always_comb begin
+    for (int i = 0; i < D; i++) begin
+      phase_next[i] = phase[i];
+      destination_next[i] = destination[i];
+      slot_next[i] = slot[i];
+      link_next[i] = link[i];
+      size_next[i] = size[i];
+      index_next[i] = index[i];
+      handle_next[i] = handle[i];
+      left_next[i] = left[i];
+      chunk_next[i] = chunk[i];
+      start_next[i] = start[i];
+      started_next[i] = started[i];
+      far_next[i] = far[i];
+      has_slot_next[i] = has_slot[i];
+      spec_slot_next[i] = spec_slot[i];
+      offset_next[i] = offset[i];
+      tail_next[i] = tail[i];
+      dirty_next[i] = dirty[i];
+      blocked_next[i] = blocked[i] && quiet;
+
+      // start time passed, one cycle ahead
+      if (phase[i] == P_GRANT && !started[i] && start[i] == now_plus_one) begin
+        started_next[i] = 1'b1;
+        if (!has_slot[i])
+          phase_next[i] = P_SEND;
+      end
+
+      // refill reservation
+      if (reserve_valid && reserve_vector[i]) begin
+        phase_next[i] = P_RSVD;
+        destination_next[i] = reserve_destination;
+      end
+
+      // replay start and end
+      if (go_first[i])
+        phase_next[i] = P_REPLAY;
+      if (done_valid && has_slot[i] && spec_slot[i] == done_slot) begin
+        has_slot_next[i] = 1'b0;
+        if (phase[i] == P_REPLAY) begin
+          if (left[i] != 7'd0)
+            phase_next[i] = P_SEND;
+          else if (tail[i])
+            phase_next[i] = P_DONE;
+          else
+            phase_next[i] = P_NEW;
+        end
+      end
+
+      // grant or stop
+      if (update_apply[i]) begin
+        dirty_next[i] = 1'b1;
+        if (update_stop) begin
+          phase_next[i] = P_WAIT;
+        end else if (update_distant) begin
+          phase_next[i] = P_FAR;
+          start_next[i] = {1'b0, update_code};
+        end else begin
+          start_next[i] = update_start;
+          started_next[i] = update_started;
+          far_next[i] = update_far;
+          if (update_started && !has_slot[i])
+            phase_next[i] = P_SEND;
+          else
+            phase_next[i] = P_GRANT;
+        end
+      end
+
+      // service results
+      if (service_done[i]) begin
+        case (stage_kind)
+          S_DONE: begin
+            if (service_continue)
+              phase_next[i] = P_RSVD;
+            else
+              phase_next[i] = P_FREE;
+          end
+          S_NEW: begin
+            case (service_result)
+              R_PLAIN: phase_next[i] = P_PLAIN;
+              R_SPEC: begin
+                phase_next[i] = P_SPEC;
+                left_next[i] = service_result_left;
+                chunk_next[i] = chunk[i] + 2'd1;
+                has_slot_next[i] = service_result_has_slot;
+                spec_slot_next[i] = service_result_spec_slot;
+                offset_next[i] = '0;
+                dirty_next[i] = 1'b1;
+              end
+              R_WAIT: begin
+                phase_next[i] = P_WAIT;
+                left_next[i] = service_result_left;
+                chunk_next[i] = chunk[i] + 2'd1;
+                has_slot_next[i] = 1'b0;
+                offset_next[i] = '0;
+                dirty_next[i] = 1'b1;
+              end
+              default: blocked_next[i] = quiet;
+            endcase
+          end
+          default: phase_next[i] = P_FREE;
+        endcase
+      end
+
+      // insert write, or handoff to another class
+      if (insert_target[i]) begin
+        phase_next[i] = insert_phase;
+        destination_next[i] = insert_destination;
+        slot_next[i] = insert_slot;
+        link_next[i] = insert_link;
+        size_next[i] = insert_size;
+        index_next[i] = insert_index;
+        handle_next[i] = insert_handle;
+        left_next[i] = insert_left;
+        chunk_next[i] = insert_chunk;
+        start_next[i] = insert_start;
+        started_next[i] = insert_started;
+        far_next[i] = insert_far;
+        has_slot_next[i] = insert_has_slot;
+        spec_slot_next[i] = insert_spec_slot;
+        offset_next[i] = '0;
+        tail_next[i] = insert_tail;
+        dirty_next[i] = insert_dirty;
+        blocked_next[i] = 1'b0;
+        if (done_valid && insert_has_slot && insert_spec_slot == done_slot) begin
+          has_slot_next[i] = 1'b0;
+          if (insert_phase == P_REPLAY || (insert_phase == P_GRANT && insert_started)) begin
+            if (insert_left != 7'd0)
+              phase_next[i] = P_SEND;
+            else if (insert_tail)
+              phase_next[i] = P_DONE;
+            else
+              phase_next[i] = P_NEW;
+          end
+        end
+      end
+      if (insert_valid && insert_release && insert_entry == ENTRY_W'(i))
+        phase_next[i] = P_FREE;
+
+      // eligibility when not picked, from the next state of the other sources
+      ready_other[i] = phase_next[i] == P_PLAIN
+                    || (phase_next[i] == P_SEND && left_next[i] != 7'd0)
+                    || (phase_next[i] == P_SPEC && spec_enable && !offset_next[i][4] && left_next[i] != 7'd0);
+
+      // picked: advance the packet; no other source touches a ready entry, so the winner is
+      // the last select before the flops and the pick loop stays short
+      if (winner[i]) begin
+        index_next[i] = index[i] + 12'd1;
+        left_next[i] = left[i] - 7'd1;
+        tail_next[i] = tail[i] || index[i] == size[i];
+        offset_next[i] = (phase[i] == P_SPEC) ? offset[i] + 5'd1 : offset[i];
+        phase_next[i] = phase[i];
+        if (pick_final[i]) begin
+          case (phase[i])
+            P_PLAIN: phase_next[i] = P_DONE;
+            P_SPEC:  phase_next[i] = P_WAIT;
+            default: phase_next[i] = (index[i] == size[i]) ? P_DONE : P_NEW;
+          endcase
+        end
+      end
+    end
+  end
+
+  // eligibility for the next cycle; the winner only needs its final flag
+  always_comb begin
+    for (int i = 0; i < D; i++) begin
+      if (winner[i])
+        ready_next[i] = !pick_final[i] && !(phase[i] == P_SPEC && !spec_enable);
+      else
+        ready_next[i] = ready_other[i];
+      if (lookup_match[i] || update_hit[i])
+        ready_next[i] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < D; i++) begin
+      destination[i] <= destination_next[i];
+      slot[i] <= slot_next[i];
+      link[i] <= link_next[i];
+      size[i] <= size_next[i];
+      index[i] <= index_next[i];
+      handle[i] <= handle_next[i];
+      left[i] <= left_next[i];
+      chunk[i] <= chunk_next[i];
+      start[i] <= start_next[i];
+      spec_slot[i] <= spec_slot_next[i];
+      offset[i] <= offset_next[i];
+    end
+    if (!reset_n) begin
+      for (int i = 0; i < D; i++) begin
+        phase[i] <= P_FREE;
+        started[i] <= 1'b0;
+        far[i] <= 1'b0;
+        has_slot[i] <= 1'b0;
+        tail[i] <= 1'b0;
+        dirty[i] <= 1'b0;
+        blocked[i] <= 1'b0;
+      end
+      ready <= '0;
+    end else begin
+      for (int i = 0; i < D; i++) begin
+        phase[i] <= phase_next[i];
+        started[i] <= started_next[i];
+        far[i] <= far_next[i];
+        has_slot[i] <= has_slot_next[i];
+        tail[i] <= tail_next[i];
+        dirty[i] <= dirty_next[i];
+        blocked[i] <= blocked_next[i];
+      end
+      ready <= ready_next;
+    end
+  end
+
+  // round-robin pointer
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      rr_mask <= '0;
+    else if (winner_valid)
+      rr_mask <= rr_mask_next;
+  end
+
+  // lookup register
+  always_ff @(posedge clk) begin
+    update_stop <= lookup_stop;
+    update_chunk <= lookup_chunk;
+    update_start <= lookup_start;
+    update_started <= lookup_started;
+    update_far <= lookup_far;
+    update_distant <= lookup_distant;
+    update_code <= lookup_code;
+    if (!reset_n)
+      update_hit <= '0;
+    else
+      update_hit <= lookup_match;
+  end
+
+  // service pipeline
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      stage_phase <= read_phase;
+      stage_destination <= read_destination;
+      stage_slot <= read_slot;
+      stage_link <= read_link;
+      stage_size <= read_size;
+      stage_index <= read_index;
+      stage_handle <= read_handle;
+      stage_left <= read_left;
+      stage_chunk <= read_chunk;
+      stage_start <= read_start;
+      stage_dirty <= read_dirty;
+      stage_entry <= select_entry;
+      stage_kind <= select_kind;
+      select_entry <= service_pick_entry;
+      select_kind <= service_pick_kind;
+    end
+    if (!reset_n) begin
+      select_valid <= 1'b0;
+      stage_valid <= 1'b0;
+      select_here <= '0;
+      stage_here <= '0;
+    end else if (stage_load) begin
+      select_valid <= service_vector != '0;
+      select_here <= service_first;
+      stage_valid <= select_valid && !select_touched;
+      stage_here <= select_touched ? '0 : select_here;
+    end else if (service_done != '0) begin
+      stage_valid <= 1'b0;
+      stage_here <= '0;
+    end
+  end
+
+  // candidate buffer
+  logic keep_front;
+  logic keep_back;
+
+  assign keep_front = buffer_valid[0] && !(candidate_take && candidate_valid);
+  assign keep_back = buffer_valid[1];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      buffer_valid[0] <= 1'b0;
+      buffer_valid[1] <= 1'b0;
+    end else begin
+      if (keep_front) begin
+        buffer_valid[0] <= 1'b1;
+        buffer_valid[1] <= keep_back || winner_valid;
+      end else if (keep_back) begin
+        buffer_valid[0] <= 1'b1;
+        buffer_valid[1] <= winner_valid;
+      end else begin
+        buffer_valid[0] <= winner_valid;
+        buffer_valid[1] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (keep_front) begin
+      buffer_stale[0] <= stale[0];
+      buffer_stale[1] <= keep_back ? stale[1] : 1'b0;
+    end else if (keep_back) begin
+      buffer_stale[0] <= stale[1];
+      buffer_stale[1] <= 1'b0;
+    end else begin
+      buffer_stale[0] <= 1'b0;
+      buffer_stale[1] <= 1'b0;
+    end
+    if (!keep_front) begin
+      if (keep_back) begin
+        buffer_entry[0] <= buffer_entry[1];
+        buffer_destination[0] <= buffer_destination[1];
+        buffer_handle[0] <= buffer_handle[1];
+        buffer_index[0] <= buffer_index[1];
+        buffer_last[0] <= buffer_last[1];
+        buffer_spec[0] <= buffer_spec[1];
+        buffer_spec_slot[0] <= buffer_spec_slot[1];
+        buffer_offset[0] <= buffer_offset[1];
+      end else begin
+        buffer_entry[0] <= winner_entry;
+        buffer_destination[0] <= winner_destination;
+        buffer_handle[0] <= winner_handle;
+        buffer_index[0] <= winner_index;
+        buffer_last[0] <= winner_last;
+        buffer_spec[0] <= winner_spec;
+        buffer_spec_slot[0] <= winner_spec_slot;
+        buffer_offset[0] <= winner_offset;
+      end
+    end
+    if (keep_front && !keep_back || !keep_front && keep_back) begin
+      buffer_entry[1] <= winner_entry;
+      buffer_destination[1] <= winner_destination;
+      buffer_handle[1] <= winner_handle;
+      buffer_index[1] <= winner_index;
+      buffer_last[1] <= winner_last;
+      buffer_spec[1] <= winner_spec;
+      buffer_spec_slot[1] <= winner_spec_slot;
+      buffer_offset[1] <= winner_offset;
+    end
+  end
+
+  // checks
+  logic check_room;
+  assign check_room = !buffer_valid[1];
+
+  // a destination is resident at most once
+  assert property (@(posedge clk) disable iff (!reset_n)
+    !(insert_valid && !insert_release && lookup_valid && lookup_destination == insert_destination && lookup_hit));
+
+  // the pick takes only an eligible entry, and only with room in the candidate buffer
+  assert property (@(posedge clk) disable iff (!reset_n)
+    !winner_valid || (check_room && (winner & ready) == winner));
+
+endmodule

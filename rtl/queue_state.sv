@@ -1,0 +1,1254 @@
+module queue_state
+  import karaj_pkg::*;
+#(
+  parameter int WINDOW_DEPTH = 16,
+  localparam int ENTRY_W = $clog2(WINDOW_DEPTH)
+) (
+  input  logic                      clk,
+  input  logic                      reset_n,
+  output logic                      init_done,
+  input  logic [31:0]               now,
+
+  // head bank
+  output logic                      bank_read_enable,
+  output logic [6:0]                bank_read_address,
+  input  logic [63:0]               bank_read_data,
+  output logic                      bank_write_enable,
+  output logic [6:0]                bank_write_address,
+  output logic [63:0]               bank_write_data,
+  output logic [63:0]               bank_write_mask,
+
+  // arrivals
+  input  logic                      arrival_valid,
+  input  logic [7:0]                arrival_destination,
+  input  logic [1:0]                arrival_class,
+  input  logic [9:0]                arrival_slot,
+
+  // descriptor store
+  output logic [9:0]                written_query_slot,
+  input  logic                      written_query_hit,
+  output logic                      read_valid,
+  output logic [9:0]                read_slot,
+  input  logic [63:0]               read_word,
+  output logic                      park_valid,
+  output logic [9:0]                park_slot,
+  output logic [63:0]               park_word,
+  output logic                      release_valid,
+  output logic [9:0]                release_slot,
+
+  // grant from the response stage
+  input  logic                      grant_valid,
+  input  logic [7:0]                grant_destination,
+  input  logic [1:0]                grant_chunk,
+  input  logic [31:0]               grant_wait,
+  output logic [11:0]               grant_start,
+  output logic                      grant_started,
+  output logic                      grant_far,
+  output logic                      grant_distant,
+  output logic [10:0]               grant_code,
+  input  logic                      grant_resident,
+
+  // slot held by a destination
+  output logic [7:0]                query_destination,
+  input  logic                      query_hit,
+  input  logic [4:0]                query_slot,
+  output logic                      early_go_valid,
+  output logic [4:0]                early_go_slot,
+  input  logic                      done_valid,
+  input  logic [4:0]                done_slot,
+
+  // chunk start at insert
+  output logic                      decide_valid,
+  output logic [7:0]                decide_destination,
+  output logic [1:0]                decide_class,
+  output logic [11:0]               decide_index,
+  output logic [11:0]               decide_size,
+  output logic [1:0]                decide_chunk,
+  input  logic [1:0]                decide_result,
+  input  logic [6:0]                decide_left,
+  input  logic                      decide_has_slot,
+  input  logic [4:0]                decide_spec_slot,
+
+  // windows: reservation
+  output logic [3:0]                refill_wanted,
+  output logic [3:0]                reserve_valid,
+  output logic [7:0]                reserve_destination,
+  input  logic [3:0]                reserve_ready,
+  input  logic [3:0]                reserve_spare,
+  input  logic [3:0][ENTRY_W-1:0]   reserve_entry,
+
+  // windows: insert
+  output logic [3:0]                insert_valid,
+  output logic [3:0]                insert_victim,
+  output logic [3:0]                insert_free_only,
+  output logic [3:0]                insert_release,
+  output logic [3:0][ENTRY_W-1:0]   insert_entry,
+  output logic [3:0]                insert_phase,
+  output logic [7:0]                insert_destination,
+  output logic [9:0]                insert_slot,
+  output logic [9:0]                insert_link,
+  output logic [11:0]               insert_size,
+  output logic [11:0]               insert_index,
+  output logic [27:0]               insert_handle,
+  output logic [6:0]                insert_left,
+  output logic [1:0]                insert_chunk,
+  output logic [11:0]               insert_start,
+  output logic                      insert_started,
+  output logic                      insert_far,
+  output logic                      insert_has_slot,
+  output logic [4:0]                insert_spec_slot,
+  output logic                      insert_tail,
+  output logic                      insert_dirty,
+  input  logic [3:0]                insert_done,
+
+  // windows: entry read port
+  input  logic [3:0]                evict_valid,
+  input  logic [3:0][3:0]           window_phase,
+  input  logic [3:0][7:0]           window_destination,
+  input  logic [3:0][9:0]           window_slot,
+  input  logic [3:0][9:0]           window_link,
+  input  logic [3:0][11:0]          window_size,
+  input  logic [3:0][11:0]          window_index,
+  input  logic [3:0][27:0]          window_handle,
+  input  logic [3:0][6:0]           window_left,
+  input  logic [3:0][1:0]           window_chunk,
+  input  logic [3:0][11:0]          window_start,
+  input  logic [3:0][11:0]          window_lead,
+
+  // windows: leaving entries
+  input  logic [3:0]                service_valid,
+  input  logic [3:0][2:0]           service_kind,
+  input  logic [3:0][7:0]           service_destination,
+  input  logic [3:0][9:0]           service_slot,
+  input  logic [3:0][9:0]           service_link,
+  input  logic [3:0][11:0]          service_size,
+  input  logic [3:0][11:0]          service_index,
+  input  logic [3:0][27:0]          service_handle,
+  input  logic [3:0][6:0]           service_left,
+  input  logic [3:0][1:0]           service_chunk,
+  input  logic [3:0][11:0]          service_start,
+  input  logic [3:0][11:0]          service_lead,
+  input  logic [3:0]                service_dirty,
+  input  logic [3:0][3:0]           service_phase,
+  input  logic [3:0][ENTRY_W-1:0]   service_entry,
+  output logic [3:0]                service_accept,
+  output logic                      service_continue
+);
+
+  localparam logic [3:0] P_NEW = 4'd2;
+  localparam logic [3:0] P_PLAIN = 4'd3;
+  localparam logic [3:0] P_SPEC = 4'd4;
+  localparam logic [3:0] P_WAIT = 4'd5;
+  localparam logic [3:0] P_GRANT = 4'd6;
+  localparam logic [3:0] P_REPLAY = 4'd7;
+  localparam logic [3:0] P_SEND = 4'd8;
+  localparam logic [3:0] P_DONE = 4'd9;
+
+  localparam logic [2:0] S_DONE = 3'd0;
+  localparam logic [2:0] S_PARK = 3'd1;
+  localparam logic [2:0] S_FAR = 3'd2;
+  localparam logic [2:0] S_NEW = 3'd3;
+  localparam logic [2:0] S_EVICT = 3'd4;
+
+  localparam logic [1:0] R_PLAIN = 2'd0;
+  localparam logic [1:0] R_SPEC = 2'd1;
+  localparam logic [1:0] R_WAIT = 2'd2;
+
+  localparam logic [1:0] ST_NONE = 2'd0;
+  localparam logic [1:0] ST_WAIT = 2'd1;
+  localparam logic [1:0] ST_GRANTED = 2'd2;
+  localparam logic [1:0] ST_STARTED = 2'd3;
+
+  localparam logic [1:0] T_GRANT = 2'd0;
+  localparam logic [1:0] T_REFILL = 2'd1;
+  localparam logic [1:0] T_HANDOFF = 2'd2;
+  localparam logic [1:0] T_SWEEP = 2'd3;
+
+  localparam int QUEUE_DEPTH = 8;
+
+  // record: head 9:0, chunk 11:10, state 13:12, left 20:14, start code 31:21
+  function automatic logic [31:0] make_record(input logic [9:0] head, input logic [1:0] chunk,
+                                              input logic [1:0] state, input logic [6:0] left,
+                                              input logic [10:0] code);
+    make_record = {code, left, state, chunk, head};
+  endfunction
+
+  // start code of a near start (lead below 4096): scale 0, 32-cycle ticks rounded up
+  function automatic logic [10:0] near_code(input logic [31:0] time_now, input logic [11:0] lead);
+    logic [14:0] sum;
+    sum = time_now[14:0] + {3'd0, lead} + 15'd31;
+    near_code = {2'd0, sum[13:5]};
+  endfunction
+
+  function automatic logic [4:0] code_shift(input logic [1:0] scale);
+    case (scale)
+      2'd0: code_shift = 5'd5;
+      2'd1: code_shift = 5'd8;
+      2'd2: code_shift = 5'd11;
+      default: code_shift = 5'd15;
+    endcase
+  endfunction
+
+  // a start code is due once the time, in its ticks, is not before it
+  function automatic logic code_due(input logic [31:0] time_now, input logic [10:0] code);
+    logic [31:0] ticks;
+    logic [8:0]  difference;
+    ticks = time_now >> code_shift(code[10:9]);
+    difference = ticks[8:0] - code[8:0];
+    code_due = !difference[8];
+  endfunction
+
+  // initialisation sweep
+  logic       initialising;
+  logic [6:0] init_address;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      initialising <= 1'b1;
+      init_address <= '0;
+    end else if (initialising) begin
+      init_address <= init_address + 7'd1;
+      if (init_address == 7'd127)
+        initialising <= 1'b0;
+    end
+  end
+
+  assign init_done = !initialising;
+
+  // write queue, merged into the bank in order; field mask per word:
+  // bit 0 even head, bit 1 even rest, bit 2 odd head, bit 3 odd rest
+  logic                queue_valid [QUEUE_DEPTH];
+  logic [6:0]          queue_address [QUEUE_DEPTH];
+  logic [63:0]         queue_data [QUEUE_DEPTH];
+  logic [3:0]          queue_mask [QUEUE_DEPTH];
+  logic [3:0]          queue_count;
+
+  logic                port_a_valid;
+  logic [7:0]          port_a_destination;
+  logic [31:0]         port_a_record;
+  logic [1:0]          port_a_fields;
+  logic                port_b_valid;
+  logic [7:0]          port_b_destination;
+  logic [31:0]         port_b_record;
+  logic                port_c_valid;
+  logic [6:0]          port_c_address;
+  logic [63:0]         port_c_data;
+  logic [3:0]          port_c_mask;
+  logic                port_c_room;
+
+  assign port_c_room = queue_count <= 4'd3;
+
+  function automatic logic [63:0] expand_mask(input logic [3:0] fields);
+    expand_mask = {{22{fields[3]}}, {10{fields[2]}}, {22{fields[1]}}, {10{fields[0]}}};
+  endfunction
+
+  logic drain;
+  assign drain = queue_valid[0] && !initialising
+              && !(bank_read_enable && bank_read_address == queue_address[0]);
+
+  always_comb begin
+    if (initialising) begin
+      bank_write_enable = 1'b1;
+      bank_write_address = init_address;
+      bank_write_data = {2{make_record(10'd0, 2'd3, ST_NONE, 7'd0, 11'd0)}};
+      bank_write_mask = '1;
+    end else begin
+      bank_write_enable = drain;
+      bank_write_address = queue_address[0];
+      bank_write_data = queue_data[0];
+      bank_write_mask = expand_mask(queue_mask[0]);
+    end
+  end
+
+  // enqueue slots after the drain
+  logic [63:0] port_a_data;
+  logic [3:0]  port_a_mask;
+  logic [63:0] port_b_data;
+  logic [3:0]  port_b_mask;
+
+  assign port_a_data = {2{port_a_record}};
+  assign port_a_mask = port_a_destination[0] ? {port_a_fields, 2'b00} : {2'b00, port_a_fields};
+  assign port_b_data = {2{port_b_record}};
+  assign port_b_mask = port_b_destination[0] ? 4'b1100 : 4'b0011;
+
+  always_ff @(posedge clk) begin
+    logic [3:0] base;
+    logic [3:0] position;
+    base = queue_count - {3'd0, drain};
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (drain && k < QUEUE_DEPTH - 1) begin
+        queue_address[k] <= queue_address[k + 1];
+        queue_data[k] <= queue_data[k + 1];
+        queue_mask[k] <= queue_mask[k + 1];
+      end
+    end
+    position = base;
+    if (port_a_valid) begin
+      queue_address[position[2:0]] <= port_a_destination[7:1];
+      queue_data[position[2:0]] <= port_a_data;
+      queue_mask[position[2:0]] <= port_a_mask;
+      position = position + 4'd1;
+    end
+    if (port_b_valid) begin
+      queue_address[position[2:0]] <= port_b_destination[7:1];
+      queue_data[position[2:0]] <= port_b_data;
+      queue_mask[position[2:0]] <= port_b_mask;
+      position = position + 4'd1;
+    end
+    if (port_c_valid) begin
+      queue_address[position[2:0]] <= port_c_address;
+      queue_data[position[2:0]] <= port_c_data;
+      queue_mask[position[2:0]] <= port_c_mask;
+      position = position + 4'd1;
+    end
+    if (!reset_n) begin
+      queue_count <= '0;
+      for (int k = 0; k < QUEUE_DEPTH; k++)
+        queue_valid[k] <= 1'b0;
+    end else begin
+      queue_count <= position;
+      for (int k = 0; k < QUEUE_DEPTH; k++)
+        queue_valid[k] <= 4'(k) < position;
+    end
+  end
+
+  // bank read with the queue merged over it
+  logic        read_was_valid;
+  logic [6:0]  read_was_address;
+  logic [63:0] merged_word;
+
+  always_ff @(posedge clk) begin
+    read_was_address <= bank_read_address;
+    if (!reset_n)
+      read_was_valid <= 1'b0;
+    else
+      read_was_valid <= bank_read_enable;
+  end
+
+  always_comb begin
+    merged_word = bank_read_data;
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (queue_valid[k] && queue_address[k] == read_was_address)
+        merged_word = (merged_word & ~expand_mask(queue_mask[k])) | (queue_data[k] & expand_mask(queue_mask[k]));
+    end
+  end
+
+  // active flags and pending sets
+  logic [255:0]      active;
+  logic [3:0][255:0] pending;
+  logic              pending_set_a;
+  logic [1:0]        pending_set_a_class;
+  logic [7:0]        pending_set_a_destination;
+  logic              pending_set_b;
+  logic [1:0]        pending_set_b_class;
+  logic [7:0]        pending_set_b_destination;
+  logic              pending_set;
+  logic [1:0]        pending_set_class;
+  logic [7:0]        pending_set_destination;
+  logic              pending_clear;
+  logic [1:0]        pending_clear_class;
+  logic [7:0]        pending_clear_destination;
+  logic              active_clear;
+  logic [7:0]        active_clear_destination;
+
+  logic activation;
+  assign activation = arrival_valid && !active[arrival_destination];
+
+  assign port_a_valid = activation;
+  assign port_a_destination = arrival_destination;
+  assign port_a_record = make_record(arrival_slot, 2'd0, ST_NONE, 7'd0, 11'd0);
+  assign port_a_fields = 2'b01;
+
+  assign pending_set_a = activation;
+  assign pending_set_a_class = arrival_class;
+  assign pending_set_a_destination = arrival_destination;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      active <= '0;
+      pending <= '0;
+    end else begin
+      if (activation)
+        active[arrival_destination] <= 1'b1;
+      if (active_clear)
+        active[active_clear_destination] <= 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        for (int d = 0; d < 256; d++) begin
+          if (pending_set && pending_set_class == 2'(c) && pending_set_destination == 8'(d))
+            pending[c][d] <= 1'b1;
+          else if (pending_clear && pending_clear_class == 2'(c) && pending_clear_destination == 8'(d))
+            pending[c][d] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // one set port: an arrival first, other requests through a hold queue of four;
+  // S0 issues nothing while the queue holds a request, so its in-flight inserts always fit
+  localparam int HOLD_DEPTH = 4;
+  logic             hold_valid [HOLD_DEPTH];
+  logic [1:0]       hold_class [HOLD_DEPTH];
+  logic [7:0]       hold_destination [HOLD_DEPTH];
+  logic             hold_busy;
+
+  assign hold_busy = hold_valid[0];
+
+  always_comb begin
+    if (pending_set_a) begin
+      pending_set = 1'b1;
+      pending_set_class = pending_set_a_class;
+      pending_set_destination = pending_set_a_destination;
+    end else if (hold_valid[0]) begin
+      pending_set = 1'b1;
+      pending_set_class = hold_class[0];
+      pending_set_destination = hold_destination[0];
+    end else begin
+      pending_set = pending_set_b;
+      pending_set_class = pending_set_b_class;
+      pending_set_destination = pending_set_b_destination;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic pop;
+    logic push;
+    int   count;
+    pop = !pending_set_a && hold_valid[0];
+    push = pending_set_b && (pending_set_a || hold_valid[0]);
+    count = 0;
+    for (int k = 0; k < HOLD_DEPTH; k++) begin
+      if (hold_valid[k])
+        count++;
+    end
+    if (pop) begin
+      for (int k = 0; k < HOLD_DEPTH - 1; k++) begin
+        hold_class[k] <= hold_class[k + 1];
+        hold_destination[k] <= hold_destination[k + 1];
+      end
+      count--;
+    end
+    if (push && count < HOLD_DEPTH) begin
+      hold_class[count] <= pending_set_b_class;
+      hold_destination[count] <= pending_set_b_destination;
+      count++;
+    end
+    for (int k = 0; k < HOLD_DEPTH; k++) begin
+      if (!reset_n)
+        hold_valid[k] <= 1'b0;
+      else
+        hold_valid[k] <= k < count;
+    end
+  end
+
+  // refill pick: class and group, then the destination inside the group
+  logic [3:0][15:0] group_any;
+  logic [3:0]       class_any;
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      for (int g = 0; g < 16; g++)
+        group_any[c][g] = pending[c][g * 16 +: 16] != '0;
+      class_any[c] = group_any[c] != '0;
+    end
+  end
+
+  assign refill_wanted = class_any;
+
+  // per class two candidates, so that a class can issue a refill every cycle
+  logic [3:0]       candidate_valid;
+  logic [3:0][7:0]  candidate_destination;
+  logic [3:0]       candidate_second;
+  logic [3:0][7:0]  candidate_later;
+  logic [3:0]       candidate_issue;
+  logic             pick_valid;
+  logic [1:0]       pick_class;
+  logic [3:0]       pick_group;
+  logic [3:0]       class_mask;
+  logic [3:0][15:0] group_mask;
+
+  logic [3:0] class_open;
+  logic [3:0] class_open_high;
+  logic [3:0] class_first;
+  logic [1:0] class_choice;
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic [1:0] held;
+      held = {1'b0, candidate_valid[c]} + {1'b0, candidate_second[c]}
+           + {1'b0, pick_valid && pick_class == 2'(c)} - {1'b0, candidate_issue[c]};
+      class_open[c] = class_any[c] && held < 2'd2;
+    end
+    class_open_high = class_open & class_mask;
+    if (class_open_high != '0)
+      class_first = class_open_high & (~class_open_high + 4'd1);
+    else
+      class_first = class_open & (~class_open + 4'd1);
+    class_choice = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (class_first[c])
+        class_choice = class_choice | 2'(c);
+    end
+  end
+
+  logic [15:0] groups;
+  logic [15:0] groups_high;
+  logic [15:0] group_first;
+  logic [3:0]  group_choice;
+  always_comb begin
+    groups = group_any[class_choice];
+    groups_high = groups & group_mask[class_choice];
+    if (groups_high != '0)
+      group_first = groups_high & (~groups_high + 16'd1);
+    else
+      group_first = groups & (~groups + 16'd1);
+    group_choice = '0;
+    for (int g = 0; g < 16; g++) begin
+      if (group_first[g])
+        group_choice = group_choice | 4'(g);
+    end
+  end
+
+  logic [15:0] member_bits;
+  logic [15:0] member_first;
+  logic [3:0]  member_choice;
+  always_comb begin
+    member_bits = pending[pick_class][pick_group * 16 +: 16];
+    member_first = member_bits & (~member_bits + 16'd1);
+    member_choice = '0;
+    for (int k = 0; k < 16; k++) begin
+      if (member_first[k])
+        member_choice = member_choice | 4'(k);
+    end
+  end
+
+  assign pending_clear = pick_valid && member_bits != '0;
+  assign pending_clear_class = pick_class;
+  assign pending_clear_destination = {pick_group, member_choice};
+
+  always_ff @(posedge clk) begin
+    pick_class <= class_choice;
+    pick_group <= group_choice;
+    if (!reset_n) begin
+      pick_valid <= 1'b0;
+      class_mask <= '0;
+      group_mask <= '0;
+      candidate_valid <= '0;
+      candidate_second <= '0;
+    end else begin
+      pick_valid <= class_open != '0 && !initialising;
+      if (class_open != '0) begin
+        class_mask <= ~((class_first << 1) - 4'd1);
+        group_mask[class_choice] <= ~((group_first << 1) - 16'd1);
+      end
+      for (int c = 0; c < 4; c++) begin
+        logic arrive;
+        arrive = pending_clear && pick_class == 2'(c);
+        if (candidate_issue[c]) begin
+          candidate_valid[c] <= candidate_second[c] || arrive;
+          candidate_second[c] <= candidate_second[c] && arrive;
+        end else if (candidate_valid[c]) begin
+          candidate_second[c] <= candidate_second[c] || arrive;
+        end else begin
+          candidate_valid[c] <= arrive;
+        end
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      logic arrive;
+      arrive = pending_clear && pick_class == 2'(c);
+      if (candidate_issue[c]) begin
+        candidate_destination[c] <= candidate_second[c] ? candidate_later[c] : {pick_group, member_choice};
+        candidate_later[c] <= {pick_group, member_choice};
+      end else if (!candidate_valid[c]) begin
+        candidate_destination[c] <= {pick_group, member_choice};
+      end else if (!candidate_second[c]) begin
+        candidate_later[c] <= {pick_group, member_choice};
+      end
+    end
+  end
+
+  // sweep of granted records: a due start becomes started and is reinserted
+  logic [6:0]  sweep_address;
+  logic [4:0]  sweep_idle;
+  logic        sweep_read;
+  logic        sweep_forced;
+  logic        sweep_result;
+  logic [6:0]  sweep_result_address;
+
+  // parked granted records: the sweep is only forced onto the read port while there are any
+  logic [8:0]  granted_parked;
+  logic        granted_written_b;
+  logic        granted_written_c;
+
+  assign sweep_forced = sweep_idle == 5'd31 && granted_parked != '0;
+
+  logic        reinsert_valid [2];
+  logic [7:0]  reinsert_destination [2];
+  logic [31:0] reinsert_record [2];
+  logic        reinsert_pop;
+
+  logic        half_due [2];
+  logic [31:0] half_record [2];
+  logic [1:0]  due_count;
+  logic [1:0]  reinsert_room;
+  logic        sweep_write;
+  logic        sweep_advance;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_record[h] = merged_word[h * 32 +: 32];
+      half_due[h] = sweep_result && half_record[h][13:12] == ST_GRANTED && code_due(now, half_record[h][31:21]);
+    end
+    due_count = {1'b0, half_due[0]} + {1'b0, half_due[1]};
+    reinsert_room = 2'd2 - ({1'b0, reinsert_valid[0]} + {1'b0, reinsert_valid[1]});
+  end
+
+  // service choice, which may need port C
+  logic       leave_uses_port_c;
+
+  assign sweep_write = sweep_result && due_count != 2'd0 && !leave_uses_port_c && port_c_room
+                    && reinsert_room >= due_count && !reinsert_pop;
+  assign sweep_advance = sweep_result && (due_count == 2'd0 || sweep_write);
+
+  // insertion pipeline
+  logic              s0_valid;
+  logic [1:0]        s0_type;
+  logic [7:0]        s0_destination;
+  logic [1:0]        s0_class;
+  logic [ENTRY_W-1:0] s0_entry;
+  logic [31:0]       s0_record;
+  logic              s0_dirty;
+  logic              s0_reads_bank;
+
+  logic              s_valid [1:4];
+  logic [1:0]        s_type [1:4];
+  logic [7:0]        s_destination [1:4];
+  logic [1:0]        s_class [1:4];
+  logic [ENTRY_W-1:0] s_entry [1:4];
+  logic [31:0]       s_record [1:4];
+  logic              s_dirty [1:4];
+  logic [1:0]        s_chunk [1:4];
+  logic              s_within_two [1:4];
+  logic              s_within_five [1:4];
+  logic [11:0]       s_start [1:4];
+  logic              s_far [1:4];
+  logic              s_distant [1:4];
+  logic [10:0]       s_code [1:4];
+  logic              s_match [2:4];
+  logic              s_has_slot [3:4];
+  logic [4:0]        s_spec_slot [3:4];
+  logic              s_early [3:4];
+  logic [63:0]       s4_word;
+  logic              s4_takes_free;
+  logic [1:0]        s4_window;
+
+  // grant start
+  logic [31:0] wait_clamped;
+  logic [31:0] start_time;
+  logic [1:0]  start_scale;
+  logic [4:0]  start_shift;
+  logic [31:0] start_round;
+  logic [31:0] start_ticks;
+
+  always_comb begin
+    wait_clamped = (grant_wait > 32'd8355839) ? 32'd8355839 : grant_wait;
+    start_time = now + wait_clamped;
+    if (wait_clamped < 32'd8160)
+      start_scale = 2'd0;
+    else if (wait_clamped < 32'd65280)
+      start_scale = 2'd1;
+    else if (wait_clamped < 32'd522240)
+      start_scale = 2'd2;
+    else
+      start_scale = 2'd3;
+    start_shift = code_shift(start_scale);
+    start_round = (32'd1 << start_shift) - 32'd1;
+    start_ticks = (start_time + start_round) >> start_shift;
+  end
+
+  assign grant_start = start_time[11:0];
+  assign grant_started = wait_clamped <= 32'd2;
+  assign grant_far = wait_clamped >= 32'd256;
+  assign grant_distant = wait_clamped >= 32'd2048;
+  assign grant_code = {start_scale, start_ticks[8:0]};
+
+  // in-flight destinations are not taken twice
+  logic grant_in_flight;
+  always_comb begin
+    grant_in_flight = 1'b0;
+    for (int k = 1; k <= 4; k++) begin
+      if (s_valid[k] && s_destination[k] == grant_destination)
+        grant_in_flight = 1'b1;
+    end
+  end
+
+  // service arbitration
+  logic [3:0] leave_request;
+  logic [3:0] leave_mask;
+  logic [3:0] leave_first;
+  logic [1:0] leave_window;
+  logic       leave_valid;
+  logic       s4_grant;
+  logic       handoff_take;
+
+  assign s4_grant = s_valid[4] && s_type[4] == T_GRANT && s_match[4] && !s_distant[4];
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      case (service_kind[w])
+        S_DONE:  leave_request[w] = service_valid[w] && !grant_valid && port_c_room && !hold_busy;
+        S_NEW:   leave_request[w] = 1'b0;
+        S_EVICT: leave_request[w] = service_valid[w] && !s4_grant && port_c_room && !s_valid[4] && !hold_busy;
+        default: leave_request[w] = service_valid[w] && !s4_grant && port_c_room;
+      endcase
+    end
+    if ((leave_request & leave_mask) != '0)
+      leave_first = (leave_request & leave_mask) & (~(leave_request & leave_mask) + 4'd1);
+    else
+      leave_first = leave_request & (~leave_request + 4'd1);
+    leave_window = '0;
+    for (int w = 0; w < 4; w++) begin
+      if (leave_first[w])
+        leave_window = leave_window | 2'(w);
+    end
+    leave_valid = leave_request != '0;
+  end
+
+  assign service_accept = leave_first;
+
+  logic [2:0]  leave_kind;
+  logic [7:0]  leave_destination;
+  logic [9:0]  leave_slot;
+  logic [9:0]  leave_link;
+  logic [11:0] leave_size;
+  logic [11:0] leave_index;
+  logic [27:0] leave_handle;
+  logic [6:0]  leave_left;
+  logic [1:0]  leave_chunk;
+  logic [11:0] leave_start;
+  logic [11:0] leave_lead;
+  logic        leave_dirty;
+  logic [3:0]  leave_phase;
+
+  assign leave_kind = service_kind[leave_window];
+  assign leave_destination = service_destination[leave_window];
+  assign leave_slot = service_slot[leave_window];
+  assign leave_link = service_link[leave_window];
+  assign leave_size = service_size[leave_window];
+  assign leave_index = service_index[leave_window];
+  assign leave_handle = service_handle[leave_window];
+  assign leave_left = service_left[leave_window];
+  assign leave_chunk = service_chunk[leave_window];
+  assign leave_start = service_start[leave_window];
+  assign leave_lead = service_lead[leave_window];
+  assign leave_dirty = service_dirty[leave_window];
+  assign leave_phase = service_phase[leave_window];
+
+  // message done: release, then the next message or an inactive queue
+  logic leave_done;
+  assign leave_done = leave_valid && leave_kind == S_DONE;
+  assign written_query_slot = leave_link;
+  assign release_valid = leave_done;
+  assign release_slot = leave_slot;
+  assign service_continue = written_query_hit;
+  assign handoff_take = leave_done && written_query_hit;
+  assign active_clear = leave_done && !written_query_hit;
+  assign active_clear_destination = leave_destination;
+
+  // record and progress written by a leaving entry
+  logic [31:0] leave_record;
+  logic        leave_parks;
+  always_comb begin
+    case (leave_kind)
+      S_PARK:  leave_record = make_record(leave_slot, leave_chunk, ST_WAIT, leave_left, 11'd0);
+      S_FAR:   leave_record = make_record(leave_slot, leave_chunk, ST_GRANTED, leave_left, leave_start[10:0]);
+      S_EVICT: begin
+        if (leave_phase == P_NEW)
+          leave_record = make_record(leave_slot, leave_chunk, ST_NONE, 7'd0, 11'd0);
+        else
+          leave_record = make_record(leave_slot, leave_chunk, ST_GRANTED, leave_left, near_code(now, leave_lead));
+      end
+      default: leave_record = make_record(leave_link, leave_chunk, ST_NONE, 7'd0, 11'd0);
+    endcase
+    leave_parks = leave_valid && leave_kind != S_DONE;
+    leave_uses_port_c = leave_parks || (active_clear && leave_dirty);
+  end
+
+  logic [63:0] leave_word;
+  assign leave_word = {leave_handle, leave_index, leave_size, leave_window, leave_link};
+
+  // victim of a grant insert
+  logic        victim_valid;
+  logic [3:0]  victim_phase;
+  logic [7:0]  victim_destination;
+  logic [31:0] victim_record;
+  logic        victim_pending;
+  logic [63:0] victim_word;
+
+  always_comb begin
+    victim_valid = evict_valid[s4_window] && s4_grant;
+    victim_phase = window_phase[s4_window];
+    victim_destination = window_destination[s4_window];
+    victim_pending = 1'b0;
+    case (victim_phase)
+      P_WAIT:  victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_WAIT, window_left[s4_window], 11'd0);
+      P_NEW: begin
+        victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_NONE, 7'd0, 11'd0);
+        victim_pending = 1'b1;
+      end
+      default: victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_GRANTED,
+                                           window_left[s4_window], near_code(now, window_lead[s4_window]));
+    endcase
+    victim_word = {window_handle[s4_window], window_index[s4_window], window_size[s4_window], s4_window, window_link[s4_window]};
+  end
+
+  // descriptor progress write
+  always_comb begin
+    if (victim_valid) begin
+      park_valid = 1'b1;
+      park_slot = window_slot[s4_window];
+      park_word = victim_word;
+    end else begin
+      park_valid = leave_parks;
+      park_slot = leave_slot;
+      park_word = leave_word;
+    end
+  end
+
+  // S0: grant, then handoff, then reinsert, then refill
+  logic [3:0] refill_ready;
+  logic [3:0] refill_mask;
+  logic [3:0] refill_first;
+  logic [1:0] refill_class;
+  logic       refill_issue;
+  logic       sweep_reinsert;
+  logic       queue_calm;
+
+  assign queue_calm = queue_count <= 4'd4 && !hold_busy;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++)
+      refill_ready[c] = candidate_valid[c] && reserve_ready[c]
+                     && !(s4_takes_free && s4_window == 2'(c) && !reserve_spare[c]);
+    if ((refill_ready & refill_mask) != '0)
+      refill_first = (refill_ready & refill_mask) & (~(refill_ready & refill_mask) + 4'd1);
+    else
+      refill_first = refill_ready & (~refill_ready + 4'd1);
+    refill_class = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (refill_first[c])
+        refill_class = refill_class | 2'(c);
+    end
+  end
+
+  assign sweep_reinsert = reinsert_valid[0] && queue_calm;
+  assign refill_issue = !grant_valid && !handoff_take && !sweep_reinsert && refill_ready != '0
+                     && !sweep_forced && queue_calm && !initialising;
+  assign reinsert_pop = !grant_valid && !handoff_take && sweep_reinsert;
+  assign candidate_issue = refill_issue ? refill_first : 4'd0;
+  assign reserve_valid = candidate_issue;
+  assign reserve_destination = candidate_destination[refill_class];
+
+  always_comb begin
+    s0_valid = 1'b0;
+    s0_type = T_REFILL;
+    s0_destination = candidate_destination[refill_class];
+    s0_class = refill_class;
+    s0_entry = reserve_entry[refill_class];
+    s0_record = '0;
+    s0_dirty = 1'b0;
+    s0_reads_bank = 1'b0;
+    if (grant_valid) begin
+      s0_valid = !grant_resident && !grant_in_flight;
+      s0_type = T_GRANT;
+      s0_destination = grant_destination;
+      s0_reads_bank = 1'b1;
+    end else if (handoff_take) begin
+      s0_valid = 1'b1;
+      s0_type = T_HANDOFF;
+      s0_destination = leave_destination;
+      s0_class = leave_window;
+      s0_entry = service_entry[leave_window];
+      s0_record = make_record(leave_link, leave_chunk, ST_NONE, 7'd0, 11'd0);
+      s0_dirty = leave_dirty;
+    end else if (reinsert_pop) begin
+      s0_valid = 1'b1;
+      s0_type = T_SWEEP;
+      s0_destination = reinsert_destination[0];
+      s0_record = reinsert_record[0];
+    end else if (refill_issue) begin
+      s0_valid = 1'b1;
+      s0_reads_bank = 1'b1;
+    end
+  end
+
+  // the bank read port: insert reads, else the sweep
+  always_comb begin
+    sweep_read = !initialising && !s0_reads_bank;
+    bank_read_enable = s0_reads_bank || sweep_read;
+    bank_read_address = s0_reads_bank ? s0_destination[7:1] : sweep_address;
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_read)
+      sweep_result_address <= sweep_address;
+    if (!reset_n) begin
+      sweep_address <= '0;
+      sweep_idle <= '0;
+      granted_parked <= '0;
+      sweep_result <= 1'b0;
+    end else begin
+      sweep_result <= sweep_read;
+      if (sweep_advance)
+        sweep_address <= sweep_address + 7'd1;
+      granted_parked <= granted_parked + {8'd0, granted_written_b} + {8'd0, granted_written_c}
+                      - (sweep_write ? {7'd0, due_count} : 9'd0);
+      if (sweep_read)
+        sweep_idle <= '0;
+      else if (!sweep_forced)
+        sweep_idle <= sweep_idle + 5'd1;
+    end
+  end
+
+  // S1 reads the merged record and issues the descriptor read
+  logic [31:0] s1_record;
+  logic        s1_match;
+
+  always_comb begin
+    s1_record = s_record[1];
+    if (s_type[1] == T_GRANT || s_type[1] == T_REFILL)
+      s1_record = s_destination[1][0] ? merged_word[63:32] : merged_word[31:0];
+    s1_match = s1_record[13:12] == ST_WAIT && s1_record[11:10] == s_chunk[1];
+  end
+
+  assign read_valid = s_valid[1];
+  assign read_slot = s1_record[9:0];
+
+  // S2 looks up the speculation slot
+  assign query_destination = s_destination[2];
+  assign early_go_valid = s_valid[2] && s_type[2] == T_GRANT && s_match[2] && !s_distant[2]
+                       && query_hit && s_within_two[2];
+  assign early_go_slot = query_slot;
+
+  always_ff @(posedge clk) begin
+    s_type[1] <= s0_type;
+    s_destination[1] <= s0_destination;
+    s_class[1] <= s0_class;
+    s_entry[1] <= s0_entry;
+    s_record[1] <= s0_record;
+    s_dirty[1] <= s0_dirty;
+    s_chunk[1] <= grant_chunk;
+    s_within_two[1] <= wait_clamped <= 32'd2;
+    s_within_five[1] <= wait_clamped <= 32'd5;
+    s_start[1] <= grant_start;
+    s_far[1] <= grant_far;
+    s_distant[1] <= grant_distant;
+    s_code[1] <= grant_code;
+    for (int k = 2; k <= 4; k++) begin
+      s_type[k] <= s_type[k - 1];
+      s_destination[k] <= s_destination[k - 1];
+      s_class[k] <= s_class[k - 1];
+      s_entry[k] <= s_entry[k - 1];
+      s_dirty[k] <= s_dirty[k - 1];
+      s_chunk[k] <= s_chunk[k - 1];
+      s_within_two[k] <= s_within_two[k - 1];
+      s_within_five[k] <= s_within_five[k - 1];
+      s_start[k] <= s_start[k - 1];
+      s_far[k] <= s_far[k - 1];
+      s_distant[k] <= s_distant[k - 1];
+      s_code[k] <= s_code[k - 1];
+    end
+    s_record[2] <= s1_record;
+    s_record[3] <= s_record[2];
+    s_record[4] <= s_record[3];
+    s_match[2] <= s1_match;
+    s_match[3] <= s_match[2];
+    s_match[4] <= s_match[3];
+    s_has_slot[3] <= query_hit && !(done_valid && done_slot == query_slot);
+    s_spec_slot[3] <= query_slot;
+    s_early[3] <= early_go_valid;
+    s_has_slot[4] <= s_has_slot[3] && !(done_valid && done_slot == s_spec_slot[3]);
+    s_spec_slot[4] <= s_spec_slot[3];
+    s_early[4] <= s_early[3];
+    s4_word <= read_word;
+    if (!reset_n) begin
+      for (int k = 1; k <= 4; k++)
+        s_valid[k] <= 1'b0;
+    end else begin
+      s_valid[1] <= s0_valid;
+      s_valid[2] <= s_valid[1] && !(s_type[1] == T_GRANT && !s1_match);
+      s_valid[3] <= s_valid[2];
+      s_valid[4] <= s_valid[3];
+    end
+  end
+
+  // S4: decide and write
+  logic [9:0]  s4_link;
+  logic [1:0]  s4_desc_class;
+  logic [11:0] s4_size;
+  logic [11:0] s4_progress;
+  logic [27:0] s4_handle;
+  logic [31:0] s4_record;
+  logic [1:0]  s4_state;
+  logic        s4_has_slot;
+  logic        s4_tail;
+  logic        s4_new_message;
+  logic        s4_in_place;
+  logic        s4_lands;
+
+  assign s4_link = s4_word[9:0];
+  assign s4_desc_class = s4_word[11:10];
+  assign s4_size = s4_word[23:12];
+  assign s4_progress = s4_word[35:24];
+  assign s4_handle = s4_word[63:36];
+  assign s4_record = s_record[4];
+  assign s4_state = s4_record[13:12];
+  assign s4_has_slot = s_has_slot[4] && !(done_valid && done_slot == s_spec_slot[4]);
+  assign s4_tail = s4_record[20:14] == 7'd0 && s4_progress == s4_size + 12'd1;
+
+  always_comb begin
+    case (s_type[4])
+      T_REFILL: s4_window = s_class[4];
+      T_HANDOFF: s4_window = s4_desc_class;
+      default: s4_window = s4_desc_class;
+    endcase
+  end
+
+  assign s4_in_place = s_type[4] == T_REFILL || (s_type[4] == T_HANDOFF && s4_desc_class == s_class[4]);
+
+  // the insert at S4 may take the highest free entry, a reservation takes the lowest
+  assign s4_takes_free = s_valid[4] && !s4_in_place;
+  assign s4_lands = s4_in_place || (s_type[4] != T_GRANT && reserve_ready[s4_window]);
+  assign s4_new_message = s4_state == ST_NONE;
+
+  assign decide_valid = s_valid[4] && s_type[4] != T_GRANT && s4_new_message && s4_lands;
+  assign decide_destination = s_destination[4];
+  assign decide_class = s4_window;
+  assign decide_index = s4_progress;
+  assign decide_size = s4_size;
+  assign decide_chunk = s4_record[11:10];
+
+  always_comb begin
+    insert_destination = s_destination[4];
+    insert_slot = s4_record[9:0];
+    insert_link = s4_link;
+    insert_size = s4_size;
+    insert_index = s4_progress;
+    insert_handle = s4_handle;
+    insert_left = s4_record[20:14];
+    insert_chunk = s4_record[11:10];
+    insert_start = s_start[4];
+    insert_started = 1'b1;
+    insert_far = s_far[4];
+    insert_has_slot = s4_has_slot;
+    insert_spec_slot = s_spec_slot[4];
+    insert_tail = s4_tail;
+    insert_dirty = 1'b1;
+    if (s_type[4] == T_GRANT)
+      insert_started = s_within_five[4];
+    if (s4_has_slot)
+      insert_phase = s_early[4] ? P_REPLAY : P_GRANT;
+    else if (!insert_started)
+      insert_phase = P_GRANT;
+    else if (s4_record[20:14] != 7'd0)
+      insert_phase = P_SEND;
+    else if (s4_tail)
+      insert_phase = P_DONE;
+    else
+      insert_phase = P_NEW;
+    if (s_type[4] != T_GRANT && s4_new_message) begin
+      insert_has_slot = 1'b0;
+      insert_tail = 1'b0;
+      insert_dirty = s_dirty[4];
+      case (decide_result)
+        R_PLAIN: insert_phase = P_PLAIN;
+        R_SPEC: begin
+          insert_phase = P_SPEC;
+          insert_left = decide_left;
+          insert_chunk = s4_record[11:10] + 2'd1;
+          insert_has_slot = decide_has_slot;
+          insert_spec_slot = decide_spec_slot;
+          insert_dirty = 1'b1;
+        end
+        R_WAIT: begin
+          insert_phase = P_WAIT;
+          insert_left = decide_left;
+          insert_chunk = s4_record[11:10] + 2'd1;
+          insert_dirty = 1'b1;
+        end
+        default: insert_phase = P_NEW;
+      endcase
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      insert_valid[w] = 1'b0;
+      insert_victim[w] = 1'b0;
+      insert_free_only[w] = 1'b0;
+      insert_release[w] = 1'b0;
+      insert_entry[w] = s_entry[4];
+      if (s_valid[4]) begin
+        if (s4_window == 2'(w)) begin
+          if (s_type[4] == T_GRANT) begin
+            insert_valid[w] = s_match[4] && !s_distant[4];
+            insert_victim[w] = 1'b1;
+          end else if (s4_in_place) begin
+            insert_valid[w] = 1'b1;
+          end else begin
+            insert_valid[w] = 1'b1;
+            insert_victim[w] = 1'b1;
+            insert_free_only[w] = 1'b1;
+          end
+        end else if (s_type[4] == T_HANDOFF && s_class[4] == 2'(w)) begin
+          insert_valid[w] = 1'b1;
+          insert_release[w] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // S4 record write: the victim, or an insert that found no room
+  logic s4_fallback;
+  assign s4_fallback = s_valid[4] && !insert_done[s4_window]
+                    && (s_type[4] != T_GRANT || s_match[4]);
+
+  always_comb begin
+    port_b_valid = 1'b0;
+    port_b_destination = s_destination[4];
+    port_b_record = s4_record;
+    pending_set_b = 1'b0;
+    pending_set_b_class = s4_window;
+    pending_set_b_destination = s_destination[4];
+    if (victim_valid) begin
+      port_b_valid = 1'b1;
+      port_b_destination = victim_destination;
+      port_b_record = victim_record;
+      pending_set_b = victim_pending;
+      pending_set_b_destination = victim_destination;
+    end else if (s4_fallback) begin
+      case (s_type[4])
+        T_GRANT: begin
+          port_b_valid = 1'b1;
+          if (s_distant[4] || !s_within_five[4]) begin
+            port_b_record = make_record(s4_record[9:0], s4_record[11:10], ST_GRANTED, s4_record[20:14], s_code[4]);
+          end else begin
+            port_b_record = make_record(s4_record[9:0], s4_record[11:10], ST_STARTED, s4_record[20:14], 11'd0);
+            pending_set_b = 1'b1;
+          end
+        end
+        T_HANDOFF: begin
+          port_b_valid = 1'b1;
+          pending_set_b = 1'b1;
+        end
+        default: pending_set_b = 1'b1;
+      endcase
+    end else if (leave_valid && leave_kind == S_EVICT && leave_phase == P_NEW) begin
+      pending_set_b = 1'b1;
+      pending_set_b_class = leave_window;
+      pending_set_b_destination = leave_destination;
+    end
+  end
+
+  // port C: a leaving entry, else the sweep
+  always_comb begin
+    port_c_valid = 1'b0;
+    port_c_address = leave_destination[7:1];
+    port_c_data = {2{leave_record}};
+    port_c_mask = leave_destination[0] ? 4'b1100 : 4'b0011;
+    if (leave_uses_port_c) begin
+      port_c_valid = 1'b1;
+    end else if (sweep_write) begin
+      port_c_valid = 1'b1;
+      port_c_address = sweep_result_address;
+      port_c_data = {make_record(half_record[1][9:0], half_record[1][11:10], ST_STARTED, half_record[1][20:14], half_record[1][31:21]),
+                     make_record(half_record[0][9:0], half_record[0][11:10], ST_STARTED, half_record[0][20:14], half_record[0][31:21])};
+      port_c_mask = {half_due[1], 1'b0, half_due[0], 1'b0};
+    end
+  end
+
+  assign granted_written_b = port_b_valid && port_b_record[13:12] == ST_GRANTED;
+  assign granted_written_c = leave_uses_port_c && leave_record[13:12] == ST_GRANTED;
+
+  // reinsert queue
+  always_ff @(posedge clk) begin
+    logic        keep [2];
+    logic        fill_valid [3];
+    logic [7:0]  fill_destination [3];
+    logic [31:0] fill_record [3];
+    int          count;
+    keep[0] = reinsert_valid[0] && !reinsert_pop;
+    keep[1] = reinsert_valid[1];
+    count = 0;
+    for (int k = 0; k < 3; k++) begin
+      fill_valid[k] = 1'b0;
+      fill_destination[k] = '0;
+      fill_record[k] = '0;
+    end
+    if (keep[0]) begin
+      fill_valid[count] = 1'b1;
+      fill_destination[count] = reinsert_destination[0];
+      fill_record[count] = reinsert_record[0];
+      count++;
+    end
+    if (keep[1]) begin
+      fill_valid[count] = 1'b1;
+      fill_destination[count] = reinsert_destination[1];
+      fill_record[count] = reinsert_record[1];
+      count++;
+    end
+    for (int h = 0; h < 2; h++) begin
+      if (sweep_write && half_due[h] && count < 3) begin
+        fill_valid[count] = 1'b1;
+        fill_destination[count] = {sweep_result_address, h[0]};
+        fill_record[count] = make_record(half_record[h][9:0], half_record[h][11:10], ST_STARTED, half_record[h][20:14], half_record[h][31:21]);
+        count++;
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      reinsert_destination[k] <= fill_destination[k];
+      reinsert_record[k] <= fill_record[k];
+    end
+    if (!reset_n) begin
+      reinsert_valid[0] <= 1'b0;
+      reinsert_valid[1] <= 1'b0;
+    end else begin
+      reinsert_valid[0] <= fill_valid[0];
+      reinsert_valid[1] <= fill_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      leave_mask <= '0;
+      refill_mask <= '0;
+    end else begin
+      if (leave_valid)
+        leave_mask <= ~((leave_first << 1) - 4'd1);
+      if (refill_issue)
+        refill_mask <= ~((refill_first << 1) - 4'd1);
+    end
+  end
+
+  // checks
+  logic check_hold_full;
+  logic check_grant_insert;
+  logic check_grant_placed;
+  assign check_hold_full = hold_valid[HOLD_DEPTH - 1];
+  assign check_grant_insert = s_valid[4] && s_type[4] == T_GRANT;
+  assign check_grant_placed = insert_done[s4_window] || port_b_valid;
+
+  // the regfile is never read and written at one word in a cycle
+  assert property (@(posedge clk) disable iff (!reset_n)
+    !(bank_read_enable && bank_write_enable && bank_read_address == bank_write_address));
+
+  // the write queue and the pending hold queue never overflow
+  assert property (@(posedge clk) disable iff (!reset_n)
+    queue_count + 4'(port_a_valid) + 4'(port_b_valid) + 4'(port_c_valid) <= 4'(QUEUE_DEPTH) + 4'(drain));
+  assert property (@(posedge clk) disable iff (!reset_n)
+    !(pending_set_b && !pending_set && check_hold_full));
+
+  // a matched grant for a parked queue is placed at S4, four cycles after its read: the entry
+  // is selectable in the fifth cycle after the grant, or the record is parked with its start
+  assert property (@(posedge clk) disable iff (!reset_n)
+    !check_grant_insert || check_grant_placed);
+
+endmodule

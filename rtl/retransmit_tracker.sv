@@ -1,0 +1,375 @@
+module retransmit_tracker
+  import karaj_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic [15:0]      ttw,
+
+  // acks and nacks
+  input  logic             response_valid,
+  input  logic             response_nack,
+  input  logic [7:0]       response_node,
+  input  logic [11:0]      response_tag,
+  output logic             stop_valid,
+  output logic [7:0]       stop_destination,
+
+  // slot allocation
+  output logic             free_valid,
+  output logic [4:0]       free_slot,
+  input  logic             alloc_valid,
+  input  logic [7:0]       alloc_destination,
+
+  // slot held by a destination
+  input  logic [7:0]       query_destination,
+  output logic             query_hit,
+  output logic [4:0]       query_slot,
+
+  // generation and time-to-wait of a speculating slot
+  input  logic [4:0]       info_slot,
+  output logic [2:0]       info_generation,
+  output logic [15:0]      info_ttw,
+
+  // replay requests
+  input  logic [4:0]       go_valid,
+  input  logic [4:0][4:0]  go_slot,
+
+  // speculative decisions as they are issued
+  input  logic             issue_valid,
+  input  logic [4:0]       issue_slot,
+  input  logic [3:0]       issue_offset,
+  input  logic [27:0]      issue_handle,
+  input  logic [11:0]      issue_index,
+  input  logic             issue_last,
+  input  logic [1:0]       issue_class,
+
+  // replay candidate
+  output logic             replay_valid,
+  output logic [7:0]       replay_destination,
+  output logic [1:0]       replay_class,
+  output logic [27:0]      replay_handle,
+  output logic [11:0]      replay_index,
+  output logic             replay_last,
+  output logic [11:0]      replay_tag,
+  input  logic             replay_take,
+  output logic             done_valid,
+  output logic [4:0]       done_slot,
+
+  // rt0 and rt1
+  output logic [1:0]       bank_enable,
+  output logic [1:0]       bank_write,
+  output logic [1:0][7:0]  bank_address,
+  output logic [1:0][63:0] bank_write_data,
+  input  logic [1:0][63:0] bank_read_data
+);
+
+  localparam int N = SPEC_SLOTS;
+
+  logic [N-1:0]  busy;
+  logic [2:0]    generation [N];
+  logic [7:0]    owner [N];
+  logic [4:0]    issued [N];
+  logic [15:0]   acked [N];
+  logic [N-1:0]  go;
+  logic [N-1:0]  replaying;
+  logic [N-1:0]  epoch;
+
+  // time-to-wait of the chunks holding slots: two values, one bit a slot; a slot keeps the
+  // value of the epoch it was allocated in unless the value changes twice while it is held
+  logic [15:0] ttw_value [2];
+  logic        ttw_current;
+  logic        other_in_use;
+  logic        ttw_changed;
+
+  always_comb begin
+    other_in_use = 1'b0;
+    for (int s = 0; s < N; s++) begin
+      if (busy[s] && epoch[s] != ttw_current)
+        other_in_use = 1'b1;
+    end
+  end
+
+  assign ttw_changed = ttw != ttw_value[ttw_current];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ttw_current <= 1'b0;
+      ttw_value[0] <= ttw;
+      ttw_value[1] <= ttw;
+    end else if (ttw_changed) begin
+      if (other_in_use) begin
+        ttw_value[ttw_current] <= ttw;
+      end else begin
+        ttw_current <= !ttw_current;
+        ttw_value[!ttw_current] <= ttw;
+      end
+    end
+  end
+
+  logic alloc_epoch;
+  assign alloc_epoch = (ttw_changed && !other_in_use) ? !ttw_current : ttw_current;
+
+  // tag fields
+  logic [4:0] tag_slot;
+  logic [3:0] tag_offset;
+  logic [2:0] tag_generation;
+  logic       tag_match;
+
+  assign tag_slot = response_tag[11:7];
+  assign tag_offset = response_tag[6:3];
+  assign tag_generation = response_tag[2:0];
+  assign tag_match = response_valid && busy[tag_slot] && !replaying[tag_slot]
+                  && owner[tag_slot] == response_node && generation[tag_slot] == tag_generation;
+
+  always_ff @(posedge clk) begin
+    stop_destination <= response_node;
+    if (!reset_n)
+      stop_valid <= 1'b0;
+    else
+      stop_valid <= tag_match && response_nack;
+  end
+
+  // lowest free slot
+  always_comb begin
+    free_valid = 1'b0;
+    free_slot = '0;
+    for (int s = N - 1; s >= 0; s--) begin
+      if (!busy[s]) begin
+        free_valid = 1'b1;
+        free_slot = 5'(s);
+      end
+    end
+  end
+
+  always_comb begin
+    query_hit = 1'b0;
+    query_slot = '0;
+    for (int s = 0; s < N; s++) begin
+      if (busy[s] && owner[s] == query_destination) begin
+        query_hit = 1'b1;
+        query_slot = query_slot | 5'(s);
+      end
+    end
+  end
+
+  assign info_generation = generation[info_slot];
+  assign info_ttw = ttw_value[epoch[info_slot]];
+
+  // decision write, one cycle after the issue
+  logic        write_pending;
+  logic [4:0]  write_slot;
+  logic [3:0]  write_offset;
+  logic [42:0] write_word;
+
+  always_ff @(posedge clk) begin
+    write_slot <= issue_slot;
+    write_offset <= issue_offset;
+    write_word <= {issue_class, issue_last, issue_index, issue_handle};
+    if (!reset_n)
+      write_pending <= 1'b0;
+    else
+      write_pending <= issue_valid;
+  end
+
+  // replay engine, one slot at a time; a slot starts once its last decision is written
+  logic        engine_active;
+  logic [4:0]  engine_slot;
+  logic [15:0] engine_left;
+  logic [7:0]  engine_owner;
+  logic [2:0]  engine_generation;
+  logic        read_pending;
+  logic [3:0]  read_offset;
+  logic [N-1:0] startable;
+  logic [4:0]  start_slot;
+  logic        start_any;
+
+  always_comb begin
+    for (int s = 0; s < N; s++)
+      startable[s] = busy[s] && go[s] && !(write_pending && write_slot == 5'(s));
+    start_any = startable != '0;
+    start_slot = '0;
+    for (int s = N - 1; s >= 0; s--) begin
+      if (startable[s])
+        start_slot = 5'(s);
+    end
+  end
+
+  // unacknowledged offsets below the issued count
+  logic [15:0] issued_mask;
+  logic [15:0] start_left;
+  always_comb begin
+    for (int k = 0; k < 16; k++)
+      issued_mask[k] = 5'(k) < issued[start_slot];
+    start_left = issued_mask & ~acked[start_slot];
+  end
+
+  logic [3:0]  next_offset;
+  logic [15:0] next_bit;
+  assign next_bit = engine_left & (~engine_left + 16'd1);
+  always_comb begin
+    next_offset = '0;
+    for (int k = 0; k < 16; k++) begin
+      if (next_bit[k])
+        next_offset = next_offset | 4'(k);
+    end
+  end
+
+  // replay buffer, two deep, counted with the read in flight
+  logic        buffer_valid [2];
+  logic [42:0] buffer_word [2];
+  logic [3:0]  buffer_offset [2];
+  logic [1:0]  buffer_count;
+
+  assign buffer_count = {1'b0, buffer_valid[0]} + {1'b0, buffer_valid[1]};
+
+  logic read_bank;
+  logic read_issue;
+  logic take;
+  assign take = replay_take && buffer_valid[0];
+  assign read_bank = next_offset[0];
+  assign read_issue = engine_active && engine_left != '0
+                   && !(write_pending && write_offset[0] == read_bank)
+                   && {1'b0, buffer_count} + {2'b0, read_pending} < 3'd2;
+
+  // the slot is freed in the cycle its end is broadcast, so no new owner can see the broadcast
+  logic engine_finish;
+  assign engine_finish = engine_active && engine_left == '0 && !read_pending
+                      && !buffer_valid[0] && !buffer_valid[1];
+  assign done_valid = engine_finish;
+  assign done_slot = engine_slot;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      engine_active <= 1'b0;
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_issue;
+      if (engine_finish)
+        engine_active <= 1'b0;
+      else if (!engine_active && start_any)
+        engine_active <= 1'b1;
+    end
+    read_offset <= next_offset;
+    if (!engine_active) begin
+      engine_slot <= start_slot;
+      engine_left <= start_left;
+      engine_owner <= owner[start_slot];
+      engine_generation <= generation[start_slot];
+    end else if (read_issue) begin
+      engine_left <= engine_left & ~next_bit;
+    end
+  end
+
+  // bank ports
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_write[b] = write_pending && write_offset[0] == b[0];
+      bank_enable[b] = bank_write[b] || (read_issue && read_bank == b[0]);
+      bank_address[b] = bank_write[b] ? {write_slot, write_offset[3:1]} : {engine_slot, next_offset[3:1]};
+      bank_write_data[b] = {21'd0, write_word};
+    end
+  end
+
+  // read data is registered before it is offered
+  logic [42:0] read_word;
+  assign read_word = bank_read_data[read_offset[0]][42:0];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      buffer_valid[0] <= 1'b0;
+      buffer_valid[1] <= 1'b0;
+    end else begin
+      if (take) begin
+        buffer_valid[0] <= buffer_valid[1] || read_pending;
+        buffer_valid[1] <= buffer_valid[1] && read_pending;
+      end else if (buffer_valid[0]) begin
+        buffer_valid[1] <= buffer_valid[1] || read_pending;
+      end else begin
+        buffer_valid[0] <= read_pending;
+      end
+    end
+    if (take) begin
+      if (buffer_valid[1]) begin
+        buffer_word[0] <= buffer_word[1];
+        buffer_offset[0] <= buffer_offset[1];
+        buffer_word[1] <= read_word;
+        buffer_offset[1] <= read_offset;
+      end else begin
+        buffer_word[0] <= read_word;
+        buffer_offset[0] <= read_offset;
+      end
+    end else if (buffer_valid[0]) begin
+      if (!buffer_valid[1]) begin
+        buffer_word[1] <= read_word;
+        buffer_offset[1] <= read_offset;
+      end
+    end else begin
+      buffer_word[0] <= read_word;
+      buffer_offset[0] <= read_offset;
+    end
+  end
+
+  assign replay_valid = buffer_valid[0];
+  assign replay_destination = engine_owner;
+  assign replay_class = buffer_word[0][42:41];
+  assign replay_handle = buffer_word[0][27:0];
+  assign replay_index = buffer_word[0][39:28];
+  assign replay_last = buffer_word[0][40];
+  assign replay_tag = {engine_slot, buffer_offset[0], engine_generation};
+
+  // slot state
+  logic [N-1:0] go_set;
+  always_comb begin
+    for (int s = 0; s < N; s++) begin
+      go_set[s] = 1'b0;
+      for (int w = 0; w < 5; w++) begin
+        if (go_valid[w] && go_slot[w] == 5'(s))
+          go_set[s] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < N; s++) begin
+      if (alloc_valid && free_slot == 5'(s)) begin
+        owner[s] <= alloc_destination;
+        epoch[s] <= alloc_epoch;
+      end
+    end
+    if (!reset_n) begin
+      busy <= '0;
+      go <= '0;
+      replaying <= '0;
+      for (int s = 0; s < N; s++) begin
+        generation[s] <= '0;
+        issued[s] <= '0;
+        acked[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < N; s++) begin
+        if (alloc_valid && free_valid && free_slot == 5'(s)) begin
+          busy[s] <= 1'b1;
+          go[s] <= 1'b0;
+          replaying[s] <= 1'b0;
+          issued[s] <= '0;
+          acked[s] <= '0;
+        end else begin
+          if (go_set[s])
+            go[s] <= 1'b1;
+          if (issue_valid && issue_slot == 5'(s))
+            issued[s] <= issued[s] + 5'd1;
+          if (tag_match && !response_nack && tag_slot == 5'(s))
+            acked[s][tag_offset] <= 1'b1;
+          if (!engine_active && start_any && start_slot == 5'(s))
+            replaying[s] <= 1'b1;
+          if (engine_finish && engine_slot == 5'(s)) begin
+            busy[s] <= 1'b0;
+            go[s] <= 1'b0;
+            replaying[s] <= 1'b0;
+            generation[s] <= generation[s] + 3'd1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule

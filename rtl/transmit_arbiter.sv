@@ -1,0 +1,148 @@
+module transmit_arbiter
+  import karaj_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic [3:0]            class_policy,
+
+  // class candidates
+  input  logic [3:0]            candidate_valid,
+  input  logic [3:0][7:0]       candidate_destination,
+  input  logic [3:0][27:0]      candidate_handle,
+  input  logic [3:0][11:0]      candidate_index,
+  input  logic [3:0]            candidate_last,
+  input  logic [3:0]            candidate_spec,
+  input  logic [3:0][4:0]       candidate_spec_slot,
+  input  logic [3:0][3:0]       candidate_offset,
+  input  logic [3:0]            candidate_urgent,
+  output logic [3:0]            candidate_take,
+
+  // replays
+  input  logic                  replay_valid,
+  input  logic [7:0]            replay_destination,
+  input  logic [1:0]            replay_class,
+  input  logic [27:0]           replay_handle,
+  input  logic [11:0]           replay_index,
+  input  logic                  replay_last,
+  input  logic [11:0]           replay_tag,
+  output logic                  replay_take,
+
+  // slot generation and time-to-wait
+  output logic [4:0]            info_slot,
+  input  logic [2:0]            info_generation,
+  input  logic [15:0]           info_ttw,
+
+  // speculative decision issued
+  output logic                  issue_valid,
+  output logic [4:0]            issue_slot,
+  output logic [3:0]            issue_offset,
+  output logic [27:0]           issue_handle,
+  output logic [11:0]           issue_index,
+  output logic                  issue_last,
+  output logic [1:0]            issue_class,
+
+  // transmit port
+  output logic                  tx_valid,
+  input  logic                  tx_ready,
+  output logic [TX_W-1:0]       tx_data
+);
+
+  // class choice: stale speculative candidates first, then replays, then policy classes,
+  // round robin inside a level
+  logic [3:0] priority_valid;
+  logic       urgent;
+  logic [3:0] eligible;
+  logic [3:0] rr_mask;
+  logic [3:0] eligible_high;
+  logic [3:0] first_high;
+  logic [3:0] first_any;
+  logic [3:0] chosen;
+  logic [1:0] chosen_class;
+  logic       class_valid;
+
+  assign urgent = candidate_urgent != '0;
+  assign priority_valid = candidate_valid & class_policy;
+  always_comb begin
+    if (urgent)
+      eligible = candidate_urgent;
+    else if (priority_valid != '0)
+      eligible = priority_valid;
+    else
+      eligible = candidate_valid;
+  end
+  assign eligible_high = eligible & rr_mask;
+  assign first_high = eligible_high & (~eligible_high + 4'd1);
+  assign first_any = eligible & (~eligible + 4'd1);
+  assign chosen = (eligible_high != '0) ? first_high : first_any;
+  assign class_valid = eligible != '0;
+
+  always_comb begin
+    chosen_class = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (chosen[c])
+        chosen_class = chosen_class | 2'(c);
+    end
+  end
+
+  logic load;
+  assign load = !tx_valid || tx_ready;
+
+  logic replay_first;
+  assign replay_first = replay_valid && !urgent;
+  assign replay_take = load && replay_first;
+  assign candidate_take = (load && !replay_first) ? chosen : 4'd0;
+
+  assign info_slot = candidate_spec_slot[chosen_class];
+
+  // decision
+  logic [TX_W-1:0] class_decision;
+  logic [TX_W-1:0] replay_decision;
+  logic            chosen_spec;
+
+  assign chosen_spec = candidate_spec[chosen_class];
+
+  always_comb begin
+    class_decision = '0;
+    class_decision[TX_HANDLE_LSB +: HANDLE_W] = candidate_handle[chosen_class];
+    class_decision[TX_DEST_LSB +: 8] = candidate_destination[chosen_class];
+    class_decision[TX_CLASS_LSB +: 2] = chosen_class;
+    class_decision[TX_INDEX_LSB +: SIZE_W] = candidate_index[chosen_class];
+    class_decision[TX_LAST_BIT] = candidate_last[chosen_class];
+    class_decision[TX_SPEC_BIT] = chosen_spec;
+    if (chosen_spec) begin
+      class_decision[TX_TAG_LSB +: TAG_W] = {candidate_spec_slot[chosen_class], candidate_offset[chosen_class], info_generation};
+      class_decision[TX_TTW_LSB +: TTW_W] = info_ttw;
+    end
+    replay_decision = '0;
+    replay_decision[TX_HANDLE_LSB +: HANDLE_W] = replay_handle;
+    replay_decision[TX_DEST_LSB +: 8] = replay_destination;
+    replay_decision[TX_CLASS_LSB +: 2] = replay_class;
+    replay_decision[TX_INDEX_LSB +: SIZE_W] = replay_index;
+    replay_decision[TX_LAST_BIT] = replay_last;
+    replay_decision[TX_REPLAY_BIT] = 1'b1;
+    replay_decision[TX_TAG_LSB +: TAG_W] = replay_tag;
+  end
+
+  assign issue_valid = load && !replay_first && class_valid && chosen_spec;
+  assign issue_slot = candidate_spec_slot[chosen_class];
+  assign issue_offset = candidate_offset[chosen_class];
+  assign issue_handle = candidate_handle[chosen_class];
+  assign issue_index = candidate_index[chosen_class];
+  assign issue_last = candidate_last[chosen_class];
+  assign issue_class = chosen_class;
+
+  // output registers
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tx_valid <= 1'b0;
+      tx_data <= '0;
+      rr_mask <= '0;
+    end else if (load) begin
+      tx_valid <= replay_valid || class_valid;
+      tx_data <= replay_first ? replay_decision : class_decision;
+      if (!replay_first && class_valid)
+        rr_mask <= ~((chosen << 1) - 4'd1);
+    end
+  end
+
+endmodule
