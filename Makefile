@@ -1,0 +1,164 @@
+include tools/tools.mk
+
+TOP := karaj_cce
+BUILD := build
+PYTHON := python3
+THREADS := 4
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_FILES := $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml $(wildcard signoff/pending) design.json
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
+
+# sources, as design.json lists them
+design = $(shell $(PYTHON) -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value))')
+RTL := $(call design,["files"])
+BENCH := $(call design,["bench"]["files"])
+MACROS := fakeram_256x64 fakeregfile_128x64
+MACRO_MODELS := $(addprefix rtl/macros/,$(addsuffix .v,$(MACROS)))
+
+# synthesis results, which the layout flow reads
+SYNTH_NETLIST := $(abspath $(BUILD))/syn/$(TOP).v
+SYNTH_NETLIST_SDC := $(abspath $(BUILD))/syn/$(TOP).sdc
+PNR_NETLIST := $(SYNTH_NETLIST)
+PNR_SDC := $(SYNTH_NETLIST_SDC)
+
+# content stamps
+# A stamp is rewritten only when the hashes of its inputs, or the words in STAMP_WORDS (settings
+# and tool versions), change. A stage that depends on its stamp therefore reruns on new content
+# and never on file dates alone.
+STAMP = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(STAMP_WORDS)'; } > $@.new; \
+        if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+-include flow/flow.mk
+
+# layout results, which the layout flow writes
+PLACED_ODB ?= $(PNR_RESULTS)/3_place.odb
+PLACED_DEF ?= $(PNR_RESULTS)/3_place.def
+PLACED_NETLIST ?= $(BUILD)/equiv/placed.v
+FINAL_DEF ?= $(PNR_RESULTS)/6_final.def
+FINAL_GDS ?= $(PNR_RESULTS)/6_final.gds
+CHECK_ARGS ?= --def $(PLACED_DEF) $(addprefix --lef ,$(PNR_LEFS)) --config flow/config.mk \
+              --floorplan $(PNR_FLOORPLAN_DIR)/floorplan.json --write-summary $(BUILD)/check/summary.json
+
+# the layout starts from the synthesized netlist
+ifneq ($(PNR_STAMPS),)
+$(PNR_STAMPS)/floorplan.sig: $(SYNTH_NETLIST) $(SYNTH_NETLIST_SDC)
+$(PNR_FLOORPLAN_DIR)/floorplan.json: $(PNR_STAMPS)/floorplan.done ;
+endif
+
+.DELETE_ON_ERROR:
+.PHONY: all ci lint bench synth model equiv early check signoff clean FORCE
+
+all: lint bench synth $(FINAL_GDS) equiv early check
+
+ci: lint bench equiv early check
+
+# lint
+lint: $(BUILD)/lint/passed
+
+$(BUILD)/stamps/lint: $(RTL) $(MACRO_MODELS) tools/lint.vlt FORCE
+	$(STAMP)
+$(BUILD)/stamps/lint: STAMP_WORDS = $(LINT_VERSION) $(LINT_FLAGS)
+
+$(BUILD)/lint/passed: $(BUILD)/stamps/lint
+	@mkdir -p $(@D)
+	$(LINT) $(LINT_FLAGS) --top-module $(TOP) $(RTL) $(MACRO_MODELS) $(LINT_LIBRARY) > $(@D)/lint.log 2>&1 || { cat $(@D)/lint.log; exit 1; }
+	touch $@
+
+# testbench on the RTL
+bench: $(BUILD)/signoff-bench/passed
+
+$(BUILD)/stamps/bench: $(RTL) $(MACRO_MODELS) $(BENCH) $(SIGNOFF_FILES) FORCE
+	$(STAMP)
+$(BUILD)/stamps/bench: STAMP_WORDS = $(SIGNOFF_VERSION)
+
+$(BUILD)/signoff-bench/passed: $(BUILD)/stamps/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(@D)
+	touch $@
+
+# synthesis
+SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_FILES='$(RTL)' SYNTH_CONSTRAINTS=constraints/func.sdc SYNTH_MACROS='$(MACROS)' SYNTH_THREADS=$(THREADS)
+
+synth: $(SYNTH_NETLIST) $(BUILD)/syn/cells_by_unit.txt
+
+$(BUILD)/stamps/synth: $(RTL) constraints/func.sdc $(SYNTH_SCRIPT) FORCE
+	$(STAMP)
+$(BUILD)/stamps/synth: STAMP_WORDS = $(SYNTH_VERSION) $(MACROS) $(THREADS)
+
+$(SYNTH_NETLIST): $(BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	$(SYNTH_ENV) SYNTH_OUT=$(@D) $(SYNTH) $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	cp constraints/func.sdc $(SYNTH_NETLIST_SDC)
+
+$(SYNTH_NETLIST_SDC): $(SYNTH_NETLIST) ;
+
+$(BUILD)/syn/cells_by_unit.txt: $(BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	$(SYNTH_ENV) SYNTH_UNITS=1 SYNTH_OUT=$(@D) $(SYNTH) $(SYNTH_SCRIPT) > $(@D)/units.log 2>&1 || { tail -n 20 $(@D)/units.log; exit 1; }
+
+# protocol models, outside CI
+model: $(BUILD)/model/passed
+
+$(BUILD)/stamps/model: $(wildcard murphi/Makefile murphi/*.m) FORCE
+	$(STAMP)
+
+$(BUILD)/model/passed: $(BUILD)/stamps/model
+	@mkdir -p $(@D)
+	$(MAKE) -C murphi
+	touch $@
+
+# equivalence of the placed netlist with the RTL
+equiv: $(BUILD)/equiv/passed
+
+$(PLACED_ODB) $(PLACED_DEF): $(PNR_STAMPS)/place.done ;
+
+$(PLACED_NETLIST): $(PLACED_ODB) $(PLACED_NETLIST_SCRIPT)
+	@mkdir -p $(@D)
+	PLACED_ODB=$(PLACED_ODB) PLACED_NETLIST=$@ $(PNR_ROUTER) -no_splash -exit $(PLACED_NETLIST_SCRIPT) > $(@D)/placed_netlist.log 2>&1 \
+	    || { tail -n 20 $(@D)/placed_netlist.log; exit 1; }
+
+$(BUILD)/stamps/equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL) $(EQUIV_SCRIPT) $(EQUIV_JOB) $(EQUIV_PORT_SCRIPT) FORCE
+	$(STAMP)
+$(BUILD)/stamps/equiv: STAMP_WORDS = $(EQUIV_VERSION) $(MACROS) $(THREADS)
+
+$(BUILD)/equiv/passed: $(BUILD)/stamps/equiv
+	EQUIV_MACROS='$(MACROS)' EQUIV_THREADS=$(THREADS) \
+	$(EQUIV_SCRIPT) $(TOP) $(PLACED_NETLIST) $(BUILD)/syn/stages $(@D)/run $(RTL)
+	touch $@
+
+# constraints and taps on the placed design
+early: $(BUILD)/signoff-early/passed
+
+$(BUILD)/stamps/early: $(PLACED_DEF) $(CONSTRAINTS) $(SIGNOFF_FILES) FORCE
+	$(STAMP)
+$(BUILD)/stamps/early: STAMP_WORDS = $(SIGNOFF_VERSION)
+
+$(BUILD)/signoff-early/passed: $(BUILD)/stamps/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(@D)
+	touch $@
+
+# floorplan and scan targets on the placed design
+check: $(BUILD)/check/passed
+
+$(BUILD)/stamps/check: $(PLACED_DEF) scripts/check_floorplan.py flow/config.mk $(PNR_FLOORPLAN_DIR)/floorplan.json FORCE
+	$(STAMP)
+$(BUILD)/stamps/check: STAMP_WORDS = $(CHECK_ARGS)
+
+$(BUILD)/check/passed: $(BUILD)/stamps/check
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS)
+	touch $@
+
+# full sign-off, outside CI
+signoff: $(BUILD)/signoff/$(TOP)/passed
+
+$(BUILD)/stamps/signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(RTL) $(MACRO_MODELS) $(BENCH) $(CONSTRAINTS) $(SIGNOFF_FILES) FORCE
+	$(STAMP)
+$(BUILD)/stamps/signoff: STAMP_WORDS = $(SIGNOFF_VERSION)
+
+$(BUILD)/signoff/$(TOP)/passed: $(BUILD)/stamps/signoff $(OWN_CHECKS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(@D)
+	touch $@
+
+clean:
+	rm -rf $(BUILD)/*
