@@ -1,0 +1,52 @@
+export DESIGN_NAME = karaj_cce
+export DESIGN_NICKNAME = karaj_cce
+export PLATFORM = asap7
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(PNR_NETLIST)
+export SDC_FILE = $(PNR_SDC)
+
+# LVT first gives the flops and clock buffers; SLVT only where repair needs it
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# macros, typical-only views at both corners
+export MACRO_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIB_FILES)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
+
+# floorplan, from flow/floorplan.py
+include $(PNR_FLOORPLAN_DIR)/outline.mk
+export FOOTPRINT_TCL = $(PNR_FLOORPLAN_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PNR_FLOORPLAN_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL = $(PNR_FLOW_DIR)/post_floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(PNR_FLOW_DIR)/check_macros.tcl
+export SKIP_REPAIR_TIE_FANOUT = 0
+
+# power grid
+export PDN_TCL = $(PNR_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(PNR_FLOW_DIR)/check_supply.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PNR_FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PNR_FLOW_DIR)/check_supply.tcl
+export TNS_END_PERCENT = 100
+
+# routing layers: signals up to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# the clock muxes select on an input, so the stock metrics' report_checks -from does not end
+export SKIP_REPORT_METRICS = 1
+
+# final report: resistance for M8 and M9, which carry the mesh
+export PRE_FINAL_REPORT_TCL = $(PNR_FLOW_DIR)/final_report_rc.tcl

@@ -1,0 +1,117 @@
+PNR_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PNR_ROOT := $(abspath $(PNR_FLOW_DIR)/..)
+
+# the router and its own settings
+PNR_TOOLS_MK ?= $(PNR_ROOT)/tools/layout.mk
+-include $(PNR_TOOLS_MK)
+
+PNR_ROUTER = $(or $(OPENROAD_EXE),openroad)
+
+# inputs
+PNR_NETLIST ?= $(PNR_ROOT)/build/syn/karaj_cce.v
+PNR_SDC ?= $(PNR_ROOT)/constraints/karaj_cce.sdc
+PNR_LIMITS ?= $(PNR_ROOT)/signoff/karaj_cce.toml
+
+# work folders
+PNR_WORK ?= $(PNR_ROOT)/build/pnr
+PNR_VARIANT ?= base
+PNR_FLOORPLAN_DIR = $(PNR_WORK)/floorplan/$(PNR_VARIANT)
+PNR_STAMPS = $(PNR_WORK)/stamps/$(PNR_VARIANT)
+PNR_RESULTS = $(PNR_WORK)/results/asap7/karaj_cce/$(PNR_VARIANT)
+PNR_LOGS = $(PNR_WORK)/logs/asap7/karaj_cce/$(PNR_VARIANT)
+PNR_REPORTS = $(PNR_WORK)/reports/asap7/karaj_cce/$(PNR_VARIANT)
+
+# eight threads, so that runs repeat
+PNR_THREADS = 8
+
+# DFFHQx4 has no scan twin; the platform resets this list, so it goes on the command line
+PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+export PNR_NETLIST PNR_SDC PNR_FLOW_DIR PNR_FLOORPLAN_DIR
+
+PNR_ORFS = cd $(PNR_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PNR_FLOW_DIR)/config.mk WORK_HOME=$(PNR_WORK) FLOW_VARIANT=$(PNR_VARIANT) \
+  NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)'
+
+PNR_PLATFORM = $(FLOW_HOME)/platforms/asap7
+PNR_LEFS = $(PNR_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PNR_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PNR_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PNR_PLATFORM)/lef/fakeram_256x64.lef $(PNR_PLATFORM)/lef/fakeregfile_128x64.lef
+
+# a stage reruns when the content of its inputs or the settings change, not their dates
+define pnr_signature
+	@mkdir -p $(PNR_STAMPS)
+	@{ sha1sum $(1); echo '$(PNR_ORFS) $(PNR_ROUTER)'; } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+PNR_COMMON_INPUTS = $(PNR_FLOW_DIR)/config.mk $(wildcard $(PNR_TOOLS_MK))
+
+PNR_FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_COMMON_INPUTS) \
+  $(PNR_FLOW_DIR)/floorplan.py $(PNR_FLOW_DIR)/post_floorplan.tcl $(PNR_FLOW_DIR)/scan_swap.tcl \
+  $(PNR_FLOW_DIR)/check_macros.tcl $(PNR_FLOW_DIR)/pdn.tcl $(PNR_FLOW_DIR)/check_supply.tcl
+
+PNR_PLACE_INPUTS = $(PNR_RESULTS)/2_floorplan.odb $(PNR_COMMON_INPUTS) \
+  $(PNR_FLOW_DIR)/scan_stitch.tcl $(PNR_FLOW_DIR)/check_supply.tcl $(PNR_FLOW_DIR)/write_def.tcl
+
+.PHONY: pnr-floorplan pnr-place pnr-timing pnr-picture pnr-check pnr-check-fails pnr-early pnr-ci pnr-clean pnr-force
+
+pnr-floorplan: $(PNR_STAMPS)/floorplan.done
+pnr-place: $(PNR_STAMPS)/place.done
+
+$(PNR_STAMPS)/floorplan.sig: pnr-force
+	$(call pnr_signature,$(PNR_FLOORPLAN_INPUTS))
+
+$(PNR_STAMPS)/floorplan.done: $(PNR_STAMPS)/floorplan.sig
+	mkdir -p $(PNR_RESULTS) $(PNR_LOGS)
+	python3 $(PNR_FLOW_DIR)/floorplan.py --netlist $(PNR_NETLIST) $(addprefix --lef ,$(PNR_LEFS)) \
+	  --out $(PNR_FLOORPLAN_DIR) | tee $(PNR_LOGS)/floorplan_py.log
+	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
+	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
+	$(PNR_ORFS) do-1_synth do-floorplan
+	touch $@
+
+$(PNR_STAMPS)/place.sig: $(PNR_STAMPS)/floorplan.done pnr-force
+	$(call pnr_signature,$(PNR_PLACE_INPUTS))
+
+$(PNR_STAMPS)/place.done: $(PNR_STAMPS)/place.sig
+	$(PNR_ORFS) do-place
+	cd $(PNR_WORK) && PNR_ODB=$(PNR_RESULTS)/3_place.odb PNR_DEF=$(PNR_RESULTS)/3_place.def \
+	  $(PNR_ROUTER) -no_splash -exit $(PNR_FLOW_DIR)/write_def.tcl > $(PNR_LOGS)/3_place_def.log 2>&1
+	touch $@
+
+# worst paths at placement, with their units and logic depth
+pnr-timing: $(PNR_STAMPS)/place.done
+	export PNR_STAGE=3_place; $(PNR_ORFS) run RUN_SCRIPT=$(PNR_FLOW_DIR)/report_paths.tcl RUN_LOG_NAME_STEM=3_place_paths
+
+# the placed design and the flow's settings against the floorplan and scan targets
+PNR_CHECK = python3 $(PNR_ROOT)/scripts/check_floorplan.py
+pnr-check: $(PNR_STAMPS)/place.done
+	$(PNR_CHECK) --def $(PNR_RESULTS)/3_place.def $(addprefix --lef ,$(PNR_LEFS)) \
+	  --config $(PNR_FLOW_DIR)/config.mk --floorplan $(PNR_FLOORPLAN_DIR)/floorplan.json \
+	  --write-summary $(PNR_REPORTS)/3_place_floorplan.json
+
+# the check must fail on a chain that steps between groups 0 and 3
+pnr-check-fails:
+	@if $(PNR_CHECK) --summary $(PNR_ROOT)/tests/cases/floorplan_bad.json; then \
+	  echo "the floorplan check passed a bad layout"; exit 1; \
+	else \
+	  echo "the floorplan check rejects the bad case, as it must"; \
+	fi
+
+# constraints and taps on the placed design
+pnr-early: $(PNR_STAMPS)/place.done
+	signoff run $(PNR_LIMITS) --early $(PNR_RESULTS)/3_place.def
+
+pnr-ci: pnr-check pnr-check-fails pnr-early
+
+# picture of the placed design
+pnr-picture: $(PNR_STAMPS)/place.done
+	cd $(PNR_WORK) && PNR_DEF=$(PNR_RESULTS)/3_place.def PNR_PNG=$(PNR_REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(PNR_FLOW_DIR)/picture.tcl > $(PNR_LOGS)/3_place_picture.log 2>&1
+
+pnr-clean:
+	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/reports $(PNR_WORK)/objects $(PNR_WORK)/stamps $(PNR_FLOORPLAN_DIR)
+
+pnr-force:

@@ -1,0 +1,16 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_def $::env(PNR_DEF)
+
+# cells, macros, regions and pins, 1600 pixels wide; the grid would hide them
+set die [[ord::get_db_block] getDieArea]
+save_image -resolution [expr { [ord::dbu_to_microns [$die dx]] / 1600.0 }] \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Pins false} \
+  $::env(PNR_PNG)
