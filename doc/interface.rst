@@ -193,6 +193,8 @@ Transmit decision
      - time-to-wait
      - queuing-time limit in core cycles; the configured value when speculative, else zero
 
+A replay decision has the speculative bit clear, since it is sent on the normal channel at the start time.
+
 Control flits
 -------------
 
@@ -242,6 +244,8 @@ The type selects the virtual channel: types below 8 travel on channel 0 and type
      - tag (11:0)
 
 A received flit whose destination is not the configured node identifier, or whose type is not listed, is dropped, and its credit is returned.
+The tag of an ack or nack has the layout of the transmit decision's tag: slot (11:7), offset (6:3) and generation (2:0).
+The engine sends only reserve and grant flits.
 
 Credits
 -------
@@ -304,6 +308,7 @@ A value beyond a register's width is truncated, and a write to an address not li
      - 1
      - speculative packets are sent only while set
 
+A value of ``nmax`` above 64 also reads as 64.
 A written value applies to every chunk and message started, and every reservation granted, from the fourth cycle after the flit is accepted.
 Chunks already started keep their size and time-to-wait.
 
@@ -316,6 +321,7 @@ A message of fewer than ``nmin`` packets is sent at once, every packet a non-spe
 
 A longer message is sent in chunks of ``nmax`` packets, the last one shorter.
 Each chunk starts with one reserve flit to the destination, with the chunk's class and size and a chunk number that counts chunks to that destination modulo 4.
+Only reserved chunks are counted, from 0 after initialisation.
 While ``spec_enable`` is set and a speculation slot is free, the chunk then takes a slot and sends speculative decisions, in packet order, each with the slot, its offset in the chunk and the slot's generation as tag.
 Speculation stops at the first of: the grant arrives, a nack for the chunk arrives, the chunk or the slot's 16 tags are used up.
 A grant or nack stops it at most eight cycles after the flit is accepted.
@@ -348,7 +354,9 @@ The engine keeps one lead counter a class, in sixteenths of a cycle.
 A reserve flit from node ``s`` of class ``c`` for ``n`` packets is answered with a grant to ``s`` that carries the class, the chunk number, the grant sequence and the wait ``ceil(lead[c] / 16)``.
 The counter then grows by ``n`` times ``packet_time``.
 Every counter falls by 16 each cycle and stops at zero.
-The wait is taken in the cycle that the reservation leaves the input buffer, and the grant flit follows in at most eight cycles when a channel 1 credit is held.
+The wait is taken two cycles after the reservation leaves the input buffer, and the grant flit follows in at most eight cycles when a channel 1 credit is held.
+With an empty buffer and a channel 1 credit held, a reserve flit accepted at an edge is answered by a grant flit driven from the fifth edge after it.
+A lead counter saturates at 2^36 - 1 sixteenths, and the wait at 2^32 - 1 cycles.
 The grant sequence counts the grants sent to each source node since initialisation, modulo 256, from 0.
 
 Reservations of one class are granted in the order they were received.
@@ -387,11 +395,11 @@ Resets
 ------
 
 A core reset is taken from the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled low.
-From the second cycle after that edge, ``desc_ready``, ``tx_valid``, ``ctl_out_valid`` and ``ctl_in_credit`` are low, and they stay low until initialisation ends.
-A descriptor or flit accepted in the cycle between is discarded with the rest of the state.
+After the second rising edge that follows it, ``desc_ready``, ``tx_valid``, ``ctl_out_valid`` and ``ctl_in_credit`` are low, and they stay low until initialisation ends.
+A descriptor or flit accepted at that edge or either of the two that follow is discarded with the rest of the state.
 The reset discards every queued message, speculation slot, lead counter and configuration value.
 Initialisation starts when ``core_rst_n`` has been sampled high and takes at most 200 cycles.
-It ends with ``desc_ready`` high (unless the bench holds no descriptor, ``desc_ready`` is high in the first cycle after initialisation) and the credit return described above.
+It ends when ``desc_ready`` rises, together with the credit return described above.
 
 For 4096 cycles after initialisation, responses from before the reset may still be in the network.
 In that time the engine takes channel 1 flits and discards them, and starts no chunk that needs a reservation.

@@ -1,0 +1,163 @@
+Karaj-CCE design review
+=======================
+
+The plan was reviewed against the requirements before design work began.
+Each finding was worked through with a concrete case and fixed in the plan, and the fixes are part of the Karaj-CCE specification and interface.
+A second review of the fixed plan worked five further cases through the interface rules, and its rows follow the first review's.
+The last column names what covers each finding: a model-checking run, a check of the reference model's trace checker that every bench trace passes through, or a bench run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 22 6 24 22
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Grants, acks and nacks were matched to a window entry or a destination alone.
+     - A 4-packet message sends every packet speculatively and retires. The entry takes the next message, the first message's grant lands on it, and the second message sends 16 packets into a slot reserved for 4. A nack for the first message stops the second.
+     - serious
+     - A destination keeps one chunk in flight, which is done only after its grant and its replay. Grants carry the chunk number and tags carry slot, offset and generation, and stale responses are dropped.
+     - * message model (a message completes speculatively before its grant)
+       * bench run with grants returned after the whole chunk and a nack on the last speculative packet
+       * trace checker rules on chunk numbers, tags and replay
+   * - R2
+     - Window entries were held across the reservation round trip.
+     - 200 destinations with 4-packet messages and a 371-cycle round trip: 64 entries carry at most 256 packets per round trip, 0.69 packets a cycle at a depth of 16, so the rate depended on ``WINDOW_DEPTH``.
+     - serious
+     - A queue with nothing to send before its grant leaves the window. Its record goes to the head bank and its progress into its descriptor word.
+     - workload run with a round trip of at least 400 cycles reaching ``tx_rate_pct`` of 100
+   * - R3
+     - Grant insertion raced with itself and with refill, and a grant could wait in the pending set.
+     - Two grants for non-resident queues of one full class in consecutive cycles both chose entry 9 and the first was lost. A grant met a refill read in flight. A grant with a window full of earlier starts waited about 960 cycles.
+     - serious
+     - Victim and residency are decided at the write, against the window as written and the inserts in flight, and an entry is reserved from its read. Every grant inserts within six cycles, evicting an ungranted entry first, else the one with the latest start.
+     - * pipeline model (back-to-back grants in one class, a grant meeting a refill)
+       * bench assertion of the six-cycle bound with a full window
+   * - R4
+     - Grant start times were absolute, advanced from the old schedule and wrapped.
+     - Node B sends its absolute time 1,000,400 and node A adds it to its own time 7,000. After an idle spell a second source is granted inside the first one's slot. A class idle for 2^31 cycles is granted 2.4 s ahead.
+     - serious
+     - One lead counter a class counts down to zero, the grant carries a wait, and the sender's start is its own time plus the wait. The ``started`` flag stays set once set.
+     - * bench run with an idle gap and then two reservations of one class from two sources
+       * trace checker rule that every wait follows the lead counter
+   * - R5
+     - Word partners in the tail bank were read and written at one address in one cycle.
+     - Descriptors for destinations 6 and 7 in consecutive cycles: word 3 is written for 6 while it is read for 7, which the macro model leaves undefined.
+     - serious
+     - Forwarding on the word address, with the read suppressed.
+     - * bench run alternating destinations ``2k`` and ``2k+1`` every cycle at full rate
+       * trace checker rule on message order for each destination
+   * - R6
+     - The descriptor written flags were never initialised.
+     - After a core reset in mid-traffic, a freed slot whose flag is still set is linked as a dummy and its stale contents are sent as a message. At power-up the flag is unknown.
+     - serious
+     - The written map is kept in flops and cleared by the core reset with the free map.
+     - * bench run with a core reset in mid-traffic followed by traffic
+       * four-state simulation after reset
+   * - R7
+     - The descriptor banks were over-subscribed at the rated load.
+     - Single-packet messages to 256 destinations cost four bank accesses each (write, head read, link read, release), all of four single ports with random banks.
+     - serious
+     - The empty test and the release use the written map, which leaves about two accesses per message.
+     - workload run with single-packet messages to every destination, ``desc_rate_pct`` and ``tx_rate_pct`` of 100
+   * - R8
+     - One credit pool for each link let two engines deadlock.
+     - Engines A and B each send eight reservations to the other. Both buffers fill with reservations, and neither can send the grants that would free them.
+     - serious
+     - Two virtual channels for each link with their own credits, and responses drained first.
+     - * message model with two engines and one-entry buffers
+       * bench run with a link model that returns the engine's reservations to it
+   * - R9
+     - A core reset alone broke the credit counts.
+     - Three flits in flight at the reset are dropped with their credits, so the router is left with none. Or the engine's counter reloads while its flits wait in the router, and it overruns the router.
+     - serious
+     - The core reset also resets the router's end of the link, and the engine returns its credits after initialisation, as the integration notes state.
+     - * bench run with a core reset in mid-traffic, the link model reset with it, and a flit in the first cycle after
+       * bench run with an rx reset alone in mid-traffic
+       * trace checker credit rules
+   * - R10
+     - The lockup rule failed between groups 0 and 3, and steps from a later group to an earlier one had no latch.
+     - A group 0 flop launches at 0 ns, its latch opens at 5 ns, and the group 3 flop samples the same bit at 6 ns, so the chain loses a bit.
+     - serious
+     - A latch on every step between groups, clocked by the launching group, and no step between groups 0 and 3.
+     - * scan shift simulation through every chain on the final netlist
+       * the chain check, seen to fail once on a step from group 0 to group 3
+   * - R11
+     - The retransmit banks were asked for three accesses on two single ports.
+     - Speculation at full rate fills both banks with allocations and acks, and a replay then collides with acks in half its cycles.
+     - serious
+     - 32 speculation slots of 16 tags with their maps in flops. The banks hold only each speculative packet's decision, written once and read once at replay.
+     - workload run at the onset of a hot spot with an ack every cycle, ``ctl_rate_pct`` and ``tx_rate_pct`` of 100
+   * - R12
+     - ``desc_ready`` admitted one descriptor too many.
+     - One slot is free at edge ``t``. The transfer in cycle ``t`` takes it, ready is still high in ``t+1``, and the next descriptor has no slot.
+     - serious
+     - Ready is computed with one transfer of headroom.
+     - bench run filling all 1024 slots with ``desc_valid`` held high, asserting that no descriptor is lost
+   * - R13
+     - The rx reset register had no chain.
+     - Its flops are on ``rx_clk``, but only the pass-through stages were put on the rx chains.
+     - minor
+     - The rx chains hold every ``rx_clk`` flop, and the pass-through budget includes the reset gating.
+     - chain check that each chain holds one clock domain
+   * - R14
+     - Outgoing control demand could exceed one flit a cycle.
+     - Every incoming flit a reservation, plus the engine's own reservations, needs 1.06 output flits a cycle.
+     - minor
+     - The rate is measured under a stated mix. Other mixes back up by credit without loss.
+     - * workload mix as stated
+       * bench run with only reservations incoming, checking that nothing is lost
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 22 6 24 22
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Granted queues with far starts could fill a class window.
+     - Sixteen queues of class 0 are granted with starts 100,000 cycles ahead and occupy every entry. A 2-packet message to another destination of class 0 can be sent at once, but no entry frees until the first start.
+     - serious
+     - A grant with a wait of 2048 cycles or more parks its queue in the head bank with a start code, and a sweep of the head bank brings it back when the start is due. A granted entry with a wait of 256 cycles or more is evicted when a refill finds no free entry.
+     - bench run filling a class window with far starts, then a short message to another destination of that class
+   * - S2
+     - A speculative packet could wait in the candidate buffer when its chunk's grant arrives.
+     - A grant with wait 0 is accepted while the chunk's speculative packet at offset 5 waits behind ``tx_ready``. The replay starts at once, and the plain or replayed packets overtake offset 5, or offset 5 is left out of the replay.
+     - serious
+     - The grant or nack cancels the chunk's speculative decisions in the candidate buffer, and their packets are sent later as plain decisions. The tracker counts a speculative packet when the arbiter takes it, so the one in the output register is always in the replay set, and the replay reads only packets whose decision has been written.
+     - * bench run with a grant of wait 0 while ``tx_ready`` is held low
+       * trace checker rule that no speculative decision follows the chunk's first replay or plain decision
+   * - S3
+     - Selective replay could deliver out of order after a speculative drop.
+     - Speculative packets 0 to 4 leave and packet 1 is dropped. If packets 2 to 4 were acknowledged, only packet 1 would be replayed and it would arrive after them.
+     - serious
+     - The receiving node accepts a slot's packets only in offset order and nacks one after a gap, so no packet after a gap is acknowledged. The replay resends every packet without an ack in offset order, and an ack that arrives after the replay set is fixed is dropped.
+     - * bench run whose link model drops one speculative packet in the middle of a slot
+       * trace checker replay rules
+   * - S4
+     - An ack from before a core reset could acknowledge a new packet.
+     - A core reset in mid-traffic restarts slot generations at zero. An ack for slot 0, generation 0, from before the reset arrives after it and matches the first new chunk's packet, which is then never replayed although it was lost.
+     - serious
+     - For 4096 cycles after initialisation the engine discards channel 1 flits and starts no chunk that needs a reservation. Model checking showed that the window must also outlast ``ttw``, which holds for ``ttw`` below about 3000 cycles.
+     - * bench run with a core reset while acks and grants are in flight, delivered after the reset
+       * trace checker lifetime rule
+   * - S5
+     - The stored start time was too narrow for a large hot spot.
+     - 255 sources reserve 64-packet chunks at a packet time of 77 cycles, so the last grant waits about 1.26 million cycles. A start field of the head bank record's free 11 bits, counted in cycles, would wrap to a time already passed.
+     - serious
+     - Waits of 2048 cycles or more are kept as a start code of a two-bit scale and nine bits of ticks of 32 to 32768 cycles, rounded up, which holds waits up to 8,355,839 cycles. Engines with chunks of at most 64 packets never grant more than 4,193,280 cycles.
+     - bench run with a wait above 2^20 cycles, checking that no decision of the chunk leaves before its start

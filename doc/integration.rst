@@ -1,0 +1,227 @@
+Karaj-CCE integration notes
+===========================
+
+Karaj-CCE is placed once for each port of the NIC, as one flat hard block.
+The router's control link enters on the west edge, the host side's descriptor and transmit ports and the core clock on the east edge, and the receive data bus crosses the block from the MAC neighbour on the north edge to the DMA neighbour on the south edge.
+Formats, registers and the rules seen at the ports are given in the Karaj-CCE interface document.
+These notes cover what the chip integration must provide around the block.
+
+Pins
+----
+
+Pins are placed by the floorplan script from the netlist's port list.
+The final positions are those of the hand-off LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Placement
+   * - west
+     - ``ctl_in_valid``, ``ctl_in_flit[63:0]``, ``ctl_in_credit[1:0]``, ``ctl_out_valid``, ``ctl_out_flit[63:0]``, ``ctl_out_credit[1:0]``
+     - M4
+     - one column centred on the edge, in that order from south to north, every second track
+   * - west
+     - ``scan_en``
+     - M4
+     - below the control link
+   * - east
+     - ``desc_valid``, ``desc_ready``, ``desc_data[63:0]``, ``core_clk``, ``core_rst_n``, ``scan_clk0`` to ``scan_clk3``, ``test_mode``, ``tx_valid``, ``tx_ready``, ``tx_data[80:0]``
+     - M4
+     - one column centred on the edge, in that order from south to north, every second track
+   * - north
+     - ``rx_in_data[511:0]``, ``rx_in_sideband[63:0]``
+     - M5
+     - one row over the middle two thirds of the edge, data bits 0 to 511 then sideband bits 0 to 63, west to east, at a pitch of a whole number of M5 tracks (0.288 um for the first netlist)
+   * - north
+     - ``rx_clk``, ``rx_rst_n``
+     - M5
+     - just west of ``rx_in_data[0]``
+   * - south
+     - ``rx_out_data[511:0]``, ``rx_out_sideband[63:0]``
+     - M5
+     - each bit at the same x as its input bit on the north edge
+   * - west and east
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - M4
+     - on the side edge nearest to the first or last flop of each chain, chosen at scan stitching
+
+The bus neighbours should place their bits at the same pitch and order, so the bus runs straight through the block.
+
+Port timing
+-----------
+
+Every input is taken into a register at its pin, and every output is driven by a register, so the external budgets below leave the rest of the period inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+     - Inside the block after the setup uncertainty
+   * - control link
+     - ``core_clk``
+     - 555 ps
+     - 523 ps
+   * - descriptors, transmit decisions, ``core_rst_n``
+     - ``core_clk``
+     - 445 ps
+     - 633 ps
+   * - bus, ``rx_rst_n``
+     - ``rx_clk``
+     - 575 ps
+     - 667 ps
+   * - every port in ``shift`` and ``capture``
+     - ``scan_clk0`` to ``scan_clk3``
+     - 3.0 ns
+     - 6.97 ns
+
+The block is timed with every input driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF.
+Both resets are synchronous: ``core_rst_n`` must come from a ``core_clk`` register and ``rx_rst_n`` from an ``rx_clk`` register.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Requirement
+   * - ``core_clk``
+     - 900 MHz
+     - setup uncertainty 33 ps, hold uncertainty 8 ps
+   * - ``rx_clk``
+     - 781.25 MHz
+     - asynchronous to ``core_clk``, setup uncertainty 38 ps
+   * - ``scan_clk0`` to ``scan_clk3``
+     - 100 MHz
+     - rising at 0, 2, 4 and 6 ns of each 10 ns period, high for 5 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - normal operation, in which the scan clocks may be left still
+   * - ``shift``
+     - 1
+     - 1
+     - shifting the chains at 100 MHz
+   * - ``capture``
+     - 1
+     - 0
+     - one capture pulse for stuck-at tests
+
+No signal crosses between ``core_clk`` and ``rx_clk``, so the block needs no synchronizer constraint from the chip.
+The stagger of the scan clocks must be kept at the block's pins within the hold uncertainty, since the lockup latches rely on it.
+
+Control link
+------------
+
+The control link has two virtual channels in each direction, each with eight buffer entries and its own credit bit.
+Channel 0 carries reserve and configure flits, channel 1 grants, acks and nacks.
+The router must keep channel 1 flits from waiting behind channel 0 flits, since the block's deadlock freedom rests on channel 1 always draining.
+
+Reset and initial credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's end of both credit loops must be reset with ``core_rst_n``, so that no credit is held across a core reset by either end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Engine
+     - Router's end
+   * - ``core_rst_n`` sampled low
+     - discards every flit in its buffers and every credit it held, and from the second edge after sends no flit and returns no credit
+     - discards its buffers and credits
+   * - initialisation, at most 200 cycles after ``core_rst_n`` is sampled high
+     - output credit counters at zero
+     - sends nothing, since it holds no credit
+   * - end of initialisation
+     - returns eight credits on each bit of ``ctl_in_credit``, then one for every flit that leaves its input buffer
+     - returns eight credits on each bit of ``ctl_out_credit`` once it has seen the engine's first credit, then one for every flit that leaves its buffer
+
+The engine counts ``ctl_out_credit`` pulses once its own reset has ended, a few cycles after ``core_rst_n`` is sampled high.
+A router that returns its credits only after the engine's first credit pulse is therefore always counted, while one that returns them during the reset can lose them, and the link then runs with fewer than eight.
+
+For 4096 core cycles after initialisation (4.55 us) the engine discards channel 1 flits and starts no reservation, because responses to flits sent before the reset can still be in the network.
+The control network must deliver or drop every flit within that time.
+
+Resets
+------
+
+``core_rst_n`` and ``rx_rst_n`` are independent.
+A core reset alone leaves the bus running, and a bus reset alone leaves the engine running.
+While the core is in reset or initialising, ``desc_ready``, ``tx_valid`` and ``ctl_out_valid`` are low, so the host and the router see no transfer.
+During a bus reset the DMA neighbour sees zeros on ``rx_out_data`` and ``rx_out_sideband``, with the timing that the interface document gives.
+
+Scan
+----
+
+The block has full scan with 16 chains, four for each shift group.
+The chain definition of the hand-off lists every chain's flops in shift order and the lockup latches between groups.
+Chains invert, because the kit's scan flop has only an inverted output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Shift clock of the first flop
+     - Flops
+   * - 0 to 3
+     - ``scan_clk0``
+     - core clock, starting in the descriptor path
+   * - 4 to 7
+     - ``scan_clk1``
+     - core clock, starting in the dispatch core
+   * - 8 to 11
+     - ``scan_clk2``
+     - core clock, starting in the dispatch core
+   * - 12, 13
+     - ``scan_clk3``
+     - core clock, control link, grant issuer and configuration
+   * - 14, 15
+     - ``scan_clk3``
+     - receive bus clock, the two pass-through stages and the rx reset register
+
+A core chain can continue into the next group through a lockup latch, so that the 14 core chains are of equal length within 10%.
+``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``.
+The tester drives ``test_mode`` high for both test modes, holds ``core_rst_n`` and ``rx_rst_n`` high, and pulses the four scan clocks with their stagger in both.
+A chain step between shift groups has a lockup latch, and no chain steps between groups 0 and 3.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - the routed block, merged with the kit's cells and the macro views
+   * - LEF
+     - the block's abstract: outline, pins, and routing and supply obstructions up to M9
+   * - Liberty
+     - timing views at the slow and fast corners, for the ``func`` mode
+   * - netlist
+     - the routed Verilog netlist with the scan chains and the clock tree, without fill cells
+   * - SPEF
+     - parasitics of the routed block at each corner
+   * - SDC
+     - one set of constraints for each mode (``func``, ``shift``, ``capture``)
+   * - scan chain definition
+     - chains, their scan ports and shift order, and the lockup latches
+
+The Makefile builds every view from a clean checkout.
+The macros are typical-only models, so the timing views and every figure that depends on a macro are estimates.

@@ -1,0 +1,268 @@
+Model checking
+==============
+
+The reservation protocol and the dispatch pipeline that carries it are checked with two Murphi models in ``murphi/``.
+The message model holds two engines that reserve towards each other, their control links and the data network between them.
+The pipeline model holds the dispatch side of one engine cycle by cycle, with its tables and registers.
+Both are checked with Rumur at the smallest size at which requests collide.
+``make model`` runs them through ``make -C murphi``, which fails on any error or on a run longer than five minutes, and ``make -C murphi mutants`` confirms that each model finds the deliberate faults listed below.
+The verifiers are compiled with ``-O2 -mcx16`` and run with four threads.
+Fields that hold no value in a state (an empty buffer, a free entry, an idle register) are undefined, so that such states are not told apart.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Message model
+     - Pipeline model
+   * - ownership
+     - a speculation slot is held by exactly the chunk that took it, a destination has at most one chunk in flight, and every grant, ack or nack that is applied belongs to the chunk it is applied to
+     - a destination is in at most one window entry, a resident queue is neither pending nor in an insert or refill, a pending queue is active, the speculation slot belongs to an active queue, and a grant update finds its entry
+   * - data
+     - every packet is delivered exactly once
+     - every descriptor becomes exactly one message at the transmit port, and an inactive queue holds no written descriptor
+   * - order
+     - packets are delivered in the source's order
+     - decisions of one destination leave in descriptor order, replays follow the decisions they repeat, and no replay reads a decision before it is written
+   * - deadlock
+     - no reachable state is stuck unless every message is delivered and the network is empty
+     - no reachable state only repeats itself unless every message has left, and every grant is selectable within six cycles of its acceptance
+
+A message or response that a state does not expect is an error in both models.
+The models name each packet and flit by its place in the source's stream and by the chunk it belongs to, and the hardware does not store these names.
+
+Message model
+-------------
+
+Each engine keeps its send queue, its chunk state, one speculation slot and the receive side that grants reservations.
+The control link has two virtual channels in each direction, each with a one-flit input buffer, and a credit is the free space of the buffer at the other end.
+A reservation is taken from channel 0 only while the channel 1 buffer at the other end is free, and channel 1 is always drained.
+The data network holds up to two speculative packets and two plain packets from each source, and up to two acks or nacks to each.
+Speculative packets may overtake plain ones, may be dropped with a nack at any time, and are answered by the receiving node's rule.
+Plain packets and replays arrive in order.
+The wait of a grant is not modelled, and the start time may pass at any point after the grant.
+A core reset clears the engine's state and both of its input buffers. Responses and data still in the network survive it.
+The lifetime window then discards channel 1 and starts no reserved chunk until nothing sent before the reset can still reach the engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Traffic
+     - States
+     - Time
+   * - ``message_script1``
+     - node 0 sends a 3-packet message (chunks of 2 and 1) and then a 1-packet message, and node 1 sends a 2-packet message, with no reset
+     - 9,504,299
+     - 58 s
+   * - ``message_reset``
+     - each node sends a 2-packet message, one core reset of either node at any time, and the message is posted again after it
+     - 6,736,165
+     - 39 s
+
+``nmin`` and ``nmax`` are 2, a slot has two tags, and the generation has two values.
+The chunk number has four values as in the design.
+
+Pipeline model
+--------------
+
+One clock rule advances every register and table in a cycle, taking the environment's inputs for that cycle as parameters.
+The inputs are a descriptor, a grant with a wait of 0 or a far wait, an ack or nack of an issued speculative packet, a stall of ``tx_ready`` and the passing of a far start.
+The model holds the descriptor slots with their written and free flags, the tail bank, the head bank records, the active and pending flags, the class window with its reserved entries and ``started`` flags, the speculation slot with its issued, written, acked and replay state, the candidate buffer and the output register.
+
+.. list-table:: Pipeline stages in the model
+   :header-rows: 1
+
+   * - Path
+     - Stages
+   * - intake
+     - slot allocated, tail bank read, descriptor and tail written with the written flag, arrival event
+   * - grant, resident queue
+     - grant accepted, match in cycle 1, entry updated in cycle 2
+   * - grant insert and refill
+     - head bank read issued in cycle 1, record in cycle 2, descriptor read in cycles 3 and 4, entry written in cycle 5, selectable in cycle 6
+   * - message completion
+     - slot released and the next slot tested in the written map in the cycle that writes the active flag
+   * - transmit
+     - class select into the candidate buffer, arbiter with replays first, output register, transfer with ``tx_ready``, decision written to the tracker at transfer
+
+Destinations 0 and 1 share a word of the tail and head banks and destination 2 uses another.
+Destination 0 sends 1-packet messages without reservation and destinations 1 and 2 send 2-packet messages with one chunk each.
+There are three destinations, one class window of one entry, six descriptor slots, three descriptors in all and one speculation slot of two tags.
+The run reaches 1,945,046 states in 93 s. A window of two entries did not finish within five minutes and was cut.
+
+What the models leave out
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Left out
+     - Reason or where it is covered
+   * - three or more nodes, and slots shared between destinations in the message model
+     - slot contention between destinations is in the pipeline model, where three destinations share one slot
+   * - wait values, lead counters and classes in the message model
+     - the start may pass at any time after the grant, which covers every wait
+   * - configuration flits, ``spec_enable`` and more than one reset
+     - a chunk may start with or without a slot, which covers ``spec_enable`` and a busy slot pool
+   * - the receiving node's state across the reset of a source
+     - assumed to be reset with the source. Packets from before the reset are answered but not delivered
+   * - a second class, and windows of two entries
+     - a window of two did not finish within five minutes. Classes share only the head bank read port and the arbiter
+   * - the second candidate buffer entry, the descriptor write queues and the head bank write queue
+     - one candidate entry is kept. Head bank writes take effect at the clock edge, and a read returns the record as of the cycle after its issue, which is the forwarding the design states
+   * - start times, chunk numbers and stale responses in the pipeline model
+     - a far start passes when the environment says. Matching and staleness are in the message model
+   * - the granted-record sweep, start codes and the handoff of a finished entry to the next message in place
+     - the model returns the queue to the pending set and refills it, which reaches the same tables through the refill path
+
+Decisions
+---------
+
+The models needed the rules below, which the specification must state.
+The first four change the protocol as currently specified. The others confirm or settle pipeline rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Found by
+   * - The receiving node accepts a speculative packet only at the next place in its source's packet stream, so every packet carries that place and a replay carries the place of the packet it repeats. The offset in the slot alone is not enough.
+     - counterexample 1
+   * - A chunk whose grant has not arrived 4096 cycles after its reserve flit left sends the reserve flit again with the same chunk number. A second grant for the chunk is then stale and is dropped.
+     - counterexample 2
+   * - A slot is never taken again with a generation that it used within the lifetime of a speculative packet and its response. With a three-bit generation, either a freed slot is held for one eighth of that lifetime or the generation is widened.
+     - counterexample 3
+   * - The lifetime window must cover a speculative packet's time-to-wait plus the control network's latency. With the 4096-cycle window, ``ttw`` must be limited to about 3000 cycles, or the window lengthened to the largest ``ttw``.
+     - the model's lifetime assumption
+   * - The written test of a finished message and the write of the active flag happen in the same cycle, and an arrival event leaves only after its written flag is set.
+     - mutant ``no_wakeup``
+   * - Tail bank reads are compared with the pending write by word address, and a read of a word that is being written is suppressed and built from the write.
+     - mutant ``tail_forward_by_destination``
+   * - A grant whose destination has an insert or refill in flight is merged into that operation. A grant whose destination is resident is applied to the entry, which is neither parked nor evicted in the grant's cycles 1 and 2.
+     - mutants ``grant_not_merged`` and ``park_during_grant``
+   * - An insert that found no free entry at its issue claims the first entry to become free, oldest insert first, before any later insert or refill. Otherwise it evicts at its write. An operation that carries a grant uses the insert's victim rule.
+     - counterexamples 4 and 5
+   * - An insert may evict any entry without a grant (waiting, speculating, plain or new), else a granted entry with the latest start. A queue that waits for its grant stays parked when evicted, and any other evicted queue becomes pending. An entry whose chunk is replaying may be evicted, because the tracker finishes the replay by itself.
+     - counterexample 6
+   * - A refill that finds no free entry may evict only a granted entry whose start has not passed, and only for a queue that can send at once. Otherwise it is dropped and the queue stays pending.
+     - a far start evicted by a queue that can send now
+   * - The replay set is fixed at the start time only once every speculative decision of the slot has been written, so a candidate still in the buffer when a grant with wait 0 arrives is part of the replay and is read after its write.
+     - mutant ``replay_before_write``
+   * - An ack or nack that arrives in the cycle its slot is freed is dropped.
+     - found while writing the model
+   * - The six-cycle grant bound needs a window of at least three entries: one victim besides the two entries that grant updates can lock in consecutive cycles. The window of one in the model meets this case only when grants lock every entry. The model then places the grant in the head bank and sets the queue pending, without checking the bound.
+     - window size of the model
+
+Counterexamples
+---------------
+
+Each counterexample below was found against the rule as first written and holds no longer under the rule decided above.
+The bench case named with it repeats the trace at the ports.
+
+1. Speculative packet overtakes the previous chunk (message model, rule by slot offset).
+   Node 0 reserves chunk 0 (packets 0 and 1) without a slot, is granted and sends both as plain packets.
+   Chunk 1 (packet 2) takes a slot and sends packet 2 speculatively, with offset 0.
+   It overtakes packets 0 and 1 and is accepted as the first packet of a new slot, so packet 2 is delivered before packets 0 and 1.
+   The receiving rule now works on the source's packet stream, as decided above.
+   In bench case ``spec_overtakes_plain`` the link model delivers the first speculative packet of a chunk ahead of the previous chunk's plain packets, and the reference receiver nacks it.
+
+2. Reservation lost in a core reset (message model, no reservation timeout).
+   Node 0 sends a reserve flit, node 1 takes a core reset with the flit in its channel 0 buffer, and the flit is lost.
+   Node 1 finishes its own traffic, and node 0 waits for its grant with nothing left to fire.
+   The reservation is now sent again after 4096 cycles with the same chunk number.
+   In bench case ``reserve_lost`` the link model drops one reserve flit. The engine must send it again with the same chunk number and drop a second grant for it.
+
+3. Slot generation comes round while a packet of its earlier use is in flight (message model, one generation, no reuse guard).
+   Chunk 0 of node 0 sends packet 0 speculatively, is granted and replays it, and finishes.
+   Chunk 1 takes the same slot with the same generation.
+   The network then drops chunk 0's original and returns a nack, which matches chunk 1's slot and generation and is applied to chunk 1.
+   An ack in its place would stop chunk 1's packet from being replayed, and the packet would be lost if the network dropped it.
+   With three bits the same happens after eight uses of the slot within the packet's lifetime.
+   The slot reuse rule decided above prevents it.
+   In bench case ``generation_wrap`` the link model holds one speculative packet while its slot is used eight more times and then returns an ack for it, which the engine must drop.
+
+4. Younger insert takes the entry that an older insert waits for (pipeline model, window of two, entries reserved only at issue).
+   Destination 1 is resident, granted and replaying, and destination 2 was just refilled. A grant for destination 0 finds no free entry and issues without one.
+   Destination 2 parks and frees its entry, and a grant for destination 2 issues and reserves that entry.
+   At destination 0's write in cycle 5 there is no victim, so the grant is not selectable in six cycles.
+   Free entries are now claimed in issue order, and a replaying entry may be evicted.
+   Bench case ``grant_insert_order`` sends three grants within five cycles to queues of one class with a full window, under the six-cycle assertion.
+
+5. Grant merged into a refill that has no entry (pipeline model, window of one).
+   Destination 0 is resident with a granted start that has not passed, and destination 1 is refilled against it as a far-start victim.
+   The grant for destination 1 merges into the refill, and destination 0's start passes before the write.
+   The refill's victim rule then finds no victim, and the grant waits in the head bank past six cycles.
+   An operation that carries a grant now uses the insert's victim rule.
+   Bench case ``grant_during_refill`` grants a queue whose refill is in flight while the window's granted entry reaches its start.
+
+6. Window full of sending queues (pipeline model, victims limited to waiting and granted entries that have not started, as in the dispatch RTL).
+   Destination 0's single-packet message is resident, and a wait-0 grant for destination 2 arrives while the port is stalled.
+   The insert finds no waiting or granted entry to evict, and the dispatch RTL states no outcome for this case.
+   The same happens with ``WINDOW_DEPTH`` entries that are all plain, speculating or started.
+   Any entry without a grant may now be evicted.
+   Bench case ``grant_full_window`` fills one class window with queues that are all sending and then grants a parked queue of that class, under the six-cycle assertion.
+
+The dispatch RTL drops a grant whose destination is already in the insertion pipeline.
+This is safe only while no queue in that pipeline can wait for a grant.
+Under the victim rule of counterexample 6 a speculating queue can be evicted and refilled, so the grant must then be merged into the refill.
+
+Deliberate faults
+-----------------
+
+Each fault below was put into a copy of a model by ``make -C murphi mutants``, and the check found it with the error shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Model
+     - Error found
+   * - receiving rule by slot offset
+     - message
+     - packet delivered out of order
+   * - no reservation timeout, with a reset
+     - message
+     - deadlock
+   * - one generation and no slot reuse guard
+     - message
+     - ack or nack applied to another chunk
+   * - ack matched without the generation (stale ack accepted)
+     - message
+     - ack or nack applied to another chunk
+   * - grants on channel 0 with the reservations
+     - message
+     - deadlock after four steps, each engine's channel 0 buffer holding the other's reservation
+   * - lifetime window skipped after a reset
+     - message
+     - grant applied to another chunk
+   * - replay sent without its tag and replay bit
+     - message
+     - packet delivered twice
+   * - written test one cycle before the active flag write (wake-up dropped)
+     - pipeline
+     - an inactive queue holds a written descriptor
+   * - tail bank forwarding by destination
+     - pipeline
+     - tail bank word read and written in one cycle (destinations 0 and 1 in consecutive cycles)
+   * - replay set fixed while a speculative decision is before the port
+     - pipeline
+     - replay read a decision that was not yet written
+   * - grant for a queue in a refill starts a second insert
+     - pipeline
+     - resident queue also in an operation
+   * - victim chosen at issue
+     - pipeline
+     - insert found no victim
+   * - park allowed during a grant's cycles 1 and 2
+     - pipeline
+     - grant update lost its entry
+   * - no claim order for free entries
+     - pipeline
+     - insert found no victim
+   * - victims limited to waiting and granted entries that have not started
+     - pipeline
+     - insert found no victim

@@ -1,0 +1,808 @@
+Karaj-CCE specification
+=======================
+
+Karaj-CCE is the reservation and congestion-avoidance engine of one port of a 400 Gb/s lossless cluster NIC.
+It takes message descriptors from the host side, runs the speculative reservation protocol ("Network Congestion Avoidance Through Speculative Reservation", Section 3) against remote destinations over a 64-bit control link, and issues one transmit decision per cycle to the packet builder.
+It also grants the reservations that remote sources make to this node.
+The NIC's 576-bit receive data bus crosses the block in its own clock domain and does not interact with the engine.
+
+The block is one flat level, ``karaj_cce``, in ASAP7 at 900 MHz, with nine SRAM macros and about 50,000 cells as placed.
+What is seen at the ports and registers is specified in the Karaj-CCE interface document, which this specification does not repeat.
+This document describes how the engine meets it.
+
+The sizing parameter is ``WINDOW_DEPTH``, the number of entries in each class window.
+It is planned at 16, and 12 to 24 are allowed.
+The rate does not depend on it, so it is set once trial synthesis has counted the cells.
+
+.. list-table:: Cells of one class window at the first trial synthesis
+   :header-rows: 1
+
+   * - ``WINDOW_DEPTH``
+     - 12
+     - 16
+     - 24
+   * - one window
+     - 10,348
+     - 13,762
+     - 19,863
+   * - four windows
+     - 41,392
+     - 55,048
+     - 79,452
+
+Operation
+---------
+
+Sending a message
+~~~~~~~~~~~~~~~~~
+
+A descriptor is linked at the tail of its destination's send queue, one of 256.
+Messages to one destination leave in descriptor order, and one destination has at most one chunk in flight.
+
+A message shorter than ``nmin`` packets is sent at once as plain decisions, with no reservation and no chunk number.
+A longer message is cut into chunks of ``nmax`` packets, the last one shorter.
+``nmax`` of 0 or above 64 gives chunks of 64 packets.
+Each chunk starts with one reserve flit that carries the class, the chunk's size and the destination's chunk number.
+The chunk number counts the reserved chunks to that destination modulo 4, from 0 after initialisation.
+``nmin``, ``nmax``, ``ttw`` and ``spec_enable`` are read when a message or chunk starts, and a chunk keeps the values it started with.
+
+A chunk is done when its grant has arrived, its start time has passed, every unacknowledged speculative packet has been replayed and its remaining packets have been sent.
+The next chunk or message to that destination starts only then.
+A chunk whose packets were all sent speculatively and acknowledged is done at its start time.
+
+Speculation and replay
+~~~~~~~~~~~~~~~~~~~~~~
+
+When a chunk starts, it queues its reserve flit and takes the lowest free one of 32 speculation slots if ``spec_enable`` is set and a slot is free.
+It then sends its packets speculatively in packet order, tagged with the slot, the offset in the chunk and the slot's three-bit generation.
+The reserve flit must leave before the chunk's first speculative decision.
+A chunk that finds no free slot is sent without speculation, and it holds no slot.
+Speculation stops at the first of these events:
+
+* the grant arrives,
+* a nack for the chunk arrives,
+* the chunk's packets or the slot's 16 tags are used up.
+
+A grant or nack stops the window from issuing speculative decisions of the chunk within eight cycles of its acceptance.
+A speculative decision of the chunk that still waits in the class's candidate buffer is then cancelled, and its packet is sent later as a plain decision.
+The tracker counts a speculative packet when the transmit arbiter takes it, so a packet that has reached the output register leaves as speculative and is part of the replay.
+At most that one speculative decision of a chunk leaves after the stop.
+
+An ack or nack takes effect in the slot's maps at most eight cycles after it is accepted.
+When the start time has passed, the window entry hands the slot to the tracker's replay engine, which serves one slot at a time.
+The engine fixes the replay set when it takes the slot, as every speculative packet of the chunk without an ack, and replays it in offset order with the original tags and the replay bit set.
+Replays are sent on the normal channel, so their speculative bit and time-to-wait are zero.
+An ack accepted after the replay set is fixed is dropped and the packet is resent anyway.
+The receiving node accepts a slot's speculative packets only in offset order, nacks one that follows a gap, and acks and discards a duplicate, so the replay keeps delivery in order.
+After the replay the window entry sends the rest of the chunk as plain decisions.
+The slot is freed when its replay ends, with its generation increased by one modulo 8, also when the chunk issued no speculative decision.
+
+Grants, acks and nacks are matched on their source node and on the chunk number or tag, never on a window entry.
+A grant matches only the chunk of that destination that waits for its grant with that chunk number.
+An ack or nack matches only if its slot is held by a chunk to that destination and its generation is the slot's.
+Anything else is stale and is dropped.
+
+Granting reservations
+~~~~~~~~~~~~~~~~~~~~~
+
+The receive side keeps one lead counter a class, 36 bits wide in sixteenths of a cycle, and no absolute time.
+A reservation of class ``c`` for ``n`` packets is granted the wait ``ceil(lead[c] / 16)``, and the counter then grows by ``n`` times ``packet_time``.
+Every counter falls by 16 each cycle and stops at zero.
+In the cycle of a grant both happen, so the next value is ``max(lead[c] - 16, 0) + n * packet_time``, saturated at the counter's maximum.
+A wait that does not fit in 32 bits is sent as all ones.
+
+Because nothing wraps, the next grant of a class never starts before the previous one ends (the reference paper, Section 3, states the same rule for its reservation schedule).
+The second start is at least the first start plus the first reservation's granted time, to within the sixteenth of a cycle that the wait rounds up.
+The saturation is never reached by engines that keep one chunk in flight for each destination, since 256 sources with 4096-packet chunks at the largest ``packet_time`` need about 2^32 sixteenths.
+
+Each source node has an eight-bit grant sequence in the sequence bank, two sources a word, counted from 0 after initialisation.
+
+Lifetime window
+~~~~~~~~~~~~~~~
+
+For 4096 cycles after initialisation the engine discards every channel 1 flit and starts no chunk that needs a reservation.
+Responses to reservations and speculative packets made before a core reset can still be in the network.
+Without the window such an ack could match a new chunk that took the same slot and generation, because both restart from zero, and a stale grant could match a new chunk number.
+4096 cycles is 4.55 us at 900 MHz.
+The window must outlast a speculative packet's time-to-wait plus the control network's latency, because a speculative packet sent just before the reset can be dropped at the end of its time-to-wait and its nack is sent then.
+It therefore holds for values of ``ttw`` up to about 3000 cycles, and ``ttw`` should be configured within that figure (see the section Protocol model checking).
+Messages shorter than ``nmin``, reserve flits and configure flits are handled as usual in that time.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (module)
+     - Function
+     - Memories
+   * - ``descriptor_intake``
+     - accepts one descriptor a cycle, allocates a slot, links it behind its destination's tail and signals an arrival to the dispatch side
+     - tail bank
+   * - ``descriptor_store``
+     - four single-port descriptor banks behind a shared pool of eight pending writes with read bypass, the 1024-bit free map and the 1024-bit written map
+     - desc0 to desc3
+   * - ``queue_state``
+     - dispatch record of each destination, the active flags and the per-class pending sets
+     - head bank
+   * - ``reservation_unit``
+     - starts each head message and chunk, sends reserve flits and enables speculation
+     -
+   * - ``class_window`` (four)
+     - ``WINDOW_DEPTH`` resident queues of one class, the one-cycle select and update, grant insertion, refill and eviction
+     -
+   * - ``transmit_arbiter``
+     - takes one class candidate or replay a cycle and drives the transmit port
+     -
+   * - ``retransmit_tracker``
+     - 32 speculation slots of 16 tags with their ack and nack maps in flops, the decision of each speculative packet, and the replay
+     - rt0, rt1
+   * - ``grant_issuer``
+     - four lead counters, the grants to remote reservations and the per-source grant sequences
+     - seq bank
+   * - ``control_receiver``, ``control_transmitter``
+     - the west control link with two virtual channels: input buffer, credit return, decode, output arbitration and credit counters
+     -
+   * - ``config_registers``
+     - the registers written by configure flits
+     -
+   * - ``time_base``
+     - free-running 32-bit local time for start times
+     -
+   * - ``receive_bus_pipeline``
+     - the two flop stages of the pass-through bus and the rx reset register
+     -
+
+``dispatch_core`` holds ``queue_state``, ``reservation_unit``, the four class windows, ``transmit_arbiter`` and ``retransmit_tracker``.
+SRAMs, clock gates, clock muxes and reset distribution are reached only through the wrappers ``sram_256x64``, ``regfile_128x64``, ``clock_gate``, ``clock_mux`` and ``reset_pipeline``.
+
+Pipelines
+---------
+
+Descriptor path
+~~~~~~~~~~~~~~~
+
+Every send queue is a linked list with a dummy tail.
+An empty queue's head and tail point at one allocated but unwritten slot, and an enqueue writes the descriptor into that slot together with the link to a newly allocated dummy.
+An enqueue therefore touches only the tail, and the head and tail of a queue live in different macros.
+Whether a slot holds a descriptor is kept in the written map, in flops, so neither the empty test nor a slot release needs a macro access.
+
+Each bank keeps one free slot prefetched from the free map, and the intake takes the next bank in turn that has one, so a free slot is ready every cycle.
+The tail bank is read and written in a two-cycle read-modify-write.
+Forwarding compares word addresses (``destination[7:1]``), because two destinations share a word, and a read of a word that the second stage writes in the same cycle is suppressed and the word is forwarded.
+
+.. list-table:: Descriptor transferred at edge T, without a stall
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - T + 1
+     - port register, tail bank read of word ``destination[7:1]`` or forward
+   * - T + 2
+     - old tail from the read, new dummy from the prefetch, tail word written, descriptor word into the pending-write pool for the old tail, written flag set
+   * - T + 3
+     - arrival with the old tail's slot at the dispatch core, whose reads of that slot see the descriptor
+
+The pending writes of the four banks share one pool of eight entries, ordered by age.
+Every bank that is not read in a cycle writes its oldest pending entry, so a read always has its bank, and a read is answered from the pool when the pool holds a newer word for its slot.
+The intake adds an entry only while three are free, which keeps two for parks, so a park is never refused.
+A stalled second stage holds its word and retries, and descriptors admitted meanwhile wait in a two-entry skid.
+``desc_ready`` is registered, and is high only when the skid will have room for the descriptor that may transfer now and the next one, and at least eight free slots remain, so it never admits a descriptor without a slot and a pool entry.
+The written and free maps are 1024 flops each, in 16 clock-gated groups of 64.
+
+.. list-table:: Descriptor word in the descriptor banks
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - link to the next slot
+   * - 11:10
+     - class
+   * - 23:12
+     - size in packets, less one
+   * - 35:24
+     - progress, the packets already sent, written when the message is parked
+   * - 63:36
+     - handle
+
+Dispatch
+~~~~~~~~
+
+A destination with no active message becomes active when an arrival reaches it, and its class's pending bit is set.
+A free window entry takes a pending queue, reads its head bank record and then its head descriptor, and the reservation unit decides the treatment.
+A message shorter than ``nmin`` is eligible at once.
+Otherwise the first chunk is reserved and the entry sends speculative packets until the grant, the first nack or the end of the chunk.
+A queue that has nothing left to send before its grant leaves the window.
+Its record goes back to the head bank and its progress into its descriptor word, so window entries are never held across a reservation round trip.
+When a message finishes, the next slot is tested in the written map in the same cycle that writes the active flag.
+An unwritten slot makes the queue inactive.
+An arrival event leaves the intake only after its slot's written flag is set, so an arrival that races with the test either is seen by it or finds the queue inactive and wakes it again.
+
+.. list-table:: Head bank record, two destinations a word (even destination in bits 31:0)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - head slot
+   * - 11:10
+     - number of the destination's last chunk, 3 after initialisation so that the first chunk is 0
+   * - 13:12
+     - chunk state: none (no chunk in flight), waiting for the grant and parked, granted with its start pending and parked, started
+   * - 20:14
+     - packets left in the chunk
+   * - 31:21
+     - start code of a granted queue
+
+Grant path
+~~~~~~~~~~
+
+A grant, ack or nack reaches the dispatch core in cycle R0, two cycles after the edge at which its flit is sampled.
+In R0 the grant's destination is looked up in all four windows, and its start time is formed as ``now`` plus the wait, so the start is two cycles later than the interface's acceptance cycle plus the wait and is never early.
+A grant with a wait of 2048 cycles or more never takes an entry: a resident queue leaves the window, and a parked one has its start code written into its head bank record.
+Other grants for queues that are not resident are inserted.
+Victim and residency are decided in the cycle of the write, against the window as written and the inserts still in flight, and an entry is reserved from the cycle its insert or refill read is issued.
+An insert that finds no free entry at its issue claims the first entry to become free, oldest insert first, before any later insert or refill, and otherwise evicts at its write.
+Its victim is any entry without a grant (waiting, speculating, sending without a reservation or new), else the granted entry with the latest start, and an entry whose chunk is replaying may be evicted, because the tracker finishes the replay by itself.
+An entry whose decision waits in the candidate buffer, or which is being served, is never a victim.
+A queue that waits for its grant stays parked when it is evicted, and any other evicted queue becomes pending again.
+The evicted queue's record, with its start code, goes to the head bank and the queue comes back through refill or the sweep.
+A grant for a destination that has an insert or refill in flight is merged into that operation, and an operation that carries a grant uses the insert's victim rule.
+A grant for a resident destination is applied to its entry, which is neither parked nor evicted in the grant's first two cycles.
+A refill that finds no free entry may evict only a granted entry whose start has not passed, and only for a queue that can send at once, otherwise the refill is dropped and the queue stays pending.
+The six-cycle bound needs at least three entries a window, one victim besides the two entries that grants in consecutive cycles can lock, which every allowed ``WINDOW_DEPTH`` has.
+
+.. list-table:: Grant timing, R0 being the cycle in which the grant reaches the dispatch core
+   :header-rows: 1
+
+   * - Cycle
+     - Resident queue
+     - Queue not resident
+   * - R0
+     - lookup in every window, start time, ``started`` (wait of 2 or less), far (256 or more) and start code formed
+     - head bank read of the word ``destination[7:1]``, unless the queue is resident or already being inserted
+   * - R1
+     - update applied if the entry speculates or waits with that chunk number, speculative candidates of the entry cancelled
+     - record merged with the write queue, head descriptor read issued, match on state and chunk number
+   * - R2
+     - a started entry with a slot hands it to the tracker
+     - slot looked up, and a started one handed to the tracker
+   * - R3
+     - the replay starts once every issued decision is written
+     - head descriptor returns
+   * - R4
+     - first read of rt0 or rt1
+     - entry written with its victim, ``started`` if the wait was 5 or less
+   * - R5
+     - replay decision registered
+     - selectable
+   * - R6
+     - output register loaded
+     - picked into the candidate buffer
+   * - R7
+     - first replay on ``tx_data``
+     - first decision on ``tx_data`` for a chunk without a slot
+
+With ``tx_ready`` high and no other work, the first decision after a grant of wait 0 therefore appears on ``tx_data`` about nine cycles after the grant flit is sampled.
+
+Class select
+~~~~~~~~~~~~
+
+Each class window picks one eligible entry a cycle and updates it in the same cycle.
+An entry is eligible when it sends a message without a reservation, speculates with ``spec_enable`` set, fewer than 16 tags used and packets left, or sends the rest of a started chunk.
+Eligibility is a flop computed one cycle ahead, and so is the ``started`` flag, set when the start equals ``now + 1`` and held once set, so no start-time compare is in the loop.
+The loop that must close in one cycle is the eligibility vector, a round-robin pick over ``WINDOW_DEPTH`` entries (a mask of the entries above the last winner and two find-first circuits), the winner's update (next index, packets left, tags used, phase on its last pick) and the write back.
+The winner's next eligibility is computed from its own flops in parallel with the pick.
+The winner's fields go through a one-hot AND-OR select into the class's two-entry candidate buffer.
+A class picks only while the second entry of its buffer is empty, so it never depends on the arbiter's choice in the same cycle.
+The arbiter serves replays first, then the classes whose ``class_policy`` bit is set, then the others, round robin within each group.
+
+.. list-table:: Window entry
+   :header-rows: 1
+
+   * - Field
+     - Content
+   * - phase
+     - free, reserved, new, plain, speculating, waiting, granted, replaying, sending, done or far
+   * - destination, head slot, link
+     - the queue and its head message's slot and link
+   * - size, index, handle
+     - the message, and its next packet
+   * - left, chunk number, tags used
+     - the chunk in flight
+   * - start, ``started``, far
+     - the low 12 bits of the start time, or the start code in phase far, and the flags of the section Start times
+   * - slot
+     - the speculation slot, if the chunk holds one
+   * - tail, dirty, blocked, eligible
+     - last packet dispatched, record changed, held by the lifetime window, eligible in the next cycle
+
+Retransmit tracker
+~~~~~~~~~~~~~~~~~~
+
+Each slot holds its owner destination and class, generation, time-to-wait, the counts of decisions issued and written, the ack map, and its go and replaying flags.
+The reservation unit allocates the lowest free slot when a chunk starts.
+An ack or nack matches a slot that is held, not replaying, owned by the response's source node and of the same generation.
+An ack sets the slot's ack bit, and a nack stops the chunk's speculation through the same window lookup as a grant, one cycle behind it.
+
+When the transmit arbiter takes a speculative decision, the slot's issued count grows, and in the next cycle the decision is written to rt0 or rt1 by the lowest bit of its offset, at the slot and the rest of the offset.
+When the chunk's start has passed, the window entry sets the slot's go flag.
+The replay engine serves one slot at a time, taking a slot whose go flag is set and whose decisions are all written.
+From then the slot is replaying and drops acks, and the engine reads the unacknowledged decisions in offset order, each from a bank that is not being written in that cycle, into a two-entry buffer that the arbiter serves first.
+When all are taken the slot is freed with its generation increased by one and the end is broadcast in the same cycle, so the freed slot cannot be allocated while the broadcast is seen.
+The window entry then sends the rest of the chunk.
+The replay engine delivers about two decisions every three cycles, because the buffer counts its reads in flight.
+
+Receive side and control link
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each direction of the control link has two virtual channels with their own credits, as in the reference paper's network (Section 4).
+Channel 0 carries reserve and configure flits, channel 1 grants, acks and nacks.
+The receiver decodes a flit in the cycle after the edge that samples it.
+A flit for another node, of an unlisted type, or of channel 1 during the lifetime window is dropped, and its credit goes to the channel of its type.
+Channel 1 is handled at once, one flit a cycle, so its decode stage is its buffer, and responses reach the dispatch core two cycles after the sampling edge.
+Configure flits are applied from the decode stage too and never wait behind reservations, so a written value holds from the second cycle after the flit is sampled.
+Reservations wait in the eight-entry channel 0 buffer, and the grant issuer takes the head only while its four-entry grant queue has room for every grant in flight.
+The transmitter sends channel 1 first, and sends a reserve flit only in a cycle without a grant.
+This keeps two engines that reserve towards each other from deadlocking.
+
+Credits are counted in a pending counter for each channel, and a pulse leaves each cycle while it is nonzero.
+A channel 1 flit's credit shows on ``ctl_in_credit`` three cycles after its sampling edge, and a channel 0 credit two cycles after the grant issuer takes the reservation.
+At the end of initialisation each counter is loaded with eight, so the first credits follow ``desc_ready`` by one cycle.
+The output credit counters are four bits, start at zero, and count a pulse one cycle after it arrives.
+
+.. list-table:: Grant timing, L being the edge at which the reservation leaves the channel 0 buffer (at the earliest two edges after it is sampled)
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - L + 1
+     - ``(n * packet_time) - 16`` is formed, and the sequence word of ``source[7:1]`` is read or forwarded
+   * - L + 2
+     - the wait is taken from the lead counter, the counter is updated, the sequence word is written back, and the grant is queued
+   * - L + 3
+     - the grant is sent if a channel 1 credit is held
+   * - L + 4
+     - the grant flit is on ``ctl_out_flit``
+
+Without backlog a reserve flit sampled at edge A is answered by a grant flit in cycle A + 6.
+Because ``max(lead, 16) + (n * packet_time - 16)`` equals ``max(lead - 16, 0) + n * packet_time``, the lead update is one add.
+The sequence bank is read and written with forwarding on the word address, for back-to-back reservations from one source or its word partner.
+
+Start times
+-----------
+
+A grant's start time is the time base in cycle R0 plus the wait, and how it is kept depends on the wait.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wait
+     - Kept as
+     - Queue
+   * - below 256 cycles
+     - 12 bits of the time base in the window entry, with the ``started`` flag, which is set one cycle ahead when the start equals ``now + 1``
+     - stays resident
+   * - 256 to 2047 cycles
+     - the same, marked far
+     - resident, but a refill evicts it when no entry is free
+   * - 2048 cycles or more
+     - an 11-bit start code in the head bank record
+     - leaves the window at once and is brought back by the sweep
+
+An evicted queue keeps its start in its head bank record as a start code too.
+A start code is a two-bit scale and a nine-bit count of ticks of 32, 256, 2048 or 32768 cycles, the scale being the smallest that holds the start, and the count is rounded up.
+It is due once the time base, counted in the same ticks, is not before it, as a nine-bit modulo difference.
+The head bank sweep reads one word a cycle whenever the bank's read port is free, and at least one word every 32 cycles, so it visits every record within 4096 cycles.
+It marks every granted record whose start is due as started, and reinserts the queue.
+The nine-bit difference reads a due record as due for 256 ticks, at least 8192 cycles, which is longer than a sweep.
+A queue therefore never starts before its start time, and a parked one can start up to one tick and one sweep late.
+
+The code holds waits up to 8,355,839 cycles (255 ticks of 32768 cycles, about 9.3 ms).
+A longer wait is clamped to that figure, so its chunk would start early.
+Engines with chunks of at most 64 packets never grant a longer wait: 256 sources with one 64-packet chunk each at the largest ``packet_time`` lead by 4,193,280 cycles.
+
+Memories
+--------
+
+The macros are typical-only models.
+Their access time is 218 ps and their setup time 50 ps, and sign-off derates them by 10%, so a read has 240 ps of access before any wire.
+Every macro figure in the documents rests on these models and is an estimate.
+No macro is read and written at one address in one cycle, since the models do not define it.
+A read-modify-write takes two cycles, with a forwarding path for each pair of operations that can meet on one word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Contents
+     - Accesses at the rated load
+   * - desc0 to desc3
+     - ``fakeram_256x64``
+     - 1024 descriptor slots, bank ``slot[9:8]``
+     - one enqueue write a cycle, about one head read per message start or insert, and a progress write per park or eviction, on four single ports with the shared pending-write pool and read priority (about two accesses per message)
+   * - tail bank
+     - ``fakeregfile_128x64``
+     - tail pointer and list state of each destination, two destinations a word
+     - one read and one masked write a cycle
+   * - head bank
+     - ``fakeregfile_128x64``
+     - dispatch record of each destination, two destinations a word
+     - reads for grant inserts and refills, at most one a cycle on average with ``nmin`` of 4 or more, and masked writes for parks, evictions and completions, merged by word in a write queue with read bypass
+   * - rt0, rt1
+     - ``fakeram_256x64``
+     - the decision of each speculative packet, 32 slots of 16
+     - one write per speculative packet and one read per replay, both transmit decisions, so at most one access a cycle over the pair
+   * - seq bank
+     - ``fakeregfile_128x64``
+     - grant sequence of each source, two sources a word
+     - one read and one masked write per reservation
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uses
+   * - ``core_clk``
+     - 1.111 ns (900 MHz)
+     - everything but the pass-through bus
+   * - ``rx_clk``
+     - 1.280 ns (781.25 MHz), asynchronous to ``core_clk``
+     - the pass-through flops and the rx reset register
+   * - ``scan_clk0`` to ``scan_clk3``
+     - 10 ns, rising at 0, 2, 4 and 6 ns
+     - shift groups 0 to 3 in the test modes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks timed
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``, ``rx_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk0`` to ``scan_clk3``
+   * - ``capture``
+     - 1
+     - 0
+     - ``scan_clk0`` to ``scan_clk3``, slow capture for stuck-at tests
+
+Each core clock group and the rx domain have a ``clock_mux`` at their root that selects the group's scan clock while ``test_mode`` is high.
+The rx root selects ``scan_clk3``.
+Clock gates are ``clock_gate`` wrappers around the kit's integrated clock gate, with the test enable driven by ``scan_en``.
+No signal crosses between ``core_clk`` and ``rx_clk``.
+
+Resets
+------
+
+Both resets are synchronous and active low, because the kit's scan flop has no asynchronous reset.
+Each is sampled in a port register of its own domain and spread through ``reset_pipeline`` flops, so no net fans out to a whole domain in one cycle.
+The core reset has one copy for each of seven unit groups, and a reset sampled at edge E reaches the units at edge E + 2.
+The rx reset has eight copies, each for a 72-bit slice of the bus, and a reset sampled at edge E loads zeros into both stages at edge E + 2.
+Synthesis keeps the copies apart, since they are equal registers.
+
+A core reset alone clears the engine and the control link and leaves the pass-through bus running.
+While it is asserted, and until the initialisation after it ends, ``desc_ready``, ``tx_valid``, ``ctl_out_valid`` and ``ctl_in_credit`` are low.
+The initialisation clears the free, written, active and pending maps, the speculation slots and the lead counters, and sweeps the tail, head and sequence banks so that every list is empty and every grant sequence is zero.
+The tail sweep makes slot ``{d[1:0], 2'b00, d[7:2]}`` the dummy tail of destination ``d``, and the free map starts with those 256 slots allocated and the other 768 free.
+The sweeps write one word a cycle in each bank in parallel and take 128 cycles, so ``desc_ready`` rises about 130 cycles after ``core_rst_n`` is sampled high, within the 200 cycles that the interface allows.
+The configuration registers return to their reset values, every destination's next chunk number and every slot generation to zero, and the output credit counters to zero.
+The router's end of the control link is reset with ``core_rst_n`` (see the Karaj-CCE integration notes, section Control link).
+The lifetime window then runs for 4096 cycles.
+
+A pass-through reset alone loads zeros into both pass-through stages for as long as it is sampled low, so the bus shows zeros from two edges after the first low sample.
+The core keeps running.
+
+In the test modes the reset flops are ordinary scan flops, and the reset ports are held high by the tester.
+
+Floorplan and clocking
+----------------------
+
+Outline
+~~~~~~~
+
+The outline is a 2:1 rectangle, longer east-west, sized for 52% utilization (cells and macros over the core) at the first placement of the scanned netlist.
+The core height is rounded to two rows (0.54 um), and the die adds a margin of 1.08 um on every side.
+The cell area is an estimate until trial synthesis, and the outline is frozen with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - ``fakeram_256x64`` outline
+     - 16.72 x 42.00 um = 702.2 um2, six instances, 4213.4 um2
+   * - ``fakeregfile_128x64`` outline
+     - 8.36 x 33.60 um = 280.9 um2, three instances, 842.7 um2
+   * - macros
+     - 5056.1 um2
+   * - standard cells (estimate, 50,000 cells at 0.142 um2)
+     - 7100 um2
+   * - core at 52%
+     - 12156 / 0.52 = 23377 um2
+   * - core, 2:1, height rounded to 0.54 um
+     - 216.0 x 108.0 um
+   * - die
+     - 218.2 x 110.2 um
+
+Macros
+~~~~~~
+
+The macros stand in two rows, along the north and south sides against the bus bands, as north-south pairs by unit, in R0 or MY so that their pin edge faces the unit's logic.
+From west to east the columns are the seq bank, the retransmit pair, the tail and head banks, and the two descriptor pairs.
+The free width between columns is shared out in proportion to the logic that sits west of each column, so the class windows, the largest logic, sit between the queue-state pair and the descriptor pairs.
+Every macro has a halo of 2.16 um, and macro positions are rounded to 0.432 um across and 2.16 um up, which keeps their M4 pins on the routing tracks.
+
+The rows leave a channel between them for the west-east flow on M2 to M6.
+Its height is what the outline leaves, so it follows the cell area.
+
+.. list-table:: North-south stack
+   :header-rows: 1
+
+   * - Item
+     - Height
+   * - north bus band
+     - 4.32 um
+   * - halo, north macro row
+     - 2.16 + 42.00 um
+   * - channel
+     - the rest
+   * - south macro row, halo
+     - 42.00 + 2.16 um
+   * - south bus band
+     - 4.32 um
+
+.. list-table:: Channel against the cell area of the scanned netlist
+   :header-rows: 1
+
+   * - Cells
+     - Core
+     - Channel
+   * - 7100 um2 (the plan's estimate)
+     - 216.0 x 108.0 um
+     - 11.0 um
+   * - 8000 um2
+     - 223.6 x 111.8 um
+     - 14.8 um
+   * - 8500 um2
+     - 227.9 x 113.9 um
+     - 17.0 um
+   * - 15161 um2 (first synthesized netlist, 98,940 cells)
+     - 278.6 x 139.3 um
+     - 42.4 um
+
+The plan asks for a channel of at least 16 um, which the 52% rule gives once the scanned cells reach about 8300 um2.
+Scan flops are 25% larger than plain flops (``SDFHx1`` at 0.3645 um2 against ``DFFHQNx1`` at 0.2916 um2), so the scanned netlist is larger than the synthesized one.
+If the scanned cells stay below that figure, the channel is the first margin to give, and the floorplan script stops rather than build a narrower one.
+The first synthesized netlist has 98,940 cells, about twice the plan's figure, so the outline is set from the netlist and not from the plan until the RTL is frozen.
+
+Pass-through bus
+~~~~~~~~~~~~~~~~
+
+The 576 bus pins are on M5 over the middle two thirds of the north and south edges, bit ``i`` at the same x on both edges.
+The pitch is the whole number of M5 tracks (0.048 um) that fits, five at a core width of 216 um (0.24 um, a span of 138 um) and six at the first netlist's 278.6 um (0.288 um, a span of 165.6 um).
+Stage-one flops sit in the north band and stage-two flops in the south band, each held there by a placement region a little wider than the pin span.
+A band holds one scan flop, one reset gate and one buffer a bit, 302 um2, which at half density rounds up to 4.32 um (16 rows).
+The run between the bands is about 100 um long and goes straight north-south over the macros on M7, instead of a corridor through the logic.
+At a pitch of 0.24 um it takes one M7 track in 3.75 over the span (M7 pitch 0.064 um), 27% of the tracks, and at 0.288 um one in 4.5, 22%, so the logic's long nets keep the rest.
+
+Pins
+~~~~
+
+The control link pins are a column centred on the west edge, and the descriptor, core clock, core reset, scan clock, ``test_mode`` and transmit pins a column centred on the east edge, both on M4 at every second track.
+``scan_en`` is on the west edge below the control link.
+The scan inputs and outputs are moved at stitching to the side edge nearest to the first or last flop of their chain.
+``rx_clk`` and ``rx_rst_n`` are on the north edge beside the bus.
+Macro, pin and region coordinates come from the floorplan script, which reads the netlist's counts and the LEF sizes, and its output is regenerated on every build.
+
+Budgets
+~~~~~~~
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF.
+Port budgets count from the mean clock arrival at the registers, so every port has a register next to its pin and nothing else on its path.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Interface
+     - Period
+     - External delay
+     - Setup uncertainty
+     - Left inside the block
+   * - control link, west
+     - 1111 ps
+     - 555 ps
+     - 33 ps
+     - 523 ps
+   * - descriptors, transmit decisions and core reset, east
+     - 1111 ps
+     - 445 ps
+     - 33 ps
+     - 633 ps
+   * - pass-through bus and rx reset, north and south
+     - 1280 ps
+     - 575 ps
+     - 38 ps
+     - 667 ps
+   * - test ports in ``shift`` and ``capture``
+     - 10000 ps
+     - 3000 ps
+     - 33 ps
+     - 6967 ps
+
+.. list-table:: Internal budgets at SS, 0.63 V, 100 C (estimates)
+   :header-rows: 1
+
+   * - Path
+     - Derivation
+     - Left for cells and wire
+   * - flop to flop on ``core_clk``
+     - 1111 ps less 33 ps uncertainty, about 70 ps clock to output and 20 ps setup, less 5% OCV on about 1 ns
+     - about 950 ps
+   * - macro read to flop
+     - 1111 ps less 33 ps, 240 ps derated access and 20 ps setup, less 5% OCV
+     - about 780 ps, of which the plan uses 600 ps and keeps 180 ps of margin
+   * - flop to macro input
+     - 1111 ps less 33 ps, 70 ps clock to output and 55 ps derated macro setup, less 5% OCV
+     - about 900 ps
+   * - pass-through stage to stage on ``rx_clk``
+     - 1280 ps less 38 ps, 70 ps and 20 ps, less 5% OCV
+     - about 1090 ps for a run of about 100 um on M7
+
+The window loop is the core path that sets ``WINDOW_DEPTH``.
+At 16 entries it is estimated at about 18 gate levels (round-robin mask and priority pick of six levels, a 16-to-1 AND-OR select of the winner of three, a seven-bit decrement of four, the retire test and the write enable fan-out of five), about 750 ps with its wire at the slow corner.
+24 entries add about one level.
+Trial synthesis confirms the figure before the outline is frozen.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The core clock enters at the east edge and drives one tree from its ``clock_mux``, with the per-group muxes for the test modes at the roots of the four shift groups.
+The rx clock enters beside the bus pins and drives the two bands from its own mux.
+Both trees are balanced only within their own domain, since no path crosses between them.
+
+Scan
+----
+
+Scan flops are swapped in after the floorplan and stitched by location after the first global placement.
+The kit's scan flop has only an inverted output, so chains invert.
+A flop's shift group is the scan clock that its clock root selects in the test modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock root
+     - Flops
+     - Place
+   * - 0
+     - ``scan_clk0``
+     - descriptor intake and store
+     - east
+   * - 1, 2
+     - ``scan_clk1``, ``scan_clk2``
+     - dispatch core, split between the two groups
+     - middle
+   * - 3
+     - ``scan_clk3``
+     - control link, grant issuer, configuration and time base, and every ``rx_clk`` flop
+     - west, and the bus bands
+
+There are 16 chains, four whose first flop is in each group.
+The 14 core-clock chains are cut from one order of all core flops, group 0 first and group 3 last, with each group taken along a space-filling curve over the die and every second group in reverse.
+They are within 10% of each other in length, so a chain can run from one group into the next.
+The two rx chains hold only ``rx_clk`` flops, the north band on chain 14 and the south band with the rx reset register on chain 15, about 580 flops each, and every chain stays in one functional clock domain.
+The first synthesized netlist has 18,101 core flops (3213 in group 0, 13,873 in group 1 and 1015 in group 3) and 1161 rx flops, which gives core chains of 1292 or 1293 flops and rx chains of 580 or 581.
+That netlist has no clock root on ``scan_clk2``, so group 2 is empty and the core chains start three, ten, none and three in groups 0 to 3.
+The dispatch core needs a second clock root for group 2 before the chain check can pass.
+
+Every step of a chain from one group into another gets a lockup latch (``DLLx1_ASAP7_75t_R``) clocked by the launching group's clock and open while that clock is low.
+With edges 2 ns apart and a 5 ns high phase, the latch holds the old bit past a capturing edge that comes later in the cycle, and is open at one that comes earlier.
+
+.. list-table:: Lockup latch on a step from group a to group b
+   :header-rows: 1
+
+   * - Step
+     - Capture edge after the launch
+     - Latch at the capture edge
+     - Result
+   * - a to b, b later by 2 or 4 ns
+     - 2 or 4 ns
+     - closed, holding the old bit
+     - correct
+   * - a to b, b earlier by 2 or 4 ns
+     - 8 or 6 ns
+     - open since 5 ns
+     - correct
+   * - 0 to 3
+     - 6 ns
+     - open since 5 ns, passing the new bit
+     - a bit is lost
+   * - 3 to 0
+     - 4 ns
+     - closed, holding the bit of the cycle before
+     - a bit is doubled
+
+A chain therefore never steps between groups 0 and 3.
+The chain order puts groups 1 and 2 between them, and the dispatch core lies between them on the die, so no such step arises, and the chain check rejects one.
+Lockup latches are listed as allowed latches in the sign-off configuration.
+Shift hold at the fast corner is the main test risk, worst on the short links at group boundaries and along the bus bands.
+
+Power and IR drop
+-----------------
+
+The static drop is limited to 3% of each rail at 1.25 times the larger of the functional peak power and the shift power.
+Functional peak power comes from the bench's sustained workload, and shift power from the scan shift simulation with random fill, in which about half the flops toggle each cycle.
+At the functional workload's own power the limit is 3% / 1.25 = 2.4%, which is the figure the sign-off configuration checks.
+If shift power turns out larger, the limit at functional power falls in proportion and is checked at the shift workload too.
+The block is flat, so it takes the whole limit.
+
+The macros are counted at 3.5 mW for each ``fakeram_256x64`` and 3.0 mW for each ``fakeregfile_128x64``, 30 mW for the nine.
+The grid uses M1 and M2 followpins, M5 and M6 straps over the cells and the macros (whose supply pins are M4 stripes), and a mesh on M7, M8 and M9.
+Bumps stand on a 50 um pitch for each rail, VDD and VSS offset by half a pitch, so the 216 x 108 um core sees about nine bumps of each rail.
+
+Protocol model checking
+-----------------------
+
+The message protocol and the dispatch pipeline are model-checked in Murphi, as the document Model checking describes with its configurations, properties and limits.
+The pipeline rules that the models needed are stated in the sections above: the written test in the cycle of the active flag write, forwarding on the word address in the tail bank, the merge of a grant into an operation in flight, the claim order of free entries, the victim rules of inserts and refills, a replay set fixed only once every speculative decision of the slot is written, and an ack or nack dropped in the cycle its slot is freed.
+
+Four of the decisions change the protocol as the interface now states it, and they stand here as open changes until the interface takes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Failing case without it
+   * - the receiving node accepts a speculative packet only at the next place in its source's packet stream, which every packet and replay carries, instead of the next offset in its slot
+     - a chunk's first speculative packet overtakes the plain packets of the chunk before it and is delivered first
+   * - a chunk whose grant has not arrived 4096 cycles after its reserve flit left sends the reserve flit again with the same chunk number, and a second grant for it is dropped
+     - the remote node's core reset discards the reserve flit, and the chunk waits for ever
+   * - a slot is never taken again with a generation that it used within the lifetime of a speculative packet and its response
+     - after eight uses of a slot, a late ack of its first use matches the current chunk and suppresses a needed replay
+   * - ``ttw`` is limited to about 3000 cycles, or the lifetime window is made as long as the largest ``ttw``
+     - a nack for a speculative packet sent before a reset arrives after the window and matches a new chunk
+
+Verification
+------------
+
+The reference model in ``model/`` implements this specification in Python, and its unit tests run with ``python3 -m pytest model/tests``.
+Its trace checker (``python3 -m model.check TRACE``) reads the bench's trace lines, skips every other line, and checks every rule of the interface that a trace can show.
+It stops with a message at the first violation and exits with 1, or with 2 where the trace leaves a rule undecided (a flit addressed to a node identifier that is being changed).
+``--drained`` also requires every message to be sent and every reservation granted by the end of the trace.
+``--early-speculation`` accepts speculative decisions that leave before their chunk's reserve flit, which the interface does not allow.
+
+Where the trace does not show the cycle in which the engine acted, the checker accepts every outcome that the timing of this specification allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Accepted by the checker
+   * - configuration write accepted in cycle ``t``
+     - new value from ``t + 4``, either value in cycles ``t + 1`` to ``t + 3``
+   * - wait of a grant to a reserve flit sampled at ``a`` and sent at ``g``
+     - the lead counter's value, after the grants before it in its class, at some cycle from ``a + 4`` to ``g - 2``, with the grant no more than eight cycles after that cycle apart from cycles without a channel 1 credit
+   * - speculation after a grant or nack accepted in cycle ``t``
+     - no speculative decision of the chunk after ``t + 8`` but the one that can wait in the output register
+   * - ack accepted in cycle ``a`` for a chunk with start time ``s``
+     - not replayed if ``a + 8 <= s``, replayed if ``a`` is at or after the chunk's first decision after its start, either in between
+   * - a slot taken by another chunk
+     - once the holder's start has passed and its unacknowledged packets have been replayed, even while its plain packets still leave
+   * - transfers at the reset edge and the two edges after it
+     - inputs discarded, outputs checked against the state before the reset
+
+The bench checks what the trace does not show, such as the six-cycle grant bound and the ten-cycle first decision, with its own assertions.

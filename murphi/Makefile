@@ -1,0 +1,89 @@
+# make -C murphi           check both models; fails on an error or a run past five minutes
+# make -C murphi mutants   check that the models find every deliberate fault
+
+BUILD ?= ../build/murphi
+THREADS := 4
+LIMIT := 300
+CFLAGS := -std=c11 -O2 -mcx16
+RUMUR := rumur --threads $(THREADS)
+
+set = -e 's/^  $(1): [^;]*;/  $(1): $(2);/'
+
+# checked configurations
+message_script1_MODEL := message
+message_script1_EDITS :=
+message_reset_MODEL := message
+message_reset_EDITS := $(call set,SCRIPT,2) $(call set,MAX_RESETS,1)
+dispatch_MODEL := dispatch
+dispatch_EDITS :=
+CONFIGS := message_script1 message_reset dispatch
+
+# rules as first written and deliberate faults; each must give an error trace
+receive_by_slot_MODEL := message
+receive_by_slot_EDITS := $(call set,RECEIVE_BY_STREAM,false)
+no_reserve_retry_MODEL := message
+no_reserve_retry_EDITS := $(message_reset_EDITS) $(call set,RESERVE_RETRY,false)
+slot_reuse_unguarded_MODEL := message
+slot_reuse_unguarded_EDITS := $(call set,GENERATIONS,1) $(call set,SLOT_REUSE_GUARD,false)
+stale_ack_MODEL := message
+stale_ack_EDITS := $(call set,MUTANT,1)
+grants_on_channel0_MODEL := message
+grants_on_channel0_EDITS := $(call set,MUTANT,2)
+no_lifetime_window_MODEL := message
+no_lifetime_window_EDITS := $(message_reset_EDITS) $(call set,MUTANT,3)
+replay_without_tag_MODEL := message
+replay_without_tag_EDITS := $(call set,MUTANT,4)
+no_wakeup_MODEL := dispatch
+no_wakeup_EDITS := $(call set,MUTANT,1)
+tail_forward_by_destination_MODEL := dispatch
+tail_forward_by_destination_EDITS := $(call set,MUTANT,2)
+replay_before_write_MODEL := dispatch
+replay_before_write_EDITS := $(call set,MUTANT,3)
+grant_not_merged_MODEL := dispatch
+grant_not_merged_EDITS := $(call set,MUTANT,4)
+victim_at_issue_MODEL := dispatch
+victim_at_issue_EDITS := $(call set,MUTANT,5)
+park_during_grant_MODEL := dispatch
+park_during_grant_EDITS := $(call set,MUTANT,6)
+no_claim_order_MODEL := dispatch
+no_claim_order_EDITS := $(call set,MUTANT,7)
+notes_victims_MODEL := dispatch
+notes_victims_EDITS := $(call set,NOTES_VICTIMS,true)
+MUTANTS := receive_by_slot no_reserve_retry slot_reuse_unguarded stale_ack grants_on_channel0 \
+  no_lifetime_window replay_without_tag no_wakeup tail_forward_by_destination replay_before_write \
+  grant_not_merged victim_at_issue park_during_grant no_claim_order notes_victims
+
+# the message model has a final state with nothing to fire; the cycle model always has an idle cycle
+message_DEADLOCK := stuck
+dispatch_DEADLOCK := stuttering
+
+.PHONY: all mutants clean
+.SECONDARY:
+
+all: $(CONFIGS:%=$(BUILD)/%.pass)
+
+mutants: $(MUTANTS:%=$(BUILD)/%.found)
+
+$(BUILD):
+	mkdir -p $@
+
+.SECONDEXPANSION:
+$(BUILD)/%.log: $$($$*_MODEL).m Makefile | $(BUILD)
+	sed -e 's/$$$$//' $($*_EDITS) $($*_MODEL).m > $(BUILD)/$*.m
+	$(RUMUR) --deadlock-detection $($($*_MODEL)_DEADLOCK) --output $(BUILD)/$*.c $(BUILD)/$*.m
+	$(CC) $(CFLAGS) -o $(BUILD)/$* $(BUILD)/$*.c -lpthread
+	timeout $(LIMIT) $(BUILD)/$* > $@.part 2>&1; echo "exit $$?" >> $@.part
+	mv $@.part $@
+
+$(BUILD)/%.pass: $(BUILD)/%.log
+	@grep -q 'No error found' $< && grep -q '^exit 0' $< || { tail -30 $<; echo "$*: error or no result"; exit 1; }
+	@echo "$*: `grep 'states,' $< | tail -1`"
+	@touch $@
+
+$(BUILD)/%.found: $(BUILD)/%.log
+	@grep -q 'error(s) found' $< || { tail -30 $<; echo "$*: fault not found"; exit 1; }
+	@echo "$*: `grep -A2 'error trace for' $< | sed -n 3p | tr -d '\t'`"
+	@touch $@
+
+clean:
+	rm -rf $(BUILD)
