@@ -1,0 +1,67 @@
+package karaj_cce_tb_pkg;
+
+  import karaj_pkg::*;
+
+  typedef class tb_chunk;
+  typedef class tb_message;
+
+  localparam int ROLE_PLAIN = 0;
+  localparam int ROLE_GRANT = 1;
+  localparam int ROLE_ACK = 2;
+  localparam int ROLE_NACK = 3;
+  localparam int ROLE_RESERVE = 4;
+  localparam int ROLE_CONFIGURE = 5;
+  localparam int ROLE_LOOP_GRANT = 6;
+
+  localparam int NEVER = 32'h7fff_ffff;
+
+  function automatic bit [63:0] build_flit(int kind, int destination, int source, bit [43:0] payload);
+    bit [63:0] flit;
+    flit[FLIT_TYPE_LSB +: 4] = kind[3:0];
+    flit[FLIT_DEST_LSB +: 8] = destination[7:0];
+    flit[FLIT_SRC_LSB +: 8] = source[7:0];
+    flit[43:0] = payload;
+    return flit;
+  endfunction
+
+  function automatic int flit_kind(bit [63:0] flit);
+    return int'(flit[FLIT_TYPE_LSB +: 4]);
+  endfunction
+
+  function automatic int flit_destination(bit [63:0] flit);
+    return int'(flit[FLIT_DEST_LSB +: 8]);
+  endfunction
+
+  function automatic int flit_source(bit [63:0] flit);
+    return int'(flit[FLIT_SRC_LSB +: 8]);
+  endfunction
+
+  function automatic int flit_channel(bit [63:0] flit);
+    return flit[FLIT_TYPE_LSB + 3] ? 1 : 0;
+  endfunction
+
+  function automatic bit [11:0] make_tag(int slot, int offset, int generation);
+    return {slot[4:0], offset[3:0], generation[2:0]};
+  endfunction
+
+  function automatic longint ceil_sixteenths(longint value);
+    if (value <= 0)
+      return 0;
+    return (value + 15) / 16;
+  endfunction
+
+  `include "tb_random.svh"
+  `include "tb_config.svh"
+  `include "tb_context.svh"
+  `include "tb_message.svh"
+  `include "tb_chunk.svh"
+  `include "tb_flit.svh"
+  `include "tb_decision.svh"
+  `include "tb_destination.svh"
+  `include "tb_link.svh"
+  `include "tb_host.svh"
+  `include "tb_grants.svh"
+  `include "tb_sender.svh"
+  `include "tb_environment.svh"
+
+endpackage
