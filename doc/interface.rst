@@ -83,7 +83,7 @@ Ports
      - the packet builder takes the decision in this cycle
    * - ``tx_data``
      - out
-     - 81
+     - 76
      - ``core_clk``
      - transmit decision
    * - ``rx_clk``
@@ -149,10 +149,10 @@ Descriptor
    * - 21:10
      - size
      - message length in packets, less one (1 to 4096 packets)
-   * - 49:22
+   * - 41:22
      - handle
      - the host's reference to the message, returned in every transmit decision
-   * - 63:50
+   * - 63:42
      - reserved
      - ignored
 
@@ -165,9 +165,12 @@ Transmit decision
    * - Bits
      - Field
      - Meaning
-   * - 27:0
+   * - 19:0
      - handle
      - the message's handle
+   * - 27:20
+     - sequence
+     - the message's number among the messages to its destination, modulo 256, from 0 after initialisation
    * - 35:28
      - destination
      - the message's destination
@@ -189,7 +192,7 @@ Transmit decision
    * - 64:53
      - tag
      - speculation slot (64:60), offset in the slot (59:56) and generation (55:53); zero unless speculative or replay
-   * - 80:65
+   * - 75:65
      - time-to-wait
      - queuing-time limit in core cycles; the configured value when speculative, else zero
 
@@ -284,7 +287,7 @@ A value beyond a register's width is truncated, and a write to an address not li
      - largest chunk in packets, 1 to 64; 0 reads as 64
    * - 2
      - ``ttw``
-     - 16
+     - 11
      - 1024
      - time-to-wait carried by speculative packets, in core cycles
    * - 3
@@ -335,8 +338,18 @@ A destination has at most one chunk in flight: the next chunk or message to it s
 With ``tx_ready`` high and no other work, the first decision after a grant with wait 0 appears on ``tx_data`` no later than ten cycles after the grant flit is accepted.
 The grant makes the chunk selectable within six cycles.
 
-Speculative packets that leave are delivered under the receiving node's rule: it accepts speculative packets of a slot only in offset order, nacks one that follows a gap, and acks and discards a duplicate.
-A replay is accepted as a duplicate if the speculative packet had arrived.
+A packet's place in its source's stream to one destination is its message sequence and packet index.
+The network keeps the order of non-speculative packets between two nodes, and may drop speculative ones.
+The receiving node accepts a speculative packet only at the next place of its source's stream, nacks one at any other place, and acks and discards a duplicate.
+A replay of a speculative packet that had arrived is a duplicate.
+The speculative packets of a chunk can therefore overtake neither an earlier message nor each other.
+
+No packet or control flit stays in the network longer than 2048 cycles beyond its time-to-wait, and ``ttw`` is at most 2047, so every packet and response leaves the network within 4096 cycles.
+A freed speculation slot is not taken again for 512 cycles, so its 3-bit generation cannot come round while a response to its earlier use is in flight.
+
+A chunk that has had no grant 8192 cycles after its reserve flit was sent sends the reserve flit again, with the same chunk number, because the reserving node may have lost it in a core reset.
+A second grant for the chunk is then dropped as stale.
+A reserving node grants every reserve flit it takes, a repeated one too.
 
 Responses
 ---------

@@ -11,13 +11,23 @@ package karaj_pkg;
   localparam int WAIT_W = 32;
   localparam int SIZE_W = 12;
   localparam int HANDLE_W = 28;
-  localparam int TTW_W = 16;
+  localparam int DESC_HANDLE_W = 20;
+  localparam int SEQUENCE_W = 8;
+  localparam int TTW_W = 11;
   localparam int TAG_W = 12;
-  localparam int TX_W = 81;
+  localparam int TX_W = 76;
 
   // core cycles after initialisation in which responses from before the reset
   // may still arrive; the engine discards channel 1 and starts no chunk until then
   localparam int LIFETIME_CYCLES = 4096;
+
+  // a chunk with no grant after this long sends its reserve flit again, since the
+  // reserving node may have lost it in a reset
+  localparam int RESERVE_TIMEOUT = 8192;
+
+  // a freed speculation slot rests this long, so that its 3-bit generation cannot
+  // come round within a packet's lifetime
+  localparam int SLOT_REST_CYCLES = 512;
 
   // descriptor port
   localparam int DESC_DEST_LSB = 0;
@@ -27,6 +37,7 @@ package karaj_pkg;
 
   // transmit decision port
   localparam int TX_HANDLE_LSB = 0;
+  localparam int TX_SEQUENCE_LSB = 20;
   localparam int TX_DEST_LSB = 28;
   localparam int TX_CLASS_LSB = 36;
   localparam int TX_INDEX_LSB = 38;
@@ -69,7 +80,7 @@ package karaj_pkg;
 
   localparam logic [11:0] RESET_NMIN = 12'd4;
   localparam logic [6:0] RESET_NMAX = 7'd16;
-  localparam logic [15:0] RESET_TTW = 16'd1024;
+  localparam logic [10:0] RESET_TTW = 11'd1024;
   localparam logic [11:0] RESET_PACKET_TIME = 12'h4D0;
   localparam logic [7:0] RESET_NODE_ID = 8'd0;
   localparam logic [3:0] RESET_CLASS_POLICY = 4'd0;
