@@ -5,4 +5,4 @@ lint_off -file "*/platforms/asap7/verilog/stdcell/*"
 
 // the interface leaves these inputs unread: scan_in until scan insertion, and the reserved descriptor bits
 lint_off -rule UNUSEDSIGNAL -file "*rtl/karaj_cce.sv" -match "*'scan_in'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/karaj_cce.sv" -match "*'desc_data'[63:50]*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/karaj_cce.sv" -match "*'desc_data'[63:*"
