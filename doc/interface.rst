@@ -429,4 +429,5 @@ Test
 ----
 
 ``test_mode`` high selects ``scan_clk0`` to ``scan_clk3`` at the clock roots, and ``scan_en`` high shifts the chains.
-In functional use both are low and the scan clocks may be left still.
+In functional use ``test_mode``, ``scan_en`` and ``scan_clk0`` to ``scan_clk3`` are low.
+While ``test_mode`` is high, ``core_clk`` and ``rx_clk`` are low.

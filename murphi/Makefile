@@ -47,11 +47,11 @@ park_during_grant_MODEL := dispatch
 park_during_grant_EDITS := $(call set,MUTANT,6)
 no_claim_order_MODEL := dispatch
 no_claim_order_EDITS := $(call set,MUTANT,7)
-notes_victims_MODEL := dispatch
-notes_victims_EDITS := $(call set,NOTES_VICTIMS,true)
+rtl_victims_MODEL := dispatch
+rtl_victims_EDITS := $(call set,RTL_VICTIMS,true)
 MUTANTS := receive_by_slot no_reserve_retry slot_reuse_unguarded stale_ack grants_on_channel0 \
   no_lifetime_window replay_without_tag no_wakeup tail_forward_by_destination replay_before_write \
-  grant_not_merged victim_at_issue park_during_grant no_claim_order notes_victims
+  grant_not_merged victim_at_issue park_during_grant no_claim_order rtl_victims
 
 # the message model has a final state with nothing to fire; the cycle model always has an idle cycle
 message_DEADLOCK := stuck
@@ -69,7 +69,7 @@ $(BUILD):
 
 .SECONDEXPANSION:
 $(BUILD)/%.log: $$($$*_MODEL).m Makefile | $(BUILD)
-	sed -e 's/$$$$//' $($*_EDITS) $($*_MODEL).m > $(BUILD)/$*.m
+	sed -e 's/^//' $($*_EDITS) $($*_MODEL).m > $(BUILD)/$*.m
 	$(RUMUR) --deadlock-detection $($($*_MODEL)_DEADLOCK) --output $(BUILD)/$*.c $(BUILD)/$*.m
 	$(CC) $(CFLAGS) -o $(BUILD)/$* $(BUILD)/$*.c -lpthread
 	timeout $(LIMIT) $(BUILD)/$* > $@.part 2>&1; echo "exit $$?" >> $@.part

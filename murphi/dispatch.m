@@ -9,8 +9,8 @@ const
   TAGS: 2;
   GRANT_BOUND: 6;
 
-  -- insert victims restricted to waiting and granted-unstarted entries, as in the design notes
-  NOTES_VICTIMS: false;
+  -- insert victims restricted to waiting and granted-unstarted entries, as in the dispatch RTL
+  RTL_VICTIMS: false;
 
   -- deliberate faults for the mutant runs, 0 for none
   MUTANT: 0;
@@ -279,7 +279,7 @@ begin
       if w.window[x].chunk = WAITING then return x; endif;
     endif;
   endfor;
-  if !NOTES_VICTIMS then
+  if !RTL_VICTIMS then
     for x: entry_t do
       if !locked(o, w, x) then
         if w.window[x].chunk != GRANTED then return x; endif;
@@ -291,7 +291,7 @@ begin
       if w.window[x].chunk = GRANTED & !w.window[x].started then return x; endif;
     endif;
   endfor;
-  if !NOTES_VICTIMS then
+  if !RTL_VICTIMS then
     for x: entry_t do
       if !locked(o, w, x) then return x; endif;
     endfor;

@@ -43,9 +43,10 @@ reason = "DLLx1 lockup latches where a scan chain steps from one shift group int
 
 [[allow]]
 what = "unread_input"
-names = ["desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]",
-         "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
-reason = "descriptor bits 63 to 50 are reserved and ignored, as the interface specifies"
+names = ["desc_data[42]", "desc_data[43]", "desc_data[44]", "desc_data[45]", "desc_data[46]", "desc_data[47]", "desc_data[48]", "desc_data[49]",
+         "desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]",
+         "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "descriptor bits 63 to 42 are reserved and ignored, as the interface specifies"
 
 [power]
 workload = "test=workload"
