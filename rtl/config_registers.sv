@@ -8,11 +8,11 @@ module config_registers
   // write from a configure flit
   input  logic        write_valid,
   input  logic [3:0]  write_address,
-  input  logic [15:0] write_value,
+  input  logic [11:0] write_value,
 
   output logic [11:0] nmin,
   output logic [6:0]  nmax,
-  output logic [15:0] ttw,
+  output logic [TTW_W-1:0] ttw,
   output logic [11:0] packet_time,
   output logic [7:0]  node_id,
   output logic [3:0]  class_policy,
@@ -41,7 +41,7 @@ module config_registers
       case (write_address)
         REG_NMIN: nmin <= write_value[11:0];
         REG_NMAX: nmax <= write_value[6:0];
-        REG_TTW: ttw <= write_value[15:0];
+        REG_TTW: ttw <= write_value[TTW_W-1:0];
         REG_PACKET_TIME: packet_time <= write_value[11:0];
         REG_NODE_ID: node_id <= write_value[7:0];
         REG_CLASS_POLICY: class_policy <= write_value[3:0];

@@ -17,7 +17,7 @@ module control_receiver
   // configure flits
   output logic        config_valid,
   output logic [3:0]  config_address,
-  output logic [15:0] config_value,
+  output logic [11:0] config_value,
 
   // reservations, taken from the head of the channel 0 buffer
   output logic        reservation_valid,
@@ -107,10 +107,10 @@ module control_receiver
 
   // configure flits
   // they bypass the channel 0 buffer, so a write never waits behind reservations, and no register
-  // is wider than 16 bits
+  // is wider than 12 bits
   assign config_valid = is_config;
   assign config_address = port_flit[CONFIG_ADDR_LSB +: 4];
-  assign config_value = port_flit[CONFIG_DATA_LSB +: 16];
+  assign config_value = port_flit[CONFIG_DATA_LSB +: 12];
 
   // responses
   // channel 1 is handled one flit a cycle as it arrives, so it needs no buffer

@@ -6,7 +6,7 @@ module descriptor_intake
 
   // descriptor port
   input  logic        desc_valid,
-  input  logic [49:0] desc_data,
+  input  logic [41:0] desc_data,
   output logic        desc_ready,
 
   // initialisation
@@ -17,7 +17,7 @@ module descriptor_intake
   input  logic        alloc_valid,
   input  logic [9:0]  alloc_slot,
   output logic        alloc_take,
-  input  logic [10:0] free_slots_next,
+  input  logic [10:0] free_slots,
   input  logic        intake_room,
 
   // descriptor write
@@ -32,21 +32,29 @@ module descriptor_intake
   output logic [9:0]  arrival_slot
 );
 
-  // slots kept back so that the descriptors admitted but not yet linked always find one
-  localparam logic [10:0] SLOT_HEADROOM = 11'd8;
+  localparam int DATA_W = DESC_HANDLE_LSB + DESC_HANDLE_W;
+
+  // slots kept back so that the descriptors admitted but not yet linked always find one; the
+  // count is the registered one, which may still lose the slot taken in this cycle
+  localparam logic [10:0] SLOT_HEADROOM = 11'd9;
+
+  // tail bank word: per destination a tail slot and a message sequence, the odd destination at bit 32
+  localparam int SEQUENCE_LSB = 10;
+  localparam int HALF_LSB = 32;
 
   logic port_valid;
-  logic [49:0] port_data;
+  logic [DATA_W-1:0] port_data;
   logic ready_last;
   logic taken;
 
   localparam int SKID_DEPTH = 2;
   localparam int SKID_W = 2;
   logic [SKID_W-1:0] skid_count;
-  logic [SKID_DEPTH-1:0][49:0] skid_data;
+  logic [SKID_W-1:0] skid_count_next;
+  logic [SKID_DEPTH-1:0][DATA_W-1:0] skid_data;
 
   logic first_valid;
-  logic [49:0] first_data;
+  logic [DATA_W-1:0] first_data;
   logic [7:0] first_destination;
   logic first_forward;
   logic first_advance;
@@ -55,26 +63,26 @@ module descriptor_intake
   logic second_valid;
   logic [7:0] second_destination;
   logic [1:0] second_class;
-  logic [11:0] second_size;
-  logic [27:0] second_handle;
+  logic [SIZE_W-1:0] second_size;
+  logic [DESC_HANDLE_W-1:0] second_handle;
   logic second_forward;
   logic second_held;
   logic second_commit;
   logic second_free;
   logic [63:0] tail_read_data;
-  logic [63:0] tail_word;
-  logic [63:0] tail_word_next;
-  logic [63:0] tail_written;
-  logic [63:0] tail_hold;
+  logic [35:0] tail_word;
+  logic [35:0] tail_word_next;
+  logic [35:0] tail_saved;
+  logic [17:0] tail_entry;
   logic [9:0] tail_slot;
+  logic [SEQUENCE_W-1:0] tail_sequence;
 
   logic tail_write;
   logic [6:0] tail_write_address;
+  logic [35:0] tail_write_fields;
   logic [63:0] tail_write_data;
   logic sweeping;
   logic [6:0] sweep_word;
-
-  logic [SKID_W-1:0] skid_count_next;
 
   // port register
   always_ff @(posedge clk) begin
@@ -129,24 +137,28 @@ module descriptor_intake
       second_destination <= first_destination;
       second_class <= first_data[DESC_CLASS_LSB +: 2];
       second_size <= first_data[DESC_SIZE_LSB +: SIZE_W];
-      second_handle <= first_data[DESC_HANDLE_LSB +: HANDLE_W];
+      second_handle <= first_data[DESC_HANDLE_LSB +: DESC_HANDLE_W];
       second_forward <= first_forward;
     end
   end
 
   // second stage, old tail out and new dummy in
-  // it stalls while the pending writes or the slot prefetch have no room, and keeps the word it read
-  assign tail_word = second_held ? tail_hold : (second_forward ? tail_written : tail_read_data);
-  assign tail_slot = second_destination[0] ? tail_word[41:32] : tail_word[9:0];
+  // it stalls while the pending writes or the slot prefetch have no room; the saved word is
+  // then the word it read, else the word the previous descriptor wrote
+  assign tail_word = (second_held || second_forward) ? tail_saved
+                   : {tail_read_data[HALF_LSB +: 18], tail_read_data[17:0]};
+  assign tail_entry = second_destination[0] ? tail_word[35:18] : tail_word[17:0];
+  assign tail_slot = tail_entry[9:0];
+  assign tail_sequence = tail_entry[SEQUENCE_LSB +: SEQUENCE_W];
   assign second_commit = second_valid && alloc_valid && intake_room;
   assign second_free = !second_valid || second_commit;
 
   always_comb begin
     tail_word_next = tail_word;
     if (second_destination[0]) begin
-      tail_word_next[41:32] = alloc_slot;
+      tail_word_next[35:18] = {tail_sequence + 8'd1, alloc_slot};
     end else begin
-      tail_word_next[9:0] = alloc_slot;
+      tail_word_next[17:0] = {tail_sequence + 8'd1, alloc_slot};
     end
   end
 
@@ -156,18 +168,13 @@ module descriptor_intake
     end else begin
       second_held <= second_valid && !second_commit;
     end
-    if (second_valid && !second_commit) begin
-      tail_hold <= tail_word;
-    end
-    if (second_commit) begin
-      tail_written <= tail_word_next;
-    end
+    tail_saved <= second_commit ? tail_word_next : tail_word;
   end
 
   assign alloc_take = second_commit;
   assign enqueue_valid = second_commit;
   assign enqueue_slot = tail_slot;
-  assign enqueue_word = {second_handle, 12'd0, second_size, second_class, alloc_slot};
+  assign enqueue_word = {tail_sequence, second_handle, 12'd0, second_size, second_class, alloc_slot};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -181,18 +188,20 @@ module descriptor_intake
   end
 
   // tail bank, swept after reset so that destination d starts at slot {d[1:0], 2'b00, d[7:2]}
+  // with message sequence 0
   always_comb begin
     if (sweeping) begin
       tail_write = 1'b1;
       tail_write_address = sweep_word;
-      tail_write_data = '0;
-      tail_write_data[9:0] = {sweep_word[0], 1'b0, 2'b00, sweep_word[6:1]};
-      tail_write_data[41:32] = {sweep_word[0], 1'b1, 2'b00, sweep_word[6:1]};
+      tail_write_fields = {8'd0, sweep_word[0], 1'b1, 2'b00, sweep_word[6:1], 8'd0, sweep_word[0], 1'b0, 2'b00, sweep_word[6:1]};
     end else begin
       tail_write = second_commit;
       tail_write_address = second_destination[7:1];
-      tail_write_data = tail_word_next;
+      tail_write_fields = tail_word_next;
     end
+    tail_write_data = '0;
+    tail_write_data[17:0] = tail_write_fields[17:0];
+    tail_write_data[HALF_LSB +: 18] = tail_write_fields[35:18];
   end
 
   regfile_128x64 tail_bank (
@@ -228,7 +237,7 @@ module descriptor_intake
     if (!reset_n) begin
       desc_ready <= 1'b0;
     end else begin
-      desc_ready <= engine_ready && skid_count_next + SKID_W'(desc_ready) <= SKID_W'(SKID_DEPTH - 1) && free_slots_next >= SLOT_HEADROOM;
+      desc_ready <= engine_ready && skid_count_next + SKID_W'(desc_ready) <= SKID_W'(SKID_DEPTH - 1) && free_slots >= SLOT_HEADROOM;
     end
   end
 

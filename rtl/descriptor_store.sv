@@ -1,6 +1,6 @@
 module descriptor_store #(
-  parameter int POOL = 10,
-  parameter int PARK_RESERVE = 3
+  parameter int INTAKE_ENTRIES = 5,
+  parameter int PARK_ENTRIES = 5
 ) (
   input  logic                              clk,
   input  logic                              reset_n,
@@ -10,7 +10,7 @@ module descriptor_store #(
   output logic                              alloc_valid,
   output logic [9:0]                        alloc_slot,
   input  logic                              alloc_take,
-  output logic [10:0]                       free_slots_next,
+  output logic [10:0]                       free_slots,
   output logic                              intake_room,
 
   // descriptor write from the intake
@@ -38,6 +38,7 @@ module descriptor_store #(
 );
 
   localparam int BANKS = 4;
+  localparam int ENTRIES = PARK_ENTRIES + INTAKE_ENTRIES;
 
   // the first 64 slots of each bank are the dummy tails that the tail bank sweep links
   localparam logic [10:0] INITIAL_FREE_SLOTS = 11'd768;
@@ -51,25 +52,29 @@ module descriptor_store #(
   logic [BANKS-1:0][63:0] bank_write_data;
   logic [BANKS-1:0][63:0] bank_read_data;
 
-  logic [POOL-1:0] entry_valid;
-  logic [POOL-1:0][1:0] entry_bank;
-  logic [POOL-1:0][7:0] entry_index;
-  logic [POOL-1:0][63:0] entry_word;
-  logic [POOL-1:0][POOL-1:0] older;
-  logic [POOL-1:0] entry_free;
-  logic [POOL-1:0] intake_entry;
-  logic [POOL-1:0] park_entry;
-  logic [POOL-1:0] drained;
-  logic [BANKS-1:0][POOL-1:0] oldest;
+  logic release_staged;
+  logic [9:0] release_staged_slot;
+  logic park_staged;
+  logic [9:0] park_staged_slot;
+  logic [63:0] park_staged_word;
+
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0][9:0] entry_slot;
+  logic [ENTRIES-1:0][63:0] entry_word;
+  logic [ENTRIES-1:0] entry_load;
+  logic [ENTRIES-1:0] entry_kill;
+  logic [ENTRIES-1:0] drained;
+  logic [BANKS-1:0][ENTRIES-1:0] pending;
+  logic [BANKS-1:0][ENTRIES-1:0] first_pending;
+  logic [BANKS-1:0][ENTRIES-1:0] bank_select;
   logic [BANKS-1:0] bank_read;
   logic [BANKS-1:0] drain;
-  logic [BANKS-1:0][7:0] drain_index;
-  logic [POOL-1:0] match;
-  logic [4:0] free_count;
+  logic [ENTRIES-1:0] match;
 
   logic read_active;
   logic [9:0] read_active_slot;
   logic [1:0] read_bank;
+  logic staged_match;
   logic bypass_hit;
   logic [63:0] bypass_word;
   logic [1:0] read_done_bank;
@@ -78,13 +83,19 @@ module descriptor_store #(
 
   logic [BANKS-1:0] prefetch_valid;
   logic [BANKS-1:0][7:0] prefetch_index;
-  logic [BANKS-1:0] bank_found;
-  logic [BANKS-1:0][7:0] bank_first;
-  logic [BANKS-1:0] claim;
+  logic [BANKS-1:0] bank_exhausted;
+  logic [BANKS-1:0] fill_wanted;
+  logic search_valid;
+  logic [1:0] search_bank;
+  logic [1:0] search_rotate;
+  logic search_found;
+  logic [7:0] search_index;
+  logic claim_valid;
+  logic [1:0] claim_bank;
+  logic [7:0] claim_index;
   logic [BANKS-1:0] take;
   logic [1:0] rotate;
   logic [1:0] alloc_bank;
-  logic [10:0] free_slots;
 
   function automatic logic [3:0] lowest_set(input logic [15:0] bits);
     lowest_set = 4'd0;
@@ -145,164 +156,144 @@ module descriptor_store #(
     .read_data  (bank_read_data[3])
   );
 
-  // read request register
+  // input registers
+  // releases and parks come late in the dispatch side's cycle, so they act one cycle later
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_active <= 1'b0;
+      release_staged <= 1'b0;
+      park_staged <= 1'b0;
     end else begin
       read_active <= read_valid;
+      release_staged <= release_valid;
+      park_staged <= park_valid;
     end
     read_active_slot <= read_slot;
+    release_staged_slot <= release_slot;
+    park_staged_slot <= park_slot;
+    park_staged_word <= park_word;
   end
 
   assign read_bank = read_active_slot[9:8];
 
-  // pending writes: one pool for all banks, drained oldest first in each bank
+  // pending writes
+  // park entries come first, then intake entries; a new write to a slot cancels the one still
+  // pending for it, so a slot has at most one entry and the order between entries is free
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int i = 0; i < POOL; i++) begin
-        oldest[b][i] = entry_valid[i] && entry_bank[i] == 2'(b);
-        for (int j = 0; j < POOL; j++) begin
-          if (entry_valid[j] && entry_bank[j] == 2'(b) && older[j][i]) begin
-            oldest[b][i] = 1'b0;
-          end
-        end
+    entry_load = '0;
+    for (int i = PARK_ENTRIES - 1; i >= 0; i--) begin
+      if (!entry_valid[i]) begin
+        entry_load[PARK_ENTRIES-1:0] = '0;
+        entry_load[i] = park_staged;
+      end
+    end
+    for (int i = ENTRIES - 1; i >= PARK_ENTRIES; i--) begin
+      if (!entry_valid[i]) begin
+        entry_load[ENTRIES-1:PARK_ENTRIES] = '0;
+        entry_load[i] = enqueue_valid;
       end
     end
   end
 
-  // bank access, reads first
   always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_kill[i] = (enqueue_valid && entry_slot[i] == enqueue_slot) || (park_staged && entry_slot[i] == park_staged_slot);
+    end
+  end
+
+  assign intake_room = !(&entry_valid[ENTRIES-1:PARK_ENTRIES]);
+
+  // bank access, reads first
+  // a bank that is read does not drain, so its write mux carries the read's pending word
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      match[i] = entry_valid[i] && entry_slot[i] == read_active_slot;
+    end
     drained = '0;
     for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        pending[b][i] = entry_valid[i] && entry_slot[i][9:8] == 2'(b);
+      end
+      first_pending[b] = pending[b] & ~(pending[b] - 1'b1);
       bank_read[b] = read_active && read_bank == 2'(b);
-      drain[b] = oldest[b] != '0 && !bank_read[b];
+      drain[b] = pending[b] != '0 && !bank_read[b];
+      bank_select[b] = bank_read[b] ? match : first_pending[b];
       bank_enable[b] = bank_read[b] || drain[b];
       bank_write[b] = !bank_read[b];
-      drain_index[b] = '0;
+      bank_address[b] = bank_read[b] ? read_active_slot[7:0] : 8'd0;
       bank_write_data[b] = '0;
-      for (int i = 0; i < POOL; i++) begin
-        if (oldest[b][i]) begin
-          drain_index[b] = drain_index[b] | entry_index[i];
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (first_pending[b][i] && !bank_read[b]) begin
+          bank_address[b] = bank_address[b] | entry_slot[i][7:0];
+        end
+        if (bank_select[b][i]) begin
           bank_write_data[b] = bank_write_data[b] | entry_word[i];
         end
       end
-      bank_address[b] = bank_read[b] ? read_active_slot[7:0] : drain_index[b];
       if (drain[b]) begin
-        drained = drained | oldest[b];
+        drained = drained | first_pending[b];
       end
     end
   end
-
-  // new entries, the intake's in the lowest free one and a park's in the next
-  always_comb begin
-    entry_free = ~entry_valid;
-    intake_entry = '0;
-    park_entry = '0;
-    for (int i = POOL - 1; i >= 0; i--) begin
-      if (entry_free[i]) begin
-        intake_entry = '0;
-        intake_entry[i] = 1'b1;
-      end
-    end
-    for (int i = POOL - 1; i >= 0; i--) begin
-      if (entry_free[i] && !(enqueue_valid && intake_entry[i])) begin
-        park_entry = '0;
-        park_entry[i] = 1'b1;
-      end
-    end
-    if (!enqueue_valid) begin
-      intake_entry = '0;
-    end
-    if (!park_valid) begin
-      park_entry = '0;
-    end
-  end
-
-  // the intake leaves entries free for parks, which never wait
-  always_comb begin
-    free_count = '0;
-    for (int i = 0; i < POOL; i++) begin
-      free_count = free_count + 5'(entry_free[i]);
-    end
-  end
-
-  assign intake_room = free_count >= 5'(1 + PARK_RESERVE) + 5'(park_valid);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       entry_valid <= '0;
     end else begin
-      entry_valid <= (entry_valid & ~drained) | intake_entry | park_entry;
-    end
-  end
-
-  // age order: a new entry is younger than every other, and the intake's older than a park's
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < POOL; i++) begin
-      for (int j = 0; j < POOL; j++) begin
-        if (intake_entry[i]) begin
-          older[i][j] <= park_entry[j];
-        end else if (park_entry[i]) begin
-          older[i][j] <= 1'b0;
-        end else if (intake_entry[j] || park_entry[j]) begin
-          older[i][j] <= 1'b1;
-        end
-      end
+      entry_valid <= (entry_valid & ~drained & ~entry_kill) | entry_load;
     end
   end
 
   // entry contents
-  for (genvar i = 0; i < POOL; i++) begin : entries
+  for (genvar i = 0; i < PARK_ENTRIES; i++) begin : parks
     logic entry_clk;
-    logic [1:0] bank;
-    logic [7:0] index;
+    logic [9:0] slot;
     logic [63:0] word;
 
     clock_gate gate (
       .clk_in      (clk),
-      .enable      (intake_entry[i] || park_entry[i]),
+      .enable      (entry_load[i]),
       .test_enable (scan_en),
       .clk_out     (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (intake_entry[i]) begin
-        bank <= enqueue_slot[9:8];
-        index <= enqueue_slot[7:0];
-        word <= enqueue_word;
-      end else begin
-        bank <= park_slot[9:8];
-        index <= park_slot[7:0];
-        word <= park_word;
-      end
+      slot <= park_staged_slot;
+      word <= park_staged_word;
     end
 
-    assign entry_bank[i] = bank;
-    assign entry_index[i] = index;
+    assign entry_slot[i] = slot;
     assign entry_word[i] = word;
   end
 
-  // read bypass of pending writes, the youngest match wins
-  always_comb begin
-    for (int i = 0; i < POOL; i++) begin
-      match[i] = entry_valid[i] && entry_bank[i] == read_bank && entry_index[i] == read_active_slot[7:0];
+  // the intake's progress field is always zero
+  for (genvar i = PARK_ENTRIES; i < ENTRIES; i++) begin : intakes
+    logic entry_clk;
+    logic [9:0] slot;
+    logic [27:0] handle;
+    logic [23:0] fields;
+
+    clock_gate gate (
+      .clk_in      (clk),
+      .enable      (entry_load[i]),
+      .test_enable (scan_en),
+      .clk_out     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      slot <= enqueue_slot;
+      handle <= enqueue_word[63:36];
+      fields <= enqueue_word[23:0];
     end
-    bypass_hit = match != '0;
-    bypass_word = '0;
-    for (int i = 0; i < POOL; i++) begin
-      logic youngest;
-      youngest = match[i];
-      for (int j = 0; j < POOL; j++) begin
-        if (match[j] && older[i][j]) begin
-          youngest = 1'b0;
-        end
-      end
-      if (youngest) begin
-        bypass_word = bypass_word | entry_word[i];
-      end
-    end
+
+    assign entry_slot[i] = slot;
+    assign entry_word[i] = {handle, 12'd0, fields};
   end
+
+  // read bypass of pending writes, the staged park being the youngest
+  assign staged_match = park_staged && park_staged_slot == read_active_slot;
+  assign bypass_hit = staged_match || match != '0;
+  assign bypass_word = staged_match ? park_staged_word : bank_write_data[read_bank];
 
   always_ff @(posedge clk) begin
     read_done_bank <= read_bank;
@@ -320,7 +311,7 @@ module descriptor_store #(
     logic [63:0] bits;
 
     assign set_hit = enqueue_valid && enqueue_slot[9:6] == 4'(group);
-    assign clear_hit = release_valid && release_slot[9:6] == 4'(group);
+    assign clear_hit = release_staged && release_staged_slot[9:6] == 4'(group);
 
     clock_gate gate (
       .clk_in      (clk),
@@ -337,7 +328,7 @@ module descriptor_store #(
           if (set_hit && enqueue_slot[5:0] == 6'(i)) begin
             bits[i] <= 1'b1;
           end
-          if (clear_hit && release_slot[5:0] == 6'(i)) begin
+          if (clear_hit && release_staged_slot[5:0] == 6'(i)) begin
             bits[i] <= 1'b0;
           end
         end
@@ -351,15 +342,14 @@ module descriptor_store #(
 
   // free map
   for (genvar group = 0; group < 16; group++) begin : free_groups
-    localparam int BANK = group / 4;
     localparam logic [1:0] QUARTER = 2'(group % 4);
     logic group_clk;
     logic claim_hit;
     logic release_hit;
     logic [63:0] bits;
 
-    assign claim_hit = claim[BANK] && bank_first[BANK][7:6] == QUARTER;
-    assign release_hit = release_valid && release_slot[9:6] == 4'(group);
+    assign claim_hit = claim_valid && {claim_bank, claim_index[7:6]} == 4'(group);
+    assign release_hit = release_staged && release_staged_slot[9:6] == 4'(group);
 
     clock_gate gate (
       .clk_in      (clk),
@@ -373,10 +363,10 @@ module descriptor_store #(
         bits <= (QUARTER == 2'd0) ? '0 : '1;
       end else begin
         for (int i = 0; i < 64; i++) begin
-          if (claim_hit && bank_first[BANK][5:0] == 6'(i)) begin
+          if (claim_hit && claim_index[5:0] == 6'(i)) begin
             bits[i] <= 1'b0;
           end
-          if (release_hit && release_slot[5:0] == 6'(i)) begin
+          if (release_hit && release_staged_slot[5:0] == 6'(i)) begin
             bits[i] <= 1'b1;
           end
         end
@@ -386,12 +376,50 @@ module descriptor_store #(
     assign free[group*64 +: 64] = bits;
   end
 
-  // per-bank prefetch of one free slot
+  // free slot search, one bank a cycle, in turn among the banks whose prefetch is empty
+  // the claim lands one cycle after the search, so the bank being claimed is not searched
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      {bank_found[b], bank_first[b]} = first_free(free[b*256 +: 256]);
+      fill_wanted[b] = !prefetch_valid[b] && !bank_exhausted[b] && !(claim_valid && claim_bank == 2'(b));
+    end
+    search_valid = fill_wanted != '0;
+    search_bank = search_rotate;
+    for (int step = BANKS - 1; step >= 0; step--) begin
+      logic [1:0] candidate;
+      candidate = search_rotate + 2'(step);
+      if (fill_wanted[candidate]) begin
+        search_bank = candidate;
+      end
+    end
+    {search_found, search_index} = first_free(free[search_bank*256 +: 256]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      claim_valid <= 1'b0;
+      search_rotate <= '0;
+      bank_exhausted <= '0;
+    end else begin
+      claim_valid <= search_valid && search_found;
+      if (search_valid) begin
+        search_rotate <= search_bank + 2'd1;
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (release_staged && release_staged_slot[9:8] == 2'(b)) begin
+          bank_exhausted[b] <= 1'b0;
+        end else if (search_valid && !search_found && search_bank == 2'(b)) begin
+          bank_exhausted[b] <= 1'b1;
+        end
+      end
+    end
+    claim_bank <= search_bank;
+    claim_index <= search_index;
+  end
+
+  // one prefetched slot a bank
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
       take[b] = alloc_take && alloc_bank == 2'(b);
-      claim[b] = bank_found[b] && (!prefetch_valid[b] || take[b]);
     end
   end
 
@@ -400,15 +428,15 @@ module descriptor_store #(
       prefetch_valid <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        if (!prefetch_valid[b] || take[b]) begin
-          prefetch_valid[b] <= bank_found[b];
+        if (claim_valid && claim_bank == 2'(b)) begin
+          prefetch_valid[b] <= 1'b1;
+        end else if (take[b]) begin
+          prefetch_valid[b] <= 1'b0;
         end
       end
     end
-    for (int b = 0; b < BANKS; b++) begin
-      if (claim[b]) begin
-        prefetch_index[b] <= bank_first[b];
-      end
+    if (claim_valid) begin
+      prefetch_index[claim_bank] <= claim_index;
     end
   end
 
@@ -436,14 +464,12 @@ module descriptor_store #(
     end
   end
 
-  // slots not yet allocated, prefetched ones included
-  assign free_slots_next = free_slots - 11'(alloc_take) + 11'(release_valid);
-
+  // slots not yet taken by the intake, prefetched ones included
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       free_slots <= INITIAL_FREE_SLOTS;
     end else begin
-      free_slots <= free_slots_next;
+      free_slots <= free_slots - 11'(alloc_take) + 11'(release_staged);
     end
   end
 
@@ -451,8 +477,9 @@ module descriptor_store #(
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!alloc_take || alloc_valid) else $error("slot taken with no prefetched slot");
-      assert (!park_valid || entry_free != '0) else $error("park with no free write entry");
-      assert (!release_valid || written[release_slot]) else $error("release of an unwritten slot");
+      assert (!park_staged || !(&entry_valid[PARK_ENTRIES-1:0])) else $error("park with no free write entry");
+      assert (!release_staged || written[release_staged_slot]) else $error("release of an unwritten slot");
+      assert (!enqueue_valid || enqueue_word[35:24] == '0) else $error("descriptor written with progress");
     end
   end
 

@@ -29,12 +29,21 @@ module grant_issuer
   localparam int LEAD_W = 36;
   localparam int ENTRY_W = 52;
 
+  // granted time less one cycle, in sixteenths: at least -16 and below 2^24
+  localparam int ADDEND_W = 26;
+  localparam int PRODUCT_W = 18;
+
+  logic [PRODUCT_W-1:0] take_low;
+  logic [PRODUCT_W-1:0] take_high;
+
   logic first_valid;
   logic [7:0] first_source;
   logic [1:0] first_class;
-  logic [11:0] first_count;
   logic [1:0] first_chunk;
-  logic [LEAD_W:0] first_addend;
+  logic [PRODUCT_W-1:0] first_low;
+  logic [PRODUCT_W-1:0] first_high;
+  logic [11:0] first_time;
+  logic signed [ADDEND_W-1:0] first_addend;
   logic first_forward;
   logic sequence_read;
 
@@ -42,12 +51,12 @@ module grant_issuer
   logic [7:0] second_source;
   logic [1:0] second_class;
   logic [1:0] second_chunk;
-  logic [LEAD_W:0] second_addend;
+  logic signed [ADDEND_W-1:0] second_addend;
   logic second_forward;
 
   logic [3:0][LEAD_W-1:0] lead;
   logic [LEAD_W-1:0] lead_granted;
-  logic [LEAD_W:0] lead_sum;
+  logic [LEAD_W+1:0] lead_sum;
   logic [LEAD_W-1:0] lead_granted_next;
   logic [31:0] wait_cycles;
 
@@ -71,23 +80,27 @@ module grant_issuer
   // room for every grant in flight and the one taken now
   assign request_take = request_valid && !sweeping && queue_count + 3'(first_valid) + 3'(second_valid) < 3'd4;
 
+  // count times packet time in two halves, taken with the reservation
+  assign take_low = PRODUCT_W'(request_count[5:0]) * PRODUCT_W'(packet_time);
+  assign take_high = PRODUCT_W'(request_count[11:6]) * PRODUCT_W'(packet_time);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       first_valid <= 1'b0;
     end else begin
       first_valid <= request_take;
     end
-    if (request_take) begin
-      first_source <= request_source;
-      first_class <= request_class;
-      first_count <= request_count;
-      first_chunk <= request_chunk;
-    end
+    first_source <= request_source;
+    first_class <= request_class;
+    first_chunk <= request_chunk;
+    first_low <= take_low;
+    first_high <= take_high;
+    first_time <= packet_time;
   end
 
   // first stage, granted time less one cycle
   // taking the 16 off here leaves one add in the lead loop
-  assign first_addend = (LEAD_W+1)'(first_count) * (LEAD_W+1)'(packet_time) + (LEAD_W+1)'(packet_time) - (LEAD_W+1)'(16);
+  assign first_addend = ADDEND_W'(first_low) + ADDEND_W'({first_high, 6'd0}) + ADDEND_W'(first_time) - ADDEND_W'(16);
 
   // sequence word read, or forwarded when the second stage writes that word now
   assign first_forward = second_valid && second_source[7:1] == first_source[7:1];
@@ -111,12 +124,13 @@ module grant_issuer
   assign wait_cycles = &lead_granted[LEAD_W-1:4] ? '1 : lead_granted[LEAD_W-1:4] + 32'(|lead_granted[3:0]);
 
   // a lead below 16 counts as 16, which leaves the product alone; the test runs beside the add
-  assign lead_sum = {1'b0, lead_granted} + second_addend;
+  // the sum of a lead of 16 or more and the addend is never negative
+  assign lead_sum = {2'b00, lead_granted} + (LEAD_W+2)'(second_addend);
 
   always_comb begin
     if (lead_granted[LEAD_W-1:4] == '0) begin
-      lead_granted_next = LEAD_W'(second_addend + (LEAD_W+1)'(16));
-    end else if (lead_sum[LEAD_W]) begin
+      lead_granted_next = LEAD_W'(second_addend + ADDEND_W'(16));
+    end else if (lead_sum[LEAD_W+1:LEAD_W] != 2'b00) begin
       lead_granted_next = '1;
     end else begin
       lead_granted_next = lead_sum[LEAD_W-1:0];

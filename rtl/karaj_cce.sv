@@ -46,9 +46,20 @@ module karaj_cce
   output logic [15:0]         scan_out
 );
 
-  logic clk_descriptor;
-  logic clk_dispatch;
-  logic clk_link;
+  // shift group of each unit's clock root
+  // dispatch_core runs on one root until it takes clk_group, which it spreads over its units
+  localparam int GROUP_INTAKE = 0;
+  localparam int GROUP_STORE = 0;
+  localparam int GROUP_GRANTS = 1;
+  localparam int GROUP_DISPATCH = 1;
+  localparam int GROUP_RESET = 2;
+  localparam int GROUP_RECEIVER = 2;
+  localparam int GROUP_TRANSMITTER = 2;
+  localparam int GROUP_SETTINGS = 2;
+  localparam int GROUP_TIMER = 2;
+
+  logic [3:0] clk_group;
+  logic [3:0] scan_clk;
   logic clk_bus;
 
   logic [6:0] reset_n;
@@ -59,7 +70,7 @@ module karaj_cce
 
   logic [11:0] nmin;
   logic [6:0] nmax;
-  logic [15:0] ttw;
+  logic [TTW_W-1:0] ttw;
   logic [11:0] packet_time;
   logic [7:0] node_id;
   logic [3:0] class_policy;
@@ -69,12 +80,12 @@ module karaj_cce
 
   logic config_valid;
   logic [3:0] config_address;
-  logic [15:0] config_value;
+  logic [11:0] config_value;
 
   logic alloc_valid;
   logic [9:0] alloc_slot;
   logic alloc_take;
-  logic [10:0] free_slots_next;
+  logic [10:0] free_slots;
   logic intake_room;
   logic enqueue_valid;
   logic [9:0] enqueue_slot;
@@ -128,26 +139,16 @@ module karaj_cce
 
   // clock roots, one a shift group
   // group 3 also clocks the bus in test modes
-  clock_mux root_descriptor (
-    .clk_functional (core_clk),
-    .clk_test       (scan_clk0),
-    .select         (test_mode),
-    .clk_out        (clk_descriptor)
-  );
+  assign scan_clk = {scan_clk3, scan_clk2, scan_clk1, scan_clk0};
 
-  clock_mux root_dispatch (
-    .clk_functional (core_clk),
-    .clk_test       (scan_clk1),
-    .select         (test_mode),
-    .clk_out        (clk_dispatch)
-  );
-
-  clock_mux root_link (
-    .clk_functional (core_clk),
-    .clk_test       (scan_clk3),
-    .select         (test_mode),
-    .clk_out        (clk_link)
-  );
+  for (genvar group = 0; group < 4; group++) begin : roots
+    clock_mux root (
+      .clk_functional (core_clk),
+      .clk_test       (scan_clk[group]),
+      .select         (test_mode),
+      .clk_out        (clk_group[group])
+    );
+  end
 
   clock_mux root_bus (
     .clk_functional (rx_clk),
@@ -161,7 +162,7 @@ module karaj_cce
     .STAGES (2),
     .COPIES (7)
   ) core_reset (
-    .clk         (clk_descriptor),
+    .clk         (clk_group[GROUP_RESET]),
     .reset_in_n  (core_rst_n),
     .reset_out_n (reset_n)
   );
@@ -170,17 +171,17 @@ module karaj_cce
 
   // descriptor path
   descriptor_intake intake (
-    .clk                 (clk_descriptor),
+    .clk                 (clk_group[GROUP_INTAKE]),
     .reset_n             (reset_n[0]),
     .desc_valid          (desc_valid),
-    .desc_data           (desc_data[49:0]),
+    .desc_data           (desc_data[41:0]),
     .desc_ready          (desc_ready),
     .engine_ready        (engine_ready),
     .init_done           (intake_init_done),
     .alloc_valid         (alloc_valid),
     .alloc_slot          (alloc_slot),
     .alloc_take          (alloc_take),
-    .free_slots_next     (free_slots_next),
+    .free_slots          (free_slots),
     .intake_room         (intake_room),
     .enqueue_valid       (enqueue_valid),
     .enqueue_slot        (enqueue_slot),
@@ -192,13 +193,13 @@ module karaj_cce
   );
 
   descriptor_store store (
-    .clk                (clk_descriptor),
+    .clk                (clk_group[GROUP_STORE]),
     .reset_n            (reset_n[1]),
     .scan_en            (scan_en),
     .alloc_valid        (alloc_valid),
     .alloc_slot         (alloc_slot),
     .alloc_take         (alloc_take),
-    .free_slots_next    (free_slots_next),
+    .free_slots         (free_slots),
     .intake_room        (intake_room),
     .enqueue_valid      (enqueue_valid),
     .enqueue_slot       (enqueue_slot),
@@ -219,7 +220,7 @@ module karaj_cce
   dispatch_core #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) dispatch (
-    .core_clk            (clk_dispatch),
+    .core_clk            (clk_group[GROUP_DISPATCH]),
     .reset_n             (reset_n[2]),
     .init_done           (dispatch_init_done),
     .nmin                (nmin),
@@ -264,7 +265,7 @@ module karaj_cce
 
   // control link
   control_receiver receiver (
-    .clk                (clk_link),
+    .clk                (clk_group[GROUP_RECEIVER]),
     .reset_n            (reset_n[3]),
     .scan_en            (scan_en),
     .ctl_in_valid       (ctl_in_valid),
@@ -293,7 +294,7 @@ module karaj_cce
   );
 
   grant_issuer grants (
-    .clk            (clk_link),
+    .clk            (clk_group[GROUP_GRANTS]),
     .reset_n        (reset_n[4]),
     .scan_en        (scan_en),
     .packet_time    (packet_time),
@@ -314,7 +315,7 @@ module karaj_cce
   );
 
   control_transmitter transmitter (
-    .clk            (clk_link),
+    .clk            (clk_group[GROUP_TRANSMITTER]),
     .reset_n        (reset_n[5]),
     .node_id        (node_id),
     .grant_valid    (grant_out_valid),
@@ -336,7 +337,7 @@ module karaj_cce
   );
 
   config_registers settings (
-    .clk           (clk_link),
+    .clk           (clk_group[GROUP_SETTINGS]),
     .reset_n       (reset_n[6]),
     .scan_en       (scan_en),
     .write_valid   (config_valid),
@@ -352,7 +353,7 @@ module karaj_cce
   );
 
   time_base timer (
-    .clk     (clk_link),
+    .clk     (clk_group[GROUP_TIMER]),
     .reset_n (reset_n[6]),
     .now     (now)
   );
