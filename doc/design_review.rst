@@ -132,7 +132,7 @@ Second review
      - Granted queues with far starts could fill a class window.
      - Sixteen queues of class 0 are granted with starts 100,000 cycles ahead and occupy every entry. A 2-packet message to another destination of class 0 can be sent at once, but no entry frees until the first start.
      - serious
-     - A grant with a wait of 2048 cycles or more parks its queue in the head bank with a start code, and a sweep of the head bank brings it back when the start is due. A granted entry with a wait of 256 cycles or more is evicted when a refill finds no free entry.
+     - A grant with a wait of 2048 cycles or more parks its queue in the head bank with a start code, and a sweep of the head bank brings it back when the start is due. A refill for a queue that can send at once, finding no free entry, evicts a granted entry whose start has not passed.
      - bench run filling a class window with far starts, then a short message to another destination of that class
    * - S2
      - A speculative packet could wait in the candidate buffer when its chunk's grant arrives.
@@ -145,14 +145,14 @@ Second review
      - Selective replay could deliver out of order after a speculative drop.
      - Speculative packets 0 to 4 leave and packet 1 is dropped. If packets 2 to 4 were acknowledged, only packet 1 would be replayed and it would arrive after them.
      - serious
-     - The receiving node accepts a slot's packets only in offset order and nacks one after a gap, so no packet after a gap is acknowledged. The replay resends every packet without an ack in offset order, and an ack that arrives after the replay set is fixed is dropped.
+     - The receiving node accepts a slot's packets only in offset order and nacks one after a gap, so no packet after a gap is acknowledged. The replay resends every packet without an ack in offset order, and an ack that arrives after the replay set is fixed is dropped. Model checking later found the same fault across two chunks of one destination, so the receiving rule now works on the place in the source's stream (message sequence and packet index), which every decision carries.
      - * bench run whose link model drops one speculative packet in the middle of a slot
        * trace checker replay rules
    * - S4
      - An ack from before a core reset could acknowledge a new packet.
      - A core reset in mid-traffic restarts slot generations at zero. An ack for slot 0, generation 0, from before the reset arrives after it and matches the first new chunk's packet, which is then never replayed although it was lost.
      - serious
-     - For 4096 cycles after initialisation the engine discards channel 1 flits and starts no chunk that needs a reservation. Model checking showed that the window must also outlast ``ttw``, which holds for ``ttw`` below about 3000 cycles.
+     - For 4096 cycles after initialisation the engine discards channel 1 flits and starts no chunk that needs a reservation. Model checking showed that the window must also outlast ``ttw``, so ``ttw`` is limited to 2047 cycles, and a freed slot rests 512 cycles so that its generation cannot come round within a response's lifetime.
      - * bench run with a core reset while acks and grants are in flight, delivered after the reset
        * trace checker lifetime rule
    * - S5

@@ -156,7 +156,15 @@ The engine counts ``ctl_out_credit`` pulses once its own reset has ended, a few 
 A router that returns its credits only after the engine's first credit pulse is therefore always counted, while one that returns them during the reset can lose them, and the link then runs with fewer than eight.
 
 For 4096 core cycles after initialisation (4.55 us) the engine discards channel 1 flits and starts no reservation, because responses to flits sent before the reset can still be in the network.
-The control network must deliver or drop every flit within that time.
+
+Network and receiving node
+--------------------------
+
+The engine's rules hold only with these properties of the network and of the NIC's receive path around it:
+
+* the network delivers or drops every packet and control flit within 2048 cycles beyond its time-to-wait, so that with ``ttw`` at most 2047 every packet and response is gone within the 4096-cycle window,
+* it keeps the order of non-speculative packets between two nodes, and drops only speculative packets,
+* the receiving NIC accepts a speculative packet only at the next place of its source's stream (the message sequence and packet index that the transmit decision carries), nacks one at any other place, and acks and discards a duplicate, which includes a replay of a packet that had arrived.
 
 Resets
 ------
@@ -181,16 +189,16 @@ Chains invert, because the kit's scan flop has only an inverted output.
      - Flops
    * - 0 to 3
      - ``scan_clk0``
-     - core clock, starting in the descriptor path
+     - core clock, starting in the descriptor path and the retransmit tracker
    * - 4 to 7
      - ``scan_clk1``
-     - core clock, starting in the dispatch core
+     - core clock, starting in the grant issuer and class windows 0 and 1
    * - 8 to 11
      - ``scan_clk2``
-     - core clock, starting in the dispatch core
+     - core clock, starting in the control link units, class windows 2 and 3 and the transmit side
    * - 12, 13
      - ``scan_clk3``
-     - core clock, control link, grant issuer and configuration
+     - core clock, queue state
    * - 14, 15
      - ``scan_clk3``
      - receive bus clock, the two pass-through stages and the rx reset register

@@ -325,18 +325,19 @@ A message of fewer than ``nmin`` packets is sent at once, every packet a non-spe
 A longer message is sent in chunks of ``nmax`` packets, the last one shorter.
 Each chunk starts with one reserve flit to the destination, with the chunk's class and size and a chunk number that counts chunks to that destination modulo 4.
 Only reserved chunks are counted, from 0 after initialisation.
-While ``spec_enable`` is set and a speculation slot is free, the chunk then takes a slot and sends speculative decisions, in packet order, each with the slot, its offset in the chunk and the slot's generation as tag.
+While ``spec_enable`` is set and a speculation slot is free, the chunk also takes a slot and sends speculative decisions, in packet order, each with the slot, its offset in the chunk and the slot's generation as tag.
 Speculation stops at the first of: the grant arrives, a nack for the chunk arrives, the chunk or the slot's 16 tags are used up.
 A grant or nack stops it at most eight cycles after the flit is accepted.
+The reserve flit and the speculative decisions leave on different ports, in any order.
 
-A grant with wait ``w`` accepted in cycle ``t`` sets the chunk's start time to ``t + w``.
+A grant with wait ``w`` accepted at edge ``t`` sets the chunk's start time to ``t + 2 + w``, counting from the edge at which the receiver hands it on.
 No non-speculative or replay decision of the chunk leaves before the start time.
 From the start time the engine first replays every speculative packet of the chunk that has no ack, in offset order, with its original tag and the replay bit set, and then sends the rest of the chunk non-speculatively.
-The chunk is then done, and its slot is freed with a new generation.
+The chunk is then done. Its slot is freed with a new generation when the last replay leaves.
 A destination has at most one chunk in flight: the next chunk or message to it starts only after the previous chunk is done.
 
 With ``tx_ready`` high and no other work, the first decision after a grant with wait 0 appears on ``tx_data`` no later than ten cycles after the grant flit is accepted.
-The grant makes the chunk selectable within six cycles.
+The grant makes the chunk selectable within six cycles of entering the input buffer, which it does at the edge after it is accepted.
 
 A packet's place in its source's stream to one destination is its message sequence and packet index.
 The network keeps the order of non-speculative packets between two nodes, and may drop speculative ones.

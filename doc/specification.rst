@@ -57,6 +57,7 @@ When a chunk starts, it queues its reserve flit and takes the lowest free one of
 It then sends its packets speculatively in packet order, tagged with the slot, the offset in the chunk and the slot's three-bit generation.
 The reserve flit must leave before the chunk's first speculative decision.
 A chunk that finds no free slot is sent without speculation, and it holds no slot.
+A slot that has been freed rests for 512 cycles before it can be taken again, so that its three-bit generation cannot come round while a response to an earlier use is still in the network.
 Speculation stops at the first of these events:
 
 * the grant arrives,
@@ -73,7 +74,8 @@ When the start time has passed, the window entry hands the slot to the tracker's
 The engine fixes the replay set when it takes the slot, as every speculative packet of the chunk without an ack, and replays it in offset order with the original tags and the replay bit set.
 Replays are sent on the normal channel, so their speculative bit and time-to-wait are zero.
 An ack accepted after the replay set is fixed is dropped and the packet is resent anyway.
-The receiving node accepts a slot's speculative packets only in offset order, nacks one that follows a gap, and acks and discards a duplicate, so the replay keeps delivery in order.
+A packet's place in its source's stream to one destination is its message sequence and packet index, which every decision carries.
+The receiving node accepts a speculative packet only at the next place of that stream, nacks one at any other place, and acks and discards a duplicate, so the replay keeps delivery in order, within a chunk and across chunks and messages.
 After the replay the window entry sends the rest of the chunk as plain decisions.
 The slot is freed when its replay ends, with its generation increased by one modulo 8, also when the chunk issued no speculative decision.
 
@@ -91,7 +93,7 @@ Every counter falls by 16 each cycle and stops at zero.
 In the cycle of a grant both happen, so the next value is ``max(lead[c] - 16, 0) + n * packet_time``, saturated at the counter's maximum.
 A wait that does not fit in 32 bits is sent as all ones.
 
-Because nothing wraps, the next grant of a class never starts before the previous one ends (the reference paper, Section 3, states the same rule for its reservation schedule).
+Because nothing wraps, the next grant of a class never starts before the previous one ends, which is the rule of the reservation schedule in "Network Congestion Avoidance Through Speculative Reservation", Section 3.
 The second start is at least the first start plus the first reservation's granted time, to within the sixteenth of a cycle that the wait rounds up.
 The saturation is never reached by engines that keep one chunk in flight for each destination, since 256 sources with 4096-packet chunks at the largest ``packet_time`` need about 2^32 sixteenths.
 
@@ -105,7 +107,7 @@ Responses to reservations and speculative packets made before a core reset can s
 Without the window such an ack could match a new chunk that took the same slot and generation, because both restart from zero, and a stale grant could match a new chunk number.
 4096 cycles is 4.55 us at 900 MHz.
 The window must outlast a speculative packet's time-to-wait plus the control network's latency, because a speculative packet sent just before the reset can be dropped at the end of its time-to-wait and its nack is sent then.
-It therefore holds for values of ``ttw`` up to about 3000 cycles, and ``ttw`` should be configured within that figure (see the section Protocol model checking).
+``ttw`` is therefore at most 2047 cycles (an 11-bit register), and the network keeps no flit more than 2048 cycles beyond its time-to-wait, so every packet and response leaves the network within the window.
 Messages shorter than ``nmin``, reserve flits and configure flits are handled as usual in that time.
 
 Units
@@ -121,7 +123,7 @@ Units
      - accepts one descriptor a cycle, allocates a slot, links it behind its destination's tail and signals an arrival to the dispatch side
      - tail bank
    * - ``descriptor_store``
-     - four single-port descriptor banks behind a shared pool of eight pending writes with read bypass, the 1024-bit free map and the 1024-bit written map
+     - four single-port descriptor banks behind ten pending-write entries with read bypass, the 1024-bit free map and the 1024-bit written map
      - desc0 to desc3
    * - ``queue_state``
      - dispatch record of each destination, the active flags and the per-class pending sets
@@ -184,11 +186,12 @@ Forwarding compares word addresses (``destination[7:1]``), because two destinati
    * - T + 3
      - arrival with the old tail's slot at the dispatch core, whose reads of that slot see the descriptor
 
-The pending writes of the four banks share one pool of eight entries, ordered by age.
-Every bank that is not read in a cycle writes its oldest pending entry, so a read always has its bank, and a read is answered from the pool when the pool holds a newer word for its slot.
-The intake adds an entry only while three are free, which keeps two for parks, so a park is never refused.
+Pending writes wait in five entries for parks and five for the intake, and a slot has at most one, because a new write to a slot cancels the entry still pending for it.
+Every bank that is not read in a cycle writes its first pending entry, parks before intake writes, so a read always has its bank, and a read whose slot has a pending entry is answered from that entry.
+Parks and releases from the dispatch core take effect one cycle after they are presented.
 A stalled second stage holds its word and retries, and descriptors admitted meanwhile wait in a two-entry skid.
-``desc_ready`` is registered, and is high only when the skid will have room for the descriptor that may transfer now and the next one, and at least eight free slots remain, so it never admits a descriptor without a slot and a pool entry.
+``desc_ready`` is registered, and is high only when an intake entry is free, the skid will have room for the descriptor that may transfer now and the next one, and at least nine free slots remain (eight of headroom and the one that may be taken in the same cycle), so it never admits a descriptor without a slot and a pending entry.
+The free-slot search serves one bank a cycle, in turn among the banks whose prefetch is empty, and sustains one slot a cycle.
 The written and free maps are 1024 flops each, in 16 clock-gated groups of 64.
 
 .. list-table:: Descriptor word in the descriptor banks
@@ -204,8 +207,10 @@ The written and free maps are 1024 flops each, in 16 clock-gated groups of 64.
      - size in packets, less one
    * - 35:24
      - progress, the packets already sent, written when the message is parked
-   * - 63:36
+   * - 55:36
      - handle
+   * - 63:56
+     - message sequence to the destination, modulo 256
 
 Dispatch
 ~~~~~~~~
@@ -309,7 +314,7 @@ The arbiter serves replays first, then the classes whose ``class_policy`` bit is
    * - destination, head slot, link
      - the queue and its head message's slot and link
    * - size, index, handle
-     - the message, and its next packet
+     - the message, with its handle and sequence, and its next packet
    * - left, chunk number, tags used
      - the chunk in flight
    * - start, ``started``, far
@@ -322,8 +327,8 @@ The arbiter serves replays first, then the classes whose ``class_policy`` bit is
 Retransmit tracker
 ~~~~~~~~~~~~~~~~~~
 
-Each slot holds its owner destination and class, generation, time-to-wait, the counts of decisions issued and written, the ack map, and its go and replaying flags.
-The reservation unit allocates the lowest free slot when a chunk starts.
+Each slot holds its owner destination and class, generation, time-to-wait, the counts of decisions issued and written, the ack map, its go and replaying flags, and a nine-bit rest counter.
+The reservation unit allocates the lowest free slot whose rest counter has run out when a chunk starts.
 An ack or nack matches a slot that is held, not replaying, owned by the response's source node and of the same generation.
 An ack sets the slot's ack bit, and a nack stops the chunk's speculation through the same window lookup as a grant, one cycle behind it.
 
@@ -331,14 +336,14 @@ When the transmit arbiter takes a speculative decision, the slot's issued count 
 When the chunk's start has passed, the window entry sets the slot's go flag.
 The replay engine serves one slot at a time, taking a slot whose go flag is set and whose decisions are all written.
 From then the slot is replaying and drops acks, and the engine reads the unacknowledged decisions in offset order, each from a bank that is not being written in that cycle, into a two-entry buffer that the arbiter serves first.
-When all are taken the slot is freed with its generation increased by one and the end is broadcast in the same cycle, so the freed slot cannot be allocated while the broadcast is seen.
+When all are taken the slot is freed with its generation increased by one and its rest counter loaded with 512, and the end is broadcast in the same cycle, so the freed slot cannot be allocated while the broadcast is seen.
 The window entry then sends the rest of the chunk.
 The replay engine delivers about two decisions every three cycles, because the buffer counts its reads in flight.
 
 Receive side and control link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each direction of the control link has two virtual channels with their own credits, as in the reference paper's network (Section 4).
+Each direction of the control link has two virtual channels with their own credits, as in the network of "Network Congestion Avoidance Through Speculative Reservation", Section 4.
 Channel 0 carries reserve and configure flits, channel 1 grants, acks and nacks.
 The receiver decodes a flit in the cycle after the edge that samples it.
 A flit for another node, of an unlisted type, or of channel 1 during the lifetime window is dropped, and its credit goes to the channel of its type.
@@ -423,10 +428,10 @@ A read-modify-write takes two cycles, with a forwarding path for each pair of op
    * - desc0 to desc3
      - ``fakeram_256x64``
      - 1024 descriptor slots, bank ``slot[9:8]``
-     - one enqueue write a cycle, about one head read per message start or insert, and a progress write per park or eviction, on four single ports with the shared pending-write pool and read priority (about two accesses per message)
+     - one enqueue write a cycle, about one head read per message start or insert, and a progress write per park or eviction, on four single ports with pending-write entries and read priority (about two accesses per message)
    * - tail bank
      - ``fakeregfile_128x64``
-     - tail pointer and list state of each destination, two destinations a word
+     - tail pointer and next message sequence of each destination, two destinations a word
      - one read and one masked write a cycle
    * - head bank
      - ``fakeregfile_128x64``
@@ -686,28 +691,33 @@ A flop's shift group is the scan clock that its clock root selects in the test m
 
    * - Group
      - Clock root
-     - Flops
-     - Place
+     - Units
+     - Flops (first netlist)
    * - 0
      - ``scan_clk0``
-     - descriptor intake and store
-     - east
-   * - 1, 2
-     - ``scan_clk1``, ``scan_clk2``
-     - dispatch core, split between the two groups
-     - middle
+     - descriptor store and intake, retransmit tracker
+     - 5245
+   * - 1
+     - ``scan_clk1``
+     - grant issuer, class windows 0 and 1
+     - 5059
+   * - 2
+     - ``scan_clk2``
+     - control receiver and transmitter, configuration, time base, core reset, class windows 2 and 3, transmit arbiter, reservation unit
+     - 5180
    * - 3
      - ``scan_clk3``
-     - control link, grant issuer, configuration and time base, and every ``rx_clk`` flop
-     - west, and the bus bands
+     - queue state, and every ``rx_clk`` flop on the rx chains
+     - 2637 and 1161
+
+The top has one clock root for each group, and each unit takes its group's root, so the dispatch core takes its clocks by unit.
 
 There are 16 chains, four whose first flop is in each group.
 The 14 core-clock chains are cut from one order of all core flops, group 0 first and group 3 last, with each group taken along a space-filling curve over the die and every second group in reverse.
 They are within 10% of each other in length, so a chain can run from one group into the next.
 The two rx chains hold only ``rx_clk`` flops, the north band on chain 14 and the south band with the rx reset register on chain 15, about 580 flops each, and every chain stays in one functional clock domain.
-The first synthesized netlist has 18,101 core flops (3213 in group 0, 13,873 in group 1 and 1015 in group 3) and 1161 rx flops, which gives core chains of 1292 or 1293 flops and rx chains of 580 or 581.
-That netlist has no clock root on ``scan_clk2``, so group 2 is empty and the core chains start three, ten, none and three in groups 0 to 3.
-The dispatch core needs a second clock root for group 2 before the chain check can pass.
+The first synthesized netlist has about 18,100 core flops and 1161 rx flops, which gives core chains of about 1294 flops, the longest 4% longer than the shortest with the groups above, and rx chains of 580 or 581.
+Until the dispatch core takes its clocks by unit, all of it is in one group and the chain check cannot pass.
 
 Every step of a chain from one group into another gets a lockup latch (``DLLx1_ASAP7_75t_R``) clocked by the launching group's clock and open while that clock is low.
 With edges 2 ns apart and a 5 ns high phase, the latch holds the old bit past a capturing edge that comes later in the cycle, and is open at one that comes earlier.
@@ -737,7 +747,7 @@ With edges 2 ns apart and a 5 ns high phase, the latch holds the old bit past a 
      - a bit is doubled
 
 A chain therefore never steps between groups 0 and 3.
-The chain order puts groups 1 and 2 between them, and the dispatch core lies between them on the die, so no such step arises, and the chain check rejects one.
+The chain order puts groups 1 and 2 between them, so no such step arises, and the chain check rejects one.
 Lockup latches are listed as allowed latches in the sign-off configuration.
 Shift hold at the fast corner is the main test risk, worst on the short links at group boundaries and along the bus bands.
 
@@ -760,21 +770,41 @@ Protocol model checking
 The message protocol and the dispatch pipeline are model-checked in Murphi, as the document Model checking describes with its configurations, properties and limits.
 The pipeline rules that the models needed are stated in the sections above: the written test in the cycle of the active flag write, forwarding on the word address in the tail bank, the merge of a grant into an operation in flight, the claim order of free entries, the victim rules of inserts and refills, a replay set fixed only once every speculative decision of the slot is written, and an ack or nack dropped in the cycle its slot is freed.
 
-Four of the decisions change the protocol as the interface now states it, and they stand here as open changes until the interface takes them.
+Four of the decisions changed the protocol, and the interface now states them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Change
+   * - Rule
      - Failing case without it
-   * - the receiving node accepts a speculative packet only at the next place in its source's packet stream, which every packet and replay carries, instead of the next offset in its slot
+     - How the engine meets it
+   * - the receiving node accepts a speculative packet only at the next place of its source's stream, which every decision carries as message sequence and packet index
      - a chunk's first speculative packet overtakes the plain packets of the chunk before it and is delivered first
-   * - a chunk whose grant has not arrived 4096 cycles after its reserve flit left sends the reserve flit again with the same chunk number, and a second grant for it is dropped
+     - the section Message sequence
+   * - a chunk whose grant has not arrived 8192 cycles after its reserve flit was sent sends it again with the same chunk number, and a second grant for it is dropped
      - the remote node's core reset discards the reserve flit, and the chunk waits for ever
-   * - a slot is never taken again with a generation that it used within the lifetime of a speculative packet and its response
+     - the section Reservation timeout
+   * - a freed slot is not taken again for 512 cycles
      - after eight uses of a slot, a late ack of its first use matches the current chunk and suppresses a needed replay
-   * - ``ttw`` is limited to about 3000 cycles, or the lifetime window is made as long as the largest ``ttw``
-     - a nack for a speculative packet sent before a reset arrives after the window and matches a new chunk
+     - a rest counter for each slot in the tracker
+   * - ``ttw`` is at most 2047 cycles
+     - a nack for a speculative packet sent before a reset arrives after the lifetime window and matches a new chunk
+     - the 11-bit ``ttw`` register
+
+Message sequence
+~~~~~~~~~~~~~~~~
+
+The intake numbers the messages of each destination modulo 256, from 0 after initialisation, and keeps the next number beside the destination's tail pointer in the tail bank (bits 17:10 and 49:42 of a word).
+It writes the number above the 20-bit handle in the descriptor word, so bits 63:36 of the word hold the sequence (63:56) and the handle (55:36).
+Every later path carries the two together as one 28-bit field, and a decision shows them in its bits 27:0.
+
+Reservation timeout
+~~~~~~~~~~~~~~~~~~~
+
+A waiting head bank record has no start, so its start-code field holds the time its reserve flit was sent plus 8192 cycles, as a start code.
+The sweep, which visits every record within 4096 cycles, finds a waiting record whose code is due and has the reservation unit send its reserve flit again with the same chunk number, and writes a new code.
+A chunk that is still resident when its timeout falls due sends the flit again when it parks.
+A grant that matches the chunk ends the wait, and any later grant for it finds no waiting chunk and is dropped.
 
 Verification
 ------------
@@ -801,8 +831,10 @@ Where the trace does not show the cycle in which the engine acted, the checker a
    * - ack accepted in cycle ``a`` for a chunk with start time ``s``
      - not replayed if ``a + 8 <= s``, replayed if ``a`` is at or after the chunk's first decision after its start, either in between
    * - a slot taken by another chunk
-     - once the holder's start has passed and its unacknowledged packets have been replayed, even while its plain packets still leave
+     - once the holder's start has passed and its unacknowledged packets have been replayed, even while its plain packets still leave, and not before 512 cycles after the holder's last replay (or its start, without a replay)
+   * - a reserve flit sent again
+     - the same class, size and chunk number, at least 8192 cycles after the chunk's previous reserve flit, while it has no grant
    * - transfers at the reset edge and the two edges after it
      - inputs discarded, outputs checked against the state before the reset
 
-The bench checks what the trace does not show, such as the six-cycle grant bound and the ten-cycle first decision, with its own assertions.
+The bench checks what the trace does not show, such as the six-cycle grant bound, the ten-cycle first decision, the class priority and that a reserve flit is sent again once its timeout has passed, with its own assertions.

@@ -50,9 +50,10 @@ def parse_line(number, text):
         if value not in (0, 1):
             raise Violation(f"line {number}: virtual channel {value} does not exist")
     else:
-        digits = {"DESC": 16, "TX": 21, "IN": 16, "OUT": 16}[kind]
-        if len(arguments[0]) != digits:
-            raise Violation(f"line {number}: {kind} takes {digits} hex digits, got '{arguments[0]}'")
+        # a decision may be printed with up to 21 digits, zero-filled above its width
+        digits = {"DESC": [16], "TX": range(-(-K["TX_W"] // 4), 22), "IN": [16], "OUT": [16]}[kind]
+        if len(arguments[0]) not in digits:
+            raise Violation(f"line {number}: {kind} takes {max(digits)} hex digits, got '{arguments[0]}'")
         value = int(arguments[0], 16)
         if kind == "TX" and value >> K["TX_W"]:
             raise Violation(f"line {number}: transmit decision has bits set above bit {K['TX_W'] - 1}")

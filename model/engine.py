@@ -17,6 +17,8 @@ GRANT_SEND_DELAY = 2
 
 RESET_EDGES = 2
 LIFETIME = K["LIFETIME_CYCLES"]
+RESERVE_TIMEOUT = K["RESERVE_TIMEOUT"]
+SLOT_REST = K["SLOT_REST_CYCLES"]
 
 # a speculative decision already in the output register when its chunk's grant or nack is applied
 DRAIN = 1
@@ -113,6 +115,7 @@ class Receiver:
 @dataclass
 class Message:
     handle: int
+    sequence: int
     destination: int
     traffic_class: int
     size: int
@@ -142,12 +145,14 @@ class Chunk:
     acks: dict = field(default_factory=dict)
     nacks: dict = field(default_factory=dict)
     replayed: list = field(default_factory=list)
+    replay_cycles: list = field(default_factory=list)
     first_after: object = None
     plain_next: object = None
     last_cycle: object = None
     closed: bool = False
     released: bool = False
     window_low: int = 0
+    last_reserve: object = None
 
     @property
     def destination(self):
@@ -182,6 +187,13 @@ class Chunk:
         return [offset for offset in range(min(before_offset, len(self.spec_cycles)))
                 if offset not in self.replayed and self.replay_need(offset, now) == "must"]
 
+    def free_bound(self):
+        """Earliest cycle at which the slot can have been freed: its start, or the last replay taken."""
+        bound = self.start
+        if self.replayed:
+            bound = max(bound, self.replay_cycles[-1] - 1)
+        return bound
+
     def done_cycle(self):
         if self.last_cycle is not None and self.plain_next == self.end:
             return self.last_cycle
@@ -197,6 +209,7 @@ class Destination:
         self.chunk = None
         self.plain_message = None
         self.chunk_counter = 0
+        self.message_counter = 0
         self.free_from = 0
 
     def head(self):
@@ -217,12 +230,15 @@ class Sender:
         self.destinations = [Destination(node) for node in range(K["NODES"])]
         self.slot_holder = {}
         self.slot_generation = {}
+        self.slot_freed = {}
 
     # descriptors
     def descriptor(self, cycle, descriptor):
-        message = Message(descriptor.handle, descriptor.destination, descriptor.traffic_class,
-                          descriptor.size, cycle)
-        self.destinations[descriptor.destination].queue.append(message)
+        destination = self.destinations[descriptor.destination]
+        message = Message(descriptor.handle, destination.message_counter, descriptor.destination,
+                          descriptor.traffic_class, descriptor.size, cycle)
+        destination.message_counter = (destination.message_counter + 1) % (1 << K["SEQUENCE_W"])
+        destination.queue.append(message)
         return message
 
     # chunk completion
@@ -250,6 +266,7 @@ class Sender:
         destination.free_from = chunk.done_cycle()
         if self.slot_holder.get(chunk.slot) is chunk:
             del self.slot_holder[chunk.slot]
+            self.slot_freed[chunk.slot] = chunk.free_bound()
         message = chunk.message
         if chunk.end == message.size:
             message.done = True
@@ -298,6 +315,8 @@ class Sender:
         destination = self.destinations[flit.destination]
         chunk = destination.chunk
         what = f"reserve flit to {flit.destination}"
+        if chunk is not None and not chunk.closed and chunk.reserve_cycle is not None and chunk.grant_cycle is None:
+            return self.reserve_again(cycle, chunk, traffic_class, packets, number)
         if chunk is not None and not chunk.closed and chunk.reserve_cycle is None:
             message = chunk.message
             low = chunk.window_low
@@ -319,6 +338,7 @@ class Sender:
         if chunk is None:
             chunk = Chunk(message, number, message.next_first, packets, cycle,
                           self.config.allowed("ttw", low, cycle), self.config.allowed("spec_enable", low, cycle))
+            chunk.last_reserve = cycle
             destination.chunk = chunk
         else:
             if len(chunk.spec_cycles) > packets:
@@ -327,8 +347,18 @@ class Sender:
             chunk.number = number
             chunk.size = packets
             chunk.reserve_cycle = cycle
+            chunk.last_reserve = cycle
             chunk.ttw &= self.config.allowed("ttw", low, cycle)
         message.next_first += packets
+        return chunk
+
+    def reserve_again(self, cycle, chunk, traffic_class, packets, number):
+        if (traffic_class, packets, number) != (chunk.message.traffic_class, chunk.size, chunk.number):
+            raise Violation(f"reserve flit to {chunk.destination} while {chunk.label()} waits for its grant")
+        if cycle - chunk.last_reserve < RESERVE_TIMEOUT:
+            raise Violation(f"reserve flit of {chunk.label()} sent again at cycle {cycle}, only "
+                            f"{cycle - chunk.last_reserve} cycles after the last one")
+        chunk.last_reserve = cycle
         return chunk
 
     # responses accepted by the engine
@@ -406,6 +436,9 @@ class Sender:
         if decision.handle != message.handle:
             raise Violation(f"decision for destination {decision.destination} carries handle {decision.handle:#x}; "
                             f"the next message in order has handle {message.handle:#x}")
+        if decision.sequence != message.sequence:
+            raise Violation(f"decision for handle {message.handle:#x} carries sequence {decision.sequence}; "
+                            f"the message is number {message.sequence} to destination {message.destination}")
         if decision.traffic_class != message.traffic_class:
             raise Violation(f"decision for handle {message.handle:#x} carries class {decision.traffic_class}; "
                             f"the message has class {message.traffic_class}")
@@ -471,6 +504,7 @@ class Sender:
                 raise Violation(f"slot {tag.slot} reused by {chunk.label()} before {holder.label()} replayed "
                                 f"unacknowledged offsets {missing}")
             holder.released = True
+            self.slot_freed[tag.slot] = holder.free_bound()
             holder = None
         if holder is not None and holder is not chunk and not holder.closed:
             destination = self.destinations[holder.destination]
@@ -478,6 +512,10 @@ class Sender:
                 self.close_chunk(destination, cycle, f"slot {tag.slot} taken by {chunk.label()}")
             except Violation as error:
                 raise Violation(f"slot {tag.slot} reused while {holder.label()} holds it: {error}") from None
+        freed = self.slot_freed.get(tag.slot)
+        if freed is not None and cycle - freed < SLOT_REST:
+            raise Violation(f"slot {tag.slot} taken again by {chunk.label()} at cycle {cycle}, "
+                            f"less than {SLOT_REST} cycles after it was freed (at cycle {freed} or later)")
         previous = self.slot_generation.get(tag.slot)
         if previous is not None and previous == tag.generation:
             raise Violation(f"slot {tag.slot} reused with generation {tag.generation}, the same as its previous use")
@@ -519,6 +557,7 @@ class Sender:
         if missing:
             raise Violation(f"replay of {chunk.label()} at offset {offset} skips unacknowledged offsets {missing}")
         chunk.replayed.append(offset)
+        chunk.replay_cycles.append(cycle)
         chunk.last_cycle = cycle
         return chunk
 
@@ -584,8 +623,9 @@ class Sender:
         return options
 
 
-def expected_plain(message_descriptor):
+def expected_plain(message_descriptor, sequence):
     """Decisions of a message sent without a reservation, in order."""
-    return [Decision(message_descriptor.handle, message_descriptor.destination, message_descriptor.traffic_class,
-                     index, index == message_descriptor.size - 1, False, False, Tag(0, 0, 0), 0)
+    return [Decision(message_descriptor.handle, sequence, message_descriptor.destination,
+                     message_descriptor.traffic_class, index, index == message_descriptor.size - 1, False, False,
+                     Tag(0, 0, 0), 0)
             for index in range(message_descriptor.size)]

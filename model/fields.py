@@ -6,7 +6,7 @@ CLASS_W = 2
 NODE_W = 8
 INDEX_W = 12
 CHUNK_W = 2
-SEQUENCE_W = 8
+GRANT_SEQUENCE_W = 8
 
 # tag layout, the same in a decision and in an ack or nack
 TAG_SLOT_LSB = 7
@@ -75,18 +75,19 @@ class Descriptor:
         return cls(bits(word, K["DESC_DEST_LSB"], NODE_W),
                    bits(word, K["DESC_CLASS_LSB"], CLASS_W),
                    bits(word, K["DESC_SIZE_LSB"], K["SIZE_W"]) + 1,
-                   bits(word, K["DESC_HANDLE_LSB"], K["HANDLE_W"]))
+                   bits(word, K["DESC_HANDLE_LSB"], K["DESC_HANDLE_W"]))
 
     def encode(self):
         return (place(self.destination, K["DESC_DEST_LSB"], NODE_W)
                 | place(self.traffic_class, K["DESC_CLASS_LSB"], CLASS_W)
                 | place(self.size - 1, K["DESC_SIZE_LSB"], K["SIZE_W"])
-                | place(self.handle, K["DESC_HANDLE_LSB"], K["HANDLE_W"]))
+                | place(self.handle, K["DESC_HANDLE_LSB"], K["DESC_HANDLE_W"]))
 
 
 @dataclass(frozen=True)
 class Decision:
     handle: int
+    sequence: int
     destination: int
     traffic_class: int
     index: int
@@ -98,7 +99,8 @@ class Decision:
 
     @classmethod
     def decode(cls, word):
-        return cls(bits(word, K["TX_HANDLE_LSB"], K["HANDLE_W"]),
+        return cls(bits(word, K["TX_HANDLE_LSB"], K["DESC_HANDLE_W"]),
+                   bits(word, K["TX_SEQUENCE_LSB"], K["SEQUENCE_W"]),
                    bits(word, K["TX_DEST_LSB"], NODE_W),
                    bits(word, K["TX_CLASS_LSB"], CLASS_W),
                    bits(word, K["TX_INDEX_LSB"], INDEX_W),
@@ -109,7 +111,8 @@ class Decision:
                    bits(word, K["TX_TTW_LSB"], K["TTW_W"]))
 
     def encode(self):
-        return (place(self.handle, K["TX_HANDLE_LSB"], K["HANDLE_W"])
+        return (place(self.handle, K["TX_HANDLE_LSB"], K["DESC_HANDLE_W"])
+                | place(self.sequence, K["TX_SEQUENCE_LSB"], K["SEQUENCE_W"])
                 | place(self.destination, K["TX_DEST_LSB"], NODE_W)
                 | place(self.traffic_class, K["TX_CLASS_LSB"], CLASS_W)
                 | place(self.index, K["TX_INDEX_LSB"], INDEX_W)
@@ -163,7 +166,7 @@ class Flit:
     def grant_fields(self):
         return (self.field(K["FLIT_CLASS_LSB"], CLASS_W),
                 self.field(K["GRANT_CHUNK_LSB"], CHUNK_W),
-                self.field(K["GRANT_SEQ_LSB"], SEQUENCE_W),
+                self.field(K["GRANT_SEQ_LSB"], GRANT_SEQUENCE_W),
                 self.field(K["GRANT_WAIT_LSB"], K["WAIT_W"]))
 
     def config_fields(self):
@@ -179,7 +182,7 @@ class Flit:
                                 (K["FLIT_CHUNK_LSB"], CHUNK_W)],
             K["FLIT_CONFIG"]: [(K["CONFIG_ADDR_LSB"], 4), (K["CONFIG_DATA_LSB"], 32)],
             K["FLIT_GRANT"]: [(K["FLIT_CLASS_LSB"], CLASS_W), (K["GRANT_CHUNK_LSB"], CHUNK_W),
-                              (K["GRANT_SEQ_LSB"], SEQUENCE_W), (K["GRANT_WAIT_LSB"], K["WAIT_W"])],
+                              (K["GRANT_SEQ_LSB"], GRANT_SEQUENCE_W), (K["GRANT_WAIT_LSB"], K["WAIT_W"])],
             K["FLIT_ACK"]: [(0, K["TAG_W"])],
             K["FLIT_NACK"]: [(0, K["TAG_W"])],
         }.get(self.kind, [])
@@ -199,7 +202,7 @@ def reserve_flit(destination, source, traffic_class, packets, chunk):
 def grant_flit(destination, source, traffic_class, chunk, sequence, wait):
     payload = (place(traffic_class, K["FLIT_CLASS_LSB"], CLASS_W)
                | place(chunk, K["GRANT_CHUNK_LSB"], CHUNK_W)
-               | place(sequence, K["GRANT_SEQ_LSB"], SEQUENCE_W)
+               | place(sequence, K["GRANT_SEQ_LSB"], GRANT_SEQUENCE_W)
                | place(wait, K["GRANT_WAIT_LSB"], K["WAIT_W"]))
     return Flit(K["FLIT_GRANT"], destination, source, payload)
 

@@ -9,6 +9,8 @@ class TraceBuilder:
 
     def __init__(self):
         self.lines = []
+        self.counts = {}
+        self.sequences = {}
 
     def add(self, cycle, text):
         self.lines.append((cycle, len(self.lines), f"TRACE {cycle} {text}"))
@@ -28,11 +30,14 @@ class TraceBuilder:
 
     def descriptor(self, cycle, destination, traffic_class, size, handle):
         self.add(cycle, f"DESC {Descriptor(destination, traffic_class, size, handle).encode():016x}")
+        self.sequences[(destination, handle)] = self.counts.get(destination, 0)
+        self.counts[destination] = self.counts.get(destination, 0) + 1
 
     def decision(self, cycle, handle, destination, traffic_class, index, size, kind="plain",
                  slot=0, offset=0, generation=0, ttw=0):
         tag = Tag(slot, offset, generation) if kind != "plain" else Tag(0, 0, 0)
-        decision = Decision(handle, destination, traffic_class, index, index == size - 1,
+        sequence = self.sequences.get((destination, handle), 0)
+        decision = Decision(handle, sequence, destination, traffic_class, index, index == size - 1,
                             kind == "speculative", kind == "replay", tag, ttw)
         self.add(cycle, f"TX {decision.encode():021x}")
 

@@ -7,7 +7,7 @@ TTW = K["RESET_TTW"]
 
 
 def basic(grant_wait=30, replay_offsets=range(6, 10), ack_offsets=range(6), chunk_numbers=(0, 1),
-          second_generation=1, third_wait=838, early=0):
+          second_slot=4, second_generation=0, third_wait=838, early=0):
     """A short message, a reserved message of two chunks with speculation and replay, and three granted reservations."""
     trace = TraceBuilder()
     trace.reset(0, READY)
@@ -40,11 +40,11 @@ def basic(grant_wait=30, replay_offsets=range(6, 10), ack_offsets=range(6), chun
     cycle += 1
     trace.reserve_out(cycle, 9, 1, 4, chunk_numbers[1])
     for offset in range(4):
-        trace.decision(cycle + 1 + offset, handle, 9, 1, 16 + offset, 20, "speculative", 3, offset,
+        trace.decision(cycle + 1 + offset, handle, 9, 1, 16 + offset, 20, "speculative", second_slot, offset,
                        second_generation, TTW)
     trace.grant_in(cycle + 6, 9, 1, chunk_numbers[1], 0)
     for offset in range(4):
-        trace.ack_in(cycle + 7 + offset, 9, 3, offset, second_generation)
+        trace.ack_in(cycle + 7 + offset, 9, second_slot, offset, second_generation)
 
     # reservations from other nodes, one class
     granted = base + 100

@@ -41,8 +41,41 @@ def test_acknowledged_packet_replayed():
     rejects(basic(replay_offsets=range(5, 10)), "was accepted well before the start time")
 
 
+def test_slot_rests_after_its_replay():
+    rejects(basic(second_slot=3, second_generation=1), "less than 512 cycles after it was freed")
+
+
 def test_slot_reused_with_same_generation():
-    rejects(basic(second_generation=0), "reused with generation 0")
+    trace = started()
+    base = QUIET_END + 10
+    for step, generation in enumerate((2, 2)):
+        cycle = base + 1000 * step
+        trace.descriptor(cycle, 4, 0, 4, 0x7 + step)
+        trace.reserve_out(cycle + 2, 4, 0, 4, step)
+        trace.decision(cycle + 3, 0x7 + step, 4, 0, 0, 4, "speculative", 6, 0, generation, TTW)
+        trace.grant_in(cycle + 5, 4, 0, step, 10)
+        trace.decision(cycle + 20, 0x7 + step, 4, 0, 0, 4, "replay", 6, 0, generation)
+        for index in range(1, 4):
+            trace.decision(cycle + 20 + index, 0x7 + step, 4, 0, index, 4)
+    rejects(trace, "reused with generation 2")
+
+
+def test_reserve_flit_sent_again():
+    trace = started()
+    base = QUIET_END + 10
+    trace.descriptor(base, 4, 0, 4, 0x7)
+    trace.reserve_out(base + 2, 4, 0, 4, 0)
+    trace.reserve_out(base + 2 + 8192, 4, 0, 4, 0)
+    trace.grant_in(base + 8200, 4, 0, 0, 0)
+    trace.grant_in(base + 8210, 4, 0, 0, 0)
+    for index in range(4):
+        trace.decision(base + 8220 + index, 0x7, 4, 0, index, 4)
+    assert check(trace, drained=True) == []
+    trace = started()
+    trace.descriptor(base, 4, 0, 4, 0x7)
+    trace.reserve_out(base + 2, 4, 0, 4, 0)
+    trace.reserve_out(base + 2 + 8000, 4, 0, 4, 0)
+    rejects(trace, "sent again at cycle")
 
 
 def test_grant_wait_off_the_lead_counter():

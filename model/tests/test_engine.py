@@ -53,7 +53,7 @@ def test_config_truncates_and_drops():
 def test_expected_plain_decisions():
     from model.engine import expected_plain
     from model.fields import Descriptor
-    decisions = expected_plain(Descriptor(3, 1, 2, 0x55))
+    decisions = expected_plain(Descriptor(3, 1, 2, 0x55), 0)
     assert [decision.index for decision in decisions] == [0, 1]
     assert [decision.last for decision in decisions] == [False, True]
     assert not any(decision.speculative or decision.replay for decision in decisions)

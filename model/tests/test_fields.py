@@ -3,22 +3,23 @@ from model.package import K, parse_value
 
 
 def test_package_constants():
-    assert K["TX_W"] == 81
+    assert K["TX_W"] == 76
     assert K["RESET_PACKET_TIME"] == 77 * 16
     assert parse_value("12'h4D0") == 0x4D0
     assert parse_value("1'b1") == 1
 
 
 def test_descriptor_round_trip():
-    descriptor = Descriptor(destination=200, traffic_class=3, size=4096, handle=(1 << 28) - 1)
+    descriptor = Descriptor(destination=200, traffic_class=3, size=4096, handle=(1 << 20) - 1)
     assert Descriptor.decode(descriptor.encode()) == descriptor
-    assert Descriptor.decode(descriptor.encode() | (0x3FFF << 50)) == descriptor
+    assert Descriptor.decode(descriptor.encode() | (0x3FFFFF << 42)) == descriptor
 
 
 def test_decision_fields():
-    decision = Decision(0xABCDEF1, 17, 2, 4095, True, True, False, Tag(31, 15, 7), 1024)
+    decision = Decision(0xABCDE, 255, 17, 2, 4095, True, True, False, Tag(31, 15, 7), 2047)
     word = decision.encode()
-    assert word >> 81 == 0
+    assert word >> K["TX_W"] == 0
+    assert (word >> 20) & 0xFF == 255
     assert (word >> 53) & 0xFFF == Tag(31, 15, 7).encode()
     assert (word >> 60) & 0x1F == 31
     assert (word >> 56) & 0xF == 15
