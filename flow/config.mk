@@ -38,7 +38,7 @@ export POST_PDN_TCL = $(PNR_FLOW_DIR)/check_supply.tcl
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PNR_FLOW_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(PNR_FLOW_DIR)/check_supply.tcl
+export POST_DETAIL_PLACE_TCL = $(PNR_FLOW_DIR)/post_detail_place.tcl
 export TNS_END_PERCENT = 100
 
 # routing layers: signals up to M7, M8 and M9 carry power only

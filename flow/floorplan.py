@@ -38,21 +38,19 @@ SCAN_TWIN = {
 # bus-band cells a bit: scanned flop, reset gate and port buffer
 BAND_CELLS_PER_BIT = ["SDFHx1_ASAP7_75t_R", "AND2x2_ASAP7_75t_R", "BUFx2_ASAP7_75t_R"]
 
-# macro columns west to east; the gap west of each column holds the units named, and is as wide
-# as their share of the registers; the pin edge faces that logic
+# macro columns west to east; the gap west of each column holds the units named, as wide as
+# their share of the registers, and the pin edge faces that logic
 COLUMNS = [
-    {"north": "seq_bank", "south": None, "orient": "MY",
-     "units_west": [], "faces": "grant issuer"},
-    {"north": "rt0", "south": "rt1", "orient": "MY",
-     "units_west": ["grants", "receiver", "transmitter", "settings", "timer"],
-     "faces": "retransmit tracker and reservation unit"},
-    {"north": "tail_bank", "south": "head_bank", "orient": "MY",
-     "units_west": ["dispatch.u_tracker", "dispatch.u_reservation"],
-     "faces": "class windows and queue state"},
-    {"north": "desc0", "south": "desc1", "orient": "MY",
-     "units_west": ["dispatch", "intake"], "faces": "descriptor store"},
-    {"north": "desc2", "south": "desc3", "orient": "R0",
-     "units_west": ["store"], "faces": "descriptor store"},
+    {"north": "seq_bank", "south": None, "orient": "MY", "faces": "grant issuer",
+     "units_west": []},
+    {"north": "rt0", "south": "rt1", "orient": "MY", "faces": "retransmit tracker and reservation unit",
+     "units_west": ["grants", "receiver", "transmitter", "settings"]},
+    {"north": "tail_bank", "south": "head_bank", "orient": "MY", "faces": "class windows and queue state",
+     "units_west": ["dispatch.u_tracker", "dispatch.u_reservation"]},
+    {"north": "desc0", "south": "desc1", "orient": "MY", "faces": "descriptor store",
+     "units_west": ["dispatch.g_window", "dispatch.u_queue_state", "dispatch.u_arbiter"]},
+    {"north": "desc2", "south": "desc3", "orient": "R0", "faces": "descriptor store",
+     "units_west": ["store", "intake"]},
 ]
 
 # ports by edge; order along each edge is the listed order
@@ -198,7 +196,7 @@ def main():
     for inst, master in instances.items():
         if scan_twin(master) == master:
             continue
-        unit = next((u for u in prefixes if inst.startswith(u + ".")), None)
+        unit = next((u for u in prefixes if inst.startswith(u)), None)
         if unit:
             unit_registers[unit] += 1
     for unit in prefixes:

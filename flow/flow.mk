@@ -9,7 +9,7 @@ PNR_ROUTER = $(or $(OPENROAD_EXE),openroad)
 
 # inputs
 PNR_NETLIST ?= $(PNR_ROOT)/build/syn/karaj_cce.v
-PNR_SDC ?= $(PNR_ROOT)/constraints/karaj_cce.sdc
+PNR_SDC ?= $(PNR_ROOT)/constraints/func.sdc
 PNR_LIMITS ?= $(PNR_ROOT)/signoff/karaj_cce.toml
 
 # work folders
@@ -39,10 +39,11 @@ PNR_LEFS = $(PNR_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PNR_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PNR_PLATFORM)/lef/fakeram_256x64.lef $(PNR_PLATFORM)/lef/fakeregfile_128x64.lef
 
-# a stage reruns when the content of its inputs or the settings change, not their dates
+# a stage reruns when the content of its inputs, the settings or the router's version change,
+# not their dates
 define pnr_signature
 	@mkdir -p $(PNR_STAMPS)
-	@{ sha1sum $(1); echo '$(PNR_ORFS) $(PNR_ROUTER)'; } | sha1sum > $@.new
+	@{ sha1sum $(1); echo '$(PNR_ORFS) $(PNR_ROUTER)'; $(PNR_ROUTER) -version; } | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -53,7 +54,8 @@ PNR_FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_COMMON_INPUTS) \
   $(PNR_FLOW_DIR)/check_macros.tcl $(PNR_FLOW_DIR)/pdn.tcl $(PNR_FLOW_DIR)/check_supply.tcl
 
 PNR_PLACE_INPUTS = $(PNR_RESULTS)/2_floorplan.odb $(PNR_COMMON_INPUTS) \
-  $(PNR_FLOW_DIR)/scan_stitch.tcl $(PNR_FLOW_DIR)/check_supply.tcl $(PNR_FLOW_DIR)/write_def.tcl
+  $(PNR_FLOW_DIR)/scan_stitch.tcl $(PNR_FLOW_DIR)/post_detail_place.tcl $(PNR_FLOW_DIR)/check_supply.tcl \
+  $(PNR_FLOW_DIR)/write_def.tcl
 
 .PHONY: pnr-floorplan pnr-place pnr-timing pnr-picture pnr-check pnr-check-fails pnr-early pnr-ci pnr-clean pnr-force
 
@@ -94,7 +96,7 @@ pnr-check: $(PNR_STAMPS)/place.done
 
 # the check must fail on a chain that steps between groups 0 and 3
 pnr-check-fails:
-	@if $(PNR_CHECK) --summary $(PNR_ROOT)/tests/cases/floorplan_bad.json; then \
+	@if $(PNR_CHECK) --summary $(PNR_ROOT)/tests/cases/floorplan_bad.json --pending /dev/null; then \
 	  echo "the floorplan check passed a bad layout"; exit 1; \
 	else \
 	  echo "the floorplan check rejects the bad case, as it must"; \
@@ -102,7 +104,7 @@ pnr-check-fails:
 
 # constraints and taps on the placed design
 pnr-early: $(PNR_STAMPS)/place.done
-	signoff run $(PNR_LIMITS) --early $(PNR_RESULTS)/3_place.def
+	signoff run $(PNR_LIMITS) --early $(PNR_RESULTS)/3_place.def -j $(PNR_THREADS) --out $(PNR_WORK)/signoff-early
 
 pnr-ci: pnr-check pnr-check-fails pnr-early
 

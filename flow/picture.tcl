@@ -7,9 +7,9 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(PNR_DEF)
 
-# cells, macros, regions and pins, 1600 pixels wide; the grid would hide them
+# cells, macros, regions and pins, 1200 pixels wide; the grid would hide them
 set die [[ord::get_db_block] getDieArea]
-save_image -resolution [expr { [ord::dbu_to_microns [$die dx]] / 1600.0 }] \
+save_image -resolution [expr { [ord::dbu_to_microns [$die dx]] / 1200.0 }] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Pins false} \

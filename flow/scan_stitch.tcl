@@ -209,7 +209,8 @@ foreach giver {0 3 1 2} {
     if { $moved <= 0 } {
       continue
     }
-    lset received $taker [concat [lindex $received $taker] [lrange [lindex $own $giver] end-[expr { $moved - 1 }] end]]
+    lset received $taker [linsert [lindex $received $taker] end \
+      [list $giver [lrange [lindex $own $giver] end-[expr { $moved - 1 }] end]]]
     lset own $giver [lrange [lindex $own $giver] 0 end-$moved]
     lset room $giver [expr { [lindex $room $giver] + $moved }]
     lset room $taker [expr { [lindex $room $taker] - $moved }]
@@ -221,11 +222,25 @@ foreach group {0 1 2 3} {
   }
 }
 
-# cut each group's flops, its own first, into its chains
+# cut each group's flops, its own first, into its chains; one of its own flops parts flops of
+# groups 0 and 3 where both arrive
 set chains {}
 set first 0
 for { set group 0 } { $group < 4 } { incr group } {
-  set members [concat [lindex $own $group] [lindex $received $group]]
+  set members [lindex $own $group]
+  set own_count [llength $members]
+  set last_giver $group
+  foreach block [lindex $received $group] {
+    lassign $block giver moved
+    if { [lsort [list $last_giver $giver]] == {0 3} } {
+      set spacer [lindex $members [expr { $own_count - 1 }]]
+      set members [lreplace $members [expr { $own_count - 1 }] [expr { $own_count - 1 }]]
+      incr own_count -1
+      lappend members $spacer
+    }
+    lappend members {*}$moved
+    set last_giver $giver
+  }
   set next 0
   for { set i 0 } { $i < [lindex $::scan_core_chains $group] } { incr i } {
     set length [lindex $lengths [expr { $first + $i }]]

@@ -53,6 +53,7 @@ module class_window
   output logic [11:0]           read_index,
   output logic [27:0]           read_handle,
   output logic [6:0]            read_left,
+  output logic [4:0]            read_offset,
   output logic [1:0]            read_chunk,
   output logic [11:0]           read_start,
   output logic [11:0]           read_lead,
@@ -80,6 +81,7 @@ module class_window
   output logic [11:0]           service_index,
   output logic [27:0]           service_handle,
   output logic [6:0]            service_left,
+  output logic [4:0]            service_offset,
   output logic [1:0]            service_chunk,
   output logic [11:0]           service_start,
   output logic [11:0]           service_lead,
@@ -223,6 +225,7 @@ module class_window
   logic [2:0]          stage_kind;
   logic [D-1:0]        select_here;
   logic [D-1:0]        stage_here;
+  logic [D-1:0]        service_done;
 
   logic [D-1:0] rr_mask;
 
@@ -262,22 +265,30 @@ module class_window
   logic [D-1:0]  winner;
   logic          winner_valid;
 
+  // round robin as one find-first over the entries above the last winner followed by all
+  // entries; the buffer room is applied to the result so that it is not in the prefix
+  logic [2*D-1:0] request_both;
+  logic [2*D-1:0] prefix_both;
+  logic [2*D-1:0] first_both;
+  logic [D-1:0]   rr_mask_next;
+
   assign pick_enable = !buffer_valid[1];
-  assign request = pick_enable ? ready : '0;
-  assign request_high = request & rr_mask;
-  logic [D-1:0]  prefix_high;
-  logic [D-1:0]  prefix_any;
-  logic [D-1:0]  rr_mask_next;
+  assign request = ready;
+  assign request_high = ready & rr_mask;
+  assign request_both = {request, request_high};
+  always_comb begin
+    prefix_both = request_both;
+    for (int shift = 1; shift < 2 * D; shift = shift * 2)
+      prefix_both = prefix_both | (prefix_both << shift);
+  end
+  assign first_both = request_both & ~(prefix_both << 1);
+  assign first_high = first_both[D-1:0];
+  assign first_any = first_both[2*D-1:D];
+  assign winner = pick_enable ? (first_high | first_any) : '0;
+  assign winner_valid = pick_enable && request != '0;
 
-  assign prefix_high = at_or_above_first(request_high);
-  assign prefix_any = at_or_above_first(request);
-  assign first_high = request_high & ~(prefix_high << 1);
-  assign first_any = request & ~(prefix_any << 1);
-  assign winner = (request_high != '0) ? first_high : first_any;
-  assign winner_valid = request != '0;
-
-  // entries above the winner, from the same prefixes
-  assign rr_mask_next = (request_high != '0) ? (prefix_high << 1) : (prefix_any << 1);
+  // entries above the winner
+  assign rr_mask_next = (prefix_both[D-1:0] << 1) | (prefix_both[2*D-1:D] << 1 & {D{prefix_both[D-1] == 1'b0}});
 
   // winner fields for the candidate
   logic [ENTRY_W-1:0] winner_entry;
@@ -312,28 +323,36 @@ module class_window
     end
   end
 
-  // victim for a grant insert, chosen against the window as written
+  // victim for a grant insert: chosen every cycle from the window as it stands and registered,
+  // then taken at the write only if it still qualifies there; else the grant is parked
   logic [D-1:0] victim_ok;
-  logic [D-1:0] victim_free;
   logic [D-1:0] victim_wait;
   logic [D-1:0] victim_new;
   logic [D-1:0] victim_far;
   logic [D-1:0] victim_granted;
+  logic [D-1:0] victim_eligible;
   logic [D-1:0] victim_vector;
+  logic [D-1:0] victim_choice;
+  logic [D-1:0] victim_held;
   logic [D-1:0] victim;
+  logic [D-1:0] free_highest;
   logic [D-1:0] reserve_vector;
+  logic [D-1:0] insert_target;
 
   always_comb begin
     for (int i = 0; i < D; i++) begin
       victim_ok[i] = !in_buffer[i] && !update_hit[i] && !lookup_match[i] && !select_here[i] && !stage_here[i];
-      victim_free[i] = is_free[i];
       victim_wait[i] = victim_ok[i] && phase[i] == P_WAIT;
       victim_new[i] = victim_ok[i] && phase[i] == P_NEW;
       victim_granted[i] = victim_ok[i] && phase[i] == P_GRANT && !started[i];
       victim_far[i] = victim_granted[i] && far[i];
     end
-    if (victim_free != '0 || insert_free_only)
-      victim_vector = victim_free;
+    victim_eligible = is_free | victim_wait | victim_new | victim_granted;
+  end
+
+  always_comb begin
+    if (is_free != '0)
+      victim_vector = is_free;
     else if (victim_wait != '0)
       victim_vector = victim_wait;
     else if (victim_new != '0)
@@ -342,16 +361,30 @@ module class_window
       victim_vector = victim_far;
     else
       victim_vector = victim_granted;
+    victim_vector = victim_vector & ~insert_target & ~(reserve_valid ? reserve_vector : '0);
   end
 
-  // the free entry taken by a victim insert is the highest one, a reservation takes the lowest
+  // highest one: a free victim and a reservation, which takes the lowest, meet only on the last free entry
   always_comb begin
-    victim = '0;
+    victim_choice = '0;
+    free_highest = '0;
     for (int i = 0; i < D; i++) begin
       if (victim_vector[i])
-        victim = D'(1) << i;
+        victim_choice = D'(1) << i;
+      if (is_free[i])
+        free_highest = D'(1) << i;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      victim_held <= '0;
+    else
+      victim_held <= victim_choice;
+  end
+
+  assign victim = insert_free_only ? free_highest
+                : (victim_held & victim_eligible & ~(reserve_valid ? reserve_vector : '0));
 
   assign reserve_vector = lowest_one(is_free);
   assign reserve_ready = is_free != '0;
@@ -365,7 +398,6 @@ module class_window
     end
   end
 
-  logic [D-1:0] insert_target;
   logic         insert_lost;
 
   always_comb begin
@@ -385,12 +417,14 @@ module class_window
   logic [D-1:0]       read_select;
   logic               victim_read;
 
-  assign victim_read = insert_valid && insert_victim && !insert_release && (victim & ~is_free) != '0;
+  logic victim_insert;
+  assign victim_insert = insert_valid && insert_victim && !insert_free_only && !insert_release;
+  assign victim_read = victim_insert && (victim & ~is_free) != '0;
   assign evict_valid = victim_read;
 
   always_comb begin
-    if (victim_read)
-      read_select = victim;
+    if (victim_insert)
+      read_select = victim_held;
     else
       read_select = D'(1) << select_entry;
   end
@@ -404,6 +438,7 @@ module class_window
     read_index = '0;
     read_handle = '0;
     read_left = '0;
+    read_offset = '0;
     read_chunk = '0;
     read_start = '0;
     read_dirty = 1'b0;
@@ -417,6 +452,7 @@ module class_window
         read_index = read_index | index[i];
         read_handle = read_handle | handle[i];
         read_left = read_left | left[i];
+        read_offset = read_offset | offset[i];
         read_chunk = read_chunk | chunk[i];
         read_start = read_start | start[i];
         read_dirty = read_dirty | dirty[i];
@@ -443,12 +479,12 @@ module class_window
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < D; i++) begin
-      need_done[i] <= !in_buffer[i] && phase[i] == P_DONE;
+      need_done[i] <= !in_buffer[i] && phase[i] == P_DONE && !service_done[i];
       need_far[i] <= !in_buffer[i] && phase[i] == P_FAR;
-      need_leave[i] <= !in_buffer[i]
+      need_leave[i] <= !in_buffer[i] && !service_done[i]
                     && (phase[i] == P_DONE || phase[i] == P_WAIT || phase[i] == P_FAR
                         || (phase[i] == P_SPEC && !ready[i] && spec_over[i]));
-      need_new[i] <= !in_buffer[i] && phase[i] == P_NEW && !(blocked[i] && quiet);
+      need_new[i] <= !in_buffer[i] && !service_done[i] && phase[i] == P_NEW && !(blocked[i] && quiet);
       need_evict[i] <= refill_wanted && no_free
                     && ((phase[i] == P_GRANT && !started[i] && far[i])
                         || (phase[i] == P_NEW && blocked[i] && quiet));
@@ -483,7 +519,7 @@ module class_window
 
   // the stage register samples the read port unless a victim uses it
   logic stage_load;
-  assign stage_load = !victim_read;
+  assign stage_load = !victim_insert;
 
   logic [3:0]  stage_phase;
   logic [7:0]  stage_destination;
@@ -493,6 +529,7 @@ module class_window
   logic [11:0] stage_index;
   logic [27:0] stage_handle;
   logic [6:0]  stage_left;
+  logic [4:0]  stage_offset;
   logic [1:0]  stage_chunk;
   logic [11:0] stage_start;
   logic        stage_dirty;
@@ -534,6 +571,7 @@ module class_window
   assign service_index = stage_index;
   assign service_handle = stage_handle;
   assign service_left = stage_left;
+  assign service_offset = stage_offset;
   assign service_chunk = stage_chunk;
   assign service_start = stage_start;
   assign service_lead = stage_start - now_low;
@@ -541,7 +579,6 @@ module class_window
   assign service_phase = stage_phase;
   assign service_entry = stage_entry;
 
-  logic [D-1:0] service_done;
   assign service_done = service_accept ? stage_current : '0;
 
   // replay start, one entry a cycle
@@ -833,6 +870,7 @@ module class_window
       stage_index <= read_index;
       stage_handle <= read_handle;
       stage_left <= read_left;
+      stage_offset <= read_offset;
       stage_chunk <= read_chunk;
       stage_start <= read_start;
       stage_dirty <= read_dirty;

@@ -10,7 +10,7 @@ module dispatch_core
   // configuration
   input  logic [11:0]           nmin,
   input  logic [6:0]            nmax,
-  input  logic [15:0]           ttw,
+  input  logic [TTW_W-1:0]      ttw,
   input  logic [3:0]            class_policy,
   input  logic                  spec_enable,
   input  logic                  quiet,
@@ -147,6 +147,7 @@ module dispatch_core
   logic [3:0][11:0]          window_index;
   logic [3:0][27:0]          window_handle;
   logic [3:0][6:0]           window_left;
+  logic [3:0][4:0]           window_offset;
   logic [3:0][1:0]           window_chunk;
   logic [3:0][11:0]          window_start;
   logic [3:0][11:0]          window_lead;
@@ -163,6 +164,7 @@ module dispatch_core
   logic [3:0][11:0]          service_index;
   logic [3:0][27:0]          service_handle;
   logic [3:0][6:0]           service_left;
+  logic [3:0][4:0]           service_offset;
   logic [3:0][1:0]           service_chunk;
   logic [3:0][11:0]          service_start;
   logic [3:0][11:0]          service_lead;
@@ -276,9 +278,16 @@ module dispatch_core
   logic [7:0]  query_destination;
   logic        query_hit;
   logic [4:0]  query_slot;
+  logic [4:0]  query_issued;
+  logic        resend_valid;
+  logic [7:0]  resend_node;
+  logic [1:0]  resend_class;
+  logic [11:0] resend_count;
+  logic [1:0]  resend_chunk;
+  logic        resend_accept;
   logic [4:0]  info_slot;
   logic [2:0]  info_generation;
-  logic [15:0] info_ttw;
+  logic [TTW_W-1:0] info_ttw;
   logic        issue_valid;
   logic [4:0]  issue_slot;
   logic [3:0]  issue_offset;
@@ -323,6 +332,12 @@ module dispatch_core
     .free_slot           (free_slot),
     .alloc_valid         (alloc_valid),
     .alloc_destination   (alloc_destination),
+    .resend_valid        (resend_valid),
+    .resend_node         (resend_node),
+    .resend_class        (resend_class),
+    .resend_count        (resend_count),
+    .resend_chunk        (resend_chunk),
+    .resend_accept       (resend_accept),
     .reserve_valid       (reserve_valid),
     .reserve_ready       (reserve_ready),
     .reserve_node        (reserve_node),
@@ -372,6 +387,13 @@ module dispatch_core
     .query_destination   (query_destination),
     .query_hit           (query_hit),
     .query_slot          (query_slot),
+    .query_issued        (query_issued),
+    .resend_valid        (resend_valid),
+    .resend_node         (resend_node),
+    .resend_class        (resend_class),
+    .resend_count        (resend_count),
+    .resend_chunk        (resend_chunk),
+    .resend_accept       (resend_accept),
     .early_go_valid      (go_valid[4]),
     .early_go_slot       (go_slot[4]),
     .done_valid          (done_valid),
@@ -423,6 +445,7 @@ module dispatch_core
     .window_index        (window_index),
     .window_handle       (window_handle),
     .window_left         (window_left),
+    .window_offset       (window_offset),
     .window_chunk        (window_chunk),
     .window_start        (window_start),
     .window_lead         (window_lead),
@@ -435,6 +458,7 @@ module dispatch_core
     .service_index       (service_index),
     .service_handle      (service_handle),
     .service_left        (service_left),
+    .service_offset      (service_offset),
     .service_chunk       (service_chunk),
     .service_start       (service_start),
     .service_lead        (service_lead),
@@ -493,6 +517,7 @@ module dispatch_core
       .read_index               (window_index[w]),
       .read_handle              (window_handle[w]),
       .read_left                (window_left[w]),
+      .read_offset              (window_offset[w]),
       .read_chunk               (window_chunk[w]),
       .read_start               (window_start[w]),
       .read_lead                (window_lead[w]),
@@ -516,6 +541,7 @@ module dispatch_core
       .service_index            (service_index[w]),
       .service_handle           (service_handle[w]),
       .service_left             (service_left[w]),
+      .service_offset           (service_offset[w]),
       .service_chunk            (service_chunk[w]),
       .service_start            (service_start[w]),
       .service_lead             (service_lead[w]),
@@ -562,6 +588,7 @@ module dispatch_core
     .query_destination  (query_destination),
     .query_hit          (query_hit),
     .query_slot         (query_slot),
+    .query_issued       (query_issued),
     .info_slot          (info_slot),
     .info_generation    (info_generation),
     .info_ttw           (info_ttw),

@@ -52,6 +52,7 @@ module queue_state
   output logic [7:0]                query_destination,
   input  logic                      query_hit,
   input  logic [4:0]                query_slot,
+  input  logic [4:0]                query_issued,
   output logic                      early_go_valid,
   output logic [4:0]                early_go_slot,
   input  logic                      done_valid,
@@ -68,6 +69,14 @@ module queue_state
   input  logic [6:0]                decide_left,
   input  logic                      decide_has_slot,
   input  logic [4:0]                decide_spec_slot,
+
+  // reserve flit sent again for a chunk parked without a grant
+  output logic                      resend_valid,
+  output logic [7:0]                resend_node,
+  output logic [1:0]                resend_class,
+  output logic [11:0]               resend_count,
+  output logic [1:0]                resend_chunk,
+  input  logic                      resend_accept,
 
   // windows: reservation
   output logic [3:0]                refill_wanted,
@@ -111,6 +120,7 @@ module queue_state
   input  logic [3:0][11:0]          window_index,
   input  logic [3:0][27:0]          window_handle,
   input  logic [3:0][6:0]           window_left,
+  input  logic [3:0][4:0]           window_offset,
   input  logic [3:0][1:0]           window_chunk,
   input  logic [3:0][11:0]          window_start,
   input  logic [3:0][11:0]          window_lead,
@@ -125,6 +135,7 @@ module queue_state
   input  logic [3:0][11:0]          service_index,
   input  logic [3:0][27:0]          service_handle,
   input  logic [3:0][6:0]           service_left,
+  input  logic [3:0][4:0]           service_offset,
   input  logic [3:0][1:0]           service_chunk,
   input  logic [3:0][11:0]          service_start,
   input  logic [3:0][11:0]          service_lead,
@@ -196,6 +207,14 @@ module queue_state
     ticks = time_now >> code_shift(code[10:9]);
     difference = ticks[8:0] - code[8:0];
     code_due = !difference[8];
+  endfunction
+
+  // a chunk parked without a grant resends its reserve 8192 cycles after it was parked;
+  // the tick is now[14:6], 64 cycles, and 129 ticks are more than 8192 cycles
+  function automatic logic wait_expired(input logic [31:0] time_now, input logic [8:0] tick);
+    logic [8:0] difference;
+    difference = time_now[14:6] - tick;
+    wait_expired = difference >= 9'(RESERVE_TIMEOUT / 64 + 1);
   endfunction
 
   // initialisation sweep
@@ -573,12 +592,14 @@ module queue_state
   logic        sweep_result;
   logic [6:0]  sweep_result_address;
 
-  // parked granted records: the sweep is only forced onto the read port while there are any
-  logic [8:0]  granted_parked;
-  logic        granted_written_b;
-  logic        granted_written_c;
+  // parked records that wait on time (granted, and wait for a reserve resend): the sweep is
+  // forced onto the read port only while there are any
+  logic [8:0]  timed_parked;
+  logic        timed_written_b;
+  logic        timed_written_c;
+  logic        timed_consumed;
 
-  assign sweep_forced = sweep_idle == 5'd31 && granted_parked != '0;
+  assign sweep_forced = sweep_idle == 5'd31 && timed_parked != '0;
 
   logic        reinsert_valid [2];
   logic [7:0]  reinsert_destination [2];
@@ -586,6 +607,9 @@ module queue_state
   logic        reinsert_pop;
 
   logic        half_due [2];
+  logic        half_resend [2];
+  logic        resend_half;
+  logic        resend_take;
   logic [31:0] half_record [2];
   logic [1:0]  due_count;
   logic [1:0]  reinsert_room;
@@ -596,7 +620,9 @@ module queue_state
     for (int h = 0; h < 2; h++) begin
       half_record[h] = merged_word[h * 32 +: 32];
       half_due[h] = sweep_result && half_record[h][13:12] == ST_GRANTED && code_due(now, half_record[h][31:21]);
+      half_resend[h] = sweep_result && half_record[h][13:12] == ST_WAIT && wait_expired(now, half_record[h][29:21]);
     end
+    resend_half = !half_resend[0];
     due_count = {1'b0, half_due[0]} + {1'b0, half_due[1]};
     reinsert_room = 2'd2 - ({1'b0, reinsert_valid[0]} + {1'b0, reinsert_valid[1]});
   end
@@ -604,9 +630,20 @@ module queue_state
   // service choice, which may need port C
   logic       leave_uses_port_c;
 
-  assign sweep_write = sweep_result && due_count != 2'd0 && !leave_uses_port_c && port_c_room
-                    && reinsert_room >= due_count && !reinsert_pop;
-  assign sweep_advance = sweep_result && (due_count == 2'd0 || sweep_write);
+  // one resend a visit; a second due half is taken on a later visit
+  logic sweep_port_free;
+  logic resend_wanted;
+  assign sweep_port_free = !leave_uses_port_c && !mark_write && port_c_room;
+  assign resend_wanted = half_resend[0] || half_resend[1];
+  assign resend_valid = resend_wanted && sweep_port_free && reinsert_room >= due_count && !reinsert_pop;
+  assign resend_take = resend_valid && resend_accept;
+  assign resend_node = {sweep_result_address, resend_half};
+  assign resend_class = half_record[resend_half][31:30];
+  assign resend_count = {5'd0, half_record[resend_half][20:14] - 7'd1};
+  assign resend_chunk = half_record[resend_half][11:10];
+  assign sweep_write = sweep_result && (due_count != 2'd0 || resend_take) && sweep_port_free
+                    && reinsert_room >= due_count && !reinsert_pop && (!resend_wanted || resend_take);
+  assign sweep_advance = sweep_result && ((due_count == 2'd0 && !resend_wanted) || sweep_write);
 
   // insertion pipeline
   logic              s0_valid;
@@ -635,9 +672,14 @@ module queue_state
   logic              s_match [2:4];
   logic              s_has_slot [3:4];
   logic [4:0]        s_spec_slot [3:4];
+  logic [4:0]        s_issued [3:4];
   logic              s_early [3:4];
   logic [63:0]       s4_word;
   logic              s4_takes_free;
+  logic [6:0]        s4_left;
+  logic              s4_grant_matched;
+  logic              s4_marks;
+  logic              mark_write;
   logic [1:0]        s4_window;
 
   // grant start
@@ -696,7 +738,7 @@ module queue_state
       case (service_kind[w])
         S_DONE:  leave_request[w] = service_valid[w] && !grant_valid && port_c_room && !hold_busy;
         S_NEW:   leave_request[w] = 1'b0;
-        S_EVICT: leave_request[w] = service_valid[w] && !s4_grant && port_c_room && !s_valid[4] && !hold_busy;
+        S_EVICT: leave_request[w] = service_valid[w] && port_c_room && !s_valid[4] && !hold_busy;
         default: leave_request[w] = service_valid[w] && !s4_grant && port_c_room;
       endcase
     end
@@ -758,7 +800,8 @@ module queue_state
   logic        leave_parks;
   always_comb begin
     case (leave_kind)
-      S_PARK:  leave_record = make_record(leave_slot, leave_chunk, ST_WAIT, leave_left, 11'd0);
+      S_PARK:  leave_record = make_record(leave_slot, leave_chunk, ST_WAIT, leave_left + {2'd0, service_offset[leave_window]},
+                                          {leave_window, now[14:6]});
       S_FAR:   leave_record = make_record(leave_slot, leave_chunk, ST_GRANTED, leave_left, leave_start[10:0]);
       S_EVICT: begin
         if (leave_phase == P_NEW)
@@ -789,7 +832,8 @@ module queue_state
     victim_destination = window_destination[s4_window];
     victim_pending = 1'b0;
     case (victim_phase)
-      P_WAIT:  victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_WAIT, window_left[s4_window], 11'd0);
+      P_WAIT:  victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_WAIT,
+                                           window_left[s4_window] + {2'd0, window_offset[s4_window]}, {s4_window, now[14:6]});
       P_NEW: begin
         victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_NONE, 7'd0, 11'd0);
         victim_pending = 1'b1;
@@ -827,7 +871,7 @@ module queue_state
   always_comb begin
     for (int c = 0; c < 4; c++)
       refill_ready[c] = candidate_valid[c] && reserve_ready[c]
-                     && !(s4_takes_free && s4_window == 2'(c) && !reserve_spare[c]);
+                     && !(s4_takes_free && s4_window == 2'(c) && (!reserve_spare[c] || s_type[4] == T_GRANT));
     if ((refill_ready & refill_mask) != '0)
       refill_first = (refill_ready & refill_mask) & (~(refill_ready & refill_mask) + 4'd1);
     else
@@ -893,14 +937,18 @@ module queue_state
     if (!reset_n) begin
       sweep_address <= '0;
       sweep_idle <= '0;
-      granted_parked <= '0;
+      timed_parked <= '0;
       sweep_result <= 1'b0;
     end else begin
       sweep_result <= sweep_read;
       if (sweep_advance)
         sweep_address <= sweep_address + 7'd1;
-      granted_parked <= granted_parked + {8'd0, granted_written_b} + {8'd0, granted_written_c}
-                      - (sweep_write ? {7'd0, due_count} : 9'd0);
+      if (timed_parked + {8'd0, timed_written_b} + {8'd0, timed_written_c}
+          < (sweep_write ? {7'd0, due_count} : 9'd0) + {8'd0, timed_consumed})
+        timed_parked <= '0;
+      else
+        timed_parked <= timed_parked + {8'd0, timed_written_b} + {8'd0, timed_written_c}
+                        - (sweep_write ? {7'd0, due_count} : 9'd0) - {8'd0, timed_consumed};
       if (sweep_read)
         sweep_idle <= '0;
       else if (!sweep_forced)
@@ -964,6 +1012,8 @@ module queue_state
     s_match[4] <= s_match[3];
     s_has_slot[3] <= query_hit && !(done_valid && done_slot == query_slot);
     s_spec_slot[3] <= query_slot;
+    s_issued[3] <= query_hit ? query_issued : 5'd0;
+    s_issued[4] <= s_issued[3];
     s_early[3] <= early_go_valid;
     s_has_slot[4] <= s_has_slot[3] && !(done_valid && done_slot == s_spec_slot[3]);
     s_spec_slot[4] <= s_spec_slot[3];
@@ -1002,7 +1052,14 @@ module queue_state
   assign s4_record = s_record[4];
   assign s4_state = s4_record[13:12];
   assign s4_has_slot = s_has_slot[4] && !(done_valid && done_slot == s_spec_slot[4]);
-  assign s4_tail = s4_record[20:14] == 7'd0 && s4_progress == s4_size + 12'd1;
+  // a wait record holds the chunk length; the packets sent speculatively are the slot's issued count
+  assign s4_left = (s_type[4] == T_GRANT) ? s4_record[20:14] - {2'd0, s_issued[4]} : s4_record[20:14];
+  assign s4_tail = s4_left == 7'd0 && s4_progress == s4_size + 12'd1;
+  assign s4_grant_matched = s_valid[4] && s_type[4] == T_GRANT;
+
+  // an inserted grant marks its record started, so that the sweep never takes a resident queue's
+  // old wait record for a parked one
+  assign s4_marks = s4_grant_matched && !s_distant[4] && insert_done[s4_window];
 
   always_comb begin
     case (s_type[4])
@@ -1014,7 +1071,8 @@ module queue_state
 
   assign s4_in_place = s_type[4] == T_REFILL || (s_type[4] == T_HANDOFF && s4_desc_class == s_class[4]);
 
-  // the insert at S4 may take the highest free entry, a reservation takes the lowest
+  // the insert at S4 may take the highest free entry, a reservation takes the lowest; a grant's
+  // victim was chosen a cycle earlier, so no reservation is made beside it
   assign s4_takes_free = s_valid[4] && !s4_in_place;
   assign s4_lands = s4_in_place || (s_type[4] != T_GRANT && reserve_ready[s4_window]);
   assign s4_new_message = s4_state == ST_NONE;
@@ -1033,7 +1091,7 @@ module queue_state
     insert_size = s4_size;
     insert_index = s4_progress;
     insert_handle = s4_handle;
-    insert_left = s4_record[20:14];
+    insert_left = s4_left;
     insert_chunk = s4_record[11:10];
     insert_start = s_start[4];
     insert_started = 1'b1;
@@ -1048,7 +1106,7 @@ module queue_state
       insert_phase = s_early[4] ? P_REPLAY : P_GRANT;
     else if (!insert_started)
       insert_phase = P_GRANT;
-    else if (s4_record[20:14] != 7'd0)
+    else if (s4_left != 7'd0)
       insert_phase = P_SEND;
     else if (s4_tail)
       insert_phase = P_DONE;
@@ -1129,9 +1187,9 @@ module queue_state
         T_GRANT: begin
           port_b_valid = 1'b1;
           if (s_distant[4] || !s_within_five[4]) begin
-            port_b_record = make_record(s4_record[9:0], s4_record[11:10], ST_GRANTED, s4_record[20:14], s_code[4]);
+            port_b_record = make_record(s4_record[9:0], s4_record[11:10], ST_GRANTED, s4_left, s_code[4]);
           end else begin
-            port_b_record = make_record(s4_record[9:0], s4_record[11:10], ST_STARTED, s4_record[20:14], 11'd0);
+            port_b_record = make_record(s4_record[9:0], s4_record[11:10], ST_STARTED, s4_left, 11'd0);
             pending_set_b = 1'b1;
           end
         end
@@ -1156,17 +1214,83 @@ module queue_state
     port_c_mask = leave_destination[0] ? 4'b1100 : 4'b0011;
     if (leave_uses_port_c) begin
       port_c_valid = 1'b1;
+    end else if (mark_write) begin
+      port_c_valid = 1'b1;
+      port_c_address = mark_destination[0][7:1];
+      port_c_data = {2{mark_record[0]}};
+      port_c_mask = mark_destination[0][0] ? 4'b1000 : 4'b0010;
     end else if (sweep_write) begin
       port_c_valid = 1'b1;
       port_c_address = sweep_result_address;
-      port_c_data = {make_record(half_record[1][9:0], half_record[1][11:10], ST_STARTED, half_record[1][20:14], half_record[1][31:21]),
-                     make_record(half_record[0][9:0], half_record[0][11:10], ST_STARTED, half_record[0][20:14], half_record[0][31:21])};
-      port_c_mask = {half_due[1], 1'b0, half_due[0], 1'b0};
+      for (int h = 0; h < 2; h++) begin
+        if (half_due[h])
+          port_c_data[h * 32 +: 32] = make_record(half_record[h][9:0], half_record[h][11:10], ST_STARTED,
+                                                  half_record[h][20:14], half_record[h][31:21]);
+        else
+          port_c_data[h * 32 +: 32] = make_record(half_record[h][9:0], half_record[h][11:10], ST_WAIT,
+                                                  half_record[h][20:14], {half_record[h][31:30], now[14:6]});
+      end
+      port_c_mask = {half_due[1] || (resend_take && resend_half), 1'b0, half_due[0] || (resend_take && !resend_half), 1'b0};
     end
   end
 
-  assign granted_written_b = port_b_valid && port_b_record[13:12] == ST_GRANTED;
-  assign granted_written_c = leave_uses_port_c && leave_record[13:12] == ST_GRANTED;
+  assign timed_written_b = port_b_valid && (port_b_record[13:12] == ST_GRANTED || port_b_record[13:12] == ST_WAIT);
+  assign timed_written_c = leave_uses_port_c && (leave_record[13:12] == ST_GRANTED || leave_record[13:12] == ST_WAIT);
+  assign timed_consumed = s4_grant_matched;
+
+  // an inserted grant's mark waits here for port C; the sweep only acts on a wait record 8192
+  // cycles after it was parked, so a mark written a few cycles late changes nothing. A later
+  // record write for the same destination cancels the mark, which must not overwrite it.
+  localparam int MARK_DEPTH = 4;
+  logic        mark_valid [MARK_DEPTH];
+  logic        mark_live [MARK_DEPTH];
+  logic [7:0]  mark_destination [MARK_DEPTH];
+  logic [31:0] mark_record [MARK_DEPTH];
+  logic        mark_pop;
+  logic        mark_cancel [MARK_DEPTH];
+
+  assign mark_write = mark_valid[0] && mark_live[0] && !mark_cancel[0] && !leave_uses_port_c && port_c_room;
+  assign mark_pop = mark_write || (mark_valid[0] && (!mark_live[0] || mark_cancel[0]));
+
+  always_comb begin
+    for (int k = 0; k < MARK_DEPTH; k++)
+      mark_cancel[k] = (port_b_valid && port_b_destination == mark_destination[k])
+                    || (leave_uses_port_c && leave_destination == mark_destination[k]);
+  end
+
+  always_ff @(posedge clk) begin
+    int count;
+    logic live [MARK_DEPTH];
+    count = 0;
+    for (int k = 0; k < MARK_DEPTH; k++) begin
+      live[k] = mark_live[k] && !mark_cancel[k];
+      if (mark_valid[k])
+        count++;
+    end
+    if (mark_pop) begin
+      for (int k = 0; k < MARK_DEPTH - 1; k++) begin
+        mark_destination[k] <= mark_destination[k + 1];
+        mark_record[k] <= mark_record[k + 1];
+        mark_live[k] <= live[k + 1];
+      end
+      count--;
+    end else begin
+      for (int k = 0; k < MARK_DEPTH; k++)
+        mark_live[k] <= live[k];
+    end
+    if (s4_marks && count < MARK_DEPTH) begin
+      mark_destination[count] <= s_destination[4];
+      mark_record[count] <= make_record(s4_record[9:0], s4_record[11:10], ST_STARTED, s4_left, 11'd0);
+      mark_live[count] <= 1'b1;
+      count++;
+    end
+    for (int k = 0; k < MARK_DEPTH; k++) begin
+      if (!reset_n)
+        mark_valid[k] <= 1'b0;
+      else
+        mark_valid[k] <= k < count;
+    end
+  end
 
   // reinsert queue
   always_ff @(posedge clk) begin

@@ -39,6 +39,14 @@ module reservation_unit
   output logic          alloc_valid,
   output logic [7:0]    alloc_destination,
 
+  // reserve flit sent again, when nothing else is decided in the cycle
+  input  logic          resend_valid,
+  input  logic [7:0]    resend_node,
+  input  logic [1:0]    resend_class,
+  input  logic [11:0]   resend_count,
+  input  logic [1:0]    resend_chunk,
+  output logic          resend_accept,
+
   // reservation flit
   output logic          reserve_valid,
   input  logic          reserve_ready,
@@ -114,9 +122,17 @@ module reservation_unit
   assign alloc_destination = request_destination;
 
   assign pop = reserve_valid && reserve_ready;
+  assign resend_accept = resend_valid && !push && queue_room;
 
   logic [23:0] new_flit;
-  assign new_flit = {request_destination, request_class, 5'd0, chunk_length - 7'd1, request_chunk + 2'd1};
+  logic        push_any;
+  always_comb begin
+    if (push)
+      new_flit = {request_destination, request_class, 5'd0, chunk_length - 7'd1, request_chunk + 2'd1};
+    else
+      new_flit = {resend_node, resend_class, resend_count, resend_chunk};
+  end
+  assign push_any = push || resend_accept;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -124,12 +140,12 @@ module reservation_unit
       queue_valid[1] <= 1'b0;
     end else begin
       if (pop) begin
-        queue_valid[0] <= queue_valid[1] || push;
-        queue_valid[1] <= queue_valid[1] && push;
+        queue_valid[0] <= queue_valid[1] || push_any;
+        queue_valid[1] <= queue_valid[1] && push_any;
       end else if (queue_valid[0]) begin
-        queue_valid[1] <= queue_valid[1] || push;
+        queue_valid[1] <= queue_valid[1] || push_any;
       end else begin
-        queue_valid[0] <= push;
+        queue_valid[0] <= push_any;
       end
     end
     if (pop) begin

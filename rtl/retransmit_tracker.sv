@@ -3,7 +3,7 @@ module retransmit_tracker
 (
   input  logic             clk,
   input  logic             reset_n,
-  input  logic [15:0]      ttw,
+  input  logic [TTW_W-1:0] ttw,
 
   // acks and nacks
   input  logic             response_valid,
@@ -23,11 +23,12 @@ module retransmit_tracker
   input  logic [7:0]       query_destination,
   output logic             query_hit,
   output logic [4:0]       query_slot,
+  output logic [4:0]       query_issued,
 
   // generation and time-to-wait of a speculating slot
   input  logic [4:0]       info_slot,
   output logic [2:0]       info_generation,
-  output logic [15:0]      info_ttw,
+  output logic [TTW_W-1:0] info_ttw,
 
   // replay requests
   input  logic [4:0]       go_valid,
@@ -73,9 +74,16 @@ module retransmit_tracker
   logic [N-1:0]  replaying;
   logic [N-1:0]  epoch;
 
+  // a freed slot rests three ticks of 256 cycles, at least 513 cycles, before it is taken again
+  logic [7:0]    rest_timer;
+  logic          rest_tick;
+  logic [1:0]    rest [N];
+
+  assign rest_tick = rest_timer == 8'd255;
+
   // time-to-wait of the chunks holding slots: two values, one bit a slot; a slot keeps the
   // value of the epoch it was allocated in unless the value changes twice while it is held
-  logic [15:0] ttw_value [2];
+  logic [TTW_W-1:0] ttw_value [2];
   logic        ttw_current;
   logic        other_in_use;
   logic        ttw_changed;
@@ -133,7 +141,7 @@ module retransmit_tracker
     free_valid = 1'b0;
     free_slot = '0;
     for (int s = N - 1; s >= 0; s--) begin
-      if (!busy[s]) begin
+      if (!busy[s] && rest[s] == 2'd0) begin
         free_valid = 1'b1;
         free_slot = 5'(s);
       end
@@ -151,6 +159,7 @@ module retransmit_tracker
     end
   end
 
+  assign query_issued = issued[query_slot];
   assign info_generation = generation[info_slot];
   assign info_ttw = ttw_value[epoch[info_slot]];
 
@@ -339,12 +348,21 @@ module retransmit_tracker
       busy <= '0;
       go <= '0;
       replaying <= '0;
+      rest_timer <= '0;
       for (int s = 0; s < N; s++) begin
         generation[s] <= '0;
         issued[s] <= '0;
         acked[s] <= '0;
+        rest[s] <= '0;
       end
     end else begin
+      rest_timer <= rest_timer + 8'd1;
+      for (int s = 0; s < N; s++) begin
+        if (engine_finish && engine_slot == 5'(s))
+          rest[s] <= 2'd3;
+        else if (rest_tick && rest[s] != 2'd0)
+          rest[s] <= rest[s] - 2'd1;
+      end
       for (int s = 0; s < N; s++) begin
         if (alloc_valid && free_valid && free_slot == 5'(s)) begin
           busy[s] <= 1'b1;

@@ -30,7 +30,7 @@ module transmit_arbiter
   // slot generation and time-to-wait
   output logic [4:0]            info_slot,
   input  logic [2:0]            info_generation,
-  input  logic [15:0]           info_ttw,
+  input  logic [TTW_W-1:0]      info_ttw,
 
   // speculative decision issued
   output logic                  issue_valid,

@@ -362,7 +362,8 @@ def summarize(def_path, lef_paths, config_path, floorplan_path):
         "cells_in_keepout": in_keepout[:20],
         "cells_in_keepout_count": len(in_keepout),
         "pins": pins,
-        "signal_layers": sorted(design["routed_layers"].get("SIGNAL", set()) | design["routed_layers"].get("CLOCK", set())),
+        "signal_layers": sorted(design["routed_layers"].get("SIGNAL", set())
+                                | design["routed_layers"].get("CLOCK", set())),
         "scan_elements": {name: {"kind": e["kind"], "group": e["group"], "domain": e["domain"]}
                           for name, e in elements.items()},
         "chains": chains,
@@ -379,32 +380,36 @@ def check(summary):
     core = plan["core"]
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE * ASPECT:
-        failures.append(f"core aspect {aspect:.3f}, not {ASPECT}")
+        failures.append(("floorplan_outline", f"core aspect {aspect:.3f}, not {ASPECT}"))
     if abs(plan["utilization"] - UTILIZATION) > UTILIZATION_TOLERANCE:
-        failures.append(f"starting utilization {plan['utilization']:.3f}, not {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
+        failures.append(("floorplan_utilization", f"starting utilization {plan['utilization']:.3f}, "
+                         f"not {UTILIZATION} +- {UTILIZATION_TOLERANCE}"))
     placed = (summary["cell_area_um2"] + summary["macro_area_um2"]) / summary["core_area_um2"]
     notes.append(f"utilization {plan['utilization']:.3f} from the netlist, {placed:.3f} placed")
     if placed > PLACED_UTILIZATION_MAX:
-        failures.append(f"placed utilization {placed:.3f} over {PLACED_UTILIZATION_MAX}")
+        failures.append(("floorplan_utilization", f"placed utilization {placed:.3f} over {PLACED_UTILIZATION_MAX}"))
 
     # macros as planned, facing their logic, keep-outs clear
     planned = {m["instance"]: m for m in plan["macros"]}
     if len(summary["macros"]) != len(planned):
-        failures.append(f"{len(summary['macros'])} macros, the plan has {len(planned)}")
+        failures.append(("floorplan_macros", f"{len(summary['macros'])} macros, the plan has {len(planned)}"))
     for macro in summary["macros"]:
         want = planned.get(macro["instance"])
         if want is None:
-            failures.append(f"macro {macro['instance']} is not in the plan")
+            failures.append(("floorplan_macros", f"macro {macro['instance']} is not in the plan"))
             continue
         if macro["orient"] not in MACRO_ORIENTS or macro["orient"] != want["orient"]:
-            failures.append(f"macro {macro['instance']} stands in {macro['orient']}, the plan has {want['orient']}")
+            failures.append(("floorplan_macros",
+                             f"macro {macro['instance']} stands in {macro['orient']}, the plan has {want['orient']}"))
         if macro["status"] != "FIXED":
-            failures.append(f"macro {macro['instance']} is {macro['status']}, not FIXED")
+            failures.append(("floorplan_macros", f"macro {macro['instance']} is {macro['status']}, not FIXED"))
         location = macro["location"]
         if location is None or abs(location[0] - want["x"]) > 0.001 or abs(location[1] - want["y"]) > 0.001:
-            failures.append(f"macro {macro['instance']} at {location}, the plan has {want['x']}, {want['y']}")
+            failures.append(("floorplan_macros",
+                             f"macro {macro['instance']} at {location}, the plan has {want['x']}, {want['y']}"))
     if summary["cells_in_keepout_count"]:
-        failures.append(f"{summary['cells_in_keepout_count']} cells in macro keep-outs, such as {summary['cells_in_keepout'][:3]}")
+        failures.append(("floorplan_keepout",
+                         f"{summary['cells_in_keepout_count']} cells in macro keep-outs, such as {summary['cells_in_keepout'][:3]}"))
 
     # pins on their edges, bus bits aligned, no pin above the top signal layer
     top = LAYER_ORDER.index(TOP_SIGNAL_LAYER)
@@ -412,35 +417,37 @@ def check(summary):
     for name, pin in summary["pins"].items():
         base = name.split("[")[0]
         if pin["edge"] is None:
-            failures.append(f"pin {name} is not on an edge")
+            failures.append(("floorplan_pins", f"pin {name} is not on an edge"))
             continue
         allowed = [edge for edge, ports in edges.items() if base in ports]
         sides = {"west_or_east": ("west", "east")}
         if not any(pin["edge"] == edge or pin["edge"] in sides.get(edge, ()) for edge in allowed):
-            failures.append(f"pin {name} on the {pin['edge']} edge, planned {allowed}")
+            failures.append(("floorplan_pins", f"pin {name} on the {pin['edge']} edge, planned {allowed}"))
         if pin["layer"] and LAYER_ORDER.index(pin["layer"]) > top:
-            failures.append(f"pin {name} on {pin['layer']}, above {TOP_SIGNAL_LAYER}")
+            failures.append(("floorplan_pins", f"pin {name} on {pin['layer']}, above {TOP_SIGNAL_LAYER}"))
     for bit in range(512):
         north = summary["pins"].get(f"rx_in_data[{bit}]")
         south = summary["pins"].get(f"rx_out_data[{bit}]")
         if north and south and north["along"] != south["along"]:
-            failures.append(f"rx_in_data[{bit}] and rx_out_data[{bit}] are not at one x")
+            failures.append(("floorplan_pins", f"rx_in_data[{bit}] and rx_out_data[{bit}] are not at one x"))
             break
 
     # bus flops held in their bands
     for band, members in summary["bands"].items():
         if members["count"] != 576:
-            failures.append(f"{band} holds {members['count']} flops, not 576")
+            failures.append(("floorplan_bands", f"{band} holds {members['count']} flops, not 576"))
         if members["outside_count"]:
-            failures.append(f"{members['outside_count']} flops of {band} lie outside it, such as {members['outside'][:2]}")
+            failures.append(("floorplan_bands",
+                             f"{members['outside_count']} flops of {band} lie outside it, such as {members['outside'][:2]}"))
 
     # routing layers
     settings = summary["settings"]
     if settings.get("MAX_ROUTING_LAYER") != TOP_SIGNAL_LAYER:
-        failures.append(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not {TOP_SIGNAL_LAYER}")
+        failures.append(("floorplan_layers",
+                         f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not {TOP_SIGNAL_LAYER}"))
     for layer in summary["signal_layers"]:
         if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > top:
-            failures.append(f"signal wires on {layer}")
+            failures.append(("floorplan_layers", f"signal wires on {layer}"))
 
     # scan chains
     chains = summary["chains"]
@@ -449,24 +456,24 @@ def check(summary):
         notes.append("scan chains not stitched yet")
         return failures, notes
     if len(chains) != CHAINS:
-        failures.append(f"{len(chains)} chains, not {CHAINS}")
+        failures.append(("floorplan_chains", f"{len(chains)} chains, not {CHAINS}"))
     chained = set()
     homes = defaultdict(int)
     core_lengths = []
     for index, chain in enumerate(chains):
         label = chain["scan_in"]
         if chain["problem"]:
-            failures.append(f"chain {label}: {chain['problem']}")
+            failures.append(("floorplan_chains", f"chain {label}: {chain['problem']}"))
         if chain["scan_out"] != f"scan_out[{index}]":
-            failures.append(f"chain {label} ends at {chain['scan_out']}")
+            failures.append(("floorplan_chains", f"chain {label} ends at {chain['scan_out']}"))
         members = chain["elements"]
         flops = [m for m in members if m["kind"] == "flop"]
         if not flops:
-            failures.append(f"chain {label} is empty")
+            failures.append(("floorplan_chains", f"chain {label} is empty"))
             continue
         domains = {m["domain"] for m in flops}
         if len(domains) != 1 or None in domains:
-            failures.append(f"chain {label} spans clock domains {sorted(map(str, domains))}")
+            failures.append(("floorplan_chains", f"chain {label} spans clock domains {sorted(map(str, domains))}"))
         domain = flops[0]["domain"]
         homes[flops[0]["group"]] += 1
         if domain == "core_clk":
@@ -479,37 +486,52 @@ def check(summary):
                 latched = True
                 following = members[position + 1] if position + 1 < len(members) else None
                 if previous is None or following is None or following["kind"] != "flop":
-                    failures.append(f"chain {label}: lockup latch {member['instance']} out of place")
+                    failures.append(("floorplan_chains",
+                                     f"chain {label}: lockup latch {member['instance']} out of place"))
                 elif member["group"] != previous["group"] or following["group"] == previous["group"]:
-                    failures.append(f"chain {label}: lockup latch {member['instance']} not on the launching clock of a group step")
+                    failures.append(("floorplan_chains",
+                                     f"chain {label}: lockup latch {member['instance']} not on the launching clock of a group step"))
                 continue
             if previous is not None and previous["group"] != member["group"] and not latched:
-                failures.append(f"chain {label}: step from group {previous['group']} to {member['group']} "
-                                f"without a lockup latch at {member['instance']}")
+                failures.append(("floorplan_chains", f"chain {label}: step from group {previous['group']} to {member['group']} "
+                                f"without a lockup latch at {member['instance']}"))
             if previous is not None and {previous["group"], member["group"]} == {0, 3}:
-                failures.append(f"chain {label}: step between groups 0 and 3 at {member['instance']}")
+                failures.append(("floorplan_chains",
+                                 f"chain {label}: step between groups 0 and 3 at {member['instance']}"))
             if previous is not None and previous["group"] == member["group"] and latched:
-                failures.append(f"chain {label}: lockup latch inside group {member['group']} at {member['instance']}")
+                failures.append(("floorplan_chains",
+                                 f"chain {label}: lockup latch inside group {member['group']} at {member['instance']}"))
             previous = member
             latched = False
         if domain == "rx_clk" and flops[0]["group"] != 3:
-            failures.append(f"chain {label} holds rx_clk flops outside group 3")
+            failures.append(("floorplan_chains", f"chain {label} holds rx_clk flops outside group 3"))
     for group, count in CHAINS_PER_GROUP.items():
         if homes.get(group, 0) != count:
-            failures.append(f"group {group} starts {homes.get(group, 0)} chains, not {count}")
+            failures.append(("floorplan_chain_groups",
+                             f"group {group} starts {homes.get(group, 0)} chains, not {count}"))
     if core_lengths:
         spread = (max(core_lengths) - min(core_lengths)) / min(core_lengths)
         notes.append(f"core chains {min(core_lengths)} to {max(core_lengths)} flops, rx chains "
                      f"{[len(c['elements']) for c in chains if c['elements'] and c['elements'][0]['domain'] == 'rx_clk']}")
         if spread > CORE_CHAIN_SPREAD:
-            failures.append(f"core chains differ by {100 * spread:.1f}% in length")
+            failures.append(("floorplan_chain_lengths", f"core chains differ by {100 * spread:.1f}% in length"))
     unchained = [name for name, e in elements.items() if e["kind"] == "flop" and name not in chained]
     if unchained:
-        failures.append(f"{len(unchained)} scan flops on no chain, such as {unchained[:3]}")
+        failures.append(("floorplan_chains", f"{len(unchained)} scan flops on no chain, such as {unchained[:3]}"))
     rx_unchained = [n for n, e in elements.items() if e["domain"] == "rx_clk" and n not in chained]
     if rx_unchained:
-        failures.append(f"{len(rx_unchained)} rx_clk flops on no rx chain")
+        failures.append(("floorplan_chains", f"{len(rx_unchained)} rx_clk flops on no rx chain"))
     return failures, notes
+
+
+def read_pending(path):
+    rows = {}
+    if path and Path(path).exists():
+        for line in Path(path).read_text().splitlines():
+            words = line.split(None, 1)
+            if words and words[0].startswith("floorplan_"):
+                rows[words[0]] = words[1] if len(words) > 1 else ""
+    return rows
 
 
 def main():
@@ -520,6 +542,8 @@ def main():
     parser.add_argument("--floorplan")
     parser.add_argument("--summary", help="check a summary written before instead of a layout")
     parser.add_argument("--write-summary")
+    parser.add_argument("--pending", default=str(Path(__file__).resolve().parent.parent / "signoff" / "pending"),
+                        help="open items; a floorplan_ key there turns its failures into notes")
     args = parser.parse_args()
 
     if args.summary:
@@ -530,12 +554,25 @@ def main():
             Path(args.write_summary).write_text(json.dumps(summary, indent=1) + "\n")
 
     failures, notes = check(summary)
+    pending = read_pending(args.pending)
     for note in notes:
         print(f"note: {note}")
-    for failure in failures:
-        print(f"FAIL: {failure}")
-    print(f"floorplan check: {'failed' if failures else 'passed'} ({len(failures)} failures)")
-    sys.exit(1 if failures else 0)
+    failed = 0
+    for key, failure in failures:
+        if key in pending:
+            print(f"pending {key}: {failure}")
+        else:
+            print(f"FAIL {key}: {failure}")
+            failed += 1
+
+    # an open item under which nothing fails must go
+    for key in pending:
+        if key not in {k for k, _ in failures}:
+            print(f"FAIL {key}: listed as open, but passes")
+            failed += 1
+    held = sum(1 for key, _ in failures if key in pending)
+    print(f"floorplan check: {'failed' if failed else 'passed'} ({failed} failures, {held} pending)")
+    sys.exit(1 if failed else 0)
 
 
 if __name__ == "__main__":

@@ -60,6 +60,7 @@ package karaj_cce_tb_pkg;
   `include "tb_destination.svh"
   `include "tb_link.svh"
   `include "tb_host.svh"
+  `include "tb_request.svh"
   `include "tb_grants.svh"
   `include "tb_sender.svh"
   `include "tb_environment.svh"

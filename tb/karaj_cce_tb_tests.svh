@@ -1,4 +1,5 @@
-  // sustained workload: single-packet messages to every destination, word partners, then hot-spot and background
+  // sustained workload: single-packet messages to every destination, word partners, the onset of
+  // speculation with an ack in about every cycle, then hot-spot and background traffic
   task automatic test_workload();
     int start_ns;
     int end_ns;
@@ -10,15 +11,16 @@
 
     // single-packet messages to all destinations at full rate
     for (int index = 0; index < 1400; index++) begin
-      int node = (index * 7) % 255;
+      int node;
+      node = (index * 7) % 255;
       if (node >= 8'h2c)
         node++;
       push(node, index % 4, 1);
     end
     tick(100);
-    env.open_window(int'($realtime));
+    env.open_window(1);
     tick(1100);
-    env.close_window("single-packet", 1);
+    env.close_window("single-packet");
     while (!env.host.empty())
       tick();
 
@@ -28,20 +30,37 @@
         push(2 * pair + index % 2, pair % 4, 1 + index % 3);
     wait_drained(3000, "word partners");
 
-    // hot-spot and background in all classes, reservation round trip over 400 cycles
+    // reservation round trip over 400 cycles; the hot-spot nodes grant late and drop a quarter
     set_remote(400, 60, 120, 60, 2);
     for (int node = 8'hf0; node < 8'hf2; node++) begin
       env.sender.nodes[node].extra_load = 40;
       env.sender.nodes[node].drop_percent = 25;
     end
+
+    // onset: 96 chunks of 16 packets start at once, so that speculative packets and their acks fill
+    // the links; single-packet messages fill the gaps
     wait_quiet_end(-30);
-    push_workload(1500, 8'hf0);
+    for (int index = 0; index < 96; index++)
+      push(remote(16 + 2 * index), index % 4, 16);
+    for (int index = 0; index < 100; index++)
+      push(remote(17 + 2 * env.random.below(96)), env.random.below(4), 1);
+    env.host.gap_percent = 80;
     env.filler_reserve_percent = 25;
-    wait_quiet_end(150);
+    wait_quiet_end(100);
     start_ns = int'($realtime);
-    env.open_window(start_ns);
+    env.open_window(0);
+    tick(900);
+    env.close_window("speculation onset");
+    env.host.gap_percent = 0;
+    while (env.sender.undelivered() > 50)
+      tick();
+
+    // hot-spot and background in all classes
+    push_workload(1400, 8'hf0);
+    tick(100);
+    env.open_window(1);
     tick(1100);
-    env.close_window("hot-spot and background", 1);
+    env.close_window("hot-spot and background");
     end_ns = int'($realtime);
     env.host.pending.delete();
     env.filler = 0;
@@ -432,6 +451,52 @@
     env.sender.release_grants(node, 30, chunk.spec_edge[0] + 149 - env.common.now);
     wait_delivered(node, 1500);
 
+    // wait-0 grants after speculation stopped: the rest of the chunk, and the next chunk, must follow
+    configure(REG_NMAX, 32);
+    for (int round = 0; round < 4; round++) begin
+      env.tx_ready_percent = round < 2 ? 100 : 70;
+      node = 8'h40 + 2 * round;
+      env.sender.nodes[node].grant_hold = 1;
+      env.sender.nodes[node].drop_mask = 16'h0004;
+      env.sender.nodes[node + 1].grant_hold = 1;
+      push(node, round, 48);
+      push(node + 1, round, round % 2 == 0 ? 40 : 64);
+      if (round % 2 == 1)
+        for (int index = 0; index < 40; index++)
+          push_random(8'h70, 32, 30, 12);
+      wait_held(node, 1);
+      wait_held(node + 1, 1);
+      chunk = env.sender.nodes[node + 1].held[0];
+      while (chunk.spec_count < 16)
+        tick();
+      tick(150);
+      env.sender.nodes[node].grant_hold = 0;
+      env.sender.nodes[node + 1].grant_hold = 0;
+      env.sender.release_grants(node, 0, 0);
+      env.sender.release_grants(node + 1, 0, 0);
+      wait_delivered(node, 3000);
+      wait_delivered(node + 1, 3000);
+    end
+    env.tx_ready_percent = 100;
+    configure(REG_NMAX, 16);
+
+    // speculation stops within eight cycles of a nack while classes with priority take most decisions
+    configure(REG_CLASS_POLICY, 4'b1110);
+    node = 8'h48;
+    env.sender.nodes[node].grant_hold = 1;
+    env.sender.nodes[node].drop_mask = 16'h0010;
+    push(node, 0, 16);
+    for (int index = 0; index < 400; index++)
+      push(remote(8'hb0 + index % 40), 1 + index % 3, 1);
+    env.host.gap_percent = 20;
+    wait_held(node, 1);
+    tick(400);
+    env.sender.nodes[node].grant_hold = 0;
+    env.sender.release_grants(node, 20, 0);
+    wait_delivered(node, 3000);
+    env.host.gap_percent = 0;
+    configure(REG_CLASS_POLICY, 0);
+
     // more speculating chunks than slots
     for (int index = 0; index < 40; index++) begin
       env.sender.nodes[8'h60 + index].grant_delay = 900;
@@ -577,10 +642,10 @@
     tick(900);
 
     // reset with a descriptor held and a flit waiting for the first credit
-    push(8'h55, 2, 1);
-    push(8'h56, 3, 2);
     env.reset_request = 1;
     tick(4);
+    push(8'h55, 2, 1);
+    push(8'h56, 3, 2);
     begin
       bit [43:0] payload = 0;
       tb_flit flit;
@@ -664,6 +729,11 @@
     env.tx_ready_percent = env.random.range(60, 100);
     env.link.forward_percent = env.random.range(50, 100);
     env.link.channel0_percent = env.random.range(0, 60);
+    env.common.info($sformatf("node %0d, nmin %0d, nmax %0d, ttw %0d, spec_enable %0d, class_policy %0d, grant delay %0d, ack delay %0d, drops %0d percent, tx_ready %0d percent, router %0d percent",
+                              node_id, env.common.latest().nmin, env.common.latest().nmax, env.common.latest().ttw,
+                              env.common.latest().spec_enable, env.common.latest().class_policy,
+                              env.sender.nodes[0].grant_delay, env.sender.nodes[0].ack_delay,
+                              env.sender.nodes[0].drop_percent, env.tx_ready_percent, env.link.forward_percent));
     for (int index = 0; index < 400; index++)
       push_random(1, 254, 0, 3);
     for (int index = 0; index < 100; index++)

@@ -15,7 +15,7 @@ class tb_environment;
   logic [63:0] ctl_out_flit;
   logic [1:0] ctl_in_credit;
 
-  // engine inputs for the coming cycle
+  // engine inputs for the coming edge
   bit core_rst_n;
   bit desc_valid;
   bit [63:0] desc_data;
@@ -53,14 +53,17 @@ class tb_environment;
   int flits_out;
   int credits_in[2];
 
-  // rate window
+  // measurement window
   bit window_open;
+  bit window_needs_descriptors;
   int window_cycles;
   int window_desc;
   int window_ctl;
   int window_tx;
   int window_offered;
-  int window_start_ns;
+  int window_reserves_in;
+  int window_reserves_out;
+  int window_acks;
   int figure_desc;
   int figure_ctl;
   int figure_tx;
@@ -85,6 +88,9 @@ class tb_environment;
     first_flit_edge = NEVER;
     first_descriptor_edge = NEVER;
     presenting = 0;
+    presented_edge = 0;
+    presented_data = 0;
+    presented_ready_low = 0;
     last_ready_low = 0;
     descriptors = 0;
     transmits = 0;
@@ -93,6 +99,7 @@ class tb_environment;
     credits_in[0] = 0;
     credits_in[1] = 0;
     window_open = 0;
+    window_needs_descriptors = 0;
     figure_desc = -1;
     figure_ctl = -1;
     figure_tx = -1;
@@ -171,6 +178,7 @@ class tb_environment;
       release_edge = cycle;
     end
 
+    // initialisation ends with desc_ready high
     if (!common.engine_up) begin
       if (!in_reset && cycle >= reset_edge + 3 && desc_ready === 1'b1) begin
         common.engine_up = 1;
@@ -196,7 +204,7 @@ class tb_environment;
     if (ctl_out_valid === 1'b1 && $isunknown(ctl_out_flit))
       common.fail("ctl_out_flit is unknown while ctl_out_valid is high");
 
-    // flit into the engine, on credits counted before this cycle
+    // flit into the engine, on credits counted before this edge
     link.release_due(cycle);
     flit = link.choose(cycle);
     if (flit != null)
@@ -251,7 +259,7 @@ class tb_environment;
 
     if (window_open) begin
       window_cycles++;
-      if (desc_valid && tx_ready)
+      if ((desc_valid || !window_needs_descriptors) && tx_ready)
         window_offered++;
     end
   endfunction
@@ -261,8 +269,13 @@ class tb_environment;
     flits_in++;
     if (first_flit_edge == NEVER)
       first_flit_edge = cycle;
-    if (window_open)
+    if (window_open) begin
       window_ctl++;
+      if (flit.role == ROLE_RESERVE)
+        window_reserves_in++;
+      if (flit.role == ROLE_ACK || flit.role == ROLE_NACK)
+        window_acks++;
+    end
     trace(cycle, $sformatf("IN %016h", flit.data));
     case (flit.role)
       ROLE_GRANT, ROLE_ACK, ROLE_NACK: sender.response_accepted(flit, cycle);
@@ -282,6 +295,8 @@ class tb_environment;
     if (common.stable(cycle - 64, cycle) && flit_source(flit) != common.node_id())
       common.fail($sformatf("flit %016h carries source %0d, the node identifier is %0d", flit, flit_source(flit),
                             common.node_id()));
+    if (window_open && flit_kind(flit) == int'(FLIT_RESERVE))
+      window_reserves_out++;
     case (flit_kind(flit))
       int'(FLIT_RESERVE): sender.engine_reserve(flit, cycle);
       int'(FLIT_GRANT): grants.engine_grant(flit, cycle);
@@ -320,22 +335,26 @@ class tb_environment;
     if (link.can_send(0)) begin
       channel = 0;
       if (random.chance(filler_reserve_percent)) begin
-        int source = random.below(256);
+        int source;
+        source = random.below(256);
         if (source == common.node_id())
           source = source ^ 1;
         flit = grants.reserve_flit(source, random.below(4), random.range(1, 16));
       end else begin
-        bit [43:0] payload = 0;
+        bit [43:0] payload;
+        payload = 0;
         payload[CONFIG_ADDR_LSB +: 4] = REG_CLASS_POLICY;
         payload[CONFIG_DATA_LSB +: 32] = 32'(common.latest().class_policy);
         flit = new_flit(build_flit(int'(FLIT_CONFIG), common.latest().node_id, filler_node, payload), ROLE_CONFIGURE,
-                   common.epoch);
+                        common.epoch);
       end
     end else if (link.can_send(1)) begin
-      bit [43:0] payload = 0;
+      bit [43:0] payload;
+      payload = 0;
       channel = 1;
       payload[11:0] = 12'(random.below(4096));
-      flit = new_flit(build_flit(int'(FLIT_ACK), common.latest().node_id, filler_node, payload), ROLE_PLAIN, common.epoch);
+      flit = new_flit(build_flit(int'(FLIT_ACK), common.latest().node_id, filler_node, payload), ROLE_PLAIN,
+                      common.epoch);
     end
     if (flit != null) begin
       link.credit[channel]--;
@@ -346,18 +365,21 @@ class tb_environment;
     return flit;
   endfunction
 
-  // rate window
-  function void open_window(int now_ns);
+  // measurement window; descriptors count only where the bench offers one in every cycle
+  function void open_window(bit with_descriptors);
     window_open = 1;
+    window_needs_descriptors = with_descriptors;
     window_cycles = 0;
     window_desc = 0;
     window_ctl = 0;
     window_tx = 0;
     window_offered = 0;
-    window_start_ns = now_ns;
+    window_reserves_in = 0;
+    window_reserves_out = 0;
+    window_acks = 0;
   endfunction
 
-  function void close_window(string name, bit with_control);
+  function void close_window(string name);
     int desc_pct;
     int ctl_pct;
     int tx_pct;
@@ -365,15 +387,18 @@ class tb_environment;
     desc_pct = window_cycles > 0 ? 100 * window_desc / window_cycles : 0;
     ctl_pct = window_cycles > 0 ? 100 * window_ctl / window_cycles : 0;
     tx_pct = window_cycles > 0 ? 100 * window_tx / window_cycles : 0;
-    common.info($sformatf("%s window of %0d cycles: %0d descriptors, %0d control flits, %0d decisions (%0d, %0d, %0d percent)",
-                          name, window_cycles, window_desc, window_ctl, window_tx, desc_pct, ctl_pct, tx_pct));
+    common.info($sformatf("%s window of %0d cycles: %0d descriptors, %0d control flits, %0d decisions (%0d, %0d, %0d percent); %0d acks and nacks, %0d reservations in and %0d out",
+                          name, window_cycles, window_desc, window_ctl, window_tx, desc_pct, ctl_pct, tx_pct,
+                          window_acks, window_reserves_in, window_reserves_out));
     if (window_offered != window_cycles)
-      common.fail($sformatf("%s window: the bench did not offer a descriptor and take decisions in every cycle", name));
-    if (figure_desc < 0 || desc_pct < figure_desc)
+      common.fail($sformatf("%s window: the bench did not offer a transfer in every cycle", name));
+    if (window_reserves_in + window_reserves_out > window_cycles)
+      common.fail($sformatf("%s window: the control mix needs more than one output flit per cycle", name));
+    if (window_needs_descriptors && (figure_desc < 0 || desc_pct < figure_desc))
       figure_desc = desc_pct;
     if (figure_tx < 0 || tx_pct < figure_tx)
       figure_tx = tx_pct;
-    if (with_control && (figure_ctl < 0 || ctl_pct < figure_ctl))
+    if (figure_ctl < 0 || ctl_pct < figure_ctl)
       figure_ctl = ctl_pct;
   endfunction
 

@@ -1,13 +1,3 @@
-class tb_request;
-
-  int source;
-  int traffic_class;
-  int count;
-  int chunk_number;
-  int accepted;
-
-endclass
-
 class tb_grants;
 
   tb_context common;

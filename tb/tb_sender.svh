@@ -382,7 +382,7 @@ class tb_sender;
         message.treatment = 0;
       else begin
         common.fail($sformatf("%s, not shorter than nmin, is sent without a reservation", message.describe()));
-        return;
+        message.treatment = 0;
       end
     end
     previous = previous_chunk(node, node.fresh_message);
@@ -409,8 +409,6 @@ class tb_sender;
     end
     if (decision.index == 0)
       start_message(node, message, decision);
-    if (common.failed)
-      return;
 
     if (message.treatment == 0) begin
       if (decision.speculative || decision.tag != 0 || decision.ttw != 0)
