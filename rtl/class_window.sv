@@ -1,8 +1,7 @@
 module class_window
   import karaj_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 16,
-  parameter logic [1:0] CLASS_ID = 2'd0,
+  parameter int WINDOW_DEPTH = 12,
   localparam int ENTRY_W = $clog2(WINDOW_DEPTH)
 ) (
   input  logic                  clk,
@@ -55,9 +54,7 @@ module class_window
   output logic [6:0]            read_left,
   output logic [4:0]            read_offset,
   output logic [1:0]            read_chunk,
-  output logic [11:0]           read_start,
   output logic [11:0]           read_lead,
-  output logic                  read_dirty,
 
   // response lookup, applied in the next cycle
   input  logic                  lookup_valid,
@@ -217,10 +214,8 @@ module class_window
   logic [10:0]   update_code;
 
   // service pipeline
-  logic                select_valid;
   logic [ENTRY_W-1:0]  select_entry;
   logic [2:0]          select_kind;
-  logic                stage_valid;
   logic [ENTRY_W-1:0]  stage_entry;
   logic [2:0]          stage_kind;
   logic [D-1:0]        select_here;
@@ -364,7 +359,8 @@ module class_window
     victim_vector = victim_vector & ~insert_target & ~(reserve_valid ? reserve_vector : '0);
   end
 
-  // highest one: a free victim and a reservation, which takes the lowest, meet only on the last free entry
+  // highest one: a free victim and a reservation, which takes the lowest, meet only on the
+  // last free entry
   always_comb begin
     victim_choice = '0;
     free_highest = '0;
@@ -415,6 +411,7 @@ module class_window
 
   // entry read port
   logic [D-1:0]       read_select;
+  logic [11:0]        read_start;
   logic               victim_read;
 
   logic victim_insert;
@@ -441,7 +438,6 @@ module class_window
     read_offset = '0;
     read_chunk = '0;
     read_start = '0;
-    read_dirty = 1'b0;
     for (int i = 0; i < D; i++) begin
       if (read_select[i]) begin
         read_phase = read_phase | phase[i];
@@ -455,7 +451,6 @@ module class_window
         read_offset = read_offset | offset[i];
         read_chunk = read_chunk | chunk[i];
         read_start = read_start | start[i];
-        read_dirty = read_dirty | dirty[i];
       end
     end
   end
@@ -873,24 +868,19 @@ module class_window
       stage_offset <= read_offset;
       stage_chunk <= read_chunk;
       stage_start <= read_start;
-      stage_dirty <= read_dirty;
+      stage_dirty <= dirty[select_entry];
       stage_entry <= select_entry;
       stage_kind <= select_kind;
       select_entry <= service_pick_entry;
       select_kind <= service_pick_kind;
     end
     if (!reset_n) begin
-      select_valid <= 1'b0;
-      stage_valid <= 1'b0;
       select_here <= '0;
       stage_here <= '0;
     end else if (stage_load) begin
-      select_valid <= service_vector != '0;
       select_here <= service_first;
-      stage_valid <= select_valid && !select_touched;
       stage_here <= select_touched ? '0 : select_here;
     end else if (service_done != '0) begin
-      stage_valid <= 1'b0;
       stage_here <= '0;
     end
   end

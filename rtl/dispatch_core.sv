@@ -1,7 +1,7 @@
 module dispatch_core
   import karaj_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 12
 ) (
   input  logic                  core_clk,
   input  logic                  reset_n,
@@ -149,9 +149,7 @@ module dispatch_core
   logic [3:0][6:0]           window_left;
   logic [3:0][4:0]           window_offset;
   logic [3:0][1:0]           window_chunk;
-  logic [3:0][11:0]          window_start;
   logic [3:0][11:0]          window_lead;
-  logic [3:0]                window_dirty;
 
   logic [3:0]                lookup_hit;
 
@@ -447,7 +445,6 @@ module dispatch_core
     .window_left         (window_left),
     .window_offset       (window_offset),
     .window_chunk        (window_chunk),
-    .window_start        (window_start),
     .window_lead         (window_lead),
     .service_valid       (service_valid),
     .service_kind        (service_kind),
@@ -472,8 +469,7 @@ module dispatch_core
   // class windows
   for (genvar w = 0; w < 4; w++) begin : g_window
     class_window #(
-      .WINDOW_DEPTH (WINDOW_DEPTH),
-      .CLASS_ID     (2'(w))
+      .WINDOW_DEPTH (WINDOW_DEPTH)
     ) u_window (
       .clk                      (core_clk),
       .reset_n                  (reset_n),
@@ -519,9 +515,7 @@ module dispatch_core
       .read_left                (window_left[w]),
       .read_offset              (window_offset[w]),
       .read_chunk               (window_chunk[w]),
-      .read_start               (window_start[w]),
       .read_lead                (window_lead[w]),
-      .read_dirty               (window_dirty[w]),
       .lookup_valid             (lookup_valid),
       .lookup_stop              (lookup_stop),
       .lookup_destination       (lookup_destination),

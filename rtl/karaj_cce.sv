@@ -1,7 +1,7 @@
 module karaj_cce
   import karaj_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 12
 ) (
   // core clock and reset
   input  logic                core_clk,

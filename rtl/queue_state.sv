@@ -1,7 +1,7 @@
 module queue_state
   import karaj_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 16,
+  parameter int WINDOW_DEPTH = 12,
   localparam int ENTRY_W = $clog2(WINDOW_DEPTH)
 ) (
   input  logic                      clk,
@@ -122,7 +122,6 @@ module queue_state
   input  logic [3:0][6:0]           window_left,
   input  logic [3:0][4:0]           window_offset,
   input  logic [3:0][1:0]           window_chunk,
-  input  logic [3:0][11:0]          window_start,
   input  logic [3:0][11:0]          window_lead,
 
   // windows: leaving entries
@@ -177,7 +176,8 @@ module queue_state
 
   localparam int QUEUE_DEPTH = 8;
 
-  // record: head 9:0, chunk 11:10, state 13:12, left 20:14, start code 31:21
+  // record: head 9:0, chunk 11:10, state 13:12, left 20:14, start code 31:21; a waiting record
+  // holds the chunk length in 20:14 and its class and park tick in 31:21
   function automatic logic [31:0] make_record(input logic [9:0] head, input logic [1:0] chunk,
                                               input logic [1:0] state, input logic [6:0] left,
                                               input logic [10:0] code);
@@ -254,6 +254,16 @@ module queue_state
   logic [63:0]         port_c_data;
   logic [3:0]          port_c_mask;
   logic                port_c_room;
+
+  // marks of inserted grants waiting for port C
+  localparam int MARK_DEPTH = 4;
+  logic        mark_valid [MARK_DEPTH];
+  logic        mark_live [MARK_DEPTH];
+  logic [7:0]  mark_destination [MARK_DEPTH];
+  logic [31:0] mark_record [MARK_DEPTH];
+  logic        mark_pop;
+  logic        mark_cancel [MARK_DEPTH];
+  logic        mark_write;
 
   assign port_c_room = queue_count <= 4'd3;
 
@@ -332,16 +342,11 @@ module queue_state
   end
 
   // bank read with the queue merged over it
-  logic        read_was_valid;
   logic [6:0]  read_was_address;
   logic [63:0] merged_word;
 
   always_ff @(posedge clk) begin
     read_was_address <= bank_read_address;
-    if (!reset_n)
-      read_was_valid <= 1'b0;
-    else
-      read_was_valid <= bank_read_enable;
   end
 
   always_comb begin
@@ -571,8 +576,6 @@ module queue_state
       end
     end
     for (int c = 0; c < 4; c++) begin
-      logic arrive;
-      arrive = pending_clear && pick_class == 2'(c);
       if (candidate_issue[c]) begin
         candidate_destination[c] <= candidate_second[c] ? candidate_later[c] : {pick_group, member_choice};
         candidate_later[c] <= {pick_group, member_choice};
@@ -584,7 +587,8 @@ module queue_state
     end
   end
 
-  // sweep of granted records: a due start becomes started and is reinserted
+  // sweep of parked records: a due start becomes started and is reinserted, and a chunk
+  // waiting too long for its grant sends its reserve flit again
   logic [6:0]  sweep_address;
   logic [4:0]  sweep_idle;
   logic        sweep_read;
@@ -679,7 +683,6 @@ module queue_state
   logic [6:0]        s4_left;
   logic              s4_grant_matched;
   logic              s4_marks;
-  logic              mark_write;
   logic [1:0]        s4_window;
 
   // grant start
@@ -924,9 +927,10 @@ module queue_state
     end
   end
 
-  // the bank read port: insert reads, else the sweep
+  // the bank read port: insert reads, else the sweep, which leaves the word at the head of the
+  // write queue alone so that the queue always drains
   always_comb begin
-    sweep_read = !initialising && !s0_reads_bank;
+    sweep_read = !initialising && !s0_reads_bank && !(queue_valid[0] && queue_address[0] == sweep_address);
     bank_read_enable = s0_reads_bank || sweep_read;
     bank_read_address = s0_reads_bank ? s0_destination[7:1] : sweep_address;
   end
@@ -1241,13 +1245,6 @@ module queue_state
   // an inserted grant's mark waits here for port C; the sweep only acts on a wait record 8192
   // cycles after it was parked, so a mark written a few cycles late changes nothing. A later
   // record write for the same destination cancels the mark, which must not overwrite it.
-  localparam int MARK_DEPTH = 4;
-  logic        mark_valid [MARK_DEPTH];
-  logic        mark_live [MARK_DEPTH];
-  logic [7:0]  mark_destination [MARK_DEPTH];
-  logic [31:0] mark_record [MARK_DEPTH];
-  logic        mark_pop;
-  logic        mark_cancel [MARK_DEPTH];
 
   assign mark_write = mark_valid[0] && mark_live[0] && !mark_cancel[0] && !leave_uses_port_c && port_c_room;
   assign mark_pop = mark_write || (mark_valid[0] && (!mark_live[0] || mark_cancel[0]));
