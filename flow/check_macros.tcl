@@ -3,7 +3,7 @@ set core [$block getCoreArea]
 set site [ord::microns_to_dbu 0.054]
 set row [ord::microns_to_dbu 0.27]
 
-# macros fixed inside the core, on the site grid, facing their logic, apart
+# macro legality
 set macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] != "BLOCK" } {

@@ -6,7 +6,7 @@ export PLATFORM = asap7
 export SYNTH_NETLIST_FILES = $(PNR_NETLIST)
 export SDC_FILE = $(PNR_SDC)
 
-# LVT first gives the flops and clock buffers; SLVT only where repair needs it
+# flavours, LVT first for flops and clock buffers
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 

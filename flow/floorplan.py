@@ -407,7 +407,7 @@ def main():
         "core": [round(v, 3) for v in core],
         "channel_um": round(channel, 3),
         "macro_halo_um": MACRO_HALO_UM,
-        "bus_pitch_um": bus_pitch,
+        "bus_pitch_um": round(bus_pitch, 3),
         "bus_span_um": [round(bus_x0, 3), round(bus_x1, 3)],
         "bands": {"rx_stage1_band": north_band, "rx_stage2_band": south_band},
         "unit_registers": dict(unit_registers),

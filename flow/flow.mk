@@ -24,7 +24,7 @@ PNR_REPORTS = $(PNR_WORK)/reports/asap7/karaj_cce/$(PNR_VARIANT)
 # eight threads, so that runs repeat
 PNR_THREADS = 8
 
-# DFFHQx4 has no scan twin; the platform resets this list, so it goes on the command line
+# DFFHQx4 has no scan twin. The platform resets this list, so it goes on the command line.
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 export PNR_NETLIST PNR_SDC PNR_FLOW_DIR PNR_FLOORPLAN_DIR
@@ -40,7 +40,7 @@ PNR_LEFS = $(PNR_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PNR_PLATFORM)/lef/fakeram_256x64.lef $(PNR_PLATFORM)/lef/fakeregfile_128x64.lef
 
 # a stage reruns when the content of its inputs, the settings or the router's version change,
-# not their dates
+# never on dates alone.
 define pnr_signature
 	@mkdir -p $(PNR_STAMPS)
 	@{ sha1sum $(1); echo '$(PNR_ORFS) $(PNR_ROUTER)'; $(PNR_ROUTER) -version; } | sha1sum > $@.new

@@ -29,7 +29,7 @@ foreach {axis vdd origin} [list x $vdd_x $core_x y $vdd_y $core_y] {
   }
 }
 
-# core grid: followpins, M5 and M6 over cells and macros, M7 to M9 mesh
+# core grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -7,7 +7,7 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(PNR_DEF)
 
-# cells, macros, regions and pins, 1200 pixels wide; the grid would hide them
+# placement without the grid, 1200 pixels wide
 set die [[ord::get_db_block] getDieArea]
 save_image -resolution [expr { [ord::dbu_to_microns [$die dx]] / 1200.0 }] \
   -display_option {Nets/Power false} \

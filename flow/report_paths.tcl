@@ -5,7 +5,7 @@ estimate_parasitics -placement
 set report_dir $::env(REPORTS_DIR)
 set path_count 5000
 
-# unit of a register or pin: its instance path without the register's own name
+# unit of a pin
 proc path_unit { pin } {
   set name [get_full_name $pin]
   if { [get_property $pin is_port] } {
@@ -19,7 +19,7 @@ proc path_unit { pin } {
   return [string range $inst 0 [expr { $dot - 1 }]]
 }
 
-# worst slack and total by corner
+# worst and total slack
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -34,7 +34,7 @@ foreach clock [all_clocks] {
   }
 }
 
-# the worst paths, one an endpoint, with their units and depth
+# worst paths by endpoint
 set paths [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
 set table [open $report_dir/$::env(PNR_STAGE)_paths.tsv w]
 puts $table "slack_ps\tgroup\tstart\tend\tstart_unit\tend_unit\tcells\tbuffers\tarrival_ps"
@@ -70,7 +70,7 @@ foreach path $paths {
 close $table
 puts "worst paths: $report_dir/$::env(PNR_STAGE)_paths.tsv"
 
-# the worst path of each register family, bit indexes folded, so that one wide bus does not hide the rest
+# bit indexes are folded so that one wide bus does not hide the other families.
 set families {}
 foreach path $paths {
   set from [regsub -all {\[[0-9]+\]} [get_full_name [get_property $path startpoint]] {[*]}]
@@ -104,14 +104,14 @@ dict for {key path} $families {
   incr shown
 }
 
-# the worst of each clock in full
+# worst path of each clock
 foreach clock {core_clk rx_clk} {
   report_checks -path_delay max -group_path_count 1 -path_group $clock -format full_clock_expanded \
     -fields {fanout cap slew} -digits 1
 }
 report_checks -path_delay min -group_path_count 3 -digits 1
 
-# vt share by cell count
+# flavour shares
 set counts [dict create L 0 R 0 SL 0]
 set all 0
 foreach inst [[ord::get_db_block] getInsts] {

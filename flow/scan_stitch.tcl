@@ -5,7 +5,7 @@ set ::scan_rx_group 3
 set ::scan_pin_layer M4
 set ::scan_lockup_cell DLLx1_ASAP7_75t_R
 
-# clock ports behind a net, through buffers, gates and the clock muxes
+# clock ports behind a net
 proc scan_clock_sources { net } {
   set key [$net getId]
   if { [info exists ::scan_sources($key)] } {
@@ -47,7 +47,7 @@ proc scan_clock_sources { net } {
   return $::scan_sources($key)
 }
 
-# position on a hilbert curve over the core, so that neighbours in the order are neighbours on the die
+# hilbert index of a grid point
 proc scan_hilbert { x y } {
   set side [expr { 1 << 10 }]
   set index 0
@@ -75,7 +75,7 @@ proc scan_net_of { iterm name } {
   return $net
 }
 
-# remove a tie or port buffer left driving nothing
+# drop a tie or buffer that drives nothing
 proc scan_remove_dead { net } {
   if { [$net getBTermCount] > 0 } {
     return
@@ -101,7 +101,7 @@ proc scan_remove_dead { net } {
   }
 }
 
-# move a scan port to a free place on the side edge nearest to its flop
+# scan port beside its flop
 proc scan_move_pin { port inst } {
   set die [$::scan_block getDieArea]
   set track [ord::microns_to_dbu 0.048]
@@ -173,7 +173,7 @@ foreach flop $flops {
 }
 set ordered [lsort -integer -index 3 $ordered]
 
-# chain lengths: the core flops shared evenly over the core chains
+# chain lengths
 set core_flops [lsearch -all -inline -index 2 $ordered core_clk]
 set core_count [::tcl::mathop::+ {*}$::scan_core_chains]
 set total [llength $core_flops]
@@ -182,8 +182,8 @@ for { set chain 0 } { $chain < $core_count } { incr chain } {
   lappend lengths [expr { ($chain + 1) * $total / $core_count - $chain * $total / $core_count }]
 }
 
-# each group keeps its own flops for its own chains; a surplus fills the nearest group short
-# of flops, groups 0 and 3 first since they must not share a chain
+# each group keeps its own flops for its own chains, and a surplus fills the nearest group
+# that is short of flops. Groups 0 and 3 give first, since they must never share a chain.
 set own {}
 set room {}
 set first 0
@@ -222,8 +222,8 @@ foreach group {0 1 2 3} {
   }
 }
 
-# cut each group's flops, its own first, into its chains; one of its own flops parts flops of
-# groups 0 and 3 where both arrive
+# each group's own flops come first in its chains. Where flops of groups 0 and 3 both arrive,
+# one of the group's own flops goes between them.
 set chains {}
 set first 0
 for { set group 0 } { $group < 4 } { incr group } {
@@ -250,7 +250,7 @@ for { set group 0 } { $group < 4 } { incr group } {
   incr first [lindex $::scan_core_chains $group]
 }
 
-# rx chains: the north and south halves, each west to east
+# rx chains, one a band, west to east
 set rx [lsearch -all -inline -index 2 $ordered rx_clk]
 set by_height {}
 foreach flop $rx {
@@ -265,7 +265,7 @@ for { set chain 0 } { $chain < $::scan_rx_chains } { incr chain } {
   lappend chains [lsort -integer -index 4 $half]
 }
 
-# home group of each chain, four a group
+# home group of each chain
 set homes {}
 set group 0
 foreach count $::scan_core_chains {
@@ -274,7 +274,7 @@ foreach count $::scan_core_chains {
 }
 lappend homes {*}[lrepeat $::scan_rx_chains $::scan_rx_group]
 
-# stitch, with a lockup latch on the launching clock at every step between groups
+# stitch with lockup latches on the launching clock
 set lockup_master [[ord::get_db] findMaster $::scan_lockup_cell]
 set report [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $report "chain\tgroup\tdomain\tposition\tinstance\tkind"

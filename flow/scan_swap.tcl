@@ -7,7 +7,7 @@ if { $scan_en_net == "NULL" } {
   utl::error FLW 901 "scan_en has no net"
 }
 
-# plain flops to their scan twins; the scan flop has two pins more, so it replaces the instance
+# the scan flop has two pins more than its plain twin, so it replaces the instance.
 set swapped 0
 set refused {}
 foreach inst [$block getInsts] {

@@ -1,0 +1,8 @@
+run,commit,netlist_cells,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,record
+place_1,b691197-dirty,98940,placed,-425.5,-1013.1,-9.6,n/a,n/a,16295,place_1_first_netlist.rst
+place_2a,b300d21-dirty,97433,placed,-433.7,-983.4,-10.1,n/a,n/a,15993,place_2_column_gaps.rst
+place_2b,b300d21-dirty,97433,placed,-414.8,-783.8,-9.0,n/a,n/a,15995,place_2_column_gaps.rst
+place_3,3c8a21f-dirty,97433,placed,-283.0,-391.7,-8.9,n/a,n/a,15786,place_3_setup_repair.rst
+place_4,3c8a21f-dirty,96221,placed,-264.8,-377.8,-11.0,43,n/a,15695,place_3_setup_repair.rst
+place_5,acf5e13-dirty,96235,placed,-416.6,-2350.5,-11.0,n/a,n/a,15653,
+place_6,033ec80-dirty,83099,placed,-377.3,-2166.6,-11.0,n/a,n/a,13766,
