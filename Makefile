@@ -4,6 +4,7 @@ TOP := karaj_cce
 BUILD := build
 PYTHON := python3
 THREADS := 4
+EARLY_THREADS := 8
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_FILES := $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml $(wildcard signoff/pending) design.json
@@ -47,11 +48,19 @@ $(PNR_FLOORPLAN_DIR)/floorplan.json: $(PNR_STAMPS)/floorplan.done ;
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: all ci lint bench synth model equiv early check signoff clean FORCE
+.PHONY: all ci lint model-test bench synth model equiv early check check-fails signoff clean FORCE
 
-all: lint bench synth $(FINAL_GDS) equiv early check
+all: lint model-test bench synth $(FINAL_GDS) equiv early check
 
-ci: lint bench equiv early check
+ci: lint model-test bench equiv early check check-fails
+	@echo "ci: 7 passed, 0 failed"
+
+# reference model and trace checker
+model-test:
+	$(PYTHON) -m pytest -q model/tests
+
+# the floorplan check must reject its bad case
+check-fails: pnr-check-fails
 
 # lint
 lint: $(BUILD)/lint/passed
@@ -134,7 +143,7 @@ $(BUILD)/stamps/early: $(PLACED_DEF) $(CONSTRAINTS) $(SIGNOFF_FILES) FORCE
 $(BUILD)/stamps/early: STAMP_WORDS = $(SIGNOFF_VERSION)
 
 $(BUILD)/signoff-early/passed: $(BUILD)/stamps/early
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(@D)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(EARLY_THREADS) --out $(@D)
 	touch $@
 
 # floorplan and scan targets on the placed design
