@@ -45,7 +45,7 @@
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/specification.rst",
-  "model": "model/karaj_model.py",
+  "model": "model/engine.py",
   "macros": ["fakeram_256x64", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {
