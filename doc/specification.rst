@@ -55,7 +55,7 @@ Speculation and replay
 
 When a chunk starts, it queues its reserve flit and takes the lowest free one of 32 speculation slots if ``spec_enable`` is set and a slot is free.
 It then sends its packets speculatively in packet order, tagged with the slot, the offset in the chunk and the slot's three-bit generation.
-The reserve flit must leave before the chunk's first speculative decision.
+The reserve flit and the speculative decisions leave on different ports, in any order.
 A chunk that finds no free slot is sent without speculation, and it holds no slot.
 A slot that has been freed rests for 512 cycles before it can be taken again, so that its three-bit generation cannot come round while a response to an earlier use is still in the network.
 Speculation stops at the first of these events:
