@@ -213,6 +213,9 @@ module class_window
   logic          update_distant;
   logic [10:0]   update_code;
 
+  // the start code comes a cycle after the lookup, already for the update
+  assign update_code = lookup_code;
+
   // service pipeline
   logic [ENTRY_W-1:0]  select_entry;
   logic [2:0]          select_kind;
@@ -591,7 +594,9 @@ module class_window
   end
   assign go_valid = go_vector != '0;
 
-  // a grant or stop for an entry leaves its speculative candidates stale: they go out first
+  // a grant or stop for an entry leaves its speculative candidates stale: they go out first.
+  // Any lookup marks them, a cycle before the update, and also when the last speculative pick
+  // has already moved the entry on.
   logic [D-1:0] update_apply;
   logic         stale [2];
 
@@ -603,7 +608,7 @@ module class_window
         update_apply[i] = update_hit[i] && (phase[i] == P_SPEC || phase[i] == P_WAIT) && chunk[i] == update_chunk;
     end
     for (int k = 0; k < 2; k++)
-      stale[k] = buffer_stale[k] || (buffer_spec[k] && update_apply[buffer_entry[k]]);
+      stale[k] = buffer_stale[k] || (buffer_spec[k] && (update_hit[buffer_entry[k]] || lookup_match[buffer_entry[k]]));
   end
 
   assign candidate_valid = buffer_valid[0];
@@ -847,7 +852,6 @@ module class_window
     update_started <= lookup_started;
     update_far <= lookup_far;
     update_distant <= lookup_distant;
-    update_code <= lookup_code;
     if (!reset_n)
       update_hit <= '0;
     else

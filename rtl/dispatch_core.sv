@@ -3,7 +3,7 @@ module dispatch_core
 #(
   parameter int WINDOW_DEPTH = 12
 ) (
-  input  logic                  core_clk,
+  input  logic [3:0]            clk_group,
   input  logic                  reset_n,
   output logic                  init_done,
 
@@ -60,6 +60,18 @@ module dispatch_core
 );
 
   localparam int ENTRY_W = $clog2(WINDOW_DEPTH);
+
+  // shift groups: tracker and its banks 0, windows 0 and 1 on 1, windows 2 and 3 with the
+  // arbiter and the reservation unit 2, queue state and the head bank 3
+  logic clk_tracker;
+  logic clk_queue;
+  logic clk_select;
+  logic [3:0] clk_window;
+
+  assign clk_tracker = clk_group[0];
+  assign clk_select = clk_group[2];
+  assign clk_queue = clk_group[3];
+  assign clk_window = {clk_group[2], clk_group[2], clk_group[1], clk_group[1]};
   localparam logic [2:0] S_NEW = 3'd3;
 
   // head bank
@@ -72,7 +84,7 @@ module dispatch_core
   logic [63:0] head_write_mask;
 
   regfile_128x64 u_head_bank (
-    .clk           (core_clk),
+    .clk           (clk_queue),
     .read_enable   (head_read_enable),
     .read_address  (head_read_address),
     .read_data     (head_read_data),
@@ -90,7 +102,7 @@ module dispatch_core
   logic [1:0][63:0] rt_read_data;
 
   sram_256x64 u_rt0 (
-    .clk        (core_clk),
+    .clk        (clk_tracker),
     .enable     (rt_enable[0]),
     .write      (rt_write[0]),
     .address    (rt_address[0]),
@@ -99,7 +111,7 @@ module dispatch_core
   );
 
   sram_256x64 u_rt1 (
-    .clk        (core_clk),
+    .clk        (clk_tracker),
     .enable     (rt_enable[1]),
     .write      (rt_write[1]),
     .address    (rt_address[1]),
@@ -215,7 +227,7 @@ module dispatch_core
   end
 
   // a nack stop waits one cycle behind a grant; responses come one a cycle, so one is enough
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge clk_select) begin
     if (stop_valid && (grant_valid || stop_held))
       stop_held_destination <= stop_destination;
     if (!reset_n)
@@ -224,6 +236,13 @@ module dispatch_core
       stop_held <= stop_held || stop_valid;
     else
       stop_held <= stop_held && stop_valid;
+  end
+
+  // a grant's residency, registered for the insertion pipeline's S1
+  logic grant_resident;
+
+  always_ff @(posedge clk_queue) begin
+    grant_resident <= grant_valid && lookup_hit != '0;
   end
 
   // chunk starts for resident entries
@@ -261,7 +280,7 @@ module dispatch_core
 
   assign new_accept = new_served ? new_first : 4'd0;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge clk_select) begin
     if (!reset_n)
       new_mask <= '0;
     else if (new_served)
@@ -303,7 +322,7 @@ module dispatch_core
   logic        replay_take;
 
   reservation_unit u_reservation (
-    .clk                 (core_clk),
+    .clk                 (clk_select),
     .reset_n             (reset_n),
     .nmin                (nmin),
     .nmax                (nmax),
@@ -347,7 +366,7 @@ module dispatch_core
   queue_state #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_queue_state (
-    .clk                 (core_clk),
+    .clk                 (clk_queue),
     .reset_n             (reset_n),
     .init_done           (init_done),
     .now                 (now),
@@ -381,7 +400,7 @@ module dispatch_core
     .grant_far           (grant_far),
     .grant_distant       (grant_distant),
     .grant_code          (grant_code),
-    .grant_resident      (lookup_hit != '0),
+    .grant_resident      (grant_resident),
     .query_destination   (query_destination),
     .query_hit           (query_hit),
     .query_slot          (query_slot),
@@ -471,7 +490,7 @@ module dispatch_core
     class_window #(
       .WINDOW_DEPTH (WINDOW_DEPTH)
     ) u_window (
-      .clk                      (core_clk),
+      .clk                      (clk_window[w]),
       .reset_n                  (reset_n),
       .now_low                  (now[11:0]),
       .spec_enable              (spec_enable),
@@ -566,7 +585,7 @@ module dispatch_core
   end
 
   retransmit_tracker u_tracker (
-    .clk                (core_clk),
+    .clk                (clk_tracker),
     .reset_n            (reset_n),
     .ttw                (ttw),
     .response_valid     (ack_valid || nack_valid),
@@ -613,7 +632,7 @@ module dispatch_core
   );
 
   transmit_arbiter u_arbiter (
-    .clk                   (core_clk),
+    .clk                   (clk_select),
     .reset_n               (reset_n),
     .class_policy          (class_policy),
     .candidate_valid       (candidate_valid),

@@ -47,11 +47,9 @@ module karaj_cce
 );
 
   // shift group of each unit's clock root
-  // dispatch_core runs on one root until it takes clk_group, which it spreads over its units
   localparam int GROUP_INTAKE = 0;
   localparam int GROUP_STORE = 0;
   localparam int GROUP_GRANTS = 1;
-  localparam int GROUP_DISPATCH = 1;
   localparam int GROUP_RESET = 2;
   localparam int GROUP_RECEIVER = 2;
   localparam int GROUP_TRANSMITTER = 2;
@@ -220,7 +218,7 @@ module karaj_cce
   dispatch_core #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) dispatch (
-    .core_clk            (clk_group[GROUP_DISPATCH]),
+    .clk_group           (clk_group),
     .reset_n             (reset_n[2]),
     .init_done           (dispatch_init_done),
     .nmin                (nmin),

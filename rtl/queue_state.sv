@@ -265,15 +265,29 @@ module queue_state
   logic        mark_cancel [MARK_DEPTH];
   logic        mark_write;
 
-  assign port_c_room = queue_count <= 4'd3;
+  // ports B and C are staged a cycle before they enter the queue, so that the queue's
+  // placement logic starts from flops; reads merge the staged writes as the youngest
+  logic                stage_b_valid;
+  logic [6:0]          stage_b_address;
+  logic [63:0]         stage_b_data;
+  logic [3:0]          stage_b_mask;
+  logic                stage_c_valid;
+  logic [6:0]          stage_c_address;
+  logic [63:0]         stage_c_data;
+  logic [3:0]          stage_c_mask;
+  logic [3:0]          queue_load;
+
+  assign queue_load = queue_count + {3'd0, stage_b_valid} + {3'd0, stage_c_valid};
+  assign port_c_room = queue_load <= 4'd3;
 
   function automatic logic [63:0] expand_mask(input logic [3:0] fields);
     expand_mask = {{22{fields[3]}}, {10{fields[2]}}, {22{fields[1]}}, {10{fields[0]}}};
   endfunction
 
+  // the head waits while a grant reads its word; the sweep and refills never read that word
   logic drain;
   assign drain = queue_valid[0] && !initialising
-              && !(bank_read_enable && bank_read_address == queue_address[0]);
+              && !(grant_valid && grant_destination[7:1] == queue_address[0]);
 
   always_comb begin
     if (initialising) begin
@@ -301,6 +315,22 @@ module queue_state
   assign port_b_mask = port_b_destination[0] ? 4'b1100 : 4'b0011;
 
   always_ff @(posedge clk) begin
+    stage_b_address <= port_b_destination[7:1];
+    stage_b_data <= port_b_data;
+    stage_b_mask <= port_b_mask;
+    stage_c_address <= port_c_address;
+    stage_c_data <= port_c_data;
+    stage_c_mask <= port_c_mask;
+    if (!reset_n) begin
+      stage_b_valid <= 1'b0;
+      stage_c_valid <= 1'b0;
+    end else begin
+      stage_b_valid <= port_b_valid;
+      stage_c_valid <= port_c_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     logic [3:0] base;
     logic [3:0] position;
     base = queue_count - {3'd0, drain};
@@ -312,22 +342,22 @@ module queue_state
       end
     end
     position = base;
+    if (stage_b_valid) begin
+      queue_address[position[2:0]] <= stage_b_address;
+      queue_data[position[2:0]] <= stage_b_data;
+      queue_mask[position[2:0]] <= stage_b_mask;
+      position = position + 4'd1;
+    end
+    if (stage_c_valid) begin
+      queue_address[position[2:0]] <= stage_c_address;
+      queue_data[position[2:0]] <= stage_c_data;
+      queue_mask[position[2:0]] <= stage_c_mask;
+      position = position + 4'd1;
+    end
     if (port_a_valid) begin
       queue_address[position[2:0]] <= port_a_destination[7:1];
       queue_data[position[2:0]] <= port_a_data;
       queue_mask[position[2:0]] <= port_a_mask;
-      position = position + 4'd1;
-    end
-    if (port_b_valid) begin
-      queue_address[position[2:0]] <= port_b_destination[7:1];
-      queue_data[position[2:0]] <= port_b_data;
-      queue_mask[position[2:0]] <= port_b_mask;
-      position = position + 4'd1;
-    end
-    if (port_c_valid) begin
-      queue_address[position[2:0]] <= port_c_address;
-      queue_data[position[2:0]] <= port_c_data;
-      queue_mask[position[2:0]] <= port_c_mask;
       position = position + 4'd1;
     end
     if (!reset_n) begin
@@ -355,6 +385,10 @@ module queue_state
       if (queue_valid[k] && queue_address[k] == read_was_address)
         merged_word = (merged_word & ~expand_mask(queue_mask[k])) | (queue_data[k] & expand_mask(queue_mask[k]));
     end
+    if (stage_b_valid && stage_b_address == read_was_address)
+      merged_word = (merged_word & ~expand_mask(stage_b_mask)) | (stage_b_data & expand_mask(stage_b_mask));
+    if (stage_c_valid && stage_c_address == read_was_address)
+      merged_word = (merged_word & ~expand_mask(stage_c_mask)) | (stage_c_data & expand_mask(stage_c_mask));
   end
 
   // active flags and pending sets
@@ -374,6 +408,20 @@ module queue_state
   logic [7:0]        pending_clear_destination;
   logic              active_clear;
   logic [7:0]        active_clear_destination;
+
+  // a set from S4 or a leaving entry is registered before it reaches the set port
+  logic              pending_late;
+  logic [1:0]        pending_late_class;
+  logic [7:0]        pending_late_destination;
+
+  always_ff @(posedge clk) begin
+    pending_late_class <= pending_set_b_class;
+    pending_late_destination <= pending_set_b_destination;
+    if (!reset_n)
+      pending_late <= 1'b0;
+    else
+      pending_late <= pending_set_b;
+  end
 
   logic activation;
   assign activation = arrival_valid && !active[arrival_destination];
@@ -415,7 +463,7 @@ module queue_state
   logic [7:0]       hold_destination [HOLD_DEPTH];
   logic             hold_busy;
 
-  assign hold_busy = hold_valid[0];
+  assign hold_busy = hold_valid[0] || pending_late;
 
   always_comb begin
     if (pending_set_a) begin
@@ -427,9 +475,9 @@ module queue_state
       pending_set_class = hold_class[0];
       pending_set_destination = hold_destination[0];
     end else begin
-      pending_set = pending_set_b;
-      pending_set_class = pending_set_b_class;
-      pending_set_destination = pending_set_b_destination;
+      pending_set = pending_late;
+      pending_set_class = pending_late_class;
+      pending_set_destination = pending_late_destination;
     end
   end
 
@@ -438,7 +486,7 @@ module queue_state
     logic push;
     int   count;
     pop = !pending_set_a && hold_valid[0];
-    push = pending_set_b && (pending_set_a || hold_valid[0]);
+    push = pending_late && (pending_set_a || hold_valid[0]);
     count = 0;
     for (int k = 0; k < HOLD_DEPTH; k++) begin
       if (hold_valid[k])
@@ -452,8 +500,8 @@ module queue_state
       count--;
     end
     if (push && count < HOLD_DEPTH) begin
-      hold_class[count] <= pending_set_b_class;
-      hold_destination[count] <= pending_set_b_destination;
+      hold_class[count] <= pending_late_class;
+      hold_destination[count] <= pending_late_destination;
       count++;
     end
     for (int k = 0; k < HOLD_DEPTH; k++) begin
@@ -465,17 +513,25 @@ module queue_state
   end
 
   // refill pick: class and group, then the destination inside the group
+  // the group summary is a cycle old: a group seen empty is picked a cycle later, and a group
+  // seen busy that has just emptied gives a pick without a member, which is dropped
   logic [3:0][15:0] group_any;
   logic [3:0]       class_any;
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       for (int g = 0; g < 16; g++)
-        group_any[c][g] = pending[c][g * 16 +: 16] != '0;
-      class_any[c] = group_any[c] != '0;
+        group_any[c][g] <= pending[c][g * 16 +: 16] != '0;
     end
+    if (!reset_n)
+      refill_wanted <= '0;
+    else
+      refill_wanted <= class_any;
   end
 
-  assign refill_wanted = class_any;
+  always_comb begin
+    for (int c = 0; c < 4; c++)
+      class_any[c] = group_any[c] != '0;
+  end
 
   // per class two candidates, so that a class can issue a refill every cycle
   logic [3:0]       candidate_valid;
@@ -634,10 +690,14 @@ module queue_state
   // service choice, which may need port C
   logic       leave_uses_port_c;
 
+  // port C is claimed for a dirty finished message before the written test answers, so that
+  // marks and the sweep do not wait for the store
+  logic       leave_claims_port_c;
+
   // one resend a visit; a second due half is taken on a later visit
   logic sweep_port_free;
   logic resend_wanted;
-  assign sweep_port_free = !leave_uses_port_c && !mark_write && port_c_room;
+  assign sweep_port_free = !leave_claims_port_c && !mark_write && port_c_room;
   assign resend_wanted = half_resend[0] || half_resend[1];
   assign resend_valid = resend_wanted && sweep_port_free && reinsert_room >= due_count && !reinsert_pop;
   assign resend_take = resend_valid && resend_accept;
@@ -685,17 +745,19 @@ module queue_state
   logic              s4_marks;
   logic [1:0]        s4_window;
 
-  // grant start
+  // grant start: the near fields in the grant's cycle, the start code in the next one from a
+  // registered addend, so that the long add does not follow the receiver's flops
   logic [31:0] wait_clamped;
-  logic [31:0] start_time;
   logic [1:0]  start_scale;
   logic [4:0]  start_shift;
   logic [31:0] start_round;
-  logic [31:0] start_ticks;
+  logic [31:0] code_addend;
+  logic [1:0]  code_scale;
+  logic [31:0] code_sum;
+  logic [31:0] code_ticks;
 
   always_comb begin
     wait_clamped = (grant_wait > 32'd8355839) ? 32'd8355839 : grant_wait;
-    start_time = now + wait_clamped;
     if (wait_clamped < 32'd8160)
       start_scale = 2'd0;
     else if (wait_clamped < 32'd65280)
@@ -706,24 +768,46 @@ module queue_state
       start_scale = 2'd3;
     start_shift = code_shift(start_scale);
     start_round = (32'd1 << start_shift) - 32'd1;
-    start_ticks = (start_time + start_round) >> start_shift;
   end
 
-  assign grant_start = start_time[11:0];
-  assign grant_started = wait_clamped <= 32'd2;
-  assign grant_far = wait_clamped >= 32'd256;
-  assign grant_distant = wait_clamped >= 32'd2048;
-  assign grant_code = {start_scale, start_ticks[8:0]};
+  // the code is formed a cycle later, when now has moved on by one
+  always_ff @(posedge clk) begin
+    code_addend <= wait_clamped + start_round - 32'd1;
+    code_scale <= start_scale;
+  end
 
-  // in-flight destinations are not taken twice
+  assign code_sum = now + code_addend;
+  assign code_ticks = code_sum >> code_shift(code_scale);
+
+  assign grant_start = now[11:0] + grant_wait[11:0];
+  assign grant_started = grant_wait <= 32'd2;
+  assign grant_far = grant_wait >= 32'd256;
+  assign grant_distant = grant_wait >= 32'd2048;
+  assign grant_code = {code_scale, code_ticks[8:0]};
+
+  // a grant always enters S0 and reads the bank; one for a resident queue or a destination in
+  // flight is dropped at S1, by flags registered here
   logic grant_in_flight;
+  logic grant_drop;
+  logic s1_drop;
   always_comb begin
     grant_in_flight = 1'b0;
-    for (int k = 1; k <= 4; k++) begin
+    if (s_valid[1] && !s1_drop && s_destination[1] == grant_destination)
+      grant_in_flight = 1'b1;
+    for (int k = 2; k <= 4; k++) begin
       if (s_valid[k] && s_destination[k] == grant_destination)
         grant_in_flight = 1'b1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      grant_drop <= 1'b0;
+    else
+      grant_drop <= grant_in_flight;
+  end
+
+  assign s1_drop = s_type[1] == T_GRANT && (grant_drop || grant_resident);
 
   // service arbitration
   logic [3:0] leave_request;
@@ -758,6 +842,7 @@ module queue_state
   end
 
   assign service_accept = leave_first;
+
 
   logic [2:0]  leave_kind;
   logic [7:0]  leave_destination;
@@ -816,6 +901,7 @@ module queue_state
     endcase
     leave_parks = leave_valid && leave_kind != S_DONE;
     leave_uses_port_c = leave_parks || (active_clear && leave_dirty);
+    leave_claims_port_c = leave_parks || (leave_done && leave_dirty);
   end
 
   logic [63:0] leave_word;
@@ -869,11 +955,12 @@ module queue_state
   logic       sweep_reinsert;
   logic       queue_calm;
 
-  assign queue_calm = queue_count <= 4'd4 && !hold_busy;
+  assign queue_calm = queue_load <= 4'd4 && !hold_busy;
 
   always_comb begin
     for (int c = 0; c < 4; c++)
       refill_ready[c] = candidate_valid[c] && reserve_ready[c]
+                     && !(queue_valid[0] && queue_address[0] == candidate_destination[c][7:1])
                      && !(s4_takes_free && s4_window == 2'(c) && (!reserve_spare[c] || s_type[4] == T_GRANT));
     if ((refill_ready & refill_mask) != '0)
       refill_first = (refill_ready & refill_mask) & (~(refill_ready & refill_mask) + 4'd1);
@@ -887,9 +974,11 @@ module queue_state
   end
 
   assign sweep_reinsert = reinsert_valid[0] && queue_calm;
-  assign refill_issue = !grant_valid && !handoff_take && !sweep_reinsert && refill_ready != '0
+  // S0 is kept for a finished message whether or not the written test finds its successor, so
+  // that refills and reinserts do not wait for the store's answer
+  assign refill_issue = !grant_valid && !leave_done && !sweep_reinsert && refill_ready != '0
                      && !sweep_forced && queue_calm && !initialising;
-  assign reinsert_pop = !grant_valid && !handoff_take && sweep_reinsert;
+  assign reinsert_pop = !grant_valid && !leave_done && sweep_reinsert;
   assign candidate_issue = refill_issue ? refill_first : 4'd0;
   assign reserve_valid = candidate_issue;
   assign reserve_destination = candidate_destination[refill_class];
@@ -904,7 +993,7 @@ module queue_state
     s0_dirty = 1'b0;
     s0_reads_bank = 1'b0;
     if (grant_valid) begin
-      s0_valid = !grant_resident && !grant_in_flight;
+      s0_valid = 1'b1;
       s0_type = T_GRANT;
       s0_destination = grant_destination;
       s0_reads_bank = 1'b1;
@@ -971,7 +1060,7 @@ module queue_state
     s1_match = s1_record[13:12] == ST_WAIT && s1_record[11:10] == s_chunk[1];
   end
 
-  assign read_valid = s_valid[1];
+  assign read_valid = s_valid[1] && !s1_drop;
   assign read_slot = s1_record[9:0];
 
   // S2 looks up the speculation slot
@@ -993,7 +1082,6 @@ module queue_state
     s_start[1] <= grant_start;
     s_far[1] <= grant_far;
     s_distant[1] <= grant_distant;
-    s_code[1] <= grant_code;
     for (int k = 2; k <= 4; k++) begin
       s_type[k] <= s_type[k - 1];
       s_destination[k] <= s_destination[k - 1];
@@ -1006,8 +1094,10 @@ module queue_state
       s_start[k] <= s_start[k - 1];
       s_far[k] <= s_far[k - 1];
       s_distant[k] <= s_distant[k - 1];
-      s_code[k] <= s_code[k - 1];
+      if (k > 2)
+        s_code[k] <= s_code[k - 1];
     end
+    s_code[2] <= grant_code;
     s_record[2] <= s1_record;
     s_record[3] <= s_record[2];
     s_record[4] <= s_record[3];
@@ -1028,7 +1118,7 @@ module queue_state
         s_valid[k] <= 1'b0;
     end else begin
       s_valid[1] <= s0_valid;
-      s_valid[2] <= s_valid[1] && !(s_type[1] == T_GRANT && !s1_match);
+      s_valid[2] <= s_valid[1] && !s1_drop && !(s_type[1] == T_GRANT && !s1_match);
       s_valid[3] <= s_valid[2];
       s_valid[4] <= s_valid[3];
     end
@@ -1246,13 +1336,26 @@ module queue_state
   // cycles after it was parked, so a mark written a few cycles late changes nothing. A later
   // record write for the same destination cancels the mark, which must not overwrite it.
 
-  assign mark_write = mark_valid[0] && mark_live[0] && !mark_cancel[0] && !leave_uses_port_c && port_c_room;
+  assign mark_write = mark_valid[0] && mark_live[0] && !mark_cancel[0] && !leave_claims_port_c && port_c_room;
+  // a leaving entry's record write cancels marks of its destination a cycle later, from flops;
+  // no mark is written in the cycle of that write, since the leave holds port C
+  logic       leave_wrote;
+  logic [7:0] leave_wrote_destination;
+
+  always_ff @(posedge clk) begin
+    leave_wrote_destination <= leave_destination;
+    if (!reset_n)
+      leave_wrote <= 1'b0;
+    else
+      leave_wrote <= leave_uses_port_c;
+  end
+
   assign mark_pop = mark_write || (mark_valid[0] && (!mark_live[0] || mark_cancel[0]));
 
   always_comb begin
     for (int k = 0; k < MARK_DEPTH; k++)
       mark_cancel[k] = (port_b_valid && port_b_destination == mark_destination[k])
-                    || (leave_uses_port_c && leave_destination == mark_destination[k]);
+                    || (leave_wrote && leave_wrote_destination == mark_destination[k]);
   end
 
   always_ff @(posedge clk) begin
@@ -1363,9 +1466,9 @@ module queue_state
 
   // the write queue and the pending hold queue never overflow
   assert property (@(posedge clk) disable iff (!reset_n)
-    queue_count + 4'(port_a_valid) + 4'(port_b_valid) + 4'(port_c_valid) <= 4'(QUEUE_DEPTH) + 4'(drain));
+    queue_count + 4'(port_a_valid) + 4'(stage_b_valid) + 4'(stage_c_valid) <= 4'(QUEUE_DEPTH) + 4'(drain));
   assert property (@(posedge clk) disable iff (!reset_n)
-    !(pending_set_b && !pending_set && check_hold_full));
+    !(pending_late && !pending_set && check_hold_full));
 
   // a matched grant for a parked queue is placed at S4, four cycles after its read: the entry
   // is selectable in the fifth cycle after the grant, or the record is parked with its start

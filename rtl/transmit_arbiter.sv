@@ -84,8 +84,25 @@ module transmit_arbiter
     end
   end
 
-  logic load;
-  assign load = !tx_valid || tx_ready;
+  // tx_ready is taken into a port register. The output register holds its decision until a
+  // transfer, so only its own load enable follows the pin; everything else learns of the
+  // transfer a cycle later from the port register, and a two-entry skid holds the decisions
+  // made meanwhile.
+  logic                  ready_port;
+  logic                  valid_before;
+  logic                  skid_filled_before;
+  logic [1:0]            skid_valid;
+  logic [1:0][TX_W-1:0]  skid_data;
+  logic                  taken;
+  logic [1:0]            skid_count;
+  logic [1:0]            skid_left;
+  logic                  load;
+
+  // the output register took the skid's head at the last edge
+  assign taken = (!valid_before || ready_port) && skid_filled_before;
+  assign skid_count = {1'b0, skid_valid[0]} + {1'b0, skid_valid[1]};
+  assign skid_left = skid_count - {1'b0, taken};
+  assign load = skid_left <= 2'd1;
 
   logic replay_first;
   assign replay_first = replay_valid && !urgent;
@@ -124,6 +141,7 @@ module transmit_arbiter
   end
 
   assign issue_valid = load && !replay_first && class_valid && chosen_spec;
+
   assign issue_slot = candidate_spec_slot[chosen_class];
   assign issue_offset = candidate_offset[chosen_class];
   assign issue_handle = candidate_handle[chosen_class];
@@ -131,17 +149,56 @@ module transmit_arbiter
   assign issue_last = candidate_last[chosen_class];
   assign issue_class = chosen_class;
 
-  // output registers
+  logic              push;
+  logic [TX_W-1:0]   decision;
+
+  assign push = load && (replay_valid || class_valid);
+  assign decision = replay_first ? replay_decision : class_decision;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      rr_mask <= '0;
+    else if (load && !replay_first && class_valid)
+      rr_mask <= ~((chosen << 1) - 4'd1);
+  end
+
+  // skid: the taken head leaves, the new decision joins behind what is left
+  always_ff @(posedge clk) begin
+    if (taken) begin
+      skid_data[0] <= (skid_valid[1] || !push) ? skid_data[1] : decision;
+      skid_data[1] <= decision;
+    end else if (skid_valid[0]) begin
+      if (!skid_valid[1])
+        skid_data[1] <= decision;
+    end else begin
+      skid_data[0] <= decision;
+    end
+    if (!reset_n) begin
+      skid_valid <= '0;
+      skid_filled_before <= 1'b0;
+      valid_before <= 1'b0;
+      ready_port <= 1'b0;
+    end else begin
+      if (taken)
+        skid_valid <= {skid_valid[1] && push, skid_valid[1] || push};
+      else if (skid_valid[0])
+        skid_valid <= {skid_valid[1] || push, 1'b1};
+      else
+        skid_valid <= {1'b0, push};
+      skid_filled_before <= skid_left != 2'd0;
+      valid_before <= tx_valid;
+      ready_port <= tx_ready;
+    end
+  end
+
+  // output register, loaded from the head that is left
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tx_valid <= 1'b0;
       tx_data <= '0;
-      rr_mask <= '0;
-    end else if (load) begin
-      tx_valid <= replay_valid || class_valid;
-      tx_data <= replay_first ? replay_decision : class_decision;
-      if (!replay_first && class_valid)
-        rr_mask <= ~((chosen << 1) - 4'd1);
+    end else if (!tx_valid || tx_ready) begin
+      tx_valid <= skid_left != 2'd0;
+      tx_data <= taken ? skid_data[1] : skid_data[0];
     end
   end
 
