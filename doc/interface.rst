@@ -328,7 +328,7 @@ Only reserved chunks are counted, from 0 after initialisation.
 While ``spec_enable`` is set and a speculation slot is free, the chunk also takes a slot and sends speculative decisions, in packet order, each with the slot, its offset in the chunk and the slot's generation as tag.
 Speculation stops at the first of: the grant arrives, a nack for the chunk arrives, the chunk or the slot's 16 tags are used up.
 A grant or nack stops it at most eight cycles after the flit is accepted.
-Speculative decisions of the chunk chosen before then wait in the engine's output buffers while ``tx_ready`` is low, and still leave after it, at most four of them.
+Speculative decisions of the chunk chosen before then wait in the engine's output buffers while ``tx_ready`` is low, and still leave after it, at most five of them with the one on the port.
 The reserve flit and the speculative decisions leave on different ports, in any order.
 
 A grant with wait ``w`` accepted at edge ``t`` sets the chunk's start time to ``t + 2 + w``, counting from the edge at which the receiver hands it on.
