@@ -31,6 +31,8 @@ STAMP = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(STAMP_WORDS
         if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 -include flow/flow.mk
+include scripts/checks.mk
+OWN_CHECKS := own-checks
 
 # layout results, which the layout flow writes
 PLACED_ODB ?= $(PNR_RESULTS)/3_place.odb
@@ -52,8 +54,8 @@ endif
 
 all: lint model-test bench synth $(FINAL_GDS) equiv early check
 
-ci: lint model-test bench equiv early check check-fails
-	@echo "ci: 7 passed, 0 failed"
+ci: lint model-test bench equiv early check check-fails scan-sim-fails shares-fails ir-shift-fails xcheck-fails
+	@echo "ci: 11 passed, 0 failed"
 
 # reference model and trace checker
 model-test:
@@ -165,8 +167,11 @@ $(BUILD)/stamps/signoff: $(FINAL_DEF) $(FINAL_GDS) $(SYNTH_NETLIST) $(RTL) $(MAC
 	$(STAMP)
 $(BUILD)/stamps/signoff: STAMP_WORDS = $(SIGNOFF_VERSION)
 
-$(BUILD)/signoff/$(TOP)/passed: $(BUILD)/stamps/signoff $(OWN_CHECKS)
+signoff: CHECKS_DEF := $(FINAL_DEF)
+
+$(BUILD)/signoff/$(TOP)/passed: $(BUILD)/stamps/signoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(@D)
+	$(MAKE) -k $(OWN_CHECKS) CHECKS_DEF=$(FINAL_DEF)
 	touch $@
 
 clean:

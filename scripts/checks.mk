@@ -1,0 +1,140 @@
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(CHECKS_ROOT)/tools/netlist_sim.mk
+
+# the layout under check: the placed design now, CHECKS_DEF=$(FINAL_DEF) for sign-off
+CHECKS_DEF ?= $(PLACED_DEF)
+CHECKS_CHAINS ?= $(PNR_RESULTS)/scan_chains.tsv
+CHECKS_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+CHECKS_BUILD := $(BUILD)/checks
+CHECKS_THREADS := 4
+CHECKS_PYTHON := python3
+CHECKS_LAYOUT_TOOL := openroad -no_splash -threads $(CHECKS_THREADS) -exit
+CHECKS_YOSYS := yosys
+
+# the flow names the buffers of its hold repair hold1, hold2 and so on
+HOLD_BUFFER_NAMES := hold[0-9]*
+
+CHECKS_PLATFORM := $(FLOW_HOME)/platforms/asap7
+CHECKS_LEFS := $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(PNR_LEFS)
+CHECKS_CELL_LEFS := $(filter %_1x_220121a.lef,$(PNR_LEFS))
+CHECKS_LIBERTY_DIR := $(CHECKS_PLATFORM)/lib/NLDM
+CHECKS_LIBERTY := $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach flavor,LVT RVT SLVT, \
+  $(wildcard $(CHECKS_LIBERTY_DIR)/asap7sc7p5t_$(family)_$(flavor)_TT_nldm_*.lib*)))
+CHECKS_MACRO_LIBERTY := $(CHECKS_LIBERTY_DIR)/fakeram_256x64.lib $(CHECKS_LIBERTY_DIR)/fakeregfile_128x64.lib
+CHECKS_MACRO_MODELS := rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_128x64.v
+
+.PHONY: own-checks own-checks-fail scan-sim xcheck shares ir-shift chains \
+        scan-sim-fails xcheck-fails shares-fails ir-shift-fails
+
+own-checks: scan-sim xcheck shares ir-shift chains
+
+own-checks-fail: scan-sim-fails xcheck-fails shares-fails ir-shift-fails pnr-check-fails
+
+# the layout is read as it stands and never named as a prerequisite, so that a check never starts
+# the flow. The netlist file is replaced only when its content changes.
+CHECKS_LAYOUT = @test -s $(CHECKS_DEF) || { echo "FAIL $@: cannot run, no layout at $(CHECKS_DEF)"; exit 1; }
+
+.PHONY: checks-force
+checks-force:
+
+# netlist and cell models
+$(CHECKS_BUILD)/netlist.v: scripts/layout_netlist.tcl checks-force
+	$(CHECKS_LAYOUT)
+	@mkdir -p $(@D)
+	CHECK_LEFS='$(CHECKS_LEFS)' CHECK_DEF=$(CHECKS_DEF) CHECK_NETLIST=$@.new \
+	  $(CHECKS_LAYOUT_TOOL) scripts/layout_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -n 20 $(@D)/netlist.log; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHECKS_BUILD)/cells.v: scripts/cell_models.py tb_scan/clock_gate_cell.v
+	@mkdir -p $(@D)
+	$(CHECKS_PYTHON) scripts/cell_models.py --yosys $(CHECKS_YOSYS) --liberty $(CHECKS_LIBERTY) \
+	  --clock-gate tb_scan/clock_gate_cell.v --out $@
+
+CHECKS_SIM_FILES = $(CHECKS_BUILD)/netlist.v $(CHECKS_BUILD)/cells.v $(CHECKS_MACRO_MODELS)
+
+# scan shift through every chain, then a random-fill window for shift power
+CHECKS_SCAN = $(CHECKS_BUILD)/scan
+CHECKS_PATTERN_CYCLES = $(shell awk -F'\t' 'NR > 1 && $$6 == "flop" { n[$$1]++ } END { m = 0; for (c in n) if (n[c] > m) m = n[c]; print m + 256 }' $(CHECKS_CHAINS))
+
+$(CHECKS_SCAN)/obj/Vscan_shift_tb: tb_scan/scan_shift_tb.sv $(CHECKS_SIM_FILES)
+	@mkdir -p $(CHECKS_SCAN)
+	$(call SCAN_SIM_BUILD,scan_shift_tb,$(CHECKS_SCAN)/obj) tb_scan/scan_shift_tb.sv $(CHECKS_SIM_FILES) \
+	  > $(CHECKS_SCAN)/build.log 2>&1 || { tail -n 20 $(CHECKS_SCAN)/build.log; exit 1; }
+
+$(CHECKS_SCAN)/shift.vcd: $(CHECKS_SCAN)/stream.txt ;
+
+$(CHECKS_SCAN)/stream.txt: $(CHECKS_SCAN)/obj/Vscan_shift_tb $(CHECKS_CHAINS)
+	rm -f $(CHECKS_SCAN)/stream.txt $(CHECKS_SCAN)/shift.vcd
+	timeout 600 $(call SCAN_SIM_RUN,scan_shift_tb,$(CHECKS_SCAN)/obj) +stream=$(CHECKS_SCAN)/stream.txt \
+	  +activity=$(CHECKS_SCAN)/shift.vcd +pattern_cycles=$(CHECKS_PATTERN_CYCLES) > $(CHECKS_SCAN)/run.log 2>&1 \
+	  || { tail -n 20 $(CHECKS_SCAN)/run.log; exit 1; }
+
+scan-sim: $(CHECKS_SCAN)/stream.txt
+	$(CHECKS_PYTHON) scripts/scan_shift_check.py --chains $(CHECKS_CHAINS) --stream $(CHECKS_SCAN)/stream.txt \
+	  --activity $(CHECKS_SCAN)/shift.vcd
+
+scan-sim-fails:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(CHECKS_PYTHON) scripts/scan_shift_check.py --chains tests/cases/scan_chains_bad.tsv \
+	  --stream tests/cases/scan_stream_bad.txt > $(CHECKS_BUILD)/scan_bad.log 2>&1; \
+	if grep -q "^FAIL scan_shift: chain 3: defined with 8 flops, shifts as 7" $(CHECKS_BUILD)/scan_bad.log; then \
+	  echo "the scan shift check rejects a chain that shifts one flop short, as it must"; \
+	else cat $(CHECKS_BUILD)/scan_bad.log; echo "the scan shift check passed a bad chain"; exit 1; fi
+
+# four-state simulation: no control output unknown after reset
+CHECKS_XCHECK = $(CHECKS_BUILD)/xcheck
+
+xcheck: $(CHECKS_SIM_FILES)
+	@mkdir -p $(CHECKS_XCHECK)
+	cd $(CHECKS_XCHECK) && timeout 900 $(call XSIM_RUN,reset_x_tb) $(addprefix $(CURDIR)/,tb_xcheck/reset_x_tb.sv $(CHECKS_SIM_FILES)) \
+	  +cycles=3000 > run.log 2>&1; status=$$?; grep -E "^(XCHECK|FIGURE)" run.log; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 run.log)" = "XCHECK PASS: control outputs known in all 3000 cycles after reset" ] \
+	  || { tail -n 20 run.log; echo "four-state check: failed"; exit 1; }
+
+xcheck-fails: $(CHECKS_BUILD)/cells.v
+	@mkdir -p $(CHECKS_XCHECK)-bad
+	@cd $(CHECKS_XCHECK)-bad && timeout 300 $(call XSIM_RUN,reset_x_tb) $(addprefix $(CURDIR)/,tb_xcheck/reset_x_tb.sv \
+	  tests/cases/xcheck_bad_netlist.v $(CHECKS_BUILD)/cells.v) +cycles=200 > run.log 2>&1; \
+	if grep -q "^XCHECK FAIL" run.log; then \
+	  echo "the four-state check rejects a ready flop without reset, as it must"; \
+	else tail -n 20 run.log; echo "the four-state check passed a bad netlist"; exit 1; fi
+
+# SLVT share of cells and hold-buffer share of cell area
+shares:
+	$(CHECKS_LAYOUT)
+	$(CHECKS_PYTHON) scripts/cell_shares.py --def $(CHECKS_DEF) $(addprefix --lef ,$(CHECKS_CELL_LEFS)) \
+	  --hold-pattern '$(HOLD_BUFFER_NAMES)'
+
+shares-fails:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(CHECKS_PYTHON) scripts/cell_shares.py --def tests/cases/shares_bad.def $(addprefix --lef ,$(CHECKS_CELL_LEFS)) \
+	  --hold-pattern '$(HOLD_BUFFER_NAMES)' --pending /dev/null > $(CHECKS_BUILD)/shares_bad.log 2>&1; \
+	if grep -q "^FAIL shares_slvt" $(CHECKS_BUILD)/shares_bad.log && grep -q "^FAIL shares_hold" $(CHECKS_BUILD)/shares_bad.log; then \
+	  echo "the cell shares check rejects 33% SLVT and 20% hold buffers, as it must"; \
+	else cat $(CHECKS_BUILD)/shares_bad.log; echo "the cell shares check passed a bad layout"; exit 1; fi
+
+# static IR at 1.25 times the larger of functional and shift power
+$(CHECKS_BUILD)/shift_power.log: $(CHECKS_SCAN)/shift.vcd $(CHECKS_BUILD)/netlist.v scripts/shift_power.tcl constraints/shift.sdc
+	$(CHECKS_LAYOUT)
+	CHECK_LEFS='$(CHECKS_LEFS)' CHECK_LIBS='$(CHECKS_LIBERTY) $(CHECKS_MACRO_LIBERTY)' CHECK_DEF=$(CHECKS_DEF) \
+	  CHECK_SDC=constraints/shift.sdc CHECK_SCOPE=$(SCAN_SIM_SCOPE) CHECK_ACTIVITY=$(CHECKS_SCAN)/shift.vcd \
+	  $(CHECKS_LAYOUT_TOOL) scripts/shift_power.tcl > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
+	mv $@.new $@
+
+ir-shift: $(CHECKS_BUILD)/shift_power.log
+	$(CHECKS_PYTHON) scripts/ir_shift.py --shift-power-log $< --config $(SIGNOFF_CONFIG) \
+	  --signoff-report $(CHECKS_SIGNOFF_REPORT)
+
+ir-shift-fails:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(CHECKS_PYTHON) scripts/ir_shift.py --shift-power-log tests/cases/ir_shift_bad_power.log --config $(SIGNOFF_CONFIG) \
+	  --signoff-report tests/cases/ir_shift_bad_report.json --pending /dev/null > $(CHECKS_BUILD)/ir_bad.log 2>&1; \
+	if grep -q "^FAIL ir_shift: VDD drops" $(CHECKS_BUILD)/ir_bad.log; then \
+	  echo "the IR check rejects shift power that takes VDD to 4.45% at 1.25 times, as it must"; \
+	else cat $(CHECKS_BUILD)/ir_bad.log; echo "the IR check passed a bad workload"; exit 1; fi
+
+# utilization, outline, chain lengths, domains and lockups, by the floorplan check
+chains:
+	$(CHECKS_LAYOUT)
+	$(CHECKS_PYTHON) scripts/check_floorplan.py --def $(CHECKS_DEF) $(addprefix --lef ,$(PNR_LEFS)) \
+	  --config flow/config.mk --floorplan $(PNR_FLOORPLAN_DIR)/floorplan.json
