@@ -25,36 +25,94 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "rx_clk", "period_ns": 1.28, "target_ns": 1.28},
-    {"port": "scan_clk0", "period_ns": null, "target_ns": 10.0},
-    {"port": "scan_clk1", "period_ns": null, "target_ns": 10.0},
-    {"port": "scan_clk2", "period_ns": null, "target_ns": 10.0},
-    {"port": "scan_clk3", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "scan_clk0",
+      "period_ns": null,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk1",
+      "period_ns": null,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk2",
+      "period_ns": null,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk3",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "rx_rst_n", "active": "low", "sync": true}
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "karaj_cce_tb",
-    "files": ["tb/karaj_cce_tb.sv"],
-    "inc": [],
+    "files": [
+      "tb/karaj_cce_tb_pkg.sv",
+      "tb/rx_bus_model.sv",
+      "tb/karaj_cce_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=grant_window",
+      "+test=chunking",
+      "+test=replay",
+      "+test=credits",
+      "+test=core_reset",
+      "+test=rx_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/engine.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/func.sdc"]
+    "sdc": [
+      "constraints/func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_tx_rate_pct", "claimed": null},
+  "goal": {
+    "figure": "bench_tx_rate_pct",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
-    "documents": ["N. Jiang, D. U. Becker, G. Michelogiannakis and W. J. Dally, Network Congestion Avoidance Through Speculative Reservation, Section 3"]
+    "documents": [
+      "N. Jiang, D. U. Becker, G. Michelogiannakis and W. J. Dally, Network Congestion Avoidance Through Speculative Reservation, Section 3"
+    ]
   }
 }

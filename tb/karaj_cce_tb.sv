@@ -256,7 +256,7 @@ module karaj_cce_tb;
 
   function automatic void push_prompt(int destination, int traffic_class, int size, int limit);
     bit [63:0] descriptor = env.host.make(destination, traffic_class, size);
-    env.sender.prompt[int'(descriptor[DESC_HANDLE_LSB +: HANDLE_W])] = limit;
+    env.sender.prompt[int'(descriptor[DESC_HANDLE_LSB +: DESC_HANDLE_W])] = limit;
     env.host.pending.push_back(descriptor);
   endfunction
 
@@ -298,7 +298,17 @@ module karaj_cce_tb;
   endfunction
 
   task automatic finish_run();
-    wait_drained(30000, "end of run");
+    int waited = 0;
+    wait_drained(40000, "end of run");
+
+    // every credit comes back once the engine's input buffers are empty, dropped flits included
+    while (env.link.credit[0] != VC_DEPTH || env.link.credit[1] != VC_DEPTH) begin
+      tick();
+      waited++;
+      if (waited == 200)
+        env.common.fail($sformatf("the engine holds %0d and %0d input credits at the end of the run",
+                                  VC_DEPTH - env.link.credit[0], VC_DEPTH - env.link.credit[1]));
+    end
     env.sender.finish();
     if (env.grants.waiting() != 0)
       env.common.fail($sformatf("%0d reservations were never granted", env.grants.waiting()));
@@ -323,7 +333,7 @@ module karaj_cce_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace = $test$plusargs("trace");
-    cycle_limit = 60000;
+    cycle_limit = 80000;
     env = new(seed, trace);
     env.common.keep_going = $test$plusargs("continue");
     $display("INFO run %s seed %0d core period %0.3f ns", test_name, seed, core_period);
@@ -346,7 +356,7 @@ module karaj_cce_tb;
 
   // watchdog on simulated time as well as on cycles
   initial begin
-    #(200_000.0);
+    #(250_000.0);
     $display("BENCH FAIL watchdog: simulated time limit reached");
     $error("karaj_cce_tb: watchdog");
     $finish;

@@ -15,6 +15,9 @@ package karaj_cce_tb_pkg;
 
   localparam int NEVER = 32'h7fff_ffff;
 
+  // a parked queue holds its start over this many cycles; a longer wait starts the chunk early
+  localparam longint PARKED_RANGE = 8355839;
+
   function automatic bit [63:0] build_flit(int kind, int destination, int source, bit [43:0] payload);
     bit [63:0] flit;
     flit[FLIT_TYPE_LSB +: 4] = kind[3:0];
@@ -55,6 +58,7 @@ package karaj_cce_tb_pkg;
   `include "tb_context.svh"
   `include "tb_message.svh"
   `include "tb_chunk.svh"
+  `include "tb_packet.svh"
   `include "tb_flit.svh"
   `include "tb_decision.svh"
   `include "tb_destination.svh"

@@ -32,6 +32,8 @@
 
     // reservation round trip over 400 cycles; the hot-spot nodes grant late and drop a quarter
     set_remote(400, 60, 120, 60, 2);
+    for (int node = 0; node < 256; node++)
+      env.sender.nodes[node].spec_jitter = 8;
     for (int node = 8'hf0; node < 8'hf2; node++) begin
       env.sender.nodes[node].extra_load = 40;
       env.sender.nodes[node].drop_percent = 25;
@@ -336,7 +338,7 @@
     push(8'h31, 0, 8);
     wait_delivered(8'h31, 1000);
 
-    // a four-packet message completes speculatively earlier its grant; the next must wait for it
+    // a four-packet message completes speculatively before its grant; the next must wait for it
     env.sender.nodes[8'h32].grant_hold = 1;
     push(8'h32, 1, 4);
     push(8'h32, 1, 16);
@@ -421,7 +423,7 @@
     push(node, 2, 16);
     wait_delivered(node, 1500);
 
-    // a nack after the grant and earlier the start time
+    // a nack after the grant and before the start time
     node = 8'h39;
     env.sender.nodes[node].grant_delay = 30;
     env.sender.nodes[node].wait_override = 400;
@@ -504,9 +506,11 @@
     end
     wait_drained(4000, "slot exhaustion");
 
-    // random drops, nacks and silent ones
-    for (int index = 8'h90; index < 8'ha4; index++)
+    // random drops, nacks and silent ones, and speculative packets that overtake or fall behind
+    for (int index = 8'h90; index < 8'ha4; index++) begin
       env.sender.nodes[index].drop_percent = 30;
+      env.sender.nodes[index].spec_jitter = 40;
+    end
     for (int index = 0; index < 60; index++)
       push(8'h90 + env.random.below(20), env.random.below(4), env.random.range(4, 40));
     finish_run();
@@ -664,7 +668,7 @@
     if (env.first_flit_edge > env.common.init_end + 2)
       env.common.fail("no credit for a flit in the first cycles after initialisation");
 
-    // stale responses from earlier the reset arrive inside the lifetime window
+    // stale responses from before the reset arrive inside the lifetime window
     stale_responses(8'h40, 4);
     for (int node = 8'h40; node < 8'h44; node++) begin
       env.sender.nodes[node].drop_mask = 16'h000f;
@@ -726,6 +730,8 @@
     configure(REG_CLASS_POLICY, env.random.below(16));
     set_remote(env.random.range(40, 400), env.random.range(0, 60), env.random.range(20, 200),
                env.random.range(0, 60), env.random.range(0, 20));
+    for (int node = 0; node < 256; node++)
+      env.sender.nodes[node].spec_jitter = env.random.range(0, 40);
     env.tx_ready_percent = env.random.range(60, 100);
     env.link.forward_percent = env.random.range(50, 100);
     env.link.channel0_percent = env.random.range(0, 60);

@@ -45,7 +45,7 @@ module rx_bus_model
     rx_in_sideband = 0;
   end
 
-  // drive the coming cycle and check what the previous edges produced
+  // drive the coming edge and check what the previous edges produced
   always @(negedge rx_clk) begin
     bit [575:0] word;
     bit [575:0] expected;
@@ -82,13 +82,13 @@ module rx_bus_model
       low[index] = low[index - 1];
     low[0] = reset_now;
 
-    // the stages load zeros two edges after a reset cycle, else the bus shows its input two edges late
+    // the stages load zeros two edges after a reset edge, else the bus shows its input two edges late
     if (edge_number > POWER_UP_EDGES + 4) begin
       expected = (low[3] || low[4]) ? 576'b0 : sent[2];
       checked++;
       if ({rx_out_sideband, rx_out_data} !== expected && !failed) begin
         failed = 1;
-        $display("BENCH FAIL cycle %0d: pass-through output at rx cycle %0d is %0h, expected %0h", core_cycle + 1,
+        $display("BENCH FAIL cycle %0d: pass-through output at rx edge %0d is %0h, expected %0h", core_cycle + 1,
                  edge_number, {rx_out_sideband, rx_out_data}, expected);
         $error("karaj_cce_tb: pass-through output mismatch");
       end

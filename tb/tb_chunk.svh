@@ -21,26 +21,26 @@ class tb_chunk;
   int wait_cycles;
   int start;
   int stop_edge;
-  bit hold;
 
   // speculation
   int slot;
   int generation;
   int ttw;
   int spec_count;
+  int late_spec;
+  int fresh_sent;
   int spec_edge[16];
   int ack_edge[16];
   int nack_edge[16];
   bit replayed[16];
   int last_replay;
+  int last_replay_edge;
   bit late_started;
   int first_late;
   bit coverage_done;
-  bit closed;
   int probe_limit;
 
-  // receiving node
-  int receive_next;
+  // network drops
   bit [15:0] drop_mask;
   bit drop_nack;
   bit [15:0] stale_ack_mask;
@@ -63,11 +63,12 @@ class tb_chunk;
     wait_cycles = 0;
     start = NEVER;
     stop_edge = NEVER;
-    hold = 0;
     slot = -1;
     generation = -1;
     ttw = -1;
     spec_count = 0;
+    late_spec = 0;
+    fresh_sent = 0;
     for (int offset = 0; offset < 16; offset++) begin
       spec_edge[offset] = -1;
       ack_edge[offset] = -1;
@@ -75,19 +76,18 @@ class tb_chunk;
       replayed[offset] = 0;
     end
     last_replay = -1;
+    last_replay_edge = -1;
     late_started = 0;
     first_late = NEVER;
     coverage_done = 0;
-    closed = 0;
     probe_limit = 0;
-    receive_next = 0;
     drop_mask = 0;
     drop_nack = 0;
     stale_ack_mask = 0;
   endfunction
 
   function string describe();
-    return $sformatf("chunk %0d of %s at packet %0d", chunk_number, message.describe(), base);
+    return $sformatf("chunk %0d of %s from packet %0d", chunk_number, message.describe(), base);
   endfunction
 
   function bit covers(int index);

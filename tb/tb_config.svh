@@ -30,8 +30,9 @@ class tb_config;
     return other;
   endfunction
 
+  // nmax of 0 or above 64 reads as 64
   function int chunk_limit();
-    return nmax == 0 ? 64 : nmax;
+    return nmax == 0 || nmax > 64 ? 64 : nmax;
   endfunction
 
   function bit same(tb_config other);
@@ -44,7 +45,7 @@ class tb_config;
     case (address)
       int'(REG_NMIN): nmin = int'(value[11:0]);
       int'(REG_NMAX): nmax = int'(value[6:0]);
-      int'(REG_TTW): ttw = int'(value[15:0]);
+      int'(REG_TTW): ttw = int'(value[TTW_W-1:0]);
       int'(REG_PACKET_TIME): packet_time = int'(value[11:0]);
       int'(REG_NODE_ID): node_id = int'(value[7:0]);
       int'(REG_CLASS_POLICY): class_policy = int'(value[3:0]);

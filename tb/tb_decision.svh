@@ -2,6 +2,7 @@ class tb_decision;
 
   bit [TX_W-1:0] data;
   int handle;
+  int sequence_number;
   int destination;
   int traffic_class;
   int index;
@@ -15,11 +16,12 @@ class tb_decision;
   int ttw;
   int presented;
   int cycle;
-  int ready_low;
+  int last_idle;
 
-  function new(bit [TX_W-1:0] data, int presented, int cycle, int ready_low);
+  function new(bit [TX_W-1:0] data, int presented, int cycle, int last_idle);
     this.data = data;
-    handle = int'(data[TX_HANDLE_LSB +: HANDLE_W]);
+    handle = int'(data[TX_HANDLE_LSB +: DESC_HANDLE_W]);
+    sequence_number = int'(data[TX_SEQUENCE_LSB +: SEQUENCE_W]);
     destination = int'(data[TX_DEST_LSB +: 8]);
     traffic_class = int'(data[TX_CLASS_LSB +: 2]);
     index = int'(data[TX_INDEX_LSB +: SIZE_W]);
@@ -33,12 +35,13 @@ class tb_decision;
     ttw = int'(data[TX_TTW_LSB +: TTW_W]);
     this.presented = presented;
     this.cycle = cycle;
-    this.ready_low = ready_low;
+    this.last_idle = last_idle;
   endfunction
 
   function string describe();
-    return $sformatf("decision %021h (destination %0d, handle %07h, packet %0d%s%s)", {3'b0, data}, destination,
-                     handle, index, speculative ? ", speculative" : "", replay ? ", replay" : "");
+    return $sformatf("decision %019h (destination %0d, sequence %0d, handle %05h, packet %0d%s%s)", data,
+                     destination, sequence_number, handle, index, speculative ? ", speculative" : "",
+                     replay ? ", replay" : "");
   endfunction
 
 endclass

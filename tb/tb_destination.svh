@@ -27,7 +27,9 @@ class tb_destination;
   int grant_sequence;
   tb_chunk held[$];
 
-  // remote node: data and responses
+  // network and remote node: data and responses
+  int data_delay;
+  int spec_jitter;
   int ack_delay;
   int ack_jitter;
   int drop_percent;
@@ -46,6 +48,8 @@ class tb_destination;
     schedule_free = 0;
     extra_load = 0;
     grant_sequence = 0;
+    data_delay = 12;
+    spec_jitter = 0;
     ack_delay = 40;
     ack_jitter = 16;
     drop_percent = 0;

@@ -43,8 +43,8 @@ class tb_environment;
   bit presenting;
   int presented_edge;
   bit [TX_W-1:0] presented_data;
-  int presented_ready_low;
-  int last_ready_low;
+  int last_idle;
+  int presented_idle;
 
   // counts
   int descriptors;
@@ -90,8 +90,8 @@ class tb_environment;
     presenting = 0;
     presented_edge = 0;
     presented_data = 0;
-    presented_ready_low = 0;
-    last_ready_low = 0;
+    last_idle = -1;
+    presented_idle = -1;
     descriptors = 0;
     transmits = 0;
     flits_in = 0;
@@ -239,9 +239,10 @@ class tb_environment;
       if (ctl_out_credit[channel])
         trace(cycle, $sformatf("CREDIT_OUT %0d", channel));
 
-    // transmit decisions
+    // transmit decisions, and packets reaching their destinations
     tx_ready = choose_ready();
     transmit(cycle);
+    sender.network_step(cycle);
 
     // descriptors
     desc_valid = host.offer();
@@ -282,8 +283,12 @@ class tb_environment;
       ROLE_LOOP_GRANT: sender.loop_grant_accepted(flit, cycle);
       ROLE_RESERVE: grants.accepted(flit, cycle);
       ROLE_CONFIGURE:
-        if (flit_destination(flit.data) == common.config_at(cycle).node_id)
+        if (flit_destination(flit.data) == common.config_at(cycle).node_id) begin
           common.write_config(int'(flit.data[CONFIG_ADDR_LSB +: 4]), flit.data[CONFIG_DATA_LSB +: 32], cycle);
+          // no flit follows a change of the node identifier until the new value applies
+          if (flit.data[CONFIG_ADDR_LSB +: 4] == REG_NODE_ID)
+            link.hold_until = cycle + 4;
+        end
       default: ;
     endcase
   endfunction
@@ -310,29 +315,30 @@ class tb_environment;
         presenting = 1;
         presented_edge = cycle;
         presented_data = tx_data;
-        presented_ready_low = last_ready_low;
+        presented_idle = last_idle;
       end else if (tx_data !== presented_data)
-        common.fail($sformatf("tx_data changed from %021h to %021h while tx_valid was held", {3'b0, presented_data},
-                              {3'b0, tx_data}));
+        common.fail($sformatf("tx_data changed from %019h to %019h while tx_valid was held", presented_data,
+                              tx_data));
       if (tx_ready) begin
         transmits++;
         if (window_open)
           window_tx++;
-        trace(cycle, $sformatf("TX %021h", {3'b0, presented_data}));
+        trace(cycle, $sformatf("TX %019h", presented_data));
         presenting = 0;
-        sender.decision(presented_data, presented_edge, cycle, presented_ready_low);
+        sender.decision(presented_data, presented_edge, cycle, presented_idle);
       end
-    end else if (presenting)
-      common.fail("tx_valid fell before its decision was taken");
-    if (!tx_ready)
-      last_ready_low = cycle;
+    end else begin
+      if (presenting)
+        common.fail("tx_valid fell before its decision was taken");
+      last_idle = cycle;
+    end
   endfunction
 
   // channel 0 and 1 fillers that need no output flit, and reservations within a budget
   function tb_flit make_filler(int cycle);
     tb_flit flit = null;
     int channel = -1;
-    if (link.can_send(0)) begin
+    if (link.can_send(0, cycle)) begin
       channel = 0;
       if (random.chance(filler_reserve_percent)) begin
         int source;
@@ -348,7 +354,7 @@ class tb_environment;
         flit = new_flit(build_flit(int'(FLIT_CONFIG), common.latest().node_id, filler_node, payload), ROLE_CONFIGURE,
                         common.epoch);
       end
-    end else if (link.can_send(1)) begin
+    end else if (link.can_send(1, cycle)) begin
       bit [43:0] payload;
       payload = 0;
       channel = 1;

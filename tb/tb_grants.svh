@@ -67,6 +67,8 @@ class tb_grants;
     request.count = int'(flit.data[FLIT_COUNT_LSB +: SIZE_W]) + 1;
     request.chunk_number = int'(flit.data[FLIT_CHUNK_LSB +: 2]);
     request.accepted = cycle;
+    request.buffer_empty = link.credit[0] == VC_DEPTH - 1 && link.forward_percent == 100 && !link.router_stall[1] &&
+                           link.engine_view(1) > waiting();
     expected[request.traffic_class].push_back(request);
     requested++;
   endfunction
@@ -97,6 +99,11 @@ class tb_grants;
                             grant_count[source] % 256));
     grant_count[source]++;
     granted++;
+
+    // with an empty buffer and a channel 1 credit held, the grant is driven from the fifth edge
+    if (request.buffer_empty && link.starved_edge < request.accepted && cycle != request.accepted + 6)
+      common.fail($sformatf("grant to node %0d appears at cycle %0d for a reserve flit accepted at %0d into an empty buffer, expected %0d",
+                            source, cycle, request.accepted, request.accepted + 6));
     if (wait_cycles > longest_wait)
       longest_wait = int'(wait_cycles);
 
@@ -105,19 +112,20 @@ class tb_grants;
     check_wait(traffic_class, source, request, wait_cycles, cycle, list);
   endfunction
 
-  // the take happens in some cycle between the reservation's arrival and its grant flit; find the takes
-  // that the wait allows under the lead counter, and the schedule ends that they leave
+  // the wait is taken two cycles after the reservation leaves the input buffer, which it enters at the edge
+  // after it is accepted, and the grant flit is driven at most eight cycles later; find the takes that the
+  // wait allows under the lead counter, and the schedule ends that they leave
   function void check_wait(int traffic_class, int source, tb_request request, longint wait_cycles, int cycle,
                            tb_config list[$]);
-    longint take_low = request.accepted;
-    longint take_high = cycle;
+    longint take_low = request.accepted + 2;
+    longint take_high = cycle - 1;
     longint new_low = 0;
     longint new_high = 0;
     bit found = 0;
     longint low_end;
     longint high_end;
-    if (link.starved_edge < request.accepted && cycle - 8 > take_low)
-      take_low = cycle - 8;
+    if (link.starved_edge < request.accepted && cycle - 9 > take_low)
+      take_low = cycle - 9;
     low_end = have_previous[traffic_class] ? schedule_low[traffic_class] : 0;
     high_end = have_previous[traffic_class] ? schedule_high[traffic_class] + 16 : 0;
     foreach (list[position]) begin

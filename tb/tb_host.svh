@@ -25,7 +25,7 @@ class tb_host;
     descriptor[DESC_DEST_LSB +: 8] = destination[7:0];
     descriptor[DESC_CLASS_LSB +: 2] = traffic_class[1:0];
     descriptor[DESC_SIZE_LSB +: SIZE_W] = SIZE_W'(size - 1);
-    descriptor[DESC_HANDLE_LSB +: HANDLE_W] = HANDLE_W'(next_handle);
+    descriptor[DESC_HANDLE_LSB +: DESC_HANDLE_W] = DESC_HANDLE_W'(next_handle);
     next_handle++;
     return descriptor;
   endfunction

@@ -20,6 +20,7 @@ class tb_link;
   int drain_edges[$];
   int initial_left[2];
   bit pause;
+  int hold_until;
   int channel0_percent;
   int sent[2];
 
@@ -29,6 +30,7 @@ class tb_link;
     forward_percent = 100;
     loopback = 0;
     pause = 0;
+    hold_until = 0;
     channel0_percent = 0;
     for (int channel = 0; channel < 2; channel++)
       router_stall[channel] = 0;
@@ -156,7 +158,7 @@ class tb_link;
   // flit sent to the engine at this cycle, from credits counted before it
   function tb_flit choose(int cycle);
     int order[2];
-    if (pause)
+    if (pause || cycle < hold_until)
       return null;
     order[0] = 1;
     order[1] = 0;
@@ -178,8 +180,8 @@ class tb_link;
     return null;
   endfunction
 
-  function bit can_send(int channel);
-    return !pause && credit[channel] > 0;
+  function bit can_send(int channel, int cycle);
+    return !pause && cycle >= hold_until && credit[channel] > 0;
   endfunction
 
   function bit idle();

@@ -5,9 +5,8 @@ class tb_sender;
   tb_random random;
   tb_destination nodes[256];
   tb_chunk slot_owner[SPEC_SLOTS];
-  int slot_generation[SPEC_SLOTS];
   int prompt[int];
-  tb_chunk probes[$];
+  tb_packet arrivals[int][$];
 
   int chunk_serial;
   int message_serial;
@@ -18,6 +17,7 @@ class tb_sender;
   int speculative_count;
   int replay_count;
   int chunk_count;
+  int repeated_count;
   int remote_packet_time;
 
   function new(tb_context common, tb_link link, tb_random random);
@@ -36,6 +36,7 @@ class tb_sender;
     speculative_count = 0;
     replay_count = 0;
     chunk_count = 0;
+    repeated_count = 0;
     remote_packet_time = 1;
     reset();
   endfunction
@@ -45,17 +46,17 @@ class tb_sender;
       nodes[node].clear();
     for (int slot = 0; slot < SPEC_SLOTS; slot++) begin
       slot_owner[slot] = null;
-      slot_generation[slot] = -1;
     end
-    probes.delete();
+    arrivals.delete();
   endfunction
 
   function void add_message(bit [63:0] descriptor, int cycle);
-    tb_message message = new(message_serial, descriptor, cycle);
+    tb_destination node = nodes[int'(descriptor[DESC_DEST_LSB +: 8])];
+    tb_message message = new(message_serial, node.messages.size(), descriptor, cycle);
     message_serial++;
     if (prompt.exists(message.handle))
       message.prompt_limit = prompt[message.handle];
-    nodes[message.destination].messages.push_back(message);
+    node.messages.push_back(message);
     packets_accepted += message.size;
   endfunction
 
@@ -89,6 +90,7 @@ class tb_sender;
       send_grant(node.held.pop_front(), common.now + delay, wait_cycles);
   endfunction
 
+  // an ack or nack leaves the receiving node in the given cycle
   function void respond(tb_destination node, tb_chunk chunk, int offset, int role, int cycle);
     int kind = role == ROLE_ACK ? int'(FLIT_ACK) : int'(FLIT_NACK);
     bit [43:0] payload = 0;
@@ -112,20 +114,69 @@ class tb_sender;
     link.schedule(flit, cycle + node.ack_delay + 1);
   endfunction
 
-  // receiving node
+  // network: non-speculative packets keep their order, speculative ones may be dropped or overtake
+  function void send_packet(tb_destination node, tb_message message, int index, bit speculative, bit replay,
+                            tb_chunk chunk, int offset, int cycle);
+    tb_packet packet;
+    int arrival = cycle + node.data_delay;
+    if (speculative) begin
+      bit drop = chunk.drop_mask[offset];
+      bit nack = chunk.drop_nack;
+      if (!drop && node.drop_percent > 0 && random.chance(node.drop_percent)) begin
+        drop = 1;
+        nack = random.chance(node.drop_nack_percent);
+      end
+      if (drop) begin
+        if (nack)
+          respond(node, chunk, offset, ROLE_NACK, arrival);
+        if (chunk.stale_ack_mask[offset])
+          respond_stale(node, chunk, offset, arrival);
+        return;
+      end
+      if (node.spec_jitter > 0)
+        arrival += random.range(-node.spec_jitter, node.spec_jitter);
+      if (arrival <= cycle)
+        arrival = cycle + 1;
+    end
+    packet = new(message, index, speculative, replay, chunk, offset, cycle);
+    arrivals[arrival].push_back(packet);
+  endfunction
+
+  function void network_step(int cycle);
+    int key;
+    tb_packet listed[$];
+    while (arrivals.first(key) && key <= cycle) begin
+      listed = arrivals[key];
+      arrivals.delete(key);
+      foreach (listed[position])
+        receive(listed[position], key);
+    end
+  endfunction
+
+  // receiving node: a packet is taken only at the next place of the source's stream
+  function void receive(tb_packet packet, int cycle);
+    tb_destination node = nodes[packet.message.destination];
+    int place = 0;
+    if (packet.message.position != node.deliver_message)
+      place = packet.message.position < node.deliver_message ? -1 : 1;
+    else if (packet.index != node.deliver_index)
+      place = packet.index < node.deliver_index ? -1 : 1;
+    if (packet.speculative) begin
+      if (place == 0)
+        deliver(node, packet.message, packet.index);
+      respond(node, packet.chunk, packet.offset, place <= 0 ? ROLE_ACK : ROLE_NACK, cycle);
+    end else if (place == 0)
+      deliver(node, packet.message, packet.index);
+    else if (place > 0)
+      common.fail($sformatf("destination %0d received packet %0d of %s, sent at cycle %0d, but packet %0d of %s never arrived",
+                            node.node, packet.index, packet.message.describe(), packet.sent, node.deliver_index,
+                            node.messages[node.deliver_message].describe()));
+    else if (!packet.replay)
+      common.fail($sformatf("destination %0d received packet %0d of %s a second time", node.node, packet.index,
+                            packet.message.describe()));
+  endfunction
+
   function void deliver(tb_destination node, tb_message message, int index);
-    tb_message expected;
-    if (node.deliver_message >= node.messages.size()) begin
-      common.fail($sformatf("destination %0d received packet %0d of %s with nothing left to receive", node.node,
-                            index, message.describe()));
-      return;
-    end
-    expected = node.messages[node.deliver_message];
-    if (expected != message || index != node.deliver_index) begin
-      common.fail($sformatf("destination %0d received packet %0d of %s, expected packet %0d of %s", node.node, index,
-                            message.describe(), node.deliver_index, expected.describe()));
-      return;
-    end
     message.delivered++;
     packets_delivered++;
     node.deliver_index++;
@@ -133,39 +184,6 @@ class tb_sender;
       node.deliver_message++;
       node.deliver_index = 0;
     end
-  endfunction
-
-  function void receive_speculative(tb_destination node, tb_chunk chunk, int offset, int cycle);
-    bit drop = chunk.drop_mask[offset];
-    bit nack = chunk.drop_nack;
-    if (!drop && node.drop_percent > 0 && random.chance(node.drop_percent)) begin
-      drop = 1;
-      nack = random.chance(node.drop_nack_percent);
-    end
-    if (drop) begin
-      if (nack)
-        respond(node, chunk, offset, ROLE_NACK, cycle);
-      if (chunk.stale_ack_mask[offset])
-        respond_stale(node, chunk, offset, cycle);
-      return;
-    end
-    if (offset == chunk.receive_next) begin
-      deliver(node, chunk.message, chunk.base + offset);
-      chunk.receive_next++;
-      respond(node, chunk, offset, ROLE_ACK, cycle);
-    end else if (offset > chunk.receive_next)
-      respond(node, chunk, offset, ROLE_NACK, cycle);
-    else
-      respond(node, chunk, offset, ROLE_ACK, cycle);
-  endfunction
-
-  function void receive_replay(tb_destination node, tb_chunk chunk, int offset);
-    if (offset == chunk.receive_next) begin
-      deliver(node, chunk.message, chunk.base + offset);
-      chunk.receive_next++;
-    end else if (offset > chunk.receive_next)
-      common.fail($sformatf("destination %0d received the replay of offset %0d of %s, but offset %0d never arrived",
-                            node.node, offset, chunk.describe(), chunk.receive_next));
   endfunction
 
   // chunk bookkeeping
@@ -189,6 +207,21 @@ class tb_sender;
     else if (cycle < previous.start)
       common.fail($sformatf("%s at cycle %0d before the start time %0d of the previous %s", what, cycle, previous.start,
                             previous.describe()));
+  endfunction
+
+  // a chunk is done when all its packets have left, the replays of those without an ack included
+  function void check_sent(tb_chunk previous, int cycle, string what);
+    if (previous.size >= 0 && previous.fresh_sent < previous.size) begin
+      common.fail($sformatf("%s at cycle %0d while %0d packets of the previous %s have not left", what, cycle,
+                            previous.size - previous.fresh_sent, previous.describe()));
+      return;
+    end
+    for (int offset = 0; offset < previous.spec_count; offset++)
+      if (!previous.replayed[offset] && (previous.nack_edge[offset] >= 0 || previous.ack_edge[offset] < 0)) begin
+        common.fail($sformatf("%s at cycle %0d before the replay of offset %0d of the previous %s", what, cycle, offset,
+                              previous.describe()));
+        return;
+      end
   endfunction
 
   function void set_size(tb_destination node, tb_chunk chunk, int size);
@@ -276,8 +309,10 @@ class tb_sender;
     if (observed < common.quiet_end)
       common.fail($sformatf("%s starts at cycle %0d, inside the lifetime window that ends at %0d", chunk.describe(),
                             observed, common.quiet_end));
-    if (chunk.previous != null)
+    if (chunk.previous != null) begin
       check_done(chunk.previous, observed, $sformatf("start of %s", chunk.describe()));
+      check_sent(chunk.previous, observed, $sformatf("start of %s", chunk.describe()));
+    end
     node.chunks.push_back(chunk);
     node.last_chunk = chunk;
     if (chunk.size_options.size() == 1)
@@ -309,7 +344,6 @@ class tb_sender;
       common.fail($sformatf("%s ended without its reservation", chunk.describe()));
     if (!chunk.coverage_done)
       check_coverage(chunk);
-    chunk.closed = 1;
   endfunction
 
   function void close_before(tb_destination node, int message_index, int index, int cycle);
@@ -339,8 +373,8 @@ class tb_sender;
   endfunction
 
   // transmit decisions
-  function void decision(bit [TX_W-1:0] data, int presented, int cycle, int ready_low);
-    tb_decision taken = new(data, presented, cycle, ready_low);
+  function void decision(bit [TX_W-1:0] data, int presented, int cycle, int last_idle);
+    tb_decision taken = new(data, presented, cycle, last_idle);
     tb_destination node = nodes[taken.destination];
     decisions++;
     class_decisions[taken.traffic_class]++;
@@ -356,7 +390,6 @@ class tb_sender;
 
   function void start_message(tb_destination node, tb_message message, tb_decision decision);
     tb_chunk previous;
-    message.first_presented = decision.presented;
     if (message.prompt_limit > 0) begin
       common.info($sformatf("%s waited %0d cycles for its first decision", message.describe(),
                             decision.presented - message.accepted));
@@ -403,8 +436,10 @@ class tb_sender;
                             message.describe()));
       return;
     end
-    if (decision.traffic_class != message.traffic_class || decision.last != (decision.index == message.size - 1)) begin
-      common.fail($sformatf("%s has the wrong class or last bit for %s", decision.describe(), message.describe()));
+    if (decision.traffic_class != message.traffic_class || decision.last != (decision.index == message.size - 1) ||
+        decision.sequence_number != message.position % 256) begin
+      common.fail($sformatf("%s has the wrong class, sequence or last bit for %s", decision.describe(),
+                            message.describe()));
       return;
     end
     if (decision.index == 0)
@@ -415,7 +450,7 @@ class tb_sender;
         common.fail($sformatf("%s of a message without reservation carries speculation, a tag or a time-to-wait",
                               decision.describe()));
       close_before(node, node.fresh_message, decision.index, decision.presented);
-      deliver(node, message, decision.index);
+      send_packet(node, message, decision.index, 0, 0, null, 0, decision.cycle);
     end else begin
       chunk = find_chunk(node, node.fresh_message, decision.index);
       if (chunk == null) begin
@@ -433,12 +468,12 @@ class tb_sender;
         end
       end
       close_before(node, node.fresh_message, decision.index, decision.presented);
+      chunk.fresh_sent++;
       if (decision.speculative)
         speculative_decision(node, chunk, decision);
       else
         granted_decision(node, chunk, decision);
     end
-    message.fresh++;
     node.fresh_index++;
     if (node.fresh_index == message.size) begin
       node.fresh_message++;
@@ -474,15 +509,22 @@ class tb_sender;
     if (chunk.spec_count == 0) begin
       tb_chunk owner = slot_owner[decision.slot];
       if (owner != null && owner != chunk) begin
+        int freed = owner.last_replay_edge > owner.start ? owner.last_replay_edge : owner.start;
         if (!owner.granted || owner.grant_edge >= decision.presented || decision.presented < owner.start)
           common.fail($sformatf("%s takes slot %0d while %s still holds it", decision.describe(), decision.slot,
                                 owner.describe()));
+        else if (decision.presented < freed + SLOT_REST_CYCLES)
+          common.fail($sformatf("%s takes slot %0d at cycle %0d, less than %0d cycles after %s freed it at %0d",
+                                decision.describe(), decision.slot, decision.presented, SLOT_REST_CYCLES,
+                                owner.describe(), freed));
+        // uses that send no speculative packet are not seen, so the generation can come round only after
+        // eight rests
+        else if (owner.generation == decision.generation && decision.presented < freed + 8 * SLOT_REST_CYCLES)
+          common.fail($sformatf("%s reuses slot %0d with generation %0d within %0d cycles of its previous use by %s",
+                                decision.describe(), decision.slot, decision.generation, 8 * SLOT_REST_CYCLES,
+                                owner.describe()));
       end
-      if (slot_generation[decision.slot] >= 0 && slot_generation[decision.slot] == decision.generation)
-        common.fail($sformatf("%s reuses slot %0d with the same generation %0d", decision.describe(), decision.slot,
-                              decision.generation));
       slot_owner[decision.slot] = chunk;
-      slot_generation[decision.slot] = decision.generation;
       chunk.slot = decision.slot;
       chunk.generation = decision.generation;
       chunk.ttw = decision.ttw;
@@ -493,13 +535,22 @@ class tb_sender;
       common.fail($sformatf("%s changes slot, generation or time-to-wait within %s", decision.describe(),
                             chunk.describe()));
 
-    if (chunk.stop_edge != NEVER && decision.presented >= chunk.stop_edge + 10 && decision.ready_low < chunk.stop_edge)
-      common.fail($sformatf("%s presented at cycle %0d, more than eight cycles after the grant or nack accepted at %0d",
-                            decision.describe(), decision.presented, chunk.stop_edge));
+    // speculation stops eight cycles after the grant or nack; decisions chosen before may wait in the output
+    // buffers behind others, so one may appear later only if the port had no idle cycle since, and at most
+    // five leave later, the one on the port included
+    if (chunk.stop_edge != NEVER && decision.cycle >= chunk.stop_edge + 10) begin
+      chunk.late_spec++;
+      if (decision.presented >= chunk.stop_edge + 10 && decision.last_idle >= chunk.stop_edge + 9)
+        common.fail($sformatf("%s appeared at cycle %0d, more than eight cycles after the grant or nack accepted at %0d, and the port was idle at cycle %0d",
+                              decision.describe(), decision.presented, chunk.stop_edge, decision.last_idle));
+      else if (chunk.late_spec > 5)
+        common.fail($sformatf("%s is the sixth speculative decision of %s to leave after the grant or nack accepted at %0d stopped speculation",
+                              decision.describe(), chunk.describe(), chunk.stop_edge));
+    end
     chunk.spec_edge[offset] = decision.cycle;
     chunk.spec_count++;
     speculative_count++;
-    receive_speculative(node, chunk, offset, decision.cycle);
+    send_packet(node, chunk.message, decision.index, 1, 0, chunk, offset, decision.cycle);
   endfunction
 
   function void granted_decision(tb_destination node, tb_chunk chunk, tb_decision decision);
@@ -515,7 +566,7 @@ class tb_sender;
     first_late(chunk, decision);
     if (!chunk.coverage_done)
       check_coverage(chunk);
-    deliver(node, chunk.message, decision.index);
+    send_packet(node, chunk.message, decision.index, 0, 0, chunk, decision.index - chunk.base, decision.cycle);
   endfunction
 
   function void replay_decision(tb_destination node, tb_decision decision);
@@ -539,7 +590,7 @@ class tb_sender;
     message = chunk.message;
     if (decision.handle != message.handle || decision.index != chunk.base + decision.offset ||
         decision.traffic_class != message.traffic_class || decision.last != (decision.index == message.size - 1) ||
-        decision.ttw != 0) begin
+        decision.sequence_number != message.position % 256 || decision.ttw != 0) begin
       common.fail($sformatf("%s differs from the speculative packet at offset %0d of %s", decision.describe(),
                             decision.offset, chunk.describe()));
       return;
@@ -558,9 +609,10 @@ class tb_sender;
                             decision.describe(), chunk.last_replay));
     chunk.replayed[decision.offset] = 1;
     chunk.last_replay = decision.offset;
+    chunk.last_replay_edge = decision.cycle;
     replay_count++;
     first_late(chunk, decision);
-    receive_replay(node, chunk, decision.offset);
+    send_packet(node, chunk.message, decision.index, 0, 1, chunk, decision.offset, decision.cycle);
   endfunction
 
   // flits from the engine and responses into it
@@ -576,6 +628,20 @@ class tb_sender;
     if (cycle < common.quiet_end) begin
       common.fail($sformatf("reserve flit %016h at cycle %0d, inside the lifetime window that ends at %0d", flit, cycle,
                             common.quiet_end));
+      return;
+    end
+    // a chunk without a grant for 8192 cycles sends its reserve flit again
+    if (node.last_chunk != null && node.last_chunk.reserve_seen && !node.last_chunk.granted &&
+        number == node.last_chunk.chunk_number) begin
+      chunk = node.last_chunk;
+      if (cycle < chunk.reserve_edge + RESERVE_TIMEOUT)
+        common.fail($sformatf("reserve flit %016h repeated %0d cycles after the previous one for %s", flit,
+                              cycle - chunk.reserve_edge, chunk.describe()));
+      if (count != chunk.size || traffic_class != chunk.message.traffic_class)
+        common.fail($sformatf("repeated reserve flit %016h differs from the first for %s", flit, chunk.describe()));
+      chunk.reserve_edge = cycle;
+      repeated_count++;
+      answer_reserve(node, chunk, cycle);
       return;
     end
     if (node.last_chunk != null && !node.last_chunk.reserve_seen)
@@ -598,7 +664,7 @@ class tb_sender;
     if (chunk.spec_count > count)
       common.fail($sformatf("%s sent %0d speculative packets, more than its %0d packets", chunk.describe(),
                             chunk.spec_count, count));
-    if (node.last_chunk_number >= 0 && number != (node.last_chunk_number + 1) % 4)
+    if (number != (node.last_chunk_number + 1) % 4)
       common.fail($sformatf("reserve flit %016h carries chunk number %0d after %0d for destination %0d", flit, number,
                             node.last_chunk_number, destination));
     node.last_chunk_number = number;
@@ -606,8 +672,12 @@ class tb_sender;
     chunk.reserve_seen = 1;
     chunk.reserve_edge = cycle;
 
-    // the remote node answers
-    if (link.loopback && destination == common.node_id())
+    answer_reserve(node, chunk, cycle);
+  endfunction
+
+  // the remote node grants every reserve flit it takes, a repeated one too
+  function void answer_reserve(tb_destination node, tb_chunk chunk, int cycle);
+    if (link.loopback && node.node == common.node_id())
       return;
     if (node.grant_hold)
       node.held.push_back(chunk);
@@ -621,7 +691,7 @@ class tb_sender;
     chunk.granted = 1;
     chunk.grant_edge = cycle;
     chunk.wait_cycles = int'(wait_cycles);
-    chunk.start = cycle + int'(wait_cycles);
+    chunk.start = wait_cycles > PARKED_RANGE ? cycle + 2 : cycle + 2 + int'(wait_cycles);
     if (cycle < chunk.stop_edge)
       chunk.stop_edge = cycle;
   endfunction
@@ -672,6 +742,8 @@ class tb_sender;
 
   // every message delivered, and every chunk granted and past its start time
   function bit drained();
+    if (arrivals.num() > 0)
+      return 0;
     foreach (nodes[node]) begin
       if (nodes[node].deliver_message < nodes[node].messages.size() || nodes[node].held.size() > 0)
         return 0;
