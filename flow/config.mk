@@ -4,7 +4,7 @@ export PLATFORM = asap7
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(PNR_NETLIST)
-export SDC_FILE = $(PNR_SDC)
+export SDC_FILE = $(PNR_LAYOUT_SDC)
 
 # flavours, LVT first for flops and clock buffers
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -28,7 +28,7 @@ include $(PNR_FLOORPLAN_DIR)/outline.mk
 export FOOTPRINT_TCL = $(PNR_FLOORPLAN_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PNR_FLOORPLAN_DIR)/macros.tcl
 export POST_FLOORPLAN_TCL = $(PNR_FLOW_DIR)/post_floorplan.tcl
-export POST_MACRO_PLACE_TCL = $(PNR_FLOW_DIR)/check_macros.tcl
+export POST_MACRO_PLACE_TCL = $(PNR_FLOW_DIR)/post_macro_place.tcl
 export SKIP_REPAIR_TIE_FANOUT = 0
 
 # power grid
@@ -36,14 +36,30 @@ export PDN_TCL = $(PNR_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(PNR_FLOW_DIR)/check_supply.tcl
 
 # placement
-export PLACE_DENSITY = 0.62
+# At 0.62 the placer packed the descriptor store against the channel under desc0, where global
+# routing overflowed once hold repair had added its buffers.
+export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_TCL = $(PNR_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PNR_FLOW_DIR)/post_detail_place.tcl
 export TNS_END_PERCENT = 100
 
+# clock tree, then timing repaired against it
+export PRE_CTS_TCL = $(PNR_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(PNR_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# 10 ps of hold in hand for what sign-off's extraction and a top level add (ps, as the SDC)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
 # routing layers: signals up to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# global and detailed route
+export PRE_GLOBAL_ROUTE_TCL = $(PNR_FLOW_DIR)/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # the clock muxes select on an input, so the stock metrics' report_checks -from does not end
 export SKIP_REPORT_METRICS = 1

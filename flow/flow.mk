@@ -9,7 +9,7 @@ PNR_ROUTER = $(or $(OPENROAD_EXE),openroad)
 
 # inputs
 PNR_NETLIST ?= $(PNR_ROOT)/build/syn/karaj_cce.v
-PNR_SDC ?= $(PNR_ROOT)/constraints/func.sdc
+PNR_LAYOUT_SDC ?= $(PNR_ROOT)/constraints/flow.sdc
 PNR_LIMITS ?= $(PNR_ROOT)/signoff/karaj_cce.toml
 
 # work folders
@@ -27,7 +27,7 @@ PNR_THREADS = 8
 # DFFHQx4 has no scan twin. The platform resets this list, so it goes on the command line.
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-export PNR_NETLIST PNR_SDC PNR_FLOW_DIR PNR_FLOORPLAN_DIR
+export PNR_NETLIST PNR_LAYOUT_SDC PNR_FLOW_DIR PNR_FLOORPLAN_DIR
 
 PNR_ORFS = cd $(PNR_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_FLOW_DIR)/config.mk WORK_HOME=$(PNR_WORK) FLOW_VARIANT=$(PNR_VARIANT) \
@@ -49,15 +49,17 @@ endef
 
 PNR_COMMON_INPUTS = $(PNR_FLOW_DIR)/config.mk $(wildcard $(PNR_TOOLS_MK))
 
-PNR_FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_COMMON_INPUTS) \
+PNR_FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_LAYOUT_SDC) $(PNR_COMMON_INPUTS) \
   $(PNR_FLOW_DIR)/floorplan.py $(PNR_FLOW_DIR)/post_floorplan.tcl $(PNR_FLOW_DIR)/scan_swap.tcl \
-  $(PNR_FLOW_DIR)/check_macros.tcl $(PNR_FLOW_DIR)/pdn.tcl $(PNR_FLOW_DIR)/check_supply.tcl
+  $(PNR_FLOW_DIR)/post_macro_place.tcl $(PNR_FLOW_DIR)/check_macros.tcl $(PNR_FLOW_DIR)/macro_pin_room.tcl \
+  $(PNR_FLOW_DIR)/pdn.tcl $(PNR_FLOW_DIR)/check_supply.tcl
 
 PNR_PLACE_INPUTS = $(PNR_RESULTS)/2_floorplan.odb $(PNR_COMMON_INPUTS) \
   $(PNR_FLOW_DIR)/scan_stitch.tcl $(PNR_FLOW_DIR)/post_detail_place.tcl $(PNR_FLOW_DIR)/check_supply.tcl \
   $(PNR_FLOW_DIR)/write_def.tcl
 
-.PHONY: pnr-floorplan pnr-place pnr-timing pnr-picture pnr-check pnr-check-fails pnr-early pnr-ci pnr-clean pnr-force
+.PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-gds pnr-timing pnr-picture pnr-check \
+  pnr-check-fails pnr-early pnr-ci pnr-clean pnr-force
 
 pnr-floorplan: $(PNR_STAMPS)/floorplan.done
 pnr-place: $(PNR_STAMPS)/place.done
@@ -70,7 +72,7 @@ $(PNR_STAMPS)/floorplan.done: $(PNR_STAMPS)/floorplan.sig
 	python3 $(PNR_FLOW_DIR)/floorplan.py --netlist $(PNR_NETLIST) $(addprefix --lef ,$(PNR_LEFS)) \
 	  --out $(PNR_FLOORPLAN_DIR) | tee $(PNR_LOGS)/floorplan_py.log
 	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
-	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
+	cp $(PNR_LAYOUT_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
 	$(PNR_ORFS) do-1_synth do-floorplan
 	touch $@
 
@@ -82,6 +84,67 @@ $(PNR_STAMPS)/place.done: $(PNR_STAMPS)/place.sig
 	cd $(PNR_WORK) && PNR_ODB=$(PNR_RESULTS)/3_place.odb PNR_DEF=$(PNR_RESULTS)/3_place.def \
 	  $(PNR_ROUTER) -no_splash -exit $(PNR_FLOW_DIR)/write_def.tcl > $(PNR_LOGS)/3_place_def.log 2>&1
 	touch $@
+
+# clock tree, with timing repair against the built tree
+PNR_CTS_INPUTS = $(PNR_RESULTS)/3_place.odb $(PNR_RESULTS)/3_place.sdc $(PNR_COMMON_INPUTS) $(PNR_LAYOUT_SDC) \
+  $(PNR_FLOW_DIR)/pre_cts.tcl $(PNR_FLOW_DIR)/post_cts.tcl $(PNR_TOOL_CTS_TCL)
+
+pnr-cts: $(PNR_STAMPS)/cts.done
+
+$(PNR_STAMPS)/cts.sig: $(PNR_STAMPS)/place.done pnr-force
+	$(call pnr_signature,$(PNR_CTS_INPUTS))
+
+$(PNR_STAMPS)/cts.done: $(PNR_STAMPS)/cts.sig
+	$(PNR_ORFS) do-cts
+	touch $@
+
+# global route with timing repair and antenna repair. The router writes the report of its last
+# incremental route only where overflow is left, and that stops the flow here.
+PNR_GRT_INPUTS = $(PNR_RESULTS)/4_cts.odb $(PNR_RESULTS)/4_cts.sdc $(PNR_COMMON_INPUTS) \
+  $(PNR_FLOW_DIR)/pre_global_route.tcl $(PNR_TOOL_ROUTE_TCL)
+
+pnr-grt: $(PNR_STAMPS)/grt.done
+
+$(PNR_STAMPS)/grt.sig: $(PNR_STAMPS)/cts.done pnr-force
+	$(call pnr_signature,$(PNR_GRT_INPUTS))
+
+$(PNR_STAMPS)/grt.done: $(PNR_STAMPS)/grt.sig
+	rm -f $(PNR_REPORTS)/congestion*.rpt
+	$(PNR_ORFS) do-5_1_grt
+	@if [ -e $(PNR_REPORTS)/congestion_post_recover_power.rpt ]; then \
+	  echo "global route ends with overflow: $(PNR_REPORTS)/congestion_post_recover_power.rpt"; exit 1; \
+	fi
+	touch $@
+
+# detailed route and filler cells
+PNR_ROUTE_INPUTS = $(PNR_RESULTS)/5_1_grt.odb $(PNR_RESULTS)/5_1_grt.sdc $(PNR_COMMON_INPUTS)
+
+pnr-route: $(PNR_STAMPS)/route.done
+
+$(PNR_STAMPS)/route.sig: $(PNR_STAMPS)/grt.done pnr-force
+	$(call pnr_signature,$(PNR_ROUTE_INPUTS))
+
+$(PNR_STAMPS)/route.done: $(PNR_STAMPS)/route.sig
+	$(PNR_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# final database, then its DEF and netlist from the router's own read_db and write_def, and the
+# GDS merged with the cells' layouts
+PNR_FINAL_INPUTS = $(PNR_RESULTS)/5_route.odb $(PNR_RESULTS)/5_route.sdc $(PNR_COMMON_INPUTS) \
+  $(PNR_FLOW_DIR)/final_report_rc.tcl
+
+pnr-final: $(PNR_STAMPS)/final.done
+pnr-gds: $(PNR_STAMPS)/final.done
+
+$(PNR_STAMPS)/final.sig: $(PNR_STAMPS)/route.done pnr-force
+	$(call pnr_signature,$(PNR_FINAL_INPUTS))
+
+$(PNR_STAMPS)/final.done: $(PNR_STAMPS)/final.sig
+	$(PNR_ORFS) do-finish
+	$(PNR_ORFS) do-gds
+	touch $@
+
+$(PNR_RESULTS)/6_final.def $(PNR_RESULTS)/6_final.gds: $(PNR_STAMPS)/final.done ;
 
 # worst paths at placement, with their units and logic depth
 pnr-timing: $(PNR_STAMPS)/place.done
@@ -108,10 +171,11 @@ pnr-early: $(PNR_STAMPS)/place.done
 
 pnr-ci: pnr-check pnr-check-fails pnr-early
 
-# picture of the placed design
-pnr-picture: $(PNR_STAMPS)/place.done
-	cd $(PNR_WORK) && PNR_DEF=$(PNR_RESULTS)/3_place.def PNR_PNG=$(PNR_REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit $(PNR_FLOW_DIR)/picture.tcl > $(PNR_LOGS)/3_place_picture.log 2>&1
+# picture of the routed design, drawn by OpenROAD from the final DEF
+pnr-picture: $(PNR_STAMPS)/final.done
+	cd $(PNR_WORK) && PNR_DEF=$(PNR_RESULTS)/6_final.def PNR_PNG=$(PNR_REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(PNR_FLOW_DIR)/picture.tcl > $(PNR_LOGS)/6_final_picture.log 2>&1
+	klayout -b -rd source=$(PNR_REPORTS)/6_final.png -rd target=$(PNR_REPORTS)/karaj_cce.png -r $(PNR_FLOW_DIR)/picture_palette.py
 
 pnr-clean:
 	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/reports $(PNR_WORK)/objects $(PNR_WORK)/stamps $(PNR_FLOORPLAN_DIR)

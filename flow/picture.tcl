@@ -7,9 +7,17 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(PNR_DEF)
 
-# placement without the grid, 1200 pixels wide
+# fill cells only make noise in a picture this small
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match FILLER* [[$inst getMaster] getName]] } {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# cells, macros and the clock tree, without the grid and the signal wires, 1000 pixels wide
 set die [[ord::get_db_block] getDieArea]
-save_image -resolution [expr { [ord::dbu_to_microns [$die dx]] / 1200.0 }] \
+save_image -resolution [expr { [ord::dbu_to_microns [$die dx]] / 1000.0 }] \
+  -display_option {Nets/Signal false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Pins false} \

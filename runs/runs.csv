@@ -6,3 +6,9 @@ place_3,3c8a21f-dirty,97433,placed,-283.0,-391.7,-8.9,n/a,n/a,15786,place_3_setu
 place_4,3c8a21f-dirty,96221,placed,-264.8,-377.8,-11.0,43,n/a,15695,place_3_setup_repair.rst
 place_5,acf5e13-dirty,96235,placed,-416.6,-2350.5,-11.0,n/a,n/a,15653,
 place_6,033ec80-dirty,83099,placed,-377.3,-2166.6,-11.0,n/a,n/a,13766,
+place_7,dbaf328-dirty,83099,placed,-347.7,-1371.0,-10.7,n/a,n/a,13605,cts_1_layout_constraints.rst
+cts_1,dbaf328-dirty,83099,clock tree,-374.2,-1497.6,1.1,n/a,n/a,14022,cts_1_layout_constraints.rst
+grt_1,dbaf328-dirty,83099,global route,-391.8,-1588.7,2.3,31,n/a,n/a,grt_1_layer_adjustment.rst
+grt_2,dbaf328-dirty,83099,global route,-390.9,-1664.8,3.0,10,n/a,n/a,grt_1_layer_adjustment.rst
+grt_3,dbaf328-dirty,83099,global route,-379.7,-1507.8,2.4,0,n/a,14165,grt_1_layer_adjustment.rst
+route_1,dbaf328-dirty,83099,routed (sign-off func SS and FF),-334.1,-1210.1,-0.7,0,0,14165,route_1_first_routed.rst
