@@ -41,6 +41,7 @@ module class_window
   input  logic                  insert_tail,
   input  logic                  insert_dirty,
   output logic                  insert_done,
+  input  logic                  victim_arm,
 
   // entry read port: the evicted victim, or the service stage
   output logic                  evict_valid,
@@ -252,7 +253,9 @@ module class_window
     end
   end
 
-  assign lookup_hit = |lookup_match;
+  // a response for a queue that is evicted or leaves in the same cycle finds it parked, not
+  // resident, so that a leave need not wait for the lookup
+  assign lookup_hit = |(lookup_match & ~insert_target & ~service_done);
 
   // round-robin pick
   logic          pick_enable;
@@ -324,43 +327,95 @@ module class_window
   // victim for a grant insert: chosen every cycle from the window as it stands and registered,
   // then taken at the write only if it still qualifies there; else the grant is parked
   logic [D-1:0] victim_ok;
-  logic [D-1:0] victim_wait;
-  logic [D-1:0] victim_new;
+  logic [D-1:0] victim_ungranted;
+  logic [D-1:0] victim_idle;
+  logic [D-1:0] victim_sending;
+  logic [D-1:0] victim_started;
+  logic [D-1:0] victim_starting;
+  logic [D-1:0] victim_started_idle;
+  logic [D-1:0] victim_started_sending;
   logic [D-1:0] victim_far;
   logic [D-1:0] victim_granted;
+  logic [D-1:0] victim_far_left;
+  logic [D-1:0] victim_granted_left;
   logic [D-1:0] victim_eligible;
   logic [D-1:0] victim_vector;
   logic [D-1:0] victim_choice;
+  logic [D-1:0] victim_block;
   logic [D-1:0] victim_held;
   logic [D-1:0] victim;
   logic [D-1:0] free_highest;
   logic [D-1:0] reserve_vector;
   logic [D-1:0] insert_target;
 
+  // entries written this cycle, reserved by a refill or chosen for service are no victims for
+  // the next write
+  logic [D-1:0] service_first;
+  logic [D-1:0] victim_taken;
+  logic [D-1:0] victim_free;
+  assign victim_taken = insert_target | (reserve_valid ? reserve_vector : '0) | service_first | lookup_match;
+  assign victim_free = is_free & ~victim_taken;
+
+  // any entry without a grant may be a victim: waiting, new, plain, speculating or finished;
+  // else a granted entry whose start has not passed, far starts first; else a started one that
+  // sends. A finished entry is parked as started with nothing left and leaves after its refill.
   always_comb begin
     for (int i = 0; i < D; i++) begin
-      victim_ok[i] = !in_buffer[i] && !update_hit[i] && !lookup_match[i] && !select_here[i] && !stage_here[i];
-      victim_wait[i] = victim_ok[i] && phase[i] == P_WAIT;
-      victim_new[i] = victim_ok[i] && phase[i] == P_NEW;
+      victim_ok[i] = !in_buffer[i] && !update_hit[i] && !select_here[i] && !stage_here[i];
+      victim_ungranted[i] = victim_ok[i]
+                         && (phase[i] == P_WAIT || phase[i] == P_NEW || phase[i] == P_PLAIN || phase[i] == P_SPEC
+                             || phase[i] == P_DONE);
       victim_granted[i] = victim_ok[i] && phase[i] == P_GRANT && !started[i];
       victim_far[i] = victim_granted[i] && far[i];
+      victim_starting[i] = start[i] == now_plus_one;
+      victim_started[i] = victim_ok[i] && phase[i] == P_SEND;
     end
-    victim_eligible = is_free | victim_wait | victim_new | victim_granted;
+    victim_eligible = is_free | victim_ungranted | victim_granted | victim_started;
+    victim_idle = victim_ungranted & ~ready & ~victim_taken;
+    victim_sending = victim_ungranted & ready & ~victim_taken;
+    victim_far_left = victim_far & ~victim_taken & ~victim_starting;
+    victim_granted_left = victim_granted & ~victim_taken & ~victim_starting;
+    victim_started_idle = victim_started & ~ready & ~victim_taken;
+    victim_started_sending = victim_started & ready & ~victim_taken;
   end
 
+  // a sending victim is chosen a cycle before the write, when the pick may still take it: of
+  // two or more, the last in round-robin order is never the pick's winner. Its ready flag is
+  // cleared for the write's cycle.
+  function automatic logic [D-1:0] last_in_order(input logic [D-1:0] vector, input logic [D-1:0] order_mask);
+    logic [D-1:0] low;
+    low = vector & ~order_mask;
+    last_in_order = '0;
+    for (int i = 0; i < D; i++) begin
+      if (low != '0 ? low[i] : vector[i])
+        last_in_order = D'(1) << i;
+    end
+  endfunction
+
+  function automatic logic two_or_more(input logic [D-1:0] vector);
+    two_or_more = (vector & (vector - D'(1))) != '0;
+  endfunction
+
   always_comb begin
-    if (is_free != '0)
-      victim_vector = is_free;
-    else if (victim_wait != '0)
-      victim_vector = victim_wait;
-    else if (victim_new != '0)
-      victim_vector = victim_new;
-    else if (victim_far != '0)
-      victim_vector = victim_far;
+    if (victim_free != '0)
+      victim_vector = victim_free;
+    else if (victim_idle != '0)
+      victim_vector = victim_idle;
+    else if (two_or_more(victim_sending) || (victim_sending != '0 && !pick_enable))
+      victim_vector = last_in_order(victim_sending, rr_mask);
+    else if (victim_far_left != '0)
+      victim_vector = victim_far_left;
+    else if (victim_granted_left != '0)
+      victim_vector = victim_granted_left;
+    else if (victim_started_idle != '0)
+      victim_vector = victim_started_idle;
+    else if (two_or_more(victim_started_sending) || (victim_started_sending != '0 && !pick_enable))
+      victim_vector = last_in_order(victim_started_sending, rr_mask);
     else
-      victim_vector = victim_granted;
-    victim_vector = victim_vector & ~insert_target & ~(reserve_valid ? reserve_vector : '0);
+      victim_vector = victim_sending | victim_started_sending;
   end
+
+  assign victim_block = victim_arm ? (victim_choice & ~is_free) : '0;
 
   // highest one: a free victim and a reservation, which takes the lowest, meet only on the
   // last free entry
@@ -469,7 +524,6 @@ module class_window
   logic [D-1:0] need_evict;
   logic [D-1:0] service_busy;
   logic [D-1:0] service_vector;
-  logic [D-1:0] service_first;
   logic         no_free;
   logic [2:0]   service_pick_kind;
   logic [ENTRY_W-1:0] service_pick_entry;
@@ -555,8 +609,7 @@ module class_window
                                  && ((phase[i] == P_GRANT && !started[i])
                                      || (phase[i] == P_NEW && blocked[i] && quiet));
       endcase
-      stage_current[i] = stage_current[i] && stage_here[i]
-                      && !update_hit[i] && !lookup_match[i] && !in_buffer[i];
+      stage_current[i] = stage_current[i] && stage_here[i] && !update_hit[i] && !in_buffer[i];
     end
   end
 
@@ -690,42 +743,6 @@ module class_window
         end
       end
 
-      // service results
-      if (service_done[i]) begin
-        case (stage_kind)
-          S_DONE: begin
-            if (service_continue)
-              phase_next[i] = P_RSVD;
-            else
-              phase_next[i] = P_FREE;
-          end
-          S_NEW: begin
-            case (service_result)
-              R_PLAIN: phase_next[i] = P_PLAIN;
-              R_SPEC: begin
-                phase_next[i] = P_SPEC;
-                left_next[i] = service_result_left;
-                chunk_next[i] = chunk[i] + 2'd1;
-                has_slot_next[i] = service_result_has_slot;
-                spec_slot_next[i] = service_result_spec_slot;
-                offset_next[i] = '0;
-                dirty_next[i] = 1'b1;
-              end
-              R_WAIT: begin
-                phase_next[i] = P_WAIT;
-                left_next[i] = service_result_left;
-                chunk_next[i] = chunk[i] + 2'd1;
-                has_slot_next[i] = 1'b0;
-                offset_next[i] = '0;
-                dirty_next[i] = 1'b1;
-              end
-              default: blocked_next[i] = quiet;
-            endcase
-          end
-          default: phase_next[i] = P_FREE;
-        endcase
-      end
-
       // insert write, or handoff to another class
       if (insert_target[i]) begin
         phase_next[i] = insert_phase;
@@ -766,6 +783,43 @@ module class_window
                     || (phase_next[i] == P_SEND && left_next[i] != 7'd0)
                     || (phase_next[i] == P_SPEC && spec_enable && !offset_next[i][4] && left_next[i] != 7'd0);
 
+      // service results; they reach the ready flag a cycle later, so that the leave arbitration
+      // stays out of the pick loop
+      if (service_done[i]) begin
+        case (stage_kind)
+          S_DONE: begin
+            if (service_continue)
+              phase_next[i] = P_RSVD;
+            else
+              phase_next[i] = P_FREE;
+          end
+          S_NEW: begin
+            case (service_result)
+              R_PLAIN: phase_next[i] = P_PLAIN;
+              R_SPEC: begin
+                phase_next[i] = P_SPEC;
+                left_next[i] = service_result_left;
+                chunk_next[i] = chunk[i] + 2'd1;
+                has_slot_next[i] = service_result_has_slot;
+                spec_slot_next[i] = service_result_spec_slot;
+                offset_next[i] = '0;
+                dirty_next[i] = 1'b1;
+              end
+              R_WAIT: begin
+                phase_next[i] = P_WAIT;
+                left_next[i] = service_result_left;
+                chunk_next[i] = chunk[i] + 2'd1;
+                has_slot_next[i] = 1'b0;
+                offset_next[i] = '0;
+                dirty_next[i] = 1'b1;
+              end
+              default: blocked_next[i] = quiet;
+            endcase
+          end
+          default: phase_next[i] = P_FREE;
+        endcase
+      end
+
       // picked: advance the packet; no other source touches a ready entry, so the winner is
       // the last select before the flops and the pick loop stays short
       if (winner[i]) begin
@@ -792,7 +846,7 @@ module class_window
         ready_next[i] = !pick_final[i] && !(phase[i] == P_SPEC && !spec_enable);
       else
         ready_next[i] = ready_other[i];
-      if (lookup_match[i] || update_hit[i])
+      if (lookup_match[i] || update_hit[i] || victim_block[i] || stage_here[i])
         ready_next[i] = 1'b0;
     end
   end
@@ -855,7 +909,7 @@ module class_window
     if (!reset_n)
       update_hit <= '0;
     else
-      update_hit <= lookup_match;
+      update_hit <= lookup_match & ~insert_target & ~service_done;
   end
 
   // service pipeline

@@ -149,6 +149,7 @@ module dispatch_core
   logic                      insert_tail;
   logic                      insert_dirty;
   logic [3:0]                insert_done;
+  logic [3:0]                victim_arm;
 
   logic [3:0]                evict_valid;
   logic [3:0][3:0]           window_phase;
@@ -321,6 +322,11 @@ module dispatch_core
   logic [11:0] replay_tag;
   logic        replay_take;
 
+  // decisions chosen but not yet transferred
+  logic [2:0]            held_valid;
+  logic [2:0][7:0]       held_destination;
+  logic [SPEC_SLOTS-1:0] held_replay_slot;
+
   reservation_unit u_reservation (
     .clk                 (clk_select),
     .reset_n             (reset_n),
@@ -345,6 +351,8 @@ module dispatch_core
     .result_left         (decide_left),
     .result_has_slot     (decide_has_slot),
     .result_spec_slot    (decide_spec_slot),
+    .held_valid          (held_valid),
+    .held_destination    (held_destination),
     .free_valid          (free_valid),
     .free_slot           (free_slot),
     .alloc_valid         (alloc_valid),
@@ -370,6 +378,7 @@ module dispatch_core
     .reset_n             (reset_n),
     .init_done           (init_done),
     .now                 (now),
+    .class_policy        (class_policy),
     .bank_read_enable    (head_read_enable),
     .bank_read_address   (head_read_address),
     .bank_read_data      (head_read_data),
@@ -453,6 +462,7 @@ module dispatch_core
     .insert_tail         (insert_tail),
     .insert_dirty        (insert_dirty),
     .insert_done         (insert_done),
+    .victim_arm          (victim_arm),
     .evict_valid         (evict_valid),
     .window_phase        (window_phase),
     .window_destination  (window_destination),
@@ -523,6 +533,7 @@ module dispatch_core
       .insert_tail              (insert_tail),
       .insert_dirty             (insert_dirty),
       .insert_done              (insert_done[w]),
+      .victim_arm               (victim_arm[w]),
       .evict_valid              (evict_valid[w]),
       .read_phase               (window_phase[w]),
       .read_destination         (window_destination[w]),
@@ -628,7 +639,8 @@ module dispatch_core
     .bank_write         (rt_write),
     .bank_address       (rt_address),
     .bank_write_data    (rt_write_data),
-    .bank_read_data     (rt_read_data)
+    .bank_read_data     (rt_read_data),
+    .held_replay_slot   (held_replay_slot)
   );
 
   transmit_arbiter u_arbiter (
@@ -663,6 +675,9 @@ module dispatch_core
     .issue_index           (issue_index),
     .issue_last            (issue_last),
     .issue_class           (issue_class),
+    .held_valid            (held_valid),
+    .held_destination      (held_destination),
+    .held_replay_slot      (held_replay_slot),
     .tx_valid              (tx_valid),
     .tx_ready              (tx_ready),
     .tx_data               (tx_data)

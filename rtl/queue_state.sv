@@ -8,6 +8,7 @@ module queue_state
   input  logic                      reset_n,
   output logic                      init_done,
   input  logic [31:0]               now,
+  input  logic [3:0]                class_policy,
 
   // head bank
   output logic                      bank_read_enable,
@@ -109,6 +110,7 @@ module queue_state
   output logic                      insert_tail,
   output logic                      insert_dirty,
   input  logic [3:0]                insert_done,
+  output logic [3:0]                victim_arm,
 
   // windows: entry read port
   input  logic [3:0]                evict_valid,
@@ -546,6 +548,7 @@ module queue_state
   logic [3:0][15:0] group_mask;
 
   logic [3:0] class_open;
+  logic [3:0] class_level;
   logic [3:0] class_open_high;
   logic [3:0] class_first;
   logic [1:0] class_choice;
@@ -556,11 +559,15 @@ module queue_state
            + {1'b0, pick_valid && pick_class == 2'(c)} - {1'b0, candidate_issue[c]};
       class_open[c] = class_any[c] && held < 2'd2;
     end
-    class_open_high = class_open & class_mask;
+    if ((class_open & class_policy) != '0)
+      class_level = class_open & class_policy;
+    else
+      class_level = class_open;
+    class_open_high = class_level & class_mask;
     if (class_open_high != '0)
       class_first = class_open_high & (~class_open_high + 4'd1);
     else
-      class_first = class_open & (~class_open + 4'd1);
+      class_first = class_level & (~class_level + 4'd1);
     class_choice = '0;
     for (int c = 0; c < 4; c++) begin
       if (class_first[c])
@@ -791,7 +798,8 @@ module queue_state
   logic grant_drop;
   logic s1_drop;
   always_comb begin
-    grant_in_flight = 1'b0;
+    grant_in_flight = (handoff_valid[0] && handoff_destination[0] == grant_destination)
+                   || (handoff_valid[1] && handoff_destination[1] == grant_destination);
     if (s_valid[1] && !s1_drop && s_destination[1] == grant_destination)
       grant_in_flight = 1'b1;
     for (int k = 2; k <= 4; k++) begin
@@ -823,7 +831,7 @@ module queue_state
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       case (service_kind[w])
-        S_DONE:  leave_request[w] = service_valid[w] && !grant_valid && port_c_room && !hold_busy;
+        S_DONE:  leave_request[w] = service_valid[w] && handoff_room && port_c_room && !hold_busy;
         S_NEW:   leave_request[w] = 1'b0;
         S_EVICT: leave_request[w] = service_valid[w] && port_c_room && !s_valid[4] && !hold_busy;
         default: leave_request[w] = service_valid[w] && !s4_grant && port_c_room;
@@ -880,6 +888,60 @@ module queue_state
   assign release_slot = leave_slot;
   assign service_continue = written_query_hit;
   assign handoff_take = leave_done && written_query_hit;
+
+  // a handoff waits in a queue of two and enters S0 from the cycle after the written test, so
+  // that neither S0 nor the acceptance of a finished message waits for the other; the finished
+  // entry stays reserved meanwhile
+  logic               handoff_valid [2];
+  logic [7:0]         handoff_destination [2];
+  logic [1:0]         handoff_class [2];
+  logic [ENTRY_W-1:0] handoff_entry [2];
+  logic [9:0]         handoff_link [2];
+  logic [1:0]         handoff_chunk [2];
+  logic               handoff_dirty [2];
+  logic               handoff_held;
+  logic               handoff_room;
+  logic               handoff_issue;
+
+  assign handoff_held = handoff_valid[0];
+  assign handoff_room = !handoff_valid[1];
+
+  always_ff @(posedge clk) begin
+    logic fill;
+    fill = handoff_issue ? handoff_valid[1] : handoff_valid[0];
+    if (handoff_issue) begin
+      handoff_destination[0] <= handoff_destination[1];
+      handoff_class[0] <= handoff_class[1];
+      handoff_entry[0] <= handoff_entry[1];
+      handoff_link[0] <= handoff_link[1];
+      handoff_chunk[0] <= handoff_chunk[1];
+      handoff_dirty[0] <= handoff_dirty[1];
+    end
+    if (handoff_take) begin
+      if (fill) begin
+        handoff_destination[1] <= leave_destination;
+        handoff_class[1] <= leave_window;
+        handoff_entry[1] <= service_entry[leave_window];
+        handoff_link[1] <= leave_link;
+        handoff_chunk[1] <= leave_chunk;
+        handoff_dirty[1] <= leave_dirty;
+      end else begin
+        handoff_destination[0] <= leave_destination;
+        handoff_class[0] <= leave_window;
+        handoff_entry[0] <= service_entry[leave_window];
+        handoff_link[0] <= leave_link;
+        handoff_chunk[0] <= leave_chunk;
+        handoff_dirty[0] <= leave_dirty;
+      end
+    end
+    if (!reset_n) begin
+      handoff_valid[0] <= 1'b0;
+      handoff_valid[1] <= 1'b0;
+    end else begin
+      handoff_valid[0] <= fill || handoff_take;
+      handoff_valid[1] <= (fill && handoff_take) || (handoff_valid[1] && !handoff_issue);
+    end
+  end
   assign active_clear = leave_done && !written_query_hit;
   assign active_clear_destination = leave_destination;
 
@@ -921,9 +983,19 @@ module queue_state
     victim_destination = window_destination[s4_window];
     victim_pending = 1'b0;
     case (victim_phase)
-      P_WAIT:  victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_WAIT,
-                                           window_left[s4_window] + {2'd0, window_offset[s4_window]}, {s4_window, now[14:6]});
-      P_NEW: begin
+      P_WAIT, P_SPEC: victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_WAIT,
+                                                  window_left[s4_window] + {2'd0, window_offset[s4_window]},
+                                                  {s4_window, now[14:6]});
+      P_SEND: begin
+        victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_STARTED,
+                                    window_left[s4_window], 11'd0);
+        victim_pending = 1'b1;
+      end
+      P_DONE: begin
+        victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_STARTED, 7'd0, 11'd0);
+        victim_pending = 1'b1;
+      end
+      P_NEW, P_PLAIN: begin
         victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_NONE, 7'd0, 11'd0);
         victim_pending = 1'b1;
       end
@@ -948,6 +1020,7 @@ module queue_state
 
   // S0: grant, then handoff, then reinsert, then refill
   logic [3:0] refill_ready;
+  logic [3:0] refill_level;
   logic [3:0] refill_mask;
   logic [3:0] refill_first;
   logic [1:0] refill_class;
@@ -957,15 +1030,43 @@ module queue_state
 
   assign queue_calm = queue_load <= 4'd4 && !hold_busy;
 
+  // free entries are claimed in issue order: a refill leaves a window's free entries to the
+  // grant inserts issued before it (a grant at S1 may be of any class)
+  logic [3:0]       grant_ahead_one;
+  logic [3:0]       grant_ahead_two;
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic [1:0] ahead;
+      ahead = {1'b0, s_valid[1] && s_type[1] == T_GRANT};
+      for (int k = 2; k <= 3; k++) begin
+        if (s_valid[k] && s_type[k] == T_GRANT && s_match[k] && !s_distant[k] && s_record[k][31:30] == 2'(c))
+          ahead = ahead + 2'd1;
+      end
+      grant_ahead_one[c] = ahead == 2'd1;
+      grant_ahead_two[c] = ahead >= 2'd2;
+    end
+  end
+
+  // the victim of a grant insert is chosen at S3 in the class its waiting record names
+  always_comb begin
+    for (int c = 0; c < 4; c++)
+      victim_arm[c] = s_valid[3] && s_type[3] == T_GRANT && s_match[3] && !s_distant[3] && s_record[3][31:30] == 2'(c);
+  end
+
   always_comb begin
     for (int c = 0; c < 4; c++)
       refill_ready[c] = candidate_valid[c] && reserve_ready[c]
+                     && !grant_ahead_two[c] && !(grant_ahead_one[c] && !reserve_spare[c])
                      && !(queue_valid[0] && queue_address[0] == candidate_destination[c][7:1])
                      && !(s4_takes_free && s4_window == 2'(c) && (!reserve_spare[c] || s_type[4] == T_GRANT));
-    if ((refill_ready & refill_mask) != '0)
-      refill_first = (refill_ready & refill_mask) & (~(refill_ready & refill_mask) + 4'd1);
+    if ((refill_ready & class_policy) != '0)
+      refill_level = refill_ready & class_policy;
     else
-      refill_first = refill_ready & (~refill_ready + 4'd1);
+      refill_level = refill_ready;
+    if ((refill_level & refill_mask) != '0)
+      refill_first = (refill_level & refill_mask) & (~(refill_level & refill_mask) + 4'd1);
+    else
+      refill_first = refill_level & (~refill_level + 4'd1);
     refill_class = '0;
     for (int c = 0; c < 4; c++) begin
       if (refill_first[c])
@@ -974,11 +1075,10 @@ module queue_state
   end
 
   assign sweep_reinsert = reinsert_valid[0] && queue_calm;
-  // S0 is kept for a finished message whether or not the written test finds its successor, so
-  // that refills and reinserts do not wait for the store's answer
-  assign refill_issue = !grant_valid && !leave_done && !sweep_reinsert && refill_ready != '0
+  assign handoff_issue = handoff_held && !grant_valid && queue_calm;
+  assign refill_issue = !grant_valid && !handoff_held && !sweep_reinsert && refill_ready != '0
                      && !sweep_forced && queue_calm && !initialising;
-  assign reinsert_pop = !grant_valid && !leave_done && sweep_reinsert;
+  assign reinsert_pop = !grant_valid && !handoff_held && sweep_reinsert;
   assign candidate_issue = refill_issue ? refill_first : 4'd0;
   assign reserve_valid = candidate_issue;
   assign reserve_destination = candidate_destination[refill_class];
@@ -997,14 +1097,14 @@ module queue_state
       s0_type = T_GRANT;
       s0_destination = grant_destination;
       s0_reads_bank = 1'b1;
-    end else if (handoff_take) begin
-      s0_valid = 1'b1;
+    end else if (handoff_held) begin
+      s0_valid = handoff_issue;
       s0_type = T_HANDOFF;
-      s0_destination = leave_destination;
-      s0_class = leave_window;
-      s0_entry = service_entry[leave_window];
-      s0_record = make_record(leave_link, leave_chunk, ST_NONE, 7'd0, 11'd0);
-      s0_dirty = leave_dirty;
+      s0_destination = handoff_destination[0];
+      s0_class = handoff_class[0];
+      s0_entry = handoff_entry[0];
+      s0_record = make_record(handoff_link[0], handoff_chunk[0], ST_NONE, 7'd0, 11'd0);
+      s0_dirty = handoff_dirty[0];
     end else if (reinsert_pop) begin
       s0_valid = 1'b1;
       s0_type = T_SWEEP;
@@ -1464,6 +1564,10 @@ module queue_state
   assert property (@(posedge clk) disable iff (!reset_n)
     !(bank_read_enable && bank_write_enable && bank_read_address == bank_write_address));
 
+  // the handoff queue never overflows
+  assert property (@(posedge clk) disable iff (!reset_n)
+    !(handoff_take && handoff_valid[1] && !handoff_issue));
+
   // the write queue and the pending hold queue never overflow
   assert property (@(posedge clk) disable iff (!reset_n)
     queue_count + 4'(port_a_valid) + 4'(stage_b_valid) + 4'(stage_c_valid) <= 4'(QUEUE_DEPTH) + 4'(drain));
@@ -1474,5 +1578,10 @@ module queue_state
   // is selectable in the fifth cycle after the grant, or the record is parked with its start
   assert property (@(posedge clk) disable iff (!reset_n)
     !check_grant_insert || check_grant_placed);
+
+  // six-cycle grant bound: a matched grant that is not distant always finds an entry at S4, so
+  // the chunk is selectable in the fifth cycle after R0, six after it entered the input buffer
+  assert property (@(posedge clk) disable iff (!reset_n)
+    !s4_grant || insert_done[s4_window]);
 
 endmodule

@@ -33,6 +33,10 @@ module reservation_unit
   output logic          result_has_slot,
   output logic [4:0]    result_spec_slot,
 
+  // decisions not yet transferred
+  input  logic [2:0]      held_valid,
+  input  logic [2:0][7:0] held_destination,
+
   // speculation slot
   input  logic          free_valid,
   input  logic [4:0]    free_slot,
@@ -85,7 +89,18 @@ module reservation_unit
   assign remaining = {1'b0, request_size} - {1'b0, request_index} + 13'd1;
   assign chunk_limit = (nmax == 7'd0 || nmax > 7'd64) ? 7'd64 : nmax;
   assign chunk_length = (remaining < {6'd0, chunk_limit}) ? remaining[6:0] : chunk_limit;
-  assign plain = request_index == 12'd0 && {1'b0, request_size} + 13'd1 < {1'b0, nmin};
+  // a message below nmin stays plain when it is evicted and taken again part sent
+  assign plain = {1'b0, request_size} + 13'd1 < {1'b0, nmin};
+
+  // the previous chunk of the destination is done only when its last decision has left
+  logic held;
+  always_comb begin
+    held = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      if (held_valid[k] && held_destination[k] == request_destination)
+        held = 1'b1;
+    end
+  end
 
   // reservation queue, two deep
   logic        queue_valid [2];
@@ -106,7 +121,7 @@ module reservation_unit
     if (request_valid) begin
       if (plain) begin
         result = R_PLAIN;
-      end else if (!quiet && queue_room) begin
+      end else if (!quiet && queue_room && !held) begin
         push = 1'b1;
         if (spec_enable && free_valid) begin
           result = R_SPEC;

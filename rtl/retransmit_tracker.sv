@@ -60,7 +60,10 @@ module retransmit_tracker
   output logic [1:0]       bank_write,
   output logic [1:0][7:0]  bank_address,
   output logic [1:0][63:0] bank_write_data,
-  input  logic [1:0][63:0] bank_read_data
+  input  logic [1:0][63:0] bank_read_data,
+
+  // slots with a replay not yet transferred
+  input  logic [SPEC_SLOTS-1:0] held_replay_slot
 );
 
   localparam int N = SPEC_SLOTS;
@@ -84,6 +87,13 @@ module retransmit_tracker
   // time-to-wait of the chunks holding slots: two values, one bit a slot; a slot keeps the
   // value of the epoch it was allocated in unless the value changes twice while it is held
   logic [TTW_W-1:0] ttw_value [2];
+
+  // an allocation is registered and applied a cycle later, so that the chunk-start decision
+  // does not reach every slot's flops; the slot is not offered again meanwhile
+  logic        alloc_held;
+  logic [4:0]  alloc_held_slot;
+  logic [7:0]  alloc_held_destination;
+  logic        alloc_held_epoch;
   logic        ttw_current;
   logic        other_in_use;
   logic        ttw_changed;
@@ -94,6 +104,8 @@ module retransmit_tracker
       if (busy[s] && epoch[s] != ttw_current)
         other_in_use = 1'b1;
     end
+    if (alloc_held && alloc_held_epoch != ttw_current)
+      other_in_use = 1'b1;
   end
 
   assign ttw_changed = ttw != ttw_value[ttw_current];
@@ -141,7 +153,7 @@ module retransmit_tracker
     free_valid = 1'b0;
     free_slot = '0;
     for (int s = N - 1; s >= 0; s--) begin
-      if (!busy[s] && rest[s] == 2'd0) begin
+      if (!busy[s] && rest[s] == 2'd0 && !(alloc_held && alloc_held_slot == 5'(s))) begin
         free_valid = 1'b1;
         free_slot = 5'(s);
       end
@@ -179,21 +191,20 @@ module retransmit_tracker
       write_pending <= issue_valid;
   end
 
-  // replay engine, one slot at a time; a slot starts once its last decision is written
+  // replay engine: reads one slot at a time and moves on to the next slot as soon as the last
+  // read of the current one is issued; a slot starts once its last decision is written
   logic        engine_active;
   logic [4:0]  engine_slot;
   logic [15:0] engine_left;
   logic [7:0]  engine_owner;
   logic [2:0]  engine_generation;
-  logic        read_pending;
-  logic [3:0]  read_offset;
   logic [N-1:0] startable;
   logic [4:0]  start_slot;
   logic        start_any;
 
   always_comb begin
     for (int s = 0; s < N; s++)
-      startable[s] = busy[s] && go[s] && !(write_pending && write_slot == 5'(s));
+      startable[s] = busy[s] && go[s] && !replaying[s] && !(write_pending && write_slot == 5'(s));
     start_any = startable != '0;
     start_slot = '0;
     for (int s = N - 1; s >= 0; s--) begin
@@ -205,11 +216,13 @@ module retransmit_tracker
   // unacknowledged offsets below the issued count
   logic [15:0] issued_mask;
   logic [15:0] start_left;
+  logic        start_empty;
   always_comb begin
     for (int k = 0; k < 16; k++)
       issued_mask[k] = 5'(k) < issued[start_slot];
     start_left = issued_mask & ~acked[start_slot];
   end
+  assign start_empty = start_left == '0;
 
   logic [3:0]  next_offset;
   logic [15:0] next_bit;
@@ -222,29 +235,56 @@ module retransmit_tracker
     end
   end
 
-  // replay buffer, two deep, counted with the read in flight
-  logic        buffer_valid [2];
-  logic [42:0] buffer_word [2];
-  logic [3:0]  buffer_offset [2];
+  // replay buffer, three deep, counted with the read in flight; every entry carries its slot
+  localparam int RB = 3;
+  logic        buffer_valid [RB];
+  logic [42:0] buffer_word [RB];
+  logic [3:0]  buffer_offset [RB];
+  logic [4:0]  buffer_slot [RB];
+  logic [7:0]  buffer_owner [RB];
+  logic [2:0]  buffer_generation [RB];
+  logic        buffer_final [RB];
   logic [1:0]  buffer_count;
 
-  assign buffer_count = {1'b0, buffer_valid[0]} + {1'b0, buffer_valid[1]};
+  assign buffer_count = {1'b0, buffer_valid[0]} + {1'b0, buffer_valid[1]} + {1'b0, buffer_valid[2]};
+
+  logic        read_pending;
+  logic [3:0]  read_offset;
+  logic [4:0]  read_slot;
+  logic [7:0]  read_owner;
+  logic [2:0]  read_generation;
+  logic        read_final;
 
   logic read_bank;
   logic read_issue;
+  logic read_last;
   logic take;
+  logic final_take;
   assign take = replay_take && buffer_valid[0];
+  assign final_take = take && buffer_final[0];
   assign read_bank = next_offset[0];
   assign read_issue = engine_active && engine_left != '0
                    && !(write_pending && write_offset[0] == read_bank)
-                   && {1'b0, buffer_count} + {2'b0, read_pending} < 3'd2;
+                   && {1'b0, buffer_count} + {2'b0, read_pending} < 3'd3;
+  assign read_last = (engine_left & ~next_bit) == '0;
 
-  // the slot is freed in the cycle its end is broadcast, so no new owner can see the broadcast
+  // a slot without replays ends at its start, unless a slot's last replay is taken then
+  logic engine_free;
+  logic engine_load;
+  assign engine_free = !engine_active || (read_issue && read_last);
+  assign engine_load = engine_free && start_any && !(start_empty && final_take);
+
+  // the end of a slot is broadcast the cycle after its last replay is taken, and the slot is
+  // freed in that cycle, so no new owner can see the broadcast
   logic engine_finish;
-  assign engine_finish = engine_active && engine_left == '0 && !read_pending
-                      && !buffer_valid[0] && !buffer_valid[1];
-  assign done_valid = engine_finish;
-  assign done_slot = engine_slot;
+  always_ff @(posedge clk) begin
+    done_slot <= final_take ? buffer_slot[0] : start_slot;
+    if (!reset_n)
+      done_valid <= 1'b0;
+    else
+      done_valid <= final_take || (engine_load && start_empty);
+  end
+  assign engine_finish = done_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -252,13 +292,17 @@ module retransmit_tracker
       read_pending <= 1'b0;
     end else begin
       read_pending <= read_issue;
-      if (engine_finish)
+      if (engine_load)
+        engine_active <= !start_empty;
+      else if (engine_free)
         engine_active <= 1'b0;
-      else if (!engine_active && start_any)
-        engine_active <= 1'b1;
     end
     read_offset <= next_offset;
-    if (!engine_active) begin
+    read_slot <= engine_slot;
+    read_owner <= engine_owner;
+    read_generation <= engine_generation;
+    read_final <= read_last;
+    if (engine_load) begin
       engine_slot <= start_slot;
       engine_left <= start_left;
       engine_owner <= owner[start_slot];
@@ -283,47 +327,47 @@ module retransmit_tracker
   assign read_word = bank_read_data[read_offset[0]][42:0];
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      buffer_valid[0] <= 1'b0;
-      buffer_valid[1] <= 1'b0;
-    end else begin
-      if (take) begin
-        buffer_valid[0] <= buffer_valid[1] || read_pending;
-        buffer_valid[1] <= buffer_valid[1] && read_pending;
-      end else if (buffer_valid[0]) begin
-        buffer_valid[1] <= buffer_valid[1] || read_pending;
-      end else begin
-        buffer_valid[0] <= read_pending;
-      end
+    int count;
+    count = 0;
+    for (int k = 0; k < RB; k++) begin
+      if (buffer_valid[k])
+        count++;
     end
     if (take) begin
-      if (buffer_valid[1]) begin
-        buffer_word[0] <= buffer_word[1];
-        buffer_offset[0] <= buffer_offset[1];
-        buffer_word[1] <= read_word;
-        buffer_offset[1] <= read_offset;
-      end else begin
-        buffer_word[0] <= read_word;
-        buffer_offset[0] <= read_offset;
+      for (int k = 0; k < RB - 1; k++) begin
+        buffer_word[k] <= buffer_word[k + 1];
+        buffer_offset[k] <= buffer_offset[k + 1];
+        buffer_slot[k] <= buffer_slot[k + 1];
+        buffer_owner[k] <= buffer_owner[k + 1];
+        buffer_generation[k] <= buffer_generation[k + 1];
+        buffer_final[k] <= buffer_final[k + 1];
       end
-    end else if (buffer_valid[0]) begin
-      if (!buffer_valid[1]) begin
-        buffer_word[1] <= read_word;
-        buffer_offset[1] <= read_offset;
-      end
-    end else begin
-      buffer_word[0] <= read_word;
-      buffer_offset[0] <= read_offset;
+      count--;
+    end
+    if (read_pending) begin
+      buffer_word[count] <= read_word;
+      buffer_offset[count] <= read_offset;
+      buffer_slot[count] <= read_slot;
+      buffer_owner[count] <= read_owner;
+      buffer_generation[count] <= read_generation;
+      buffer_final[count] <= read_final;
+      count++;
+    end
+    for (int k = 0; k < RB; k++) begin
+      if (!reset_n)
+        buffer_valid[k] <= 1'b0;
+      else
+        buffer_valid[k] <= k < count;
     end
   end
 
   assign replay_valid = buffer_valid[0];
-  assign replay_destination = engine_owner;
+  assign replay_destination = buffer_owner[0];
   assign replay_class = buffer_word[0][42:41];
   assign replay_handle = buffer_word[0][27:0];
   assign replay_index = buffer_word[0][39:28];
   assign replay_last = buffer_word[0][40];
-  assign replay_tag = {engine_slot, buffer_offset[0], engine_generation};
+  assign replay_tag = {buffer_slot[0], buffer_offset[0], buffer_generation[0]};
 
   // slot state
   logic [N-1:0] go_set;
@@ -338,13 +382,17 @@ module retransmit_tracker
   end
 
   always_ff @(posedge clk) begin
+    alloc_held_slot <= free_slot;
+    alloc_held_destination <= alloc_destination;
+    alloc_held_epoch <= alloc_epoch;
     for (int s = 0; s < N; s++) begin
-      if (alloc_valid && free_slot == 5'(s)) begin
-        owner[s] <= alloc_destination;
-        epoch[s] <= alloc_epoch;
+      if (alloc_held && alloc_held_slot == 5'(s)) begin
+        owner[s] <= alloc_held_destination;
+        epoch[s] <= alloc_held_epoch;
       end
     end
     if (!reset_n) begin
+      alloc_held <= 1'b0;
       busy <= '0;
       go <= '0;
       replaying <= '0;
@@ -356,15 +404,17 @@ module retransmit_tracker
         rest[s] <= '0;
       end
     end else begin
+      alloc_held <= alloc_valid && free_valid;
       rest_timer <= rest_timer + 8'd1;
       for (int s = 0; s < N; s++) begin
-        if (engine_finish && engine_slot == 5'(s))
+        // the rest counts from the transfer of the slot's last replay
+        if ((engine_finish && done_slot == 5'(s)) || (held_replay_slot[s] && !busy[s]))
           rest[s] <= 2'd3;
         else if (rest_tick && rest[s] != 2'd0)
           rest[s] <= rest[s] - 2'd1;
       end
       for (int s = 0; s < N; s++) begin
-        if (alloc_valid && free_valid && free_slot == 5'(s)) begin
+        if (alloc_held && alloc_held_slot == 5'(s)) begin
           busy[s] <= 1'b1;
           go[s] <= 1'b0;
           replaying[s] <= 1'b0;
@@ -377,9 +427,9 @@ module retransmit_tracker
             issued[s] <= issued[s] + 5'd1;
           if (tag_match && !response_nack && tag_slot == 5'(s))
             acked[s][tag_offset] <= 1'b1;
-          if (!engine_active && start_any && start_slot == 5'(s))
+          if (engine_load && start_slot == 5'(s))
             replaying[s] <= 1'b1;
-          if (engine_finish && engine_slot == 5'(s)) begin
+          if (engine_finish && done_slot == 5'(s)) begin
             busy[s] <= 1'b0;
             go[s] <= 1'b0;
             replaying[s] <= 1'b0;

@@ -41,6 +41,11 @@ module transmit_arbiter
   output logic                  issue_last,
   output logic [1:0]            issue_class,
 
+  // decisions between the arbiter and the transfer
+  output logic [2:0]            held_valid,
+  output logic [2:0][7:0]       held_destination,
+  output logic [SPEC_SLOTS-1:0] held_replay_slot,
+
   // transmit port
   output logic                  tx_valid,
   input  logic                  tx_ready,
@@ -199,6 +204,24 @@ module transmit_arbiter
     end else if (!tx_valid || tx_ready) begin
       tx_valid <= skid_left != 2'd0;
       tx_data <= taken ? skid_data[1] : skid_data[0];
+    end
+  end
+
+  // decisions chosen but not yet transferred: the two skid entries and the output register.
+  // A chunk counts as done only once its last decision has left the port, so the reservation
+  // unit starts no further chunk of a destination held here, and a slot whose replay is held
+  // here does not start its rest.
+  logic [2:0][TX_W-1:0] held_data;
+
+  assign held_data = {tx_data, skid_data[1], skid_data[0]};
+  assign held_valid = {tx_valid, skid_valid[1], skid_valid[0]};
+
+  always_comb begin
+    held_replay_slot = '0;
+    for (int k = 0; k < 3; k++) begin
+      held_destination[k] = held_data[k][TX_DEST_LSB +: 8];
+      if (held_valid[k] && held_data[k][TX_REPLAY_BIT])
+        held_replay_slot[held_data[k][TX_TAG_LSB + 7 +: 5]] = 1'b1;
     end
   end
 
