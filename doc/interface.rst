@@ -321,12 +321,13 @@ Sending a message
 Messages leave in the order of their descriptors for each destination, and in any order between destinations.
 
 A message of fewer than ``nmin`` packets is sent at once, every packet a non-speculative decision, with no reservation.
+The test is made on the message's size whenever the message starts or is taken back into a window, so raising ``nmin`` in mid-message sends the rest of a reserved message without a reservation.
 
 A longer message is sent in chunks of ``nmax`` packets, the last one shorter.
 Each chunk starts with one reserve flit to the destination, with the chunk's class and size and a chunk number that counts chunks to that destination modulo 4.
 Only reserved chunks are counted, from 0 after initialisation.
 While ``spec_enable`` is set and a speculation slot is free, the chunk also takes a slot and sends speculative decisions, in packet order, each with the slot, its offset in the chunk and the slot's generation as tag.
-Speculation stops at the first of: the grant arrives, a nack for the chunk arrives, the chunk or the slot's 16 tags are used up.
+Speculation stops at the first of: the grant arrives, a nack for the chunk arrives, the chunk or the slot's 16 tags are used up, the chunk's queue is evicted from its window.
 A grant or nack stops it at most eight cycles after the flit is accepted.
 Speculative decisions of the chunk chosen before then wait in the engine's output buffers while ``tx_ready`` is low, and still leave after it, at most five of them with the one on the port.
 The reserve flit and the speculative decisions leave on different ports, in any order.
