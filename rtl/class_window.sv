@@ -133,7 +133,6 @@ module class_window
   localparam logic [1:0] R_PLAIN = 2'd0;
   localparam logic [1:0] R_SPEC = 2'd1;
   localparam logic [1:0] R_WAIT = 2'd2;
-  localparam logic [1:0] R_HOLD = 2'd3;
 
   localparam int D = WINDOW_DEPTH;
 
