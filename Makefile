@@ -21,7 +21,6 @@ MACRO_MODELS := $(addprefix rtl/macros/,$(addsuffix .v,$(MACROS)))
 SYNTH_NETLIST := $(abspath $(BUILD))/syn/$(TOP).v
 SYNTH_NETLIST_SDC := $(abspath $(BUILD))/syn/$(TOP).sdc
 PNR_NETLIST := $(SYNTH_NETLIST)
-PNR_SDC := $(SYNTH_NETLIST_SDC)
 
 # content stamps
 # A stamp is rewritten only when the hashes of its inputs, or the words in STAMP_WORDS (settings

@@ -3,12 +3,9 @@ Global route capacity
 
 The first global route of the tree-built design (netlist of 83,099 cells) used the platform's
 adjustment, which keeps a quarter of the tracks of every layer from M2 to M7 back for detailed
-routing. It ended with overflow on the adjusted capacity:
-
-.. code-block:: text
-
-   GRT-9010 31 gcell edges exceed the adjusted capacity by 31 tracks; all have free tracks.
-   GRT-9011 Tightest area (213.2, 77.5) (215.5, 79.8) um: 107% of what detailed routing can fill
+routing. It ended with 31 gcell edges over their adjusted capacity, by one track each, though none
+over the full capacity. The fullest area, at (213.2, 77.5) um, stood at 107% of what the router
+takes detailed routing to fill.
 
 Every edge over the limit lies in the west-east channel between the macro rows, most of them between
 the pin edge of ``desc0`` and that of ``desc2``, where the descriptor store meets the channel. The

@@ -38,7 +38,20 @@ end is a shift path inside a class window, and the worst hold slack at a macro i
 Sign-off of slack, electrical rules and clocks
 ----------------------------------------------
 
-``signoff run --only slack,electrical,clocks`` on this database:
+``signoff run --only slack,electrical,clocks`` on this database, with four jobs, took 94 minutes. Each
+timing session of a mode and corner needed 9 to 12 GB and about 28 minutes. The session of the shift
+mode at the fast corner was stopped by the machine's out-of-memory killer, so the check of slack
+stayed open and the electrical and clock checks ended in errors without a verdict:
+
+.. code-block:: text
+
+   OPEN  slack        0 of 1 items passed, 5665 s
+   ERROR clocks       0 of 1 items passed, 5665 s
+           error run: openroad exited with -9: no output; see .../timing/shift/FF/sta.log
+   ERROR electrical   0 of 1 items passed, 5665 s
+   SIGNOFF FAIL karaj_cce (not signed off): 0 passed; failed: clocks, electrical; open: slack
+
+The sessions that ended gave these worst slacks:
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +71,21 @@ Sign-off of slack, electrical rules and clocks
    * - shift, SS
      - +684.5 ps
      - +12.7 ps
+   * - shift, TT
+     - +764.7 ps
+     - +6.8 ps
+   * - shift, FF
+     - not timed (session killed)
+     - not timed
+   * - capture, SS
+     - +684.5 ps
+     - +12.7 ps
+   * - capture, TT
+     - +764.7 ps
+     - +6.8 ps
+   * - capture, FF
+     - +809.6 ps
+     - -0.7 ps
 
 .. code-block:: text
 
@@ -68,5 +96,5 @@ Sign-off of slack, electrical rules and clocks
 The setup misses are the netlist's: the worst paths start at the pending sets of the queue state,
 as in the placement records. The hold miss at the fast corner is a scan input fed straight from the
 previous register's output, which the flow saw at +0.1 ps. The flow's hold repair after the tree
-stopped at +1.1 ps, short of its 10 ps margin (RSZ-0064), and the repair on the global routes at
-+2.4 ps.
+stopped at +1.1 ps, short of its 10 ps margin, and the repair on the global routes at
++2.4 ps. The record of the hold margin follows this up.

@@ -12,7 +12,7 @@ input fed straight from the previous register's output:
    -0.0007  slack (VIOLATED)
 
 The flow asks for 10 ps of hold margin, but its joint repair of setup and hold after the tree ended
-at +1.1 ps with a warning that the margin was not reached (RSZ-0064). A second pass of hold alone in
+at +1.1 ps with a warning that the margin was not reached. A second pass of hold alone in
 the same session ended at the same end and slack. The same pass in a new session, on the database
 written after the tree, reached +10.3 ps with 128 buffers. The flow now runs that pass at the start
 of the global-route stage, before the routes are made.
@@ -22,7 +22,7 @@ capacity, all beside the pin edge of ``desc0`` where the channel between the mac
 descriptor store. Neither a pass of hold alone before detailed routing nor a change of the layer
 adjustments removed them. With the placer's target density lowered from 0.62 to 0.58 the global
 route ended without overflow, and its tightest area moved to (107.2, 74.1) um among the class
-windows, at 111% of what detailed routing can fill.
+windows, at 111% of what the router takes detailed routing to fill.
 
 Both runs used the netlist of 83,099 cells. The timing below is the flow's own, on the parasitics
 extracted from the routed database at both corners, with the layout constraints.
@@ -67,5 +67,6 @@ extracted from the routed database at both corners, with the layout constraints.
      - 5,149, 3.0% of cell area
      - 5,011, 2.8% of cell area
 
-The routed figures of route_2 come from the scratch copy of the flow, which the flow in the build
-folder repeats exactly. Sign-off has not yet timed route_2.
+The flow was run twice on these settings, on three threads and on eight, and gave the same
+figures to the digit. The build folder now holds route_2. Sign-off has not timed it yet, since one
+run of slack, electrical rules and clocks takes over an hour and a half on this machine.

@@ -11,4 +11,5 @@ cts_1,dbaf328-dirty,83099,clock tree,-374.2,-1497.6,1.1,n/a,n/a,14022,cts_1_layo
 grt_1,dbaf328-dirty,83099,global route,-391.8,-1588.7,2.3,31,n/a,n/a,grt_1_layer_adjustment.rst
 grt_2,dbaf328-dirty,83099,global route,-390.9,-1664.8,3.0,10,n/a,n/a,grt_1_layer_adjustment.rst
 grt_3,dbaf328-dirty,83099,global route,-379.7,-1507.8,2.4,0,n/a,14165,grt_1_layer_adjustment.rst
-route_1,dbaf328-dirty,83099,routed (sign-off func SS and FF),-334.1,-1210.1,-0.7,0,0,14165,route_1_first_routed.rst
+route_1,dbaf328-dirty,83099,routed (sign-off; shift FF not timed),-334.1,-1210.1,-0.7,0,0,14165,route_1_first_routed.rst
+route_2,dbaf328-dirty,83099,routed (flow timing; no sign-off yet),-343.8,-1275.5,6.9,0,0,14173,route_2_hold_margin.rst
