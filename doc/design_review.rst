@@ -138,7 +138,7 @@ Second review
      - A speculative packet could wait in the candidate buffer when its chunk's grant arrives.
      - A grant with wait 0 is accepted while the chunk's speculative packet at offset 5 waits behind ``tx_ready``. The replay starts at once, and the plain or replayed packets overtake offset 5, or offset 5 is left out of the replay.
      - serious
-     - The grant or nack cancels the chunk's speculative decisions in the candidate buffer, and their packets are sent later as plain decisions. The tracker counts a speculative packet when the arbiter takes it, so the one in the output register is always in the replay set, and the replay reads only packets whose decision has been written.
+     - A grant or nack marks the chunk's speculative decisions still in the candidate buffer as urgent, so that they leave ahead of replays. The tracker counts a speculative packet when the arbiter takes it, and starts the replay only once every counted decision has been written to its retransmit bank, so the replay set holds them all and reads no stale word.
      - * bench run with a grant of wait 0 while ``tx_ready`` is held low
        * trace checker rule that no speculative decision follows the chunk's first replay or plain decision
    * - S3
@@ -160,4 +160,66 @@ Second review
      - 255 sources reserve 64-packet chunks at a packet time of 77 cycles, so the last grant waits about 1.26 million cycles. A start field of the head bank record's free 11 bits, counted in cycles, would wrap to a time already passed.
      - serious
      - Waits of 2048 cycles or more are kept as a start code of a two-bit scale and nine bits of ticks of 32 to 32768 cycles, rounded up, which holds waits up to 8,355,839 cycles. Engines with chunks of at most 64 packets never grant more than 4,193,280 cycles.
-     - bench run with a wait above 2^20 cycles, checking that no decision of the chunk leaves before its start
+     - not yet covered: a bench run with a wait above 262,144 cycles needs more simulated time than the bench's budget allows, and no shorter case has been written
+
+Model checking
+--------------
+
+The Murphi models of the message protocol and of the dispatch pipeline found six further faults, described in the Karaj-CCE model checking document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 30 26
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - A speculative packet of a new chunk overtakes the plain packets of the previous one and is accepted first.
+     - Decisions carry the message sequence, and the receiving node accepts a speculative packet only at the next place of its source's stream.
+     - message model; ``test=replay`` (speculative packets that overtake or fall behind)
+   * - M2
+     - A reserve flit waiting in the reserving node's buffer is lost in that node's core reset, and the chunk waits forever.
+     - A chunk without a grant after 8192 cycles sends its reserve flit again, and the second grant is dropped as stale.
+     - message model; ``test=grant_window``
+   * - M3
+     - A slot's three-bit generation comes round while a response to its earlier use is in flight.
+     - ``ttw`` is at most 2047 cycles, and a freed slot rests 512 cycles before it is taken again.
+     - message model; ``test=replay`` (more speculating chunks than slots)
+   * - M4
+     - A younger insert takes the entry that an older grant insert waits for, and the six-cycle bound fails.
+     - Refills leave free entries to grant inserts issued before them.
+     - pipeline model; grant placement assertion in the queue state; ``test=grant_window``
+   * - M5
+     - A grant meets a refill of the same destination that has no entry.
+     - A queue waiting for its grant is never refilled, so a grant can only meet its destination in flight as a stale duplicate, which is dropped. The pipeline model merges the grant instead.
+     - pipeline model; ``test=grant_window``
+   * - M6
+     - A window full of sending queues leaves a grant insert with no victim.
+     - Any entry without a grant may be evicted, and eviction stops that chunk's speculation.
+     - pipeline model; ``test=grant_window`` (wait-0 grant with the class window full)
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rows
+   * - ``test=workload``
+     - R2, R5, R7, R11
+   * - ``test=grant_window``
+     - R3, R12, S1, M2, M4, M5, M6
+   * - ``test=replay``
+     - R1, S2, S3, M1, M3
+   * - ``test=credits``
+     - R4, R8, R14
+   * - ``test=core_reset``
+     - R6, R9, S4
+   * - ``test=rx_reset``
+     - R9
+   * - scan shift simulation and floorplan check
+     - R10, R13
+
