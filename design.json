@@ -89,7 +89,8 @@
       "+test=core_reset",
       "+test=rx_reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

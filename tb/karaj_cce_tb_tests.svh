@@ -174,6 +174,18 @@
     wait_delivered(8'h53, 200);
     wait_delivered(8'h54, 200);
 
+    // a chunk without a grant for 8192 cycles sends its reserve flit again; both grants come, the second
+    // is stale
+    env.sender.nodes[8'h61].grant_hold = 1;
+    push(8'h61, 1, 8);
+    wait_held(8'h61, 1);
+    wait_held(8'h61, 2, RESERVE_TIMEOUT + 1000);
+    env.sender.nodes[8'h61].grant_hold = 0;
+    env.sender.release_grants(8'h61, 0, 0);
+    wait_delivered(8'h61, 300);
+    if (env.sender.repeated_count == 0)
+      env.common.fail("no reserve flit was sent again");
+
     foreach (nodes[index])
       env.sender.nodes[nodes[index]].grant_hold = 0;
     finish_run();
@@ -257,12 +269,13 @@
     push(8'h3b, 2, 10);
     wait_drained(3000, "largest time-to-wait");
 
-    // class 3 has priority over class 0
+    // class 3 has priority over class 0: long messages without reservation keep both classes busy
+    configure(REG_NMIN, 64);
     configure(REG_CLASS_POLICY, 4'b1000);
     env.tx_ready_percent = 0;
-    for (int index = 0; index < 100; index++) begin
-      push(8'h30 + index, 0, 1);
-      push(8'h94 + index, 3, 1);
+    for (int index = 0; index < 6; index++) begin
+      push(8'h30 + index, 0, 40);
+      push(8'h94 + index, 3, 40);
     end
     while (!env.host.empty())
       tick();
@@ -275,10 +288,11 @@
       tick();
     env.common.info($sformatf("with class 3 first: %0d class 3 and %0d class 0 decisions of 100",
                               env.sender.class_decisions[3] - earlier[3], env.sender.class_decisions[0] - earlier[0]));
-    if (env.sender.class_decisions[3] - earlier[3] < 80)
+    if (env.sender.class_decisions[3] - earlier[3] < 90)
       env.common.fail("class 3 did not take priority over class 0");
     wait_drained(3000, "class priority");
     configure(REG_CLASS_POLICY, 0);
+    configure(REG_NMIN, 4);
 
     // packet time with overhead for granted reservations
     configure(REG_PACKET_TIME, 12'h100);
@@ -480,6 +494,35 @@
       wait_delivered(node + 1, 3000);
     end
     env.tx_ready_percent = 100;
+    configure(REG_NMAX, 16);
+
+    // a wait-0 grant with two speculative packets unacknowledged, whose acks come after the start time:
+    // both are replayed and the next chunk follows
+    configure(REG_NMAX, 4);
+    for (int round = 0; round < 3; round++) begin
+      env.tx_ready_percent = round == 0 ? 100 : 80;
+      node = 8'h4c + round;
+      env.sender.nodes[node].grant_hold = 1;
+      env.sender.nodes[node].ack_hold_mask = 16'h000c;
+      push(node, 1, 12);
+      if (round == 2) begin
+        configure(REG_CLASS_POLICY, 4'b0100);
+        for (int index = 0; index < 300; index++)
+          push(remote(8'hb0 + index % 40), 2, 1 + index % 3);
+      end
+      wait_held(node, 1);
+      chunk = env.sender.nodes[node].held[0];
+      while (chunk.spec_count < 4 || chunk.ack_edge[1] < 0)
+        tick();
+      env.sender.nodes[node].grant_hold = 0;
+      env.sender.release_grants(node, 0, 0);
+      tick(40);
+      env.sender.nodes[node].ack_hold_mask = 0;
+      env.sender.release_acks(node, 0);
+      wait_delivered(node, 2000);
+    end
+    env.tx_ready_percent = 100;
+    configure(REG_CLASS_POLICY, 0);
     configure(REG_NMAX, 16);
 
     // speculation stops within eight cycles of a nack while classes with priority take most decisions

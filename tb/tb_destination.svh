@@ -37,6 +37,8 @@ class tb_destination;
   bit [15:0] drop_mask;
   bit drop_mask_nack;
   bit [15:0] stale_ack_mask;
+  bit [15:0] ack_hold_mask;
+  tb_flit held_acks[$];
 
   function new(int node);
     this.node = node;
@@ -57,6 +59,7 @@ class tb_destination;
     drop_mask = 0;
     drop_mask_nack = 1;
     stale_ack_mask = 0;
+    ack_hold_mask = 0;
     clear();
   endfunction
 
@@ -64,6 +67,7 @@ class tb_destination;
     messages.delete();
     chunks.delete();
     held.delete();
+    held_acks.delete();
     fresh_message = 0;
     fresh_index = 0;
     deliver_message = 0;

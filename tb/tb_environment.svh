@@ -228,6 +228,12 @@ class tb_environment;
       end
     link.engine_credits(ctl_in_credit, cycle);
 
+    // transmit decisions, and packets reaching their destinations; a decision leaving at this edge counts
+    // as gone for a reserve flit at the same edge
+    tx_ready = choose_ready();
+    transmit(cycle);
+    sender.network_step(cycle);
+
     // flit from the engine
     if (ctl_out_valid === 1'b1)
       engine_flit(ctl_out_flit, cycle);
@@ -238,11 +244,6 @@ class tb_environment;
     for (int channel = 0; channel < 2; channel++)
       if (ctl_out_credit[channel])
         trace(cycle, $sformatf("CREDIT_OUT %0d", channel));
-
-    // transmit decisions, and packets reaching their destinations
-    tx_ready = choose_ready();
-    transmit(cycle);
-    sender.network_step(cycle);
 
     // descriptors
     desc_valid = host.offer();

@@ -91,6 +91,12 @@ class tb_sender;
   endfunction
 
   // an ack or nack leaves the receiving node in the given cycle
+  function void release_acks(int destination, int delay);
+    tb_destination node = nodes[destination];
+    while (node.held_acks.size() > 0)
+      link.schedule(node.held_acks.pop_front(), common.now + delay);
+  endfunction
+
   function void respond(tb_destination node, tb_chunk chunk, int offset, int role, int cycle);
     int kind = role == ROLE_ACK ? int'(FLIT_ACK) : int'(FLIT_NACK);
     bit [43:0] payload = 0;
@@ -99,7 +105,10 @@ class tb_sender;
     flit = new_flit(build_flit(kind, common.latest().node_id, node.node, payload), role, common.epoch);
     flit.chunk = chunk;
     flit.offset = offset;
-    link.schedule(flit, cycle + node.ack_delay + random.below(node.ack_jitter + 1));
+    if (role == ROLE_ACK && node.ack_hold_mask[offset])
+      node.held_acks.push_back(flit);
+    else
+      link.schedule(flit, cycle + node.ack_delay + random.below(node.ack_jitter + 1));
   endfunction
 
   // acks that must be dropped: an old generation, and the right tag from another node
