@@ -110,7 +110,7 @@ class Epoch:
 
 
 class Checker:
-    def __init__(self, drained=False, early_speculation=False):
+    def __init__(self, drained=False, early_speculation=True):
         self.drained = drained
         self.early_speculation = early_speculation
         self.epoch = None
@@ -375,13 +375,13 @@ def main(arguments=None):
     parser.add_argument("trace", help="trace file, or - for standard input; lines not starting with TRACE are skipped")
     parser.add_argument("--drained", action="store_true",
                         help="also require every message sent and every reservation granted")
-    parser.add_argument("--early-speculation", action="store_true",
-                        help="accept speculative decisions that leave before their chunk's reserve flit")
+    parser.add_argument("--reserve-first", action="store_true",
+                        help="reject speculative decisions that leave before their chunk's reserve flit")
     options = parser.parse_args(arguments)
     stream = sys.stdin if options.trace == "-" else open(options.trace)
     with stream:
         lines = stream.readlines()
-    checker = Checker(drained=options.drained, early_speculation=options.early_speculation)
+    checker = Checker(drained=options.drained, early_speculation=not options.reserve_first)
     try:
         events = read_events(lines)
         open_messages = checker.run(events)

@@ -20,8 +20,9 @@ LIFETIME = K["LIFETIME_CYCLES"]
 RESERVE_TIMEOUT = K["RESERVE_TIMEOUT"]
 SLOT_REST = K["SLOT_REST_CYCLES"]
 
-# a speculative decision already in the output register when its chunk's grant or nack is applied
-DRAIN = 1
+# speculative decisions chosen before the stop that wait in the candidate buffer, the skid and the
+# output register while tx_ready is low
+DRAIN = 5
 
 LEAD_W = 36
 WAIT_MAX = (1 << K["WAIT_W"]) - 1
@@ -222,7 +223,7 @@ class Sender:
     Every method checks that the event is legal and raises Violation if it is not.
     """
 
-    def __init__(self, config, ready, early_speculation=False):
+    def __init__(self, config, ready, early_speculation=True):
         self.config = config
         self.early_speculation = early_speculation
         self.ready = ready

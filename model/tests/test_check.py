@@ -201,9 +201,9 @@ def drained_after_grant(late):
     return trace
 
 
-def test_one_speculative_decision_may_drain():
-    assert check(drained_after_grant(1)) is not None
-    rejects(drained_after_grant(2), "speculation had to stop")
+def test_five_speculative_decisions_may_drain():
+    assert check(drained_after_grant(5)) is not None
+    rejects(drained_after_grant(6), "speculation had to stop")
 
 
 def early_speculation(acknowledged=False):
@@ -222,8 +222,10 @@ def early_speculation(acknowledged=False):
 
 
 def test_speculation_before_reserve_flit():
-    rejects(early_speculation(), "has no chunk in flight")
     events = read_events(early_speculation().text().splitlines())
+    with pytest.raises(Violation) as error:
+        Checker(early_speculation=False).run(events)
+    assert "has no chunk in flight" in str(error.value)
     with pytest.raises(Violation) as error:
         Checker(early_speculation=True).run(events)
     assert "before the replay of unacknowledged offsets [0, 1, 2]" in str(error.value)
