@@ -813,7 +813,7 @@ The reference model in ``model/`` implements this specification in Python, and i
 Its trace checker (``python3 -m model.check TRACE``) reads the bench's trace lines, skips every other line, and checks every rule of the interface that a trace can show.
 It stops with a message at the first violation and exits with 1, or with 2 where the trace leaves a rule undecided (a flit addressed to a node identifier that is being changed).
 ``--drained`` also requires every message to be sent and every reservation granted by the end of the trace.
-``--early-speculation`` accepts speculative decisions that leave before their chunk's reserve flit, which the interface does not allow.
+``--reserve-first`` rejects speculative decisions that leave before their chunk's reserve flit, an order that the interface allows.
 
 Where the trace does not show the cycle in which the engine acted, the checker accepts every outcome that the timing of this specification allows.
 
