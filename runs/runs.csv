@@ -13,3 +13,4 @@ grt_2,dbaf328-dirty,83099,global route,-390.9,-1664.8,3.0,10,n/a,n/a,grt_1_layer
 grt_3,dbaf328-dirty,83099,global route,-379.7,-1507.8,2.4,0,n/a,14165,grt_1_layer_adjustment.rst
 route_1,dbaf328-dirty,83099,routed (sign-off; shift FF not timed),-334.1,-1210.1,-0.7,0,0,14165,route_1_first_routed.rst
 route_2,dbaf328-dirty,83099,routed (flow timing; no sign-off yet),-343.8,-1275.5,6.9,0,0,14173,route_2_hold_margin.rst
+place_8,1a2ca69,85922,placed,26.3,0.0,-11.0,n/a,n/a,n/a,place_8_dispatch_restructure.rst
