@@ -64,6 +64,7 @@ module descriptor_store #(
   logic [ENTRIES-1:0] entry_load;
   logic [ENTRIES-1:0] entry_kill;
   logic [ENTRIES-1:0] drained;
+  logic [INTAKE_ENTRIES-1:0] intake_free;
   logic [BANKS-1:0][ENTRIES-1:0] pending;
   logic [BANKS-1:0][ENTRIES-1:0] first_pending;
   logic [BANKS-1:0][ENTRIES-1:0] bank_select;
@@ -179,6 +180,10 @@ module descriptor_store #(
   // pending writes
   // park entries come first, then intake entries; a new write to a slot cancels the one still
   // pending for it, so a slot has at most one entry and the order between entries is free
+  // an intake entry that drains in this cycle takes the next descriptor at once, so that a bank
+  // held by reads and parks costs the intake no extra cycle; the drain depends on registered state only
+  assign intake_free = ~entry_valid[ENTRIES-1:PARK_ENTRIES] | drained[ENTRIES-1:PARK_ENTRIES];
+
   always_comb begin
     entry_load = '0;
     for (int i = PARK_ENTRIES - 1; i >= 0; i--) begin
@@ -188,7 +193,7 @@ module descriptor_store #(
       end
     end
     for (int i = ENTRIES - 1; i >= PARK_ENTRIES; i--) begin
-      if (!entry_valid[i]) begin
+      if (intake_free[i - PARK_ENTRIES]) begin
         entry_load[ENTRIES-1:PARK_ENTRIES] = '0;
         entry_load[i] = enqueue_valid;
       end
@@ -201,7 +206,7 @@ module descriptor_store #(
     end
   end
 
-  assign intake_room = !(&entry_valid[ENTRIES-1:PARK_ENTRIES]);
+  assign intake_room = intake_free != '0;
 
   // bank access, reads first
   // a bank that is read does not drain, so its write mux carries the read's pending word
