@@ -1016,11 +1016,11 @@ module class_window
   assign check_room = !buffer_valid[1];
 
   // a destination is resident at most once
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(insert_valid && !insert_release && lookup_valid && lookup_destination == insert_destination && lookup_hit));
 
   // the pick takes only an eligible entry, and only with room in the candidate buffer
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !winner_valid || (check_room && (winner & ready) == winner));
 
 endmodule

@@ -1561,27 +1561,27 @@ module queue_state
   assign check_grant_placed = insert_done[s4_window] || port_b_valid;
 
   // the regfile is never read and written at one word in a cycle
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(bank_read_enable && bank_write_enable && bank_read_address == bank_write_address));
 
   // the handoff queue never overflows
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(handoff_take && handoff_valid[1] && !handoff_issue));
 
   // the write queue and the pending hold queue never overflow
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     queue_count + 4'(port_a_valid) + 4'(stage_b_valid) + 4'(stage_c_valid) <= 4'(QUEUE_DEPTH) + 4'(drain));
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(pending_late && !pending_set && check_hold_full));
 
   // a matched grant for a parked queue is placed at S4, four cycles after its read: the entry
   // is selectable in the fifth cycle after the grant, or the record is parked with its start
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !check_grant_insert || check_grant_placed);
 
   // six-cycle grant bound: a matched grant that is not distant always finds an entry at S4, so
   // the chunk is selectable in the fifth cycle after R0, six after it entered the input buffer
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !s4_grant || insert_done[s4_window]);
 
 endmodule
