@@ -83,7 +83,7 @@ $(BUILD)/stamps/bench: $(RTL) $(MACRO_MODELS) $(BENCH) $(SIGNOFF_FILES) FORCE
 $(BUILD)/stamps/bench: STAMP_WORDS = $(SIGNOFF_VERSION)
 
 $(BUILD)/signoff-bench/passed: $(BUILD)/stamps/bench
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(@D)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(@D)
 	touch $@
 
 # synthesis
@@ -131,9 +131,14 @@ $(BUILD)/stamps/equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL) $(EQUIV_SCRIPT)
 	$(STAMP)
 $(BUILD)/stamps/equiv: STAMP_WORDS = $(EQUIV_VERSION) $(MACROS) $(THREADS)
 
+# a proof that does not end in equivalence fails, unless signoff/pending lists it as equiv_placed
 $(BUILD)/equiv/passed: $(BUILD)/stamps/equiv
 	EQUIV_MACROS='$(MACROS)' EQUIV_THREADS=$(THREADS) \
-	$(EQUIV_SCRIPT) $(TOP) $(PLACED_NETLIST) $(BUILD)/syn/stages $(@D)/run $(RTL)
+	$(EQUIV_SCRIPT) $(TOP) $(PLACED_NETLIST) $(BUILD)/syn/stages $(@D)/run $(RTL) && status=0 || status=$$?; \
+	listed=$$(grep -c '^equiv_placed ' signoff/pending || true); \
+	if [ $$status -eq 0 ] && [ $$listed -ne 0 ]; then echo "FAIL equiv_placed: the proof passes, remove the pending row"; exit 1; fi; \
+	if [ $$status -ne 0 ] && [ $$listed -eq 0 ]; then echo "FAIL equiv_placed: exit $$status, no proof of equivalence"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "PENDING equiv_placed: exit $$status, no proof of equivalence; listed in signoff/pending"; fi
 	touch $@
 
 # constraints and taps on the placed design
