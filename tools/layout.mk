@@ -8,3 +8,4 @@ export PNR_TOOL_ROUTE_TCL := $(PNR_TOOLS_DIR)/layout_route.tcl
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it (ps)
 export CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 40
+PNR_TOOL_GRT_CHECK = $(PNR_ROOT)/tools/grt_overflow.sh
