@@ -37,8 +37,9 @@ export POST_PDN_TCL = $(PNR_FLOW_DIR)/check_supply.tcl
 
 # placement
 # At 0.62 the placer packed the descriptor store against the channel under desc0, where global
-# routing overflowed once hold repair had added its buffers.
-export PLACE_DENSITY = 0.58
+# routing overflowed once hold repair had added its buffers. At 0.58 the restructured netlist left
+# three edges over the adjusted capacity in the middle of the core, and at 0.56 one.
+export PLACE_DENSITY = 0.56
 export POST_GLOBAL_PLACE_TCL = $(PNR_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PNR_FLOW_DIR)/post_detail_place.tcl
 export TNS_END_PERCENT = 100
