@@ -111,9 +111,7 @@ $(PNR_STAMPS)/grt.sig: $(PNR_STAMPS)/cts.done pnr-force
 $(PNR_STAMPS)/grt.done: $(PNR_STAMPS)/grt.sig
 	rm -f $(PNR_REPORTS)/congestion*.rpt
 	$(PNR_ORFS) do-5_1_grt
-	@if [ -e $(PNR_REPORTS)/congestion_post_recover_power.rpt ]; then \
-	  echo "global route ends with overflow: $(PNR_REPORTS)/congestion_post_recover_power.rpt"; exit 1; \
-	fi
+	$(PNR_TOOL_GRT_CHECK) $(PNR_REPORTS)/congestion_post_recover_power.rpt $(PNR_LOGS)/5_1_grt.log
 	touch $@
 
 # detailed route and filler cells
