@@ -14,22 +14,23 @@ The design is not signed off. The table below gives the targets of the specifica
 | Target (specification) | Measured | Run and commit |
 | --- | --- | --- |
 | Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | placed: +26.3 ps worst setup slack, no failing end | place_8, 1a2ca69 |
-| | routed, sign-off timing: -334.1 ps (older 83,099-cell netlist) | route_1, dbaf328 (working tree) |
+| | routed, the flow's timing at global route: +2.0 ps, no failing end | route_3, 1643b04 |
+| | sign-off timing of an older routed netlist (83,099 cells): -334.1 ps | route_1, dbaf328 (working tree) |
 | Receive bus clock 781.25 MHz, 38 ps uncertainty | positive at every run (+404 ps placed) | place_1 onwards |
-| Hold at FF, 8 ps uncertainty, both modes | -0.7 ps on one scan input (func and capture FF); shift FF not timed | route_1, dbaf328 (working tree) |
+| Hold at FF, 8 ps uncertainty, both modes | +10.4 ps by the flow at global route; sign-off of the older netlist: -0.7 ps on one scan input, shift FF not timed | route_3, 1643b04; route_1 |
 | Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions pass in func, shift and capture | `signoff --early`, placed DEF |
 | 2:1 outline, longer east-west, 52% starting utilization | 266.76 x 133.38 um core at 52.1% | place_8, 1a2ca69 |
 | Signal routing on M1 to M7, power on M8 and M9 | M1 to M7 only; grid M1/M2 rails, M5/M6 straps, M7 to M9 mesh | route_1, floorplan check |
 | Static IR 3% at 1.25 times the larger of functional and shift power | not measured yet (shift power 35.5 mW on the placed design) | pending `ir_shift` |
-| SLVT at most 28% of cells | 7.6% of the synthesized netlist, 11.7% placed | place_8; own check on the placed design |
-| Hold buffers under 8% of cell area | 2.8% | route_2, dbaf328 |
+| SLVT at most 28% of cells | 13.18% of cells on the final DEF | route_3, own shares check |
+| Hold buffers under 8% of cell area | 4.99% (9,484 cells) | route_3, own shares check |
 | 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1189 to 1190 flops, rx chains 580 and 581 | place_8, floorplan check |
 | Lockup latch at every step between shift groups, none between 0 and 3 | shift simulation passes on all 16 chains | own scan check, placed design |
 | Descriptor, control and transmit rates 100% | 100, 100, 100 | bench `test=workload`, 3386faf |
 | Grant selectable within six cycles | assertion in the queue state holds in every bench run | bench, 3386faf |
-| About 50,000 cells as placed | 85,922 to 87,456 synthesized at `WINDOW_DEPTH` 12 (missed: see Status) | synth_1 record |
+| About 50,000 cells as placed | 87,456 synthesized at `WINDOW_DEPTH` 12, and 109,298 cells in the routed layout without fill and taps (missed: see Status) | route_3, 1643b04 |
 | Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.128 um2 by their LEF sizes | floorplan script |
-| Bench on the RTL (ten runs) | all pass | `signoff --only lock,design,bench`, 3386faf |
+| Bench on the RTL (ten runs) | all pass | `signoff --only lock,design,bench`, 1643b04 |
 | Mutants: 85% of 30, 70% of 20 in control logic | 24 of 30 (80%); control draw passes | `signoff --only mutants` |
 | Murphi models of the protocol and the dispatch pipeline | both pass; 15 planted faults found | `make model` |
 
@@ -41,8 +42,8 @@ Synthesis, the generated floorplan, the power grid, scan insertion with 16 balan
 
 Open, each with its figure in `signoff/pending` or above:
 
-- The design has about 86,000 cells against the planned 50,000. A class window entry holds about 125 bits, the free and written maps are 2,048 registers, and every register carries an inverter because ASAP7's flops have only an inverted output. `WINDOW_DEPTH` is at its smallest legal value, and the size is not cut further by removing function.
-- The restructured netlist has not yet been routed and signed off. The last sign-off timing (slack, electrical and clocks only) is of an older netlist that missed the core clock by 334 ps. The whole `make signoff`, with power, IR, DRC, LVS and gate simulation, has not been run.
+- The design has 87,456 cells after synthesis and 109,298 in the routed layout, against the planned 50,000. A class window entry holds about 125 bits, the free and written maps are 2,048 registers, and every register carries an inverter because ASAP7's flops have only an inverted output. `WINDOW_DEPTH` is at its smallest legal value, and the size is not cut further by removing function.
+- The restructured netlist is routed to GDS with no router violation and meets the core clock by the flow's own timing at global route, but sign-off has not timed it. The last sign-off timing (slack, electrical and clocks only) is of an older netlist that missed the core clock by 334 ps. The whole `make signoff`, with power, IR, DRC, LVS and gate simulation, has not been run.
 - Static IR is not measured, so the shift-power IR check cannot run.
 - The bench catches 24 of 30 drawn mutants, under the 85% bar.
 - Equivalence of the placed netlist with the RTL was proved on earlier netlists; on the current one the proof had not ended when this was written (see `equiv_placed` if listed in `signoff/pending`).
