@@ -26,10 +26,10 @@ The design is not signed off. The table below gives the targets of the specifica
 | Hold buffers under 8% of cell area | 4.99% (9,484 cells) | route_3, own shares check |
 | 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1189 to 1190 flops, rx chains 580 and 581 | place_8, floorplan check |
 | Lockup latch at every step between shift groups, none between 0 and 3 | shift simulation passes on all 16 chains | own scan check, placed design |
-| Descriptor, control and transmit rates 100% | 100, 100, 100 | bench `test=workload`, 3386faf |
-| Grant selectable within six cycles | assertion in the queue state holds in every bench run | bench, 3386faf |
+| Descriptor, control and transmit rates 100% | 100, 100, 100 | bench `test=workload`, 1643b04 |
+| Grant selectable within six cycles | assertion in the queue state holds in every bench run | bench, 1643b04 |
 | About 50,000 cells as placed | 87,456 synthesized at `WINDOW_DEPTH` 12, and 109,298 cells in the routed layout without fill and taps (missed: see Status) | route_3, 1643b04 |
-| Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.128 um2 by their LEF sizes | floorplan script |
+| Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | route_3, final report |
 | Bench on the RTL (ten runs) | all pass | `signoff --only lock,design,bench`, 1643b04 |
 | Mutants: 85% of 30, 70% of 20 in control logic | 24 of 30 (80%); control draw passes | `signoff --only mutants` |
 | Murphi models of the protocol and the dispatch pipeline | both pass; 15 planted faults found | `make model` |
@@ -46,7 +46,7 @@ Open, each with its figure in `signoff/pending` or above:
 - The restructured netlist is routed to GDS with no router violation and meets the core clock by the flow's own timing at global route, but sign-off has not timed it. The last sign-off timing (slack, electrical and clocks only) is of an older netlist that missed the core clock by 334 ps. The whole `make signoff`, with power, IR, DRC, LVS and gate simulation, has not been run.
 - Static IR is not measured, so the shift-power IR check cannot run.
 - The bench catches 24 of 30 drawn mutants, under the 85% bar.
-- Equivalence of the placed netlist with the RTL was proved on earlier netlists; on the current one the proof had not ended when this was written (see `equiv_placed` if listed in `signoff/pending`).
+- The proof that the placed netlist equals the RTL ended without an answer on the current netlist (`equiv_placed`), where earlier placed netlists were proved equal in under a minute. Placement repair now rebuilds some cones of logic, which is the likely cause.
 - Coverage joins CI at RTL freeze, which has not been declared.
 - A bench case with a grant wait above 262,144 cycles (review case S5) is not written.
 - CI takes about an hour, over its 20-minute aim, mostly in the mutants, the equivalence proof and the early sign-off.
@@ -57,7 +57,7 @@ Timing across a hierarchy does not apply, because the block is one flat level.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs: RTL lint, reference model tests, the bench through `signoff --only lock,design,bench`, synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, the floorplan and scan check, and each own check's rejection of its bad input |
+| `make ci` | the test command that CI runs: RTL lint, reference model tests, the bench and mutants through `signoff --only lock,design,bench,mutants`, synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, the floorplan and scan check, and each own check's rejection of its bad input |
 | `make` | everything from a clean checkout to GDS and the hand-off views |
 | `make signoff` | the whole sign-off on the routed design, then the project's own checks |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
