@@ -11,8 +11,9 @@ What is seen at the ports and registers is specified in the Karaj-CCE interface 
 This document describes how the engine meets it.
 
 The sizing parameter is ``WINDOW_DEPTH``, the number of entries in each class window.
-It is planned at 16, and 12 to 24 are allowed.
-The rate does not depend on it, so it is set once trial synthesis has counted the cells.
+It was planned at 16, and 12 to 24 are allowed.
+The rate does not depend on it, so it was set by the cell count of trial synthesis, to 12, the smallest legal depth.
+The design is nonetheless about 1.7 times the planned size.
 
 .. list-table:: Cells of one class window at the first trial synthesis
    :header-rows: 1
