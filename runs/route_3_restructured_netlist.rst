@@ -41,3 +41,7 @@ stops only where an edge is short of tracks.
 The cell shares on the final DEF are 13.18% SLVT by count and 4.99% of cell area in hold buffers
 (9,484 cells). The GDS and the final DEF are written. Sign-off timing on extracted parasitics was
 not run on this database, so the figures above are the flow's own at global route.
+
+The same RTL placed by the CI flow on a clean clone of commit 92d3b22 (place_9) reads +58.6 ps of
+worst setup slack after the placement repair, with no failing end, and one scan input at -10.8 ps
+of hold before the tree.

@@ -15,3 +15,4 @@ route_1,dbaf328-dirty,83099,routed (sign-off; shift FF not timed),-334.1,-1210.1
 route_2,dbaf328-dirty,83099,routed (flow timing; no sign-off yet),-343.8,-1275.5,6.9,0,0,14173,route_2_hold_margin.rst
 place_8,1a2ca69,85922,placed,26.3,0.0,-11.0,n/a,n/a,n/a,place_8_dispatch_restructure.rst
 route_3,1643b04 (flow at be40ea5),87456,routed (flow timing at global route; no sign-off yet),2.0,0.0,10.4,0,0,n/a,route_3_restructured_netlist.rst
+place_9,92d3b22,87456,placed (CI flow on a clean clone),58.6,0.0,-10.8,n/a,n/a,n/a,route_3_restructured_netlist.rst

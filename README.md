@@ -13,13 +13,13 @@ The design is not signed off. The table below gives the targets of the specifica
 
 | Target (specification) | Measured | Run and commit |
 | --- | --- | --- |
-| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | placed: +26.3 ps worst setup slack, no failing end | place_8, 1a2ca69 |
+| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | placed: +58.6 ps worst setup slack, no failing end | place_9, 92d3b22 (CI flow) |
 | | routed, the flow's timing at global route: +2.0 ps, no failing end | route_3, 1643b04 |
 | | sign-off timing of an older routed netlist (83,099 cells): -334.1 ps | route_1, dbaf328 (working tree) |
 | Receive bus clock 781.25 MHz, 38 ps uncertainty | positive at every run (+404 ps placed) | place_1 onwards |
 | Hold at FF, 8 ps uncertainty, both modes | +10.4 ps by the flow at global route; sign-off of the older netlist: -0.7 ps on one scan input, shift FF not timed | route_3, 1643b04; route_1 |
 | Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions pass in func, shift and capture | `signoff --early`, placed DEF |
-| 2:1 outline, longer east-west, 52% starting utilization | 266.76 x 133.38 um core at 52.1% | place_8, 1a2ca69 |
+| 2:1 outline, longer east-west, 52% starting utilization | 266.76 x 133.38 um core at 52.2% | place_9, 92d3b22 |
 | Signal routing on M1 to M7, power on M8 and M9 | M1 to M7 only; grid M1/M2 rails, M5/M6 straps, M7 to M9 mesh | route_1, floorplan check |
 | Static IR 3% at 1.25 times the larger of functional and shift power | not measured yet (shift power 35.5 mW on the placed design) | pending `ir_shift` |
 | SLVT at most 28% of cells | 13.18% of cells on the final DEF | route_3, own shares check |
