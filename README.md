@@ -49,7 +49,7 @@ Open, each with its figure in `signoff/pending` or above:
 - The proof that the placed netlist equals the RTL ended without an answer on the current netlist (`equiv_placed`), where earlier placed netlists were proved equal in under a minute. Placement repair now rebuilds some cones of logic, which is the likely cause.
 - Coverage joins CI at RTL freeze, which has not been declared.
 - A bench case with a grant wait above 262,144 cycles (review case S5) is not written.
-- CI takes about an hour, over its 20-minute aim, mostly in the mutants, the equivalence proof and the early sign-off.
+- CI took 40 minutes on a clean clone of commit 92d3b22, over its 20-minute aim, mostly in the mutants (14 minutes), the equivalence proof (15) and the early sign-off (10).
 
 Timing across a hierarchy does not apply, because the block is one flat level.
 
