@@ -51,6 +51,15 @@ Open, each with its figure in `signoff/pending` or above:
 - A bench case with a grant wait above 262,144 cycles (review case S5) is not written.
 - CI took 40 minutes on a clean clone of commit 92d3b22, over its 20-minute aim, mostly in the mutants (14 minutes), the equivalence proof (15) and the early sign-off (10).
 
+Known weaknesses, found in unit runs and by reading the design:
+
+- The reserve flit's 8192-cycle resend timer counts from the cycle the chunk is parked, not from the flit's departure, so a flit held back by credits for that long is sent again early. A chunk that keeps speculating and never parks is never sent again.
+- A parked wait above 8,355,839 cycles starts its chunk at that bound, early. Reserving nodes of this design never grant that much.
+- The descriptor store's five park entries are guarded by an assertion only, and five intake entries absorb a bank that is blocked for five cycles at most. No bench run overflows either.
+- Among granted victims the window prefers far starts by a flag, not the latest start, and a replaying entry is never evicted.
+- The speculation slots keep two time-to-wait values, so a chunk that holds a slot across two changes of `ttw` reports the newer one.
+- In four-state shift simulation both rx chains read unknown, while they shift correctly in two-state simulation. The cause is not traced.
+
 Timing across a hierarchy does not apply, because the block is one flat level.
 
 ## Using the repository
