@@ -5,6 +5,9 @@ BUILD := build
 PYTHON := python3
 THREADS := 4
 EARLY_THREADS := 8
+# each sign-off timing session of a mode and corner holds 9 to 12 GB
+SIGNOFF_JOBS := 2
+SIGNOFF_ARGS :=
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_FILES := $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml $(wildcard signoff/pending) design.json
@@ -173,9 +176,12 @@ $(BUILD)/stamps/signoff: STAMP_WORDS = $(SIGNOFF_VERSION)
 
 signoff: CHECKS_DEF := $(FINAL_DEF)
 
+# the own checks run even where sign-off fails, so that one run reports every miss
 $(BUILD)/signoff/$(TOP)/passed: $(BUILD)/stamps/signoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(@D)
-	$(MAKE) -k $(OWN_CHECKS) CHECKS_DEF=$(FINAL_DEF)
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(@D) || status=$$?; \
+	$(MAKE) -k $(OWN_CHECKS) CHECKS_DEF=$(FINAL_DEF) || status=1; \
+	exit $$status
 	touch $@
 
 clean:
