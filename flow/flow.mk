@@ -179,3 +179,5 @@ pnr-clean:
 	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/reports $(PNR_WORK)/objects $(PNR_WORK)/stamps $(PNR_FLOORPLAN_DIR)
 
 pnr-force:
+
+include $(PNR_FLOW_DIR)/views.mk

@@ -1,0 +1,95 @@
+# hand-off views, written from the final routed database
+VIEWS_DIR ?= $(PNR_ROOT)/build/views
+VIEWS_SOURCE ?= $(PNR_RESULTS)
+VIEWS_ODB = $(abspath $(VIEWS_SOURCE)/6_final.odb)
+VIEWS_GDS = $(abspath $(VIEWS_SOURCE)/6_final.gds)
+
+VIEWS_CORNERS = slow fast
+VIEWS_MODES = func shift capture
+
+# the kit has one set of extraction rules, so both corners take it
+VIEWS_RC_RULES_slow = $(PNR_PLATFORM)/rcx_patterns.rules
+VIEWS_RC_RULES_fast = $(PNR_PLATFORM)/rcx_patterns.rules
+
+VIEWS_REMOVE_CELLS = TAPCELL* FILLER* DECAP*
+
+# The timing views take the functional mode without its input driver, which belongs to the top
+# and must not enter the model's arcs.
+VIEWS_TIMING_SDC_SOURCE = $(PNR_ROOT)/constraints/func.sdc
+VIEWS_TIMING_SDC = $(PNR_WORK)/views/func.sdc
+
+VIEWS_SPEFS = $(VIEWS_CORNERS:%=$(VIEWS_DIR)/karaj_cce_%.spef)
+VIEWS_LIBS = $(VIEWS_CORNERS:%=$(VIEWS_DIR)/karaj_cce_%.lib)
+VIEWS_SDCS = $(VIEWS_MODES:%=$(VIEWS_DIR)/karaj_cce_%.sdc)
+VIEWS = $(VIEWS_DIR)/karaj_cce.gds $(VIEWS_DIR)/karaj_cce.v $(VIEWS_DIR)/karaj_cce.lef $(VIEWS_SPEFS) $(VIEWS_LIBS) $(VIEWS_SDCS)
+
+# one router session in the flow's settings; $(1) is the script, $(2) the log
+views_run = $(PNR_ORFS) run RUN_SCRIPT=$(PNR_FLOW_DIR)/views_$(1).tcl RUN_LOG_NAME_STEM=views_$(2) > /dev/null \
+  || { tail -n 20 $(PNR_LOGS)/views_$(2).log; exit 1; }
+
+.PHONY: views
+
+views: $(VIEWS)
+
+$(PNR_RESULTS)/6_final.odb: $(PNR_STAMPS)/final.done ;
+
+# GDS
+$(PNR_STAMPS)/views_gds.sig: $(VIEWS_GDS) pnr-force
+	$(call pnr_signature,$(VIEWS_GDS))
+
+$(VIEWS_DIR)/karaj_cce.gds: $(PNR_STAMPS)/views_gds.sig
+	@mkdir -p $(@D)
+	cp $(VIEWS_GDS) $@
+
+# netlist
+$(PNR_STAMPS)/views_netlist.sig: $(VIEWS_ODB) pnr-force
+	$(call pnr_signature,$(VIEWS_ODB) $(PNR_FLOW_DIR)/views_netlist.tcl)
+
+$(VIEWS_DIR)/karaj_cce.v: $(PNR_STAMPS)/views_netlist.sig
+	@mkdir -p $(@D)
+	export VIEWS_ODB=$(VIEWS_ODB) VIEWS_REMOVE_CELLS='$(VIEWS_REMOVE_CELLS)' VIEWS_OUT=$(abspath $@); \
+	$(call views_run,netlist,netlist)
+
+# abstract
+$(PNR_STAMPS)/views_lef.sig: $(VIEWS_ODB) pnr-force
+	$(call pnr_signature,$(VIEWS_ODB) $(PNR_FLOW_DIR)/views_lef.tcl)
+
+$(VIEWS_DIR)/karaj_cce.lef: $(PNR_STAMPS)/views_lef.sig
+	@mkdir -p $(@D)
+	export VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(abspath $@); $(call views_run,lef,lef)
+
+# parasitics, one extraction a corner
+$(VIEWS_CORNERS:%=$(PNR_STAMPS)/views_spef_%.sig): $(PNR_STAMPS)/views_spef_%.sig: $(VIEWS_ODB) pnr-force
+	$(call pnr_signature,$(VIEWS_ODB) $(PNR_FLOW_DIR)/views_spef.tcl $(VIEWS_RC_RULES_$*))
+
+$(VIEWS_SPEFS): $(VIEWS_DIR)/karaj_cce_%.spef: $(PNR_STAMPS)/views_spef_%.sig
+	@mkdir -p $(@D)
+	export VIEWS_ODB=$(VIEWS_ODB) VIEWS_RC_RULES=$(VIEWS_RC_RULES_$*) VIEWS_OUT=$(abspath $@); \
+	$(call views_run,spef,spef_$*)
+
+# timing views, one session a corner, on that corner's parasitics
+$(PNR_STAMPS)/views_timing_sdc.sig: $(VIEWS_TIMING_SDC_SOURCE) pnr-force
+	$(call pnr_signature,$(VIEWS_TIMING_SDC_SOURCE))
+
+$(VIEWS_TIMING_SDC): $(PNR_STAMPS)/views_timing_sdc.sig
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $(VIEWS_TIMING_SDC_SOURCE) > $@
+	@if grep -q '^[^#]*set_driving_cell' $@; then echo "$@ still sets a driving cell"; exit 1; fi
+
+$(VIEWS_CORNERS:%=$(PNR_STAMPS)/views_lib_%.sig): $(PNR_STAMPS)/views_lib_%.sig: $(VIEWS_DIR)/karaj_cce_%.spef $(VIEWS_TIMING_SDC) pnr-force
+	$(call pnr_signature,$(VIEWS_ODB) $(VIEWS_DIR)/karaj_cce_$*.spef $(VIEWS_TIMING_SDC) \
+	  $(PNR_FLOW_DIR)/views_liberty.tcl $(PNR_COMMON_INPUTS))
+
+$(VIEWS_LIBS): $(VIEWS_DIR)/karaj_cce_%.lib: $(PNR_STAMPS)/views_lib_%.sig
+	@mkdir -p $(@D)
+	export VIEWS_CORNER=$* VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(abspath $(VIEWS_DIR)/karaj_cce_$*.spef) \
+	  VIEWS_SDC=$(VIEWS_TIMING_SDC) VIEWS_OUT=$(abspath $@); \
+	$(call views_run,liberty,liberty_$*)
+
+# constraints by mode, as committed
+$(VIEWS_MODES:%=$(PNR_STAMPS)/views_sdc_%.sig): $(PNR_STAMPS)/views_sdc_%.sig: $(PNR_ROOT)/constraints/%.sdc pnr-force
+	$(call pnr_signature,$<)
+
+$(VIEWS_SDCS): $(VIEWS_DIR)/karaj_cce_%.sdc: $(PNR_STAMPS)/views_sdc_%.sig
+	@mkdir -p $(@D)
+	cp $(PNR_ROOT)/constraints/$*.sdc $@
