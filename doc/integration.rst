@@ -215,21 +215,30 @@ Hand-off views
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``karaj_cce.gds``
      - the routed block, merged with the kit's cells and the macro views
    * - LEF
-     - the block's abstract: outline, pins, and routing and supply obstructions up to M9
+     - ``karaj_cce.lef``
+     - the block's abstract: outline, signal pins on M4 and M5 at the edges, ``VDD`` and ``VSS`` pins on the M9 straps, and an obstruction over the whole outline on every layer in use, M1 to M9
    * - Liberty
-     - timing views at the slow and fast corners, for the ``func`` mode
+     - ``karaj_cce_slow.lib``, ``karaj_cce_fast.lib``
+     - timing views of the ``func`` mode at the slow and fast corners, each written with its own corner alone and without the input driver of ``func.sdc``
    * - netlist
-     - the routed Verilog netlist with the scan chains and the clock tree, without fill cells
+     - ``karaj_cce.v``
+     - the routed Verilog netlist with the scan chains and the clock tree, without fill, decap and tap cells, which have no logic
    * - SPEF
-     - parasitics of the routed block at each corner
+     - ``karaj_cce_slow.spef``, ``karaj_cce_fast.spef``
+     - parasitics of the routed block at each corner, from the kit's one set of extraction rules, so the two files hold the same values
    * - SDC
-     - one set of constraints for each mode (``func``, ``shift``, ``capture``)
+     - ``karaj_cce_func.sdc``, ``karaj_cce_shift.sdc``, ``karaj_cce_capture.sdc``
+     - the constraints of each mode as committed
    * - scan chain definition
+     - ``scan_chains.tsv`` in the layout results, written at placement
      - chains, their scan ports and shift order, and the lockup latches
 
-The Makefile builds every view from a clean checkout.
+``make views`` writes every view but the chain definition into ``build/views`` from the final routed database, and ``make`` builds them from a clean checkout.
+The SDC files source ``/opt/signoff/sdc.tcl`` for the port budgets (``at_mean_arrival``), so that file must be present wherever they are read.
 The macros are typical-only models, so the timing views and every figure that depends on a macro are estimates.
