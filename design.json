@@ -37,22 +37,22 @@
     },
     {
       "port": "scan_clk0",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     },
     {
       "port": "scan_clk1",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     },
     {
       "port": "scan_clk2",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     },
     {
       "port": "scan_clk3",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -90,7 +90,8 @@
       "+test=rx_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=6"
+      "+test=random +seed=6",
+      "+test=scan_clocks"
     ]
   },
   "spec": "doc/specification.rst",

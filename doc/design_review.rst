@@ -220,6 +220,8 @@ Bench runs
      - R6, R9, S4
    * - ``test=rx_reset``
      - R9
+   * - ``test=scan_clocks``
+     - none; it runs the engine and the pass-through bus on the scan clocks with ``test_mode`` high
    * - scan shift simulation and floorplan check
      - R10, R13
 

@@ -3,11 +3,16 @@ module karaj_cce_tb;
   import karaj_pkg::*;
   import karaj_cce_tb_pkg::*;
 
-  // clocks
+  // clocks; in the scan clock run the scan clocks drive every root and core_clk and rx_clk are low
   logic core_clk;
   logic rx_clk;
+  logic scan_clk;
+  logic engine_clk;
+  logic bus_clk;
+  bit test_mode;
   real core_period;
   real rx_period;
+  real engine_period;
   int edge_count;
 
   // engine pins
@@ -66,18 +71,18 @@ module karaj_cce_tb;
     .rx_in_sideband(rx_in_sideband),
     .rx_out_data(rx_out_data),
     .rx_out_sideband(rx_out_sideband),
-    .scan_clk0(1'b0),
-    .scan_clk1(1'b0),
-    .scan_clk2(1'b0),
-    .scan_clk3(1'b0),
+    .scan_clk0(scan_clk),
+    .scan_clk1(scan_clk),
+    .scan_clk2(scan_clk),
+    .scan_clk3(scan_clk),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(16'h0000),
     .scan_out(scan_out)
   );
 
   rx_bus_model rx_bus (
-    .rx_clk(rx_clk),
+    .rx_clk(bus_clk),
     .core_cycle(edge_count),
     .trace(trace),
     .seed(seed),
@@ -107,34 +112,46 @@ module karaj_cce_tb;
     rx_pulse_length = 0;
   end
 
+  // the scan clocks run in phase at 100 MHz, so that the engine works as on core_clk
   initial begin
+    string name;
     core_period = 1.111;
     rx_period = 1.280;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.111;
+    test_mode = $value$plusargs("test=%s", name) && name == "scan_clocks";
+    engine_period = test_mode ? 10.0 : core_period;
     core_clk = 0;
+    scan_clk = 0;
     forever begin
-      #(core_period / 2.0);
-      core_clk = ~core_clk;
+      #(engine_period / 2.0);
+      if (test_mode)
+        scan_clk = ~scan_clk;
+      else
+        core_clk = ~core_clk;
     end
   end
 
   initial begin
     rx_clk = 0;
     #0.3;
-    forever begin
-      #(rx_period / 2.0);
-      rx_clk = ~rx_clk;
-    end
+    if (!test_mode)
+      forever begin
+        #(rx_period / 2.0);
+        rx_clk = ~rx_clk;
+      end
   end
 
-  always @(posedge core_clk)
+  assign engine_clk = test_mode ? scan_clk : core_clk;
+  assign bus_clk = test_mode ? scan_clk : rx_clk;
+
+  always @(posedge engine_clk)
     edge_count <= edge_count + 1;
 
   // one cycle of the bench: read the engine outputs, drive its inputs for the coming cycle
   task automatic tick(int count = 1);
     repeat (count) begin
-      @(negedge core_clk);
+      @(negedge engine_clk);
       env.desc_ready = desc_ready;
       env.tx_valid = tx_valid;
       env.tx_data = tx_data;
@@ -152,7 +169,7 @@ module karaj_cce_tb;
       if (env.common.now > cycle_limit)
         env.common.fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
       if ((env.common.failed && !env.common.keep_going) || rx_failed || env.common.failures > 40) begin
-        #(core_period / 4.0);
+        #(engine_period / 4.0);
         $finish;
       end
     end
@@ -336,7 +353,7 @@ module karaj_cce_tb;
     cycle_limit = 80000;
     env = new(seed, trace);
     env.common.keep_going = $test$plusargs("continue");
-    $display("INFO run %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+    $display("INFO run %s seed %0d clock period %0.3f ns", test_name, seed, engine_period);
     case (test_name)
       "workload": test_workload();
       "grant_window": test_grant_window();
@@ -346,6 +363,7 @@ module karaj_cce_tb;
       "core_reset": test_core_reset();
       "rx_reset": test_rx_reset();
       "random": test_random();
+      "scan_clocks": test_scan_clocks();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $error("karaj_cce_tb: unknown test");
@@ -356,7 +374,8 @@ module karaj_cce_tb;
 
   // watchdog on simulated time as well as on cycles
   initial begin
-    #(250_000.0);
+    #1;
+    #(3.0 * cycle_limit * engine_period);
     $display("BENCH FAIL watchdog: simulated time limit reached");
     $error("karaj_cce_tb: watchdog");
     $finish;

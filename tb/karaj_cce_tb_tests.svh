@@ -188,6 +188,7 @@
 
     foreach (nodes[index])
       env.sender.nodes[nodes[index]].grant_hold = 0;
+
     finish_run();
   endtask
 
@@ -803,5 +804,26 @@
       while (!env.host.empty())
         tick();
     end
+    finish_run();
+  endtask
+
+  // test_mode high: the scan clocks drive every clock root while core_clk and rx_clk are low, and the
+  // engine and the pass-through bus work as in functional use
+  task automatic test_scan_clocks();
+    power_up();
+    configure(REG_NODE_ID, 8'h2c);
+    set_remote(60, 10, 30, 10, 5);
+    for (int index = 0; index < 200; index++)
+      push_random(16, 200, 0, 3);
+    for (int index = 0; index < 40; index++)
+      remote_reserve(remote(env.random.below(256)), env.random.below(4), env.random.range(1, 8));
+    rx_reset(2);
+    wait_quiet_end();
+    for (int index = 0; index < 200; index++)
+      push_random(16, 200, 40, 24);
+    for (int index = 0; index < 40; index++)
+      remote_reserve(remote(env.random.below(256)), env.random.below(4), env.random.range(1, 8));
+    tick(200);
+    rx_reset(3);
     finish_run();
   endtask
