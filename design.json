@@ -91,7 +91,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=6",
-      "+test=scan_clocks"
+      "+test=scan_clocks",
+      "+test=long_wait"
     ]
   },
   "spec": "doc/specification.rst",

@@ -160,7 +160,7 @@ Second review
      - 255 sources reserve 64-packet chunks at a packet time of 77 cycles, so the last grant waits about 1.26 million cycles. A start field of the head bank record's free 11 bits, counted in cycles, would wrap to a time already passed.
      - serious
      - Waits of 2048 cycles or more are kept as a start code of a two-bit scale and nine bits of ticks of 32 to 32768 cycles, rounded up, which holds waits up to 8,355,839 cycles. Engines with chunks of at most 64 packets never grant more than 4,193,280 cycles.
-     - not yet covered: a bench run with a wait above 262,144 cycles needs more simulated time than the bench's budget allows, and no shorter case has been written
+     - ``test=long_wait``: grants with waits of 200,000 and 300,000 cycles, parked in ticks of 2048 cycles across bits 17 and 18 of the time base, and 255 reservations of 64 packets that take one lead counter to about 1.26 million cycles
 
 Model checking
 --------------
@@ -220,6 +220,8 @@ Bench runs
      - R6, R9, S4
    * - ``test=rx_reset``
      - R9
+   * - ``test=long_wait``
+     - S5
    * - ``test=scan_clocks``
      - none; it runs the engine and the pass-through bus on the scan clocks with ``test_mode`` high
    * - scan shift simulation and floorplan check

@@ -350,7 +350,7 @@ module karaj_cce_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace = $test$plusargs("trace");
-    cycle_limit = 80000;
+    cycle_limit = test_name == "long_wait" ? 330000 : 80000;
     env = new(seed, trace);
     env.common.keep_going = $test$plusargs("continue");
     $display("INFO run %s seed %0d clock period %0.3f ns", test_name, seed, engine_period);
@@ -364,6 +364,7 @@ module karaj_cce_tb;
       "rx_reset": test_rx_reset();
       "random": test_random();
       "scan_clocks": test_scan_clocks();
+      "long_wait": test_long_wait();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $error("karaj_cce_tb: unknown test");

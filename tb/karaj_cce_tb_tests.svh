@@ -827,3 +827,50 @@
     rx_reset(3);
     finish_run();
   endtask
+
+  // grants of 200,000 and 300,000 cycles park their queues with start codes in ticks of 2048 cycles,
+  // across bits 17 and 18 of the time base; each chunk starts after its start time and within a tick
+  // and a sweep of it. Meanwhile 255 sources reserve 64-packet chunks of one class, so that the
+  // lead counter reaches about 1.26 million cycles.
+  task automatic test_long_wait();
+    int waits[2] = '{200000, 300000};
+    int nodes[2] = '{8'h46, 8'h45};
+    tb_chunk chunks[2];
+    power_up();
+    configure(REG_NODE_ID, 8'h2c);
+    set_remote(40, 4, 30, 10, 0);
+    wait_quiet_end();
+
+    // the first chunk has no slot, the second loses a speculative packet and starts with its replay
+    configure(REG_SPEC_ENABLE, 0);
+    env.sender.nodes[nodes[0]].grant_hold = 1;
+    push(nodes[0], 1, 16);
+    wait_held(nodes[0], 1);
+    configure(REG_SPEC_ENABLE, 1);
+    env.sender.nodes[nodes[1]].drop_mask = 16'h0010;
+    env.sender.nodes[nodes[1]].drop_mask_nack = 0;
+    env.sender.nodes[nodes[1]].grant_hold = 1;
+    push(nodes[1], 0, 16);
+    wait_held(nodes[1], 1);
+    tick(40);
+    foreach (nodes[index]) begin
+      chunks[index] = env.sender.nodes[nodes[index]].held[0];
+      chunks[index].probe_limit = waits[index] + 2 + 2048 + 4096 + 64;
+      env.sender.nodes[nodes[index]].grant_hold = 0;
+      env.sender.release_grants(nodes[index], waits[index], 0);
+    end
+
+    for (int source = 0; source < 256; source++)
+      if (source != 8'h2c)
+        remote_reserve(source, 2, 64);
+    for (int index = 0; index < 100; index++)
+      push_random(8'h60, 64, 30, 20);
+    foreach (chunks[index])
+      while (!chunks[index].late_started) begin
+        tick();
+        if (env.common.now > chunks[index].grant_edge + chunks[index].probe_limit)
+          env.common.fail($sformatf("%s did not start after its grant of wait %0d", chunks[index].describe(),
+                                    waits[index]));
+      end
+    finish_run();
+  endtask

@@ -376,8 +376,9 @@ class tb_sender;
       common.info($sformatf("first decision of %s %0d cycles after its grant", chunk.describe(),
                             decision.presented - chunk.grant_edge));
       if (decision.presented - chunk.grant_edge > chunk.probe_limit)
-        common.fail($sformatf("first decision of %s appeared at cycle %0d, more than ten cycles after its wait-0 grant at %0d",
-                              chunk.describe(), decision.presented, chunk.grant_edge));
+        common.fail($sformatf("first decision of %s appeared at cycle %0d, more than %0d cycles after its grant of wait %0d at %0d",
+                              chunk.describe(), decision.presented, chunk.probe_limit, chunk.wait_cycles,
+                              chunk.grant_edge));
     end
   endfunction
 
