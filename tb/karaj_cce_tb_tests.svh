@@ -189,6 +189,33 @@
     foreach (nodes[index])
       env.sender.nodes[nodes[index]].grant_hold = 0;
 
+    // class 1 full of granted queues, eleven near starts and one far start, which takes each place in
+    // the order of the grants in turn: a further grant evicts the latest start, so that every near
+    // start stays resident and is sent at its start time
+    configure(REG_SPEC_ENABLE, 0);
+    nodes.delete();
+    for (int index = 0; index < 13; index++)
+      nodes.push_back(8'ha0 + index);
+    for (int round = 0; round < 12; round++) begin
+      foreach (nodes[index]) begin
+        env.sender.nodes[nodes[index]].grant_hold = 1;
+        push(nodes[index], 1, 6);
+      end
+      foreach (nodes[index])
+        wait_held(nodes[index], 1);
+      tick(20);
+      foreach (nodes[index]) begin
+        int wait_cycles = index == round ? 300 : (index == 12 ? 120 : 200);
+        chunk = env.sender.nodes[nodes[index]].held[0];
+        if (index != round)
+          chunk.probe_limit = wait_cycles + 2 + 24;
+        env.sender.nodes[nodes[index]].grant_hold = 0;
+        env.sender.release_grants(nodes[index], wait_cycles, 0);
+        tick(index == 11 ? 20 : 1);
+      end
+      foreach (nodes[index])
+        wait_delivered(nodes[index], 3000);
+    end
     finish_run();
   endtask
 
@@ -542,6 +569,44 @@
     wait_delivered(node, 3000);
     env.host.gap_percent = 0;
     configure(REG_CLASS_POLICY, 0);
+
+    // a nack and, in the next cycle, a grant for another destination: the stop waits behind the grant,
+    // and speculation still stops within eight cycles of the nack
+    node = 8'h3c;
+    env.sender.nodes[node + 1].grant_hold = 1;
+    push(node + 1, 2, 8);
+    wait_held(node + 1, 1);
+    tick(60);
+    env.tx_ready_percent = 50;
+    env.sender.nodes[node].grant_hold = 1;
+    env.sender.nodes[node].drop_mask = 16'hfffe;
+    env.sender.nodes[node].drop_mask_nack = 0;
+    push(node, 3, 16);
+    wait_held(node, 1);
+    chunk = env.sender.nodes[node].held[0];
+    while (chunk.spec_count < 2)
+      tick();
+    begin
+      tb_chunk other = env.sender.nodes[node + 1].held[0];
+      env.sender.nodes[node].ack_delay = 0;
+      env.sender.nodes[node].ack_jitter = 0;
+      env.sender.respond(env.sender.nodes[node], chunk, 1, ROLE_NACK, env.common.now);
+      env.sender.nodes[node + 1].grant_hold = 0;
+      env.sender.release_grants(node + 1, 40, 0);
+      while (!other.granted)
+        tick();
+      if (other.grant_edge != chunk.stop_edge + 1)
+        env.common.fail($sformatf("bench: the nack was accepted at cycle %0d and the grant at %0d, not in the next cycle",
+                                  chunk.stop_edge, other.grant_edge));
+    end
+    tick(100);
+    env.tx_ready_percent = 100;
+    env.sender.nodes[node].grant_hold = 0;
+    env.sender.release_grants(node, 40, 0);
+    wait_delivered(node, 1500);
+    wait_delivered(node + 1, 1500);
+    env.sender.nodes[node].ack_delay = 40;
+    env.sender.nodes[node].ack_jitter = 10;
 
     // more speculating chunks than slots
     for (int index = 0; index < 40; index++) begin
