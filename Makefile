@@ -83,7 +83,7 @@ $(BUILD)/stamps/bench: $(RTL) $(MACRO_MODELS) $(BENCH) $(SIGNOFF_FILES) FORCE
 $(BUILD)/stamps/bench: STAMP_WORDS = $(SIGNOFF_VERSION)
 
 $(BUILD)/signoff-bench/passed: $(BUILD)/stamps/bench
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(@D)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(@D)
 	touch $@
 
 # synthesis

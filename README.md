@@ -47,7 +47,6 @@ Open, each with its figure in `signoff/pending` or above:
 - Static IR is not measured, so the shift-power IR check cannot run.
 - The bench catches 24 of 30 drawn mutants, under the 85% bar.
 - The proof that the placed netlist equals the RTL ended without an answer on the current netlist (`equiv_placed`), where earlier placed netlists were proved equal in under a minute. Placement repair now rebuilds some cones of logic, which is the likely cause.
-- Coverage joins CI at RTL freeze, which has not been declared.
 - A bench case with a grant wait above 262,144 cycles (review case S5) is not written.
 - CI took 40 minutes on a clean clone of commit 92d3b22, over its 20-minute aim, mostly in the mutants (14 minutes), the equivalence proof (15) and the early sign-off (10).
 
@@ -66,7 +65,7 @@ Timing across a hierarchy does not apply, because the block is one flat level.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs: RTL lint, reference model tests, the bench and mutants through `signoff --only lock,design,bench,mutants`, synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, the floorplan and scan check, and each own check's rejection of its bad input |
+| `make ci` | the test command that CI runs: RTL lint, reference model tests, the bench, mutants and coverage through `signoff --only lock,design,bench,mutants,coverage`, synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, the floorplan and scan check, and each own check's rejection of its bad input |
 | `make` | everything from a clean checkout to GDS and the hand-off views |
 | `make signoff` | the whole sign-off on the routed design, then the project's own checks |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
