@@ -622,6 +622,41 @@
     end
     for (int index = 0; index < 60; index++)
       push(8'h90 + env.random.below(20), env.random.below(4), env.random.range(4, 40));
+    wait_drained(8000, "random drops");
+
+    // class 0 full of replaying queues while tx_ready is low: a further grant of that class needs a
+    // victim, and a replaying entry may be evicted because the tracker finishes its replay
+    begin
+      int full[$];
+      for (int index = 0; index < 13; index++) begin
+        node = 8'hc0 + index;
+        full.push_back(node);
+        env.sender.nodes[node].grant_hold = 1;
+        env.sender.nodes[node].drop_mask = 16'hffff;
+        env.sender.nodes[node].drop_mask_nack = 0;
+        push(node, 0, 16);
+      end
+      foreach (full[index])
+        wait_held(full[index], 1);
+      foreach (full[index]) begin
+        chunk = env.sender.nodes[full[index]].held[0];
+        while (chunk.spec_count < 16)
+          tick();
+      end
+      tick(20);
+      env.tx_ready_percent = 0;
+      tick(20);
+      foreach (full[index]) begin
+        env.sender.nodes[full[index]].grant_hold = 0;
+        env.sender.release_grants(full[index], 0, 0);
+        tick(index == 11 ? 30 : 1);
+      end
+      tick(60);
+      env.tx_ready_percent = 100;
+      foreach (full[index])
+        wait_delivered(full[index], 3000);
+    end
+
     finish_run();
   endtask
 
