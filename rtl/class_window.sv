@@ -333,6 +333,8 @@ module class_window
   logic [D-1:0] victim_starting;
   logic [D-1:0] victim_started_idle;
   logic [D-1:0] victim_started_sending;
+  logic [D-1:0] victim_replaying;
+  logic [D-1:0] victim_replaying_left;
   logic [D-1:0] victim_far;
   logic [D-1:0] victim_granted;
   logic [D-1:0] victim_far_left;
@@ -357,7 +359,8 @@ module class_window
 
   // any entry without a grant may be a victim: waiting, new, plain, speculating or finished;
   // else a granted entry whose start has not passed, far starts first; else a started one that
-  // sends. A finished entry is parked as started with nothing left and leaves after its refill.
+  // sends; else one that replays. A finished entry is parked as started with nothing left and
+  // leaves after its refill.
   always_comb begin
     for (int i = 0; i < D; i++) begin
       victim_ok[i] = !in_buffer[i] && !update_hit[i] && !select_here[i] && !stage_here[i];
@@ -368,14 +371,16 @@ module class_window
       victim_far[i] = victim_granted[i] && far[i];
       victim_starting[i] = start[i] == now_plus_one;
       victim_started[i] = victim_ok[i] && phase[i] == P_SEND;
+      victim_replaying[i] = victim_ok[i] && phase[i] == P_REPLAY;
     end
-    victim_eligible = is_free | victim_ungranted | victim_granted | victim_started;
+    victim_eligible = is_free | victim_ungranted | victim_granted | victim_started | victim_replaying;
     victim_idle = victim_ungranted & ~ready & ~victim_taken;
     victim_sending = victim_ungranted & ready & ~victim_taken;
     victim_far_left = victim_far & ~victim_taken & ~victim_starting;
     victim_granted_left = victim_granted & ~victim_taken & ~victim_starting;
     victim_started_idle = victim_started & ~ready & ~victim_taken;
     victim_started_sending = victim_started & ready & ~victim_taken;
+    victim_replaying_left = victim_replaying & ~victim_taken;
   end
 
   // a sending victim is chosen a cycle before the write, when the pick may still take it: of
@@ -410,6 +415,8 @@ module class_window
       victim_vector = victim_started_idle;
     else if (two_or_more(victim_started_sending) || (victim_started_sending != '0 && !pick_enable))
       victim_vector = last_in_order(victim_started_sending, rr_mask);
+    else if (victim_replaying_left != '0)
+      victim_vector = victim_replaying_left;
     else
       victim_vector = victim_sending | victim_started_sending;
   end
@@ -713,7 +720,7 @@ module class_window
         phase_next[i] = P_REPLAY;
       if (done_valid && has_slot[i] && spec_slot[i] == done_slot) begin
         has_slot_next[i] = 1'b0;
-        if (phase[i] == P_REPLAY) begin
+        if (phase[i] == P_REPLAY || (phase[i] == P_GRANT && started[i])) begin
           if (left[i] != 7'd0)
             phase_next[i] = P_SEND;
           else if (tail[i])

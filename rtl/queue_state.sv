@@ -986,7 +986,10 @@ module queue_state
       P_WAIT, P_SPEC: victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_WAIT,
                                                   window_left[s4_window] + {2'd0, window_offset[s4_window]},
                                                   {s4_window, now[14:6]});
-      P_SEND: begin
+      // a replaying victim is parked as started, never as a new chunk, so its refill finds the
+      // slot still held at S2 and sends nothing until the end broadcast. That follows the take of
+      // the last replay into the arbiter's in-order skid, so the rest of the chunk leaves behind it.
+      P_SEND, P_REPLAY: begin
         victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_STARTED,
                                     window_left[s4_window], 11'd0);
         victim_pending = 1'b1;
