@@ -213,7 +213,7 @@ Bench runs
    * - ``test=grant_window``
      - R3, R12, S1, M2, M4, M5, M6
    * - ``test=replay``
-     - R1, R3 (fails: a grant for a window full of replaying queues finds no entry), S2, S3, M1, M3
+     - R1, R3 (a grant for a window full of replaying queues), S2, S3, M1, M3
    * - ``test=credits``
      - R4, R8, R14
    * - ``test=core_reset``

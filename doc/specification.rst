@@ -254,6 +254,7 @@ An insert that finds no free entry at its issue claims the first entry to become
 Its victim is any entry without a grant (waiting, speculating, sending without a reservation or new), else the granted entry with the latest start, and an entry whose chunk is replaying may be evicted, because the tracker finishes the replay by itself.
 An entry whose decision waits in the candidate buffer, or which is being served, is never a victim.
 A queue that waits for its grant stays parked when it is evicted, and any other evicted queue becomes pending again.
+A queue evicted while its chunk replays is parked as started, so its refill finds the speculation slot still held and sends nothing until the replay has ended.
 The evicted queue's record, with its start code, goes to the head bank and the queue comes back through refill or the sweep.
 A grant for a destination that has an insert or refill in flight is merged into that operation, and an operation that carries a grant uses the insert's victim rule.
 A grant for a resident destination is applied to its entry, which is neither parked nor evicted in the grant's first two cycles.

@@ -27,17 +27,17 @@ The design is not signed off. The table below gives the targets of the specifica
 | 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1189 to 1190 flops, rx chains 580 and 581 | place_8, floorplan check |
 | Lockup latch at every step between shift groups, none between 0 and 3 | shift simulation passes on all 16 chains | own scan check, placed design |
 | Descriptor, control and transmit rates 100% | 100, 100, 100 | bench `test=workload`, 1643b04 |
-| Grant selectable within six cycles | the queue state's assertion fails at the end of `test=replay`, with a class window full of replaying queues (missed: see Status); it holds in the other runs | bench, 6852f39 |
+| Grant selectable within six cycles | the queue state's assertion holds in all twelve runs, also for a class window full of replaying queues at the end of `test=replay` | bench, 54eee0b |
 | About 50,000 cells as placed | 87,456 synthesized at `WINDOW_DEPTH` 12, and 109,298 cells in the routed layout without fill and taps (missed: see Status) | route_3, 1643b04 |
 | Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | route_3, final report |
-| Bench on the RTL (twelve runs) | eleven pass; `test=replay` fails on an RTL fault (see Status) | `signoff --only lock,design,bench`, 6852f39 |
-| Mutants: 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 18 of 20 (90%) | `signoff --only mutants`, 46bcb81 |
-| Coverage: 90% of lines and branches | 98.1% of lines, 96.6% of branches, measured without the failing case at the end of `test=replay`; with it the check cannot run | `signoff --only coverage`, 6efe643 |
+| Bench on the RTL (twelve runs) | all twelve pass | `signoff --only lock,design,bench`, 54eee0b |
+| Mutants: 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 18 of 20 (90%) | `signoff --only mutants`, 54eee0b |
+| Coverage: 90% of lines and branches | 98.1% of lines (1910 of 1947), 96.6% of branches (687 of 711) | `signoff --only coverage`, 54eee0b |
 | Murphi models of the protocol and the dispatch pipeline | both pass; 15 planted faults found | `make model` |
 
 ## Status
 
-The full-size RTL of every unit is written, with `WINDOW_DEPTH` set to 12, and eleven of its twelve bench runs pass, including the sustained workload at 100% on every interface.
+The full-size RTL of every unit is written, with `WINDOW_DEPTH` set to 12, and all twelve of its bench runs pass, including the sustained workload at 100% on every interface.
 The two Murphi models pass.
 Synthesis, the generated floorplan, the power grid, scan insertion with 16 balanced chains, placement, clock tree, routing and GDS run from `make` on committed files, and the placed design meets the core clock at the slow corner.
 
@@ -46,7 +46,7 @@ Open, each with its figure in `signoff/pending` or above:
 - The design has 87,456 cells after synthesis and 109,298 in the routed layout, against the planned 50,000. A class window entry holds about 125 bits, the free and written maps are 2,048 registers, and every register carries an inverter because ASAP7's flops have only an inverted output. `WINDOW_DEPTH` is at its smallest legal value, and the size is not cut further by removing function.
 - The restructured netlist is routed to GDS with no router violation and meets the core clock by the flow's own timing at global route, but sign-off has not timed it. The last sign-off timing (slack, electrical and clocks only) is of an older netlist that missed the core clock by 334 ps. The whole `make signoff`, with power, IR, DRC, LVS and gate simulation, has not been run.
 - Static IR is not measured, so the shift-power IR check cannot run.
-- A grant for a class whose window is full of replaying queues finds no victim, because the window never evicts a replaying entry, which the specification allows. The queue state's six-cycle grant assertion then fails, at the end of `test=replay`.
+- The layout figures are of RTL older than commit 54eee0b, which lets a class window evict a replaying entry for a grant. That change has not been through synthesis or layout.
 - The proof that the placed netlist equals the RTL ended without an answer on the current netlist (`equiv_placed`), where earlier placed netlists were proved equal in under a minute. Placement repair now rebuilds some cones of logic, which is the likely cause.
 - CI took 40 minutes on a clean clone of commit 92d3b22, over its 20-minute aim, mostly in the mutants (14 minutes), the equivalence proof (15) and the early sign-off (10).
 
