@@ -659,6 +659,21 @@ module class_window
   logic [D-1:0] update_apply;
   logic         stale [2];
 
+  // Reads by entry number go through vectors of 2^ENTRY_W bits whose unused codes read 0, so
+  // that no read can pass the end of a WINDOW_DEPTH array and give an unknown.
+  localparam int CODES = 2 ** ENTRY_W;
+  logic [CODES-1:0] touched_code;
+  logic [CODES-1:0] dirty_code;
+
+  always_comb begin
+    touched_code = '0;
+    dirty_code = '0;
+    for (int i = 0; i < D; i++) begin
+      touched_code[i] = update_hit[i] || lookup_match[i];
+      dirty_code[i] = dirty[i];
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < D; i++) begin
       if (update_stop)
@@ -667,7 +682,7 @@ module class_window
         update_apply[i] = update_hit[i] && (phase[i] == P_SPEC || phase[i] == P_WAIT) && chunk[i] == update_chunk;
     end
     for (int k = 0; k < 2; k++)
-      stale[k] = buffer_stale[k] || (buffer_spec[k] && (update_hit[buffer_entry[k]] || lookup_match[buffer_entry[k]]));
+      stale[k] = buffer_stale[k] || (buffer_spec[k] && touched_code[buffer_entry[k]]);
   end
 
   assign candidate_valid = buffer_valid[0];
@@ -932,7 +947,7 @@ module class_window
       stage_offset <= read_offset;
       stage_chunk <= read_chunk;
       stage_start <= read_start;
-      stage_dirty <= dirty[select_entry];
+      stage_dirty <= dirty_code[select_entry];
       stage_entry <= select_entry;
       stage_kind <= select_kind;
       select_entry <= service_pick_entry;
