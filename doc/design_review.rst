@@ -160,7 +160,7 @@ Second review
      - 255 sources reserve 64-packet chunks at a packet time of 77 cycles, so the last grant waits about 1.26 million cycles. A start field of the head bank record's free 11 bits, counted in cycles, would wrap to a time already passed.
      - serious
      - Waits of 2048 cycles or more are kept as a start code of a two-bit scale and nine bits of ticks of 32 to 32768 cycles, rounded up, which holds waits up to 8,355,839 cycles. Engines with chunks of at most 64 packets never grant more than 4,193,280 cycles.
-     - not yet covered: a bench run with a wait above 262,144 cycles needs more simulated time than the bench's budget allows, and no shorter case has been written
+     - ``test=long_wait``: grants with waits of 200,000 and 300,000 cycles, parked in ticks of 2048 cycles across bits 17 and 18 of the time base, and 255 reservations of 64 packets that take one lead counter to about 1.26 million cycles
 
 Model checking
 --------------
@@ -213,13 +213,17 @@ Bench runs
    * - ``test=grant_window``
      - R3, R12, S1, M2, M4, M5, M6
    * - ``test=replay``
-     - R1, S2, S3, M1, M3
+     - R1, R3 (a grant for a window full of replaying queues), S2, S3, M1, M3
    * - ``test=credits``
      - R4, R8, R14
    * - ``test=core_reset``
      - R6, R9, S4
    * - ``test=rx_reset``
      - R9
+   * - ``test=long_wait``
+     - S5
+   * - ``test=scan_clocks``
+     - none; it runs the engine and the pass-through bus on the scan clocks with ``test_mode`` high
    * - scan shift simulation and floorplan check
      - R10, R13
 

@@ -188,6 +188,34 @@
 
     foreach (nodes[index])
       env.sender.nodes[nodes[index]].grant_hold = 0;
+
+    // class 1 full of granted queues, eleven near starts and one far start, which takes each place in
+    // the order of the grants in turn: a further grant evicts the latest start, so that every near
+    // start stays resident and is sent at its start time
+    configure(REG_SPEC_ENABLE, 0);
+    nodes.delete();
+    for (int index = 0; index < 13; index++)
+      nodes.push_back(8'ha0 + index);
+    for (int round = 0; round < 12; round++) begin
+      foreach (nodes[index]) begin
+        env.sender.nodes[nodes[index]].grant_hold = 1;
+        push(nodes[index], 1, 6);
+      end
+      foreach (nodes[index])
+        wait_held(nodes[index], 1);
+      tick(20);
+      foreach (nodes[index]) begin
+        int wait_cycles = index == round ? 300 : (index == 12 ? 120 : 200);
+        chunk = env.sender.nodes[nodes[index]].held[0];
+        if (index != round)
+          chunk.probe_limit = wait_cycles + 2 + 24;
+        env.sender.nodes[nodes[index]].grant_hold = 0;
+        env.sender.release_grants(nodes[index], wait_cycles, 0);
+        tick(index == 11 ? 20 : 1);
+      end
+      foreach (nodes[index])
+        wait_delivered(nodes[index], 3000);
+    end
     finish_run();
   endtask
 
@@ -542,6 +570,44 @@
     env.host.gap_percent = 0;
     configure(REG_CLASS_POLICY, 0);
 
+    // a nack and, in the next cycle, a grant for another destination: the stop waits behind the grant,
+    // and speculation still stops within eight cycles of the nack
+    node = 8'h3c;
+    env.sender.nodes[node + 1].grant_hold = 1;
+    push(node + 1, 2, 8);
+    wait_held(node + 1, 1);
+    tick(60);
+    env.tx_ready_percent = 50;
+    env.sender.nodes[node].grant_hold = 1;
+    env.sender.nodes[node].drop_mask = 16'hfffe;
+    env.sender.nodes[node].drop_mask_nack = 0;
+    push(node, 3, 16);
+    wait_held(node, 1);
+    chunk = env.sender.nodes[node].held[0];
+    while (chunk.spec_count < 2)
+      tick();
+    begin
+      tb_chunk other = env.sender.nodes[node + 1].held[0];
+      env.sender.nodes[node].ack_delay = 0;
+      env.sender.nodes[node].ack_jitter = 0;
+      env.sender.respond(env.sender.nodes[node], chunk, 1, ROLE_NACK, env.common.now);
+      env.sender.nodes[node + 1].grant_hold = 0;
+      env.sender.release_grants(node + 1, 40, 0);
+      while (!other.granted)
+        tick();
+      if (other.grant_edge != chunk.stop_edge + 1)
+        env.common.fail($sformatf("bench: the nack was accepted at cycle %0d and the grant at %0d, not in the next cycle",
+                                  chunk.stop_edge, other.grant_edge));
+    end
+    tick(100);
+    env.tx_ready_percent = 100;
+    env.sender.nodes[node].grant_hold = 0;
+    env.sender.release_grants(node, 40, 0);
+    wait_delivered(node, 1500);
+    wait_delivered(node + 1, 1500);
+    env.sender.nodes[node].ack_delay = 40;
+    env.sender.nodes[node].ack_jitter = 10;
+
     // more speculating chunks than slots
     for (int index = 0; index < 40; index++) begin
       env.sender.nodes[8'h60 + index].grant_delay = 900;
@@ -556,6 +622,41 @@
     end
     for (int index = 0; index < 60; index++)
       push(8'h90 + env.random.below(20), env.random.below(4), env.random.range(4, 40));
+    wait_drained(8000, "random drops");
+
+    // class 0 full of replaying queues while tx_ready is low: a further grant of that class needs a
+    // victim, and a replaying entry may be evicted because the tracker finishes its replay
+    begin
+      int full[$];
+      for (int index = 0; index < 13; index++) begin
+        node = 8'hc0 + index;
+        full.push_back(node);
+        env.sender.nodes[node].grant_hold = 1;
+        env.sender.nodes[node].drop_mask = 16'hffff;
+        env.sender.nodes[node].drop_mask_nack = 0;
+        push(node, 0, 16);
+      end
+      foreach (full[index])
+        wait_held(full[index], 1);
+      foreach (full[index]) begin
+        chunk = env.sender.nodes[full[index]].held[0];
+        while (chunk.spec_count < 16)
+          tick();
+      end
+      tick(20);
+      env.tx_ready_percent = 0;
+      tick(20);
+      foreach (full[index]) begin
+        env.sender.nodes[full[index]].grant_hold = 0;
+        env.sender.release_grants(full[index], 0, 0);
+        tick(index == 11 ? 30 : 1);
+      end
+      tick(60);
+      env.tx_ready_percent = 100;
+      foreach (full[index])
+        wait_delivered(full[index], 3000);
+    end
+
     finish_run();
   endtask
 
@@ -803,5 +904,73 @@
       while (!env.host.empty())
         tick();
     end
+    finish_run();
+  endtask
+
+  // test_mode high: the scan clocks drive every clock root while core_clk and rx_clk are low, and the
+  // engine and the pass-through bus work as in functional use
+  task automatic test_scan_clocks();
+    power_up();
+    configure(REG_NODE_ID, 8'h2c);
+    set_remote(60, 10, 30, 10, 5);
+    for (int index = 0; index < 200; index++)
+      push_random(16, 200, 0, 3);
+    for (int index = 0; index < 40; index++)
+      remote_reserve(remote(env.random.below(256)), env.random.below(4), env.random.range(1, 8));
+    rx_reset(2);
+    wait_quiet_end();
+    for (int index = 0; index < 200; index++)
+      push_random(16, 200, 40, 24);
+    for (int index = 0; index < 40; index++)
+      remote_reserve(remote(env.random.below(256)), env.random.below(4), env.random.range(1, 8));
+    tick(200);
+    rx_reset(3);
+    finish_run();
+  endtask
+
+  // grants of 200,000 and 300,000 cycles park their queues with start codes in ticks of 2048 cycles,
+  // across bits 17 and 18 of the time base; each chunk starts after its start time and within a tick
+  // and a sweep of it. Meanwhile 255 sources reserve 64-packet chunks of one class, so that the
+  // lead counter reaches about 1.26 million cycles.
+  task automatic test_long_wait();
+    int waits[2] = '{200000, 300000};
+    int nodes[2] = '{8'h46, 8'h45};
+    tb_chunk chunks[2];
+    power_up();
+    configure(REG_NODE_ID, 8'h2c);
+    set_remote(40, 4, 30, 10, 0);
+    wait_quiet_end();
+
+    // the first chunk has no slot, the second loses a speculative packet and starts with its replay
+    configure(REG_SPEC_ENABLE, 0);
+    env.sender.nodes[nodes[0]].grant_hold = 1;
+    push(nodes[0], 1, 16);
+    wait_held(nodes[0], 1);
+    configure(REG_SPEC_ENABLE, 1);
+    env.sender.nodes[nodes[1]].drop_mask = 16'h0010;
+    env.sender.nodes[nodes[1]].drop_mask_nack = 0;
+    env.sender.nodes[nodes[1]].grant_hold = 1;
+    push(nodes[1], 0, 16);
+    wait_held(nodes[1], 1);
+    tick(40);
+    foreach (nodes[index]) begin
+      chunks[index] = env.sender.nodes[nodes[index]].held[0];
+      chunks[index].probe_limit = waits[index] + 2 + 2048 + 4096 + 64;
+      env.sender.nodes[nodes[index]].grant_hold = 0;
+      env.sender.release_grants(nodes[index], waits[index], 0);
+    end
+
+    for (int source = 0; source < 256; source++)
+      if (source != 8'h2c)
+        remote_reserve(source, 2, 64);
+    for (int index = 0; index < 100; index++)
+      push_random(8'h60, 64, 30, 20);
+    foreach (chunks[index])
+      while (!chunks[index].late_started) begin
+        tick();
+        if (env.common.now > chunks[index].grant_edge + chunks[index].probe_limit)
+          env.common.fail($sformatf("%s did not start after its grant of wait %0d", chunks[index].describe(),
+                                    waits[index]));
+      end
     finish_run();
   endtask
