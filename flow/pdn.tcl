@@ -12,20 +12,27 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# bumps: 50 um a rail from half a pitch off the die origin, VSS half a pitch from VDD both ways
+# bumps: 50 um a rail, the first VDD bump 10 um in from the die origin and VSS half a pitch on in
+# x and y, which puts 18 VDD and 10 VSS bumps over the die
 set bump_pitch 50.0
-set half_pitch [expr { $bump_pitch / 2 }]
-set mesh_width 1.6
-set vdd_x $half_pitch
-set vdd_y $half_pitch
+set vdd_x 10.0
+set vdd_y 10.0
 
-# the lowest strap of either rail starts each mesh layer
+# M8 and M9 carry no signals, so each holds straps of both rails, 2 um wide (the widest allowed)
+# every 10 um a rail. A mesh of straps under the bumps alone dropped 9.8% on VSS at sign-off.
+# Every fifth strap of a rail runs under that rail's bumps.
+set mesh_pitch 10.0
+set mesh_width 2.0
 set mesh_start {}
 foreach {axis vdd origin} [list x $vdd_x $core_x y $vdd_y $core_y] {
-  if { $vdd - $half_pitch - $mesh_width / 2 > $origin } {
-    dict set mesh_start $axis [list GROUND [expr { $vdd - $half_pitch - $origin - $mesh_width / 2 }]]
+  set lowest [expr { $origin + $mesh_width / 2 }]
+  set first_vdd [expr { $vdd - floor(($vdd - $lowest) / $mesh_pitch) * $mesh_pitch }]
+  set vss [expr { $vdd + $mesh_pitch / 2 }]
+  set first_vss [expr { $vss - floor(($vss - $lowest) / $mesh_pitch) * $mesh_pitch }]
+  if { $first_vss < $first_vdd } {
+    dict set mesh_start $axis [list GROUND [expr { $first_vss - $origin }]]
   } else {
-    dict set mesh_start $axis [list POWER [expr { $vdd - $origin - $mesh_width / 2 }]]
+    dict set mesh_start $axis [list POWER [expr { $first_vdd - $origin }]]
   }
 }
 
@@ -36,10 +43,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr { 5.4 - 0.544 }] -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr { $half_pitch - $mesh_width }] \
-  -pitch $bump_pitch -starts_with [lindex [dict get $mesh_start y] 0] -offset [lindex [dict get $mesh_start y] 1]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr { $half_pitch - $mesh_width }] \
-  -pitch $bump_pitch -starts_with [lindex [dict get $mesh_start x] 0] -offset [lindex [dict get $mesh_start x] 1]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr { $mesh_pitch / 2 - $mesh_width }] \
+  -pitch $mesh_pitch -starts_with [lindex [dict get $mesh_start y] 0] -offset [lindex [dict get $mesh_start y] 1]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr { $mesh_pitch / 2 - $mesh_width }] \
+  -pitch $mesh_pitch -starts_with [lindex [dict get $mesh_start x] 0] -offset [lindex [dict get $mesh_start x] 1]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
