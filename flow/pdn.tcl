@@ -12,16 +12,18 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# bumps: 50 um a rail, the first VDD bump 10 um in from the die origin and VSS half a pitch on in
-# x and y, which puts 18 VDD and 10 VSS bumps over the die
+# bumps: 50 um a rail, VSS half a pitch on from VDD in x and y. The first VDD bump stands at
+# (10, 17.5) um, which puts 18 VDD and 10 VSS bumps over the die and leaves the two VSS rows
+# equally far from the north and south edges.
 set bump_pitch 50.0
 set vdd_x 10.0
-set vdd_y 10.0
+set vdd_y 17.5
 
 # M8 and M9 carry no signals, so each holds straps of both rails, 2 um wide (the widest allowed)
-# every 10 um a rail. A mesh of straps under the bumps alone dropped 9.8% on VSS at sign-off.
-# Every fifth strap of a rail runs under that rail's bumps.
-set mesh_pitch 10.0
+# and 50/7 um apart a rail, which leaves the 1 um that wide straps need between the rails and puts
+# every seventh strap of a rail under that rail's bumps. A mesh of straps under the bumps alone
+# dropped 9.8% on VSS at sign-off, and straps every 10 um 3.3%.
+set mesh_pitch [expr { $bump_pitch / 7 }]
 set mesh_width 2.0
 set mesh_start {}
 foreach {axis vdd origin} [list x $vdd_x $core_x y $vdd_y $core_y] {

@@ -12,6 +12,8 @@ import re
 import sys
 
 PAD_UM = 16.0
+# straps on a pitch that is no whole number of grid steps drift from the bump pitch by a few nm
+SNAP_UM = 0.05
 POINT_STEP_UM = 3.0
 POINTS = 5
 
@@ -58,7 +60,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--pitch", type=float, default=50.0)
-    parser.add_argument("--origin", type=float, nargs=2, default=[10.0, 10.0], help="first VDD bump, um")
+    parser.add_argument("--origin", type=float, nargs=2, default=[10.0, 17.5], help="first VDD bump, um")
     args = parser.parse_args()
     units, die, found = read_def(args.def_file, ["VDD", "VSS"])
     die_um = [value / units for value in die]
@@ -73,9 +75,11 @@ def main():
                 if (x - PAD_UM / 2 < die_um[0] or x + PAD_UM / 2 > die_um[2]
                         or y - PAD_UM / 2 < die_um[1] or y + PAD_UM / 2 > die_um[3]):
                     continue
-                if round(x * units) not in found[net]["M9"] or round(y * units) not in found[net]["M8"]:
+                column_strap = [value for value in found[net]["M9"] if abs(value / units - x) <= SNAP_UM]
+                row_strap = [value for value in found[net]["M8"] if abs(value / units - y) <= SNAP_UM]
+                if not column_strap or not row_strap:
                     sys.exit(f"bump_points: the {net} bump at ({x:.2f}, {y:.2f}) has no {net} strap crossing under it")
-                bumps.append((y, x))
+                bumps.append((y, column_strap[0] / units))
         print(f"sources.{net} = [")
         for y, x in sorted(bumps):
             points = [f'["M9", {x:.2f}, {y + step * POINT_STEP_UM:.2f}]' for step in range(-half, half + 1)]
