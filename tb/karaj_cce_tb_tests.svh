@@ -657,6 +657,54 @@
         wait_delivered(full[index], 3000);
     end
 
+    // 32-packet chunks, so that an evicted replaying queue still has plain packets to send. A class 1
+    // chunk granted first holds the replay engine while tx_ready is low, and the engine then takes the
+    // slots in order. The first class 0 chunk (16 packets, lowest slot) is replayed next; the second is
+    // granted first, so it has the highest entry and is the victim of the thirteenth class 0 grant. It
+    // is refilled when the first chunk's entry frees, while its own slot still replays.
+    configure(REG_NMAX, 32);
+    tick(600);
+    begin
+      int started[$];
+      int granted[$];
+      for (int index = 0; index < 14; index++) begin
+        node = 8'he0 + index;
+        started.push_back(node);
+        env.sender.nodes[node].grant_hold = 1;
+        env.sender.nodes[node].drop_mask = 16'hffff;
+        env.sender.nodes[node].drop_mask_nack = 0;
+        push(node, index == 0 ? 1 : 0, index < 2 ? 16 : 32);
+        wait_held(node, 1);
+        chunk = env.sender.nodes[node].held[0];
+        while (chunk.spec_count < 1)
+          tick();
+      end
+      granted.push_back(started[0]);
+      granted.push_back(started[2]);
+      granted.push_back(started[1]);
+      for (int index = 3; index < 14; index++)
+        granted.push_back(started[index]);
+      foreach (started[index]) begin
+        chunk = env.sender.nodes[started[index]].held[0];
+        while (chunk.spec_count < 16)
+          tick();
+      end
+      tick(20);
+      env.tx_ready_percent = 0;
+      tick(20);
+      foreach (granted[index]) begin
+        env.sender.nodes[granted[index]].grant_hold = 0;
+        env.sender.release_grants(granted[index], 0, 0);
+        tick(index == 12 ? 30 : 1);
+      end
+      tick(30);
+      env.tx_ready_percent = 50;
+      foreach (started[index])
+        wait_delivered(started[index], 4000);
+      env.tx_ready_percent = 100;
+    end
+    configure(REG_NMAX, 16);
+
     finish_run();
   endtask
 
