@@ -763,8 +763,10 @@ If shift power turns out larger, the limit at functional power falls in proporti
 The block is flat, so it takes the whole limit.
 
 The macros are counted at 3.5 mW for each ``fakeram_256x64`` and 3.0 mW for each ``fakeregfile_128x64``, 30 mW for the nine.
-The grid uses M1 and M2 followpins, M5 and M6 straps over the cells and the macros (whose supply pins are M4 stripes), and a mesh on M7, M8 and M9.
-Bumps stand on a 50 um pitch for each rail, VDD and VSS offset by half a pitch, so the 216 x 108 um core sees about nine bumps of each rail.
+The grid uses M1 and M2 followpins, M5 and M6 straps over the cells and the macros (whose supply pins are M4 stripes), M7 straps every 10.8 um a rail, and M8 and M9 filled with 2 um straps of both rails.
+Bumps stand on a 50 um pitch for each rail, VDD and VSS offset by half a pitch in x and y, with the first VDD bump at (10, 17.5) um, so the 270 x 136 um die holds 18 VDD and 10 VSS bumps.
+The M8 and M9 straps stand 50/7 um apart a rail, so that every seventh strap of a rail runs under that rail's bumps and the rails keep the 1 um that straps of this width need between them.
+Sign-off feeds each rail at five points under each of its bumps' 16 um pads on M9, and gives M7 to M9 0.4 ohm a square, so the straps on M8 and M9 must spread the current that the bumps alone cannot.
 
 Protocol model checking
 -----------------------

@@ -16,3 +16,6 @@ route_2,dbaf328-dirty,83099,routed (flow timing; no sign-off yet),-343.8,-1275.5
 place_8,1a2ca69,85922,placed,26.3,0.0,-11.0,n/a,n/a,n/a,place_8_dispatch_restructure.rst
 route_3,1643b04 (flow at be40ea5),87456,routed (flow timing at global route; no sign-off yet),2.0,0.0,10.4,0,0,n/a,route_3_restructured_netlist.rst
 place_9,92d3b22,87456,placed (CI flow on a clean clone),58.6,0.0,-10.8,n/a,n/a,n/a,route_3_restructured_netlist.rst
+route_4,419b652,87456,routed (whole sign-off: slack met; IR and port buffers failed),26.6,0.0,9.3,0,0,n/a,route_4_first_signoff.rst
+route_5,2d5578e,87939,routed (sign-off timing and IR only),41.5,0.0,14.1,0,0,n/a,route_5_port_buffers_and_mesh.rst
+route_6,e9e0f2f,87939,routed (flow timing at global route; sign-off IR only),1.6,0.0,10.2,0,0,n/a,route_6_mesh_pitch.rst

@@ -9,46 +9,52 @@ The block is one flat level, `karaj_cce`, in ASAP7 at 900 MHz, with nine SRAM ma
 
 The design is not signed off. The table below gives the targets of the specification against the latest measured figures, and the pending list in `signoff/pending` holds every open miss.
 
+## RTL freeze
+
+The RTL is frozen at the commit that adds this section. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. After freeze an RTL change needs a reason from a report, a review or a failing test.
+
 ## Targets and results
 
 | Target (specification) | Measured | Run and commit |
 | --- | --- | --- |
-| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | placed: +58.6 ps worst setup slack, no failing end | place_9, 92d3b22 (CI flow) |
-| | routed, the flow's timing at global route: +2.0 ps, no failing end | route_3, 1643b04 |
-| | sign-off timing of an older routed netlist (83,099 cells): -334.1 ps | route_1, dbaf328 (working tree) |
-| Receive bus clock 781.25 MHz, 38 ps uncertainty | positive at every run (+404 ps placed) | place_1 onwards |
-| Hold at FF, 8 ps uncertainty, both modes | +10.4 ps by the flow at global route; sign-off of the older netlist: -0.7 ps on one scan input, shift FF not timed | route_3, 1643b04; route_1 |
-| Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions pass in func, shift and capture | `signoff --early`, placed DEF |
-| 2:1 outline, longer east-west, 52% starting utilization | 266.76 x 133.38 um core at 52.2% | place_9, 92d3b22 |
-| Signal routing on M1 to M7, power on M8 and M9 | M1 to M7 only; grid M1/M2 rails, M5/M6 straps, M7 to M9 mesh | route_1, floorplan check |
-| Static IR 3% at 1.25 times the larger of functional and shift power | not measured yet (shift power 35.5 mW on the placed design) | pending `ir_shift` |
-| SLVT at most 28% of cells | 13.18% of cells on the final DEF | route_3, own shares check |
-| Hold buffers under 8% of cell area | 4.99% (9,484 cells) | route_3, own shares check |
-| 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1189 to 1190 flops, rx chains 580 and 581 | place_8, floorplan check |
-| Lockup latch at every step between shift groups, none between 0 and 3 | shift simulation passes on all 16 chains | own scan check, placed design |
-| Descriptor, control and transmit rates 100% | 100, 100, 100 | bench `test=workload`, 1643b04 |
-| Grant selectable within six cycles | the queue state's assertion holds in all twelve runs, also for a class window full of replaying queues at the end of `test=replay` | bench, 54eee0b |
-| About 50,000 cells as placed | 87,456 synthesized at `WINDOW_DEPTH` 12, and 109,298 cells in the routed layout without fill and taps (missed: see Status) | route_3, 1643b04 |
-| Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | route_3, final report |
-| Bench on the RTL (twelve runs) | all twelve pass | `signoff --only lock,design,bench`, 54eee0b |
-| Mutants: 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 18 of 20 (90%) | `signoff --only mutants`, 54eee0b |
-| Coverage: 90% of lines and branches | 98.1% of lines (1910 of 1947), 96.6% of branches (687 of 711) | `signoff --only coverage`, 54eee0b |
+| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | sign-off, every mode: +26.6 ps worst setup slack (func SS) | route_4, 419b652 |
+| | sign-off timing of the frozen RTL: +41.5 ps (func SS) | route_5 (M8/M9 straps every 10 um) |
+| | the flow's timing at global route on the current grid: +1.6 ps | route_6 |
+| Receive bus clock 781.25 MHz, 38 ps uncertainty | met in every sign-off session | route_4, route_5 |
+| Hold at FF, 8 ps uncertainty, both modes | sign-off: +9.3 ps (func FF), +14.0 ps (shift FF); frozen RTL +14.1 and +15.4 ps | route_4; route_5 |
+| Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions pass in func, shift and capture | route_4 |
+| Port buffers at every digital port | failed on three scan clocks and three scan outputs; the stitch script now buffers them | route_4; route_5, route_6 not yet judged |
+| 2:1 outline, longer east-west, 52% starting utilization | 267.84 x 133.92 um core at 51.9% | floorplan of the frozen netlist |
+| Signal routing on M1 to M7, power on M8 and M9 | M1 to M7 only; M1/M2 rails, M5/M6 straps, M7, and M8/M9 filled with straps of both rails | route_6 |
+| Static IR 2.4% at the workload's power (sign-off) | VDD 1.37%, VSS 2.32% at 92.3 mW | route_6, `--only power,ir` |
+| Static IR 3% at 1.25 times the larger of functional and shift power | shift 37.7 mW, functional 92.3 mW; at 115.4 mW VDD 1.71%, VSS 2.90% | route_6, own IR check |
+| SLVT at most 28% of cells | 13.0% of 107,966 cells | route_6, own shares check |
+| Hold buffers under 8% of cell area | 4.39% (7,921 cells, 662.5 um2) | route_6, own shares check |
+| 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1189 to 1190 flops, rx chains 580 and 581 | route_6, chain check |
+| Lockup latch at every step between shift groups, none between 0 and 3 | shift simulation passes on all 16 chains of the final netlist; no control output unknown in 3000 cycles after reset (four-state) | route_6, own scan check |
+| DRC and LVS | pass (DRC on 76 of 378 windows; LVS traces metal to pins, no devices) | route_4 |
+| Gate simulation, equivalence, crossings | pass | route_4 |
+| Descriptor, control and transmit rates 100% | 100, 100, 100 | bench `test=workload` |
+| Grant selectable within six cycles | the queue state's assertion holds in all twelve runs, also for a class window full of replaying queues | bench, 620f118 |
+| About 50,000 cells as placed | 87,939 synthesized at `WINDOW_DEPTH` 12 (missed: see Status) | frozen RTL |
+| Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | floorplan |
+| Bench on the RTL (twelve runs) | all twelve pass | `signoff --only lock,design,bench` |
+| Mutants: 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 18 of 20 (90%) | CI, frozen RTL |
+| Coverage: 90% of lines and branches | 98.1% of lines, 96.6% of branches | CI, frozen RTL |
 | Murphi models of the protocol and the dispatch pipeline | both pass; 15 planted faults found | `make model` |
 
 ## Status
 
-The full-size RTL of every unit is written, with `WINDOW_DEPTH` set to 12, and all twelve of its bench runs pass, including the sustained workload at 100% on every interface.
-The two Murphi models pass.
-Synthesis, the generated floorplan, the power grid, scan insertion with 16 balanced chains, placement, clock tree, routing and GDS run from `make` on committed files, and the placed design meets the core clock at the slow corner.
+`make signoff` was run once from an empty build folder (route_4, commit 419b652). It synthesized the RTL, took it to GDS and ran every check of the sign-off command in func, shift and capture, then the project's own checks. Timing was met in every mode and corner, and DRC, LVS, equivalence, gate simulation, crossings, coverage and power passed. It failed on static IR (VSS 9.85%), on six unbuffered scan ports, and on a stale pending row, and the bench of that RTL caught 24 of 30 mutants.
+
+Those misses and the bench's last findings led to the last RTL changes and to the current flow, which were judged in parts (route_5, route_6): timing sign-off in every mode and corner, power and IR, the equivalence proof in CI, and the project's own checks. No whole sign-off has been run on the current flow, and that run is the next work.
 
 Open, each with its figure in `signoff/pending` or above:
 
-- The design has 87,456 cells after synthesis and 109,298 in the routed layout, against the planned 50,000. A class window entry holds about 125 bits, the free and written maps are 2,048 registers, and every register carries an inverter because ASAP7's flops have only an inverted output. `WINDOW_DEPTH` is at its smallest legal value, and the size is not cut further by removing function.
-- The restructured netlist is routed to GDS with no router violation and meets the core clock by the flow's own timing at global route, but sign-off has not timed it. The last sign-off timing (slack, electrical and clocks only) is of an older netlist that missed the core clock by 334 ps. The whole `make signoff`, with power, IR, DRC, LVS and gate simulation, has not been run.
-- Static IR is not measured, so the shift-power IR check cannot run.
-- The layout figures are of RTL older than commit 54eee0b, which lets a class window evict a replaying entry for a grant. That change has not been through synthesis or layout.
-- The proof that the placed netlist equals the RTL ended without an answer on the current netlist (`equiv_placed`), where earlier placed netlists were proved equal in under a minute. Placement repair now rebuilds some cones of logic, which is the likely cause.
-- CI took 40 minutes on a clean clone of commit 92d3b22, over its 20-minute aim, mostly in the mutants (14 minutes), the equivalence proof (15) and the early sign-off (10).
+- The design has 87,939 cells after synthesis against the planned 50,000. A class window entry holds about 125 bits, the free and written maps are 2,048 registers, and every register carries an inverter because ASAP7's flops have only an inverted output. `WINDOW_DEPTH` is at its smallest legal value, and the size is not cut further by removing function.
+- The current grid (route_6) has not been through sign-off timing, DRC or LVS. Its placement differs from route_5's, and the flow reads +1.6 ps of setup slack at global route there.
+- VSS keeps 0.08 points of IR margin on route_6.
+- CI took 40 minutes on a clean clone of commit 92d3b22, over its 20-minute aim, and coverage now adds about five minutes (308 s in the last run).
 
 Known weaknesses, found in unit runs and by reading the design:
 
@@ -56,6 +62,7 @@ Known weaknesses, found in unit runs and by reading the design:
 - A parked wait above 8,355,839 cycles starts its chunk at that bound, early. Reserving nodes of this design never grant that much.
 - The descriptor store's five park entries are guarded by an assertion only, and five intake entries absorb a bank that is blocked for five cycles at most. No bench run overflows either.
 - Among granted victims the window prefers far starts by a flag, not the latest start.
+- The refill of an evicted replaying queue waits for its slot's end, but no bench case can tell that wait from the arbiter's replay priority, so a fault in the wait would pass the bench.
 - The speculation slots keep two time-to-wait values, so a chunk that holds a slot across two changes of `ttw` reports the newer one.
 - In four-state shift simulation both rx chains read unknown, while they shift correctly in two-state simulation. The cause is not traced.
 
