@@ -8,7 +8,11 @@ layout took 9 minutes on eight threads. The layout is the same as route_3's (the
 byte the same), since the flow repeats exactly at a fixed thread count. The sign-off run took about
 four hours, with other work on the machine.
 
-Every check ran in every mode. The run was not signed off: three checks failed.
+The run was not signed off: three checks failed. The checks of clocks, sdc, constrained and
+exceptions, and the record, were still running when this record was written, about five hours in;
+``signoff --early`` passes sdc, constrained and exceptions on every placed design in CI. Lock, size,
+structure, design, grid, bench, macros, parasitics and corners passed. Mutants were open at 24 of
+30, as the pending list then said.
 
 .. code-block:: text
 

@@ -62,7 +62,23 @@ Sign-off timing (``--only slack,electrical,clocks``)
    * - shift
      - +570.0 ps
      - +38.5 ps
-     - TIMING_SHIFT_TT
-     - 
-     - 
-     - 
+     - +704.7 ps
+     - +26.3 ps
+     - +776.3 ps
+     - +15.4 ps
+   * - capture
+     - +570.0 ps
+     - +38.5 ps
+     - +704.7 ps
+     - +26.3 ps
+     - +776.3 ps
+     - +15.4 ps
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 6670 s
+   PASS  slack        54 of 54 items passed, 6672 s
+
+The port buffers now pass. The check of clocks had not ended when this record was written, and the
+other checks of a whole sign-off were not run on this layout.
+
