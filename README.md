@@ -23,7 +23,7 @@ The RTL is frozen at the commit that adds this section. The floorplan script giv
 | Receive bus clock 781.25 MHz, 38 ps uncertainty | met in every sign-off session | route_4, route_5 |
 | Hold at FF, 8 ps uncertainty, both modes | sign-off: +9.3 ps (func FF), +14.0 ps (shift FF); frozen RTL +14.1 and +15.4 ps | route_4; route_5 |
 | Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions pass in func, shift and capture | route_4 |
-| Port buffers at every digital port | failed on three scan clocks and three scan outputs; the stitch script now buffers them | route_4; route_5, route_6 not yet judged |
+| Port buffers at every digital port | failed on three scan clocks and three scan outputs; with the stitch script buffering them, electrical passes 19 of 19 | route_4; route_5 |
 | 2:1 outline, longer east-west, 52% starting utilization | 267.84 x 133.92 um core at 51.9% | floorplan of the frozen netlist |
 | Signal routing on M1 to M7, power on M8 and M9 | M1 to M7 only; M1/M2 rails, M5/M6 straps, M7, and M8/M9 filled with straps of both rails | route_6 |
 | Static IR 2.4% at the workload's power (sign-off) | VDD 1.37%, VSS 2.32% at 92.3 mW | route_6, `--only power,ir` |
