@@ -83,3 +83,8 @@ min = 100.0
 figure = "macro_area_um2"
 min = 5056.0
 max = 5056.3
+
+# outline frozen with the RTL: 270.00 x 136.08 um die, 2:1 core at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 36742.0
