@@ -12,24 +12,29 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# bumps: 50 um a rail, VSS half a pitch on from VDD in x and y. The first VDD bump stands at
-# (10, 17.5) um, which puts 18 VDD and 10 VSS bumps over the die and leaves the two VSS rows
-# equally far from the north and south edges.
+# bumps: one 50 um array over the block, VDD and VSS alternating in both directions, so that the
+# four nearest neighbours of a bump carry the other rail. The array is centred on the die, six
+# columns by three rows here, and its south-west site carries VDD.
 set bump_pitch 50.0
-set vdd_x 10.0
-set vdd_y 17.5
+set columns [expr { int(floor(($die_width - 16.0) / $bump_pitch)) + 1 }]
+set rows [expr { int(floor(($die_height - 16.0) / $bump_pitch)) + 1 }]
+set site_x [expr { ($die_width - ($columns - 1) * $bump_pitch) / 2 }]
+set site_y [expr { ($die_height - ($rows - 1) * $bump_pitch) / 2 }]
 
 # M8 and M9 carry no signals, so each holds straps of both rails, 2 um wide (the widest allowed)
-# and 50/7 um apart a rail, which leaves the 1 um that wide straps need between the rails and puts
-# every seventh strap of a rail under that rail's bumps. A mesh of straps under the bumps alone
-# dropped 9.8% on VSS at sign-off, and straps every 10 um 3.3%.
-set mesh_pitch [expr { $bump_pitch / 7 }]
+# and 50/8 um apart a rail, which leaves 1.125 um between the rails (wide straps need 1 um; 50/9
+# left 0.78 and failed). VDD straps stand a quarter of their pitch past each site and VSS straps a
+# quarter before it, so that every 16 um pad covers two whole straps of each rail in each layer
+# and joins those of its own. Straps centred on the sites put every second rail's pads on the
+# other rail's crossings.
+set mesh_pitch [expr { $bump_pitch / 8 }]
 set mesh_width 2.0
 set mesh_start {}
-foreach {axis vdd origin} [list x $vdd_x $core_x y $vdd_y $core_y] {
+foreach {axis site origin} [list x $site_x $core_x y $site_y $core_y] {
   set lowest [expr { $origin + $mesh_width / 2 }]
+  set vdd [expr { $site + $mesh_pitch / 4 }]
+  set vss [expr { $site - $mesh_pitch / 4 }]
   set first_vdd [expr { $vdd - floor(($vdd - $lowest) / $mesh_pitch) * $mesh_pitch }]
-  set vss [expr { $vdd + $mesh_pitch / 2 }]
   set first_vss [expr { $vss - floor(($vss - $lowest) / $mesh_pitch) * $mesh_pitch }]
   if { $first_vss < $first_vdd } {
     dict set mesh_start $axis [list GROUND [expr { $first_vss - $origin }]]
@@ -67,9 +72,17 @@ foreach inst [$block getInsts] {
 }
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] \
   -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+# Each register file draws about 8 mW and each RAM about 6 mW through their M4 pins, most of the
+# block's power on a few hundred square microns. Over them M5 straps stand every 1.35 um and M6
+# and M7 straps every 2.7 um, and M7 meets M8 there: with the core grid's 2.7, 5.4 and 10.8 um
+# alone the drop at the register file in the north-west corner was about 2.6% on VSS.
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.8 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
 
-utl::info FLW 921 "bumps: VDD at x [format %.2f $vdd_x] + k $bump_pitch, y [format %.2f $vdd_y] + k $bump_pitch;\
- VSS a half pitch on in x and y"
+utl::info FLW 921 "bumps: $columns x $rows sites $bump_pitch um apart from ([format %.2f $site_x], [format %.2f $site_y]) um,\
+ VDD at the first site, the rails alternating"

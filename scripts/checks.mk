@@ -23,12 +23,12 @@ CHECKS_LIBERTY := $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach flavor,LVT 
 CHECKS_MACRO_LIBERTY := $(CHECKS_LIBERTY_DIR)/fakeram_256x64.lib $(CHECKS_LIBERTY_DIR)/fakeregfile_128x64.lib
 CHECKS_MACRO_MODELS := rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_128x64.v
 
-.PHONY: own-checks own-checks-fail scan-sim xcheck shares ir-shift chains \
-        scan-sim-fails xcheck-fails shares-fails ir-shift-fails
+.PHONY: own-checks own-checks-fail scan-sim xcheck shares ir-shift chains bumps \
+        scan-sim-fails xcheck-fails shares-fails ir-shift-fails bumps-fails
 
-own-checks: scan-sim xcheck shares ir-shift chains
+own-checks: scan-sim xcheck shares ir-shift chains bumps
 
-own-checks-fail: scan-sim-fails xcheck-fails shares-fails ir-shift-fails pnr-check-fails
+own-checks-fail: scan-sim-fails xcheck-fails shares-fails ir-shift-fails bumps-fails pnr-check-fails
 
 # the layout is read as it stands and never named as a prerequisite, so that a check never starts
 # the flow. The netlist file is replaced only when its content changes.
@@ -138,3 +138,15 @@ chains:
 	$(CHECKS_LAYOUT)
 	$(CHECKS_PYTHON) scripts/check_floorplan.py --def $(CHECKS_DEF) $(addprefix --lef ,$(PNR_LEFS)) \
 	  --config flow/config.mk --floorplan $(PNR_FLOORPLAN_DIR)/floorplan.json
+
+# the bump sources of the sign-off configuration are those the bump script finds on the layout's straps
+bumps:
+	$(CHECKS_LAYOUT)
+	$(CHECKS_PYTHON) scripts/bump_points.py $(CHECKS_DEF) --check $(SIGNOFF_CONFIG)
+
+bumps-fails:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(CHECKS_PYTHON) scripts/bump_points.py tests/cases/bumps_bad.def > $(CHECKS_BUILD)/bumps_bad.log 2>&1; \
+	if grep -q "^bump_points: the VSS pad at (60.00, 18.04) covers no whole VSS M9 strap" $(CHECKS_BUILD)/bumps_bad.log; then \
+	  echo "the bump script rejects a pad that covers no whole strap of its rail, as it must"; \
+	else cat $(CHECKS_BUILD)/bumps_bad.log; echo "the bump script passed a bad grid"; exit 1; fi
