@@ -52,7 +52,7 @@ $(PNR_FLOORPLAN_DIR)/floorplan.json: $(PNR_STAMPS)/floorplan.done ;
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: all ci lint model-test bench synth model equiv early check check-fails signoff clean FORCE
+.PHONY: all ci lint model-test bench synth unit-cells model equiv early check check-fails signoff clean FORCE
 
 all: lint model-test bench synth $(FINAL_GDS) equiv early check views
 
@@ -108,6 +108,17 @@ $(SYNTH_NETLIST_SDC): $(SYNTH_NETLIST) ;
 $(BUILD)/syn/cells_by_unit.txt: $(BUILD)/stamps/synth
 	@mkdir -p $(@D)
 	$(SYNTH_ENV) SYNTH_UNITS=1 SYNTH_OUT=$(@D) $(SYNTH) $(SYNTH_SCRIPT) > $(@D)/units.log 2>&1 || { tail -n 20 $(@D)/units.log; exit 1; }
+
+# cells by unit and by origin, as the specification's section Size gives them
+UNIT_CELLS_RUN ?= this build
+UNIT_CELLS_OUT ?= $(BUILD)/doc/unit_cells.rst
+
+unit-cells:
+	@test -s $(SYNTH_NETLIST) -a -s $(FINAL_DEF) || { echo "FAIL unit-cells: cannot run, no netlist at $(SYNTH_NETLIST) or no DEF at $(FINAL_DEF)"; exit 1; }
+	@mkdir -p $(dir $(UNIT_CELLS_OUT))
+	$(PYTHON) scripts/unit_cells.py --netlist $(SYNTH_NETLIST) --liberty $(CHECKS_LIBERTY) $(CHECKS_MACRO_LIBERTY) \
+	  --lef $(PNR_LEFS) --def $(FINAL_DEF) --name "the synthesized netlist of $(UNIT_CELLS_RUN)" \
+	  --def-name "$(UNIT_CELLS_RUN) as routed" > $(UNIT_CELLS_OUT)
 
 # protocol models, outside CI
 model: $(BUILD)/model/passed
