@@ -764,28 +764,47 @@ Outline
 ~~~~~~~
 
 The outline is a 2:1 rectangle, longer east-west, sized for 52% utilization (cells and macros over the core) at the first placement of the scanned netlist.
-The core height is rounded to two rows (0.54 um), and the die adds a margin of 1.08 um on every side.
-The cell area is an estimate until trial synthesis, and the outline is frozen with the RTL.
+The floorplan script reads the synthesized netlist and the LEF sizes.
+It counts every flop at the area of its scan twin, because scan flops are swapped in after the floorplan, and every macro at its outline.
+It divides the sum by 0.52, rounds the height of a 2:1 rectangle of that area to the nearest two rows (0.54 um), and adds a margin of 1.08 um on every side for the die.
+Macro halos, the bus bands and the channel get no allowance in that sum.
+They are fitted inside the core afterwards, and the script stops if the channel between the macro rows is narrower than 16 um.
 
-.. list-table::
+The outline was frozen with the RTL.
+It comes from the synthesized netlist of route_6 (commit e9e0f2f, frozen RTL), whose cells the section Size counts by unit.
+The locked limits hold the die area to at most 36,742 um2 as a goal.
+
+.. list-table:: Outline of the frozen netlist
    :header-rows: 1
 
    * - Item
      - Figure
    * - ``fakeram_256x64`` outline
-     - 16.72 x 42.00 um = 702.2 um2, six instances, 4213.4 um2
+     - 16.72 x 42.00 um = 702.24 um2, six instances, 4,213.44 um2
    * - ``fakeregfile_128x64`` outline
-     - 8.36 x 33.60 um = 280.9 um2, three instances, 842.7 um2
+     - 8.36 x 33.60 um = 280.90 um2, three instances, 842.69 um2
    * - macros
-     - 5056.1 um2
-   * - standard cells (estimate, 50,000 cells at 0.142 um2)
-     - 7100 um2
+     - 5,056.13 um2
+   * - standard cells as synthesized
+     - 87,930 cells, 12,273.0 um2
+   * - scan twins of the 17,820 flops
+     - 0.0729 um2 more each, 1,299.1 um2
+   * - standard cells as scanned
+     - 13,572.1 um2
+   * - cells and macros
+     - 13,572.1 + 5,056.1 = 18,628.2 um2
    * - core at 52%
-     - 12156 / 0.52 = 23377 um2
-   * - core, 2:1, height rounded to 0.54 um
-     - 216.0 x 108.0 um
+     - 18,628.2 / 0.52 = 35,823.5 um2
+   * - core height, 2:1
+     - sqrt(35,823.5 / 2) = 133.83 um, rounded to 248 x 0.54 = 133.92 um
+   * - core
+     - 267.84 x 133.92 um = 35,869.1 um2 at (1.08, 1.08), utilization 18,628.2 / 35,869.1 = 51.9%
    * - die
-     - 218.2 x 110.2 um
+     - 270.00 x 136.08 um = 36,741.6 um2
+   * - macro halos of 2.16 um, not in the utilization
+     - 2,233.8 um2
+
+The first estimate of 50,000 cells at 0.142 um2 (7,100 um2) gave a core of 216.0 x 108.0 um.
 
 Macros
 ~~~~~~
@@ -820,7 +839,7 @@ Its height is what the outline leaves, so it follows the cell area.
    * - Cells
      - Core
      - Channel
-   * - 7100 um2 (the plan's estimate)
+   * - 7100 um2 (the first estimate)
      - 216.0 x 108.0 um
      - 11.0 um
    * - 8000 um2
@@ -829,24 +848,23 @@ Its height is what the outline leaves, so it follows the cell area.
    * - 8500 um2
      - 227.9 x 113.9 um
      - 17.0 um
-   * - 15161 um2 (first synthesized netlist, 98,940 cells)
-     - 278.6 x 139.3 um
-     - 42.4 um
+   * - 13572 um2 (frozen netlist, route_6)
+     - 267.84 x 133.92 um
+     - 36.96 um
 
 The plan asks for a channel of at least 16 um, which the 52% rule gives once the scanned cells reach about 8300 um2.
 Scan flops are 25% larger than plain flops (``SDFHx1`` at 0.3645 um2 against ``DFFHQNx1`` at 0.2916 um2), so the scanned netlist is larger than the synthesized one.
 If the scanned cells stay below that figure, the channel is the first margin to give, and the floorplan script stops rather than build a narrower one.
-The first synthesized netlist has 98,940 cells, about twice the plan's figure, so the outline is set from the netlist and not from the plan until the RTL is frozen.
 
 Pass-through bus
 ~~~~~~~~~~~~~~~~
 
 The 576 bus pins are on M5 over the middle two thirds of the north and south edges, bit ``i`` at the same x on both edges.
-The pitch is the whole number of M5 tracks (0.048 um) that fits, five at a core width of 216 um (0.24 um, a span of 138 um) and six at the first netlist's 278.6 um (0.288 um, a span of 165.6 um).
+The pitch is the whole number of M5 tracks (0.048 um) that fits, six at the frozen core width of 267.84 um, so the pitch is 0.288 um and the bits span 165.6 um, from x = 52.188 to 217.788 um.
 Stage-one flops sit in the north band and stage-two flops in the south band, each held there by a placement region a little wider than the pin span.
 A band holds one scan flop, one reset gate and one buffer a bit, 302 um2, which at half density rounds up to 4.32 um (16 rows).
 The run between the bands is about 100 um long and goes straight north-south over the macros on M7, instead of a corridor through the logic.
-At a pitch of 0.24 um it takes one M7 track in 3.75 over the span (M7 pitch 0.064 um), 27% of the tracks, and at 0.288 um one in 4.5, 22%, so the logic's long nets keep the rest.
+At the pitch of 0.288 um it takes one M7 track in 4.5 over the span (M7 pitch 0.064 um), 22% of the tracks, so the logic's long nets keep the rest.
 
 Pins
 ~~~~
