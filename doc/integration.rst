@@ -1,105 +1,133 @@
 Karaj-CCE integration notes
 ===========================
 
-Karaj-CCE is placed once for each port of the NIC, as one flat hard block.
+Karaj-CCE is placed once for each port of the NIC, as one flat hard block of 270.00 x 136.08 um.
 The router's control link enters on the west edge, the host side's descriptor and transmit ports and the core clock on the east edge, and the receive data bus crosses the block from the MAC neighbour on the north edge to the DMA neighbour on the south edge.
 Formats, registers and the rules seen at the ports are given in the Karaj-CCE interface document.
 These notes cover what the chip integration must provide around the block.
+Positions and counts are those of route_6, the latest routed design, and each section names the file that it was read from.
 
 Pins
 ----
 
-Pins are placed by the floorplan script from the netlist's port list.
+Pins are placed by the floorplan script from the netlist's port list, and the scan ports are moved at scan stitching.
+The table below was read from the floorplan script's output for route_6 (``pins.tcl``) and, for the scan ports, from the routed DEF.
 The final positions are those of the hand-off LEF.
+Every pin stands on the die edge (x = 0 or 270.00 um, y = 0 or 136.08 um) and is 0.24 um deep and 0.024 um wide.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Ports
+     - Ports, in order
      - Layer
-     - Placement
+     - Span
+     - Pitch
    * - west
-     - ``ctl_in_valid``, ``ctl_in_flit[63:0]``, ``ctl_in_credit[1:0]``, ``ctl_out_valid``, ``ctl_out_flit[63:0]``, ``ctl_out_credit[1:0]``
+     - ``ctl_in_valid``, ``ctl_in_flit[63:0]``, ``ctl_in_credit[1:0]``, ``ctl_out_valid``, ``ctl_out_flit[63:0]``, ``ctl_out_credit[1:0]``, south to north, bit 0 first
      - M4
-     - one column centred on the edge, in that order from south to north, every second track
+     - y = 61.644 to 74.412 um
+     - 0.096 um (two tracks)
    * - west
      - ``scan_en``
      - M4
-     - below the control link
+     - y = 61.260 um
+     -
    * - east
-     - ``desc_valid``, ``desc_ready``, ``desc_data[63:0]``, ``core_clk``, ``core_rst_n``, ``scan_clk0`` to ``scan_clk3``, ``test_mode``, ``tx_valid``, ``tx_ready``, ``tx_data[80:0]``
+     - ``desc_valid``, ``desc_ready``, ``desc_data[63:0]``, ``core_clk``, ``core_rst_n``, ``scan_clk0`` to ``scan_clk3``, ``test_mode``, ``tx_valid``, ``tx_ready``, ``tx_data[75:0]``, south to north, bit 0 first
      - M4
-     - one column centred on the edge, in that order from south to north, every second track
+     - y = 60.828 to 75.228 um
+     - 0.096 um (two tracks)
    * - north
-     - ``rx_in_data[511:0]``, ``rx_in_sideband[63:0]``
+     - ``rx_rst_n``, ``rx_clk``
      - M5
-     - one row over the middle two thirds of the edge, data bits 0 to 511 then sideband bits 0 to 63, west to east, at a pitch of a whole number of M5 tracks (0.288 um for the first netlist)
+     - x = 51.804 and 51.996 um
+     -
    * - north
-     - ``rx_clk``, ``rx_rst_n``
+     - ``rx_in_data[0]`` to ``rx_in_data[511]``, then ``rx_in_sideband[0]`` to ``rx_in_sideband[63]``, west to east
      - M5
-     - just west of ``rx_in_data[0]``
+     - x = 52.188 to 217.788 um (sideband from 199.644 um)
+     - 0.288 um (six tracks)
    * - south
-     - ``rx_out_data[511:0]``, ``rx_out_sideband[63:0]``
+     - ``rx_out_data[511:0]``, ``rx_out_sideband[63:0]``, each bit at the x of its input bit
      - M5
-     - each bit at the same x as its input bit on the north edge
+     - x = 52.188 to 217.788 um
+     - 0.288 um (six tracks)
    * - west and east
-     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, on the side edge nearest to the first or last flop of each chain
      - M4
-     - on the side edge nearest to the first or last flop of each chain, chosen at scan stitching
+     - given for each chain in the section Scan
+     -
 
 The bus neighbours should place their bits at the same pitch and order, so the bus runs straight through the block.
 
-Port timing
------------
+Power grid
+----------
 
-Every input is taken into a register at its pin, and every output is driven by a register, so the external budgets below leave the rest of the period inside the block.
+The grid below was read from ``flow/pdn.tcl`` and ``flow/config.mk``.
+Signal routing stops at M7, so M8 and M9 carry only the supply.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Clock
-     - Input and output delay
-     - Inside the block after the setup uncertainty
-   * - control link
-     - ``core_clk``
-     - 555 ps
-     - 523 ps
-   * - descriptors, transmit decisions, ``core_rst_n``
-     - ``core_clk``
-     - 445 ps
-     - 633 ps
-   * - bus, ``rx_rst_n``
-     - ``rx_clk``
-     - 575 ps
-     - 667 ps
-   * - every port in ``shift`` and ``capture``
-     - ``scan_clk0`` to ``scan_clk3``
-     - 3.0 ns
-     - 6.97 ns
+   * - Layer
+     - Straps
+   * - M1, M2
+     - followpins of both rails, 0.018 um wide, every 0.54 um
+   * - M5
+     - 0.12 um, every 5.4 um a rail over the cells and every 2.7 um over the macros, whose supply pins are M4 stripes
+   * - M6
+     - 0.288 um, every 5.4 um a rail
+   * - M7
+     - 0.544 um, every 10.8 um a rail
+   * - M8 (east-west), M9 (north-south)
+     - 2 um, both rails in turn, every 50/7 um (7.143 um) a rail, so a VDD and a VSS strap stand 3.571 um apart centre to centre with a 1.571 um gap
 
-The block is timed with every input driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF.
-Both resets are synchronous: ``core_rst_n`` must come from a ``core_clk`` register and ``rx_rst_n`` from an ``rx_clk`` register.
+The top meets the block on M9.
+The hand-off LEF has the ``VDD`` and ``VSS`` pins on the M9 straps and an obstruction over the whole outline on every layer from M1 to M9, so the top routes no signal over the block.
+The strap positions follow from the bump array and are given exactly by the hand-off LEF.
+
+Bump array and supply
+---------------------
+
+The block is supplied from one array of bumps on a 50 um pitch, the distance between any two neighbouring bumps whatever their rail, with six columns and three rows over the die.
+VDD and VSS alternate along both rows and columns, so a bump's four nearest neighbours carry the other rail, and each rail has nine bumps.
+No bump stands between the sites of the array.
+The M8 and M9 straps are set off from the bump sites so that each 16 um pad covers whole straps of its own rail.
+Since the straps of both rails alternate every 3.571 um, straps of the other rail also pass under each pad, and the pad must connect to its own rail's straps only.
+
+Sign-off computes the static drop from sources on those straps under each pad, so the drop in the bumps and above them adds to the block's.
+The specification's limit is 3% of each rail at 1.25 times the larger of the functional and shift power.
+On route_6 the functional workload draws 92.3 mW and random-fill shift 37.7 mW, both estimates, since the macros are typical-only models counted at 3.5 mW for each ``fakeram_256x64`` and 3.0 mW for each ``fakeregfile_128x64``.
 
 Clocks and modes
 ----------------
+
+The clocks, case values and budgets below were read from ``constraints/func.sdc``, ``constraints/shift.sdc`` and ``constraints/capture.sdc``, which are the hand-off SDC files.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Frequency
-     - Requirement
+     - Pin
+     - Period and waveform
+     - Setup and hold uncertainty
+     - Modes
    * - ``core_clk``
-     - 900 MHz
-     - setup uncertainty 33 ps, hold uncertainty 8 ps
+     - east, M4, y = 67.164 um
+     - 1111 ps (900 MHz)
+     - 33 ps, 8 ps
+     - ``func``
    * - ``rx_clk``
-     - 781.25 MHz
-     - asynchronous to ``core_clk``, setup uncertainty 38 ps
+     - north, M5, x = 51.996 um
+     - 1280 ps (781.25 MHz), asynchronous to ``core_clk``
+     - 38 ps, 8 ps
+     - ``func``
    * - ``scan_clk0`` to ``scan_clk3``
-     - 100 MHz
-     - rising at 0, 2, 4 and 6 ns of each 10 ns period, high for 5 ns
+     - east, M4, y = 67.356 to 67.644 um
+     - 10 ns, rising at 0, 2, 4 and 6 ns and high for 5 ns
+     - 33 ps, 8 ps
+     - ``shift``, ``capture``
 
 .. list-table::
    :header-rows: 1
@@ -107,22 +135,125 @@ Clocks and modes
    * - Mode
      - ``test_mode``
      - ``scan_en``
+     - ``scan_clk0`` to ``scan_clk3``
+     - ``core_clk``, ``rx_clk``
      - Use
    * - ``func``
      - 0
      - 0
-     - normal operation, in which the scan clocks may be left still
+     - 0
+     - running
+     - normal operation
    * - ``shift``
      - 1
      - 1
+     - running
+     - 0
      - shifting the chains at 100 MHz
    * - ``capture``
      - 1
      - 0
+     - running
+     - 0
      - one capture pulse for stuck-at tests
 
+Every clock root has a ``clock_mux`` that selects the scan clock of its shift group while ``test_mode`` is high, and the rx root selects ``scan_clk3``.
+The clocks that a mode does not use must be held low, because the muxes are built of gates whose glitch-free terms would otherwise pass them.
+``test_mode`` and ``scan_en`` are static within a mode.
 No signal crosses between ``core_clk`` and ``rx_clk``, so the block needs no synchronizer constraint from the chip.
 The stagger of the scan clocks must be kept at the block's pins within the hold uncertainty, since the lockup latches rely on it.
+
+Port timing
+-----------
+
+Every input is taken into a register at its pin, and every output is driven by a register.
+The budgets below are the sign-off limits, and the SDC files set them as input and output delays.
+They count from the mean arrival of the clock at the block's registers (``at_mean_arrival``), not from the clock pin, so the block's clock insertion delay is outside them.
+The timing views are written with the built clock tree, so they carry that delay.
+Every input is timed driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input and output delay, maximum and minimum
+     - Left inside the block after the setup uncertainty
+   * - ``ctl_in_*``, ``ctl_out_*``
+     - ``func``
+     - ``core_clk``
+     - 555 ps, 0
+     - 523 ps
+   * - ``desc_*``, ``tx_*``, ``core_rst_n``
+     - ``func``
+     - ``core_clk``
+     - 445 ps, 0
+     - 633 ps
+   * - ``rx_in_*``, ``rx_out_*``, ``rx_rst_n``
+     - ``func``
+     - ``rx_clk``
+     - 575 ps, 0
+     - 667 ps
+   * - ``scan_in[13:0]``, ``scan_out[13:0]``
+     - ``func``
+     - ``core_clk``
+     - 445 ps, 0
+     - 633 ps
+   * - ``scan_in[15:14]``, ``scan_out[15:14]``
+     - ``func``
+     - ``rx_clk``
+     - 445 ps, 0
+     - 797 ps
+   * - every input but the clocks
+     - ``shift``, ``capture``
+     - ``scan_clk3``
+     - 3.0 ns, 0
+     - at least 1 ns to the register of any group
+   * - every output
+     - ``shift``, ``capture``
+     - ``scan_clk0``
+     - 3.0 ns, 0
+     - at least 1 ns from the register of any group
+
+In the test modes inputs count from the last group's edge and outputs from the first group's, so that one budget serves all four groups.
+Both resets are synchronous: ``core_rst_n`` must come from a ``core_clk`` register and ``rx_rst_n`` from an ``rx_clk`` register.
+
+Resets
+------
+
+``core_rst_n`` and ``rx_rst_n`` are independent, and each is sampled in a port register of its own domain.
+The behaviour below was read from the interface document, section Resets, and from the RTL (``reset_pipeline``, ``descriptor_intake``, ``control_receiver``, ``control_transmitter`` and ``receive_bus_pipeline``).
+E is the first rising edge at which a reset is sampled low, and F the first at which it is sampled high again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Core reset alone
+     - Pass-through reset alone
+   * - ``desc_ready``, ``tx_valid``, ``ctl_out_valid``, ``ctl_in_credit``
+     - low from edge E + 2 until initialisation ends, at most 200 cycles after F (about 130 cycles, set by the 128-cycle sweeps of the tail, head and sequence banks)
+     - unchanged
+   * - ``desc_valid``, ``desc_data``, ``ctl_in_valid``, ``ctl_in_flit``, ``tx_ready``
+     - a transfer at edge E, E + 1 or E + 2 is discarded, and none follows until initialisation ends, since ``desc_ready`` and ``tx_valid`` are low and the router holds no credit
+     - unchanged
+   * - ``tx_data``, ``ctl_out_flit``
+     - no meaning while their valid is low
+     - unchanged
+   * - ``ctl_out_credit``
+     - pulses are counted once the engine's own reset copy has ended, a few cycles after F
+     - unchanged
+   * - ``rx_out_data``, ``rx_out_sideband``
+     - unchanged, the bus keeps running
+     - zeros from edge E + 2 for as long as the reset is sampled low, then ``rx_in_data`` and ``rx_in_sideband`` of two edges earlier, as the interface document gives
+   * - ``scan_out``
+     - the last flop of each chain, through a buffer, with no meaning in ``func``
+     - the same
+
+At the end of initialisation ``desc_ready`` rises, and a descriptor offered in that cycle is taken.
+Initialisation also starts the credit return and the lifetime window described under Control link.
+In the test modes the reset flops are ordinary scan flops, and the tester holds ``core_rst_n`` and ``rx_rst_n`` high.
 
 Control link
 ------------
@@ -149,13 +280,14 @@ The router's end of both credit loops must be reset with ``core_rst_n``, so that
      - output credit counters at zero
      - sends nothing, since it holds no credit
    * - end of initialisation
-     - returns eight credits on each bit of ``ctl_in_credit``, then one for every flit that leaves its input buffer
+     - returns eight credits on each bit of ``ctl_in_credit``, one pulse a cycle from the cycle after ``desc_ready`` rises, then one for every flit that leaves its input buffer
      - returns eight credits on each bit of ``ctl_out_credit`` once it has seen the engine's first credit, then one for every flit that leaves its buffer
 
+The engine's output credit counters are four bits wide, start at zero and count a pulse one cycle after it arrives.
 The engine counts ``ctl_out_credit`` pulses once its own reset has ended, a few cycles after ``core_rst_n`` is sampled high.
 A router that returns its credits only after the engine's first credit pulse is therefore always counted, while one that returns them during the reset can lose them, and the link then runs with fewer than eight.
 
-For 4096 core cycles after initialisation (4.55 us) the engine discards channel 1 flits and starts no reservation, because responses to flits sent before the reset can still be in the network.
+For 4096 core cycles after initialisation (4.55 us) the engine takes channel 1 flits and discards them, returning their credits, and starts no reservation, because responses to flits sent before the reset can still be in the network.
 
 Network and receiving node
 --------------------------
@@ -166,50 +298,142 @@ The engine's rules hold only with these properties of the network and of the NIC
 * it keeps the order of non-speculative packets between two nodes, and drops only speculative packets,
 * the receiving NIC accepts a speculative packet only at the next place of its source's stream (the message sequence and packet index that the transmit decision carries), nacks one at any other place, and acks and discards a duplicate, which includes a replay of a packet that had arrived.
 
-Resets
-------
-
-``core_rst_n`` and ``rx_rst_n`` are independent.
-A core reset alone leaves the bus running, and a bus reset alone leaves the engine running.
-While the core is in reset or initialising, ``desc_ready``, ``tx_valid`` and ``ctl_out_valid`` are low, so the host and the router see no transfer.
-During a bus reset the DMA neighbour sees zeros on ``rx_out_data`` and ``rx_out_sideband``, with the timing that the interface document gives.
-
 Scan
 ----
 
 The block has full scan with 16 chains, four for each shift group.
-The chain definition of the hand-off lists every chain's flops in shift order and the lockup latches between groups.
-Chains invert, because the kit's scan flop has only an inverted output.
+The chains below were read from the chain definition of route_6 and its routed DEF, and the scan flow from ``flow/scan_stitch.tcl``.
+Each group's core flops fill its own chains first, and the surplus of a group fills a chain of a group that is short of flops, so that the 14 core-clock chains are equal within 10%.
+The two rx chains hold only ``rx_clk`` flops and are in group 3.
+On route_6 chain 14 holds the 576 stage-one flops of the north band and chain 15 the 576 stage-two flops of the south band, and the nine rx reset flops are shared between them, four and five.
+``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``.
 
-.. list-table::
+.. list-table:: Chains of route_6
    :header-rows: 1
 
-   * - Chains
-     - Shift clock of the first flop
+   * - Chain
+     - Shift groups along the chain
      - Flops
-   * - 0 to 3
-     - ``scan_clk0``
-     - core clock, starting in the descriptor path and the retransmit tracker
-   * - 4 to 7
-     - ``scan_clk1``
-     - core clock, starting in the grant issuer and class windows 0 and 1
-   * - 8 to 11
-     - ``scan_clk2``
-     - core clock, starting in the control link units, class windows 2 and 3 and the transmit side
-   * - 12, 13
-     - ``scan_clk3``
-     - core clock, queue state
-   * - 14, 15
-     - ``scan_clk3``
-     - receive bus clock, the two pass-through stages and the rx reset register
+     - Lockup latches
+     - ``scan_in``
+     - ``scan_out``
+   * - 0
+     - 0
+     - 1189
+     - 0
+     - west, y = 61.548 um
+     - west, y = 81.516 um
+   * - 1
+     - 0
+     - 1190
+     - 0
+     - west, y = 80.940 um
+     - east, y = 85.212 um
+   * - 2
+     - 0
+     - 1190
+     - 0
+     - east, y = 90.684 um
+     - east, y = 26.892 um
+   * - 3
+     - 0
+     - 1190
+     - 0
+     - east, y = 27.276 um
+     - east, y = 6.012 um
+   * - 4
+     - 1
+     - 1190
+     - 0
+     - west, y = 50.220 um
+     - west, y = 82.380 um
+   * - 5
+     - 1
+     - 1190
+     - 0
+     - west, y = 82.284 um
+     - east, y = 86.796 um
+   * - 6
+     - 1
+     - 1190
+     - 0
+     - east, y = 87.948 um
+     - east, y = 56.124 um
+   * - 7
+     - 1, 0, 1, 3
+     - 1190
+     - 3
+     - east, y = 56.028 um
+     - west, y = 61.452 um
+   * - 8
+     - 2
+     - 1190
+     - 0
+     - west, y = 51.132 um
+     - west, y = 78.492 um
+   * - 9
+     - 2
+     - 1190
+     - 0
+     - west, y = 77.916 um
+     - east, y = 109.356 um
+   * - 10
+     - 2
+     - 1190
+     - 0
+     - east, y = 108.636 um
+     - east, y = 22.620 um
+   * - 11
+     - 2, 3
+     - 1190
+     - 1
+     - east, y = 22.716 um
+     - east, y = 39.948 um
+   * - 12
+     - 3
+     - 1190
+     - 0
+     - west, y = 5.100 um
+     - west, y = 31.692 um
+   * - 13
+     - 3
+     - 1190
+     - 0
+     - west, y = 30.396 um
+     - west, y = 36.204 um
+   * - 14
+     - 3 (``rx_clk``)
+     - 580
+     - 0
+     - west, y = 132.060 um
+     - east, y = 131.628 um
+   * - 15
+     - 3 (``rx_clk``)
+     - 581
+     - 0
+     - west, y = 4.380 um
+     - east, y = 2.988 um
 
-A core chain can continue into the next group through a lockup latch, so that the 14 core chains are of equal length within 10%.
-``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``.
-The tester drives ``test_mode`` high for both test modes, holds ``core_rst_n`` and ``rx_rst_n`` high, and pulses the four scan clocks with their stagger in both.
-A chain step between shift groups has a lockup latch, and no chain steps between groups 0 and 3.
+Every step of a chain from one shift group into another has a lockup latch (``DLLx1``) clocked by the launching group's clock and open while that clock is low.
+A chain never steps between groups 0 and 3, which is why chain 7 passes a flop of group 1 between its group 0 and group 3 parts.
+A chain's ``scan_in`` is sampled by the clock of its first flop's group, and its ``scan_out`` is launched by that of its last flop's group.
+
+Chains invert, because the kit's scan flop has only an inverted output.
+Each flop takes its scan input from the inverted output of the flop before it, and the lockup latches do not invert.
+The flop at position ``k`` of a chain, counted from 0 at ``scan_in``, therefore holds the shifted bit inverted ``k`` times, and ``scan_out`` shows it inverted once for every flop of the chain.
+On route_6 chains 0 and 15 have an odd number of flops and return a pattern inverted, and the others return it as shifted in.
+
+The tester drives ``test_mode`` high in both test modes, holds ``core_rst_n`` and ``rx_rst_n`` high and ``core_clk`` and ``rx_clk`` low, and pulses the four scan clocks with their stagger.
+
+Scan chain definition
+~~~~~~~~~~~~~~~~~~~~~
+
+The scan chain definition is one of the hand-off views listed below.
 
 Hand-off views
 --------------
+
+The files below were read from ``flow/views.mk`` and the ``flow/views_*.tcl`` scripts.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +449,7 @@ Hand-off views
      - the block's abstract: outline, signal pins on M4 and M5 at the edges, ``VDD`` and ``VSS`` pins on the M9 straps, and an obstruction over the whole outline on every layer in use, M1 to M9
    * - Liberty
      - ``karaj_cce_slow.lib``, ``karaj_cce_fast.lib``
-     - timing views of the ``func`` mode at the slow and fast corners, each written with its own corner alone and without the input driver of ``func.sdc``
+     - timing views of the ``func`` mode at the slow and fast corners, each written with its own corner alone, with the built clock tree and without the input driver of ``func.sdc``
    * - netlist
      - ``karaj_cce.v``
      - the routed Verilog netlist with the scan chains and the clock tree, without fill, decap and tap cells, which have no logic
