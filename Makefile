@@ -56,8 +56,8 @@ endif
 
 all: lint model-test bench synth $(FINAL_GDS) equiv early check views
 
-ci: lint model-test bench equiv early check check-fails scan-sim-fails shares-fails ir-shift-fails xcheck-fails
-	@echo "ci: 11 passed, 0 failed"
+ci: lint model-test bench equiv early check check-fails scan-sim-fails scan-view-fails shares-fails ir-shift-fails xcheck-fails
+	@echo "ci: 12 passed, 0 failed"
 
 # reference model and trace checker
 model-test:

@@ -178,8 +178,8 @@ Scan
 ----
 
 The block has full scan with 16 chains, four for each shift group.
-The chain definition of the hand-off lists every chain's flops in shift order and the lockup latches between groups.
-Chains invert, because the kit's scan flop has only an inverted output.
+The scan chain definition of the hand-off lists every chain's flops in shift order, the lockup latches between groups and the polarity of every step.
+Every scan flop inverts the bit that it shifts on, because the kit's scan flop has only an inverted output.
 
 .. list-table::
    :header-rows: 1
@@ -236,9 +236,139 @@ Hand-off views
      - ``karaj_cce_func.sdc``, ``karaj_cce_shift.sdc``, ``karaj_cce_capture.sdc``
      - the constraints of each mode as committed
    * - scan chain definition
-     - ``scan_chains.tsv`` in the layout results, written at placement
-     - chains, their scan ports and shift order, and the lockup latches
+     - ``karaj_cce_scan.txt``
+     - every chain with its scan ports, shift group, clock and length, each flop and lockup latch in shift order, and the inversions along the chain, traced through the final routed database
 
-``make views`` writes every view but the chain definition into ``build/views`` from the final routed database, and ``make`` builds them from a clean checkout.
+``make views`` writes every view into ``build/views`` from the final routed database, and ``make`` builds them from a clean checkout.
 The SDC files source ``/opt/signoff/sdc.tcl`` for the port budgets (``at_mean_arrival``), so that file must be present wherever they are read.
 The macros are typical-only models, so the timing views and every figure that depends on a macro are estimates.
+
+Scan chain definition
+---------------------
+
+``karaj_cce_scan.txt`` is written by ``flow/views_scan.tcl`` in a router session on the final routed database, after the last change to it.
+The script follows each chain from its ``scan_in`` port, net by net, to the next scan input, through the buffers and inverters that timing repair left in the links, until it reaches a ``scan_out`` port.
+It stops with an error where a link reaches no scan input or more than one, where a cell is reached twice, or where a scan flop of the database is on no chain.
+``make views`` then compares the traced chains with the table that scan stitching wrote beside the database (``scan_chains.tsv``) and fails, naming the chain and position, where the two differ in the number of chains, the length of a chain, or the order, kind or shift group of its cells.
+``make scan-view-fails`` shows that comparison failing on a definition with two flops swapped.
+
+The file is plain text, and its first line gives the format version, now 1.
+Lines that start with ``#`` are comments, and the header comment describes every column.
+Fields are separated by one tab, and ``-`` stands for an empty field.
+Each ``chain`` line is followed by one ``cell`` line for every flop and lockup latch of that chain, in shift order from ``scan_in``.
+Instance names are those of the routed netlist, without the backslash and trailing space of a Verilog escaped identifier.
+
+.. list-table:: Chain line, first field ``chain``
+   :header-rows: 1
+
+   * - Field
+     - Content
+   * - ``chain``
+     - chain number
+   * - ``scan_in``, ``scan_out``
+     - the chain's scan ports
+   * - ``group``
+     - shift group of the first flop, 0 to 3, shifted by ``scan_clk0`` to ``scan_clk3``
+   * - ``domain``
+     - functional clock of the chain's flops
+   * - ``length``
+     - scan flops in the chain
+   * - ``lockups``
+     - lockup latches in the chain
+   * - ``inversions``
+     - inversions between ``scan_in`` and ``scan_out``, scan flops and inverters together
+   * - ``polarity``
+     - ``true`` where a bit applied at ``scan_in`` leaves ``scan_out`` unchanged, ``inverted`` where the number of inversions is odd
+   * - ``entry``
+     - buffers and inverters from ``scan_in`` to the first cell, in order, each inverter marked with a leading ``~``
+
+.. list-table:: Cell line, first field ``cell``
+   :header-rows: 1
+
+   * - Field
+     - Content
+   * - ``chain``
+     - chain number
+   * - ``position``
+     - place in the chain, 0 next to ``scan_in``, lockup latches counted like flops
+   * - ``kind``
+     - ``flop`` or ``lockup``
+   * - ``instance``, ``master``
+     - instance name and its cell
+   * - ``group``
+     - shift group of the cell's clock, which for a lockup latch is that of the flop before it
+   * - ``load``
+     - inversions from ``scan_in`` to the cell's scan input
+   * - ``flips``
+     - inversions from the cell's stored bit to the next scan input or to ``scan_out``: 1 for the output of a scan flop and 0 for a lockup latch, plus one for every inverter in the link
+   * - ``unload``
+     - inversions from the cell's stored bit to ``scan_out``
+   * - ``link``
+     - buffers and inverters from the cell's output to the next scan input or to ``scan_out``, in order, each inverter marked with a leading ``~``
+
+To load a value into a cell, the tester applies it at ``scan_in`` inverted where ``load`` is odd.
+A value captured in a cell leaves ``scan_out`` inverted where ``unload`` is odd.
+``load`` and ``unload`` of a cell add up to the chain's ``inversions``.
+
+On route_6 the links hold 3,951 buffers and 478 inverters, an even number of inverters in every link, so the polarity at ``scan_out`` follows the number of flops on that database.
+A later database can differ, and the file, not the length, gives the polarity.
+
+.. list-table:: Chains of route_6
+   :header-rows: 1
+
+   * - Chains
+     - Group
+     - Domain
+     - Flops
+     - Lockup latches
+     - Inversions
+     - At ``scan_out``
+   * - 0
+     - 0
+     - ``core_clk``
+     - 1,189
+     - 0
+     - 1,199
+     - inverted
+   * - 1 to 3
+     - 0
+     - ``core_clk``
+     - 1,190 each
+     - 0
+     - 1,190 to 1,194
+     - true
+   * - 4 to 7
+     - 1
+     - ``core_clk``
+     - 1,190 each
+     - 3 in chain 7
+     - 1,204 to 1,300
+     - true
+   * - 8 to 11
+     - 2
+     - ``core_clk``
+     - 1,190 each
+     - 1 in chain 11
+     - 1,190 to 1,292
+     - true
+   * - 12, 13
+     - 3
+     - ``core_clk``
+     - 1,190 each
+     - 0
+     - 1,194 and 1,204
+     - true
+   * - 14
+     - 3
+     - ``rx_clk``
+     - 580
+     - 0
+     - 580
+     - true
+   * - 15
+     - 3
+     - ``rx_clk``
+     - 581
+     - 0
+     - 585
+     - inverted

@@ -21,7 +21,12 @@ VIEWS_TIMING_SDC = $(PNR_WORK)/views/func.sdc
 VIEWS_SPEFS = $(VIEWS_CORNERS:%=$(VIEWS_DIR)/karaj_cce_%.spef)
 VIEWS_LIBS = $(VIEWS_CORNERS:%=$(VIEWS_DIR)/karaj_cce_%.lib)
 VIEWS_SDCS = $(VIEWS_MODES:%=$(VIEWS_DIR)/karaj_cce_%.sdc)
-VIEWS = $(VIEWS_DIR)/karaj_cce.gds $(VIEWS_DIR)/karaj_cce.v $(VIEWS_DIR)/karaj_cce.lef $(VIEWS_SPEFS) $(VIEWS_LIBS) $(VIEWS_SDCS)
+VIEWS_SCAN = $(VIEWS_DIR)/karaj_cce_scan.txt
+VIEWS = $(VIEWS_DIR)/karaj_cce.gds $(VIEWS_DIR)/karaj_cce.v $(VIEWS_DIR)/karaj_cce.lef $(VIEWS_SPEFS) $(VIEWS_LIBS) $(VIEWS_SDCS) \
+  $(VIEWS_SCAN)
+
+# the chain table that scan stitching wrote beside the database
+VIEWS_CHAINS = $(abspath $(VIEWS_SOURCE)/scan_chains.tsv)
 
 # one router session in the flow's settings; $(1) is the script, $(2) the log
 views_run = $(PNR_ORFS) run RUN_SCRIPT=$(PNR_FLOW_DIR)/views_$(1).tcl RUN_LOG_NAME_STEM=views_$(2) > /dev/null \
@@ -93,3 +98,14 @@ $(VIEWS_MODES:%=$(PNR_STAMPS)/views_sdc_%.sig): $(PNR_STAMPS)/views_sdc_%.sig: $
 $(VIEWS_SDCS): $(VIEWS_DIR)/karaj_cce_%.sdc: $(PNR_STAMPS)/views_sdc_%.sig
 	@mkdir -p $(@D)
 	cp $(PNR_ROOT)/constraints/$*.sdc $@
+
+# scan chain definition, traced through the final database and held to the stitch table, so that
+# a chain reordered or broken after stitching stops the hand-off
+$(PNR_STAMPS)/views_scan.sig: $(VIEWS_ODB) pnr-force
+	$(call pnr_signature,$(VIEWS_ODB) $(VIEWS_CHAINS) $(PNR_FLOW_DIR)/views_scan.tcl $(PNR_ROOT)/scripts/scan_view_check.py)
+
+$(VIEWS_SCAN): $(PNR_STAMPS)/views_scan.sig
+	@mkdir -p $(@D)
+	export VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(abspath $@).new; $(call views_run,scan,scan)
+	python3 $(PNR_ROOT)/scripts/scan_view_check.py --view $@.new --chains $(VIEWS_CHAINS)
+	mv $@.new $@

@@ -24,11 +24,11 @@ CHECKS_MACRO_LIBERTY := $(CHECKS_LIBERTY_DIR)/fakeram_256x64.lib $(CHECKS_LIBERT
 CHECKS_MACRO_MODELS := rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_128x64.v
 
 .PHONY: own-checks own-checks-fail scan-sim xcheck shares ir-shift chains \
-        scan-sim-fails xcheck-fails shares-fails ir-shift-fails
+        scan-sim-fails scan-view-fails xcheck-fails shares-fails ir-shift-fails
 
 own-checks: scan-sim xcheck shares ir-shift chains
 
-own-checks-fail: scan-sim-fails xcheck-fails shares-fails ir-shift-fails pnr-check-fails
+own-checks-fail: scan-sim-fails scan-view-fails xcheck-fails shares-fails ir-shift-fails pnr-check-fails
 
 # the layout is read as it stands and never named as a prerequisite, so that a check never starts
 # the flow. The netlist file is replaced only when its content changes.
@@ -80,6 +80,15 @@ scan-sim-fails:
 	if grep -q "^FAIL scan_shift: chain 3: defined with 8 flops, shifts as 7" $(CHECKS_BUILD)/scan_bad.log; then \
 	  echo "the scan shift check rejects a chain that shifts one flop short, as it must"; \
 	else cat $(CHECKS_BUILD)/scan_bad.log; echo "the scan shift check passed a bad chain"; exit 1; fi
+
+# the scan chain definition against the stitch table, on a view with two flops swapped
+scan-view-fails:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(CHECKS_PYTHON) scripts/scan_view_check.py --view tests/cases/scan_view_swapped.txt \
+	  --chains tests/cases/scan_view_stitch.tsv > $(CHECKS_BUILD)/scan_view_bad.log 2>&1; \
+	if grep -q '^FAIL scan_view: chain 1: position 1 holds flop u_b.count\[2\]' $(CHECKS_BUILD)/scan_view_bad.log; then \
+	  echo "the scan view check rejects a chain with two flops swapped, as it must"; \
+	else cat $(CHECKS_BUILD)/scan_view_bad.log; echo "the scan view check passed a bad chain"; exit 1; fi
 
 # four-state simulation: no control output unknown after reset
 CHECKS_XCHECK = $(CHECKS_BUILD)/xcheck
