@@ -109,3 +109,63 @@ $(VIEWS_SCAN): $(PNR_STAMPS)/views_scan.sig
 	export VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$(abspath $@).new; $(call views_run,scan,scan)
 	python3 $(PNR_ROOT)/scripts/scan_view_check.py --view $@.new --chains $(VIEWS_CHAINS)
 	mv $@.new $@
+
+# Each view read once by the tool that takes it up: abstract and netlist by the router, Liberty,
+# SPEF and SDC in timing sessions on the netlist, GDS by the layout viewer. A read fails on an
+# error or on any warning in its log.
+VIEWS_READ_WORK = $(PNR_WORK)/views/read
+VIEWS_READ_LOG = $(PNR_LOGS)/views_read_$(1).log
+VIEWS_READ_TARGETS = views-read-layout $(VIEWS_CORNERS:%=views-read-liberty-%) $(VIEWS_CORNERS:%=views-read-spef-%) \
+  $(VIEWS_MODES:%=views-read-sdc-%) views-read-gds
+
+# the kit's views of the macros are empty
+VIEWS_GDS_EMPTY = fakeram_256x64 fakeregfile_128x64
+
+VIEWS_READ_FAULTS = '^\[(WARNING|ERROR)|^(Warning|Error)'
+views_read_clean = @if grep -E $(VIEWS_READ_FAULTS) $(call VIEWS_READ_LOG,$(1)); then \
+  echo "FAIL views-read: $(1) warns or fails, see $(call VIEWS_READ_LOG,$(1))"; exit 1; fi; \
+  grep -h 'FLW-09' $(call VIEWS_READ_LOG,$(1))
+
+.PHONY: views-read views-read-fails $(VIEWS_READ_TARGETS)
+
+views-read: $(VIEWS_READ_TARGETS)
+	@echo "views-read: $(words $(VIEWS_READ_TARGETS)) reads passed"
+
+views-read-layout: $(VIEWS_DIR)/karaj_cce.lef $(VIEWS_DIR)/karaj_cce.v $(VIEWS_SCAN)
+	export VIEWS_LEF=$(abspath $(VIEWS_DIR)/karaj_cce.lef) VIEWS_NETLIST=$(abspath $(VIEWS_DIR)/karaj_cce.v) \
+	  VIEWS_SCAN=$(abspath $(VIEWS_SCAN)); $(call views_run,read_layout,read_layout)
+	$(call views_read_clean,layout)
+
+$(VIEWS_CORNERS:%=views-read-liberty-%): views-read-liberty-%: $(VIEWS_DIR)/karaj_cce_%.lib $(VIEWS_DIR)/karaj_cce.lef \
+  $(VIEWS_DIR)/karaj_cce_func.sdc
+	@mkdir -p $(VIEWS_READ_WORK)
+	export VIEWS_CORNER=$* VIEWS_LIB=$(abspath $(VIEWS_DIR)/karaj_cce_$*.lib) VIEWS_LEF=$(abspath $(VIEWS_DIR)/karaj_cce.lef) \
+	  VIEWS_SDC=$(abspath $(VIEWS_DIR)/karaj_cce_func.sdc) VIEWS_WORK=$(VIEWS_READ_WORK); \
+	$(call views_run,read_liberty,read_liberty_$*)
+	$(call views_read_clean,liberty_$*)
+
+$(VIEWS_CORNERS:%=views-read-spef-%): views-read-spef-%: $(VIEWS_DIR)/karaj_cce_%.spef $(VIEWS_DIR)/karaj_cce.v
+	export VIEWS_CORNER=$* VIEWS_NETLIST=$(abspath $(VIEWS_DIR)/karaj_cce.v) VIEWS_SPEF=$(abspath $(VIEWS_DIR)/karaj_cce_$*.spef); \
+	$(call views_run,read_timing,read_spef_$*)
+	$(call views_read_clean,spef_$*)
+
+# constraints at the slow corner, where the mean clock arrival of the port budgets is measured
+$(VIEWS_MODES:%=views-read-sdc-%): views-read-sdc-%: $(VIEWS_DIR)/karaj_cce_%.sdc $(VIEWS_DIR)/karaj_cce.v
+	export VIEWS_CORNER=slow VIEWS_NETLIST=$(abspath $(VIEWS_DIR)/karaj_cce.v) VIEWS_SDC=$(abspath $(VIEWS_DIR)/karaj_cce_$*.sdc); \
+	$(call views_run,read_timing,read_sdc_$*)
+	$(call views_read_clean,sdc_$*)
+
+views-read-gds: $(VIEWS_DIR)/karaj_cce.gds $(VIEWS_DIR)/karaj_cce.lef
+	@mkdir -p $(PNR_LOGS)
+	klayout -b -rd gds=$(abspath $(VIEWS_DIR)/karaj_cce.gds) -rd lef=$(abspath $(VIEWS_DIR)/karaj_cce.lef) \
+	  -rd empty_allowed='$(VIEWS_GDS_EMPTY)' -r $(PNR_FLOW_DIR)/views_read_gds.py > $(call VIEWS_READ_LOG,gds) 2>&1 \
+	  || { tail -n 20 $(call VIEWS_READ_LOG,gds); exit 1; }
+	@cat $(call VIEWS_READ_LOG,gds)
+
+# the constraints read must fail on a port that matches nothing
+views-read-fails: $(VIEWS_DIR)/karaj_cce.v
+	@export VIEWS_CORNER=slow VIEWS_NETLIST=$(abspath $(VIEWS_DIR)/karaj_cce.v) VIEWS_SDC=$(PNR_ROOT)/tests/cases/views_read_bad.sdc; \
+	$(call views_run,read_timing,read_sdc_bad)
+	@if grep -E $(VIEWS_READ_FAULTS) $(call VIEWS_READ_LOG,sdc_bad) | grep -q "port 'ctl_in_flit\[64\]' not found"; then \
+	  echo "the constraints read rejects a port that matches nothing, as it must"; \
+	else echo "the constraints read passed a port that matches nothing"; exit 1; fi
