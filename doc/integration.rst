@@ -225,13 +225,13 @@ Hand-off views
      - the block's abstract: outline, signal pins on M4 and M5 at the edges, ``VDD`` and ``VSS`` pins on the M9 straps, and an obstruction over the whole outline on every layer in use, M1 to M9
    * - Liberty
      - ``karaj_cce_slow.lib``, ``karaj_cce_fast.lib``
-     - timing views of the ``func`` mode at the slow and fast corners, each written with its own corner alone and without the input driver of ``func.sdc``
+     - timing views of the ``func`` mode at the slow and fast corners, each written with its own corner alone and without the input driver of ``func.sdc``, estimates (typical-only SRAM models)
    * - netlist
      - ``karaj_cce.v``
      - the routed Verilog netlist with the scan chains and the clock tree, without fill, decap and tap cells, which have no logic
    * - SPEF
      - ``karaj_cce_slow.spef``, ``karaj_cce_fast.spef``
-     - parasitics of the routed block at each corner, from the kit's one set of extraction rules, so the two files hold the same values
+     - parasitics of the routed block at each corner, from the kit's one set of extraction rules, so the two files hold the same values, estimates (abstract SRAM views)
    * - SDC
      - ``karaj_cce_func.sdc``, ``karaj_cce_shift.sdc``, ``karaj_cce_capture.sdc``
      - the constraints of each mode as committed
@@ -241,7 +241,72 @@ Hand-off views
 
 ``make views`` writes every view into ``build/views`` from the final routed database, and ``make`` builds them from a clean checkout.
 The SDC files source ``/opt/signoff/sdc.tcl`` for the port budgets (``at_mean_arrival``), so that file must be present wherever they are read.
-The macros are typical-only models, so the timing views and every figure that depends on a macro are estimates.
+The SRAMs are the kit's ``fakeram_256x64`` and ``fakeregfile_128x64``.
+Their Liberty models are typical-only, so the slow and fast timing views take the same SRAM tables, and their LEF views are abstracts, against which the wires to the macro pins are extracted.
+Every figure of the Liberty and SPEF views therefore rests on typical-only SRAM models and is an estimate, including the minimum periods and the parasitics quoted below.
+
+Reading the views back
+----------------------
+
+``make views-read`` reads each view once in the tool that takes it up at the top level, and fails on an error, on a failed comparison, or on any warning in a session's log.
+Every session but the GDS read runs in the router with the flow's settings of the kit, and reads the hand-off views alone, not the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read by
+     - With
+     - Held to
+   * - LEF, netlist
+     - the router: ``read_lef``, ``read_verilog``, ``link_design``
+     - the kit's technology, cell and macro LEFs and the slow cell libraries
+     - class ``BLOCK`` and a shape on every pin; every netlist port a pin of the abstract of the same direction, and every signal pin a port; every cell of the scan chain definition an instance of the netlist with the listed master
+   * - Liberty, each corner
+     - a timing session: ``read_liberty``
+     - the technology LEF and the block's LEF
+     - a library ``karaj_cce_slow`` or ``karaj_cce_fast`` with the cell ``karaj_cce``; its pins those of the abstract; an arc on every pin but the scan clocks, ``scan_en``, ``test_mode`` and the reserved bits 63 to 42 of ``desc_data``; one instance in a top of its own, linked with every pin connected, under the clocks of ``func.sdc``
+   * - SPEF, each corner
+     - a timing session: ``read_spef``
+     - the netlist and the cell libraries of the same corner
+     - parasitics on every net that has a load
+   * - SDC, each mode
+     - a timing session: ``read_sdc`` and ``check_setup``
+     - the netlist and the slow cell libraries, clocks propagated through the netlist's tree
+     - no object that matches nothing, no port without a delay, no unclocked register and no unconstrained endpoint
+   * - GDS
+     - KLayout
+     - the block's LEF
+     - one top cell, ``karaj_cce``, whose shapes stay inside the abstract's outline; no cell without shapes but the two SRAM cells, whose kit views are empty
+
+``make views-read-fails`` shows the SDC read failing on a port bit that does not exist.
+The other comparisons were seen to fail once, each on a copy of the route_6 views with one fault: a renamed pin in the LEF (netlist and Liberty reads), a library of another name, one net left out of the SPEF, a scan cell of another name, and an outline of 200 by 100 um against the GDS.
+
+.. list-table:: Reads of the route_6 views
+   :header-rows: 1
+
+   * - View
+     - Result
+   * - LEF
+     - 270.0 by 136.08 um, 1,472 signal pins and 2 supply pins, 15 obstructions
+   * - netlist
+     - 107,975 instances with 9 macros, 109,560 nets, 1,472 ports that match the abstract
+   * - scan chain definition
+     - 17,824 cells, every one an instance of the netlist with its listed master
+   * - Liberty
+     - 705 setup, 705 hold and 1,474 clock-to-output timing groups at each corner; minimum period of ``core_clk`` 1,103.5 ps at the slow corner (7.5 ps below the 1,111 ps period) and 717.2 ps at the fast corner, estimates
+   * - SPEF
+     - 109,471 of 109,560 nets annotated at each corner; the other 89 are outputs that drive no pin (unused SRAM read bits and full-adder carries), which have no wire, estimates
+   * - SDC
+     - ``func`` with 2 clocks, ``shift`` and ``capture`` with 4, no warning
+   * - GDS
+     - top cell ``karaj_cce`` over (0, 0) to (270.0, 136.08) um, 353 cells, 44 layer and datatype pairs
+
+Some things are not read here.
+The GDS is read for its structure only, and its DRC and LVS are left to sign-off.
+The Liberty views are not compared with timing of the flat netlist and parasitics, and the SDC files are read without the SPEF.
+The netlist view is not simulated here, since the scan shift and four-state simulations run on a netlist written from the final DEF.
+No test program reads the scan chain definition, whose cells are only matched against the netlist.
 
 Scan chain definition
 ---------------------
