@@ -54,7 +54,7 @@ endif
 .DELETE_ON_ERROR:
 .PHONY: all ci lint model-test bench synth model equiv early check check-fails signoff clean FORCE
 
-all: lint model-test bench synth $(FINAL_GDS) equiv early check views
+all: lint model-test bench synth $(FINAL_GDS) equiv early check views views-read
 
 ci: lint model-test bench equiv early check check-fails scan-sim-fails scan-view-fails shares-fails ir-shift-fails xcheck-fails
 	@echo "ci: 12 passed, 0 failed"

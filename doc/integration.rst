@@ -239,7 +239,7 @@ Hand-off views
      - ``karaj_cce_scan.txt``
      - every chain with its scan ports, shift group, clock and length, each flop and lockup latch in shift order, and the inversions along the chain, traced through the final routed database
 
-``make views`` writes every view into ``build/views`` from the final routed database, and ``make`` builds them from a clean checkout.
+``make views`` writes every view into ``build/views`` from the final routed database, and ``make`` builds them from a clean checkout and reads them back.
 The SDC files source ``/opt/signoff/sdc.tcl`` for the port budgets (``at_mean_arrival``), so that file must be present wherever they are read.
 The SRAMs are the kit's ``fakeram_256x64`` and ``fakeregfile_128x64``.
 Their Liberty models are typical-only, so the slow and fast timing views take the same SRAM tables, and their LEF views are abstracts, against which the wires to the macro pins are extracted.

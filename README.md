@@ -73,7 +73,7 @@ Timing across a hierarchy does not apply, because the block is one flat level.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command that CI runs: RTL lint, reference model tests, the bench, mutants and coverage through `signoff --only lock,design,bench,mutants,coverage`, synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, the floorplan and scan check, and each own check's rejection of its bad input |
-| `make` | everything from a clean checkout to GDS and the hand-off views |
+| `make` | everything from a clean checkout to GDS and the hand-off views, which it then reads back |
 | `make views` | the hand-off views in `build/views`, from the final routed database, as the integration notes list them, with the scan chain definition held to the stitch table |
 | `make views-read` | each hand-off view read back by the tool that takes it up; fails on any warning |
 | `make signoff` | the whole sign-off on the routed design, then the project's own checks |
