@@ -307,6 +307,8 @@ Each group's core flops fill its own chains first, and the surplus of a group fi
 The two rx chains hold only ``rx_clk`` flops and are in group 3.
 On route_6 chain 14 holds the 576 stage-one flops of the north band and chain 15 the 576 stage-two flops of the south band, and the nine rx reset flops are shared between them, four and five.
 ``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``.
+The scan chain definition of the hand-off lists every chain's flops in shift order, the lockup latches between groups and the polarity of every step.
+Every scan flop inverts the bit that it shifts on, because the kit's scan flop has only an inverted output.
 
 .. list-table:: Chains of route_6
    :header-rows: 1
@@ -449,20 +451,215 @@ The files below were read from ``flow/views.mk`` and the ``flow/views_*.tcl`` sc
      - the block's abstract: outline, signal pins on M4 and M5 at the edges, ``VDD`` and ``VSS`` pins on the M9 straps, and an obstruction over the whole outline on every layer in use, M1 to M9
    * - Liberty
      - ``karaj_cce_slow.lib``, ``karaj_cce_fast.lib``
-     - timing views of the ``func`` mode at the slow and fast corners, each written with its own corner alone, with the built clock tree and without the input driver of ``func.sdc``
+     - timing views of the ``func`` mode at the slow and fast corners, each written with its own corner alone, with the built clock tree and without the input driver of ``func.sdc``, estimates (typical-only SRAM models)
    * - netlist
      - ``karaj_cce.v``
      - the routed Verilog netlist with the scan chains and the clock tree, without fill, decap and tap cells, which have no logic
    * - SPEF
      - ``karaj_cce_slow.spef``, ``karaj_cce_fast.spef``
-     - parasitics of the routed block at each corner, from the kit's one set of extraction rules, so the two files hold the same values
+     - parasitics of the routed block at each corner, from the kit's one set of extraction rules, so the two files hold the same values, estimates (abstract SRAM views)
    * - SDC
      - ``karaj_cce_func.sdc``, ``karaj_cce_shift.sdc``, ``karaj_cce_capture.sdc``
      - the constraints of each mode as committed
    * - scan chain definition
-     - ``scan_chains.tsv`` in the layout results, written at placement
-     - chains, their scan ports and shift order, and the lockup latches
+     - ``karaj_cce_scan.txt``
+     - every chain with its scan ports, shift group, clock and length, each flop and lockup latch in shift order, and the inversions along the chain, traced through the final routed database
 
-``make views`` writes every view but the chain definition into ``build/views`` from the final routed database, and ``make`` builds them from a clean checkout.
+``make views`` writes every view into ``build/views`` from the final routed database, and ``make`` builds them from a clean checkout and reads them back.
 The SDC files source ``/opt/signoff/sdc.tcl`` for the port budgets (``at_mean_arrival``), so that file must be present wherever they are read.
-The macros are typical-only models, so the timing views and every figure that depends on a macro are estimates.
+The SRAMs are the kit's ``fakeram_256x64`` and ``fakeregfile_128x64``.
+Their Liberty models are typical-only, so the slow and fast timing views take the same SRAM tables, and their LEF views are abstracts, against which the wires to the macro pins are extracted.
+Every figure of the Liberty and SPEF views therefore rests on typical-only SRAM models and is an estimate, including the minimum periods and the parasitics quoted below.
+
+Reading the views back
+----------------------
+
+``make views-read`` reads each view once in the tool that takes it up at the top level, and fails on an error, on a failed comparison, or on any warning in a session's log.
+Every session but the GDS read runs in the router with the flow's settings of the kit, and reads the hand-off views alone, not the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read by
+     - With
+     - Held to
+   * - LEF, netlist
+     - the router: ``read_lef``, ``read_verilog``, ``link_design``
+     - the kit's technology, cell and macro LEFs and the slow cell libraries
+     - class ``BLOCK`` and a shape on every pin; every netlist port a pin of the abstract of the same direction, and every signal pin a port; every cell of the scan chain definition an instance of the netlist with the listed master
+   * - Liberty, each corner
+     - a timing session: ``read_liberty``
+     - the technology LEF and the block's LEF
+     - a library ``karaj_cce_slow`` or ``karaj_cce_fast`` with the cell ``karaj_cce``; its pins those of the abstract; an arc on every pin but the scan clocks, ``scan_en``, ``test_mode`` and the reserved bits 63 to 42 of ``desc_data``; one instance in a top of its own, linked with every pin connected, under the clocks of ``func.sdc``
+   * - SPEF, each corner
+     - a timing session: ``read_spef``
+     - the netlist and the cell libraries of the same corner
+     - parasitics on every net that has a load
+   * - SDC, each mode
+     - a timing session: ``read_sdc`` and ``check_setup``
+     - the netlist and the slow cell libraries, clocks propagated through the netlist's tree
+     - no object that matches nothing, no port without a delay, no unclocked register and no unconstrained endpoint
+   * - GDS
+     - KLayout
+     - the block's LEF
+     - one top cell, ``karaj_cce``, whose shapes stay inside the abstract's outline; no cell without shapes but the two SRAM cells, whose kit views are empty
+
+``make views-read-fails`` shows the SDC read failing on a port bit that does not exist.
+The other comparisons were seen to fail once, each on a copy of the route_6 views with one fault: a renamed pin in the LEF (netlist and Liberty reads), a library of another name, one net left out of the SPEF, a scan cell of another name, and an outline of 200 by 100 um against the GDS.
+
+.. list-table:: Reads of the route_6 views
+   :header-rows: 1
+
+   * - View
+     - Result
+   * - LEF
+     - 270.0 by 136.08 um, 1,472 signal pins and 2 supply pins, 15 obstructions
+   * - netlist
+     - 107,975 instances with 9 macros, 109,560 nets, 1,472 ports that match the abstract
+   * - scan chain definition
+     - 17,824 cells, every one an instance of the netlist with its listed master
+   * - Liberty
+     - 705 setup, 705 hold and 1,474 clock-to-output timing groups at each corner; minimum period of ``core_clk`` 1,103.5 ps at the slow corner (7.5 ps below the 1,111 ps period) and 717.2 ps at the fast corner, estimates
+   * - SPEF
+     - 109,471 of 109,560 nets annotated at each corner; the other 89 are outputs that drive no pin (unused SRAM read bits and full-adder carries), which have no wire, estimates
+   * - SDC
+     - ``func`` with 2 clocks, ``shift`` and ``capture`` with 4, no warning
+   * - GDS
+     - top cell ``karaj_cce`` over (0, 0) to (270.0, 136.08) um, 353 cells, 44 layer and datatype pairs
+
+Some things are not read here.
+The GDS is read for its structure only, and its DRC and LVS are left to sign-off.
+The Liberty views are not compared with timing of the flat netlist and parasitics, and the SDC files are read without the SPEF.
+The netlist view is not simulated here, since the scan shift and four-state simulations run on a netlist written from the final DEF.
+No test program reads the scan chain definition, whose cells are only matched against the netlist.
+
+Scan chain definition
+---------------------
+
+``karaj_cce_scan.txt`` is written by ``flow/views_scan.tcl`` in a router session on the final routed database, after the last change to it.
+The script follows each chain from its ``scan_in`` port, net by net, to the next scan input, through the buffers and inverters that timing repair left in the links, until it reaches a ``scan_out`` port.
+It stops with an error where a link reaches no scan input or more than one, where a cell is reached twice, or where a scan flop of the database is on no chain.
+``make views`` then compares the traced chains with the table that scan stitching wrote beside the database (``scan_chains.tsv``) and fails, naming the chain and position, where the two differ in the number of chains, the length of a chain, or the order, kind or shift group of its cells.
+``make scan-view-fails`` shows that comparison failing on a definition with two flops swapped.
+
+The file is plain text, and its first line gives the format version, now 1.
+Lines that start with ``#`` are comments, and the header comment describes every column.
+Fields are separated by one tab, and ``-`` stands for an empty field.
+Each ``chain`` line is followed by one ``cell`` line for every flop and lockup latch of that chain, in shift order from ``scan_in``.
+Instance names are those of the routed netlist, without the backslash and trailing space of a Verilog escaped identifier.
+
+.. list-table:: Chain line, first field ``chain``
+   :header-rows: 1
+
+   * - Field
+     - Content
+   * - ``chain``
+     - chain number
+   * - ``scan_in``, ``scan_out``
+     - the chain's scan ports
+   * - ``group``
+     - shift group of the first flop, 0 to 3, shifted by ``scan_clk0`` to ``scan_clk3``
+   * - ``domain``
+     - functional clock of the chain's flops
+   * - ``length``
+     - scan flops in the chain
+   * - ``lockups``
+     - lockup latches in the chain
+   * - ``inversions``
+     - inversions between ``scan_in`` and ``scan_out``, scan flops and inverters together
+   * - ``polarity``
+     - ``true`` where a bit applied at ``scan_in`` leaves ``scan_out`` unchanged, ``inverted`` where the number of inversions is odd
+   * - ``entry``
+     - buffers and inverters from ``scan_in`` to the first cell, in order, each inverter marked with a leading ``~``
+
+.. list-table:: Cell line, first field ``cell``
+   :header-rows: 1
+
+   * - Field
+     - Content
+   * - ``chain``
+     - chain number
+   * - ``position``
+     - place in the chain, 0 next to ``scan_in``, lockup latches counted like flops
+   * - ``kind``
+     - ``flop`` or ``lockup``
+   * - ``instance``, ``master``
+     - instance name and its cell
+   * - ``group``
+     - shift group of the cell's clock, which for a lockup latch is that of the flop before it
+   * - ``load``
+     - inversions from ``scan_in`` to the cell's scan input
+   * - ``flips``
+     - inversions from the cell's stored bit to the next scan input or to ``scan_out``: 1 for the output of a scan flop and 0 for a lockup latch, plus one for every inverter in the link
+   * - ``unload``
+     - inversions from the cell's stored bit to ``scan_out``
+   * - ``link``
+     - buffers and inverters from the cell's output to the next scan input or to ``scan_out``, in order, each inverter marked with a leading ``~``
+
+To load a value into a cell, the tester applies it at ``scan_in`` inverted where ``load`` is odd.
+A value captured in a cell leaves ``scan_out`` inverted where ``unload`` is odd.
+``load`` and ``unload`` of a cell add up to the chain's ``inversions``.
+
+On route_6 the links hold 3,951 buffers and 478 inverters, an even number of inverters in every link, so the polarity at ``scan_out`` follows the number of flops on that database.
+A later database can differ, and the file, not the length, gives the polarity.
+
+.. list-table:: Chains of route_6
+   :header-rows: 1
+
+   * - Chains
+     - Group
+     - Domain
+     - Flops
+     - Lockup latches
+     - Inversions
+     - At ``scan_out``
+   * - 0
+     - 0
+     - ``core_clk``
+     - 1,189
+     - 0
+     - 1,199
+     - inverted
+   * - 1 to 3
+     - 0
+     - ``core_clk``
+     - 1,190 each
+     - 0
+     - 1,190 to 1,194
+     - true
+   * - 4 to 7
+     - 1
+     - ``core_clk``
+     - 1,190 each
+     - 3 in chain 7
+     - 1,204 to 1,300
+     - true
+   * - 8 to 11
+     - 2
+     - ``core_clk``
+     - 1,190 each
+     - 1 in chain 11
+     - 1,190 to 1,292
+     - true
+   * - 12, 13
+     - 3
+     - ``core_clk``
+     - 1,190 each
+     - 0
+     - 1,194 and 1,204
+     - true
+   * - 14
+     - 3
+     - ``rx_clk``
+     - 580
+     - 0
+     - 580
+     - true
+   * - 15
+     - 3
+     - ``rx_clk``
+     - 581
+     - 0
+     - 585
+     - inverted
