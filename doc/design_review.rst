@@ -200,6 +200,49 @@ The Murphi models of the message protocol and of the dispatch pipeline found six
      - Any entry without a grant may be evicted, and eviction stops that chunk's speculation.
      - pipeline model; ``test=grant_window`` (wait-0 grant with the class window full)
 
+Power grid review
+-----------------
+
+The bump array and the grid were reviewed against the specification's 50 um bump pitch, which is the distance between neighbouring bumps of either rail.
+The plan had put each rail on a 50 um grid of its own, VSS offset by (25, 25) um from VDD, so that neighbouring bumps stood 35.4 um apart and the die held 28 bumps.
+The cases were worked with the grid design aid (``scripts/grid_drop.tcl``, one rail solved in the router with the workload's instance power from sign-off, the macros' own power added, and M8 and M9 at M7's 0.4 ohm a square) on the placement of route_6.
+That aid reads about 14% above sign-off's check on route_6 (VSS 2.65% against 2.32%, VDD 1.58% against 1.37%), so its figures compare grid designs and sign-off judges the result; the record of route_7 has both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 26 6 24 18
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Bumps of the two rails stood on two offset grids, 35.4 um apart.
+     - Placed on one 50 um array of six columns by three rows with the rails alternating, nine bumps a rail, the route_6 grid drops 2.22% on VDD and 2.65% on VSS (grid design aid), against a 2.4% limit.
+     - serious
+     - One array centred on the die, from (10.00, 18.04) um, VDD at the south-west site. Each rail's drop was then found by dividing the resistance of one part of the grid by 100 at a time: on VSS, M5 and M6 with their vias took the drop from 2.65% to 0.73%, M8 and M9 to 1.51%, M7 to 1.86%, and M4, the vias V7 and V8, or M1 to M3 to 2.36 to 2.46%. The drop is spent where each macro's 6 to 8 mW leaves its M4 pins through three 0.12 um M5 straps a rail and their V5 cuts into M6.
+     - sign-off ``ir`` on route_7
+   * - P2
+     - The macro grid could not carry the SRAMs' current.
+     - The nine macros draw 60 of the workload's 92.7 mW. The register file in the north-west corner drew 11 mA of VSS through three M5 straps.
+     - serious
+     - The macro grid gains M5 straps every 1.35 um, M6 and M7 straps every 2.7 um, and M7-to-M8 vias over each macro: 2.01% on VSS and 1.41% on VDD (grid design aid). With M8 and M9 straps 50/8 um apart a rail in place of 50/7, 1.94% and 1.35%. Straps of M6 every 1.35 um as well gave 1.88%, for a quarter of the M6 tracks over the macros, and were left out.
+     - sign-off ``ir`` on route_7: VDD 1.17%, VSS 1.66% at 92.7 mW
+   * - P3
+     - With six columns and three rows, both west corner sites carry one rail and both east corner sites the other.
+     - The seq bank in the north-west corner is 8 um from the VDD bump at (10, 118) um and 41.6 um from the nearest VSS bump, at (10, 68) um. With the first site on VSS the east descriptor macros and the head bank take the far rail instead: 1.88% on VDD against 1.94% on VSS (grid design aid), no better.
+     - moderate
+     - VDD at the first site. After P2 the drop that is left is spent in spreading: dividing M8 and M9 by 100 takes VSS from 2.01% to 0.56%, and M7 to 0.87%. The macros stay where the floorplan puts them, since their columns follow the logic between them; moving the seq bank between two columns of bumps would put both rails within 32 um. Trials that moved macros on the routed database left cells under them without rails and were not judged.
+     - sign-off ``ir`` on route_7, the worst VSS drop at the seq bank; listed as a weakness
+   * - P4
+     - Straps 50/7 um apart a rail put every second site's pad centred on the other rail's crossings.
+     - Seven strap pitches are one bump pitch, so with the straps centred on the VDD sites every VSS site stands on a crossing of VDD straps, and the bump script stops there.
+     - moderate
+     - VDD straps stand a quarter of their pitch past each site and VSS straps a quarter before it, so every 16 um pad covers two whole straps of each rail in each layer. The bump script takes the whole straps of the pad's own rail, feeds each at a point every 2 um along the pad (144 points a rail), and fails where a pad covers no whole strap of its rail.
+     - own check ``bumps`` on the final layout; ``bumps-fails`` on a grid with VSS straps only between the sites
+
 Bench runs
 ----------
 

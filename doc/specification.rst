@@ -1022,11 +1022,48 @@ At the functional workload's own power the limit is 3% / 1.25 = 2.4%, which is t
 If shift power turns out larger, the limit at functional power falls in proportion and is checked at the shift workload too.
 The block is flat, so it takes the whole limit.
 
-The macros are counted at 3.5 mW for each ``fakeram_256x64`` and 3.0 mW for each ``fakeregfile_128x64``, 30 mW for the nine.
-The grid uses M1 and M2 followpins, M5 and M6 straps over the cells and the macros (whose supply pins are M4 stripes), M7 straps every 10.8 um a rail, and M8 and M9 filled with 2 um straps of both rails.
-Bumps stand on a 50 um pitch for each rail, VDD and VSS offset by half a pitch in x and y, with the first VDD bump at (10, 17.5) um, so the 270 x 136 um die holds 18 VDD and 10 VSS bumps.
-The M8 and M9 straps stand 50/7 um apart a rail, so that every seventh strap of a rail runs under that rail's bumps and the rails keep the 1 um that straps of this width need between them.
-Sign-off feeds each rail at five points under each of its bumps' 16 um pads on M9, and gives M7 to M9 0.4 ohm a square, so the straps on M8 and M9 must spread the current that the bumps alone cannot.
+The macros are counted at 3.5 mW for each ``fakeram_256x64`` and 3.0 mW for each ``fakeregfile_128x64`` on top of their Liberty power, so that on the workload the nine draw about 60 mW of the block's 92.7 mW (route_7), each register file about 8 mW and each RAM about 6 mW through its M4 pins.
+
+The bumps stand on one array of 50 um pitch over the block, VDD and VSS alternating in both directions, so that the four nearest neighbours of a bump carry the other rail.
+The array is centred on the die: six columns by three rows from (10.00, 18.04) um, nine bumps a rail, with VDD at the south-west site.
+
+.. list-table:: Bump sites (x in columns, y in rows, um)
+   :header-rows: 1
+
+   * - y \\ x
+     - 10
+     - 60
+     - 110
+     - 160
+     - 210
+     - 260
+   * - 118.04
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 68.04
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 18.04
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+The grid uses M1 and M2 followpins, M5 and M6 straps every 5.4 um over the cells, M7 straps every 10.8 um a rail, and M8 and M9 filled with 2 um straps of both rails, 50/8 um apart a rail, which leaves the 1 um that straps of this width need between the rails.
+VDD straps stand a quarter of their pitch past each site and VSS straps a quarter before it, so every 16 um pad covers two whole straps of each rail in each layer and joins the two of its own rail.
+Over the macros, whose supply pins are M4 stripes, M5 straps stand every 1.35 um and M6 and M7 straps every 2.7 um, with vias from M7 to M8: most of the drop was spent in the macros' M5 straps before (the design review, section Power grid review).
+Sign-off feeds each pad's two M9 straps of its rail at a point every 2 um along the pad, 144 points a rail, and gives M7 to M9 0.4 ohm a square, so the M8 and M9 straps spread the current between the bumps.
+The worst drop on route_7 is 1.66% on VSS at the seq bank in the north-west corner, whose nearest VSS bump is 41.6 um away, and 1.17% on VDD at the head bank (sign-off, ``--only power,ir``).
 
 Protocol model checking
 -----------------------

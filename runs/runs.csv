@@ -19,3 +19,4 @@ place_9,92d3b22,87456,placed (CI flow on a clean clone),58.6,0.0,-10.8,n/a,n/a,n
 route_4,419b652,87456,routed (whole sign-off: slack met; IR and port buffers failed),26.6,0.0,9.3,0,0,n/a,route_4_first_signoff.rst
 route_5,2d5578e,87939,routed (sign-off timing and IR only),41.5,0.0,14.1,0,0,n/a,route_5_port_buffers_and_mesh.rst
 route_6,e9e0f2f,87939,routed (flow timing at global route; sign-off IR only),1.6,0.0,10.2,0,0,n/a,route_6_mesh_pitch.rst
+route_7,71ab522,87939,routed (flow timing at global route; sign-off power and IR only),19.3,0.0,17.1,1,0,n/a,route_7_bump_array.rst
