@@ -59,7 +59,7 @@ PNR_PLACE_INPUTS = $(PNR_RESULTS)/2_floorplan.odb $(PNR_COMMON_INPUTS) \
   $(PNR_FLOW_DIR)/write_def.tcl
 
 .PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-gds pnr-timing pnr-picture pnr-check \
-  pnr-check-fails pnr-early pnr-ci pnr-clean pnr-force
+  pnr-check-fails pnr-early pnr-ci pnr-clean pnr-force floorplan-picture
 
 pnr-floorplan: $(PNR_STAMPS)/floorplan.done
 pnr-place: $(PNR_STAMPS)/place.done
@@ -174,6 +174,18 @@ pnr-picture: $(PNR_STAMPS)/final.done
 	cd $(PNR_WORK) && PNR_DEF=$(PNR_RESULTS)/6_final.def PNR_PNG=$(PNR_REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit $(PNR_FLOW_DIR)/picture.tcl > $(PNR_LOGS)/6_final_picture.log 2>&1
 	klayout -b -rd source=$(PNR_REPORTS)/6_final.png -rd target=$(PNR_REPORTS)/karaj_cce.png -r $(PNR_FLOW_DIR)/picture_palette.py
+
+# floorplan picture of the routed design: cells coloured by unit, the named macros, the bus bands
+# and a legend. The final DEF is read as it stands and never named as a prerequisite, so that the
+# picture never starts the flow.
+PNR_PICTURE_PYTHON = $(or $(PYTHON_EXE),python3)
+floorplan-picture:
+	@test -s $(FINAL_DEF) || { echo "FAIL $@: cannot run, no layout at $(FINAL_DEF)"; exit 1; }
+	@mkdir -p $(PNR_REPORTS) $(PNR_LOGS)
+	$(PNR_PICTURE_PYTHON) $(PNR_ROOT)/scripts/floorplan_picture.py --def $(FINAL_DEF) $(addprefix --lef ,$(PNR_LEFS)) \
+	  --out $(PNR_REPORTS)/karaj_cce_floorplan.png > $(PNR_LOGS)/6_final_floorplan_picture.log 2>&1 \
+	  || { tail -n 20 $(PNR_LOGS)/6_final_floorplan_picture.log; exit 1; }
+	@tail -n 1 $(PNR_LOGS)/6_final_floorplan_picture.log
 
 pnr-clean:
 	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/reports $(PNR_WORK)/objects $(PNR_WORK)/stamps $(PNR_FLOORPLAN_DIR)
