@@ -77,8 +77,10 @@ scan-sim-fails:
 	@mkdir -p $(CHECKS_BUILD)
 	@$(CHECKS_PYTHON) scripts/scan_shift_check.py --chains tests/cases/scan_chains_bad.tsv \
 	  --stream tests/cases/scan_stream_bad.txt > $(CHECKS_BUILD)/scan_bad.log 2>&1; \
-	if grep -q "^FAIL scan_shift: chain 3: defined with 8 flops, shifts as 7" $(CHECKS_BUILD)/scan_bad.log; then \
-	  echo "the scan shift check rejects a chain that shifts one flop short, as it must"; \
+	if grep -q "^FAIL scan_shift: chain 3: defined with 8 flops, shifts as 7" $(CHECKS_BUILD)/scan_bad.log \
+	  && grep -q "^FAIL scan_shift: chain 9: defined with 14 flops, shifts as - (no match)" $(CHECKS_BUILD)/scan_bad.log \
+	  && grep -q "^scan shift check: failed (14 of 16 chains)" $(CHECKS_BUILD)/scan_bad.log; then \
+	  echo "the scan shift check rejects a chain that shifts one flop short and one that stays unknown, and passes the rest, as it must"; \
 	else cat $(CHECKS_BUILD)/scan_bad.log; echo "the scan shift check passed a bad chain"; exit 1; fi
 
 # four-state simulation: no control output unknown after reset

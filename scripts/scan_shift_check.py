@@ -18,8 +18,15 @@ def read_chains(path):
     return flops
 
 
+# one character a chain, chain 0 last, so that an unknown stays with its own chain
+def read_bits(word):
+    if len(word) != CHAINS or set(word.lower()) - set("01xz"):
+        raise ValueError(f"not {CHAINS} bits: {word}")
+    return [None if character in "xXzZ" else int(character) for character in reversed(word)]
+
+
 def read_stream(path):
-    lines = Path(path).read_text().splitlines()
+    lines = [line for line in Path(path).read_text().splitlines() if not line.startswith("#")]
     if not lines or not lines[0].startswith("pattern "):
         raise ValueError("no pattern section")
     count = int(lines[0].split()[1])
@@ -27,8 +34,10 @@ def read_stream(path):
     seen = []
     for line in lines[1:1 + count]:
         words = line.split()
-        driven.append(int(words[0], 16))
-        seen.append(None if "x" in words[1].lower() or "z" in words[1].lower() else int(words[1], 16))
+        driven.append(read_bits(words[0]))
+        seen.append(read_bits(words[1]))
+    if None in (bit for bits in driven for bit in bits):
+        raise ValueError("unknown bits driven")
     if len(driven) != count:
         raise ValueError(f"pattern section has {len(driven)} of {count} cycles")
     window = [line for line in lines if line.startswith("window ")]
@@ -38,15 +47,11 @@ def read_stream(path):
     return driven, seen
 
 
-def bit(value, chain):
-    return None if value is None else (value >> chain) & 1
-
-
 def matches(driven, seen, chain, length, inverted):
     checked = 0
     for cycle in range(len(driven) - length):
-        out = bit(seen[cycle + length], chain)
-        if out is None or out != bit(driven[cycle], chain) ^ inverted:
+        out = seen[cycle + length][chain]
+        if out is None or out != driven[cycle][chain] ^ inverted:
             return 0
         checked += 1
     return checked
@@ -63,7 +68,7 @@ def main():
     try:
         expected = read_chains(args.chains)
         driven, seen = read_stream(args.stream)
-    except (OSError, ValueError, KeyError) as error:
+    except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL scan_shift: cannot run ({error})")
         print("scan shift check: failed")
         sys.exit(1)

@@ -95,11 +95,13 @@ module scan_shift_tb;
     if (stream == 0) $fatal(1, "cannot write %s", stream_name);
 
     // known pattern through every chain
+    // The bits are written one character a chain, because a hexadecimal digit would mark a short
+    // chain unknown while a longer chain beside it still shifts out its power-up state.
     $fdisplay(stream, "pattern %0d", pattern_cycles);
     for (int cycle = 0; cycle < pattern_cycles; cycle++) begin
       bits = CHAINS'($urandom());
       shift(bits, seen);
-      $fdisplay(stream, "%04h %04h", bits, seen);
+      $fdisplay(stream, "%b %b", bits, seen);
     end
 
     // random fill, then the window whose activity gives shift power
