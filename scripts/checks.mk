@@ -56,18 +56,15 @@ CHECKS_SIM_FILES = $(CHECKS_BUILD)/netlist.v $(CHECKS_BUILD)/cells.v $(CHECKS_MA
 CHECKS_SCAN = $(CHECKS_BUILD)/scan
 CHECKS_PATTERN_CYCLES = $(shell awk -F'\t' 'NR > 1 && $$6 == "flop" { n[$$1]++ } END { m = 0; for (c in n) if (n[c] > m) m = n[c]; print m + 256 }' $(CHECKS_CHAINS))
 
-$(CHECKS_SCAN)/obj/Vscan_shift_tb: tb_scan/scan_shift_tb.sv $(CHECKS_SIM_FILES)
-	@mkdir -p $(CHECKS_SCAN)
-	$(call SCAN_SIM_BUILD,scan_shift_tb,$(CHECKS_SCAN)/obj) tb_scan/scan_shift_tb.sv $(CHECKS_SIM_FILES) \
-	  > $(CHECKS_SCAN)/build.log 2>&1 || { tail -n 20 $(CHECKS_SCAN)/build.log; exit 1; }
-
 $(CHECKS_SCAN)/shift.vcd: $(CHECKS_SCAN)/stream.txt ;
 
-$(CHECKS_SCAN)/stream.txt: $(CHECKS_SCAN)/obj/Vscan_shift_tb $(CHECKS_CHAINS)
+# four-state from unknown flops, so that every chain is seen to flush its power-up state
+$(CHECKS_SCAN)/stream.txt: tb_scan/scan_shift_tb.sv $(CHECKS_SIM_FILES) $(CHECKS_CHAINS)
+	@mkdir -p $(CHECKS_SCAN)
 	rm -f $(CHECKS_SCAN)/stream.txt $(CHECKS_SCAN)/shift.vcd
-	timeout 600 $(call SCAN_SIM_RUN,scan_shift_tb,$(CHECKS_SCAN)/obj) +stream=$(CHECKS_SCAN)/stream.txt \
-	  +activity=$(CHECKS_SCAN)/shift.vcd +pattern_cycles=$(CHECKS_PATTERN_CYCLES) > $(CHECKS_SCAN)/run.log 2>&1 \
-	  || { tail -n 20 $(CHECKS_SCAN)/run.log; exit 1; }
+	cd $(CHECKS_SCAN) && timeout 600 $(call XSIM_RUN,scan_shift_tb) $(addprefix $(CURDIR)/,tb_scan/scan_shift_tb.sv $(CHECKS_SIM_FILES)) \
+	  +stream=stream.txt +activity=shift.vcd +pattern_cycles=$(CHECKS_PATTERN_CYCLES) > run.log 2>&1 \
+	  || { tail -n 20 run.log; exit 1; }
 
 scan-sim: $(CHECKS_SCAN)/stream.txt
 	$(CHECKS_PYTHON) scripts/scan_shift_check.py --chains $(CHECKS_CHAINS) --stream $(CHECKS_SCAN)/stream.txt \
