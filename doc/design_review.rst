@@ -200,6 +200,29 @@ The Murphi models of the message protocol and of the dispatch pipeline found six
      - Any entry without a grant may be evicted, and eviction stops that chunk's speculation.
      - pipeline model; ``test=grant_window`` (wait-0 grant with the class window full)
 
+Checks
+------
+
+A fault found later in the project's own checks is kept here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 22 6 24 22
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The scan shift check took a whole cycle as unknown when any chain's output was unknown.
+     - In the four-state shift simulation of route_6, chain 14 (580 flops) is first compared at shift cycle 580. Its own bit is known from cycle 579, but the bench wrote ``scan_out`` in hexadecimal, and chains 12 and 13 in the same digit (1190 flops) shift out their power-up state until cycle 1189. Both rx chains therefore read as unknown, while the two-state run, whose power-up state is random but known, passed. The rx clock mux, the lockup latches, the rx reset stages and the cell models were not at fault.
+     - minor
+     - The bench writes one character a chain, the check reads an unknown only for its own chain, and the shift simulation runs four-state from unknown flops and memories.
+     - * scan shift simulation on route_6, four-state, 16 of 16 chains
+       * the check's bad case, with one chain that stays unknown and the others unknown until flushed
+
 Bench runs
 ----------
 
@@ -225,5 +248,5 @@ Bench runs
    * - ``test=scan_clocks``
      - none; it runs the engine and the pass-through bus on the scan clocks with ``test_mode`` high
    * - scan shift simulation and floorplan check
-     - R10, R13
+     - R10, R13, C1
 

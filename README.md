@@ -27,11 +27,11 @@ The RTL is frozen at the commit that adds this section. The floorplan script giv
 | 2:1 outline, longer east-west, 52% starting utilization | 267.84 x 133.92 um core at 51.9% | floorplan of the frozen netlist |
 | Signal routing on M1 to M7, power on M8 and M9 | M1 to M7 only; M1/M2 rails, M5/M6 straps, M7, and M8/M9 filled with straps of both rails | route_6 |
 | Static IR 2.4% at the workload's power (sign-off) | VDD 1.37%, VSS 2.32% at 92.3 mW | route_6, `--only power,ir` |
-| Static IR 3% at 1.25 times the larger of functional and shift power | shift 37.7 mW, functional 92.3 mW; at 115.4 mW VDD 1.71%, VSS 2.90% | route_6, own IR check |
+| Static IR 3% at 1.25 times the larger of functional and shift power | shift 37.1 mW, functional 92.3 mW; at 115.4 mW VDD 1.71%, VSS 2.90% | route_6, own IR check on four-state shift activity |
 | SLVT at most 28% of cells | 13.0% of 107,966 cells | route_6, own shares check |
 | Hold buffers under 8% of cell area | 4.39% (7,921 cells, 662.5 um2) | route_6, own shares check |
 | 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1189 to 1190 flops, rx chains 580 and 581 | route_6, chain check |
-| Lockup latch at every step between shift groups, none between 0 and 3 | shift simulation passes on all 16 chains of the final netlist; no control output unknown in 3000 cycles after reset (four-state) | route_6, own scan check |
+| Lockup latch at every step between shift groups, none between 0 and 3 | four-state shift simulation passes on all 16 chains of the final netlist; no control output unknown in 3000 cycles after reset (four-state) | route_6, own scan check |
 | DRC and LVS | pass (DRC on 76 of 378 windows; LVS traces metal to pins, no devices) | route_4 |
 | Gate simulation, equivalence, crossings | pass | route_4 |
 | Descriptor, control and transmit rates 100% | 100, 100, 100 | bench `test=workload` |
@@ -64,7 +64,6 @@ Known weaknesses, found in unit runs and by reading the design:
 - Among granted victims the window prefers far starts by a flag, not the latest start.
 - The refill of an evicted replaying queue waits for its slot's end, but no bench case can tell that wait from the arbiter's replay priority, so a fault in the wait would pass the bench.
 - The speculation slots keep two time-to-wait values, so a chunk that holds a slot across two changes of `ttw` reports the newer one.
-- In four-state shift simulation both rx chains read unknown, while they shift correctly in two-state simulation. The cause is not traced.
 
 Timing across a hierarchy does not apply, because the block is one flat level.
 
