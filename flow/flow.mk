@@ -29,7 +29,9 @@ PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 export PNR_NETLIST PNR_LAYOUT_SDC PNR_FLOW_DIR PNR_FLOORPLAN_DIR
 
-PNR_ORFS = cd $(PNR_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's steps are goals that follow one another only by their order on the command line, so
+# the flow runs one at a time even under make -j.
+PNR_ORFS = cd $(PNR_WORK) && $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_FLOW_DIR)/config.mk WORK_HOME=$(PNR_WORK) FLOW_VARIANT=$(PNR_VARIANT) \
   NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)'
 
@@ -70,7 +72,8 @@ $(PNR_STAMPS)/floorplan.sig: pnr-force
 $(PNR_STAMPS)/floorplan.done: $(PNR_STAMPS)/floorplan.sig
 	mkdir -p $(PNR_RESULTS) $(PNR_LOGS)
 	python3 $(PNR_FLOW_DIR)/floorplan.py --netlist $(PNR_NETLIST) $(addprefix --lef ,$(PNR_LEFS)) \
-	  --out $(PNR_FLOORPLAN_DIR) | tee $(PNR_LOGS)/floorplan_py.log
+	  --out $(PNR_FLOORPLAN_DIR) > $(PNR_LOGS)/floorplan_py.log 2>&1 || { cat $(PNR_LOGS)/floorplan_py.log; exit 1; }
+	cat $(PNR_LOGS)/floorplan_py.log
 	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
 	cp $(PNR_LAYOUT_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
 	$(PNR_ORFS) do-1_synth do-floorplan
