@@ -3,8 +3,16 @@ include tools/tools.mk
 TOP := karaj_cce
 BUILD := build
 PYTHON := python3
-THREADS := 4
-EARLY_THREADS := 8
+
+# threads
+# CI runs the bench part beside the layout part, and their pins add up to the machine's 15 cores:
+# 6 for the bench, coverage and mutants, and 9 for the layout part. There synthesis (8) runs beside
+# the short checks (1), placement takes 8, the proof 8 beside the floorplan check, and the early run
+# nine timing sessions, one a mode and corner.
+BENCH_THREADS := 6
+SYNTH_THREADS := 8
+EQUIV_THREADS := 8
+EARLY_THREADS := 9
 # each sign-off timing session of a mode and corner holds 9 to 12 GB
 SIGNOFF_JOBS := 2
 SIGNOFF_ARGS :=
@@ -56,8 +64,36 @@ endif
 
 all: lint model-test bench synth $(FINAL_GDS) equiv early check views
 
-ci: lint model-test bench equiv early check check-fails scan-sim-fails shares-fails ir-shift-fails xcheck-fails
-	@echo "ci: 11 passed, 0 failed"
+# CI
+# Three parts run side by side, each with its own log in build/ci: the bench part, the layout part
+# and the short checks, one at a time. In the layout part the early run waits for the proof, so
+# that their threads do not add up. Every part runs to its end, and a failed one fails CI.
+CI_LOGS := $(BUILD)/ci
+CI_PARTS := bench layout checks
+CI_GOALS_bench := bench
+CI_GOALS_layout := equiv early check
+CI_GOALS_checks := lint model-test check-fails scan-sim-fails shares-fails ir-shift-fails xcheck-fails
+CI_FLAGS_layout := --output-sync=target EARLY_AFTER=$(BUILD)/equiv/exit
+CI_FLAGS_checks := -j1 CHECKS_THREADS=1
+# job slots, not threads: three parts, and the floorplan check beside the proof
+CI_JOBS := 4
+
+.PHONY: $(addprefix ci-,$(CI_PARTS))
+
+ci:
+	@rm -rf $(CI_LOGS)
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-,$(CI_PARTS)); status=$$?; \
+	echo "ci: $$(ls $(CI_LOGS)/*.passed 2>/dev/null | wc -l) of $(words $(CI_PARTS)) parts passed"; \
+	exit $$status
+
+$(addprefix ci-,$(CI_PARTS)): ci-%:
+	@mkdir -p $(CI_LOGS); start=$$(date +%s); echo "start $*: $(CI_GOALS_$*)"; \
+	if $(MAKE) --no-print-directory -k $(CI_FLAGS_$*) $(CI_GOALS_$*) > $(CI_LOGS)/$*.log 2>&1; then \
+	  touch $(CI_LOGS)/$*.passed; echo "PASS $* ($$(($$(date +%s) - start)) s)"; \
+	else \
+	  grep -E '^(FAIL|PENDING|make.*\*\*\*)' $(CI_LOGS)/$*.log | head -n 20; tail -n 20 $(CI_LOGS)/$*.log; \
+	  echo "FAIL $* ($$(($$(date +%s) - start)) s), log in $(CI_LOGS)/$*.log"; exit 1; \
+	fi
 
 # reference model and trace checker
 model-test:
@@ -86,17 +122,17 @@ $(BUILD)/stamps/bench: $(RTL) $(MACRO_MODELS) $(BENCH) $(SIGNOFF_FILES) FORCE
 $(BUILD)/stamps/bench: STAMP_WORDS = $(SIGNOFF_VERSION)
 
 $(BUILD)/signoff-bench/passed: $(BUILD)/stamps/bench
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(@D)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(BENCH_THREADS) --out $(@D)
 	touch $@
 
 # synthesis
-SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_FILES='$(RTL)' SYNTH_CONSTRAINTS=constraints/func.sdc SYNTH_MACROS='$(MACROS)' SYNTH_THREADS=$(THREADS)
+SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_FILES='$(RTL)' SYNTH_CONSTRAINTS=constraints/func.sdc SYNTH_MACROS='$(MACROS)' SYNTH_THREADS=$(SYNTH_THREADS)
 
 synth: $(SYNTH_NETLIST) $(BUILD)/syn/cells_by_unit.txt
 
 $(BUILD)/stamps/synth: $(RTL) constraints/func.sdc $(SYNTH_SCRIPT) FORCE
 	$(STAMP)
-$(BUILD)/stamps/synth: STAMP_WORDS = $(SYNTH_VERSION) $(MACROS) $(THREADS)
+$(BUILD)/stamps/synth: STAMP_WORDS = $(SYNTH_VERSION) $(MACROS) $(SYNTH_THREADS)
 
 $(SYNTH_NETLIST): $(BUILD)/stamps/synth
 	@mkdir -p $(@D)
@@ -132,15 +168,21 @@ $(PLACED_NETLIST): $(PLACED_ODB) $(PLACED_NETLIST_SCRIPT)
 
 $(BUILD)/stamps/equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL) $(EQUIV_SCRIPT) $(EQUIV_JOB) $(EQUIV_PORT_SCRIPT) FORCE
 	$(STAMP)
-$(BUILD)/stamps/equiv: STAMP_WORDS = $(EQUIV_VERSION) $(MACROS) $(THREADS)
+$(BUILD)/stamps/equiv: STAMP_WORDS = $(EQUIV_VERSION) $(MACROS) $(EQUIV_THREADS)
+
+# The proof's exit code is kept in a file, so that a step ordered after the proof starts however
+# it ends. A failed proof's file is removed, so that the next run proves again.
+$(BUILD)/equiv/exit: $(BUILD)/stamps/equiv
+	EQUIV_MACROS='$(MACROS)' EQUIV_THREADS=$(EQUIV_THREADS) \
+	$(EQUIV_SCRIPT) $(TOP) $(PLACED_NETLIST) $(BUILD)/syn/stages $(@D)/run $(RTL) && status=0 || status=$$?; \
+	echo $$status > $@
 
 # a proof that does not end in equivalence fails, unless signoff/pending lists it as equiv_placed
-$(BUILD)/equiv/passed: $(BUILD)/stamps/equiv
-	EQUIV_MACROS='$(MACROS)' EQUIV_THREADS=$(THREADS) \
-	$(EQUIV_SCRIPT) $(TOP) $(PLACED_NETLIST) $(BUILD)/syn/stages $(@D)/run $(RTL) && status=0 || status=$$?; \
+$(BUILD)/equiv/passed: $(BUILD)/equiv/exit
+	status=$$(cat $<); \
 	listed=$$(grep -c '^equiv_placed ' signoff/pending || true); \
 	if [ $$status -eq 0 ] && [ $$listed -ne 0 ]; then echo "FAIL equiv_placed: the proof passes, remove the pending row"; exit 1; fi; \
-	if [ $$status -ne 0 ] && [ $$listed -eq 0 ]; then echo "FAIL equiv_placed: exit $$status, no proof of equivalence"; exit 1; fi; \
+	if [ $$status -ne 0 ] && [ $$listed -eq 0 ]; then rm $<; echo "FAIL equiv_placed: exit $$status, no proof of equivalence"; exit 1; fi; \
 	if [ $$status -ne 0 ]; then echo "PENDING equiv_placed: exit $$status, no proof of equivalence; listed in signoff/pending"; fi
 	touch $@
 
@@ -151,7 +193,10 @@ $(BUILD)/stamps/early: $(PLACED_DEF) $(CONSTRAINTS) $(SIGNOFF_FILES) FORCE
 	$(STAMP)
 $(BUILD)/stamps/early: STAMP_WORDS = $(SIGNOFF_VERSION)
 
-$(BUILD)/signoff-early/passed: $(BUILD)/stamps/early
+# CI names the proof's exit file here, to start the early run after the proof
+EARLY_AFTER :=
+
+$(BUILD)/signoff-early/passed: $(BUILD)/stamps/early | $(EARLY_AFTER)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(EARLY_THREADS) --out $(@D)
 	touch $@
 
