@@ -160,10 +160,12 @@ pnr-check: $(PNR_STAMPS)/place.done
 
 # the check must fail on a chain that steps between groups 0 and 3
 pnr-check-fails:
-	@if $(PNR_CHECK) --summary $(PNR_ROOT)/tests/cases/floorplan_bad.json --pending /dev/null; then \
-	  echo "the floorplan check passed a bad layout"; exit 1; \
-	else \
+	@mkdir -p $(PNR_WORK)
+	@$(PNR_CHECK) --summary $(PNR_ROOT)/tests/cases/floorplan_bad.json --pending /dev/null > $(PNR_WORK)/floorplan_bad.log 2>&1; \
+	if grep -q "^FAIL floorplan_chains: chain scan_in\[0\]: step between groups 0 and 3" $(PNR_WORK)/floorplan_bad.log; then \
 	  echo "the floorplan check rejects the bad case, as it must"; \
+	else \
+	  cat $(PNR_WORK)/floorplan_bad.log; echo "the floorplan check did not reject the bad case"; exit 1; \
 	fi
 
 # constraints and taps on the placed design
