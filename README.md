@@ -54,7 +54,7 @@ Open, each with its figure in `signoff/pending` or above:
 - The design has 87,939 cells after synthesis against the planned 50,000. A class window entry holds about 125 bits, the free and written maps are 2,048 registers, and every register carries an inverter because ASAP7's flops have only an inverted output. `WINDOW_DEPTH` is at its smallest legal value, and the size is not cut further by removing function.
 - The current grid (route_6) has not been through sign-off timing, DRC or LVS. Its placement differs from route_5's, and the flow reads +1.6 ps of setup slack at global route there.
 - VSS keeps 0.08 points of IR margin on route_6.
-- CI took 40 minutes on a clean clone of commit 92d3b22, over its 20-minute aim, and coverage now adds about five minutes (308 s in the last run).
+- CI took 19.5 minutes (1171 s) on a clean clone of commit 40d9fb8, within its 20-minute aim by half a minute. Other runs shared the machine, and its one-minute load average, with the 6 cores that CI used on average, was 14 (5 to 19) on 15 cores. The bench part ended after 908 s, and the layout part after 1167 s, of which the early run took 811 s. The early run's timing sessions and their checks run one to a core, so they set the time.
 
 Known weaknesses, found in unit runs and by reading the design:
 
@@ -72,7 +72,7 @@ Timing across a hierarchy does not apply, because the block is one flat level.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs: RTL lint, reference model tests, the bench, mutants and coverage through `signoff --only lock,design,bench,mutants,coverage`, synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, the floorplan and scan check, and each own check's rejection of its bad input |
+| `make ci` | the test command that CI runs: RTL lint, reference model tests, the bench, mutants and coverage through `signoff --only lock,design,bench,mutants,coverage`, synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, the floorplan and scan check, and each own check's rejection of its bad input, in three parts side by side, each with its log in `build/ci` |
 | `make` | everything from a clean checkout to GDS and the hand-off views |
 | `make views` | the hand-off views in `build/views`, from the final routed database, as the integration notes list them |
 | `make signoff` | the whole sign-off on the routed design, then the project's own checks |
