@@ -977,8 +977,8 @@ The top has one clock root for each group, and each unit takes its group's root,
 There are 16 chains, four whose first flop is in each group.
 The 14 core-clock chains are cut from one order of all core flops, group 0 first and group 3 last, with each group taken along a space-filling curve over the die and every second group in reverse.
 They are within 10% of each other in length, so a chain can run from one group into the next.
-The two rx chains hold only ``rx_clk`` flops, the north band on chain 14 and the south band with the rx reset register on chain 15, about 580 flops each, and every chain stays in one functional clock domain.
-The first synthesized netlist has about 18,100 core flops and 1161 rx flops, which gives core chains of about 1294 flops, the longest 4% longer than the shortest with the groups above, and rx chains of 580 or 581.
+The two rx chains hold only ``rx_clk`` flops, the north band on chain 14 and the south band on chain 15, with the nine rx reset flops shared between them (four and five on route_7), 580 and 581 flops, and every chain stays in one functional clock domain.
+The frozen netlist has 16,659 core flops and 1,161 rx flops, which gives core chains of 1189 and 1190 flops and rx chains of 580 and 581 (route_7).
 Until the dispatch core takes its clocks by unit, all of it is in one group and the chain check cannot pass.
 
 Every step of a chain from one group into another gets a lockup latch (``DLLx1_ASAP7_75t_R``) clocked by the launching group's clock and open while that clock is low.
