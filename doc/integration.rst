@@ -75,13 +75,13 @@ Signal routing stops at M7, so M8 and M9 carry only the supply.
    * - M1, M2
      - followpins of both rails, 0.018 um wide, every 0.54 um
    * - M5
-     - 0.12 um, every 5.4 um a rail over the cells and every 2.7 um over the macros, whose supply pins are M4 stripes
+     - 0.12 um, every 5.4 um a rail over the cells and every 1.35 um over the macros, whose supply pins are M4 stripes
    * - M6
-     - 0.288 um, every 5.4 um a rail
+     - 0.288 um, every 5.4 um a rail, and every 2.7 um over the macros
    * - M7
-     - 0.544 um, every 10.8 um a rail
+     - 0.544 um, every 10.8 um a rail, and every 2.7 um over the macros with vias up to M8
    * - M8 (east-west), M9 (north-south)
-     - 2 um, both rails in turn, every 50/7 um (7.143 um) a rail, so a VDD and a VSS strap stand 3.571 um apart centre to centre with a 1.571 um gap
+     - 2 um, both rails in turn, every 50/8 um (6.25 um) a rail, so a VDD and a VSS strap stand 3.125 um apart centre to centre with a 1.125 um gap; VDD straps a quarter pitch (1.5625 um) past each bump site, VSS straps a quarter pitch before it
 
 The top meets the block on M9.
 The hand-off LEF has the ``VDD`` and ``VSS`` pins on the M9 straps and an obstruction over the whole outline on every layer from M1 to M9, so the top routes no signal over the block.
@@ -90,15 +90,47 @@ The strap positions follow from the bump array and are given exactly by the hand
 Bump array and supply
 ---------------------
 
-The block is supplied from one array of bumps on a 50 um pitch, the distance between any two neighbouring bumps whatever their rail, with six columns and three rows over the die.
+The block is supplied from one array of bumps on a 50 um pitch, the distance between any two neighbouring bumps whatever their rail: six columns and three rows, centred on the die, from (10.00, 18.04) um.
 VDD and VSS alternate along both rows and columns, so a bump's four nearest neighbours carry the other rail, and each rail has nine bumps.
-No bump stands between the sites of the array.
-The M8 and M9 straps are set off from the bump sites so that each 16 um pad covers whole straps of its own rail.
-Since the straps of both rails alternate every 3.571 um, straps of the other rail also pass under each pad, and the pad must connect to its own rail's straps only.
+The sites below are in the block's coordinates (um, origin at the die's south-west corner); ``flow/pdn.tcl`` computes them and ``scripts/bump_points.py`` gives the sign-off sources from the routed DEF.
 
-Sign-off computes the static drop from sources on those straps under each pad, so the drop in the bumps and above them adds to the block's.
-The specification's limit is 3% of each rail at 1.25 times the larger of the functional and shift power.
-On route_6 the functional workload draws 92.3 mW and random-fill shift 37.7 mW, both estimates, since the macros are typical-only models counted at 3.5 mW for each ``fakeram_256x64`` and 3.0 mW for each ``fakeregfile_128x64``.
+.. list-table:: Bump sites and rails
+   :header-rows: 1
+
+   * - y \\ x
+     - 10
+     - 60
+     - 110
+     - 160
+     - 210
+     - 260
+   * - 118.04
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 68.04
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 18.04
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+Each 16 um pad covers two whole M9 straps and two whole M8 straps of each rail, and must join only the two M9 straps of its own rail: at a site (x, y), VDD straps stand at x - 4.6875 and x + 1.5625 um and VSS straps at x - 1.5625 and x + 4.6875 um, and likewise in y on M8.
+Straps of the other rail pass under every pad.
+
+Sign-off computes the static drop with ideal supplies at 144 points a rail, a point every 2 um along each pad's two straps of its rail, so the drop in the bumps, the pads and above them adds to the block's.
+The IR results of both workloads are in the section IR results below.
 
 Clocks and modes
 ----------------
@@ -427,10 +459,54 @@ On route_6 chains 0 and 15 have an odd number of flops and return a pattern inve
 
 The tester drives ``test_mode`` high in both test modes, holds ``core_rst_n`` and ``rx_rst_n`` high and ``core_clk`` and ``rx_clk`` low, and pulses the four scan clocks with their stagger.
 
-Scan chain definition
-~~~~~~~~~~~~~~~~~~~~~
+IR results
+----------
 
-The scan chain definition is one of the hand-off views listed below.
+The static drop of each rail was computed on the signed-off layout for both workloads.
+The functional workload is the bench's ``test=workload`` on the final netlist at the typical corner, with the macros' power as the specification states it (sign-off's ``power`` and ``ir`` checks).
+The shift workload is the random-fill window of the scan shift simulation on the final netlist (the project's shift IR check), and its drop is the functional drop map scaled by the ratio of the powers, since a static drop grows with the current and the shift current spreads over the same cells.
+The specification's limit is 3% at 1.25 times the larger of the two powers, which is 2.4% at the functional power.
+
+.. list-table:: Static IR per rail (route_7 layout; the sign-off run of the release repeats it)
+   :header-rows: 1
+
+   * - Workload
+     - Power
+     - Factor
+     - Rail
+     - Worst drop
+     - Average drop
+     - Place of the worst drop
+   * - functional (sign-off)
+     - 92.7 mW
+     - 1
+     - VDD
+     - 1.17% (8.2 mV)
+     - 0.41%
+     - ``dispatch.u_head_bank.ram`` pin at (62.5, 25.6) um, 42.5 um from the nearest VDD bump
+   * - functional (sign-off)
+     - 92.7 mW
+     - 1
+     - VSS
+     - 1.66% (11.6 mV)
+     - 0.37%
+     - ``grants.seq_bank.ram`` pin at (5.5, 109.4) um, 41.6 um from the nearest VSS bump
+   * - shift, random fill (own check)
+     - SHIFT_MW, taken at 1.25 x 92.7 = 115.9 mW
+     - 1.25 x the functional power, the larger
+     - VDD
+     - 1.46%
+     - 0.52%
+     - as functional
+   * - shift, random fill (own check)
+     - SHIFT_MW, taken at 115.9 mW
+     - 1.25 x the functional power
+     - VSS
+     - 2.07%
+     - 0.46%
+     - as functional
+
+The bump map is the table in the section Bump array and supply; the VSS drop map of the layout is in the project's run records (route_7).
 
 Hand-off views
 --------------
