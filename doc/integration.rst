@@ -5,13 +5,13 @@ Karaj-CCE is placed once for each port of the NIC, as one flat hard block of 270
 The router's control link enters on the west edge, the host side's descriptor and transmit ports and the core clock on the east edge, and the receive data bus crosses the block from the MAC neighbour on the north edge to the DMA neighbour on the south edge.
 Formats, registers and the rules seen at the ports are given in the Karaj-CCE interface document.
 These notes cover what the chip integration must provide around the block.
-Positions and counts are those of route_6, the latest routed design, and each section names the file that it was read from.
+Positions and counts are those of route_8, the latest routed design, and each section names the file that it was read from.
 
 Pins
 ----
 
 Pins are placed by the floorplan script from the netlist's port list, and the scan ports are moved at scan stitching.
-The table below was read from the floorplan script's output for route_6 (``pins.tcl``) and, for the scan ports, from the routed DEF.
+The table below was read from the floorplan script's output for route_8 (``pins.tcl``) and, for the scan ports, from the routed DEF.
 The final positions are those of the hand-off LEF.
 Every pin stands on the die edge (x = 0 or 270.00 um, y = 0 or 136.08 um) and is 0.24 um deep and 0.024 um wide.
 
@@ -334,15 +334,15 @@ Scan
 ----
 
 The block has full scan with 16 chains, four for each shift group.
-The chains below were read from the chain definition of route_6 and its routed DEF, and the scan flow from ``flow/scan_stitch.tcl``.
+The chains below were read from the chain definition of route_8 and its routed DEF, and the scan flow from ``flow/scan_stitch.tcl``.
 Each group's core flops fill its own chains first, and the surplus of a group fills a chain of a group that is short of flops, so that the 14 core-clock chains are equal within 10%.
 The two rx chains hold only ``rx_clk`` flops and are in group 3.
-On route_6 chain 14 holds the 576 stage-one flops of the north band and chain 15 the 576 stage-two flops of the south band, and the nine rx reset flops are shared between them, four and five.
+On route_8 chain 14 holds the 576 stage-one flops of the north band and chain 15 the 576 stage-two flops of the south band, and the nine rx reset flops are shared between them, four and five.
 ``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``.
 The scan chain definition of the hand-off lists every chain's flops in shift order, the lockup latches between groups and the polarity of every step.
 Every scan flop inverts the bit that it shifts on, because the kit's scan flop has only an inverted output.
 
-.. list-table:: Chains of route_6
+.. list-table:: Chains of route_8
    :header-rows: 1
 
    * - Chain
@@ -448,14 +448,16 @@ Every scan flop inverts the bit that it shifts on, because the kit's scan flop h
      - west, y = 4.380 um
      - east, y = 2.988 um
 
-Every step of a chain from one shift group into another has a lockup latch (``DLLx1``) clocked by the launching group's clock and open while that clock is low.
+Every step of a chain from one shift group into another has a lockup latch clocked by the launching group's clock and open while that clock is low.
+Scan stitching inserts ``DLLx1_ASAP7_75t_R``, and timing repair can resize it.
+On route_8 the three latches of chain 7 are two ``DLLx1_ASAP7_75t_R`` and one ``DLLx2_ASAP7_75t_SL``, and that of chain 11 is a ``DLLx3_ASAP7_75t_L``.
 A chain never steps between groups 0 and 3, which is why chain 7 passes a flop of group 1 between its group 0 and group 3 parts.
 A chain's ``scan_in`` is sampled by the clock of its first flop's group, and its ``scan_out`` is launched by that of its last flop's group.
 
 Chains invert, because the kit's scan flop has only an inverted output.
 Each flop takes its scan input from the inverted output of the flop before it, and the lockup latches do not invert.
 The flop at position ``k`` of a chain, counted from 0 at ``scan_in``, therefore holds the shifted bit inverted ``k`` times, and ``scan_out`` shows it inverted once for every flop of the chain.
-On route_6 chains 0 and 15 have an odd number of flops and return a pattern inverted, and the others return it as shifted in.
+On route_8 chains 0 and 15 have an odd number of flops and return a pattern inverted, and the others return it as shifted in.
 
 The tester drives ``test_mode`` high in both test modes, holds ``core_rst_n`` and ``rx_rst_n`` high and ``core_clk`` and ``rx_clk`` low, and pulses the four scan clocks with their stagger.
 
@@ -584,7 +586,7 @@ Every session but the GDS read runs in the router with the flow's settings of th
 ``make views-read-fails`` shows the SDC read failing on a port bit that does not exist.
 The other comparisons were seen to fail once, each on a copy of the route_6 views with one fault: a renamed pin in the LEF (netlist and Liberty reads), a library of another name, one net left out of the SPEF, a scan cell of another name, and an outline of 200 by 100 um against the GDS.
 
-.. list-table:: Reads of the route_6 views
+.. list-table:: Reads of the route_8 views
    :header-rows: 1
 
    * - View
@@ -592,17 +594,17 @@ The other comparisons were seen to fail once, each on a copy of the route_6 view
    * - LEF
      - 270.0 by 136.08 um, 1,472 signal pins and 2 supply pins, 15 obstructions
    * - netlist
-     - 107,975 instances with 9 macros, 109,560 nets, 1,472 ports that match the abstract
+     - 108,215 instances with 9 macros, 109,800 nets, 1,472 ports that match the abstract
    * - scan chain definition
      - 17,824 cells, every one an instance of the netlist with its listed master
    * - Liberty
-     - 705 setup, 705 hold and 1,474 clock-to-output timing groups at each corner; minimum period of ``core_clk`` 1,103.5 ps at the slow corner (7.5 ps below the 1,111 ps period) and 717.2 ps at the fast corner, estimates
+     - 705 setup, 705 hold and 1,474 clock-to-output timing groups at each corner; minimum period of ``core_clk`` 1,107.55 ps at the slow corner (3.45 ps below the 1,111 ps period) and 746.67 ps at the fast corner, estimates
    * - SPEF
-     - 109,471 of 109,560 nets annotated at each corner; the other 89 are outputs that drive no pin (unused SRAM read bits and full-adder carries), which have no wire, estimates
+     - 109,711 of 109,800 nets annotated at each corner; the other 89 are outputs that drive no pin (unused SRAM read bits and full-adder carries), which have no wire, estimates
    * - SDC
      - ``func`` with 2 clocks, ``shift`` and ``capture`` with 4, no warning
    * - GDS
-     - top cell ``karaj_cce`` over (0, 0) to (270.0, 136.08) um, 353 cells, 44 layer and datatype pairs
+     - top cell ``karaj_cce`` over (0, 0) to (270.0, 136.08) um, 355 cells, 44 layer and datatype pairs
 
 Some things are not read here.
 The GDS is read for its structure only, and its DRC and LVS are left to sign-off.
@@ -677,10 +679,11 @@ To load a value into a cell, the tester applies it at ``scan_in`` inverted where
 A value captured in a cell leaves ``scan_out`` inverted where ``unload`` is odd.
 ``load`` and ``unload`` of a cell add up to the chain's ``inversions``.
 
-On route_6 the links hold 3,951 buffers and 478 inverters, an even number of inverters in every link, so the polarity at ``scan_out`` follows the number of flops on that database.
+On route_8 the links hold 3,636 buffers and 452 inverters, and the entries from ``scan_in`` another 90 buffers and no inverter.
+Every link holds an even number of inverters, so the polarity at ``scan_out`` follows the number of flops on that database.
 A later database can differ, and the file, not the length, gives the polarity.
 
-.. list-table:: Chains of route_6
+.. list-table:: Chains of route_8
    :header-rows: 1
 
    * - Chains
@@ -702,40 +705,40 @@ A later database can differ, and the file, not the length, gives the polarity.
      - ``core_clk``
      - 1,190 each
      - 0
-     - 1,190 to 1,194
+     - 1,190 to 1,196
      - true
    * - 4 to 7
      - 1
      - ``core_clk``
      - 1,190 each
      - 3 in chain 7
-     - 1,204 to 1,300
+     - 1,206 to 1,282
      - true
    * - 8 to 11
      - 2
      - ``core_clk``
      - 1,190 each
      - 1 in chain 11
-     - 1,190 to 1,292
+     - 1,190 to 1,290
      - true
    * - 12, 13
      - 3
      - ``core_clk``
      - 1,190 each
      - 0
-     - 1,194 and 1,204
+     - 1,190 and 1,204
      - true
    * - 14
      - 3
      - ``rx_clk``
      - 580
      - 0
-     - 580
+     - 582
      - true
    * - 15
      - 3
      - ``rx_clk``
      - 581
      - 0
-     - 585
+     - 589
      - inverted
