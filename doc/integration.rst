@@ -469,7 +469,7 @@ The functional workload is the bench's ``test=workload`` on the final netlist at
 The shift workload is the random-fill window of the scan shift simulation on the final netlist (the project's shift IR check), and its drop is the functional drop map scaled by the ratio of the powers, since a static drop grows with the current and the shift current spreads over the same cells.
 The specification's limit is 3% at 1.25 times the larger of the two powers, which is 2.4% at the functional power.
 
-.. list-table:: Static IR per rail (route_7 layout; the sign-off run of the release repeats it)
+.. list-table:: Static IR per rail (route_8; its final DEF is byte for byte that of route_7)
    :header-rows: 1
 
    * - Workload

@@ -981,7 +981,7 @@ The two rx chains hold only ``rx_clk`` flops, the north band on chain 14 and the
 The frozen netlist has 16,659 core flops and 1,161 rx flops, which gives core chains of 1189 and 1190 flops and rx chains of 580 and 581 (route_7).
 Until the dispatch core takes its clocks by unit, all of it is in one group and the chain check cannot pass.
 
-Every step of a chain from one group into another gets a lockup latch (``DLLx1_ASAP7_75t_R``) clocked by the launching group's clock and open while that clock is low.
+Every step of a chain from one group into another gets a lockup latch (``DLLx1_ASAP7_75t_R`` as stitched; timing repair may resize it, and on route_8 two of the four are ``DLLx2`` and ``DLLx3``) clocked by the launching group's clock and open while that clock is low.
 With edges 2 ns apart and a 5 ns high phase, the latch holds the old bit past a capturing edge that comes later in the cycle, and is open at one that comes earlier.
 
 .. list-table:: Lockup latch on a step from group a to group b
