@@ -494,14 +494,14 @@ The specification's limit is 3% at 1.25 times the larger of the two powers, whic
      - 0.37%
      - ``grants.seq_bank.ram`` pin at (5.5, 109.4) um, 41.6 um from the nearest VSS bump
    * - shift, random fill (own check)
-     - SHIFT_MW, taken at 1.25 x 92.7 = 115.9 mW
+     - 37.1 mW, taken at 1.25 x 92.7 = 115.9 mW
      - 1.25 x the functional power, the larger
      - VDD
      - 1.46%
      - 0.52%
      - as functional
    * - shift, random fill (own check)
-     - SHIFT_MW, taken at 115.9 mW
+     - 37.1 mW, taken at 115.9 mW
      - 1.25 x the functional power
      - VSS
      - 2.07%
