@@ -23,12 +23,12 @@ CHECKS_LIBERTY := $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach flavor,LVT 
 CHECKS_MACRO_LIBERTY := $(CHECKS_LIBERTY_DIR)/fakeram_256x64.lib $(CHECKS_LIBERTY_DIR)/fakeregfile_128x64.lib
 CHECKS_MACRO_MODELS := rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_128x64.v
 
-.PHONY: own-checks own-checks-fail scan-sim xcheck shares ir-shift chains bumps \
-        scan-sim-fails scan-view-fails xcheck-fails shares-fails ir-shift-fails bumps-fails
+.PHONY: own-checks own-checks-fail scan-sim xcheck shares ir-shift chains bumps clock-arrivals \
+        scan-sim-fails scan-view-fails xcheck-fails shares-fails ir-shift-fails bumps-fails clock-arrivals-fails
 
 own-checks: scan-sim xcheck shares ir-shift chains bumps
 
-own-checks-fail: scan-sim-fails scan-view-fails xcheck-fails shares-fails ir-shift-fails bumps-fails pnr-check-fails
+own-checks-fail: scan-sim-fails scan-view-fails xcheck-fails shares-fails ir-shift-fails bumps-fails clock-arrivals-fails pnr-check-fails
 
 # the layout is read as it stands and never named as a prerequisite, so that a check never starts
 # the flow. The netlist file is replaced only when its content changes.
@@ -158,3 +158,29 @@ bumps-fails:
 	if grep -q "^bump_points: the VSS pad at (60.00, 18.04) covers no whole VSS M9 strap" $(CHECKS_BUILD)/bumps_bad.log; then \
 	  echo "the bump script rejects a pad that covers no whole strap of its rail, as it must"; \
 	else cat $(CHECKS_BUILD)/bumps_bad.log; echo "the bump script passed a bad grid"; exit 1; fi
+
+# clock-pin slew and port registers' clock arrivals on the routed design with its parasitics, at the
+# slow, typical and fast corners; stands in for sign-off's clocks check (README, Sign-off)
+CHECKS_SPEF ?= $(PNR_RESULTS)/6_final.spef
+CHECKS_CLOCKS = $(CHECKS_BUILD)/clocks
+CHECKS_CORNER_LIBERTY = $(subst _TT_,_$(1)_,$(CHECKS_LIBERTY)) $(CHECKS_MACRO_LIBERTY)
+
+$(CHECKS_CLOCKS)/%.tsv: scripts/clock_arrivals.tcl constraints/func.sdc checks-force
+	$(CHECKS_LAYOUT)
+	@test -s $(CHECKS_SPEF) || { echo "FAIL clock-arrivals: cannot run, no parasitics at $(CHECKS_SPEF)"; exit 1; }
+	@mkdir -p $(@D)
+	CHECK_LEFS='$(CHECKS_LEFS)' CHECK_LIBS='$(call CHECKS_CORNER_LIBERTY,$*)' CHECK_DEF=$(CHECKS_DEF) \
+	  CHECK_SPEF=$(CHECKS_SPEF) CHECK_SDC=constraints/func.sdc CHECK_CORNER=$* CHECK_OUT=$@.new \
+	  openroad -no_splash -threads 1 -exit scripts/clock_arrivals.tcl > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
+	mv $@.new $@
+
+clock-arrivals: $(CHECKS_CLOCKS)/SS.tsv $(CHECKS_CLOCKS)/TT.tsv $(CHECKS_CLOCKS)/FF.tsv
+	$(CHECKS_PYTHON) scripts/clock_arrivals.py $^
+
+clock-arrivals-fails:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(CHECKS_PYTHON) scripts/clock_arrivals.py tests/cases/clock_arrivals_bad.tsv > $(CHECKS_BUILD)/clocks_bad.log 2>&1; \
+	if grep -q "^FAIL clock_arrivals: TT core_clk: port register port_in/CLK arrives" $(CHECKS_BUILD)/clocks_bad.log \
+	  && grep -q "^FAIL clock_arrivals: TT core_clk: slew 75.0 ps" $(CHECKS_BUILD)/clocks_bad.log; then \
+	  echo "the clock arrivals check rejects a port register 69 ps off the mean and a 75 ps clock slew, as it must"; \
+	else cat $(CHECKS_BUILD)/clocks_bad.log; echo "the clock arrivals check passed a bad tree"; exit 1; fi
