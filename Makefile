@@ -13,8 +13,8 @@ BENCH_THREADS := 6
 SYNTH_THREADS := 8
 EQUIV_THREADS := 8
 EARLY_THREADS := 9
-# each sign-off timing session of a mode and corner holds 9 to 12 GB
-SIGNOFF_JOBS := 2
+# each sign-off timing session of a mode and corner peaked at 6.1 GB and the command itself at 12 GB (route_8)
+SIGNOFF_JOBS := 6
 SIGNOFF_ARGS :=
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -42,7 +42,7 @@ STAMP = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(STAMP_WORDS
 
 -include flow/flow.mk
 include scripts/checks.mk
-OWN_CHECKS := own-checks
+OWN_CHECKS := own-checks clock-arrivals
 
 # layout results, which the layout flow writes
 PLACED_ODB ?= $(PNR_RESULTS)/3_place.odb
@@ -72,7 +72,7 @@ CI_LOGS := $(BUILD)/ci
 CI_PARTS := bench layout checks
 CI_GOALS_bench := bench
 CI_GOALS_layout := equiv early check
-CI_GOALS_checks := lint model-test check-fails scan-sim-fails scan-view-fails shares-fails ir-shift-fails xcheck-fails bumps-fails
+CI_GOALS_checks := lint model-test check-fails scan-sim-fails scan-view-fails shares-fails ir-shift-fails xcheck-fails bumps-fails clock-arrivals-fails
 CI_FLAGS_layout := --output-sync=target EARLY_AFTER=$(BUILD)/equiv/exit
 CI_FLAGS_checks := -j1 CHECKS_THREADS=1
 # job slots, not threads: three parts, and the floorplan check beside the proof
