@@ -5,57 +5,72 @@ It queues message descriptors for 256 destinations, reserves bandwidth at each d
 It also grants the reservations that other nodes make to this one, and carries the NIC's 576-bit receive data bus from the MAC on the north edge to the DMA engine on the south edge.
 The block is one flat level, `karaj_cce`, in ASAP7 at 900 MHz, with nine SRAM macros and full scan in 16 chains over four staggered shift groups.
 
-![Routed layout](runs/karaj_cce.png)
+![Floorplan of route_8: standard cells by unit, the nine SRAM macros named, and the receive bus bands along the north and south edges](runs/karaj_cce_floorplan.png)
 
-The design is not signed off. The table below gives the targets of the specification against the latest measured figures, and the pending list in `signoff/pending` holds every open miss (none at present).
+The routed layout of route_8, drawn by `make floorplan-picture`: each standard cell in the colour of its unit, the SRAM macros named, and the two bands of the pass-through bus along the north and south edges. [runs/karaj_cce.png](runs/karaj_cce.png) shows the same layout with its clock tree.
+
+## Sign-off
+
+The design is not signed off. Its whole sign-off, route_8 (`make signoff` with `SIGNOFF_ARGS=--record` in a clean clone, synthesis and layout from an empty build folder), passed 23 checks in 96 minutes and had three with nothing to judge (rebuilt, frozen, antenna): timing in every mode and corner, electrical, DRC, LVS, power, IR, equivalence, RTL match, gate simulation, crossings, structure, placement, routing, grid, macros, bench, coverage and mutants. The project's own checks on the final layout all passed.
+
+Four checks could not pass: clocks, sdc, constrained and exceptions wait on one timing audit session a mode, which lists the paths at each of the 1,472 ports one at a time with the parasitics read. A single such query took 10.7 to 16.9 s on this design, about six hours a mode, and the command's time-out stopped the func and shift audits after 55 and 59 minutes, func at about the 135th port. The run was then stopped at 2 h 26 min, so it gave no verdict, goals and record were not judged, and no `runs/signoff.csv` was written. Each of the four stands in `signoff/pending` with a `tool:` reason: `signoff --early` judges sdc, constrained and exceptions in every mode on the placed design in CI (passed on the clean clone of e42ed8f), and the own check `make clock-arrivals` judges clock-pin slew and the port registers' clock arrivals on the routed design (passed). [runs/route_8_signoff.rst](runs/route_8_signoff.rst) has the report's lines, the timing of the audit's query and the memory of the jobs.
+
+Release 1.0 is not made: `signoff run --release` compares its figures with `runs/signoff.csv`, which only a whole run that ends can write, and a release admits no open item.
 
 ## RTL freeze
 
-The RTL is frozen at the commit that adds this section. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. After freeze an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. No RTL change followed the freeze.
 
 ## Targets and results
 
-| Target (specification) | Measured | Run and commit |
+Every figure below is from route_8, the sign-off run, unless the last column names another run.
+
+| Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | sign-off, every mode: +26.6 ps worst setup slack (func SS) | route_4, 419b652 |
-| | sign-off timing of the frozen RTL: +41.5 ps (func SS) | route_5 (M8/M9 straps every 10 um) |
-| | the flow's timing at global route on the current grid: +1.6 ps | route_6 |
-| Receive bus clock 781.25 MHz, 38 ps uncertainty | met in every sign-off session | route_4, route_5 |
-| Hold at FF, 8 ps uncertainty, both modes | sign-off: +9.3 ps (func FF), +14.0 ps (shift FF); frozen RTL +14.1 and +15.4 ps | route_4; route_5 |
-| Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions pass in func, shift and capture | route_4 |
-| Port buffers at every digital port | failed on three scan clocks and three scan outputs; with the stitch script buffering them, electrical passes 19 of 19 | route_4; route_5 |
-| 2:1 outline, longer east-west, 52% starting utilization | 267.84 x 133.92 um core at 51.9% | floorplan of the frozen netlist |
-| Signal routing on M1 to M7, power on M8 and M9 | M1 to M7 only; M1/M2 rails, M5/M6 straps, M7, and M8/M9 filled with straps of both rails | route_6 |
-| Static IR 2.4% at the workload's power (sign-off) | VDD 1.37%, VSS 2.32% at 92.3 mW | route_6, `--only power,ir` |
-| Static IR 3% at 1.25 times the larger of functional and shift power | shift 37.1 mW, functional 92.3 mW; at 115.4 mW VDD 1.71%, VSS 2.90% | route_6, own IR check on four-state shift activity |
-| SLVT at most 28% of cells | 13.0% of 107,966 cells | route_6, own shares check |
-| Hold buffers under 8% of cell area | 4.39% (7,921 cells, 662.5 um2) | route_6, own shares check |
-| 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1189 to 1190 flops, rx chains 580 and 581 | route_6, chain check |
-| Lockup latch at every step between shift groups, none between 0 and 3 | four-state shift simulation passes on all 16 chains of the final netlist; no control output unknown in 3000 cycles after reset (four-state) | route_6, own scan check |
-| DRC and LVS | pass (DRC on 76 of 378 windows; LVS traces metal to pins, no devices) | route_4 |
-| Gate simulation, equivalence, crossings | pass | route_4 |
-| Descriptor, control and transmit rates 100% | 100, 100, 100 | bench `test=workload` |
-| Grant selectable within six cycles | the queue state's assertion holds in all twelve runs, also for a class window full of replaying queues | bench, 620f118 |
-| About 108,000 cells as placed (planned size, corrected at trial synthesis) | 107,966 placed, 87,939 synthesized at `WINDOW_DEPTH` 12 | route_6, frozen RTL |
-| Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | floorplan |
-| Bench on the RTL (twelve runs) | all twelve pass | `signoff --only lock,design,bench` |
-| Mutants: 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 18 of 20 (90%) | CI, frozen RTL |
-| Coverage: 90% of lines and branches | 98.1% of lines, 96.6% of branches | CI, frozen RTL |
+| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | +49.8 ps worst setup slack (func SS, `store.claim_bank[0]` to `store.claim_index[3]`); +271.6 ps at TT, +343.8 ps at FF | route_8 |
+| Receive bus clock 781.25 MHz, 38 ps uncertainty | met in every session (slack 54 of 54) | route_8 |
+| Hold at FF, 8 ps uncertainty, every mode | +10.8 ps (func FF), +14.3 ps (shift and capture FF); +33.4 ps and +39.6 ps at SS | route_8 |
+| Shift and capture at the 10 ns scan clocks, 2 ns stagger | setup +522.5 ps at SS (a 3.0 ns port path), hold +14.3 ps at FF | route_8 |
+| Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions stopped by the command's time-out in the whole run (`tool:` rows); `signoff --early` passes all three in func, shift and capture on the placed design | route_8; CI clone of e42ed8f |
+| Clock-pin slew 60 ps at TT; port registers within 5% or 30 ps of the mean arrival | clocks stopped by the command's time-out in the whole run (`tool:` row); own check: worst clock-pin slew at TT 55.8 ps; port registers within 11.9 ps (core) and 6.3 ps (rx) of the mean at SS, TT and FF | route_8; own check at fd7d754 |
+| Port buffers, slew, capacitance at every digital port | electrical 19 of 19 | route_8 |
+| 2:1 outline, longer east-west, 52% starting utilization; die at most 36,742 um2 | 267.84 x 133.92 um core at 51.9% (0.566 placed); die 36,741.6 um2 | floorplan check, route_8 |
+| Signal routing on M1 to M7, power on M8 and M9 | routing 6 of 6; M8/M9 carry only the straps of both rails | route_8 |
+| Bumps: one 50 um array, rails alternating | 6 x 3 bumps from (10.00, 18.04) um, nine a rail; own check `bumps` holds the sign-off sources to the straps | route_8 |
+| Static IR 2.4% at the workload's power (sign-off) | VDD 1.17% (head bank), VSS 1.66% (seq bank) at 92.7 mW | route_8 |
+| Static IR 3% at 1.25 times the larger of functional and shift power | shift 37.1 mW, functional 92.7 mW; at 115.9 mW VDD 1.46%, VSS 2.07% | route_8, own IR check |
+| SLVT at most 28% of cells | 13.6% (14,667 cells) | route_8, own shares check |
+| Hold buffers under 8% of cell area | 4.41% (8,328 cells, 666.4 um2) | route_8, own shares check |
+| 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1189 and 1190 flops, rx chains 580 and 581 | route_8, floorplan check |
+| Lockup latch at every step between shift groups, none between 0 and 3 | four lockup latches; the four-state scan shift simulation of the final netlist passes on all 16 chains; no control output unknown in 3000 cycles after reset (four-state) | route_8, own scan checks |
+| DRC and LVS | DRC passes on 76 of the die's 378 windows; LVS traces the GDS's metal to the cells' pins (ASAP7 has no LVS deck) | route_8 |
+| Equivalence, RTL match, gate simulation, crossings, structure | pass (the RTL match rests on random cycles at 15 of 55,070 compare points) | route_8 |
+| Descriptor, control and transmit rates 100% | 100, 100, 100 (goals) | route_8, bench `test=workload` |
+| Grant selectable within six cycles | the queue state's assertion holds in every bench run | route_8, bench 20 of 20 |
+| Planned size: about 88,000 cells synthesized, 108,000 placed (corrected at trial synthesis from about 50,000) | 87,939 synthesized, 108,206 placed standard cells | route_8 |
+| Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | route_8 |
+| Mutants: 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 18 of 20 (90%); four survivors listed under Status | route_8 |
+| Coverage: 90% of lines and branches | 98.1% of lines, 96.6% of branches | route_8 |
 | Murphi models of the protocol and the dispatch pipeline | both pass; 15 planted faults found | `make model` |
+| CI within 20 minutes | 18 min 55 s on a clean clone of e42ed8f, with the sign-off run on the machine | clean clone |
 
 ## Status
 
-`make signoff` was run once from an empty build folder (route_4, commit 419b652). It synthesized the RTL, took it to GDS and ran every check of the sign-off command in func, shift and capture, then the project's own checks. Timing was met in every mode and corner, and DRC, LVS, equivalence, gate simulation, crossings, coverage and power passed. It failed on static IR (VSS 9.85%), on six unbuffered scan ports, and on a stale pending row, and the bench of that RTL caught 24 of 30 mutants.
+Closed in this round of work, each with its run:
 
-Those misses and the bench's last findings led to the last RTL changes and to the current flow, which were judged in parts (route_5, route_6): timing sign-off in every mode and corner, power and IR, the equivalence proof in CI, and the project's own checks. No whole sign-off has been run on the current flow, and that run is the next work.
-
-The first estimate was about 50,000 cells. The frozen RTL has 87,939 cells after synthesis and 107,966 as placed on route_6, because the four class windows of 132-flop entries take 43% of the netlist, the free and written maps are 2,048 flops, 11,449 flops drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit).
+- One bump array of 50 um pitch, the rails alternating, six by three from (10.00, 18.04) um, and a grid redesigned where the drop was spent: the macros' M5 straps took most of it, so the macro grid gained M5 straps every 1.35 um and M6 and M7 straps every 2.7 um, and the M8/M9 straps stand 50/8 um apart a rail a quarter pitch off the sites (route_7; the design review, section Power grid review).
+- The planned size and the outline of the specification, derived from the frozen netlist by unit.
+- The rx chains' unknowns in four-state shift were the check's: it took a whole cycle as unknown when any chain was. The shift simulation is four-state on all 16 chains and passes.
+- Shift and capture report the same worst paths because the scan flop checks D and SI whatever SE holds; capture times the functional paths at the scan clocks (route_8 record).
+- CI runs its three parts side by side and took 18 min 55 s on a clean clone.
+- Hand-off views with the scan chain definition, each read back by the tool that takes it up, and the integration notes with the bump array, both workloads' IR and the views' reads.
 
 Open:
 
-- The current grid (route_6) has not been through sign-off timing, DRC or LVS. Its placement differs from route_5's, and the flow reads +1.6 ps of setup slack at global route there.
-- VSS keeps 0.08 points of IR margin on route_6.
-- CI took 19.5 minutes (1171 s) on a clean clone of commit 40d9fb8, within its 20-minute aim by half a minute. Other runs shared the machine, and its one-minute load average, with the 6 cores that CI used on average, was 14 (5 to 19) on 15 cores. The bench part ended after 908 s, and the layout part after 1167 s, of which the early run took 811 s. The early run's timing sessions and their checks run one to a core, so they set the time.
+- clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in the whole run (tool rows above); goals and record not judged; no `runs/signoff.csv`; release 1.0 not made.
+- Four mutants survive the bench: two of the 30 (a stuck `phase[i] == P_SEND` in the class window's victim choice, and an inverted bit of the descriptor store's search rotation) and two of the 20 in control logic (a stuck reset term of the class window's dirty flags, and a stuck `service_done` in its stage logic). The figures pass, but each wants a bench case that catches it.
+
+The first estimate of the block was about 50,000 cells. The frozen RTL has 87,939 cells after synthesis and about 108,000 as placed, because the four class windows of 132-flop entries take 43% of the netlist, the free and written maps are 2,048 flops, 11,449 flops drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
 
 Known weaknesses, found in unit runs and by reading the design:
 
@@ -65,6 +80,10 @@ Known weaknesses, found in unit runs and by reading the design:
 - Among granted victims the window prefers far starts by a flag, not the latest start.
 - The refill of an evicted replaying queue waits for its slot's end, but no bench case can tell that wait from the arbiter's replay priority, so a fault in the wait would pass the bench.
 - The speculation slots keep two time-to-wait values, so a chunk that holds a slot across two changes of `ttw` reports the newer one.
+- The seq bank in the north-west corner and the head bank keep their nearest bump of one rail 41.6 and 42.5 um away, because the six-by-three array puts the same rail on both west corners; the macros stay where the floorplan's logic columns put them (the design review, P3). Their drops, 1.66% on VSS at the seq bank and 1.17% on VDD at the head bank, are the block's worst.
+- The scan shift check takes a chain's polarity from its number of flops, which holds while every link has an even number of inverters (true on route_8); the scan chain definition gives the polarity of every cell.
+- DRC ran on 76 of the die's 378 windows that sign-off draws, and 85,457 markers of 12 rules that stock blocks also break are not judged. LVS traces metal to pins and extracts no devices.
+- The Liberty and SPEF views and every figure that touches the SRAMs rest on typical-only macro models and are estimates.
 
 Timing across a hierarchy does not apply, because the block is one flat level.
 
@@ -78,7 +97,8 @@ Timing across a hierarchy does not apply, because the block is one flat level.
 | `make views-read` | each hand-off view read back by the tool that takes it up; fails on any warning |
 | `make signoff` | the whole sign-off on the routed design, then the project's own checks |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
-| `make own-checks` | scan shift simulation, four-state reset simulation, cell shares, shift IR and the floorplan check on the placed design |
+| `make own-checks` | four-state scan shift simulation, four-state reset simulation, cell shares, shift IR, the floorplan check and the bump sources, on the placed design (`CHECKS_DEF=` the final DEF after layout) |
+| `make floorplan-picture` | the floorplan picture above, from the final DEF |
 
 `make ci` needs the machine's EDA tools and the `signoff` command, which is the project's sign-off and is not part of this repository.
 `.ci/run` installs the Python packages that the checks import.
@@ -89,7 +109,7 @@ The tools and their versions, and which tool runs each step, are in [tools/READM
 
 - [doc/specification.rst](doc/specification.rst): the design, its floorplan and clocking, and the derived sizes and margins
 - [doc/interface.rst](doc/interface.rst): ports, formats, registers and every rule visible at the ports
-- [doc/integration.rst](doc/integration.rst): pin map, clocks and modes, link reset and credits, scan
-- [doc/design_review.rst](doc/design_review.rst): faults found in the plan, their fixes and the tests that cover them
+- [doc/integration.rst](doc/integration.rst): pin map, bump array, power grid, IR results, clocks and modes, resets and credits, scan and the scan chain definition, hand-off views and how each was read
+- [doc/design_review.rst](doc/design_review.rst): faults found in the plan and in the power grid, their fixes and the tests that cover them
 - [doc/model_checking.rst](doc/model_checking.rst): the Murphi models of the protocol and the dispatch pipeline
 - [runs/](runs/): the table of layout runs and a record of each run that decided something
