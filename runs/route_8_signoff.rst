@@ -169,7 +169,12 @@ about 36 minutes bear out; the command's ``patience`` would have to stretch its 
 sevenfold, and the whole run would then take longer than a working session.
 The port budgets are written with ``at_mean_arrival``, which puts a ``-reference_pin`` on a register
 clock pin behind the clock mux and the clock gates into every port delay of a whole run (2,928
-lines in the effective SDC of func). Each of the four checks stands in ``signoff/pending`` with a
+lines in the effective SDC of func). That is not what makes the query slow: a second session gave
+``desc_data[5]`` to ``desc_data[7]`` plain port delays on ``core_clk`` with no reference pin, and
+the query still took 14.0 to 16.8 s (``desc_data[3]``, ``[4]`` and ``[8]``, with the reference
+pin, 14.6 to 15.6 s). Each query searches from its port over the whole design with parasitics, so
+its cost is the design's size, not a structure of it.
+Each of the four checks stands in ``signoff/pending`` with a
 ``tool:`` reason. In their place, ``signoff --early`` judges sdc, constrained and exceptions in
 every mode on the placed design in CI (all pass on the CI clone of e42ed8f), and the own check
 ``clock-arrivals`` judges clock-pin slew and the port registers' clock arrivals on the routed design.
