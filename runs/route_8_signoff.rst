@@ -182,11 +182,14 @@ every mode on the placed design in CI (all pass on the CI clone of e42ed8f), and
 Memory and jobs
 ---------------
 
-A timing session of one mode and corner peaked at 6.1 GB and took 22 to 25 minutes; the sign-off
-command's own process held 9.7 to 12.1 GB. With ``-j 15`` (the default) the clocks-only run of
-route_6 started all nine sessions at once and reached 38 GB within eight minutes, so it was stopped;
-``-j 2`` held 12 to 26 GB. route_8 at ``-j 6`` peaked at 39 GB with five sessions and the command's
-process, and the Makefile now runs sign-off at ``SIGNOFF_JOBS = 6``.
+The clocks check ran first on its own, on route_6 (``--only clocks``), though other work shared
+the machine (load 15 to 21 on 15 cores). At the default of 15 jobs it started all nine timing
+sessions at once and used 38 GB within eight minutes, so it was stopped and started again at
+``-j 2``, where two sessions ended after 22 minutes each at 6.1 GB. It was stopped after 39 minutes,
+before any audit session had started, to give the memory to route_8. In route_8 a timing session of
+one mode and corner also peaked at 6.1 GB and took 22 to 25 minutes, and the sign-off command's own
+process held 9.7 to 12.1 GB. route_8 at ``-j 6`` peaked at 39 GB of 47 with five sessions and the
+command's process, and the Makefile now runs sign-off at ``SIGNOFF_JOBS = 6``.
 
 Shift and capture
 -----------------
