@@ -78,7 +78,7 @@
     finish_run();
   endtask
 
-  // all slots filled, grant to decision bound, a class window full of far granted starts
+  // all slots filled, grant to decision bound, class windows full of far granted starts and of sending queues
   task automatic test_grant_window();
     int low_run = 0;
     int nodes[$];
@@ -216,6 +216,57 @@
       foreach (nodes[index])
         wait_delivered(nodes[index], 3000);
     end
+
+    // class 0 full of started queues, entry 3 reserved for the next message of a queue whose one-packet
+    // message has ended; a stream of grants in other classes holds that handoff back at S0, and the
+    // last grant of the stream, for a thirteenth class 0 queue, must evict a sending entry, never the
+    // reserved one
+    configure(REG_NMIN, 1);
+    nodes.delete();
+    for (int index = 0; index < 12; index++) begin
+      int node = 8'hd0 + index;
+      nodes.push_back(node);
+      env.sender.nodes[node].grant_hold = 1;
+      push(node, 0, index == 8 ? 1 : 16);
+      if (index == 8)
+        push(node, 0, 1);
+    end
+    env.sender.nodes[8'hdc].grant_hold = 1;
+    push(8'hdc, 0, 4);
+    for (int index = 0; index < 30; index++) begin
+      env.sender.nodes[8'he0 + index].grant_hold = 1;
+      push(8'he0 + index, 1 + index % 3, 2);
+    end
+    foreach (nodes[index])
+      wait_held(nodes[index], 1);
+    wait_held(8'hdc, 1);
+    for (int index = 0; index < 30; index++)
+      wait_held(8'he0 + index, 1);
+    tick(20);
+
+    // grant inserts take the highest free entry, so the ninth queue lands in entry 3
+    env.tx_ready_percent = 0;
+    tick(20);
+    foreach (nodes[index]) begin
+      env.sender.release_grants(nodes[index], 0, 0);
+      tick();
+    end
+    tick(30);
+    env.tx_ready_percent = 100;
+    for (int index = 0; index < 30; index++)
+      env.sender.release_grants(8'he0 + index, 200, index);
+    env.sender.release_grants(8'hdc, 0, 30);
+    tick(60);
+    foreach (nodes[index])
+      env.sender.nodes[nodes[index]].grant_hold = 0;
+    env.sender.nodes[8'hdc].grant_hold = 0;
+    for (int index = 0; index < 30; index++)
+      env.sender.nodes[8'he0 + index].grant_hold = 0;
+    env.sender.release_grants(nodes[8], 0, 0);
+    foreach (nodes[index])
+      wait_delivered(nodes[index], 3000);
+    wait_delivered(8'hdc, 3000);
+    configure(REG_NMIN, 4);
     finish_run();
   endtask
 
