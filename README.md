@@ -49,7 +49,7 @@ Every figure below is from route_8, the sign-off run, unless the last column nam
 | Grant selectable within six cycles | the queue state's assertion holds in every bench run | route_8, bench 20 of 20 |
 | Planned size: about 88,000 cells synthesized, 108,000 placed (corrected at trial synthesis from about 50,000) | 87,939 synthesized, 108,206 placed standard cells | route_8 |
 | Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | route_8 |
-| Mutants: 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 18 of 20 (90%); four survivors listed under Status | route_8 |
+| Mutants: 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 18 of 20 (90%) in route_8; with the grant_window case added after it (e3af6a8), 29 of 30 (96.7%) and 18 of 20 (`signoff --only lock,design,bench,mutants`); three survivors listed under Status | route_8; f0d3d5e |
 | Coverage: 90% of lines and branches | 98.1% of lines, 96.6% of branches | route_8 |
 | Murphi models of the protocol and the dispatch pipeline | both pass; 15 planted faults found | `make model` |
 | CI within 20 minutes | 18 min 55 s on a clean clone of e42ed8f, with the sign-off run on the machine | clean clone |
@@ -68,7 +68,8 @@ Closed in this round of work, each with its run:
 Open:
 
 - clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in the whole run (tool rows above); goals and record not judged; no `runs/signoff.csv`; release 1.0 not made.
-- Four mutants survive the bench: two of the 30 (a stuck `phase[i] == P_SEND` in the class window's victim choice, and an inverted bit of the descriptor store's search rotation) and two of the 20 in control logic (a stuck reset term of the class window's dirty flags, and a stuck `service_done` in its stage logic). The figures pass, but each wants a bench case that catches it.
+- Three mutants survive the bench (the grant_window run now catches a fourth, which let a reserved class window entry be a grant's victim). One of the 30 inverts a bit of the descriptor store's search rotation, so a claim can overwrite a prefetched slot: 7 to 15 slots leak in a random run, and the intake's entries and skid hide that many from a fill; a run that leaks more than about 20 slots before a fill would catch it. Of the 20 in control logic, one leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation), and one drops an offered service in a cycle of a victim insert, which only delays that service by about three cycles and which only a cycle-exact model could catch.
+- An assertion of the queue state (`rtl/queue_state.sv`, line 1575: the head bank's write queue and the pending hold queue never overflow) fired at cycle 18,501 when a probe added a store fill with `tx_ready` low to the end of `test=random,seed=25`. The committed bench passes; the stimulus is kept as `tests/probes/random_fill.patch` and is not in the bench. It may be a real overflow of the frozen RTL and needs review before the block is used; the RTL was not changed here.
 
 The first estimate of the block was about 50,000 cells. The frozen RTL has 87,939 cells after synthesis and about 108,000 as placed, because the four class windows of 132-flop entries take 43% of the netlist, the free and written maps are 2,048 flops, 11,449 flops drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
 
