@@ -34,7 +34,7 @@ Every figure below is from route_8, the sign-off run, unless the last column nam
 | Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions stopped by the command's time-out in the whole run (`tool:` rows); `signoff --early` passes all three in func, shift and capture on the placed design | route_8; CI clone of e42ed8f |
 | Clock-pin slew 60 ps at TT; port registers within 5% or 30 ps of the mean arrival | clocks stopped by the command's time-out in the whole run (`tool:` row); own check: worst clock-pin slew at TT 55.8 ps; port registers within 11.9 ps (core) and 6.3 ps (rx) of the mean at SS, TT and FF | route_8; own check at fd7d754 |
 | Port buffers, slew, capacitance at every digital port | electrical 19 of 19 | route_8 |
-| 2:1 outline, longer east-west, 52% starting utilization; die at most 36,742 um2 | 267.84 x 133.92 um core at 51.9% (0.566 placed); die 36,741.6 um2 | floorplan check, route_8 |
+| 2:1 outline, longer east-west, 52% starting utilization; die at most 36,742 um2 | 267.84 x 133.92 um core at 51.9% (0.566 placed); die 36,741.6 um2 (the goals check was not reached in route_8) | floorplan check, route_8 |
 | Signal routing on M1 to M7, power on M8 and M9 | routing 6 of 6; M8/M9 carry only the straps of both rails | route_8 |
 | Bumps: one 50 um array, rails alternating | 6 x 3 bumps from (10.00, 18.04) um, nine a rail; own check `bumps` holds the sign-off sources to the straps | route_8 |
 | Static IR 2.4% at the workload's power (sign-off) | VDD 1.17% (head bank), VSS 1.66% (seq bank) at 92.7 mW | route_8 |
@@ -45,7 +45,7 @@ Every figure below is from route_8, the sign-off run, unless the last column nam
 | Lockup latch at every step between shift groups, none between 0 and 3 | four lockup latches; the four-state scan shift simulation of the final netlist passes on all 16 chains; no control output unknown in 3000 cycles after reset (four-state) | route_8, own scan checks |
 | DRC and LVS | DRC passes on 76 of the die's 378 windows; LVS traces the GDS's metal to the cells' pins (ASAP7 has no LVS deck) | route_8 |
 | Equivalence, RTL match, gate simulation, crossings, structure | pass (the RTL match rests on random cycles at 15 of 55,070 compare points) | route_8 |
-| Descriptor, control and transmit rates 100% | 100, 100, 100 (goals) | route_8, bench `test=workload` |
+| Descriptor, control and transmit rates 100% | 100, 100, 100 (the bench's figures; the goals check, judged last, was not reached in route_8) | route_8, bench `test=workload` |
 | Grant selectable within six cycles | the queue state's assertion holds in every bench run | route_8, bench 20 of 20 |
 | Planned size: about 88,000 cells synthesized, 108,000 placed (corrected at trial synthesis from about 50,000) | 87,939 synthesized, 108,206 placed standard cells | route_8 |
 | Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | route_8 |
