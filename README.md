@@ -52,7 +52,7 @@ Every figure below is from route_8, the sign-off run, unless the last column nam
 | Mutants: 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 18 of 20 (90%) in route_8; with the grant_window case added after it (e3af6a8), 29 of 30 (96.7%) and 18 of 20 (`signoff --only lock,design,bench,mutants`); three survivors listed under Status | route_8; f0d3d5e |
 | Coverage: 90% of lines and branches | 98.1% of lines, 96.6% of branches | route_8 |
 | Murphi models of the protocol and the dispatch pipeline | both pass; 15 planted faults found | `make model` |
-| CI within 20 minutes | 18 min 55 s on a clean clone of e42ed8f, with the sign-off run on the machine | clean clone |
+| CI within 20 minutes | 17 min 33 s on a clean clone of 65f2766 (bench part 796 s, layout part 1049 s); 18 min 55 s on e42ed8f with the sign-off run on the machine | clean clones |
 
 ## Status
 
@@ -62,7 +62,7 @@ Closed in this round of work, each with its run:
 - The planned size and the outline of the specification, derived from the frozen netlist by unit.
 - The rx chains' unknowns in four-state shift were the check's: it took a whole cycle as unknown when any chain was. The shift simulation is four-state on all 16 chains and passes.
 - Shift and capture report the same worst paths because the scan flop checks D and SI whatever SE holds; capture times the functional paths at the scan clocks (route_8 record).
-- CI runs its three parts side by side and took 18 min 55 s on a clean clone.
+- CI runs its three parts side by side and took 17 min 33 s on a clean clone of 65f2766.
 - Hand-off views with the scan chain definition, each read back by the tool that takes it up, and the integration notes with the bump array, both workloads' IR and the views' reads.
 
 Open:
