@@ -69,7 +69,7 @@ Open:
 
 - clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in the whole run (tool rows above); goals and record not judged; no `runs/signoff.csv`; release 1.0 not made.
 - Three mutants survive the bench (the grant_window run now catches a fourth, which let a reserved class window entry be a grant's victim). One of the 30 inverts a bit of the descriptor store's search rotation, so a claim can overwrite a prefetched slot: 7 to 15 slots leak in a random run, and the intake's entries and skid hide that many from a fill; a run that leaks more than about 20 slots before a fill would catch it. Of the 20 in control logic, one leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation), and one drops an offered service in a cycle of a victim insert, which only delays that service by about three cycles and which only a cycle-exact model could catch.
-- An assertion of the queue state (`rtl/queue_state.sv`, line 1575: the head bank's write queue never holds more than its depth) fails at 18,501 ns of simulated time, about cycle 16,650, when a probe adds a store fill with `tx_ready` low to the end of `test=random,seed=25`; seed 1 with the same probe passes. This was run twice, by the probe's author and again on the unchanged frozen RTL with the probe applied to the bench in a scratch copy. The committed bench passes; the stimulus is kept as `tests/probes/random_fill.patch` and is not in the bench. It may be a real overflow of the frozen RTL and needs review before the block is used; the RTL was not changed here.
+- An assertion of the queue state (`rtl/queue_state.sv`, line 1575: the head bank's write queue never holds more than its depth) fails at 18,501 ns of simulated time, about cycle 16,650, when a probe adds a store fill with `tx_ready` low to the end of `test=random,seed=25`; seed 1 with the same probe passes. It was seen in two runs, the second on the unchanged frozen RTL with the probe applied to a scratch copy of the bench. The committed bench passes; the stimulus is kept as `tests/probes/random_fill.patch` and is not in the bench. It may be a real overflow of the frozen RTL and needs review before the block is used; the RTL was not changed here.
 
 The first estimate of the block was about 50,000 cells. The frozen RTL has 87,939 cells after synthesis and about 108,000 as placed, because the four class windows of 132-flop entries take 43% of the netlist, the free and written maps are 2,048 flops, 11,449 flops drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
 
