@@ -164,9 +164,14 @@ the bits of a bus together. An own timing session on route_8's final database an
    PROBE rx_rst_n input 2 ends 13804 ms
    PROBE scan_en input 0 ends 14553 ms
 
-At 10.7 to 16.9 s a port, the 1,472 ports take about six hours a mode, which func's 135 ports in
-about 36 minutes bear out; the command's ``patience`` would have to stretch its time-outs about
-sevenfold, and the whole run would then take longer than a working session.
+The audit goes over the ports twice a mode: once before the path exceptions are replayed and once
+after, to see what they cover (its script's census runs ``before`` and ``after``). At 10.7 to 16.9 s
+a port, one pass over the 1,472 ports takes 4.4 to 6.9 hours, and the two passes 8.7 to 13.8 hours
+a mode. func's first pass bears the upper figure out: the audit's constraint file was written at
+20:34:58 and its fact table last grew at 21:12:38, 37.7 minutes for about 135 ports, 16.7 s a port,
+which over two passes of 1,472 ports is 13.7 hours. The command's ``patience`` would have to
+stretch its one-hour time-outs about fourteenfold, and the whole run would then take longer than a
+working session. (An earlier version of this record gave six hours a mode, counting one pass.)
 The port budgets are written with ``at_mean_arrival``, which puts a ``-reference_pin`` on a register
 clock pin behind the clock mux and the clock gates into every port delay of a whole run (2,928
 lines in the effective SDC of func). That is not what makes the query slow: a second session gave

@@ -13,7 +13,7 @@ The routed layout of route_8, drawn by `make floorplan-picture`: each standard c
 
 The design is not signed off. Its whole sign-off, route_8 (`make signoff` with `SIGNOFF_ARGS=--record` in a clean clone at commit 00af664, synthesis and layout from an empty build folder at 6e68789 with the same content; the flow at fd7d754 gave the same final DEF), passed 23 checks in 96 minutes and had three with nothing to judge (rebuilt, frozen, antenna): timing in every mode and corner, electrical, DRC, LVS, power, IR, equivalence, RTL match, gate simulation, crossings, structure, placement, routing, grid, macros, bench, coverage and mutants. The project's own checks on the final layout all passed.
 
-Four checks could not pass: clocks, sdc, constrained and exceptions wait on one timing audit session a mode, which lists the paths at each of the 1,472 ports one at a time with the parasitics read. A single such query took 10.7 to 16.9 s on this design, about six hours a mode, and the command's time-out stopped the func and shift audits after 55 and 59 minutes, func at about the 135th port. The run was then stopped at 2 h 26 min, so it gave no verdict, goals and record were not judged, and no `runs/signoff.csv` was written. Each of the four stands in `signoff/pending` with a `tool:` reason: `signoff --early` judges sdc, constrained and exceptions in every mode on the placed design in CI (passed on the clean clone of e42ed8f), and the own check `make clock-arrivals` judges clock-pin slew and the port registers' clock arrivals on the routed design (passed). [runs/route_8_signoff.rst](runs/route_8_signoff.rst) has the report's lines, the timing of the audit's query and the memory of the jobs.
+Four checks could not pass: clocks, sdc, constrained and exceptions wait on one timing audit session a mode, which lists the paths at each of the 1,472 ports one at a time with the parasitics read. A single such query took 10.7 to 16.9 s on this design, and the audit goes over the ports twice a mode (before the path exceptions are replayed and after), so a mode takes 8.7 to 13.8 hours (func's first pass ran at 16.7 s a port), and the command's time-out stopped the func and shift audits after 55 and 59 minutes, func at about the 135th port. The run was then stopped at 2 h 26 min, so it gave no verdict, goals and record were not judged, and no `runs/signoff.csv` was written. Each of the four stands in `signoff/pending` with a `tool:` reason: `signoff --early` judges sdc, constrained and exceptions in every mode on the placed design in CI (passed on the clean clone of e42ed8f), and the own check `make clock-arrivals` judges clock-pin slew and the port registers' clock arrivals on the routed design (passed). [runs/route_8_signoff.rst](runs/route_8_signoff.rst) has the report's lines, the timing of the audit's query and the memory of the jobs.
 
 Release 1.0 is not made: `signoff run --release` compares its figures with `runs/signoff.csv`, which only a whole run that ends can write, and a release admits no open item.
 
