@@ -13,8 +13,11 @@ BENCH_THREADS := 6
 SYNTH_THREADS := 8
 EQUIV_THREADS := 8
 EARLY_THREADS := 9
-# each sign-off timing session of a mode and corner peaked at 6.1 GB and the command itself at 12 GB (route_8)
-SIGNOFF_JOBS := 6
+# each sign-off timing session of a mode and corner peaked at 6.1 GB and the command itself at 12 GB (route_8).
+# The timing audits of the three modes are taken up by the jobs in the order func, shift, capture, three jobs
+# a mode: at 6 jobs route_8 ran func's and shift's side by side and capture's only after func's had ended, so
+# 7 jobs let the three run together, which takes about an hour off a whole run.
+SIGNOFF_JOBS := 7
 SIGNOFF_ARGS :=
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
