@@ -60,7 +60,7 @@ PNR_PLACE_INPUTS = $(PNR_RESULTS)/2_floorplan.odb $(PNR_COMMON_INPUTS) \
   $(PNR_FLOW_DIR)/scan_stitch.tcl $(PNR_FLOW_DIR)/post_detail_place.tcl $(PNR_FLOW_DIR)/check_supply.tcl \
   $(PNR_FLOW_DIR)/write_def.tcl
 
-.PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-final pnr-gds pnr-timing pnr-picture pnr-check \
+.PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-eco pnr-final pnr-gds pnr-timing pnr-picture pnr-check \
   pnr-check-fails pnr-early pnr-ci pnr-clean pnr-force floorplan-picture
 
 pnr-floorplan: $(PNR_STAMPS)/floorplan.done
@@ -126,18 +126,40 @@ $(PNR_STAMPS)/route.sig: $(PNR_STAMPS)/grt.done pnr-force
 	$(call pnr_signature,$(PNR_ROUTE_INPUTS))
 
 $(PNR_STAMPS)/route.done: $(PNR_STAMPS)/route.sig
-	$(PNR_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PNR_ORFS) do-5_2_route do-5_3_fillcell
 	touch $@
 
-# final database, then its DEF and netlist from the router's own read_db and write_def, and the
-# GDS merged with the cells' layouts
+# post-route repair on the routed parasitics. Its database is the 5_route that the final stage
+# reads, and where nothing is left to fix it is the routed database unchanged.
+PNR_ECO_INPUTS = $(PNR_RESULTS)/5_3_fillcell.odb $(PNR_RESULTS)/5_1_grt.sdc $(PNR_COMMON_INPUTS) \
+  $(PNR_FLOW_DIR)/eco.tcl
+PNR_ECO_REPORT = $(PNR_REPORTS)/5_4_eco.rpt
+
+pnr-eco: $(PNR_STAMPS)/eco.done
+
+$(PNR_STAMPS)/eco.sig: $(PNR_STAMPS)/route.done pnr-force
+	$(call pnr_signature,$(PNR_ECO_INPUTS))
+
+$(PNR_STAMPS)/eco.done: $(PNR_STAMPS)/eco.sig
+	@mkdir -p $(PNR_REPORTS)
+	export ECO_INPUT=5_3_fillcell.odb ECO_SDC=5_1_grt.sdc ECO_OUTPUT=$(PNR_RESULTS)/5_4_eco.odb \
+	  ECO_REPORT=$(PNR_ECO_REPORT) ECO_DRC_REPORT=$(PNR_REPORTS)/5_4_eco_drc.rpt; \
+	$(PNR_ORFS) run RUN_SCRIPT=$(PNR_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+	  || { tail -n 20 $(PNR_LOGS)/5_4_eco.log; exit 1; }
+	cat $(PNR_ECO_REPORT)
+	cp $(PNR_RESULTS)/5_4_eco.odb $(PNR_RESULTS)/5_route.odb
+	cp $(PNR_RESULTS)/5_1_grt.sdc $(PNR_RESULTS)/5_route.sdc
+	touch $@
+
+# final database from the repaired one, then its DEF and netlist from the router's own read_db
+# and write_def, and the GDS merged with the cells' layouts
 PNR_FINAL_INPUTS = $(PNR_RESULTS)/5_route.odb $(PNR_RESULTS)/5_route.sdc $(PNR_COMMON_INPUTS) \
   $(PNR_FLOW_DIR)/final_report_rc.tcl
 
 pnr-final: $(PNR_STAMPS)/final.done
 pnr-gds: $(PNR_STAMPS)/final.done
 
-$(PNR_STAMPS)/final.sig: $(PNR_STAMPS)/route.done pnr-force
+$(PNR_STAMPS)/final.sig: $(PNR_STAMPS)/eco.done pnr-force
 	$(call pnr_signature,$(PNR_FINAL_INPUTS))
 
 $(PNR_STAMPS)/final.done: $(PNR_STAMPS)/final.sig
