@@ -223,9 +223,13 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
+# the flow's own detailed route arguments
 set route_args {}
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
+  set route_args $::env(DETAILED_ROUTE_ARGS)
+}
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1 {*}$route_args
 set violations [drt::detailed_route_num_drvs]
 
@@ -235,12 +239,6 @@ global_connect
 
 # The database is written before the extraction, which drops the router's patches.
 write_db $::env(ECO_OUTPUT)
-extract_routed $spef
-set after [slack_table]
-write_table $report "after, on the new routed parasitics" $after
-puts $report [format "endpoints under the margin, both corners counted: setup %d, hold %d" \
-  [endpoints_under max $setup_margin] [endpoints_under min $hold_margin]]
-puts $report [format "left at the worst pin: slew %.1f %%, capacitance %.1f %%" [limit_left slew] [limit_left capacitance]]
 puts $report [format "cells added %d, resized %d, moved %d, removed %d, pins rewired on %d" \
   [dict get $counts added] [dict get $counts resized] [dict get $counts moved] [dict get $counts removed] \
   [dict get $counts rewired]]
@@ -250,9 +248,16 @@ if { [llength $moved] > 0 } {
 puts $report [format "nets on changed cells %d, wires destroyed %d, nets routed anew %d" [dict size $touched] \
   $destroyed $unrouted]
 puts $report "router violations left: $violations"
-puts $report "runtime [expr { [clock seconds] - $started }] s"
-close $report
-
 if { $violations > 0 } {
+  close $report
   utl::error FLW 990 "the router left $violations violations after the post-route repair, see $::env(ECO_DRC_REPORT)"
 }
+
+extract_routed $spef
+set after [slack_table]
+write_table $report "after, on the new routed parasitics" $after
+puts $report [format "endpoints under the margin, both corners counted: setup %d, hold %d" \
+  [endpoints_under max $setup_margin] [endpoints_under min $hold_margin]]
+puts $report [format "left at the worst pin: slew %.1f %%, capacitance %.1f %%" [limit_left slew] [limit_left capacitance]]
+puts $report "runtime [expr { [clock seconds] - $started }] s"
+close $report
