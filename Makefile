@@ -44,7 +44,8 @@ STAMP = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(STAMP_WORDS
 include scripts/checks.mk
 OWN_CHECKS := own-checks clock-arrivals
 
-# layout results, which the layout flow writes
+# layout results, which the layout flow writes. The final DEF and GDS are made from the database
+# of the post-route repair.
 PLACED_ODB ?= $(PNR_RESULTS)/3_place.odb
 PLACED_DEF ?= $(PNR_RESULTS)/3_place.def
 PLACED_NETLIST ?= $(BUILD)/equiv/placed.v

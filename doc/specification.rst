@@ -1065,6 +1065,37 @@ Over the macros, whose supply pins are M4 stripes, M5 straps stand every 1.35 um
 Sign-off feeds each pad's two M9 straps of its rail at a point every 2 um along the pad, 144 points a rail, and gives M7 to M9 0.4 ohm a square, so the M8 and M9 straps spread the current between the bumps.
 The worst drop on route_7 is 1.66% on VSS at the seq bank in the north-west corner, whose nearest VSS bump is 41.6 um away, and 1.17% on VDD at the head bank (sign-off, ``--only power,ir``).
 
+Post-route repair
+-----------------
+
+After detailed routing and fill, the layout flow extracts the routed wires with the kit's extraction rules and times the design on them at the slow and fast corners, under the layout constraints.
+Where an endpoint misses one of the margins below, or a pin comes nearer its slew or load limit than its margin, the stage repairs the routed database.
+Only new and resized cells are placed, while every other cell is held in place (``LOCKED``) during legalization.
+The nets of changed cells lose their wires and are routed again, by an incremental global route and detailed routing, and fill is then placed again.
+A database with nothing to fix is passed on unchanged, and the final database, DEF and GDS are always made from this stage's database.
+Its report (``5_4_eco.rpt`` among the layout reports) gives the worst slack and total negative slack before and after at both corners, the cells added, resized and moved, the nets routed anew and the router's violations.
+
+The margins were derived on route_8, by comparing endpoint by endpoint the slack that this stage reads with sign-off's slack, taken as the worst of the three modes.
+
+.. list-table:: Margins of the post-route repair
+   :header-rows: 1
+
+   * - Check
+     - Margin
+     - Derivation
+   * - setup
+     - 0 ps
+     - At SS, every endpoint within 100 ps of failing at sign-off reads 10 to 37 ps less slack in the flow (worst +32.6 against +49.8 ps), so setup met in the flow is met at sign-off.
+   * - hold
+     - 11 ps
+     - At FF, endpoints within 25 ps of failing at sign-off read up to 4.4 ps more slack in the flow (worst +13.2 against +10.8 ps). Flat timing at a top level reads hold inside an ASAP7 block 4 to 6 ps worse than the block alone, so the margin is 4.4 + 6 ps, rounded up.
+   * - slew
+     - 0%
+     - Sign-off's worst pin at SS (``output1940/Y``) reads 257.5 ps in the flow against 243.4 ps at sign-off, of a 320 ps limit.
+   * - capacitance
+     - 0%
+     - Sign-off's worst pin (``_099943_/Y``) reads 11.20 fF in the flow against 10.53 fF at sign-off, of 23.04 fF.
+
 Protocol model checking
 -----------------------
 
