@@ -21,3 +21,5 @@ route_5,2d5578e,87939,routed (sign-off timing and IR only),41.5,0.0,14.1,0,0,n/a
 route_6,e9e0f2f,87939,routed (flow timing at global route; sign-off IR only),1.6,0.0,10.2,0,0,n/a,route_6_mesh_pitch.rst
 route_7,71ab522,87939,routed (flow timing at global route; sign-off power and IR only),19.3,0.0,17.1,1,0,n/a,route_7_bump_array.rst
 route_8,00af664 (built at 6e68789),87939,routed (whole sign-off: 23 passed; clocks sdc constrained exceptions stopped by the command's time-out),49.8,0.0,10.8,1,0,n/a,route_8_signoff.rst
+eco_1a,289bd1a,87939,post-route repair on route_8's routed database (flow timing on its own extraction; nothing to fix),32.6,0.0,13.2,n/a,0,n/a,eco_1_post_route_repair.rst
+eco_1b,289bd1a,87939,post-route repair on route_8's routed database with margins tightened to setup 40 and hold 16 ps (flow timing after the repair),40.3,0.0,16.1,n/a,0,n/a,eco_1_post_route_repair.rst
