@@ -129,14 +129,14 @@ The detailed route took 14 s. A separate session on the repaired database
 cell moved without a new size, ``rebuffer13326``, was moved by the setup repair itself, not by the
 legalization, in which only the 21 new and 82 resized cells were free; its nets were routed anew with
 the rest. The router warned that one net (``_020252_``) misses the layers or lengths that the
-layout gives the pass-through bus nets (DRT-9860), which was not looked into further.
+layout gives the pass-through bus nets, which was not looked into further.
 
 A first try without the router's option that pads only the ends that miss hold inserted 2,096 hold
 buffers for the same 52 endpoints, so that option is now set for this stage.
 
-The check on router violations was seen to fail once: with the route stopped before its first
-round (``DETAILED_ROUTE_ARGS="-droute_stop_file FILE"``, the file present), the stage wrote its
-report with ``router violations left: 432`` and ended in ``FLW-0990``.
+The check on router violations was seen to fail once: with the detailed route told through
+``DETAILED_ROUTE_ARGS`` to stop before its first round, the stage wrote its report with
+``router violations left: 432`` and ended in ``FLW-0990``.
 
 In the make flow
 ----------------
