@@ -8,14 +8,15 @@ wires, times both corners and repairs what misses its margin on the routed datab
 becomes ``5_route``, which the final stage reads, so the final database, DEF and GDS always come
 from it. The specification's section Post-route repair describes the stage and its margins.
 
-All runs below used four threads (``NUM_CORES=4``) at commit 289bd1a or the commit just before it,
-whose script differs only in where the router's violation count is checked.
+All runs below used four threads (``NUM_CORES=4``), and every run of the stage used
+``flow/eco.tcl`` as committed in 289bd1a.
 
 Margins
 -------
 
-route_8's routed database (``5_3_fillcell.odb`` of the route_8 build, copied) was timed twice in
-one flow session each, under the layout constraints: once on this stage's own extraction, once on
+route_8's routed database (``5_3_fillcell.odb`` of the route_8 build, copied) was timed twice, in
+a timing session of the flow's settings each (a short script kept outside the repository), under
+the layout constraints: once on this stage's own extraction, once on
 sign-off's SS and FF parasitics of the same layout. Both were compared endpoint by endpoint with
 sign-off's own slack tables of route_8, taking the worst of func, shift and capture at each
 endpoint.
