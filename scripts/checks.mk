@@ -161,16 +161,27 @@ bumps-fails:
 
 # clock-pin slew and port registers' clock arrivals on the routed design with its parasitics, at the
 # slow, typical and fast corners; stands in for sign-off's clocks check (README, Sign-off)
-CHECKS_SPEF ?= $(PNR_RESULTS)/6_final.spef
 CHECKS_CLOCKS = $(CHECKS_BUILD)/clocks
 CHECKS_CORNER_LIBERTY = $(subst _TT_,_$(1)_,$(CHECKS_LIBERTY)) $(CHECKS_MACRO_LIBERTY)
 
+# Parasitics of each corner: sign-off's extraction once a sign-off run has written it, else the
+# flow's own. CHECKS_SPEF names one file for every corner instead. Sign-off's files must be newer
+# than the layout, so that a layout built after the last sign-off run is never judged on them.
+CHECKS_SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
+CHECKS_FLOW_SPEF ?= $(PNR_RESULTS)/6_final.spef
+CHECKS_SPEF ?=
+CHECKS_CORNER_SPEF = $(or $(CHECKS_SPEF),$(wildcard $(CHECKS_SIGNOFF_PARASITICS)/$(1).spef),$(CHECKS_FLOW_SPEF))
+
 $(CHECKS_CLOCKS)/%.tsv: scripts/clock_arrivals.tcl constraints/func.sdc checks-force
 	$(CHECKS_LAYOUT)
-	@test -s $(CHECKS_SPEF) || { echo "FAIL clock-arrivals: cannot run, no parasitics at $(CHECKS_SPEF)"; exit 1; }
+	@test -s $(call CHECKS_CORNER_SPEF,$*) || { echo "FAIL clock-arrivals: cannot run, no parasitics at $(call CHECKS_CORNER_SPEF,$*)"; exit 1; }
+	@if [ -z "$(CHECKS_SPEF)" ] && [ "$(call CHECKS_CORNER_SPEF,$*)" != "$(CHECKS_FLOW_SPEF)" ] \
+	  && [ ! $(call CHECKS_CORNER_SPEF,$*) -nt $(CHECKS_DEF) ]; then \
+	  echo "FAIL clock-arrivals: sign-off's parasitics $(call CHECKS_CORNER_SPEF,$*) are older than the layout $(CHECKS_DEF)"; exit 1; fi
+	@echo "clock-arrivals $*: $(CHECKS_DEF) with parasitics $(call CHECKS_CORNER_SPEF,$*)"
 	@mkdir -p $(@D)
 	CHECK_LEFS='$(CHECKS_LEFS)' CHECK_LIBS='$(call CHECKS_CORNER_LIBERTY,$*)' CHECK_DEF=$(CHECKS_DEF) \
-	  CHECK_SPEF=$(CHECKS_SPEF) CHECK_SDC=constraints/func.sdc CHECK_CORNER=$* CHECK_OUT=$@.new \
+	  CHECK_SPEF=$(call CHECKS_CORNER_SPEF,$*) CHECK_SDC=constraints/func.sdc CHECK_CORNER=$* CHECK_OUT=$@.new \
 	  openroad -no_splash -threads 1 -exit scripts/clock_arrivals.tcl > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
 	mv $@.new $@
 
@@ -184,3 +195,13 @@ clock-arrivals-fails:
 	  && grep -q "^FAIL clock_arrivals: TT core_clk: slew 75.0 ps" $(CHECKS_BUILD)/clocks_bad.log; then \
 	  echo "the clock arrivals check rejects a port register 69 ps off the mean and a 75 ps clock slew, as it must"; \
 	else cat $(CHECKS_BUILD)/clocks_bad.log; echo "the clock arrivals check passed a bad tree"; exit 1; fi
+	@mkdir -p $(CHECKS_BUILD)/clocks_stale/parasitics
+	@echo stale > $(CHECKS_BUILD)/clocks_stale/parasitics/TT.spef
+	@touch -d '2000-01-01' $(CHECKS_BUILD)/clocks_stale/parasitics/TT.spef
+	@echo layout > $(CHECKS_BUILD)/clocks_stale/layout.def
+	@$(MAKE) --no-print-directory $(CHECKS_BUILD)/clocks_stale/clocks/TT.tsv CHECKS_BUILD=$(CHECKS_BUILD)/clocks_stale \
+	  CHECKS_DEF=$(CHECKS_BUILD)/clocks_stale/layout.def CHECKS_SIGNOFF_PARASITICS=$(CHECKS_BUILD)/clocks_stale/parasitics \
+	  > $(CHECKS_BUILD)/clocks_stale.log 2>&1; \
+	if grep -q "^FAIL clock-arrivals: sign-off's parasitics .* are older than the layout" $(CHECKS_BUILD)/clocks_stale.log; then \
+	  echo "the clock arrivals check refuses sign-off's parasitics of an older layout, as it must"; \
+	else cat $(CHECKS_BUILD)/clocks_stale.log; echo "the clock arrivals check read parasitics older than the layout"; exit 1; fi

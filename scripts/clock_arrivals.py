@@ -6,7 +6,8 @@ session (README, Sign-off). It holds the specification's two clock figures:
 - the slew at every register clock pin at the typical corner is at most 60 ps;
 - at every corner, each port register's clock arrives within 5% of the period, or 30 ps where that
   is more, of the mean arrival over all registers of its clock.
-It prints the worst figures of each corner and clock, and fails on any miss or on a table it
+It prints the worst figures of each corner and clock, and at the typical corner the leaf nets
+with the slowest edges, with the cell that drives each and the edge at its input. It fails on any miss or on a table it
 cannot read.
 """
 
@@ -17,9 +18,23 @@ from collections import defaultdict
 
 SLEW_LIMIT_PS = 60.0
 SLEW_CORNER = "TT"
+# leaf nets listed for each clock at the slew corner
+SLOW_NETS = 5
 SPREAD_SHARE = 0.05
 SPREAD_FLOOR_PS = 30.0
 PERIODS_PS = {"core_clk": 1111.0, "rx_clk": 1280.0}
+
+
+def print_slow_nets(corner, clock, pins):
+    nets = defaultdict(list)
+    for pin in pins:
+        nets[pin["net"]].append(pin)
+    slowest = sorted(nets.items(), key=lambda item: -max(pin["slew_ps"] for pin in item[1]))[:SLOW_NETS]
+    for net, loads in slowest:
+        worst = max(loads, key=lambda pin: pin["slew_ps"])
+        print(f"  {corner} {clock}: leaf net {net} ({worst['driver']} with a {float(worst['driver_input_slew_ps']):.1f} ps "
+              f"input edge, {len(loads)} clock pins): "
+              f"slew {min(pin['slew_ps'] for pin in loads):.1f} to {worst['slew_ps']:.1f} ps ({worst['pin']})")
 
 
 def main():
@@ -65,6 +80,8 @@ def main():
                                         f"{pin['arrival_ps'] - mean:+.1f} ps from the mean, over {bound:.1f} ps")
             text += f"; worst clock-pin slew {slew['slew_ps']:.1f} ps ({slew['pin']})"
             print(text)
+            if corner == SLEW_CORNER and "net" in pins[0]:
+                print_slow_nets(corner, clock, pins)
             if corner == SLEW_CORNER:
                 for pin in pins:
                     if pin["slew_ps"] > SLEW_LIMIT_PS:

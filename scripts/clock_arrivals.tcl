@@ -32,15 +32,35 @@ foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
 }
 
 set out [open $::env(CHECK_OUT) w]
-puts $out "corner\tpin\tclock\tarrival_ps\tslew_ps\tport"
+puts $out "corner\tpin\tclock\tarrival_ps\tslew_ps\tport\tnet\tdriver\tdriver_input_slew_ps"
 set count 0
+set net_driver [dict create]
 foreach pin [all_registers -clock_pins] {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} { continue }
   set inst [get_full_name [get_cells -of_objects $pin]]
   set role [expr {[dict exists $port_register $inst] ? [dict get $port_register $inst] : "-"}]
+
+  # the leaf net and the cell that drives it, to tell which part of the tree a slow edge comes from
+  set leaf [get_nets -of_objects $pin]
+  set net [get_full_name $leaf]
+  if {![dict exists $net_driver $net]} {
+    set master port
+    set input_slew 0
+    set driver [get_pins -of_objects $leaf -filter "direction == output"]
+    if {[llength $driver]} {
+      set cell [get_cells -of_objects [lindex $driver 0]]
+      set master [get_property $cell ref_name]
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[llength [get_property $input clocks]] == 0} { continue }
+        set input_slew [expr {max($input_slew, [get_property $input slew_max])}]
+      }
+    }
+    dict set net_driver $net [list $master [format %.2f $input_slew]]
+  }
   puts $out [join [list $::env(CHECK_CORNER) [get_full_name $pin] [get_full_name $clocks] \
-    [format %.2f [get_property $pin arrival_max_rise]] [format %.2f [get_property $pin slew_max]] $role] \t]
+    [format %.2f [get_property $pin arrival_max_rise]] [format %.2f [get_property $pin slew_max]] $role \
+    $net {*}[dict get $net_driver $net]] \t]
   incr count
 }
 close $out
