@@ -941,6 +941,11 @@ The core clock enters at the east edge and drives one tree from its ``clock_mux`
 The rx clock enters beside the bus pins and drives the two bands from its own mux.
 Both trees are balanced only within their own domain, since no path crosses between them.
 
+The tree builder leaves the nine SRAM clock pins out and balances the registers alone.
+Each SRAM clock pin then gets a leaf buffer of its own, a copy of the buffer that drives the nearest register on the same clock, fed from that buffer's input net and placed beside the register.
+The SRAM is then clocked with the registers around it.
+An SRAM clock pin loads 25 fF, as much as about 40 register clock pins, and hung directly on a register leaf net it slowed that net's edge to 55.2 ps at the typical corner on route_8, against the 60 ps limit (29.6 ps on route_9 with the leaf buffers).
+
 Scan
 ----
 

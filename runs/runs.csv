@@ -21,3 +21,6 @@ route_5,2d5578e,87939,routed (sign-off timing and IR only),41.5,0.0,14.1,0,0,n/a
 route_6,e9e0f2f,87939,routed (flow timing at global route; sign-off IR only),1.6,0.0,10.2,0,0,n/a,route_6_mesh_pitch.rst
 route_7,71ab522,87939,routed (flow timing at global route; sign-off power and IR only),19.3,0.0,17.1,1,0,n/a,route_7_bump_array.rst
 route_8,00af664 (built at 6e68789),87939,routed (whole sign-off: 23 passed; clocks sdc constrained exceptions stopped by the command's time-out),49.8,0.0,10.8,1,0,n/a,route_8_signoff.rst
+cts_2a,c2cef7a (-max_slew 30 on the command line),87939,global route,17.5,0.0,11.4,1,n/a,n/a,route_9_macro_clock_buffers.rst
+cts_2b,c2cef7a (-max_slew 25 on the command line),87939,global route,2.4,0.0,13.6,3,n/a,n/a,route_9_macro_clock_buffers.rst
+route_9,9e2404d,87939,routed (flow timing at global route; sign-off parasitics only),20.5,0.0,16.1,2,0,15082,route_9_macro_clock_buffers.rst

@@ -32,7 +32,7 @@ Every figure below is from route_8, the sign-off run, unless the last column nam
 | Hold at FF, 8 ps uncertainty, every mode | +10.8 ps (func FF), +14.3 ps (shift and capture FF); +33.4 ps and +39.6 ps at SS | route_8 |
 | Shift and capture at the 10 ns scan clocks, 2 ns stagger | setup +522.5 ps at SS (a 3.0 ns port path), hold +14.3 ps at FF | route_8 |
 | Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions stopped by the command's time-out in the whole run (`tool:` rows); `signoff --early` passes all three in func, shift and capture on the placed design | route_8; CI clone of e42ed8f |
-| Clock-pin slew 60 ps at TT; port registers within 5% or 30 ps of the mean arrival | clocks stopped by the command's time-out in the whole run (`tool:` row); own check: worst clock-pin slew at TT 55.8 ps; port registers within 11.9 ps (core) and 6.3 ps (rx) of the mean at SS, TT and FF | route_8; own check at fd7d754 |
+| Clock-pin slew 60 ps at TT; port registers within 5% or 30 ps of the mean arrival | clocks stopped by the command's time-out in the whole run (`tool:` row); own check on sign-off's extraction: worst clock-pin slew at TT 55.2 ps (55.8 ps on the flow's parasitics), port registers within 11.5 ps (core) and 6.5 ps (rx) of the mean at SS, TT and FF; with a leaf buffer for each macro clock pin, 29.6 ps on route_9 | route_8, own check at 8c60ad8; route_9 (sign-off's extraction, no whole sign-off) |
 | Port buffers, slew, capacitance at every digital port | electrical 19 of 19 | route_8 |
 | 2:1 outline, longer east-west, 52% starting utilization; die at most 36,742 um2 | 267.84 x 133.92 um core at 51.9% (0.566 placed); die 36,741.6 um2 (the goals check was not reached in route_8) | floorplan check, route_8 |
 | Signal routing on M1 to M7, power on M8 and M9 | routing 6 of 6; M8/M9 carry only the straps of both rails | route_8 |
@@ -63,6 +63,7 @@ Closed in this round of work, each with its run:
 - The rx chains' unknowns in four-state shift were the check's: it took a whole cycle as unknown when any chain was. The shift simulation is four-state on all 16 chains and passes.
 - Shift and capture report the same worst paths because the scan flop checks D and SI whatever SE holds; capture times the functional paths at the scan clocks (route_8 record).
 - CI runs its three parts side by side and took 17 min 33 s on a clean clone of 65f2766.
+- The clock-pin slew margin on sign-off's extraction: the nine macro clock pins loaded register leaf nets to 55.2 ps at TT on route_8. Each now has a leaf buffer of its own, and route_9 reads 29.6 ps there ([runs/route_9_macro_clock_buffers.rst](runs/route_9_macro_clock_buffers.rst)).
 - Hand-off views with the scan chain definition, each read back by the tool that takes it up, and the integration notes with the bump array, both workloads' IR and the views' reads.
 
 Open:
