@@ -212,6 +212,42 @@ when the check ran.
 The macros now arrive 1 to 9 ps earlier at TT than on route_8, closer to the mean of the
 registers, and hold at global route stays above the flow's 10 ps margin.
 
-Not run on route_9: the whole sign-off, so sign-off's slack, electrical and clocks checks, and the
-own checks other than ``clock-arrivals`` and ``shares``. The trials ``-max_slew 30`` and
+The parasitics run was stopped after 46 minutes, so its check gave no verdict. Its extraction
+was written in the first three minutes; it then times every mode at every corner, and its ``func``
+sessions at SS, TT and FF had written their reports while ``shift`` at SS was running. At two
+jobs the other five sessions would have taken about another 75 minutes. Those reports, set
+against the same reports of route_8's whole sign-off (worst slack of ``func``, ps):
+
+.. list-table:: Sign-off's ``func`` timing sessions, route_8 and route_9
+   :header-rows: 1
+
+   * - Corner
+     - route_8 setup
+     - route_9 setup
+     - route_8 hold
+     - route_9 hold
+   * - SS
+     - +49.8
+     - +51.0
+     - +33.4
+     - +36.6
+   * - TT
+     - +271.6
+     - +257.6
+     - +19.6
+     - +23.1
+   * - FF
+     - +343.8
+     - +332.8
+     - +10.8
+     - +12.6
+
+The worst setup path at SS no longer runs from ``store.claim_bank[0]`` to ``store.claim_index[3]``,
+whose registers shared the leaf of ``store.desc3``; it now ends at
+``dispatch.u_queue_state.handoff_destination[0][4]``. The worst hold path at FF ends at
+``store.bypass_word_done[33]``. At TT and FF the worst setup path still starts at ``tx_ready``.
+
+Not run on route_9: the whole sign-off, so the verdicts of sign-off's parasitics, slack,
+electrical and clocks checks, the ``shift`` and ``capture`` modes, and the own checks other than
+``clock-arrivals`` and ``shares``. The trials ``-max_slew 30`` and
 ``-max_slew 25`` set ``CTS_ARGS`` on the make command line and were not routed.

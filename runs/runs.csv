@@ -23,4 +23,4 @@ route_7,71ab522,87939,routed (flow timing at global route; sign-off power and IR
 route_8,00af664 (built at 6e68789),87939,routed (whole sign-off: 23 passed; clocks sdc constrained exceptions stopped by the command's time-out),49.8,0.0,10.8,1,0,n/a,route_8_signoff.rst
 cts_2a,c2cef7a (-max_slew 30 on the command line),87939,global route,17.5,0.0,11.4,1,n/a,n/a,route_9_macro_clock_buffers.rst
 cts_2b,c2cef7a (-max_slew 25 on the command line),87939,global route,2.4,0.0,13.6,3,n/a,n/a,route_9_macro_clock_buffers.rst
-route_9,9e2404d,87939,routed (flow timing at global route; sign-off parasitics only),20.5,0.0,16.1,2,0,15082,route_9_macro_clock_buffers.rst
+route_9,9e2404d,87939,routed (flow timing at global route; sign-off parasitics run stopped after its func sessions),20.5,0.0,16.1,2,0,15082,route_9_macro_clock_buffers.rst
