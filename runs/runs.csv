@@ -23,3 +23,6 @@ route_7,71ab522,87939,routed (flow timing at global route; sign-off power and IR
 route_8,00af664 (built at 6e68789),87939,routed (whole sign-off: 23 passed; clocks sdc constrained exceptions stopped by the command's time-out),49.8,0.0,10.8,1,0,n/a,route_8_signoff.rst
 eco_1a,289bd1a,87939,post-route repair on route_8's routed database (flow timing on its own extraction; nothing to fix),32.6,0.0,13.2,n/a,0,n/a,eco_1_post_route_repair.rst
 eco_1b,289bd1a,87939,post-route repair on route_8's routed database with margins tightened to setup 40 and hold 16 ps (flow timing after the repair),40.3,0.0,16.1,n/a,0,n/a,eco_1_post_route_repair.rst
+cts_2a,c2cef7a (-max_slew 30 on the command line),87939,global route,17.5,0.0,11.4,1,n/a,n/a,route_9_macro_clock_buffers.rst
+cts_2b,c2cef7a (-max_slew 25 on the command line),87939,global route,2.4,0.0,13.6,3,n/a,n/a,route_9_macro_clock_buffers.rst
+route_9,9e2404d,87939,routed (flow timing at global route; sign-off parasitics run stopped after its func sessions),20.5,0.0,16.1,2,0,15082,route_9_macro_clock_buffers.rst
