@@ -29,7 +29,8 @@ module descriptor_intake
   output logic        arrival_valid,
   output logic [7:0]  arrival_destination,
   output logic [1:0]  arrival_class,
-  output logic [9:0]  arrival_slot
+  output logic [9:0]  arrival_slot,
+  input  logic        arrival_room
 );
 
   localparam int DATA_W = DESC_HANDLE_LSB + DESC_HANDLE_W;
@@ -143,14 +144,14 @@ module descriptor_intake
   end
 
   // second stage, old tail out and new dummy in
-  // it stalls while the pending writes or the slot prefetch have no room; the saved word is
-  // then the word it read, else the word the previous descriptor wrote
+  // it stalls while the pending writes, the slot prefetch or the dispatch side have no room; the
+  // saved word is then the word it read, else the word the previous descriptor wrote
   assign tail_word = (second_held || second_forward) ? tail_saved
                    : {tail_read_data[HALF_LSB +: 18], tail_read_data[17:0]};
   assign tail_entry = second_destination[0] ? tail_word[35:18] : tail_word[17:0];
   assign tail_slot = tail_entry[9:0];
   assign tail_sequence = tail_entry[SEQUENCE_LSB +: SEQUENCE_W];
-  assign second_commit = second_valid && alloc_valid && intake_room;
+  assign second_commit = second_valid && alloc_valid && intake_room && arrival_room;
   assign second_free = !second_valid || second_commit;
 
   always_comb begin

@@ -22,6 +22,7 @@ module dispatch_core
   input  logic [7:0]            arrival_destination,
   input  logic [1:0]            arrival_class,
   input  logic [9:0]            arrival_slot,
+  output logic                  arrival_room,
 
   // descriptor store
   output logic [9:0]            written_query_slot,
@@ -390,6 +391,7 @@ module dispatch_core
     .arrival_destination (arrival_destination),
     .arrival_class       (arrival_class),
     .arrival_slot        (arrival_slot),
+    .arrival_room        (arrival_room),
     .written_query_slot  (written_query_slot),
     .written_query_hit   (written_query_hit),
     .read_valid          (read_valid),

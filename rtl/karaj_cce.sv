@@ -93,6 +93,7 @@ module karaj_cce
   logic [7:0] arrival_destination;
   logic [1:0] arrival_class;
   logic [9:0] arrival_slot;
+  logic arrival_room;
   logic [9:0] written_query_slot;
   logic written_query_hit;
   logic read_valid;
@@ -187,7 +188,8 @@ module karaj_cce
     .arrival_valid       (arrival_valid),
     .arrival_destination (arrival_destination),
     .arrival_class       (arrival_class),
-    .arrival_slot        (arrival_slot)
+    .arrival_slot        (arrival_slot),
+    .arrival_room        (arrival_room)
   );
 
   descriptor_store store (
@@ -232,6 +234,7 @@ module karaj_cce
     .arrival_destination (arrival_destination),
     .arrival_class       (arrival_class),
     .arrival_slot        (arrival_slot),
+    .arrival_room        (arrival_room),
     .written_query_slot  (written_query_slot),
     .written_query_hit   (written_query_hit),
     .read_valid          (read_valid),

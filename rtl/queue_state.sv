@@ -24,6 +24,7 @@ module queue_state
   input  logic [7:0]                arrival_destination,
   input  logic [1:0]                arrival_class,
   input  logic [9:0]                arrival_slot,
+  output logic                      arrival_room,
 
   // descriptor store
   output logic [9:0]                written_query_slot,
@@ -457,9 +458,9 @@ module queue_state
     end
   end
 
-  // one set port: an arrival first, other requests through a hold queue of four;
+  // one set port: an arrival first, other requests through a hold queue of five;
   // S0 issues nothing while the queue holds a request, so its in-flight inserts always fit
-  localparam int HOLD_DEPTH = 4;
+  localparam int HOLD_DEPTH = 5;
   logic             hold_valid [HOLD_DEPTH];
   logic [1:0]       hold_class [HOLD_DEPTH];
   logic [7:0]       hold_destination [HOLD_DEPTH];
@@ -512,6 +513,28 @@ module queue_state
       else
         hold_valid[k] <= k < count;
     end
+  end
+
+  // room for arrivals
+  // grant victims enter the write queue and the hold queue with no stall, and with an activation
+  // each cycle they outrun the drain, so the intake commits only while this flag is set. The flag
+  // acts two cycles after it is formed, so it counts the activation now and the arrival that may
+  // commit now, and it leaves one write queue word for a drain lost to a grant's read.
+  logic [3:0] arrival_queue_load;
+  logic [3:0] arrival_hold_load;
+
+  always_comb begin
+    arrival_queue_load = queue_load + {3'd0, activation} + {3'd0, arrival_room};
+    arrival_hold_load = {3'd0, activation && pending_late} + {3'd0, arrival_room};
+    for (int k = 0; k < HOLD_DEPTH; k++)
+      arrival_hold_load = arrival_hold_load + {3'd0, hold_valid[k]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      arrival_room <= 1'b0;
+    else
+      arrival_room <= arrival_queue_load <= 4'(QUEUE_DEPTH - 1) && arrival_hold_load <= 4'(HOLD_DEPTH - 1);
   end
 
   // refill pick: class and group, then the destination inside the group
@@ -1576,6 +1599,8 @@ module queue_state
     queue_count + 4'(port_a_valid) + 4'(stage_b_valid) + 4'(stage_c_valid) <= 4'(QUEUE_DEPTH) + 4'(drain));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(pending_late && !pending_set && check_hold_full));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !(pending_late && pending_set_a && check_hold_full));
 
   // a matched grant for a parked queue is placed at S4, four cycles after its read: the entry
   // is selectable in the fifth cycle after the grant, or the record is parked with its start
