@@ -70,7 +70,7 @@ Pipeline model
 --------------
 
 One clock rule advances every register and table in a cycle, taking the environment's inputs for that cycle as parameters.
-The inputs are a descriptor, a grant with a wait of 0 or a far wait, an ack or nack of an issued speculative packet, a stall of ``tx_ready`` and the passing of a far start.
+The inputs are a descriptor or a hold of the intake, a grant with a wait of 0 or a far wait, an ack or nack of an issued speculative packet, a stall of ``tx_ready`` and the passing of a far start.
 The model holds the descriptor slots with their written and free flags, the tail bank, the head bank records, the active and pending flags, the class window with its reserved entries and ``started`` flags, the speculation slot with its issued, written, acked and replay state, the candidate buffer and the output register.
 
 .. list-table:: Pipeline stages in the model
@@ -79,7 +79,7 @@ The model holds the descriptor slots with their written and free flags, the tail
    * - Path
      - Stages
    * - intake
-     - slot allocated, tail bank read, descriptor and tail written with the written flag, arrival event
+     - slot allocated, tail bank read, descriptor and tail written with the written flag, arrival event; a hold keeps the second stage and the first for a cycle
    * - grant, resident queue
      - grant accepted, match in cycle 1, entry updated in cycle 2
    * - grant insert and refill
@@ -92,7 +92,7 @@ The model holds the descriptor slots with their written and free flags, the tail
 Destinations 0 and 1 share a word of the tail and head banks and destination 2 uses another.
 Destination 0 sends 1-packet messages without reservation and destinations 1 and 2 send 2-packet messages with one chunk each.
 There are three destinations, one class window of one entry, six descriptor slots, three descriptors in all and one speculation slot of two tags.
-The run reaches 1,945,046 states in 93 s. A window of two entries did not finish within five minutes and was cut.
+The run reaches 1,983,844 states in 244 s with three threads, against 1,945,046 states in 202 s for the model without the intake hold on the same machine. A window of two entries did not finish within five minutes and was cut.
 
 What the models leave out
 -------------------------
@@ -113,7 +113,7 @@ What the models leave out
    * - a second class, and windows of two entries
      - a window of two did not finish within five minutes. Classes share only the head bank read port and the arbiter
    * - the second candidate buffer entry, the descriptor write queues and the head bank write queue
-     - one candidate entry is kept. Head bank writes take effect at the clock edge, and a read returns the record as of the cycle after its issue, which is the forwarding the design states
+     - one candidate entry is kept. Head bank writes take effect at the clock edge, and a read returns the record as of the cycle after its issue, which is the forwarding the design states. The intake may be held in any cycle, which covers the room that the store's pending writes and the queue state give it
    * - start times, chunk numbers and stale responses in the pipeline model
      - a far start passes when the environment says. Matching and staleness are in the message model
    * - the granted-record sweep, start codes and the handoff of a finished entry to the next message in place

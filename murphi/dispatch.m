@@ -366,7 +366,7 @@ end;
 
 -- one clock cycle. o holds the registers as they were at the clock edge and s takes the next values.
 
-procedure cycle(arrival_choice: 0..DESTS; response_choice: 0..2*DESTS+2*TAGS; environment_choice: 0..DESTS+1);
+procedure cycle(arrival_choice: 0..DESTS+1; response_choice: 0..2*DESTS+2*TAGS; environment_choice: 0..DESTS+1);
 var
   o: state_t;
   d: dest_t;
@@ -776,41 +776,45 @@ begin
     endif;
   endif;
 
-  -- descriptor intake: tail bank read, then write with forwarding on the word address
+  -- descriptor intake: tail bank read, then write with forwarding on the word address; the
+  -- last arrival choice holds the second stage and the first, as the store's pending writes
+  -- or the dispatch side's room for arrivals can
 
-  if o.intake2.valid then
-    d := o.intake2.dest;
-    alias t: s.descriptor[o.intake2.tail] do
-    t.written := true;
-    t.link := o.intake2.slot;
-    t.large := o.intake2.large;
-    t.progress := 0;
-    t.dest := d;
-    t.msg := o.intake2.msg;
-    endalias;
-    s.tail[d] := o.intake2.slot;
-    s.arrival.valid := true;
-    s.arrival.dest := d;
-  endif;
-
-  s.intake2 := o.intake1;
-  if o.intake1.valid then
-    d := o.intake1.dest;
-    s.intake2.tail := o.tail[d];
+  if arrival_choice != DESTS + 1 then
     if o.intake2.valid then
-      if word(o.intake2.dest) = word(d) then
-        if o.intake2.dest = d then
-          s.intake2.tail := o.intake2.slot;
-        elsif MUTANT = 2 then
-          error "tail bank word read and written in one cycle";
+      d := o.intake2.dest;
+      alias t: s.descriptor[o.intake2.tail] do
+      t.written := true;
+      t.link := o.intake2.slot;
+      t.large := o.intake2.large;
+      t.progress := 0;
+      t.dest := d;
+      t.msg := o.intake2.msg;
+      endalias;
+      s.tail[d] := o.intake2.slot;
+      s.arrival.valid := true;
+      s.arrival.dest := d;
+    endif;
+
+    s.intake2 := o.intake1;
+    if o.intake1.valid then
+      d := o.intake1.dest;
+      s.intake2.tail := o.tail[d];
+      if o.intake2.valid then
+        if word(o.intake2.dest) = word(d) then
+          if o.intake2.dest = d then
+            s.intake2.tail := o.intake2.slot;
+          elsif MUTANT = 2 then
+            error "tail bank word read and written in one cycle";
+          endif;
         endif;
       endif;
     endif;
-  endif;
 
-  undefine s.intake1;
-  s.intake1.valid := false;
-  if arrival_choice != 0 then
+    undefine s.intake1;
+    s.intake1.valid := false;
+  endif;
+  if arrival_choice != 0 & arrival_choice != DESTS + 1 then
     d := arrival_choice - 1;
     new_slot := SLOTS;
     for j: slot_t do
@@ -878,11 +882,13 @@ begin
   endfor;
 end;
 
-function choice_allowed(a: 0..DESTS; r: 0..2*DESTS+2*TAGS; v: 0..DESTS+1): boolean;
+function choice_allowed(a: 0..DESTS+1; r: 0..2*DESTS+2*TAGS; v: 0..DESTS+1): boolean;
 var free_slot: boolean;
 var k: tag_t;
 begin
-  if a != 0 then
+  if a = DESTS + 1 then
+    if !s.intake2.valid then return false; endif;
+  elsif a != 0 then
     if s.arrivals = MAX_ARRIVALS then return false; endif;
     free_slot := false;
     for j: slot_t do
@@ -962,7 +968,7 @@ begin
   s.finished_toggle := false;
 end;
 
-ruleset a: 0..DESTS; r: 0..2*DESTS+2*TAGS; v: 0..DESTS+1 do
+ruleset a: 0..DESTS+1; r: 0..2*DESTS+2*TAGS; v: 0..DESTS+1 do
   rule "cycle"
     choice_allowed(a, r, v)
   ==>
