@@ -433,6 +433,8 @@ Pending writes wait in five entries for parks and five for the intake, and a slo
 Every bank that is not read in a cycle writes its first pending entry, parks before intake writes, so a read always has its bank, and a read whose slot has a pending entry is answered from that entry.
 Parks and releases from the dispatch core take effect one cycle after they are presented.
 A stalled second stage holds its word and retries, and descriptors admitted meanwhile wait in a two-entry skid.
+The second stage also waits while the dispatch side has no room for an arrival.
+The victims of grant inserts enter the head bank's write queue and the hold queue of pending-set requests without a stall, so the queue state gives the intake a registered room flag, which is cleared while the arrivals already on their way could fill either queue.
 ``desc_ready`` is registered, and is high only when an intake entry is free, the skid will have room for the descriptor that may transfer now and the next one, and at least nine free slots remain (eight of headroom and the one that may be taken in the same cycle), so it never admits a descriptor without a slot and a pending entry.
 The free-slot search serves one bank a cycle, in turn among the banks whose prefetch is empty, and sustains one slot a cycle.
 The written and free maps are 1024 flops each, in 16 clock-gated groups of 64.
