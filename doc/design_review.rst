@@ -266,6 +266,31 @@ A fault found later in the project's own checks is kept here in the same form.
      - * scan shift simulation on route_6, four-state, 16 of 16 chains
        * the check's bad case, with one chain that stays unknown and the others unknown until flushed
 
+After RTL freeze
+----------------
+
+A fault found in the frozen RTL is kept here in the same form, with the runs that show it fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 22 6 24 22
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Arrivals and the victims of grant inserts entered the head bank's write queue and the pending-set hold queue with no stall, and together they outran the drain of one word a cycle.
+     - ``test=random`` seed 25 with the store fill of ``tests/probes/random_fill.patch``, ``tx_ready`` held low. In the 25 cycles from 18,474 ns the write queue takes 15 victim records through port B and 14 activations through port A, against 25 drains, none of them blocked, while port C and the refills are already held off by the queue's load. It grows from 4 to 8 words, and the write queue assertion of the queue state fails at 18,501 ns with 8 words, an activation and a staged victim record in one cycle.
+     - serious
+     - The intake's second stage commits only while a registered room flag of the queue state is set. The flag counts the write queue's load, the activation of the cycle and the arrival that may commit, and keeps one word for a drain lost to a grant's read of the head word. For the hold queue, now five deep, it counts the held requests and an activation that meets a late set. A second hold queue assertion checks the overflow itself, which the first cannot see.
+     - * ``test=random`` seeds 25 and 1 to 100 with the fill probe in the bench's simulator, all passing
+       * the same seeds in the four-state simulator, where only seed 61 fails, on the store's park entries, as on the frozen RTL
+       * the committed bench, with rates of 100, 100 and 100 percent in ``test=workload``
+       * the new hold queue assertion, seen to fail with a hold queue of two entries on the frozen RTL
+
 Bench runs
 ----------
 
