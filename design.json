@@ -88,9 +88,9 @@
       "+test=credits",
       "+test=core_reset",
       "+test=rx_reset",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=6",
+      "+test=fill +seed=25",
+      "+test=fill +seed=1",
+      "+test=fill +seed=6",
       "+test=scan_clocks",
       "+test=long_wait"
     ]

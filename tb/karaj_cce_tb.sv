@@ -343,6 +343,7 @@ module karaj_cce_tb;
   endtask
 
   `include "karaj_cce_tb_tests.svh"
+  `include "karaj_cce_tb_limits.svh"
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -363,6 +364,7 @@ module karaj_cce_tb;
       "core_reset": test_core_reset();
       "rx_reset": test_rx_reset();
       "random": test_random();
+      "fill": test_fill();
       "scan_clocks": test_scan_clocks();
       "long_wait": test_long_wait();
       default: begin

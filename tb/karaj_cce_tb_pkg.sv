@@ -15,6 +15,10 @@ package karaj_cce_tb_pkg;
 
   localparam int NEVER = 32'h7fff_ffff;
 
+  // descriptors that the store takes while nothing leaves: 1024 slots, less the dummy tail of each
+  // of the 256 queues and the eight that desc_ready keeps back
+  localparam int STORE_ADMITTED = 1024 - 256 - 8;
+
   // a parked queue holds its start over this many cycles; a longer wait starts the chunk early
   localparam longint PARKED_RANGE = 8355839;
 

@@ -962,7 +962,7 @@
   endtask
 
   // random configuration and traffic
-  task automatic test_random();
+  task automatic random_traffic();
     int node_id = remote(env.random.range(1, 255));
     power_up();
     configure(REG_NODE_ID, node_id);
@@ -1003,6 +1003,19 @@
       while (!env.host.empty())
         tick();
     end
+  endtask
+
+  task automatic test_random();
+    random_traffic();
+    finish_run();
+  endtask
+
+  // the random traffic, then every slot filled with tx_ready low once it has drained, so that a slot
+  // that the traffic did not return, or a queue that overflows on the fill, is seen here
+  task automatic test_fill();
+    random_traffic();
+    wait_drained(40000, "random traffic");
+    fill_store(1, 3);
     finish_run();
   endtask
 
