@@ -298,19 +298,35 @@ module karaj_cce_tb;
     push(destination, env.random.below(4), size);
   endfunction
 
+  // Where a call takes several random arguments, they are drawn into variables last first, the order
+  // in which Verilator evaluates arguments, so that the four-state simulator, which evaluates them
+  // first to last, runs the same traffic.
+  function automatic void push_any(int first, int count, int low_size, int high_size);
+    int size = env.random.range(low_size, high_size);
+    int traffic_class = env.random.below(4);
+    push(remote(first + env.random.below(count)), traffic_class, size);
+  endfunction
+
+  function automatic void reserve_any(int largest);
+    int count = env.random.range(1, largest);
+    int traffic_class = env.random.below(4);
+    remote_reserve(remote(env.random.below(256)), traffic_class, count);
+  endfunction
+
   function automatic void push_workload(int count, int hot_first);
     for (int index = 0; index < count; index++) begin
       int choice = env.random.below(1000);
-      if (choice < 4)
-        push(hot_first + env.random.below(2), 1, env.random.range(16, 24));
-      else if (choice < 800)
-        push(remote(16 + env.random.below(224)), env.random.below(4), 1);
+      if (choice < 4) begin
+        int size = env.random.range(16, 24);
+        push(hot_first + env.random.below(2), 1, size);
+      end else if (choice < 800)
+        push_any(16, 224, 1, 1);
       else if (choice < 900)
-        push(remote(16 + env.random.below(224)), env.random.below(4), env.random.range(2, 3));
+        push_any(16, 224, 2, 3);
       else if (choice < 975)
-        push(remote(16 + env.random.below(224)), env.random.below(4), env.random.range(4, 8));
+        push_any(16, 224, 4, 8);
       else
-        push(remote(16 + env.random.below(224)), env.random.below(4), env.random.range(9, 24));
+        push_any(16, 224, 9, 24);
     end
   endfunction
 

@@ -6,7 +6,7 @@
     int taken = env.descriptors;
     env.tx_ready_percent = 0;
     for (int index = 0; index < 1300; index++)
-      push(remote(env.random.below(256)), env.random.below(4), env.random.range(low_size, high_size));
+      push_any(0, 256, low_size, high_size);
     while (low_run < 64) begin
       tick();
       low_run = env.desc_ready === 1'b1 ? 0 : low_run + 1;

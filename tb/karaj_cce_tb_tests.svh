@@ -44,8 +44,10 @@
     wait_quiet_end(-30);
     for (int index = 0; index < 96; index++)
       push(remote(16 + 2 * index), index % 4, 16);
-    for (int index = 0; index < 100; index++)
-      push(remote(17 + 2 * env.random.below(96)), env.random.below(4), 1);
+    for (int index = 0; index < 100; index++) begin
+      int traffic_class = env.random.below(4);
+      push(remote(17 + 2 * env.random.below(96)), traffic_class, 1);
+    end
     env.host.gap_percent = 80;
     env.filler_reserve_percent = 25;
     wait_quiet_end(100);
@@ -90,7 +92,7 @@
     // fill every slot with desc_valid held high and tx_ready low
     env.tx_ready_percent = 0;
     for (int index = 0; index < 1300; index++)
-      push(remote(env.random.below(256)), env.random.below(4), 1 + env.random.below(3));
+      push_any(0, 256, 1, 3);
     while (low_run < 64) begin
       tick();
       low_run = env.desc_ready === 1'b1 ? 0 : low_run + 1;
@@ -671,8 +673,11 @@
       env.sender.nodes[index].drop_percent = 30;
       env.sender.nodes[index].spec_jitter = 40;
     end
-    for (int index = 0; index < 60; index++)
-      push(8'h90 + env.random.below(20), env.random.below(4), env.random.range(4, 40));
+    for (int index = 0; index < 60; index++) begin
+      int size = env.random.range(4, 40);
+      int traffic_class = env.random.below(4);
+      push(8'h90 + env.random.below(20), traffic_class, size);
+    end
     wait_drained(8000, "random drops");
 
     // class 0 full of replaying queues while tx_ready is low: a further grant of that class needs a
@@ -825,14 +830,14 @@
 
     // only reservations incoming, at full rate
     for (int index = 0; index < 1200; index++)
-      remote_reserve(remote(env.random.below(256)), env.random.below(4), env.random.range(1, 4));
+      reserve_any(4);
     wait_drained(3000, "reservations only");
 
     // reservations at full rate while the engine reserves too, so that the output backs up
     for (int index = 0; index < 150; index++)
       push(remote(8'h40 + index), index % 4, env.random.range(4, 20));
     for (int index = 0; index < 1500; index++)
-      remote_reserve(remote(env.random.below(256)), env.random.below(4), env.random.range(1, 4));
+      reserve_any(4);
     wait_drained(8000, "reservations and own traffic");
 
     // the link returns the engine's own reservations to it
@@ -953,7 +958,7 @@
     for (int index = 0; index < 500; index++)
       push_random(16, 200, 30, 30);
     for (int index = 0; index < 200; index++)
-      remote_reserve(remote(env.random.below(256)), env.random.below(4), env.random.range(1, 16));
+      reserve_any(16);
     for (int index = 4; index < 8; index++) begin
       tick(173 + 31 * index);
       rx_reset(lengths[index]);
@@ -971,8 +976,13 @@
     configure(REG_TTW, env.random.range(0, 65535));
     configure(REG_SPEC_ENABLE, env.random.chance(85) ? 1 : 0);
     configure(REG_CLASS_POLICY, env.random.below(16));
-    set_remote(env.random.range(40, 400), env.random.range(0, 60), env.random.range(20, 200),
-               env.random.range(0, 60), env.random.range(0, 20));
+    begin
+      int drops = env.random.range(0, 20);
+      int ack_jitter = env.random.range(0, 60);
+      int ack_delay = env.random.range(20, 200);
+      int jitter = env.random.range(0, 60);
+      set_remote(env.random.range(40, 400), jitter, ack_delay, ack_jitter, drops);
+    end
     for (int node = 0; node < 256; node++)
       env.sender.nodes[node].spec_jitter = env.random.range(0, 40);
     env.tx_ready_percent = env.random.range(60, 100);
@@ -986,13 +996,13 @@
     for (int index = 0; index < 400; index++)
       push_random(1, 254, 0, 3);
     for (int index = 0; index < 100; index++)
-      remote_reserve(remote(env.random.below(256)), env.random.below(4), env.random.range(1, 32));
+      reserve_any(32);
     wait_quiet_end();
     for (int phase = 0; phase < 3; phase++) begin
       for (int index = 0; index < 300; index++)
         push_random(env.random.below(200), 56, 35, 48);
       for (int index = 0; index < 150; index++)
-        remote_reserve(remote(env.random.below(256)), env.random.below(4), env.random.range(1, 32));
+        reserve_any(32);
       tick(300);
       if (phase == 2) begin
         configure(REG_NMAX, env.random.range(2, 24));
@@ -1028,13 +1038,13 @@
     for (int index = 0; index < 200; index++)
       push_random(16, 200, 0, 3);
     for (int index = 0; index < 40; index++)
-      remote_reserve(remote(env.random.below(256)), env.random.below(4), env.random.range(1, 8));
+      reserve_any(8);
     rx_reset(2);
     wait_quiet_end();
     for (int index = 0; index < 200; index++)
       push_random(16, 200, 40, 24);
     for (int index = 0; index < 40; index++)
-      remote_reserve(remote(env.random.below(256)), env.random.below(4), env.random.range(1, 8));
+      reserve_any(8);
     tick(200);
     rx_reset(3);
     finish_run();

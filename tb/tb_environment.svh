@@ -343,10 +343,12 @@ class tb_environment;
       channel = 0;
       if (random.chance(filler_reserve_percent)) begin
         int source;
+        int count;
         source = random.below(256);
         if (source == common.node_id())
           source = source ^ 1;
-        flit = grants.reserve_flit(source, random.below(4), random.range(1, 16));
+        count = random.range(1, 16);
+        flit = grants.reserve_flit(source, random.below(4), count);
       end else begin
         bit [43:0] payload;
         payload = 0;
