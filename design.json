@@ -86,11 +86,11 @@
       "+test=chunking",
       "+test=replay",
       "+test=credits",
-      "+test=core_reset",
-      "+test=rx_reset",
+      "+test=resets",
       "+test=fill +seed=25",
       "+test=fill +seed=1",
       "+test=fill +seed=6",
+      "+test=limits",
       "+test=scan_clocks",
       "+test=long_wait"
     ]

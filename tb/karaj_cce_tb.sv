@@ -367,7 +367,7 @@ module karaj_cce_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace = $test$plusargs("trace");
-    cycle_limit = test_name == "long_wait" ? 330000 : 80000;
+    cycle_limit = test_name == "long_wait" ? 330000 : (test_name == "limits" ? 200000 : 80000);
     env = new(seed, trace);
     env.common.keep_going = $test$plusargs("continue");
     $display("INFO run %s seed %0d clock period %0.3f ns", test_name, seed, engine_period);
@@ -379,8 +379,10 @@ module karaj_cce_tb;
       "credits": test_credits();
       "core_reset": test_core_reset();
       "rx_reset": test_rx_reset();
+      "resets": test_resets();
       "random": test_random();
       "fill": test_fill();
+      "limits": test_limits();
       "scan_clocks": test_scan_clocks();
       "long_wait": test_long_wait();
       default: begin

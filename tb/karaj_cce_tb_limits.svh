@@ -1,25 +1,214 @@
-  // every slot filled with tx_ready low: with nothing leaving, the store takes at least STORE_ADMITTED
-  // descriptors and then holds desc_ready low, so that a slot lost to earlier traffic shows as a short
-  // fill. The traffic then resumes, and every descriptor taken must still leave in order.
-  task automatic fill_store(int low_size, int high_size);
+  // limit cases: the store and the engine's queues driven to their depth, once with tx_ready low and
+  // once with the router's credits withheld. Nothing may be lost or sent against the hold, and the
+  // traffic must resume in order when it ends.
+
+  function automatic string hold_name(int hold);
+    return hold == HOLD_TX_READY ? "tx_ready low" : "the router's credits withheld";
+  endfunction
+
+  task automatic hold_traffic(int hold);
+    env.common.info($sformatf("%s from here", hold_name(hold)));
+    if (hold == HOLD_TX_READY)
+      env.tx_ready_percent = 0;
+    else begin
+      env.link.router_stall[0] = 1;
+      env.link.router_stall[1] = 1;
+    end
+  endtask
+
+  task automatic release_traffic(int hold);
+    env.common.info($sformatf("%s until here", hold_name(hold)));
+    env.tx_ready_percent = 100;
+    env.link.router_stall[0] = 0;
+    env.link.router_stall[1] = 0;
+  endtask
+
+  // with nothing leaving, the store takes at least STORE_ADMITTED descriptors and then holds
+  // desc_ready low, so that a slot lost to earlier traffic shows as a short fill
+  task automatic fill_store(int hold, int low_size, int high_size);
     int low_run = 0;
     int taken = env.descriptors;
-    env.tx_ready_percent = 0;
+    hold_traffic(hold);
     for (int index = 0; index < 1300; index++)
       push_any(0, 256, low_size, high_size);
     while (low_run < 64) begin
       tick();
       low_run = env.desc_ready === 1'b1 ? 0 : low_run + 1;
       if (env.host.pending.size() == 0) begin
-        env.common.fail("the engine took 1300 descriptors with tx_ready low");
+        env.common.fail($sformatf("the engine took 1300 descriptors with %s", hold_name(hold)));
         break;
       end
     end
     taken = env.descriptors - taken;
-    env.common.info($sformatf("the store took %0d descriptors with tx_ready low", taken));
+    env.common.info($sformatf("the store took %0d descriptors with %s", taken, hold_name(hold)));
     if (taken < STORE_ADMITTED)
-      env.common.fail($sformatf("the engine took %0d descriptors with tx_ready low, fewer than %0d", taken,
+      env.common.fail($sformatf("the engine took %0d descriptors with %s, fewer than %0d", taken, hold_name(hold),
                                 STORE_ADMITTED));
     env.host.pending.delete();
-    env.tx_ready_percent = 100;
+    release_traffic(hold);
+  endtask
+
+  // every case starts from a core reset, which puts the first slot of destination d back in bank
+  // d mod 4, and the reserved ones wait for the lifetime window
+  task automatic limit_start(string name, bit reserved);
+    env.common.info($sformatf("limit case %s", name));
+    for (int node = 0; node < 256; node++)
+      env.sender.nodes[node].grant_hold = 0;
+    core_reset(4);
+    configure(REG_NODE_ID, 8'h2c);
+    set_remote(60, 8, 40, 16, 0);
+    if (reserved)
+      wait_quiet_end();
+  endtask
+
+  // destinations of one residue modulo 4, whose first slots share a bank
+  function automatic void residue(int remainder, int first, int count, ref int list[$]);
+    list.delete();
+    for (int index = first; index < first + count; index++)
+      list.push_back(4 * index + remainder);
+  endfunction
+
+  // the store full, with reserve flits from other nodes waiting for room to grant them where the
+  // credits are withheld
+  task automatic limit_store(int hold);
+    limit_start($sformatf("store full, %s", hold_name(hold)), 1);
+    if (hold == HOLD_CREDITS)
+      for (int index = 0; index < 40; index++)
+        remote_reserve(remote(8'h80 + index), index % 4, 1 + index % 8);
+    fill_store(hold, hold == HOLD_CREDITS ? 4 : 1, hold == HOLD_CREDITS ? 8 : 6);
+    wait_drained(12000, "store full");
+  endtask
+
+  // the first messages of 63 destinations whose first slots share a bank: their intake writes wait
+  // while the window inserts of the same queues read that bank
+  task automatic limit_intake(int hold);
+    int queues[$];
+    limit_start($sformatf("intake entries, %s", hold_name(hold)), 0);
+    residue(2, 0, 63, queues);
+    hold_traffic(hold);
+    for (int round = 0; round < 2; round++)
+      foreach (queues[index])
+        push(queues[index], index % 4, 1 + env.random.below(3));
+    while (!env.host.empty())
+      tick();
+    tick(100);
+    release_traffic(hold);
+    wait_drained(8000, "intake entries");
+  endtask
+
+  // reserved messages without speculation to 60 destinations whose first slots share a bank: each
+  // queue leaves its window as soon as its reserve flit is queued, and its progress is written back to
+  // the bank that the next insert reads
+  task automatic limit_park(int hold);
+    int queues[$];
+    limit_start($sformatf("park entries, %s", hold_name(hold)), 1);
+    residue(1, 0, 60, queues);
+    configure(REG_SPEC_ENABLE, 0);
+    hold_traffic(hold);
+    foreach (queues[index])
+      push(queues[index], 0, 6);
+    while (!env.host.empty())
+      tick();
+    tick(150);
+    release_traffic(hold);
+    wait_drained(8000, "park entries");
+    configure(REG_SPEC_ENABLE, 1);
+  endtask
+
+  // queues parked for their grants, and a class 0 window full of queues without one. The grants then
+  // arrive one a cycle, each inserted queue takes a victim whose record and progress are written back,
+  // and a descriptor for an idle destination arrives in every cycle of the stream.
+  task automatic limit_queue(int hold);
+    int granted[$];
+    int victims[$];
+    int idle[$];
+    limit_start($sformatf("write queue, %s", hold_name(hold)), 1);
+    for (int index = 0; index < 40; index++)
+      granted.push_back(remote(8'h30 + index));
+    for (int index = 0; index < 20; index++)
+      victims.push_back(remote(8'h60 + index));
+    for (int index = 0; index < 60; index++)
+      idle.push_back(remote(8'h80 + index));
+    configure(REG_SPEC_ENABLE, 0);
+    foreach (granted[index]) begin
+      env.sender.nodes[granted[index]].grant_hold = 1;
+      push(granted[index], 0, 6);
+    end
+    foreach (granted[index])
+      wait_held(granted[index], 1);
+    tick(20);
+    hold_traffic(hold);
+    for (int message = 0; message < (hold == HOLD_CREDITS ? 4 : 1); message++)
+      foreach (victims[index])
+        push(victims[index], 0, hold == HOLD_CREDITS ? 3 : 1 + env.random.below(3));
+    while (!env.host.empty())
+      tick();
+    tick(20);
+    foreach (granted[index]) begin
+      env.sender.nodes[granted[index]].grant_hold = 0;
+      env.sender.release_grants(granted[index], 0, index);
+    end
+    foreach (idle[index])
+      push(idle[index], 1 + index % 3, 1);
+    tick(150);
+    release_traffic(hold);
+    wait_drained(8000, "write queue");
+    configure(REG_SPEC_ENABLE, 1);
+  endtask
+
+  // queues of one-packet messages, each finished message handing its entry to the next one, while a
+  // stream of grants holds the insert stage
+  task automatic limit_handoff(int hold);
+    int granted[$];
+    int senders[$];
+    limit_start($sformatf("handoff queue, %s", hold_name(hold)), 1);
+    residue(1, 0, 40, granted);
+    residue(3, 0, 8, senders);
+    configure(REG_SPEC_ENABLE, 0);
+    foreach (granted[index]) begin
+      env.sender.nodes[granted[index]].grant_hold = 1;
+      push(granted[index], index % 4, 6);
+    end
+    foreach (granted[index])
+      wait_held(granted[index], 1);
+    tick(20);
+    for (int message = 0; message < 30; message++)
+      foreach (senders[index])
+        push(senders[index], index % 4, 1);
+    tick(60);
+    if (hold == HOLD_CREDITS)
+      hold_traffic(hold);
+    foreach (granted[index]) begin
+      env.sender.nodes[granted[index]].grant_hold = 0;
+      env.sender.release_grants(granted[index], 0, index);
+    end
+    if (hold == HOLD_TX_READY) begin
+      tick(4);
+      hold_traffic(hold);
+    end
+    tick(150);
+    release_traffic(hold);
+    wait_drained(8000, "handoff queue");
+    configure(REG_SPEC_ENABLE, 1);
+  endtask
+
+  task automatic test_limits();
+    string only;
+    if (!$value$plusargs("case=%s", only))
+      only = "all";
+    power_up();
+    for (int hold = HOLD_TX_READY; hold <= HOLD_CREDITS; hold++) begin
+      string suffix = hold == HOLD_TX_READY ? "_tx" : "_credits";
+      if (only == "all" || only == {"store", suffix})
+        limit_store(hold);
+      if (only == "all" || only == {"intake", suffix})
+        limit_intake(hold);
+      if (only == "all" || only == {"park", suffix})
+        limit_park(hold);
+      if (only == "all" || only == {"queue", suffix})
+        limit_queue(hold);
+      if (only == "all" || only == {"handoff", suffix})
+        limit_handoff(hold);
+    end
+    finish_run();
   endtask

@@ -15,6 +15,10 @@ package karaj_cce_tb_pkg;
 
   localparam int NEVER = 32'h7fff_ffff;
 
+  // how a limit case stops the engine's traffic: tx_ready low, or the router's credits withheld
+  localparam int HOLD_TX_READY = 0;
+  localparam int HOLD_CREDITS = 1;
+
   // descriptors that the store takes while nothing leaves: 1024 slots, less the dummy tail of each
   // of the 256 queues and the eight that desc_ready keeps back
   localparam int STORE_ADMITTED = 1024 - 256 - 8;

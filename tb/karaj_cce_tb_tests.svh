@@ -877,7 +877,7 @@
   endfunction
 
   // core reset alone in mid-traffic, with the link reset alongside
-  task automatic test_core_reset();
+  task automatic core_reset_traffic();
     power_up();
     configure(REG_NODE_ID, 8'h2c);
     set_remote(300, 40, 150, 40, 10);
@@ -939,11 +939,15 @@
     wait_quiet_end();
     for (int index = 0; index < 300; index++)
       push_random(8'h60, 64, 30, 30);
+  endtask
+
+  task automatic test_core_reset();
+    core_reset_traffic();
     finish_run();
   endtask
 
   // pass-through reset alone while the core runs
-  task automatic test_rx_reset();
+  task automatic rx_reset_traffic();
     int lengths[8] = '{1, 2, 5, 3, 1, 8, 2, 1};
     power_up();
     configure(REG_NODE_ID, 8'h2c);
@@ -963,6 +967,19 @@
       tick(173 + 31 * index);
       rx_reset(lengths[index]);
     end
+  endtask
+
+  task automatic test_rx_reset();
+    rx_reset_traffic();
+    finish_run();
+  endtask
+
+  // each reset alone in mid-traffic: the core resets first, then, once that traffic has drained, the
+  // pass-through resets while the core runs
+  task automatic test_resets();
+    core_reset_traffic();
+    wait_drained(40000, "core resets");
+    rx_reset_traffic();
     finish_run();
   endtask
 
@@ -1025,7 +1042,7 @@
   task automatic test_fill();
     random_traffic();
     wait_drained(40000, "random traffic");
-    fill_store(1, 3);
+    fill_store(HOLD_TX_READY, 1, 3);
     finish_run();
   endtask
 
