@@ -3,17 +3,27 @@
   // traffic must resume in order when it ends.
 
   function automatic string hold_name(int hold);
-    return hold == HOLD_TX_READY ? "tx_ready low" : "the router's credits withheld";
+    case (hold)
+      HOLD_TX_READY: return "tx_ready low";
+      HOLD_CREDITS: return "the router's credits withheld";
+      default: return "every grant held";
+    endcase
   endfunction
 
   task automatic hold_traffic(int hold);
     env.common.info($sformatf("%s from here", hold_name(hold)));
-    if (hold == HOLD_TX_READY)
-      env.tx_ready_percent = 0;
-    else begin
-      env.link.router_stall[0] = 1;
-      env.link.router_stall[1] = 1;
-    end
+    case (hold)
+      HOLD_TX_READY: env.tx_ready_percent = 0;
+      HOLD_CREDITS: begin
+        env.link.router_stall[0] = 1;
+        env.link.router_stall[1] = 1;
+      end
+      default: begin
+        env.tx_ready_percent = 0;
+        for (int node = 0; node < 256; node++)
+          env.sender.nodes[node].grant_hold = 1;
+      end
+    endcase
   endtask
 
   task automatic release_traffic(int hold);
@@ -21,6 +31,11 @@
     env.tx_ready_percent = 100;
     env.link.router_stall[0] = 0;
     env.link.router_stall[1] = 0;
+    if (hold == HOLD_GRANTS)
+      for (int node = 0; node < 256; node++) begin
+        env.sender.nodes[node].grant_hold = 0;
+        env.sender.release_grants(node, 0, 4 * node);
+      end
   endtask
 
   // with nothing leaving, the store takes at least STORE_ADMITTED descriptors and then holds
@@ -192,11 +207,53 @@
     configure(REG_SPEC_ENABLE, 1);
   endtask
 
+  // slots move into one bank: after a reset, slots are taken from the banks in turn, and a queue keeps
+  // the slot taken by its last descriptor as its dummy tail. Every fourth descriptor goes to one of 185
+  // queues that then stay idle, which leaves bank 3 seven slots besides dummy tails. One-packet
+  // messages to the six other queues follow, with gaps that grow from 25% to 75% of the cycles, so
+  // that the slots in flight pass that bank's free count and its free-slot search works at its edge
+  // for a long time. A fill with every grant held, in which no message can finish, must then find
+  // every slot again.
+  task automatic limit_turnover();
+    int moved[$];
+    int fillers[$];
+    limit_start("one bank at its edge for a long time, then the store filled", 0);
+    for (int node = 0; node < 256; node++)
+      if (node != 8'h2c && node % 4 != 3) begin
+        if (moved.size() < 185)
+          moved.push_back(node);
+        else
+          fillers.push_back(node);
+      end
+    foreach (moved[index]) begin
+      for (int slot = 0; slot < 3; slot++)
+        push(fillers[(3 * index + slot) % fillers.size()], slot, 1);
+      push(moved[index], 3, 1);
+    end
+    while (!env.host.empty())
+      tick();
+    for (int step = 0; step < 6; step++) begin
+      env.host.gap_percent = 25 + 10 * step;
+      for (int index = 0; index < 1000; index++) begin
+        int traffic_class = env.random.below(4);
+        push(fillers[env.random.below(fillers.size())], traffic_class, 1);
+      end
+      while (!env.host.empty())
+        tick();
+    end
+    env.host.gap_percent = 0;
+    wait_drained(8000, "traffic at a bank's edge");
+    fill_store(HOLD_GRANTS, 4, 8);
+    wait_drained(8000, "store fill");
+  endtask
+
   task automatic test_limits();
     string only;
     if (!$value$plusargs("case=%s", only))
       only = "all";
     power_up();
+    if (only == "all" || only == "turnover")
+      limit_turnover();
     for (int hold = HOLD_TX_READY; hold <= HOLD_CREDITS; hold++) begin
       string suffix = hold == HOLD_TX_READY ? "_tx" : "_credits";
       if (only == "all" || only == {"store", suffix})

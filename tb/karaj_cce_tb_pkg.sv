@@ -15,9 +15,11 @@ package karaj_cce_tb_pkg;
 
   localparam int NEVER = 32'h7fff_ffff;
 
-  // how a limit case stops the engine's traffic: tx_ready low, or the router's credits withheld
+  // how a limit case stops the engine's traffic: tx_ready low, the router's credits withheld, or
+  // tx_ready low with every grant held back, so that no reserved message can finish
   localparam int HOLD_TX_READY = 0;
   localparam int HOLD_CREDITS = 1;
+  localparam int HOLD_GRANTS = 2;
 
   // descriptors that the store takes while nothing leaves: 1024 slots, less the dummy tail of each
   // of the 256 queues and the eight that desc_ready keeps back
