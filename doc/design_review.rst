@@ -291,6 +291,77 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
        * the committed bench, with rates of 100, 100 and 100 percent in ``test=workload``
        * the new hold queue assertion, seen to fail with a hold queue of two entries on the frozen RTL
 
+Review of F1
+~~~~~~~~~~~~
+
+The fix was reviewed by working the fill case through the RTL of the queue state, the intake and the descriptor store cycle by cycle, and by a breadth-first search of an occupancy abstraction of the write queue and the hold queue.
+In the abstraction, port B and the late pending set may be valid in every cycle, since grants are never stalled, port C only while the queue's load is at most 3, the intake commits only while the flag is set, each arrival may or may not be an activation, and a drain is lost to a grant's read of the head word a bounded number of times in the run.
+The search starts from reset and covers every input sequence.
+It sees a bad flag: with the commit term taken out of the flag the hold queue overflows with no drain lost, and with the spare word taken out the write queue overflows with one.
+No bench or simulator run was made for this review.
+
+The flag acts two cycles after it is formed: it is registered, and ``arrival_valid`` is the registered ``second_commit``, so a commit allowed by the flag formed in cycle t is an activation in cycle t + 2.
+With grant victims entering port B in every cycle and every drain taken, the queue's load stays constant except for activations, and the flag lets it rise to 8 (seven words and a staged victim record).
+One lost drain then fills the queue to exactly eight words, and the load cannot fall while victims keep arriving.
+
+.. list-table:: Bounds under the room flag, fill case with ``tx_ready`` low
+   :header-rows: 1
+   :widths: 18 12 40 30
+
+   * - Queue
+     - Depth
+     - What holds it
+     - Result
+   * - head bank write queue
+     - 8
+     - the room flag, which leaves one word for one lost drain
+     - holds with at most one drain lost in a stretch of victim records with no gap. Reaches 7 words with no drain lost and 8 with one (abstraction). Two lost drains overflow, see below.
+   * - pending-set hold queue
+     - 5
+     - the room flag. The queue grows only in a cycle with both an activation and a late set, and pops in every other cycle in which it holds a request
+     - holds, and the bound is tight: the abstraction reaches 5 held requests and never overflows. No drain of the hold queue can be lost
+   * - handoff queue
+     - 2
+     - its own stall: a finished message leaves only while entry 1 is free, so the overflow assertion cannot fail
+     - holds by construction. The flag plays no part
+   * - intake entries of the store
+     - 5
+     - ``intake_room``, which counts an entry that drains in the same cycle from registered state
+     - holds by construction
+   * - park entries of the store
+     - 5
+     - nothing. Parks come from grant victims and leaving entries, and neither waits for a free park entry
+     - not held. Six parks to one bank while grant reads keep that bank busy overflow it. The four-state run of seed 61 fails on these entries, on the frozen RTL as well, and its cause was not examined here
+
+The write queue still overflows when two drains are lost in a stretch of victim records.
+In the abstraction's shortest trace the queue holds 0, 3, 5 and 7 words in four consecutive cycles, with a victim record staged and an activation in each, and a port C record staged in the first two.
+The first drain is lost at 5 words, and the second at 7 words, with an activation that the flag allowed two cycles before and a staged victim record, which gives 9 words against a depth of 8.
+In the RTL the same case needs matched grants to parked destinations in a full window in four consecutive cycles, then two grants in consecutive cycles that read the head word (for example for destinations 2k and 2k + 1, where word k is at the head).
+Any grant reads the bank at S0, also one dropped later as stale or in flight, and refills and the sweep are the only readers kept off the head word.
+The case was not reproduced in simulation, and no grant order of the bench's link model was searched for it.
+The hazard does not depend on arrivals: with the intake stopped, six lost drains in one stretch of victim records overflow the queue in the abstraction.
+The fix is therefore sufficient for one lost drain only, and F1 remains open for the write queue until a grant read of the head word is either counted in the flag or cannot cost a drain (for example by draining the next word of another address).
+
+With a peer that grants each reservation once, the flag does not stay low forever.
+Its inputs fall when arrivals stop, and arrivals stop two cycles after it is cleared.
+Then the write queue loses a word in every cycle without a victim record, and the hold queue pops in every cycle without an activation.
+Victim records and late sets come only from grants, or from handoffs, reinserts and refills, which enter S0 only while the queue is calm, and a matched grant needs a parked chunk that waits for it.
+While the load is above 4 no refill enters S0, so no new reservation is sent, and the number of matched grants is bounded by the reservations already sent.
+Neither queue's drain waits for the intake or the store, so there is no cycle of waits through the flag.
+A withheld credit on the control link only removes sources: refills wait for ``reserve_ready`` and the sweep waits for ``resend_accept``.
+Only a stream of grants that read the head word in every cycle can hold the drain, and such a peer does not send one.
+Activations can hold the load at 5 with the flag set (load, activation and commit add to 7), which keeps refills, handoffs and reinserts off S0 as they were before the fix.
+This ends within 256 activations, because a destination becomes inactive only through a finished message, which needs a load of at most 3.
+
+The pipeline model follows the change as a free hold of the intake's second stage and first stage in any cycle in which the second stage is valid, with no arrival event in that cycle.
+That covers every stall pattern of the flag and of the store's entries, the flag's two-cycle latency included, because the model holds neither queue.
+It therefore cannot show either bound or that the flag returns.
+The dispatch configuration of ``make -C murphi``, run with ``THREADS=2 LIMIT=1200``, gives no error, with 1,983,844 states, the count that the fix reports, in 369 s with two threads, which is past the five-minute limit at that thread count.
+The mutant ``tail_forward_by_destination``, which the hold is most likely to mask, is still found (28 states).
+The other 14 mutants and the message model were not run.
+
+Not checked here: the bench and four-state runs of the F1 row, the count of cycles from the last grant until the flag returns, timing of the flag's path, and any RTL simulation of the two overflow cases above (the write queue and the park entries).
+
 Bench runs
 ----------
 
