@@ -283,13 +283,14 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
      - Covered by
    * - F1
      - Arrivals and the victims of grant inserts entered the head bank's write queue and the pending-set hold queue with no stall, and together they outran the drain of one word a cycle.
-     - ``test=random`` seed 25 with the store fill of ``tests/probes/random_fill.patch``, ``tx_ready`` held low. In the 25 cycles from 18,474 ns the write queue takes 15 victim records through port B and 14 activations through port A, against 25 drains, none of them blocked, while port C and the refills are already held off by the queue's load. It grows from 4 to 8 words, and the write queue assertion of the queue state fails at 18,501 ns with 8 words, an activation and a staged victim record in one cycle.
+     - ``test=random`` seed 25 followed by a fill of the store with ``tx_ready`` held low, first as a probe of the bench and now the bench run ``test=fill`` seed 25. In the 25 cycles from 18,474 ns the write queue takes 15 victim records through port B and 14 activations through port A, against 25 drains, none of them blocked, while port C and the refills are already held off by the queue's load. It grows from 4 to 8 words, and the write queue assertion of the queue state fails at 18,501 ns with 8 words, an activation and a staged victim record in one cycle.
      - serious
      - The intake's second stage commits only while a registered room flag of the queue state is set. The flag counts the write queue's load, the activation of the cycle and the arrival that may commit, and keeps one word for a drain lost to a grant's read of the head word. For the hold queue, now five deep, it counts the held requests and an activation that meets a late set. A second hold queue assertion checks the overflow itself, which the first cannot see.
      - * ``test=random`` seeds 25 and 1 to 100 with the fill probe in the bench's simulator, all passing
        * the same seeds in the four-state simulator, where only seed 61 fails, on the store's park entries, as on the frozen RTL
        * the committed bench, with rates of 100, 100 and 100 percent in ``test=workload``
        * the new hold queue assertion, seen to fail with a hold queue of two entries on the frozen RTL
+       * the bench runs ``test=fill`` seeds 25, 1 and 6 (seed 25 fails on the frozen RTL with the write queue assertion at 18,501 ns) and the ``test=limits`` cases ``queue_tx`` and ``queue_credits`` (both fail on the frozen RTL at 5,040 and 5,107 ns on the same assertion, and pass with the fix, the write queue reaching 7 words, 8 with staged writes, and the hold queue 5)
 
 Review of F1
 ~~~~~~~~~~~~
@@ -378,10 +379,12 @@ Bench runs
      - R1, R3 (a grant for a window full of replaying queues), S2, S3, M1, M3
    * - ``test=credits``
      - R4, R8, R14
-   * - ``test=core_reset``
+   * - ``test=resets`` (the core reset case, then the pass-through reset case, in one run)
      - R6, R9, S4
-   * - ``test=rx_reset``
-     - R9
+   * - ``test=fill`` seeds 25, 1 and 6 (random traffic, then a fill of the store with ``tx_ready`` low)
+     - F1
+   * - ``test=limits`` (the store, the intake entries, the park entries, the write and hold queues, the handoff queue, and a long run at one bank's edge, each with ``tx_ready`` low and with credits withheld)
+     - F1; fails in its park cases, an open fault (``signoff/pending``)
    * - ``test=long_wait``
      - S5
    * - ``test=scan_clocks``
