@@ -19,7 +19,7 @@ Release 1.0 is not made: `signoff run --release` compares its figures with `runs
 
 ## RTL freeze
 
-The RTL is frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. No RTL change followed the freeze.
+The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. One change followed the freeze, for a failing test: 0c489e6 holds the intake off the queue state's write queue and hold queue by a registered room flag, because `test=fill` seed 25 overflowed the write queue (the design review, F1). It synthesizes to 88,102 cells, 17,832 of them flops, in the same outline.
 
 ## Targets and results
 
@@ -64,13 +64,18 @@ Closed in this round of work, each with its run:
 - Shift and capture report the same worst paths because the scan flop checks D and SI whatever SE holds; capture times the functional paths at the scan clocks (route_8 record).
 - CI runs its three parts side by side and took 17 min 33 s on a clean clone of 65f2766.
 - The clock-pin slew margin on sign-off's extraction: the nine macro clock pins loaded register leaf nets to 55.2 ps at TT on route_8. Each now has a leaf buffer of its own, and route_9 reads 29.6 ps there ([runs/route_9_macro_clock_buffers.rst](runs/route_9_macro_clock_buffers.rst)).
+- The write queue overflow of a store fill with `tx_ready` low (the design review, F1): arrivals and the victims of grant inserts entered the queue state's write queue and hold queue with no stall. The intake now commits only while a registered room flag is set, and the hold queue is five deep. The fill is a bench run, `test=fill` with seeds 25, 1 and 6 (seed 25 fails on the frozen RTL at 18,501 ns), and `test=limits` drives the store, the intake entries, the park entries, the write and hold queues and the handoff queue to their depth with `tx_ready` low and with credits withheld. The dispatch pipeline's Murphi model holds the intake in any cycle and passes (1,983,844 states). A review of the fix is in the design review under F1.
+- A post-route repair stage between detailed routing and the final database, in every build: it extracts the routed parasitics, repairs setup, hold, slew and capacitance to margins derived on route_8 (setup 0 ps, hold 11 ps), reroutes only the nets it touched, and reports what it changed; on a database with nothing to fix it hands it on unchanged and says so ([runs/eco_1_post_route_repair.rst](runs/eco_1_post_route_repair.rst)).
+- The audit's runtime: it goes over the ports twice a mode, so a mode takes 8.7 to 13.8 hours, not six (route_8 record, pending rows). Sign-off now runs at 7 jobs, so that the three modes' audits run side by side.
 - Hand-off views with the scan chain definition, each read back by the tool that takes it up, and the integration notes with the bump array, both workloads' IR and the views' reads.
 
 Open:
 
 - clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in the whole run (tool rows above); goals and record not judged; no `runs/signoff.csv`; release 1.0 not made.
-- Three mutants survive the bench (the grant_window run now catches a fourth, which let a reserved class window entry be a grant's victim). One of the 30 inverts a bit of the descriptor store's search rotation, so a claim can overwrite a prefetched slot: 7 to 15 slots leak in a random run, and the intake's entries and skid hide that many from a fill; a run that leaks more than about 20 slots before a fill would catch it. Of the 20 in control logic, one leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation), and one drops an offered service in a cycle of a victim insert, which only delays that service by about three cycles and which only a cycle-exact model could catch.
-- An assertion of the queue state (`rtl/queue_state.sv`, line 1575: the head bank's write queue never holds more than its depth) fails at 18,501 ns of simulated time, about cycle 16,650, when a probe adds a store fill with `tx_ready` low to the end of `test=random,seed=25`; seed 1 with the same probe passes. It was seen in two runs, the second on the unchanged frozen RTL with the probe applied to a scratch copy of the bench. The committed bench passes; the stimulus is kept as `tests/probes/random_fill.patch` and is not in the bench. It may be a real overflow of the frozen RTL and needs review before the block is used; the RTL was not changed here.
+- Mutants: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). Two survivors stay. One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation). The other drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it. While `test=limits` fails, sign-off does not judge mutants or coverage; with the park cases left out in a scratch copy of the bench, 30 of 30 and 18 of 20 were caught, and coverage was 98.2% of lines and 96.8% of branches.
+- The descriptor store's five park entries overflow ("park with no free write entry") in the `test=limits` cases `park_tx` and `park_credits`, on the frozen RTL and with F1's fix: a burst of grant inserts parks a victim each cycle into the head bank that is being read, which cannot drain, and grants cannot be stalled. With assertions off the engine sends a packet twice. The run stays in the bench and is listed in `signoff/pending`; it needs a design change, which is in work.
+- The queue state's four-entry mark queue drops marks when full (321 drops in one fill run of the frozen RTL), and a queue whose mark was dropped and that stays resident for 8,192 cycles is sent a spurious reserve again. No bench run fails on it yet; it needs a design change, which is in work.
+- The review of F1 found by a counting model that two drains lost to grant reads of the head word in one burst overflow the write queue, which the room flag's spare word covers only once. No RTL run has shown it yet; a directed case is in work.
 
 The first estimate of the block was about 50,000 cells. The frozen RTL has 87,939 cells after synthesis and about 108,000 as placed, because the four class windows of 132-flop entries take 43% of the netlist, the free and written maps are 2,048 flops, 11,449 flops drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
 
@@ -78,7 +83,7 @@ Known weaknesses, found in unit runs and by reading the design:
 
 - The reserve flit's 8192-cycle resend timer counts from the cycle the chunk is parked, not from the flit's departure, so a flit held back by credits for that long is sent again early. A chunk that keeps speculating and never parks is never sent again.
 - A parked wait above 8,355,839 cycles starts its chunk at that bound, early. Reserving nodes of this design never grant that much.
-- The descriptor store's five park entries are guarded by an assertion only, and five intake entries absorb a bank that is blocked for five cycles at most. No bench run overflows either.
+- Five intake entries absorb a bank that is blocked for five cycles at most; `test=limits` drives them to their depth and they hold.
 - Among granted victims the window prefers far starts by a flag, not the latest start.
 - The refill of an evicted replaying queue waits for its slot's end, but no bench case can tell that wait from the arbiter's replay priority, so a fault in the wait would pass the bench.
 - The speculation slots keep two time-to-wait values, so a chunk that holds a slot across two changes of `ttw` reports the newer one.
