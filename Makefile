@@ -17,7 +17,7 @@ EARLY_THREADS := 9
 # The timing audits of the three modes are taken up by the jobs in the order func, shift, capture, three jobs
 # a mode: at 6 jobs route_8 ran func's and shift's side by side and capture's only after func's had ended. At 7
 # jobs the three audits would run together, but so do seven of the nine timing sessions: a whole run at 3b63450
-# reached 47.7 GB of 47 and the kernel killed the sign-off command 24 minutes in. 6 jobs peaked at 39 GB.
+# left 0.5 GB of memory free and the kernel killed the sign-off command 24 minutes in. 6 jobs peaked at 39 GB.
 SIGNOFF_JOBS := 6
 SIGNOFF_ARGS :=
 
