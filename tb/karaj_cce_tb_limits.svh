@@ -247,6 +247,99 @@
     wait_drained(8000, "store fill");
   endtask
 
+  // grants that read the head word of the write queue while victims and activations keep it near its
+  // depth. The window is filled with granted queues whose starts are far and fall from one pair of
+  // destinations to the next, so that each grant of the stream that follows evicts the next of them and
+  // the victim records arrive in pairs for one word. Some cycles later the peer grants both
+  // destinations of that word again, which the engine drops as stale, but each read of the word holds
+  // its drain. Plusargs move the second grants: drains_lag (groups between eviction and second
+  // grants), drains_stream (stream grants a group) and drains_gap (idle cycles after second grants).
+  task automatic limit_drains(int hold);
+    int fillers[$];
+    int stream[$];
+    int idle[$];
+    int filler_start[int];
+    tb_chunk filler_chunk[int];
+    int evicted_group[$];
+    int next_pair = 0;
+    int lag = 2;
+    int per_group = 2;
+    int gap = 0;
+    int slot = 0;
+    int next_stream = 0;
+    int evicted = 0;
+    int base;
+    limit_start($sformatf("head word reads, %s", hold_name(hold)), 1);
+    void'($value$plusargs("drains_lag=%d", lag));
+    void'($value$plusargs("drains_stream=%d", per_group));
+    void'($value$plusargs("drains_gap=%d", gap));
+    for (int index = 0; index < 12; index++)
+      fillers.push_back(remote(8'h40 + index));
+    for (int index = 0; index < 24; index++)
+      stream.push_back(remote(8'h60 + index));
+    for (int index = 0; index < 60; index++)
+      idle.push_back(remote(8'h80 + index));
+    configure(REG_SPEC_ENABLE, 0);
+    foreach (fillers[index]) begin
+      env.sender.nodes[fillers[index]].grant_hold = 1;
+      push(fillers[index], 0, 6);
+    end
+    foreach (stream[index]) begin
+      env.sender.nodes[stream[index]].grant_hold = 1;
+      push(stream[index], 0, 6);
+    end
+    foreach (fillers[index])
+      wait_held(fillers[index], 1);
+    foreach (stream[index])
+      wait_held(stream[index], 1);
+    tick(20);
+    hold_traffic(hold);
+
+    // window filled, latest start first in eviction order
+    base = env.common.now;
+    foreach (fillers[index]) begin
+      tb_chunk chunk = env.sender.nodes[fillers[index]].held[0];
+      filler_start[index] = base + 2 * index + 6000 - 200 * index;
+      env.sender.nodes[fillers[index]].grant_hold = 0;
+      filler_chunk[index] = chunk;
+      env.sender.release_grants(fillers[index], 6000 - 200 * index, 2 * index);
+    end
+    tick(80);
+
+    // one flit a cycle: groups of stream grants, each followed by the second grants of a pair
+    // evicted lag groups before
+    foreach (idle[index])
+      push(idle[index], 1 + index % 3, 1);
+    base = env.common.now + 4;
+    for (int group = 0; next_stream < stream.size() || evicted_group.size() > 0; group++) begin
+      for (int count = 0; count < per_group && next_stream < stream.size(); count++) begin
+        int destination = stream[next_stream];
+        env.sender.nodes[destination].grant_hold = 0;
+        env.sender.release_grants(destination, 3000, base + slot - env.common.now);
+        next_stream++;
+        slot++;
+        if (evicted < fillers.size()) begin
+          evicted++;
+          if (evicted % 2 == 0)
+            evicted_group.push_back(group);
+        end
+      end
+      while (evicted_group.size() > 0 && evicted_group[0] + lag <= group) begin
+        void'(evicted_group.pop_front());
+        for (int member = 2 * next_pair; member < 2 * next_pair + 2; member++) begin
+          env.sender.send_grant(filler_chunk[member], base + slot, filler_start[member] - (base + slot));
+          slot++;
+        end
+        next_pair++;
+        slot += gap;
+      end
+    end
+    tick(slot + 150);
+    release_traffic(hold);
+    wait_drained(12000, "head word reads");
+    configure(REG_SPEC_ENABLE, 1);
+  endtask
+
   task automatic test_limits();
     string only;
     if (!$value$plusargs("case=%s", only))
@@ -266,6 +359,8 @@
         limit_queue(hold);
       if (only == "all" || only == {"handoff", suffix})
         limit_handoff(hold);
+      if (only == "all" || only == {"drains", suffix})
+        limit_drains(hold);
     end
     finish_run();
   endtask
