@@ -248,26 +248,25 @@
   endtask
 
   // grants that read the head word of the write queue while victims and activations keep it near its
-  // depth. The window is filled with granted queues whose starts are far and fall from one pair of
-  // destinations to the next, so that each grant of the stream that follows evicts the next of them and
-  // the victim records arrive in pairs for one word. Some cycles later the peer grants both
-  // destinations of that word again, which the engine drops as stale, but each read of the word holds
-  // its drain. Plusargs move the second grants: drains_lag (groups between eviction and second
-  // grants), drains_stream (stream grants a group) and drains_gap (idle cycles after second grants).
+  // depth. Granted queues that cannot send fill the class 0 window, and a stream of matched grants in
+  // pairs of destinations that share a head bank word follows, one grant a cycle, each writing a record
+  // through port B, while a descriptor for an idle destination arrives in every cycle the intake takes.
+  // Some cycles after each pair the peer grants both destinations again, which the engine drops as
+  // stale, but both reads of the word come in consecutive cycles and hold its drain while the word is
+  // at the head. Plusargs move the second grants: drains_lag (pairs between a pair and its second
+  // grants), drains_stream (stream grants between two pairs of second grants) and drains_gap.
   task automatic limit_drains(int hold);
     int fillers[$];
     int stream[$];
     int idle[$];
-    int filler_start[int];
-    tb_chunk filler_chunk[int];
-    int evicted_group[$];
-    int next_pair = 0;
-    int lag = 2;
+    tb_chunk stream_chunk[int];
+    int stream_due[int];
+    int lag = 3;
     int per_group = 2;
     int gap = 0;
     int slot = 0;
     int next_stream = 0;
-    int evicted = 0;
+    int next_pair = 0;
     int base;
     limit_start($sformatf("head word reads, %s", hold_name(hold)), 1);
     void'($value$plusargs("drains_lag=%d", lag));
@@ -295,43 +294,38 @@
     tick(20);
     hold_traffic(hold);
 
-    // window filled, latest start first in eviction order
-    base = env.common.now;
+    // window filled with granted queues
     foreach (fillers[index]) begin
-      tb_chunk chunk = env.sender.nodes[fillers[index]].held[0];
-      filler_start[index] = base + 2 * index + 6000 - 200 * index;
       env.sender.nodes[fillers[index]].grant_hold = 0;
-      filler_chunk[index] = chunk;
       env.sender.release_grants(fillers[index], 6000 - 200 * index, 2 * index);
     end
     tick(80);
 
-    // one flit a cycle: groups of stream grants, each followed by the second grants of a pair
-    // evicted lag groups before
+    // one flit a cycle: stream grants, and after every pair of them the second grants of the pair lag
+    // pairs before
     foreach (idle[index])
       push(idle[index], 1 + index % 3, 1);
     base = env.common.now + 4;
-    for (int group = 0; next_stream < stream.size() || evicted_group.size() > 0; group++) begin
+    for (int group = 0; next_pair < stream.size() / 2; group++) begin
       for (int count = 0; count < per_group && next_stream < stream.size(); count++) begin
         int destination = stream[next_stream];
+        stream_chunk[next_stream] = env.sender.nodes[destination].held[0];
+        stream_due[next_stream] = base + slot;
         env.sender.nodes[destination].grant_hold = 0;
         env.sender.release_grants(destination, 3000, base + slot - env.common.now);
         next_stream++;
         slot++;
-        if (evicted < fillers.size()) begin
-          evicted++;
-          if (evicted % 2 == 0)
-            evicted_group.push_back(group);
-        end
       end
-      while (evicted_group.size() > 0 && evicted_group[0] + lag <= group) begin
-        void'(evicted_group.pop_front());
+      while (next_pair < stream.size() / 2 && (2 * next_pair + 2 + 2 * lag <= next_stream ||
+             next_stream == stream.size())) begin
         for (int member = 2 * next_pair; member < 2 * next_pair + 2; member++) begin
-          env.sender.send_grant(filler_chunk[member], base + slot, filler_start[member] - (base + slot));
+          env.sender.send_grant(stream_chunk[member], base + slot, stream_due[member] + 3000 - (base + slot));
           slot++;
         end
         next_pair++;
         slot += gap;
+        if (next_stream < stream.size())
+          break;
       end
     end
     tick(slot + 150);
