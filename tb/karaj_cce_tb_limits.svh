@@ -247,6 +247,93 @@
     wait_drained(8000, "store fill");
   endtask
 
+  // grants that read the head word of the write queue while victims and activations keep it near its
+  // depth. Granted queues that cannot send fill the class 0 window, and a stream of matched grants in
+  // pairs of destinations that share a head bank word follows, one grant a cycle, each writing a record
+  // through port B, while a descriptor for an idle destination arrives in every cycle the intake takes.
+  // Some cycles after each pair the peer grants both destinations again, which the engine drops as
+  // stale, but both reads of the word come in consecutive cycles and hold its drain while the word is
+  // at the head. Plusargs move the second grants: drains_lag (pairs between a pair and its second
+  // grants), drains_stream (stream grants between two pairs of second grants) and drains_gap.
+  task automatic limit_drains(int hold);
+    int fillers[$];
+    int stream[$];
+    int idle[$];
+    tb_chunk stream_chunk[int];
+    int stream_due[int];
+    int lag = 3;
+    int per_group = 2;
+    int gap = 0;
+    int slot = 0;
+    int next_stream = 0;
+    int next_pair = 0;
+    int base;
+    limit_start($sformatf("head word reads, %s", hold_name(hold)), 1);
+    void'($value$plusargs("drains_lag=%d", lag));
+    void'($value$plusargs("drains_stream=%d", per_group));
+    void'($value$plusargs("drains_gap=%d", gap));
+    for (int index = 0; index < 12; index++)
+      fillers.push_back(remote(8'h40 + index));
+    for (int index = 0; index < 24; index++)
+      stream.push_back(remote(8'h60 + index));
+    for (int index = 0; index < 60; index++)
+      idle.push_back(remote(8'h80 + index));
+    configure(REG_SPEC_ENABLE, 0);
+    foreach (fillers[index]) begin
+      env.sender.nodes[fillers[index]].grant_hold = 1;
+      push(fillers[index], 0, 6);
+    end
+    foreach (stream[index]) begin
+      env.sender.nodes[stream[index]].grant_hold = 1;
+      push(stream[index], 0, 6);
+    end
+    foreach (fillers[index])
+      wait_held(fillers[index], 1);
+    foreach (stream[index])
+      wait_held(stream[index], 1);
+    tick(20);
+    hold_traffic(hold);
+
+    // window filled with granted queues
+    foreach (fillers[index]) begin
+      env.sender.nodes[fillers[index]].grant_hold = 0;
+      env.sender.release_grants(fillers[index], 6000 - 200 * index, 2 * index);
+    end
+    tick(80);
+
+    // one flit a cycle: stream grants, and after every pair of them the second grants of the pair lag
+    // pairs before
+    foreach (idle[index])
+      push(idle[index], 1 + index % 3, 1);
+    base = env.common.now + 4;
+    for (int group = 0; next_pair < stream.size() / 2; group++) begin
+      for (int count = 0; count < per_group && next_stream < stream.size(); count++) begin
+        int destination = stream[next_stream];
+        stream_chunk[next_stream] = env.sender.nodes[destination].held[0];
+        stream_due[next_stream] = base + slot;
+        env.sender.nodes[destination].grant_hold = 0;
+        env.sender.release_grants(destination, 3000, base + slot - env.common.now);
+        next_stream++;
+        slot++;
+      end
+      while (next_pair < stream.size() / 2 && (2 * next_pair + 2 + 2 * lag <= next_stream ||
+             next_stream == stream.size())) begin
+        for (int member = 2 * next_pair; member < 2 * next_pair + 2; member++) begin
+          env.sender.send_grant(stream_chunk[member], base + slot, stream_due[member] + 3000 - (base + slot));
+          slot++;
+        end
+        next_pair++;
+        slot += gap;
+        if (next_stream < stream.size())
+          break;
+      end
+    end
+    tick(slot + 150);
+    release_traffic(hold);
+    wait_drained(12000, "head word reads");
+    configure(REG_SPEC_ENABLE, 1);
+  endtask
+
   task automatic test_limits();
     string only;
     if (!$value$plusargs("case=%s", only))
@@ -266,6 +353,8 @@
         limit_queue(hold);
       if (only == "all" || only == {"handoff", suffix})
         limit_handoff(hold);
+      if (only == "all" || only == {"drains", suffix})
+        limit_drains(hold);
     end
     finish_run();
   endtask
