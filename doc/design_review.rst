@@ -361,6 +361,8 @@ The dispatch configuration of ``make -C murphi``, run with ``THREADS=2 LIMIT=120
 The mutant ``tail_forward_by_destination``, which the hold is most likely to mask, is still found (28 states).
 The other 14 mutants and the message model were not run.
 
+The ``test=limits`` cases ``drains_tx`` and ``drains_credits`` later drove the write queue case through the ports: a stale second grant for each of two destinations that share the head word, in consecutive cycles, each read at S0 costing a drain, while matched grants to parked queues write victims and arrivals activate queues. The write queue assertion fails at 9,133 ns in both, so F1 stays open for the write queue.
+
 Not checked here: the bench and four-state runs of the F1 row, the count of cycles from the last grant until the flag returns, timing of the flag's path, and any RTL simulation of the two overflow cases above (the write queue and the park entries).
 
 Bench runs

@@ -75,7 +75,7 @@ Open:
 - Mutants: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). Two survivors stay. One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation). The other drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it. While `test=limits` fails, sign-off does not judge mutants or coverage; with the park cases left out in a scratch copy of the bench, 30 of 30 and 18 of 20 were caught, and coverage was 98.2% of lines and 96.8% of branches.
 - The descriptor store's five park entries overflow ("park with no free write entry") in the `test=limits` cases `park_tx` and `park_credits`, on the frozen RTL and with F1's fix: a burst of grant inserts parks a victim each cycle into the head bank that is being read, which cannot drain, and grants cannot be stalled. With assertions off the engine sends a packet twice. The run stays in the bench and is listed in `signoff/pending`; it needs a design change, which is in work.
 - The queue state's four-entry mark queue drops marks when full (321 drops in one fill run of the frozen RTL), and a queue whose mark was dropped and that stays resident for 8,192 cycles is sent a spurious reserve again. No bench run fails on it yet; it needs a design change, which is in work.
-- The review of F1 found by a counting model that two drains lost to grant reads of the head word in one burst overflow the write queue, which the room flag's spare word covers only once. No RTL run has shown it yet; a directed case is in work.
+- The review of F1 found by a counting model that two drains lost to grant reads of the head word in one burst overflow the write queue, which the room flag's spare word covers only once. The `test=limits` cases `drains_tx` and `drains_credits` show it in the RTL: a stale second grant for each of two destinations that share the head word, in consecutive cycles, while matched grants write victims and arrivals activate queues, and the write queue assertion fails at 9,133 ns. F1 is therefore not closed for the write queue; the fix is in work and the run is listed in `signoff/pending`.
 
 The first estimate of the block was about 50,000 cells. The frozen RTL has 87,939 cells after synthesis and about 108,000 as placed, because the four class windows of 132-flop entries take 43% of the netlist, the free and written maps are 2,048 flops, 11,449 flops drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
 
