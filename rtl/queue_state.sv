@@ -258,16 +258,6 @@ module queue_state
   logic [3:0]          port_c_mask;
   logic                port_c_room;
 
-  // marks of inserted grants waiting for port C
-  localparam int MARK_DEPTH = 4;
-  logic        mark_valid [MARK_DEPTH];
-  logic        mark_live [MARK_DEPTH];
-  logic [7:0]  mark_destination [MARK_DEPTH];
-  logic [31:0] mark_record [MARK_DEPTH];
-  logic        mark_pop;
-  logic        mark_cancel [MARK_DEPTH];
-  logic        mark_write;
-
   // ports B and C are staged a cycle before they enter the queue, so that the queue's
   // placement logic starts from flops; reads merge the staged writes as the youngest
   logic                stage_b_valid;
@@ -698,6 +688,7 @@ module queue_state
 
   logic        half_due [2];
   logic        half_resend [2];
+  logic        half_inserted [2];
   logic        resend_half;
   logic        resend_take;
   logic [31:0] half_record [2];
@@ -710,7 +701,8 @@ module queue_state
     for (int h = 0; h < 2; h++) begin
       half_record[h] = merged_word[h * 32 +: 32];
       half_due[h] = sweep_result && half_record[h][13:12] == ST_GRANTED && code_due(now, half_record[h][31:21]);
-      half_resend[h] = sweep_result && half_record[h][13:12] == ST_WAIT && wait_expired(now, half_record[h][29:21]);
+      half_resend[h] = sweep_result && half_record[h][13:12] == ST_WAIT && wait_expired(now, half_record[h][29:21])
+                    && !half_inserted[h];
     end
     resend_half = !half_resend[0];
     due_count = {1'b0, half_due[0]} + {1'b0, half_due[1]};
@@ -721,13 +713,13 @@ module queue_state
   logic       leave_uses_port_c;
 
   // port C is claimed for a dirty finished message before the written test answers, so that
-  // marks and the sweep do not wait for the store
+  // the sweep does not wait for the store
   logic       leave_claims_port_c;
 
   // one resend a visit; a second due half is taken on a later visit
   logic sweep_port_free;
   logic resend_wanted;
-  assign sweep_port_free = !leave_claims_port_c && !mark_write && port_c_room;
+  assign sweep_port_free = !leave_claims_port_c && port_c_room;
   assign resend_wanted = half_resend[0] || half_resend[1];
   assign resend_valid = resend_wanted && sweep_port_free && reinsert_room >= due_count && !reinsert_pop;
   assign resend_take = resend_valid && resend_accept;
@@ -772,7 +764,7 @@ module queue_state
   logic              s4_takes_free;
   logic [6:0]        s4_left;
   logic              s4_grant_matched;
-  logic              s4_marks;
+  logic              s4_inserts;
   logic [1:0]        s4_window;
 
   // grant start: the near fields in the grant's cycle, the start code in the next one from a
@@ -1277,9 +1269,9 @@ module queue_state
   assign s4_tail = s4_left == 7'd0 && s4_progress == s4_size + 12'd1;
   assign s4_grant_matched = s_valid[4] && s_type[4] == T_GRANT;
 
-  // an inserted grant marks its record started, so that the sweep never takes a resident queue's
+  // an inserted grant flags its destination, so that the sweep never takes a resident queue's
   // old wait record for a parked one
-  assign s4_marks = s4_grant_matched && !s_distant[4] && insert_done[s4_window];
+  assign s4_inserts = s4_grant_matched && !s_distant[4] && insert_done[s4_window];
 
   always_comb begin
     case (s_type[4])
@@ -1434,11 +1426,6 @@ module queue_state
     port_c_mask = leave_destination[0] ? 4'b1100 : 4'b0011;
     if (leave_uses_port_c) begin
       port_c_valid = 1'b1;
-    end else if (mark_write) begin
-      port_c_valid = 1'b1;
-      port_c_address = mark_destination[0][7:1];
-      port_c_data = {2{mark_record[0]}};
-      port_c_mask = mark_destination[0][0] ? 4'b1000 : 4'b0010;
     end else if (sweep_write) begin
       port_c_valid = 1'b1;
       port_c_address = sweep_result_address;
@@ -1458,64 +1445,50 @@ module queue_state
   assign timed_written_c = leave_uses_port_c && (leave_record[13:12] == ST_GRANTED || leave_record[13:12] == ST_WAIT);
   assign timed_consumed = s4_grant_matched;
 
-  // an inserted grant's mark waits here for port C; the sweep only acts on a wait record 8192
-  // cycles after it was parked, so a mark written a few cycles late changes nothing. A later
-  // record write for the same destination cancels the mark, which must not overwrite it.
-
-  assign mark_write = mark_valid[0] && mark_live[0] && !mark_cancel[0] && !leave_claims_port_c && port_c_room;
-  // a leaving entry's record write cancels marks of its destination a cycle later, from flops;
-  // no mark is written in the cycle of that write, since the leave holds port C
-  logic       leave_wrote;
-  logic [7:0] leave_wrote_destination;
+  // inserted grants
+  // an inserted grant leaves its queue's wait record in the head bank, since the victim's record
+  // takes the bank's one write of that cycle and no stall can hold grants. A flag for each
+  // destination, set a cycle after the insert and cleared a cycle after the queue's next record
+  // write, keeps the sweep from sending the reserve flit of a queue that holds its grant. The
+  // record write is merged into the sweep's reads before the flag clears, and a record written
+  // then is not yet due, so neither lag can resend.
+  logic [255:0] inserted;
+  logic         inserted_set;
+  logic [7:0]   inserted_set_destination;
+  logic         leave_wrote;
+  logic [7:0]   leave_wrote_destination;
 
   always_ff @(posedge clk) begin
+    inserted_set_destination <= s_destination[4];
     leave_wrote_destination <= leave_destination;
-    if (!reset_n)
+    if (!reset_n) begin
+      inserted_set <= 1'b0;
       leave_wrote <= 1'b0;
-    else
+    end else begin
+      inserted_set <= s4_inserts;
       leave_wrote <= leave_uses_port_c;
+    end
   end
 
-  assign mark_pop = mark_write || (mark_valid[0] && (!mark_live[0] || mark_cancel[0]));
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      inserted <= '0;
+    end else begin
+      for (int d = 0; d < 256; d++) begin
+        if (stage_b_valid && stage_b_address == 7'(d / 2) && stage_b_mask[2 * (d % 2)])
+          inserted[d] <= 1'b0;
+        else if (leave_wrote && leave_wrote_destination == 8'(d))
+          inserted[d] <= 1'b0;
+        else if (inserted_set && inserted_set_destination == 8'(d))
+          inserted[d] <= 1'b1;
+      end
+    end
+  end
 
   always_comb begin
-    for (int k = 0; k < MARK_DEPTH; k++)
-      mark_cancel[k] = (port_b_valid && port_b_destination == mark_destination[k])
-                    || (leave_wrote && leave_wrote_destination == mark_destination[k]);
-  end
-
-  always_ff @(posedge clk) begin
-    int count;
-    logic live [MARK_DEPTH];
-    count = 0;
-    for (int k = 0; k < MARK_DEPTH; k++) begin
-      live[k] = mark_live[k] && !mark_cancel[k];
-      if (mark_valid[k])
-        count++;
-    end
-    if (mark_pop) begin
-      for (int k = 0; k < MARK_DEPTH - 1; k++) begin
-        mark_destination[k] <= mark_destination[k + 1];
-        mark_record[k] <= mark_record[k + 1];
-        mark_live[k] <= live[k + 1];
-      end
-      count--;
-    end else begin
-      for (int k = 0; k < MARK_DEPTH; k++)
-        mark_live[k] <= live[k];
-    end
-    if (s4_marks && count < MARK_DEPTH) begin
-      mark_destination[count] <= s_destination[4];
-      mark_record[count] <= make_record(s4_record[9:0], s4_record[11:10], ST_STARTED, s4_left, 11'd0);
-      mark_live[count] <= 1'b1;
-      count++;
-    end
-    for (int k = 0; k < MARK_DEPTH; k++) begin
-      if (!reset_n)
-        mark_valid[k] <= 1'b0;
-      else
-        mark_valid[k] <= k < count;
-    end
+    for (int h = 0; h < 2; h++)
+      half_inserted[h] = inserted[{sweep_result_address, h[0]}]
+                      || (inserted_set && inserted_set_destination == {sweep_result_address, h[0]});
   end
 
   // reinsert queue
@@ -1601,6 +1574,10 @@ module queue_state
     !(pending_late && !pending_set && check_hold_full));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(pending_late && pending_set_a && check_hold_full));
+
+  // a queue inserted by a grant has written its record since its last insert, so its flag is clear
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !(inserted_set && inserted[inserted_set_destination]));
 
   // a matched grant for a parked queue is placed at S4, four cycles after its read: the entry
   // is selectable in the fifth cycle after the grant, or the record is parked with its start
