@@ -56,6 +56,7 @@ module class_window
   output logic [4:0]            read_offset,
   output logic [1:0]            read_chunk,
   output logic [11:0]           read_lead,
+  output logic                  read_moved,
 
   // response lookup, applied in the next cycle
   input  logic                  lookup_valid,
@@ -167,6 +168,7 @@ module class_window
   logic [4:0]  offset [D];
   logic        tail [D];
   logic        dirty [D];
+  logic        moved [D];
   logic        blocked [D];
   logic [D-1:0] ready;
 
@@ -187,6 +189,7 @@ module class_window
   logic [4:0]  offset_next [D];
   logic        tail_next [D];
   logic        dirty_next [D];
+  logic        moved_next [D];
   logic        blocked_next [D];
   logic [D-1:0] ready_next;
   logic [D-1:0] ready_other;
@@ -502,8 +505,10 @@ module class_window
     read_offset = '0;
     read_chunk = '0;
     read_start = '0;
+    read_moved = 1'b0;
     for (int i = 0; i < D; i++) begin
       if (read_select[i]) begin
+        read_moved = read_moved | moved[i];
         read_phase = read_phase | phase[i];
         read_destination = read_destination | destination[i];
         read_slot = read_slot | slot[i];
@@ -715,6 +720,7 @@ module class_window
       offset_next[i] = offset[i];
       tail_next[i] = tail[i];
       dirty_next[i] = dirty[i];
+      moved_next[i] = moved[i];
       blocked_next[i] = blocked[i] && quiet;
 
       // start time passed, one cycle ahead
@@ -783,6 +789,7 @@ module class_window
         offset_next[i] = '0;
         tail_next[i] = insert_tail;
         dirty_next[i] = insert_dirty;
+        moved_next[i] = 1'b0;
         blocked_next[i] = 1'b0;
         if (done_valid && insert_has_slot && insert_spec_slot == done_slot) begin
           has_slot_next[i] = 1'b0;
@@ -845,6 +852,7 @@ module class_window
       // the last select before the flops and the pick loop stays short
       if (winner[i]) begin
         index_next[i] = index[i] + 12'd1;
+        moved_next[i] = 1'b1;
         left_next[i] = left[i] - 7'd1;
         tail_next[i] = tail[i] || index[i] == size[i];
         offset_next[i] = (phase[i] == P_SPEC) ? offset[i] + 5'd1 : offset[i];
@@ -894,6 +902,7 @@ module class_window
         has_slot[i] <= 1'b0;
         tail[i] <= 1'b0;
         dirty[i] <= 1'b0;
+        moved[i] <= 1'b0;
         blocked[i] <= 1'b0;
       end
       ready <= '0;
@@ -905,6 +914,7 @@ module class_window
         has_slot[i] <= has_slot_next[i];
         tail[i] <= tail_next[i];
         dirty[i] <= dirty_next[i];
+        moved[i] <= moved_next[i];
         blocked[i] <= blocked_next[i];
       end
       ready <= ready_next;

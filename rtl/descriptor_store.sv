@@ -12,6 +12,7 @@ module descriptor_store #(
   input  logic                              alloc_take,
   output logic [10:0]                       free_slots,
   output logic                              intake_room,
+  output logic                              park_room,
 
   // descriptor write from the intake
   input  logic                              enqueue_valid,
@@ -241,12 +242,38 @@ module descriptor_store #(
     end
   end
 
+  logic [ENTRIES-1:0] entry_valid_next;
+  assign entry_valid_next = (entry_valid & ~drained & ~entry_kill) | entry_load;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       entry_valid <= '0;
     end else begin
-      entry_valid <= (entry_valid & ~drained & ~entry_kill) | entry_load;
+      entry_valid <= entry_valid_next;
     end
+  end
+
+  // room for parks that can wait
+  // a bank that is read in every cycle cannot drain, and grants, whose inserts read the banks and
+  // park their victims, cannot be stalled. Leaving entries therefore park only while this flag is
+  // set, which keeps PARK_RESERVE entries for grant victims. The flag acts a cycle after it is
+  // formed, so it counts the park presented now and the one that it may still let through.
+  localparam int PARK_RESERVE = 2;
+  logic [3:0] park_load;
+
+  always_comb begin
+    park_load = 4'd1;
+    for (int i = 0; i < PARK_ENTRIES; i++)
+      park_load = park_load + 4'(entry_valid_next[i]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      park_room <= 1'b0;
+    else if (park_valid)
+      park_room <= park_load + 4'd1 <= 4'(PARK_ENTRIES - PARK_RESERVE);
+    else
+      park_room <= park_load <= 4'(PARK_ENTRIES - PARK_RESERVE);
   end
 
   // entry contents

@@ -33,6 +33,7 @@ module dispatch_core
   output logic                  park_valid,
   output logic [9:0]            park_slot,
   output logic [63:0]           park_word,
+  input  logic                  park_room,
   output logic                  release_valid,
   output logic [9:0]            release_slot,
 
@@ -164,6 +165,7 @@ module dispatch_core
   logic [3:0][4:0]           window_offset;
   logic [3:0][1:0]           window_chunk;
   logic [3:0][11:0]          window_lead;
+  logic [3:0]                window_moved;
 
   logic [3:0]                lookup_hit;
 
@@ -400,6 +402,7 @@ module dispatch_core
     .park_valid          (park_valid),
     .park_slot           (park_slot),
     .park_word           (park_word),
+    .park_room           (park_room),
     .release_valid       (release_valid),
     .release_slot        (release_slot),
     .grant_valid         (grant_valid),
@@ -477,6 +480,7 @@ module dispatch_core
     .window_offset       (window_offset),
     .window_chunk        (window_chunk),
     .window_lead         (window_lead),
+    .window_moved        (window_moved),
     .service_valid       (service_valid),
     .service_kind        (service_kind),
     .service_destination (service_destination),
@@ -548,6 +552,7 @@ module dispatch_core
       .read_offset              (window_offset[w]),
       .read_chunk               (window_chunk[w]),
       .read_lead                (window_lead[w]),
+      .read_moved               (window_moved[w]),
       .lookup_valid             (lookup_valid),
       .lookup_stop              (lookup_stop),
       .lookup_destination       (lookup_destination),

@@ -102,6 +102,7 @@ module karaj_cce
   logic park_valid;
   logic [9:0] park_slot;
   logic [63:0] park_word;
+  logic park_room;
   logic release_valid;
   logic [9:0] release_slot;
 
@@ -212,6 +213,7 @@ module karaj_cce
     .park_valid         (park_valid),
     .park_slot          (park_slot),
     .park_word          (park_word),
+    .park_room          (park_room),
     .release_valid      (release_valid),
     .release_slot       (release_slot)
   );
@@ -243,6 +245,7 @@ module karaj_cce
     .park_valid          (park_valid),
     .park_slot           (park_slot),
     .park_word           (park_word),
+    .park_room           (park_room),
     .release_valid       (release_valid),
     .release_slot        (release_slot),
     .grant_valid         (grant_valid),

@@ -35,6 +35,7 @@ module queue_state
   output logic                      park_valid,
   output logic [9:0]                park_slot,
   output logic [63:0]               park_word,
+  input  logic                      park_room,
   output logic                      release_valid,
   output logic [9:0]                release_slot,
 
@@ -126,6 +127,7 @@ module queue_state
   input  logic [3:0][4:0]           window_offset,
   input  logic [3:0][1:0]           window_chunk,
   input  logic [3:0][11:0]          window_lead,
+  input  logic [3:0]                window_moved,
 
   // windows: leaving entries
   input  logic [3:0]                service_valid,
@@ -848,8 +850,8 @@ module queue_state
       case (service_kind[w])
         S_DONE:  leave_request[w] = service_valid[w] && handoff_room && port_c_room && !hold_busy;
         S_NEW:   leave_request[w] = 1'b0;
-        S_EVICT: leave_request[w] = service_valid[w] && port_c_room && !s_valid[4] && !hold_busy;
-        default: leave_request[w] = service_valid[w] && !s4_grant && port_c_room;
+        S_EVICT: leave_request[w] = service_valid[w] && port_c_room && park_room && !s_valid[4] && !hold_busy;
+        default: leave_request[w] = service_valid[w] && !s4_grant && port_c_room && park_room;
       endcase
     end
     if ((leave_request & leave_mask) != '0)
@@ -1024,9 +1026,12 @@ module queue_state
   end
 
   // descriptor progress write
+  // a victim that has sent nothing since its insert writes no progress, because the store already
+  // holds its word; the other parks of grant victims take the entries that the store's room flag
+  // keeps for them
   always_comb begin
     if (victim_valid) begin
-      park_valid = 1'b1;
+      park_valid = window_moved[s4_window];
       park_slot = window_slot[s4_window];
       park_word = victim_word;
     end else begin
