@@ -1453,39 +1453,42 @@ module queue_state
   // inserted grants
   // an inserted grant leaves its queue's wait record in the head bank, since the victim's record
   // takes the bank's one write of that cycle and no stall can hold grants. A flag for each
-  // destination, set a cycle after the insert and cleared a cycle after the queue's next record
-  // write, keeps the sweep from sending the reserve flit of a queue that holds its grant. The
-  // record write is merged into the sweep's reads before the flag clears, and a record written
-  // then is not yet due, so neither lag can resend.
+  // destination, set a cycle after the insert and cleared a cycle after the next write of the
+  // queue's record (from the staged ports B and C), keeps the sweep from sending the reserve flit
+  // of a queue that holds its grant. A record written in either lag is already merged into the
+  // sweep's read and holds the current time, so it is not due.
   logic [255:0] inserted;
   logic         inserted_set;
   logic [7:0]   inserted_set_destination;
-  logic         leave_wrote;
-  logic [7:0]   leave_wrote_destination;
+  logic [255:0] inserted_set_hit;
+  logic [127:0] written_b;
+  logic [127:0] written_c;
 
   always_ff @(posedge clk) begin
     inserted_set_destination <= s_destination[4];
-    leave_wrote_destination <= leave_destination;
-    if (!reset_n) begin
+    if (!reset_n)
       inserted_set <= 1'b0;
-      leave_wrote <= 1'b0;
-    end else begin
+    else
       inserted_set <= s4_inserts;
-      leave_wrote <= leave_uses_port_c;
-    end
+  end
+
+  always_comb begin
+    inserted_set_hit = inserted_set ? (256'd1 << inserted_set_destination) : '0;
+    written_b = stage_b_valid ? (128'd1 << stage_b_address) : '0;
+    written_c = stage_c_valid ? (128'd1 << stage_c_address) : '0;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       inserted <= '0;
     end else begin
-      for (int d = 0; d < 256; d++) begin
-        if (stage_b_valid && stage_b_address == 7'(d / 2) && stage_b_mask[2 * (d % 2)])
-          inserted[d] <= 1'b0;
-        else if (leave_wrote && leave_wrote_destination == 8'(d))
-          inserted[d] <= 1'b0;
-        else if (inserted_set && inserted_set_destination == 8'(d))
-          inserted[d] <= 1'b1;
+      for (int w = 0; w < 128; w++) begin
+        for (int h = 0; h < 2; h++) begin
+          if ((written_b[w] && stage_b_mask[2 * h + 1]) || (written_c[w] && stage_c_mask[2 * h + 1]))
+            inserted[2 * w + h] <= 1'b0;
+          else if (inserted_set_hit[2 * w + h])
+            inserted[2 * w + h] <= 1'b1;
+        end
       end
     end
   end
