@@ -432,6 +432,10 @@ Forwarding compares word addresses (``destination[7:1]``), because two destinati
 Pending writes wait in five entries for parks and five for the intake, and a slot has at most one, because a new write to a slot cancels the entry still pending for it.
 Every bank that is not read in a cycle writes its first pending entry, parks before intake writes, so a read always has its bank, and a read whose slot has a pending entry is answered from that entry.
 Parks and releases from the dispatch core take effect one cycle after they are presented.
+A bank that is read in every cycle cannot drain, and grants, whose inserts read the banks and park their victims, cannot be stalled.
+The store therefore gives the dispatch core a registered park room flag, and a leaving entry parks only while it is set, so that leaving entries hold at most three park entries and two stay free for the victims of grant inserts.
+The bench's limit cases reach three entries, and no bound is proven for a long stream of grants whose head descriptors and victims sit in one bank, so the store keeps its assertion that a park always finds a free entry.
+A victim that has sent no packet since its insert writes no progress, because the store already holds its descriptor word.
 A stalled second stage holds its word and retries, and descriptors admitted meanwhile wait in a two-entry skid.
 The second stage also waits while the dispatch side has no room for an arrival.
 The victims of grant inserts enter the head bank's write queue and the hold queue of pending-set requests without a stall, so the queue state gives the intake a registered room flag, which is cleared while the arrivals already on their way could fill either queue.
@@ -1143,6 +1147,8 @@ Reservation timeout
 A waiting head bank record has no start, so its start-code field holds the time its reserve flit was sent plus 8192 cycles, as a start code.
 The sweep, which visits every record within 4096 cycles, finds a waiting record whose code is due and has the reservation unit send its reserve flit again with the same chunk number, and writes a new code.
 A chunk that is still resident when its timeout falls due sends the flit again when it parks.
+A queue inserted by its grant keeps its waiting record in the head bank while it is resident, because the victim's record takes the bank's write in that cycle.
+A flag for each destination, set a cycle after the insert and cleared a cycle after the queue's next record write, stops the sweep from sending that queue's reserve flit again.
 A grant that matches the chunk ends the wait, and any later grant for it finds no waiting chunk and is dropped.
 
 Verification
