@@ -290,6 +290,21 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
        * the same seeds in the four-state simulator, where only seed 61 fails, on the store's park entries, as on the frozen RTL
        * the committed bench, with rates of 100, 100 and 100 percent in ``test=workload``
        * the new hold queue assertion, seen to fail with a hold queue of two entries on the frozen RTL
+   * - F2
+     - A bank of the descriptor store that is read in every cycle cannot drain its pending writes, and nothing held the parks that wait for it, so the five park entries overflowed.
+     - ``test=limits`` on main (163649e) stops in the bench's simulator at 38,102 ns, in case park entries with ``tx_ready`` low, on the store's assertion "park with no free write entry": refills read bank 1 and the queues leaving their windows park into bank 1, one a cycle. ``+case=park_tx`` alone fails on it in the four-state simulator at its time 881,100 (cycle 4,405). The store fill probe that ``test=fill`` replaced, on ``test=random`` seed 61 (``tx_ready`` 99%), fires it at cycle 4,807 in the four-state simulator, where grant inserts read bank 0 and park their victims into it, and the run then fails at cycle 5,247.
+     - serious
+     - The store gives the dispatch core a registered park room flag, and a leaving entry parks only while it is set, so leaving entries hold at most three of the five entries and two stay for grant victims, which cannot be stalled. A victim that has sent no packet since its insert writes no progress, because the store holds its word already. Holding refills and handoffs on the flag as well was tried and dropped, because ``test=fill`` seed 57 then never drained, with a chunk of destination 35 reserved and not granted while the remote node had granted every reservation. No bound is proven for a long stream of grants whose head descriptors and moved victims sit in one bank, and the store keeps its assertion.
+     - * ``test=limits`` in both simulators, passing, with at most three park entries held (four in the four-state simulator without the victim rule)
+       * ``test=fill`` seeds 1 to 100 in both simulators, and that probe's seeds 1 to 100 in the four-state simulator, all passing, with at most four park entries held
+       * the committed bench, with rates of 100, 100 and 100 percent in ``test=workload``
+   * - F3
+     - An inserted grant had to write its queue's record as started through port C while the victim's record took port B, and the head bank drains one word a cycle, so with a grant a cycle the four-entry mark queue filled and further marks were dropped silently. A queue whose mark was dropped and that stays resident for 8,192 cycles has its reserve flit sent again by the sweep, although it holds its grant.
+     - ``test=fill`` seed 1 on main (163649e) in the bench's simulator, with an uncommitted counter of dropped marks: the first at 5,025 ns (destination 1) and 367 in the run. 61 of the seeds 1 to 100 drop marks, 7,604 in all, and every run passes, because none of those queues stayed resident that long. ``test=limits`` drops marks in the four-state simulator too.
+     - serious
+     - The mark write is gone. A flag for each destination is set a cycle after a grant insert and cleared a cycle after the queue's next record write, and the sweep sends no reserve flit for a waiting record whose flag is set. A record written in either lag is already merged into the sweep's read and is not due. A new assertion checks that the flag is clear when a grant inserts the queue again.
+     - * the runs of F2, all passing. In that probe's seeds 47 and 58 the flag holds four resends of queues that stayed resident, where main writes their marks (and drops 7 and 3 others in those runs)
+       * the new assertion, seen to fail when the flag is not cleared by port C's writes (``test=fill`` seed 1, four-state simulator, time 921,500)
 
 Bench runs
 ----------
