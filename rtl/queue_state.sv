@@ -35,6 +35,7 @@ module queue_state
   output logic                      park_valid,
   output logic [9:0]                park_slot,
   output logic [63:0]               park_word,
+  input  logic                      park_room,
   output logic                      release_valid,
   output logic [9:0]                release_slot,
 
@@ -126,6 +127,7 @@ module queue_state
   input  logic [3:0][4:0]           window_offset,
   input  logic [3:0][1:0]           window_chunk,
   input  logic [3:0][11:0]          window_lead,
+  input  logic [3:0]                window_moved,
 
   // windows: leaving entries
   input  logic [3:0]                service_valid,
@@ -257,16 +259,6 @@ module queue_state
   logic [63:0]         port_c_data;
   logic [3:0]          port_c_mask;
   logic                port_c_room;
-
-  // marks of inserted grants waiting for port C
-  localparam int MARK_DEPTH = 4;
-  logic        mark_valid [MARK_DEPTH];
-  logic        mark_live [MARK_DEPTH];
-  logic [7:0]  mark_destination [MARK_DEPTH];
-  logic [31:0] mark_record [MARK_DEPTH];
-  logic        mark_pop;
-  logic        mark_cancel [MARK_DEPTH];
-  logic        mark_write;
 
   // ports B and C are staged a cycle before they enter the queue, so that the queue's
   // placement logic starts from flops; reads merge the staged writes as the youngest
@@ -698,6 +690,7 @@ module queue_state
 
   logic        half_due [2];
   logic        half_resend [2];
+  logic        half_inserted [2];
   logic        resend_half;
   logic        resend_take;
   logic [31:0] half_record [2];
@@ -710,7 +703,8 @@ module queue_state
     for (int h = 0; h < 2; h++) begin
       half_record[h] = merged_word[h * 32 +: 32];
       half_due[h] = sweep_result && half_record[h][13:12] == ST_GRANTED && code_due(now, half_record[h][31:21]);
-      half_resend[h] = sweep_result && half_record[h][13:12] == ST_WAIT && wait_expired(now, half_record[h][29:21]);
+      half_resend[h] = sweep_result && half_record[h][13:12] == ST_WAIT && wait_expired(now, half_record[h][29:21])
+                    && !half_inserted[h];
     end
     resend_half = !half_resend[0];
     due_count = {1'b0, half_due[0]} + {1'b0, half_due[1]};
@@ -721,13 +715,13 @@ module queue_state
   logic       leave_uses_port_c;
 
   // port C is claimed for a dirty finished message before the written test answers, so that
-  // marks and the sweep do not wait for the store
+  // the sweep does not wait for the store
   logic       leave_claims_port_c;
 
   // one resend a visit; a second due half is taken on a later visit
   logic sweep_port_free;
   logic resend_wanted;
-  assign sweep_port_free = !leave_claims_port_c && !mark_write && port_c_room;
+  assign sweep_port_free = !leave_claims_port_c && port_c_room;
   assign resend_wanted = half_resend[0] || half_resend[1];
   assign resend_valid = resend_wanted && sweep_port_free && reinsert_room >= due_count && !reinsert_pop;
   assign resend_take = resend_valid && resend_accept;
@@ -772,7 +766,7 @@ module queue_state
   logic              s4_takes_free;
   logic [6:0]        s4_left;
   logic              s4_grant_matched;
-  logic              s4_marks;
+  logic              s4_inserts;
   logic [1:0]        s4_window;
 
   // grant start: the near fields in the grant's cycle, the start code in the next one from a
@@ -856,8 +850,8 @@ module queue_state
       case (service_kind[w])
         S_DONE:  leave_request[w] = service_valid[w] && handoff_room && port_c_room && !hold_busy;
         S_NEW:   leave_request[w] = 1'b0;
-        S_EVICT: leave_request[w] = service_valid[w] && port_c_room && !s_valid[4] && !hold_busy;
-        default: leave_request[w] = service_valid[w] && !s4_grant && port_c_room;
+        S_EVICT: leave_request[w] = service_valid[w] && port_c_room && park_room && !s_valid[4] && !hold_busy;
+        default: leave_request[w] = service_valid[w] && !s4_grant && port_c_room && park_room;
       endcase
     end
     if ((leave_request & leave_mask) != '0)
@@ -1032,9 +1026,12 @@ module queue_state
   end
 
   // descriptor progress write
+  // a victim that has sent nothing since its insert writes no progress, because the store already
+  // holds its word; the other parks of grant victims take the entries that the store's room flag
+  // keeps for them
   always_comb begin
     if (victim_valid) begin
-      park_valid = 1'b1;
+      park_valid = window_moved[s4_window];
       park_slot = window_slot[s4_window];
       park_word = victim_word;
     end else begin
@@ -1277,9 +1274,9 @@ module queue_state
   assign s4_tail = s4_left == 7'd0 && s4_progress == s4_size + 12'd1;
   assign s4_grant_matched = s_valid[4] && s_type[4] == T_GRANT;
 
-  // an inserted grant marks its record started, so that the sweep never takes a resident queue's
+  // an inserted grant flags its destination, so that the sweep never takes a resident queue's
   // old wait record for a parked one
-  assign s4_marks = s4_grant_matched && !s_distant[4] && insert_done[s4_window];
+  assign s4_inserts = s4_grant_matched && !s_distant[4] && insert_done[s4_window];
 
   always_comb begin
     case (s_type[4])
@@ -1434,11 +1431,6 @@ module queue_state
     port_c_mask = leave_destination[0] ? 4'b1100 : 4'b0011;
     if (leave_uses_port_c) begin
       port_c_valid = 1'b1;
-    end else if (mark_write) begin
-      port_c_valid = 1'b1;
-      port_c_address = mark_destination[0][7:1];
-      port_c_data = {2{mark_record[0]}};
-      port_c_mask = mark_destination[0][0] ? 4'b1000 : 4'b0010;
     end else if (sweep_write) begin
       port_c_valid = 1'b1;
       port_c_address = sweep_result_address;
@@ -1458,64 +1450,53 @@ module queue_state
   assign timed_written_c = leave_uses_port_c && (leave_record[13:12] == ST_GRANTED || leave_record[13:12] == ST_WAIT);
   assign timed_consumed = s4_grant_matched;
 
-  // an inserted grant's mark waits here for port C; the sweep only acts on a wait record 8192
-  // cycles after it was parked, so a mark written a few cycles late changes nothing. A later
-  // record write for the same destination cancels the mark, which must not overwrite it.
-
-  assign mark_write = mark_valid[0] && mark_live[0] && !mark_cancel[0] && !leave_claims_port_c && port_c_room;
-  // a leaving entry's record write cancels marks of its destination a cycle later, from flops;
-  // no mark is written in the cycle of that write, since the leave holds port C
-  logic       leave_wrote;
-  logic [7:0] leave_wrote_destination;
+  // inserted grants
+  // an inserted grant leaves its queue's wait record in the head bank, since the victim's record
+  // takes the bank's one write of that cycle and no stall can hold grants. A flag for each
+  // destination, set a cycle after the insert and cleared a cycle after the next write of the
+  // queue's record (from the staged ports B and C), keeps the sweep from sending the reserve flit
+  // of a queue that holds its grant. A record written in either lag is already merged into the
+  // sweep's read and holds the current time, so it is not due.
+  logic [255:0] inserted;
+  logic         inserted_set;
+  logic [7:0]   inserted_set_destination;
+  logic [255:0] inserted_set_hit;
+  logic [127:0] written_b;
+  logic [127:0] written_c;
 
   always_ff @(posedge clk) begin
-    leave_wrote_destination <= leave_destination;
+    inserted_set_destination <= s_destination[4];
     if (!reset_n)
-      leave_wrote <= 1'b0;
+      inserted_set <= 1'b0;
     else
-      leave_wrote <= leave_uses_port_c;
+      inserted_set <= s4_inserts;
   end
-
-  assign mark_pop = mark_write || (mark_valid[0] && (!mark_live[0] || mark_cancel[0]));
 
   always_comb begin
-    for (int k = 0; k < MARK_DEPTH; k++)
-      mark_cancel[k] = (port_b_valid && port_b_destination == mark_destination[k])
-                    || (leave_wrote && leave_wrote_destination == mark_destination[k]);
+    inserted_set_hit = inserted_set ? (256'd1 << inserted_set_destination) : '0;
+    written_b = stage_b_valid ? (128'd1 << stage_b_address) : '0;
+    written_c = stage_c_valid ? (128'd1 << stage_c_address) : '0;
   end
 
   always_ff @(posedge clk) begin
-    int count;
-    logic live [MARK_DEPTH];
-    count = 0;
-    for (int k = 0; k < MARK_DEPTH; k++) begin
-      live[k] = mark_live[k] && !mark_cancel[k];
-      if (mark_valid[k])
-        count++;
-    end
-    if (mark_pop) begin
-      for (int k = 0; k < MARK_DEPTH - 1; k++) begin
-        mark_destination[k] <= mark_destination[k + 1];
-        mark_record[k] <= mark_record[k + 1];
-        mark_live[k] <= live[k + 1];
-      end
-      count--;
+    if (!reset_n) begin
+      inserted <= '0;
     end else begin
-      for (int k = 0; k < MARK_DEPTH; k++)
-        mark_live[k] <= live[k];
+      for (int w = 0; w < 128; w++) begin
+        for (int h = 0; h < 2; h++) begin
+          if ((written_b[w] && stage_b_mask[2 * h + 1]) || (written_c[w] && stage_c_mask[2 * h + 1]))
+            inserted[2 * w + h] <= 1'b0;
+          else if (inserted_set_hit[2 * w + h])
+            inserted[2 * w + h] <= 1'b1;
+        end
+      end
     end
-    if (s4_marks && count < MARK_DEPTH) begin
-      mark_destination[count] <= s_destination[4];
-      mark_record[count] <= make_record(s4_record[9:0], s4_record[11:10], ST_STARTED, s4_left, 11'd0);
-      mark_live[count] <= 1'b1;
-      count++;
-    end
-    for (int k = 0; k < MARK_DEPTH; k++) begin
-      if (!reset_n)
-        mark_valid[k] <= 1'b0;
-      else
-        mark_valid[k] <= k < count;
-    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < 2; h++)
+      half_inserted[h] = inserted[{sweep_result_address, h[0]}]
+                      || (inserted_set && inserted_set_destination == {sweep_result_address, h[0]});
   end
 
   // reinsert queue
@@ -1601,6 +1582,10 @@ module queue_state
     !(pending_late && !pending_set && check_hold_full));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(pending_late && pending_set_a && check_hold_full));
+
+  // a queue inserted by a grant has written its record since its last insert, so its flag is clear
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !(inserted_set && inserted[inserted_set_destination]));
 
   // a matched grant for a parked queue is placed at S4, four cycles after its read: the entry
   // is selectable in the fifth cycle after the grant, or the record is parked with its start
