@@ -279,10 +279,20 @@ module queue_state
     expand_mask = {{22{fields[3]}}, {10{fields[2]}}, {22{fields[1]}}, {10{fields[0]}}};
   endfunction
 
-  // the head waits while a grant reads its word; the sweep and refills never read that word
+  // drain: the head goes to the bank, unless a grant reads its word in this cycle (the sweep and
+  // refills never read that word). Grants cannot be held, so a word still leaves in that cycle:
+  // the second entry is written instead when it has another word, else it is merged into the
+  // head. Only a lone entry waits for a grant read.
+  logic head_read;
+  logic drain_head;
+  logic drain_next;
+  logic merge_next;
   logic drain;
-  assign drain = queue_valid[0] && !initialising
-              && !(grant_valid && grant_destination[7:1] == queue_address[0]);
+  assign head_read = grant_valid && queue_valid[0] && grant_destination[7:1] == queue_address[0];
+  assign drain_head = queue_valid[0] && !initialising && !head_read;
+  assign drain_next = queue_valid[1] && !initialising && head_read && queue_address[1] != queue_address[0];
+  assign merge_next = queue_valid[1] && !initialising && head_read && queue_address[1] == queue_address[0];
+  assign drain = drain_head || drain_next || merge_next;
 
   always_comb begin
     if (initialising) begin
@@ -290,8 +300,13 @@ module queue_state
       bank_write_address = init_address;
       bank_write_data = {2{make_record(10'd0, 2'd3, ST_NONE, 7'd0, 11'd0)}};
       bank_write_mask = '1;
+    end else if (head_read) begin
+      bank_write_enable = drain_next;
+      bank_write_address = queue_address[1];
+      bank_write_data = queue_data[1];
+      bank_write_mask = expand_mask(queue_mask[1]);
     end else begin
-      bank_write_enable = drain;
+      bank_write_enable = drain_head;
       bank_write_address = queue_address[0];
       bank_write_data = queue_data[0];
       bank_write_mask = expand_mask(queue_mask[0]);
@@ -329,12 +344,16 @@ module queue_state
     logic [3:0] base;
     logic [3:0] position;
     base = queue_count - {3'd0, drain};
-    for (int k = 0; k < QUEUE_DEPTH; k++) begin
-      if (drain && k < QUEUE_DEPTH - 1) begin
+    for (int k = 0; k < QUEUE_DEPTH - 1; k++) begin
+      if (drain_head || (drain && k > 0)) begin
         queue_address[k] <= queue_address[k + 1];
         queue_data[k] <= queue_data[k + 1];
         queue_mask[k] <= queue_mask[k + 1];
       end
+    end
+    if (merge_next) begin
+      queue_data[0] <= (queue_data[0] & ~expand_mask(queue_mask[1])) | (queue_data[1] & expand_mask(queue_mask[1]));
+      queue_mask[0] <= queue_mask[0] | queue_mask[1];
     end
     position = base;
     if (stage_b_valid) begin
@@ -511,7 +530,7 @@ module queue_state
   // grant victims enter the write queue and the hold queue with no stall, and with an activation
   // each cycle they outrun the drain, so the intake commits only while this flag is set. The flag
   // acts two cycles after it is formed, so it counts the activation now and the arrival that may
-  // commit now, and it leaves one write queue word for a drain lost to a grant's read.
+  // commit now, and it keeps one write queue word spare.
   logic [3:0] arrival_queue_load;
   logic [3:0] arrival_hold_load;
 
