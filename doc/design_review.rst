@@ -283,10 +283,12 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
      - Covered by
    * - F1
      - Arrivals and the victims of grant inserts entered the head bank's write queue and the pending-set hold queue with no stall, and together they outran the drain of one word a cycle.
-     - ``test=random`` seed 25 followed by a fill of the store with ``tx_ready`` held low, first as a probe of the bench and now the bench run ``test=fill`` seed 25. In the 25 cycles from 18,474 ns the write queue takes 15 victim records through port B and 14 activations through port A, against 25 drains, none of them blocked, while port C and the refills are already held off by the queue's load. It grows from 4 to 8 words, and the write queue assertion of the queue state fails at 18,501 ns with 8 words, an activation and a staged victim record in one cycle.
+     - ``test=random`` seed 25 followed by a fill of the store with ``tx_ready`` held low, first as a probe of the bench and now the bench run ``test=fill`` seed 25. In the 25 cycles from 18,474 ns the write queue takes 15 victim records through port B and 14 activations through port A, against 25 drains, none of them blocked, while port C and the refills are already held off by the queue's load. It grows from 4 to 8 words, and the write queue assertion of the queue state fails at 18,501 ns with 8 words, an activation and a staged victim record in one cycle. With the room flag alone, ``test=limits`` case ``drains_tx`` fails the same assertion at 5,078 ns (5,082 ns with the fixes of F2 and F3), when two grants in consecutive cycles read the word at the head of the write queue and each holds its drain (see the drain of the write queue below).
      - serious
-     - The intake's second stage commits only while a registered room flag of the queue state is set. The flag counts the write queue's load, the activation of the cycle and the arrival that may commit, and keeps one word for a drain lost to a grant's read of the head word. For the hold queue, now five deep, it counts the held requests and an activation that meets a late set. A second hold queue assertion checks the overflow itself, which the first cannot see.
-     - * ``test=random`` seeds 25 and 1 to 100 with the fill probe in the bench's simulator, all passing
+     - The intake's second stage commits only while a registered room flag of the queue state is set. The flag counts the write queue's load, the activation of the cycle and the arrival that may commit, and keeps one word spare. For the hold queue, now five deep, it counts the held requests and an activation that meets a late set. A second hold queue assertion checks the overflow itself, which the first cannot see. A grant's read of the head word no longer holds the drain: in that cycle the second entry is written if it belongs to another word, or merged into the head if it belongs to the same word.
+     - * ``test=limits`` cases ``drains_tx`` and ``drains_credits`` with ``drains_lag`` 0 to 5, ``drains_stream`` 1 to 4 and seeds 1 to 5, in both simulators: 60 of the 240 runs fail with the room flag alone, none with the moved drain
+       * ``test=limits`` as a whole with F2 and F3, passing in both simulators
+       * ``test=random`` seeds 25 and 1 to 100 with the fill probe in the bench's simulator, all passing
        * the same seeds in the four-state simulator, where only seed 61 fails, on the store's park entries, as on the frozen RTL
        * the committed bench, with rates of 100, 100 and 100 percent in ``test=workload``
        * the new hold queue assertion, seen to fail with a hold queue of two entries on the frozen RTL
@@ -356,7 +358,8 @@ In the RTL the same case needs matched grants to parked destinations in a full w
 Any grant reads the bank at S0, also one dropped later as stale or in flight, and refills and the sweep are the only readers kept off the head word.
 The case was not reproduced in simulation, and no grant order of the bench's link model was searched for it.
 The hazard does not depend on arrivals: with the intake stopped, six lost drains in one stretch of victim records overflow the queue in the abstraction.
-The fix is therefore sufficient for one lost drain only, and F1 remains open for the write queue until a grant read of the head word is either counted in the flag or cannot cost a drain (for example by draining the next word of another address).
+The room flag is therefore sufficient for one lost drain only.
+The drain of the write queue, below, no longer loses a drain to a grant's read while the queue holds two words or more.
 
 With a peer that grants each reservation once, the flag does not stay low forever.
 Its inputs fall when arrivals stop, and arrivals stop two cycles after it is cleared.
@@ -365,7 +368,7 @@ Victim records and late sets come only from grants, or from handoffs, reinserts 
 While the load is above 4 no refill enters S0, so no new reservation is sent, and the number of matched grants is bounded by the reservations already sent.
 Neither queue's drain waits for the intake or the store, so there is no cycle of waits through the flag.
 A withheld credit on the control link only removes sources: refills wait for ``reserve_ready`` and the sweep waits for ``resend_accept``.
-Only a stream of grants that read the head word in every cycle can hold the drain, and such a peer does not send one.
+A stream of grants that read the head word in every cycle can hold only a lone entry of the write queue, which cannot hold the flag low.
 Activations can hold the load at 5 with the flag set (load, activation and commit add to 7), which keeps refills, handoffs and reinserts off S0 as they were before the fix.
 This ends within 256 activations, because a destination becomes inactive only through a finished message, which needs a load of at most 3.
 
@@ -376,9 +379,45 @@ The dispatch configuration of ``make -C murphi``, run with ``THREADS=2 LIMIT=120
 The mutant ``tail_forward_by_destination``, which the hold is most likely to mask, is still found (28 states).
 The other 14 mutants and the message model were not run.
 
-The ``test=limits`` cases ``drains_tx`` and ``drains_credits`` later drove the write queue case through the ports: a stale second grant for each of two destinations that share the head word, in consecutive cycles, each read at S0 costing a drain, while matched grants to parked queues write victims and arrivals activate queues. The write queue assertion fails at 9,133 ns in both, so F1 stays open for the write queue.
+The ``test=limits`` cases ``drains_tx`` and ``drains_credits`` later drove the write queue case through the ports: a stale second grant for each of two destinations that share the head word, in consecutive cycles, each read at S0 costing a drain, while matched grants to parked queues write victims and arrivals activate queues. Run alone, each fails the write queue assertion at 5,078 ns on 1ea43df in both simulators, and at 5,082 ns in the four-state simulator once F2 and F3 are in, and passes with the moved drain described below.
 
 Not checked here: the bench and four-state runs of the F1 row, the count of cycles from the last grant until the flag returns, timing of the flag's path, and any RTL simulation of the two overflow cases above (the write queue and the park entries).
+
+Drain of the write queue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A word of the head bank is never read and written in one cycle, and a grant takes the read port at S0 whatever becomes of it later, also when it is dropped at S1 as stale or in flight.
+With the room flag alone, a grant that read the word at the head of the write queue therefore held the drain.
+In ``test=limits`` case ``drains_tx``, matched grants to parked queues write a record through port B in every cycle while an activation enters through port A.
+The queue holds 4 words when the stale second grants for destinations 96 and 97 arrive in consecutive cycles while their word 48 is at the head.
+It grows to 6 and then 8 words, and the write queue assertion fails at 5,078 ns with a staged record and an activation on top (on 1ea43df; with F2 and F3 the same sequence comes four cycles later and fails at 5,082 ns).
+
+The drain is now moved instead of lost.
+In a cycle in which a grant reads the head's word, the second entry is written to the bank if it belongs to another word, which no read touches in that cycle, because the grant holds the read port and the sweep and refills are not issued.
+If the second entry belongs to the head's word, it is merged into the head entry, its fields over the head's, and the write port rests.
+Either way a word leaves the queue, and later reads still lay the remaining entries over the bank in their order.
+Only a lone entry waits while a grant reads its word.
+
+The bound follows from that rule.
+Whenever the queue holds two words or more, one word leaves it, as if no grant had read the head.
+A wait needs a lone entry, so after any run of grants the queue holds at most one word more than a queue that was never held, and only until that queue is empty again.
+The occupancy abstraction of the review was rerun with this rule: a lone entry may wait in any cycle and without limit, any other non-empty cycle drains one word, port B may be valid in every cycle, port C while the load is at most 3, and any commit the flag allows may become an activation.
+It never overflows, and the words, staged records and activation of a cycle never exceed 8.
+The same search with a held drain overflows with two lost drains and holds with one, as in the review.
+With the moved drain it also holds with the flag's spare word taken away, so that word is now margin; it is kept, which leaves the intake's rate unchanged.
+The hold queue and the store's park entries are not affected by the change.
+
+The bench sees both new paths.
+In the four-state simulator, with an uncommitted counter in the queue state, ``drains_tx`` has 8 grant reads of the head word, each moved to the second entry, ``drains_credits`` with ``+drains_lag=0 +drains_stream=4`` has 4 (2 written from the second entry, 2 merged), the whole ``test=limits`` run has 18 (17 written from the second entry, 1 with a lone entry), and ``test=fill`` seed 25 has 9 (2 written from the second entry, 7 with a lone entry).
+The assertion's sum of words, staged records and activation reaches 8 in the ``test=limits`` runs and 6 in ``test=fill`` seed 25.
+A merge that drops the second entry's fields fails the ``drains_credits`` run above on a decision check at cycle 7,666.
+Writing the second entry's data at the head's word fails the bank's read-and-write assertion in ``drains_tx``, ``drains_credits``, ``test=limits`` and ``test=fill`` seed 25.
+
+The new logic is a compare of the first two entries' word addresses, from flops, and a two-way select of the write port's address, data and mask by the existing compare of the grant's word with the head's.
+The merge feeds only the head entry's flops.
+Synthesis at three threads of the change on 1ea43df, before F2 and F3, gives 87,926 cells and misses the clock by 46 ps in its estimate of the layout, on a path from the S1 read merge through the head descriptor read to the reservation unit, which the change does not alter.
+Main was not synthesized at three threads beside it, so no change of the margin is assigned to the change.
+Not run: the pipeline model, whose head bank writes are immediate and which has no write queue, and layout.
 
 Bench runs
 ----------

@@ -490,6 +490,11 @@ An arrival event leaves the intake only after its slot's written flag is set, so
    * - 31:21
      - start code of a granted queue
 
+Record writes reach the head bank through an eight-word write queue, which writes one word a cycle in order, and a read of a word gets the queue's entries for that word laid over the bank's data.
+A word is never read and written in one cycle.
+When a grant reads the word at the head of the queue, the second entry is written instead if it belongs to another word, and is merged into the head entry if it belongs to the same word.
+A grant's read therefore holds only a lone entry, and the queue loses no drain while it holds two entries or more.
+
 Grant path
 ~~~~~~~~~~
 
