@@ -19,7 +19,7 @@ Release 1.0 is not made: `signoff run --release` compares its figures with `runs
 
 ## RTL freeze
 
-The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. One change followed the freeze, for a failing test: 0c489e6 holds the intake off the queue state's write queue and hold queue by a registered room flag, because `test=fill` seed 25 overflowed the write queue (the design review, F1). It synthesizes to 88,102 cells, 17,832 of them flops, in the same outline.
+The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. Four changes followed the freeze, each for a failing bench run, each in its own commit and in the design review's Faults found after freeze: 0c489e6 holds the intake off the queue state's write queue and hold queue by a registered room flag, because `test=fill` seed 25 overflowed the write queue (F1); b2343cf gives the descriptor store a park room flag for leaving entries, and a victim that sent nothing parks no word, because `test=limits` overflowed the park entries (F2); 07cabdf and fea52d8 replace the mark queue, which dropped marks, by a flag for each destination inserted by a grant (F3); and 4075477 moves the write queue's drain to its second entry when a grant reads the head word, because two such reads in `test=limits` overflowed the write queue (F1). The size figures of the specification are still those of the frozen netlist.
 
 ## Targets and results
 
@@ -64,18 +64,19 @@ Closed in this round of work, each with its run:
 - Shift and capture report the same worst paths because the scan flop checks D and SI whatever SE holds; capture times the functional paths at the scan clocks (route_8 record).
 - CI runs its three parts side by side and took 17 min 33 s on a clean clone of 65f2766.
 - The clock-pin slew margin on sign-off's extraction: the nine macro clock pins loaded register leaf nets to 55.2 ps at TT on route_8. Each now has a leaf buffer of its own, and route_9 reads 29.6 ps there ([runs/route_9_macro_clock_buffers.rst](runs/route_9_macro_clock_buffers.rst)).
-- The write queue overflow of a store fill with `tx_ready` low (the design review, F1): arrivals and the victims of grant inserts entered the queue state's write queue and hold queue with no stall. The intake now commits only while a registered room flag is set, and the hold queue is five deep. The fill is a bench run, `test=fill` with seeds 25, 1 and 6 (seed 25 fails on the frozen RTL at 18,501 ns), and `test=limits` drives the store, the intake entries, the park entries, the write and hold queues and the handoff queue to their depth with `tx_ready` low and with credits withheld. The dispatch pipeline's Murphi model holds the intake in any cycle and passes (1,983,844 states). A review of the fix is in the design review under F1.
+- The write queue overflow of a store fill with `tx_ready` low (the design review, F1): arrivals and the victims of grant inserts entered the queue state's write queue and hold queue with no stall. The intake now commits only while a registered room flag is set, and the hold queue is five deep. A review of the fix found by a counting model that two drains lost to grant reads of the head word still overflow the write queue, and the `test=limits` cases `drains_tx` and `drains_credits` showed it in the RTL; a grant read of the head word now moves the drain to the second entry, so whenever the queue holds two words one leaves. The fill is a bench run, `test=fill` with seeds 25, 1 and 6 (seed 25 fails on the frozen RTL at 18,501 ns), and `test=limits` drives the store, the intake entries, the park entries, the write and hold queues and the handoff queue to their depth with `tx_ready` low and with credits withheld, and passes on the RTL with all four changes.
+- The park entries' overflow (F2): a bank read in every cycle could not drain its parks. Leaving entries now park only while a registered park room flag of the store is set, and a victim that sent nothing parks no word (`test=limits` cases `park_tx` and `park_credits` fail on the frozen RTL and pass now).
+- The mark queue's dropped marks (F3): it dropped 7,604 marks in 61 of 100 `test=fill` seeds on the first fix. A flag for each destination inserted by a grant replaces it, and the sweep sends no reserve flit for a waiting record whose flag is set; an assertion checks the flag.
 - A post-route repair stage between detailed routing and the final database, in every build: it extracts the routed parasitics, repairs setup, hold, slew and capacitance to margins derived on route_8 (setup 0 ps, hold 11 ps), reroutes only the nets it touched, and reports what it changed; on a database with nothing to fix it hands it on unchanged and says so ([runs/eco_1_post_route_repair.rst](runs/eco_1_post_route_repair.rst)).
-- The audit's runtime: it goes over the ports twice a mode, so a mode takes 8.7 to 13.8 hours, not six (route_8 record, pending rows). Sign-off now runs at 7 jobs, so that the three modes' audits run side by side.
+- The audit's runtime: it goes over the ports twice a mode, so a mode takes 8.7 to 13.8 hours, not six (route_8 record, pending rows). At 7 jobs the three modes' audits would run side by side, but so would seven timing sessions, and route_10's whole run was killed by the kernel for lack of memory; sign-off stays at 6 jobs.
 - Hand-off views with the scan chain definition, each read back by the tool that takes it up, and the integration notes with the bump array, both workloads' IR and the views' reads.
 
 Open:
 
 - clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in the whole run (tool rows above); goals and record not judged; no `runs/signoff.csv`; release 1.0 not made.
 - Mutants: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). Two survivors stay. One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation). The other drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it. While `test=limits` fails, sign-off does not judge mutants or coverage; with the park cases left out in a scratch copy of the bench, 30 of 30 and 18 of 20 were caught, and coverage was 98.2% of lines and 96.8% of branches.
-- The descriptor store's five park entries overflow ("park with no free write entry") in the `test=limits` cases `park_tx` and `park_credits`, on the frozen RTL and with F1's fix: a burst of grant inserts parks a victim each cycle into the head bank that is being read, which cannot drain, and grants cannot be stalled. With assertions off the engine sends a packet twice. The run stays in the bench and is listed in `signoff/pending`; it needs a design change, which is in work.
-- The queue state's four-entry mark queue drops marks when full (321 drops in one fill run of the frozen RTL), and a queue whose mark was dropped and that stays resident for 8,192 cycles is sent a spurious reserve again. No bench run fails on it yet; it needs a design change, which is in work.
-- The review of F1 found by a counting model that two drains lost to grant reads of the head word in one burst overflow the write queue, which the room flag's spare word covers only once. The `test=limits` cases `drains_tx` and `drains_credits` show it in the RTL: a stale second grant for each of two destinations that share the head word, in consecutive cycles, while matched grants write victims and arrivals activate queues, and the write queue assertion fails at 9,133 ns. F1 is therefore not closed for the write queue; the fix is in work and the run is listed in `signoff/pending`.
+- No bound is proven for the park entries under grant victims alone: a long enough stream of grants whose queues' head descriptors and moved victims all sit in one bank can still fill them, and the store's assertion stays (the design review, F2). `test=limits` peaks at three of the five entries, `test=fill` and the probe seeds at four.
+- Holding refills, handoffs and sweep reinserts on the park room flag as well was tried and dropped: with it `test=fill` seed 57 lost a grant and never drained. From reading the queue state, a grant for a destination whose handoff waits in the handoff queue may be dropped the same way; no committed run shows it, and it is not traced.
 
 The first estimate of the block was about 50,000 cells. The frozen RTL has 87,939 cells after synthesis and about 108,000 as placed, because the four class windows of 132-flop entries take 43% of the netlist, the free and written maps are 2,048 flops, 11,449 flops drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
 
