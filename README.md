@@ -49,8 +49,8 @@ Every figure below is from route_8, the sign-off run, unless the last column nam
 | Grant selectable within six cycles | the queue state's assertion holds in every bench run | route_8, bench 20 of 20 |
 | Planned size: about 88,000 cells synthesized, 108,000 placed (corrected at trial synthesis from about 50,000) | 87,939 synthesized, 108,206 placed standard cells | route_8 |
 | Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | route_8 |
-| Mutants: 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 18 of 20 (90%) in route_8; with the grant_window case added after it (e3af6a8), 29 of 30 (96.7%) and 18 of 20 (`signoff --only lock,design,bench,mutants`); three survivors listed under Status | route_8; f0d3d5e |
-| Coverage: 90% of lines and branches | 98.1% of lines, 96.6% of branches | route_8 |
+| Mutants: 85% of 30, 70% of 20 in control logic | 30 of 30 (100%), 18 of 20 (90%) on the RTL with F1 to F3 (`signoff --only lock,design,bench,mutants,coverage` at 68fea49, 13 min 39 s at 6 jobs); two survivors listed under Status; route_8 had 28 of 30 and 18 of 20 on the frozen RTL | 68fea49; route_8 |
+| Coverage: 90% of lines and branches | 98.1% of lines, 96.7% of branches on the RTL with F1 to F3 (the same run) | 68fea49 |
 | Murphi models of the protocol and the dispatch pipeline | both pass; 15 planted faults found | `make model` |
 | CI within 20 minutes | 17 min 33 s on a clean clone of 65f2766 (bench part 796 s, layout part 1049 s); 18 min 55 s on e42ed8f with the sign-off run on the machine | clean clones |
 
@@ -74,7 +74,7 @@ Closed in this round of work, each with its run:
 Open:
 
 - clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in the whole run (tool rows above); goals and record not judged; no `runs/signoff.csv`; release 1.0 not made.
-- Mutants: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). Two survivors stay. One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation). The other drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it. While `test=limits` fails, sign-off does not judge mutants or coverage; with the park cases left out in a scratch copy of the bench, 30 of 30 and 18 of 20 were caught, and coverage was 98.2% of lines and 96.8% of branches.
+- Mutants: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). Two survivors stay. One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation). The other drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it. On the RTL with F1 to F3, where every bench run passes, 30 of 30 mutants and 18 of 20 in control logic are caught (at 68fea49), and the two survivors are these.
 - No bound is proven for the park entries under grant victims alone: a long enough stream of grants whose queues' head descriptors and moved victims all sit in one bank can still fill them, and the store's assertion stays (the design review, F2). `test=limits` peaks at three of the five entries, `test=fill` and the probe seeds at four.
 - Holding refills, handoffs and sweep reinserts on the park room flag as well was tried and dropped: with it `test=fill` seed 57 lost a grant and never drained. From reading the queue state, a grant for a destination whose handoff waits in the handoff queue may be dropped the same way; no committed run shows it, and it is not traced.
 
