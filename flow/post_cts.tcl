@@ -1,44 +1,72 @@
 set block [ord::get_db_block]
 
-# A macro clock pin loads 25 fF, as much as 40 register clock pins. Hung on a register leaf net, it
-# slowed that net's edge to 55 ps at the typical corner (route_8). Each macro clock pin therefore
-# gets a leaf buffer of its own, a copy of the buffer that drives the nearest register on the same
-# clock, driven from that buffer's input net and placed at the register, so that the macro is
-# clocked with the registers around it and their leaf net keeps the load it was built for.
+# A macro clock pin loads 25 fF, as much as 40 register clock pins, so each one gets a leaf buffer
+# of its own, a sibling of the register leaf buffers of its clock. The buffer is placed at the
+# macro clock pin, because the 25 fF at the end of a wire of 40 um on M5 alone makes a 50 ps edge.
+# Its input hangs on the parent net, among those of the register leaf buffers, whose driver is
+# nearest the pin, one macro to a parent while others are free, so that no parent driver carries
+# the wire to a far macro for another.
+set macro_buffer_cell BUFx12_ASAP7_75t_R
+set macro_parents {}
 foreach entry $::macro_clock_pins {
   lassign $entry iterm registers
+  set macro [$iterm getInst]
+  set macro_pin "[$macro getName]/[[$iterm getMTerm] getName]"
   set pin_box [$iterm getBBox]
   set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
   set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
-  set nearest {}
+
+  # parent nets of the register leaf buffers
+  set parents [dict create]
   foreach register $registers {
-    lassign [$register getLocation] x y
+    set leaf_buffer [[[[$register findITerm CLK] getNet] getFirstOutput] getInst]
+    if { ![regexp {^BUF} [[$leaf_buffer getMaster] getName]] } {
+      continue
+    }
+    foreach other [$leaf_buffer getITerms] {
+      if { [$other isInputSignal] } {
+        set parent [$other getNet]
+        dict set parents [$parent getName] $parent
+      }
+    }
+  }
+
+  set nearest {}
+  dict for {name parent} $parents {
+    set driver [$parent getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
     set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-    if { $nearest == {} || $distance < [lindex $nearest 0] } {
-      set nearest [list $distance $register]
+    set taken [expr { [lsearch -exact $macro_parents $name] >= 0 }]
+    if { $nearest == {} || $taken < [lindex $nearest 0] || ($taken == [lindex $nearest 0] && $distance < [lindex $nearest 1]) } {
+      set nearest [list $taken $distance $parent]
     }
   }
-  set register [lindex $nearest 1]
-  set macro_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set leaf [[$register findITerm CLK] getNet]
-  set leaf_buffer [[$leaf getFirstOutput] getInst]
-  set leaf_input {}
-  foreach other [$leaf_buffer getITerms] {
-    if { [$other isInputSignal] } {
-      set leaf_input $other
-    }
+  if { $nearest == {} } {
+    utl::error FLW 974 "$macro_pin: no register of its clock hangs on a leaf buffer"
   }
-  if { ![regexp {^BUF} [[$leaf_buffer getMaster] getName]] } {
-    utl::error FLW 974 "$macro_pin: the leaf net [$leaf getName] of [$register getName] has no buffer for a driver"
-  }
-  $iterm connect [$leaf_input getNet]
-  lassign [$register getLocation] x y
-  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $macro_pin] \
+  lassign $nearest taken distance parent
+  lappend macro_parents [$parent getName]
+
+  # just outside the halo, on the macro edge nearest the pin
+  set box [$macro getBBox]
+  set step [ord::microns_to_dbu 3.24]
+  set edges [list \
+    [list [expr { $pin_x - [$box xMin] }] [expr { [$box xMin] - $step }] $pin_y] \
+    [list [expr { [$box xMax] - $pin_x }] [expr { [$box xMax] + $step }] $pin_y] \
+    [list [expr { $pin_y - [$box yMin] }] $pin_x [expr { [$box yMin] - $step }]] \
+    [list [expr { [$box yMax] - $pin_y }] $pin_x [expr { [$box yMax] + $step }]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] edge_distance x y
+
+  $iterm connect $parent
+  insert_buffer -buffer_cell $macro_buffer_cell -load_pins [get_pins $macro_pin] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_macro -net_name clknet_macro
   [$iterm getNet] setSigType CLOCK
   set buffer [[[$iterm getNet] getFirstOutput] getInst]
-  utl::info FLW 973 "$macro_pin on [$buffer getName] ([[$buffer getMaster] getName]) from\
- [[$leaf_input getNet] getName], beside [$register getName]"
+  utl::info FLW 973 "$macro_pin on [$buffer getName] ([[$buffer getMaster] getName]) from [$parent getName],\
+ [format %.1f [ord::dbu_to_microns $distance]] um from its driver"
 }
 
 # Port budgets count from the mean arrival at the registers, which exists only now.
