@@ -251,3 +251,123 @@ Not run on route_9: the whole sign-off, so the verdicts of sign-off's parasitics
 electrical and clocks checks, the ``shift`` and ``capture`` modes, and the own checks other than
 ``clock-arrivals`` and ``shares``. The trials ``-max_slew 30`` and
 ``-max_slew 25`` set ``CTS_ARGS`` on the make command line and were not routed.
+
+Buffers at the macro pins
+-------------------------
+
+On the layout of 3b63450 (new RTL, its own placement) the worst clock-pin slew at TT on sign-off's
+extraction was 55.3 ps at ``store.desc0.ram/clk``, under the 60 ps limit by less than the 10% that
+the project keeps. Two things made the copies of the leaf buffers slow on that placement:
+
+- The copy sat at the nearest register, which for ``store.desc0``, ``store.desc2`` and
+  ``dispatch.u_rt1`` lies 45, 40 and 34 um from the macro clock pin. The 25 fF pin at the end of
+  such a wire gives a slow edge whatever drives it: about 50 ps from 40 um on M5.
+- All three copies of the descriptor store hung on ``clknet_6_10__f__019636_``, whose driver is a
+  BUFx4f built for seven leaf buffers close by. With the three copies, one of them 53 um away, its
+  edge reached 68 ps at TT, and each copy had a 69 to 71 ps input edge.
+
+0496b46 places each macro's buffer (BUFx12) just outside the halo at the macro clock pin, and
+hangs its input on the parent net of a register leaf buffer of the same clock whose driver is
+nearest the pin, one macro to a parent while another is free. The macros stay one buffer below
+the same tree level as the register leaf buffers.
+
+Both runs are ``make pnr-final`` at four threads from the synthesized netlist of 3b63450 (this
+build reproduced that layout's placed and tree databases byte for byte). Clock figures are
+``make clock-arrivals`` on each run's final DEF with the flow's own ``6_final.spef``
+(``CHECKS_SPEF``). Arrival is against the mean of the 16,684 ``core_clk`` pins.
+
+.. list-table:: Macro clock pins at TT, flow's extraction
+   :header-rows: 1
+
+   * - Macro
+     - Slew before, ps
+     - Slew after, ps
+     - Input edge before / after, ps
+     - Arrival off the mean before / after, ps
+   * - ``store.desc0``
+     - 54.4
+     - 23.2
+     - 72.1 / 41.6
+     - +36.8 / +2.9
+   * - ``dispatch.u_rt1``
+     - 46.2
+     - 23.1
+     - 24.5 / 32.3
+     - +20.0 / +18.7
+   * - ``store.desc2``
+     - 44.5
+     - 24.5
+     - 73.9 / 40.5
+     - +30.8 / +19.1
+   * - ``store.desc1``
+     - 30.6
+     - 23.6
+     - 71.8 / 56.1
+     - +25.9 / +9.8
+   * - ``store.desc3``
+     - 30.6
+     - 22.4
+     - 24.0 / 38.1
+     - +8.6 / +10.5
+   * - ``dispatch.u_head_bank``
+     - 30.5
+     - 23.1
+     - 26.2 / 27.6
+     - +13.6 / +10.5
+   * - ``grants.seq_bank``
+     - 30.2
+     - 23.5
+     - 24.3 / 24.4
+     - +4.0 / +3.1
+   * - ``dispatch.u_rt0``
+     - 29.8
+     - 22.9
+     - 24.9 / 25.6
+     - +12.4 / +7.5
+   * - ``intake.tail_bank``
+     - 26.5
+     - 22.9
+     - 21.7 / 21.9
+     - +9.2 / +8.6
+
+.. code-block:: text
+
+   TT core_clk: 16684 clock pins, mean arrival 306.8 ps; 284 port registers, the farthest +7.8 ps from the mean (intake.port_data[31]$_DFF_P_/CLK), bound 55.6 ps; worst clock-pin slew 27.0 ps (store.free_groups[15].bits[20]$_SDFFE_PP1P_/CLK)
+   SS core_clk: 16684 clock pins, mean arrival 427.4 ps; 284 port registers, the farthest -16.1 ps from the mean (transmitter.ctl_out_flit[31]$_DFFE_PP_/CLK), bound 55.6 ps; worst clock-pin slew 39.6 ps (store.free_groups[15].bits[20]$_SDFFE_PP1P_/CLK)
+   clock arrivals check: passed (0 failures, corners FF, SS, TT)
+
+.. list-table:: Flow figures, before (3b63450's layout) and after
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Worst clock-pin slew at TT, ``core_clk``, flow's extraction
+     - 54.4 ps (``store.desc0``)
+     - 27.0 ps (a register), 24.5 ps at a macro
+   * - Worst macro clock-pin slew at SS / FF
+     - 70.5 / 47.0 ps
+     - 35.3 / 19.2 ps
+   * - Worst clock-pin slew at TT at the tree stage (placement estimates, clock wires as M5)
+     - 89.9 ps (``store.desc0``)
+     - 27.8 ps (a register), 26.2 ps at a macro
+   * - Setup / hold at the tree stage
+     - +0.8 / +4.3 ps
+     - +3.3 / +13.8 ps
+   * - Setup / hold, last repair rows at global route
+     - +4.1 / +12.2 ps
+     - +7.9 / +11.1 ps
+   * - Post-route repair report, SS setup before / after repair
+     - +2.6 / +2.6 ps
+     - -3.4 / +5.0 ps (one cell resized)
+   * - Post-route repair report, FF hold
+     - +12.8 ps
+     - +12.2 ps
+   * - Hold buffers, tree stage and global route
+     - 8,654
+     - 8,169
+
+Hold at FF after the post-route repair is 0.6 ps lower than before, and 1.1 ps lower at global
+route, both above the flow's margins of 11 and 10 ps; the worst hold paths were not traced to the
+macros. Not run: sign-off's extraction and timing of this layout, the own checks other than
+``clock-arrivals``, and the change on any other placement.
