@@ -195,30 +195,49 @@ for { set group 0 } { $group < 4 } { incr group } {
   incr first $count
 }
 set received [lrepeat 4 {}]
-foreach giver {0 3 1 2} {
-  set takers {}
-  foreach taker {0 1 2 3} {
-    if { $taker != $giver && [lsort [list $giver $taker]] != {0 3} } {
-      lappend takers [list $taker [expr { abs($taker - $giver) }]]
+utl::info FLW 917 "scan groups 0 to 3: [join [lmap flops $own { llength $flops }] {, }] core flops, room [join $room {, }]"
+# one pass: each group with a surplus gives to the nearest groups with room
+proc scan_give { } {
+  upvar own own room room received received
+  foreach giver {0 3 1 2} {
+    set takers {}
+    foreach taker {0 1 2 3} {
+      if { $taker != $giver && [lsort [list $giver $taker]] != {0 3} } {
+        lappend takers [list $taker [expr { abs($taker - $giver) }]]
+      }
+    }
+    foreach taker [lsort -integer -index 1 $takers] {
+      set taker [lindex $taker 0]
+      set surplus [expr { -[lindex $room $giver] }]
+      set moved [expr { min($surplus, [lindex $room $taker]) }]
+      if { $moved <= 0 } {
+        continue
+      }
+      lset received $taker [linsert [lindex $received $taker] end \
+        [list $giver [lrange [lindex $own $giver] end-[expr { $moved - 1 }] end]]]
+      lset own $giver [lrange [lindex $own $giver] 0 end-$moved]
+      lset room $giver [expr { [lindex $room $giver] + $moved }]
+      lset room $taker [expr { [lindex $room $taker] - $moved }]
     }
   }
-  foreach taker [lsort -integer -index 1 $takers] {
-    set taker [lindex $taker 0]
-    set surplus [expr { -[lindex $room $giver] }]
-    set moved [expr { min($surplus, [lindex $room $taker]) }]
-    if { $moved <= 0 } {
-      continue
-    }
-    lset received $taker [linsert [lindex $received $taker] end \
+}
+scan_give
+# Groups 0 and 3 never share a chain, so a surplus of one that only the other can take goes
+# through the middle group next to it, which then gives as many of its own flops onward.
+foreach {giver middle other} {0 1 3 3 2 0} {
+  set moved [expr { min(-[lindex $room $giver], [lindex $room $other]) }]
+  if { $moved > 0 } {
+    lset received $middle [linsert [lindex $received $middle] end \
       [list $giver [lrange [lindex $own $giver] end-[expr { $moved - 1 }] end]]]
     lset own $giver [lrange [lindex $own $giver] 0 end-$moved]
     lset room $giver [expr { [lindex $room $giver] + $moved }]
-    lset room $taker [expr { [lindex $room $taker] - $moved }]
+    lset room $middle [expr { [lindex $room $middle] - $moved }]
   }
 }
+scan_give
 foreach group {0 1 2 3} {
   if { [lindex $room $group] != 0 } {
-    utl::error FLW 916 "group $group cannot be balanced over its chains"
+    utl::error FLW 916 "group $group cannot be balanced over its chains (room [join $room {, }])"
   }
 }
 
