@@ -335,7 +335,7 @@ Scan
 
 The block has full scan with 16 chains, four for each shift group.
 The chains below were read from the chain definition of route_8 and its routed DEF, and the scan flow from ``flow/scan_stitch.tcl``.
-Each group's core flops fill its own chains first, and the surplus of a group fills a chain of a group that is short of flops, so that the 14 core-clock chains are equal within 10%.
+Each group's core flops fill its own chains first, and the surplus of a group fills a chain of a group that is short of flops, so that the 14 core-clock chains are equal within 10%. Groups 0 and 3 never share a chain: where only one of them has room for the other's surplus, the middle group next to the giver takes that surplus and passes as many of its own flops on.
 The two rx chains hold only ``rx_clk`` flops and are in group 3.
 On route_8 chain 14 holds the 576 stage-one flops of the north band and chain 15 the 576 stage-two flops of the south band, and the nine rx reset flops are shared between them, four and five.
 ``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``.
