@@ -784,6 +784,8 @@ They are fitted inside the core afterwards, and the script stops if the channel 
 The outline was frozen with the RTL.
 It comes from the synthesized netlist of route_6 (commit e9e0f2f, frozen RTL), whose cells the section Size counts by unit.
 The locked limits hold the die area to at most 36,742 um2 as a goal.
+Where the rounded height would give a die over that goal, the script takes the height two rows lower, as long as the utilization stays within 1% of 52%, the floorplan check's tolerance.
+The RTL with the fixes F1 to F3 (the design review, Faults found after freeze) has 13,759 um2 of scanned cells; 52% would give a core of 268.92 x 134.46 um and a die of 37,035 um2, so its core stays at 267.84 x 133.92 um, at 52.5% (route_11).
 
 .. list-table:: Outline of the frozen netlist
    :header-rows: 1
