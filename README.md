@@ -11,15 +11,26 @@ The routed layout of route_10, drawn by `make floorplan-picture`: each standard 
 
 ## Sign-off
 
-The design is not signed off. Its whole sign-off, route_8 (`make signoff` with `SIGNOFF_ARGS=--record` in a clean clone at commit 00af664, synthesis and layout from an empty build folder at 6e68789 with the same content; the flow at fd7d754 gave the same final DEF), passed 23 checks in 96 minutes and had three with nothing to judge (rebuilt, frozen, antenna): timing in every mode and corner, electrical, DRC, LVS, power, IR, equivalence, RTL match, gate simulation, crossings, structure, placement, routing, grid, macros, bench, coverage and mutants. The project's own checks on the final layout all passed.
+The design is not signed off, and release 1.0 is not made.
 
-Four checks could not pass: clocks, sdc, constrained and exceptions wait on one timing audit session a mode, which lists the paths at each of the 1,472 ports one at a time with the parasitics read. A single such query took 10.7 to 16.9 s on this design, and the audit goes over the ports twice a mode (before the path exceptions are replayed and after), so a mode takes 8.7 to 13.8 hours (func's first pass ran at 16.7 s a port), and the command's time-out stopped the func and shift audits after 55 and 59 minutes, func at about the 135th port. The run was then stopped at 2 h 26 min, so it gave no verdict, goals and record were not judged, and no `runs/signoff.csv` was written. Each of the four stands in `signoff/pending` with a `tool:` reason: `signoff --early` judges sdc, constrained and exceptions in every mode on the placed design in CI (passed on the clean clone of e42ed8f), and the own check `make clock-arrivals` judges clock-pin slew and the port registers' clock arrivals on the routed design (passed). [runs/route_8_signoff.rst](runs/route_8_signoff.rst) has the report's lines, the timing of the audit's query and the memory of the jobs.
+The RTL has changed since the last whole sign-off: four fixes for failing bench runs (the design review, Faults found after freeze; see RTL freeze below). Their layout, route_11, has been built and checked by the flow and the project's own checks only ([runs/route_11_fixed_rtl.rst](runs/route_11_fixed_rtl.rst)). The bench, coverage and mutants pass on its RTL.
 
-Release 1.0 is not made: `signoff run --release` compares its figures with `runs/signoff.csv`, which only a whole run that ends can write, and a release admits no open item.
+The last whole sign-off that ran to its end of checks was route_8, on the frozen RTL. It ran `make signoff` with `SIGNOFF_ARGS=--record` in a clean clone at commit 00af664, with synthesis and layout from an empty build folder at 6e68789 (same content). It passed 23 checks in 96 minutes and had three with nothing to judge (rebuilt, frozen, antenna). Its four audit-fed checks could not end, as described below. It was stopped at 2 h 26 min, so it gave no verdict.
+
+route_10 was the whole sign-off of the first fill fix, on the same RTL as F1's room flag. It ran at 7 jobs so that the three modes' timing audits would run side by side. That also ran seven timing sessions at once, and the kernel killed the sign-off command for lack of memory 24 minutes in. Before that, lock, design, size, placement, structure, grid and equivalence had passed. The seven timing sessions that it had started ran to their end: func SS setup +23.5 ps, FF hold +12.9 ps ([runs/route_10_fill_fix.rst](runs/route_10_fill_fix.rst)). Sign-off is back at 6 jobs, where route_8 peaked at 39 GB.
+
+Four checks cannot end on this design: clocks, sdc, constrained and exceptions.
+- All four wait on one timing audit session a mode, which lists the paths at each of the 1,472 ports one at a time with the parasitics read.
+- A single such query took 10.7 to 16.9 s. The audit goes over the ports twice a mode (before the path exceptions are replayed and after), so a mode takes 8.7 to 13.8 hours. func's first pass ran at 16.7 s a port.
+- The command's one-hour time-out stops each audit. In route_8 it stopped func's and shift's after 55 and 59 minutes.
+- Each of the four stands in `signoff/pending` with a `tool:` reason.
+- What stands in for them: `signoff --early` judges sdc, constrained and exceptions in every mode on the placed design in CI, and the own check `make clock-arrivals` judges clock-pin slew and the port registers' clock arrivals on the routed design.
+
+At 6 jobs a whole run takes about 3 h 20 min, since the capture audit waits for a slot until func's times out. It then ends with SIGNOFF OPEN if nothing else fails, and with `--record` it writes `runs/signoff.csv`. No such run has ended yet, so there is no `runs/signoff.csv`. Release 1.0 needs a record run on the final design and then `signoff run --release`, whose bars let no pending row stand. The four audit-fed checks are therefore expected to fail there.
 
 ## RTL freeze
 
-The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. Four changes followed the freeze, each for a failing bench run, each in its own commit and in the design review's Faults found after freeze: 0c489e6 holds the intake off the queue state's write queue and hold queue by a registered room flag, because `test=fill` seed 25 overflowed the write queue (F1); b2343cf gives the descriptor store a park room flag for leaving entries, and a victim that sent nothing parks no word, because `test=limits` overflowed the park entries (F2); 07cabdf and fea52d8 replace the mark queue, which dropped marks, by a flag for each destination inserted by a grant (F3); and 4075477 moves the write queue's drain to its second entry when a grant reads the head word, because two such reads in `test=limits` overflowed the write queue (F1). The size figures of the specification are still those of the frozen netlist.
+The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. Four changes followed the freeze, each for a failing bench run, each in its own commit and in the design review's Faults found after freeze: 0c489e6 holds the intake off the queue state's write queue and hold queue by a registered room flag, because `test=fill` seed 25 overflowed the write queue (F1); b2343cf gives the descriptor store a park room flag for leaving entries, and a victim that sent nothing parks no word, because `test=limits` overflowed the park entries (F2); 07cabdf and fea52d8 replace the mark queue, which dropped marks, by a flag for each destination inserted by a grant (F3); and 4075477 moves the write queue's drain to its second entry when a grant reads the head word, because two such reads in `test=limits` overflowed the write queue (F1). The RTL with all four synthesizes to 89,167 cells, 17,969 of them flops, and keeps the frozen outline at 52.5% utilization (the floorplan script now keeps the die within its 36,742 um2 goal). The size section of the specification still counts the frozen netlist by unit.
 
 ## Targets and results
 
