@@ -34,7 +34,7 @@ The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netl
 
 ## Targets and results
 
-Every figure below is from route_8, the sign-off run, unless the last column names another run.
+Figures come from route_8, the last whole sign-off (frozen RTL), unless the last column names another run. route_10 is the first fill fix's layout, with sign-off's timing sessions but no verdict; route_11 is the layout of the RTL with F1 to F3, with the flow's and the own checks' figures only.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
@@ -56,14 +56,14 @@ Every figure below is from route_8, the sign-off run, unless the last column nam
 | Lockup latch at every step between shift groups, none between 0 and 3 | four lockup latches; the four-state scan shift simulation of the final netlist passes on all 16 chains; no control output unknown in 3000 cycles after reset (four-state) | route_8, own scan checks |
 | DRC and LVS | DRC passes on 76 of the die's 378 windows; LVS traces the GDS's metal to the cells' pins (ASAP7 has no LVS deck) | route_8 |
 | Equivalence, RTL match, gate simulation, crossings, structure | pass (the RTL match rests on random cycles at 15 of 55,070 compare points) | route_8 |
-| Descriptor, control and transmit rates 100% | 100, 100, 100 (the bench's figures; the goals check, judged last, was not reached in route_8) | route_8, bench `test=workload` |
-| Grant selectable within six cycles | the queue state's assertion holds in every bench run | route_8, bench 20 of 20 |
+| Descriptor, control and transmit rates 100% | 100, 100, 100 in `test=workload` on the RTL with F1 to F3 (the goals check, judged last, has not been reached in a whole run) | 68fea49, bench |
+| Grant selectable within six cycles | the queue state's assertion holds in every bench run, `test=fill` and `test=limits` included | 68fea49, bench 20 of 20 |
 | Planned size: about 88,000 cells synthesized, 108,000 placed (corrected at trial synthesis from about 50,000) | 87,939 synthesized, 108,206 placed standard cells | route_8 |
 | Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | route_8 |
 | Mutants: 85% of 30, 70% of 20 in control logic | 30 of 30 (100%), 18 of 20 (90%) on the RTL with F1 to F3 (`signoff --only lock,design,bench,mutants,coverage` at 68fea49, 13 min 39 s at 6 jobs); two survivors listed under Status; route_8 had 28 of 30 and 18 of 20 on the frozen RTL | 68fea49; route_8 |
 | Coverage: 90% of lines and branches | 98.1% of lines, 96.7% of branches on the RTL with F1 to F3 (the same run) | 68fea49 |
-| Murphi models of the protocol and the dispatch pipeline | both pass; 15 planted faults found | `make model` |
-| CI within 20 minutes | 17 min 33 s on a clean clone of 65f2766 (bench part 796 s, layout part 1049 s); 18 min 55 s on e42ed8f with the sign-off run on the machine | clean clones |
+| Murphi models of the protocol and the dispatch pipeline | both pass; the dispatch model holds the intake in any cycle since F1 (1,983,844 states); 15 planted faults found | `make model` on the fix of F1 |
+| CI within 20 minutes | 15 min 45 s on a clean clone of 8caf81a with an empty HOME (bench part 778 s, layout part 942 s), with a layout run sharing the machine; 17 min 33 s on 65f2766 | clean clones |
 
 ## Status
 
