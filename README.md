@@ -74,7 +74,8 @@ Closed in this round of work, each with its run:
 - The rx chains' unknowns in four-state shift were the check's: it took a whole cycle as unknown when any chain was. The shift simulation is four-state on all 16 chains and passes.
 - Shift and capture report the same worst paths because the scan flop checks D and SI whatever SE holds; capture times the functional paths at the scan clocks (route_8 record).
 - CI runs its three parts side by side and took 17 min 33 s on a clean clone of 65f2766.
-- The clock-pin slew margin on sign-off's extraction: the nine macro clock pins loaded register leaf nets to 55.2 ps at TT on route_8. Each now has a leaf buffer of its own, and route_9 reads 29.6 ps there ([runs/route_9_macro_clock_buffers.rst](runs/route_9_macro_clock_buffers.rst)).
+- The clock-pin slew margin on sign-off's extraction: the nine macro clock pins loaded register leaf nets to 55.2 ps at TT on route_8. Each got a leaf buffer of its own, and route_9 read 29.6 ps, but on route_10 those buffers stood at the nearest register, 34 to 45 um from the pins, on an overloaded parent net, and read 55.3 ps. They now stand at the macro pins, fed from the nearest parent driver of their clock ([runs/route_9_macro_clock_buffers.rst](runs/route_9_macro_clock_buffers.rst)).
+- Two flow faults that the fixed RTL's netlist exposed: the scan stitch could not pass group 3's surplus to group 0, with which it never shares a chain, and now passes it through a middle group; and the floorplan's 52% rule would have grown the die to 37,035 um2, over its 36,742 um2 goal, so the core's height now snaps down within the check's 1% (52.5%).
 - The write queue overflow of a store fill with `tx_ready` low (the design review, F1): arrivals and the victims of grant inserts entered the queue state's write queue and hold queue with no stall. The intake now commits only while a registered room flag is set, and the hold queue is five deep. A review of the fix found by a counting model that two drains lost to grant reads of the head word still overflow the write queue, and the `test=limits` cases `drains_tx` and `drains_credits` showed it in the RTL; a grant read of the head word now moves the drain to the second entry, so whenever the queue holds two words one leaves. The fill is a bench run, `test=fill` with seeds 25, 1 and 6 (seed 25 fails on the frozen RTL at 18,501 ns), and `test=limits` drives the store, the intake entries, the park entries, the write and hold queues and the handoff queue to their depth with `tx_ready` low and with credits withheld, and passes on the RTL with all four changes.
 - The park entries' overflow (F2): a bank read in every cycle could not drain its parks. Leaving entries now park only while a registered park room flag of the store is set, and a victim that sent nothing parks no word (`test=limits` cases `park_tx` and `park_credits` fail on the frozen RTL and pass now).
 - The mark queue's dropped marks (F3): it dropped 7,604 marks in 61 of 100 `test=fill` seeds on the first fix. A flag for each destination inserted by a grant replaces it, and the sweep sends no reserve flit for a waiting record whose flag is set; an assertion checks the flag.
