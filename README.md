@@ -63,7 +63,7 @@ Figures come from route_8, the last whole sign-off (frozen RTL), unless the last
 | Mutants: 85% of 30, 70% of 20 in control logic | 30 of 30 (100%), 18 of 20 (90%) on the RTL with F1 to F3 (`signoff --only lock,design,bench,mutants,coverage` at 68fea49, 13 min 39 s at 6 jobs); two survivors listed under Status; route_8 had 28 of 30 and 18 of 20 on the frozen RTL | 68fea49; route_8 |
 | Coverage: 90% of lines and branches | 98.1% of lines, 96.7% of branches on the RTL with F1 to F3 (the same run) | 68fea49 |
 | Murphi models of the protocol and the dispatch pipeline | both pass; the dispatch model holds the intake in any cycle since F1 (1,983,844 states); 15 planted faults found | `make model` on the fix of F1 |
-| CI within 20 minutes | 15 min 45 s on a clean clone of 8caf81a with an empty HOME (bench part 778 s, layout part 942 s), with a layout run sharing the machine; 17 min 33 s on 65f2766 | clean clones |
+| CI within 20 minutes | 18 min 05 s on a clean clone of 66ab88f with an empty HOME (bench part 852 s, layout part 1081 s), and 15 min 45 s on 8caf81a, each with a layout run and its own checks sharing the machine; 17 min 33 s on 65f2766 | clean clones |
 
 ## Status
 
