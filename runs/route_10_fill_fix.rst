@@ -135,5 +135,5 @@ being changed for it.
 Pictures
 --------
 
-``runs/karaj_cce.png`` (``make pnr-picture``) and ``runs/karaj_cce_floorplan.png``
-(``make floorplan-picture``) are drawn from this layout.
+``make pnr-picture`` and ``make floorplan-picture`` drew this layout at 297e222; the pictures in
+``runs/`` have since been drawn again from route_11.

@@ -5,9 +5,9 @@ It queues message descriptors for 256 destinations, reserves bandwidth at each d
 It also grants the reservations that other nodes make to this one, and carries the NIC's 576-bit receive data bus from the MAC on the north edge to the DMA engine on the south edge.
 The block is one flat level, `karaj_cce`, in ASAP7 at 900 MHz, with nine SRAM macros and full scan in 16 chains over four staggered shift groups.
 
-![Floorplan of route_10: standard cells by unit, the nine SRAM macros named, and the receive bus bands along the north and south edges](runs/karaj_cce_floorplan.png)
+![Floorplan of route_11: standard cells by unit, the nine SRAM macros named, and the receive bus bands along the north and south edges](runs/karaj_cce_floorplan.png)
 
-The routed layout of route_10, drawn by `make floorplan-picture`: each standard cell in the colour of its unit, the SRAM macros named, and the two bands of the pass-through bus along the north and south edges. [runs/karaj_cce.png](runs/karaj_cce.png) shows the same layout with its clock tree.
+The routed layout of route_11, drawn by `make floorplan-picture`: each standard cell in the colour of its unit, the SRAM macros named, and the two bands of the pass-through bus along the north and south edges. [runs/karaj_cce.png](runs/karaj_cce.png) shows the same layout with its clock tree.
 
 ## Sign-off
 
@@ -38,27 +38,27 @@ Figures come from route_8, the last whole sign-off (frozen RTL), unless the last
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | +49.8 ps worst setup slack (func SS, `store.claim_bank[0]` to `store.claim_index[3]`); +271.6 ps at TT, +343.8 ps at FF | route_8 |
+| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | +49.8 ps worst setup slack (func SS, `store.claim_bank[0]` to `store.claim_index[3]`); +271.6 ps at TT, +343.8 ps at FF; route_10 (first fill fix): +23.5 ps at SS in sign-off's timing session; route_11 (F1 to F3): +17.3 ps at SS on the flow's extraction, no sign-off | route_8; route_10, route_11 |
 | Receive bus clock 781.25 MHz, 38 ps uncertainty | met in every session (slack 54 of 54) | route_8 |
-| Hold at FF, 8 ps uncertainty, every mode | +10.8 ps (func FF), +14.3 ps (shift and capture FF); +33.4 ps and +39.6 ps at SS | route_8 |
-| Shift and capture at the 10 ns scan clocks, 2 ns stagger | setup +522.5 ps at SS (a 3.0 ns port path), hold +14.3 ps at FF | route_8 |
+| Hold at FF, 8 ps uncertainty, every mode | +10.8 ps (func FF), +14.3 ps (shift and capture FF); +33.4 ps and +39.6 ps at SS; route_10: +12.9 ps at FF in func and shift (capture at FF did not run); route_11: +13.8 ps on the flow's extraction after the post-route repair | route_8; route_10, route_11 |
+| Shift and capture at the 10 ns scan clocks, 2 ns stagger | setup +522.5 ps at SS (a 3.0 ns port path), hold +14.3 ps at FF; route_10: setup +607.8 ps at SS | route_8; route_10 |
 | Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions stopped by the command's time-out in the whole run (`tool:` rows); `signoff --early` passes all three in func, shift and capture on the placed design | route_8; CI clone of e42ed8f |
-| Clock-pin slew 60 ps at TT; port registers within 5% or 30 ps of the mean arrival | clocks stopped by the command's time-out in the whole run (`tool:` row); own check on sign-off's extraction: worst clock-pin slew at TT 55.2 ps (55.8 ps on the flow's parasitics), port registers within 11.5 ps (core) and 6.5 ps (rx) of the mean at SS, TT and FF; with a leaf buffer for each macro clock pin, 29.6 ps on route_9 | route_8, own check at 8c60ad8; route_9 (sign-off's extraction, no whole sign-off) |
+| Clock-pin slew 60 ps at TT; port registers within 5% or 30 ps of the mean arrival | clocks stopped by the command's time-out in the whole run (`tool:` row); own check on sign-off's extraction: worst clock-pin slew at TT 55.2 ps (55.8 ps on the flow's parasitics), port registers within 11.5 ps (core) and 6.5 ps (rx) of the mean at SS, TT and FF; with a leaf buffer for each macro clock pin, 29.6 ps on route_9; route_10 on sign-off's extraction: 55.3 ps at a macro buffer placed away from its pin; route_11 with the buffers at the pins, on the flow's extraction: 35.0 ps, port registers within 28.3 ps (core) and 5.6 ps (rx) of the mean | route_8, own check at 8c60ad8; route_9 (sign-off's extraction, no whole sign-off); route_10, route_11 (own check) |
 | Port buffers, slew, capacitance at every digital port | electrical 19 of 19 | route_8 |
-| 2:1 outline, longer east-west, 52% starting utilization; die at most 36,742 um2 | 267.84 x 133.92 um core at 51.9% (0.566 placed); die 36,741.6 um2 (the goals check was not reached in route_8) | floorplan check, route_8 |
+| 2:1 outline, longer east-west, 52% starting utilization; die at most 36,742 um2 | 267.84 x 133.92 um core at 51.9% (0.566 placed); die 36,741.6 um2 (the goals check was not reached in route_8); route_11 keeps it at 52.5% for the larger fixed netlist (the script now holds the die to its goal) | floorplan check, route_8; route_11 |
 | Signal routing on M1 to M7, power on M8 and M9 | routing 6 of 6; M8/M9 carry only the straps of both rails | route_8 |
 | Bumps: one 50 um array, rails alternating | 6 x 3 bumps from (10.00, 18.04) um, nine a rail; own check `bumps` holds the sign-off sources to the straps | route_8 |
 | Static IR 2.4% at the workload's power (sign-off) | VDD 1.17% (head bank), VSS 1.66% (seq bank) at 92.7 mW | route_8 |
 | Static IR 3% at 1.25 times the larger of functional and shift power | shift 37.1 mW, functional 92.7 mW; at 115.9 mW VDD 1.46%, VSS 2.07% | route_8, own IR check |
-| SLVT at most 28% of cells | 13.6% (14,667 cells) | route_8, own shares check |
-| Hold buffers under 8% of cell area | 4.41% (8,328 cells, 666.4 um2) | route_8, own shares check |
-| 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1189 and 1190 flops, rx chains 580 and 581 | route_8, floorplan check |
+| SLVT at most 28% of cells | 13.6% (14,667 cells); route_11: 11.19% | route_8, own shares check; route_11 |
+| Hold buffers under 8% of cell area | 4.41% (8,328 cells, 666.4 um2); route_11: 4.03% (7,938 cells) | route_8, own shares check; route_11 |
+| 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1189 and 1190 flops, rx chains 580 and 581; route_11: core chains 1,200 and 1,201 flops, rx 580 and 581 | route_8, floorplan check; route_11 |
 | Lockup latch at every step between shift groups, none between 0 and 3 | four lockup latches; the four-state scan shift simulation of the final netlist passes on all 16 chains; no control output unknown in 3000 cycles after reset (four-state) | route_8, own scan checks |
 | DRC and LVS | DRC passes on 76 of the die's 378 windows; LVS traces the GDS's metal to the cells' pins (ASAP7 has no LVS deck) | route_8 |
 | Equivalence, RTL match, gate simulation, crossings, structure | pass (the RTL match rests on random cycles at 15 of 55,070 compare points) | route_8 |
 | Descriptor, control and transmit rates 100% | 100, 100, 100 in `test=workload` on the RTL with F1 to F3 (the goals check, judged last, has not been reached in a whole run) | 68fea49, bench |
 | Grant selectable within six cycles | the queue state's assertion holds in every bench run, `test=fill` and `test=limits` included | 68fea49, bench 20 of 20 |
-| Planned size: about 88,000 cells synthesized, 108,000 placed (corrected at trial synthesis from about 50,000) | 87,939 synthesized, 108,206 placed standard cells | route_8 |
+| Planned size: about 88,000 cells synthesized, 108,000 placed (corrected at trial synthesis from about 50,000) | 87,939 synthesized, 108,206 placed standard cells; the RTL with F1 to F3: 89,167 synthesized, 108,972 placed (route_11) | route_8; route_11 |
 | Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | route_8 |
 | Mutants: 85% of 30, 70% of 20 in control logic | 30 of 30 (100%), 18 of 20 (90%) on the RTL with F1 to F3 (`signoff --only lock,design,bench,mutants,coverage` at 68fea49, 13 min 39 s at 6 jobs); two survivors listed under Status; route_8 had 28 of 30 and 18 of 20 on the frozen RTL | 68fea49; route_8 |
 | Coverage: 90% of lines and branches | 98.1% of lines, 96.7% of branches on the RTL with F1 to F3 (the same run) | 68fea49 |
