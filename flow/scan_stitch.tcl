@@ -345,14 +345,15 @@ utl::info FLW 915 "scan stitch: [llength $chains] chains, $latches lockup latche
 
 # port buffers
 # The flow buffers data ports before the chains exist and never buffers clock inputs, so each
-# scan output would meet its last flop, and each scan clock the clock mux gates, straight at the pin.
+# scan output would meet its last flop, and each clock the clock mux gates, straight at the pin.
+# core_clk reaches only the clock muxes, and the tree puts no buffer ahead of them (route_11).
 set port_buffers 0
 for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports "scan_out\[$chain\]"] \
     -buffer_name scan_out_buffer_$chain
   incr port_buffers
 }
-foreach clock {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
+foreach clock {core_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $clock] -buffer_name ${clock}_buffer
   incr port_buffers
 }
