@@ -28,6 +28,11 @@ package karaj_cce_tb_pkg;
   // a parked queue holds its start over this many cycles; a longer wait starts the chunk early
   localparam longint PARKED_RANGE = 8355839;
 
+  // a reserve flit may still leave after its chunk's grant was accepted, when the engine chose to send it
+  // again before the grant reached its queue: the flit then has at most one reserve flit ahead of it, so it
+  // leaves within this many cycles in which channel 0 has a credit and no grant takes the link
+  localparam int RESEND_RACE = 8;
+
   function automatic bit [63:0] build_flit(int kind, int destination, int source, bit [43:0] payload);
     bit [63:0] flit;
     flit[FLIT_TYPE_LSB +: 4] = kind[3:0];

@@ -235,6 +235,7 @@ class tb_environment;
     sender.network_step(cycle);
 
     // flit from the engine
+    link.count_chance(ctl_out_valid === 1'b1 && flit_channel(ctl_out_flit) == 1);
     if (ctl_out_valid === 1'b1)
       engine_flit(ctl_out_flit, cycle);
 

@@ -12,6 +12,7 @@ class tb_link;
   int forward_percent;
   bit loopback;
   int starved_edge;
+  int reserve_chances;
 
   // router to engine
   tb_flit inbound[2][$];
@@ -34,6 +35,7 @@ class tb_link;
     channel0_percent = 0;
     for (int channel = 0; channel < 2; channel++)
       router_stall[channel] = 0;
+    reserve_chances = 0;
     reset();
   endfunction
 
@@ -76,6 +78,12 @@ class tb_link;
 
   function int engine_view(int channel);
     return router_pulses[channel] - router_received[channel];
+  endfunction
+
+  // cycles in which the engine could send a reserve flit: a channel 0 credit, and no grant on the link
+  function void count_chance(bit grant_sent);
+    if (engine_view(0) > 0 && !grant_sent)
+      reserve_chances++;
   endfunction
 
   // flit leaving the engine at this cycle

@@ -640,6 +640,24 @@ class tb_sender;
                             common.quiet_end));
       return;
     end
+    // a chunk whose grant the engine has taken never sends its reserve flit again, but for the one that the
+    // engine had already chosen to send when the grant came
+    if (node.last_chunk != null && node.last_chunk.reserve_seen && node.last_chunk.granted &&
+        number == node.last_chunk.chunk_number) begin
+      chunk = node.last_chunk;
+      if (link.reserve_chances - chunk.grant_chances > RESEND_RACE) begin
+        common.fail($sformatf("reserve flit %016h sent again at cycle %0d for %s, whose grant of wait %0d the engine took at cycle %0d: the grant was lost",
+                              flit, cycle, chunk.describe(), chunk.wait_cycles, chunk.grant_edge));
+        return;
+      end
+      common.info($sformatf("reserve flit %016h for %s left at cycle %0d, just after its grant at cycle %0d", flit,
+                            chunk.describe(), cycle, chunk.grant_edge));
+      chunk.reserve_edge = cycle;
+      repeated_count++;
+      answer_reserve(node, chunk, cycle);
+      return;
+    end
+
     // a chunk without a grant for 8192 cycles sends its reserve flit again
     if (node.last_chunk != null && node.last_chunk.reserve_seen && !node.last_chunk.granted &&
         number == node.last_chunk.chunk_number) begin
@@ -700,6 +718,7 @@ class tb_sender;
       return;
     chunk.granted = 1;
     chunk.grant_edge = cycle;
+    chunk.grant_chances = link.reserve_chances;
     chunk.wait_cycles = int'(wait_cycles);
     chunk.start = wait_cycles > PARKED_RANGE ? cycle + 2 : cycle + 2 + int'(wait_cycles);
     if (cycle < chunk.stop_edge)
