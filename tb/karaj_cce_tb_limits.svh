@@ -334,6 +334,69 @@
     configure(REG_SPEC_ENABLE, 1);
   endtask
 
+  // a chunk whose packets all left speculatively, with its grant taken 0 to 23 cycles after its last
+  // speculative decision, so that the grant meets the queue while it waits in its window, leaves it and
+  // is parked. Its message is followed by a one-packet message of the next class and a reserved one that
+  // the remote node grants at once, so that the queue is handed off twice, while one-packet messages to
+  // other destinations keep the handoff queue busy and grants of parked queues take the insert stage in
+  // the cycles around. A grant that the engine takes and loses shows as its reserve flit sent again.
+  task automatic limit_handoff_grants();
+    int ends[$];
+    int senders[$];
+    int stream[$];
+    int next_stream = 0;
+    limit_start("grants at the end of speculated messages, beside a busy handoff queue", 1);
+    for (int index = 0; index < 24; index++)
+      ends.push_back(remote(8'h10 + index));
+    for (int index = 0; index < 8; index++)
+      senders.push_back(remote(8'h40 + index));
+    for (int index = 0; index < 48; index++)
+      stream.push_back(remote(8'h60 + index));
+
+    // parked queues without a slot, whose grants go around the others
+    configure(REG_SPEC_ENABLE, 0);
+    foreach (stream[index]) begin
+      env.sender.nodes[stream[index]].grant_hold = 1;
+      push(stream[index], index % 4, 6);
+    end
+    foreach (stream[index])
+      wait_held(stream[index], 1);
+    configure(REG_SPEC_ENABLE, 1);
+
+    foreach (ends[index]) begin
+      int destination = ends[index];
+      int waited = 0;
+      tb_chunk chunk;
+      env.sender.nodes[destination].grant_hold = 1;
+      env.sender.nodes[destination].grant_delay = 0;
+      env.sender.nodes[destination].grant_jitter = 0;
+      push(destination, index % 4, 6);
+      push(destination, (index + 1) % 4, 1);
+      push(destination, index % 4, 5);
+      foreach (senders[other])
+        for (int message = 0; message < 4; message++)
+          push(senders[other], (other + message) % 4, 1);
+      wait_held(destination, 1);
+      chunk = env.sender.nodes[destination].held[0];
+      while (chunk.spec_count < 6 && waited < 200) begin
+        tick();
+        waited++;
+      end
+      if (chunk.spec_count < 6)
+        env.common.fail($sformatf("%s sent %0d of its 6 packets speculatively", chunk.describe(), chunk.spec_count));
+      tick(index);
+      env.sender.nodes[destination].grant_hold = 0;
+      env.sender.release_grants(stream[next_stream], 0, 0);
+      env.sender.release_grants(destination, 0, 0);
+      env.sender.release_grants(stream[next_stream + 1], 0, 1);
+      env.sender.nodes[stream[next_stream]].grant_hold = 0;
+      env.sender.nodes[stream[next_stream + 1]].grant_hold = 0;
+      next_stream += 2;
+      wait_delivered(destination, 2000);
+    end
+    wait_drained(12000, "grants at the end of speculated messages");
+  endtask
+
   task automatic test_limits();
     string only;
     if (!$value$plusargs("case=%s", only))
@@ -341,6 +404,8 @@
     power_up();
     if (only == "all" || only == "turnover")
       limit_turnover();
+    if (only == "all" || only == "handoff_grants")
+      limit_handoff_grants();
     for (int hold = HOLD_TX_READY; hold <= HOLD_CREDITS; hold++) begin
       string suffix = hold == HOLD_TX_READY ? "_tx" : "_credits";
       if (only == "all" || only == {"store", suffix})
