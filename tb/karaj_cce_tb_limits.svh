@@ -397,6 +397,33 @@
     wait_drained(12000, "grants at the end of speculated messages");
   endtask
 
+  // a chunk that sent its reserve flit again gets both grants, the second 2 to 33 cycles after the first,
+  // so that one of them comes in the cycle in which the finished message leaves its window for the next
+  // message of the queue. The second grant is stale and must be dropped.
+  task automatic limit_repeated_grants();
+    int queues[$];
+    limit_start("second grants of a chunk around the end of its message", 1);
+    for (int index = 0; index < 32; index++)
+      queues.push_back(remote(8'h90 + index));
+    configure(REG_SPEC_ENABLE, 0);
+    foreach (queues[index]) begin
+      env.sender.nodes[queues[index]].grant_hold = 1;
+      push(queues[index], index % 4, 4);
+      push(queues[index], index % 4, 1);
+    end
+    foreach (queues[index])
+      wait_held(queues[index], 2, RESERVE_TIMEOUT + 2000);
+    foreach (queues[index]) begin
+      tb_destination node = env.sender.nodes[queues[index]];
+      node.grant_hold = 0;
+      env.sender.send_grant(node.held.pop_front(), env.common.now + 1, 0);
+      env.sender.send_grant(node.held.pop_front(), env.common.now + 3 + index, 0);
+      tick(100);
+    end
+    wait_drained(4000, "second grants");
+    configure(REG_SPEC_ENABLE, 1);
+  endtask
+
   task automatic test_limits();
     string only;
     if (!$value$plusargs("case=%s", only))
@@ -421,5 +448,7 @@
       if (only == "all" || only == {"drains", suffix})
         limit_drains(hold);
     end
+    if (only == "all" || only == "repeated_grants")
+      limit_repeated_grants();
     finish_run();
   endtask
