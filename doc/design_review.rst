@@ -308,12 +308,13 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
      - The mark write is gone. A flag for each destination is set a cycle after a grant insert and cleared a cycle after the queue's next record write, and the sweep sends no reserve flit for a waiting record whose flag is set. A record written in either lag is already merged into the sweep's read and is not due. A new assertion checks that the flag is clear when a grant inserts the queue again.
      - * the runs of F2, all passing. In that probe's seeds 47 and 58 the flag holds four resends of queues that stayed resident, where main writes their marks (and drops 7 and 3 others in those runs)
        * the new assertion, seen to fail when the flag is not cleared by port C's writes (``test=fill`` seed 1, four-state simulator, time 921,500)
-   * - F4
+   * - F5
      - A grant whose destination leaves its window with a finished message in the grant's cycle is neither resident (the lookup leaves out entries that leave) nor in the handoff queue, which takes the queue a cycle later, so it is not dropped at S1. When the queue goes on to its next message nothing writes its record, and a queue that its grant inserted still has the wait record of that chunk in the head bank. A second grant of the chunk, which the remote node sends when the reserve flit was sent again, then matches that record and inserts the finished chunk a second time while its handoff is in flight.
      - ``test=limits`` case ``repeated_grants``: 32 queues send their reserve flits again after 8,192 cycles, and each gets both grants, the second 2 to 33 cycles after the first. For destination 155 the second grant reaches the queue state at time base 13,911, the cycle in which the finished message leaves window 3 and its handoff is taken. At S1 (13,912) it is not dropped and matches the wait record of chunk 0, it is inserted at S4 (13,915), and the assertion that an inserted queue has written its record since its last insert fails at 15,639 ns (124,648 ns in the whole ``test=limits`` run). Without the assertion the queue would be resident twice and would send the finished chunk's packets again.
      - moderate: it needs a second grant of a chunk, which follows a reserve flit sent again
-     - Open. The proposed fix drops a grant at S1 when its destination leaves with a finished message in the grant's cycle, since that queue's chunk is done and any grant for it is stale. With it, an uncommitted copy of the RTL passes the 12 bench runs in the bench's simulator, ``test=limits`` included.
-     - * ``test=limits`` case ``repeated_grants``, failing on the RTL and passing with the proposed fix
+     - The queue state drops a grant at S1 when a class window offers a finished message for its destination in the grant's cycle, since that queue's chunk is done and any grant for it is stale. The test reads the four windows' offers, not the leave arbitration's choice, so that it adds no depth after the arbitration; an offer that does not leave in that cycle belongs to a resident queue whose grant is stale as well.
+     - * ``test=limits`` case ``repeated_grants``, failing on the RTL before the fix (assertion at 124,648 ns) and passing with it
+       * the 12 bench runs in the bench's simulator with the fix, all passing with the cycle counts they had before (``test=limits`` 114,183 cycles)
        * ``test=limits`` case ``handoff_grants``, in which no grant that the engine takes is lost around the handoffs, passing
 
 Review of F1

@@ -836,6 +836,13 @@ module queue_state
   always_comb begin
     grant_in_flight = (handoff_valid[0] && handoff_destination[0] == grant_destination)
                    || (handoff_valid[1] && handoff_destination[1] == grant_destination);
+    // a window that offers a finished message for the destination holds a chunk that is done, so
+    // any grant for it is stale; in the cycle its entry leaves, the queue is neither resident nor
+    // yet in the handoff queue, and its head bank record may still be the wait record (F5)
+    for (int w = 0; w < 4; w++) begin
+      if (service_valid[w] && service_kind[w] == S_DONE && service_destination[w] == grant_destination)
+        grant_in_flight = 1'b1;
+    end
     if (s_valid[1] && !s1_drop && s_destination[1] == grant_destination)
       grant_in_flight = 1'b1;
     for (int k = 2; k <= 4; k++) begin

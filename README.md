@@ -13,7 +13,7 @@ The routed layout of route_11, drawn by `make floorplan-picture`: each standard 
 
 The design is not signed off, and release 1.0 is not made.
 
-The RTL has changed since the last whole sign-off: four fixes for failing bench runs (the design review, Faults found after freeze; see RTL freeze below). Their layout, route_11, has been built and checked by the flow and the project's own checks only ([runs/route_11_fixed_rtl.rst](runs/route_11_fixed_rtl.rst)). The bench, coverage and mutants passed on its RTL at 68fea49. The bench's `test=limits` run now fails on its last case, `repeated_grants`, which shows an open fault (F4 in Status).
+The RTL has changed since the last whole sign-off: four fixes for failing bench runs (the design review, Faults found after freeze; see RTL freeze below). Their layout, route_11, has been built and checked by the flow and the project's own checks only ([runs/route_11_fixed_rtl.rst](runs/route_11_fixed_rtl.rst)). The bench, coverage and mutants passed on its RTL at 68fea49. The bench's `test=limits` case `repeated_grants` found a fifth fault, F5, now fixed (Status).
 
 The last whole sign-off that ran to its end of checks was route_8, on the frozen RTL. It ran `make signoff` with `SIGNOFF_ARGS=--record` in a clean clone at commit 00af664, with synthesis and layout from an empty build folder at 6e68789 (same content). It passed 23 checks in 96 minutes and had three with nothing to judge (rebuilt, frozen, antenna). Its four audit-fed checks could not end, as described below. It was stopped at 2 h 26 min, so it gave no verdict.
 
@@ -89,7 +89,7 @@ Open:
 - Mutants: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). Two survivors stay. One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation). The other drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it. On the RTL with F1 to F3, where every bench run passes, 30 of 30 mutants and 18 of 20 in control logic are caught (at 68fea49), and the two survivors are these.
 - No bound is proven for the park entries under grant victims alone: a long enough stream of grants whose queues' head descriptors and moved victims all sit in one bank can still fill them, and the store's assertion stays (the design review, F2). `test=limits` peaks at three of the five entries, `test=fill` and the probe seeds at four.
 - Holding refills, handoffs and sweep reinserts on the park room flag as well was tried and dropped: with it `test=fill` seed 57 lost a grant and never drained. On the committed RTL no grant that a chunk still waits for can meet its destination in the handoff queue or as a handoff in S1 to S4, where the queue state drops grants: a message finishes only after its last chunk's grant, start and replay, and the next chunk's reserve flit leaves only after the handoff's insert. The `test=limits` case `handoff_grants` drives grants into that window and passes, with the bench's check that no reserve flit is sent again after the engine has taken its chunk's grant.
-- F4 (the design review): a stale second grant of a chunk, sent by the remote node for a reserve flit that went out again, is inserted when it comes in the cycle in which the queue's finished message leaves its window for the next message, since it is neither resident nor yet in the handoff queue and the head bank still holds the wait record that the first grant's insert left. `test=limits` fails on its case `repeated_grants` with the queue state's inserted-flag assertion at 124,648 ns and stands in `signoff/pending`. A fix that drops such a grant at S1 passes the 12 bench runs on an uncommitted copy of the RTL and is not applied.
+- F5 (the design review), fixed: a stale second grant of a chunk, sent by the remote node for a reserve flit that went out again, was inserted when it came in the cycle in which the queue's finished message left its window for the next message, since it was neither resident nor yet in the handoff queue and the head bank still held the wait record that the first grant's insert left. `test=limits` failed on its case `repeated_grants` with the queue state's inserted-flag assertion at 124,648 ns. The queue state now drops a grant whose destination a class window offers as a finished message, and the 12 bench runs pass with that change.
 
 The first estimate of the block was about 50,000 cells. The frozen RTL has 87,939 cells after synthesis and about 108,000 as placed, because the four class windows of 132-flop entries take 43% of the netlist, the free and written maps are 2,048 flops, 11,449 flops drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
 
