@@ -334,6 +334,73 @@
     configure(REG_SPEC_ENABLE, 1);
   endtask
 
+  // grant victims parked into the bank that the grants themselves read. The first slots of residue 1
+  // sit in bank 1: 48 reserved queues there park for their grants, and twelve messages without a
+  // reservation fill the class 0 window and start to send. Then the hold starts and the 48 grants come
+  // one a cycle, with a wait of 0 to 2 cycles. Each reads its head descriptor in bank 1, so the bank
+  // cannot drain, and each insert evicts a queue that has sent since its own insert, whose progress is
+  // parked into bank 1. With credits withheld the inserted queues keep sending and are the victims of
+  // the later grants. The store probe, bound in for stand-alone runs, gives the most park entries
+  // needed in one cycle, which must not pass the five that the store has.
+  task automatic limit_victims(int hold);
+    int reserved[$];
+    int senders[$];
+    int waited = 0;
+    int base;
+    limit_start($sformatf("grant victims, %s", hold_name(hold)), 1);
+    if (park_peak >= 0) begin
+      park_peak = 0;
+      park_lost = 0;
+    end
+    residue(1, 0, 48, reserved);
+    residue(1, 48, 12, senders);
+    configure(REG_SPEC_ENABLE, 0);
+    configure(REG_NMIN, 32);
+    configure(REG_NMAX, 64);
+    foreach (reserved[index]) begin
+      env.sender.nodes[reserved[index]].grant_hold = 1;
+      push(reserved[index], 0, 64);
+    end
+    foreach (reserved[index])
+      wait_held(reserved[index], 1);
+    tick(20);
+
+    // senders in the window, each with two packets picked
+    foreach (senders[index])
+      push(senders[index], 0, 31);
+    foreach (senders[index])
+      while (env.sender.nodes[senders[index]].fresh_index < 2) begin
+        tick();
+        waited++;
+        if (waited > 2000)
+          env.common.fail($sformatf("destination %0d sent no two packets within 2000 cycles", senders[index]));
+      end
+    hold_traffic(hold);
+
+    // one grant a cycle
+    base = env.common.now + 4;
+    foreach (reserved[index]) begin
+      int wait_cycles = env.random.below(3);
+      env.sender.nodes[reserved[index]].grant_hold = 0;
+      env.sender.release_grants(reserved[index], wait_cycles, base + index - env.common.now);
+    end
+    tick(reserved.size() + 150);
+
+    // the peak before the release, since a lost park shows at the ports only later
+    if (park_peak >= 0) begin
+      env.common.info($sformatf("grant victims, %s: at most %0d park entries needed in one cycle, %0d parks found all %0d held",
+                                hold_name(hold), park_peak, park_lost, PARK_ENTRIES));
+      if (park_peak > PARK_ENTRIES)
+        env.common.fail($sformatf("grant victims, %s: %0d park entries needed in one cycle, more than the %0d of the store",
+                                  hold_name(hold), park_peak, PARK_ENTRIES));
+    end
+    release_traffic(hold);
+    wait_drained(12000, "grant victims");
+    configure(REG_NMAX, int'(RESET_NMAX));
+    configure(REG_NMIN, int'(RESET_NMIN));
+    configure(REG_SPEC_ENABLE, 1);
+  endtask
+
   task automatic test_limits();
     string only;
     if (!$value$plusargs("case=%s", only))
@@ -356,5 +423,8 @@
       if (only == "all" || only == {"drains", suffix})
         limit_drains(hold);
     end
+    for (int hold = HOLD_TX_READY; hold <= HOLD_CREDITS; hold++)
+      if (only == "all" || only == {"victims", hold == HOLD_TX_READY ? "_tx" : "_credits"})
+        limit_victims(hold);
     finish_run();
   endtask

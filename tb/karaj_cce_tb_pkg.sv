@@ -28,6 +28,13 @@ package karaj_cce_tb_pkg;
   // a parked queue holds its start over this many cycles; a longer wait starts the chunk early
   localparam longint PARKED_RANGE = 8355839;
 
+  // park entries of the descriptor store; the store probe, which only stand-alone runs bind in,
+  // keeps here the most entries needed in one cycle (held ones and the park arriving) and the parks
+  // that found every entry held. Without the probe the peak stays -1.
+  localparam int PARK_ENTRIES = 5;
+  int park_peak = -1;
+  int park_lost = 0;
+
   function automatic bit [63:0] build_flit(int kind, int destination, int source, bit [43:0] payload);
     bit [63:0] flit;
     flit[FLIT_TYPE_LSB +: 4] = kind[3:0];
