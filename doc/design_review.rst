@@ -308,6 +308,13 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
      - The mark write is gone. A flag for each destination is set a cycle after a grant insert and cleared a cycle after the queue's next record write, and the sweep sends no reserve flit for a waiting record whose flag is set. A record written in either lag is already merged into the sweep's read and is not due. A new assertion checks that the flag is clear when a grant inserts the queue again.
      - * the runs of F2, all passing. In that probe's seeds 47 and 58 the flag holds four resends of queues that stayed resident, where main writes their marks (and drops 7 and 3 others in those runs)
        * the new assertion, seen to fail when the flag is not cleared by port C's writes (``test=fill`` seed 1, four-state simulator, time 921,500)
+   * - F4
+     - F2's park room flag holds only leaving entries. A grant reads its queue's head descriptor, and its insert may park a victim that has sent since its own insert, so a matched grant can need two accesses to one single-port bank in its cycle, and grants cannot be stalled. The park entries have no bound under a stream of such grants (see Park entries under grant victims).
+     - ``test=limits`` cases ``victims_tx`` and ``victims_credits``: 48 grants one a cycle for queues whose head descriptors sit in bank 1, while the class 0 window holds twelve moved queues of bank 1. The bank is read in every cycle of the stream and the sixth victim park in a row finds all five entries held at 5,111 ns, run alone with the store probe.
+     - serious
+     - None committed. The store keeps its assertion, and both cases stay in ``test=limits``, which fails until a fix lands.
+     - * ``test=limits`` in the bench's simulator, failing in ``victims_tx`` at 106,693 ns after every earlier case passes
+       * both cases alone with the store probe, seeds 1 to 10
 
 Review of F1
 ~~~~~~~~~~~~
@@ -383,6 +390,42 @@ The ``test=limits`` cases ``drains_tx`` and ``drains_credits`` later drove the w
 
 Not checked here: the bench and four-state runs of the F1 row, the count of cycles from the last grant until the flag returns, timing of the flag's path, and any RTL simulation of the two overflow cases above (the write queue and the park entries).
 
+Park entries under grant victims
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The store drains a bank only in a cycle in which that bank is not read (``drain`` and ``bank_read`` in ``descriptor_store``), and it has one read a cycle, the registered ``read_valid`` of the queue state's S1.
+Every operation that enters S0 reads the store at S1 unless it is dropped there, and a grant takes S0 in any cycle in which one arrives.
+Channel 1 is handled one flit a cycle with no buffer, so grants can arrive in every cycle and nothing holds them.
+A stream of grants for parked queues whose head descriptors sit in one bank therefore keeps that bank from draining for as long as it lasts.
+
+The dispatch core presents one park a cycle at most.
+Leaving entries park only while the registered park room flag is set, which holds them to three entries.
+A victim of a grant insert parks whenever it has moved, that is, whenever its class window has picked it since its own insert, and the flag does not hold it.
+Each matched grant at S4 whose window is full evicts one entry, so with its head descriptor and its victim in one bank a grant reads that bank once and parks into it once, two accesses of a single-port bank for every cycle of the stream.
+Nothing else limits the stream: refills, handoffs and reinserts wait while grants arrive, so no queue can reach the window by another way, and with ``tx_ready`` high a window picks one entry a cycle and so keeps moving the queues that later grants evict.
+The length of such a stream is bounded only by the queues that wait for a grant with their head descriptors in the bank, up to 256, so the number of parks that must wait has no bound near five.
+This is an argument for a counterexample, not a proof of a bound, and the bench shows it.
+
+In ``victims_tx`` the twelve queues of the class 0 window have each sent two packets when ``tx_ready`` falls, and the grants then enter S0 from 5,100 ns, one a cycle.
+From 5,102 ns bank 1 is read in every cycle, at slots 0x100, 0x101 and on, the head descriptors of destinations 1, 5, 9 and on.
+From 5,105 ns each grant at S4 evicts one of the moved queues and parks its word into bank 1 (slots 0x132, 0x131, 0x130, 0x13b, 0x13a and 0x139).
+The park room flag falls at 5,108 ns, which holds no victim, and the sixth park meets five held entries at 5,111 ns, where the store's assertion fails.
+Ten of the twelve queues are evicted with moved words, and five of those parks find no entry.
+In ``victims_credits`` the queues that the grants insert keep sending and are themselves evicted later, and 38 of the 48 parks find no entry.
+The lost progress shows at the ports once the hold ends: destination 213 in ``victims_tx`` and destination 1 in ``victims_credits`` start their messages again from packet 0.
+
+The store probe (``tb/park_probe.sv``) counts the park entries needed in a cycle, the held ones and the park that arrives, and the case prints the peak before it ends the hold and fails above five.
+Sign-off's bench may not read inside the engine, so the probe is bound in only for a run by itself: the bench's build command that sign-off writes beside its log, with ``tb/park_probe.sv`` added after the bench's files, and ``+test=limits +case=victims_tx`` or ``+case=victims_credits``.
+Without the probe the peak stays unknown, and the store's assertion is the check.
+Seeds 1 to 10 give the same figures, since the waits of 0 to 2 cycles change only the start times.
+
+A fix needs the victim parks to stop at the grant rate, because the grant reads cannot be stalled or moved.
+Holding every class window's pick while the park room flag is clear, and taking a victim that has not moved first while it is clear, was tried on a scratch copy of the RTL.
+It passes both cases with four entries needed at most, and sign-off's bench on that copy passes 20 of 20 items, with rates of 100, 100 and 100 percent.
+It is not enough, however: with the same stream spread over four classes in pairs, a window that has no unmoved entry when the flag falls still evicts moved entries twice, once for want of one and once because the entry written in the previous cycle cannot be chosen, and three parks find no entry (5,202 ns).
+By that count the flag leaves up to three entries, and each of the four windows may add two, so about twelve entries would be needed, and the count has not been checked against the other exclusions of the victim choice.
+Neither that change nor a larger store is in the RTL.
+
 Drain of the write queue
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -439,8 +482,8 @@ Bench runs
      - R6, R9, S4
    * - ``test=fill`` seeds 25, 1 and 6 (random traffic, then a fill of the store with ``tx_ready`` low)
      - F1
-   * - ``test=limits`` (the store, the intake entries, the park entries, the write and hold queues, the handoff queue, and a long run at one bank's edge, each with ``tx_ready`` low and with credits withheld)
-     - F1; fails in its park cases, an open fault (``signoff/pending``)
+   * - ``test=limits`` (the store, the intake entries, the park entries, the write and hold queues, the handoff queue, grant victims in one bank, and a long run at one bank's edge, each with ``tx_ready`` low and with credits withheld)
+     - F1, F2; fails in its grant victim cases, an open fault (F4, ``signoff/pending``)
    * - ``test=long_wait``
      - S5
    * - ``test=scan_clocks``

@@ -434,7 +434,7 @@ Every bank that is not read in a cycle writes its first pending entry, parks bef
 Parks and releases from the dispatch core take effect one cycle after they are presented.
 A bank that is read in every cycle cannot drain, and grants, whose inserts read the banks and park their victims, cannot be stalled.
 The store therefore gives the dispatch core a registered park room flag, and a leaving entry parks only while it is set, so that leaving entries hold at most three park entries and two stay free for the victims of grant inserts.
-The bench's limit cases reach three entries, and no bound is proven for a long stream of grants whose head descriptors and victims sit in one bank, so the store keeps its assertion that a park always finds a free entry.
+The victims are not held, and a stream of grants whose head descriptors and moved victims sit in one bank reads that bank in every cycle and parks into it at the grant rate, so the park entries have no bound there (the design review, F4). The store keeps its assertion that a park always finds a free entry, and the bench's grant victim cases fail it.
 A victim that has sent no packet since its insert writes no progress, because the store already holds its descriptor word.
 A stalled second stage holds its word and retries, and descriptors admitted meanwhile wait in a two-entry skid.
 The second stage also waits while the dispatch side has no room for an arrival.

@@ -13,7 +13,7 @@ The routed layout of route_11, drawn by `make floorplan-picture`: each standard 
 
 The design is not signed off, and release 1.0 is not made.
 
-The RTL has changed since the last whole sign-off: four fixes for failing bench runs (the design review, Faults found after freeze; see RTL freeze below). Their layout, route_11, has been built and checked by the flow and the project's own checks only ([runs/route_11_fixed_rtl.rst](runs/route_11_fixed_rtl.rst)). The bench, coverage and mutants pass on its RTL.
+The RTL has changed since the last whole sign-off: four fixes for failing bench runs (the design review, Faults found after freeze; see RTL freeze below). Their layout, route_11, has been built and checked by the flow and the project's own checks only ([runs/route_11_fixed_rtl.rst](runs/route_11_fixed_rtl.rst)). The bench, coverage and mutants passed on its RTL until the `test=limits` cases of grant victims in one bank were added, which fail on it (the design review, F4).
 
 The last whole sign-off that ran to its end of checks was route_8, on the frozen RTL. It ran `make signoff` with `SIGNOFF_ARGS=--record` in a clean clone at commit 00af664, with synthesis and layout from an empty build folder at 6e68789 (same content). It passed 23 checks in 96 minutes and had three with nothing to judge (rebuilt, frozen, antenna). Its four audit-fed checks could not end, as described below. It was stopped at 2 h 26 min, so it gave no verdict.
 
@@ -87,7 +87,7 @@ Open:
 
 - clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in the whole run (tool rows above); goals and record not judged; no `runs/signoff.csv`; release 1.0 not made.
 - Mutants: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). Two survivors stay. One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation). The other drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it. On the RTL with F1 to F3, where every bench run passes, 30 of 30 mutants and 18 of 20 in control logic are caught (at 68fea49), and the two survivors are these.
-- No bound is proven for the park entries under grant victims alone: a long enough stream of grants whose queues' head descriptors and moved victims all sit in one bank can still fill them, and the store's assertion stays (the design review, F2). `test=limits` peaks at three of the five entries, `test=fill` and the probe seeds at four.
+- The park entries overflow under grant victims (the design review, F4): a stream of grants one a cycle for queues whose head descriptors and moved victims sit in one bank reads that bank in every cycle, so it cannot drain, while each insert parks a victim into it, and no flag holds victims. The `test=limits` cases `victims_tx` and `victims_credits` fail the store's assertion at 5,111 ns when run alone (5 and 38 of 48 parks find no entry), and `test=limits` fails in `victims_tx` at 106,693 ns after every other case passes, so coverage and mutants are not judged (`signoff/pending`). Holding the windows' picks and taking unmoved victims while the park room flag is clear passes both cases on a scratch copy but still overflows when the stream is spread over four classes; no fix is in the RTL.
 - Holding refills, handoffs and sweep reinserts on the park room flag as well was tried and dropped: with it `test=fill` seed 57 lost a grant and never drained. From reading the queue state, a grant for a destination whose handoff waits in the handoff queue may be dropped the same way; no committed run shows it, and it is not traced.
 
 The first estimate of the block was about 50,000 cells. The frozen RTL has 87,939 cells after synthesis and about 108,000 as placed, because the four class windows of 132-flop entries take 43% of the netlist, the free and written maps are 2,048 flops, 11,449 flops drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
