@@ -32,6 +32,12 @@ package karaj_cce_tb_pkg;
   // again before the grant reached its queue: the flit then has at most one reserve flit ahead of it, so it
   // leaves within this many cycles in which channel 0 has a credit and no grant takes the link
   localparam int RESEND_RACE = 8;
+  // park entries of the descriptor store; the store probe, which only stand-alone runs bind in,
+  // keeps here the most entries needed in one cycle (held ones and the park arriving) and the parks
+  // that found every entry held. Without the probe the peak stays -1.
+  localparam int PARK_ENTRIES = 5;
+  int park_peak = -1;
+  int park_lost = 0;
 
   function automatic bit [63:0] build_flit(int kind, int destination, int source, bit [43:0] payload);
     bit [63:0] flit;
