@@ -421,6 +421,9 @@
       tick(100);
     end
     wait_drained(4000, "second grants");
+    configure(REG_SPEC_ENABLE, 1);
+  endtask
+
   // grant victims parked into the bank that the grants themselves read. The first slots of residue 1
   // sit in bank 1: 48 reserved queues there park for their grants, and twelve messages without a
   // reservation fill the class 0 window and start to send. Then the hold starts and the 48 grants come
