@@ -42,6 +42,7 @@ module class_window
   input  logic                  insert_dirty,
   output logic                  insert_done,
   input  logic                  victim_arm,
+  input  logic                  park_room,
 
   // entry read port: the evicted victim, or the service stage
   output logic                  evict_valid,
@@ -275,7 +276,9 @@ module class_window
   logic [2*D-1:0] first_both;
   logic [D-1:0]   rr_mask_next;
 
-  assign pick_enable = !buffer_valid[1];
+  // no pick while the store's park room flag is clear, so that no entry becomes a victim that
+  // parks its word until the flag is set again
+  assign pick_enable = !buffer_valid[1] && park_room;
   assign request = ready;
   assign request_high = ready & rr_mask;
   assign request_both = {request, request_high};
@@ -403,26 +406,56 @@ module class_window
     two_or_more = (vector & (vector - D'(1))) != '0;
   endfunction
 
+  // while the park room flag is clear, an entry that has not moved since its insert is taken
+  // first, in the same order, because it parks no word; no pick is made then, so a sending one
+  // may be taken alone
+  logic [D-1:0] unmoved;
+  logic [D-1:0] victim_unmoved;
+  logic [D-1:0] victim_any;
+
+  always_comb begin
+    for (int i = 0; i < D; i++)
+      unmoved[i] = !moved[i];
+    if (victim_free != '0)
+      victim_unmoved = victim_free;
+    else if ((victim_idle & unmoved) != '0)
+      victim_unmoved = victim_idle & unmoved;
+    else if ((victim_sending & unmoved) != '0)
+      victim_unmoved = victim_sending & unmoved;
+    else if ((victim_far_left & unmoved) != '0)
+      victim_unmoved = victim_far_left & unmoved;
+    else if ((victim_granted_left & unmoved) != '0)
+      victim_unmoved = victim_granted_left & unmoved;
+    else if ((victim_started_idle & unmoved) != '0)
+      victim_unmoved = victim_started_idle & unmoved;
+    else if ((victim_started_sending & unmoved) != '0)
+      victim_unmoved = victim_started_sending & unmoved;
+    else
+      victim_unmoved = victim_replaying_left & unmoved;
+  end
+
   always_comb begin
     if (victim_free != '0)
-      victim_vector = victim_free;
+      victim_any = victim_free;
     else if (victim_idle != '0)
-      victim_vector = victim_idle;
+      victim_any = victim_idle;
     else if (two_or_more(victim_sending) || (victim_sending != '0 && !pick_enable))
-      victim_vector = last_in_order(victim_sending, rr_mask);
+      victim_any = last_in_order(victim_sending, rr_mask);
     else if (victim_far_left != '0)
-      victim_vector = victim_far_left;
+      victim_any = victim_far_left;
     else if (victim_granted_left != '0)
-      victim_vector = victim_granted_left;
+      victim_any = victim_granted_left;
     else if (victim_started_idle != '0)
-      victim_vector = victim_started_idle;
+      victim_any = victim_started_idle;
     else if (two_or_more(victim_started_sending) || (victim_started_sending != '0 && !pick_enable))
-      victim_vector = last_in_order(victim_started_sending, rr_mask);
+      victim_any = last_in_order(victim_started_sending, rr_mask);
     else if (victim_replaying_left != '0)
-      victim_vector = victim_replaying_left;
+      victim_any = victim_replaying_left;
     else
-      victim_vector = victim_sending | victim_started_sending;
+      victim_any = victim_sending | victim_started_sending;
   end
+
+  assign victim_vector = (!park_room && victim_unmoved != '0) ? victim_unmoved : victim_any;
 
   assign victim_block = victim_arm ? (victim_choice & ~is_free) : '0;
 

@@ -1,6 +1,7 @@
 module descriptor_store #(
   parameter int INTAKE_ENTRIES = 5,
-  parameter int PARK_ENTRIES = 5
+  parameter int PARK_RESERVE = 48,
+  parameter int PARK_ENTRIES = PARK_RESERVE + 3
 ) (
   input  logic                              clk,
   input  logic                              reset_n,
@@ -255,25 +256,27 @@ module descriptor_store #(
 
   // room for parks that can wait
   // a bank that is read in every cycle cannot drain, and grants, whose inserts read the banks and
-  // park their victims, cannot be stalled. Leaving entries therefore park only while this flag is
-  // set, which keeps PARK_RESERVE entries for grant victims. The flag acts a cycle after it is
-  // formed, so it counts the park presented now and the one that it may still let through.
-  localparam int PARK_RESERVE = 2;
-  logic [3:0] park_load;
+  // park their victims, cannot be stalled. Leaving entries park and the class windows pick only
+  // while this flag is set. While it is clear no entry can move, so the victims that still park
+  // are entries that had moved when it fell, one park each; PARK_RESERVE covers every window
+  // entry. The flag acts a cycle after it is formed, so it counts the park presented now and the
+  // one that it may still let through.
+  localparam int LOAD_W = $clog2(PARK_ENTRIES + 3);
+  logic [LOAD_W-1:0] park_load;
 
   always_comb begin
-    park_load = 4'd1;
+    park_load = LOAD_W'(1);
     for (int i = 0; i < PARK_ENTRIES; i++)
-      park_load = park_load + 4'(entry_valid_next[i]);
+      park_load = park_load + LOAD_W'(entry_valid_next[i]);
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n)
       park_room <= 1'b0;
     else if (park_valid)
-      park_room <= park_load + 4'd1 <= 4'(PARK_ENTRIES - PARK_RESERVE);
+      park_room <= park_load + LOAD_W'(1) <= LOAD_W'(PARK_ENTRIES - PARK_RESERVE);
     else
-      park_room <= park_load <= 4'(PARK_ENTRIES - PARK_RESERVE);
+      park_room <= park_load <= LOAD_W'(PARK_ENTRIES - PARK_RESERVE);
   end
 
   // entry contents

@@ -540,6 +540,7 @@ module dispatch_core
       .insert_dirty             (insert_dirty),
       .insert_done              (insert_done[w]),
       .victim_arm               (victim_arm[w]),
+      .park_room                (park_room),
       .evict_valid              (evict_valid[w]),
       .read_phase               (window_phase[w]),
       .read_destination         (window_destination[w]),

@@ -193,7 +193,10 @@ module karaj_cce
     .arrival_room        (arrival_room)
   );
 
-  descriptor_store store (
+  // every entry of the four class windows may have moved when the park room flag falls
+  descriptor_store #(
+    .PARK_RESERVE (4 * WINDOW_DEPTH)
+  ) store (
     .clk                (clk_group[GROUP_STORE]),
     .reset_n            (reset_n[1]),
     .scan_en            (scan_en),
