@@ -335,39 +335,53 @@
   endtask
 
   // grant victims parked into the bank that the grants themselves read. The first slots of residue 1
-  // sit in bank 1: 48 reserved queues there park for their grants, and twelve messages without a
-  // reservation fill the class 0 window and start to send. Then the hold starts and the 48 grants come
-  // one a cycle, with a wait of 0 to 2 cycles. Each reads its head descriptor in bank 1, so the bank
-  // cannot drain, and each insert evicts a queue that has sent since its own insert, whose progress is
-  // parked into bank 1. With credits withheld the inserted queues keep sending and are the victims of
-  // the later grants. The store probe, bound in for stand-alone runs, gives the most park entries
-  // needed in one cycle, which must not pass the five that the store has.
-  task automatic limit_victims(int hold);
+  // sit in bank 1: reserved queues there park for their grants, and twelve messages a class without a
+  // reservation fill the windows of the classes used and start to send. Then the hold starts and the
+  // grants come one a cycle, with a wait of 0 to 2 cycles. Each reads its head descriptor in bank 1, so
+  // the bank cannot drain, and each insert evicts a queue of its class. A queue that has sent since its
+  // own insert parks its progress into bank 1. With credits withheld the inserted queues keep sending
+  // and are the victims of the later grants. With more than one class the grants go to the classes in
+  // turn, in pairs (spread) or one by one (alternate), or in threes (starting), where the first grant of
+  // each three has a wait of 6 cycles, so that its queue starts in the cycle in which the victim of the
+  // third is chosen and is no victim then; four more grants keep the bank read until the last of these
+  // parks. The store probe, bound in for stand-alone runs, gives the most park entries needed in one
+  // cycle, which must not pass those of the store.
+  task automatic limit_victims(int hold, int classes, int run);
     int reserved[$];
     int senders[$];
+    int start_wait = 6;
     int waited = 0;
     int base;
-    limit_start($sformatf("grant victims, %s", hold_name(hold)), 1);
+    string name = "grant victims";
+    if (run == 3)
+      name = {name, ", four classes in threes"};
+    else if (classes > 1 && run == 2)
+      name = {name, ", four classes in pairs"};
+    else if (classes > 1)
+      name = {name, ", four classes in turn"};
+    name = {name, ", ", hold_name(hold)};
+    limit_start(name, 1);
     if (park_peak >= 0) begin
       park_peak = 0;
       park_lost = 0;
     end
-    residue(1, 0, 48, reserved);
-    residue(1, 48, 12, senders);
+    void'($value$plusargs("victims_wait=%d", start_wait));
+    residue(1, 0, run == 3 ? 16 : 64 - 12 * classes, reserved);
+    residue(1, 64 - 12 * classes, 12 * classes, senders);
     configure(REG_SPEC_ENABLE, 0);
     configure(REG_NMIN, 32);
     configure(REG_NMAX, 64);
     foreach (reserved[index]) begin
       env.sender.nodes[reserved[index]].grant_hold = 1;
-      push(reserved[index], 0, 64);
+      push(reserved[index], (index / run) % classes, 64);
     end
     foreach (reserved[index])
       wait_held(reserved[index], 1);
     tick(20);
 
-    // senders in the window, each with two packets picked
+    // senders in the windows, each with two packets picked
     foreach (senders[index])
-      push(senders[index], 0, 31);
+      push(senders[index], index % classes, 31);
     foreach (senders[index])
       while (env.sender.nodes[senders[index]].fresh_index < 2) begin
         tick();
@@ -381,6 +395,8 @@
     base = env.common.now + 4;
     foreach (reserved[index]) begin
       int wait_cycles = env.random.below(3);
+      if (run == 3 && index % 3 == 0)
+        wait_cycles = start_wait;
       env.sender.nodes[reserved[index]].grant_hold = 0;
       env.sender.release_grants(reserved[index], wait_cycles, base + index - env.common.now);
     end
@@ -388,11 +404,11 @@
 
     // the peak before the release, since a lost park shows at the ports only later
     if (park_peak >= 0) begin
-      env.common.info($sformatf("grant victims, %s: at most %0d park entries needed in one cycle, %0d parks found all %0d held",
-                                hold_name(hold), park_peak, park_lost, PARK_ENTRIES));
+      env.common.info($sformatf("%s: at most %0d park entries needed in one cycle, %0d parks found all %0d held",
+                                name, park_peak, park_lost, PARK_ENTRIES));
       if (park_peak > PARK_ENTRIES)
-        env.common.fail($sformatf("grant victims, %s: %0d park entries needed in one cycle, more than the %0d of the store",
-                                  hold_name(hold), park_peak, PARK_ENTRIES));
+        env.common.fail($sformatf("%s: %0d park entries needed in one cycle, more than the %0d of the store",
+                                  name, park_peak, PARK_ENTRIES));
     end
     release_traffic(hold);
     wait_drained(12000, "grant victims");
@@ -423,8 +439,16 @@
       if (only == "all" || only == {"drains", suffix})
         limit_drains(hold);
     end
-    for (int hold = HOLD_TX_READY; hold <= HOLD_CREDITS; hold++)
-      if (only == "all" || only == {"victims", hold == HOLD_TX_READY ? "_tx" : "_credits"})
-        limit_victims(hold);
+    for (int hold = HOLD_TX_READY; hold <= HOLD_CREDITS; hold++) begin
+      string suffix = hold == HOLD_TX_READY ? "_tx" : "_credits";
+      if (only == "all" || only == {"victims", suffix})
+        limit_victims(hold, 1, 1);
+      if (only == "all" || only == {"victims_spread", suffix})
+        limit_victims(hold, 4, 2);
+      if (only == "all" || only == {"victims_alternate", suffix})
+        limit_victims(hold, 4, 1);
+      if (only == "all" || only == {"victims_starting", suffix})
+        limit_victims(hold, 4, 3);
+    end
     finish_run();
   endtask
