@@ -58,6 +58,7 @@ module class_window
   output logic [1:0]            read_chunk,
   output logic [11:0]           read_lead,
   output logic                  read_moved,
+  output logic                  read_started,
 
   // response lookup, applied in the next cycle
   input  logic                  lookup_valid,
@@ -341,6 +342,15 @@ module class_window
   logic [D-1:0] victim_started_sending;
   logic [D-1:0] victim_replaying;
   logic [D-1:0] victim_replaying_left;
+  logic [D-1:0] timed;
+  logic [D-1:0] calm;
+  logic [D-1:0] calm_taken;
+  logic [D-1:0] calm_ungranted;
+  logic [D-1:0] calm_granted;
+  logic [D-1:0] calm_started;
+  logic [D-1:0] calm_waiting;
+  logic [D-1:0] calm_replaying;
+  logic [D-1:0] calm_far_start;
   logic [D-1:0] victim_far;
   logic [D-1:0] victim_granted;
   logic [D-1:0] victim_far_left;
@@ -379,7 +389,7 @@ module class_window
       victim_started[i] = victim_ok[i] && phase[i] == P_SEND;
       victim_replaying[i] = victim_ok[i] && phase[i] == P_REPLAY;
     end
-    victim_eligible = is_free | victim_ungranted | victim_granted | victim_started | victim_replaying;
+    victim_eligible = is_free | calm_ungranted | calm_granted | calm_waiting | calm_started | calm_replaying;
     victim_idle = victim_ungranted & ~ready & ~victim_taken;
     victim_sending = victim_ungranted & ready & ~victim_taken;
     victim_far_left = victim_far & ~victim_taken & ~victim_starting;
@@ -387,6 +397,26 @@ module class_window
     victim_started_idle = victim_started & ~ready & ~victim_taken;
     victim_started_sending = victim_started & ready & ~victim_taken;
     victim_replaying_left = victim_replaying & ~victim_taken;
+  end
+
+  // while the park room flag is clear no pick is made, so only the races of the write with a
+  // response update, a service or a reservation remain. A response updates only a speculating or
+  // waiting entry, and a granted entry that starts may be evicted as started, the slot's replay then
+  // being handed over again by its refill.
+  always_comb begin
+    for (int i = 0; i < D; i++) begin
+      timed[i] = phase[i] == P_SPEC || phase[i] == P_WAIT;
+      calm[i] = !in_buffer[i] && !(update_hit[i] && timed[i]) && !select_here[i] && !stage_here[i];
+      calm_ungranted[i] = calm[i]
+                       && (phase[i] == P_WAIT || phase[i] == P_NEW || phase[i] == P_PLAIN || phase[i] == P_SPEC
+                           || phase[i] == P_DONE);
+      calm_granted[i] = calm[i] && phase[i] == P_GRANT && !started[i];
+      calm_far_start[i] = calm_granted[i] && far[i];
+      calm_waiting[i] = calm[i] && phase[i] == P_GRANT && started[i];
+      calm_started[i] = calm[i] && phase[i] == P_SEND;
+      calm_replaying[i] = calm[i] && phase[i] == P_REPLAY;
+    end
+    calm_taken = insert_target | (reserve_valid ? reserve_vector : '0) | service_first | (lookup_match & timed);
   end
 
   // a sending victim is chosen a cycle before the write, when the pick may still take it: of
@@ -413,25 +443,44 @@ module class_window
   logic [D-1:0] victim_unmoved;
   logic [D-1:0] victim_any;
 
+  logic [D-1:0] calm_idle;
+  logic [D-1:0] calm_sending;
+  logic [D-1:0] calm_far;
+  logic [D-1:0] calm_granted_left;
+  logic [D-1:0] calm_started_idle;
+  logic [D-1:0] calm_started_sending;
+  logic [D-1:0] calm_waiting_left;
+  logic [D-1:0] calm_replaying_left;
+
   always_comb begin
     for (int i = 0; i < D; i++)
       unmoved[i] = !moved[i];
+    calm_idle = calm_ungranted & ~ready & ~calm_taken & unmoved;
+    calm_sending = calm_ungranted & ready & ~calm_taken & unmoved;
+    calm_far = calm_far_start & ~calm_taken & unmoved;
+    calm_granted_left = calm_granted & ~calm_taken & unmoved;
+    calm_started_idle = calm_started & ~ready & ~calm_taken & unmoved;
+    calm_started_sending = calm_started & ready & ~calm_taken & unmoved;
+    calm_waiting_left = calm_waiting & ~calm_taken & unmoved;
+    calm_replaying_left = calm_replaying & ~calm_taken & unmoved;
     if (victim_free != '0)
       victim_unmoved = victim_free;
-    else if ((victim_idle & unmoved) != '0)
-      victim_unmoved = victim_idle & unmoved;
-    else if ((victim_sending & unmoved) != '0)
-      victim_unmoved = victim_sending & unmoved;
-    else if ((victim_far_left & unmoved) != '0)
-      victim_unmoved = victim_far_left & unmoved;
-    else if ((victim_granted_left & unmoved) != '0)
-      victim_unmoved = victim_granted_left & unmoved;
-    else if ((victim_started_idle & unmoved) != '0)
-      victim_unmoved = victim_started_idle & unmoved;
-    else if ((victim_started_sending & unmoved) != '0)
-      victim_unmoved = victim_started_sending & unmoved;
+    else if (calm_idle != '0)
+      victim_unmoved = calm_idle;
+    else if (calm_sending != '0)
+      victim_unmoved = calm_sending;
+    else if (calm_far != '0)
+      victim_unmoved = calm_far;
+    else if (calm_granted_left != '0)
+      victim_unmoved = calm_granted_left;
+    else if (calm_started_idle != '0)
+      victim_unmoved = calm_started_idle;
+    else if (calm_started_sending != '0)
+      victim_unmoved = calm_started_sending;
+    else if (calm_waiting_left != '0)
+      victim_unmoved = calm_waiting_left;
     else
-      victim_unmoved = victim_replaying_left & unmoved;
+      victim_unmoved = calm_replaying_left;
   end
 
   always_comb begin
@@ -539,9 +588,11 @@ module class_window
     read_chunk = '0;
     read_start = '0;
     read_moved = 1'b0;
+    read_started = 1'b0;
     for (int i = 0; i < D; i++) begin
       if (read_select[i]) begin
         read_moved = read_moved | moved[i];
+        read_started = read_started | started[i];
         read_phase = read_phase | phase[i];
         read_destination = read_destination | destination[i];
         read_slot = read_slot | slot[i];
@@ -595,7 +646,9 @@ module class_window
       service_vector = need_new & ~service_busy;
     else
       service_vector = need_evict & ~service_busy;
-    service_first = lowest_one(service_vector);
+    // no service is chosen while the park room flag is clear, so that no entry written since it
+    // fell is passed over as a victim for being served
+    service_first = park_room ? lowest_one(service_vector) : '0;
     service_pick_entry = '0;
     for (int i = 0; i < D; i++) begin
       if (service_first[i])

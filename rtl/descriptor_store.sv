@@ -1,6 +1,6 @@
 module descriptor_store #(
   parameter int INTAKE_ENTRIES = 5,
-  parameter int PARK_RESERVE = 48,
+  parameter int PARK_RESERVE = 8,
   parameter int PARK_ENTRIES = PARK_RESERVE + 3
 ) (
   input  logic                              clk,
@@ -256,11 +256,11 @@ module descriptor_store #(
 
   // room for parks that can wait
   // a bank that is read in every cycle cannot drain, and grants, whose inserts read the banks and
-  // park their victims, cannot be stalled. Leaving entries park and the class windows pick only
-  // while this flag is set. While it is clear no entry can move, so the victims that still park
-  // are entries that had moved when it fell, one park each; PARK_RESERVE covers every window
-  // entry. The flag acts a cycle after it is formed, so it counts the park presented now and the
-  // one that it may still let through.
+  // park their victims, cannot be stalled. Entries leave the class windows and the windows pick
+  // only while this flag is set. While it is clear an unmoved victim is taken whenever one is
+  // left, so a window evicts at most two moved entries, and PARK_RESERVE covers four windows.
+  // The flag acts a cycle after it is formed, so it counts the park presented now and the one
+  // that it may still let through.
   localparam int LOAD_W = $clog2(PARK_ENTRIES + 3);
   logic [LOAD_W-1:0] park_load;
 

@@ -166,6 +166,7 @@ module dispatch_core
   logic [3:0][1:0]           window_chunk;
   logic [3:0][11:0]          window_lead;
   logic [3:0]                window_moved;
+  logic [3:0]                window_started;
 
   logic [3:0]                lookup_hit;
 
@@ -481,6 +482,7 @@ module dispatch_core
     .window_chunk        (window_chunk),
     .window_lead         (window_lead),
     .window_moved        (window_moved),
+    .window_started      (window_started),
     .service_valid       (service_valid),
     .service_kind        (service_kind),
     .service_destination (service_destination),
@@ -554,6 +556,7 @@ module dispatch_core
       .read_chunk               (window_chunk[w]),
       .read_lead                (window_lead[w]),
       .read_moved               (window_moved[w]),
+      .read_started             (window_started[w]),
       .lookup_valid             (lookup_valid),
       .lookup_stop              (lookup_stop),
       .lookup_destination       (lookup_destination),

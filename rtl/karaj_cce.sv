@@ -193,9 +193,9 @@ module karaj_cce
     .arrival_room        (arrival_room)
   );
 
-  // every entry of the four class windows may have moved when the park room flag falls
+  // two moved victims a class window while the park room flag is clear
   descriptor_store #(
-    .PARK_RESERVE (4 * WINDOW_DEPTH)
+    .PARK_RESERVE (8)
   ) store (
     .clk                (clk_group[GROUP_STORE]),
     .reset_n            (reset_n[1]),

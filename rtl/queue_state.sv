@@ -128,6 +128,7 @@ module queue_state
   input  logic [3:0][1:0]           window_chunk,
   input  logic [3:0][11:0]          window_lead,
   input  logic [3:0]                window_moved,
+  input  logic [3:0]                window_started,
 
   // windows: leaving entries
   input  logic [3:0]                service_valid,
@@ -864,10 +865,12 @@ module queue_state
 
   assign s4_grant = s_valid[4] && s_type[4] == T_GRANT && s_match[4] && !s_distant[4];
 
+  // a finished entry parks no word but waits for the park room flag too, so that no entry of a
+  // window leaves it while the flag is clear
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       case (service_kind[w])
-        S_DONE:  leave_request[w] = service_valid[w] && handoff_room && port_c_room && !hold_busy;
+        S_DONE:  leave_request[w] = service_valid[w] && handoff_room && port_c_room && !hold_busy && park_room;
         S_NEW:   leave_request[w] = 1'b0;
         S_EVICT: leave_request[w] = service_valid[w] && port_c_room && park_room && !s_valid[4] && !hold_busy;
         default: leave_request[w] = service_valid[w] && !s4_grant && port_c_room && park_room;
@@ -1041,6 +1044,12 @@ module queue_state
       default: victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_GRANTED,
                                            window_left[s4_window], near_code(now, window_lead[s4_window]));
     endcase
+    // a granted victim that has started waits for its replay start, which its refill gives
+    if (victim_phase == P_GRANT && window_started[s4_window]) begin
+      victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_STARTED,
+                                  window_left[s4_window], 11'd0);
+      victim_pending = 1'b1;
+    end
     victim_word = {window_handle[s4_window], window_index[s4_window], window_size[s4_window], s4_window, window_link[s4_window]};
   end
 

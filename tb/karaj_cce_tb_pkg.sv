@@ -31,7 +31,7 @@ package karaj_cce_tb_pkg;
   // park entries of the descriptor store; the store probe, which only stand-alone runs bind in,
   // keeps here the most entries needed in one cycle (held ones and the park arriving) and the parks
   // that found every entry held. Without the probe the peak stays -1.
-  localparam int PARK_ENTRIES = 51;
+  localparam int PARK_ENTRIES = 11;
   int park_peak = -1;
   int park_lost = 0;
 
