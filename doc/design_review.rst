@@ -312,9 +312,10 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
      - F2's park room flag holds only leaving entries. A grant reads its queue's head descriptor, and its insert may park a victim that has sent since its own insert, so a matched grant can need two accesses to one single-port bank in its cycle, and grants cannot be stalled. The park entries have no bound under a stream of such grants (see Park entries under grant victims).
      - ``test=limits`` cases ``victims_tx`` and ``victims_credits``: 48 grants one a cycle for queues whose head descriptors sit in bank 1, while the class 0 window holds twelve moved queues of bank 1. The bank is read in every cycle of the stream and the sixth victim park in a row finds all five entries held at 5,111 ns, run alone with the store probe.
      - serious
-     - None committed. The store keeps its assertion, and both cases stay in ``test=limits``, which fails until a fix lands.
-     - * ``test=limits`` in the bench's simulator, failing in ``victims_tx`` at 106,693 ns after every earlier case passes
-       * both cases alone with the store probe, seeds 1 to 10
+     - While the store's park room flag is clear, no class window picks or chooses an entry for service, no entry leaves a window, and a grant's victim is an entry that has not moved since its insert whenever one qualifies. That choice passes over only the races that remain without a pick, so an entry written by a grant insert while the flag is clear is passed over only in the cycle of its write, and a window evicts at most two moved entries until the flag is set again. The store has 11 park entries, the three that the flag admits and two for each window, proven by argument (see Park entries under grant victims). The store keeps its assertion.
+     - * ``test=limits`` cases ``victims_tx``, ``victims_credits``, ``victims_spread_tx``, ``victims_spread_credits``, ``victims_alternate_tx``, ``victims_alternate_credits``, ``victims_starting_tx`` and ``victims_starting_credits`` alone with the store probe: at most 4, 4, 8, 8, 4, 4, 9 and 9 entries needed of 11
+       * ``victims_starting_tx`` and ``victims_starting_credits`` fail the store's assertion at 5,208 ns with the victim rules of 4d058af and 11 entries
+       * the whole bench, see Bench runs
 
 Review of F1
 ~~~~~~~~~~~~
@@ -420,11 +421,99 @@ Without the probe the peak stays unknown, and the store's assertion is the check
 Seeds 1 to 10 give the same figures, since the waits of 0 to 2 cycles change only the start times.
 
 A fix needs the victim parks to stop at the grant rate, because the grant reads cannot be stalled or moved.
-Holding every class window's pick while the park room flag is clear, and taking a victim that has not moved first while it is clear, was tried on a scratch copy of the RTL.
-It passes both cases with four entries needed at most, and sign-off's bench on that copy passes 20 of 20 items, with rates of 100, 100 and 100 percent.
-It is not enough, however: with the same stream spread over four classes in pairs, a window that has no unmoved entry when the flag falls still evicts moved entries twice, once for want of one and once because the entry written in the previous cycle cannot be chosen, and three parks find no entry (5,202 ns).
-By that count the flag leaves up to three entries, and each of the four windows may add two, so about twelve entries would be needed, and the count has not been checked against the other exclusions of the victim choice.
-Neither that change nor a larger store is in the RTL.
+Holding every class window's pick while the park room flag is clear, and taking a victim that has not moved first while it is clear, passes both cases with four entries needed at most.
+Commit 4d058af did so and sized the store by every window entry that may have moved when the flag falls, 51 park entries, because the exclusions of the victim choice can pass over any number of unmoved entries at once: the entry written in the cycle, the entry that a refill reserves, entries that a grant or nack looks up or updates, entries chosen for service or in the service stages, granted entries that start in the next cycle, entries that have started and wait for their replay start, reserved entries and entries whose start is far.
+That store costs about 15,600 cells, too many for the die.
+
+The fix
+^^^^^^^
+
+The exclusions were taken one by one.
+Most only guard the choice at S3 against a change before the write at S4, and a pick is one of those changes, but no pick is made while the flag is clear.
+
+* The entry written in the cycle holds another queue at S4. It stays excluded.
+* An entry that a refill reserves is reserved at S4, and a reserved entry is never a victim. Both stay.
+* An entry in the service stages, or chosen for service, could be served and evicted at once. It stays excluded, but while the flag is clear no window chooses an entry for service (``service_first`` in ``class_window``), and no entry leaves a window, a finished one included (``leave_request`` in ``queue_state``).
+* A lookup at S3 becomes an update at S4, and an update in the cycle of the eviction would be lost. A response updates only a speculating or waiting entry (``update_apply``), so only such an entry stays excluded (``timed``). A grant or nack for an entry in another phase is dropped whether the entry is resident or parked.
+* A granted entry that starts in the next cycle was excluded because, if it holds a speculation slot, it waits at S4 for its replay start, a phase that was no victim. Such an entry may now be evicted. Its record is written as started and its queue is set pending (``victim_record``), so its refill finds the slot still held and hands it to the tracker, as for a victim that replays. If the window gives the replay start in the cycle of the eviction, the refill gives it again, which only sets the slot's go flag once more; allocation clears it.
+* The last in round-robin order among sending entries is taken only to keep the pick's winner out, and is not needed without a pick (4d058af already takes one alone).
+* Entries in the candidate buffer have always moved.
+* Entries whose start is far stay excluded; no entry written while the flag is clear can reach that phase, as shown below.
+
+So while the flag is clear the unmoved choice (``victim_unmoved``, from the ``calm`` vectors) passes over only the entry written in the cycle, an entry reserved or being served, and a speculating or waiting entry that a response looks up or updates.
+The write accepts an entry that has started and waits for its replay, and an entry whose update leaves it unchanged (``victim_eligible``), so every victim chosen at S3 still qualifies at S4: no entry is picked, no entry chosen can be reserved or enter a service stage, an entry chosen outside those phases cannot become speculating or waiting by S4 (only a service result, an insert or a pick can make it so), and every phase that starts, replays or ends reaches is accepted.
+The choice while the flag is set, and the one without an unmoved victim, are those of 4d058af.
+
+Bound
+^^^^^
+
+Let held(c) be the park entries held in cycle c and P(c) the park presented in cycle c, 0 or 1; the park presented in c is staged in c + 1 and takes an entry in c + 2.
+The store probe counts held(c) plus the park staged in c, that is held(c) + P(c - 1), and a park finds an entry whenever that count is at most ``PARK_ENTRIES``.
+The count in c + 1 is at most the count in c plus P(c), since a staged park takes at most one entry and drains and cancels only remove entries.
+The flag in cycle c + 1 is set exactly when held(c + 1) + P(c) is at most 2 (``park_load``), so while the flag is set in c + 1 the count in c + 2 is at most 3.
+
+Let the flag be set in cycle f - 1, clear from f to r - 1, and set again in r.
+The count in f is at most 3, and from f to r - 1 no entry leaves, so every park presented in those cycles is a grant victim at S4 that has moved.
+The count in any cycle up to r is therefore at most 3 plus the moved victims at S4 in f to r - 1, and from r the argument starts again.
+
+Those victims were chosen at S3 in f - 1 to r - 2, all with the flag clear except the first.
+Call an entry new when a grant insert that evicted a moved entry at S4 in f or later has written it, whether or not another grant insert has written it again since.
+Until r a new entry has not moved, because no pick is made.
+It holds a queue that a grant inserted, so it is granted, has started, replays, sends, is finished or waits for a new chunk. No service is chosen for it, so its phase changes only by its start, its replay start and its replay end, and it never speculates or waits, so no response updates it.
+It is never free or reserved, since nothing leaves a window and only free entries are reserved, and it is never in the candidate buffer or a service stage.
+An insert that writes it is a grant insert that evicts it.
+With the flag clear, a new entry is therefore passed over only in the cycle in which it is written.
+
+Suppose that a window evicts moved entries at S4 in cycles s1 < s2 < s3, all in f to r - 1.
+The victim of s3 is chosen in c = s3 - 1, with the flag clear because c is at least f + 1, and no unmoved entry qualified.
+The entry written in s1 is new in c.
+If s2 is less than c, the entry written in s2 is new in c as well, and only one of the two can be written in c.
+If s2 equals c, the entry written in c is the moved entry evicted in s2.
+Either way a new entry qualifies in c, which contradicts the choice of a moved victim.
+Each window thus evicts at most two moved entries from f to r - 1, and the count never exceeds 3 + 4 x 2 = 11, which is ``PARK_ENTRIES`` (``PARK_RESERVE`` of 8).
+
+What is proven, and how.
+The bound of 11 is proven by the argument above, from the RTL rules that it names, for any stream, any bank placement of slots and any ``WINDOW_DEPTH``.
+That every victim chosen at S3 qualifies at S4 is argued above and checked only in simulation, by the queue state's six-cycle assertion in every bench run.
+No formal tool has checked either argument, and the pipeline model does not hold park entries or the moved flag.
+Whether 11 entries can all be needed is not shown: the cases below reach 9.
+
+Cost: the six park entries beyond the five of F2 are 444 flops and six clock gates, against 3,404 flops for the 51 entries of 4d058af, and the victim choice gains a second set of eligibility vectors a window. The RTL was not synthesized (no synthesis was run for this change), so no cell count is given.
+
+Cases
+^^^^^
+
+Every case below puts the first slots of its queues in bank 1, holds the traffic (``tx_ready`` low, or the router's credits withheld), and then sends one grant a cycle, so that bank 1 is read in every cycle of the stream.
+The counts are the store probe's peaks, from runs alone with ``tb/park_probe.sv`` bound in and seed 1, in the bench's simulator.
+``Rules of 4d058af`` is the RTL of baa9179 with ``PARK_RESERVE`` set to 8, so 11 entries.
+
+.. list-table:: Park entries needed, ``test=limits`` cases with the store probe
+   :header-rows: 1
+
+   * - Case
+     - Stream
+     - Rules of 4d058af, 11 entries
+     - Fix (11 entries)
+   * - ``victims_tx``, ``victims_credits``
+     - 48 grants, class 0 window of twelve moved queues
+     - 4 and 4
+     - 4 and 4
+   * - ``victims_spread_tx``, ``victims_spread_credits``
+     - 16 grants, classes in turn in pairs, four windows of twelve moved queues
+     - 8 and 8
+     - 8 and 8
+   * - ``victims_alternate_tx``, ``victims_alternate_credits``
+     - 16 grants, classes in turn one by one
+     - 4 and 4
+     - 4 and 4
+   * - ``victims_starting_tx``, ``victims_starting_credits``
+     - 16 grants, classes in turn in threes, the first of each three with a wait of 6 cycles
+     - both fail the store's assertion at 5,208 ns
+     - 9 and 9
+
+``victims_spread`` sends each window its grants in pairs, the pattern of the bound's two moved victims a window: the second grant of a pair finds the first one's entry being written.
+In ``victims_starting`` the first queue of each three starts in the cycle in which the third grant's victim is chosen; the rules of 4d058af pass it over and evict a third moved queue in every window, and the fix takes it.
+No case passes over a new entry for a lookup or a service, since neither can do so after the fix, and none reaches 11, which needs three entries held in the bank when the flag falls as well as two moved victims in every window.
 
 Drain of the write queue
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -483,7 +572,7 @@ Bench runs
    * - ``test=fill`` seeds 25, 1 and 6 (random traffic, then a fill of the store with ``tx_ready`` low)
      - F1
    * - ``test=limits`` (the store, the intake entries, the park entries, the write and hold queues, the handoff queue, grant victims in one bank, and a long run at one bank's edge, each with ``tx_ready`` low and with credits withheld)
-     - F1, F2; fails in its grant victim cases, an open fault (F4, ``signoff/pending``)
+     - F1, F2, F4
    * - ``test=long_wait``
      - S5
    * - ``test=scan_clocks``

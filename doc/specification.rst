@@ -108,7 +108,7 @@ Units
      - accepts one descriptor a cycle, allocates a slot, links it behind its destination's tail and signals an arrival to the dispatch side
      - tail bank
    * - ``descriptor_store``
-     - four single-port descriptor banks behind ten pending-write entries with read bypass, the 1024-bit free map and the 1024-bit written map
+     - four single-port descriptor banks behind sixteen pending-write entries (eleven for parks, five for the intake) with read bypass, the 1024-bit free map and the 1024-bit written map
      - desc0 to desc3
    * - ``queue_state``
      - dispatch record of each destination, the active flags and the per-class pending sets
@@ -429,13 +429,15 @@ Forwarding compares word addresses (``destination[7:1]``), because two destinati
    * - T + 3
      - arrival with the old tail's slot at the dispatch core, whose reads of that slot see the descriptor
 
-Pending writes wait in five entries for parks and five for the intake, and a slot has at most one, because a new write to a slot cancels the entry still pending for it.
+Pending writes wait in eleven entries for parks and five for the intake, and a slot has at most one, because a new write to a slot cancels the entry still pending for it.
 Every bank that is not read in a cycle writes its first pending entry, parks before intake writes, so a read always has its bank, and a read whose slot has a pending entry is answered from that entry.
 Parks and releases from the dispatch core take effect one cycle after they are presented.
 A bank that is read in every cycle cannot drain, and grants, whose inserts read the banks and park their victims, cannot be stalled.
-The store therefore gives the dispatch core a registered park room flag, and a leaving entry parks only while it is set, so that leaving entries hold at most three park entries and two stay free for the victims of grant inserts.
-The victims are not held, and a stream of grants whose head descriptors and moved victims sit in one bank reads that bank in every cycle and parks into it at the grant rate, so the park entries have no bound there (the design review, F4). The store keeps its assertion that a park always finds a free entry, and the bench's grant victim cases fail it.
+The store therefore gives the dispatch core a registered park room flag, which is set while at most two park entries are held or on their way, so that at most three are when it falls.
 A victim that has sent no packet since its insert writes no progress, because the store already holds its descriptor word.
+While the flag is clear, no class window picks or chooses an entry for service, no entry leaves a window, and a grant's victim is an entry that has not sent since its insert whenever one qualifies (section Grant path).
+A window then evicts at most two entries that have sent, and the store needs the three entries that the flag admits and two for each window (the design review, F4).
+The store keeps its assertion that a park always finds a free entry.
 A stalled second stage holds its word and retries, and descriptors admitted meanwhile wait in a two-entry skid.
 The second stage also waits while the dispatch side has no room for an arrival.
 The victims of grant inserts enter the head bank's write queue and the hold queue of pending-set requests without a stall, so the queue state gives the intake a registered room flag, which is cleared while the arrivals already on their way could fill either queue.
@@ -506,6 +508,9 @@ Victim and residency are decided in the cycle of the write, against the window a
 An insert that finds no free entry at its issue claims the first entry to become free, oldest insert first, before any later insert or refill, and otherwise evicts at its write.
 Its victim is any entry without a grant (waiting, speculating, sending without a reservation or new), else the granted entry with the latest start, and an entry whose chunk is replaying may be evicted, because the tracker finishes the replay by itself.
 An entry whose decision waits in the candidate buffer, or which is being served, is never a victim.
+While the store's park room flag is clear, the victim is an entry that has sent nothing since its insert whenever one qualifies, by the same order, because it parks no descriptor word.
+No pick is made then, so this choice passes over only the entry written in that cycle, an entry that a refill reserves, an entry being served and a speculating or waiting entry whose destination a grant or nack looks up in that cycle or the one before, because a response changes no entry in another phase.
+It may take a granted entry that starts in the next cycle, and an entry that has started and waits for its replay start, which is parked as started so that its refill hands the slot to the tracker.
 A queue that waits for its grant stays parked when it is evicted, and any other evicted queue becomes pending again.
 A queue evicted while its chunk replays is parked as started, so its refill finds the speculation slot still held and sends nothing until the replay has ended.
 The evicted queue's record, with its start code, goes to the head bank and the queue comes back through refill or the sweep.
@@ -556,7 +561,7 @@ Eligibility is a flop computed one cycle ahead, and so is the ``started`` flag, 
 The loop that must close in one cycle is the eligibility vector, a round-robin pick over ``WINDOW_DEPTH`` entries (a mask of the entries above the last winner and two find-first circuits), the winner's update (next index, packets left, tags used, phase on its last pick) and the write back.
 The winner's next eligibility is computed from its own flops in parallel with the pick.
 The winner's fields go through a one-hot AND-OR select into the class's two-entry candidate buffer.
-A class picks only while the second entry of its buffer is empty, so it never depends on the arbiter's choice in the same cycle.
+A class picks only while the second entry of its buffer is empty, so it never depends on the arbiter's choice in the same cycle, and only while the store's park room flag is set.
 The arbiter serves replays first, then the classes whose ``class_policy`` bit is set, then the others, round robin within each group.
 
 .. list-table:: Window entry

@@ -13,7 +13,7 @@ The routed layout of route_11, drawn by `make floorplan-picture`: each standard 
 
 The design is not signed off, and release 1.0 is not made.
 
-The RTL has changed since the last whole sign-off: four fixes for failing bench runs (the design review, Faults found after freeze; see RTL freeze below). Their layout, route_11, has been built and checked by the flow and the project's own checks only ([runs/route_11_fixed_rtl.rst](runs/route_11_fixed_rtl.rst)). The bench, coverage and mutants passed on its RTL until the `test=limits` cases of grant victims in one bank were added, which fail on it (the design review, F4).
+The RTL has changed since the last whole sign-off: four fixes for failing bench runs (the design review, Faults found after freeze; see RTL freeze below). Their layout, route_11, has been built and checked by the flow and the project's own checks only ([runs/route_11_fixed_rtl.rst](runs/route_11_fixed_rtl.rst)). The bench, coverage and mutants passed on its RTL until the `test=limits` cases of grant victims in one bank were added, which fail on it (the design review, F4). The fix of F4 is in the RTL since; it has not been laid out, and coverage and mutants have not been run on it.
 
 The last whole sign-off that ran to its end of checks was route_8, on the frozen RTL. It ran `make signoff` with `SIGNOFF_ARGS=--record` in a clean clone at commit 00af664, with synthesis and layout from an empty build folder at 6e68789 (same content). It passed 23 checks in 96 minutes and had three with nothing to judge (rebuilt, frozen, antenna). Its four audit-fed checks could not end, as described below. It was stopped at 2 h 26 min, so it gave no verdict.
 
@@ -79,6 +79,7 @@ Closed in this round of work, each with its run:
 - The write queue overflow of a store fill with `tx_ready` low (the design review, F1): arrivals and the victims of grant inserts entered the queue state's write queue and hold queue with no stall. The intake now commits only while a registered room flag is set, and the hold queue is five deep. A review of the fix found by a counting model that two drains lost to grant reads of the head word still overflow the write queue, and the `test=limits` cases `drains_tx` and `drains_credits` showed it in the RTL; a grant read of the head word now moves the drain to the second entry, so whenever the queue holds two words one leaves. The fill is a bench run, `test=fill` with seeds 25, 1 and 6 (seed 25 fails on the frozen RTL at 18,501 ns), and `test=limits` drives the store, the intake entries, the park entries, the write and hold queues and the handoff queue to their depth with `tx_ready` low and with credits withheld, and passes on the RTL with all four changes.
 - The park entries' overflow (F2): a bank read in every cycle could not drain its parks. Leaving entries now park only while a registered park room flag of the store is set, and a victim that sent nothing parks no word (`test=limits` cases `park_tx` and `park_credits` fail on the frozen RTL and pass now).
 - The mark queue's dropped marks (F3): it dropped 7,604 marks in 61 of 100 `test=fill` seeds on the first fix. A flag for each destination inserted by a grant replaces it, and the sweep sends no reserve flit for a waiting record whose flag is set; an assertion checks the flag.
+- The park entries overflow under grant victims (the design review, F4): a stream of grants one a cycle for queues whose head descriptors and moved victims sit in one bank reads that bank in every cycle, so it cannot drain, while each insert parks a victim into it. While the park room flag is clear, the class windows now neither pick nor choose an entry for service, no entry leaves a window, and a grant's victim is an entry that has not moved since its insert whenever one qualifies, with only the exclusions that remain without a pick. A window then evicts at most two moved entries, so 11 park entries are enough, proven by argument in the design review. The `test=limits` grant victim cases need at most 9 (`victims_starting`, which fails at 5,208 ns with the victim rules of 4d058af and 11 entries).
 - A post-route repair stage between detailed routing and the final database, in every build: it extracts the routed parasitics, repairs setup, hold, slew and capacitance to margins derived on route_8 (setup 0 ps, hold 11 ps), reroutes only the nets it touched, and reports what it changed; on a database with nothing to fix it hands it on unchanged and says so ([runs/eco_1_post_route_repair.rst](runs/eco_1_post_route_repair.rst)).
 - The audit's runtime: it goes over the ports twice a mode, so a mode takes 8.7 to 13.8 hours, not six (route_8 record, pending rows). At 7 jobs the three modes' audits would run side by side, but so would seven timing sessions, and route_10's whole run was killed by the kernel for lack of memory; sign-off stays at 6 jobs.
 - Hand-off views with the scan chain definition, each read back by the tool that takes it up, and the integration notes with the bump array, both workloads' IR and the views' reads.
@@ -87,7 +88,6 @@ Open:
 
 - clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in the whole run (tool rows above); goals and record not judged; no `runs/signoff.csv`; release 1.0 not made.
 - Mutants: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). Two survivors stay. One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation). The other drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it. On the RTL with F1 to F3, where every bench run passes, 30 of 30 mutants and 18 of 20 in control logic are caught (at 68fea49), and the two survivors are these.
-- The park entries overflow under grant victims (the design review, F4): a stream of grants one a cycle for queues whose head descriptors and moved victims sit in one bank reads that bank in every cycle, so it cannot drain, while each insert parks a victim into it, and no flag holds victims. The `test=limits` cases `victims_tx` and `victims_credits` fail the store's assertion at 5,111 ns when run alone (5 and 38 of 48 parks find no entry), and `test=limits` fails in `victims_tx` at 106,693 ns after every other case passes, so coverage and mutants are not judged (`signoff/pending`). Holding the windows' picks and taking unmoved victims while the park room flag is clear passes both cases on a scratch copy but still overflows when the stream is spread over four classes; no fix is in the RTL.
 - Holding refills, handoffs and sweep reinserts on the park room flag as well was tried and dropped: with it `test=fill` seed 57 lost a grant and never drained. From reading the queue state, a grant for a destination whose handoff waits in the handoff queue may be dropped the same way; no committed run shows it, and it is not traced.
 
 The first estimate of the block was about 50,000 cells. The frozen RTL has 87,939 cells after synthesis and about 108,000 as placed, because the four class windows of 132-flop entries take 43% of the netlist, the free and written maps are 2,048 flops, 11,449 flops drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
