@@ -480,7 +480,7 @@ That every victim chosen at S3 qualifies at S4 is argued above and checked only 
 No formal tool has checked either argument, and the pipeline model does not hold park entries or the moved flag.
 Whether 11 entries can all be needed is not shown: the cases below reach 9.
 
-Cost: the six park entries beyond the five of F2 are 444 flops and six clock gates, against 3,404 flops for the 51 entries of 4d058af, and the victim choice gains a second set of eligibility vectors a window. The RTL was not synthesized (no synthesis was run for this change), so no cell count is given.
+Cost: the six park entries beyond the five of F2 are 450 flops (a 10-bit slot, a 64-bit word and a valid flag each) and six clock gates, against 3,450 flops and 46 clock gates for the 46 that 4d058af added, and the victim choice gains a second set of eligibility vectors a window. The RTL was not synthesized (no synthesis was run for this change), so no cell count is given.
 
 Cases
 ^^^^^
