@@ -316,7 +316,7 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
      - * ``test=limits`` cases ``victims_tx``, ``victims_credits``, ``victims_spread_tx``, ``victims_spread_credits``, ``victims_alternate_tx``, ``victims_alternate_credits``, ``victims_starting_tx`` and ``victims_starting_credits`` alone with the store probe: at most 4, 4, 8, 8, 4, 4, 9 and 9 entries needed of 11
        * ``victims_starting_tx`` and ``victims_starting_credits`` fail the store's assertion at 5,208 ns with the victim rules of 4d058af and 11 entries
        * the eight cases with seeds 2 to 5: the same peaks. Both ``victims_starting`` cases with ``+victims_wait`` of 4, 5, 7 and 8: at most 9 entries
-       * ``test=fill`` seeds 2 to 21, 57 and 58 in the bench's simulator, all passing
+       * ``test=fill`` seeds 1 to 100 in the bench's simulator, all passing
        * sign-off's design and bench checks (``--only design,bench``): 14 of 14 and 20 of 20 items pass, with rates of 100, 100 and 100 percent; the runs take 43 s in all, over the bench's 40 s, of which ``test=long_wait`` takes 18 s and ``test=limits`` 12 s
 
 Review of F1
