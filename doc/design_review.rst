@@ -425,7 +425,7 @@ Seeds 1 to 10 give the same figures, since the waits of 0 to 2 cycles change onl
 A fix needs the victim parks to stop at the grant rate, because the grant reads cannot be stalled or moved.
 Holding every class window's pick while the park room flag is clear, and taking a victim that has not moved first while it is clear, passes both cases with four entries needed at most.
 Commit 4d058af did so and sized the store by every window entry that may have moved when the flag falls, 51 park entries, because the exclusions of the victim choice can pass over any number of unmoved entries at once: the entry written in the cycle, the entry that a refill reserves, entries that a grant or nack looks up or updates, entries chosen for service or in the service stages, granted entries that start in the next cycle, entries that have started and wait for their replay start, reserved entries and entries whose start is far.
-That store costs about 15,600 cells, too many for the die.
+A trial synthesis of 4d058af, which is not among the recorded runs, gave about 15,600 cells more (17.6%), which the fixed die cannot take.
 
 The fix
 ^^^^^^^
@@ -437,7 +437,7 @@ Most only guard the choice at S3 against a change before the write at S4, and a 
 * An entry that a refill reserves is reserved at S4, and a reserved entry is never a victim. Both stay.
 * An entry in the service stages, or chosen for service, could be served and evicted at once. It stays excluded, but while the flag is clear no window chooses an entry for service (``service_first`` in ``class_window``), and no entry leaves a window, a finished one included (``leave_request`` in ``queue_state``).
 * A lookup at S3 becomes an update at S4, and an update in the cycle of the eviction would be lost. A response updates only a speculating or waiting entry (``update_apply``), so only such an entry stays excluded (``timed``). A grant or nack for an entry in another phase is dropped whether the entry is resident or parked.
-* A granted entry that starts in the next cycle was excluded because, if it holds a speculation slot, it waits at S4 for its replay start, a phase that was no victim. Such an entry may now be evicted. Its record is written as started and its queue is set pending (``victim_record``), so its refill finds the slot still held and hands it to the tracker, as for a victim that replays. If the window gives the replay start in the cycle of the eviction, the refill gives it again, which only sets the slot's go flag once more; allocation clears it.
+* A granted entry that starts in the next cycle was excluded because, if it holds a speculation slot, it waits at S4 for its replay start, a phase that was no victim. Such an entry may now be evicted. Its record is written as started and its queue is set pending (``victim_record``), so its refill finds the slot still held and the refilled entry hands it to the tracker, as for a victim that replays. If the window gives the replay start in the cycle of the eviction, the refill gives it again, which only sets the slot's go flag once more; allocation clears it.
 * The last in round-robin order among sending entries is taken only to keep the pick's winner out, and is not needed without a pick (4d058af already takes one alone).
 * Entries in the candidate buffer have always moved.
 * Entries whose start is far stay excluded; no entry written while the flag is clear can reach that phase, as shown below.
