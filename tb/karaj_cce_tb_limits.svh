@@ -343,17 +343,21 @@
   // and are the victims of the later grants. With more than one class the grants go to the classes in
   // turn, in pairs (spread) or one by one (alternate), or in threes (starting), where the first grant of
   // each three has a wait of 6 cycles, so that its queue starts in the cycle in which the victim of the
-  // third is chosen and is no victim then; four more grants keep the bank read until the last of these
-  // parks. The store probe, bound in for stand-alone runs, gives the most park entries needed in one
-  // cycle, which must not pass those of the store.
-  task automatic limit_victims(int hold, int classes, int run);
+  // third is chosen; four more grants keep the bank read until the last of these parks. With
+  // speculation (replay) the reserved queues send speculatively before they park, so that the queue
+  // that starts holds a slot and waits for its replay start when it is evicted; the whole run has it
+  // with tx_ready low only, to stay short. The store probe, bound in for stand-alone runs, gives the
+  // most park entries needed in one cycle, which must not pass those of the store.
+  task automatic limit_victims(int hold, int classes, int run, bit speculate = 0);
     int reserved[$];
     int senders[$];
     int start_wait = 6;
     int waited = 0;
     int base;
     string name = "grant victims";
-    if (run == 3)
+    if (run == 3 && speculate)
+      name = {name, ", four classes in threes with speculation"};
+    else if (run == 3)
       name = {name, ", four classes in threes"};
     else if (classes > 1 && run == 2)
       name = {name, ", four classes in pairs"};
@@ -364,11 +368,12 @@
     if (park_peak >= 0) begin
       park_peak = 0;
       park_lost = 0;
+      replay_victims = 0;
     end
     void'($value$plusargs("victims_wait=%d", start_wait));
     residue(1, 0, run == 3 ? 16 : 64 - 12 * classes, reserved);
     residue(1, 64 - 12 * classes, 12 * classes, senders);
-    configure(REG_SPEC_ENABLE, 0);
+    configure(REG_SPEC_ENABLE, speculate);
     configure(REG_NMIN, 32);
     configure(REG_NMAX, 64);
     foreach (reserved[index]) begin
@@ -377,7 +382,7 @@
     end
     foreach (reserved[index])
       wait_held(reserved[index], 1);
-    tick(20);
+    tick(speculate ? 400 : 20);
 
     // senders in the windows, each with two packets picked
     foreach (senders[index])
@@ -404,8 +409,8 @@
 
     // the peak before the release, since a lost park shows at the ports only later
     if (park_peak >= 0) begin
-      env.common.info($sformatf("%s: at most %0d park entries needed in one cycle, %0d parks found all %0d held",
-                                name, park_peak, park_lost, PARK_ENTRIES));
+      env.common.info($sformatf("%s: at most %0d park entries needed in one cycle, %0d parks found all %0d held, %0d victims waited for their replay start",
+                                name, park_peak, park_lost, PARK_ENTRIES, replay_victims));
       if (park_peak > PARK_ENTRIES)
         env.common.fail($sformatf("%s: %0d park entries needed in one cycle, more than the %0d of the store",
                                   name, park_peak, PARK_ENTRIES));
@@ -449,6 +454,8 @@
         limit_victims(hold, 4, 1);
       if (only == "all" || only == {"victims_starting", suffix})
         limit_victims(hold, 4, 3);
+      if ((only == "all" && hold == HOLD_TX_READY) || only == {"victims_replay", suffix})
+        limit_victims(hold, 4, 3, 1);
     end
     finish_run();
   endtask

@@ -30,10 +30,12 @@ package karaj_cce_tb_pkg;
 
   // park entries of the descriptor store; the store probe, which only stand-alone runs bind in,
   // keeps here the most entries needed in one cycle (held ones and the park arriving) and the parks
-  // that found every entry held. Without the probe the peak stays -1.
+  // that found every entry held. Without the probe the peak stays -1. The victim probe counts the
+  // grant victims evicted while they wait for their replay start.
   localparam int PARK_ENTRIES = 11;
   int park_peak = -1;
   int park_lost = 0;
+  int replay_victims = 0;
 
   function automatic bit [63:0] build_flit(int kind, int destination, int source, bit [43:0] payload);
     bit [63:0] flit;
