@@ -313,11 +313,12 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
      - ``test=limits`` cases ``victims_tx`` and ``victims_credits``: 48 grants one a cycle for queues whose head descriptors sit in bank 1, while the class 0 window holds twelve moved queues of bank 1. The bank is read in every cycle of the stream and the sixth victim park in a row finds all five entries held at 5,111 ns, run alone with the store probe.
      - serious
      - While the store's park room flag is clear, no class window picks or chooses an entry for service, no entry leaves a window, and a grant's victim is an entry that has not moved since its insert whenever one qualifies. That choice passes over only the races that remain without a pick, so an entry written by a grant insert while the flag is clear is passed over only in the cycle of its write, and a window evicts at most two moved entries until the flag is set again. The store has 11 park entries, the three that the flag admits and two for each window, proven by argument (see Park entries under grant victims). The store keeps its assertion.
-     - * ``test=limits`` cases ``victims_tx``, ``victims_credits``, ``victims_spread_tx``, ``victims_spread_credits``, ``victims_alternate_tx``, ``victims_alternate_credits``, ``victims_starting_tx`` and ``victims_starting_credits`` alone with the store probe: at most 4, 4, 8, 8, 4, 4, 9 and 9 entries needed of 11
-       * ``victims_starting_tx`` and ``victims_starting_credits`` fail the store's assertion at 5,208 ns with the victim rules of 4d058af and 11 entries
+     - * ``test=limits`` cases ``victims_tx``, ``victims_credits``, ``victims_spread_tx``, ``victims_spread_credits``, ``victims_alternate_tx``, ``victims_alternate_credits``, ``victims_starting_tx``, ``victims_starting_credits``, ``victims_replay_tx`` and ``victims_replay_credits`` alone with the store probe: at most 4, 4, 8, 8, 4, 4, 9, 9, 9 and 9 entries needed of 11
+       * with the victim rules of 4d058af and 11 entries, ``victims_starting`` fails the store's assertion at 5,208 ns and ``victims_replay`` at 5,623 ns, with either hold
+       * ``victims_replay`` evicts four entries that wait for their replay start, and the bench then checks their replays at the ports
        * the eight cases with seeds 2 to 5: the same peaks. Both ``victims_starting`` cases with ``+victims_wait`` of 4, 5, 7 and 8: at most 9 entries
        * ``test=fill`` seeds 1 to 100 in the bench's simulator, all passing
-       * sign-off's design and bench checks (``--only design,bench``): 14 of 14 and 20 of 20 items pass, with rates of 100, 100 and 100 percent; the runs take 43 s in all, over the bench's 40 s, of which ``test=long_wait`` takes 18 s and ``test=limits`` 12 s
+       * sign-off's design and bench checks (``--only design,bench``): 14 of 14 and 20 of 20 items pass, with rates of 100, 100 and 100 percent. The runs take 39.9 s in all, under the bench's 40 s, of which ``test=long_wait`` takes 17.7 s and ``test=limits`` 9.4 s; the same check before ``victims_replay`` was added took 43 s in all on the shared machine, so the margin is within the spread of its load
 
 Review of F1
 ~~~~~~~~~~~~
@@ -486,7 +487,8 @@ Cases
 ^^^^^
 
 Every case below puts the first slots of its queues in bank 1, holds the traffic (``tx_ready`` low, or the router's credits withheld), and then sends one grant a cycle, so that bank 1 is read in every cycle of the stream.
-The counts are the store probe's peaks, from runs alone with ``tb/park_probe.sv`` bound in and seed 1, in the bench's simulator. Seeds 2 to 5 give the same peaks.
+The counts are the store probe's peaks, from runs alone with ``tb/park_probe.sv`` bound in and seed 1, in the bench's simulator. Seeds 2 to 5 give the same peaks for the first eight cases.
+``tb/victim_probe.sv``, bound in beside it, counts the victims that wait for their replay start.
 ``Rules of 4d058af`` is the RTL of baa9179 with ``PARK_RESERVE`` set to 8, so 11 entries.
 
 .. list-table:: Park entries needed, ``test=limits`` cases with the store probe
@@ -512,9 +514,15 @@ The counts are the store probe's peaks, from runs alone with ``tb/park_probe.sv`
      - 16 grants, classes in turn in threes, the first of each three with a wait of 6 cycles
      - both fail the store's assertion at 5,208 ns
      - 9 and 9
+   * - ``victims_replay_tx``, ``victims_replay_credits``
+     - as ``victims_starting``, with speculation before the queues park, so that the queue that starts holds a slot
+     - both fail the store's assertion at 5,623 ns
+     - 9 and 9, with four victims that wait for their replay start
 
 ``victims_spread`` sends each window its grants in pairs, the pattern of the bound's two moved victims a window: the second grant of a pair finds the first one's entry being written.
 In ``victims_starting`` the first queue of each three starts in the cycle in which the third grant's victim is chosen; the rules of 4d058af pass it over and evict a third moved queue in every window, and the fix takes it.
+In ``victims_replay`` that queue holds a slot, so at the write it waits for its replay start, and it is evicted as started; its replay then leaves after the hold ends, and the bench checks it.
+The started record itself is not told apart by these cases: with the granted record in its place (a scratch change), ``victims_replay`` passes with the same figures, because the start has just passed, so the sweep finds the granted record due at once and sets the queue pending as well. The started record matters for an entry that has waited some cycles for its replay start, whose granted record would name a start about 4,096 cycles later by a reading of ``near_code`` (not run), and no case drives that.
 No case passes over a new entry for a lookup or a service, since neither can do so after the fix, and none reaches 11, which needs three entries held in the bank when the flag falls as well as two moved victims in every window.
 
 Drain of the write queue
@@ -573,7 +581,7 @@ Bench runs
      - R6, R9, S4
    * - ``test=fill`` seeds 25, 1 and 6 (random traffic, then a fill of the store with ``tx_ready`` low)
      - F1
-   * - ``test=limits`` (the store, the intake entries, the park entries, the write and hold queues, the handoff queue, grant victims in one bank, and a long run at one bank's edge, each with ``tx_ready`` low and with credits withheld)
+   * - ``test=limits`` (the store, the intake entries, the park entries, the write and hold queues, the handoff queue, grant victims in one bank, and a long run at one bank's edge, each with ``tx_ready`` low and with credits withheld, except the grant victims with speculation, with ``tx_ready`` low only)
      - F1, F2, F4
    * - ``test=long_wait``
      - S5

@@ -79,7 +79,7 @@ Closed in this round of work, each with its run:
 - The write queue overflow of a store fill with `tx_ready` low (the design review, F1): arrivals and the victims of grant inserts entered the queue state's write queue and hold queue with no stall. The intake now commits only while a registered room flag is set, and the hold queue is five deep. A review of the fix found by a counting model that two drains lost to grant reads of the head word still overflow the write queue, and the `test=limits` cases `drains_tx` and `drains_credits` showed it in the RTL; a grant read of the head word now moves the drain to the second entry, so whenever the queue holds two words one leaves. The fill is a bench run, `test=fill` with seeds 25, 1 and 6 (seed 25 fails on the frozen RTL at 18,501 ns), and `test=limits` drives the store, the intake entries, the park entries, the write and hold queues and the handoff queue to their depth with `tx_ready` low and with credits withheld, and passes on the RTL with all four changes.
 - The park entries' overflow (F2): a bank read in every cycle could not drain its parks. Leaving entries now park only while a registered park room flag of the store is set, and a victim that sent nothing parks no word (`test=limits` cases `park_tx` and `park_credits` fail on the frozen RTL and pass now).
 - The mark queue's dropped marks (F3): it dropped 7,604 marks in 61 of 100 `test=fill` seeds on the first fix. A flag for each destination inserted by a grant replaces it, and the sweep sends no reserve flit for a waiting record whose flag is set; an assertion checks the flag.
-- The park entries overflow under grant victims (the design review, F4): a stream of grants one a cycle for queues whose head descriptors and moved victims sit in one bank reads that bank in every cycle, so it cannot drain, while each insert parks a victim into it. While the park room flag is clear, the class windows now neither pick nor choose an entry for service, no entry leaves a window, and a grant's victim is an entry that has not moved since its insert whenever one qualifies, with only the exclusions that remain without a pick. A window then evicts at most two moved entries, so 11 park entries are enough, proven by argument in the design review. The `test=limits` grant victim cases need at most 9 (`victims_starting`, which fails at 5,208 ns with the victim rules of 4d058af and 11 entries).
+- The park entries overflow under grant victims (the design review, F4): a stream of grants one a cycle for queues whose head descriptors and moved victims sit in one bank reads that bank in every cycle, so it cannot drain, while each insert parks a victim into it. While the park room flag is clear, the class windows now neither pick nor choose an entry for service, no entry leaves a window, and a grant's victim is an entry that has not moved since its insert whenever one qualifies, with only the exclusions that remain without a pick. A window then evicts at most two moved entries, so 11 park entries are enough, proven by argument in the design review. The `test=limits` grant victim cases need at most 9 (`victims_starting` and `victims_replay`, which fail at 5,208 and 5,623 ns with the victim rules of 4d058af and 11 entries).
 - A post-route repair stage between detailed routing and the final database, in every build: it extracts the routed parasitics, repairs setup, hold, slew and capacitance to margins derived on route_8 (setup 0 ps, hold 11 ps), reroutes only the nets it touched, and reports what it changed; on a database with nothing to fix it hands it on unchanged and says so ([runs/eco_1_post_route_repair.rst](runs/eco_1_post_route_repair.rst)).
 - The audit's runtime: it goes over the ports twice a mode, so a mode takes 8.7 to 13.8 hours, not six (route_8 record, pending rows). At 7 jobs the three modes' audits would run side by side, but so would seven timing sessions, and route_10's whole run was killed by the kernel for lack of memory; sign-off stays at 6 jobs.
 - Hand-off views with the scan chain definition, each read back by the tool that takes it up, and the integration notes with the bump array, both workloads' IR and the views' reads.
