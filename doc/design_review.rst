@@ -438,10 +438,10 @@ Most only guard the choice at S3 against a change before the write at S4, and a 
 * An entry that a refill reserves is reserved at S4, and a reserved entry is never a victim. Both stay.
 * An entry in the service stages, or chosen for service, could be served and evicted at once. It stays excluded, but while the flag is clear no window chooses an entry for service (``service_first`` in ``class_window``), and no entry leaves a window, a finished one included (``leave_request`` in ``queue_state``).
 * A lookup at S3 becomes an update at S4, and an update in the cycle of the eviction would be lost. A response updates only a speculating or waiting entry (``update_apply``), so only such an entry stays excluded (``timed``). A grant or nack for an entry in another phase is dropped whether the entry is resident or parked.
-* A granted entry that starts in the next cycle was excluded because, if it holds a speculation slot, it waits at S4 for its replay start, a phase that was no victim. Such an entry may now be evicted. Its record is written as started and its queue is set pending (``victim_record``), so its refill finds the slot still held and the refilled entry hands it to the tracker, as for a victim that replays. If the window gives the replay start in the cycle of the eviction, the refill gives it again, which only sets the slot's go flag once more; allocation clears it.
+* A granted entry that starts in the next cycle was excluded because, if it holds a speculation slot, it waits at S4 for its replay start, a phase that was no victim. Such an entry may now be evicted. Its record is written as started and its queue is set pending (``victim_record``), so its refill finds the slot still held and the refilled entry hands it to the tracker, as for a victim that replays. If the window gives the replay start in the cycle of the eviction, the refill gives it again, which only sets the slot's go flag once more, and allocation clears that flag.
 * The last in round-robin order among sending entries is taken only to keep the pick's winner out, and is not needed without a pick (4d058af already takes one alone).
 * Entries in the candidate buffer have always moved.
-* Entries whose start is far stay excluded; no entry written while the flag is clear can reach that phase, as shown below.
+* Entries whose start is far stay excluded. No entry written while the flag is clear can reach that phase, as shown below.
 
 So while the flag is clear the unmoved choice (``victim_unmoved``, from the ``calm`` vectors) passes over only the entry written in the cycle, an entry reserved or being served, and a speculating or waiting entry that a response looks up or updates.
 The write accepts an entry that has started and waits for its replay, and an entry whose update leaves it unchanged (``victim_eligible``), so every victim chosen at S3 still qualifies at S4: no entry is picked, no entry chosen can be reserved or enter a service stage, an entry chosen outside those phases cannot become speculating or waiting by S4 (only a service result, an insert or a pick can make it so), and every phase that starts, replays or ends reaches is accepted.
@@ -450,7 +450,7 @@ The choice while the flag is set, and the one without an unmoved victim, are tho
 Bound
 ^^^^^
 
-Let held(c) be the park entries held in cycle c and P(c) the park presented in cycle c, 0 or 1; the park presented in c is staged in c + 1 and takes an entry in c + 2.
+Let held(c) be the park entries held in cycle c and P(c) the park presented in cycle c, 0 or 1. The park presented in c is staged in c + 1 and takes an entry in c + 2.
 The store probe counts held(c) plus the park staged in c, that is held(c) + P(c - 1), and a park finds an entry whenever that count is at most ``PARK_ENTRIES``.
 The count in c + 1 is at most the count in c plus P(c), since a staged park takes at most one entry and drains and cancels only remove entries.
 The flag in cycle c + 1 is set exactly when held(c + 1) + P(c) is at most 2 (``park_load``), so while the flag is set in c + 1 the count in c + 2 is at most 3.
@@ -520,8 +520,8 @@ The counts are the store probe's peaks, from runs alone with ``tb/park_probe.sv`
      - 9 and 9, with four victims that wait for their replay start
 
 ``victims_spread`` sends each window its grants in pairs, the pattern of the bound's two moved victims a window: the second grant of a pair finds the first one's entry being written.
-In ``victims_starting`` the first queue of each three starts in the cycle in which the third grant's victim is chosen; the rules of 4d058af pass it over and evict a third moved queue in every window, and the fix takes it.
-In ``victims_replay`` that queue holds a slot, so at the write it waits for its replay start, and it is evicted as started; its replay then leaves after the hold ends, and the bench checks it.
+In ``victims_starting`` the first queue of each three starts in the cycle in which the third grant's victim is chosen. The rules of 4d058af pass it over and evict a third moved queue in every window, and the fix takes it.
+In ``victims_replay`` that queue holds a slot, so at the write it waits for its replay start and is evicted as started. Its replay leaves after the hold ends, and the bench checks it.
 The started record itself is not told apart by these cases: with the granted record in its place (a scratch change), ``victims_replay`` passes with the same figures, because the start has just passed, so the sweep finds the granted record due at once and sets the queue pending as well. The started record matters for an entry that has waited some cycles for its replay start, whose granted record would name a start about 4,096 cycles later by a reading of ``near_code`` (not run), and no case drives that.
 No case passes over a new entry for a lookup or a service, since neither can do so after the fix, and none reaches 11, which needs three entries held in the bank when the flag falls as well as two moved victims in every window.
 
