@@ -113,7 +113,7 @@ What the models leave out
    * - a second class, and windows of two entries
      - a window of two did not finish within five minutes. Classes share only the head bank read port and the arbiter
    * - the second candidate buffer entry, the descriptor write queues and the head bank write queue
-     - one candidate entry is kept. Head bank writes take effect at the clock edge, and a read returns the record as of the cycle after its issue, which is the forwarding the design states. The intake may be held in any cycle, which covers the room that the store's pending writes and the queue state give it. The holds of leaving entries while the head bank write queue or the store's park entries are short, and of inserts other than grants while the write queue is short, are left out, as is the flag that keeps the sweep from resending the reserve flit of a queue inserted by its grant, which belongs to the sweep
+     - one candidate entry is kept. Head bank writes take effect at the clock edge, and a read returns the record as of the cycle after its issue, which is the forwarding the design states. The intake may be held in any cycle, which covers the room that the store's pending writes and the queue state give it. The holds of leaving entries while the head bank write queue or the store's park entries are short, of the class select, the choice of a service and every leaving entry while the store's park room flag is clear, and of inserts other than grants while the write queue is short, are left out, as is the flag that keeps the sweep from resending the reserve flit of a queue inserted by its grant, which belongs to the sweep. With one entry the window has no choice of victim, so the preference for an entry that has not sent while that flag is clear is not modelled either. The model already evicts a granted entry that has started, as the dispatch RTL now may
    * - start times, chunk numbers and stale responses in the pipeline model
      - a far start passes when the environment says. Matching and staleness are in the message model
    * - the granted-record sweep, start codes and the handoff of a finished entry to the next message in place
