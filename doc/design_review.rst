@@ -316,9 +316,9 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
      - * ``test=limits`` cases ``victims_tx``, ``victims_credits``, ``victims_spread_tx``, ``victims_spread_credits``, ``victims_alternate_tx``, ``victims_alternate_credits``, ``victims_starting_tx``, ``victims_starting_credits``, ``victims_replay_tx`` and ``victims_replay_credits`` alone with the store probe: at most 4, 4, 8, 8, 4, 4, 9, 9, 9 and 9 entries needed of 11
        * with the victim rules of 4d058af and 11 entries, ``victims_starting`` fails the store's assertion at 5,208 ns and ``victims_replay`` at 5,623 ns, with either hold
        * ``victims_replay`` evicts four entries that wait for their replay start, and the bench then checks their replays at the ports
-       * the eight cases with seeds 2 to 5: the same peaks. Both ``victims_starting`` cases with ``+victims_wait`` of 4, 5, 7 and 8: at most 9 entries
+       * the first eight cases with seeds 2 to 5: the same peaks. Both ``victims_starting`` cases with ``+victims_wait`` of 4, 5, 7 and 8: at most 9 entries
        * ``test=fill`` seeds 1 to 100 in the bench's simulator, all passing
-       * sign-off's design and bench checks (``--only design,bench``): 14 of 14 and 20 of 20 items pass, with rates of 100, 100 and 100 percent. The runs take 39.9 s in all, under the bench's 40 s, of which ``test=long_wait`` takes 17.7 s and ``test=limits`` 9.4 s; the same check before ``victims_replay`` was added took 43 s in all on the shared machine, so the margin is within the spread of its load
+       * sign-off's design and bench checks (``--only design,bench``): 14 of 14 and 20 of 20 items pass, with rates of 100, 100 and 100 percent. The runs take 39.9 s in all, under the bench's 40 s, of which ``test=long_wait`` takes 17.7 s and ``test=limits`` 9.4 s. The same check before ``victims_replay`` was added took 43 s in all on the shared machine, so the margin is within the spread of its load
 
 Review of F1
 ~~~~~~~~~~~~
