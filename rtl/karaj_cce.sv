@@ -193,7 +193,10 @@ module karaj_cce
     .arrival_room        (arrival_room)
   );
 
-  descriptor_store store (
+  // two moved victims a class window while the park room flag is clear
+  descriptor_store #(
+    .PARK_RESERVE (8)
+  ) store (
     .clk                (clk_group[GROUP_STORE]),
     .reset_n            (reset_n[1]),
     .scan_en            (scan_en),
