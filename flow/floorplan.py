@@ -10,10 +10,10 @@ from pathlib import Path
 
 # targets
 UTILIZATION = 0.52
-# the specification's goal for the die's area; the core's height snaps down where 52% would pass it,
-# as long as the utilization stays within the floorplan check's 1% of the target
+# the specification's goal for the die's area, the frozen outline; the core's height snaps down
+# where 52% would pass it, whatever the utilization then is: the floorplan check holds the
+# utilization to 1% of the target and reports a miss
 DIE_AREA_MAX_UM2 = 36742.0
-UTILIZATION_MAX = 0.53
 ASPECT = 2.0
 CHANNEL_MIN_UM = 16.0
 BUS_BITS = 576
@@ -166,9 +166,7 @@ def main():
     core_area = (cell_area + macro_area) / UTILIZATION
     core_height = snap_near(math.sqrt(core_area / ASPECT), 2 * ROW_UM)
     core_width = ASPECT * core_height
-    while ((core_width + 2 * CORE_MARGIN_UM) * (core_height + 2 * CORE_MARGIN_UM) > DIE_AREA_MAX_UM2
-           and (cell_area + macro_area) / ((core_height - 2 * ROW_UM) * ASPECT * (core_height - 2 * ROW_UM))
-           <= UTILIZATION_MAX):
+    while (core_width + 2 * CORE_MARGIN_UM) * (core_height + 2 * CORE_MARGIN_UM) > DIE_AREA_MAX_UM2:
         core_height -= 2 * ROW_UM
         core_width = ASPECT * core_height
     core = [CORE_MARGIN_UM, CORE_MARGIN_UM, CORE_MARGIN_UM + core_width, CORE_MARGIN_UM + core_height]
