@@ -85,5 +85,6 @@ netlist, gate simulation and the rest), and so the shift IR check.
 Pictures
 --------
 
-``runs/karaj_cce.png`` (``make pnr-picture``) and ``runs/karaj_cce_floorplan.png``
-(``make floorplan-picture``) are drawn from this layout.
+``runs/route_11_karaj_cce.png`` (``make pnr-picture``) and ``runs/route_11_karaj_cce_floorplan.png``
+(``make floorplan-picture``) are drawn from this layout; the pictures without a run's name show the
+latest layout.

@@ -226,5 +226,6 @@ because the other jobs held them; with the audits at one hour each, a whole run 
 Pictures
 --------
 
-``runs/karaj_cce.png`` and ``runs/karaj_cce_floorplan.png`` are drawn from this layout
-(``make pnr-picture`` and ``make floorplan-picture`` on route_11).
+``runs/route_11_karaj_cce.png`` (clock tree) and ``runs/route_11_karaj_cce_floorplan.png`` (cells by
+unit) are drawn from this layout (``make pnr-picture`` and ``make floorplan-picture`` on route_11);
+``runs/karaj_cce.png`` and ``runs/karaj_cce_floorplan.png`` now show route_12.
