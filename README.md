@@ -72,7 +72,7 @@ Figures come from signoff_11, the whole sign-off of route_11 (the RTL with F1 to
 | Mutants: 85% of 30, 70% of 20 in control logic | 30 of 30 (100%) and 18 of 20 (90%) on the RTL with F1 to F3; with F4 and F5: R12_MUTANTS | signoff_11; bench run at 73efc86 |
 | Coverage: 90% of lines and branches | 98.07% of lines, 96.66% of branches; with F4 and F5: 98.17% of lines, 96.88% of branches | signoff_11; bench run at 73efc86 |
 | Murphi models of the protocol and the dispatch pipeline | both pass; the dispatch model holds the intake in any cycle since F1 (1,983,844 states); 15 planted faults found; the dispatch model has one window entry and no moved flag, so it does not model F4's victim choice | `make model` on the fix of F1 |
-| CI within 20 minutes | R12_CI | clean clones |
+| CI within 20 minutes | 18 min 52 s on a clean clone of e0ce672 with an empty HOME (bench part 999 s, layout part 1128 s), with a synthesis and simulations of other work sharing the machine; 18 min 05 s on 66ab88f | clean clones |
 
 ## Status
 
