@@ -512,6 +512,124 @@
     configure(REG_SPEC_ENABLE, 1);
   endtask
 
+  // a window of started queues around one queue that speculates and has sent nothing. Eight parked
+  // queues of the class are inserted by their grants into the top entries with tx_ready low, so that
+  // the candidate buffer holds two of them, and four speculating queues then take the low entries. The
+  // first three get their grants; the last is the only queue without one, and the first of six grants
+  // one a cycle evicts it. With a distant grant in the third cycle of the six, it leaves for its far
+  // start instead, and while it waits to leave the victims must be started queues.
+  task automatic limit_victim_entry(int traffic_class, bit distant);
+    int fillers[$];
+    int speculating[$];
+    int stream[$];
+    env.common.info($sformatf("limit case victim among started queues of class %0d%s", traffic_class,
+                              distant ? ", the speculating one moved far" : ""));
+    for (int index = 0; index < 8; index++)
+      fillers.push_back(remote(8'h40 + index));
+    for (int index = 0; index < 4; index++)
+      speculating.push_back(remote(8'h50 + index));
+    for (int index = 0; index < 6; index++)
+      stream.push_back(remote(8'h60 + index));
+    configure(REG_SPEC_ENABLE, 0);
+    configure(REG_NMIN, 32);
+    configure(REG_NMAX, 64);
+    foreach (fillers[index]) begin
+      env.sender.nodes[fillers[index]].grant_hold = 1;
+      push(fillers[index], traffic_class, 40);
+    end
+    foreach (stream[index]) begin
+      env.sender.nodes[stream[index]].grant_hold = 1;
+      push(stream[index], traffic_class, 40);
+    end
+    foreach (fillers[index])
+      wait_held(fillers[index], 1);
+    foreach (stream[index])
+      wait_held(stream[index], 1);
+    tick(20);
+    hold_traffic(HOLD_TX_READY);
+    foreach (fillers[index]) begin
+      env.sender.nodes[fillers[index]].grant_hold = 0;
+      env.sender.release_grants(fillers[index], 0, index);
+    end
+    tick(40);
+
+    configure(REG_SPEC_ENABLE, 1);
+    foreach (speculating[index]) begin
+      env.sender.nodes[speculating[index]].grant_hold = 1;
+      push(speculating[index], traffic_class, 40);
+    end
+    foreach (speculating[index])
+      wait_held(speculating[index], 1);
+    tick(20);
+    for (int index = 0; index < 3; index++) begin
+      env.sender.nodes[speculating[index]].grant_hold = 0;
+      env.sender.release_grants(speculating[index], 0, index);
+    end
+    tick(40);
+
+    env.sender.nodes[speculating[3]].grant_hold = 0;
+    foreach (stream[index]) begin
+      env.sender.nodes[stream[index]].grant_hold = 0;
+      env.sender.release_grants(stream[index], 0, index < 2 || !distant ? index : index + 1);
+    end
+    if (distant)
+      env.sender.release_grants(speculating[3], 2048, 2);
+    tick(100);
+    release_traffic(HOLD_TX_READY);
+    if (!distant)
+      env.sender.release_grants(speculating[3], 0, 0);
+    wait_drained(distant ? 4000 : 2000, "victim among started queues");
+    configure(REG_NMAX, int'(RESET_NMAX));
+    configure(REG_NMIN, int'(RESET_NMIN));
+  endtask
+
+  // parks beside decisions at full rate: plain messages of class 0 keep its window picking in every
+  // cycle while reserved queues of class 1, without speculation, arrive one in about seven cycles,
+  // leave their window as soon as their reserve flits are queued and park their progress. The park
+  // room flag must stay set with one park on its way, so every cycle of the measured stretch carries a
+  // decision.
+  task automatic limit_park_rate();
+    int senders[$];
+    int reserved[$];
+    int start;
+    int taken;
+    env.common.info("limit case parks beside decisions at full rate");
+    for (int index = 0; index < 36; index++)
+      senders.push_back(remote(8'h20 + index));
+    for (int index = 0; index < 48; index++)
+      reserved.push_back(remote(8'h80 + index));
+    configure(REG_SPEC_ENABLE, 0);
+    configure(REG_NMIN, 16);
+    configure(REG_NMAX, 16);
+    foreach (senders[index])
+      push(senders[index], 0, 15);
+    while (!env.host.empty())
+      tick();
+    env.host.gap_percent = 85;
+    foreach (reserved[index]) begin
+      env.sender.nodes[reserved[index]].grant_hold = 1;
+      push(reserved[index], 1, 16);
+    end
+    tick(40);
+    start = env.transmits;
+    tick(200);
+    taken = env.transmits - start;
+    env.common.info($sformatf("parks beside decisions: %0d decisions in 200 cycles", taken));
+    if (taken < 200)
+      env.common.fail($sformatf("parks beside decisions: %0d decisions in 200 cycles, not one a cycle", taken));
+    foreach (reserved[index])
+      wait_held(reserved[index], 1);
+    env.host.gap_percent = 0;
+    foreach (reserved[index]) begin
+      env.sender.nodes[reserved[index]].grant_hold = 0;
+      env.sender.release_grants(reserved[index], 0, index);
+    end
+    wait_drained(4000, "parks beside decisions");
+    configure(REG_NMAX, int'(RESET_NMAX));
+    configure(REG_NMIN, int'(RESET_NMIN));
+    configure(REG_SPEC_ENABLE, 1);
+  endtask
+
   task automatic test_limits();
     string only;
     if (!$value$plusargs("case=%s", only))
@@ -538,6 +656,12 @@
     end
     if (only == "all" || only == "repeated_grants")
       limit_repeated_grants();
+    if (only == "all" || only == "victim_entry") begin
+      limit_start("victims among started queues, and parks beside decisions", 1);
+      limit_victim_entry(2, 0);
+      limit_victim_entry(0, 1);
+      limit_park_rate();
+    end
     for (int hold = HOLD_TX_READY; hold <= HOLD_CREDITS; hold++) begin
       string suffix = hold == HOLD_TX_READY ? "_tx" : "_credits";
       if (only == "all" || only == {"victims", suffix})
