@@ -60,8 +60,8 @@ Figures come from route_8, the last whole sign-off (frozen RTL), unless the last
 | Grant selectable within six cycles | the queue state's assertion holds in every bench run, `test=fill` and `test=limits` included | 68fea49, bench 20 of 20 |
 | Planned size: about 88,000 cells synthesized, 108,000 placed (corrected at trial synthesis from about 50,000) | 87,939 synthesized, 108,206 placed standard cells; the RTL with F1 to F3: 89,167 synthesized, 108,972 placed (route_11) | route_8; route_11 |
 | Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | route_8 |
-| Mutants: 85% of 30, 70% of 20 in control logic | 30 of 30 (100%), 18 of 20 (90%) on the RTL with F1 to F3 (`signoff --only lock,design,bench,mutants,coverage` at 68fea49, 13 min 39 s at 6 jobs); two survivors listed under Status; route_8 had 28 of 30 and 18 of 20 on the frozen RTL | 68fea49; route_8 |
-| Coverage: 90% of lines and branches | 98.1% of lines, 96.7% of branches on the RTL with F1 to F3 (the same run) | 68fea49 |
+| Mutants: 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 18 of 20 (90%) on the RTL with F4 and F5 (`signoff --only lock,design,bench,mutants,coverage -j 4` at b4015c6, 21 min 39 s); four survivors listed under Status; 30 of 30 and 18 of 20 on the RTL with F1 to F3 (68fea49); route_8 had 28 of 30 and 18 of 20 on the frozen RTL | b4015c6; 68fea49; route_8 |
+| Coverage: 90% of lines and branches | 98.5% of lines, 97.4% of branches on the RTL with F4 and F5 (the same run at b4015c6); 98.1% and 96.7% on the RTL with F1 to F3 (68fea49) | b4015c6 |
 | Murphi models of the protocol and the dispatch pipeline | both pass; the dispatch model holds the intake in any cycle since F1 (1,983,844 states); 15 planted faults found | `make model` on the fix of F1 |
 | CI within 20 minutes | 18 min 05 s on a clean clone of 66ab88f with an empty HOME (bench part 852 s, layout part 1081 s), and 15 min 45 s on 8caf81a, each with a layout run and its own checks sharing the machine; 17 min 33 s on 65f2766 | clean clones |
 
@@ -87,7 +87,10 @@ Closed in this round of work, each with its run:
 Open:
 
 - clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in the whole run (tool rows above); goals and record not judged; no `runs/signoff.csv`; release 1.0 not made.
-- Mutants: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). Two survivors stay. One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation). The other drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it. On the RTL with F1 to F3, where every bench run passes, 30 of 30 mutants and 18 of 20 in control logic are caught (at 68fea49), and the two survivors are these.
+- Mutants: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). The case `victim_entry` catches the park room flag cleared after every park (store): with it the windows lose a pick in each cycle after a park, and only 171 of 200 cycles carry a decision while class 1 queues park about every seventh cycle beside plain class 0 messages (200 of 200 on the design). In the run at b4015c6, 28 of 30 mutants and 18 of 20 in control logic are caught, and four survive:
+  - One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation).
+  - One drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it.
+  - Two, open, change the victim choice of one entry (entry 3) of one window. In window 0 the entry counts as a started victim in any phase, so a leaving entry with a far start or a reserved entry is chosen ahead of started sending ones. In window 2 the entry is never a valid victim at the write. In both the grant's insert finds no victim and the grant is parked instead. `victim_entry` drives both cases (class 2, and class 0 with a distant grant in the middle of a grant stream), and on a hand-edited copy of the RTL the queue state's six-cycle grant assertion fails in both, at 5,094 and 6,263 ns. The mutants check simulates the RTL without its assertions, so these two are caught only once the case checks the parked grant at the ports, for example by the first decision's latency after the grant.
 - Holding refills, handoffs and sweep reinserts on the park room flag as well was tried and dropped: with it `test=fill` seed 57 lost a grant and never drained. On the committed RTL no grant that a chunk still waits for can meet its destination in the handoff queue or as a handoff in S1 to S4, where the queue state drops grants: a message finishes only after its last chunk's grant, start and replay, and the next chunk's reserve flit leaves only after the handoff's insert. The `test=limits` case `handoff_grants` drives grants into that window and passes, with the bench's check that no reserve flit is sent again after the engine has taken its chunk's grant.
 - F5 (the design review), fixed: a stale second grant of a chunk, sent by the remote node for a reserve flit that went out again, was inserted when it came in the cycle in which the queue's finished message left its window for the next message, since it was neither resident nor yet in the handoff queue and the head bank still held the wait record that the first grant's insert left. `test=limits` failed on its case `repeated_grants` with the queue state's inserted-flag assertion at 124,648 ns. The queue state now drops a grant whose destination a class window offers as a finished message, and the 12 bench runs pass with that change.
 
