@@ -23,7 +23,7 @@ The last whole sign-off ran to its verdict on route_11, the layout of the RTL wi
 Since that run:
 - The scan stitch puts a port buffer on `core_clk`, as on the scan clocks.
 - F5 is fixed: a stale second grant of a chunk was inserted when it came in the cycle in which the queue's finished message left its window.
-- F4 is fixed: the store's park entries overflowed under a stream of grants whose head descriptors and moved victims sit in one bank, since every grant reads that bank and a moved victim parks its word there. While the store's park room flag is clear the class windows now neither pick nor serve, no entry leaves a window, and a grant takes a victim that has not moved whenever one qualifies; a window then evicts at most two moved entries, and the store has 11 park entries (proven by argument in the design review). A first fix sized the store for every window entry (51 entries); it added 15,600 cells and missed the clock in synthesis's estimate by 37 ps, and was replaced. The fix with 11 entries adds about 4,400 cells, 450 of them flops (synthesis of 2b10b8a), and the frozen outline then holds the cells at UTIL_R12 starting utilization, over the 52% target (Status).
+- F4 is fixed: the store's park entries overflowed under a stream of grants whose head descriptors and moved victims sit in one bank, since every grant reads that bank and a moved victim parks its word there. While the store's park room flag is clear the class windows now neither pick nor serve, no entry leaves a window, and a grant takes a victim that has not moved whenever one qualifies; a window then evicts at most two moved entries, and the store has 11 park entries (proven by argument in the design review). A first fix sized the store for every window entry (51 entries); it added 15,600 cells and missed the clock in synthesis's estimate by 37 ps, and was replaced. The fix with 11 entries adds about 2,400 cells and 450 flops (route_12's synthesis: 91,595 cells against route_11's 89,167), and the frozen outline then holds the cells at 53.6% starting utilization, over the 52% target (Status).
 - route_12 is the layout of this RTL and flow. Its flow reads +10.4 ps of SS setup and +11.3 ps of FF hold after the post-route repair, with 0 router violations; the own checks pass but for the floorplan check's utilization (listed) and shift IR, which needs a sign-off run ([runs/route_12_f4_f5.rst](runs/route_12_f4_f5.rst)). On its RTL the bench passes 20 of 20 items, coverage and mutants pass their bars, with three new mutant survivors (Status).
 
 Release 1.0 needs a record run on route_12 and then `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder, whose bars let no pending row stand; the four audit-fed checks are expected to fail there and nothing else. A record run takes about 3 h 15 min at 6 jobs, and a release run adds synthesis and layout (about 30 minutes) to that.
@@ -60,7 +60,7 @@ Figures come from signoff_11, the whole sign-off of route_11 (the RTL with F1 to
 | Static IR 2.4% at the workload's power (sign-off) | VSS 1.64% (11.5 mV), VDD 1.15% at 91.8 mW | signoff_11 |
 | Static IR 3% at 1.25 times the larger of functional and shift power | shift 36.9 mW, functional 91.8 mW; at 114.8 mW VDD 1.44%, VSS 2.06% | signoff_11, own IR check |
 | SLVT at most 28% of cells | 11.19% (12,193 cells); route_12: 11.88% | signoff_11, own shares check; route_12 |
-| Hold buffers under 8% of cell area | 4.03% (7,938 cells, 610.6 um2); route_12: +11.3 psBUF | signoff_11, own shares check; route_12 |
+| Hold buffers under 8% of cell area | 4.03% (7,938 cells, 610.6 um2); route_12: 4.09% (7,693 cells) | signoff_11, own shares check; route_12 |
 | 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1,200 and 1,201 flops, rx chains 580 and 581; route_12: core chains 1,232 and 1,233 flops, rx chains 580 and 581 | signoff_11, floorplan check; route_12 |
 | Lockup latch at every step between shift groups, none between 0 and 3 | four lockup latches; the four-state scan shift simulation of the final netlist passes on all 16 chains; no control output unknown in 3,000 cycles after reset (four-state) | signoff_11, own scan checks |
 | DRC and LVS | 0 DRC violations on 76 of the die's 378 windows; LVS traces the GDS's metal to the cells' pins (ASAP7 has no LVS deck) | signoff_11 |
@@ -69,8 +69,8 @@ Figures come from signoff_11, the whole sign-off of route_11 (the RTL with F1 to
 | Grant selectable within six cycles | the queue state's assertion holds in every bench run, the `test=limits` grant victim cases included | bench run at 73efc86 |
 | Planned size: about 88,000 cells synthesized, 108,000 placed (corrected at trial synthesis from about 50,000) | 89,158 synthesized and 108,972 placed on the RTL with F1 to F3; with F4 and F5: 91,595 synthesized, 111,504 placed (route_12) | signoff_11; route_12 |
 | Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | signoff_11 |
-| Mutants: 85% of 30, 70% of 20 in control logic | 30 of 30 (100%) and 18 of 20 (90%) on the RTL with F1 to F3; with F4 and F5: R12_MUTANTS | signoff_11; bench run at 73efc86 |
-| Coverage: 90% of lines and branches | 98.07% of lines, 96.66% of branches; with F4 and F5: 98.17% of lines, 96.88% of branches | signoff_11; bench run at 73efc86 |
+| Mutants: 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 18 of 20 (90%) on the RTL with F4 and F5 (`signoff --only lock,design,bench,mutants,coverage -j 4` at b4015c6, 21 min 39 s); four survivors listed under Status; 30 of 30 and 18 of 20 on the RTL with F1 to F3 (68fea49); route_8 had 28 of 30 and 18 of 20 on the frozen RTL | b4015c6; 68fea49; route_8 |
+| Coverage: 90% of lines and branches | 98.5% of lines, 97.4% of branches on the RTL with F4 and F5 (the same run at b4015c6); 98.1% and 96.7% on the RTL with F1 to F3 (68fea49) | b4015c6 |
 | Murphi models of the protocol and the dispatch pipeline | both pass; the dispatch model holds the intake in any cycle since F1 (1,983,844 states); 15 planted faults found; the dispatch model has one window entry and no moved flag, so it does not model F4's victim choice | `make model` on the fix of F1 |
 | CI within 20 minutes | 18 min 52 s on a clean clone of e0ce672 with an empty HOME (bench part 999 s, layout part 1128 s), with a synthesis and simulations of other work sharing the machine; 18 min 05 s on 66ab88f | clean clones |
 
@@ -100,9 +100,12 @@ Open:
 
 - clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in every whole run (tool rows above).
 - No whole sign-off of route_12 yet, so no `runs/signoff.csv` of the final RTL and no release 1.0: the record run and the release run each take more than three hours and follow in that order.
-- The starting utilization of route_12 is 53.6%, over the specification's 52% by more than the floorplan check's 1%, because F4's fix added about 4,400 cells in the frozen outline (36,742 um2 goal); the floorplan check reports it and `signoff/pending` lists it. No attempt to win the area back has been made yet.
-- The bench's runs take 43.0 s together, over the 40 s that sign-off asks for, since `test=limits` gained the F4 and F5 cases.
-- Mutants: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). Two survivors stay. One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation). The other drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it. On the RTL with F1 to F3, where every bench run passes, 30 of 30 mutants and 18 of 20 in control logic are caught (at 68fea49), and the two survivors are these.
+- The starting utilization of route_12 is 53.6%, over the specification's 52% by more than the floorplan check's 1%, because F4's fix added about 2,400 cells and 450 flops (91,595 cells synthesized against route_11's 89,167) in the frozen outline (36,742 um2 goal); the floorplan check reports it and `signoff/pending` lists it. No attempt to win the area back has been made yet.
+- The bench's runs took 43 s together in sign-off's bench check at 73efc86 and 42 s in CI at e0ce672, over the 40 s that sign-off asks for, since `test=limits` gained the F4 and F5 cases; the run at b4015c6 on a loaded machine gave no such note (36.9 s by the simulator's own times).
+- Mutants: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). The case `victim_entry` catches the park room flag cleared after every park (store): with it the windows lose a pick in each cycle after a park, and only 171 of 200 cycles carry a decision while class 1 queues park about every seventh cycle beside plain class 0 messages (200 of 200 on the design). In the run at b4015c6, 28 of 30 mutants and 18 of 20 in control logic are caught, and four survive:
+  - One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation).
+  - One drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it.
+  - Two, open, change the victim choice of one entry (entry 3) of one window. In window 0 the entry counts as a started victim in any phase, so a leaving entry with a far start or a reserved entry is chosen ahead of started sending ones. In window 2 the entry is never a valid victim at the write. In both the grant's insert finds no victim and the grant is parked instead. `victim_entry` drives both cases (class 2, and class 0 with a distant grant in the middle of a grant stream), and on a hand-edited copy of the RTL the queue state's six-cycle grant assertion fails in both, at 5,094 and 6,263 ns. The mutants check simulates the RTL without its assertions, so these two are caught only once the case checks the parked grant at the ports, for example by the first decision's latency after the grant.
 - Holding refills, handoffs and sweep reinserts on the park room flag as well was tried and dropped: with it `test=fill` seed 57 lost a grant and never drained. On the committed RTL no grant that a chunk still waits for can meet its destination in the handoff queue or as a handoff in S1 to S4, where the queue state drops grants: a message finishes only after its last chunk's grant, start and replay, and the next chunk's reserve flit leaves only after the handoff's insert. The `test=limits` case `handoff_grants` drives grants into that window and passes, with the bench's check that no reserve flit is sent again after the engine has taken its chunk's grant.
 
 The first estimate of the block was about 50,000 cells. The frozen RTL has 87,939 cells after synthesis and about 108,000 as placed, because the four class windows of 132-flop entries take 43% of the netlist, the free and written maps are 2,048 flops, 11,449 flops drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
