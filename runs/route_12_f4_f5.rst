@@ -83,8 +83,10 @@ On the same RTL, ``signoff run --only lock,design,bench,mutants,coverage -j 6`` 
 the bench (20 of 20 items, rates 100, 100 and 100%), coverage (98.17% of lines, 96.88% of
 branches) and mutants (28 of 30, 17 of 20 in control logic), and failed only on the two pending
 rows that no longer had a failure under them, which were then removed. The bench's runs took 43 s
-together, over the 40 s that sign-off asks for. Survivors 1, 22 and 101 are new (the README's
-Status).
+together, over the 40 s that sign-off asks for. Survivors 1, 22 and 101 were new. The
+``test=limits`` case ``victim_entry`` (b4015c6) then caught 101, and the same check at b4015c6 gave
+28 of 30 and 18 of 20 mutants, 98.5% of lines and 97.4% of branches; 1 and 22 survive (the README's
+Status). The layout's netlist is the same at b4015c6, which changed only the bench.
 
 Not run on route_12: sign-off (its extraction, timing, electrical with ``port_buffers``, DRC, LVS,
 power, IR, equivalence of the final netlist, gate simulation and the rest), and so the shift IR
