@@ -24,7 +24,7 @@ Since that run:
 - The scan stitch puts a port buffer on `core_clk`, as on the scan clocks.
 - F5 is fixed: a stale second grant of a chunk was inserted when it came in the cycle in which the queue's finished message left its window.
 - F4 is fixed: the store's park entries overflowed under a stream of grants whose head descriptors and moved victims sit in one bank, since every grant reads that bank and a moved victim parks its word there. While the store's park room flag is clear the class windows now neither pick nor serve, no entry leaves a window, and a grant takes a victim that has not moved whenever one qualifies; a window then evicts at most two moved entries, and the store has 11 park entries (proven by argument in the design review). A first fix sized the store for every window entry (51 entries); it added 15,600 cells and missed the clock in synthesis's estimate by 37 ps, and was replaced. The fix with 11 entries adds about 2,400 cells and 450 flops (route_12's synthesis: 91,595 cells against route_11's 89,167), and the frozen outline then holds the cells at 53.6% starting utilization, over the 52% target (Status).
-- route_12 is the layout of this RTL and flow. Its flow reads +10.4 ps of SS setup and +11.3 ps of FF hold after the post-route repair, with 0 router violations; the own checks pass but for the floorplan check's utilization (listed) and shift IR, which needs a sign-off run ([runs/route_12_f4_f5.rst](runs/route_12_f4_f5.rst)). On its RTL the bench passes 20 of 20 items, coverage and mutants pass their bars, with three new mutant survivors (Status).
+- route_12 is the layout of this RTL and flow. Its flow reads +10.4 ps of SS setup and +11.3 ps of FF hold after the post-route repair, with 0 router violations; the own checks pass but for the floorplan check's utilization (listed) and shift IR, which needs a sign-off run ([runs/route_12_f4_f5.rst](runs/route_12_f4_f5.rst)). On its RTL the bench passes 20 of 20 items, and coverage (98.5% of lines, 97.4% of branches) and mutants (28 of 30, 18 of 20 in control logic) pass their bars, with two new survivors in the victim choice that only an RTL assertion catches (Status).
 
 Release 1.0 needs a record run on route_12 and then `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder, whose bars let no pending row stand; the four audit-fed checks are expected to fail there and nothing else. A record run takes about 3 h 15 min at 6 jobs, and a release run adds synthesis and layout (about 30 minutes) to that.
 
