@@ -72,7 +72,7 @@ Figures come from signoff_11, the whole sign-off of route_11 (the RTL with F1 to
 | Mutants: 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 18 of 20 (90%) on the RTL with F4 and F5 (`signoff --only lock,design,bench,mutants,coverage -j 4` at b4015c6, 21 min 39 s); four survivors listed under Status; 30 of 30 and 18 of 20 on the RTL with F1 to F3 (68fea49); route_8 had 28 of 30 and 18 of 20 on the frozen RTL | b4015c6; 68fea49; route_8 |
 | Coverage: 90% of lines and branches | 98.5% of lines, 97.4% of branches on the RTL with F4 and F5 (the same run at b4015c6); 98.1% and 96.7% on the RTL with F1 to F3 (68fea49) | b4015c6 |
 | Murphi models of the protocol and the dispatch pipeline | both pass; the dispatch model holds the intake in any cycle since F1 (1,983,844 states); 15 planted faults found; the dispatch model has one window entry and no moved flag, so it does not model F4's victim choice | `make model` on the fix of F1 |
-| CI within 20 minutes | 18 min 52 s on a clean clone of e0ce672 with an empty HOME (bench part 999 s, layout part 1128 s), with a synthesis and simulations of other work sharing the machine; 18 min 05 s on 66ab88f | clean clones |
+| CI within 20 minutes | 17 min 50 s on a clean clone of e8d6daa with an empty HOME (bench part 968 s, layout part 1066 s); 18 min 52 s on a clean clone of e0ce672 with an empty HOME (bench part 999 s, layout part 1128 s), with a synthesis and simulations of other work sharing the machine; 18 min 05 s on 66ab88f | clean clones |
 
 ## Status
 
