@@ -88,9 +88,27 @@ together, over the 40 s that sign-off asks for. Survivors 1, 22 and 101 were new
 28 of 30 and 18 of 20 mutants, 98.5% of lines and 97.4% of branches; 1 and 22 survive (the README's
 Status). The layout's netlist is the same at b4015c6, which changed only the bench.
 
-Not run on route_12: sign-off (its extraction, timing, electrical with ``port_buffers``, DRC, LVS,
-power, IR, equivalence of the final netlist, gate simulation and the rest), and so the shift IR
-check, which reads sign-off's power and IR report.
+Sign-off, in part
+-----------------
+
+``signoff run signoff/karaj_cce.toml -j 6 --only parasitics,slack,corners,electrical`` on this
+build at 73efc86, 10:24 to 11:11 (47 min), with its own ``--out``:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 2793 s
+   PASS  electrical   19 of 19 items passed, 2794 s
+   PASS  slack        54 of 54 items passed, 2802 s
+   PASS  corners      14 of 14 items passed, 2804 s
+
+``port_buffers`` passes with the buffer on ``core_clk``. Setup slack: func SS +35.6 ps, TT
++267.2 ps, FF +361.5 ps; shift and capture SS +636.5 ps. Hold slack: +12.8 ps at FF, +20.8 ps at
+TT and +28.6 ps at SS, the same in every mode. Sign-off read SS setup 25.2 ps over the flow's
+extraction (+10.4 ps) and FF hold 1.5 ps over it (+11.3 ps).
+
+Not run on route_12: the rest of sign-off (DRC, LVS, power, IR, equivalence of the final netlist,
+gate simulation, the audits and the rest), and so the shift IR check, which reads sign-off's power
+and IR report.
 
 Pictures
 --------

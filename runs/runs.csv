@@ -29,4 +29,4 @@ route_9,9e2404d,87939,routed (flow timing at global route; sign-off parasitics r
 route_10,3b63450 (built at 163649e),88102,routed (whole sign-off killed for lack of memory at 24 min; slack from its timing sessions' reports),23.5,0.0,12.9,0,0,15196,route_10_fill_fix.rst
 route_11,c86fe7d (built in a work tree with its flow and RTL),89167,routed (flow and own checks only; post-route repair resized 2 cells for hold),17.3,0.0,13.8,0,0,15154,route_11_fixed_rtl.rst
 signoff_11,7174d53 (layout of route_11),89158,whole sign-off to its verdict (SIGNOFF FAIL: electrical port_buffers on core_clk; four audit-fed checks open),40.4,0.0,13.0,0,0,15154,route_11_signoff.rst
-route_12,73efc86 (built from an empty build folder in a work tree),91595,routed (flow and own checks only; post-route repair added 1 cell and resized 2 for hold; starting utilization 53.6% at the frozen outline),10.4,0.0,11.3,0,0,15570,route_12_f4_f5.rst
+route_12,73efc86 (built from an empty build folder in a work tree),91595,routed (flow and own checks; sign-off --only parasitics slack corners electrical: slack 35.6 ps and 12.8 ps; starting utilization 53.6% at the frozen outline),35.6,0.0,12.8,0,0,15570,route_12_f4_f5.rst

@@ -24,7 +24,7 @@ Since that run:
 - The scan stitch puts a port buffer on `core_clk`, as on the scan clocks.
 - F5 is fixed: a stale second grant of a chunk was inserted when it came in the cycle in which the queue's finished message left its window.
 - F4 is fixed: the store's park entries overflowed under a stream of grants whose head descriptors and moved victims sit in one bank, since every grant reads that bank and a moved victim parks its word there. While the store's park room flag is clear the class windows now neither pick nor serve, no entry leaves a window, and a grant takes a victim that has not moved whenever one qualifies; a window then evicts at most two moved entries, and the store has 11 park entries (proven by argument in the design review). A first fix sized the store for every window entry (51 entries); it added 15,600 cells and missed the clock in synthesis's estimate by 37 ps, and was replaced. The fix with 11 entries adds about 2,400 cells and 450 flops (route_12's synthesis: 91,595 cells against route_11's 89,167), and the frozen outline then holds the cells at 53.6% starting utilization, over the 52% target (Status).
-- route_12 is the layout of this RTL and flow. Its flow reads +10.4 ps of SS setup and +11.3 ps of FF hold after the post-route repair, with 0 router violations; the own checks pass but for the floorplan check's utilization (listed) and shift IR, which needs a sign-off run ([runs/route_12_f4_f5.rst](runs/route_12_f4_f5.rst)). On its RTL the bench passes 20 of 20 items, and coverage (98.5% of lines, 97.4% of branches) and mutants (28 of 30, 18 of 20 in control logic) pass their bars, with two new survivors in the victim choice that only an RTL assertion catches (Status).
+- route_12 is the layout of this RTL and flow. Its flow reads +10.4 ps of SS setup and +11.3 ps of FF hold after the post-route repair, with 0 router violations; the own checks pass but for the floorplan check's utilization (listed) and shift IR, which needs a whole sign-off run ([runs/route_12_f4_f5.rst](runs/route_12_f4_f5.rst)). Sign-off's parasitics, slack, corners and electrical pass on it (`--only`, 47 min at 6 jobs): func SS setup +35.6 ps, FF hold +12.8 ps, and `port_buffers` passes. On its RTL the bench passes 20 of 20 items, and coverage (98.5% of lines, 97.4% of branches) and mutants (28 of 30, 18 of 20 in control logic) pass their bars, with two new survivors in the victim choice that only an RTL assertion catches (Status).
 
 Release 1.0 needs a record run on route_12 and then `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder, whose bars let no pending row stand; the four audit-fed checks are expected to fail there and nothing else. A record run takes about 3 h 15 min at 6 jobs, and a release run adds synthesis and layout (about 30 minutes) to that.
 
@@ -47,13 +47,13 @@ Figures come from signoff_11, the whole sign-off of route_11 (the RTL with F1 to
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | +40.4 ps worst setup slack (func SS, `store.claim_bank[0]` to `store.claim_index[3]`); +294.6 ps at TT, +354.8 ps at FF; route_12: +10.4 ps at SS on the flow's extraction, no sign-off | signoff_11; route_12 |
+| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | +40.4 ps worst setup slack (func SS, `store.claim_bank[0]` to `store.claim_index[3]`); +294.6 ps at TT, +354.8 ps at FF; route_12: +35.6 ps at SS in sign-off's timing (slack 54 of 54; +10.4 ps on the flow's extraction) | signoff_11; route_12 |
 | Receive bus clock 781.25 MHz, 38 ps uncertainty | met in every session (slack 54 of 54) | signoff_11 |
-| Hold at FF, 8 ps uncertainty, every mode | +13.0 ps at FF in func, shift and capture (`store.free_groups[7].bits[44]` to `store.free_groups[3].bits[62]`), +24.2 ps at TT, +35.4 ps at SS; route_12: +11.3 ps on the flow's extraction after the post-route repair | signoff_11; route_12 |
+| Hold at FF, 8 ps uncertainty, every mode | +13.0 ps at FF in func, shift and capture (`store.free_groups[7].bits[44]` to `store.free_groups[3].bits[62]`), +24.2 ps at TT, +35.4 ps at SS; route_12: +12.8 ps at FF in every mode in sign-off's timing (+11.3 ps on the flow's extraction after the post-route repair) | signoff_11; route_12 |
 | Shift and capture at the 10 ns scan clocks, 2 ns stagger | setup +546.6 ps at SS (`desc_valid`, a 3.0 ns port path at scan_clk3, to `intake.port_valid`), hold +13.0 ps at FF | signoff_11 |
 | Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions stopped by the command's time-out in the whole run (`tool:` rows); `signoff --early` passes all three in func, shift and capture on the placed design | signoff_11; CI |
 | Clock-pin slew 60 ps at TT; port registers within 5% or 30 ps of the mean arrival | clocks stopped by the command's time-out (`tool:` row); own check on sign-off's extraction: worst clock-pin slew at TT 34.0 ps, port registers within 28.8, 24.8 and 21.8 ps of the mean at SS, TT and FF on `core_clk` (bound 55.6 ps) and within 6.6 ps on `rx_clk` | signoff_11, own check clock-arrivals |
-| Port buffers, slew, capacitance at every digital port | electrical 18 of 19: `port_buffers` failed on `core_clk`, which met the clock mux cells at its pin; route_12 puts a BUFx4 there, the port's only load, not yet judged by sign-off | signoff_11; route_12 |
+| Port buffers, slew, capacitance at every digital port | electrical 18 of 19: `port_buffers` failed on `core_clk`, which met the clock mux cells at its pin; route_12 puts a BUFx4 there, the port's only load, and passes electrical 19 of 19 (`signoff --only parasitics,slack,corners,electrical` on its layout) | signoff_11; route_12 |
 | 2:1 outline, longer east-west, 52% starting utilization; die at most 36,742 um2 | die 270.00 x 136.08 um (36,741.6 um2, goals 6 of 6), core 267.84 x 133.92 um at 52.4% (0.567 placed); route_12 keeps the die and starts at 53.6%, over the 52% target by more than the check's 1% (Status) | signoff_11, floorplan check; route_12 |
 | Signal routing on M1 to M7, power on M8 and M9 | routing 6 of 6; wire on M2 to M7 only (850,480 um) | signoff_11 |
 | Bumps: one 50 um array, rails alternating | 6 x 3 bumps from (10.00, 18.04) um, nine a rail; own check `bumps` holds the sign-off sources to the straps | signoff_11 |
