@@ -79,7 +79,7 @@ Figures come from signoff_11, the whole sign-off of route_11 (the RTL with F1 to
 Closed in this round of work, each with its run:
 
 - A whole sign-off to its verdict: `make signoff SIGNOFF_ARGS=--record` on route_11 ended after 3 h 14 min at 6 jobs with SIGNOFF FAIL (electrical's `port_buffers` on `core_clk`; the four audit-fed checks open) and wrote `runs/signoff.csv` ([runs/route_11_signoff.rst](runs/route_11_signoff.rst)).
-- The `core_clk` port buffer: the scan stitch now buffers `core_clk` at its port as it does the scan clocks, since the tree builder had left the clock mux cells on the port's net.
+- The `core_clk` port buffer: the scan stitch now buffers `core_clk` at its port as it does the scan clocks, since the tree builder had left the clock mux cells on the port's net; sign-off's electrical passes 19 of 19 on route_12.
 - One bump array of 50 um pitch, the rails alternating, six by three from (10.00, 18.04) um, and a grid redesigned where the drop was spent: the macros' M5 straps took most of it, so the macro grid gained M5 straps every 1.35 um and M6 and M7 straps every 2.7 um, and the M8/M9 straps stand 50/8 um apart a rail a quarter pitch off the sites (route_7; the design review, section Power grid review).
 - The planned size and the outline of the specification, derived from the frozen netlist by unit.
 - The rx chains' unknowns in four-state shift were the check's: it took a whole cycle as unknown when any chain was. The shift simulation is four-state on all 16 chains and passes.
