@@ -39,7 +39,7 @@ Earlier whole runs: route_8, on the frozen RTL, passed 23 checks and was stopped
 
 ## RTL freeze
 
-The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. Six changes followed the freeze, each for a failing bench run, each in its own commit and in the design review's Faults found after freeze: 0c489e6 holds the intake off the queue state's write queue and hold queue by a registered room flag, because `test=fill` seed 25 overflowed the write queue (F1); b2343cf gives the descriptor store a park room flag for leaving entries, and a victim that sent nothing parks no word, because `test=limits` overflowed the park entries (F2); 07cabdf and fea52d8 replace the mark queue, which dropped marks, by a flag for each destination inserted by a grant (F3); and 4075477 moves the write queue's drain to its second entry when a grant reads the head word, because two such reads in `test=limits` overflowed the write queue (F1). 6acca17 drops a grant whose destination a class window offers as a finished message, because `test=limits` case `repeated_grants` inserted a stale second grant of a finished chunk (F5). 4d058af and 6bc04e0 hold the windows' picks, services and leaves while the store's park room flag is clear, take unmoved victims first and give the store 11 park entries, because the `test=limits` grant victim cases overflowed the park entries (F4). The RTL with F1 to F3 synthesizes to 89,167 cells, 17,969 of them flops, at 52.5% starting utilization in the frozen outline (route_11); with F4 and F5 to 91,595 cells, 18,419 of them flops, at 53.6% (route_12). The floorplan script keeps the die within its 36,742 um2 goal before the utilization target. The size section of the specification still counts the frozen netlist by unit.
+The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. Six changes followed the freeze, each for a failing bench run, each in its own commit and in the design review's Faults found after freeze: 0c489e6 holds the intake off the queue state's write queue and hold queue by a registered room flag, because `test=fill` seed 25 overflowed the write queue (F1); b2343cf gives the descriptor store a park room flag for leaving entries, and a victim that sent nothing parks no word, because `test=limits` overflowed the park entries (F2); 07cabdf and fea52d8 replace the mark queue, which dropped marks, by a flag for each destination inserted by a grant (F3); and 4075477 moves the write queue's drain to its second entry when a grant reads the head word, because two such reads in `test=limits` overflowed the write queue (F1). 6acca17 drops a grant whose destination a class window offers as a finished message, because `test=limits` case `repeated_grants` inserted a stale second grant of a finished chunk (F5). 4d058af and 6bc04e0 hold the windows' picks, services and leaves while the store's park room flag is clear, take unmoved victims first and give the store 11 park entries, because the `test=limits` grant victim cases overflowed the park entries (F4). The RTL with F1 to F3 synthesizes to 89,167 cells, 17,969 of them flops, at 52.5% starting utilization in the frozen outline (route_11); with F4 and F5 to 91,595 cells, 18,419 of them flops, at 53.6% (route_12). The floorplan script keeps the die within its 36,742 um2 goal before the utilization target. The specification's section Size counts the netlist of route_12 by unit.
 
 ## Targets and results
 
@@ -108,7 +108,7 @@ Open:
   - Two, open, change the victim choice of one entry (entry 3) of one window. In window 0 the entry counts as a started victim in any phase, so a leaving entry with a far start or a reserved entry is chosen ahead of started sending ones. In window 2 the entry is never a valid victim at the write. In both the grant's insert finds no victim and the grant is parked instead. `victim_entry` drives both cases (class 2, and class 0 with a distant grant in the middle of a grant stream), and on a hand-edited copy of the RTL the queue state's six-cycle grant assertion fails in both, at 5,094 and 6,263 ns. The mutants check simulates the RTL without its assertions, so these two are caught only once the case checks the parked grant at the ports, for example by the first decision's latency after the grant.
 - Holding refills, handoffs and sweep reinserts on the park room flag as well was tried and dropped: with it `test=fill` seed 57 lost a grant and never drained. On the committed RTL no grant that a chunk still waits for can meet its destination in the handoff queue or as a handoff in S1 to S4, where the queue state drops grants: a message finishes only after its last chunk's grant, start and replay, and the next chunk's reserve flit leaves only after the handoff's insert. The `test=limits` case `handoff_grants` drives grants into that window and passes, with the bench's check that no reserve flit is sent again after the engine has taken its chunk's grant.
 
-The first estimate of the block was about 50,000 cells. The frozen RTL has 87,939 cells after synthesis and about 108,000 as placed, because the four class windows of 132-flop entries take 43% of the netlist, the free and written maps are 2,048 flops, 11,449 flops drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
+The first estimate of the block was about 50,000 cells. The frozen RTL had 87,939 cells after synthesis and 108,206 as placed (route_8); the RTL with the fixes after the freeze has 91,595 after synthesis and 111,504 as placed (route_12), because the four class windows of 133-flop entries take 43% of the netlist, the free and written maps are 2,048 flops, 11,517 flops drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
 
 Known weaknesses, found in unit runs and by reading the design:
 
