@@ -6,7 +6,7 @@ It takes message descriptors from the host side, runs the speculative reservatio
 It also grants the reservations that remote sources make to this node.
 The NIC's 576-bit receive data bus crosses the block in its own clock domain and does not interact with the engine.
 
-The block is one flat level, ``karaj_cce``, in ASAP7 at 900 MHz, with nine SRAM macros and about 108,000 cells as placed.
+The block is one flat level, ``karaj_cce``, in ASAP7 at 900 MHz, with nine SRAM macros and about 112,000 cells as placed.
 What is seen at the ports and registers is specified in the Karaj-CCE interface document, which this specification does not repeat.
 This document describes how the engine meets it.
 

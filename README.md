@@ -67,7 +67,7 @@ Figures come from signoff_11, the whole sign-off of route_11 (the RTL with F1 to
 | Equivalence, RTL match, gate simulation, crossings, structure | pass (the RTL match rests on random cycles at 16 of 55,517 compare points) | signoff_11 |
 | Descriptor, control and transmit rates 100% | 100, 100, 100 in `test=workload` (goals 6 of 6); on the RTL with F4 and F5: 100, 100, 100 | signoff_11; bench run at 73efc86 |
 | Grant selectable within six cycles | the queue state's assertion holds in every bench run, the `test=limits` grant victim cases included | bench run at 73efc86 |
-| Planned size: about 88,000 cells synthesized, 108,000 placed (corrected at trial synthesis from about 50,000) | 89,158 synthesized and 108,972 placed on the RTL with F1 to F3; with F4 and F5: 91,595 synthesized, 111,504 placed (route_12) | signoff_11; route_12 |
+| Planned size: about 92,000 cells synthesized, 112,000 placed (corrected at trial synthesis from about 50,000 to 88,000 and 108,000, and after the fixes that followed the freeze to the RTL of route_12) | 89,158 synthesized and 108,972 placed on the RTL with F1 to F3; with F4 and F5: 91,595 synthesized, 111,504 placed (route_12) | signoff_11; route_12 |
 | Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | signoff_11 |
 | Mutants: 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 18 of 20 (90%) on the RTL with F4 and F5 (`signoff --only lock,design,bench,mutants,coverage -j 4` at b4015c6, 21 min 39 s); four survivors listed under Status; 30 of 30 and 18 of 20 on the RTL with F1 to F3 (68fea49); route_8 had 28 of 30 and 18 of 20 on the frozen RTL | b4015c6; 68fea49; route_8 |
 | Coverage: 90% of lines and branches | 98.5% of lines, 97.4% of branches on the RTL with F4 and F5 (the same run at b4015c6); 98.1% and 96.7% on the RTL with F1 to F3 (68fea49) | b4015c6 |
