@@ -5,14 +5,16 @@ Karaj-CCE is placed once for each port of the NIC, as one flat hard block of 270
 The router's control link enters on the west edge, the host side's descriptor and transmit ports and the core clock on the east edge, and the receive data bus crosses the block from the MAC neighbour on the north edge to the DMA neighbour on the south edge.
 Formats, registers and the rules seen at the ports are given in the Karaj-CCE interface document.
 These notes cover what the chip integration must provide around the block.
-Positions and counts are those of route_8, the latest routed design, and each section names the file that it was read from.
+Positions and counts are those of route_12, the latest routed design, except the IR results, which are still those of route_8.
+They were read from a rebuild of route_12 whose netlist, placed DEF and final DEF are byte for byte those of route_12.
+Each section names the file that it was read from, in the layout's results (``build/pnr/results/asap7/karaj_cce/base``), its floorplan folder (``build/pnr/floorplan/base``) or the hand-off views (``build/views``).
 
 Pins
 ----
 
 Pins are placed by the floorplan script from the netlist's port list, and the scan ports are moved at scan stitching.
-The table below was read from the floorplan script's output for route_8 (``pins.tcl``) and, for the scan ports, from the routed DEF.
-The final positions are those of the hand-off LEF.
+The table below was read from the floorplan script's output for route_12 (``pins.tcl`` in the floorplan folder) and, for the scan ports, from route_12's routed DEF (``6_final.def``).
+Every other pin of the routed DEF stands where ``pins.tcl`` puts it, and the hand-off LEF (``karaj_cce.lef``) has every signal pin of the routed DEF with the same layer and shape.
 Every pin stands on the die edge (x = 0 or 270.00 um, y = 0 or 136.08 um) and is 0.24 um deep and 0.024 um wide.
 
 .. list-table::
@@ -61,10 +63,14 @@ Every pin stands on the die edge (x = 0 or 270.00 um, y = 0 or 136.08 um) and is
 
 The bus neighbours should place their bits at the same pitch and order, so the bus runs straight through the block.
 
+route_12 has the same 1,472 signal pins as route_8, and every pin but the scan ports stands where it stood on route_8.
+The flops that the fixes F4 and F5 added (the design review), the descriptor store's six more park entries among them, lengthen the scan chains and change nothing else at the ports.
+The scan ports are placed beside the ends of their chains, so they move with every new layout, and those of route_12 differ from those of route_8 (see the section Scan).
+
 Power grid
 ----------
 
-The grid below was read from ``flow/pdn.tcl`` and ``flow/config.mk``.
+The grid below was read from ``flow/pdn.tcl`` and ``flow/config.mk``, and route_12's routed DEF (``6_final.def``) has these widths and pitches.
 Signal routing stops at M7, so M8 and M9 carry only the supply.
 
 .. list-table::
@@ -128,6 +134,7 @@ The sites below are in the block's coordinates (um, origin at the die's south-we
 
 Each 16 um pad covers two whole M9 straps and two whole M8 straps of each rail, and must join only the two M9 straps of its own rail: at a site (x, y), VDD straps stand at x - 4.6875 and x + 1.5625 um and VSS straps at x - 1.5625 and x + 4.6875 um, and likewise in y on M8.
 Straps of the other rail pass under every pad.
+On route_12's routed DEF (``6_final.def``) the M8 and M9 straps of both rails stand at these offsets from every site, to the DEF's 1 nm grid.
 
 Sign-off computes the static drop with ideal supplies at 144 points a rail, a point every 2 um along each pad's two straps of its rail, so the drop in the bumps, the pads and above them adds to the block's.
 The IR results of both workloads are in the section IR results below.
@@ -135,7 +142,7 @@ The IR results of both workloads are in the section IR results below.
 Clocks and modes
 ----------------
 
-The clocks, case values and budgets below were read from ``constraints/func.sdc``, ``constraints/shift.sdc`` and ``constraints/capture.sdc``, which are the hand-off SDC files.
+The clocks, case values and budgets below were read from ``constraints/func.sdc``, ``constraints/shift.sdc`` and ``constraints/capture.sdc``, which are the hand-off SDC files, and the clock pins from route_12's routed DEF (``6_final.def``).
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +197,9 @@ The clocks, case values and budgets below were read from ``constraints/func.sdc`
      - one capture pulse for stuck-at tests
 
 Every clock root has a ``clock_mux`` that selects the scan clock of its shift group while ``test_mode`` is high, and the rx root selects ``scan_clk3``.
+On route_12 the only load of the ``core_clk`` pin is a port buffer (``core_clk_buffer``, a ``BUFx4_ASAP7_75t_R``) that drives the four core clock muxes, as the scan clocks have port buffers of their own.
+route_8 had no such buffer, and its ``core_clk`` pin met clock muxes and buffers of the clock tree directly.
+The timing views of route_12 give ``core_clk`` an input capacitance of 0.754 fF at the slow corner and 0.825 fF at the fast corner (``karaj_cce_slow.lib``, ``karaj_cce_fast.lib``, estimates).
 The clocks that a mode does not use must be held low, because the muxes are built of gates whose glitch-free terms would otherwise pass them.
 ``test_mode`` and ``scan_en`` are static within a mode.
 No signal crosses between ``core_clk`` and ``rx_clk``, so the block needs no synchronizer constraint from the chip.
@@ -334,15 +344,17 @@ Scan
 ----
 
 The block has full scan with 16 chains, four for each shift group.
-The chains below were read from the chain definition of route_8 and its routed DEF, and the scan flow from ``flow/scan_stitch.tcl``.
+The chains below were read from route_12's scan chain definition (``karaj_cce_scan.txt`` in the views) and the stitch table beside its database (``scan_chains.tsv``), which agree chain by chain and cell by cell, the scan ports from route_12's routed DEF (``6_final.def``), and the scan flow from ``flow/scan_stitch.tcl``.
 Each group's core flops fill its own chains first, and the surplus of a group fills a chain of a group that is short of flops, so that the 14 core-clock chains are equal within 10%. Groups 0 and 3 never share a chain: where only one of them has room for the other's surplus, the middle group next to the giver takes that surplus and passes as many of its own flops on.
 The two rx chains hold only ``rx_clk`` flops and are in group 3.
-On route_8 chain 14 holds the 576 stage-one flops of the north band and chain 15 the 576 stage-two flops of the south band, and the nine rx reset flops are shared between them, four and five.
+On route_12 chain 14 holds the 576 stage-one flops of the north band and chain 15 the 576 stage-two flops of the south band, and the nine rx reset flops are shared between them, four and five.
+The 14 core-clock chains of route_12 hold 1,232 or 1,233 flops, against 1,189 or 1,190 on route_8, and the rx chains 580 and 581 flops as on route_8.
+The longest chains of route_12 are 43 flops longer than those of route_8, so a pattern takes 43 more shift cycles to load, and a test program written for route_8 does not fit route_12.
 ``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``.
 The scan chain definition of the hand-off lists every chain's flops in shift order, the lockup latches between groups and the polarity of every step.
 Every scan flop inverts the bit that it shifts on, because the kit's scan flop has only an inverted output.
 
-.. list-table:: Chains of route_8
+.. list-table:: Chains of route_12
    :header-rows: 1
 
    * - Chain
@@ -353,111 +365,115 @@ Every scan flop inverts the bit that it shifts on, because the kit's scan flop h
      - ``scan_out``
    * - 0
      - 0
-     - 1189
+     - 1232
      - 0
      - west, y = 61.548 um
-     - west, y = 81.516 um
+     - west, y = 81.180 um
    * - 1
      - 0
-     - 1190
+     - 1233
      - 0
-     - west, y = 80.940 um
-     - east, y = 85.212 um
+     - west, y = 84.348 um
+     - east, y = 92.220 um
    * - 2
      - 0
-     - 1190
+     - 1233
      - 0
-     - east, y = 90.684 um
-     - east, y = 26.892 um
+     - east, y = 91.596 um
+     - east, y = 27.516 um
    * - 3
      - 0
-     - 1190
+     - 1232
      - 0
-     - east, y = 27.276 um
-     - east, y = 6.012 um
+     - east, y = 28.044 um
+     - east, y = 22.236 um
    * - 4
      - 1
-     - 1190
+     - 1233
      - 0
-     - west, y = 50.220 um
-     - west, y = 82.380 um
+     - west, y = 74.508 um
+     - west, y = 125.196 um
    * - 5
      - 1
-     - 1190
+     - 1233
      - 0
-     - west, y = 82.284 um
-     - east, y = 86.796 um
+     - west, y = 124.860 um
+     - east, y = 110.220 um
    * - 6
      - 1
-     - 1190
+     - 1233
      - 0
-     - east, y = 87.948 um
-     - east, y = 56.124 um
+     - east, y = 110.844 um
+     - east, y = 76.284 um
    * - 7
      - 1, 0, 1, 3
-     - 1190
+     - 1232
      - 3
-     - east, y = 56.028 um
-     - west, y = 61.452 um
+     - east, y = 76.188 um
+     - west, y = 58.476 um
    * - 8
      - 2
-     - 1190
+     - 1233
      - 0
-     - west, y = 51.132 um
-     - west, y = 78.492 um
+     - west, y = 61.452 um
+     - west, y = 74.604 um
    * - 9
      - 2
-     - 1190
+     - 1233
      - 0
-     - west, y = 77.916 um
-     - east, y = 109.356 um
+     - west, y = 74.700 um
+     - east, y = 42.108 um
    * - 10
      - 2
-     - 1190
+     - 1232
      - 0
-     - east, y = 108.636 um
-     - east, y = 22.620 um
+     - east, y = 41.580 um
+     - east, y = 12.972 um
    * - 11
      - 2, 3
-     - 1190
+     - 1233
      - 1
-     - east, y = 22.716 um
-     - east, y = 39.948 um
+     - east, y = 11.868 um
+     - east, y = 31.932 um
    * - 12
      - 3
-     - 1190
+     - 1233
      - 0
-     - west, y = 5.100 um
-     - west, y = 31.692 um
+     - west, y = 1.452 um
+     - west, y = 59.004 um
    * - 13
      - 3
-     - 1190
+     - 1233
      - 0
-     - west, y = 30.396 um
-     - west, y = 36.204 um
+     - west, y = 59.580 um
+     - west, y = 56.220 um
    * - 14
      - 3 (``rx_clk``)
      - 580
      - 0
-     - west, y = 132.060 um
-     - east, y = 131.628 um
+     - west, y = 132.156 um
+     - east, y = 132.252 um
    * - 15
      - 3 (``rx_clk``)
      - 581
      - 0
-     - west, y = 4.380 um
-     - east, y = 2.988 um
+     - west, y = 5.100 um
+     - east, y = 2.700 um
 
 Every step of a chain from one shift group into another has a lockup latch clocked by the launching group's clock and open while that clock is low.
 Scan stitching inserts ``DLLx1_ASAP7_75t_R``, and timing repair can resize it.
-On route_8 the three latches of chain 7 are two ``DLLx1_ASAP7_75t_R`` and one ``DLLx2_ASAP7_75t_SL``, and that of chain 11 is a ``DLLx3_ASAP7_75t_L``.
+On route_12 timing repair resized all four: the latches of chain 7, at positions 571, 883 and 885, are a ``DLLx2_ASAP7_75t_R``, a ``DLLx3_ASAP7_75t_R`` and a ``DLLx2_ASAP7_75t_L``, and that of chain 11, at position 851, is a ``DLLx3_ASAP7_75t_L``.
 A chain never steps between groups 0 and 3, which is why chain 7 passes a flop of group 1 between its group 0 and group 3 parts.
 A chain's ``scan_in`` is sampled by the clock of its first flop's group, and its ``scan_out`` is launched by that of its last flop's group.
 
 Chains invert, because the kit's scan flop has only an inverted output.
 Each flop takes its scan input from the inverted output of the flop before it, and the lockup latches do not invert.
-The flop at position ``k`` of a chain, counted from 0 at ``scan_in``, therefore holds the shifted bit inverted ``k`` times, and ``scan_out`` shows it inverted once for every flop of the chain.
-On route_8 chains 0 and 15 have an odd number of flops and return a pattern inverted, and the others return it as shifted in.
+Timing repair also leaves buffers and inverters in the links between cells.
+A cell therefore holds the bit applied at ``scan_in`` inverted once for every flop before it and once for every inverter on the way, and ``scan_out`` shows a bit inverted once for every flop of the chain and every inverter in its links.
+On route_12 every link and every entry from ``scan_in`` holds an even number of inverters, so the polarity of each cell and of each chain follows the number of flops before it.
+Chains 1, 2, 4, 5, 6, 8, 9, 11, 12, 13 and 15 have an odd number of flops and return a pattern inverted, and chains 0, 3, 7, 10 and 14 return it as shifted in.
+On route_8 only chains 0 and 15 returned it inverted, so every chain but 3, 7, 10, 14 and 15 has another polarity on route_12 than on route_8.
+The scan chain definition gives the polarity of every cell and chain, and the tester must take it from there.
 
 The tester drives ``test_mode`` high in both test modes, holds ``core_rst_n`` and ``rx_rst_n`` high and ``core_clk`` and ``rx_clk`` low, and pulses the four scan clocks with their stagger.
 
@@ -513,7 +529,7 @@ The bump map is the table in the section Bump array and supply; the VSS drop map
 Hand-off views
 --------------
 
-The files below were read from ``flow/views.mk`` and the ``flow/views_*.tcl`` scripts.
+The files below were read from ``flow/views.mk`` and the ``flow/views_*.tcl`` scripts, and are the files that ``make views`` wrote for route_12 into ``build/views``.
 
 .. list-table::
    :header-rows: 1
@@ -586,7 +602,9 @@ Every session but the GDS read runs in the router with the flow's settings of th
 ``make views-read-fails`` shows the SDC read failing on a port bit that does not exist.
 The other comparisons were seen to fail once, each on a copy of the route_6 views with one fault: a renamed pin in the LEF (netlist and Liberty reads), a library of another name, one net left out of the SPEF, a scan cell of another name, and an outline of 200 by 100 um against the GDS.
 
-.. list-table:: Reads of the route_8 views
+The table below was read from the log of ``make views views-read`` on route_12, and the minimum periods from the logs of its two Liberty reads.
+
+.. list-table:: Reads of the route_12 views
    :header-rows: 1
 
    * - View
@@ -594,17 +612,17 @@ The other comparisons were seen to fail once, each on a copy of the route_6 view
    * - LEF
      - 270.0 by 136.08 um, 1,472 signal pins and 2 supply pins, 15 obstructions
    * - netlist
-     - 108,215 instances with 9 macros, 109,800 nets, 1,472 ports that match the abstract
+     - 111,513 instances with 9 macros, 113,053 nets, 1,472 ports that match the abstract
    * - scan chain definition
-     - 17,824 cells, every one an instance of the netlist with its listed master
+     - 18,423 cells (18,419 flops and 4 lockup latches), every one an instance of the netlist with its listed master
    * - Liberty
-     - 705 setup, 705 hold and 1,474 clock-to-output timing groups at each corner; minimum period of ``core_clk`` 1,107.55 ps at the slow corner (3.45 ps below the 1,111 ps period) and 746.67 ps at the fast corner, estimates
+     - 705 setup, 705 hold and 1,474 clock-to-output timing groups at each corner; minimum period of ``core_clk`` 1,089.34 ps at the slow corner (21.66 ps below the 1,111 ps period) and 720.72 ps at the fast corner, estimates
    * - SPEF
-     - 109,711 of 109,800 nets annotated at each corner; the other 89 are outputs that drive no pin (unused SRAM read bits and full-adder carries), which have no wire, estimates
+     - 112,970 of 113,053 nets annotated at each corner; the other 83 are outputs that drive no pin (70 unused SRAM read bits, and 12 carries and one sum of full adders), which have no wire, estimates
    * - SDC
      - ``func`` with 2 clocks, ``shift`` and ``capture`` with 4, no warning
    * - GDS
-     - top cell ``karaj_cce`` over (0, 0) to (270.0, 136.08) um, 355 cells, 44 layer and datatype pairs
+     - top cell ``karaj_cce`` over (0, 0) to (270.0, 136.08) um, 356 cells, 44 layer and datatype pairs
 
 Some things are not read here.
 The GDS is read for its structure only, and its DRC and LVS are left to sign-off.
@@ -679,14 +697,16 @@ To load a value into a cell, the tester applies it at ``scan_in`` inverted where
 A value captured in a cell leaves ``scan_out`` inverted where ``unload`` is odd.
 ``load`` and ``unload`` of a cell add up to the chain's ``inversions``.
 
-On route_8 the links hold 3,636 buffers and 452 inverters, and the entries from ``scan_in`` another 90 buffers and no inverter.
-Every link holds an even number of inverters, so the polarity at ``scan_out`` follows the number of flops on that database.
+The figures below were read from route_12's scan chain definition (``karaj_cce_scan.txt``).
+On route_12 the links hold 3,174 buffers and 680 inverters, and the entries from ``scan_in`` another 83 buffers and 2 inverters, both in the entry of chain 11.
+Every link and every entry holds an even number of inverters, so the polarity at ``scan_out`` follows the number of flops on that database.
 A later database can differ, and the file, not the length, gives the polarity.
+``make views`` held the traced chains of route_12 to the stitch table and passed (16 chains, 18,419 flops, 4 lockup latches, 11 chains inverted at ``scan_out``).
 
-.. list-table:: Chains of route_8
+.. list-table:: Chains of route_12
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Group
      - Domain
      - Flops
@@ -696,49 +716,112 @@ A later database can differ, and the file, not the length, gives the polarity.
    * - 0
      - 0
      - ``core_clk``
-     - 1,189
+     - 1,232
      - 0
-     - 1,199
-     - inverted
-   * - 1 to 3
+     - 1,248
+     - true
+   * - 1
      - 0
      - ``core_clk``
-     - 1,190 each
+     - 1,233
      - 0
-     - 1,190 to 1,196
+     - 1,233
+     - inverted
+   * - 2
+     - 0
+     - ``core_clk``
+     - 1,233
+     - 0
+     - 1,245
+     - inverted
+   * - 3
+     - 0
+     - ``core_clk``
+     - 1,232
+     - 0
+     - 1,236
      - true
-   * - 4 to 7
+   * - 4
      - 1
      - ``core_clk``
-     - 1,190 each
-     - 3 in chain 7
-     - 1,206 to 1,282
+     - 1,233
+     - 0
+     - 1,429
+     - inverted
+   * - 5
+     - 1
+     - ``core_clk``
+     - 1,233
+     - 0
+     - 1,237
+     - inverted
+   * - 6
+     - 1
+     - ``core_clk``
+     - 1,233
+     - 0
+     - 1,337
+     - inverted
+   * - 7
+     - 1
+     - ``core_clk``
+     - 1,232
+     - 3
+     - 1,256
      - true
-   * - 8 to 11
+   * - 8
      - 2
      - ``core_clk``
-     - 1,190 each
-     - 1 in chain 11
-     - 1,190 to 1,290
+     - 1,233
+     - 0
+     - 1,387
+     - inverted
+   * - 9
+     - 2
+     - ``core_clk``
+     - 1,233
+     - 0
+     - 1,251
+     - inverted
+   * - 10
+     - 2
+     - ``core_clk``
+     - 1,232
+     - 0
+     - 1,342
      - true
-   * - 12, 13
+   * - 11
+     - 2
+     - ``core_clk``
+     - 1,233
+     - 1
+     - 1,247
+     - inverted
+   * - 12
      - 3
      - ``core_clk``
-     - 1,190 each
+     - 1,233
      - 0
-     - 1,190 and 1,204
-     - true
+     - 1,239
+     - inverted
+   * - 13
+     - 3
+     - ``core_clk``
+     - 1,233
+     - 0
+     - 1,249
+     - inverted
    * - 14
      - 3
      - ``rx_clk``
      - 580
      - 0
-     - 582
+     - 580
      - true
    * - 15
      - 3
      - ``rx_clk``
      - 581
      - 0
-     - 589
+     - 585
      - inverted
