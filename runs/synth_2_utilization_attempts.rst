@@ -1,0 +1,171 @@
+Starting utilization at the frozen outline
+==========================================
+
+The netlist of route_12 starts the frozen outline at 53.6%. The core is 267.84 x 133.92 um in a die
+of 270.00 x 136.08 um, and the floorplan check wants 52% within 1%. The scanned cells (every flop at
+the area of its scan twin) are 14,155.6 um2 and would have to come down to 13,954.5 um2 or less.
+Below 13,520.8 um2 the floorplan script rounds to a smaller core, so an attempt that keeps the
+frozen outline has to land between these two figures.
+
+Three attempts changed only the synthesis settings in ``tools/synth.tcl``. The RTL stayed as it is
+at fd25028, which has the RTL and flow of route_12. Each attempt was built in its own copy of fd25028
+with an empty build folder, by ``make synth`` and then ``make check`` (floorplan, placement and the
+floorplan check) at the Makefile's 8 threads, one build at a time. fd25028 itself reads +27.0 ps of
+worst setup slack after the placement repair, and route_12 read +10.4 ps SS setup and +11.3 ps FF
+hold after the post-route repair.
+
+Cause
+-----
+
+Of the 91,586 standard cells, 18,040 are inverters and 11,517 of these stand at a flop output
+(the specification, section Size). A count over the netlist (a short script, not kept) shows
+what they drive. 21,262 of their load pins are on ``AO32x1`` cells, which synthesis mostly uses as
+two-way selects with A2 and A3 tied. A further 2,921 are on ``AO332x1`` and 1,703 on ``AO221x1``.
+A select could take the flop's inverted output directly as an ``OAI22`` with its select inverted
+once for the word. The kit has that cell, and every inverting cell of three or more inputs, only in
+the fractional sizes xp33 and xp5, besides ``OAI22x1``, which is 0.540 um wide against 0.432 um for
+``AO32x1``. The platform bars the fractional sizes, to ease congestion.
+
+Attempts
+--------
+
+1. Synthesis aimed at area. Synthesis builds for a late derate of 1.10 where the constraints have
+   1.05, and its estimate of the layout met that clock with 1 ps to spare, so the extra 5% might be
+   costing area that the placement repair could win back. It already resizes 49,380 cells. The
+   attempt set synthesis's area goal at the same high effort and took the late derate down to the
+   constraints' 1.05. The netlist came out 20.5 um2 larger, and again met its clock with 1 ps to spare
+   by the estimate. Synthesis fills whatever clock it is given. The area does not follow from the
+   derate here.
+
+2. Registers that may hold their complement. Every flop whose readers want the true value costs an
+   inverter.
+
+   a. With the same-polarity rule alone taken out, the netlist is byte for byte that of fd25028,
+      because the register policy that pairs registers by name keeps their polarity by itself. Its
+      placement repeats fd25028's figures exactly.
+   b. The attempt then swapped that policy for the one that lets registers go, join or hold their
+      complement, and still kept constant and equal registers. The netlist grew by 43.2 um2. The
+      register record gives all 18,419 flops in their RTL polarity, so synthesis complemented none,
+      and 12,500 inverters now stand at flop outputs. ``make equiv`` proves the placed netlist equal
+      to the RTL (exit 0, 40 s).
+
+3. Fractional-drive cells in synthesis. Following the cause above, synthesis was allowed the xp
+   sizes. Layout kept the platform's bar, so its repair adds none. The selects became 14,480
+   ``OAI22xp33`` cells (195 ``AO32x1`` are left), the inverters fell from 18,040 to 9,186 and
+   those at flop outputs from 11,517 to 4,190. The netlist lost 1,787.5 um2 (10.1%). Synthesis's
+   estimate then missed the clock by 371 ps, and from that point it aims only at what it can reach,
+   so a part of the gain comes from that relaxed aim. The placement repair took the worst slack
+   from -160.1 ps to +33.3 ps.
+
+   The scanned cells (12,368.2 um2) would fill the frozen core to only 48.6%, below the check's
+   tolerance, so the floorplan script took a smaller die. It is 261.36 x 131.76 um (34,436.8 um2),
+   with a core of 259.20 x 129.60 um at 51.9%. The channel narrowed to 32.64 um, and the bump array
+   of the power grid dropped to 5 x 3 sites from 6 x 3. The floorplan check passes the utilization.
+   It fails only because ``signoff/pending`` still lists the row.
+
+   Placement made the attempt look like a winner, so the layout went on through ``make pnr-eco``
+   and ``make equiv`` was run on it. Setup slack was lost at every later stage:
+
+   .. code-block:: text
+
+      post-route repair of 5_3_fillcell.odb
+      margins: setup 0 ps, hold 11 ps, slew 0 %, capacitance 0 %
+      before, on the routed parasitics
+        corner check    worst_ps    failing       tns_ps
+        slow   setup       -30.2        159      -1669.1
+        slow   hold         29.0          0          0.0
+        fast   setup       331.6          0          0.0
+        fast   hold         12.1          0          0.0
+      ...
+      after, on the new routed parasitics
+        corner check    worst_ps    failing       tns_ps
+        slow   setup       -18.5        208      -1126.0
+        slow   hold         29.0          0          0.0
+        fast   setup       331.6          0          0.0
+        fast   hold         12.1          0          0.0
+
+   The worst setup slack was -24.6 ps after the clock tree stage (fd25028: +3.2 ps) and -46.2 ps
+   after global route and its repair (+3.4 ps). The worst endpoint after global route is in the
+   queue state's ``stage_c_data``. Global routing left 3 tracks of overflow on 3 gcell edges, with
+   free tracks. Detailed routing ended with 0 violations. ``make equiv`` proves the placed netlist
+   equal to the RTL (exit 0, 38 s).
+
+Figures
+-------
+
+The placement figures of fd25028 are those of attempt 2a, which rebuilt its netlist unchanged. Its
+routed figures are route_12's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fd25028
+     - 1 area goal, derate 1.05
+     - 2a same polarity out
+     - 2b complement allowed
+     - 3 xp cells allowed
+   * - cells
+     - 91,595
+     - 92,083
+     - 91,595
+     - 92,312
+     - 87,443
+   * - cell area, um2
+     - 17,766.3
+     - 17,786.8
+     - 17,766.3
+     - 17,809.5
+     - 15,978.8
+   * - scanned cells, um2
+     - 14,155.6
+     - 14,176.1
+     - 14,155.6
+     - 14,198.8
+     - 12,368.2
+   * - starting utilization
+     - 0.536
+     - 0.536
+     - 0.536
+     - 0.537
+     - 0.519 on the smaller die, 0.486 at the frozen outline
+   * - placed utilization
+     - 0.553
+     - 0.555
+     - 0.553
+     - 0.554
+     - 0.555
+   * - worst setup slack after placement
+     - +27.0 ps
+     - +34.2 ps
+     - +27.0 ps
+     - +57.0 ps
+     - +33.3 ps
+   * - SS setup, FF hold after post-route repair
+     - +10.4, +11.3 ps
+     - not run
+     - not run
+     - not run
+     - -18.5, +12.1 ps
+   * - ``make equiv``
+     - not run here
+     - not run
+     - not run
+     - passes
+     - passes
+
+Outcome
+-------
+
+None of the attempts is proposed. Attempts 1 and 2 leave the frozen outline at 53.6 to 53.7%. The
+register policy does not remove the inverters, because synthesis holds no register in its complement
+even where it may. Attempt 3 removes most of them, but it overshoots. Its netlist would start the
+frozen outline at 48.6%, so the floorplan script shrinks the outline, which was frozen with the RTL,
+and with it the bump array. It also misses setup on routed wires by 18.5 ps in the flow's
+extraction, where fd25028 has 10.4 ps to spare. The best figure at the frozen outline stays the 53.6%
+of fd25028.
+
+Not run: the final stage, the own checks and sign-off on any attempt; the clock tree and routing for
+attempts 1 and 2; ``make equiv`` for attempts 1 and 2a (2a is fd25028's netlist). Also not run is a
+narrower form of attempt 3, which would free only the fractional select cells (``OAI22`` and
+``AOI22``) and would let layout resize within the fractional sizes. Its area and slack are not known.
