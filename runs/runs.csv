@@ -35,3 +35,5 @@ synth_2_2a,fd25028 without synthesis's same-polarity rule (scratch copy; the net
 synth_2_2b,fd25028 with synthesis's free register policy and all registers kept (scratch copy),92312,placed (starting utilization 53.7%; equiv passes),57.0,0.0,n/a,n/a,n/a,14695,synth_2_utilization_attempts.rst
 synth_2_3,fd25028 with the xp cells allowed in synthesis (scratch copy),87443,placed (starting utilization 51.9% on a die shrunk to 261.36 x 131.76 um; 48.6% at the frozen outline),33.3,0.0,n/a,n/a,n/a,13472,synth_2_utilization_attempts.rst
 synth_2_3r,fd25028 with the xp cells allowed in synthesis (scratch copy),87443,routed (flow timing after the post-route repair; equiv passes),-18.5,-1.1,12.1,3,0,n/a,synth_2_utilization_attempts.rst
+synth_2_4,0ddc1d3 with OAI22xp33 and OAI22xp5 freed in synthesis and layout (work tree),91521,placed (starting utilization 52.2% on a die shrunk to 267.84 x 135.00 um; 51.4% at the frozen outline),53.9,0.0,n/a,n/a,n/a,14094,synth_2_utilization_attempts.rst
+synth_2_4r,0ddc1d3 with OAI22xp33 and OAI22xp5 freed in synthesis and layout (work tree),91521,routed on the smaller die (flow timing after the post-route repair; equiv passes),4.5,0.0,13.9,2,0,n/a,synth_2_utilization_attempts.rst

@@ -7,9 +7,10 @@ the area of its scan twin) are 14,155.6 um2 and would have to come down to 13,95
 Below 13,520.8 um2 the floorplan script rounds to a smaller core, so an attempt that keeps the
 frozen outline has to land between these two figures.
 
-Three attempts changed only the synthesis settings in ``tools/synth.tcl``. The RTL stayed as it is
-at fd25028, which has the RTL and flow of route_12. Each attempt was built in its own copy of fd25028
-with an empty build folder, by ``make synth`` and then ``make check`` (floorplan, placement and the
+Attempts 1 to 3 changed only the synthesis settings in ``tools/synth.tcl``, and attempt 4 also
+changed the layout's dont-use list in ``flow/flow.mk``. The RTL stayed as it is at fd25028, which has
+the RTL and flow of route_12. Attempts 1 to 3 were each built in their own copy of fd25028 with an
+empty build folder, by ``make synth`` and then ``make check`` (floorplan, placement and the
 floorplan check) at the Makefile's 8 threads, one build at a time. fd25028 itself reads +27.0 ps of
 worst setup slack after the placement repair, and route_12 read +10.4 ps SS setup and +11.3 ps FF
 hold after the post-route repair.
@@ -90,6 +91,88 @@ Attempts
    free tracks. Detailed routing ended with 0 violations. ``make equiv`` proves the placed netlist
    equal to the RTL (exit 0, 38 s).
 
+4. The OAI22 select in its fractional sizes only. Attempt 3's netlist shows which fractional cells
+   take a flop output. Flop QN nets drive 24,605 input pins of ``OAI22xp33`` directly, and these
+   are the two-way selects. ``AOI22xp33`` is not such a select. Its inputs come from the inverters at
+   flop outputs (2,412 pins) and hardly ever from QN itself, so it stays barred. ``OAI322xp33`` (6,282
+   pins) and ``OAI221xp5`` (3,492) also take QN, but they are not two-way selects and stay barred as
+   well. The synthesis script freed ``OAI22xp33`` and ``OAI22xp5`` after its bar. In
+   ``flow/flow.mk`` the platform's bar on fractional sizes was spelled out by family so that the same
+   two cells stay open to the layout's repairs:
+
+   .. code-block:: make
+
+      PNR_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* H*xp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* N*xp*_ASAP7* \
+        X*xp*_ASAP7* O2A1O1Ixp*_ASAP7* OAI21*xp*_ASAP7* OAI22?xp*_ASAP7* OAI3*xp*_ASAP7* \
+        SDF* ICG* DFFHQx4* DFFLQx4*
+
+   A lookup of these patterns in the router's libraries matched every fractional cell except the two
+   OAI22 sizes. The attempt was built in the work tree at 0ddc1d3 with an empty build folder, by
+   ``make synth``, ``make check``, the final GDS target and ``make equiv``, at the Makefile's threads.
+
+   Synthesis met its clock by its estimate with 1.7 ps to spare, and its aim left nothing unused, so
+   the aim was not relaxed as in attempt 3. The netlist has 91,521 cells and 16,974.7 um2, 791.6 um2
+   (4.5%) less than fd25028. It holds 27,520 ``OAI22xp33`` and 513 ``OAI22xp5``. ``AO32x1`` fell
+   from 12,878 to 5,181 and the inverters at flop outputs from 11,517 to 5,800. Of the 28,033 OAI22
+   cells, 24,935 take at least one flop output. The other 3,098 replace logic away from the flops,
+   and much of the overshoot comes from there:
+
+   .. code-block:: text
+
+      cell         fd25028   attempt 4   area change, um2
+      AO32x1        12,878       5,181     -897.8
+      OA332x1        5,407       1,320     -655.5
+      INVx1         17,331      11,257     -265.7
+      OAI22x1        1,371          10     -198.4
+      AO332x1        1,866         730     -182.2
+      OA222x2        1,068         247     -143.6
+      OAI22xp33          0      27,520   +2,407.4
+
+   The scanned cells are 13,364.1 um2, which would fill the frozen core to 51.4%. That is within the
+   check's tolerance, but 156.7 um2 below the floor at which the floorplan script keeps the frozen
+   outline. The script took a die of 267.84 x 135.00 um with a core of 265.68 x 132.84 um at 52.2%,
+   one row lower and 2.16 um narrower than the frozen one. The channel is 35.88 um (frozen 36.96 um)
+   and the bump array keeps its 6 x 3 sites. The floorplan check passes the utilization and fails
+   only because ``signoff/pending`` still lists the row.
+
+   The layout went on to the final GDS on that smaller die. Setup slack was +53.9 ps after the
+   placement repair, +3.4 ps after the clock tree stage and +6.7 ps after global route and its
+   repair. Global routing left 2 tracks of overflow on 2 gcell edges, and detailed routing ended with
+   0 violations. The post-route repair report:
+
+   .. code-block:: text
+
+      before, on the routed parasitics
+        corner check    worst_ps    failing       tns_ps
+        slow   setup        -2.7          1         -2.7
+        slow   hold         24.4          0          0.0
+        fast   setup       322.7          0          0.0
+        fast   hold         13.9          0          0.0
+      ...
+      router violations left: 0
+      after, on the new routed parasitics
+        corner check    worst_ps    failing       tns_ps
+        slow   setup         4.5          0          0.0
+        slow   hold         24.4          0          0.0
+        fast   setup       322.7          0          0.0
+        fast   hold         13.9          0          0.0
+
+   ``make equiv`` proves the placed netlist equal to the RTL (exit 0, 40 s).
+
+   No second adjustment was made, because none within these cells can raise the area by the 157 to
+   590 um2 that the band needs. ``OAI22xp33`` and ``OAI22xp5`` have the same area (0.0875 um2), so
+   freeing only one of them moves its uses to the other. The 513 ``OAI22xp5`` would return at most
+   about 30 um2 even if every one went back to ``OAI22x1``. Freeing ``AOI22`` as well would only
+   lower the area further.
+
+   The layout's bar turned out to be weaker than attempt 3 assumed. Neither the detailed placement
+   stage, whose hook runs the setup repair, nor the post-route repair applies the dont-use list. The
+   placed database of fd25028 (attempt 2a) already holds 12,463 ``INVxp33``, 2,289 ``INVxp67``,
+   2,178 ``HB1xp67`` and 2,011 ``NOR2xp33``. Global placement had left only 1,236 fractional cells,
+   so the rest come from that repair. The statement under attempt 3 that the post-route repair could
+   not resize to the fractional sizes therefore holds only for the stages that apply the list (global
+   placement and its resizing, the clock tree and global route).
+
 Figures
 -------
 
@@ -105,52 +188,61 @@ routed figures are route_12's.
      - 2a same polarity out
      - 2b complement allowed
      - 3 xp cells allowed
+     - 4 OAI22 xp sizes allowed
    * - cells
      - 91,595
      - 92,083
      - 91,595
      - 92,312
      - 87,443
+     - 91,521
    * - cell area, um2
      - 17,766.3
      - 17,786.8
      - 17,766.3
      - 17,809.5
      - 15,978.8
+     - 16,974.7
    * - scanned cells, um2
      - 14,155.6
      - 14,176.1
      - 14,155.6
      - 14,198.8
      - 12,368.2
+     - 13,364.1
    * - starting utilization
      - 0.536
      - 0.536
      - 0.536
      - 0.537
      - 0.519 on the smaller die, 0.486 at the frozen outline
+     - 0.522 on the smaller die, 0.514 at the frozen outline
    * - placed utilization
      - 0.553
      - 0.555
      - 0.553
      - 0.554
      - 0.555
+     - 0.546
    * - worst setup slack after placement
      - +27.0 ps
      - +34.2 ps
      - +27.0 ps
      - +57.0 ps
      - +33.3 ps
+     - +53.9 ps
    * - SS setup, FF hold after post-route repair
      - +10.4, +11.3 ps
      - not run
      - not run
      - not run
      - -18.5, +12.1 ps
+     - +4.5, +13.9 ps on the smaller die
    * - ``make equiv``
      - not run here
      - not run
      - not run
+     - passes
      - passes
      - passes
 
@@ -162,10 +254,13 @@ register policy does not remove the inverters, because synthesis holds no regist
 even where it may. Attempt 3 removes most of them, but it overshoots. Its netlist would start the
 frozen outline at 48.6%, so the floorplan script shrinks the outline, which was frozen with the RTL,
 and with it the bump array. It also misses setup on routed wires by 18.5 ps in the flow's
-extraction, where fd25028 has 10.4 ps to spare. The best figure at the frozen outline stays the 53.6%
-of fd25028.
+extraction, where fd25028 has 10.4 ps to spare. Attempt 4 frees only the OAI22 select in its
+fractional sizes. It keeps synthesis's aim and routes with +4.5 ps SS setup and +13.9 ps FF hold,
+but its netlist still overshoots the band by 156.7 um2, so the floorplan script again shrinks the
+outline (by one row and 2.16 um of width). The best figure at the frozen outline stays the 53.6% of
+fd25028.
 
-Not run: the final stage, the own checks and sign-off on any attempt; the clock tree and routing for
-attempts 1 and 2; ``make equiv`` for attempts 1 and 2a (2a is fd25028's netlist). Also not run is a
-narrower form of attempt 3, which would free only the fractional select cells (``OAI22`` and
-``AOI22``) and would let layout resize within the fractional sizes. Its area and slack are not known.
+Not run: the own checks and sign-off on any attempt; the final stage on attempts 1 to 3; the clock
+tree and routing for attempts 1 and 2; ``make equiv`` for attempts 1 and 2a (2a is fd25028's
+netlist); a second adjustment of attempt 4, for the reason given under it. Attempt 4's routed slack
+was measured on the smaller die only, so its slack at the frozen outline is not known.
