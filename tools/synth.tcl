@@ -32,6 +32,11 @@ flow_source $platform/setRC.tcl
 # without a scan twin (DFFHQx4 and DFFLQx4 have Q, the reset flop and the latches have none)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
 
+# The two-way selects take the flop's QN directly as OAI22, with the select inverted once for the
+# word, in place of AO32x1 behind an inverter at every flop. The kit has OAI22 below x1 only in the
+# fractional sizes, so these two are freed and the rest of the platform's bar stays.
+unset_dont_use {OAI22xp33_ASAP7* OAI22xp5_ASAP7*}
+
 # registers
 # every register keeps its name and the polarity of the RTL, so that the equivalence checker
 # and the final netlist pair them one to one
