@@ -10,9 +10,9 @@ from pathlib import Path
 
 # targets
 UTILIZATION = 0.52
-# the specification's goal for the die's area, the frozen outline; the core's height snaps down
-# where 52% would pass it, whatever the utilization then is: the floorplan check holds the
-# utilization to 1% of the target and reports a miss
+# the specification's goal for the die's area. The outline was frozen with the RTL at the largest
+# 2:1 die within it, and the core stays that size whatever the netlist; the floorplan check holds
+# the utilization to 1% of the target and reports a miss
 DIE_AREA_MAX_UM2 = 36742.0
 ASPECT = 2.0
 CHANNEL_MIN_UM = 16.0
@@ -163,8 +163,7 @@ def main():
         cell_area += width * height
 
     # outline
-    core_area = (cell_area + macro_area) / UTILIZATION
-    core_height = snap_near(math.sqrt(core_area / ASPECT), 2 * ROW_UM)
+    core_height = snap_down(math.sqrt(DIE_AREA_MAX_UM2 / ASPECT), 2 * ROW_UM)
     core_width = ASPECT * core_height
     while (core_width + 2 * CORE_MARGIN_UM) * (core_height + 2 * CORE_MARGIN_UM) > DIE_AREA_MAX_UM2:
         core_height -= 2 * ROW_UM

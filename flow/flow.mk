@@ -25,7 +25,11 @@ PNR_REPORTS = $(PNR_WORK)/reports/asap7/karaj_cce/$(PNR_VARIANT)
 PNR_THREADS = 8
 
 # DFFHQx4 has no scan twin. The platform resets this list, so it goes on the command line.
-PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# The platform's bar on fractional sizes is spelled out by family so that OAI22xp33 and OAI22xp5,
+# which synthesis uses for the selects at flop outputs, stay open to the repair.
+PNR_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* H*xp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* N*xp*_ASAP7* \
+  X*xp*_ASAP7* O2A1O1Ixp*_ASAP7* OAI21*xp*_ASAP7* OAI22?xp*_ASAP7* OAI3*xp*_ASAP7* \
+  SDF* ICG* DFFHQx4* DFFLQx4*
 
 export PNR_NETLIST PNR_LAYOUT_SDC PNR_FLOW_DIR PNR_FLOORPLAN_DIR
 
