@@ -583,6 +583,113 @@
     configure(REG_NMIN, int'(RESET_NMIN));
   endtask
 
+  // a single grant of wait 0 whose insert must take a victim from a full window of started queues and
+  // one other queue: the only queue without a grant, which speculates (class 2), or one that a distant
+  // grant a cycle later makes leave for its far start (class 0). The queues are placed as in the case
+  // above, and tx_ready stays low until the insert is due, so that the candidate buffer is full when the
+  // victim is chosen. A plain message of the class waits for a free entry and takes the one that the
+  // leaving queue frees, so a grant that is parked in place of its insert comes back only after a
+  // message has ended, hundreds of cycles later. No other grant of the class comes until the chunk has
+  // sent, so once inserted it stays in its window, and its first decision must leave within the bound
+  // below.
+  task automatic limit_victim_port(int traffic_class, bit distant);
+    int fillers[$];
+    int speculating[$];
+    int granted = remote(8'h68);
+    int plain = remote(8'h6c);
+    int release_cycle;
+    int selectable;
+    tb_chunk chunk;
+    if (distant)
+      env.common.info($sformatf("limit case first decision of a grant inserted among started queues of class %0d, beside a queue that leaves for its far start",
+                                traffic_class));
+    else
+      env.common.info($sformatf("limit case first decision of a grant inserted among started queues of class %0d, beside the one queue without a grant",
+                                traffic_class));
+    for (int index = 0; index < 8; index++)
+      fillers.push_back(remote(8'h40 + index));
+    for (int index = 0; index < 4; index++)
+      speculating.push_back(remote(8'h50 + index));
+    configure(REG_SPEC_ENABLE, 0);
+    configure(REG_NMIN, 32);
+    configure(REG_NMAX, 64);
+    foreach (fillers[index]) begin
+      env.sender.nodes[fillers[index]].grant_hold = 1;
+      push(fillers[index], traffic_class, 40);
+    end
+    env.sender.nodes[granted].grant_hold = 1;
+    push(granted, traffic_class, 40);
+    foreach (fillers[index])
+      wait_held(fillers[index], 1);
+    wait_held(granted, 1);
+    tick(20);
+    hold_traffic(HOLD_TX_READY);
+    foreach (fillers[index]) begin
+      env.sender.nodes[fillers[index]].grant_hold = 0;
+      env.sender.release_grants(fillers[index], 0, index);
+    end
+    tick(40);
+
+    configure(REG_SPEC_ENABLE, 1);
+    foreach (speculating[index]) begin
+      env.sender.nodes[speculating[index]].grant_hold = 1;
+      push(speculating[index], traffic_class, 40);
+    end
+    foreach (speculating[index])
+      wait_held(speculating[index], 1);
+    tick(20);
+    for (int index = 0; index < 3; index++) begin
+      env.sender.nodes[speculating[index]].grant_hold = 0;
+      env.sender.release_grants(speculating[index], 0, index);
+    end
+    tick(40);
+    push(plain, traffic_class, 31);
+    tick(20);
+
+    // the grant, and the distant one a cycle later
+    chunk = env.sender.nodes[granted].held[0];
+    env.sender.nodes[granted].grant_hold = 0;
+    env.sender.release_grants(granted, 0, 1);
+    if (distant) begin
+      env.sender.nodes[speculating[3]].grant_hold = 0;
+      env.sender.release_grants(speculating[3], 2048, 2);
+    end
+    while (!chunk.granted)
+      tick();
+    while (env.common.now < chunk.grant_edge + 6)
+      tick();
+    release_cycle = env.common.now + 1;
+
+    // bound on the first decision, taken from the documents. The grant enters the input buffer at the
+    // edge after it is accepted and makes the chunk selectable within six cycles of that (the interface,
+    // section Sending a message), so from the seventh edge, when tx_ready is high again. With nothing
+    // ahead, a selectable chunk is picked in the next cycle and on tx_data in the one after (the
+    // specification, section Grant path, grant timing). Ahead of it can go only the decisions then held
+    // and one pick of each other entry of its window, which picks round robin (section Class select),
+    // because no other class has work and no replay, since no queue here sent a speculative decision.
+    // Each of them holds it back by one cycle at most: tx_ready stays high, the arbiter takes a candidate
+    // a cycle (section Units), and the window picks whenever its buffer has room, since only the victim
+    // and the leaving queue can park here, which keeps the store's park room flag set (section Descriptor
+    // path). A refill cannot evict the chunk once it has started (section Grant path). The bench sees
+    // tx_data a cycle after the edge that drives it.
+    selectable = chunk.grant_edge + 7 > release_cycle ? chunk.grant_edge + 7 : release_cycle;
+    chunk.probe_limit = selectable - chunk.grant_edge + HELD_DECISIONS + WINDOW_DEPTH - 1 + 2 + 1;
+    release_traffic(HOLD_TX_READY);
+    while (!chunk.late_started && env.common.now < chunk.grant_edge + chunk.probe_limit)
+      tick();
+    if (!chunk.late_started)
+      env.common.fail($sformatf("no decision of %s within %0d cycles of its grant of wait 0 at cycle %0d, with tx_ready high from cycle %0d",
+                                chunk.describe(), chunk.probe_limit, chunk.grant_edge, release_cycle));
+
+    if (!distant) begin
+      env.sender.nodes[speculating[3]].grant_hold = 0;
+      env.sender.release_grants(speculating[3], 0, 0);
+    end
+    wait_drained(distant ? 4000 : 2000, "first decision of a grant among started queues");
+    configure(REG_NMAX, int'(RESET_NMAX));
+    configure(REG_NMIN, int'(RESET_NMIN));
+  endtask
+
   // parks beside decisions at full rate: plain messages of class 0 keep its window picking in every
   // cycle while reserved queues of class 1, without speculation, arrive one in about seven cycles,
   // leave their window as soon as their reserve flits are queued and park their progress. The park
@@ -661,6 +768,8 @@
       limit_victim_entry(2, 0);
       limit_victim_entry(0, 1);
       limit_park_rate();
+      limit_victim_port(2, 0);
+      limit_victim_port(0, 1);
     end
     for (int hold = HOLD_TX_READY; hold <= HOLD_CREDITS; hold++) begin
       string suffix = hold == HOLD_TX_READY ? "_tx" : "_credits";

@@ -32,6 +32,17 @@ package karaj_cce_tb_pkg;
   // again before the grant reached its queue: the flit then has at most one reserve flit ahead of it, so it
   // leaves within this many cycles in which channel 0 has a credit and no grant takes the link
   localparam int RESEND_RACE = 8;
+
+  // entries of a class window, the specification's WINDOW_DEPTH as set at trial synthesis
+  localparam int WINDOW_DEPTH = 12;
+
+  // decisions that one class can have chosen and not yet transferred, the one on tx_data included: the
+  // two of its candidate buffer (the specification, section Class select) and five past it. A chunk that
+  // speculates alone in its class with tx_ready low fills every place past the buffer, the stop cancels
+  // only what waits in the buffer (the specification, section Speculation and replay), and the interface
+  // lets at most five speculative decisions leave after the stop (section Sending a message).
+  localparam int HELD_DECISIONS = 2 + 5;
+
   // park entries of the descriptor store; the store probe, which only stand-alone runs bind in,
   // keeps here the most entries needed in one cycle (held ones and the park arriving) and the parks
   // that found every entry held. Without the probe the peak stays -1. The victim probe counts the
