@@ -589,7 +589,7 @@ Bench runs
      - R6, R9, S4
    * - ``test=fill`` seeds 25, 1 and 6 (random traffic, then a fill of the store with ``tx_ready`` low)
      - F1
-   * - ``test=limits`` (the store, the intake entries, the park entries, the write and hold queues, the handoff queue, grant victims in one bank, and a long run at one bank's edge, each with ``tx_ready`` low and with credits withheld, except the grant victims with speculation, with ``tx_ready`` low only; grants at the end of speculated messages beside a busy handoff queue; second grants of a chunk around the end of its message; victims among started queues and parks beside decisions, for the park room flag and the victim choice's mutants)
+   * - ``test=limits`` (the store, the intake entries, the park entries, the write and hold queues, the handoff queue, grant victims in one bank, and a long run at one bank's edge, each with ``tx_ready`` low and with credits withheld, except the grant victims with speculation, with ``tx_ready`` low only; grants at the end of speculated messages beside a busy handoff queue; second grants of a chunk around the end of its message; victims among started queues, the first decision of a grant inserted among them, and parks beside decisions, for the park room flag and the victim choice's mutants)
      - F1, F2, F4, F5
    * - ``test=long_wait``
      - S5

@@ -24,7 +24,7 @@ Since that run:
 - The scan stitch puts a port buffer on `core_clk`, as on the scan clocks.
 - F5 is fixed: a stale second grant of a chunk was inserted when it came in the cycle in which the queue's finished message left its window.
 - F4 is fixed: the store's park entries overflowed under a stream of grants whose head descriptors and moved victims sit in one bank, since every grant reads that bank and a moved victim parks its word there. While the store's park room flag is clear the class windows now neither pick nor serve, no entry leaves a window, and a grant takes a victim that has not moved whenever one qualifies; a window then evicts at most two moved entries, and the store has 11 park entries (proven by argument in the design review). A first fix sized the store for every window entry (51 entries); it added 15,600 cells and missed the clock in synthesis's estimate by 37 ps, and was replaced. The fix with 11 entries adds about 2,400 cells and 450 flops (route_12's synthesis: 91,595 cells against route_11's 89,167), and the frozen outline then holds the cells at 53.6% starting utilization, over the 52% target (Status).
-- route_12 is the layout of this RTL and flow. Its flow reads +10.4 ps of SS setup and +11.3 ps of FF hold after the post-route repair, with 0 router violations; the own checks pass but for the floorplan check's utilization (listed) and shift IR, which needs a whole sign-off run ([runs/route_12_f4_f5.rst](runs/route_12_f4_f5.rst)). Sign-off's parasitics, slack, corners and electrical pass on it (`--only`, 47 min at 6 jobs): func SS setup +35.6 ps, FF hold +12.8 ps, and `port_buffers` passes. On its RTL the bench passes 20 of 20 items, and coverage (98.5% of lines, 97.4% of branches) and mutants (28 of 30, 18 of 20 in control logic) pass their bars, with two new survivors in the victim choice that only an RTL assertion catches (Status).
+- route_12 is the layout of this RTL and flow. Its flow reads +10.4 ps of SS setup and +11.3 ps of FF hold after the post-route repair, with 0 router violations; the own checks pass but for the floorplan check's utilization (listed) and shift IR, which needs a whole sign-off run ([runs/route_12_f4_f5.rst](runs/route_12_f4_f5.rst)). Sign-off's parasitics, slack, corners and electrical pass on it (`--only`, 47 min at 6 jobs): func SS setup +35.6 ps, FF hold +12.8 ps, and `port_buffers` passes. On its RTL the bench passes 20 of 20 items, and coverage (98.5% of lines, 97.4% of branches) and mutants (30 of 30, 18 of 20 in control logic at 082a306) pass their bars. The two victim-choice survivors that only an RTL assertion caught are now caught at the ports (Status).
 
 Release 1.0 needs a record run on route_12 and then `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder, whose bars let no pending row stand; the four audit-fed checks are expected to fail there and nothing else. A record run takes about 3 h 15 min at 6 jobs, and a release run adds synthesis and layout (about 30 minutes) to that.
 
@@ -66,11 +66,11 @@ Figures come from signoff_11, the whole sign-off of route_11 (the RTL with F1 to
 | DRC and LVS | 0 DRC violations on 76 of the die's 378 windows; LVS traces the GDS's metal to the cells' pins (ASAP7 has no LVS deck) | signoff_11 |
 | Equivalence, RTL match, gate simulation, crossings, structure | pass (the RTL match rests on random cycles at 16 of 55,517 compare points) | signoff_11 |
 | Descriptor, control and transmit rates 100% | 100, 100, 100 in `test=workload` (goals 6 of 6); on the RTL with F4 and F5: 100, 100, 100 | signoff_11; bench run at 73efc86 |
-| Grant selectable within six cycles | the queue state's assertion holds in every bench run, the `test=limits` grant victim cases included | bench run at 73efc86 |
+| Grant selectable within six cycles | the queue state's assertion holds in every bench run, the `test=limits` grant victim cases included; at the ports, the first decision of a wait-0 grant inserted among started queues leaves 17 and 20 cycles after the grant, within the 28 that the documents allow (`test=limits` case `victim_entry`) | bench run at 73efc86; 082a306 |
 | Planned size: about 92,000 cells synthesized, 112,000 placed (corrected at trial synthesis from about 50,000 to 88,000 and 108,000, and after the fixes that followed the freeze to the RTL of route_12) | 89,158 synthesized and 108,972 placed on the RTL with F1 to F3; with F4 and F5: 91,595 synthesized, 111,504 placed (route_12) | signoff_11; route_12 |
 | Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | signoff_11 |
-| Mutants: 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 18 of 20 (90%) on the RTL with F4 and F5 (`signoff --only lock,design,bench,mutants,coverage -j 4` at b4015c6, 21 min 39 s); four survivors listed under Status; 30 of 30 and 18 of 20 on the RTL with F1 to F3 (68fea49); route_8 had 28 of 30 and 18 of 20 on the frozen RTL | b4015c6; 68fea49; route_8 |
-| Coverage: 90% of lines and branches | 98.5% of lines, 97.4% of branches on the RTL with F4 and F5 (the same run at b4015c6); 98.1% and 96.7% on the RTL with F1 to F3 (68fea49) | b4015c6 |
+| Mutants: 85% of 30, 70% of 20 in control logic | 30 of 30 (100%), 18 of 20 (90%) on the RTL with F4 and F5 (`signoff --only lock,design,mutants -j 3` at 082a306, 17 min 47 s, three others proved equivalent); two survivors listed under Status; the run with the bench and coverage at 082a306 gave 29 of 30 and 16 of 20, because its proofs of those three gave no verdict in the memory that it had (Status); 28 of 30 and 18 of 20 at b4015c6; 30 of 30 and 18 of 20 on the RTL with F1 to F3 (68fea49); route_8 had 28 of 30 and 18 of 20 on the frozen RTL | 082a306; b4015c6; 68fea49; route_8 |
+| Coverage: 90% of lines and branches | 98.5% of lines, 97.4% of branches on the RTL with F4 and F5 (`signoff --only lock,design,bench,mutants,coverage -j 3` at 082a306, 19 min 46 s; the same at b4015c6); 98.1% and 96.7% on the RTL with F1 to F3 (68fea49) | 082a306; b4015c6 |
 | Murphi models of the protocol and the dispatch pipeline | both pass; the dispatch model holds the intake in any cycle since F1 (1,983,844 states); 15 planted faults found; the dispatch model has one window entry and no moved flag, so it does not model F4's victim choice | `make model` on the fix of F1 |
 | CI within 20 minutes | 17 min 50 s on a clean clone of e8d6daa with an empty HOME (bench part 968 s, layout part 1066 s); 18 min 52 s on a clean clone of e0ce672 with an empty HOME (bench part 999 s, layout part 1128 s), with a synthesis and simulations of other work sharing the machine; 18 min 05 s on 66ab88f | clean clones |
 
@@ -95,17 +95,19 @@ Closed in this round of work, each with its run:
 - A post-route repair stage between detailed routing and the final database, in every build: it extracts the routed parasitics, repairs setup, hold, slew and capacitance to margins derived on route_8 (setup 0 ps, hold 11 ps), reroutes only the nets it touched, and reports what it changed; on a database with nothing to fix it hands it on unchanged and says so ([runs/eco_1_post_route_repair.rst](runs/eco_1_post_route_repair.rst)).
 - The audit's runtime: it goes over the ports twice a mode, so a mode takes 8.7 to 13.8 hours, not six (route_8 record, pending rows). At 7 jobs the three modes' audits would run side by side, but so would seven timing sessions, and route_10's whole run was killed by the kernel for lack of memory; sign-off stays at 6 jobs.
 - Hand-off views with the scan chain definition, each read back by the tool that takes it up, and the integration notes with the bump array, both workloads' IR and the views' reads.
+- The two victim-choice mutants that only the queue state's six-cycle grant assertion caught, while the mutants check simulates without assertions. In window 0 the mutant counts entry 3 as a started victim in any phase, and in window 2 it never takes entry 3 as a valid victim at the write, so in both the grant's insert finds no victim and the grant is parked. `test=limits` case `victim_entry` now sends one wait-0 grant into a full window of started queues, beside the only queue without a grant (class 2) or beside a queue that a distant grant moves far (class 0), and requires its first decision on `tx_data` within 28 cycles of the grant. The bound follows from the documents: selectable by the seventh edge after the grant (the interface, section Sending a message), picked and driven in two cycles (the specification's grant timing), at most seven held decisions (the two of the class's candidate buffer and the five that the interface lets leave after a stop) and one pick of each other window entry ahead of it (section Class select), and the bench's cycle of sampling. The design sends it 17 and 20 cycles after the grant. Hand-edited copies of the RTL with each mutant, built without assertions as the mutants check runs them, fail the case; without the bound their decisions come 400 (window 0) and 469 cycles (window 2) after the grant. Both are caught in the run at 082a306.
 
 Open:
 
 - clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in every whole run (tool rows above).
 - No whole sign-off of route_12 yet, so no `runs/signoff.csv` of the final RTL and no release 1.0: the record run and the release run each take more than three hours and follow in that order.
 - The starting utilization of route_12 is 53.6%, over the specification's 52% by more than the floorplan check's 1%, because F4's fix added about 2,400 cells and 450 flops (91,595 cells synthesized against route_11's 89,167) in the frozen outline (36,742 um2 goal); the floorplan check reports it and `signoff/pending` lists it. No attempt to win the area back has been made yet.
-- The bench's runs took 43 s together in sign-off's bench check at 73efc86 and 42 s in CI at e0ce672, over the 40 s that sign-off asks for, since `test=limits` gained the F4 and F5 cases; the run at b4015c6 on a loaded machine gave no such note (36.9 s by the simulator's own times).
-- Mutants: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). The case `victim_entry` catches the park room flag cleared after every park (store): with it the windows lose a pick in each cycle after a park, and only 171 of 200 cycles carry a decision while class 1 queues park about every seventh cycle beside plain class 0 messages (200 of 200 on the design). In the run at b4015c6, 28 of 30 mutants and 18 of 20 in control logic are caught, and four survive:
+- The bench's runs took 43 s together in sign-off's bench check at 73efc86 and 42 s in CI at e0ce672, over the 40 s that sign-off asks for, since `test=limits` gained the F4 and F5 cases; the run at b4015c6 on a loaded machine gave no such note (36.9 s by the simulator's own times), nor did the run at 082a306 (32.2 s by the simulator's own times, `test=long_wait` 13.4 s and `test=limits` 9.1 s).
+- Mutants: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). The case `victim_entry` catches the park room flag cleared after every park (store): with it the windows lose a pick in each cycle after a park, and only 171 of 200 cycles carry a decision while class 1 queues park about every seventh cycle beside plain class 0 messages (200 of 200 on the design). In the run at 082a306 (`--only lock,design,mutants -j 3`), 30 of 30 mutants and 18 of 20 in control logic are caught, three others are proved equivalent, and two survive:
   - One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation).
   - One drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it.
-  - Two, open, change the victim choice of one entry (entry 3) of one window. In window 0 the entry counts as a started victim in any phase, so a leaving entry with a far start or a reserved entry is chosen ahead of started sending ones. In window 2 the entry is never a valid victim at the write. In both the grant's insert finds no victim and the grant is parked instead. `victim_entry` drives both cases (class 2, and class 0 with a distant grant in the middle of a grant stream), and on a hand-edited copy of the RTL the queue state's six-cycle grant assertion fails in both, at 5,094 and 6,263 ns. The mutants check simulates the RTL without its assertions, so these two are caught only once the case checks the parked grant at the ports, for example by the first decision's latency after the grant.
+
+  The run at the same commit with the bench and coverage (`--only lock,design,bench,mutants,coverage -j 3`) caught 29 of 30 and 16 of 20. Its set-aside analysis was killed for lack of memory in the 6 GB that the run had, and its proofs gave no verdict for the three mutants that the other run proves equivalent (window 2's `winner_last` term, a dirty flag's reset value, and the handoff condition of the queue state's first stage), and they count there as survivors.
 - Holding refills, handoffs and sweep reinserts on the park room flag as well was tried and dropped: with it `test=fill` seed 57 lost a grant and never drained. On the committed RTL no grant that a chunk still waits for can meet its destination in the handoff queue or as a handoff in S1 to S4, where the queue state drops grants: a message finishes only after its last chunk's grant, start and replay, and the next chunk's reserve flit leaves only after the handoff's insert. The `test=limits` case `handoff_grants` drives grants into that window and passes, with the bench's check that no reserve flit is sent again after the engine has taken its chunk's grant.
 
 The first estimate of the block was about 50,000 cells. The frozen RTL had 87,939 cells after synthesis and 108,206 as placed (route_8); the RTL with the fixes after the freeze has 91,595 after synthesis and 111,504 as placed (route_12), because the four class windows of 133-flop entries take 43% of the netlist, the free and written maps are 2,048 flops, 11,517 flops drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
