@@ -5,15 +5,16 @@ Karaj-CCE is placed once for each port of the NIC, as one flat hard block of 270
 The router's control link enters on the west edge, the host side's descriptor and transmit ports and the core clock on the east edge, and the receive data bus crosses the block from the MAC neighbour on the north edge to the DMA neighbour on the south edge.
 Formats, registers and the rules seen at the ports are given in the Karaj-CCE interface document.
 These notes cover what the chip integration must provide around the block.
-Positions and counts are those of route_12, the latest routed design, except the IR results, which are still those of route_8.
-They were read from a rebuild of route_12 whose netlist, placed DEF and final DEF are byte for byte those of route_12.
+Positions and counts are those of route_13, the latest routed design, except the IR results, which are still those of route_8.
+route_13 is a new layout of the RTL of route_12, so its ports and their function are unchanged.
+They were read from route_13's build from an empty build folder (commit 5aa1aff) and from the views that ``make views`` wrote for it.
 Each section names the file that it was read from, in the layout's results (``build/pnr/results/asap7/karaj_cce/base``), its floorplan folder (``build/pnr/floorplan/base``) or the hand-off views (``build/views``).
 
 Pins
 ----
 
 Pins are placed by the floorplan script from the netlist's port list, and the scan ports are moved at scan stitching.
-The table below was read from the floorplan script's output for route_12 (``pins.tcl`` in the floorplan folder) and, for the scan ports, from route_12's routed DEF (``6_final.def``).
+The table below was read from the floorplan script's output for route_13 (``pins.tcl`` in the floorplan folder) and, for the scan ports, from route_13's routed DEF (``6_final.def``).
 Every other pin of the routed DEF stands where ``pins.tcl`` puts it, and the hand-off LEF (``karaj_cce.lef``) has every signal pin of the routed DEF with the same layer and shape.
 Every pin stands on the die edge (x = 0 or 270.00 um, y = 0 or 136.08 um) and is 0.24 um deep and 0.024 um wide.
 
@@ -63,14 +64,14 @@ Every pin stands on the die edge (x = 0 or 270.00 um, y = 0 or 136.08 um) and is
 
 The bus neighbours should place their bits at the same pitch and order, so the bus runs straight through the block.
 
-route_12 has the same 1,472 signal pins as route_8, and every pin but the scan ports stands where it stood on route_8.
-The flops that the fixes F4 and F5 added (the design review), the descriptor store's six more park entries among them, lengthen the scan chains and change nothing else at the ports.
-The scan ports are placed beside the ends of their chains, so they move with every new layout, and those of route_12 differ from those of route_8 (see the section Scan).
+route_13 has the same 1,472 signal pins as route_12, and its ``pins.tcl`` is that of route_12 line for line, so every pin but the scan ports stands where it stood on route_12.
+The scan ports are placed beside the ends of their chains, so they move with every new layout.
+30 of the 32 scan ports of route_13 stand elsewhere than on route_12, and only ``scan_in[9]`` and ``scan_out[8]`` kept their places (see the section Scan).
 
 Power grid
 ----------
 
-The grid below was read from ``flow/pdn.tcl`` and ``flow/config.mk``, and route_12's routed DEF (``6_final.def``) has these widths and pitches.
+The grid below was read from ``flow/pdn.tcl`` and ``flow/config.mk``, and route_13's routed DEF (``6_final.def``) has these widths and pitches, as route_12's had.
 Signal routing stops at M7, so M8 and M9 carry only the supply.
 
 .. list-table::
@@ -134,7 +135,7 @@ The sites below are in the block's coordinates (um, origin at the die's south-we
 
 Each 16 um pad covers two whole M9 straps and two whole M8 straps of each rail, and must join only the two M9 straps of its own rail: at a site (x, y), VDD straps stand at x - 4.6875 and x + 1.5625 um and VSS straps at x - 1.5625 and x + 4.6875 um, and likewise in y on M8.
 Straps of the other rail pass under every pad.
-On route_12's routed DEF (``6_final.def``) the M8 and M9 straps of both rails stand at these offsets from every site, to the DEF's 1 nm grid.
+On route_13's routed DEF (``6_final.def``) the M8 and M9 straps of both rails stand at these offsets from every site, to the DEF's 1 nm grid.
 
 Sign-off computes the static drop with ideal supplies at 144 points a rail, a point every 2 um along each pad's two straps of its rail, so the drop in the bumps, the pads and above them adds to the block's.
 The IR results of both workloads are in the section IR results below.
@@ -142,7 +143,7 @@ The IR results of both workloads are in the section IR results below.
 Clocks and modes
 ----------------
 
-The clocks, case values and budgets below were read from ``constraints/func.sdc``, ``constraints/shift.sdc`` and ``constraints/capture.sdc``, which are the hand-off SDC files, and the clock pins from route_12's routed DEF (``6_final.def``).
+The clocks, case values and budgets below were read from ``constraints/func.sdc``, ``constraints/shift.sdc`` and ``constraints/capture.sdc``, which are the hand-off SDC files, and the clock pins from route_13's routed DEF (``6_final.def``).
 
 .. list-table::
    :header-rows: 1
@@ -197,9 +198,10 @@ The clocks, case values and budgets below were read from ``constraints/func.sdc`
      - one capture pulse for stuck-at tests
 
 Every clock root has a ``clock_mux`` that selects the scan clock of its shift group while ``test_mode`` is high, and the rx root selects ``scan_clk3``.
-On route_12 the only load of the ``core_clk`` pin is a port buffer (``core_clk_buffer``, a ``BUFx4_ASAP7_75t_R``) that drives the four core clock muxes, as the scan clocks have port buffers of their own.
-route_8 had no such buffer, and its ``core_clk`` pin met clock muxes and buffers of the clock tree directly.
-The timing views of route_12 give ``core_clk`` an input capacitance of 0.754 fF at the slow corner and 0.825 fF at the fast corner (``karaj_cce_slow.lib``, ``karaj_cce_fast.lib``, estimates).
+On route_13 the only load of the ``core_clk`` pin is a port buffer (``core_clk_buffer``, a ``BUFx4_ASAP7_75t_R``), as the scan clocks have port buffers of their own.
+It drives three of the four core clock muxes directly and the fourth through two clock tree buffers (``BUFx2_ASAP7_75t_R``), one on each of the two mux inputs that take ``core_clk``.
+On route_12 the port buffer drove all four muxes directly.
+The timing views of route_13 give ``core_clk`` an input capacitance of 0.681 fF at the slow corner and 0.752 fF at the fast corner (``karaj_cce_slow.lib``, ``karaj_cce_fast.lib``, estimates), against 0.754 and 0.825 fF on route_12.
 The clocks that a mode does not use must be held low, because the muxes are built of gates whose glitch-free terms would otherwise pass them.
 ``test_mode`` and ``scan_en`` are static within a mode.
 No signal crosses between ``core_clk`` and ``rx_clk``, so the block needs no synchronizer constraint from the chip.
@@ -344,17 +346,18 @@ Scan
 ----
 
 The block has full scan with 16 chains, four for each shift group.
-The chains below were read from route_12's scan chain definition (``karaj_cce_scan.txt`` in the views) and the stitch table beside its database (``scan_chains.tsv``), which agree chain by chain and cell by cell, the scan ports from route_12's routed DEF (``6_final.def``), and the scan flow from ``flow/scan_stitch.tcl``.
+The chains below were read from route_13's scan chain definition (``karaj_cce_scan.txt`` in the views) and the stitch table beside its database (``scan_chains.tsv``), which agree chain by chain and cell by cell, the scan ports from route_13's routed DEF (``6_final.def``), and the scan flow from ``flow/scan_stitch.tcl``.
 Each group's core flops fill its own chains first, and the surplus of a group fills a chain of a group that is short of flops, so that the 14 core-clock chains are equal within 10%. Groups 0 and 3 never share a chain: where only one of them has room for the other's surplus, the middle group next to the giver takes that surplus and passes as many of its own flops on.
 The two rx chains hold only ``rx_clk`` flops and are in group 3.
-On route_12 chain 14 holds the 576 stage-one flops of the north band and chain 15 the 576 stage-two flops of the south band, and the nine rx reset flops are shared between them, four and five.
-The 14 core-clock chains of route_12 hold 1,232 or 1,233 flops, against 1,189 or 1,190 on route_8, and the rx chains 580 and 581 flops as on route_8.
-The longest chains of route_12 are 43 flops longer than those of route_8, so a pattern takes 43 more shift cycles to load, and a test program written for route_8 does not fit route_12.
+On route_13 chain 14 holds the 576 stage-one flops of the north band and chain 15 the 576 stage-two flops of the south band, and the nine rx reset flops are shared between them, four and five.
+The 14 core-clock chains of route_13 hold 1,232 or 1,233 flops and the rx chains 580 and 581, the lengths of route_12's chains, but the flops are stitched in another order.
+Only 8,916 of the 18,423 cells are on the chain that held them on route_12, and 341 at the same position, 324 of them in the two rx chains.
+A test program written for route_12 therefore does not fit route_13, and must be made from route_13's scan chain definition.
 ``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``.
 The scan chain definition of the hand-off lists every chain's flops in shift order, the lockup latches between groups and the polarity of every step.
 Every scan flop inverts the bit that it shifts on, because the kit's scan flop has only an inverted output.
 
-.. list-table:: Chains of route_12
+.. list-table:: Chains of route_13
    :header-rows: 1
 
    * - Chain
@@ -367,102 +370,103 @@ Every scan flop inverts the bit that it shifts on, because the kit's scan flop h
      - 0
      - 1232
      - 0
-     - west, y = 61.548 um
-     - west, y = 81.180 um
+     - west, y = 57.324 um
+     - west, y = 104.508 um
    * - 1
      - 0
      - 1233
      - 0
-     - west, y = 84.348 um
-     - east, y = 92.220 um
+     - west, y = 105.612 um
+     - east, y = 86.652 um
    * - 2
      - 0
      - 1233
      - 0
-     - east, y = 91.596 um
-     - east, y = 27.516 um
+     - east, y = 86.364 um
+     - east, y = 29.100 um
    * - 3
      - 0
      - 1232
      - 0
-     - east, y = 28.044 um
-     - east, y = 22.236 um
+     - east, y = 30.252 um
+     - east, y = 32.940 um
    * - 4
      - 1
      - 1233
      - 0
-     - west, y = 74.508 um
-     - west, y = 125.196 um
+     - west, y = 5.004 um
+     - west, y = 104.748 um
    * - 5
      - 1
      - 1233
      - 0
-     - west, y = 124.860 um
-     - east, y = 110.220 um
+     - west, y = 104.604 um
+     - east, y = 106.716 um
    * - 6
      - 1
      - 1233
      - 0
-     - east, y = 110.844 um
-     - east, y = 76.284 um
+     - east, y = 105.756 um
+     - east, y = 59.964 um
    * - 7
      - 1, 0, 1, 3
      - 1232
      - 3
-     - east, y = 76.188 um
-     - west, y = 58.476 um
+     - east, y = 60.732 um
+     - west, y = 74.508 um
    * - 8
      - 2
      - 1233
      - 0
-     - west, y = 61.452 um
+     - west, y = 32.268 um
      - west, y = 74.604 um
    * - 9
      - 2
      - 1233
      - 0
      - west, y = 74.700 um
-     - east, y = 42.108 um
+     - east, y = 99.276 um
    * - 10
      - 2
      - 1232
      - 0
-     - east, y = 41.580 um
-     - east, y = 12.972 um
+     - east, y = 97.980 um
+     - east, y = 28.812 um
    * - 11
      - 2, 3
      - 1233
      - 1
-     - east, y = 11.868 um
-     - east, y = 31.932 um
+     - east, y = 29.580 um
+     - east, y = 60.636 um
    * - 12
      - 3
      - 1233
      - 0
-     - west, y = 1.452 um
-     - west, y = 59.004 um
+     - west, y = 2.652 um
+     - west, y = 8.556 um
    * - 13
      - 3
      - 1233
      - 0
-     - west, y = 59.580 um
-     - west, y = 56.220 um
+     - west, y = 9.084 um
+     - west, y = 74.796 um
    * - 14
      - 3 (``rx_clk``)
      - 580
      - 0
-     - west, y = 132.156 um
-     - east, y = 132.252 um
+     - west, y = 133.596 um
+     - east, y = 130.956 um
    * - 15
      - 3 (``rx_clk``)
      - 581
      - 0
-     - west, y = 5.100 um
-     - east, y = 2.700 um
+     - west, y = 4.284 um
+     - east, y = 3.564 um
 
 Every step of a chain from one shift group into another has a lockup latch clocked by the launching group's clock and open while that clock is low.
 Scan stitching inserts ``DLLx1_ASAP7_75t_R``, and timing repair can resize it.
-On route_12 timing repair resized all four: the latches of chain 7, at positions 571, 883 and 885, are a ``DLLx2_ASAP7_75t_R``, a ``DLLx3_ASAP7_75t_R`` and a ``DLLx2_ASAP7_75t_L``, and that of chain 11, at position 851, is a ``DLLx3_ASAP7_75t_L``.
+On route_13 the latches of chain 7, at positions 571, 883 and 885, are a ``DLLx2_ASAP7_75t_R``, a ``DLLx1_ASAP7_75t_R`` as inserted and a ``DLLx3_ASAP7_75t_L``, and that of chain 11, at position 851, is a ``DLLx1_ASAP7_75t_SL``.
+The positions are those of route_12, on which timing repair had resized all four, to a ``DLLx2_ASAP7_75t_R``, a ``DLLx3_ASAP7_75t_R``, a ``DLLx2_ASAP7_75t_L`` and a ``DLLx3_ASAP7_75t_L``.
 A chain never steps between groups 0 and 3, which is why chain 7 passes a flop of group 1 between its group 0 and group 3 parts.
 A chain's ``scan_in`` is sampled by the clock of its first flop's group, and its ``scan_out`` is launched by that of its last flop's group.
 
@@ -470,9 +474,9 @@ Chains invert, because the kit's scan flop has only an inverted output.
 Each flop takes its scan input from the inverted output of the flop before it, and the lockup latches do not invert.
 Timing repair also leaves buffers and inverters in the links between cells.
 A cell therefore holds the bit applied at ``scan_in`` inverted once for every flop before it and once for every inverter on the way, and ``scan_out`` shows a bit inverted once for every flop of the chain and every inverter in its links.
-On route_12 every link and every entry from ``scan_in`` holds an even number of inverters, so the polarity of each cell and of each chain follows the number of flops before it.
-Chains 1, 2, 4, 5, 6, 8, 9, 11, 12, 13 and 15 have an odd number of flops and return a pattern inverted, and chains 0, 3, 7, 10 and 14 return it as shifted in.
-On route_8 only chains 0 and 15 returned it inverted, so every chain but 3, 7, 10, 14 and 15 has another polarity on route_12 than on route_8.
+On route_13 every link and every entry from ``scan_in`` holds an even number of inverters, so the polarity of each cell and of each chain follows the number of flops before it.
+Chains 1, 2, 4, 5, 6, 8, 9, 11, 12, 13 and 15 have an odd number of flops and return a pattern inverted, and chains 0, 3, 7, 10 and 14 return it as shifted in, as on route_12.
+The polarity of a cell follows its position, so it changed with the new order: 9,252 of the 18,423 cells load, and 9,366 unload, with another polarity than on route_12.
 The scan chain definition gives the polarity of every cell and chain, and the tester must take it from there.
 
 The tester drives ``test_mode`` high in both test modes, holds ``core_rst_n`` and ``rx_rst_n`` high and ``core_clk`` and ``rx_clk`` low, and pulses the four scan clocks with their stagger.
@@ -529,7 +533,7 @@ The bump map is the table in the section Bump array and supply; the VSS drop map
 Hand-off views
 --------------
 
-The files below were read from ``flow/views.mk`` and the ``flow/views_*.tcl`` scripts, and are the files that ``make views`` wrote for route_12 into ``build/views``.
+The files below were read from ``flow/views.mk`` and the ``flow/views_*.tcl`` scripts, and are the files that ``make views`` wrote for route_13 into ``build/views``.
 
 .. list-table::
    :header-rows: 1
@@ -602,9 +606,9 @@ Every session but the GDS read runs in the router with the flow's settings of th
 ``make views-read-fails`` shows the SDC read failing on a port bit that does not exist.
 The other comparisons were seen to fail once, each on a copy of the route_6 views with one fault: a renamed pin in the LEF (netlist and Liberty reads), a library of another name, one net left out of the SPEF, a scan cell of another name, and an outline of 200 by 100 um against the GDS.
 
-The table below was read from the log of ``make views views-read`` on route_12, and the minimum periods from the logs of its two Liberty reads.
+The table below was read from the log of ``make views views-read`` on route_13, the minimum periods from the logs of its two Liberty reads, and the nets without parasitics from the logs of its two SPEF reads.
 
-.. list-table:: Reads of the route_12 views
+.. list-table:: Reads of the route_13 views
    :header-rows: 1
 
    * - View
@@ -612,17 +616,21 @@ The table below was read from the log of ``make views views-read`` on route_12, 
    * - LEF
      - 270.0 by 136.08 um, 1,472 signal pins and 2 supply pins, 15 obstructions
    * - netlist
-     - 111,513 instances with 9 macros, 113,053 nets, 1,472 ports that match the abstract
+     - 111,044 instances with 9 macros, 112,581 nets, 1,472 ports that match the abstract
    * - scan chain definition
      - 18,423 cells (18,419 flops and 4 lockup latches), every one an instance of the netlist with its listed master
    * - Liberty
-     - 705 setup, 705 hold and 1,474 clock-to-output timing groups at each corner; minimum period of ``core_clk`` 1,089.34 ps at the slow corner (21.66 ps below the 1,111 ps period) and 720.72 ps at the fast corner, estimates
+     - 705 setup, 705 hold and 1,474 clock-to-output timing groups at each corner; minimum period of ``core_clk`` 1,087.84 ps at the slow corner (23.16 ps below the 1,111 ps period) and 705.62 ps at the fast corner, estimates
    * - SPEF
-     - 112,970 of 113,053 nets annotated at each corner; the other 83 are outputs that drive no pin (70 unused SRAM read bits, and 12 carries and one sum of full adders), which have no wire, estimates
+     - 112,499 of 112,581 nets annotated at each corner; the other 82 are outputs that drive no pin (70 unused SRAM read bits, and 11 carries and one sum of full adders), which have no wire, estimates
    * - SDC
      - ``func`` with 2 clocks, ``shift`` and ``capture`` with 4, no warning
    * - GDS
-     - top cell ``karaj_cce`` over (0, 0) to (270.0, 136.08) um, 356 cells, 44 layer and datatype pairs
+     - top cell ``karaj_cce`` over (0, 0) to (270.0, 136.08) um, 345 cells, 44 layer and datatype pairs
+
+All nine reads passed.
+Against route_12 the netlist has 469 fewer instances and 472 fewer nets, one full-adder carry fewer drives no pin, and the GDS holds 11 fewer cells.
+The minimum period of ``core_clk`` is 1.50 ps shorter at the slow corner (1,089.34 ps on route_12) and 15.10 ps shorter at the fast corner (720.72 ps).
 
 Some things are not read here.
 The GDS is read for its structure only, and its DRC and LVS are left to sign-off.
@@ -697,13 +705,14 @@ To load a value into a cell, the tester applies it at ``scan_in`` inverted where
 A value captured in a cell leaves ``scan_out`` inverted where ``unload`` is odd.
 ``load`` and ``unload`` of a cell add up to the chain's ``inversions``.
 
-The figures below were read from route_12's scan chain definition (``karaj_cce_scan.txt``).
-On route_12 the links hold 3,174 buffers and 680 inverters, and the entries from ``scan_in`` another 83 buffers and 2 inverters, both in the entry of chain 11.
+The figures below were read from route_13's scan chain definition (``karaj_cce_scan.txt``).
+On route_13 the links hold 3,533 buffers and 584 inverters, and the entries from ``scan_in`` another 66 buffers and 6 inverters, two in each of the entries of chains 5, 10 and 11.
+On route_12 the links held 3,174 buffers and 680 inverters, and the entries 83 buffers and 2 inverters.
 Every link and every entry holds an even number of inverters, so the polarity at ``scan_out`` follows the number of flops on that database.
 A later database can differ, and the file, not the length, gives the polarity.
-``make views`` held the traced chains of route_12 to the stitch table and passed (16 chains, 18,419 flops, 4 lockup latches, 11 chains inverted at ``scan_out``).
+``make views`` held the traced chains of route_13 to the stitch table and passed (16 chains, 18,419 flops, 4 lockup latches, 11 chains inverted at ``scan_out``).
 
-.. list-table:: Chains of route_12
+.. list-table:: Chains of route_13
    :header-rows: 1
 
    * - Chain
@@ -718,7 +727,7 @@ A later database can differ, and the file, not the length, gives the polarity.
      - ``core_clk``
      - 1,232
      - 0
-     - 1,248
+     - 1,234
      - true
    * - 1
      - 0
@@ -732,96 +741,96 @@ A later database can differ, and the file, not the length, gives the polarity.
      - ``core_clk``
      - 1,233
      - 0
-     - 1,245
+     - 1,237
      - inverted
    * - 3
      - 0
      - ``core_clk``
      - 1,232
      - 0
-     - 1,236
+     - 1,234
      - true
    * - 4
      - 1
      - ``core_clk``
      - 1,233
      - 0
-     - 1,429
+     - 1,303
      - inverted
    * - 5
      - 1
      - ``core_clk``
      - 1,233
      - 0
-     - 1,237
+     - 1,339
      - inverted
    * - 6
      - 1
      - ``core_clk``
      - 1,233
      - 0
-     - 1,337
+     - 1,243
      - inverted
    * - 7
      - 1
      - ``core_clk``
      - 1,232
      - 3
-     - 1,256
+     - 1,316
      - true
    * - 8
      - 2
      - ``core_clk``
      - 1,233
      - 0
-     - 1,387
+     - 1,325
      - inverted
    * - 9
      - 2
      - ``core_clk``
      - 1,233
      - 0
-     - 1,251
+     - 1,295
      - inverted
    * - 10
      - 2
      - ``core_clk``
      - 1,232
      - 0
-     - 1,342
+     - 1,312
      - true
    * - 11
      - 2
      - ``core_clk``
      - 1,233
      - 1
-     - 1,247
+     - 1,285
      - inverted
    * - 12
      - 3
      - ``core_clk``
      - 1,233
      - 0
-     - 1,239
+     - 1,235
      - inverted
    * - 13
      - 3
      - ``core_clk``
      - 1,233
      - 0
-     - 1,249
+     - 1,253
      - inverted
    * - 14
      - 3
      - ``rx_clk``
      - 580
      - 0
-     - 580
+     - 582
      - true
    * - 15
      - 3
      - ``rx_clk``
      - 581
      - 0
-     - 585
+     - 583
      - inverted
