@@ -785,18 +785,16 @@ Floorplan and clocking
 Outline
 ~~~~~~~
 
-The outline is a 2:1 rectangle, longer east-west, sized for 52% utilization (cells and macros over the core) at the first placement of the scanned netlist.
+The outline is a 2:1 rectangle, longer east-west, sized for 52% utilization (cells and macros over the core) at the first placement of the scanned netlist of the frozen RTL.
 The floorplan script reads the synthesized netlist and the LEF sizes.
 It counts every flop at the area of its scan twin, because scan flops are swapped in after the floorplan, and every macro at its outline.
-It divides the sum by 0.52, rounds the height of a 2:1 rectangle of that area to the nearest two rows (0.54 um), and adds a margin of 1.08 um on every side for the die.
 Macro halos, the bus bands and the channel get no allowance in that sum.
-They are fitted inside the core afterwards, and the script stops if the channel between the macro rows is narrower than 16 um.
+They are fitted inside the core, and the script stops if the channel between the macro rows is narrower than 16 um.
 
-The outline was frozen with the RTL.
-It comes from the synthesized netlist of route_6 (commit e9e0f2f, frozen RTL), whose cells the section Size counts by unit.
-The locked limits hold the die area to at most 36,742 um2 as a goal.
-Where the rounded height would give a die over that goal, the script takes the height two rows lower, as long as the utilization stays within 1% of 52%, the floorplan check's tolerance.
-The RTL with the fixes F1 to F3 (the design review, Faults found after freeze) has 13,759 um2 of scanned cells; 52% would give a core of 268.92 x 134.46 um and a die of 37,035 um2, so its core stays at 267.84 x 133.92 um, at 52.5% (route_11).
+The outline was frozen with the RTL, from the synthesized netlist of route_6 (commit e9e0f2f, frozen RTL) at 51.9%.
+It is the largest 2:1 die within the locked goal of 36,742 um2, with a core of 267.84 x 133.92 um and a margin of 1.08 um on every side.
+The floorplan script now takes this outline for every netlist, and the floorplan check holds the utilization that results to within 1% of 52%.
+The RTL with the fixes F1 to F5 (the design review, Faults found after freeze) starts it at 53.6% with the synthesis of route_12 and at 51.4% with that of route_13, whose two-way selects take the flops' inverted outputs (run record synth_2).
 
 .. list-table:: Outline of the frozen netlist
    :header-rows: 1
