@@ -113,5 +113,6 @@ and IR report.
 Pictures
 --------
 
-``runs/karaj_cce.png`` (``make pnr-picture``) and ``runs/karaj_cce_floorplan.png``
-(``make floorplan-picture``) are drawn from this layout.
+``runs/route_12_karaj_cce.png`` (``make pnr-picture``) and ``runs/route_12_karaj_cce_floorplan.png``
+(``make floorplan-picture``) are drawn from this layout; ``runs/karaj_cce.png`` and
+``runs/karaj_cce_floorplan.png`` now show route_13.

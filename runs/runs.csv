@@ -30,6 +30,7 @@ route_10,3b63450 (built at 163649e),88102,routed (whole sign-off killed for lack
 route_11,c86fe7d (built in a work tree with its flow and RTL),89167,routed (flow and own checks only; post-route repair resized 2 cells for hold),17.3,0.0,13.8,0,0,15154,route_11_fixed_rtl.rst
 signoff_11,7174d53 (layout of route_11),89158,whole sign-off to its verdict (SIGNOFF FAIL: electrical port_buffers on core_clk; four audit-fed checks open),40.4,0.0,13.0,0,0,15154,route_11_signoff.rst
 route_12,73efc86 (built from an empty build folder in a work tree),91595,routed (flow and own checks; sign-off --only parasitics slack corners electrical: slack 35.6 ps and 12.8 ps; starting utilization 53.6% at the frozen outline),35.6,0.0,12.8,0,0,15570,route_12_f4_f5.rst
+signoff_12,fd25028 (clean clone; rebuilt route_12 byte for byte),91586,whole sign-off to its verdict (SIGNOFF OPEN: 24 passed; four audit-fed checks open),35.6,0.0,12.8,0,0,15570,route_12_signoff.rst
 synth_2_1,fd25028 with synthesis's area goal and late derate 1.05 (scratch copy),92083,placed (starting utilization 53.6%),34.2,0.0,n/a,n/a,n/a,14724,synth_2_utilization_attempts.rst
 synth_2_2a,fd25028 without synthesis's same-polarity rule (scratch copy; the netlist of fd25028),91595,placed (starting utilization 53.6%),27.0,0.0,n/a,n/a,n/a,14649,synth_2_utilization_attempts.rst
 synth_2_2b,fd25028 with synthesis's free register policy and all registers kept (scratch copy),92312,placed (starting utilization 53.7%; equiv passes),57.0,0.0,n/a,n/a,n/a,14695,synth_2_utilization_attempts.rst
@@ -37,3 +38,4 @@ synth_2_3,fd25028 with the xp cells allowed in synthesis (scratch copy),87443,pl
 synth_2_3r,fd25028 with the xp cells allowed in synthesis (scratch copy),87443,routed (flow timing after the post-route repair; equiv passes),-18.5,-1.1,12.1,3,0,n/a,synth_2_utilization_attempts.rst
 synth_2_4,0ddc1d3 with OAI22xp33 and OAI22xp5 freed in synthesis and layout (work tree),91521,placed (starting utilization 52.2% on a die shrunk to 267.84 x 135.00 um; 51.4% at the frozen outline),53.9,0.0,n/a,n/a,n/a,14094,synth_2_utilization_attempts.rst
 synth_2_4r,0ddc1d3 with OAI22xp33 and OAI22xp5 freed in synthesis and layout (work tree),91521,routed on the smaller die (flow timing after the post-route repair; equiv passes),4.5,0.0,13.9,2,0,n/a,synth_2_utilization_attempts.rst
+route_13,5aa1aff (built from an empty build folder in a work tree),91521,routed (flow and own checks; starting utilization 51.4% at the frozen outline; global route ends with 1 track over on 1 edge with free tracks),10.9,0.0,11.1,1,0,n/a,synth_2_utilization_attempts.rst

@@ -5,37 +5,33 @@ It queues message descriptors for 256 destinations, reserves bandwidth at each d
 It also grants the reservations that other nodes make to this one, and carries the NIC's 576-bit receive data bus from the MAC on the north edge to the DMA engine on the south edge.
 The block is one flat level, `karaj_cce`, in ASAP7 at 900 MHz, with nine SRAM macros and full scan in 16 chains over four staggered shift groups.
 
-![Floorplan of route_12: standard cells by unit, the nine SRAM macros named, and the receive bus bands along the north and south edges](runs/karaj_cce_floorplan.png)
+![Floorplan of route_13: standard cells by unit, the nine SRAM macros named, and the receive bus bands along the north and south edges](runs/karaj_cce_floorplan.png)
 
-The routed layout of route_12 (the RTL with F4 and F5), drawn by `make floorplan-picture`: each standard cell in the colour of its unit, the SRAM macros named, and the two bands of the pass-through bus along the north and south edges. [runs/karaj_cce.png](runs/karaj_cce.png) shows the same layout with its clock tree.
+The routed layout of route_13 (the RTL with F1 to F5, with the OAI22 selects), drawn by `make floorplan-picture`: each standard cell in the colour of its unit, the SRAM macros named, and the two bands of the pass-through bus along the north and south edges. [runs/karaj_cce.png](runs/karaj_cce.png) shows the same layout with its clock tree.
 
 ## Sign-off
 
-The design is not signed off, and release 1.0 is not made. Two faults found after the last whole run, F4 and F5 in the design review, changed the RTL, so the whole run's verdict is that of the layout before them, and its layout, route_12, has not been through a whole sign-off.
+The design is not signed off, and release 1.0 is not made.
 
-The last whole sign-off ran to its verdict on route_11, the layout of the RTL with F1 to F3: `make signoff SIGNOFF_ARGS=--record` at commit 7174d53, 6 jobs, 3 h 14 min ([runs/route_11_signoff.rst](runs/route_11_signoff.rst)). Its verdict is SIGNOFF FAIL:
-- 23 checks passed, goals among them (6 of 6);
-- electrical failed on one item, `port_buffers`: the `core_clk` port met the four clock mux cells with no buffer between;
+The last whole sign-off ran to its verdict on route_12, the layout of the RTL with F1 to F5: `make signoff SIGNOFF_ARGS=--record` at commit fd25028, in a clean clone with an empty build folder, 6 jobs, 2 h 42 min after 5 minutes of synthesis and layout ([runs/route_12_signoff.rst](runs/route_12_signoff.rst)). Its verdict is SIGNOFF OPEN:
+- 24 checks passed, goals among them (6 of 6), and electrical's `port_buffers` passes with the `core_clk` port buffer;
 - clocks, sdc, constrained and exceptions were stopped by the command's time-out and stand open under their `tool:` rows;
 - six checks had nothing to judge (frozen, antenna, rebuilt, levels, faults, record);
-- `runs/signoff.csv` holds the 15 figures that this run recorded.
+- `runs/signoff.csv` holds the 15 figures that this run recorded;
+- the own checks passed on it, and the floorplan check listed its one miss, the starting utilization of 53.6%.
 
-Since that run:
-- The scan stitch puts a port buffer on `core_clk`, as on the scan clocks.
-- F5 is fixed: a stale second grant of a chunk was inserted when it came in the cycle in which the queue's finished message left its window.
-- F4 is fixed: the store's park entries overflowed under a stream of grants whose head descriptors and moved victims sit in one bank, since every grant reads that bank and a moved victim parks its word there. While the store's park room flag is clear the class windows now neither pick nor serve, no entry leaves a window, and a grant takes a victim that has not moved whenever one qualifies; a window then evicts at most two moved entries, and the store has 11 park entries (proven by argument in the design review). A first fix sized the store for every window entry (51 entries); it added 15,600 cells and missed the clock in synthesis's estimate by 37 ps, and was replaced. The fix with 11 entries adds about 2,400 cells and 450 flops (route_12's synthesis: 91,595 cells against route_11's 89,167), and the frozen outline then holds the cells at 53.6% starting utilization, over the 52% target (Status).
-- route_12 is the layout of this RTL and flow. Its flow reads +10.4 ps of SS setup and +11.3 ps of FF hold after the post-route repair, with 0 router violations; the own checks pass but for the floorplan check's utilization (listed) and shift IR, which needs a whole sign-off run ([runs/route_12_f4_f5.rst](runs/route_12_f4_f5.rst)). Sign-off's parasitics, slack, corners and electrical pass on it (`--only`, 47 min at 6 jobs): func SS setup +35.6 ps, FF hold +12.8 ps, and `port_buffers` passes. On its RTL the bench passes 20 of 20 items, and coverage (98.5% of lines, 97.4% of branches) and mutants (30 of 30, 18 of 20 in control logic at 082a306) pass their bars. The two victim-choice survivors that only an RTL assertion caught are now caught at the ports (Status).
+Since that run the starting utilization is met without a change to the RTL ([runs/synth_2_utilization_attempts.rst](runs/synth_2_utilization_attempts.rst)). Synthesis and layout may use the two fractional sizes of OAI22, so the two-way selects take a flop's inverted output directly, and 5,800 inverters stand at flop outputs where 11,517 stood. The floorplan script now takes the frozen outline for every netlist. route_13 is the layout of this flow: 91,521 cells after synthesis, 51.4% starting utilization in the frozen outline, +10.9 ps of SS setup and +11.1 ps of FF hold in the flow's extraction after the post-route repair, 0 router violations, and the placed netlist proven equal to the RTL. Its own checks pass but for shift IR, which needs a sign-off run's report.
 
-Release 1.0 needs a record run on route_12 and then `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder, whose bars let no pending row stand; the four audit-fed checks are expected to fail there and nothing else. A record run takes about 3 h 15 min at 6 jobs, and a release run adds synthesis and layout (about 30 minutes) to that.
+Release 1.0 needs a record run on route_13 and then `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder, whose bars let no pending row stand; the four audit-fed checks are expected to fail there and nothing else. A whole run takes about 2 h 45 min at 6 jobs.
 
 Four checks cannot end on this design: clocks, sdc, constrained and exceptions.
 - All four wait on one timing audit session a mode, which lists the paths at each of the 1,472 ports one at a time with the parasitics read.
 - A single such query took 10.7 to 16.9 s. The audit goes over the ports twice a mode (before the path exceptions are replayed and after), so a mode takes 8.7 to 13.8 hours. func's first pass ran at 16.7 s a port.
-- The command's time-out stops each audit after an hour. In route_11's whole run it stopped all three, func's and shift's at 07:40 and 07:42 and capture's, which waited an hour for a slot, at 08:40.
+- The command's time-out stops each audit after an hour. In route_12's whole run it stopped func's and shift's at 14:22 and 14:23 and capture's, which waited an hour for a slot, at 15:22.
 - Each of the four stands in `signoff/pending` with a `tool:` reason.
 - What stands in for them: `signoff --early` judges sdc, constrained and exceptions in every mode on the placed design in CI, and the own check `make clock-arrivals` judges clock-pin slew and the port registers' clock arrivals on the routed design, with sign-off's extraction when a sign-off run has made one.
 
-Earlier whole runs: route_8, on the frozen RTL, passed 23 checks and was stopped at 2 h 26 min once the audits had timed out, with no verdict ([runs/route_8_signoff.rst](runs/route_8_signoff.rst)); route_10 ran at 7 jobs, and the kernel killed the command for lack of memory 24 minutes in ([runs/route_10_fill_fix.rst](runs/route_10_fill_fix.rst)). Sign-off runs at 6 jobs, where route_11's whole run peaked at 41.1 GB of 47.
+Earlier whole runs: route_11 (the RTL with F1 to F3) ended with SIGNOFF FAIL on electrical's `port_buffers` and the four audit-fed checks ([runs/route_11_signoff.rst](runs/route_11_signoff.rst)); route_8, on the frozen RTL, passed 23 checks and was stopped at 2 h 26 min once the audits had timed out, with no verdict ([runs/route_8_signoff.rst](runs/route_8_signoff.rst)); route_10 ran at 7 jobs, and the kernel killed the command for lack of memory 24 minutes in ([runs/route_10_fill_fix.rst](runs/route_10_fill_fix.rst)). Sign-off runs at 6 jobs.
 
 ## RTL freeze
 
@@ -43,42 +39,46 @@ The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netl
 
 ## Targets and results
 
-Figures come from signoff_11, the whole sign-off of route_11 (the RTL with F1 to F3, commit 7174d53, [runs/route_11_signoff.rst](runs/route_11_signoff.rst)), unless the last column names another run. route_12 is the layout of the RTL with F4 and F5 and the `core_clk` port buffer, with the flow's and the own checks' figures only ([runs/route_12_f4_f5.rst](runs/route_12_f4_f5.rst)); route_8 is the whole sign-off of the frozen RTL.
+Figures come from signoff_12, the whole sign-off of route_12 (the RTL with F1 to F5, commit fd25028, [runs/route_12_signoff.rst](runs/route_12_signoff.rst)), unless the last column names another run. route_13 is the layout of the same RTL with the flow that meets the starting utilization, with the flow's and the own checks' figures only ([runs/synth_2_utilization_attempts.rst](runs/synth_2_utilization_attempts.rst)).
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | +40.4 ps worst setup slack (func SS, `store.claim_bank[0]` to `store.claim_index[3]`); +294.6 ps at TT, +354.8 ps at FF; route_12: +35.6 ps at SS in sign-off's timing (slack 54 of 54; +10.4 ps on the flow's extraction) | signoff_11; route_12 |
-| Receive bus clock 781.25 MHz, 38 ps uncertainty | met in every session (slack 54 of 54) | signoff_11 |
-| Hold at FF, 8 ps uncertainty, every mode | +13.0 ps at FF in func, shift and capture (`store.free_groups[7].bits[44]` to `store.free_groups[3].bits[62]`), +24.2 ps at TT, +35.4 ps at SS; route_12: +12.8 ps at FF in every mode in sign-off's timing (+11.3 ps on the flow's extraction after the post-route repair) | signoff_11; route_12 |
-| Shift and capture at the 10 ns scan clocks, 2 ns stagger | setup +546.6 ps at SS (`desc_valid`, a 3.0 ns port path at scan_clk3, to `intake.port_valid`), hold +13.0 ps at FF | signoff_11 |
-| Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions stopped by the command's time-out in the whole run (`tool:` rows); `signoff --early` passes all three in func, shift and capture on the placed design | signoff_11; CI |
-| Clock-pin slew 60 ps at TT; port registers within 5% or 30 ps of the mean arrival | clocks stopped by the command's time-out (`tool:` row); own check on sign-off's extraction: worst clock-pin slew at TT 34.0 ps, port registers within 28.8, 24.8 and 21.8 ps of the mean at SS, TT and FF on `core_clk` (bound 55.6 ps) and within 6.6 ps on `rx_clk` | signoff_11, own check clock-arrivals |
-| Port buffers, slew, capacitance at every digital port | electrical 18 of 19: `port_buffers` failed on `core_clk`, which met the clock mux cells at its pin; route_12 puts a BUFx4 there, the port's only load, and passes electrical 19 of 19 (`signoff --only parasitics,slack,corners,electrical` on its layout) | signoff_11; route_12 |
-| 2:1 outline, longer east-west, 52% starting utilization; die at most 36,742 um2 | die 270.00 x 136.08 um (36,741.6 um2, goals 6 of 6), core 267.84 x 133.92 um at 52.4% (0.567 placed); route_12 keeps the die and starts at 53.6%, over the 52% target by more than the check's 1% (Status) | signoff_11, floorplan check; route_12 |
-| Signal routing on M1 to M7, power on M8 and M9 | routing 6 of 6; wire on M2 to M7 only (850,480 um) | signoff_11 |
-| Bumps: one 50 um array, rails alternating | 6 x 3 bumps from (10.00, 18.04) um, nine a rail; own check `bumps` holds the sign-off sources to the straps | signoff_11 |
-| Static IR 2.4% at the workload's power (sign-off) | VSS 1.64% (11.5 mV), VDD 1.15% at 91.8 mW | signoff_11 |
-| Static IR 3% at 1.25 times the larger of functional and shift power | shift 36.9 mW, functional 91.8 mW; at 114.8 mW VDD 1.44%, VSS 2.06% | signoff_11, own IR check |
-| SLVT at most 28% of cells | 11.19% (12,193 cells); route_12: 11.88% | signoff_11, own shares check; route_12 |
-| Hold buffers under 8% of cell area | 4.03% (7,938 cells, 610.6 um2); route_12: 4.09% (7,693 cells) | signoff_11, own shares check; route_12 |
-| 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1,200 and 1,201 flops, rx chains 580 and 581; route_12: core chains 1,232 and 1,233 flops, rx chains 580 and 581 | signoff_11, floorplan check; route_12 |
-| Lockup latch at every step between shift groups, none between 0 and 3 | four lockup latches; the four-state scan shift simulation of the final netlist passes on all 16 chains; no control output unknown in 3,000 cycles after reset (four-state) | signoff_11, own scan checks |
-| DRC and LVS | 0 DRC violations on 76 of the die's 378 windows; LVS traces the GDS's metal to the cells' pins (ASAP7 has no LVS deck) | signoff_11 |
-| Equivalence, RTL match, gate simulation, crossings, structure | pass (the RTL match rests on random cycles at 16 of 55,517 compare points) | signoff_11 |
-| Descriptor, control and transmit rates 100% | 100, 100, 100 in `test=workload` (goals 6 of 6); on the RTL with F4 and F5: 100, 100, 100 | signoff_11; bench run at 73efc86 |
-| Grant selectable within six cycles | the queue state's assertion holds in every bench run, the `test=limits` grant victim cases included; at the ports, the first decision of a wait-0 grant inserted among started queues leaves 17 and 20 cycles after the grant, within the 28 that the documents allow (`test=limits` case `victim_entry`) | bench run at 73efc86; 082a306 |
-| Planned size: about 92,000 cells synthesized, 112,000 placed (corrected at trial synthesis from about 50,000 to 88,000 and 108,000, and after the fixes that followed the freeze to the RTL of route_12) | 89,158 synthesized and 108,972 placed on the RTL with F1 to F3; with F4 and F5: 91,595 synthesized, 111,504 placed (route_12) | signoff_11; route_12 |
-| Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | signoff_11 |
-| Mutants: 85% of 30, 70% of 20 in control logic | 30 of 30 (100%), 18 of 20 (90%) on the RTL with F4 and F5 (`signoff --only lock,design,mutants -j 3` at 082a306, 17 min 47 s, three others proved equivalent); two survivors listed under Status; the run with the bench and coverage at 082a306 gave 29 of 30 and 16 of 20, because its proofs of those three gave no verdict in the memory that it had (Status); 28 of 30 and 18 of 20 at b4015c6; 30 of 30 and 18 of 20 on the RTL with F1 to F3 (68fea49); route_8 had 28 of 30 and 18 of 20 on the frozen RTL | 082a306; b4015c6; 68fea49; route_8 |
-| Coverage: 90% of lines and branches | 98.5% of lines, 97.4% of branches on the RTL with F4 and F5 (`signoff --only lock,design,bench,mutants,coverage -j 3` at 082a306, 19 min 46 s; the same at b4015c6); 98.1% and 96.7% on the RTL with F1 to F3 (68fea49) | 082a306; b4015c6 |
+| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | +35.6 ps worst setup slack (func SS, `dispatch.g_window[2].u_window.left[9][1]` to `dispatch.u_queue_state.stage_c_data[60]`); +267.2 ps at TT, +361.5 ps at FF; route_13: +10.9 ps at SS on the flow's extraction (route_12: +10.4 ps) | signoff_12; route_13 |
+| Receive bus clock 781.25 MHz, 38 ps uncertainty | met in every session (slack 54 of 54) | signoff_12 |
+| Hold at FF, 8 ps uncertainty, every mode | +12.8 ps at FF in func, shift and capture (`timer.now[13]` to `timer.now[12]`, a scan link), +20.8 ps at TT, +28.6 ps at SS; route_13: +11.1 ps at FF on the flow's extraction after the post-route repair (route_12: +11.3 ps) | signoff_12; route_13 |
+| Shift and capture at the 10 ns scan clocks, 2 ns stagger | setup +636.5 ps at SS (`scan_in[1]` to `dispatch.u_tracker.owner[15][3]`), hold +12.8 ps at FF | signoff_12 |
+| Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions stopped by the command's time-out in the whole run (`tool:` rows); `signoff --early` passes all three in func, shift and capture on the placed design | signoff_12; CI |
+| Clock-pin slew 60 ps at TT; port registers within 5% or 30 ps of the mean arrival | clocks stopped by the command's time-out (`tool:` row); own check on sign-off's extraction: worst clock-pin slew at TT 34.0 ps, port registers within 26.1, 10.7 and 8.1 ps of the mean at SS, TT and FF on `core_clk` (bound 55.6 ps) and within 3.0 ps on `rx_clk` | signoff_12, own check clock-arrivals |
+| Port buffers, slew, capacitance at every digital port | electrical 19 of 19, `port_buffers` among them (`core_clk` meets only its BUFx4 port buffer) | signoff_12 |
+| 2:1 outline, longer east-west, 52% starting utilization; die at most 36,742 um2 | die 270.00 x 136.08 um (36,741.6 um2, goals 6 of 6), core 267.84 x 133.92 um at 53.6% (0.579 placed), over the 52% target by more than the check's 1% (listed); route_13 keeps the outline and starts at 51.4% (0.537 placed), and the floorplan check passes | signoff_12, floorplan check; route_13 |
+| Signal routing on M1 to M7, power on M8 and M9 | routing 6 of 6; wire on M2 to M7 only (890,453 um) | signoff_12 |
+| Bumps: one 50 um array, rails alternating | 6 x 3 bumps from (10.00, 18.04) um, nine a rail; own check `bumps` holds the sign-off sources to the straps | signoff_12 |
+| Static IR 2.4% at the workload's power (sign-off) | VSS 1.66% (11.7 mV), VDD 1.17% (8.2 mV) at 92.15 mW | signoff_12 |
+| Static IR 3% at 1.25 times the larger of functional and shift power | shift 37.20 mW, functional 92.15 mW; at 115.19 mW VDD 1.46%, VSS 2.08% | signoff_12, own IR check |
+| SLVT at most 28% of cells | 11.88% | signoff_12, own shares check |
+| Hold buffers under 8% of cell area | 4.09% | signoff_12, own shares check |
+| 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1,232 and 1,233 flops, rx chains 580 and 581 (the same on route_13) | signoff_12, floorplan check; route_13 |
+| Lockup latch at every step between shift groups, none between 0 and 3 | four lockup latches; the four-state scan shift simulation of the final netlist passes on all 16 chains; no control output unknown in 3,000 cycles after reset (four-state) | signoff_12, own scan checks |
+| DRC and LVS | 0 DRC violations on 76 of the die's 378 windows; LVS traces the GDS's metal to the cells' pins (ASAP7 has no LVS deck) | signoff_12 |
+| Equivalence, RTL match, gate simulation, crossings, structure | pass (the RTL match rests on random cycles at 14 of 56,867 compare points) | signoff_12 |
+| Descriptor, control and transmit rates 100% | 100, 100, 100 in `test=workload` (goals 6 of 6) | signoff_12 |
+| Grant selectable within six cycles | the queue state's assertion holds in every bench run, the `test=limits` grant victim cases included; at the ports, the first decision of a wait-0 grant inserted among started queues leaves 17 and 20 cycles after the grant, within the 28 that the documents allow (`test=limits` case `victim_entry`) | signoff_12; 082a306 |
+| Planned size: about 92,000 cells synthesized, 111,000 placed (corrected at trial synthesis from about 50,000 to 88,000 and 108,000, and after the fixes that followed the freeze to the RTL of route_12 and route_13) | 91,586 synthesized (sign-off's count) and 111,504 placed; route_13: 91,521 synthesized, 111,035 placed | signoff_12; route_13 |
+| Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | signoff_12 |
+| Mutants: 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 18 of 20 (90%); survivors 1, 22, 92 and 99. With the `victim_entry` port check (082a306): 30 of 30 (100%), 18 of 20 (90%) (`signoff --only lock,design,mutants -j 3`, 17 min 47 s, three others proved equivalent); two survivors listed under Status | signoff_12; 082a306 |
+| Coverage: 90% of lines and branches | 98.52% of lines, 97.42% of branches | signoff_12 |
+| Bench within sign-off's 40 s | 20 of 20 items, 31.5 s of RTL simulation; 32.2 s at 082a306 | signoff_12; 082a306 |
 | Murphi models of the protocol and the dispatch pipeline | both pass; the dispatch model holds the intake in any cycle since F1 (1,983,844 states); 15 planted faults found; the dispatch model has one window entry and no moved flag, so it does not model F4's victim choice | `make model` on the fix of F1 |
-| CI within 20 minutes | 17 min 50 s on a clean clone of e8d6daa with an empty HOME (bench part 968 s, layout part 1066 s); 18 min 52 s on a clean clone of e0ce672 with an empty HOME (bench part 999 s, layout part 1128 s), with a synthesis and simulations of other work sharing the machine; 18 min 05 s on 66ab88f | clean clones |
+| CI within 20 minutes | 13 min 55 s on a clean clone of 5bdd0cc with an empty HOME (bench part 830 s, layout part 603 s); 17 min 50 s on a clean clone of e8d6daa | clean clones |
 
 ## Status
 
 Closed in this round of work, each with its run:
 
-- A whole sign-off to its verdict: `make signoff SIGNOFF_ARGS=--record` on route_11 ended after 3 h 14 min at 6 jobs with SIGNOFF FAIL (electrical's `port_buffers` on `core_clk`; the four audit-fed checks open) and wrote `runs/signoff.csv` ([runs/route_11_signoff.rst](runs/route_11_signoff.rst)).
+- A whole sign-off of the RTL with F1 to F5 to its verdict: `make signoff SIGNOFF_ARGS=--record` on route_12, in a clean clone of fd25028 with an empty build folder, ended after 2 h 42 min at 6 jobs with SIGNOFF OPEN (24 passed, the four audit-fed checks open, nothing else failed) and wrote `runs/signoff.csv` ([runs/route_12_signoff.rst](runs/route_12_signoff.rst)). A second build of the same commit in another folder gave the same netlist, placed DEF and final DEF byte for byte, and a GDS that differs only in its date records, so a release run rebuilds the recorded layout. route_11's whole run before it ended with SIGNOFF FAIL on `port_buffers` ([runs/route_11_signoff.rst](runs/route_11_signoff.rst)).
+- The starting utilization: four attempts on the synthesis and layout settings, none on the RTL ([runs/synth_2_utilization_attempts.rst](runs/synth_2_utilization_attempts.rst)). A count of route_12's netlist showed that 11,517 of its 18,040 inverters stood at flop outputs, mostly in front of AO32 cells used as two-way selects. With OAI22xp33 and OAI22xp5 open to synthesis and layout, the selects take the flop's inverted output directly; the netlist shrinks by 4.5% to 16,974.7 um2 and starts the frozen outline at 51.4%, and the floorplan script, which had shrunk the die for a smaller netlist, now holds the frozen outline. route_13 routes with +10.9 ps of SS setup and +11.1 ps of FF hold on the flow's extraction, and its row left `signoff/pending`. The area goal with a smaller synthesis derate and registers that may hold their complement changed nothing, and all fractional sizes overshot to 48.6% and lost 18.5 ps of setup.
+- The bench's time: sign-off's bench check took 31.5 s of RTL simulation in signoff_12 and 32.2 s at 082a306, under its 40 s (43 s at 73efc86).
+- The integration notes and the specification's section Size follow route_13: pins, chains, lockup latches, polarity and the views' reads were read from its files, and its cells are counted by unit.
 - The `core_clk` port buffer: the scan stitch now buffers `core_clk` at its port as it does the scan clocks, since the tree builder had left the clock mux cells on the port's net; sign-off's electrical passes 19 of 19 on route_12.
 - One bump array of 50 um pitch, the rails alternating, six by three from (10.00, 18.04) um, and a grid redesigned where the drop was spent: the macros' M5 straps took most of it, so the macro grid gained M5 straps every 1.35 um and M6 and M7 straps every 2.7 um, and the M8/M9 straps stand 50/8 um apart a rail a quarter pitch off the sites (route_7; the design review, section Power grid review).
 - The planned size and the outline of the specification, derived from the frozen netlist by unit.
@@ -100,9 +100,8 @@ Closed in this round of work, each with its run:
 Open:
 
 - clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in every whole run (tool rows above).
-- No whole sign-off of route_12 yet, so no `runs/signoff.csv` of the final RTL and no release 1.0: the record run and the release run each take more than three hours and follow in that order.
-- The starting utilization of route_12 is 53.6%, over the specification's 52% by more than the floorplan check's 1%, because F4's fix added about 2,400 cells and 450 flops (91,595 cells synthesized against route_11's 89,167) in the frozen outline (36,742 um2 goal); the floorplan check reports it and `signoff/pending` lists it. No attempt to win the area back has been made yet.
-- The bench's runs took 43 s together in sign-off's bench check at 73efc86 and 42 s in CI at e0ce672, over the 40 s that sign-off asks for, since `test=limits` gained the F4 and F5 cases; the run at b4015c6 on a loaded machine gave no such note (36.9 s by the simulator's own times), nor did the run at 082a306 (32.2 s by the simulator's own times, `test=long_wait` 13.4 s and `test=limits` 9.1 s).
+- No whole sign-off of route_13 and no release 1.0 yet: the record run on route_13 and then the release run, about 2 h 45 min each, follow in that order.
+- The integration notes' IR results are still route_8's; route_12's whole run gives VSS 1.66% and VDD 1.17%.
 - Mutants: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). The case `victim_entry` catches the park room flag cleared after every park (store): with it the windows lose a pick in each cycle after a park, and only 171 of 200 cycles carry a decision while class 1 queues park about every seventh cycle beside plain class 0 messages (200 of 200 on the design). In the run at 082a306 (`--only lock,design,mutants -j 3`), 30 of 30 mutants and 18 of 20 in control logic are caught, three others are proved equivalent, and two survive:
   - One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation).
   - One drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it.
@@ -110,7 +109,7 @@ Open:
   The run at the same commit with the bench and coverage (`--only lock,design,bench,mutants,coverage -j 3`) caught 29 of 30 and 16 of 20. Its set-aside analysis was killed for lack of memory in the 6 GB that the run had, and its proofs gave no verdict for the three mutants that the other run proves equivalent (window 2's `winner_last` term, a dirty flag's reset value, and the handoff condition of the queue state's first stage), and they count there as survivors.
 - Holding refills, handoffs and sweep reinserts on the park room flag as well was tried and dropped: with it `test=fill` seed 57 lost a grant and never drained. On the committed RTL no grant that a chunk still waits for can meet its destination in the handoff queue or as a handoff in S1 to S4, where the queue state drops grants: a message finishes only after its last chunk's grant, start and replay, and the next chunk's reserve flit leaves only after the handoff's insert. The `test=limits` case `handoff_grants` drives grants into that window and passes, with the bench's check that no reserve flit is sent again after the engine has taken its chunk's grant.
 
-The first estimate of the block was about 50,000 cells. The frozen RTL had 87,939 cells after synthesis and 108,206 as placed (route_8); the RTL with the fixes after the freeze has 91,595 after synthesis and 111,504 as placed (route_12), because the four class windows of 133-flop entries take 43% of the netlist, the free and written maps are 2,048 flops, 11,517 flops drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
+The first estimate of the block was about 50,000 cells. The frozen RTL had 87,939 cells after synthesis and 108,206 as placed (route_8); the RTL with the fixes after the freeze has 91,521 after synthesis and 111,035 as placed (route_13), because the four class windows of 133-flop entries take 43% of the netlist, the free and written maps are 2,048 flops, 5,800 flops still drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
 
 Known weaknesses, found in unit runs and by reading the design:
 
@@ -121,8 +120,11 @@ Known weaknesses, found in unit runs and by reading the design:
 - The refill of an evicted replaying queue waits for its slot's end, but no bench case can tell that wait from the arbiter's replay priority, so a fault in the wait would pass the bench.
 - The speculation slots keep two time-to-wait values, so a chunk that holds a slot across two changes of `ttw` reports the newer one.
 - The seq bank in the north-west corner and the head bank keep their nearest bump of one rail 41.6 and 42.5 um away, because the six-by-three array puts the same rail on both west corners; the macros stay where the floorplan's logic columns put them (the design review, P3). Their drops, 1.66% on VSS at the seq bank and 1.17% on VDD at the head bank, are the block's worst.
-- The scan shift check takes a chain's polarity from its number of flops, which holds while every link has an even number of inverters (true on route_8); the scan chain definition gives the polarity of every cell.
-- DRC ran on 76 of the die's 378 windows that sign-off draws, and 85,457 markers of 12 rules that stock blocks also break are not judged. LVS traces metal to pins and extracts no devices.
+- The scan shift check takes a chain's polarity from its number of flops, which holds while every link has an even number of inverters (true on route_8, route_12 and route_13); the scan chain definition gives the polarity of every cell.
+- DRC ran on 76 of the die's 378 windows that sign-off draws, and 89,571 markers of 12 rules that stock blocks also break are not judged (signoff_12). LVS traces metal to pins and extracts no devices.
+- The layout's dont-use list is not applied by the setup repair after detailed placement nor by the post-route repair, so route_12's placed database holds fractional-size cells that the platform bars for congestion (12,463 INVxp33, 2,289 INVxp67, 2,178 HB1xp67 and 2,011 NOR2xp33, counted in the utilization attempts). Both layouts route with no overflow at the end and 0 router violations.
+- The `victim_entry` port bound counts seven decisions held between a class window and `tx_data`, read from the documents (two in the candidate buffer, five that may leave after a stop). The specification does not describe the arbiter's two-entry skid buffer and port register (the RTL holds five), and window 0's mutant is caught only because a plain message takes the entry that the leaving queue frees.
+- Mutant figures from runs in a memory-capped group vary: a proof that is killed counts its mutant as a survivor (29 of 30 and 16 of 20 in one run at 082a306, 30 of 30 and 18 of 20 in another).
 - The Liberty and SPEF views and every figure that touches the SRAMs rest on typical-only macro models and are estimates.
 
 Timing across a hierarchy does not apply, because the block is one flat level.
