@@ -2,7 +2,7 @@
 # make -C murphi mutants   check that the models find every deliberate fault
 
 BUILD ?= ../build/murphi
-THREADS := 4
+THREADS := 3
 LIMIT := 300
 CFLAGS := -std=c11 -O2 -mcx16
 RUMUR := rumur --threads $(THREADS)
@@ -16,7 +16,10 @@ message_reset_MODEL := message
 message_reset_EDITS := $(call set,SCRIPT,2) $(call set,MAX_RESETS,1)
 dispatch_MODEL := dispatch
 dispatch_EDITS :=
-CONFIGS := message_script1 message_reset dispatch
+dispatch_window2_MODEL := dispatch
+dispatch_window2_EDITS := $(call set,WINDOW,2) $(call set,PARK_ENTRIES,2) $(call set,OUTSIDE_READS,true) \
+  $(call set,FAR_WAITS,false) $(call set,INTAKE_HOLDS,false)
+CONFIGS := message_script1 message_reset dispatch dispatch_window2
 
 # rules as first written and deliberate faults; each must give an error trace
 receive_by_slot_MODEL := message
@@ -49,9 +52,18 @@ no_claim_order_MODEL := dispatch
 no_claim_order_EDITS := $(call set,MUTANT,7)
 rtl_victims_MODEL := dispatch
 rtl_victims_EDITS := $(call set,RTL_VICTIMS,true)
+no_park_hold_MODEL := dispatch
+no_park_hold_EDITS := $(dispatch_window2_EDITS) $(call set,MUTANT,8)
+pick_not_moved_MODEL := dispatch
+pick_not_moved_EDITS := $(call set,MUTANT,9)
+victims_always_park_MODEL := dispatch
+victims_always_park_EDITS := $(dispatch_window2_EDITS) $(call set,MUTANT,10)
+no_moved_reserve_MODEL := dispatch
+no_moved_reserve_EDITS := $(dispatch_window2_EDITS) $(call set,PARK_ENTRIES,1)
 MUTANTS := receive_by_slot no_reserve_retry slot_reuse_unguarded stale_ack grants_on_channel0 \
   no_lifetime_window replay_without_tag no_wakeup tail_forward_by_destination replay_before_write \
-  grant_not_merged victim_at_issue park_during_grant no_claim_order rtl_victims
+  grant_not_merged victim_at_issue park_during_grant no_claim_order rtl_victims \
+  no_park_hold pick_not_moved victims_always_park no_moved_reserve
 
 # the message model has a final state with nothing to fire; the cycle model always has an idle cycle
 message_DEADLOCK := stuck

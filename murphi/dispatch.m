@@ -1,5 +1,6 @@
 -- cycle model of the dispatch pipeline: intake, tail and head banks, one class window,
--- grant insert, refill, park and eviction, the speculation tracker and the transmit port
+-- grant insert, refill, park and eviction, the store's park entries and room flag, the
+-- speculation tracker and the transmit port
 
 const
   DESTS: 3;
@@ -8,6 +9,30 @@ const
   MAX_ARRIVALS: 3;
   TAGS: 2;
   GRANT_BOUND: 6;
+
+  -- park entries of the store and its room flag, which is set while fewer than PARK_ADMIT
+  -- entries are held or on their way, so that at most PARK_ADMIT are held when it falls. The
+  -- design admits three; one here, because three descriptors cannot fill three entries and then
+  -- more. A window of one entry evicts no moved entry after the flag falls, one of two entries
+  -- at most one.
+  PARK_ADMIT: 1;
+  PARK_ENTRIES: 1;
+
+  -- reads of queues outside the model may keep the store's bank from draining in any cycle;
+  -- without them a park entry drains in every cycle in which no operation reads the store
+  OUTSIDE_READS: false;
+
+  -- environment choices that a configuration may leave out: grants with a far wait, and the
+  -- hold of the intake
+  FAR_WAITS: true;
+  INTAKE_HOLDS: true;
+
+  -- choices of the cycle rule that a configuration keeps; a smaller ruleset saves guard
+  -- evaluations and leaves the states as they are
+  HOLD_CHOICES: INTAKE_HOLDS ? 1 : 0;
+  GRANT_KINDS: FAR_WAITS ? 2 : 1;
+  START_CHOICES: FAR_WAITS ? DESTS : 0;
+  DRAIN_CHOICES: OUTSIDE_READS ? 1 : 0;
 
   -- insert victims restricted to waiting and granted-unstarted entries, as in the dispatch RTL
   RTL_VICTIMS: false;
@@ -25,6 +50,7 @@ type
   msg_t: 0..MAX_ARRIVALS-1;
   arrivals_t: 0..MAX_ARRIVALS;
   age_t: 0..GRANT_BOUND;
+  park_count_t: 0..PARK_ENTRIES;
 
   chunk_t: enum {NONE, SPECULATING, WAITING, GRANTED};
   entry_state_t: enum {FREE, RESERVED, RESIDENT};
@@ -55,6 +81,7 @@ type
     index: count_t;
     chunk: chunk_t;
     started: boolean;
+    moved: boolean;
   end;
 
   tracker_t: record
@@ -147,6 +174,10 @@ type
     op4: operation_t;
     candidate: decision_t;
     output: decision_t;
+    written_entry: 0..WINDOW;
+    victim_clear: boolean;
+    park_held: park_count_t;
+    park_staged: boolean;
 
     -- environment and checks
     start_passed: array[dest_t] of boolean;
@@ -168,6 +199,16 @@ var
 function word(d: dest_t): word_t;
 begin
   return d / 2;
+end;
+
+-- the store's registered room flag, formed from the entries held in the next cycle and the park
+-- presented in this one, which is staged in the next
+function park_room(w: state_t): boolean;
+begin
+  if w.park_staged then
+    return w.park_held + 1 < PARK_ADMIT;
+  endif;
+  return w.park_held < PARK_ADMIT;
 end;
 
 procedure clear_decision(var x: decision_t);
@@ -271,32 +312,55 @@ begin
   return false;
 end;
 
--- victim for an insert: an entry without a grant, else the granted entry with the latest start
-function insert_victim(o: state_t; w: state_t): 0..WINDOW;
+-- an entry that the victim choice may take: neither locked nor the entry to pass over, and
+-- not moved if only unmoved entries are asked for
+function victim_allowed(o: state_t; w: state_t; x: entry_t; skip: 0..WINDOW; unmoved_only: boolean): boolean;
+begin
+  if locked(o, w, x) | x = skip then return false; endif;
+  return !unmoved_only | !w.window[x].moved;
+end;
+
+-- victim in the order of the insert rule: an entry without a grant, else the granted entry
+-- with the latest start
+function victim_in_order(o: state_t; w: state_t; skip: 0..WINDOW; unmoved_only: boolean): 0..WINDOW;
 begin
   for x: entry_t do
-    if !locked(o, w, x) then
+    if victim_allowed(o, w, x, skip, unmoved_only) then
       if w.window[x].chunk = WAITING then return x; endif;
     endif;
   endfor;
   if !RTL_VICTIMS then
     for x: entry_t do
-      if !locked(o, w, x) then
+      if victim_allowed(o, w, x, skip, unmoved_only) then
         if w.window[x].chunk != GRANTED then return x; endif;
       endif;
     endfor;
   endif;
   for x: entry_t do
-    if !locked(o, w, x) then
+    if victim_allowed(o, w, x, skip, unmoved_only) then
       if w.window[x].chunk = GRANTED & !w.window[x].started then return x; endif;
     endif;
   endfor;
   if !RTL_VICTIMS then
     for x: entry_t do
-      if !locked(o, w, x) then return x; endif;
+      if victim_allowed(o, w, x, skip, unmoved_only) then return x; endif;
     endfor;
   endif;
   return WINDOW;
+end;
+
+-- victim for an insert. The design chooses it a cycle before the write, so while the park room
+-- flag was clear in that cycle, the entry written then is passed over and an entry that has not
+-- moved since its insert is taken first.
+function insert_victim(o: state_t; w: state_t; room_clear: boolean): 0..WINDOW;
+var x: 0..WINDOW;
+begin
+  if !room_clear then
+    return victim_in_order(o, w, WINDOW, false);
+  endif;
+  x := victim_in_order(o, w, o.written_entry, true);
+  if x != WINDOW then return x; endif;
+  return victim_in_order(o, w, o.written_entry, false);
 end;
 
 -- victim for a refill: only a granted entry whose start has not passed
@@ -316,23 +380,28 @@ begin
   w.head_word_written[word(d)] := true;
 end;
 
-procedure park(var w: state_t; x: entry_t);
+-- the progress goes to the store through a park entry, or not at all when the store holds it
+procedure park(var w: state_t; x: entry_t; progress: boolean);
 var r: head_record_t;
 begin
   r.head := w.window[x].slot;
   r.chunk := w.window[x].chunk;
   write_head(w, w.window[x].dest, r);
-  w.descriptor[w.window[x].slot].progress := w.window[x].index;
+  if progress then
+    w.descriptor[w.window[x].slot].progress := w.window[x].index;
+  elsif w.descriptor[w.window[x].slot].progress != w.window[x].index then
+    error "victim parked no word but the store lacks its progress";
+  endif;
   clear_entry(w.window[x]);
 end;
 
 -- a queue that waits for its grant stays parked and comes back with the grant
-procedure evict(var w: state_t; x: entry_t);
+procedure evict(var w: state_t; x: entry_t; progress: boolean);
 begin
   if w.window[x].chunk != WAITING then
     w.pending[w.window[x].dest] := true;
   endif;
-  park(w, x);
+  park(w, x, progress);
 end;
 
 function message_size(large: boolean): count_t;
@@ -366,7 +435,8 @@ end;
 
 -- one clock cycle. o holds the registers as they were at the clock edge and s takes the next values.
 
-procedure cycle(arrival_choice: 0..DESTS+1; response_choice: 0..2*DESTS+2*TAGS; environment_choice: 0..DESTS+1);
+procedure cycle(arrival_choice: 0..DESTS+1; response_choice: 0..2*DESTS+2*TAGS; environment_choice: 0..DESTS+1;
+                drain_choice: 0..1);
 var
   o: state_t;
   d: dest_t;
@@ -379,8 +449,19 @@ var
   r: head_record_t;
   new_slot: 0..SLOTS;
   refill: 0..DESTS;
+  room_clear: boolean;
+  pick_hold: boolean;
+  leave_hold: boolean;
+  presented: boolean;
 begin
   o := s;
+  s.written_entry := WINDOW;
+  presented := false;
+
+  -- while the park room flag is clear no entry is picked, chosen for service or leaves
+  room_clear := !park_room(o);
+  pick_hold := room_clear & MUTANT != 8;
+  leave_hold := room_clear & MUTANT != 8;
   for v: word_t do
     s.head_word_written[v] := false;
   endfor;
@@ -464,7 +545,7 @@ begin
 
   x := WINDOW;
   for j: 0..WINDOW-1 do
-    if x = WINDOW & !s.candidate.valid then
+    if x = WINDOW & !s.candidate.valid & !pick_hold then
       alias e: s.window[(o.pointer + j) % WINDOW] do
       if e.state = RESIDENT then
         if !e.large then
@@ -500,6 +581,7 @@ begin
         s.tracker.issued := s.tracker.issued + 1;
       endif;
       e.index := e.index + 1;
+      e.moved := MUTANT != 9;
       done := e.index = message_size(e.large) & e.chunk != SPECULATING;
     else
       done := true;
@@ -526,11 +608,12 @@ begin
     endalias;
   endif;
 
-  -- park a queue that has nothing to send before its grant
+  -- park a queue that has nothing to send before its grant; the store takes one park a cycle,
+  -- and a grant's victim has it
 
   x := WINDOW;
   for y: entry_t do
-    if x = WINDOW & !locked(o, s, y) then
+    if x = WINDOW & !locked(o, s, y) & !leave_hold & !(o.op4.valid & (o.op4.insert | o.op4.granted)) then
       alias e: s.window[y] do
       if e.large & (e.chunk = SPECULATING | e.chunk = WAITING) then
         nothing_left := e.chunk = WAITING | e.index = TAGS;
@@ -543,7 +626,8 @@ begin
     endif;
   endfor;
   if x != WINDOW then
-    park(s, x);
+    park(s, x, true);
+    presented := true;
   endif;
 
   -- grant update of a resident queue, cycle 2
@@ -577,7 +661,8 @@ begin
       x := o.op4.entry;
       if s.window[x].state = RESIDENT then
         if s.window[x].dest = o.op4.victim then
-          evict(s, x);
+          presented := s.window[x].moved;
+          evict(s, x, presented);
         else
           clear_entry(s.window[x]);
         endif;
@@ -585,10 +670,16 @@ begin
     elsif free_entry_exists(s) then
       x := first_free_entry(s);
     elsif o.op4.insert | o.op4.granted then
-      x := insert_victim(o, s);
+      x := insert_victim(o, s, o.victim_clear);
     else
       x := refill_victim(o, s);
       if o.op4.fetched.chunk = GRANTED & !o.op4.granted & !s.start_passed[d] then
+        x := WINDOW;
+      endif;
+
+      -- the refill's victim leaves its window and parks its word, so it waits for the room
+      -- flag and for the park port
+      if leave_hold | presented then
         x := WINDOW;
       endif;
     endif;
@@ -597,10 +688,13 @@ begin
       s.pending[d] := true;
       if o.op4.insert | o.op4.granted then
         for y: entry_t do
-          if !grant_locked(o, s, y) then error "insert found no victim"; endif;
+          if !grant_locked(o, s, y) & !(o.victim_clear & y = o.written_entry) then
+            error "insert found no victim";
+          endif;
         endfor;
 
-        -- every entry takes a grant update, which only a window of two can show
+        -- every entry takes a grant update or was written in the cycle of the choice, which
+        -- only a larger window can show
         s.grant_waiting[d] := false;
       endif;
       if o.op4.insert | o.op4.granted then
@@ -610,11 +704,20 @@ begin
       endif;
     else
       if s.window[x].state = RESIDENT then
-        evict(s, x);
+        if o.op4.insert | o.op4.granted then
+          presented := s.window[x].moved;
+        else
+          presented := true;
+        endif;
+        evict(s, x, presented);
+      endif;
+      if room_clear then
+        s.written_entry := x;
       endif;
       alias e: s.window[x] do
       e.state := RESIDENT;
       e.dest := d;
+      e.moved := MUTANT = 10;
       e.slot := o.op4.fetched.head;
       e.large := o.op4.large;
       e.index := o.op4.progress;
@@ -716,7 +819,7 @@ begin
         s.op1.entry := first_free_entry(s);
         s.window[s.op1.entry].state := RESERVED;
       elsif MUTANT = 5 then
-        x := insert_victim(o, o);
+        x := insert_victim(o, o, false);
         if x != WINDOW then
           s.op1.entry := x;
           s.op1.victim := o.window[x].dest;
@@ -833,20 +936,20 @@ begin
 
   -- responses from the control receiver
 
-  if response_choice != 0 & response_choice <= 2*DESTS then
-    d := (response_choice - 1) / 2;
+  if response_choice > 2*TAGS then
+    d := (response_choice - 2*TAGS - 1) % DESTS;
     s.grant.valid := true;
     s.grant.dest := d;
-    s.grant.far := (response_choice - 1) % 2 = 1;
+    s.grant.far := response_choice - 2*TAGS - 1 >= DESTS;
     s.reserved[d] := false;
     s.granted[d] := true;
     s.grant_waiting[d] := true;
     s.grant_age[d] := 0;
-  elsif response_choice > 2*DESTS & s.tracker.owned then
-    k := (response_choice - 2*DESTS - 1) % TAGS;
+  elsif response_choice != 0 & s.tracker.owned then
+    k := (response_choice - 1) % TAGS;
     s.tracker.responded[k] := true;
     if s.tracker.replay = NOT_STARTED then
-      if response_choice - 2*DESTS - 1 < TAGS then
+      if response_choice - 1 < TAGS then
         s.tracker.acked[k] := true;
       else
         s.tracker.stopped := true;
@@ -867,6 +970,26 @@ begin
     endif;
   endfor;
 
+  -- park entries: the park presented now is staged in the next cycle and takes an entry in the
+  -- one after, and at most one entry drains a cycle. Two parks of one slot are counted apart,
+  -- although the design cancels the older one.
+
+  if OUTSIDE_READS then
+    s.park_held := o.park_held - drain_choice;
+  elsif o.park_held != 0 & !o.op3.valid then
+    s.park_held := o.park_held - 1;
+  endif;
+  if o.park_staged then
+    s.park_held := s.park_held + 1;
+  endif;
+  s.park_staged := presented;
+
+  -- the flag and the entry written now matter only to the victim of a grant in the next cycle
+  s.victim_clear := room_clear & s.op4.valid & (s.op4.insert | s.op4.granted);
+  if !s.victim_clear then
+    s.written_entry := WINDOW;
+  endif;
+
   -- six-cycle grant bound
 
   for j: dest_t do
@@ -882,10 +1005,24 @@ begin
   endfor;
 end;
 
-function choice_allowed(a: 0..DESTS+1; r: 0..2*DESTS+2*TAGS; v: 0..DESTS+1): boolean;
+function choice_allowed(a: 0..DESTS+1; r: 0..2*DESTS+2*TAGS; v: 0..DESTS+1; b: 0..1): boolean;
 var free_slot: boolean;
 var k: tag_t;
 begin
+  if b = 1 & s.park_held = 0 then return false; endif;
+  if r > 2*TAGS then
+    if !s.reserved[(r - 2*TAGS - 1) % DESTS] then return false; endif;
+  elsif r != 0 then
+    k := (r - 1) % TAGS;
+    if !s.tracker.owned then return false; endif;
+    if !s.tracker.recorded[k] | s.tracker.responded[k] then return false; endif;
+  endif;
+  if v >= 2 then
+    if !s.granted[v - 2] | s.start_passed[v - 2] then return false; endif;
+    if s.grant.valid then
+      if s.grant.dest = v - 2 then return false; endif;
+    endif;
+  endif;
   if a = DESTS + 1 then
     if !s.intake2.valid then return false; endif;
   elsif a != 0 then
@@ -895,19 +1032,6 @@ begin
       if s.descriptor[j].free then free_slot := true; endif;
     endfor;
     if !free_slot then return false; endif;
-  endif;
-  if r != 0 & r <= 2*DESTS then
-    if !s.reserved[(r - 1) / 2] then return false; endif;
-  elsif r > 2*DESTS then
-    k := (r - 2*DESTS - 1) % TAGS;
-    if !s.tracker.owned then return false; endif;
-    if !s.tracker.recorded[k] | s.tracker.responded[k] then return false; endif;
-  endif;
-  if v >= 2 then
-    if !s.granted[v - 2] | s.start_passed[v - 2] then return false; endif;
-    if s.grant.valid then
-      if s.grant.dest = v - 2 then return false; endif;
-    endif;
   endif;
   return true;
 end;
@@ -966,14 +1090,18 @@ begin
     s.head_word_written[v] := false;
   endfor;
   s.finished_toggle := false;
+  s.written_entry := WINDOW;
+  s.victim_clear := false;
+  s.park_held := 0;
+  s.park_staged := false;
 end;
 
-ruleset a: 0..DESTS+1; r: 0..2*DESTS+2*TAGS; v: 0..DESTS+1 do
+ruleset a: 0..DESTS+HOLD_CHOICES; r: 0..2*TAGS+GRANT_KINDS*DESTS; v: 0..1+START_CHOICES; b: 0..DRAIN_CHOICES do
   rule "cycle"
-    choice_allowed(a, r, v)
+    choice_allowed(a, r, v, b)
   ==>
   begin
-    cycle(a, r, v);
+    cycle(a, r, v, b);
   end;
 endruleset;
 
@@ -1010,3 +1138,8 @@ invariant "inactive queue holds no descriptor"
     (!s.active[d] & !(s.arrival.valid & s.arrival.dest = d))
     -> forall j: slot_t do !(s.descriptor[j].written & s.descriptor[j].dest = d) endforall
   endforall;
+
+-- park entries
+
+invariant "park with no free park entry"
+  !(s.park_staged & s.park_held = PARK_ENTRIES);
