@@ -12,14 +12,14 @@ const
 
   -- park entries of the store and its room flag, which is set while fewer than PARK_ADMIT
   -- entries are held or on their way, so that at most PARK_ADMIT are held when it falls. The
-  -- design admits three; one here, because three descriptors cannot fill three entries and then
-  -- more. A window of one entry evicts no moved entry after the flag falls, one of two entries
-  -- at most one.
+  -- design admits three and the model one, so that the parks of three descriptors reach the
+  -- entries beyond. The flag falls on a park of the window itself, so a window of one entry
+  -- evicts no moved entry before the flag is set again, and one of two entries at most one.
   PARK_ADMIT: 1;
   PARK_ENTRIES: 1;
 
-  -- reads of queues outside the model may keep the store's bank from draining in any cycle;
-  -- without them a park entry drains in every cycle in which no operation reads the store
+  -- reads of queues outside the model may keep the store's bank from draining in any cycle.
+  -- Without them a park entry drains in every cycle in which no operation reads the store
   OUTSIDE_READS: false;
 
   -- environment choices that a configuration may leave out: grants with a far wait, and the
@@ -27,7 +27,7 @@ const
   FAR_WAITS: true;
   INTAKE_HOLDS: true;
 
-  -- choices of the cycle rule that a configuration keeps; a smaller ruleset saves guard
+  -- choices of the cycle rule that a configuration keeps. A smaller ruleset saves guard
   -- evaluations and leaves the states as they are
   HOLD_CHOICES: INTAKE_HOLDS ? 1 : 0;
   GRANT_KINDS: FAR_WAITS ? 2 : 1;
@@ -458,7 +458,7 @@ begin
   s.written_entry := WINDOW;
   presented := false;
 
-  -- while the park room flag is clear no entry is picked, chosen for service or leaves
+  -- while the park room flag is clear no entry is picked or leaves
   room_clear := !park_room(o);
   pick_hold := room_clear & MUTANT != 8;
   leave_hold := room_clear & MUTANT != 8;
@@ -608,8 +608,8 @@ begin
     endalias;
   endif;
 
-  -- park a queue that has nothing to send before its grant; the store takes one park a cycle,
-  -- and a grant's victim has it
+  -- park a queue that has nothing to send before its grant. The store takes one park a cycle,
+  -- a grant's victim first
 
   x := WINDOW;
   for y: entry_t do
@@ -970,9 +970,10 @@ begin
     endif;
   endfor;
 
-  -- park entries: the park presented now is staged in the next cycle and takes an entry in the
-  -- one after, and at most one entry drains a cycle. Two parks of one slot are counted apart,
-  -- although the design cancels the older one.
+  -- park entries
+  -- a park presented now is staged in the next cycle and takes an entry at the end of it, and at
+  -- most one entry drains a cycle. Two parks of one slot are counted apart, although the design
+  -- cancels the older one.
 
   if OUTSIDE_READS then
     s.park_held := o.park_held - drain_choice;
