@@ -319,6 +319,7 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
        * the first eight cases with seeds 2 to 5: the same peaks. Both ``victims_starting`` cases with ``+victims_wait`` of 4, 5, 7 and 8: at most 9 entries
        * ``test=fill`` seeds 1 to 100 in the bench's simulator, all passing
        * sign-off's design and bench checks (``--only design,bench``): 14 of 14 and 20 of 20 items pass, with rates of 100, 100 and 100 percent. The runs take 39.9 s in all, under the bench's 40 s, of which ``test=long_wait`` takes 17.7 s and ``test=limits`` 9.4 s. The same check before ``victims_replay`` was added took 43 s in all on the shared machine, so the margin is within the spread of its load
+       * pipeline model configurations ``dispatch`` and ``dispatch_window2``, for one window with one admitted park entry, and its faults ``no_park_hold``, ``pick_not_moved``, ``victims_always_park`` and ``no_moved_reserve``, each found with an error trace
    * - F5
      - A grant whose destination leaves its window with a finished message in the grant's cycle is neither resident (the lookup leaves out entries that leave) nor in the handoff queue, which takes the queue a cycle later, so it is not dropped at S1. When the queue goes on to its next message nothing writes its record, and a queue that its grant inserted still has the wait record of that chunk in the head bank. A second grant of the chunk, which the remote node sends when the reserve flit was sent again, then matches that record and inserts the finished chunk a second time while its handoff is in flight.
      - ``test=limits`` case ``repeated_grants``: 32 queues send their reserve flits again after 8,192 cycles, and each gets both grants, the second 2 to 33 cycles after the first. For destination 155 the second grant reaches the queue state at time base 13,911, the cycle in which the finished message leaves window 3 and its handoff is taken. At S1 (13,912) it is not dropped and matches the wait record of chunk 0, it is inserted at S4 (13,915), and the assertion that an inserted queue has written its record since its last insert fails at 15,639 ns (124,648 ns in the whole ``test=limits`` run). Without the assertion the queue would be resident twice and would send the finished chunk's packets again.
@@ -486,8 +487,40 @@ Each window thus evicts at most two moved entries from f to r - 1, and the count
 What is proven, and how.
 The bound of 11 is proven by the argument above, from the RTL rules that it names, for any stream, any bank placement of slots and any ``WINDOW_DEPTH``.
 That every victim chosen at S3 qualifies at S4 is argued above and checked only in simulation, by the queue state's six-cycle assertion in every bench run.
-No formal tool has checked either argument, and the pipeline model does not hold park entries or the moved flag.
+No formal tool has checked either argument. The pipeline model holds the park entries, the flag and the moved flag for a single window, with one admitted entry in place of three, and a single window cannot reach the two moved victims of this bound (see the Karaj-CCE model checking document).
 Whether 11 entries can all be needed is not shown: the cases below reach 9.
+
+Review of the bound
+^^^^^^^^^^^^^^^^^^^
+
+The bound was worked through a second time from ``descriptor_store``, ``queue_state`` and ``class_window`` alone, and it holds.
+
+The dispatch core has one park output.
+In a cycle with a grant victim at S4 the victim owns it, and ``park_valid`` is then the victim's moved flag.
+A leave that parks is requested only without a matched grant at S4 (``!s4_grant``), and an eviction for a refill only with S4 empty, so at most one park is presented a cycle.
+The four windows share one S4 stage, so at most one window evicts in a cycle.
+
+A park presented in cycle c is staged in c + 1 and takes an entry at the end of c + 1.
+The flag is formed in c from the entries held in c + 1 and the park of c, registered, and wired without a further stage to the leave arbitration, the service choice and the pick of all four windows, which use it in c + 1.
+Its constant 1 stands for the one park that may still be presented in c + 1.
+So when the flag falls in f, at most 2 entries are held in f, and the park presented in f - 1 makes the count exactly 3.
+``park_load`` is four bits wide and reaches 13 at most with 11 entries, so its compare does not wrap.
+
+Every kind of leave tests the flag in its own cycle, so no leave parks while it is clear, and a service chosen before the fall waits at its stage or is dropped.
+Every park from f on is therefore a grant victim at S4 whose moved flag is set, at most one a cycle.
+Those victims were chosen at S3 from f - 1 on, only the first with the flag set, and since no pick is made, an entry that was unmoved when it was chosen is still unmoved at S4, where ``moved`` is read from the flops.
+With the argument above of two moved victims a window, the count stays at or below 3 + 4 x 2 = 11, and a twelfth park would fire the store's assertion.
+
+Whether the eleventh entry can be needed was not settled.
+The park of f - 1 comes from one window, and that window evicts fewer moved entries afterwards.
+If the park was a victim, the queue written in its place has not moved and qualifies for every later choice of that window except in a cycle that writes it again, so the window evicts at most one moved entry after the fall.
+If it was a leave, the window's next grant takes the freed entry as a free one, unless a refill reserves it first.
+A refill can reserve it only in a cycle without a grant at S0, and, while it is the only free entry, without a grant at S1 or a grant of that window at S2 or S3 (``grant_ahead_one`` and ``grant_ahead_two`` in ``refill_ready``).
+The window's first grant after that reaches S3 in the cycle of the refill's write at the earliest, where the written entry is passed over and a moved entry may be evicted.
+The next choice passes over the refilled entry only if it speculates or waits and a response for its destination is looked up in that cycle.
+Whether a stream can meet that without a cycle in which the bank drains was not worked out.
+Without that path the window of the last park before the fall evicts at most one moved entry after it, and 10 entries would do.
+No run drives either case, and 11 stays.
 
 Cost: the six park entries beyond the five of F2 are 450 flops (a 10-bit slot, a 64-bit word and a valid flag each) and six clock gates, against 3,450 flops and 46 clock gates for the 46 that 4d058af added, and the victim choice gains a second set of eligibility vectors a window. The RTL was not synthesized (no synthesis was run for this change), so no cell count is given.
 

@@ -6,7 +6,7 @@ The message model holds two engines that reserve towards each other, their contr
 The pipeline model holds the dispatch side of one engine cycle by cycle, with its tables and registers.
 Both are checked with Rumur at the smallest size at which requests collide.
 ``make model`` runs them through ``make -C murphi``, which fails on any error or on a run longer than five minutes, and ``make -C murphi mutants`` confirms that each model finds the deliberate faults listed below.
-The verifiers are compiled with ``-O2 -mcx16`` and run with four threads.
+The verifiers are compiled with ``-O2 -mcx16`` and run with three threads.
 Fields that hold no value in a state (an empty buffer, a free entry, an idle register) are undefined, so that such states are not told apart.
 
 Properties
@@ -30,6 +30,9 @@ Properties
    * - deadlock
      - no reachable state is stuck unless every message is delivered and the network is empty
      - no reachable state only repeats itself unless every message has left, and every grant is selectable within six cycles of its acceptance
+   * - park entries
+     - none, since the model has no descriptor store
+     - a park always finds a free park entry of the store, and a victim that parks no word has its progress in the store already
 
 A message or response that a state does not expect is an error in both models.
 The models name each packet and flit by its place in the source's stream and by the chunk it belongs to, and the hardware does not store these names.
@@ -57,11 +60,13 @@ The lifetime window then discards channel 1 and starts no reserved chunk until n
    * - ``message_script1``
      - node 0 sends a 3-packet message (chunks of 2 and 1) and then a 1-packet message, and node 1 sends a 2-packet message, with no reset
      - 9,504,299
-     - 58 s
+     - 73 s
    * - ``message_reset``
      - each node sends a 2-packet message, one core reset of either node at any time, and the message is posted again after it
      - 6,736,165
-     - 39 s
+     - 49 s
+
+Both ran at 638f65d with three threads.
 
 ``nmin`` and ``nmax`` are 2, a slot has two tags, and the generation has two values.
 The chunk number has four values as in the design.
@@ -70,7 +75,7 @@ Pipeline model
 --------------
 
 One clock rule advances every register and table in a cycle, taking the environment's inputs for that cycle as parameters.
-The inputs are a descriptor or a hold of the intake, a grant with a wait of 0 or a far wait, an ack or nack of an issued speculative packet, a stall of ``tx_ready`` and the passing of a far start.
+The inputs are a descriptor or a hold of the intake, a grant with a wait of 0 or a far wait, an ack or nack of an issued speculative packet, a stall of ``tx_ready``, the passing of a far start and, where a configuration asks for it, the drain of a park entry.
 The model holds the descriptor slots with their written and free flags, the tail bank, the head bank records, the active and pending flags, the class window with its reserved entries and ``started`` flags, the speculation slot with its issued, written, acked and replay state, the candidate buffer and the output register.
 
 .. list-table:: Pipeline stages in the model
@@ -91,8 +96,71 @@ The model holds the descriptor slots with their written and free flags, the tail
 
 Destinations 0 and 1 share a word of the tail and head banks and destination 2 uses another.
 Destination 0 sends 1-packet messages without reservation and destinations 1 and 2 send 2-packet messages with one chunk each.
-There are three destinations, one class window of one entry, six descriptor slots, three descriptors in all and one speculation slot of two tags.
-The run reaches 1,983,844 states in 244 s with three threads, against 1,945,046 states in 202 s for the model without the intake hold on the same machine. A window of two entries did not finish within five minutes and was cut.
+There are three destinations, one class window, six descriptor slots, three descriptors in all and one speculation slot of two tags.
+
+The model also holds the park entries of the descriptor store and its park room flag.
+A park presented in a cycle is staged in the next and takes an entry at the end of that cycle, and at most one entry drains a cycle.
+The flag is registered from the entries held in the next cycle and the park presented in this one, as in the design.
+While it is clear, no entry is picked and no entry leaves the window, a finished one included.
+Each window entry has the moved flag, which a pick sets and a write clears, and a grant's victim parks its word only if it has moved.
+The model checks that the store already holds the progress of a victim that parks none.
+While the flag was clear in the cycle before a grant's write, in which the design chooses the victim, the victim is an entry that has not moved, other than the entry written in that cycle, and a moved entry only if none qualifies.
+A refill's victim leaves the window, so it waits for the flag, and the store takes one park a cycle, a grant's victim first.
+The model has no service stages, so the hold of the service choice is that of the leave itself.
+
+The flag admits one entry in the model (``PARK_ADMIT``) where the design admits three, so that the parks of three descriptors reach the entries beyond the admitted ones.
+The flag falls only on a park presented in the last cycle in which it is set, and in the model that park comes from the only window.
+A leave frees an entry and a victim leaves an unmoved queue in its place, so a window of one entry evicts no moved entry until the flag is set again, and a window of two entries evicts at most one.
+The model's bound is therefore ``PARK_ADMIT`` entries with one window entry and ``PARK_ADMIT`` + 1 with two.
+The design's two moved victims a window need the flag to fall on a park from another window (the Karaj-CCE design review, F4).
+
+.. list-table:: Pipeline model configurations
+   :header-rows: 1
+
+   * - Configuration
+     - Window
+     - Inputs and drains
+     - Park entries
+     - States
+     - Time
+   * - ``dispatch``
+     - one entry
+     - every input above. A park entry drains in every cycle in which the model reads no descriptor
+     - 1
+     - 2,303,738
+     - 218 s
+   * - ``dispatch_window2``
+     - two entries
+     - no far waits and no intake hold, so no refill evicts. A park entry may stay in any cycle, as when reads of queues outside the model keep its bank busy
+     - 2
+     - 2,193,824
+     - 153 s
+
+Both configurations ran at 638f65d with three threads, after the message model's, as ``make model`` runs them. The whole target took 10 minutes, compilation included, and no run took more than 674 MB of resident memory.
+Before the park entries, ``dispatch`` reached 1,983,844 states in 145 s on the same machine (fd25028).
+A window of one entry with every input and park entries that may stay in any cycle ran past five minutes (6,907,676 states in 1,095 s, in an uncommitted version with the design's three admitted entries), so the drains of ``dispatch`` follow the model's own reads.
+A window of two entries with every input was not run.
+The cycle rule takes only the inputs that a configuration keeps. Before that change the same states took 291 s in ``dispatch`` and 281 s in ``dispatch_window2``, close to the limit.
+
+Not every rule of the flag is shown by the model.
+The faults below were put into a copy of the model at 638f65d and run in ``dispatch_window2`` with three threads. None gave an error, so they are not in ``make -C murphi mutants``, and these rules rest on the argument of the design review alone.
+
+.. list-table:: Faults that the model does not find
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - moved entries taken first while the flag is clear
+     - no error, 2,195,040 states in 155 s
+   * - picks not held while the flag is clear
+     - no error, 2,811,908 states in 208 s
+   * - leaves not held while the flag is clear
+     - no error, 2,209,840 states in 163 s
+   * - flag formed without the park presented in its cycle
+     - no error, 2,397,812 states in 172 s
+
+In a window of two entries the park that makes the flag fall leaves one entry free or unmoved, so only one moved entry is left to evict whatever the order of the choice.
+The other three would need a third park before any entry drains, and three descriptors did not give one.
 
 What the models leave out
 -------------------------
@@ -110,10 +178,10 @@ What the models leave out
      - a chunk may start with or without a slot, which covers ``spec_enable`` and a busy slot pool
    * - the receiving node's state across the reset of a source
      - assumed to be reset with the source. Packets from before the reset are answered but not delivered
-   * - a second class, and windows of two entries
-     - a window of two did not finish within five minutes. Classes share only the head bank read port and the arbiter
+   * - a second class, windows of three or more entries, and a window of two entries with every input
+     - a window of two entries runs within five minutes only without far waits and the intake hold. Classes share the head bank read port, the arbiter and the store's park entries, whose bound for four windows is argued in the Karaj-CCE design review, F4
    * - the second candidate buffer entry, the descriptor write queues and the head bank write queue
-     - one candidate entry is kept. Head bank writes take effect at the clock edge, and a read returns the record as of the cycle after its issue, which is the forwarding the design states. The intake may be held in any cycle, which covers the room that the store's pending writes and the queue state give it. The holds of leaving entries while the head bank write queue or the store's park entries are short, of the class select, the choice of a service and every leaving entry while the store's park room flag is clear, and of inserts other than grants while the write queue is short, are left out, as is the flag that keeps the sweep from resending the reserve flit of a queue inserted by its grant, which belongs to the sweep. With one entry the window has no choice of victim, so the preference for an entry that has not sent while that flag is clear is not modelled either. The model already evicts a granted entry that has started, as the dispatch RTL now may
+     - one candidate entry is kept. Head bank writes take effect at the clock edge, and a read returns the record as of the cycle after its issue, which is the forwarding the design states. The intake may be held in any cycle, which covers the room that the store's pending writes and the queue state give it. The holds of leaving entries while the head bank write queue is short, and of inserts other than grants while it is short, are left out, as is the flag that keeps the sweep from resending the reserve flit of a queue inserted by its grant, which belongs to the sweep. The holds of the store's park room flag are in the model. The model already evicts a granted entry that has started, as the dispatch RTL now may
    * - start times, chunk numbers and stale responses in the pipeline model
      - a far start passes when the environment says. Matching and staleness are in the message model
    * - the granted-record sweep, start codes and the handoff of a finished entry to the next message in place
@@ -154,7 +222,7 @@ The first four change the protocol as currently specified. The others confirm or
      - mutant ``replay_before_write``
    * - An ack or nack that arrives in the cycle its slot is freed is dropped.
      - found while writing the model
-   * - The six-cycle grant bound needs a window of at least three entries: one victim besides the two entries that grant updates can lock in consecutive cycles. The window of one in the model meets this case only when grants lock every entry. The model then places the grant in the head bank and sets the queue pending, without checking the bound.
+   * - The six-cycle grant bound needs a window of at least three entries: one victim besides the two entries that grant updates can lock in consecutive cycles. The windows of one and two entries in the model meet this case when grants lock every entry, or every entry but the one written in the cycle of the choice while the park room flag was clear. The model then places the grant in the head bank and sets the queue pending, without checking the bound.
      - window size of the model
 
 Counterexamples
@@ -266,3 +334,23 @@ Each fault below was put into a copy of a model by ``make -C murphi mutants``, a
    * - victims limited to waiting and granted entries that have not started
      - pipeline
      - insert found no victim
+   * - pick and leave not held while the park room flag is clear (``dispatch_window2``)
+     - pipeline
+     - park with no free park entry
+   * - moved flag not set by a pick (``dispatch``)
+     - pipeline
+     - victim parked no word but the store lacks its progress
+   * - moved flag set at every write, so every victim parks its word (``dispatch_window2``)
+     - pipeline
+     - park with no free park entry
+   * - no park entry beyond the admitted one (``dispatch_window2`` with one park entry)
+     - pipeline
+     - park with no free park entry
+
+The traces of the last four, at 638f65d, are the shortest that Rumur found.
+
+* Pick and leave not held (726,541 states, 18 cycles). Destination 1 sends both of its packets speculatively and parks, and the flag falls. Destination 2 parks while it waits, which takes the second entry, and its grant inserts it. It sends its first packet while the flag is still clear, and the grant insert of destination 1 evicts it as a moved victim, beside destination 0, which a refill wrote in the cycle of the choice. Its park finds both entries held.
+* Moved flag not set by a pick (104,869 states, 26 cycles). The grant of destination 2 inserts it, and the grant insert of destination 1 evicts it in the cycle in which it sends its first packet. Without the moved flag it parks no word, while the store still holds progress 0.
+* Every victim parks its word (511,898 states, 22 cycles). Destination 1 parks after sending both packets speculatively, and the flag falls. Its grant evicts destination 2, which waits and has sent nothing, and the grant of destination 2 then evicts destination 0, which has sent nothing either. Both park their words, and the second finds both entries held.
+* No entry beyond the admitted one (399,008 states, 15 cycles). Destination 2 parks while it waits, in the cycle in which its grant arrives, so the flag falls with one entry held and the grant inserts the queue. At the choice the window holds destination 1, which has sent both packets speculatively and replays, and destination 0, which a refill wrote in that cycle, so destination 1 is evicted as a moved victim and its park finds the one entry held.
+
