@@ -318,7 +318,7 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
        * ``victims_replay`` evicts four entries that wait for their replay start, and the bench then checks their replays at the ports
        * the first eight cases with seeds 2 to 5: the same peaks. Both ``victims_starting`` cases with ``+victims_wait`` of 4, 5, 7 and 8: at most 9 entries
        * ``test=fill`` seeds 1 to 100 in the bench's simulator, all passing
-       * sign-off's design and bench checks (``--only design,bench``): 14 of 14 and 20 of 20 items pass, with rates of 100, 100 and 100 percent. The runs take 39.9 s in all, under the bench's 40 s, of which ``test=long_wait`` takes 17.7 s and ``test=limits`` 9.4 s. The same check before ``victims_replay`` was added took 43 s in all on the shared machine, so the margin is within the spread of its load
+       * sign-off's design and bench checks (``--only design,bench``): 14 of 14 and 20 of 20 items pass, with rates of 100, 100 and 100 percent. The runs take 39.9 s in all, under the bench's 40 s, of which ``test=long_wait`` takes 17.7 s and ``test=limits`` 9.4 s. The same check before ``victims_replay`` was added took 43 s in all on a loaded machine, so the margin is within the spread of its load
        * pipeline model configurations ``dispatch`` and ``dispatch_window2``, for one window with one admitted park entry, and its faults ``no_park_hold``, ``pick_not_moved``, ``victims_always_park`` and ``no_moved_reserve``, each found with an error trace
    * - F5
      - A grant whose destination leaves its window with a finished message in the grant's cycle is neither resident (the lookup leaves out entries that leave) nor in the handoff queue, which takes the queue a cycle later, so it is not dropped at S1. When the queue goes on to its next message nothing writes its record, and a queue that its grant inserted still has the wait record of that chunk in the head bank. A second grant of the chunk, which the remote node sends when the reserve flit was sent again, then matches that record and inserts the finished chunk a second time while its handoff is in flight.
