@@ -107,7 +107,7 @@ Open:
   - One drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it.
 
   The run at the same commit with the bench and coverage (`--only lock,design,bench,mutants,coverage -j 3`) caught 29 of 30 and 16 of 20. Its set-aside analysis was killed for lack of memory in the 6 GB that the run had, and its proofs gave no verdict for the three mutants that the other run proves equivalent (window 2's `winner_last` term, a dirty flag's reset value, and the handoff condition of the queue state's first stage), and they count there as survivors.
-- The pipeline model does not show four of F4's rules: taking moved entries first, holding picks alone, holding leaves alone, and a flag that counts the park presented in its own cycle. Broken one at a time, none gives an error in the two-entry configuration, because one window cannot reach the design's two moved victims a window (the park that clears the flag comes from the same window). These rest on the design review's argument. A second working of F4's bound from the RTL finds that 11 park entries are never exceeded, and leaves open whether 10 would do (doc/model_checking.rst and the design review, F4).
+- The pipeline model does not show four of F4's rules: taking moved entries first, holding picks alone, holding leaves alone, and a flag that counts the park presented in its own cycle. Broken one at a time, none gives an error in the two-entry configuration, because one window cannot reach the design's two moved victims a window (the park that clears the flag comes from the same window). These rest on the design review's argument. A second working of F4's bound from the RTL finds that 11 park entries are never exceeded, and leaves open whether 10 would do (Model checking, and the design review, F4).
 - Holding refills, handoffs and sweep reinserts on the park room flag as well was tried and dropped: with it `test=fill` seed 57 lost a grant and never drained. On the committed RTL no grant that a chunk still waits for can meet its destination in the handoff queue or as a handoff in S1 to S4, where the queue state drops grants: a message finishes only after its last chunk's grant, start and replay, and the next chunk's reserve flit leaves only after the handoff's insert. The `test=limits` case `handoff_grants` drives grants into that window and passes, with the bench's check that no reserve flit is sent again after the engine has taken its chunk's grant.
 
 The first estimate of the block was about 50,000 cells. The frozen RTL had 87,939 cells after synthesis and 108,206 as placed (route_8); the RTL with the fixes after the freeze has 91,521 after synthesis and 111,035 as placed (route_13), because the four class windows of 133-flop entries take 43% of the netlist, the free and written maps are 2,048 flops, 5,800 flops still drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
