@@ -110,7 +110,7 @@ Open:
 - The pipeline model does not show four of F4's rules: taking moved entries first, holding picks alone, holding leaves alone, and a flag that counts the park presented in its own cycle. Broken one at a time, none gives an error in the two-entry configuration, because one window cannot reach the design's two moved victims a window (the park that clears the flag comes from the same window). These rest on the design review's argument. A second working of F4's bound from the RTL finds that 11 park entries are never exceeded, and leaves open whether 10 would do (Model checking, and the design review, F4).
 - Holding refills, handoffs and sweep reinserts on the park room flag as well was tried and dropped: with it `test=fill` seed 57 lost a grant and never drained. On the committed RTL no grant that a chunk still waits for can meet its destination in the handoff queue or as a handoff in S1 to S4, where the queue state drops grants: a message finishes only after its last chunk's grant, start and replay, and the next chunk's reserve flit leaves only after the handoff's insert. The `test=limits` case `handoff_grants` drives grants into that window and passes, with the bench's check that no reserve flit is sent again after the engine has taken its chunk's grant.
 
-The first estimate of the block was about 50,000 cells. The frozen RTL had 87,939 cells after synthesis and 108,206 as placed (route_8); the RTL with the fixes after the freeze has 91,521 after synthesis and 111,035 as placed (route_13), because the four class windows of 133-flop entries take 43% of the netlist, the free and written maps are 2,048 flops, 5,800 flops still drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
+The first estimate of the block was about 50,000 cells. The frozen RTL had 87,939 cells after synthesis and 108,206 as placed (route_8); the RTL with the fixes after the freeze has 91,521 after synthesis and 111,035 as placed (route_13), because the four class windows of 133-flop entries take 41% of the netlist, the free and written maps are 2,048 flops, 5,800 flops still drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
 
 Known weaknesses, found in unit runs and by reading the design:
 
