@@ -5,7 +5,7 @@ Karaj-CCE is placed once for each port of the NIC, as one flat hard block of 270
 The router's control link enters on the west edge, the host side's descriptor and transmit ports and the core clock on the east edge, and the receive data bus crosses the block from the MAC neighbour on the north edge to the DMA neighbour on the south edge.
 Formats, registers and the rules seen at the ports are given in the Karaj-CCE interface document.
 These notes cover what the chip integration must provide around the block.
-Positions and counts are those of route_13, the latest routed design, except the IR results, which are still those of route_8.
+Positions and counts are those of route_13, the latest routed design.
 route_13 is a new layout of the RTL of route_12, so its ports and their function are unchanged.
 They were read from route_13's build from an empty build folder (commit 5aa1aff) and from the views that ``make views`` wrote for it.
 Each section names the file that it was read from, in the layout's results (``build/pnr/results/asap7/karaj_cce/base``), its floorplan folder (``build/pnr/floorplan/base``) or the hand-off views (``build/views``).
@@ -484,12 +484,12 @@ The tester drives ``test_mode`` high in both test modes, holds ``core_rst_n`` an
 IR results
 ----------
 
-The static drop of each rail was computed on the signed-off layout for both workloads.
+The static drop of each rail was computed on route_13 by its whole sign-off run, for both workloads.
 The functional workload is the bench's ``test=workload`` on the final netlist at the typical corner, with the macros' power as the specification states it (sign-off's ``power`` and ``ir`` checks).
 The shift workload is the random-fill window of the scan shift simulation on the final netlist (the project's shift IR check), and its drop is the functional drop map scaled by the ratio of the powers, since a static drop grows with the current and the shift current spreads over the same cells.
 The specification's limit is 3% at 1.25 times the larger of the two powers, which is 2.4% at the functional power.
 
-.. list-table:: Static IR per rail (route_8; its final DEF is byte for byte that of route_7)
+.. list-table:: Static IR per rail (route_13, its whole sign-off run signoff_13)
    :header-rows: 1
 
    * - Workload
@@ -500,32 +500,32 @@ The specification's limit is 3% at 1.25 times the larger of the two powers, whic
      - Average drop
      - Place of the worst drop
    * - functional (sign-off)
-     - 92.7 mW
+     - 92.2 mW
      - 1
      - VDD
-     - 1.17% (8.2 mV)
-     - 0.41%
-     - ``dispatch.u_head_bank.ram`` pin at (62.5, 25.6) um, 42.5 um from the nearest VDD bump
+     - 1.36% (9.49 mV)
+     - 0.42%
+     - ``clkbuf_leaf_10__027801_`` at (68.3, 125.0) um, 42.3 um from the nearest VDD bump
    * - functional (sign-off)
-     - 92.7 mW
+     - 92.2 mW
      - 1
      - VSS
-     - 1.66% (11.6 mV)
-     - 0.37%
-     - ``grants.seq_bank.ram`` pin at (5.5, 109.4) um, 41.6 um from the nearest VSS bump
+     - 1.65% (11.5 mV)
+     - 0.36%
+     - ``grants.seq_bank.ram`` at (5.5, 109.4) um, 41.6 um from the nearest VSS bump
    * - shift, random fill (own check)
-     - 37.1 mW, taken at 1.25 x 92.7 = 115.9 mW
+     - 36.91 mW, taken at 1.25 x 92.21 = 115.27 mW
      - 1.25 x the functional power, the larger
      - VDD
-     - 1.46%
-     - 0.52%
+     - 1.69%
+     - 0.53%
      - as functional
    * - shift, random fill (own check)
-     - 37.1 mW, taken at 115.9 mW
+     - 36.91 mW, taken at 115.27 mW
      - 1.25 x the functional power
      - VSS
-     - 2.07%
-     - 0.46%
+     - 2.06%
+     - 0.45%
      - as functional
 
 The bump map is the table in the section Bump array and supply; the VSS drop map of the layout is in the project's run records (route_7).
