@@ -78,7 +78,7 @@ Closed in this round of work, each with its run:
 - A whole sign-off of route_13 to its verdict: `make signoff SIGNOFF_ARGS=--record` in a clean clone of 9f7cfb6 ended with SIGNOFF OPEN (the four audit-fed checks open, nothing else failed), with the starting utilization met, and wrote `runs/signoff.csv` ([runs/route_13_signoff.rst](runs/route_13_signoff.rst)).
 - A whole sign-off of the RTL with F1 to F5 to its verdict: `make signoff SIGNOFF_ARGS=--record` on route_12, in a clean clone of fd25028 with an empty build folder, ended after 2 h 42 min at 6 jobs with SIGNOFF OPEN (24 passed, the four audit-fed checks open, nothing else failed) and wrote `runs/signoff.csv` ([runs/route_12_signoff.rst](runs/route_12_signoff.rst)). A second build of the same commit in another folder gave the same netlist, placed DEF and final DEF byte for byte, and a GDS that differs only in its date records, so a release run rebuilds the recorded layout. route_11's whole run before it ended with SIGNOFF FAIL on `port_buffers` ([runs/route_11_signoff.rst](runs/route_11_signoff.rst)).
 - The starting utilization: four attempts on the synthesis and layout settings, none on the RTL ([runs/synth_2_utilization_attempts.rst](runs/synth_2_utilization_attempts.rst)). A count of route_12's netlist showed that 11,517 of its 18,040 inverters stood at flop outputs, mostly in front of AO32 cells used as two-way selects. With OAI22xp33 and OAI22xp5 open to synthesis and layout, the selects take the flop's inverted output directly; the netlist shrinks by 4.5% to 16,974.7 um2 and starts the frozen outline at 51.4%, and the floorplan script, which had shrunk the die for a smaller netlist, now holds the frozen outline. route_13 routes with +10.9 ps of SS setup and +11.1 ps of FF hold on the flow's extraction, and its row left `signoff/pending`. The area goal with a smaller synthesis derate and registers that may hold their complement changed nothing, and all fractional sizes overshot to 48.6% and lost 18.5 ps of setup.
-- The bench's time: sign-off's bench check took 31.5 s of RTL simulation in signoff_12 and 32.2 s at 082a306, under its 40 s (43 s at 73efc86).
+- The bench's time: sign-off's bench check took 32.7 s of RTL simulation in signoff_13, 31.5 s in signoff_12 and 32.2 s at 082a306, under its 40 s (43 s at 73efc86).
 - The integration notes and the specification's section Size follow route_13: pins, chains, lockup latches, polarity and the views' reads were read from its files, and its cells are counted by unit.
 - The `core_clk` port buffer: the scan stitch now buffers `core_clk` at its port as it does the scan clocks, since the tree builder had left the clock mux cells on the port's net; sign-off's electrical passes 19 of 19 on route_12.
 - One bump array of 50 um pitch, the rails alternating, six by three from (10.00, 18.04) um, and a grid redesigned where the drop was spent: the macros' M5 straps took most of it, so the macro grid gained M5 straps every 1.35 um and M6 and M7 straps every 2.7 um, and the M8/M9 straps stand 50/8 um apart a rail a quarter pitch off the sites (route_7; the design review, section Power grid review).
@@ -122,7 +122,7 @@ Known weaknesses, found in unit runs and by reading the design:
 - The speculation slots keep two time-to-wait values, so a chunk that holds a slot across two changes of `ttw` reports the newer one.
 - The seq bank in the north-west corner and the head bank keep their nearest bump of one rail 41.6 and 42.5 um away, because the six-by-three array puts the same rail on both west corners; the macros stay where the floorplan's logic columns put them (the design review, P3). On route_13 the VSS drop at the seq bank, 1.65%, is the block's worst, and the worst VDD drop, 1.36%, is at a clock leaf buffer near the north edge (signoff_13).
 - The scan shift check takes a chain's polarity from its number of flops, which holds while every link has an even number of inverters (true on route_8, route_12 and route_13); the scan chain definition gives the polarity of every cell.
-- DRC ran on 76 of the die's 378 windows that sign-off draws, and 89,571 markers of 12 rules that stock blocks also break are not judged (signoff_12). LVS traces metal to pins and extracts no devices.
+- DRC ran on 76 of the die's 378 windows that sign-off draws, and 84,266 markers of 12 rules that stock blocks also break are not judged (signoff_13). LVS traces metal to pins and extracts no devices.
 - The layout's dont-use list is not applied by the setup repair after detailed placement nor by the post-route repair, so route_12's placed database holds fractional-size cells that the platform bars for congestion (12,463 INVxp33, 2,289 INVxp67, 2,178 HB1xp67 and 2,011 NOR2xp33, counted in the utilization attempts). Both layouts route with no overflow at the end and 0 router violations.
 - The `victim_entry` port bound counts seven decisions held between a class window and `tx_data`, read from the documents (two in the candidate buffer, five that may leave after a stop). The specification does not describe the arbiter's two-entry skid buffer and port register (the RTL holds five), and window 0's mutant is caught only because a plain message takes the entry that the leaving queue frees.
 - Mutant figures from runs in a memory-capped group vary: a proof that is killed counts its mutant as a survivor (29 of 30 and 16 of 20 in one run at 082a306, 30 of 30 and 18 of 20 in another).
