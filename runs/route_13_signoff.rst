@@ -163,7 +163,8 @@ Own checks
 
 ``make -k own-checks clock-arrivals`` first ran in the same work tree while the audits ran (16:25
 to 16:34), on the final DEF and this run's extraction, and passed but for shift IR, which needs the
-run's report. After the verdict the make ran them again, and only shift IR had new input:
+run's report. After the verdict the make ran them all again; the figures below are those of that
+second round:
 
 - scan shift, four-state, on the final netlist: passed, 16 of 16 chains (core chains 1,232 and
   1,233 flops, rx chains 580 and 581);
