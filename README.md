@@ -35,7 +35,7 @@ Earlier whole runs: route_12 (SIGNOFF OPEN, above); route_11 (the RTL with F1 to
 
 ## RTL freeze
 
-The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. Six changes followed the freeze, each for a failing bench run, each in its own commit and in the design review's Faults found after freeze: 0c489e6 holds the intake off the queue state's write queue and hold queue by a registered room flag, because `test=fill` seed 25 overflowed the write queue (F1); b2343cf gives the descriptor store a park room flag for leaving entries, and a victim that sent nothing parks no word, because `test=limits` overflowed the park entries (F2); 07cabdf and fea52d8 replace the mark queue, which dropped marks, by a flag for each destination inserted by a grant (F3); and 4075477 moves the write queue's drain to its second entry when a grant reads the head word, because two such reads in `test=limits` overflowed the write queue (F1). 6acca17 drops a grant whose destination a class window offers as a finished message, because `test=limits` case `repeated_grants` inserted a stale second grant of a finished chunk (F5). 4d058af and 6bc04e0 hold the windows' picks, services and leaves while the store's park room flag is clear, take unmoved victims first and give the store 11 park entries, because the `test=limits` grant victim cases overflowed the park entries (F4). The RTL with F1 to F3 synthesizes to 89,167 cells, 17,969 of them flops, at 52.5% starting utilization in the frozen outline (route_11); with F4 and F5 to 91,595 cells, 18,419 of them flops, at 53.6% (route_12). The floorplan script keeps the die within its 36,742 um2 goal before the utilization target. The specification's section Size counts the netlist of route_12 by unit.
+The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. Six changes followed the freeze, each for a failing bench run, each in its own commit and in the design review's Faults found after freeze: 0c489e6 holds the intake off the queue state's write queue and hold queue by a registered room flag, because `test=fill` seed 25 overflowed the write queue (F1); b2343cf gives the descriptor store a park room flag for leaving entries, and a victim that sent nothing parks no word, because `test=limits` overflowed the park entries (F2); 07cabdf and fea52d8 replace the mark queue, which dropped marks, by a flag for each destination inserted by a grant (F3); and 4075477 moves the write queue's drain to its second entry when a grant reads the head word, because two such reads in `test=limits` overflowed the write queue (F1). 6acca17 drops a grant whose destination a class window offers as a finished message, because `test=limits` case `repeated_grants` inserted a stale second grant of a finished chunk (F5). 4d058af and 6bc04e0 hold the windows' picks, services and leaves while the store's park room flag is clear, take unmoved victims first and give the store 11 park entries, because the `test=limits` grant victim cases overflowed the park entries (F4). The RTL with F1 to F3 synthesizes to 89,167 cells, 17,969 of them flops, at 52.5% starting utilization in the frozen outline (route_11); with F4 and F5 to 91,595 cells, 18,419 of them flops, at 53.6% (route_12), and, with the OAI22 selects open to synthesis and layout, to 91,521 cells at 51.4% (route_13). The floorplan script takes the frozen outline for every netlist. The specification's section Size counts the netlist of route_13 by unit.
 
 ## Targets and results
 
