@@ -180,7 +180,8 @@ second round:
   Port registers lie within 18.5, 6.1 and 9.2 ps of the mean arrival at SS, TT and FF on
   ``core_clk`` (bound 55.6 ps) and within 3.9, 2.4 and 2.7 ps on ``rx_clk`` (bound 64.0 ps).
 
-Sign-off's OPEN verdict exits 0, and the own checks passed in both rounds.
+The own checks gave the same figures in both rounds. The make ended with status 0, since sign-off's
+OPEN verdict exits 0; with synthesis, layout and the own checks it took 2 h 53 min 22 s of wall time.
 
 Time and memory
 ---------------
