@@ -1004,11 +1004,10 @@ The top has one clock root for each group, and each unit takes its group's root,
 There are 16 chains, four whose first flop is in each group.
 The 14 core-clock chains are cut from one order of all core flops, group 0 first and group 3 last, with each group taken along a space-filling curve over the die and every second group in reverse.
 They are within 10% of each other in length, so a chain can run from one group into the next.
-The two rx chains hold only ``rx_clk`` flops, the north band on chain 14 and the south band on chain 15, with the nine rx reset flops shared between them (four and five on route_7), 580 and 581 flops, and every chain stays in one functional clock domain.
-The frozen netlist has 16,659 core flops and 1,161 rx flops, which gives core chains of 1189 and 1190 flops and rx chains of 580 and 581 (route_7).
-Until the dispatch core takes its clocks by unit, all of it is in one group and the chain check cannot pass.
+The two rx chains hold only ``rx_clk`` flops, the north band on chain 14 and the south band on chain 15, with the nine rx reset flops shared between them (four and five on route_13), 580 and 581 flops, and every chain stays in one functional clock domain.
+The frozen netlist had 16,659 core flops and 1,161 rx flops, which gave core chains of 1189 and 1190 flops (route_7); the netlist of route_13 has 17,258 core flops and the same 1,161 rx flops, which gives core chains of 1,232 and 1,233 flops and rx chains of 580 and 581.
 
-Every step of a chain from one group into another gets a lockup latch (``DLLx1_ASAP7_75t_R`` as stitched; timing repair may resize it, and on route_8 two of the four are ``DLLx2`` and ``DLLx3``) clocked by the launching group's clock and open while that clock is low.
+Every step of a chain from one group into another gets a lockup latch (``DLLx1_ASAP7_75t_R`` as stitched; timing repair may resize it, and on route_13 three of the four are a ``DLLx2``, a ``DLLx3`` and a ``DLLx1`` of another threshold voltage) clocked by the launching group's clock and open while that clock is low.
 With edges 2 ns apart and a 5 ns high phase, the latch holds the old bit past a capturing edge that comes later in the cycle, and is open at one that comes earlier.
 
 .. list-table:: Lockup latch on a step from group a to group b
@@ -1090,7 +1089,7 @@ The grid uses M1 and M2 followpins, M5 and M6 straps every 5.4 um over the cells
 VDD straps stand a quarter of their pitch past each site and VSS straps a quarter before it, so every 16 um pad covers two whole straps of each rail in each layer and joins the two of its own rail.
 Over the macros, whose supply pins are M4 stripes, M5 straps stand every 1.35 um and M6 and M7 straps every 2.7 um, with vias from M7 to M8: most of the drop was spent in the macros' M5 straps before (the design review, section Power grid review).
 Sign-off feeds each pad's two M9 straps of its rail at a point every 2 um along the pad, 144 points a rail, and gives M7 to M9 0.4 ohm a square, so the M8 and M9 straps spread the current between the bumps.
-The worst drop on route_7 is 1.66% on VSS at the seq bank in the north-west corner, whose nearest VSS bump is 41.6 um away, and 1.17% on VDD at the head bank (sign-off, ``--only power,ir``).
+The worst drop on route_7 was 1.66% on VSS at the seq bank in the north-west corner, whose nearest VSS bump is 41.6 um away, and 1.17% on VDD at the head bank (sign-off, ``--only power,ir``). On route_13 it is 1.65% on VSS at the seq bank and 1.36% on VDD at a clock leaf buffer near the north edge, at 92.21 mW (signoff_13).
 
 Post-route repair
 -----------------
