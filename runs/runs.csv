@@ -40,3 +40,4 @@ synth_2_4,0ddc1d3 with OAI22xp33 and OAI22xp5 freed in synthesis and layout (wor
 synth_2_4r,0ddc1d3 with OAI22xp33 and OAI22xp5 freed in synthesis and layout (work tree),91521,routed on the smaller die (flow timing after the post-route repair; equiv passes),4.5,0.0,13.9,2,0,n/a,synth_2_utilization_attempts.rst
 route_13,5aa1aff (built from an empty build folder in a work tree),91521,routed (flow and own checks; starting utilization 51.4% at the frozen outline; global route ends with 1 track over on 1 edge with free tracks),10.9,0.0,11.1,1,0,14956,synth_2_utilization_attempts.rst
 signoff_13,9f7cfb6 (clean clone; layout of route_13),91512,whole sign-off to its verdict (SIGNOFF OPEN: 24 passed; four audit-fed checks open),36.2,0.0,11.3,1,0,14956,route_13_signoff.rst
+release_1_0,f32165e (clean clone; release commit; layout of route_13),91512,release run to its verdict (SIGNOFF FAIL: 25 passed; the four audit-fed checks failed on the time-out; record 17 of 17),36.2,0.0,11.3,1,0,14956,release_1_0.rst
