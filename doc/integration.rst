@@ -8,6 +8,9 @@ These notes cover what the chip integration must provide around the block.
 Positions and counts are those of route_13, the latest routed design.
 route_13 is a new layout of the RTL of route_12, so its ports and their function are unchanged.
 They were read from route_13's build from an empty build folder (commit 5aa1aff) and from the views that ``make views`` wrote for it.
+Release 1.0, at commit f32165e, hands over route_13 and is not signed off.
+Its release run passed 25 of sign-off's checks and failed clocks, sdc, constrained and exceptions, because the per-port timing audit that these four read cannot end within the sign-off command's one-hour time-out on this design.
+Sign-off's checks of the constraints (port budgets, every endpoint constrained, path exceptions) therefore pass only on the placed design (early sign-off, in every mode), and the clock-pin slew and the port registers' clock arrivals are judged by the project's own check on the routed design; the routed block's port paths meet their budgets in sign-off's slack check in every mode and corner.
 Each section names the file that it was read from, in the layout's results (``build/pnr/results/asap7/karaj_cce/base``), its floorplan folder (``build/pnr/floorplan/base``) or the hand-off views (``build/views``).
 
 Pins

@@ -11,9 +11,15 @@ The routed layout of route_13 (the RTL with F1 to F5, with the OAI22 selects), d
 
 ## Sign-off
 
-The design is not signed off, and release 1.0 is not made.
+**Release 1.0 is commit f32165e, and it is not signed off.** Its release run, `make signoff SIGNOFF_ARGS=--release` in a clean clone of f32165e with an empty build folder, 6 jobs, 2 h 34 min of sign-off after about 5 minutes of synthesis and layout, ended with **SIGNOFF FAIL** ([runs/release_1_0.rst](runs/release_1_0.rst)):
+- failed: clocks, sdc, constrained and exceptions, each with `error run: openroad had not finished after 60 minutes`, the command's time-out on the per-port timing audit that the four read (below); under the release bars their `tool:` rows in `signoff/pending` do not stand;
+- passed: the other 25 checks, `record` among them (17 of 17: every figure of `runs/signoff.csv` measured again and equal to the recorded value as rounded there) and goals (6 of 6);
+- nothing to judge: frozen, antenna, rebuilt, levels, faults;
+- the own checks passed on it, every figure equal to signoff_13's.
 
-The last whole sign-off ran to its verdict on route_13, the layout of the RTL with F1 to F5 and of the flow that meets the starting utilization: `make signoff SIGNOFF_ARGS=--record` at commit 9f7cfb6, in a clean clone with an empty build folder, 6 jobs, 2 h 43 min of sign-off after about 4 minutes of synthesis and layout ([runs/route_13_signoff.rst](runs/route_13_signoff.rst)). Its verdict is SIGNOFF OPEN:
+Only SIGNOFF PASS is signed off, so the block is handed over as release 1.0 with these four checks failed. They judge the clock tree at the ports, the constraints' port budgets, that every endpoint is constrained and the path exceptions; what stands in for them is listed below. Every other figure of the release run equals that of signoff_13, the record run of the same layout, apart from the bench's simulation time; the netlist and final DEF that both runs read have the same SHA-256.
+
+The record run before it ran to its verdict on the same layout, route_13, the layout of the RTL with F1 to F5 and of the flow that meets the starting utilization: `make signoff SIGNOFF_ARGS=--record` at commit 9f7cfb6, in a clean clone with an empty build folder, 6 jobs, 2 h 43 min of sign-off after about 4 minutes of synthesis and layout ([runs/route_13_signoff.rst](runs/route_13_signoff.rst)). Its verdict is SIGNOFF OPEN:
 - 24 checks passed, goals among them (6 of 6);
 - clocks, sdc, constrained and exceptions were stopped by the command's time-out and stand open under their `tool:` rows;
 - six checks had nothing to judge (frozen, antenna, rebuilt, levels, faults, record);
@@ -22,13 +28,13 @@ The last whole sign-off ran to its verdict on route_13, the layout of the RTL wi
 
 route_13 is route_12's RTL built with a changed synthesis and floorplan ([runs/synth_2_utilization_attempts.rst](runs/synth_2_utilization_attempts.rst)). Synthesis and layout may use the two fractional sizes of OAI22, so the two-way selects take a flop's inverted output directly, and 5,800 inverters stand at flop outputs where 11,517 stood; the floorplan script takes the frozen outline for every netlist. The whole run of route_12 before it ended with SIGNOFF OPEN as well, at 53.6% starting utilization, listed ([runs/route_12_signoff.rst](runs/route_12_signoff.rst)). Two builds of each commit in different folders gave the same netlist, placed DEF and final DEF byte for byte, and GDS files that differ only in their date records, so a release run rebuilds the recorded layout.
 
-Release 1.0 is `make signoff SIGNOFF_ARGS=--release` at the release commit from a clean checkout with an empty build folder, whose bars let no pending row stand; the four audit-fed checks are expected to fail there and nothing else. It has not been run. A whole run takes about 2 h 45 min at 6 jobs.
+A whole run takes about 2 h 35 min to 2 h 45 min at 6 jobs.
 
 Four checks cannot end on this design: clocks, sdc, constrained and exceptions.
 - All four wait on one timing audit session a mode, which lists the paths at each of the 1,472 ports one at a time with the parasitics read.
-- A single such query took 10.7 to 16.9 s. The audit goes over the ports twice a mode (before the path exceptions are replayed and after), so a mode takes 8.7 to 13.8 hours. func's first pass ran at 16.7 s a port.
-- The command's time-out stops each audit after an hour. In route_13's whole run it stopped func's and shift's at 17:10 and 17:11 and capture's, which waited an hour for a slot, at 18:10; route_12's run went the same way.
-- Each of the four stands in `signoff/pending` with a `tool:` reason.
+- The audit goes over the ports twice a mode, before the path exceptions are replayed and after. In release 1.0's run func's first pass wrote 464 of the 1,472 ports in its hour, about 5.1 s a port, and capture's 163 ports at about 3.2 s a port after a census of half an hour; shift wrote none. A mode thus needs about 4 to 5 hours. (route_8's single queries of 10.7 to 16.9 s had given 8.7 to 13.8 hours.)
+- The command's time-out stops each audit after an hour (patience 3). In release 1.0's run it stopped shift's and func's at 20:12 and 20:16 and capture's, which waited an hour for a slot, at 21:11; signoff_13, signoff_12 and route_11's runs went the same way. A patience of about 15 would let the audits end, and a whole run would then last over six hours; no such run was made.
+- Each of the four stands in `signoff/pending` with a `tool:` reason, which the record run accepts (OPEN) and the release run does not (FAIL).
 - What stands in for them: `signoff --early` judges sdc, constrained and exceptions in every mode on the placed design in CI, and the own check `make clock-arrivals` judges clock-pin slew and the port registers' clock arrivals on the routed design, with sign-off's extraction when a sign-off run has made one.
 
 Earlier whole runs: route_12 (SIGNOFF OPEN, above); route_11 (the RTL with F1 to F3) ended with SIGNOFF FAIL on electrical's `port_buffers` and the four audit-fed checks ([runs/route_11_signoff.rst](runs/route_11_signoff.rst)); route_8, on the frozen RTL, passed 23 checks and was stopped at 2 h 26 min once the audits had timed out, with no verdict ([runs/route_8_signoff.rst](runs/route_8_signoff.rst)); route_10 ran at 7 jobs, and the kernel killed the command for lack of memory 24 minutes in ([runs/route_10_fill_fix.rst](runs/route_10_fill_fix.rst)). Sign-off runs at 6 jobs.
@@ -39,35 +45,35 @@ The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netl
 
 ## Targets and results
 
-Figures come from signoff_13, the whole sign-off of route_13 (the RTL with F1 to F5 and the flow that meets the starting utilization, commit 9f7cfb6, [runs/route_13_signoff.rst](runs/route_13_signoff.rst)), unless the last column names another run. signoff_12 is the whole sign-off of route_12, the same RTL before the flow change ([runs/route_12_signoff.rst](runs/route_12_signoff.rst)).
+Figures come from the release run of release 1.0 (commit f32165e, [runs/release_1_0.rst](runs/release_1_0.rst)), unless the last column names another run. Each of them equals that of signoff_13, the record run of the same layout (commit 9f7cfb6, [runs/route_13_signoff.rst](runs/route_13_signoff.rst)), except the bench's simulation time. route_13 is the RTL with F1 to F5 and the flow that meets the starting utilization; signoff_12 is the whole sign-off of route_12, the same RTL before the flow change ([runs/route_12_signoff.rst](runs/route_12_signoff.rst)).
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | +36.2 ps worst setup slack (func SS, `grants.first_low[0]` to `grants.second_addend[23]`); +286.1 ps at TT, +363.2 ps at FF; +10.9 ps on the flow's extraction | signoff_13 |
-| Receive bus clock 781.25 MHz, 38 ps uncertainty | met in every session (slack 54 of 54) | signoff_13 |
-| Hold at FF, 8 ps uncertainty, every mode | +11.3 ps at FF in func, shift and capture (`store.bypass_word_done[51]` to `store.parks[0].word[27]`), +16.9 ps at TT, +19.3 ps at SS; +11.1 ps on the flow's extraction after the post-route repair | signoff_13 |
-| Shift and capture at the 10 ns scan clocks, 2 ns stagger | setup +621.5 ps at SS (`desc_valid` to `intake.port_valid`), hold +11.3 ps at FF | signoff_13 |
-| Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions stopped by the command's time-out in the whole run (`tool:` rows); `signoff --early` passes all three in func, shift and capture on the placed design | signoff_13; CI |
-| Clock-pin slew 60 ps at TT; port registers within 5% or 30 ps of the mean arrival | clocks stopped by the command's time-out (`tool:` row); own check on sign-off's extraction: worst clock-pin slew at TT 28.7 ps, port registers within 18.5, 6.1 and 9.2 ps of the mean at SS, TT and FF on `core_clk` (bound 55.6 ps) and within 3.9 ps on `rx_clk` | signoff_13, own check clock-arrivals |
-| Port buffers, slew, capacitance at every digital port | electrical 19 of 19, `port_buffers` among them (`core_clk` meets only its BUFx4 port buffer) | signoff_13 |
-| 2:1 outline, longer east-west, 52% starting utilization; die at most 36,742 um2 | die 270.00 x 136.08 um (36,741.6 um2, goals 6 of 6), core 267.84 x 133.92 um at 51.4% (0.562 placed); the floorplan check passes. route_12 started the same outline at 53.6% | signoff_13, floorplan check; signoff_12 |
-| Signal routing on M1 to M7, power on M8 and M9 | routing 6 of 6; wire on M2 to M7 only (819,604 um) | signoff_13 |
-| Bumps: one 50 um array, rails alternating | 6 x 3 bumps from (10.00, 18.04) um, nine a rail; own check `bumps` holds the sign-off sources to the straps | signoff_13 |
-| Static IR 2.4% at the workload's power (sign-off) | VSS 1.65% (11.5 mV), VDD 1.36% (9.49 mV) at 92.21 mW | signoff_13 |
-| Static IR 3% at 1.25 times the larger of functional and shift power | shift 36.91 mW, functional 92.21 mW; at 115.27 mW VDD 1.69%, VSS 2.06% | signoff_13, own IR check |
-| SLVT at most 28% of cells | 11.97% | signoff_13, own shares check |
-| Hold buffers under 8% of cell area | 4.02% | signoff_13, own shares check |
-| 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1,232 and 1,233 flops, rx chains 580 and 581 | signoff_13, floorplan check |
-| Lockup latch at every step between shift groups, none between 0 and 3 | four lockup latches; the four-state scan shift simulation of the final netlist passes on all 16 chains; no control output unknown in 3,000 cycles after reset (four-state) | signoff_13, own scan checks |
-| DRC and LVS | 0 DRC violations on 76 of the die's 378 windows; LVS traces the GDS's metal to the cells' pins (ASAP7 has no LVS deck) | signoff_13 |
-| Equivalence, RTL match, gate simulation, crossings, structure | pass (the RTL match rests on random cycles at 15 of 56,867 compare points) | signoff_13 |
-| Descriptor, control and transmit rates 100% | 100, 100, 100 in `test=workload` (goals 6 of 6) | signoff_13 |
-| Grant selectable within six cycles | the queue state's assertion holds in every bench run, the `test=limits` grant victim cases included; at the ports, the first decision of a wait-0 grant inserted among started queues leaves 17 and 20 cycles after the grant, within the 28 that the documents allow (`test=limits` case `victim_entry`) | signoff_13; 082a306 |
-| Planned size: about 92,000 cells synthesized, 111,000 placed (corrected at trial synthesis from about 50,000 to 88,000 and 108,000, and after the fixes that followed the freeze to the RTL and flow of route_13) | 91,512 synthesized (sign-off's count) and 111,035 placed | signoff_13 |
-| Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | signoff_13 |
-| Mutants: 85% of 30, 70% of 20 in control logic | 30 of 30 (100.0%), 18 of 20 (90%); two survivors listed under Status | signoff_13 |
-| Coverage: 90% of lines and branches | 98.52% of lines, 97.42% of branches | signoff_13 |
-| Bench within sign-off's 40 s | 20 of 20 items, 32.7 s of RTL simulation | signoff_13 |
+| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | +36.2 ps worst setup slack (func SS, `grants.first_low[0]` to `grants.second_addend[23]`); +286.1 ps at TT, +363.2 ps at FF; +10.9 ps on the flow's extraction (route_13) | release 1.0; route_13 |
+| Receive bus clock 781.25 MHz, 38 ps uncertainty | met in every session (slack 54 of 54) | release 1.0 |
+| Hold at FF, 8 ps uncertainty, every mode | +11.3 ps at FF in func, shift and capture (`store.bypass_word_done[51]` to `store.parks[0].word[27]`), +16.9 ps at TT, +19.3 ps at SS; +11.1 ps on the flow's extraction after the post-route repair (route_13) | release 1.0; route_13 |
+| Shift and capture at the 10 ns scan clocks, 2 ns stagger | setup +621.5 ps at SS (`dispatch.u_queue_state.s_record[3][4]` to `scan_out[11]`; the worst path into a register, `desc_valid` to `intake.port_valid`, has +651.9 ps), hold +11.3 ps at FF | release 1.0 |
+| Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions fail on the command's time-out in the release run (open under `tool:` rows in the record run); `signoff --early` passes all three in func, shift and capture on the placed design | release 1.0; CI |
+| Clock-pin slew 60 ps at TT; port registers within 5% or 30 ps of the mean arrival | clocks fails on the command's time-out in the release run (open under its `tool:` row in the record run); own check on sign-off's extraction: worst clock-pin slew at TT 28.7 ps, port registers within 18.5, 6.1 and 9.2 ps of the mean at SS, TT and FF on `core_clk` (bound 55.6 ps) and within 3.9 ps on `rx_clk` | release 1.0, own check clock-arrivals |
+| Port buffers, slew, capacitance at every digital port | electrical 19 of 19, `port_buffers` among them (`core_clk` meets only its BUFx4 port buffer) | release 1.0 |
+| 2:1 outline, longer east-west, 52% starting utilization; die at most 36,742 um2 | die 270.00 x 136.08 um (36,741.6 um2, goals 6 of 6), core 267.84 x 133.92 um at 51.4% (0.562 placed); the floorplan check passes. route_12 started the same outline at 53.6% | release 1.0, floorplan check; signoff_12 |
+| Signal routing on M1 to M7, power on M8 and M9 | routing 6 of 6; wire on M2 to M7 only (819,604 um) | release 1.0 |
+| Bumps: one 50 um array, rails alternating | 6 x 3 bumps from (10.00, 18.04) um, nine a rail; own check `bumps` holds the sign-off sources to the straps | release 1.0 |
+| Static IR 2.4% at the workload's power (sign-off) | VSS 1.65% (11.5 mV), VDD 1.36% (9.49 mV) at 92.21 mW | release 1.0 |
+| Static IR 3% at 1.25 times the larger of functional and shift power | shift 36.91 mW, functional 92.21 mW; at 115.27 mW VDD 1.69%, VSS 2.06% | release 1.0, own IR check |
+| SLVT at most 28% of cells | 11.97% | release 1.0, own shares check |
+| Hold buffers under 8% of cell area | 4.02% | release 1.0, own shares check |
+| 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1,232 and 1,233 flops, rx chains 580 and 581 | release 1.0, floorplan check |
+| Lockup latch at every step between shift groups, none between 0 and 3 | four lockup latches; the four-state scan shift simulation of the final netlist passes on all 16 chains; no control output unknown in 3,000 cycles after reset (four-state) | release 1.0, own scan checks |
+| DRC and LVS | 0 DRC violations on 76 of the die's 378 windows; LVS traces the GDS's metal to the cells' pins (ASAP7 has no LVS deck) | release 1.0 |
+| Equivalence, RTL match, gate simulation, crossings, structure | pass (the RTL match rests on random cycles at 15 of 56,867 compare points) | release 1.0 |
+| Descriptor, control and transmit rates 100% | 100, 100, 100 in `test=workload` (goals 6 of 6) | release 1.0 |
+| Grant selectable within six cycles | the queue state's assertion holds in every bench run, the `test=limits` grant victim cases included; at the ports, the first decision of a wait-0 grant inserted among started queues leaves 17 and 20 cycles after the grant, within the 28 that the documents allow (`test=limits` case `victim_entry`) | release 1.0; 082a306 |
+| Planned size: about 92,000 cells synthesized, 111,000 placed (corrected at trial synthesis from about 50,000 to 88,000 and 108,000, and after the fixes that followed the freeze to the RTL and flow of route_13) | 91,512 synthesized (sign-off's count) and 111,035 placed | release 1.0 |
+| Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | release 1.0 |
+| Mutants: 85% of 30, 70% of 20 in control logic | 30 of 30 (100.0%), 18 of 20 (90%); two survivors listed under Status | release 1.0 |
+| Coverage: 90% of lines and branches | 98.52% of lines, 97.42% of branches | release 1.0 |
+| Bench within sign-off's 40 s | 20 of 20 items, 31.4 s of RTL simulation (32.7 s in signoff_13) | release 1.0 |
 | Murphi models of the protocol and the dispatch pipeline | all four configurations pass: the message model (9,504,299 and 6,736,165 states) and the pipeline model with the store's park entries, the park room flag and the holds it drives, with one window entry (2,303,738 states, 229 s) and with two entries, the moved flag and the unmoved-first victim choice (2,193,824 states, 155 s); 19 planted faults give error traces; four of F4's flag rules give no error when broken in the model, so they rest on the design review's argument (Status) | `make model` at e602a8b and 4af950f |
 | CI within 20 minutes | 13 min 16 s on a clean clone of 2deed65 with an empty HOME (bench part 792 s, layout part 587 s); 13 min 55 s on a clean clone of 5bdd0cc | clean clones |
 
@@ -75,6 +81,7 @@ Figures come from signoff_13, the whole sign-off of route_13 (the RTL with F1 to
 
 Closed in this round of work, each with its run:
 
+- Release 1.0: `make signoff SIGNOFF_ARGS=--release` at the release commit f32165e, in a clean clone with an empty build folder, ran to its verdict, SIGNOFF FAIL, with clocks, sdc, constrained and exceptions failed on the command's time-out and the other 25 checks passed, `record` among them; the block is not signed off ([runs/release_1_0.rst](runs/release_1_0.rst), section Sign-off above). The run also gave the audits' measured rates, which replace route_8's estimate in the pending rows.
 - A whole sign-off of route_13 to its verdict: `make signoff SIGNOFF_ARGS=--record` in a clean clone of 9f7cfb6 ended with SIGNOFF OPEN (the four audit-fed checks open, nothing else failed), with the starting utilization met, and wrote `runs/signoff.csv` ([runs/route_13_signoff.rst](runs/route_13_signoff.rst)).
 - A whole sign-off of the RTL with F1 to F5 to its verdict: `make signoff SIGNOFF_ARGS=--record` on route_12, in a clean clone of fd25028 with an empty build folder, ended after 2 h 42 min at 6 jobs with SIGNOFF OPEN (24 passed, the four audit-fed checks open, nothing else failed) and wrote `runs/signoff.csv` ([runs/route_12_signoff.rst](runs/route_12_signoff.rst)). A second build of the same commit in another folder gave the same netlist, placed DEF and final DEF byte for byte, and a GDS that differs only in its date records, so a release run rebuilds the recorded layout. route_11's whole run before it ended with SIGNOFF FAIL on `port_buffers` ([runs/route_11_signoff.rst](runs/route_11_signoff.rst)).
 - The starting utilization: four attempts on the synthesis and layout settings, none on the RTL ([runs/synth_2_utilization_attempts.rst](runs/synth_2_utilization_attempts.rst)). A count of route_12's netlist showed that 11,517 of its 18,040 inverters stood at flop outputs, mostly in front of AO32 cells used as two-way selects. With OAI22xp33 and OAI22xp5 open to synthesis and layout, the selects take the flop's inverted output directly; the netlist shrinks by 4.5% to 16,974.7 um2 and starts the frozen outline at 51.4%, and the floorplan script, which had shrunk the die for a smaller netlist, now holds the frozen outline. route_13 routes with +10.9 ps of SS setup and +11.1 ps of FF hold on the flow's extraction, and its row left `signoff/pending`. The area goal with a smaller synthesis derate and registers that may hold their complement changed nothing, and all fractional sizes overshot to 48.6% and lost 18.5 ps of setup.
@@ -100,8 +107,7 @@ Closed in this round of work, each with its run:
 
 Open:
 
-- clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in every whole run (tool rows above).
-- No release 1.0 yet: the release run, about 2 h 45 min, follows the record run of route_13 and has not been run.
+- clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in every whole run; they stand open under their `tool:` rows in the record runs and fail release 1.0's run, so release 1.0 is not signed off (section Sign-off above).
 - Mutants: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). The case `victim_entry` catches the park room flag cleared after every park (store): with it the windows lose a pick in each cycle after a park, and only 171 of 200 cycles carry a decision while class 1 queues park about every seventh cycle beside plain class 0 messages (200 of 200 on the design). In the run at 082a306 (`--only lock,design,mutants -j 3`), 30 of 30 mutants and 18 of 20 in control logic are caught, three others are proved equivalent, and two survive:
   - One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation).
   - One drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it.
