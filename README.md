@@ -144,7 +144,7 @@ Timing across a hierarchy does not apply, because the block is one flat level.
 | `make` | everything from a clean checkout to GDS and the hand-off views, which it then reads back |
 | `make views` | the hand-off views in `build/views`, from the final routed database, as the integration notes list them, with the scan chain definition held to the stitch table |
 | `make views-read` | each hand-off view read back by the tool that takes it up; fails on any warning |
-| `make signoff` | the whole sign-off on the routed design, then the project's own checks |
+| `make signoff` | the whole sign-off on the routed design, then the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` judges every check under the release bars, as release 1.0 was run |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
 | `make own-checks` | four-state scan shift simulation, four-state reset simulation, cell shares, shift IR, the floorplan check and the bump sources, on the placed design (`CHECKS_DEF=` the final DEF after layout) |
 | `make floorplan-picture` | the floorplan picture above, from the final DEF |
