@@ -13,10 +13,18 @@ const
   -- park entries of the store and its room flag, which is set while fewer than PARK_ADMIT
   -- entries are held or on their way, so that at most PARK_ADMIT are held when it falls. The
   -- design admits three and the model one, so that the parks of three descriptors reach the
-  -- entries beyond. The flag falls on a park of the window itself, so a window of one entry
-  -- evicts no moved entry before the flag is set again, and one of two entries at most one.
+  -- entries beyond. Without the parks of other windows the flag falls on a park of the window
+  -- itself, so a window of one entry evicts no moved entry before the flag is set again, and one
+  -- of two entries at most one.
   PARK_ADMIT: 1;
   PARK_ENTRIES: 1;
+
+  -- parks presented by the other three class windows, one a cycle for the whole store. While the
+  -- flag is set they may be leaves or grant victims, and while it is clear only moved grant
+  -- victims, at most OTHER_VICTIMS of them until the flag is set again (two a window by the
+  -- design's argument)
+  OTHER_PARKS: false;
+  OTHER_VICTIMS: 6;
 
   -- reads of queues outside the model may keep the store's bank from draining in any cycle.
   -- Without them a park entry drains in every cycle in which no operation reads the store
@@ -33,6 +41,7 @@ const
   GRANT_KINDS: FAR_WAITS ? 2 : 1;
   START_CHOICES: FAR_WAITS ? DESTS : 0;
   DRAIN_CHOICES: OUTSIDE_READS ? 1 : 0;
+  OTHER_CHOICES: OTHER_PARKS ? 1 : 0;
 
   -- insert victims restricted to waiting and granted-unstarted entries, as in the dispatch RTL
   RTL_VICTIMS: false;
@@ -51,6 +60,8 @@ type
   arrivals_t: 0..MAX_ARRIVALS;
   age_t: 0..GRANT_BOUND;
   park_count_t: 0..PARK_ENTRIES;
+  other_count_t: 0..OTHER_VICTIMS;
+  stage_t: 1..4;
 
   chunk_t: enum {NONE, SPECULATING, WAITING, GRANTED};
   entry_state_t: enum {FREE, RESERVED, RESIDENT};
@@ -178,6 +189,10 @@ type
     victim_clear: boolean;
     park_held: park_count_t;
     park_staged: boolean;
+    other_victims: other_count_t;
+
+    -- pipeline slots of grants that started no operation, which no other window's grant can take
+    grant_slot: array[stage_t] of boolean;
 
     -- environment and checks
     start_passed: array[dest_t] of boolean;
@@ -205,7 +220,7 @@ end;
 -- presented in this one, which is staged in the next
 function park_room(w: state_t): boolean;
 begin
-  if w.park_staged then
+  if w.park_staged & MUTANT != 14 then
     return w.park_held + 1 < PARK_ADMIT;
   endif;
   return w.park_held < PARK_ADMIT;
@@ -317,6 +332,9 @@ end;
 function victim_allowed(o: state_t; w: state_t; x: entry_t; skip: 0..WINDOW; unmoved_only: boolean): boolean;
 begin
   if locked(o, w, x) | x = skip then return false; endif;
+  if MUTANT = 11 then
+    return !unmoved_only | w.window[x].moved;
+  endif;
   return !unmoved_only | !w.window[x].moved;
 end;
 
@@ -436,7 +454,7 @@ end;
 -- one clock cycle. o holds the registers as they were at the clock edge and s takes the next values.
 
 procedure cycle(arrival_choice: 0..DESTS+1; response_choice: 0..2*DESTS+2*TAGS; environment_choice: 0..DESTS+1;
-                drain_choice: 0..1);
+                drain_choice: 0..1; other_choice: 0..1);
 var
   o: state_t;
   d: dest_t;
@@ -460,8 +478,13 @@ begin
 
   -- while the park room flag is clear no entry is picked or leaves
   room_clear := !park_room(o);
-  pick_hold := room_clear & MUTANT != 8;
-  leave_hold := room_clear & MUTANT != 8;
+  pick_hold := room_clear & MUTANT != 8 & MUTANT != 12;
+  leave_hold := room_clear & MUTANT != 8 & MUTANT != 13;
+
+  -- the store takes one park a cycle, so a park of another window holds this window's leaves
+  if other_choice = 1 then
+    leave_hold := true;
+  endif;
   for v: word_t do
     s.head_word_written[v] := false;
   endfor;
@@ -794,12 +817,19 @@ begin
     s.op2.fetched := o.head[o.op1.dest];
   endif;
   clear_operation(s.op1);
+  if OTHER_PARKS then
+    s.grant_slot[4] := o.grant_slot[3];
+    s.grant_slot[3] := o.grant_slot[2];
+    s.grant_slot[2] := o.grant_slot[1];
+    s.grant_slot[1] := false;
+  endif;
 
   -- accepted grant, cycle 1: update, merge into an operation in flight, or insert
 
   if o.grant.valid then
     d := o.grant.dest;
     s.start_passed[d] := !o.grant.far;
+    s.grant_slot[1] := OTHER_PARKS;
     if is_resident(s, d) then
       s.update.valid := true;
       s.update.dest := d;
@@ -983,7 +1013,12 @@ begin
   if o.park_staged then
     s.park_held := s.park_held + 1;
   endif;
-  s.park_staged := presented;
+  s.park_staged := presented | other_choice = 1;
+  if !room_clear then
+    s.other_victims := 0;
+  elsif other_choice = 1 then
+    s.other_victims := o.other_victims + 1;
+  endif;
 
   -- the flag and the entry written now matter only to the victim of a grant in the next cycle
   s.victim_clear := room_clear & s.op4.valid & (s.op4.insert | s.op4.granted);
@@ -1006,11 +1041,21 @@ begin
   endfor;
 end;
 
-function choice_allowed(a: 0..DESTS+1; r: 0..2*DESTS+2*TAGS; v: 0..DESTS+1; b: 0..1): boolean;
+function choice_allowed(a: 0..DESTS+1; r: 0..2*DESTS+2*TAGS; v: 0..DESTS+1; b: 0..1; c: 0..1): boolean;
 var free_slot: boolean;
 var k: tag_t;
 begin
   if b = 1 & s.park_held = 0 then return false; endif;
+
+  -- another window parks a leave only while the flag is set and no grant is at S4, and a grant
+  -- victim only when S4 holds no operation of this window and its slot was free at S0
+  if c = 1 then
+    if park_room(s) then
+      if s.op4.valid & (s.op4.insert | s.op4.granted) then return false; endif;
+    else
+      if s.op4.valid | s.grant_slot[4] | s.other_victims = OTHER_VICTIMS then return false; endif;
+    endif;
+  endif;
   if r > 2*TAGS then
     if !s.reserved[(r - 2*TAGS - 1) % DESTS] then return false; endif;
   elsif r != 0 then
@@ -1095,14 +1140,19 @@ begin
   s.victim_clear := false;
   s.park_held := 0;
   s.park_staged := false;
+  s.other_victims := 0;
+  for j: stage_t do
+    s.grant_slot[j] := false;
+  endfor;
 end;
 
-ruleset a: 0..DESTS+HOLD_CHOICES; r: 0..2*TAGS+GRANT_KINDS*DESTS; v: 0..1+START_CHOICES; b: 0..DRAIN_CHOICES do
+ruleset a: 0..DESTS+HOLD_CHOICES; r: 0..2*TAGS+GRANT_KINDS*DESTS; v: 0..1+START_CHOICES; b: 0..DRAIN_CHOICES;
+        c: 0..OTHER_CHOICES do
   rule "cycle"
-    choice_allowed(a, r, v, b)
+    choice_allowed(a, r, v, b, c)
   ==>
   begin
-    cycle(a, r, v, b);
+    cycle(a, r, v, b, c);
   end;
 endruleset;
 
