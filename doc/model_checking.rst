@@ -75,7 +75,7 @@ Pipeline model
 --------------
 
 One clock rule advances every register and table in a cycle, taking the environment's inputs for that cycle as parameters.
-The inputs are a descriptor or a hold of the intake, a grant with a wait of 0 or a far wait, an ack or nack of an issued speculative packet, a stall of ``tx_ready``, the passing of a far start and, where a configuration asks for it, the drain of a park entry.
+The inputs are a descriptor or a hold of the intake, a grant with a wait of 0 or a far wait, an ack or nack of an issued speculative packet, a stall of ``tx_ready``, the passing of a far start and, where a configuration asks for it, the drain of a park entry and a park presented by another class window.
 The model holds the descriptor slots with their written and free flags, the tail bank, the head bank records, the active and pending flags, the class window with its reserved entries and ``started`` flags, the speculation slot with its issued, written, acked and replay state, the candidate buffer and the output register.
 
 .. list-table:: Pipeline stages in the model
@@ -109,10 +109,30 @@ A refill's victim leaves the window, so it waits for the flag, and the store tak
 The model has no service stages, so the hold of the service choice is that of the leave itself.
 
 The flag admits one entry in the model (``PARK_ADMIT``) where the design admits three, so that the parks of three descriptors reach the entries beyond the admitted ones.
-The flag falls only on a park presented in the last cycle in which it is set, and in the model that park comes from the only window.
-A leave frees an entry and a victim leaves an unmoved queue in its place, so a window of one entry evicts no moved entry until the flag is set again, and a window of two entries evicts at most one.
-The model's bound is therefore ``PARK_ADMIT`` entries with one window entry and ``PARK_ADMIT`` + 1 with two.
+The flag falls only on a park presented in the last cycle in which it is set, and without the parks of other windows that park comes from the model's window.
+A leave frees an entry and a victim leaves an unmoved queue in its place, so a window of one entry then evicts no moved entry until the flag is set again, and a window of two entries evicts at most one.
+The model's bound is then ``PARK_ADMIT`` entries with one window entry and ``PARK_ADMIT`` + 1 with two.
 The design's two moved victims a window need the flag to fall on a park from another window (the Karaj-CCE design review, F4).
+
+Parks of other windows
+~~~~~~~~~~~~~~~~~~~~~~
+
+The store takes one park a cycle from the four class windows together, a grant victim at S4 ahead of a leave.
+With ``OTHER_PARKS`` the environment presents parks of the other three windows, which take the same park entries and count in the flag exactly as the model's own parks.
+Such a park is allowed only where the design can present one:
+
+* while the flag is set, as a leave or a grant victim, except in a cycle in which a grant of the model's window is at S4, since a leave then waits and S4 is taken
+* while the flag is clear, only as a grant victim that has moved, in a cycle in which S4 holds no operation of the model's window and whose S0 slot no grant of the model's window took, and at most ``OTHER_VICTIMS`` of them until the flag is set again
+* never in a cycle in which the model's window presents a park. A park of another window holds the model's leaves in its cycle, as the leave arbitration can
+
+The limit on victims while the flag is clear is the design review's bound of two moved victims a window (F4), taken as given for the other windows.
+The model checks the window's own part of it only at the model's size.
+A grant of another window that parks no victim is not presented, although in the design it also holds the leaves of its cycle.
+
+With these parks the flag can fall while the model's window holds a moved entry, which a grant can then evict.
+Only destinations 1 and 2 are granted, and a queue that its grant inserts has not moved, so a window of one or two entries holds at most one moved entry at a grant insert and evicts at most one moved entry until the flag is set again.
+The model's bound is therefore ``PARK_ADMIT`` + ``OTHER_VICTIMS`` + 1, one below ``PARK_ADMIT`` + ``OTHER_VICTIMS`` + 2, which is the design review's bound for the victims that the model gives (9 with the design's six victims of other windows).
+The configurations with these parks check that tighter bound, so they pass with the review's bound as well.
 
 .. list-table:: Pipeline model configurations
    :header-rows: 1
@@ -135,15 +155,31 @@ The design's two moved victims a window need the flag to fall on a park from ano
      - 2
      - 2,193,824
      - 153 s
+   * - ``dispatch_others``
+     - two entries
+     - those of ``dispatch_window2``, two descriptors, and parks of other windows with at most two of their victims while the flag is clear
+     - 4
+     - 1,271,752
+     - 162 s
+   * - ``dispatch_others_window1``
+     - one entry
+     - every input, park entries that may stay in any cycle, two descriptors, and parks of other windows only while the flag is set
+     - 2
+     - 406,674
+     - 130 s
 
-Both configurations ran at 638f65d with three threads, after the message model's, as ``make model`` runs them. The whole target took 10 minutes, compilation included, and no run took more than 674 MB of resident memory.
+The first two configurations ran at 638f65d with three threads, after the message model's, as ``make model`` runs them. The whole target took 10 minutes, compilation included, and no run took more than 674 MB of resident memory.
+At ee3eceb, on a machine of 15 hardware threads, every configuration ran with three threads and passed: ``message_script1`` in 64 s, ``message_reset`` in 45 s, ``dispatch`` in 194 s and ``dispatch_window2`` in 146 s with the states above, and the two new ones as in the table. The whole target took 885 s, compilation included.
+The other windows' parks were cut down to reach those times, in runs of the same model.
+With the design's six victims while the flag is clear, two descriptors and the inputs of ``dispatch_window2``, the run passed five minutes at 2.44 million states.
+With three descriptors and no victims while the flag is clear, it passed 240 s at 2.44 million states with two window entries, and five minutes at 2.87 million states with one entry, no far waits and no intake hold.
 Before the park entries, ``dispatch`` reached 1,983,844 states in 145 s on the same machine (fd25028).
 A window of one entry with every input and park entries that may stay in any cycle ran past five minutes (6,907,676 states in 1,095 s, in an uncommitted version with the design's three admitted entries), so the drains of ``dispatch`` follow the model's own reads.
 A window of two entries with every input was not run.
 The cycle rule takes only the inputs that a configuration keeps. Before that change the same states took 291 s in ``dispatch`` and 281 s in ``dispatch_window2``, close to the limit.
 
-Not every rule of the flag is shown by the model.
-The faults below were put into a copy of the model at 638f65d and run in ``dispatch_window2`` with three threads. None gave an error, so they are not in ``make -C murphi mutants``, and these rules rest on the argument of the design review alone.
+Without the parks of other windows, not every rule of the flag is shown by the model.
+The faults below were put into a copy of the model at 638f65d and run in ``dispatch_window2`` with three threads. None gave an error, so at that commit these rules rested on the argument of the design review alone.
 
 .. list-table:: Faults that the model does not find
    :header-rows: 1
@@ -162,6 +198,38 @@ The faults below were put into a copy of the model at 638f65d and run in ``dispa
 In a window of two entries the park that makes the flag fall leaves one entry free or unmoved, so only one moved entry is left to evict whatever the order of the choice.
 The other three would need a third park before any entry drains, and three descriptors did not give one.
 
+The same faults are now ``MUTANT`` values 11 to 14 of the model, and with the other windows' parks three of them give an error trace.
+They ran at ee3eceb with three threads, and the three that are found are in ``make -C murphi mutants``.
+
+.. list-table:: Faults of the flag with the parks of other windows
+   :header-rows: 1
+
+   * - Fault
+     - Configuration
+     - Result
+   * - moved entries taken first while the flag is clear (``MUTANT`` 11)
+     - ``dispatch_others``
+     - no error, 1,271,752 states in 171 s, the same states as without the fault
+   * - picks not held while the flag is clear (``no_pick_hold``)
+     - ``dispatch_others_window1`` with three descriptors, no far waits and no intake hold
+     - park with no free park entry, 656,856 states in 68 s, 27 cycles
+   * - leaves not held while the flag is clear (``no_leave_hold``)
+     - ``dispatch_others``
+     - park with no free park entry, 162,534 states in 13 s, 13 cycles
+   * - flag formed without the park presented in its cycle (``room_without_park``)
+     - ``dispatch_others_window1``
+     - park with no free park entry, 261,270 states in 72 s, 22 cycles
+
+* Leaves not held. Another window parks while the flag is set, and the flag falls. Destination 2, written by a refill in that cycle and waiting for its grant, leaves while the flag is clear. Two victims of other windows park, and destination 1, which a nack stopped after its first speculative packet, leaves as well and finds all four entries held.
+* Flag formed without the park. Another window parks while destination 2, granted and resident, sends its first packet. The flag stays set in the next cycle, although that park is still staged, and another window parks again. The grant insert of destination 1 then evicts destination 2 as a moved victim, whose park finds both entries held.
+* Picks not held. Another window parks while destination 1 is written by a refill, and the flag falls. The grant insert of destination 2 evicts destination 1 in the cycle in which destination 1 sends its first packet, so it parks its word. Destination 2 sends while the flag is still clear, and the grant insert of destination 1 evicts it as a moved victim, whose park finds both entries held.
+
+The configuration of ``no_pick_hold`` is not among the checked ones, because the fault needs three grants and so three descriptors, and the model without the fault ran past five minutes there (2.87 million states in 300 s with no error).
+The trace is the fault's own, two moved victims of one window entry in one period of a clear flag, which the hold of the picks rules out (see Parks of other windows).
+The first fault is still not found.
+With one window entry the only entry is the victim whatever the order, and with two the window holds at most one moved entry at a grant insert in the model, as shown above, so the order of the choice never adds a moved victim.
+Showing it needs a window of three entries, or more granted destinations, which the five-minute limit does not allow, and this rule rests on the argument of the design review alone.
+
 What the models leave out
 -------------------------
 
@@ -179,7 +247,9 @@ What the models leave out
    * - the receiving node's state across the reset of a source
      - assumed to be reset with the source. Packets from before the reset are answered but not delivered
    * - a second class, windows of three or more entries, and a window of two entries with every input
-     - a window of two entries runs within five minutes only without far waits and the intake hold. Classes share the head bank read port, the arbiter and the store's park entries, whose bound for four windows is argued in the Karaj-CCE design review, F4
+     - a window of two entries runs within five minutes only without far waits and the intake hold. Classes share the head bank read port, the arbiter and the store's park entries, whose bound for four windows is argued in the Karaj-CCE design review, F4. The other windows' parks are an input (see Parks of other windows), but their reads of the store and their use of the queue state's stages are not
+   * - the design's six victims of other windows while the flag is clear, and three descriptors with the other windows' parks
+     - ``dispatch_others`` gives two such victims and ``dispatch_others_window1`` none, and both have two descriptors, to stay within five minutes. Those victims only add to the count while the flag is clear. A grant of another window that parks no victim, and so only holds the leaves of its cycle, is not presented, and the two victims a window rest on the design review's argument
    * - the second candidate buffer entry, the descriptor write queues and the head bank write queue
      - one candidate entry is kept. Head bank writes take effect at the clock edge, and a read returns the record as of the cycle after its issue, which is the forwarding the design states. The intake may be held in any cycle, which covers the room that the store's pending writes and the queue state give it. The holds of leaving entries while the head bank write queue is short, and of inserts other than grants while it is short, are left out, as is the flag that keeps the sweep from resending the reserve flit of a queue inserted by its grant, which belongs to the sweep. The holds of the store's park room flag are in the model. The model already evicts a granted entry that has started, as the dispatch RTL now may
    * - start times, chunk numbers and stale responses in the pipeline model
@@ -346,8 +416,17 @@ Each fault below was put into a copy of a model by ``make -C murphi mutants``, a
    * - no park entry beyond the admitted one (``dispatch_window2`` with one park entry)
      - pipeline
      - park with no free park entry
+   * - leaves not held while the flag is clear (``dispatch_others``)
+     - pipeline
+     - park with no free park entry
+   * - flag formed without the park presented in its cycle (``dispatch_others_window1``)
+     - pipeline
+     - park with no free park entry
+   * - picks not held while the flag is clear (``dispatch_others_window1`` with three descriptors, no far waits and no intake hold)
+     - pipeline
+     - park with no free park entry
 
-The traces of the last four, at 638f65d, are the shortest that Rumur found.
+The traces below of the four faults found at 638f65d are the shortest that Rumur found. Those of the last three rows are described with the faults of the flag above.
 
 * Pick and leave not held (726,541 states, 18 cycles). Destination 1 sends both of its packets speculatively and parks, and the flag falls. Destination 2 parks while it waits, which takes the second entry, and its grant inserts it. It sends its first packet while the flag is still clear, and the grant insert of destination 1 evicts it as a moved victim, beside destination 0, which a refill wrote in the cycle of the choice. Its park finds both entries held.
 * Moved flag not set by a pick (104,869 states, 26 cycles). The grant of destination 2 inserts it, and the grant insert of destination 1 evicts it in the cycle in which it sends its first packet. Without the moved flag it parks no word, while the store still holds progress 0.

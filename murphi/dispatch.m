@@ -191,7 +191,7 @@ type
     park_staged: boolean;
     other_victims: other_count_t;
 
-    -- pipeline slots of grants that started no operation, which no other window's grant can take
+    -- pipeline slots taken at S0 by grants of this window, which no other window's grant can use
     grant_slot: array[stage_t] of boolean;
 
     -- environment and checks
