@@ -320,6 +320,7 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
        * ``test=fill`` seeds 1 to 100 in the bench's simulator, all passing
        * sign-off's design and bench checks (``--only design,bench``): 14 of 14 and 20 of 20 items pass, with rates of 100, 100 and 100 percent. The runs take 39.9 s in all, under the bench's 40 s, of which ``test=long_wait`` takes 17.7 s and ``test=limits`` 9.4 s. The same check before ``victims_replay`` was added took 43 s in all on a loaded machine, so the margin is within the spread of its load
        * pipeline model configurations ``dispatch`` and ``dispatch_window2``, for one window with one admitted park entry, and its faults ``no_park_hold``, ``pick_not_moved``, ``victims_always_park`` and ``no_moved_reserve``, each found with an error trace
+       * pipeline model configurations ``dispatch_others`` and ``dispatch_others_window1``, with the parks of the other windows as an input, and the faults ``no_leave_hold``, ``room_without_park`` and ``no_pick_hold``, each found with an error trace (the last in a configuration whose run without the fault passes five minutes with no error and is not among the checked ones)
    * - F5
      - A grant whose destination leaves its window with a finished message in the grant's cycle is neither resident (the lookup leaves out entries that leave) nor in the handoff queue, which takes the queue a cycle later, so it is not dropped at S1. When the queue goes on to its next message nothing writes its record, and a queue that its grant inserted still has the wait record of that chunk in the head bank. A second grant of the chunk, which the remote node sends when the reserve flit was sent again, then matches that record and inserts the finished chunk a second time while its handoff is in flight.
      - ``test=limits`` case ``repeated_grants``: 32 queues send their reserve flits again after 8,192 cycles, and each gets both grants, the second 2 to 33 cycles after the first. For destination 155 the second grant reaches the queue state at time base 13,911, the cycle in which the finished message leaves window 3 and its handoff is taken. At S1 (13,912) it is not dropped and matches the wait record of chunk 0, it is inserted at S4 (13,915), and the assertion that an inserted queue has written its record since its last insert fails at 15,639 ns (124,648 ns in the whole ``test=limits`` run). Without the assertion the queue would be resident twice and would send the finished chunk's packets again.
@@ -488,6 +489,7 @@ What is proven, and how.
 The bound of 11 is proven by the argument above, from the RTL rules that it names, for any stream, any bank placement of slots and any ``WINDOW_DEPTH``.
 That every victim chosen at S3 qualifies at S4 is argued above and checked only in simulation, by the queue state's six-cycle assertion in every bench run.
 No formal tool has checked either argument. The pipeline model holds the park entries, the flag and the moved flag for a single window, with one admitted entry in place of three, and a single window cannot reach the two moved victims of this bound (see the Karaj-CCE model checking document).
+The model now also takes parks of the other three windows as an input, with at most two of their moved victims while the flag is clear, so the flag can fall while its window holds a moved entry. Its configurations ``dispatch_others`` and ``dispatch_others_window1`` pass, and breaking the hold of picks, the hold of leaves, or the flag's count of the park presented in its own cycle gives an error trace there; the moved-first order of the victim choice still gives none at the model's size. The two victims a window of the other windows are taken from this argument, not checked.
 Whether 11 entries can all be needed is not shown: the cases below reach 9.
 
 Review of the bound

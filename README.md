@@ -74,7 +74,7 @@ Figures come from the release run of release 1.0 (commit f32165e, [runs/release_
 | Mutants: 85% of 30, 70% of 20 in control logic | 30 of 30 (100.0%), 18 of 20 (90%); two survivors listed under Status | release 1.0 |
 | Coverage: 90% of lines and branches | 98.52% of lines, 97.42% of branches | release 1.0 |
 | Bench within sign-off's 40 s | 20 of 20 items, 31.4 s of RTL simulation (32.7 s in signoff_13) | release 1.0 |
-| Murphi models of the protocol and the dispatch pipeline | all four configurations pass: the message model (9,504,299 and 6,736,165 states) and the pipeline model with the store's park entries, the park room flag and the holds it drives, with one window entry (2,303,738 states, 229 s) and with two entries, the moved flag and the unmoved-first victim choice (2,193,824 states, 155 s); 19 planted faults give error traces; four of F4's flag rules give no error when broken in the model, so they rest on the design review's argument (Status) | `make model` at e602a8b and 4af950f |
+| Murphi models of the protocol and the dispatch pipeline | all six configurations pass: the message model (9,504,299 and 6,736,165 states) and the pipeline model with the store's park entries, the park room flag and the holds it drives, with one window entry (2,303,738 states, 207 s), with two entries, the moved flag and the unmoved-first victim choice (2,193,824 states, 147 s), and with the parks of the other three windows as an input (1,271,752 states, 173 s, and 406,674 states, 128 s); 22 planted faults give error traces, three of F4's flag rules among them; the moved-first victim order gives no error when broken, so it rests on the design review's argument (Status) | `make -C murphi -j 4 all mutants` at 50264fe, 529 s |
 | CI within 20 minutes | 13 min 16 s on a clean clone of 2deed65 with an empty HOME (bench part 792 s, layout part 587 s); 13 min 55 s on a clean clone of 5bdd0cc | clean clones |
 
 ## Status
@@ -82,6 +82,7 @@ Figures come from the release run of release 1.0 (commit f32165e, [runs/release_
 Closed in this round of work, each with its run:
 
 - Release 1.0: `make signoff SIGNOFF_ARGS=--release` at the release commit f32165e, in a clean clone with an empty build folder, ran to its verdict, SIGNOFF FAIL, with clocks, sdc, constrained and exceptions failed on the command's time-out and the other 25 checks passed, `record` among them; the block is not signed off ([runs/release_1_0.rst](runs/release_1_0.rst), section Sign-off above). The run also gave the audits' measured rates, which replace route_8's estimate in the pending rows.
+- The pipeline model takes the parks of the other three class windows as an input, allowed only where the design can present one, in two new configurations that pass; three of F4's flag rules that gave no error when broken now give error traces and are in `make -C murphi mutants` (Model checking, section Parks of other windows; `make -C murphi -j 4 all mutants` at 50264fe: six configurations pass, 22 faults found, 529 s).
 - A whole sign-off of route_13 to its verdict: `make signoff SIGNOFF_ARGS=--record` in a clean clone of 9f7cfb6 ended with SIGNOFF OPEN (the four audit-fed checks open, nothing else failed), with the starting utilization met, and wrote `runs/signoff.csv` ([runs/route_13_signoff.rst](runs/route_13_signoff.rst)).
 - A whole sign-off of the RTL with F1 to F5 to its verdict: `make signoff SIGNOFF_ARGS=--record` on route_12, in a clean clone of fd25028 with an empty build folder, ended after 2 h 42 min at 6 jobs with SIGNOFF OPEN (24 passed, the four audit-fed checks open, nothing else failed) and wrote `runs/signoff.csv` ([runs/route_12_signoff.rst](runs/route_12_signoff.rst)). A second build of the same commit in another folder gave the same netlist, placed DEF and final DEF byte for byte, and a GDS that differs only in its date records, so a release run rebuilds the recorded layout. route_11's whole run before it ended with SIGNOFF FAIL on `port_buffers` ([runs/route_11_signoff.rst](runs/route_11_signoff.rst)).
 - The starting utilization: four attempts on the synthesis and layout settings, none on the RTL ([runs/synth_2_utilization_attempts.rst](runs/synth_2_utilization_attempts.rst)). A count of route_12's netlist showed that 11,517 of its 18,040 inverters stood at flop outputs, mostly in front of AO32 cells used as two-way selects. With OAI22xp33 and OAI22xp5 open to synthesis and layout, the selects take the flop's inverted output directly; the netlist shrinks by 4.5% to 16,974.7 um2 and starts the frozen outline at 51.4%, and the floorplan script, which had shrunk the die for a smaller netlist, now holds the frozen outline. route_13 routes with +10.9 ps of SS setup and +11.1 ps of FF hold on the flow's extraction, and its row left `signoff/pending`. The area goal with a smaller synthesis derate and registers that may hold their complement changed nothing, and all fractional sizes overshot to 48.6% and lost 18.5 ps of setup.
@@ -113,7 +114,7 @@ Open:
   - One drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it.
 
   The run at the same commit with the bench and coverage (`--only lock,design,bench,mutants,coverage -j 3`) caught 29 of 30 and 16 of 20. Its set-aside analysis was killed for lack of memory in the 6 GB that the run had, and its proofs gave no verdict for the three mutants that the other run proves equivalent (window 2's `winner_last` term, a dirty flag's reset value, and the handoff condition of the queue state's first stage), and they count there as survivors.
-- The pipeline model does not show four of F4's rules: taking moved entries first, holding picks alone, holding leaves alone, and a flag that counts the park presented in its own cycle. Broken one at a time, none gives an error in the two-entry configuration, because one window cannot reach the design's two moved victims a window (the park that clears the flag comes from the same window). These rest on the design review's argument. A second working of F4's bound from the RTL finds that 11 park entries are never exceeded, and leaves open whether 10 would do (Model checking, and the design review, F4).
+- The pipeline model shows three of F4's flag rules only since it takes the parks of the other three windows as an input: breaking the hold of picks, the hold of leaves, or the flag's count of the park presented in its own cycle now gives an error trace. The fourth, taking moved entries first, still gives none, because a window of one or two entries in the model never holds two moved entries at a grant insert; a window of three entries is over the model's five-minute limit. The other windows' parks are cut down to stay within it (two of their moved victims while the flag is clear, not the design's six, and two descriptors), their limit of two moved victims a window is taken from the design review's argument, and the configuration in which the broken pick hold is found does not finish within five minutes without the fault (2.87 million states, no error). A second working of F4's bound from the RTL finds that 11 park entries are never exceeded, and leaves open whether 10 would do (Model checking, and the design review, F4).
 - Holding refills, handoffs and sweep reinserts on the park room flag as well was tried and dropped: with it `test=fill` seed 57 lost a grant and never drained. On the committed RTL no grant that a chunk still waits for can meet its destination in the handoff queue or as a handoff in S1 to S4, where the queue state drops grants: a message finishes only after its last chunk's grant, start and replay, and the next chunk's reserve flit leaves only after the handoff's insert. The `test=limits` case `handoff_grants` drives grants into that window and passes, with the bench's check that no reserve flit is sent again after the engine has taken its chunk's grant.
 
 The first estimate of the block was about 50,000 cells. The frozen RTL had 87,939 cells after synthesis and 108,206 as placed (route_8); the RTL with the fixes after the freeze has 91,521 after synthesis and 111,035 as placed (route_13), because the four class windows of 133-flop entries take 41% of the netlist, the free and written maps are 2,048 flops, 5,800 flops still drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
