@@ -309,11 +309,13 @@ A value beyond a register's width is truncated, and a write to an address not li
      - ``spec_enable``
      - 1
      - 1
-     - speculative packets are sent only while set
+     - speculative decisions are chosen only while set
 
 A value of ``nmax`` above 64 also reads as 64.
 A written value applies to every chunk and message started, and every reservation granted, from the fourth cycle after the flit is accepted.
 Chunks already started keep their size and time-to-wait.
+Clearing ``spec_enable`` stops their speculation, and speculative decisions already chosen still leave.
+Setting it again before their grant may resume it.
 
 Sending a message
 -----------------
@@ -321,7 +323,7 @@ Sending a message
 Messages leave in the order of their descriptors for each destination, and in any order between destinations.
 
 A message of fewer than ``nmin`` packets is sent at once, every packet a non-speculative decision, with no reservation.
-The test is made on the message's size whenever the message starts or is taken back into a window, so raising ``nmin`` in mid-message sends the rest of a reserved message without a reservation.
+The test is made on the message's size when the message or any of its chunks starts, and when the message is taken back into a window, so raising ``nmin`` in mid-message sends the rest of a reserved message without a reservation, and after ``nmin`` is lowered the rest of a plain message may go either way.
 
 A longer message is sent in chunks of ``nmax`` packets, the last one shorter.
 Each chunk starts with one reserve flit to the destination, with the chunk's class and size and a chunk number that counts chunks to that destination modulo 4.
@@ -406,7 +408,7 @@ Where requests meet
    * - a nack that arrives after the grant, before the start time
      - the packet is replayed at the start time
    * - a configure flit in mid-traffic
-     - applies as stated under configuration registers; nothing in flight changes
+     - applies as stated under Configuration registers and Sending a message
    * - a grant and an ack for one destination in consecutive cycles
      - both are applied
 

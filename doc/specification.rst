@@ -29,7 +29,8 @@ A longer message is cut into chunks of ``nmax`` packets, the last one shorter.
 ``nmax`` of 0 or above 64 gives chunks of 64 packets.
 Each chunk starts with one reserve flit that carries the class, the chunk's size and the destination's chunk number.
 The chunk number counts the reserved chunks to that destination modulo 4, from 0 after initialisation.
-``nmin``, ``nmax``, ``ttw`` and ``spec_enable`` are read when a message or chunk starts, and a chunk keeps the values it started with.
+``nmax`` and ``ttw`` are read when a chunk starts, and a chunk keeps the values it started with.
+The reservation unit tests ``nmin`` whenever it decides a queue's treatment, at every message or chunk start and at the refill of a partly sent plain message.
 
 A chunk is done when its grant has arrived, its start time has passed, every unacknowledged speculative packet has been replayed and its remaining packets have been sent.
 The next chunk or message to that destination starts only then.
