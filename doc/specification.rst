@@ -51,12 +51,11 @@ Speculation stops at the first of these events:
 * the chunk's packets or the slot's 16 tags are used up.
 
 A grant or nack stops the window from issuing speculative decisions of the chunk within eight cycles of its acceptance.
-A speculative decision of the chunk that still waits in the class's candidate buffer is then cancelled, and its packet is sent later as a plain decision.
-The tracker counts a speculative packet when the transmit arbiter takes it, so a packet that has reached the output register leaves as speculative and is part of the replay.
-At most that one speculative decision of a chunk leaves after the stop.
+A speculative decision of the chunk that still waits in the class's candidate buffer is marked urgent and leaves as speculative ahead of replays, so with the one on the port at most five leave after the stop.
+The tracker counts a speculative packet when the transmit arbiter takes it, so every one that leaves is part of the replay.
 
 An ack or nack takes effect in the slot's maps at most eight cycles after it is accepted.
-When the start time has passed, the window entry hands the slot to the tracker's replay engine, which serves one slot at a time.
+When the start time has passed and no decision of the chunk waits in the candidate buffer, the window entry hands the slot to the tracker's replay engine, which serves one slot at a time.
 The engine fixes the replay set when it takes the slot, as every speculative packet of the chunk without an ack, and replays it in offset order with the original tags and the replay bit set.
 Replays are sent on the normal channel, so their speculative bit and time-to-wait are zero.
 An ack accepted after the replay set is fixed is dropped and the packet is resent anyway.
@@ -536,7 +535,7 @@ The six-cycle bound needs at least three entries a window, one victim besides th
      - lookup in every window, start time, ``started`` (wait of 2 or less), far (256 or more) and start code formed
      - head bank read of the word ``destination[7:1]``, unless the queue is resident or already being inserted
    * - R1
-     - update applied if the entry speculates or waits with that chunk number, speculative candidates of the entry cancelled
+     - update applied if the entry speculates or waits with that chunk number, speculative candidates of the entry marked urgent
      - record merged with the write queue, head descriptor read issued, match on state and chunk number
    * - R2
      - a started entry with a slot hands it to the tracker
@@ -569,7 +568,7 @@ The loop that must close in one cycle is the eligibility vector, a round-robin p
 The winner's next eligibility is computed from its own flops in parallel with the pick.
 The winner's fields go through a one-hot AND-OR select into the class's two-entry candidate buffer.
 A class picks only while the second entry of its buffer is empty, so it never depends on the arbiter's choice in the same cycle, and only while the store's park room flag is set.
-The arbiter serves replays first, then the classes whose ``class_policy`` bit is set, then the others, round robin within each group.
+The arbiter serves the classes with an urgent speculative decision first (section Speculation and replay), then replays, then the classes whose ``class_policy`` bit is set, then the others, round robin within each group.
 
 .. list-table:: Window entry
    :header-rows: 1
@@ -1188,7 +1187,7 @@ Where the trace does not show the cycle in which the engine acted, the checker a
    * - wait of a grant to a reserve flit sampled at ``a`` and sent at ``g``
      - the lead counter's value, after the grants before it in its class, at some cycle from ``a + 4`` to ``g - 2``, with the grant no more than eight cycles after that cycle apart from cycles without a channel 1 credit
    * - speculation after a grant or nack accepted in cycle ``t``
-     - no speculative decision of the chunk after ``t + 8`` but the one that can wait in the output register
+     - at most five speculative decisions of the chunk after ``t + 8``, those that wait in the candidate buffer and the output buffers
    * - ack accepted in cycle ``a`` for a chunk with start time ``s``
      - not replayed if ``a + 8 <= s``, replayed if ``a`` is at or after the chunk's first decision after its start, either in between
    * - a slot taken by another chunk
