@@ -128,6 +128,7 @@ Ports
      - chain inputs and outputs; ``scan_out`` is low in the RTL and driven by the chains after scan insertion
 
 A transfer on a valid/ready port happens at a rising edge at which both are high.
+The n-th cycle after edge t is the one that edge t + n - 1 begins, so a value given n cycles after edge t is driven from edge t + n - 1 and sampled at edge t + n.
 A valid output stays high with its data unchanged until the transfer.
 ``ctl_in_valid`` and ``ctl_out_valid`` have no ready: the sender holds a credit for every flit it sends.
 

@@ -8,7 +8,7 @@ The NIC's 576-bit receive data bus crosses the block in its own clock domain and
 
 The block is one flat level, ``karaj_cce``, in ASAP7 at 900 MHz, with nine SRAM macros and about 111,000 cells as placed.
 What is seen at the ports and registers is specified in the Karaj-CCE interface document, which this specification does not repeat.
-This document describes how the engine meets it.
+This document describes how the engine meets it, and counts cycles after an edge as the interface does (section Ports).
 
 The sizing parameter is ``WINDOW_DEPTH``, the number of entries in each class window.
 It was planned at 16, and 12 to 24 are allowed.
