@@ -341,9 +341,11 @@ Network and receiving node
 
 The engine's rules hold only with these properties of the network and of the NIC's receive path around it:
 
-* the network delivers or drops every packet and control flit within 2048 cycles beyond its time-to-wait, so that with ``ttw`` at most 2047 every packet and response is gone within the 4096-cycle window,
-* it keeps the order of non-speculative packets between two nodes, and drops only speculative packets,
-* the receiving NIC accepts a speculative packet only at the next place of its source's stream (the message sequence and packet index that the transmit decision carries), nacks one at any other place, and acks and discards a duplicate, which includes a replay of a packet that had arrived.
+* every response (grant, ack or nack) arrives, or is lost, within 2048 cycles beyond the time-to-wait of the packet or reserve flit that it answers, counted from that one's sending, so that with ``ttw`` at most 2047 every packet and response leaves the network within the 4096-cycle window,
+* the network keeps the order of non-speculative packets between two nodes, and drops only speculative packets,
+* it keeps the order of the control flits of one virtual channel between two nodes,
+* the receiving NIC accepts a speculative packet only at the next place of its source's stream (the message sequence and packet index that the transmit decision carries), nacks one at any other place, and acks and discards a duplicate, which includes a replay of a packet that had arrived,
+* a core reset restarts this node's message sequences at 0 without telling other nodes, so each receiving node must restart this node's stream at sequence 0, packet 0, after every packet sent before the reset has left the network and before the first packet sent after it arrives, which the chip does outside the block.
 
 Scan
 ----

@@ -348,12 +348,12 @@ With ``tx_ready`` high and no other work, the first decision after a grant with 
 The grant makes the chunk selectable within six cycles of entering the input buffer, which it does at the edge after it is accepted.
 
 A packet's place in its source's stream to one destination is its message sequence and packet index.
-The network keeps the order of non-speculative packets between two nodes, and may drop speculative ones.
+The network keeps the order of non-speculative packets, and of the control flits of one virtual channel, between two nodes, and may drop speculative packets.
 The receiving node accepts a speculative packet only at the next place of its source's stream, nacks one at any other place, and acks and discards a duplicate.
 A replay of a speculative packet that had arrived is a duplicate.
 The speculative packets of a chunk can therefore overtake neither an earlier message nor each other.
 
-No packet or control flit stays in the network longer than 2048 cycles beyond its time-to-wait, and ``ttw`` is at most 2047, so every packet and response leaves the network within 4096 cycles.
+Every response (grant, ack or nack) arrives, or is lost, within 2048 cycles beyond the time-to-wait of the packet or reserve flit that it answers, counted from that one's sending, and ``ttw`` is at most 2047, so every packet and response leaves the network within 4096 cycles.
 A freed speculation slot is not taken again for 512 cycles, so its 3-bit generation cannot come round while a response to its earlier use is in flight.
 
 A chunk that has had no grant 8192 cycles after its reserve flit was sent sends the reserve flit again, with the same chunk number, because the reserving node may have lost it in a core reset.
@@ -381,7 +381,7 @@ With an empty buffer and a channel 1 credit held, a reserve flit accepted at an 
 A lead counter saturates at 2^36 - 1 sixteenths, and the wait at 2^32 - 1 cycles.
 The grant sequence counts the grants sent to each source node since initialisation, modulo 256, from 0.
 
-Reservations of one class are granted in the order they were received.
+Reservations are granted in the order they were received.
 Two reservations of one class from different sources are never given overlapping times: the second one's start is at least the first one's start plus its granted time.
 
 Where requests meet

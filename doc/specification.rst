@@ -92,7 +92,7 @@ Responses to reservations and speculative packets made before a core reset can s
 Without the window such an ack could match a new chunk that took the same slot and generation, because both restart from zero, and a stale grant could match a new chunk number.
 4096 cycles is 4.55 us at 900 MHz.
 The window must outlast a speculative packet's time-to-wait plus the control network's latency, because a speculative packet sent just before the reset can be dropped at the end of its time-to-wait and its nack is sent then.
-``ttw`` is therefore at most 2047 cycles (an 11-bit register), and the network keeps no flit more than 2048 cycles beyond its time-to-wait, so every packet and response leaves the network within the window.
+``ttw`` is therefore at most 2047 cycles (an 11-bit register), so that with the network's bound on responses (the interface, section Sending a message) every packet and response leaves the network within the window.
 Messages shorter than ``nmin``, reserve flits and configure flits are handled as usual in that time.
 
 Units
