@@ -338,7 +338,7 @@ The reserve flit and the speculative decisions leave on different ports, in any 
 A grant with wait ``w`` accepted at edge ``t`` sets the chunk's start time to ``t + 2 + w``, counting from the edge at which the receiver hands it on.
 No non-speculative or replay decision of the chunk leaves before the start time.
 A grant whose wait is 2048 cycles or more parks its queue, and the background sweep of the queue records puts it back once its start has passed, so it becomes selectable up to one sweep period after its start.
-A parked queue keeps its start rounded up to a tick of 32, 256, 2048 or 32768 cycles, the coarser ticks for the longer waits, over a range of 8,355,839 cycles, and a longer wait starts the chunk at that bound, early.
+A parked queue keeps its start rounded up to a tick of 32, 256, 2048 or 32768 cycles, the coarser ticks from waits of 8,160, 65,280 and 522,240 cycles, over a range of 8,355,839 cycles, and a longer wait starts the chunk at that bound, early.
 A reserving node of this design never grants more than 4,193,280 cycles (64 packets from each of 256 sources at the largest packet time), so this arises only with other reserving nodes.
 From the start time the engine first replays every speculative packet of the chunk that has no ack, in offset order, with its original tag and the replay bit set, and then sends the rest of the chunk non-speculatively.
 The chunk is then done. Its slot is freed with a new generation when the last replay leaves.

@@ -664,7 +664,7 @@ A grant's start time is the time base in cycle R0 plus the wait, and how it is k
      - leaves the window at once and is brought back by the sweep
 
 An evicted queue keeps its start in its head bank record as a start code too.
-A start code is a two-bit scale and a nine-bit count of ticks of 32, 256, 2048 or 32768 cycles, the scale being the smallest that holds the start, and the count is rounded up.
+A start code is a two-bit scale and a nine-bit count of ticks of 32, 256, 2048 or 32768 cycles, the scale being the smallest of which 255 ticks exceed the wait, and the count is rounded up.
 It is due once the time base, counted in the same ticks, is not before it, as a nine-bit modulo difference.
 The head bank sweep reads one word a cycle whenever the bank's read port is free, and at least one word every 32 cycles, so it visits every record within 4096 cycles.
 It marks every granted record whose start is due as started, and reinserts the queue.
