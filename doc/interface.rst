@@ -128,6 +128,7 @@ Ports
      - chain inputs and outputs; ``scan_out`` is low in the RTL and driven by the chains after scan insertion
 
 A transfer on a valid/ready port happens at a rising edge at which both are high.
+The n-th cycle after edge t is the one that edge t + n - 1 begins, so a value given n cycles after edge t is driven from edge t + n - 1 and sampled at edge t + n.
 A valid output stays high with its data unchanged until the transfer.
 ``ctl_in_valid`` and ``ctl_out_valid`` have no ready: the sender holds a credit for every flit it sends.
 
@@ -309,11 +310,13 @@ A value beyond a register's width is truncated, and a write to an address not li
      - ``spec_enable``
      - 1
      - 1
-     - speculative packets are sent only while set
+     - speculative decisions are chosen only while set
 
 A value of ``nmax`` above 64 also reads as 64.
 A written value applies to every chunk and message started, and every reservation granted, from the fourth cycle after the flit is accepted.
 Chunks already started keep their size and time-to-wait.
+Clearing ``spec_enable`` stops their speculation, and speculative decisions already chosen still leave.
+Setting it again before their grant may resume it.
 
 Sending a message
 -----------------
@@ -321,7 +324,7 @@ Sending a message
 Messages leave in the order of their descriptors for each destination, and in any order between destinations.
 
 A message of fewer than ``nmin`` packets is sent at once, every packet a non-speculative decision, with no reservation.
-The test is made on the message's size whenever the message starts or is taken back into a window, so raising ``nmin`` in mid-message sends the rest of a reserved message without a reservation.
+The test is made on the message's size when the message or any of its chunks starts, and when the message is taken back into a window, so raising ``nmin`` in mid-message sends the rest of a reserved message without a reservation, and after ``nmin`` is lowered the rest of a plain message may go either way.
 
 A longer message is sent in chunks of ``nmax`` packets, the last one shorter.
 Each chunk starts with one reserve flit to the destination, with the chunk's class and size and a chunk number that counts chunks to that destination modulo 4.
@@ -335,7 +338,7 @@ The reserve flit and the speculative decisions leave on different ports, in any 
 A grant with wait ``w`` accepted at edge ``t`` sets the chunk's start time to ``t + 2 + w``, counting from the edge at which the receiver hands it on.
 No non-speculative or replay decision of the chunk leaves before the start time.
 A grant whose wait is 2048 cycles or more parks its queue, and the background sweep of the queue records puts it back once its start has passed, so it becomes selectable up to one sweep period after its start.
-A parked queue keeps its start rounded up to a tick of 32, 256, 2048 or 32768 cycles, the coarser ticks for the longer waits, over a range of 8,355,839 cycles, and a longer wait starts the chunk at that bound, early.
+A parked queue keeps its start rounded up to a tick of 32, 256, 2048 or 32768 cycles, the coarser ticks from waits of 8,160, 65,280 and 522,240 cycles, over a range of 8,355,839 cycles, and a longer wait starts the chunk at that bound, early.
 A reserving node of this design never grants more than 4,193,280 cycles (64 packets from each of 256 sources at the largest packet time), so this arises only with other reserving nodes.
 From the start time the engine first replays every speculative packet of the chunk that has no ack, in offset order, with its original tag and the replay bit set, and then sends the rest of the chunk non-speculatively.
 The chunk is then done. Its slot is freed with a new generation when the last replay leaves.
@@ -345,12 +348,12 @@ With ``tx_ready`` high and no other work, the first decision after a grant with 
 The grant makes the chunk selectable within six cycles of entering the input buffer, which it does at the edge after it is accepted.
 
 A packet's place in its source's stream to one destination is its message sequence and packet index.
-The network keeps the order of non-speculative packets between two nodes, and may drop speculative ones.
+The network keeps the order of non-speculative packets, and of the control flits of one virtual channel, between two nodes, and may drop speculative packets.
 The receiving node accepts a speculative packet only at the next place of its source's stream, nacks one at any other place, and acks and discards a duplicate.
 A replay of a speculative packet that had arrived is a duplicate.
 The speculative packets of a chunk can therefore overtake neither an earlier message nor each other.
 
-No packet or control flit stays in the network longer than 2048 cycles beyond its time-to-wait, and ``ttw`` is at most 2047, so every packet and response leaves the network within 4096 cycles.
+Every response (grant, ack or nack) arrives, or is lost, within 2048 cycles beyond the time-to-wait of the packet or reserve flit that it answers, counted from that one's sending, and ``ttw`` is at most 2047, so every packet and response leaves the network within 4096 cycles.
 A freed speculation slot is not taken again for 512 cycles, so its 3-bit generation cannot come round while a response to its earlier use is in flight.
 
 A chunk that has had no grant 8192 cycles after its reserve flit was sent sends the reserve flit again, with the same chunk number, because the reserving node may have lost it in a core reset.
@@ -378,7 +381,7 @@ With an empty buffer and a channel 1 credit held, a reserve flit accepted at an 
 A lead counter saturates at 2^36 - 1 sixteenths, and the wait at 2^32 - 1 cycles.
 The grant sequence counts the grants sent to each source node since initialisation, modulo 256, from 0.
 
-Reservations of one class are granted in the order they were received.
+Reservations are granted in the order they were received.
 Two reservations of one class from different sources are never given overlapping times: the second one's start is at least the first one's start plus its granted time.
 
 Where requests meet
@@ -406,7 +409,7 @@ Where requests meet
    * - a nack that arrives after the grant, before the start time
      - the packet is replayed at the start time
    * - a configure flit in mid-traffic
-     - applies as stated under configuration registers; nothing in flight changes
+     - applies as stated under Configuration registers and Sending a message
    * - a grant and an ack for one destination in consecutive cycles
      - both are applied
 

@@ -8,7 +8,7 @@ The NIC's 576-bit receive data bus crosses the block in its own clock domain and
 
 The block is one flat level, ``karaj_cce``, in ASAP7 at 900 MHz, with nine SRAM macros and about 111,000 cells as placed.
 What is seen at the ports and registers is specified in the Karaj-CCE interface document, which this specification does not repeat.
-This document describes how the engine meets it.
+This document describes how the engine meets it, and counts cycles after an edge as the interface does (section Ports).
 
 The sizing parameter is ``WINDOW_DEPTH``, the number of entries in each class window.
 It was planned at 16, and 12 to 24 are allowed.
@@ -29,7 +29,8 @@ A longer message is cut into chunks of ``nmax`` packets, the last one shorter.
 ``nmax`` of 0 or above 64 gives chunks of 64 packets.
 Each chunk starts with one reserve flit that carries the class, the chunk's size and the destination's chunk number.
 The chunk number counts the reserved chunks to that destination modulo 4, from 0 after initialisation.
-``nmin``, ``nmax``, ``ttw`` and ``spec_enable`` are read when a message or chunk starts, and a chunk keeps the values it started with.
+``nmax`` and ``ttw`` are read when a chunk starts, and a chunk keeps the values it started with.
+The reservation unit tests ``nmin`` whenever it decides a queue's treatment, at every message or chunk start and at the refill of a partly sent plain message.
 
 A chunk is done when its grant has arrived, its start time has passed, every unacknowledged speculative packet has been replayed and its remaining packets have been sent.
 The next chunk or message to that destination starts only then.
@@ -50,12 +51,11 @@ Speculation stops at the first of these events:
 * the chunk's packets or the slot's 16 tags are used up.
 
 A grant or nack stops the window from issuing speculative decisions of the chunk within eight cycles of its acceptance.
-A speculative decision of the chunk that still waits in the class's candidate buffer is then cancelled, and its packet is sent later as a plain decision.
-The tracker counts a speculative packet when the transmit arbiter takes it, so a packet that has reached the output register leaves as speculative and is part of the replay.
-At most that one speculative decision of a chunk leaves after the stop.
+A speculative decision of the chunk that still waits in the class's candidate buffer is marked urgent and leaves as speculative ahead of replays, so with the one on the port at most five leave after the stop.
+The tracker counts a speculative packet when the transmit arbiter takes it, so every one that leaves is part of the replay.
 
 An ack or nack takes effect in the slot's maps at most eight cycles after it is accepted.
-When the start time has passed, the window entry hands the slot to the tracker's replay engine, which serves one slot at a time.
+When the start time has passed and no decision of the chunk waits in the candidate buffer, the window entry hands the slot to the tracker's replay engine, which serves one slot at a time.
 The engine fixes the replay set when it takes the slot, as every speculative packet of the chunk without an ack, and replays it in offset order with the original tags and the replay bit set.
 Replays are sent on the normal channel, so their speculative bit and time-to-wait are zero.
 An ack accepted after the replay set is fixed is dropped and the packet is resent anyway.
@@ -92,7 +92,7 @@ Responses to reservations and speculative packets made before a core reset can s
 Without the window such an ack could match a new chunk that took the same slot and generation, because both restart from zero, and a stale grant could match a new chunk number.
 4096 cycles is 4.55 us at 900 MHz.
 The window must outlast a speculative packet's time-to-wait plus the control network's latency, because a speculative packet sent just before the reset can be dropped at the end of its time-to-wait and its nack is sent then.
-``ttw`` is therefore at most 2047 cycles (an 11-bit register), and the network keeps no flit more than 2048 cycles beyond its time-to-wait, so every packet and response leaves the network within the window.
+``ttw`` is therefore at most 2047 cycles (an 11-bit register), so that with the network's bound on responses (the interface, section Sending a message) every packet and response leaves the network within the window.
 Messages shorter than ``nmin``, reserve flits and configure flits are handled as usual in that time.
 
 Units
@@ -535,7 +535,7 @@ The six-cycle bound needs at least three entries a window, one victim besides th
      - lookup in every window, start time, ``started`` (wait of 2 or less), far (256 or more) and start code formed
      - head bank read of the word ``destination[7:1]``, unless the queue is resident or already being inserted
    * - R1
-     - update applied if the entry speculates or waits with that chunk number, speculative candidates of the entry cancelled
+     - update applied if the entry speculates or waits with that chunk number, speculative candidates of the entry marked urgent
      - record merged with the write queue, head descriptor read issued, match on state and chunk number
    * - R2
      - a started entry with a slot hands it to the tracker
@@ -568,7 +568,7 @@ The loop that must close in one cycle is the eligibility vector, a round-robin p
 The winner's next eligibility is computed from its own flops in parallel with the pick.
 The winner's fields go through a one-hot AND-OR select into the class's two-entry candidate buffer.
 A class picks only while the second entry of its buffer is empty, so it never depends on the arbiter's choice in the same cycle, and only while the store's park room flag is set.
-The arbiter serves replays first, then the classes whose ``class_policy`` bit is set, then the others, round robin within each group.
+The arbiter serves the classes with an urgent speculative decision first (section Speculation and replay), then replays, then the classes whose ``class_policy`` bit is set, then the others, round robin within each group.
 
 .. list-table:: Window entry
    :header-rows: 1
@@ -664,7 +664,7 @@ A grant's start time is the time base in cycle R0 plus the wait, and how it is k
      - leaves the window at once and is brought back by the sweep
 
 An evicted queue keeps its start in its head bank record as a start code too.
-A start code is a two-bit scale and a nine-bit count of ticks of 32, 256, 2048 or 32768 cycles, the scale being the smallest that holds the start, and the count is rounded up.
+A start code is a two-bit scale and a nine-bit count of ticks of 32, 256, 2048 or 32768 cycles, the scale being the smallest of which 255 ticks exceed the wait, and the count is rounded up.
 It is due once the time base, counted in the same ticks, is not before it, as a nine-bit modulo difference.
 The head bank sweep reads one word a cycle whenever the bank's read port is free, and at least one word every 32 cycles, so it visits every record within 4096 cycles.
 It marks every granted record whose start is due as started, and reinserts the queue.
@@ -1187,7 +1187,7 @@ Where the trace does not show the cycle in which the engine acted, the checker a
    * - wait of a grant to a reserve flit sampled at ``a`` and sent at ``g``
      - the lead counter's value, after the grants before it in its class, at some cycle from ``a + 4`` to ``g - 2``, with the grant no more than eight cycles after that cycle apart from cycles without a channel 1 credit
    * - speculation after a grant or nack accepted in cycle ``t``
-     - no speculative decision of the chunk after ``t + 8`` but the one that can wait in the output register
+     - at most five speculative decisions of the chunk after ``t + 8``, those that wait in the candidate buffer and the output buffers
    * - ack accepted in cycle ``a`` for a chunk with start time ``s``
      - not replayed if ``a + 8 <= s``, replayed if ``a`` is at or after the chunk's first decision after its start, either in between
    * - a slot taken by another chunk
