@@ -23,7 +23,7 @@ CHECKS_LIBERTY := $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach flavor,LVT 
 CHECKS_MACRO_LIBERTY := $(CHECKS_LIBERTY_DIR)/fakeram_256x64.lib $(CHECKS_LIBERTY_DIR)/fakeregfile_128x64.lib
 CHECKS_MACRO_MODELS := rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_128x64.v
 
-.PHONY: own-checks own-checks-fail scan-sim xcheck shares ir-shift chains bumps clock-arrivals \
+.PHONY: own-checks own-checks-fail scan-sim xcheck xcheck-rtl shares ir-shift chains bumps clock-arrivals \
         scan-sim-fails scan-view-fails xcheck-fails shares-fails ir-shift-fails bumps-fails clock-arrivals-fails
 
 own-checks: scan-sim xcheck shares ir-shift chains bumps
@@ -89,23 +89,44 @@ scan-view-fails:
 	  echo "the scan view check rejects a chain with two flops swapped, as it must"; \
 	else cat $(CHECKS_BUILD)/scan_view_bad.log; echo "the scan view check passed a bad chain"; exit 1; fi
 
-# four-state simulation: no control output unknown after reset
+# four-state simulation after reset, with traffic that takes transmit decisions and sends control
+# flits past the lifetime window: no control output unknown, and both counts above zero
 CHECKS_XCHECK = $(CHECKS_BUILD)/xcheck
+XCHECK_CYCLES := 6000
+XCHECK_RUN = cd $(1) && timeout $(2) $(call XSIM_RUN,reset_x_tb) $(addprefix $(CURDIR)/,$(3)) $(4) > run.log 2>&1
+XCHECK_RESULT = status=$$?; grep -E "^(XCHECK|FIGURE)" run.log; \
+  [ $$status -eq 0 ] && grep -q "^XCHECK PASS" run.log || { tail -n 20 run.log; echo "four-state check: failed"; exit 1; }
 
 xcheck: $(CHECKS_SIM_FILES)
 	@mkdir -p $(CHECKS_XCHECK)
-	cd $(CHECKS_XCHECK) && timeout 900 $(call XSIM_RUN,reset_x_tb) $(addprefix $(CURDIR)/,tb_xcheck/reset_x_tb.sv $(CHECKS_SIM_FILES)) \
-	  +cycles=3000 > run.log 2>&1; status=$$?; grep -E "^(XCHECK|FIGURE)" run.log; \
-	  [ $$status -eq 0 ] && [ "$$(tail -n 1 run.log)" = "XCHECK PASS: control outputs known in all 3000 cycles after reset" ] \
-	  || { tail -n 20 run.log; echo "four-state check: failed"; exit 1; }
+	$(call XCHECK_RUN,$(CHECKS_XCHECK),900,rtl/karaj_pkg.sv tb_xcheck/reset_x_tb.sv $(CHECKS_SIM_FILES),+cycles=$(XCHECK_CYCLES)); \
+	  $(XCHECK_RESULT)
+
+# the same bench on the RTL, where an if on an unknown takes its else branch, so only the netlist run
+# shows every unknown
+xcheck-rtl: $(RTL) $(MACRO_MODELS) $(CHECKS_BUILD)/cells.v
+	@mkdir -p $(CHECKS_XCHECK)-rtl
+	$(call XCHECK_RUN,$(CHECKS_XCHECK)-rtl,300,$(RTL) $(MACRO_MODELS) tb_xcheck/reset_x_tb.sv $(CHECKS_BUILD)/cells.v,+cycles=$(XCHECK_CYCLES)); \
+	  $(XCHECK_RESULT)
 
 xcheck-fails: $(CHECKS_BUILD)/cells.v
 	@mkdir -p $(CHECKS_XCHECK)-bad
-	@cd $(CHECKS_XCHECK)-bad && timeout 300 $(call XSIM_RUN,reset_x_tb) $(addprefix $(CURDIR)/,tb_xcheck/reset_x_tb.sv \
-	  tests/cases/xcheck_bad_netlist.v $(CHECKS_BUILD)/cells.v) +cycles=200 > run.log 2>&1; \
-	if grep -q "^XCHECK FAIL" run.log; then \
+	@$(call XCHECK_RUN,$(CHECKS_XCHECK)-bad,300,rtl/karaj_pkg.sv tb_xcheck/reset_x_tb.sv tests/cases/xcheck_bad_netlist.v $(CHECKS_BUILD)/cells.v,+cycles=200); \
+	if grep -q "^XCHECK FAIL: a control output was unknown" run.log; then \
 	  echo "the four-state check rejects a ready flop without reset, as it must"; \
 	else tail -n 20 run.log; echo "the four-state check passed a bad netlist"; exit 1; fi
+	@mkdir -p $(CHECKS_XCHECK)-idle
+	@$(call XCHECK_RUN,$(CHECKS_XCHECK)-idle,300,rtl/karaj_pkg.sv tb_xcheck/reset_x_tb.sv tests/cases/xcheck_idle_netlist.v $(CHECKS_BUILD)/cells.v,+cycles=$(XCHECK_CYCLES)); \
+	if [ $$? -ne 0 ] && grep -q "^XCHECK FAIL: no transmit decision was taken" run.log \
+	  && grep -q "^XCHECK FAIL: no control flit was sent" run.log && ! grep -q "^XCHECK FAIL: a control output was unknown" run.log; then \
+	  echo "the four-state check rejects an engine whose decisions and control flits are tied off, as it must"; \
+	else tail -n 20 run.log; echo "the four-state check passed an engine that sends nothing"; exit 1; fi
+	@mkdir -p $(CHECKS_XCHECK)-quiet
+	@$(call XCHECK_RUN,$(CHECKS_XCHECK)-quiet,300,$(RTL) $(MACRO_MODELS) tb_xcheck/reset_x_tb.sv $(CHECKS_BUILD)/cells.v,+cycles=$(XCHECK_CYCLES) +traffic=0); \
+	if [ $$? -ne 0 ] && grep -q "^XCHECK FAIL: no transmit decision was taken" run.log \
+	  && grep -q "^XCHECK FAIL: no control flit was sent" run.log && ! grep -q "^XCHECK FAIL: a control output was unknown" run.log; then \
+	  echo "the four-state check rejects a run of the RTL with no descriptors or flits offered, as it must"; \
+	else tail -n 20 run.log; echo "the four-state check passed a run that exercised nothing"; exit 1; fi
 
 # SLVT share of cells and hold-buffer share of cell area
 shares:
