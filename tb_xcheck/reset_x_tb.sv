@@ -106,6 +106,7 @@ module reset_x_tb;
 
   // flits of the other nodes, each sent once its time has come and a credit is held
   logic pending_used [PENDING];
+  logic pending_stray [PENDING];
   logic [63:0] pending_flit [PENDING];
   int pending_due [PENDING];
 
@@ -144,10 +145,11 @@ module reset_x_tb;
     return flit;
   endfunction
 
-  task automatic schedule(input logic [63:0] flit, input int due);
+  task automatic schedule(input logic [63:0] flit, input int due, input logic stray = 1'b0);
     for (int entry = 0; entry < PENDING; entry++) begin
       if (!pending_used[entry]) begin
         pending_used[entry] = 1'b1;
+        pending_stray[entry] = stray;
         pending_flit[entry] = flit;
         pending_due[entry] = due;
         return;
@@ -272,14 +274,18 @@ module reset_x_tb;
       pending_used[entry] = 1'b0;
       credit_in[pending_flit[entry][FLIT_TYPE_LSB + 3]]--;
       flits_in++;
-      case (pending_flit[entry][FLIT_TYPE_LSB +: 4])
-        FLIT_RESERVE: reserves_in++;
-        FLIT_CONFIG: configures_in++;
-        FLIT_GRANT: grants_in++;
-        FLIT_ACK: acks_in++;
-        FLIT_NACK: nacks_in++;
-        default: ;
-      endcase
+      if (pending_stray[entry]) begin
+        strays_in++;
+      end else begin
+        case (pending_flit[entry][FLIT_TYPE_LSB +: 4])
+          FLIT_RESERVE: reserves_in++;
+          FLIT_CONFIG: configures_in++;
+          FLIT_GRANT: grants_in++;
+          FLIT_ACK: acks_in++;
+          FLIT_NACK: nacks_in++;
+          default: ;
+        endcase
+      end
       if (pending_flit[entry][FLIT_TYPE_LSB + 3] && cycle < lifetime_end) discarded_in++;
     end
 
@@ -307,12 +313,11 @@ module reset_x_tb;
     end
     if (cycle >= init_cycle + TRAFFIC_START && $urandom_range(255) == 0) begin
       case ($urandom_range(3))
-        0: schedule(header(4'($urandom_range(1, 10)), NODE + 8'd1, 8'd3), cycle);
-        1: schedule(header(4'd3, NODE, 8'd3), cycle);
-        2: schedule(grant(8'($urandom()), 2'($urandom()), 2'($urandom()), 8'd0, 10), cycle);
-        default: schedule(response(FLIT_ACK, 8'($urandom()), TAG_W'($urandom())), cycle);
+        0: schedule(header(4'($urandom_range(1, 10)), NODE + 8'd1, 8'd3), cycle, 1'b1);
+        1: schedule(header(4'd3, NODE, 8'd3), cycle, 1'b1);
+        2: schedule(grant(8'($urandom()), 2'($urandom()), 2'($urandom()), 8'd0, 10), cycle, 1'b1);
+        default: schedule(response(FLIT_ACK, 8'($urandom()), TAG_W'($urandom())), cycle, 1'b1);
       endcase
-      strays_in++;
     end
   endtask
 
