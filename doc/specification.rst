@@ -1198,3 +1198,12 @@ Where the trace does not show the cycle in which the engine acted, the checker a
      - inputs discarded, outputs checked against the state before the reset
 
 The bench checks what the trace does not show, such as the six-cycle grant bound, the ten-cycle first decision, the class priority and that a reserve flit is sent again once its timeout has passed, with its own assertions.
+
+The four-state reset check (``make xcheck`` on the layout's netlist, ``make xcheck-rtl`` on the RTL) starts from unknown flops and memories, applies both resets together and runs 6,000 core cycles, past the 4096-cycle lifetime window.
+Once initialisation ends, its bench writes every configuration register by configure flits, with ``nmin`` and ``nmax`` at 8 and ``ttw`` at 300.
+Messages of one to seven packets are therefore sent plain inside the window, and longer ones, offered from 300 cycles before its end, are reserved after it.
+The bench also acts as the router and the other nodes.
+It keeps both credit loops, sends reserve flits from other nodes, grants every reserve flit that the engine sends, acks or nacks its speculative packets or leaves some unanswered, and sends stray flits (to another node, of an unlisted type, or from a random node).
+The check fails when ``ctl_in_credit``, ``ctl_out_valid``, ``desc_ready`` or ``tx_valid`` is unknown in any cycle after reset, or ``tx_data`` or ``ctl_out_flit`` while its valid is high.
+It also fails when the run takes no transmit decision, sends no control flit, or has no speculative decision, replay, reserve flit or grant flit.
+On the RTL an if on an unknown takes its else branch and can hide the unknown, so the check is judged on the netlist.

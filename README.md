@@ -64,7 +64,7 @@ Figures come from the release run of release 1.0 (commit f32165e, [runs/release_
 | SLVT at most 28% of cells | 11.97% | release 1.0, own shares check |
 | Hold buffers under 8% of cell area | 4.02% | release 1.0, own shares check |
 | 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1,232 and 1,233 flops, rx chains 580 and 581 | release 1.0, floorplan check |
-| Lockup latch at every step between shift groups, none between 0 and 3 | four lockup latches; the four-state scan shift simulation of the final netlist passes on all 16 chains; no control output unknown in 3,000 cycles after reset (four-state) | release 1.0, own scan checks |
+| Lockup latch at every step between shift groups, none between 0 and 3 | four lockup latches; the four-state scan shift simulation of the final netlist passes on all 16 chains; four-state reset check at fd8b460, on the final netlist of that commit's layout built with 3 threads: no control output unknown in 6,000 cycles after reset, with 3,059 transmit decisions (1,941 plain ones inside the lifetime window, 375 speculative, 57 replays) and 272 control flits sent (181 grants, 91 reserve flits), against 181 reserve, 10 configure, 84 grant, 306 ack, 32 nack and 27 stray flits in; the same counts on the RTL and the placed netlist | release 1.0, own scan checks |
 | DRC and LVS | 0 DRC violations on 76 of the die's 378 windows; LVS traces the GDS's metal to the cells' pins (ASAP7 has no LVS deck) | release 1.0 |
 | Equivalence, RTL match, gate simulation, crossings, structure | pass (the RTL match rests on random cycles at 15 of 56,867 compare points) | release 1.0 |
 | Descriptor, control and transmit rates 100% | 100, 100, 100 in `test=workload` (goals 6 of 6) | release 1.0 |
