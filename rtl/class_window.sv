@@ -257,6 +257,9 @@ module class_window
     end
   end
 
+  // entries that an insert writes this cycle, set below with the victim choice
+  logic [D-1:0] insert_target;
+
   // a response for a queue that is evicted or leaves in the same cycle finds it parked, not
   // resident, so that a leave need not wait for the lookup
   assign lookup_hit = |(lookup_match & ~insert_target & ~service_done);
@@ -363,7 +366,6 @@ module class_window
   logic [D-1:0] victim;
   logic [D-1:0] free_highest;
   logic [D-1:0] reserve_vector;
-  logic [D-1:0] insert_target;
 
   // entries written this cycle, reserved by a refill or chosen for service are no victims for
   // the next write

@@ -829,6 +829,18 @@ module queue_state
   assign grant_distant = grant_wait >= 32'd2048;
   assign grant_code = {code_scale, code_ticks[8:0]};
 
+  // the handoff queue of two, described where it is written below
+  logic               handoff_valid [2];
+  logic [7:0]         handoff_destination [2];
+  logic [1:0]         handoff_class [2];
+  logic [ENTRY_W-1:0] handoff_entry [2];
+  logic [9:0]         handoff_link [2];
+  logic [1:0]         handoff_chunk [2];
+  logic               handoff_dirty [2];
+  logic               handoff_held;
+  logic               handoff_room;
+  logic               handoff_issue;
+
   // a grant always enters S0 and reads the bank; one for a resident queue or a destination in
   // flight is dropped at S1, by flags registered here
   logic grant_in_flight;
@@ -938,16 +950,7 @@ module queue_state
   // a handoff waits in a queue of two and enters S0 from the cycle after the written test, so
   // that neither S0 nor the acceptance of a finished message waits for the other; the finished
   // entry stays reserved meanwhile
-  logic               handoff_valid [2];
-  logic [7:0]         handoff_destination [2];
-  logic [1:0]         handoff_class [2];
-  logic [ENTRY_W-1:0] handoff_entry [2];
-  logic [9:0]         handoff_link [2];
-  logic [1:0]         handoff_chunk [2];
-  logic               handoff_dirty [2];
-  logic               handoff_held;
-  logic               handoff_room;
-  logic               handoff_issue;
+  // (the queue's registers are declared ahead of the grant's drop test, which reads them)
 
   assign handoff_held = handoff_valid[0];
   assign handoff_room = !handoff_valid[1];
