@@ -256,6 +256,8 @@ What the models leave out
      - a far start passes when the environment says. Matching and staleness are in the message model
    * - the granted-record sweep, start codes and the handoff of a finished entry to the next message in place
      - the model returns the queue to the pending set and refills it, which reaches the same tables through the refill path
+   * - the arbiter's urgent priority: in the pipeline model the arbiter sends a replay first and the candidate otherwise, and no speculative candidate is sent ahead of a replay as urgent
+     - not covered by a model. The urgent order after a stop is stated in the specification, section Speculation and replay, and the bench's checks of the decisions that leave after a stop cover it at the ports
 
 Decisions
 ---------
@@ -270,7 +272,7 @@ The first four change the protocol as currently specified. The others confirm or
      - Found by
    * - The receiving node accepts a speculative packet only at the next place in its source's packet stream, so every packet carries that place and a replay carries the place of the packet it repeats. The offset in the slot alone is not enough.
      - counterexample 1
-   * - A chunk whose grant has not arrived 4096 cycles after its reserve flit left sends the reserve flit again with the same chunk number. A second grant for the chunk is then stale and is dropped.
+   * - A chunk whose grant has not arrived 8192 cycles after its reserve flit left sends the reserve flit again with the same chunk number. A second grant for the chunk is then stale and is dropped. The message model has no clock: it sends the flit again once neither the flit nor its grant is in the network, which the 8192 cycles ensure, since every flit and response leaves the network within 4096 cycles (interface, section Sending a message).
      - counterexample 2
    * - A slot is never taken again with a generation that it used within the lifetime of a speculative packet and its response. With a three-bit generation, either a freed slot is held for one eighth of that lifetime or the generation is widened.
      - counterexample 3
@@ -311,7 +313,7 @@ The bench case named with it repeats the trace at the ports.
 2. Reservation lost in a core reset (message model, no reservation timeout).
    Node 0 sends a reserve flit, node 1 takes a core reset with the flit in its channel 0 buffer, and the flit is lost.
    Node 1 finishes its own traffic, and node 0 waits for its grant with nothing left to fire.
-   The reservation is now sent again after 4096 cycles with the same chunk number.
+   The reservation is now sent again after 8192 cycles with the same chunk number.
    In bench case ``reserve_lost`` the link model drops one reserve flit. The engine must send it again with the same chunk number and drop a second grant for it.
 
 3. Slot generation comes round while a packet of its earlier use is in flight (message model, one generation, no reuse guard).

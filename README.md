@@ -134,6 +134,9 @@ Known weaknesses, found in unit runs and by reading the design:
 - The `victim_entry` port bound counts seven decisions held between a class window and `tx_data`, read from the documents (two in the candidate buffer, five that may leave after a stop). The specification does not describe the arbiter's two-entry skid buffer and port register (the RTL holds five), and window 0's mutant is caught only because a plain message takes the entry that the leaving queue frees.
 - Mutant figures from runs in a memory-capped group vary: a proof that is killed counts its mutant as a survivor (29 of 30 and 16 of 20 in one run at 082a306, 30 of 30 and 18 of 20 in another).
 - The Liberty and SPEF views and every figure that touches the SRAMs rest on typical-only macro models and are estimates.
+- The reference model's trace checker fixes a message's plain or reserved treatment at its first decision and reads `spec_enable` only at a chunk's start, while the interface, section Sending a message, applies changes of `nmin` and `spec_enable` in mid-message; the checker does not follow those changes as the interface states them.
+- The pipeline model has no urgent priority in its arbiter (Model checking, section What the models leave out); the urgent order after a stop rests on the bench's checks at the ports.
+- A receiving node follows this node's streams across a core reset only if the chip restarts them as the integration notes, section Network and receiving node, describe; the block cannot check that.
 
 Timing across a hierarchy does not apply, because the block is one flat level.
 
