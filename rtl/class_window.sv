@@ -44,6 +44,19 @@ module class_window
   input  logic                  victim_arm,
   input  logic                  park_room,
 
+  // next message of a plain entry, read ahead through the insert pipeline
+  input  logic                  next_flush,
+  output logic                  next_request,
+  output logic [9:0]            next_request_slot,
+  input  logic                  next_accept,
+  input  logic                  next_result,
+  input  logic                  next_plain,
+
+  // slot of a message that handed its entry to the next one
+  output logic                  finished_valid,
+  output logic [9:0]            finished_slot,
+  input  logic                  finished_accept,
+
   // entry read port: the evicted victim, or the service stage
   output logic                  evict_valid,
   output logic [3:0]            read_phase,
@@ -259,6 +272,41 @@ module class_window
 
   // entries that an insert writes this cycle, set below with the victim choice
   logic [D-1:0] insert_target;
+
+  // next message of one plain entry: its slot is tested and read through the insert pipeline
+  // while the entry sends, and it takes the entry in place at the last pick
+  localparam logic [1:0] N_IDLE = 2'd0;
+  localparam logic [1:0] N_ASK = 2'd1;
+  localparam logic [1:0] N_READ = 2'd2;
+  localparam logic [1:0] N_HELD = 2'd3;
+
+  logic [1:0]         next_state;
+  logic               next_stale;
+  logic [ENTRY_W-1:0] next_entry;
+  logic [9:0]         next_current;
+  logic [9:0]         next_slot;
+  logic [9:0]         next_link;
+  logic [11:0]        next_size;
+  logic [11:0]        next_index;
+  logic [27:0]        next_handle;
+  logic [D-1:0]       next_here;
+  logic [D-1:0]       next_kept;
+  logic               next_use;
+  logic [D-1:0]       next_final;
+  logic [D-1:0]       next_done;
+  logic [D-1:0]       handin;
+  logic [D-1:0]       write_target;
+
+  always_comb begin
+    for (int i = 0; i < D; i++) begin
+      next_here[i] = next_entry == ENTRY_W'(i);
+      next_kept[i] = next_here[i] && ((next_state == N_READ && !next_stale) || next_state == N_HELD);
+    end
+  end
+
+  // the held message goes in only in a cycle without an insert into this window, so that the
+  // write port is free, and only while the finished slot of the last hand-in has been released
+  assign next_use = next_state == N_HELD && !insert_valid && !finished_valid && !next_flush;
 
   // a response for a queue that is evicted or leaves in the same cycle finds it parked, not
   // resident, so that a leave need not wait for the lookup
@@ -628,9 +676,9 @@ module class_window
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < D; i++) begin
-      need_done[i] <= !in_buffer[i] && phase[i] == P_DONE && !service_done[i];
+      need_done[i] <= !in_buffer[i] && phase[i] == P_DONE && !service_done[i] && !next_kept[i];
       need_far[i] <= !in_buffer[i] && phase[i] == P_FAR;
-      need_leave[i] <= !in_buffer[i] && !service_done[i]
+      need_leave[i] <= !in_buffer[i] && !service_done[i] && !next_kept[i]
                     && (phase[i] == P_DONE || phase[i] == P_WAIT || phase[i] == P_FAR
                         || (phase[i] == P_SPEC && !ready[i] && spec_over[i]));
       need_new[i] <= !in_buffer[i] && !service_done[i] && phase[i] == P_NEW && !(blocked[i] && quiet);
@@ -700,7 +748,7 @@ module class_window
   always_comb begin
     for (int i = 0; i < D; i++) begin
       case (stage_kind)
-        S_DONE:  stage_current[i] = phase[i] == P_DONE;
+        S_DONE:  stage_current[i] = phase[i] == P_DONE && !next_kept[i];
         S_FAR:   stage_current[i] = phase[i] == P_FAR;
         S_PARK:  stage_current[i] = phase[i] == P_WAIT || (phase[i] == P_SPEC && !ready[i] && spec_over[i]);
         S_NEW:   stage_current[i] = phase[i] == P_NEW;
@@ -788,6 +836,27 @@ module class_window
   assign candidate_spec_slot = buffer_spec_slot[0];
   assign candidate_offset = buffer_offset[0];
 
+  // hand-in: at the last pick of the plain entry, or once it is done
+  logic [9:0]  write_slot;
+  logic [9:0]  write_link;
+  logic [11:0] write_size;
+  logic [11:0] write_index;
+  logic [27:0] write_handle;
+
+  always_comb begin
+    for (int i = 0; i < D; i++) begin
+      next_final[i] = next_use && next_here[i] && phase[i] == P_PLAIN && pick_final[i];
+      next_done[i] = next_use && next_here[i] && phase[i] == P_DONE;
+    end
+    handin = (next_final & winner) | next_done;
+    write_target = insert_target | next_done;
+    write_slot = next_use ? next_slot : insert_slot;
+    write_link = next_use ? next_link : insert_link;
+    write_size = next_use ? next_size : insert_size;
+    write_index = next_use ? next_index : insert_index;
+    write_handle = next_use ? next_handle : insert_handle;
+  end
+
   // entry next state
   always_comb begin
     for (int i = 0; i < D; i++) begin
@@ -858,15 +927,25 @@ module class_window
         end
       end
 
-      // insert write, or handoff to another class
+      // insert write, or the held next message in place once the entry is done
+      if (write_target[i]) begin
+        slot_next[i] = write_slot;
+        link_next[i] = write_link;
+        size_next[i] = write_size;
+        index_next[i] = write_index;
+        handle_next[i] = write_handle;
+        offset_next[i] = '0;
+        moved_next[i] = 1'b0;
+        blocked_next[i] = 1'b0;
+      end
+      if (next_done[i]) begin
+        phase_next[i] = P_PLAIN;
+        tail_next[i] = 1'b0;
+      end
       if (insert_target[i]) begin
         phase_next[i] = insert_phase;
+        tail_next[i] = insert_tail;
         destination_next[i] = insert_destination;
-        slot_next[i] = insert_slot;
-        link_next[i] = insert_link;
-        size_next[i] = insert_size;
-        index_next[i] = insert_index;
-        handle_next[i] = insert_handle;
         left_next[i] = insert_left;
         chunk_next[i] = insert_chunk;
         start_next[i] = insert_start;
@@ -874,11 +953,7 @@ module class_window
         far_next[i] = insert_far;
         has_slot_next[i] = insert_has_slot;
         spec_slot_next[i] = insert_spec_slot;
-        offset_next[i] = '0;
-        tail_next[i] = insert_tail;
         dirty_next[i] = insert_dirty;
-        moved_next[i] = 1'b0;
-        blocked_next[i] = 1'b0;
         if (done_valid && insert_has_slot && insert_spec_slot == done_slot) begin
           has_slot_next[i] = 1'b0;
           if (insert_phase == P_REPLAY || (insert_phase == P_GRANT && insert_started)) begin
@@ -938,7 +1013,21 @@ module class_window
 
       // picked: advance the packet; no other source touches a ready entry, so the winner is
       // the last select before the flops and the pick loop stays short
-      if (winner[i]) begin
+      // at the last pick of a plain entry whose next message is held, that message takes the
+      // entry; this comes after the eligibility of the other sources, so the pick loop stays short
+      if (winner[i] && next_final[i]) begin
+        phase_next[i] = P_PLAIN;
+        slot_next[i] = write_slot;
+        link_next[i] = write_link;
+        size_next[i] = write_size;
+        index_next[i] = write_index;
+        handle_next[i] = write_handle;
+        offset_next[i] = '0;
+        tail_next[i] = 1'b0;
+        moved_next[i] = 1'b0;
+        blocked_next[i] = 1'b0;
+      end
+      if (winner[i] && !next_final[i]) begin
         index_next[i] = index[i] + 12'd1;
         moved_next[i] = 1'b1;
         left_next[i] = left[i] - 7'd1;
@@ -960,7 +1049,7 @@ module class_window
   always_comb begin
     for (int i = 0; i < D; i++) begin
       if (winner[i])
-        ready_next[i] = !pick_final[i] && !(phase[i] == P_SPEC && !spec_enable);
+        ready_next[i] = (!pick_final[i] || next_final[i]) && !(phase[i] == P_SPEC && !spec_enable);
       else
         ready_next[i] = ready_other[i];
       if (lookup_match[i] || update_hit[i] || victim_block[i] || stage_here[i])
@@ -1130,6 +1219,103 @@ module class_window
       buffer_offset[1] <= winner_offset;
     end
   end
+
+  // next message state
+  // an entry that is written, served or reserved while its next message is asked for or read
+  // holds another message then, so the read is dropped
+  logic         next_lost;
+  logic         next_capture;
+  logic [D-1:0] capture_vector;
+  logic [ENTRY_W-1:0] capture_entry;
+  logic         finished_held;
+
+  always_comb begin
+    next_lost = next_flush;
+    for (int i = 0; i < D; i++) begin
+      if (next_here[i] && (insert_target[i] || service_done[i] || (reserve_valid && reserve_vector[i])))
+        next_lost = 1'b1;
+    end
+    if (insert_valid && insert_release && next_entry == insert_entry)
+      next_lost = 1'b1;
+    capture_vector = insert_phase == P_PLAIN ? insert_target : '0;
+    capture_entry = '0;
+    for (int i = 0; i < D; i++) begin
+      if (capture_vector[i])
+        capture_entry = capture_entry | ENTRY_W'(i);
+    end
+    next_capture = capture_vector != '0;
+  end
+
+  // the request waits while its entry is plain; once the entry is done it leaves as before
+  logic [D-1:0] plain_here;
+  always_comb begin
+    for (int i = 0; i < D; i++)
+      plain_here[i] = next_here[i] && phase[i] == P_PLAIN;
+  end
+  assign next_request = next_state == N_ASK && plain_here != '0;
+  assign next_request_slot = next_slot;
+
+  always_ff @(posedge clk) begin
+    case (next_state)
+      N_IDLE: begin
+        if (next_capture) begin
+          next_entry <= capture_entry;
+          next_current <= insert_slot;
+          next_slot <= insert_link;
+        end
+      end
+      N_READ: begin
+        if (next_result && next_plain) begin
+          next_link <= insert_link;
+          next_size <= insert_size;
+          next_index <= insert_index;
+          next_handle <= insert_handle;
+        end
+      end
+      N_HELD: begin
+        if (handin != '0) begin
+          next_current <= next_slot;
+          next_slot <= next_link;
+        end
+      end
+      default: ;
+    endcase
+    if (next_state == N_HELD && handin != '0)
+      finished_slot <= next_current;
+    if (!reset_n) begin
+      next_state <= N_IDLE;
+      next_stale <= 1'b0;
+      finished_held <= 1'b0;
+    end else begin
+      finished_held <= (finished_held && !finished_accept) || (next_state == N_HELD && handin != '0);
+      case (next_state)
+        N_IDLE: begin
+          if (next_capture)
+            next_state <= N_ASK;
+        end
+        N_ASK: begin
+          next_stale <= next_lost;
+          if (next_accept && next_request)
+            next_state <= N_READ;
+          else if (next_lost || !next_request)
+            next_state <= N_IDLE;
+        end
+        N_READ: begin
+          next_stale <= next_stale || next_lost;
+          if (next_result)
+            next_state <= (next_plain && !next_stale && !next_lost) ? N_HELD : N_IDLE;
+        end
+        default: begin
+          if (handin != '0)
+            next_state <= N_ASK;
+          else if (next_lost)
+            next_state <= N_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign finished_valid = finished_held;
 
   // checks
   logic check_room;

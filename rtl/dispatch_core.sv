@@ -267,6 +267,27 @@ module dispatch_core
   logic [11:0] decide_index;
   logic [11:0] decide_size;
   logic [1:0] decide_chunk;
+  logic       decide_probe;
+
+  // next messages read ahead for plain entries
+  logic [3:0]      next_request;
+  logic [3:0][9:0] next_request_slot;
+  logic [3:0]      next_accept;
+  logic [3:0]      next_result;
+  logic            next_plain;
+  logic [3:0]      finished_valid;
+  logic [3:0][9:0] finished_slot;
+  logic [3:0]      finished_accept;
+
+  // a message read ahead was found plain under the nmin of its read, so a write of nmin drops it
+  logic [11:0] nmin_seen;
+  logic        next_flush;
+
+  always_ff @(posedge clk_select) begin
+    nmin_seen <= nmin;
+  end
+
+  assign next_flush = nmin != nmin_seen;
 
   always_comb begin
     for (int w = 0; w < 4; w++)
@@ -344,6 +365,7 @@ module dispatch_core
     .insert_index        (decide_index),
     .insert_size         (decide_size),
     .insert_chunk        (decide_chunk),
+    .insert_probe        (decide_probe),
     .service_valid       (new_valid),
     .service_destination (service_destination[new_window]),
     .service_class       (new_window),
@@ -469,6 +491,15 @@ module dispatch_core
     .insert_dirty        (insert_dirty),
     .insert_done         (insert_done),
     .victim_arm          (victim_arm),
+    .next_request        (next_request),
+    .next_request_slot   (next_request_slot),
+    .next_accept         (next_accept),
+    .next_result         (next_result),
+    .next_plain          (next_plain),
+    .decide_probe        (decide_probe),
+    .finished_valid      (finished_valid),
+    .finished_slot       (finished_slot),
+    .finished_accept     (finished_accept),
     .evict_valid         (evict_valid),
     .window_phase        (window_phase),
     .window_destination  (window_destination),
@@ -543,6 +574,15 @@ module dispatch_core
       .insert_done              (insert_done[w]),
       .victim_arm               (victim_arm[w]),
       .park_room                (park_room),
+      .next_flush               (next_flush),
+      .next_request             (next_request[w]),
+      .next_request_slot        (next_request_slot[w]),
+      .next_accept              (next_accept[w]),
+      .next_result              (next_result[w]),
+      .next_plain               (next_plain),
+      .finished_valid           (finished_valid[w]),
+      .finished_slot            (finished_slot[w]),
+      .finished_accept          (finished_accept[w]),
       .evict_valid              (evict_valid[w]),
       .read_phase               (window_phase[w]),
       .read_destination         (window_destination[w]),

@@ -114,6 +114,17 @@ module queue_state
   input  logic [3:0]                insert_done,
   output logic [3:0]                victim_arm,
 
+  // windows: next message of a plain entry
+  input  logic [3:0]                next_request,
+  input  logic [3:0][9:0]           next_request_slot,
+  output logic [3:0]                next_accept,
+  output logic [3:0]                next_result,
+  output logic                      next_plain,
+  output logic                      decide_probe,
+  input  logic [3:0]                finished_valid,
+  input  logic [3:0][9:0]           finished_slot,
+  output logic [3:0]                finished_accept,
+
   // windows: entry read port
   input  logic [3:0]                evict_valid,
   input  logic [3:0][3:0]           window_phase,
@@ -762,9 +773,11 @@ module queue_state
   logic [31:0]       s0_record;
   logic              s0_dirty;
   logic              s0_reads_bank;
+  logic              s0_ahead;
 
   logic              s_valid [1:4];
   logic [1:0]        s_type [1:4];
+  logic              s_ahead [1:4];
   logic [7:0]        s_destination [1:4];
   logic [1:0]        s_class [1:4];
   logic [ENTRY_W-1:0] s_entry [1:4];
@@ -856,10 +869,10 @@ module queue_state
       if (service_valid[w] && service_kind[w] == S_DONE && service_destination[w] == grant_destination)
         grant_in_flight = 1'b1;
     end
-    if (s_valid[1] && !s1_drop && s_destination[1] == grant_destination)
+    if (s_valid[1] && !s_ahead[1] && !s1_drop && s_destination[1] == grant_destination)
       grant_in_flight = 1'b1;
     for (int k = 2; k <= 4; k++) begin
-      if (s_valid[k] && s_destination[k] == grant_destination)
+      if (s_valid[k] && !s_ahead[k] && s_destination[k] == grant_destination)
         grant_in_flight = 1'b1;
     end
   end
@@ -889,7 +902,8 @@ module queue_state
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       case (service_kind[w])
-        S_DONE:  leave_request[w] = service_valid[w] && handoff_room && port_c_room && !hold_busy && park_room;
+        S_DONE:  leave_request[w] = service_valid[w] && handoff_room && port_c_room && !hold_busy && park_room
+                                    && finished_valid == '0;
         S_NEW:   leave_request[w] = 1'b0;
         S_EVICT: leave_request[w] = service_valid[w] && port_c_room && park_room && !s_valid[4] && !hold_busy;
         default: leave_request[w] = service_valid[w] && !s4_grant && port_c_room && park_room;
@@ -941,9 +955,53 @@ module queue_state
   // message done: release, then the next message or an inactive queue
   logic leave_done;
   assign leave_done = leave_valid && leave_kind == S_DONE;
-  assign written_query_slot = leave_link;
-  assign release_valid = leave_done;
-  assign release_slot = leave_slot;
+  // a finished slot of a hand-in is released first, so a finished entry leaves only while none is held
+  logic [3:0] finished_first;
+  logic [1:0] finished_window;
+  always_comb begin
+    finished_first = finished_valid & (~finished_valid + 4'd1);
+    finished_window = '0;
+    for (int w = 0; w < 4; w++) begin
+      if (finished_first[w])
+        finished_window = finished_window | 2'(w);
+    end
+  end
+
+  assign finished_accept = finished_first;
+  assign release_valid = leave_done || finished_valid != '0;
+  assign release_slot = leave_done ? leave_slot : finished_slot[finished_window];
+
+  // the written test serves a read-ahead request in a cycle without a finished message
+  logic [3:0] ahead_mask;
+  logic [3:0] ahead_first;
+  logic [1:0] ahead_window;
+  logic       ahead_query;
+  logic       ahead_issue;
+  always_comb begin
+    if ((next_request & ahead_mask) != '0)
+      ahead_first = (next_request & ahead_mask) & (~(next_request & ahead_mask) + 4'd1);
+    else
+      ahead_first = next_request & (~next_request + 4'd1);
+    ahead_window = '0;
+    for (int w = 0; w < 4; w++) begin
+      if (ahead_first[w])
+        ahead_window = ahead_window | 2'(w);
+    end
+  end
+
+  // the port goes to a read-ahead only in a cycle in which no window offers a finished message,
+  // so that the test does not wait for the leave arbitration
+  logic done_offered;
+  always_comb begin
+    done_offered = 1'b0;
+    for (int w = 0; w < 4; w++) begin
+      if (service_valid[w] && service_kind[w] == S_DONE)
+        done_offered = 1'b1;
+    end
+  end
+
+  assign ahead_query = next_request != '0 && !done_offered;
+  assign written_query_slot = done_offered ? leave_link : next_request_slot[ahead_window];
   assign service_continue = written_query_hit;
   assign handoff_take = leave_done && written_query_hit;
 
@@ -1140,6 +1198,9 @@ module queue_state
   assign refill_issue = !grant_valid && !handoff_held && !sweep_reinsert && refill_ready != '0
                      && !sweep_forced && queue_calm && !initialising;
   assign reinsert_pop = !grant_valid && !handoff_held && sweep_reinsert;
+  assign ahead_issue = ahead_query && written_query_hit && !grant_valid && !handoff_held && !sweep_reinsert
+                    && !refill_issue;
+  assign next_accept = ahead_issue ? ahead_first : 4'd0;
   assign candidate_issue = refill_issue ? refill_first : 4'd0;
   assign reserve_valid = candidate_issue;
   assign reserve_destination = candidate_destination[refill_class];
@@ -1153,6 +1214,7 @@ module queue_state
     s0_record = '0;
     s0_dirty = 1'b0;
     s0_reads_bank = 1'b0;
+    s0_ahead = 1'b0;
     if (grant_valid) begin
       s0_valid = 1'b1;
       s0_type = T_GRANT;
@@ -1174,6 +1236,13 @@ module queue_state
     end else if (refill_issue) begin
       s0_valid = 1'b1;
       s0_reads_bank = 1'b1;
+    end else begin
+      // only the valid bit waits for the written test
+      s0_valid = ahead_issue;
+      s0_type = T_HANDOFF;
+      s0_ahead = 1'b1;
+      s0_class = ahead_window;
+      s0_record = make_record(next_request_slot[ahead_window], 2'd0, ST_NONE, 7'd0, 11'd0);
     end
   end
 
@@ -1232,6 +1301,7 @@ module queue_state
 
   always_ff @(posedge clk) begin
     s_type[1] <= s0_type;
+    s_ahead[1] <= s0_ahead;
     s_destination[1] <= s0_destination;
     s_class[1] <= s0_class;
     s_entry[1] <= s0_entry;
@@ -1245,6 +1315,7 @@ module queue_state
     s_distant[1] <= grant_distant;
     for (int k = 2; k <= 4; k++) begin
       s_type[k] <= s_type[k - 1];
+      s_ahead[k] <= s_ahead[k - 1];
       s_destination[k] <= s_destination[k - 1];
       s_class[k] <= s_class[k - 1];
       s_entry[k] <= s_entry[k - 1];
@@ -1328,11 +1399,20 @@ module queue_state
 
   // the insert at S4 may take the highest free entry, a reservation takes the lowest; a grant's
   // victim was chosen a cycle earlier, so no reservation is made beside it
-  assign s4_takes_free = s_valid[4] && !s4_in_place;
+  assign s4_takes_free = s_valid[4] && !s4_in_place && !s_ahead[4];
   assign s4_lands = s4_in_place || (s_type[4] != T_GRANT && reserve_ready[s4_window]);
   assign s4_new_message = s4_state == ST_NONE;
 
-  assign decide_valid = s_valid[4] && s_type[4] != T_GRANT && s4_new_message && s4_lands;
+  assign decide_valid = s_valid[4] && s_type[4] != T_GRANT && s4_new_message && (s4_lands || s_ahead[4]);
+
+  // a read-ahead only asks whether the message is plain: it reserves nothing and writes no entry,
+  // record or pending flag, and its window holds the message when it is plain and of its class
+  assign decide_probe = s_valid[4] && s_ahead[4];
+  assign next_plain = s4_desc_class == s_class[4] && decide_result == R_PLAIN;
+  always_comb begin
+    for (int w = 0; w < 4; w++)
+      next_result[w] = s_valid[4] && s_ahead[4] && s_class[4] == 2'(w);
+  end
   assign decide_destination = s_destination[4];
   assign decide_class = s4_window;
   assign decide_index = s4_progress;
@@ -1399,7 +1479,7 @@ module queue_state
       insert_free_only[w] = 1'b0;
       insert_release[w] = 1'b0;
       insert_entry[w] = s_entry[4];
-      if (s_valid[4]) begin
+      if (s_valid[4] && !s_ahead[4]) begin
         if (s4_window == 2'(w)) begin
           if (s_type[4] == T_GRANT) begin
             insert_valid[w] = s_match[4] && !s_distant[4];
@@ -1421,7 +1501,7 @@ module queue_state
 
   // S4 record write: the victim, or an insert that found no room
   logic s4_fallback;
-  assign s4_fallback = s_valid[4] && !insert_done[s4_window]
+  assign s4_fallback = s_valid[4] && !s_ahead[4] && !insert_done[s4_window]
                     && (s_type[4] != T_GRANT || s_match[4]);
 
   always_comb begin
@@ -1589,11 +1669,14 @@ module queue_state
     if (!reset_n) begin
       leave_mask <= '0;
       refill_mask <= '0;
+      ahead_mask <= '0;
     end else begin
       if (leave_valid)
         leave_mask <= ~((leave_first << 1) - 4'd1);
       if (refill_issue)
         refill_mask <= ~((refill_first << 1) - 4'd1);
+      if (ahead_query)
+        ahead_mask <= ~((ahead_first << 1) - 4'd1);
     end
   end
 
