@@ -44,18 +44,13 @@ module class_window
   input  logic                  victim_arm,
   input  logic                  park_room,
 
-  // next message of a plain entry, read ahead through the insert pipeline
-  input  logic                  next_flush,
-  output logic                  next_request,
-  output logic [9:0]            next_request_slot,
-  input  logic                  next_accept,
-  input  logic                  next_result,
-  input  logic                  next_plain,
-
-  // slot of a message that handed its entry to the next one
-  output logic                  finished_valid,
-  output logic [9:0]            finished_slot,
-  input  logic                  finished_accept,
+  // next message of a plain entry, read ahead by the queue state and written from the insert bus
+  input  logic [ENTRY_W-1:0]    ahead_entry,
+  input  logic                  ahead_kept,
+  input  logic                  ahead_use,
+  output logic                  ahead_plain,
+  output logic                  ahead_handin,
+  output logic                  ahead_lost,
 
   // entry read port: the evicted victim, or the service stage
   output logic                  evict_valid,
@@ -102,6 +97,7 @@ module class_window
   output logic                  service_dirty,
   output logic [3:0]            service_phase,
   output logic [ENTRY_W-1:0]    service_entry,
+  output logic                  service_staged_done,
   input  logic                  service_accept,
   input  logic                  service_continue,
   input  logic [1:0]            service_result,
@@ -249,6 +245,7 @@ module class_window
   assign now_plus_one = now_low + 12'd1;
 
   // per-entry classification
+  logic [D-1:0] plain_vector;
   logic [D-1:0] is_free;
   logic [D-1:0] in_buffer;
   logic [D-1:0] pick_final;
@@ -258,6 +255,7 @@ module class_window
   always_comb begin
     for (int i = 0; i < D; i++) begin
       is_free[i] = phase[i] == P_FREE;
+      plain_vector[i] = phase[i] == P_PLAIN;
       in_buffer[i] = (buffer_valid[0] && buffer_entry[0] == ENTRY_W'(i))
                    || (buffer_valid[1] && buffer_entry[1] == ENTRY_W'(i));
       lookup_match[i] = lookup_valid && phase[i] != P_FREE && destination[i] == lookup_destination;
@@ -273,40 +271,21 @@ module class_window
   // entries that an insert writes this cycle, set below with the victim choice
   logic [D-1:0] insert_target;
 
-  // next message of one plain entry: its slot is tested and read through the insert pipeline
-  // while the entry sends, and it takes the entry in place at the last pick
-  localparam logic [1:0] N_IDLE = 2'd0;
-  localparam logic [1:0] N_ASK = 2'd1;
-  localparam logic [1:0] N_READ = 2'd2;
-  localparam logic [1:0] N_HELD = 2'd3;
-
-  logic [1:0]         next_state;
-  logic               next_stale;
-  logic [ENTRY_W-1:0] next_entry;
-  logic [9:0]         next_current;
-  logic [9:0]         next_slot;
-  logic [9:0]         next_link;
-  logic [11:0]        next_size;
-  logic [11:0]        next_index;
-  logic [27:0]        next_handle;
-  logic [D-1:0]       next_here;
-  logic [D-1:0]       next_kept;
-  logic               next_use;
-  logic [D-1:0]       next_final;
-  logic [D-1:0]       next_done;
-  logic [D-1:0]       handin;
-  logic [D-1:0]       write_target;
+  // the entry whose next message is read ahead or held: it does not leave when it is done, and the
+  // held message takes it in place at its last pick, or once it is done
+  logic [D-1:0] ahead_here;
+  logic [D-1:0] ahead_keep;
+  logic [D-1:0] ahead_final;
+  logic [D-1:0] ahead_done;
+  logic [D-1:0] handin;
+  logic [D-1:0] write_target;
 
   always_comb begin
     for (int i = 0; i < D; i++) begin
-      next_here[i] = next_entry == ENTRY_W'(i);
-      next_kept[i] = next_here[i] && ((next_state == N_READ && !next_stale) || next_state == N_HELD);
+      ahead_here[i] = ahead_entry == ENTRY_W'(i);
+      ahead_keep[i] = ahead_kept && ahead_here[i];
     end
   end
-
-  // the held message goes in only in a cycle without an insert into this window, so that the
-  // write port is free, and only while the finished slot of the last hand-in has been released
-  assign next_use = next_state == N_HELD && !insert_valid && !finished_valid && !next_flush;
 
   // a response for a queue that is evicted or leaves in the same cycle finds it parked, not
   // resident, so that a leave need not wait for the lookup
@@ -676,9 +655,9 @@ module class_window
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < D; i++) begin
-      need_done[i] <= !in_buffer[i] && phase[i] == P_DONE && !service_done[i] && !next_kept[i];
+      need_done[i] <= !in_buffer[i] && phase[i] == P_DONE && !service_done[i] && !ahead_keep[i];
       need_far[i] <= !in_buffer[i] && phase[i] == P_FAR;
-      need_leave[i] <= !in_buffer[i] && !service_done[i] && !next_kept[i]
+      need_leave[i] <= !in_buffer[i] && !service_done[i] && !ahead_keep[i]
                     && (phase[i] == P_DONE || phase[i] == P_WAIT || phase[i] == P_FAR
                         || (phase[i] == P_SPEC && !ready[i] && spec_over[i]));
       need_new[i] <= !in_buffer[i] && !service_done[i] && phase[i] == P_NEW && !(blocked[i] && quiet);
@@ -748,7 +727,7 @@ module class_window
   always_comb begin
     for (int i = 0; i < D; i++) begin
       case (stage_kind)
-        S_DONE:  stage_current[i] = phase[i] == P_DONE && !next_kept[i];
+        S_DONE:  stage_current[i] = phase[i] == P_DONE;
         S_FAR:   stage_current[i] = phase[i] == P_FAR;
         S_PARK:  stage_current[i] = phase[i] == P_WAIT || (phase[i] == P_SPEC && !ready[i] && spec_over[i]);
         S_NEW:   stage_current[i] = phase[i] == P_NEW;
@@ -776,6 +755,7 @@ module class_window
   assign service_dirty = stage_dirty;
   assign service_phase = stage_phase;
   assign service_entry = stage_entry;
+  assign service_staged_done = stage_here != '0 && stage_kind == S_DONE;
 
   assign service_done = service_accept ? stage_current : '0;
 
@@ -836,26 +816,21 @@ module class_window
   assign candidate_spec_slot = buffer_spec_slot[0];
   assign candidate_offset = buffer_offset[0];
 
-  // hand-in: at the last pick of the plain entry, or once it is done
-  logic [9:0]  write_slot;
-  logic [9:0]  write_link;
-  logic [11:0] write_size;
-  logic [11:0] write_index;
-  logic [27:0] write_handle;
-
+  // hand-in of the held message, whose fields are on the insert bus while ahead_use is set
+  logic [D-1:0] ahead_touched;
   always_comb begin
     for (int i = 0; i < D; i++) begin
-      next_final[i] = next_use && next_here[i] && phase[i] == P_PLAIN && pick_final[i];
-      next_done[i] = next_use && next_here[i] && phase[i] == P_DONE;
+      ahead_final[i] = ahead_use && ahead_here[i] && phase[i] == P_PLAIN && pick_final[i];
+      ahead_done[i] = ahead_use && ahead_here[i] && phase[i] == P_DONE;
+      ahead_touched[i] = ahead_here[i] && (insert_target[i] || service_done[i] || (reserve_valid && reserve_vector[i]));
     end
-    handin = (next_final & winner) | next_done;
-    write_target = insert_target | next_done;
-    write_slot = next_use ? next_slot : insert_slot;
-    write_link = next_use ? next_link : insert_link;
-    write_size = next_use ? next_size : insert_size;
-    write_index = next_use ? next_index : insert_index;
-    write_handle = next_use ? next_handle : insert_handle;
+    handin = (ahead_final & winner) | ahead_done;
+    write_target = insert_target | ahead_done;
   end
+
+  assign ahead_plain = (ahead_here & plain_vector) != '0;
+  assign ahead_handin = handin != '0;
+  assign ahead_lost = ahead_touched != '0;
 
   // entry next state
   always_comb begin
@@ -929,22 +904,20 @@ module class_window
 
       // insert write, or the held next message in place once the entry is done
       if (write_target[i]) begin
-        slot_next[i] = write_slot;
-        link_next[i] = write_link;
-        size_next[i] = write_size;
-        index_next[i] = write_index;
-        handle_next[i] = write_handle;
+        slot_next[i] = insert_slot;
+        link_next[i] = insert_link;
+        size_next[i] = insert_size;
+        index_next[i] = insert_index;
+        handle_next[i] = insert_handle;
         offset_next[i] = '0;
+        tail_next[i] = insert_tail;
         moved_next[i] = 1'b0;
         blocked_next[i] = 1'b0;
       end
-      if (next_done[i]) begin
+      if (ahead_done[i])
         phase_next[i] = P_PLAIN;
-        tail_next[i] = 1'b0;
-      end
       if (insert_target[i]) begin
         phase_next[i] = insert_phase;
-        tail_next[i] = insert_tail;
         destination_next[i] = insert_destination;
         left_next[i] = insert_left;
         chunk_next[i] = insert_chunk;
@@ -1015,19 +988,19 @@ module class_window
       // the last select before the flops and the pick loop stays short
       // at the last pick of a plain entry whose next message is held, that message takes the
       // entry; this comes after the eligibility of the other sources, so the pick loop stays short
-      if (winner[i] && next_final[i]) begin
+      if (winner[i] && ahead_final[i]) begin
         phase_next[i] = P_PLAIN;
-        slot_next[i] = write_slot;
-        link_next[i] = write_link;
-        size_next[i] = write_size;
-        index_next[i] = write_index;
-        handle_next[i] = write_handle;
+        slot_next[i] = insert_slot;
+        link_next[i] = insert_link;
+        size_next[i] = insert_size;
+        index_next[i] = insert_index;
+        handle_next[i] = insert_handle;
         offset_next[i] = '0;
-        tail_next[i] = 1'b0;
+        tail_next[i] = insert_tail;
         moved_next[i] = 1'b0;
         blocked_next[i] = 1'b0;
       end
-      if (winner[i] && !next_final[i]) begin
+      if (winner[i] && !ahead_final[i]) begin
         index_next[i] = index[i] + 12'd1;
         moved_next[i] = 1'b1;
         left_next[i] = left[i] - 7'd1;
@@ -1049,7 +1022,7 @@ module class_window
   always_comb begin
     for (int i = 0; i < D; i++) begin
       if (winner[i])
-        ready_next[i] = (!pick_final[i] || next_final[i]) && !(phase[i] == P_SPEC && !spec_enable);
+        ready_next[i] = (!pick_final[i] || ahead_final[i]) && !(phase[i] == P_SPEC && !spec_enable);
       else
         ready_next[i] = ready_other[i];
       if (lookup_match[i] || update_hit[i] || victim_block[i] || stage_here[i])
@@ -1219,103 +1192,6 @@ module class_window
       buffer_offset[1] <= winner_offset;
     end
   end
-
-  // next message state
-  // an entry that is written, served or reserved while its next message is asked for or read
-  // holds another message then, so the read is dropped
-  logic         next_lost;
-  logic         next_capture;
-  logic [D-1:0] capture_vector;
-  logic [ENTRY_W-1:0] capture_entry;
-  logic         finished_held;
-
-  always_comb begin
-    next_lost = next_flush;
-    for (int i = 0; i < D; i++) begin
-      if (next_here[i] && (insert_target[i] || service_done[i] || (reserve_valid && reserve_vector[i])))
-        next_lost = 1'b1;
-    end
-    if (insert_valid && insert_release && next_entry == insert_entry)
-      next_lost = 1'b1;
-    capture_vector = insert_phase == P_PLAIN ? insert_target : '0;
-    capture_entry = '0;
-    for (int i = 0; i < D; i++) begin
-      if (capture_vector[i])
-        capture_entry = capture_entry | ENTRY_W'(i);
-    end
-    next_capture = capture_vector != '0;
-  end
-
-  // the request waits while its entry is plain; once the entry is done it leaves as before
-  logic [D-1:0] plain_here;
-  always_comb begin
-    for (int i = 0; i < D; i++)
-      plain_here[i] = next_here[i] && phase[i] == P_PLAIN;
-  end
-  assign next_request = next_state == N_ASK && plain_here != '0;
-  assign next_request_slot = next_slot;
-
-  always_ff @(posedge clk) begin
-    case (next_state)
-      N_IDLE: begin
-        if (next_capture) begin
-          next_entry <= capture_entry;
-          next_current <= insert_slot;
-          next_slot <= insert_link;
-        end
-      end
-      N_READ: begin
-        if (next_result && next_plain) begin
-          next_link <= insert_link;
-          next_size <= insert_size;
-          next_index <= insert_index;
-          next_handle <= insert_handle;
-        end
-      end
-      N_HELD: begin
-        if (handin != '0) begin
-          next_current <= next_slot;
-          next_slot <= next_link;
-        end
-      end
-      default: ;
-    endcase
-    if (next_state == N_HELD && handin != '0)
-      finished_slot <= next_current;
-    if (!reset_n) begin
-      next_state <= N_IDLE;
-      next_stale <= 1'b0;
-      finished_held <= 1'b0;
-    end else begin
-      finished_held <= (finished_held && !finished_accept) || (next_state == N_HELD && handin != '0);
-      case (next_state)
-        N_IDLE: begin
-          if (next_capture)
-            next_state <= N_ASK;
-        end
-        N_ASK: begin
-          next_stale <= next_lost;
-          if (next_accept && next_request)
-            next_state <= N_READ;
-          else if (next_lost || !next_request)
-            next_state <= N_IDLE;
-        end
-        N_READ: begin
-          next_stale <= next_stale || next_lost;
-          if (next_result)
-            next_state <= (next_plain && !next_stale && !next_lost) ? N_HELD : N_IDLE;
-        end
-        default: begin
-          if (handin != '0)
-            next_state <= N_ASK;
-          else if (next_lost)
-            next_state <= N_IDLE;
-        end
-      endcase
-    end
-  end
-
-  assign finished_valid = finished_held;
 
   // checks
   logic check_room;

@@ -186,6 +186,7 @@ module dispatch_core
   logic [3:0]                service_dirty;
   logic [3:0][3:0]           service_phase;
   logic [3:0][ENTRY_W-1:0]   service_entry;
+  logic [3:0]                service_staged_done;
   logic [3:0]                leave_accept;
   logic                      service_continue;
   logic [3:0]                new_accept;
@@ -269,25 +270,23 @@ module dispatch_core
   logic [1:0] decide_chunk;
   logic       decide_probe;
 
-  // next messages read ahead for plain entries
-  logic [3:0]      next_request;
-  logic [3:0][9:0] next_request_slot;
-  logic [3:0]      next_accept;
-  logic [3:0]      next_result;
-  logic            next_plain;
-  logic [3:0]      finished_valid;
-  logic [3:0][9:0] finished_slot;
-  logic [3:0]      finished_accept;
+  // next message of a plain entry, read ahead
+  logic [ENTRY_W-1:0] ahead_entry;
+  logic [3:0]         ahead_kept;
+  logic [3:0]         ahead_use;
+  logic [3:0]         ahead_plain;
+  logic [3:0]         ahead_handin;
+  logic [3:0]         ahead_lost;
 
-  // a message read ahead was found plain under the nmin of its read, so a write of nmin drops it
+  // a held message was found plain under the nmin of its read, so a write of nmin drops it
   logic [11:0] nmin_seen;
-  logic        next_flush;
+  logic        ahead_flush;
 
-  always_ff @(posedge clk_select) begin
+  always_ff @(posedge clk_queue) begin
     nmin_seen <= nmin;
   end
 
-  assign next_flush = nmin != nmin_seen;
+  assign ahead_flush = nmin != nmin_seen;
 
   always_comb begin
     for (int w = 0; w < 4; w++)
@@ -491,15 +490,14 @@ module dispatch_core
     .insert_dirty        (insert_dirty),
     .insert_done         (insert_done),
     .victim_arm          (victim_arm),
-    .next_request        (next_request),
-    .next_request_slot   (next_request_slot),
-    .next_accept         (next_accept),
-    .next_result         (next_result),
-    .next_plain          (next_plain),
+    .ahead_flush         (ahead_flush),
+    .ahead_entry         (ahead_entry),
+    .ahead_kept          (ahead_kept),
+    .ahead_use           (ahead_use),
+    .ahead_plain         (ahead_plain),
+    .ahead_handin        (ahead_handin),
+    .ahead_lost          (ahead_lost),
     .decide_probe        (decide_probe),
-    .finished_valid      (finished_valid),
-    .finished_slot       (finished_slot),
-    .finished_accept     (finished_accept),
     .evict_valid         (evict_valid),
     .window_phase        (window_phase),
     .window_destination  (window_destination),
@@ -530,6 +528,7 @@ module dispatch_core
     .service_dirty       (service_dirty),
     .service_phase       (service_phase),
     .service_entry       (service_entry),
+    .service_staged_done (service_staged_done),
     .service_accept      (leave_accept),
     .service_continue    (service_continue)
   );
@@ -574,15 +573,12 @@ module dispatch_core
       .insert_done              (insert_done[w]),
       .victim_arm               (victim_arm[w]),
       .park_room                (park_room),
-      .next_flush               (next_flush),
-      .next_request             (next_request[w]),
-      .next_request_slot        (next_request_slot[w]),
-      .next_accept              (next_accept[w]),
-      .next_result              (next_result[w]),
-      .next_plain               (next_plain),
-      .finished_valid           (finished_valid[w]),
-      .finished_slot            (finished_slot[w]),
-      .finished_accept          (finished_accept[w]),
+      .ahead_entry              (ahead_entry),
+      .ahead_kept               (ahead_kept[w]),
+      .ahead_use                (ahead_use[w]),
+      .ahead_plain              (ahead_plain[w]),
+      .ahead_handin             (ahead_handin[w]),
+      .ahead_lost               (ahead_lost[w]),
       .evict_valid              (evict_valid[w]),
       .read_phase               (window_phase[w]),
       .read_destination         (window_destination[w]),
@@ -623,6 +619,7 @@ module dispatch_core
       .service_dirty            (service_dirty[w]),
       .service_phase            (service_phase[w]),
       .service_entry            (service_entry[w]),
+      .service_staged_done      (service_staged_done[w]),
       .service_accept           (leave_accept[w] || new_accept[w]),
       .service_continue         (service_continue),
       .service_result           (decide_result),

@@ -114,16 +114,15 @@ module queue_state
   input  logic [3:0]                insert_done,
   output logic [3:0]                victim_arm,
 
-  // windows: next message of a plain entry
-  input  logic [3:0]                next_request,
-  input  logic [3:0][9:0]           next_request_slot,
-  output logic [3:0]                next_accept,
-  output logic [3:0]                next_result,
-  output logic                      next_plain,
+  // windows: next message of a plain entry, read ahead
+  input  logic                      ahead_flush,
+  output logic [ENTRY_W-1:0]        ahead_entry,
+  output logic [3:0]                ahead_kept,
+  output logic [3:0]                ahead_use,
+  input  logic [3:0]                ahead_plain,
+  input  logic [3:0]                ahead_handin,
+  input  logic [3:0]                ahead_lost,
   output logic                      decide_probe,
-  input  logic [3:0]                finished_valid,
-  input  logic [3:0][9:0]           finished_slot,
-  output logic [3:0]                finished_accept,
 
   // windows: entry read port
   input  logic [3:0]                evict_valid,
@@ -158,6 +157,7 @@ module queue_state
   input  logic [3:0]                service_dirty,
   input  logic [3:0][3:0]           service_phase,
   input  logic [3:0][ENTRY_W-1:0]   service_entry,
+  input  logic [3:0]                service_staged_done,
   output logic [3:0]                service_accept,
   output logic                      service_continue
 );
@@ -774,6 +774,7 @@ module queue_state
   logic              s0_dirty;
   logic              s0_reads_bank;
   logic              s0_ahead;
+  logic [ENTRY_W-1:0] ahead_entry_held;
 
   logic              s_valid [1:4];
   logic [1:0]        s_type [1:4];
@@ -902,8 +903,7 @@ module queue_state
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       case (service_kind[w])
-        S_DONE:  leave_request[w] = service_valid[w] && handoff_room && port_c_room && !hold_busy && park_room
-                                    && finished_valid == '0;
+        S_DONE:  leave_request[w] = service_valid[w] && handoff_room && port_c_room && !hold_busy && park_room;
         S_NEW:   leave_request[w] = 1'b0;
         S_EVICT: leave_request[w] = service_valid[w] && port_c_room && park_room && !s_valid[4] && !hold_busy;
         default: leave_request[w] = service_valid[w] && !s4_grant && port_c_room && park_room;
@@ -955,53 +955,57 @@ module queue_state
   // message done: release, then the next message or an inactive queue
   logic leave_done;
   assign leave_done = leave_valid && leave_kind == S_DONE;
-  // a finished slot of a hand-in is released first, so a finished entry leaves only while none is held
-  logic [3:0] finished_first;
-  logic [1:0] finished_window;
+  // read-ahead of the next message of one plain entry in any window: its slot is tested in the
+  // written map and read through S0 to S4 like a handoff, probed for nmin without a reservation,
+  // and held here; the window writes it into the entry in place from the insert bus
+  localparam logic [1:0] A_IDLE = 2'd0;
+  localparam logic [1:0] A_ASK = 2'd1;
+  localparam logic [1:0] A_READ = 2'd2;
+  localparam logic [1:0] A_HELD = 2'd3;
+
+  logic [1:0]  ahead_state;
+  logic        ahead_stale;
+  logic [1:0]  ahead_window;
+  logic [9:0]  ahead_current;
+  logic [9:0]  ahead_slot;
+  logic [9:0]  ahead_link;
+  logic [11:0] ahead_size;
+  logic [27:0] ahead_handle;
+  logic        ahead_bus;
+  logic        ahead_request;
+  logic        ahead_query;
+  logic        ahead_issue;
+  logic        ahead_capture;
+  logic        ahead_result;
+  logic        ahead_fits;
+  logic        ahead_dropped;
+  logic        ahead_given;
+  logic        finished_held;
+  logic [9:0]  finished_slot;
+
+  // the port goes to a read-ahead only in a cycle in which no window's service stage holds a
+  // finished message; the slot is an AND-OR of one-hot selects, so that a leave's test takes no
+  // longer than before
+  logic       done_staged;
+  logic [9:0] done_link;
   always_comb begin
-    finished_first = finished_valid & (~finished_valid + 4'd1);
-    finished_window = '0;
+    done_staged = service_staged_done != '0;
+    done_link = '0;
     for (int w = 0; w < 4; w++) begin
-      if (finished_first[w])
-        finished_window = finished_window | 2'(w);
+      if (leave_first[w] && service_staged_done[w])
+        done_link = done_link | service_link[w];
     end
   end
 
-  assign finished_accept = finished_first;
-  assign release_valid = leave_done || finished_valid != '0;
-  assign release_slot = leave_done ? leave_slot : finished_slot[finished_window];
+  assign ahead_request = ahead_state == A_ASK && ahead_plain[ahead_window];
+  assign ahead_query = ahead_request && !done_staged;
+  assign written_query_slot = done_link | (ahead_query ? ahead_slot : 10'd0);
+  assign ahead_dropped = ahead_lost[ahead_window] || ahead_flush;
+  assign ahead_given = ahead_handin[ahead_window];
 
-  // the written test serves a read-ahead request in a cycle without a finished message
-  logic [3:0] ahead_mask;
-  logic [3:0] ahead_first;
-  logic [1:0] ahead_window;
-  logic       ahead_query;
-  logic       ahead_issue;
-  always_comb begin
-    if ((next_request & ahead_mask) != '0)
-      ahead_first = (next_request & ahead_mask) & (~(next_request & ahead_mask) + 4'd1);
-    else
-      ahead_first = next_request & (~next_request + 4'd1);
-    ahead_window = '0;
-    for (int w = 0; w < 4; w++) begin
-      if (ahead_first[w])
-        ahead_window = ahead_window | 2'(w);
-    end
-  end
-
-  // the port goes to a read-ahead only in a cycle in which no window offers a finished message,
-  // so that the test does not wait for the leave arbitration
-  logic done_offered;
-  always_comb begin
-    done_offered = 1'b0;
-    for (int w = 0; w < 4; w++) begin
-      if (service_valid[w] && service_kind[w] == S_DONE)
-        done_offered = 1'b1;
-    end
-  end
-
-  assign ahead_query = next_request != '0 && !done_offered;
-  assign written_query_slot = done_offered ? leave_link : next_request_slot[ahead_window];
+  // the slot of a message finished by a hand-in is released in a cycle without a leaving message
+  assign release_valid = leave_done || finished_held;
+  assign release_slot = leave_done ? leave_slot : finished_slot;
   assign service_continue = written_query_hit;
   assign handoff_take = leave_done && written_query_hit;
 
@@ -1200,7 +1204,6 @@ module queue_state
   assign reinsert_pop = !grant_valid && !handoff_held && sweep_reinsert;
   assign ahead_issue = ahead_query && written_query_hit && !grant_valid && !handoff_held && !sweep_reinsert
                     && !refill_issue;
-  assign next_accept = ahead_issue ? ahead_first : 4'd0;
   assign candidate_issue = refill_issue ? refill_first : 4'd0;
   assign reserve_valid = candidate_issue;
   assign reserve_destination = candidate_destination[refill_class];
@@ -1242,7 +1245,7 @@ module queue_state
       s0_type = T_HANDOFF;
       s0_ahead = 1'b1;
       s0_class = ahead_window;
-      s0_record = make_record(next_request_slot[ahead_window], 2'd0, ST_NONE, 7'd0, 11'd0);
+      s0_record = make_record(ahead_slot, 2'd0, ST_NONE, 7'd0, 11'd0);
     end
   end
 
@@ -1406,13 +1409,14 @@ module queue_state
   assign decide_valid = s_valid[4] && s_type[4] != T_GRANT && s4_new_message && (s4_lands || s_ahead[4]);
 
   // a read-ahead only asks whether the message is plain: it reserves nothing and writes no entry,
-  // record or pending flag, and its window holds the message when it is plain and of its class
+  // record or pending flag. Its message is held when it is plain, of the window's class and not
+  // started, since only the head message of a queue can have progress.
   assign decide_probe = s_valid[4] && s_ahead[4];
-  assign next_plain = s4_desc_class == s_class[4] && decide_result == R_PLAIN;
-  always_comb begin
-    for (int w = 0; w < 4; w++)
-      next_result[w] = s_valid[4] && s_ahead[4] && s_class[4] == 2'(w);
-  end
+  assign ahead_result = s_valid[4] && s_ahead[4];
+  assign ahead_fits = s4_desc_class == s_class[4] && decide_result == R_PLAIN && s4_progress == 12'd0;
+
+  // a plain message inserted in place into its entry starts a read-ahead when none is running
+  assign ahead_capture = ahead_state == A_IDLE && s_valid[4] && !s_ahead[4] && s4_in_place && insert_phase == P_PLAIN;
   assign decide_destination = s_destination[4];
   assign decide_class = s4_window;
   assign decide_index = s4_progress;
@@ -1447,6 +1451,14 @@ module queue_state
       insert_phase = P_DONE;
     else
       insert_phase = P_NEW;
+    if (ahead_bus) begin
+      insert_slot = ahead_slot;
+      insert_link = ahead_link;
+      insert_size = ahead_size;
+      insert_index = '0;
+      insert_handle = ahead_handle;
+      insert_tail = 1'b0;
+    end
     if (s_type[4] != T_GRANT && s4_new_message) begin
       insert_has_slot = 1'b0;
       insert_tail = 1'b0;
@@ -1669,14 +1681,76 @@ module queue_state
     if (!reset_n) begin
       leave_mask <= '0;
       refill_mask <= '0;
-      ahead_mask <= '0;
     end else begin
       if (leave_valid)
         leave_mask <= ~((leave_first << 1) - 4'd1);
       if (refill_issue)
         refill_mask <= ~((refill_first << 1) - 4'd1);
-      if (ahead_query)
-        ahead_mask <= ~((ahead_first << 1) - 4'd1);
+    end
+  end
+
+  // read-ahead state
+  // the held message is on the insert bus in any cycle in which S4 writes no entry
+  assign ahead_bus = ahead_state == A_HELD && !(s_valid[4] && !s_ahead[4]);
+  assign ahead_entry = ahead_entry_held;
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      ahead_kept[w] = ahead_window == 2'(w) && ((ahead_state == A_READ && !ahead_stale) || ahead_state == A_HELD);
+      ahead_use[w] = ahead_window == 2'(w) && ahead_bus && !finished_held && !ahead_flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ahead_capture) begin
+      ahead_current <= s4_record[9:0];
+      ahead_slot <= s4_link;
+    end
+    if (ahead_state == A_READ && ahead_result && ahead_fits) begin
+      ahead_link <= s4_link;
+      ahead_size <= s4_size;
+      ahead_handle <= s4_handle;
+    end
+    if (ahead_state == A_HELD && ahead_given) begin
+      ahead_current <= ahead_slot;
+      ahead_slot <= ahead_link;
+      finished_slot <= ahead_current;
+    end
+    if (!reset_n) begin
+      ahead_state <= A_IDLE;
+      ahead_stale <= 1'b0;
+      ahead_window <= '0;
+      ahead_entry_held <= '0;
+      finished_held <= 1'b0;
+    end else begin
+      if (ahead_capture) begin
+        ahead_window <= s4_window;
+        ahead_entry_held <= s_entry[4];
+      end
+      finished_held <= (finished_held && leave_done) || (ahead_state == A_HELD && ahead_given);
+      case (ahead_state)
+        A_IDLE: begin
+          if (ahead_capture)
+            ahead_state <= A_ASK;
+        end
+        A_ASK: begin
+          ahead_stale <= ahead_dropped;
+          if (ahead_issue)
+            ahead_state <= A_READ;
+          else if (ahead_dropped || !ahead_request)
+            ahead_state <= A_IDLE;
+        end
+        A_READ: begin
+          ahead_stale <= ahead_stale || ahead_dropped;
+          if (ahead_result)
+            ahead_state <= (ahead_fits && !ahead_stale && !ahead_dropped) ? A_HELD : A_IDLE;
+        end
+        default: begin
+          if (ahead_given)
+            ahead_state <= A_ASK;
+          else if (ahead_dropped)
+            ahead_state <= A_IDLE;
+        end
+      endcase
     end
   end
 
