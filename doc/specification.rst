@@ -482,6 +482,24 @@ When a message finishes, the next slot is tested in the written map in the same 
 An unwritten slot makes the queue inactive.
 An arrival event leaves the intake only after its slot's written flag is set, so an arrival that races with the test either is seen by it or finds the queue inactive and wakes it again.
 
+A finished entry leaves through its window's service stage, and the queue state releases the message's slot and tests the next slot.
+If it is written, the entry stays reserved and the queue passes through the two-entry handoff queue into S0 to S4 of the insert pipeline, which read the next descriptor and write the entry in place.
+A next message of another class takes a free entry of its own window, and the old entry is freed.
+This handoff takes about ten cycles from the last pick to the next message's first pick.
+
+So that the plain messages of a destination leave at one decision a cycle, the queue state also reads ahead the next message of one plain entry at a time.
+It starts when an insert writes a plain message into its entry in place and no read-ahead runs.
+The entry's link is tested in the written map in a cycle in which no service stage holds a finished message, and enters S0 after grants, handoffs, reinserts and refills.
+At S4 the reservation unit is asked only whether the message is shorter than ``nmin``, which reserves nothing, and no entry, record or pending flag is written.
+A plain message of the entry's class that has sent nothing is held in the queue state.
+The window writes the held message into the entry in place from the insert bus in a cycle in which S4 writes no entry, either at the entry's last pick, so that the message can be picked in the next cycle, or in any later cycle once the entry is done.
+The finished slot is released in the next cycle without a leaving message, and the held message's link is read ahead in turn.
+A done entry whose next message is being read or is held does not leave through the service stage.
+The read-ahead ends, and a done entry leaves as above, when its entry is written, served or reserved while it runs, when the next slot is still unwritten once the entry is done, when the next message needs a reservation, is of another class or has progress, and when ``nmin`` is written.
+
+The read-ahead takes six cycles from a hand-in to the next held message, so a destination's one-packet plain messages leave at one decision in six cycles, two-packet ones at two in six and messages of six packets or more at one a cycle.
+Even so, one-packet messages cannot leave faster than one in two cycles, because each link comes from the store's read of the message before it, two cycles after that read is issued.
+
 .. list-table:: Head bank record, two destinations a word (even destination in bits 31:0)
    :header-rows: 1
 
