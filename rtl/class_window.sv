@@ -44,6 +44,14 @@ module class_window
   input  logic                  victim_arm,
   input  logic                  park_room,
 
+  // next message of a plain entry, read ahead by the queue state and written from the insert bus
+  input  logic [ENTRY_W-1:0]    ahead_entry,
+  input  logic                  ahead_kept,
+  input  logic                  ahead_use,
+  output logic                  ahead_plain,
+  output logic                  ahead_handin,
+  output logic                  ahead_lost,
+
   // entry read port: the evicted victim, or the service stage
   output logic                  evict_valid,
   output logic [3:0]            read_phase,
@@ -89,6 +97,7 @@ module class_window
   output logic                  service_dirty,
   output logic [3:0]            service_phase,
   output logic [ENTRY_W-1:0]    service_entry,
+  output logic                  service_staged_done,
   input  logic                  service_accept,
   input  logic                  service_continue,
   input  logic [1:0]            service_result,
@@ -236,6 +245,7 @@ module class_window
   assign now_plus_one = now_low + 12'd1;
 
   // per-entry classification
+  logic [D-1:0] plain_vector;
   logic [D-1:0] is_free;
   logic [D-1:0] in_buffer;
   logic [D-1:0] pick_final;
@@ -245,6 +255,7 @@ module class_window
   always_comb begin
     for (int i = 0; i < D; i++) begin
       is_free[i] = phase[i] == P_FREE;
+      plain_vector[i] = phase[i] == P_PLAIN;
       in_buffer[i] = (buffer_valid[0] && buffer_entry[0] == ENTRY_W'(i))
                    || (buffer_valid[1] && buffer_entry[1] == ENTRY_W'(i));
       lookup_match[i] = lookup_valid && phase[i] != P_FREE && destination[i] == lookup_destination;
@@ -259,6 +270,22 @@ module class_window
 
   // entries that an insert writes this cycle, set below with the victim choice
   logic [D-1:0] insert_target;
+
+  // the entry whose next message is read ahead or held: it does not leave when it is done, and the
+  // held message takes it in place at its last pick, or once it is done
+  logic [D-1:0] ahead_here;
+  logic [D-1:0] ahead_keep;
+  logic [D-1:0] ahead_final;
+  logic [D-1:0] ahead_done;
+  logic [D-1:0] handin;
+  logic [D-1:0] write_target;
+
+  always_comb begin
+    for (int i = 0; i < D; i++) begin
+      ahead_here[i] = ahead_entry == ENTRY_W'(i);
+      ahead_keep[i] = ahead_kept && ahead_here[i];
+    end
+  end
 
   // a response for a queue that is evicted or leaves in the same cycle finds it parked, not
   // resident, so that a leave need not wait for the lookup
@@ -628,9 +655,9 @@ module class_window
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < D; i++) begin
-      need_done[i] <= !in_buffer[i] && phase[i] == P_DONE && !service_done[i];
+      need_done[i] <= !in_buffer[i] && phase[i] == P_DONE && !service_done[i] && !ahead_keep[i];
       need_far[i] <= !in_buffer[i] && phase[i] == P_FAR;
-      need_leave[i] <= !in_buffer[i] && !service_done[i]
+      need_leave[i] <= !in_buffer[i] && !service_done[i] && !ahead_keep[i]
                     && (phase[i] == P_DONE || phase[i] == P_WAIT || phase[i] == P_FAR
                         || (phase[i] == P_SPEC && !ready[i] && spec_over[i]));
       need_new[i] <= !in_buffer[i] && !service_done[i] && phase[i] == P_NEW && !(blocked[i] && quiet);
@@ -728,6 +755,7 @@ module class_window
   assign service_dirty = stage_dirty;
   assign service_phase = stage_phase;
   assign service_entry = stage_entry;
+  assign service_staged_done = stage_here != '0 && stage_kind == S_DONE;
 
   assign service_done = service_accept ? stage_current : '0;
 
@@ -787,6 +815,22 @@ module class_window
   assign candidate_spec = buffer_spec[0];
   assign candidate_spec_slot = buffer_spec_slot[0];
   assign candidate_offset = buffer_offset[0];
+
+  // hand-in of the held message, whose fields are on the insert bus while ahead_use is set
+  logic [D-1:0] ahead_touched;
+  always_comb begin
+    for (int i = 0; i < D; i++) begin
+      ahead_final[i] = ahead_use && ahead_here[i] && phase[i] == P_PLAIN && pick_final[i];
+      ahead_done[i] = ahead_use && ahead_here[i] && phase[i] == P_DONE;
+      ahead_touched[i] = ahead_here[i] && (insert_target[i] || service_done[i] || (reserve_valid && reserve_vector[i]));
+    end
+    handin = (ahead_final & winner) | ahead_done;
+    write_target = insert_target | ahead_done;
+  end
+
+  assign ahead_plain = (ahead_here & plain_vector) != '0;
+  assign ahead_handin = handin != '0;
+  assign ahead_lost = ahead_touched != '0;
 
   // entry next state
   always_comb begin
@@ -858,15 +902,23 @@ module class_window
         end
       end
 
-      // insert write, or handoff to another class
-      if (insert_target[i]) begin
-        phase_next[i] = insert_phase;
-        destination_next[i] = insert_destination;
+      // insert write, or the held next message in place once the entry is done
+      if (write_target[i]) begin
         slot_next[i] = insert_slot;
         link_next[i] = insert_link;
         size_next[i] = insert_size;
         index_next[i] = insert_index;
         handle_next[i] = insert_handle;
+        offset_next[i] = '0;
+        tail_next[i] = insert_tail;
+        moved_next[i] = 1'b0;
+        blocked_next[i] = 1'b0;
+      end
+      if (ahead_done[i])
+        phase_next[i] = P_PLAIN;
+      if (insert_target[i]) begin
+        phase_next[i] = insert_phase;
+        destination_next[i] = insert_destination;
         left_next[i] = insert_left;
         chunk_next[i] = insert_chunk;
         start_next[i] = insert_start;
@@ -874,11 +926,7 @@ module class_window
         far_next[i] = insert_far;
         has_slot_next[i] = insert_has_slot;
         spec_slot_next[i] = insert_spec_slot;
-        offset_next[i] = '0;
-        tail_next[i] = insert_tail;
         dirty_next[i] = insert_dirty;
-        moved_next[i] = 1'b0;
-        blocked_next[i] = 1'b0;
         if (done_valid && insert_has_slot && insert_spec_slot == done_slot) begin
           has_slot_next[i] = 1'b0;
           if (insert_phase == P_REPLAY || (insert_phase == P_GRANT && insert_started)) begin
@@ -938,7 +986,21 @@ module class_window
 
       // picked: advance the packet; no other source touches a ready entry, so the winner is
       // the last select before the flops and the pick loop stays short
-      if (winner[i]) begin
+      // at the last pick of a plain entry whose next message is held, that message takes the
+      // entry; this comes after the eligibility of the other sources, so the pick loop stays short
+      if (winner[i] && ahead_final[i]) begin
+        phase_next[i] = P_PLAIN;
+        slot_next[i] = insert_slot;
+        link_next[i] = insert_link;
+        size_next[i] = insert_size;
+        index_next[i] = insert_index;
+        handle_next[i] = insert_handle;
+        offset_next[i] = '0;
+        tail_next[i] = insert_tail;
+        moved_next[i] = 1'b0;
+        blocked_next[i] = 1'b0;
+      end
+      if (winner[i] && !ahead_final[i]) begin
         index_next[i] = index[i] + 12'd1;
         moved_next[i] = 1'b1;
         left_next[i] = left[i] - 7'd1;
@@ -960,7 +1022,7 @@ module class_window
   always_comb begin
     for (int i = 0; i < D; i++) begin
       if (winner[i])
-        ready_next[i] = !pick_final[i] && !(phase[i] == P_SPEC && !spec_enable);
+        ready_next[i] = (!pick_final[i] || ahead_final[i]) && !(phase[i] == P_SPEC && !spec_enable);
       else
         ready_next[i] = ready_other[i];
       if (lookup_match[i] || update_hit[i] || victim_block[i] || stage_here[i])
