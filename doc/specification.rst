@@ -482,6 +482,13 @@ When a message finishes, the next slot is tested in the written map in the same 
 An unwritten slot makes the queue inactive.
 An arrival event leaves the intake only after its slot's written flag is set, so an arrival that races with the test either is seen by it or finds the queue inactive and wakes it again.
 
+Entries leave a window through its service pipeline, which names an entry by its number.
+Each cycle registers the entries that need a service: finished, waiting or far (they park), new (the reservation unit decides), and evictable for a refill.
+The select stage chooses one entry that is not already in the pipeline, the next stage reads it, and the stage after that offers it, a new entry to the reservation unit and any other to the queue state, each of which accepts one offer a cycle across the four windows.
+An entry accepted in one cycle is left out of the needs that choose an entry in the next, so it is never chosen twice.
+An entry that an insert writes or a refill reserves holds another queue from the next cycle, so the select and offer stages drop it.
+The offer stands only if the entry still qualifies for its service in the cycle of the offer, and an eviction only if the window is still full, a refill is still wanted and the entry still holds a far start that has not passed or a new chunk held by the lifetime window.
+
 .. list-table:: Head bank record, two destinations a word (even destination in bits 31:0)
    :header-rows: 1
 
@@ -522,7 +529,9 @@ A queue evicted while its chunk replays is parked as started, so its refill find
 The evicted queue's record, with its start code, goes to the head bank and the queue comes back through refill or the sweep.
 A grant for a destination that has an insert or refill in flight is merged into that operation, and an operation that carries a grant uses the insert's victim rule.
 A grant for a resident destination is applied to its entry, which is neither parked nor evicted in the grant's first two cycles.
-A refill that finds no free entry may evict only a granted entry whose start has not passed, and only for a queue that can send at once, otherwise the refill is dropped and the queue stays pending.
+A refill that finds no free entry may evict only a granted entry whose far start has not passed, or a new entry held by the lifetime window, and otherwise the queue waits for a free entry.
+A reinsert of the sweep takes a free entry, and when its window has none it evicts by the victim rule of a grant insert, with the victim chosen at S3 in every window because the queue's class is known only from its head descriptor at S4.
+While a reinsert is at S4, no entry leaves its window to park, since the reinsert's victim may take the park port.
 The six-cycle bound needs at least three entries a window, one victim besides the two entries that grants in consecutive cycles can lock, which every allowed ``WINDOW_DEPTH`` has.
 
 .. list-table:: Grant timing, R0 being the cycle in which the grant reaches the dispatch core
@@ -667,7 +676,7 @@ An evicted queue keeps its start in its head bank record as a start code too.
 A start code is a two-bit scale and a nine-bit count of ticks of 32, 256, 2048 or 32768 cycles, the scale being the smallest of which 255 ticks exceed the wait, and the count is rounded up.
 It is due once the time base, counted in the same ticks, is not before it, as a nine-bit modulo difference.
 The head bank sweep reads one word a cycle whenever the bank's read port is free, and at least one word every 32 cycles, so it visits every record within 4096 cycles.
-It marks every granted record whose start is due as started, and reinserts the queue.
+It marks every granted record whose start is due as started, and reinserts the queue, evicting a victim when the queue's window has no free entry (section Grant path).
 The nine-bit difference reads a due record as due for 256 ticks, at least 8192 cycles, which is longer than a sweep.
 A queue therefore never starts before its start time, and a parked one can start up to one tick and one sweep late.
 

@@ -612,8 +612,9 @@ module class_window
 
   assign read_lead = read_start - now_low;
 
-  // service selection: the needs are registered, the choice excludes entries already in service,
-  // and the stage checks the entry again before it is offered
+  // service selection: the needs are registered, and those that choose an entry leave out one served
+  // in the cycle before; the choice excludes entries already in service, and the stage checks the
+  // entry again before it is offered
   logic [D-1:0] need_done;
   logic [D-1:0] need_far;
   logic [D-1:0] need_leave;
@@ -634,7 +635,7 @@ module class_window
                     && (phase[i] == P_DONE || phase[i] == P_WAIT || phase[i] == P_FAR
                         || (phase[i] == P_SPEC && !ready[i] && spec_over[i]));
       need_new[i] <= !in_buffer[i] && !service_done[i] && phase[i] == P_NEW && !(blocked[i] && quiet);
-      need_evict[i] <= refill_wanted && no_free
+      need_evict[i] <= refill_wanted && no_free && !service_done[i]
                     && ((phase[i] == P_GRANT && !started[i] && far[i])
                         || (phase[i] == P_NEW && blocked[i] && quiet));
     end
@@ -705,7 +706,7 @@ module class_window
         S_PARK:  stage_current[i] = phase[i] == P_WAIT || (phase[i] == P_SPEC && !ready[i] && spec_over[i]);
         S_NEW:   stage_current[i] = phase[i] == P_NEW;
         default: stage_current[i] = refill_wanted && no_free
-                                 && ((phase[i] == P_GRANT && !started[i])
+                                 && ((phase[i] == P_GRANT && !started[i] && far[i])
                                      || (phase[i] == P_NEW && blocked[i] && quiet));
       endcase
       stage_current[i] = stage_current[i] && stage_here[i] && !update_hit[i] && !in_buffer[i];
@@ -1031,6 +1032,11 @@ module class_window
       update_hit <= lookup_match & ~insert_target & ~service_done;
   end
 
+  // an entry that an insert writes or a refill reserves holds another queue from the next cycle, so
+  // a service stage that still names it by number drops it
+  logic [D-1:0] rewritten;
+  assign rewritten = insert_target | (reserve_valid ? reserve_vector : '0);
+
   // service pipeline
   always_ff @(posedge clk) begin
     if (stage_load) begin
@@ -1055,10 +1061,11 @@ module class_window
       select_here <= '0;
       stage_here <= '0;
     end else if (stage_load) begin
-      select_here <= service_first;
-      stage_here <= select_touched ? '0 : select_here;
-    end else if (service_done != '0) begin
-      stage_here <= '0;
+      select_here <= service_first & ~rewritten;
+      stage_here <= select_touched ? '0 : (select_here & ~rewritten);
+    end else begin
+      select_here <= select_here & ~rewritten;
+      stage_here <= (service_done != '0) ? '0 : (stage_here & ~rewritten);
     end
   end
 

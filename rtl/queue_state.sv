@@ -880,9 +880,11 @@ module queue_state
   logic [1:0] leave_window;
   logic       leave_valid;
   logic       s4_grant;
+  logic       s4_sweep;
   logic       handoff_take;
 
   assign s4_grant = s_valid[4] && s_type[4] == T_GRANT && s_match[4] && !s_distant[4];
+  assign s4_sweep = s_valid[4] && s_type[4] == T_SWEEP;
 
   // a finished entry parks no word but waits for the park room flag too, so that no entry of a
   // window leaves it while the flag is clear
@@ -892,7 +894,7 @@ module queue_state
         S_DONE:  leave_request[w] = service_valid[w] && handoff_room && port_c_room && !hold_busy && park_room;
         S_NEW:   leave_request[w] = 1'b0;
         S_EVICT: leave_request[w] = service_valid[w] && port_c_room && park_room && !s_valid[4] && !hold_busy;
-        default: leave_request[w] = service_valid[w] && !s4_grant && port_c_room && park_room;
+        default: leave_request[w] = service_valid[w] && !s4_grant && !s4_sweep && port_c_room && park_room;
       endcase
     end
     if ((leave_request & leave_mask) != '0)
@@ -1027,7 +1029,7 @@ module queue_state
   logic [63:0] victim_word;
 
   always_comb begin
-    victim_valid = evict_valid[s4_window] && s4_grant;
+    victim_valid = evict_valid[s4_window] && (s4_grant || s4_sweep);
     victim_phase = window_phase[s4_window];
     victim_destination = window_destination[s4_window];
     victim_pending = 1'b0;
@@ -1108,10 +1110,12 @@ module queue_state
     end
   end
 
-  // the victim of a grant insert is chosen at S3 in the class its waiting record names
+  // the victim of a grant insert is chosen at S3 in the class its waiting record names. A reinsert of
+  // the sweep learns its class from the descriptor word at S4, so every window chooses one for it.
   always_comb begin
     for (int c = 0; c < 4; c++)
-      victim_arm[c] = s_valid[3] && s_type[3] == T_GRANT && s_match[3] && !s_distant[3] && s_record[3][31:30] == 2'(c);
+      victim_arm[c] = s_valid[3] && ((s_type[3] == T_GRANT && s_match[3] && !s_distant[3] && s_record[3][31:30] == 2'(c))
+                                     || s_type[3] == T_SWEEP);
   end
 
   always_comb begin
@@ -1407,9 +1411,11 @@ module queue_state
           end else if (s4_in_place) begin
             insert_valid[w] = 1'b1;
           end else begin
+            // a started queue from the sweep evicts by the grant's rule when no entry is free, since
+            // a window of sending queues may never free one
             insert_valid[w] = 1'b1;
             insert_victim[w] = 1'b1;
-            insert_free_only[w] = 1'b1;
+            insert_free_only[w] = s_type[4] != T_SWEEP || reserve_ready[w];
           end
         end else if (s_type[4] == T_HANDOFF && s_class[4] == 2'(w)) begin
           insert_valid[w] = 1'b1;
