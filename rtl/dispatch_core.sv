@@ -426,6 +426,7 @@ module dispatch_core
     .resend_count        (resend_count),
     .resend_chunk        (resend_chunk),
     .resend_accept       (resend_accept),
+    .reserve_waiting     (reserve_valid && !reserve_ready),
     .early_go_valid      (go_valid[4]),
     .early_go_slot       (go_slot[4]),
     .done_valid          (done_valid),

@@ -80,6 +80,7 @@ module queue_state
   output logic [11:0]               resend_count,
   output logic [1:0]                resend_chunk,
   input  logic                      resend_accept,
+  input  logic                      reserve_waiting,
 
   // windows: reservation
   output logic [3:0]                refill_wanted,
@@ -183,7 +184,7 @@ module queue_state
   localparam int QUEUE_DEPTH = 8;
 
   // record: head 9:0, chunk 11:10, state 13:12, left 20:14, start code 31:21; a waiting record
-  // holds the chunk length in 20:14 and its class and park tick in 31:21
+  // holds the chunk length in 20:14 and its class and wait tick in 31:21
   function automatic logic [31:0] make_record(input logic [9:0] head, input logic [1:0] chunk,
                                               input logic [1:0] state, input logic [6:0] left,
                                               input logic [10:0] code);
@@ -215,13 +216,24 @@ module queue_state
     code_due = !difference[8];
   endfunction
 
-  // a chunk parked without a grant resends its reserve 8192 cycles after it was parked;
-  // the tick is now[14:6], 64 cycles, and 129 ticks are more than 8192 cycles
-  function automatic logic wait_expired(input logic [31:0] time_now, input logic [8:0] tick);
+  // a chunk waiting for its grant sends its reserve flit again 8192 cycles after the flit left.
+  // Its wait is kept as a tick of 64 cycles of the reserve time, which stands still while a reserve
+  // flit waits for channel 0, so that a flit held back by credits is timed from its departure; 130
+  // ticks are more than 8192 cycles after a departure up to three reserve time cycles after the tick.
+  function automatic logic wait_expired(input logic [14:0] time_now, input logic [8:0] tick);
     logic [8:0] difference;
     difference = time_now[14:6] - tick;
-    wait_expired = difference >= 9'(RESERVE_TIMEOUT / 64 + 1);
+    wait_expired = difference >= 9'(RESERVE_TIMEOUT / 64 + 2);
   endfunction
+
+  logic [14:0] reserve_time;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      reserve_time <= '0;
+    else if (!reserve_waiting)
+      reserve_time <= reserve_time + 15'd1;
+  end
 
   // initialisation sweep
   logic       initialising;
@@ -723,7 +735,7 @@ module queue_state
     for (int h = 0; h < 2; h++) begin
       half_record[h] = merged_word[h * 32 +: 32];
       half_due[h] = sweep_result && half_record[h][13:12] == ST_GRANTED && code_due(now, half_record[h][31:21]);
-      half_resend[h] = sweep_result && half_record[h][13:12] == ST_WAIT && wait_expired(now, half_record[h][29:21])
+      half_resend[h] = sweep_result && half_record[h][13:12] == ST_WAIT && wait_expired(reserve_time, half_record[h][29:21])
                     && !half_inserted[h];
     end
     resend_half = !half_resend[0];
@@ -1000,7 +1012,7 @@ module queue_state
   always_comb begin
     case (leave_kind)
       S_PARK:  leave_record = make_record(leave_slot, leave_chunk, ST_WAIT, leave_left + {2'd0, service_offset[leave_window]},
-                                          {leave_window, now[14:6]});
+                                          {leave_window, reserve_time[14:6]});
       S_FAR:   leave_record = make_record(leave_slot, leave_chunk, ST_GRANTED, leave_left, leave_start[10:0]);
       S_EVICT: begin
         if (leave_phase == P_NEW)
@@ -1034,7 +1046,7 @@ module queue_state
     case (victim_phase)
       P_WAIT, P_SPEC: victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_WAIT,
                                                   window_left[s4_window] + {2'd0, window_offset[s4_window]},
-                                                  {s4_window, now[14:6]});
+                                                  {s4_window, reserve_time[14:6]});
       // a replaying victim is parked as started, never as a new chunk, so its refill finds the
       // slot still held at S2 and sends nothing until the end broadcast. That follows the take of
       // the last replay into the arbiter's in-order skid, so the rest of the chunk leaves behind it.
@@ -1478,7 +1490,7 @@ module queue_state
                                                   half_record[h][20:14], half_record[h][31:21]);
         else
           port_c_data[h * 32 +: 32] = make_record(half_record[h][9:0], half_record[h][11:10], ST_WAIT,
-                                                  half_record[h][20:14], {half_record[h][31:30], now[14:6]});
+                                                  half_record[h][20:14], {half_record[h][31:30], reserve_time[14:6]});
       end
       port_c_mask = {half_due[1] || (resend_take && resend_half), 1'b0, half_due[0] || (resend_take && !resend_half), 1'b0};
     end

@@ -84,8 +84,9 @@ module retransmit_tracker
 
   assign rest_tick = rest_timer == 8'd255;
 
-  // time-to-wait of the chunks holding slots: two values, one bit a slot; a slot keeps the
-  // value of the epoch it was allocated in unless the value changes twice while it is held
+  // time-to-wait of the chunks holding slots: two values, one bit a slot. A value stays as long as
+  // a slot of its epoch is held; while both are held and ttw is neither, no slot is offered, so
+  // that a chunk never speculates with a value other than the one it started with.
   logic [TTW_W-1:0] ttw_value [2];
 
   // an allocation is registered and applied a cycle later, so that the chunk-start decision
@@ -97,6 +98,8 @@ module retransmit_tracker
   logic        ttw_current;
   logic        other_in_use;
   logic        ttw_changed;
+  logic        ttw_other;
+  logic        ttw_blocked;
 
   always_comb begin
     other_in_use = 1'b0;
@@ -109,24 +112,24 @@ module retransmit_tracker
   end
 
   assign ttw_changed = ttw != ttw_value[ttw_current];
+  assign ttw_other = ttw == ttw_value[!ttw_current];
+  assign ttw_blocked = ttw_changed && other_in_use && !ttw_other;
 
+  // a change moves to the other epoch, taking its value unless a held slot keeps it
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ttw_current <= 1'b0;
       ttw_value[0] <= ttw;
       ttw_value[1] <= ttw;
-    end else if (ttw_changed) begin
-      if (other_in_use) begin
-        ttw_value[ttw_current] <= ttw;
-      end else begin
-        ttw_current <= !ttw_current;
+    end else if (ttw_changed && !ttw_blocked) begin
+      ttw_current <= !ttw_current;
+      if (!ttw_other)
         ttw_value[!ttw_current] <= ttw;
-      end
     end
   end
 
   logic alloc_epoch;
-  assign alloc_epoch = (ttw_changed && !other_in_use) ? !ttw_current : ttw_current;
+  assign alloc_epoch = ttw_changed ? !ttw_current : ttw_current;
 
   // tag fields
   logic [4:0] tag_slot;
@@ -154,7 +157,7 @@ module retransmit_tracker
     free_slot = '0;
     for (int s = N - 1; s >= 0; s--) begin
       if (!busy[s] && rest[s] == 2'd0 && !(alloc_held && alloc_held_slot == 5'(s))) begin
-        free_valid = 1'b1;
+        free_valid = !ttw_blocked;
         free_slot = 5'(s);
       end
     end
