@@ -294,6 +294,7 @@ module dispatch_core
 
   // speculation slots
   logic        free_valid;
+  logic        spec_allowed;
   logic [4:0]  free_slot;
   logic        alloc_valid;
   logic [7:0]  alloc_destination;
@@ -336,7 +337,7 @@ module dispatch_core
     .reset_n             (reset_n),
     .nmin                (nmin),
     .nmax                (nmax),
-    .spec_enable         (spec_enable),
+    .spec_enable         (spec_allowed),
     .quiet               (quiet),
     .insert_valid        (decide_valid),
     .insert_destination  (decide_destination),
@@ -611,6 +612,8 @@ module dispatch_core
     .clk                (clk_tracker),
     .reset_n            (reset_n),
     .ttw                (ttw),
+    .spec_enable        (spec_enable),
+    .spec_allowed       (spec_allowed),
     .response_valid     (ack_valid || nack_valid),
     .response_nack      (nack_valid),
     .response_node      (response_node),

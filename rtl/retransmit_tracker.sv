@@ -4,6 +4,8 @@ module retransmit_tracker
   input  logic             clk,
   input  logic             reset_n,
   input  logic [TTW_W-1:0] ttw,
+  input  logic             spec_enable,
+  output logic             spec_allowed,
 
   // acks and nacks
   input  logic             response_valid,
@@ -85,8 +87,8 @@ module retransmit_tracker
   assign rest_tick = rest_timer == 8'd255;
 
   // time-to-wait of the chunks holding slots: two values, one bit a slot. A value stays as long as
-  // a slot of its epoch is held; while both are held and ttw is neither, no slot is offered, so
-  // that a chunk never speculates with a value other than the one it started with.
+  // a slot of its epoch is held; while both are held and ttw is neither, starting chunks do not
+  // speculate, so that no chunk speculates with a value other than the one it started with.
   logic [TTW_W-1:0] ttw_value [2];
 
   // an allocation is registered and applied a cycle later, so that the chunk-start decision
@@ -115,6 +117,17 @@ module retransmit_tracker
   assign ttw_other = ttw == ttw_value[!ttw_current];
   assign ttw_blocked = ttw_changed && other_in_use && !ttw_other;
 
+  // chunk starts speculate only while spec_enable is set and no change is blocked; the flag is
+  // registered, so that the chunk-start decision starts from a flop as it does from spec_enable.
+  // In the first cycle of a blocked change a slot may still be taken, with the current epoch's
+  // older value.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      spec_allowed <= 1'b0;
+    else
+      spec_allowed <= spec_enable && !ttw_blocked;
+  end
+
   // a change moves to the other epoch, taking its value unless a held slot keeps it
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -129,7 +142,7 @@ module retransmit_tracker
   end
 
   logic alloc_epoch;
-  assign alloc_epoch = ttw_changed ? !ttw_current : ttw_current;
+  assign alloc_epoch = (ttw_changed && !ttw_blocked) ? !ttw_current : ttw_current;
 
   // tag fields
   logic [4:0] tag_slot;
@@ -157,7 +170,7 @@ module retransmit_tracker
     free_slot = '0;
     for (int s = N - 1; s >= 0; s--) begin
       if (!busy[s] && rest[s] == 2'd0 && !(alloc_held && alloc_held_slot == 5'(s))) begin
-        free_valid = !ttw_blocked;
+        free_valid = 1'b1;
         free_slot = 5'(s);
       end
     end
