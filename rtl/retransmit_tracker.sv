@@ -100,7 +100,6 @@ module retransmit_tracker
   logic        ttw_current;
   logic        other_in_use;
   logic        ttw_changed;
-  logic        ttw_other;
   logic        ttw_blocked;
 
   always_comb begin
@@ -114,8 +113,7 @@ module retransmit_tracker
   end
 
   assign ttw_changed = ttw != ttw_value[ttw_current];
-  assign ttw_other = ttw == ttw_value[!ttw_current];
-  assign ttw_blocked = ttw_changed && other_in_use && !ttw_other;
+  assign ttw_blocked = ttw_changed && other_in_use;
 
   // chunk starts speculate only while spec_enable is set and no change is blocked; the flag is
   // registered, so that the chunk-start decision starts from a flop as it does from spec_enable.
@@ -128,7 +126,7 @@ module retransmit_tracker
       spec_allowed <= spec_enable && !ttw_blocked;
   end
 
-  // a change moves to the other epoch, taking its value unless a held slot keeps it
+  // a change moves to the other epoch and writes its value, once no held slot keeps it
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ttw_current <= 1'b0;
@@ -136,8 +134,7 @@ module retransmit_tracker
       ttw_value[1] <= ttw;
     end else if (ttw_changed && !ttw_blocked) begin
       ttw_current <= !ttw_current;
-      if (!ttw_other)
-        ttw_value[!ttw_current] <= ttw;
+      ttw_value[!ttw_current] <= ttw;
     end
   end
 
