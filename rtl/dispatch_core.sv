@@ -314,6 +314,7 @@ module dispatch_core
 
   // speculation slots
   logic        free_valid;
+  logic        spec_allowed;
   logic [4:0]  free_slot;
   logic        alloc_valid;
   logic [7:0]  alloc_destination;
@@ -356,7 +357,7 @@ module dispatch_core
     .reset_n             (reset_n),
     .nmin                (nmin),
     .nmax                (nmax),
-    .spec_enable         (spec_enable),
+    .spec_enable         (spec_allowed),
     .quiet               (quiet),
     .insert_valid        (decide_valid),
     .insert_destination  (decide_destination),
@@ -447,6 +448,7 @@ module dispatch_core
     .resend_count        (resend_count),
     .resend_chunk        (resend_chunk),
     .resend_accept       (resend_accept),
+    .reserve_waiting     (reserve_valid && !reserve_ready),
     .early_go_valid      (go_valid[4]),
     .early_go_slot       (go_slot[4]),
     .done_valid          (done_valid),
@@ -647,6 +649,8 @@ module dispatch_core
     .clk                (clk_tracker),
     .reset_n            (reset_n),
     .ttw                (ttw),
+    .spec_enable        (spec_enable),
+    .spec_allowed       (spec_allowed),
     .response_valid     (ack_valid || nack_valid),
     .response_nack      (nack_valid),
     .response_node      (response_node),

@@ -4,6 +4,8 @@ module retransmit_tracker
   input  logic             clk,
   input  logic             reset_n,
   input  logic [TTW_W-1:0] ttw,
+  input  logic             spec_enable,
+  output logic             spec_allowed,
 
   // acks and nacks
   input  logic             response_valid,
@@ -84,8 +86,9 @@ module retransmit_tracker
 
   assign rest_tick = rest_timer == 8'd255;
 
-  // time-to-wait of the chunks holding slots: two values, one bit a slot; a slot keeps the
-  // value of the epoch it was allocated in unless the value changes twice while it is held
+  // time-to-wait of the chunks holding slots: two values, one bit a slot. A value stays as long as
+  // a slot of its epoch is held; while both are held and ttw is neither, starting chunks do not
+  // speculate, so that no chunk speculates with a value other than the one it started with.
   logic [TTW_W-1:0] ttw_value [2];
 
   // an allocation is registered and applied a cycle later, so that the chunk-start decision
@@ -97,6 +100,7 @@ module retransmit_tracker
   logic        ttw_current;
   logic        other_in_use;
   logic        ttw_changed;
+  logic        ttw_blocked;
 
   always_comb begin
     other_in_use = 1'b0;
@@ -109,24 +113,33 @@ module retransmit_tracker
   end
 
   assign ttw_changed = ttw != ttw_value[ttw_current];
+  assign ttw_blocked = ttw_changed && other_in_use;
 
+  // chunk starts speculate only while spec_enable is set and no change is blocked; the flag is
+  // registered, so that the chunk-start decision starts from a flop as it does from spec_enable.
+  // In the first cycle of a blocked change a slot may still be taken, with the current epoch's
+  // older value.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      spec_allowed <= 1'b0;
+    else
+      spec_allowed <= spec_enable && !ttw_blocked;
+  end
+
+  // a change moves to the other epoch and writes its value, once no held slot keeps it
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ttw_current <= 1'b0;
       ttw_value[0] <= ttw;
       ttw_value[1] <= ttw;
-    end else if (ttw_changed) begin
-      if (other_in_use) begin
-        ttw_value[ttw_current] <= ttw;
-      end else begin
-        ttw_current <= !ttw_current;
-        ttw_value[!ttw_current] <= ttw;
-      end
+    end else if (ttw_changed && !ttw_blocked) begin
+      ttw_current <= !ttw_current;
+      ttw_value[!ttw_current] <= ttw;
     end
   end
 
   logic alloc_epoch;
-  assign alloc_epoch = (ttw_changed && !other_in_use) ? !ttw_current : ttw_current;
+  assign alloc_epoch = (ttw_changed && !ttw_blocked) ? !ttw_current : ttw_current;
 
   // tag fields
   logic [4:0] tag_slot;
