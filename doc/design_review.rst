@@ -329,6 +329,20 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
      - * ``test=limits`` case ``repeated_grants``, failing on the RTL before the fix (assertion at 124,648 ns) and passing with it
        * the 12 bench runs in the bench's simulator with the fix, all passing with the cycle counts they had before (``test=limits`` 114,183 cycles)
        * ``test=limits`` case ``handoff_grants``, in which no grant that the engine takes is lost around the handoffs, passing
+   * - F8
+     - The resend timer of a chunk waiting for its grant was the time base's tick at the park, kept in the waiting record, not the departure of its reserve flit. A reserve flit waits in the reservation unit's queue while channel 0 has no credit, and its chunk parks meanwhile, so a flit held back for more than 8,192 cycles was sent again as soon as it left, and the remote node reserved the chunk twice.
+     - A directed stimulus at the ports: after the lifetime window the router forwards no channel 0 flit and returns no credit for 9,700 cycles, eight 16-packet messages of class 1 take the engine's eight credits, and a 20-packet message to destination 40 (class 1) starts 200 cycles later. On 4b8fc65 destination 40's reserve flit leaves at cycle 13,941, when the credits return, and its repeat at 13,942, and the bench fails on a reserve flit repeated 1 cycle after the previous one.
+     - moderate: a chunk is reserved twice at the remote node
+     - The waiting record's tick and the expiry test use a reserve time, a 15-bit counter that stands still while a reserve flit waits for channel 0, so a record's tick is at most three of its cycles before the flit's departure, and a record is due 130 ticks of 64 cycles after its tick, more than 8,192 cycles after the departure. A chunk that stays in its window while it speculates is still timed from its park (README, known weaknesses).
+     - * the directed stimulus on the mend (0928222): destination 40's reserve flit leaves at cycle 13,941 with no repeat, its next chunk's at 14,015, and the run passes
+       * sign-off's lock, design and bench checks at 0928222: 2 of 2, 14 of 14 and 20 of 20 items pass, rates 100, 100 and 100 percent, with ``test=grant_window``, which fails when a chunk held without a grant for 8,192 cycles sends no repeat
+   * - F9
+     - The tracker keeps two time-to-wait values and an epoch bit a slot. When ``ttw`` changed while a slot of the other epoch was held, it overwrote the current epoch's value in place, so every chunk of that epoch changed the time-to-wait of its speculative decisions in mid-chunk, and chunks that had started but not yet sent a decision carried a value that was never configured for them.
+     - A directed stimulus at the ports: ``nmax`` 64, four messages of 30 to 60 packets to 64 destinations per round, grants 20 to 120 cycles after the reserve flit, and ``ttw`` written a random value twice a round, 10 to 120 cycles apart, for 120 rounds. On 4b8fc65 the bench, run on past failures, reaches its limit of 40 failures at cycle 10,772, the first at cycle 6,022: 20 speculative decisions that change their chunk's time-to-wait and 20 first decisions with a value not configured when their chunk started.
+     - moderate: the remote node drops speculative packets at the wrong time; replays keep delivery
+     - A change moves to the other epoch and writes its value only once no held slot selects it. Until then the tracker holds a registered flag that the reservation unit reads in place of ``spec_enable``, so chunk starts do not speculate and no held value is rewritten. The flag adds a cycle to ``spec_enable`` at a chunk start, within the interface's four cycles, and keeps the chunk-start decision starting from a flop: gating the slot offer or the reservation unit's test instead, on that decision's path, gave 1,004 and 5,625 cells more in synthesis.
+     - * the directed stimulus on the mend (0928222): no failure, the run passing at cycle 26,785
+       * the same sign-off run at 0928222, whose ``test=fill`` runs (seeds 25, 1 and 6) write ``ttw`` in mid-traffic
 
 Review of F1
 ~~~~~~~~~~~~

@@ -594,6 +594,10 @@ Retransmit tracker
 ~~~~~~~~~~~~~~~~~~
 
 Each slot holds its owner destination and class, generation, time-to-wait, the counts of decisions issued and written, the ack map, its go and replaying flags, and a nine-bit rest counter.
+The time-to-wait is kept as one of two values, which a bit of each slot selects, so that the chunks holding slots can carry two values.
+When ``ttw`` changes, the tracker moves to the other value and writes ``ttw`` into it, but only once no held slot selects the other value.
+Until then, from the cycle after the change, the reservation unit starts chunks as if ``spec_enable`` were clear, so a chunk that starts meanwhile is reserved without speculation, and no chunk's time-to-wait changes while it holds its slot.
+The tracker passes ``spec_enable`` to the reservation unit through a register that also holds this condition, so a chunk start reads it a cycle later than the windows do, and a chunk that takes a slot in the cycle of the change gets the older value, both within the four cycles that the interface allows.
 The reservation unit allocates the lowest free slot whose rest counter has run out when a chunk starts.
 An ack or nack matches a slot that is held, not replaying, owned by the response's source node and of the same generation.
 An ack sets the slot's ack bit, and a nack stops the chunk's speculation through the same window lookup as a grant, one cycle behind it.
@@ -614,7 +618,7 @@ Channel 0 carries reserve and configure flits, channel 1 grants, acks and nacks.
 The receiver decodes a flit in the cycle after the edge that samples it.
 A flit for another node, of an unlisted type, or of channel 1 during the lifetime window is dropped, and its credit goes to the channel of its type.
 Channel 1 is handled at once, one flit a cycle, so its decode stage is its buffer, and responses reach the dispatch core two cycles after the sampling edge.
-Configure flits are applied from the decode stage too and never wait behind reservations, so a written value holds from the second cycle after the flit is sampled.
+Configure flits are applied from the decode stage too and never wait behind reservations, so a written value holds from the second cycle after the flit is sampled (the third for ``spec_enable`` at a chunk start, section Retransmit tracker).
 Reservations wait in the eight-entry channel 0 buffer, and the grant issuer takes the head only while its four-entry grant queue has room for every grant in flight.
 The transmitter sends channel 1 first, and sends a reserve flit only in a cycle without a grant.
 This keeps two engines that reserve towards each other from deadlocking.
@@ -1159,9 +1163,12 @@ Every later path carries the two together as one 28-bit field, and a decision sh
 Reservation timeout
 ~~~~~~~~~~~~~~~~~~~
 
-A waiting head bank record has no start, so its start-code field holds the time its reserve flit was sent plus 8192 cycles, as a start code.
-The sweep, which visits every record within 4096 cycles, finds a waiting record whose code is due and has the reservation unit send its reserve flit again with the same chunk number, and writes a new code.
-A chunk that is still resident when its timeout falls due sends the flit again when it parks.
+A waiting head bank record has no start, so its start-code field holds the chunk's class and a nine-bit tick of 64 cycles of the reserve time, taken when the chunk parks.
+The reserve time is a 15-bit counter that advances in every cycle in which no reserve flit waits for channel 0.
+A flit waits in the reservation unit's queue of two only while that counter stands still, apart from the cycles in which the flit ahead of it leaves, so a record's tick is at most three reserve time cycles before its flit's departure, however long channel 0 credits held the flit back.
+The record is due 130 ticks after its tick, more than 8192 cycles after the departure, and the repeat can be later by the cycles in which reserve flits wait for channel 0 and by up to a sweep.
+The sweep, which visits every record within 4096 cycles, finds a waiting record that is due and has the reservation unit send its reserve flit again with the same chunk number, and writes the tick of that cycle.
+A chunk is timed from its park, so one that stays in its window after its flit has left, while it speculates, sends the flit again only 8192 cycles after it parks, and one that never parks never sends it again.
 A queue inserted by its grant keeps its waiting record in the head bank while it is resident, because the victim's record takes the bank's write in that cycle.
 A flag for each destination, set a cycle after the insert and cleared a cycle after the queue's next record write, stops the sweep from sending that queue's reserve flit again.
 A grant that matches the chunk ends the wait, and any later grant for it finds no waiting chunk and is dropped.

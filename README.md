@@ -121,12 +121,12 @@ The first estimate of the block was about 50,000 cells. The frozen RTL had 87,93
 
 Known weaknesses, found in unit runs and by reading the design:
 
-- The reserve flit's 8192-cycle resend timer counts from the cycle the chunk is parked, not from the flit's departure, so a flit held back by credits for that long is sent again early. A chunk that keeps speculating and never parks is never sent again.
+- A chunk that keeps speculating and never parks never sends its reserve flit again, and one that parks long after its flit left sends it 8192 cycles after the park, because the resend timer starts at the park.
 - A parked wait above 8,355,839 cycles starts its chunk at that bound, early. Reserving nodes of this design never grant that much.
 - Five intake entries absorb a bank that is blocked for five cycles at most; `test=limits` drives them to their depth and they hold.
 - Among granted victims the window prefers far starts by a flag, not the latest start.
 - The refill of an evicted replaying queue waits for its slot's end, but no bench case can tell that wait from the arbiter's replay priority, so a fault in the wait would pass the bench.
-- The speculation slots keep two time-to-wait values, so a chunk that holds a slot across two changes of `ttw` reports the newer one.
+- The speculation slots keep two time-to-wait values, so when `ttw` changes while chunks hold slots with both, a starting chunk does not speculate until the chunks with the older value have ended their replays.
 - The seq bank in the north-west corner and the head bank keep their nearest bump of one rail 41.6 and 42.5 um away, because the six-by-three array puts the same rail on both west corners; the macros stay where the floorplan's logic columns put them (the design review, P3). On route_13 the VSS drop at the seq bank, 1.65%, is the block's worst, and the worst VDD drop, 1.36%, is at a clock leaf buffer near the north edge (signoff_13).
 - The scan shift check takes a chain's polarity from its number of flops, which holds while every link has an even number of inverters (true on route_8, route_12 and route_13); the scan chain definition gives the polarity of every cell.
 - DRC ran on 76 of the die's 378 windows that sign-off draws, and 84,266 markers of 12 rules that stock blocks also break are not judged (signoff_13). LVS traces metal to pins and extracts no devices.
