@@ -39,7 +39,7 @@ A chunk whose packets were all sent speculatively and acknowledged is done at it
 Speculation and replay
 ~~~~~~~~~~~~~~~~~~~~~~
 
-When a chunk starts, it queues its reserve flit and takes the lowest free one of 32 speculation slots if ``spec_enable`` is set and a slot is free.
+When a chunk starts, it queues its reserve flit and takes the lowest free one of 32 speculation slots if ``spec_enable`` is set, a slot is free and no change of ``ttw`` waits for a slot to end (section Retransmit tracker).
 It then sends its packets speculatively in packet order, tagged with the slot, the offset in the chunk and the slot's three-bit generation.
 The reserve flit and the speculative decisions leave on different ports, in any order.
 A chunk that finds no free slot is sent without speculation, and it holds no slot.
