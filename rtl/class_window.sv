@@ -1032,11 +1032,6 @@ module class_window
       update_hit <= lookup_match & ~insert_target & ~service_done;
   end
 
-  // an entry that an insert writes or a refill reserves holds another queue from the next cycle, so
-  // a service stage that still names it by number drops it
-  logic [D-1:0] rewritten;
-  assign rewritten = insert_target | (reserve_valid ? reserve_vector : '0);
-
   // service pipeline
   always_ff @(posedge clk) begin
     if (stage_load) begin
@@ -1061,11 +1056,10 @@ module class_window
       select_here <= '0;
       stage_here <= '0;
     end else if (stage_load) begin
-      select_here <= service_first & ~rewritten;
-      stage_here <= select_touched ? '0 : (select_here & ~rewritten);
-    end else begin
-      select_here <= select_here & ~rewritten;
-      stage_here <= (service_done != '0) ? '0 : (stage_here & ~rewritten);
+      select_here <= service_first;
+      stage_here <= select_touched ? '0 : select_here;
+    end else if (service_done != '0) begin
+      stage_here <= '0;
     end
   end
 
@@ -1145,6 +1139,11 @@ module class_window
   // a destination is resident at most once
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(insert_valid && !insert_release && lookup_valid && lookup_destination == insert_destination && lookup_hit));
+
+  // the service stages name their entries by number, so no entry that they hold is written by an
+  // insert or reserved by a refill
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    ((select_here | stage_here) & (insert_target | (reserve_valid ? reserve_vector : '0))) == '0);
 
   // the pick takes only an eligible entry, and only with room in the candidate buffer
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)

@@ -1123,7 +1123,7 @@ module queue_state
       refill_ready[c] = candidate_valid[c] && reserve_ready[c]
                      && !grant_ahead_two[c] && !(grant_ahead_one[c] && !reserve_spare[c])
                      && !(queue_valid[0] && queue_address[0] == candidate_destination[c][7:1])
-                     && !(s4_takes_free && s4_window == 2'(c) && (!reserve_spare[c] || s_type[4] == T_GRANT));
+                     && !(s4_takes_free && s4_window == 2'(c) && (!reserve_spare[c] || s_type[4] == T_GRANT || s_type[4] == T_SWEEP));
     if ((refill_ready & class_policy) != '0)
       refill_level = refill_ready & class_policy;
     else
@@ -1331,7 +1331,7 @@ module queue_state
   assign s4_in_place = s_type[4] == T_REFILL || (s_type[4] == T_HANDOFF && s4_desc_class == s_class[4]);
 
   // the insert at S4 may take the highest free entry, a reservation takes the lowest; a grant's
-  // victim was chosen a cycle earlier, so no reservation is made beside it
+  // or reinsert's victim was chosen a cycle earlier, so no reservation is made beside it
   assign s4_takes_free = s_valid[4] && !s4_in_place;
   assign s4_lands = s4_in_place || (s_type[4] != T_GRANT && reserve_ready[s4_window]);
   assign s4_new_message = s4_state == ST_NONE;
@@ -1411,11 +1411,11 @@ module queue_state
           end else if (s4_in_place) begin
             insert_valid[w] = 1'b1;
           end else begin
-            // a started queue from the sweep evicts by the grant's rule when no entry is free, since
-            // a window of sending queues may never free one
+            // a started queue from the sweep takes a victim by the grant's rule, a free entry first,
+            // since a window of sending queues may never free one
             insert_valid[w] = 1'b1;
             insert_victim[w] = 1'b1;
-            insert_free_only[w] = s_type[4] != T_SWEEP || reserve_ready[w];
+            insert_free_only[w] = s_type[4] != T_SWEEP;
           end
         end else if (s_type[4] == T_HANDOFF && s_class[4] == 2'(w)) begin
           insert_valid[w] = 1'b1;
