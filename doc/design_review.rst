@@ -630,6 +630,8 @@ Bench runs
      - S5
    * - ``test=scan_clocks``
      - none; it runs the engine and the pass-through bus on the scan clocks with ``test_mode`` high
+   * - ``test=limits``, rule cases after the limit cases (``case=NAME`` runs one alone): ``overfull_window`` (class 3 alone with three times ``WINDOW_DEPTH`` destinations, one-packet chunks that speculate and grants with short and far waits, so that refills evict far granted queues while other grants are inserted, and every message must be sent); ``parked_start`` (a queue parked by a grant of wait 2100 beside a class window held by plain messages of ``WINDOW_DEPTH`` + 2 destinations, whose first decision must come within one tick and one sweep of its start, plus the picks that may go ahead of it); ``back_to_back`` (plain messages of 1, 2, 3, 8 and 32 packets to one destination, queued with ``tx_ready`` low, must leave at one decision a cycle, and each size's rate is printed); ``held_reserve`` (a reserve flit held back for 9,700 cycles by channel 0 credits, of a parked chunk and of a chunk that still speculates in its window, is sent again no sooner than 8192 cycles after it left, and within the start code's tick and a sweep after that); ``ttw_rewrite`` (``ttw`` written while one chunk holds a slot from before the previous write and another still speculates, whose decisions must keep the ``ttw`` that it started with)
+     - interface rules: a grant applied once (Where requests meet), a parked queue's start, a message below ``nmin`` sent at once, and the reserve flit sent again (Sending a message), and chunks keeping their time-to-wait (Configuration registers)
    * - scan shift simulation and floorplan check
      - R10, R13, C1
 

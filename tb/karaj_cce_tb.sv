@@ -360,6 +360,19 @@ module karaj_cce_tb;
 
   `include "karaj_cce_tb_tests.svh"
   `include "karaj_cce_tb_limits.svh"
+  `include "karaj_cce_tb_rules.svh"
+
+  // the rule cases run from a process of their own, so that the simulator compiles them apart from
+  // the other cases
+  bit rules_run = 0;
+  bit rules_done = 0;
+  string rules_only;
+
+  initial begin
+    wait (rules_run);
+    rule_cases(rules_only);
+    rules_done = 1;
+  end
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -367,7 +380,7 @@ module karaj_cce_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace = $test$plusargs("trace");
-    cycle_limit = test_name == "long_wait" ? 330000 : (test_name == "limits" ? 200000 : 80000);
+    cycle_limit = test_name == "long_wait" ? 330000 : (test_name == "limits" ? 300000 : 80000);
     env = new(seed, trace);
     env.common.keep_going = $test$plusargs("continue");
     $display("INFO run %s seed %0d clock period %0.3f ns", test_name, seed, engine_period);

@@ -784,5 +784,8 @@
       if ((only == "all" && hold == HOLD_TX_READY) || only == {"victims_replay", suffix})
         limit_victims(hold, 4, 3, 1);
     end
+    rules_only = only;
+    rules_run = 1;
+    wait (rules_done);
     finish_run();
   endtask

@@ -3,6 +3,10 @@ class tb_random;
   bit [63:0] state;
 
   function new(bit [63:0] seed);
+    reseed(seed);
+  endfunction
+
+  function void reseed(bit [63:0] seed);
     state = seed ^ 64'h9e37_79b9_7f4a_7c15;
     if (state == 0)
       state = 64'h1;

@@ -68,7 +68,11 @@ class tb_sender;
     if (wait_cycles < 0) begin
       if (node.wait_override >= 0)
         wait_cycles = node.wait_override;
-      else begin
+      else if (node.long_wait_percent >= 0) begin
+        bit long_wait = random.chance(node.long_wait_percent);
+        wait_cycles = long_wait ? random.range(node.long_wait_low, node.long_wait_high) :
+                      random.below(node.short_wait_high + 1);
+      end else begin
         longint free = node.schedule_free > due ? node.schedule_free : due;
         wait_cycles = free - due + node.wait_extra;
         node.schedule_free = free + longint'(chunk.size * remote_packet_time + node.extra_load);

@@ -1,0 +1,279 @@
+  // cases of single interface rules at the ports, run after the limit cases. Each starts from a core
+  // reset with the random source seeded afresh, so that it drives the same traffic alone (case=NAME)
+  // and in the whole run.
+
+  task automatic rule_start(string name, bit reserved, bit [63:0] case_seed = 1);
+    env.common.info($sformatf("rule case %s", name));
+    env.random.reseed(case_seed);
+    for (int node = 0; node < 256; node++)
+      env.sender.nodes[node].grant_hold = 0;
+    env.tx_ready_percent = 100;
+    core_reset(4);
+    configure(REG_NODE_ID, 8'h2c);
+    set_remote(60, 8, 40, 16, 0);
+    if (reserved)
+      wait_quiet_end();
+  endtask
+
+  // an overfull class window: class 3 alone, with three times WINDOW_DEPTH destinations, one-packet
+  // chunks that speculate, messages of 4 to 12 packets in 4% of the cycles, and grants 0 to 40 cycles
+  // after the reserve flit with waits of 0 to 19 cycles (70%) or 100 to 400 cycles, so that refills evict
+  // far granted queues while grants for other queues of the class are inserted. A grant that the
+  // engine applies must still send its chunk, so every message must be sent once the offer ends.
+  task automatic rule_overfull_window(int cycles, int percent, int case_seed);
+    int destinations[$];
+    rule_start("overfull_window", 1, case_seed);
+    for (int index = 0; index < 3 * WINDOW_DEPTH; index++)
+      destinations.push_back(remote(16 + index));
+    configure(REG_NMAX, 1);
+    configure(REG_SPEC_ENABLE, 1);
+    foreach (destinations[index]) begin
+      tb_destination node = env.sender.nodes[destinations[index]];
+      node.grant_delay = 0;
+      node.grant_jitter = 40;
+      node.long_wait_percent = 30;
+      node.short_wait_high = 19;
+      node.long_wait_low = 100;
+      node.long_wait_high = 400;
+      node.ack_delay = 1;
+      node.ack_jitter = 29;
+    end
+    env.common.info($sformatf("overfull window: class 3 messages to %0d destinations in %0d%% of %0d cycles",
+                              destinations.size(), percent, cycles));
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      if (env.random.chance(percent)) begin
+        int size = env.random.range(4, 12);
+        int destination = destinations[env.random.below(destinations.size())];
+        push(destination, 3, size);
+      end
+      tick();
+    end
+    wait_drained(20000, "overfull window");
+    foreach (destinations[index])
+      env.sender.nodes[destinations[index]].long_wait_percent = -1;
+  endtask
+
+  // a queue parked by a grant of wait 2100 beside a class window kept full of plain messages: each of
+  // WINDOW_DEPTH + 2 other destinations of the class always has its next 63-packet message queued. The
+  // chunk starts 2102 cycles after the grant is accepted (the interface, section Sending a message),
+  // the sweep puts a parked queue back within one tick of 32 cycles and one sweep of 4096 cycles of its
+  // start (the specification, section Start times), and then, as in the bound of the limit case
+  // victim_port, at most the held decisions and one pick of each other window entry go ahead of it,
+  // with two cycles to tx_data and one of sampling.
+  task automatic rule_parked_start();
+    int target = remote(20);
+    int senders[$];
+    int pushed[$];
+    int limit;
+    tb_chunk chunk;
+    rule_start("parked_start", 1);
+    for (int index = 0; index < WINDOW_DEPTH + 2; index++)
+      senders.push_back(remote(8'h60 + index));
+    configure(REG_SPEC_ENABLE, 0);
+    configure(REG_NMIN, 64);
+    configure(REG_NMAX, 64);
+    env.sender.nodes[target].grant_hold = 1;
+    push(target, 0, 64);
+    wait_held(target, 1);
+    chunk = env.sender.nodes[target].held[0];
+    env.sender.nodes[target].grant_hold = 0;
+    env.sender.release_grants(target, 2100, 0);
+    while (!chunk.granted)
+      tick();
+    foreach (senders[index]) begin
+      push(senders[index], 0, 63);
+      push(senders[index], 0, 63);
+      pushed.push_back(2);
+    end
+    limit = chunk.start + 32 + 4096 + HELD_DECISIONS + WINDOW_DEPTH - 1 + 2 + 1;
+    chunk.probe_limit = limit - chunk.grant_edge;
+    env.common.info($sformatf("parked start: %s granted at cycle %0d with wait 2100, start %0d, first decision due by %0d",
+                              chunk.describe(), chunk.grant_edge, chunk.start, limit));
+    while (!chunk.late_started && env.common.now <= limit) begin
+      foreach (senders[index])
+        if (pushed[index] - env.sender.nodes[senders[index]].fresh_message < 3) begin
+          push(senders[index], 0, 63);
+          pushed[index]++;
+        end
+      tick();
+    end
+    if (!chunk.late_started)
+      env.common.fail($sformatf("no decision of %s by cycle %0d, one tick and one sweep after its start at %0d, while plain messages fill its class window",
+                                chunk.describe(), limit, chunk.start));
+    wait_drained(8000, "parked start");
+  endtask
+
+  // plain messages (nmin 4095) to one destination, queued while tx_ready is low; with tx_ready high
+  // they must leave at one decision a cycle, from the first to the last
+  task automatic rule_back_to_back();
+    int sizes[5] = '{1, 2, 3, 8, 32};
+    int counts[5] = '{200, 100, 70, 30, 12};
+    int destination = remote(77);
+    string slow = "";
+    rule_start("back_to_back", 0);
+    configure(REG_NMIN, 4095);
+    foreach (sizes[position]) begin
+      int expected = sizes[position] * counts[position];
+      int start = env.transmits;
+      int first = -1;
+      int last = -1;
+      int waited = 0;
+      env.tx_ready_percent = 0;
+      for (int index = 0; index < counts[position]; index++)
+        push(destination, 1, sizes[position]);
+      while (!env.host.empty())
+        tick();
+      tick(64);
+      env.tx_ready_percent = 100;
+      while (env.transmits - start < expected && waited < 20 * expected + 200) begin
+        tick();
+        waited++;
+        if (first < 0 && env.transmits > start)
+          first = env.common.now;
+      end
+      last = env.common.now;
+      if (env.transmits - start < expected) begin
+        env.common.fail($sformatf("back-to-back messages of %0d packets: %0d of %0d decisions in %0d cycles",
+                                  sizes[position], env.transmits - start, expected, waited));
+        break;
+      end
+      env.common.info($sformatf("back-to-back messages of %0d packets to destination %0d: %0d decisions in %0d cycles, %0.3f a cycle",
+                                sizes[position], destination, expected, last - first + 1,
+                                real'(expected) / real'(last - first + 1)));
+      if (last - first + 1 > expected)
+        slow = {slow, $sformatf(" %0d packets: %0d decisions in %0d cycles;", sizes[position], expected,
+                                last - first + 1)};
+      wait_drained(2000, "back-to-back messages");
+    end
+    if (slow.len() > 0)
+      env.common.fail($sformatf("back-to-back messages to destination %0d not at one decision a cycle:%s", destination,
+                                slow));
+  endtask
+
+  // a reserve flit held back by channel 0 credits: eight reserve flits use them up and the router
+  // returns none for 9,700 cycles, while a 20-packet message speculates and parks for its grant. A second
+  // chunk starts when the credits come back, with tx_ready low, so that it speculates and stays in its
+  // window. Neither gets a grant until it has sent its reserve flit again, which must be at least 8192
+  // cycles after the flit left (checked on every reserve flit) and, from the specification's
+  // reservation timeout, within a tick of 256 cycles of the start code and a sweep of 4096 cycles more,
+  // with 64 cycles for the flit queue.
+  task automatic rule_held_reserve();
+    int parked = remote(40);
+    int resident = remote(41);
+    int nodes[2];
+    int sent[2];
+    int hold_start;
+    int limit = RESERVE_TIMEOUT + 256 + 4096 + 64;
+    rule_start("held_reserve", 1);
+    nodes[0] = parked;
+    nodes[1] = resident;
+    env.link.router_stall[0] = 1;
+    hold_start = env.common.now;
+    env.common.info("held reserve: the router returns no channel 0 credit from here");
+    for (int index = 0; index < 8; index++)
+      push(remote(8'h30 + index), 1, 4);
+    tick(200);
+    env.sender.nodes[parked].grant_hold = 1;
+    push(parked, 1, 20);
+    while (env.common.now < hold_start + 9700)
+      tick();
+    env.tx_ready_percent = 0;
+    env.sender.nodes[resident].grant_hold = 1;
+    push(resident, 2, 20);
+    tick(20);
+    env.link.router_stall[0] = 0;
+    env.common.info("held reserve: channel 0 credits return from here");
+    foreach (nodes[index])
+      wait_held(nodes[index], 1, 200);
+    foreach (nodes[index]) begin
+      sent[index] = env.sender.nodes[nodes[index]].held[0].reserve_edge;
+      env.common.info($sformatf("held reserve: reserve flit of %s left at cycle %0d",
+                                env.sender.nodes[nodes[index]].held[0].describe(), sent[index]));
+    end
+    foreach (nodes[index]) begin
+      tb_destination node = env.sender.nodes[nodes[index]];
+      while (node.held.size() < 2 && env.common.now <= sent[index] + limit)
+        tick();
+      if (node.held.size() < 2)
+        env.common.fail($sformatf("%s sent no reserve flit again within %0d cycles of the one that left at cycle %0d without a grant",
+                                  node.held[0].describe(), limit, sent[index]));
+      else
+        env.common.info($sformatf("held reserve: %s sent its reserve flit again %0d cycles after the first",
+                                  node.held[0].describe(), node.held[1].reserve_edge - sent[index]));
+    end
+    env.tx_ready_percent = 100;
+    foreach (nodes[index]) begin
+      env.sender.nodes[nodes[index]].grant_hold = 0;
+      env.sender.release_grants(nodes[index], 0, index);
+    end
+    wait_drained(4000, "held reserve");
+  endtask
+
+  // ttw written while chunks speculate: one chunk holds a slot from before the first write, a second
+  // starts after it and still speculates, at a low tx_ready rate, when ttw is written again. Every
+  // speculative decision of a chunk must carry the ttw that it started with (checked on every
+  // speculative decision).
+  task automatic rule_ttw_rewrite();
+    int first = remote(8'h50);
+    int second = remote(8'h51);
+    tb_chunk chunk;
+    int waited = 0;
+    rule_start("ttw_rewrite", 1);
+    configure(REG_NMAX, 64);
+    configure(REG_TTW, 300);
+    env.sender.nodes[first].grant_hold = 1;
+    env.sender.nodes[second].grant_hold = 1;
+    push(first, 0, 64);
+    wait_held(first, 1);
+    chunk = env.sender.nodes[first].held[0];
+    while (chunk.spec_count < SPEC_TAGS && waited < 400) begin
+      tick();
+      waited++;
+    end
+    configure(REG_TTW, 500);
+    env.tx_ready_percent = 10;
+    push(second, 1, 64);
+    wait_held(second, 1);
+    chunk = env.sender.nodes[second].held[0];
+    waited = 0;
+    while (chunk.spec_count < 2 && waited < 400) begin
+      tick();
+      waited++;
+    end
+    configure(REG_TTW, 700);
+    waited = 0;
+    while (chunk.spec_count < SPEC_TAGS && waited < 600) begin
+      tick();
+      waited++;
+    end
+    env.common.info($sformatf("ttw rewrite: %s sent %0d speculative decisions with ttw %0d", chunk.describe(),
+                              chunk.spec_count, chunk.ttw));
+    if (chunk.spec_count < 4)
+      env.common.fail($sformatf("%s sent %0d speculative decisions, too few to see the second write",
+                                chunk.describe(), chunk.spec_count));
+    env.tx_ready_percent = 100;
+    env.sender.nodes[first].grant_hold = 0;
+    env.sender.nodes[second].grant_hold = 0;
+    env.sender.release_grants(first, 0, 0);
+    env.sender.release_grants(second, 0, 1);
+    wait_drained(4000, "ttw rewrite");
+  endtask
+
+  task automatic rule_cases(string only);
+    int cycles = 6000;
+    int percent = 4;
+    int case_seed = 6;
+    void'($value$plusargs("overfull_cycles=%d", cycles));
+    void'($value$plusargs("overfull_percent=%d", percent));
+    void'($value$plusargs("overfull_seed=%d", case_seed));
+    if (only == "all" || only == "overfull_window")
+      rule_overfull_window(cycles, percent, case_seed);
+    if (only == "all" || only == "parked_start")
+      rule_parked_start();
+    if (only == "all" || only == "back_to_back")
+      rule_back_to_back();
+    if (only == "all" || only == "held_reserve")
+      rule_held_reserve();
+    if (only == "all" || only == "ttw_rewrite")
+      rule_ttw_rewrite();
+  endtask
