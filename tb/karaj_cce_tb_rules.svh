@@ -183,13 +183,21 @@
     tick(20);
     env.link.router_stall[0] = 0;
     env.common.info("held reserve: channel 0 credits return from here");
-    foreach (nodes[index])
-      wait_held(nodes[index], 1, 200);
-    foreach (nodes[index]) begin
-      sent[index] = env.sender.nodes[nodes[index]].held[0].reserve_edge;
-      env.common.info($sformatf("held reserve: reserve flit of %s left at cycle %0d",
-                                env.sender.nodes[nodes[index]].held[0].describe(), sent[index]));
+    sent[0] = -1;
+    sent[1] = -1;
+    while ((sent[0] < 0 || sent[1] < 0) && env.common.now < hold_start + 9900) begin
+      tick();
+      foreach (nodes[index])
+        if (sent[index] < 0 && env.sender.nodes[nodes[index]].held.size() > 0) begin
+          sent[index] = env.sender.nodes[nodes[index]].held[0].reserve_edge;
+          env.common.info($sformatf("held reserve: reserve flit of %s left at cycle %0d",
+                                    env.sender.nodes[nodes[index]].held[0].describe(), sent[index]));
+        end
     end
+    foreach (nodes[index])
+      if (sent[index] < 0)
+        env.common.fail($sformatf("no reserve flit from destination %0d within 180 cycles of the credits' return",
+                                  nodes[index]));
     foreach (nodes[index]) begin
       tb_destination node = env.sender.nodes[nodes[index]];
       while (node.held.size() < 2 && env.common.now <= sent[index] + limit)
@@ -266,14 +274,14 @@
     void'($value$plusargs("overfull_cycles=%d", cycles));
     void'($value$plusargs("overfull_percent=%d", percent));
     void'($value$plusargs("overfull_seed=%d", case_seed));
-    if (only == "all" || only == "overfull_window")
-      rule_overfull_window(cycles, percent, case_seed);
-    if (only == "all" || only == "parked_start")
-      rule_parked_start();
     if (only == "all" || only == "back_to_back")
       rule_back_to_back();
-    if (only == "all" || only == "held_reserve")
-      rule_held_reserve();
     if (only == "all" || only == "ttw_rewrite")
       rule_ttw_rewrite();
+    if (only == "all" || only == "parked_start")
+      rule_parked_start();
+    if (only == "all" || only == "overfull_window")
+      rule_overfull_window(cycles, percent, case_seed);
+    if (only == "all" || only == "held_reserve")
+      rule_held_reserve();
   endtask
