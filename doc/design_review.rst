@@ -329,6 +329,23 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
      - * ``test=limits`` case ``repeated_grants``, failing on the RTL before the fix (assertion at 124,648 ns) and passing with it
        * the 12 bench runs in the bench's simulator with the fix, all passing with the cycle counts they had before (``test=limits`` 114,183 cycles)
        * ``test=limits`` case ``handoff_grants``, in which no grant that the engine takes is lost around the handoffs, passing
+   * - F6
+     - The class window's service pipeline names its entry by number and checked it again only by phase. An eviction accepted in one cycle was chosen again in the next from its registered need, an insert could take the freed entry while the stage still held it, and the stage offered the eviction for any granted entry that had not started. The stale eviction then removed the inserted chunk from every window and wrote the old destination's record, so the inserted destination never sent again.
+     - One class (class 3) with three times ``WINDOW_DEPTH`` destinations, ``nmax`` 1, messages of 4 to 12 packets offered at 0.06 a cycle, grants 0 to 40 cycles after each reserve flit with a wait of 0 to 19 cycles (70%) or 100 to 400 cycles (30%), ``tx_ready`` high, driven at the ports by a stimulus outside the bench. On 4b8fc65 seeds 1 to 8 at ``WINDOW_DEPTH`` 12 and 1 to 4 at 24 each stop one destination for 6,000 cycles while the others go on (seed 1 at 12: destination 19 sends nothing after cycle 8,502). In each run a probe of the windows shows an eviction accepted for an entry that holds another destination than the staged one (seed 1: cycle 8,524, entry 2 of window 3, staged destination 46, entry granted for destination 19).
+     - serious
+     - ``need_evict`` leaves out an entry served in the cycle before, as the other needs that choose an entry do, so an entry that the select or offer stage holds is never free and no insert or refill reservation can take it. A new assertion checks this for every service kind. The eviction's stage check asks for a far start, as its need does. Clearing the stages' holds for entries that an insert writes or a refill reserves, tried first, took synthesis to its larger build (93,632 cells) and was dropped.
+     - * the stimulus of the failing case with the fix: seeds 1 to 8 at ``WINDOW_DEPTH`` 12 drain, with no such eviction and the new assertion passing
+       * the new assertion on 4b8fc65 with the same stimulus: it fails in seed 1 at 7,058 ns
+       * sign-off's lock, design and bench checks with both fixes: 2, 14 and 20 items pass, the 12 bench runs among them, with rates of 100, 100 and 100 percent
+       * synthesis at three threads with both fixes: 91,761 cells, 240 more than 4b8fc65, and the clock met with 1 ps to spare in the estimate of the layout (2 ps on 4b8fc65)
+   * - F7
+     - A reinsert of the sweep took only a free entry and otherwise set its started queue pending, and a refill evicts no sending entry. A queue whose start had passed therefore waited for as long as the sending queues of its window had further messages, beyond the tick and sweep that the interface allows (section Sending a message).
+     - ``nmin`` and ``nmax`` 64. Destination 20 (class 0) is granted a wait of 2100 for a 64-packet message, and from then ``WINDOW_DEPTH`` + 2 other destinations keep two 63-packet messages queued each in class 0, with ``tx_ready`` high, driven at the ports by a stimulus outside the bench. On 4b8fc65 nothing of destination 20 leaves 6,193 cycles after its start, at ``WINDOW_DEPTH`` 12 and 24, where a tick and a sweep are 4,128 cycles.
+     - serious
+     - A reinsert takes its entry by the victim rule of a grant insert, a free entry whenever one qualifies, so it evicts only from a window without one. Its class is known only from the head descriptor at S4, so every window arms its victim choice while a reinsert is at S3. No refill of the class reserves an entry beside it at S4, and entries that park wait while a reinsert is at S4, since its victim takes the park port. While the park room flag is clear the choice is the grant's, an entry that has not moved first, so a reinsert counts as a grant insert in the bound of Park entries under grant victims. A started queue that a grant or a reinsert evicts still returns only through a refill, which needs a free entry.
+     - * the stimulus of the failing case with the fix: the first decision of destination 20 61 cycles after its start at ``WINDOW_DEPTH`` 12, and 45, 81 and 73 cycles with waits of 2500, 4000 and 9000, each of which fails on 4b8fc65
+       * sign-off's lock, design and bench checks and synthesis, as for F6
+       * not run: the pipeline model, which has no sweep, and any bound on the park entries by simulation
 
 Review of F1
 ~~~~~~~~~~~~

@@ -486,7 +486,7 @@ Entries leave a window through its service pipeline, which names an entry by its
 Each cycle registers the entries that need a service: finished, waiting or far (they park), new (the reservation unit decides), and evictable for a refill.
 The select stage chooses one entry that is not already in the pipeline, the next stage reads it, and the stage after that offers it, a new entry to the reservation unit and any other to the queue state, each of which accepts one offer a cycle across the four windows.
 An entry accepted in one cycle is left out of the needs that choose an entry in the next, so it is never chosen twice.
-An entry that an insert writes or a refill reserves holds another queue from the next cycle, so the select and offer stages drop it.
+An entry that these stages hold is therefore never free, so no insert or refill reservation takes it while a stage still names it by its number, which an assertion checks.
 The offer stands only if the entry still qualifies for its service in the cycle of the offer, and an eviction only if the window is still full, a refill is still wanted and the entry still holds a far start that has not passed or a new chunk held by the lifetime window.
 
 .. list-table:: Head bank record, two destinations a word (even destination in bits 31:0)
@@ -530,7 +530,7 @@ The evicted queue's record, with its start code, goes to the head bank and the q
 A grant for a destination that has an insert or refill in flight is merged into that operation, and an operation that carries a grant uses the insert's victim rule.
 A grant for a resident destination is applied to its entry, which is neither parked nor evicted in the grant's first two cycles.
 A refill that finds no free entry may evict only a granted entry whose far start has not passed, or a new entry held by the lifetime window, and otherwise the queue waits for a free entry.
-A reinsert of the sweep takes a free entry, and when its window has none it evicts by the victim rule of a grant insert, with the victim chosen at S3 in every window because the queue's class is known only from its head descriptor at S4.
+A reinsert of the sweep takes its entry by the victim rule of a grant insert, a free entry whenever one qualifies, so it evicts only from a window without one. Its victim is chosen at S3 in every window, because the queue's class is known only from its head descriptor at S4, and no refill of its class reserves an entry beside it at S4.
 While a reinsert is at S4, no entry leaves its window to park, since the reinsert's victim may take the park port.
 The six-cycle bound needs at least three entries a window, one victim besides the two entries that grants in consecutive cycles can lock, which every allowed ``WINDOW_DEPTH`` has.
 
