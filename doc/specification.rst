@@ -530,7 +530,8 @@ The evicted queue's record, with its start code, goes to the head bank and the q
 A grant for a destination that has an insert or refill in flight is merged into that operation, and an operation that carries a grant uses the insert's victim rule.
 A grant for a resident destination is applied to its entry, which is neither parked nor evicted in the grant's first two cycles.
 A refill that finds no free entry may evict only a granted entry whose far start has not passed, or a new entry held by the lifetime window, and otherwise the queue waits for a free entry.
-A reinsert of the sweep takes its entry by the victim rule of a grant insert, a free entry whenever one qualifies, so it evicts only from a window without one. Its victim is chosen at S3 in every window, because the queue's class is known only from its head descriptor at S4, and no refill of its class reserves an entry beside it at S4.
+A reinsert of the sweep takes its entry by the victim rule of a grant insert, a free entry whenever one qualifies, so it evicts only from a window without one.
+Its victim is chosen at S3 in every window, because the queue's class is known only from its head descriptor at S4, and no refill of its class reserves an entry beside it at S4.
 While a reinsert is at S4, no entry leaves its window to park, since the reinsert's victim may take the park port.
 The six-cycle bound needs at least three entries a window, one victim besides the two entries that grants in consecutive cycles can lock, which every allowed ``WINDOW_DEPTH`` has.
 
