@@ -333,7 +333,7 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
      - The class window's service pipeline names its entry by number and checked it again only by phase. An eviction accepted in one cycle was chosen again in the next from its registered need, an insert could take the freed entry while the stage still held it, and the stage offered the eviction for any granted entry that had not started. The stale eviction then removed the inserted chunk from every window and wrote the old destination's record, so the inserted destination never sent again.
      - One class (class 3) with three times ``WINDOW_DEPTH`` destinations, ``nmax`` 1, messages of 4 to 12 packets offered at 0.06 a cycle, grants 0 to 40 cycles after each reserve flit with a wait of 0 to 19 cycles (70%) or 100 to 400 cycles (30%), ``tx_ready`` high, driven at the ports by a stimulus outside the bench. On 4b8fc65 seeds 1 to 8 at ``WINDOW_DEPTH`` 12 and 1 to 4 at 24 each stop one destination for 6,000 cycles while the others go on (seed 1 at 12: destination 19 sends nothing after cycle 8,502). In each run a probe of the windows shows an eviction accepted for an entry that holds another destination than the staged one (seed 1: cycle 8,524, entry 2 of window 3, staged destination 46, entry granted for destination 19).
      - serious
-     - ``need_evict`` leaves out an entry served in the cycle before, as the other needs that choose an entry do, so an entry that the select or offer stage holds is never free and no insert or refill reservation can take it. A new assertion checks this for every service kind. The eviction's stage check asks for a far start, as its need does. Clearing the stages' holds for entries that an insert writes or a refill reserves, tried first, took synthesis to its larger build (93,632 cells) and was dropped.
+     - ``need_evict`` leaves out an entry served in the cycle before, as the other needs that choose an entry do, so an entry that the select or offer stage holds is never free and no insert or refill reservation can take it. A new assertion checks this for every service kind. The eviction's stage check asks for a far start, as its need does. Clearing the stages' holds for entries that an insert writes or a refill reserves was tried first and dropped: with it the same RTL synthesized to 96,978 cells, because synthesis then kept its larger build.
      - * the stimulus of the failing case with the fix: seeds 1 to 8 at ``WINDOW_DEPTH`` 12 drain, with no such eviction and the new assertion passing. At ``WINDOW_DEPTH`` 24 seeds 1 to 4 drain with no such eviction, but one destination of each is silent for more than 6,000 cycles before the run drains. In seed 1 the silent destinations (79, 63, 31, 46, 47) hold a granted chunk whose start has passed, and each is among the highest of its group of 16 in the pending set, whose refill pick takes the lowest member first. This was not traced further. Seed 1 at 24 on 4b8fc65 never drains: destination 84 loses its granted chunk to a stale eviction at cycle 24,370
        * the new assertion on 4b8fc65 with the same stimulus: it fails in seed 1 at 7,058 ns
        * sign-off's lock, design and bench checks with both fixes: 2, 14 and 20 items pass, the 12 bench runs among them, with rates of 100, 100 and 100 percent
