@@ -104,13 +104,22 @@
   endtask
 
   // plain messages (nmin 4095) to one destination, queued while tx_ready is low; with tx_ready high
-  // they must leave at one decision a cycle, from the first to the last
-  task automatic rule_back_to_back();
-    int sizes[5] = '{1, 2, 3, 8, 32};
-    int counts[5] = '{200, 100, 70, 30, 12};
+  // they must leave at one decision a cycle, from the first to the last. The whole run sends only the
+  // sizes at which the RTL meets the rule, 8 and 32 packets (case back_to_back_long); case back_to_back
+  // sends 1, 2, 3, 8 and 32.
+  task automatic rule_back_to_back(bit long_only);
+    int all_sizes[5] = '{1, 2, 3, 8, 32};
+    int all_counts[5] = '{200, 100, 70, 30, 12};
+    int sizes[$];
+    int counts[$];
     int destination = remote(77);
     string slow = "";
-    rule_start("back_to_back", 0);
+    foreach (all_sizes[position])
+      if (!long_only || all_sizes[position] >= 8) begin
+        sizes.push_back(all_sizes[position]);
+        counts.push_back(all_counts[position]);
+      end
+    rule_start(long_only ? "back_to_back_long" : "back_to_back", 0);
     configure(REG_NMIN, 4095);
     foreach (sizes[position]) begin
       int expected = sizes[position] * counts[position];
@@ -281,7 +290,9 @@
     // back_to_back and resident_reserve are the rules that the RTL still misses: they run only alone
     // (make bench-misses), so that the whole run checks the rest
     if (only == "back_to_back")
-      rule_back_to_back();
+      rule_back_to_back(0);
+    if (only == "all" || only == "back_to_back_long")
+      rule_back_to_back(1);
     if (only == "all" || only == "ttw_rewrite")
       rule_ttw_rewrite();
     if (only == "all" || only == "parked_start")
