@@ -339,10 +339,10 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
        * sign-off's lock, design and bench checks with both fixes: 2, 14 and 20 items pass, the 12 bench runs among them, with rates of 100, 100 and 100 percent
        * synthesis at three threads with both fixes: 91,761 cells, 240 more than 4b8fc65, and the clock met with 1 ps to spare in the estimate of the layout (2 ps on 4b8fc65)
    * - F7
-     - A reinsert of the sweep took only a free entry and otherwise set its started queue pending, and a refill evicts no sending entry. A queue whose start had passed therefore waited for as long as the sending queues of its window had further messages, beyond the tick and sweep that the interface allows (section Sending a message).
+     - A reinsert of the sweep took only a free entry and otherwise set its started queue pending, and a refill evicts no sending entry. A queue whose start had passed therefore waited for as long as the sending queues of its window had further messages, beyond the tick and sweep that the interface allows (section Sending a message). A started queue that a grant insert or a reinsert evicted was set pending as well, and came back only through a refill, so the same window held it out without bound.
      - ``nmin`` and ``nmax`` 64. Destination 20 (class 0) is granted a wait of 2100 for a 64-packet message, and from then ``WINDOW_DEPTH`` + 2 other destinations keep two 63-packet messages queued each in class 0, with ``tx_ready`` high, driven at the ports by a stimulus outside the bench. On 4b8fc65 nothing of destination 20 leaves 6,193 cycles after its start, at ``WINDOW_DEPTH`` 12 and 24, where a tick and a sweep are 4,128 cycles.
      - serious
-     - A reinsert takes its entry by the victim rule of a grant insert, a free entry whenever one qualifies, so it evicts only from a window without one. Its class is known only from the head descriptor at S4, so every window arms its victim choice while a reinsert is at S3. No refill of the class reserves an entry beside it at S4, and entries that park wait while a reinsert is at S4, since its victim takes the park port. While the park room flag is clear the choice is the grant's, an entry that has not moved first, so a reinsert counts as a grant insert in the bound of Park entries under grant victims. A started queue that a grant or a reinsert evicts still returns only through a refill, which needs a free entry.
+     - A reinsert takes its entry by the victim rule of a grant insert, a free entry whenever one qualifies, so it evicts only from a window without one. Its class is known only from the head descriptor at S4, so every window arms its victim choice while a reinsert is at S3. No refill of the class reserves an entry beside it at S4, and entries that park wait while a reinsert is at S4, since its victim takes the park port. While the park room flag is clear the choice is the grant's, an entry that has not moved first, so a reinsert counts as a grant insert in the bound of Park entries under grant victims. A started queue that a grant insert or a reinsert evicts is parked as granted with the start code of the current tick, which is due at once, so it comes back through the sweep's reinsert, not a refill, within one tick and one sweep of its eviction. A reinsert that finds neither a free entry nor a victim leaves its queue parked and due for the sweep's next visit, where it set the queue pending. The victim choice, the stalls and the bypasses are unchanged. The bound of Park entries under grant victims still holds: an eviction parks the same descriptor word as before, the reinsert that brings a started queue back chooses its victim as a grant insert does, and the entry it writes is granted, started, replaying, sending, finished or waiting for a new chunk, as the argument asks of an entry written by a grant insert. The fallback writes only a head bank record through port B, in a cycle without a victim, and the write queue's bound (F1) already lets port B write in every cycle.
      - * the stimulus of the failing case with the fix: the first decision of destination 20 61 cycles after its start at ``WINDOW_DEPTH`` 12, and 45, 81 and 73 cycles with waits of 2500, 4000 and 9000, each of which fails on 4b8fc65
        * sign-off's lock, design and bench checks and synthesis, as for F6
        * not run: the pipeline model, which has no sweep, and any bound on the park entries by simulation

@@ -541,16 +541,20 @@ Its victim is any entry without a grant (waiting, speculating, sending without a
 An entry whose decision waits in the candidate buffer, or which is being served, is never a victim.
 While the store's park room flag is clear, the victim is an entry that has sent nothing since its insert whenever one qualifies, by the same order, because it parks no descriptor word.
 No pick is made then, so this choice passes over only the entry written in that cycle, an entry that a refill reserves, an entry being served and a speculating or waiting entry whose destination a grant or nack looks up in that cycle or the one before, because a response changes no entry in another phase.
-It may take a granted entry that starts in the next cycle, and an entry that has started and waits for its replay start, which is parked as started so that its refill hands the slot to the tracker.
-A queue that waits for its grant stays parked when it is evicted, and any other evicted queue becomes pending again.
-A queue evicted while its chunk replays is parked as started, so its refill finds the speculation slot still held and sends nothing until the replay has ended.
-The evicted queue's record, with its start code, goes to the head bank and the queue comes back through refill or the sweep.
+It may take a granted entry that starts in the next cycle, and an entry that has started and waits for its replay start, which is parked as due so that its reinsert hands the slot to the tracker.
+A queue that waits for its grant stays parked when it is evicted.
+A queue whose chunk has started is parked as granted with the start code of the current tick, which is due at once, so that it comes back through the sweep's reinsert and never waits for a refill.
+Any other evicted queue becomes pending again.
+A queue evicted while its chunk replays therefore finds the speculation slot still held at its reinsert and sends nothing until the replay has ended.
+The evicted queue's record, with its start code, goes to the head bank.
 A grant for a destination that has an insert or refill in flight is merged into that operation, and an operation that carries a grant uses the insert's victim rule.
 A grant for a resident destination is applied to its entry, which is neither parked nor evicted in the grant's first two cycles.
 A refill that finds no free entry may evict only a granted entry whose far start has not passed, or a new entry held by the lifetime window, and otherwise the queue waits for a free entry.
 A reinsert of the sweep takes its entry by the victim rule of a grant insert, a free entry whenever one qualifies, so it evicts only from a window without one.
 Its victim is chosen at S3 in every window, because the queue's class is known only from its head descriptor at S4, and no refill of its class reserves an entry beside it at S4.
 While a reinsert is at S4, no entry leaves its window to park, since the reinsert's victim may take the park port.
+A reinsert that finds neither a free entry nor a victim leaves its queue parked as granted, with the start code of that cycle, for the sweep's next visit.
+A started queue that an insert evicts is thus never pending, and it becomes selectable within one tick and one sweep of its eviction, as a parked queue does after its start, even while the sending queues of its window keep their entries.
 The six-cycle bound needs at least three entries a window, one victim besides the two entries that grants in consecutive cycles can lock, which every allowed ``WINDOW_DEPTH`` has.
 
 .. list-table:: Grant timing, R0 being the cycle in which the grant reaches the dispatch core

@@ -1094,6 +1094,10 @@ module queue_state
   logic [63:0] leave_word;
   assign leave_word = {leave_handle, leave_index, leave_size, leave_window, leave_link};
 
+  // start code of the current tick, due at once
+  logic [10:0] due_code;
+  assign due_code = {2'd0, now[13:5]};
+
   // victim of a grant insert
   logic        victim_valid;
   logic [3:0]  victim_phase;
@@ -1111,18 +1115,14 @@ module queue_state
       P_WAIT, P_SPEC: victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_WAIT,
                                                   window_left[s4_window] + {2'd0, window_offset[s4_window]},
                                                   {s4_window, reserve_time[14:6]});
-      // a replaying victim is parked as started, never as a new chunk, so its refill finds the
-      // slot still held at S2 and sends nothing until the end broadcast. That follows the take of
-      // the last replay into the arbiter's in-order skid, so the rest of the chunk leaves behind it.
-      P_SEND, P_REPLAY: begin
-        victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_STARTED,
-                                    window_left[s4_window], 11'd0);
-        victim_pending = 1'b1;
-      end
-      P_DONE: begin
-        victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_STARTED, 7'd0, 11'd0);
-        victim_pending = 1'b1;
-      end
+      // a started victim is parked as granted with a start that is due now, so that the sweep
+      // reinserts it with a victim of its own: a refill needs a free entry, and a window of plain
+      // messages may never free one. A replaying victim finds its slot still held at S2 and sends
+      // nothing until the end broadcast, which follows the take of the last replay into the
+      // arbiter's in-order skid, so the rest of the chunk leaves behind it.
+      P_SEND, P_REPLAY: victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_GRANTED,
+                                                    window_left[s4_window], due_code);
+      P_DONE: victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_GRANTED, 7'd0, due_code);
       P_NEW, P_PLAIN: begin
         victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_NONE, 7'd0, 11'd0);
         victim_pending = 1'b1;
@@ -1130,12 +1130,10 @@ module queue_state
       default: victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_GRANTED,
                                            window_left[s4_window], near_code(now, window_lead[s4_window]));
     endcase
-    // a granted victim that has started waits for its replay start, which its refill gives
-    if (victim_phase == P_GRANT && window_started[s4_window]) begin
-      victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_STARTED,
-                                  window_left[s4_window], 11'd0);
-      victim_pending = 1'b1;
-    end
+    // a granted victim that has started waits for its replay start, which its reinsert gives
+    if (victim_phase == P_GRANT && window_started[s4_window])
+      victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_GRANTED,
+                                  window_left[s4_window], due_code);
     victim_word = {window_handle[s4_window], window_index[s4_window], window_size[s4_window], s4_window, window_link[s4_window]};
   end
 
@@ -1561,6 +1559,11 @@ module queue_state
         T_HANDOFF: begin
           port_b_valid = 1'b1;
           pending_set_b = 1'b1;
+        end
+        // a reinsert without an entry stays parked, due, for the next visit of the sweep
+        T_SWEEP: begin
+          port_b_valid = 1'b1;
+          port_b_record = make_record(s4_record[9:0], s4_record[11:10], ST_GRANTED, s4_left, due_code);
         end
         default: pending_set_b = 1'b1;
       endcase
