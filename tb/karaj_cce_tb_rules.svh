@@ -103,6 +103,133 @@
     wait_drained(8000, "parked start");
   endtask
 
+  // a started chunk evicted from a class window that plain messages keep full. WINDOW_DEPTH + 2
+  // destinations of class 0 each open with a 64-packet reserved message, except the last. The first
+  // WINDOW_DEPTH are granted a wait of 0 and fill the window with started chunks. Once each has sent,
+  // the next one is granted a wait of 0, and its insert must evict one of them, because no entry is
+  // free or without a grant. The evicted chunk is the one that then stops sending with packets left.
+  // From that grant on every destination keeps two 63-packet plain messages queued, so each other
+  // entry hands over to them in place and the window stays full of plain sending queues. The interface gives a bound only for a queue parked by its grant.
+  // The specification keeps an evicted queue's start in its head bank record, as for a parked one,
+  // and brings it back through refill or the sweep (section Grant path), and lets a parked one start
+  // up to one tick and one sweep late (section Start times), but neither gives a bound of its own for
+  // a started queue out of its window. The case therefore takes the bound of parked_start, counted
+  // from the eviction: one tick of 32 cycles and one sweep of 4096 cycles, then the held decisions and
+  // one pick of each other window entry, two cycles to tx_data and one of sampling. The insert lands
+  // within six cycles of the grant entering the input buffer at the edge after its acceptance (the
+  // interface, section Sending a message), so the eviction is taken at that latest cycle.
+  task automatic evicted_step(ref int senders[$], ref int pushed[$]);
+    foreach (senders[index])
+      if (pushed[index] - env.sender.nodes[senders[index]].fresh_message < 3) begin
+        push(senders[index], 0, 63);
+        pushed[index]++;
+      end
+    tick();
+  endtask
+
+  task automatic rule_evicted_start();
+    int senders[$];
+    int pushed[$];
+    tb_chunk started[$];
+    int sent[$];
+    int last[$];
+    tb_chunk inserted;
+    tb_chunk evicted;
+    int evicted_sent;
+    int evicted_by;
+    int quiet_from;
+    int quiet_to;
+    int limit;
+    bit ready;
+    rule_start("evicted_start", 1);
+    for (int index = 0; index < WINDOW_DEPTH + 2; index++) begin
+      senders.push_back(remote(8'h60 + index));
+      pushed.push_back(0);
+    end
+    configure(REG_SPEC_ENABLE, 0);
+    configure(REG_NMIN, 64);
+    configure(REG_NMAX, 64);
+    for (int index = 0; index <= WINDOW_DEPTH; index++) begin
+      env.sender.nodes[senders[index]].grant_hold = 1;
+      push(senders[index], 0, 64);
+      pushed[index] = 1;
+    end
+    for (int index = 0; index <= WINDOW_DEPTH; index++)
+      wait_held(senders[index], 1);
+    inserted = env.sender.nodes[senders[WINDOW_DEPTH]].held[0];
+    for (int index = 0; index < WINDOW_DEPTH; index++) begin
+      started.push_back(env.sender.nodes[senders[index]].held[0]);
+      env.sender.nodes[senders[index]].grant_hold = 0;
+      env.sender.release_grants(senders[index], 0, index);
+    end
+    ready = 0;
+    for (int waited = 0; !ready && waited < 2000; waited++) begin
+      ready = 1;
+      foreach (started[index])
+        if (started[index].fresh_sent < 2)
+          ready = 0;
+      if (!ready)
+        tick();
+    end
+    if (!ready)
+      env.common.fail("evicted start: the granted chunks of class 0 did not all send within 2000 cycles");
+
+    // the grant whose insert evicts
+    env.sender.nodes[senders[WINDOW_DEPTH]].grant_hold = 0;
+    env.sender.release_grants(senders[WINDOW_DEPTH], 0, 0);
+    while (!inserted.granted)
+      evicted_step(senders, pushed);
+    evicted_by = inserted.grant_edge + 7;
+    env.common.info($sformatf("evicted start: class window 0 full of %0d started chunks, %s granted at cycle %0d with wait 0, so its insert evicts by cycle %0d",
+                              WINDOW_DEPTH, inserted.describe(), inserted.grant_edge, evicted_by));
+
+    // the chunk out of the window: no decision from the last one chosen before the eviction to the
+    // end of six rounds of the window
+    quiet_from = evicted_by + HELD_DECISIONS + 2 + 1;
+    quiet_to = quiet_from + 6 * WINDOW_DEPTH;
+    foreach (started[index]) begin
+      sent.push_back(started[index].fresh_sent);
+      last.push_back(-1);
+    end
+    while (env.common.now < quiet_to) begin
+      evicted_step(senders, pushed);
+      foreach (started[index])
+        if (started[index].fresh_sent != sent[index]) begin
+          sent[index] = started[index].fresh_sent;
+          last[index] = env.common.now;
+        end
+    end
+    evicted = null;
+    foreach (started[index])
+      if (evicted == null && last[index] < quiet_from && started[index].fresh_sent < started[index].size) begin
+        evicted = started[index];
+        env.common.info($sformatf("evicted start: destination %0d evicted from class window 0 by cycle %0d, %s with %0d of %0d packets sent, last decision seen %s",
+                                  evicted.destination, evicted_by, evicted.describe(), evicted.fresh_sent,
+                                  evicted.size, last[index] < 0 ? $sformatf("before cycle %0d", quiet_from - 1) :
+                                  $sformatf("at cycle %0d", last[index])));
+      end
+    if (evicted == null) begin
+      env.common.fail($sformatf("no started chunk of class window 0 stopped sending after the insert of %s, so the case evicted none",
+                                inserted.describe()));
+      wait_drained(8000, "evicted start");
+      return;
+    end
+
+    evicted_sent = evicted.fresh_sent;
+    limit = evicted_by + 32 + 4096 + HELD_DECISIONS + WINDOW_DEPTH - 1 + 2 + 1;
+    env.common.info($sformatf("evicted start: next decision of destination %0d due by cycle %0d", evicted.destination,
+                              limit));
+    while (evicted.fresh_sent == evicted_sent && env.common.now <= limit)
+      evicted_step(senders, pushed);
+    if (evicted.fresh_sent == evicted_sent)
+      env.common.fail($sformatf("no decision of %s by cycle %0d, one tick and one sweep after its eviction by cycle %0d, while plain messages fill its class window",
+                                evicted.describe(), limit, evicted_by));
+    else
+      env.common.info($sformatf("evicted start: destination %0d sent again at cycle %0d, %0d cycles after its eviction",
+                                evicted.destination, env.common.now, env.common.now - evicted_by));
+    wait_drained(8000, "evicted start");
+  endtask
+
   // plain messages (nmin 4095) to one destination, queued while tx_ready is low; with tx_ready high
   // they must leave at one decision a cycle, from the first to the last
   task automatic rule_back_to_back();
@@ -292,4 +419,6 @@
       rule_held_reserve(0);
     if (only == "resident_reserve")
       rule_held_reserve(1);
+    if (only == "all" || only == "evicted_start")
+      rule_evicted_start();
   endtask
