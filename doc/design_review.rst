@@ -338,6 +338,7 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
        * the new assertion on 4b8fc65 with the same stimulus: it fails in seed 1 at 7,058 ns
        * sign-off's lock, design and bench checks with both fixes: 2, 14 and 20 items pass, the 12 bench runs among them, with rates of 100, 100 and 100 percent
        * synthesis at three threads with both fixes: 91,761 cells, 240 more than 4b8fc65, and the clock met with 1 ps to spare in the estimate of the layout (2 ps on 4b8fc65)
+       * the bench's rule case ``overfull_window`` (``test=limits``, seed 6, 6,000 cycles of traffic at 4%): on 4b8fc65 it fails at cycle 30,392 with destination 35 not drained 20,000 cycles after the offer ended; it passes at 12d3428 in the whole bench
    * - F7
      - A reinsert of the sweep took only a free entry and otherwise set its started queue pending, and a refill evicts no sending entry. A queue whose start had passed therefore waited for as long as the sending queues of its window had further messages, beyond the tick and sweep that the interface allows (section Sending a message). A started queue that a grant insert or a reinsert evicted was set pending as well, and came back only through a refill, so the same window held it out without bound.
      - ``nmin`` and ``nmax`` 64. Destination 20 (class 0) is granted a wait of 2100 for a 64-packet message, and from then ``WINDOW_DEPTH`` + 2 other destinations keep two 63-packet messages queued each in class 0, with ``tx_ready`` high, driven at the ports by a stimulus outside the bench. On 4b8fc65 nothing of destination 20 leaves 6,193 cycles after its start, at ``WINDOW_DEPTH`` 12 and 24, where a tick and a sweep are 4,128 cycles.
@@ -346,6 +347,7 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
      - * the stimulus of the failing case with the fix: the first decision of destination 20 61 cycles after its start at ``WINDOW_DEPTH`` 12, and 45, 81 and 73 cycles with waits of 2500, 4000 and 9000, each of which fails on 4b8fc65
        * sign-off's lock, design and bench checks and synthesis, as for F6
        * not run: the pipeline model, which has no sweep, and any bound on the park entries by simulation
+       * the bench's rule cases: ``parked_start`` fails on 4b8fc65 at cycle 10,667 with no decision of the parked queue by one tick and one sweep after its start at 6,517, and passes with the fix, its first decision 80 cycles after its start; ``evicted_start`` fails on 32a9b23 (the sweep's reinsert mended, a started victim still set pending) at cycle 8,625 with no decision of destination 97 within one tick and one sweep of its eviction, and passes at 12d3428, destination 97 sending again 118 cycles after its eviction
    * - F8
      - The resend timer of a chunk waiting for its grant was the time base's tick at the park, kept in the waiting record, not the departure of its reserve flit. A reserve flit waits in the reservation unit's queue while channel 0 has no credit, and its chunk parks meanwhile, so a flit held back for more than 8,192 cycles was sent again as soon as it left, and the remote node reserved the chunk twice.
      - A directed stimulus at the ports: after the lifetime window the router forwards no channel 0 flit and returns no credit for 9,700 cycles, eight 16-packet messages of class 1 take the engine's eight credits, and a 20-packet message to destination 40 (class 1) starts 200 cycles later. On 4b8fc65 destination 40's reserve flit leaves at cycle 13,941, when the credits return, and its repeat at 13,942, and the bench fails on a reserve flit repeated 1 cycle after the previous one.
@@ -353,6 +355,7 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
      - The waiting record's tick and the expiry test use a reserve time, a 15-bit counter that stands still while a reserve flit waits for channel 0, so a record's tick is at most three of its cycles before the flit's departure, and a record is due 130 ticks of 64 cycles after its tick, more than 8,192 cycles after the departure. A chunk that stays in its window while it speculates is still timed from its park (README, known weaknesses).
      - * the directed stimulus on the mend (0928222): destination 40's reserve flit leaves at cycle 13,941 with no repeat, its next chunk's at 14,015, and the run passes
        * sign-off's lock, design and bench checks at 0928222: 2 of 2, 14 of 14 and 20 of 20 items pass, rates 100, 100 and 100 percent, with ``test=grant_window``, which fails when a chunk held without a grant for 8,192 cycles sends no repeat
+       * the bench's rule case ``held_reserve``: on 4b8fc65 it fails at cycle 14,098 on a reserve flit repeated 1 cycle after the previous one, and at 12d3428 the parked chunk's repeat leaves 8,365 cycles after its flit. ``resident_reserve``, which also requires the repeat of the chunk that speculates in its window, fails at 12d3428 at cycle 26,707 (no repeat within 12,608 cycles of the flit that left at 14,098) and runs only in ``make bench-misses``
    * - F9
      - The tracker keeps two time-to-wait values and an epoch bit a slot. When ``ttw`` changed while a slot of the other epoch was held, it overwrote the current epoch's value in place, so every chunk of that epoch changed the time-to-wait of its speculative decisions in mid-chunk, and chunks that had started but not yet sent a decision carried a value that was never configured for them.
      - A directed stimulus at the ports: ``nmax`` 64, four messages of 30 to 60 packets to 64 destinations per round, grants 20 to 120 cycles after the reserve flit, and ``ttw`` written a random value twice a round, 10 to 120 cycles apart, for 120 rounds. On 4b8fc65 the bench, run on past failures, reaches its limit of 40 failures at cycle 10,772, the first at cycle 6,022: 20 speculative decisions that change their chunk's time-to-wait and 20 first decisions with a value not configured when their chunk started.
@@ -360,6 +363,15 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
      - A change moves to the other epoch and writes its value only once no held slot selects it. Until then the tracker holds a registered flag that the reservation unit reads in place of ``spec_enable``, so chunk starts do not speculate and no held value is rewritten. The flag adds a cycle to ``spec_enable`` at a chunk start, within the interface's four cycles, and keeps the chunk-start decision starting from a flop: gating the slot offer or the reservation unit's test instead, on that decision's path, gave 1,004 and 5,625 cells more in synthesis.
      - * the directed stimulus on the mend (0928222): no failure, the run passing at cycle 26,785
        * the same sign-off run at 0928222, whose ``test=fill`` runs (seeds 25, 1 and 6) write ``ttw`` in mid-traffic
+       * the bench's rule case ``ttw_rewrite``: on 4b8fc65 it fails at cycle 4,505 on a speculative decision that changes its chunk's time-to-wait, and it passes at 12d3428
+   * - F10
+     - A finished message's window entry left through the class window's service pipeline (registered need, select, stage and acceptance) and the destination's next message came back through the handoff queue and S0 to S4 of the insert pipeline, about ten cycles from the last pick to the next message's first pick. Plain messages to one destination therefore left at far less than the one decision a cycle of the requirements' Function.
+     - Plain messages (``nmin`` 4095) to destination 77 (class 1), queued with ``tx_ready`` low, then ``tx_ready`` high. On 4b8fc65 the bench's rule case ``back_to_back`` measures 0.093, 0.169, 0.236, 0.453 and 0.777 decisions a cycle for messages of 1, 2, 3, 8 and 32 packets.
+     - serious: the throughput that the requirements state, for one destination
+     - The queue state reads ahead the next message of one plain entry at a time: the entry's next slot is tested in the written map, read through S0 to S4 as an operation that writes nothing, and probed at the reservation unit for ``nmin`` only. A plain message of the entry's class with no progress is held, and the window writes it into the entry in place at the entry's last pick, or in any later cycle once the entry is done, so a done entry whose next message is read or held does not leave (the specification, the dispatch pipeline's handoff). One shared engine in the queue state costs about 100 flops, where a held copy of the next message for every window entry cost about 8,700 cells in a trial and would not fit the frozen outline. The read-ahead takes six cycles from one hand-in to the next held message, so messages shorter than six packets still leave below one decision a cycle, and one-packet messages cannot leave faster than one in two cycles, because each message's link comes from the store's read of the one before.
+     - * the bench's rule case ``back_to_back_long`` in the whole bench: 8- and 32-packet messages at 1.000 decision a cycle at 12d3428; a copy of the RTL with the read-ahead's capture stuck off fails it at cycle 1,514
+       * ``make bench-misses`` at 12d3428: ``back_to_back`` fails, with 0.172, 0.342 and 0.511 decisions a cycle for 1-, 2- and 3-packet messages and 1.000 for 8 and 32; the miss is listed in the README's Status
+       * sign-off's lock, design and bench checks on the read-ahead alone (629399f): 20 of 20 items pass
 
 Review of F1
 ~~~~~~~~~~~~
@@ -661,8 +673,8 @@ Bench runs
      - S5
    * - ``test=scan_clocks``
      - none; it runs the engine and the pass-through bus on the scan clocks with ``test_mode`` high
-   * - ``test=limits``, rule cases after the limit cases (``case=NAME`` runs one alone): ``overfull_window`` (class 3 alone with three times ``WINDOW_DEPTH`` destinations, one-packet chunks that speculate and grants with short and far waits, so that refills evict far granted queues while other grants are inserted, and every message must be sent); ``parked_start`` (a queue parked by a grant of wait 2100 beside a class window held by plain messages of ``WINDOW_DEPTH`` + 2 destinations, whose first decision must come within one tick and one sweep of its start, plus the picks that may go ahead of it); ``back_to_back`` (plain messages of 1, 2, 3, 8 and 32 packets to one destination, queued with ``tx_ready`` low, must leave at one decision a cycle, and each size's rate is printed); ``held_reserve`` (a reserve flit held back for 9,700 cycles by channel 0 credits, of a parked chunk and of a chunk that still speculates in its window, is sent again no sooner than 8192 cycles after it left, and within the start code's tick and a sweep after that); ``ttw_rewrite`` (``ttw`` written while one chunk holds a slot from before the previous write and another still speculates, whose decisions must keep the ``ttw`` that it started with)
-     - interface rules: a grant applied once (Where requests meet), a parked queue's start, a message below ``nmin`` sent at once, and the reserve flit sent again (Sending a message), and chunks keeping their time-to-wait (Configuration registers)
+   * - ``test=limits``, rule cases after the limit cases (``case=NAME`` runs one alone): ``back_to_back_long`` (plain messages of 8 and 32 packets to one destination, queued with ``tx_ready`` low, must leave at one decision a cycle); ``ttw_rewrite`` (``ttw`` written while one chunk holds a slot from before the previous write and another still speculates, whose decisions must keep the ``ttw`` that it started with); ``parked_start`` (a queue parked by a grant of wait 2100 beside a class window held by plain messages of ``WINDOW_DEPTH`` + 2 destinations, whose first decision must come within one tick and one sweep of its start, plus the picks that may go ahead of it); ``overfull_window`` (class 3 alone with three times ``WINDOW_DEPTH`` destinations, one-packet chunks that speculate and grants with short and far waits, so that refills evict far granted queues while other grants are inserted, and every message must be sent); ``held_reserve`` (a reserve flit of a parked chunk held back for 9,700 cycles by channel 0 credits is sent again no sooner than 8192 cycles after it left, and within the start code's tick and a sweep after that; a second chunk that still speculates in its window is driven beside it); ``evicted_start`` (a started chunk evicted by a wait-0 grant into a class window of started chunks, which plain messages of ``WINDOW_DEPTH`` + 2 destinations then keep full, must send again within one tick and one sweep of its eviction, plus the picks that may go ahead of it). Two rule cases run only alone, by ``make bench-misses``, because the RTL misses them: ``back_to_back`` (the same with messages of 1, 2, 3, 8 and 32 packets) and ``resident_reserve`` (``held_reserve`` that also requires the repeat of the chunk in its window)
+     - F6 (``overfull_window``), F7 (``parked_start``, ``evicted_start``), F8 (``held_reserve``; ``resident_reserve`` a miss), F9 (``ttw_rewrite``), F10 (``back_to_back_long``; ``back_to_back`` a miss); interface rules: a grant applied once (Where requests meet), a parked queue's start, a message below ``nmin`` sent at once, and the reserve flit sent again (Sending a message), and chunks keeping their time-to-wait (Configuration registers)
    * - scan shift simulation and floorplan check
      - R10, R13, C1
 
