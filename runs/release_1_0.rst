@@ -258,6 +258,7 @@ a time at 6 jobs, and capture's took the slot that shift's left.
 Pictures
 --------
 
-``runs/karaj_cce.png`` (clock tree) and ``runs/karaj_cce_floorplan.png`` (cells by unit) are drawn
-from route_13's final DEF, which is byte for byte this run's (the report's SHA-256 of
-``6_final.def`` is the same in both runs).
+``runs/route_13_karaj_cce.png`` (clock tree) and ``runs/route_13_karaj_cce_floorplan.png`` (cells
+by unit) are drawn from route_13's final DEF, which is byte for byte this run's (the report's SHA-256
+of ``6_final.def`` is the same in both runs); ``runs/karaj_cce.png`` and
+``runs/karaj_cce_floorplan.png`` now show route_14.

@@ -236,6 +236,6 @@ a time as at 6 jobs in route_12's run.
 Pictures
 --------
 
-``runs/karaj_cce.png`` (clock tree) and ``runs/karaj_cce_floorplan.png`` (cells by unit) are drawn
-from this layout (``make pnr-picture`` and ``make floorplan-picture`` on the build of route_13 whose
-final DEF is byte for byte this run's).
+``runs/route_13_karaj_cce.png`` (clock tree) and ``runs/route_13_karaj_cce_floorplan.png`` (cells by
+unit) are drawn from this layout (``make pnr-picture`` and ``make floorplan-picture`` on the build of
+route_13 whose final DEF is byte for byte this run's).
