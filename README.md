@@ -79,7 +79,18 @@ Figures come from the release run of release 1.0 (commit f32165e, [runs/release_
 
 ## Status
 
-Closed in this round of work, each with its run:
+Closed in this round of work, each with its run. Each fault has a rule case in the bench (`test=limits`, after the limit cases) that fails on release 1.0's RTL (4b8fc65 moves only declarations) and passes at 12d3428, except where a miss is listed under Open; the design review's rows F6 to F10 give each fault, its cause, its fix and its runs:
+
+- A granted chunk freed from its class window by a stale eviction (F6): an eviction accepted in one cycle was chosen again in the next, an insert took the freed entry, and the stale offer removed the inserted chunk, whose destination never sent again. `need_evict` now leaves out an entry served in the cycle before, the eviction's offer asks for a far start as its need does, and an assertion checks that no entry that a service stage holds is written or reserved. Case `overfull_window` fails on 4b8fc65 at cycle 30,392 (destination 35 never drains) and passes.
+- A started queue kept out of a window full of sending queues (F7): the sweep's reinsert now takes a victim by the grant insert's rule, and a started queue that an insert evicts is parked due at once, so the sweep brings it back instead of a refill that needs a free entry. Case `parked_start` fails on 4b8fc65 at cycle 10,667 and passes, the first decision 80 cycles after the start; case `evicted_start` fails on 32a9b23, before the second part, at cycle 8,625 and passes, the evicted destination sending again 118 cycles after its eviction.
+- The gap between one destination's messages (F10): the queue state reads ahead the next plain message of one entry and the window takes it in place at the last pick. Plain messages of 8 and 32 packets now leave at 1.000 decision a cycle (0.453 and 0.777 on 4b8fc65; case `back_to_back_long` in the whole bench); shorter ones are listed under Open.
+- The reserve flit's resend timer (F8): it runs on a reserve time that stands still while a reserve flit waits for channel 0, so a flit held back by credits is repeated 8,365 cycles after it left, not in the next cycle (case `held_reserve` fails on 4b8fc65 at cycle 14,098 on a repeat 1 cycle after the flit). The chunk that speculates in its window is listed under Open.
+- A started chunk's time-to-wait (F9): a `ttw` change takes the tracker's other value only once no held slot uses it, and meanwhile chunks start without speculation, so no chunk's decisions change their time-to-wait (case `ttw_rewrite` fails on 4b8fc65 at cycle 4,505 and passes).
+- Signals used before their declaration (`handoff_valid`, `handoff_destination`, `handoff_room`, `insert_target`): the declarations stand before their first use (4b8fc65), and Yosys's SystemVerilog front end, which stopped on them, elaborates past them.
+- Equivalence of route_14's netlist with the mended RTL: `make equiv` passes on the build of 12d3428.
+- The bench of 12d3428 passes in sign-off's bench check, 20 of 20 items, 26.0 s of RTL simulation (`--only lock,design,bench`).
+
+Closed in earlier rounds:
 
 - Release 1.0: `make signoff SIGNOFF_ARGS=--release` at the release commit f32165e, in a clean clone with an empty build folder, ran to its verdict, SIGNOFF FAIL, with clocks, sdc, constrained and exceptions failed on the command's time-out and the other 25 checks passed, `record` among them; the block is not signed off ([runs/release_1_0.rst](runs/release_1_0.rst), section Sign-off above). The run also gave the audits' measured rates, which replace route_8's estimate in the pending rows.
 - The pipeline model takes the parks of the other three class windows as an input, allowed only where the design can present one, in two new configurations that pass; three of F4's flag rules that gave no error when broken now give error traces and are in `make -C murphi mutants` (Model checking, section Parks of other windows; `make -C murphi -j 4 all mutants` at 50264fe: six configurations pass, 22 faults found, 529 s).
@@ -108,6 +119,10 @@ Closed in this round of work, each with its run:
 
 Open:
 
+- Back-to-back plain messages shorter than six packets to one destination leave below one decision a cycle, which the requirements' Function asks for: 0.172, 0.342 and 0.511 decisions a cycle for 1, 2 and 3 packets at 12d3428 (`make bench-misses`, case `back_to_back`, which fails; 0.093, 0.169 and 0.236 on 4b8fc65). The read-ahead takes six cycles from one hand-in to the next held message, so the rate is the message length over six, and one-packet messages cannot pass one in two cycles, because each message's link comes from the store's two-cycle read of the message before it. Three designs were tried: a held copy of the next message for every window entry (a trial whose RTL was not kept: one decision a cycle from two packets and 0.504 for one, but about 8,700 cells more in synthesis, which the frozen outline cannot take), one held message a window (def8690: the rates of 12d3428, but 94,725 to 101,073 cells and the clock missed by 7 to 171 ps in synthesis' estimate), and the one shared read-ahead engine of 629399f, which 12d3428 carries (about 100 flops). A second engine or an earlier request would raise the short messages' rate, within the one-in-two bound, and was not tried; the case stays in the tree and fails.
+- A chunk that keeps speculating in its window and never parks never sends its reserve flit again, and one that parks long after its flit left sends it 8192 cycles after the park (`make bench-misses`, case `resident_reserve`, fails at cycle 26,707). A mend needs a timer for each window entry, or a waiting record written at the chunk's start, and was not made.
+- A queue that an insert evicts before its chunk has started (a new or plain message) still returns only through a refill, which needs a free entry, and the refill pick takes the lowest pending destination of a group of 16 first; at `WINDOW_DEPTH` 24, the stimulus of F6 left destinations silent for over 6,000 cycles before its runs drained (not traced further; the design review, F6).
+- A sweep reinsert writes its entry's start and far flags from the fields of the pipeline's grant stage, not from the queue's record; this affects only which granted entry a later insert takes as its victim, and was not traced.
 - clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in every whole run; they stand open under their `tool:` rows in the record runs and fail release 1.0's run, so release 1.0 is not signed off (section Sign-off above).
 - Mutants: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). The case `victim_entry` catches the park room flag cleared after every park (store): with it the windows lose a pick in each cycle after a park, and only 171 of 200 cycles carry a decision while class 1 queues park about every seventh cycle beside plain class 0 messages (200 of 200 on the design). In the run at 082a306 (`--only lock,design,mutants -j 3`), 30 of 30 mutants and 18 of 20 in control logic are caught, three others are proved equivalent, and two survive:
   - One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation).
@@ -150,6 +165,7 @@ Timing across a hierarchy does not apply, because the block is one flat level.
 | `make views-read` | each hand-off view read back by the tool that takes it up; fails on any warning |
 | `make signoff` | the whole sign-off on the routed design, then the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` judges every check under the release bars, as release 1.0 was run |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
+| `make bench-misses` | the bench's two rule cases that the RTL still misses, `back_to_back` and `resident_reserve`, each alone on the RTL in the four-state simulator; it fails while either fails (outside CI and the sign-off bench; section Status) |
 | `make own-checks` | four-state scan shift simulation, four-state reset simulation, cell shares, shift IR, the floorplan check and the bump sources, on the placed design (`CHECKS_DEF=` the final DEF after layout) |
 | `make floorplan-picture` | the floorplan picture above, from the final DEF |
 
