@@ -41,6 +41,6 @@ synth_2_4r,0ddc1d3 with OAI22xp33 and OAI22xp5 freed in synthesis and layout (wo
 route_13,5aa1aff (built from an empty build folder in a work tree),91521,routed (flow and own checks; starting utilization 51.4% at the frozen outline; global route ends with 1 track over on 1 edge with free tracks),10.9,0.0,11.1,1,0,14956,synth_2_utilization_attempts.rst
 signoff_13,9f7cfb6 (clean clone; layout of route_13),91512,whole sign-off to its verdict (SIGNOFF OPEN: 24 passed; four audit-fed checks open),36.2,0.0,11.3,1,0,14956,route_13_signoff.rst
 release_1_0,f32165e (clean clone; release commit; layout of route_13),91512,release run to its verdict (SIGNOFF FAIL: 25 passed; the four audit-fed checks failed on the time-out; record 17 of 17),36.2,0.0,11.3,1,0,14956,release_1_0.rst
-route_14t1,007a0d1 (work tree; trial of the read-ahead with F6 to F9 in part),93765,routed (flow; starting utilization 51.95%; nothing to repair),12.4,0.0,12.3,1,0,n/a,route_14_rtl_mends.rst
-route_14t2,bfaa27b (work tree; trial with F6 and F7 as merged),93731,routed (flow; starting utilization 51.9%; the post-route repair resized 9 cells),0.2,0.0,12.9,1,0,n/a,route_14_rtl_mends.rst
+route_14t1,007a0d1 (work tree; trial of the read-ahead with F6 to F9 in part),93765,routed (flow; starting utilization 51.95%; nothing to repair),12.4,0.0,12.3,1,n/a,n/a,route_14_rtl_mends.rst
+route_14t2,bfaa27b (work tree; trial with F6 and F7 as merged),93731,routed (flow; starting utilization 51.9%; the post-route repair resized 9 cells),0.2,0.0,12.9,n/a,0,n/a,route_14_rtl_mends.rst
 route_14,12d3428 (built from an empty build folder in a work tree),95200,routed (flow; starting utilization 52.1%; nothing to repair; equiv and views-read pass),14.0,0.0,11.1,1,0,15261,route_14_rtl_mends.rst
