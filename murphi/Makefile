@@ -24,8 +24,10 @@ dispatch_others_EDITS := $(dispatch_window2_EDITS) $(call set,MAX_ARRIVALS,2) $(
   $(call set,OTHER_VICTIMS,2) $(call set,PARK_ENTRIES,4)
 dispatch_others_window1_MODEL := dispatch
 dispatch_others_window1_EDITS := $(call set,MAX_ARRIVALS,2) $(call set,OUTSIDE_READS,true) $(call set,OTHER_PARKS,true) \
-  $(call set,OTHER_VICTIMS,0) $(call set,PARK_ENTRIES,2)
-CONFIGS := message_script1 message_reset dispatch dispatch_window2 dispatch_others dispatch_others_window1
+  $(call set,OTHER_VICTIMS,0) $(call set,PARK_ENTRIES,2) $(call set,DUE_BOUND,8)
+dispatch_ahead_MODEL := dispatch
+dispatch_ahead_EDITS := $(call set,READ_AHEAD,true) $(call set,FAR_WAITS,false) $(call set,INTAKE_HOLDS,false)
+CONFIGS := message_script1 message_reset dispatch dispatch_window2 dispatch_others dispatch_others_window1 dispatch_ahead
 
 # rules as first written and deliberate faults; each must give an error trace
 receive_by_slot_MODEL := message
@@ -70,13 +72,20 @@ no_leave_hold_MODEL := dispatch
 no_leave_hold_EDITS := $(dispatch_others_EDITS) $(call set,MUTANT,13)
 room_without_park_MODEL := dispatch
 room_without_park_EDITS := $(dispatch_others_window1_EDITS) $(call set,MUTANT,14)
+reinsert_free_only_MODEL := dispatch
+reinsert_free_only_EDITS := $(call set,MUTANT,15)
+ahead_kept_on_write_MODEL := dispatch
+ahead_kept_on_write_EDITS := $(dispatch_ahead_EDITS) $(call set,MUTANT,16)
+ahead_never_stale_MODEL := dispatch
+ahead_never_stale_EDITS := $(dispatch_ahead_EDITS) $(call set,MUTANT,17)
 no_pick_hold_MODEL := dispatch
 no_pick_hold_EDITS := $(dispatch_others_window1_EDITS) $(call set,MAX_ARRIVALS,3) $(call set,FAR_WAITS,false) \
   $(call set,INTAKE_HOLDS,false) $(call set,MUTANT,12)
 MUTANTS := receive_by_slot no_reserve_retry slot_reuse_unguarded stale_ack grants_on_channel0 \
   no_lifetime_window replay_without_tag no_wakeup tail_forward_by_destination replay_before_write \
   grant_not_merged victim_at_issue park_during_grant no_claim_order rtl_victims \
-  no_park_hold pick_not_moved victims_always_park no_moved_reserve no_leave_hold room_without_park no_pick_hold
+  no_park_hold pick_not_moved victims_always_park no_moved_reserve no_leave_hold room_without_park no_pick_hold \
+  reinsert_free_only ahead_kept_on_write ahead_never_stale
 
 # the message model has a final state with nothing to fire; the cycle model always has an idle cycle
 message_DEADLOCK := stuck

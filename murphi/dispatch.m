@@ -10,6 +10,11 @@ const
   TAGS: 2;
   GRANT_BOUND: 6;
 
+  -- bound in cycles from the start of a parked granted queue to its write into the window, 0 for
+  -- no count: the sweep's reinsert waits at S0 behind at most two grants of the model and the
+  -- reinsert of the other due queue, then takes S1 to S4
+  DUE_BOUND: 0;
+
   -- park entries of the store and its room flag, which is set while fewer than PARK_ADMIT
   -- entries are held or on their way, so that at most PARK_ADMIT are held when it falls. The
   -- design admits three and the model one, so that the parks of three descriptors reach the
@@ -43,6 +48,12 @@ const
   DRAIN_CHOICES: OUTSIDE_READS ? 1 : 0;
   OTHER_CHOICES: OTHER_PARKS ? 1 : 0;
 
+  -- read-ahead of the next plain message of one entry, which the window takes in place at the
+  -- entry's last pick or once it is done, and writes of nmin, which drop it
+  READ_AHEAD: false;
+  NMIN_WRITES: true;
+  NMIN_CHOICES: (READ_AHEAD & NMIN_WRITES) ? 1 : 0;
+
   -- insert victims restricted to waiting and granted-unstarted entries, as in the dispatch RTL
   RTL_VICTIMS: false;
 
@@ -59,6 +70,7 @@ type
   msg_t: 0..MAX_ARRIVALS-1;
   arrivals_t: 0..MAX_ARRIVALS;
   age_t: 0..GRANT_BOUND;
+  due_age_t: 0..DUE_BOUND;
   park_count_t: 0..PARK_ENTRIES;
   other_count_t: 0..OTHER_VICTIMS;
   stage_t: 1..4;
@@ -67,6 +79,7 @@ type
   entry_state_t: enum {FREE, RESERVED, RESIDENT};
   packet_kind_t: enum {PLAIN, SPEC, REPLAY};
   replay_t: enum {NOT_STARTED, REPLAYING, DONE};
+  ahead_t: enum {IDLE, ASKING, READING, HELD};
 
   -- dest and msg are not stored by the hardware; they name the message for the checks
   descriptor_t: record
@@ -79,9 +92,11 @@ type
     msg: msg_t;
   end;
 
+  -- a granted record is parked with its start (the sweep brings it back once due) or started
   head_record_t: record
     head: slot_t;
     chunk: chunk_t;
+    started: boolean;
   end;
 
   entry_rec_t: record
@@ -155,6 +170,7 @@ type
     valid: boolean;
     insert: boolean;
     granted: boolean;
+    reinsert: boolean;
     dest: dest_t;
     reserved: boolean;
     entry: entry_t;
@@ -191,6 +207,15 @@ type
     park_staged: boolean;
     other_victims: other_count_t;
 
+    -- read-ahead: the entry, the next slot to read or the slot held, the stage of the read and
+    -- its stale flag, and the finished slot of a hand-in, SLOTS when empty
+    ahead: ahead_t;
+    ahead_entry: entry_t;
+    ahead_slot: slot_t;
+    ahead_stage: stage_t;
+    ahead_stale: boolean;
+    finished: 0..SLOTS;
+
     -- pipeline slots taken at S0 by grants of this window, which no other window's grant can use
     grant_slot: array[stage_t] of boolean;
 
@@ -200,6 +225,7 @@ type
     granted: array[dest_t] of boolean;
     grant_age: array[dest_t] of age_t;
     grant_waiting: array[dest_t] of boolean;
+    due_age: array[dest_t] of due_age_t;
     arrivals: arrivals_t;
     enqueued: array[dest_t] of arrivals_t;
     sent_messages: array[dest_t] of arrivals_t;
@@ -271,6 +297,20 @@ begin
   if w.op3.valid then if w.op3.dest = d then return true; endif; endif;
   if w.op4.valid then if w.op4.dest = d then return true; endif; endif;
   return false;
+end;
+
+-- parked with a granted start that has passed, so the sweep reinserts it
+function due(w: state_t; d: dest_t): boolean;
+begin
+  if w.pending[d] | w.head[d].chunk != GRANTED | !w.start_passed[d] then return false; endif;
+  if w.head[d].started then return false; endif;
+  return !is_resident(w, d) & !in_operation(w, d);
+end;
+
+-- an operation that takes its entry by the insert's victim rule
+function victim_rule(x: operation_t): boolean;
+begin
+  return x.insert | x.granted | (x.reinsert & MUTANT != 15);
 end;
 
 -- an entry that must not be parked, evicted or replaced in this cycle
@@ -404,6 +444,11 @@ var r: head_record_t;
 begin
   r.head := w.window[x].slot;
   r.chunk := w.window[x].chunk;
+  if r.chunk = GRANTED then
+    r.started := w.window[x].started;
+  else
+    undefine r.started;
+  endif;
   write_head(w, w.window[x].dest, r);
   if progress then
     w.descriptor[w.window[x].slot].progress := w.window[x].index;
@@ -413,10 +458,15 @@ begin
   clear_entry(w.window[x]);
 end;
 
--- a queue that waits for its grant stays parked and comes back with the grant
+-- a queue that waits for its grant stays parked and comes back with the grant, and one granted
+-- with a start that has not passed stays parked until the sweep finds it due
 procedure evict(var w: state_t; x: entry_t; progress: boolean);
 begin
-  if w.window[x].chunk != WAITING then
+  if w.window[x].chunk = GRANTED then
+    if w.window[x].started then
+      w.pending[w.window[x].dest] := true;
+    endif;
+  elsif w.window[x].chunk != WAITING then
     w.pending[w.window[x].dest] := true;
   endif;
   park(w, x, progress);
@@ -426,6 +476,72 @@ function message_size(large: boolean): count_t;
 begin
   if large then return 2; endif;
   return 1;
+end;
+
+-- read-ahead
+
+procedure ahead_clear(var w: state_t);
+begin
+  undefine w.ahead_entry;
+  undefine w.ahead_slot;
+  undefine w.ahead_stage;
+  undefine w.ahead_stale;
+  w.ahead := IDLE;
+end;
+
+-- a write, service or reservation of the entry, or a write of nmin, drops the read-ahead: at once
+-- while it asks or holds, and at S4 while it reads
+procedure ahead_drop(var w: state_t);
+begin
+  if w.ahead = READING then
+    if MUTANT != 17 then
+      w.ahead_stale := true;
+    endif;
+  elsif w.ahead != IDLE then
+    ahead_clear(w);
+  endif;
+end;
+
+procedure ahead_touch(var w: state_t; x: entry_t);
+begin
+  if w.ahead != IDLE then
+    if w.ahead_entry = x then ahead_drop(w); endif;
+  endif;
+end;
+
+-- a done entry does not leave while its next message is read or held
+function ahead_keeps(w: state_t; x: entry_t): boolean;
+begin
+  if w.ahead = HELD then return w.ahead_entry = x; endif;
+  if w.ahead = READING then
+    if !w.ahead_stale then return w.ahead_entry = x; endif;
+  endif;
+  return false;
+end;
+
+function ahead_holds(w: state_t; x: entry_t): boolean;
+begin
+  if w.ahead = HELD then return w.ahead_entry = x; endif;
+  return false;
+end;
+
+function plain_done(w: state_t; x: entry_t): boolean;
+begin
+  if w.window[x].state != RESIDENT then return false; endif;
+  if w.window[x].large then return false; endif;
+  return w.window[x].index = message_size(false);
+end;
+
+-- the held message goes into the entry in place, which keeps its destination, and its link is
+-- read ahead in turn; the finished slot is released in a later cycle
+procedure hand_in(var w: state_t; x: entry_t);
+begin
+  w.finished := w.window[x].slot;
+  w.window[x].slot := w.ahead_slot;
+  w.window[x].index := 0;
+  w.window[x].moved := false;
+  w.ahead_slot := w.descriptor[w.ahead_slot].link;
+  w.ahead := ASKING;
 end;
 
 -- transmit port checks
@@ -454,7 +570,7 @@ end;
 -- one clock cycle. o holds the registers as they were at the clock edge and s takes the next values.
 
 procedure cycle(arrival_choice: 0..DESTS+1; response_choice: 0..2*DESTS+2*TAGS; environment_choice: 0..DESTS+1;
-                drain_choice: 0..1; other_choice: 0..1);
+                drain_choice: 0..1; other_choice: 0..1; nmin_choice: 0..1);
 var
   o: state_t;
   d: dest_t;
@@ -471,10 +587,17 @@ var
   pick_hold: boolean;
   leave_hold: boolean;
   presented: boolean;
+  hand_in_ok: boolean;
+  handed: 0..WINDOW;
 begin
   o := s;
   s.written_entry := WINDOW;
   presented := false;
+
+  -- a hand-in uses the insert bus, so it waits for a cycle in which S4 writes no entry, for the
+  -- finished slot register and for nmin to stand
+  hand_in_ok := READ_AHEAD & !o.op4.valid & o.finished = SLOTS & nmin_choice = 0;
+  handed := WINDOW;
 
   -- while the park room flag is clear no entry is picked or leaves
   room_clear := !park_room(o);
@@ -544,12 +667,22 @@ begin
     s.descriptor[o.completion.slot].written := false;
     r.head := o.completion.next;
     r.chunk := NONE;
+    undefine r.started;
     write_head(s, d, r);
     if written then
       s.pending[d] := true;
     else
       s.active[d] := false;
     endif;
+  endif;
+
+  -- the finished slot of a hand-in is released in a cycle in which no leave releases one
+
+  if o.finished != SLOTS & !o.completion.valid then
+    undefine s.descriptor[o.finished];
+    s.descriptor[o.finished].free := true;
+    s.descriptor[o.finished].written := false;
+    s.finished := SLOTS;
   endif;
 
   -- arrival event
@@ -572,7 +705,7 @@ begin
       alias e: s.window[(o.pointer + j) % WINDOW] do
       if e.state = RESIDENT then
         if !e.large then
-          x := (o.pointer + j) % WINDOW;
+          if e.index < message_size(false) | !READ_AHEAD then x := (o.pointer + j) % WINDOW; endif;
         elsif e.chunk = SPECULATING then
           if e.index < TAGS & s.tracker.owned then
             if s.tracker.owner = e.dest & !s.tracker.stopped then x := (o.pointer + j) % WINDOW; endif;
@@ -610,6 +743,14 @@ begin
       done := true;
     endif;
 
+    -- a plain message hands in the held one at its last pick, or stays done and leaves later
+    if done & !e.large & READ_AHEAD then
+      done := false;
+      if ahead_holds(s, x) & hand_in_ok then
+        handed := x;
+      endif;
+    endif;
+
     if done then
       if e.chunk = GRANTED then
         if s.tracker.owned then
@@ -630,13 +771,36 @@ begin
     endif;
     endalias;
   endif;
+  if handed != WINDOW then
+    hand_in(s, handed);
+  endif;
+
+  -- a plain entry done since the cycle before hands in the held message in any later cycle, or
+  -- leaves once no read-ahead keeps it
+
+  for y: entry_t do
+    if READ_AHEAD & plain_done(o, y) & plain_done(s, y) then
+      if handed = WINDOW & ahead_holds(s, y) & hand_in_ok then
+        handed := y;
+        hand_in(s, y);
+      elsif !ahead_keeps(o, y) & !s.completion.valid & !leave_hold then
+        s.completion.valid := true;
+        s.completion.dest := s.window[y].dest;
+        s.completion.slot := s.window[y].slot;
+        s.completion.next := s.descriptor[s.window[y].slot].link;
+        s.completion.written := o.descriptor[s.descriptor[s.window[y].slot].link].written;
+        clear_entry(s.window[y]);
+        ahead_touch(s, y);
+      endif;
+    endif;
+  endfor;
 
   -- park a queue that has nothing to send before its grant. The store takes one park a cycle,
   -- a grant's victim first
 
   x := WINDOW;
   for y: entry_t do
-    if x = WINDOW & !locked(o, s, y) & !leave_hold & !(o.op4.valid & (o.op4.insert | o.op4.granted)) then
+    if x = WINDOW & !locked(o, s, y) & !leave_hold & !(o.op4.valid & victim_rule(o.op4)) then
       alias e: s.window[y] do
       if e.large & (e.chunk = SPECULATING | e.chunk = WAITING) then
         nothing_left := e.chunk = WAITING | e.index = TAGS;
@@ -692,8 +856,10 @@ begin
       endif;
     elsif free_entry_exists(s) then
       x := first_free_entry(s);
-    elsif o.op4.insert | o.op4.granted then
+    elsif victim_rule(o.op4) then
       x := insert_victim(o, s, o.victim_clear);
+    elsif o.op4.reinsert then
+      x := WINDOW;
     else
       x := refill_victim(o, s);
       if o.op4.fetched.chunk = GRANTED & !o.op4.granted & !s.start_passed[d] then
@@ -709,25 +875,38 @@ begin
 
     if x = WINDOW then
       s.pending[d] := true;
-      if o.op4.insert | o.op4.granted then
+      if o.op4.insert | o.op4.granted | o.op4.reinsert then
         for y: entry_t do
-          if !grant_locked(o, s, y) & !(o.victim_clear & y = o.written_entry) then
+          if !grant_locked(o, s, y) & !(o.victim_clear & y = o.written_entry)
+             & !(o.op4.reinsert & s.window[y].state = RESERVED) then
+            if o.op4.reinsert then
+              error "due queue kept out of a full window";
+            endif;
             error "insert found no victim";
           endif;
         endfor;
 
-        -- every entry takes a grant update or was written in the cycle of the choice, which
-        -- only a larger window can show
+        -- every entry takes a grant update, was written in the cycle of the choice or, for a
+        -- reinsert, is reserved by a refill, which only a larger window can show
         s.grant_waiting[d] := false;
+        undefine s.due_age[d];
       endif;
-      if o.op4.insert | o.op4.granted then
+
+      -- a grant's record is parked with its start unless the start has passed, and the sweep has
+      -- marked a reinserted one as started
+      if o.op4.insert | o.op4.granted | o.op4.reinsert then
         r := o.op4.fetched;
         r.chunk := GRANTED;
+        r.started := o.op4.reinsert | s.start_passed[d];
         write_head(s, d, r);
+        s.pending[d] := r.started;
       endif;
     else
+      if MUTANT != 16 then
+        ahead_touch(s, x);
+      endif;
       if s.window[x].state = RESIDENT then
-        if o.op4.insert | o.op4.granted then
+        if victim_rule(o.op4) then
           presented := s.window[x].moved;
         else
           presented := true;
@@ -752,6 +931,15 @@ begin
       endif;
       if e.chunk = GRANTED then
         e.started := s.start_passed[d];
+      endif;
+
+      -- a plain message that a refill writes in place starts a read-ahead when none runs
+      if READ_AHEAD & o.ahead = IDLE & !o.op4.insert & !o.op4.granted & !o.op4.reinsert then
+        if !e.large & e.index = 0 then
+          s.ahead := ASKING;
+          s.ahead_entry := x;
+          s.ahead_slot := s.descriptor[e.slot].link;
+        endif;
       endif;
 
       -- the reservation unit starts a chunk
@@ -842,6 +1030,7 @@ begin
       s.op1.valid := true;
       s.op1.insert := true;
       s.op1.granted := true;
+      s.op1.reinsert := false;
       s.op1.dest := d;
       s.op1.reserved := false;
       if free_entry_exists(s) then
@@ -861,8 +1050,23 @@ begin
   undefine s.grant;
   s.grant.valid := false;
 
-  -- refill, when the grant path leaves the head bank read port free
+  -- reinsert of a due queue, which stands in for the sweep, else a refill, when the grant path
+  -- leaves the head bank read port free. A reinsert reserves no entry at issue.
 
+  if !s.op1.valid then
+    refill := DESTS;
+    for j: dest_t do
+      if refill = DESTS & due(s, j) then refill := j; endif;
+    endfor;
+    if refill != DESTS then
+      s.op1.valid := true;
+      s.op1.insert := false;
+      s.op1.granted := false;
+      s.op1.reinsert := true;
+      s.op1.dest := refill;
+      s.op1.reserved := false;
+    endif;
+  endif;
   if !s.op1.valid then
     refill := DESTS;
     for j: dest_t do
@@ -874,6 +1078,7 @@ begin
       s.op1.valid := true;
       s.op1.insert := false;
       s.op1.granted := false;
+      s.op1.reinsert := false;
       s.op1.dest := refill;
       s.op1.reserved := false;
       if free_entry_exists(s) then
@@ -882,6 +1087,43 @@ begin
         s.window[s.op1.entry].state := RESERVED;
       endif;
       s.pending[refill] := false;
+    endif;
+  endif;
+
+  -- read-ahead: a write of nmin drops it, a read goes on to S4 and holds its message unless it
+  -- went stale, and an asking one issues at S0 while its entry is plain, once its next slot is
+  -- written, the written map's query port is free of a leave's test and S0 is free
+
+  if READ_AHEAD then
+    if nmin_choice = 1 then
+      ahead_drop(s);
+    endif;
+    if o.ahead = READING then
+      if o.ahead_stage = 4 then
+        if s.ahead_stale then
+          ahead_clear(s);
+        else
+          s.ahead := HELD;
+          undefine s.ahead_stage;
+          undefine s.ahead_stale;
+        endif;
+      else
+        s.ahead_stage := o.ahead_stage + 1;
+      endif;
+    elsif o.ahead = ASKING & s.ahead = ASKING then
+      if o.window[o.ahead_entry].state != RESIDENT then
+        error "read-ahead of an entry that is not resident";
+      elsif o.window[o.ahead_entry].large then
+        error "read-ahead of an entry that is not plain";
+      elsif plain_done(o, o.ahead_entry) then
+        ahead_clear(s);
+      elsif !o.completion.valid & !s.op1.valid then
+        if o.descriptor[s.ahead_slot].written then
+          s.ahead := READING;
+          s.ahead_stage := 1;
+          s.ahead_stale := false;
+        endif;
+      endif;
     endif;
   endif;
 
@@ -1021,9 +1263,26 @@ begin
   endif;
 
   -- the flag and the entry written now matter only to the victim of a grant in the next cycle
-  s.victim_clear := room_clear & s.op4.valid & (s.op4.insert | s.op4.granted);
+  s.victim_clear := room_clear & s.op4.valid & victim_rule(s.op4);
   if !s.victim_clear then
     s.written_entry := WINDOW;
+  endif;
+
+  -- a due queue is written into the window within DUE_BOUND cycles
+
+  if DUE_BOUND > 0 then
+    for j: dest_t do
+      if is_resident(s, j) then
+        undefine s.due_age[j];
+      elsif !isundefined(s.due_age[j]) then
+        if s.due_age[j] >= DUE_BOUND - 1 then
+          error "due queue not reinserted within its bound";
+        endif;
+        s.due_age[j] := s.due_age[j] + 1;
+      elsif due(s, j) then
+        s.due_age[j] := 0;
+      endif;
+    endfor;
   endif;
 
   -- six-cycle grant bound
@@ -1041,19 +1300,23 @@ begin
   endfor;
 end;
 
-function choice_allowed(a: 0..DESTS+1; r: 0..2*DESTS+2*TAGS; v: 0..DESTS+1; b: 0..1; c: 0..1): boolean;
+function choice_allowed(a: 0..DESTS+1; r: 0..2*DESTS+2*TAGS; v: 0..DESTS+1; b: 0..1; c: 0..1; n: 0..1): boolean;
 var free_slot: boolean;
 var k: tag_t;
 begin
   if b = 1 & s.park_held = 0 then return false; endif;
+  if n = 1 & s.ahead = IDLE then return false; endif;
 
   -- another window parks a leave only while the flag is set and no grant is at S4, and a grant
   -- victim only when S4 holds no operation of this window and its slot was free at S0
   if c = 1 then
     if park_room(s) then
-      if s.op4.valid & (s.op4.insert | s.op4.granted) then return false; endif;
+      if s.op4.valid & victim_rule(s.op4) then return false; endif;
     else
       if s.op4.valid | s.grant_slot[4] | s.other_victims = OTHER_VICTIMS then return false; endif;
+      if s.ahead = READING then
+        if s.ahead_stage = 4 then return false; endif;
+      endif;
     endif;
   endif;
   if r > 2*TAGS then
@@ -1087,6 +1350,7 @@ begin
   if s.intake1.valid | s.intake2.valid | s.arrival.valid | s.completion.valid then return false; endif;
   if s.grant.valid | s.update.valid | s.op1.valid | s.op2.valid | s.op3.valid | s.op4.valid then return false; endif;
   if s.candidate.valid | s.output.valid then return false; endif;
+  if s.ahead != IDLE | s.finished != SLOTS then return false; endif;
   for d: dest_t do
     if s.sent_messages[d] != s.enqueued[d] then return false; endif;
   endfor;
@@ -1141,18 +1405,20 @@ begin
   s.park_held := 0;
   s.park_staged := false;
   s.other_victims := 0;
+  s.ahead := IDLE;
+  s.finished := SLOTS;
   for j: stage_t do
     s.grant_slot[j] := false;
   endfor;
 end;
 
 ruleset a: 0..DESTS+HOLD_CHOICES; r: 0..2*TAGS+GRANT_KINDS*DESTS; v: 0..1+START_CHOICES; b: 0..DRAIN_CHOICES;
-        c: 0..OTHER_CHOICES do
+        c: 0..OTHER_CHOICES; n: 0..NMIN_CHOICES do
   rule "cycle"
-    choice_allowed(a, r, v, b, c)
+    choice_allowed(a, r, v, b, c, n)
   ==>
   begin
-    cycle(a, r, v, b, c);
+    cycle(a, r, v, b, c, n);
   end;
 endruleset;
 
@@ -1194,3 +1460,10 @@ invariant "inactive queue holds no descriptor"
 
 invariant "park with no free park entry"
   !(s.park_staged & s.park_held = PARK_ENTRIES);
+
+-- read-ahead
+
+invariant "read-ahead holds a message of its entry's destination"
+  s.ahead = HELD
+  -> (s.window[s.ahead_entry].state = RESIDENT & s.descriptor[s.ahead_slot].written
+      & s.descriptor[s.ahead_slot].dest = s.window[s.ahead_entry].dest);
