@@ -27,7 +27,10 @@ dispatch_others_window1_EDITS := $(call set,MAX_ARRIVALS,2) $(call set,OUTSIDE_R
   $(call set,OTHER_VICTIMS,0) $(call set,PARK_ENTRIES,2) $(call set,DUE_BOUND,8)
 dispatch_ahead_MODEL := dispatch
 dispatch_ahead_EDITS := $(call set,READ_AHEAD,true) $(call set,FAR_WAITS,false) $(call set,INTAKE_HOLDS,false)
-CONFIGS := message_script1 message_reset dispatch dispatch_window2 dispatch_others dispatch_others_window1 dispatch_ahead
+dispatch_ahead_window2_MODEL := dispatch
+dispatch_ahead_window2_EDITS := $(dispatch_window2_EDITS) $(call set,READ_AHEAD,true) $(call set,NMIN_WRITES,false)
+CONFIGS := message_script1 message_reset dispatch dispatch_window2 dispatch_others dispatch_others_window1 dispatch_ahead \
+  dispatch_ahead_window2
 
 # rules as first written and deliberate faults; each must give an error trace
 receive_by_slot_MODEL := message
