@@ -60,13 +60,13 @@ The lifetime window then discards channel 1 and starts no reserved chunk until n
    * - ``message_script1``
      - node 0 sends a 3-packet message (chunks of 2 and 1) and then a 1-packet message, and node 1 sends a 2-packet message, with no reset
      - 9,504,299
-     - 73 s
+     - 62 s
    * - ``message_reset``
      - each node sends a 2-packet message, one core reset of either node at any time, and the message is posted again after it
      - 6,736,165
-     - 49 s
+     - 43 s
 
-Both ran at 638f65d with three threads.
+Both ran at 989be8c with three threads.
 
 ``nmin`` and ``nmax`` are 2, a slot has two tags, and the generation has two values.
 The chunk number has four values as in the design.
@@ -75,8 +75,9 @@ Pipeline model
 --------------
 
 One clock rule advances every register and table in a cycle, taking the environment's inputs for that cycle as parameters.
-The inputs are a descriptor or a hold of the intake, a grant with a wait of 0 or a far wait, an ack or nack of an issued speculative packet, a stall of ``tx_ready``, the passing of a far start and, where a configuration asks for it, the drain of a park entry and a park presented by another class window.
+The inputs are a descriptor or a hold of the intake, a grant with a wait of 0 or a far wait, an ack or nack of an issued speculative packet, a stall of ``tx_ready``, the passing of a far start and, where a configuration asks for it, the drain of a park entry, a park presented by another class window and a write of ``nmin``.
 The model holds the descriptor slots with their written and free flags, the tail bank, the head bank records, the active and pending flags, the class window with its reserved entries and ``started`` flags, the speculation slot with its issued, written, acked and replay state, the candidate buffer and the output register.
+Where a configuration asks for it, it also holds the read-ahead of the queue state and its finished slot register.
 
 .. list-table:: Pipeline stages in the model
    :header-rows: 1
@@ -87,10 +88,12 @@ The model holds the descriptor slots with their written and free flags, the tail
      - slot allocated, tail bank read, descriptor and tail written with the written flag, arrival event; a hold keeps the second stage and the first for a cycle
    * - grant, resident queue
      - grant accepted, match in cycle 1, entry updated in cycle 2
-   * - grant insert and refill
+   * - grant insert, reinsert of a due queue and refill
      - head bank read issued in cycle 1, record in cycle 2, descriptor read in cycles 3 and 4, entry written in cycle 5, selectable in cycle 6
    * - message completion
-     - slot released and the next slot tested in the written map in the cycle that writes the active flag
+     - slot released and the next slot tested in the written map in the cycle that writes the active flag. With the read-ahead, a done plain entry leaves a cycle after its last pick
+   * - read-ahead
+     - issued in cycle 0 when the next slot is written, cycles 1 to 4 with nothing written, message held, handed into the entry at its last pick or in a later cycle, finished slot released in a cycle without a leave
    * - transmit
      - class select into the candidate buffer, arbiter with replays first, output register, transfer with ``tx_ready``, decision written to the tracker at transfer
 
@@ -113,6 +116,49 @@ The flag falls only on a park presented in the last cycle in which it is set, an
 A leave frees an entry and a victim leaves an unmoved queue in its place, so a window of one entry then evicts no moved entry until the flag is set again, and a window of two entries evicts at most one.
 The model's bound is then ``PARK_ADMIT`` entries with one window entry and ``PARK_ADMIT`` + 1 with two.
 The design's two moved victims a window need the flag to fall on a park from another window (the Karaj-CCE design review, F4).
+
+Reinsert of a due queue
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A granted queue that leaves its window before its start stays parked, as its head bank record does in the design, and a queue that has started when it leaves becomes pending and comes back by refill.
+The model has no sweep and no start codes.
+In their place a parked granted queue is due once the environment has passed its start, and the refill path reinserts it as the sweep does.
+The reinsert takes S0 after grants and before refills, reserves no entry at its issue and reads the head bank record in cycle 2.
+In cycle 5 it takes a free entry, and when none is left it evicts a victim by the insert's rule, chosen as for a grant while the park room flag was clear.
+While it is at S4 no entry leaves the window to park.
+A reinsert that finds no victim is an error ("due queue kept out of a full window"), unless every entry takes a grant update, was written in the cycle of the choice or is reserved by a refill, which only a window of more entries avoids.
+The queue is then pending as started and comes back by refill, as in the design.
+
+With ``DUE_BOUND`` set, the model also counts the cycles from the start to the write of the entry, and reaching the bound is an error.
+Eight cycles let the reinsert wait at S0 for two grants and for the reinsert of the other due queue.
+The count holds states apart, so only ``dispatch_others_window1`` keeps it. With the count, ``dispatch`` ran past five minutes.
+
+A queue that a grant insert evicts after its start comes back by refill, which takes only a free entry or evicts a far start that has not passed.
+While every entry of its window sends, it waits for as long as they do, as the sweep's reinsert did before it took a victim.
+The design does the same, since a victim that sends or waits for its replay start is parked as started and set pending.
+The model has no check of this wait (see What the models leave out).
+
+Read-ahead
+~~~~~~~~~~
+
+With ``READ_AHEAD`` the model holds the read-ahead of the queue state and the window bypass.
+A refill that writes a plain message with nothing sent into its entry starts the read-ahead when none runs, and the read-ahead then waits to issue the message's link.
+While the entry is plain and not done, it issues in a cycle in which the link is written in the written map, no leave tests the map and no grant, reinsert or refill takes S0.
+It passes S1 to S4, writes nothing there, and then holds the next message.
+A done plain entry leaves a cycle after its last pick, as its registered need does in the design, unless the read-ahead of its entry reads or holds its next message.
+The held message is handed into the entry in place at the entry's last pick, or in a later cycle while the entry is done, when S4 writes no entry, the finished slot register is empty and ``nmin`` is not written in that cycle.
+The entry keeps its destination, takes the new slot with nothing sent and is marked as not moved, and the read-ahead then waits to issue the new message's link.
+The finished slot is released in a cycle in which no leave releases a slot.
+A write of the entry at S4, by an insert, a refill or as a victim, a leave of the entry and a write of ``nmin`` drop the read-ahead, at once while it waits or holds and at S4, as stale, while it reads.
+A read-ahead that still waits to issue when its entry is done ends, and the entry leaves.
+An invariant checks that a held message belongs to its entry's destination, and the port checks the order of every message.
+
+The read-ahead is in ``dispatch_ahead``, with one window entry, no far waits and no intake hold, and in ``dispatch_ahead_window2``, with two entries and the inputs of ``dispatch_window2`` but no writes of ``nmin``.
+With the inputs of ``dispatch`` it ran past five minutes at 2.07 million states with no error, so the other configurations leave it out.
+With two entries and writes of ``nmin`` it passed in 267 s with 2,630,686 states, too close to the limit to be kept.
+Both runs were made at 989be8c with three threads.
+In the model every message of destination 0 is plain and of the model's one class, and nothing else can be held, so ``nmin`` writes only drop the read-ahead.
+The model cannot show a held message that needs a reservation once ``nmin`` has changed, nor a next message of another class.
 
 Parks of other windows
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -145,31 +191,45 @@ The configurations with these parks check that tighter bound, so they pass with 
      - Time
    * - ``dispatch``
      - one entry
-     - every input above. A park entry drains in every cycle in which the model reads no descriptor
+     - every input above but writes of ``nmin``. A park entry drains in every cycle in which the model reads no descriptor
      - 1
-     - 2,303,738
-     - 218 s
+     - 2,730,470
+     - 253 s
    * - ``dispatch_window2``
      - two entries
      - no far waits and no intake hold, so no refill evicts. A park entry may stay in any cycle, as when reads of queues outside the model keep its bank busy
      - 2
      - 2,193,824
-     - 153 s
+     - 156 s
    * - ``dispatch_others``
      - two entries
      - those of ``dispatch_window2``, two descriptors, and parks of other windows with at most two of their victims while the flag is clear
      - 4
      - 1,271,752
-     - 162 s
+     - 196 s
    * - ``dispatch_others_window1``
      - one entry
-     - every input, park entries that may stay in any cycle, two descriptors, and parks of other windows only while the flag is set
+     - every input but writes of ``nmin``, park entries that may stay in any cycle, two descriptors, parks of other windows only while the flag is set, and the count of ``DUE_BOUND`` (8 cycles)
      - 2
-     - 406,674
-     - 130 s
+     - 478,618
+     - 164 s
+   * - ``dispatch_ahead``
+     - one entry
+     - no far waits and no intake hold, the read-ahead and writes of ``nmin``
+     - 1
+     - 634,268
+     - 37 s
+   * - ``dispatch_ahead_window2``
+     - two entries
+     - those of ``dispatch_window2`` and the read-ahead
+     - 2
+     - 2,429,160
+     - 199 s
 
-The first two configurations ran at 638f65d with three threads, after the message model's, as ``make model`` runs them. The whole target took 10 minutes, compilation included, and no run took more than 674 MB of resident memory.
-At ee3eceb, on a machine of 15 hardware threads, every configuration ran with three threads and passed: ``message_script1`` in 64 s, ``message_reset`` in 45 s, ``dispatch`` in 194 s and ``dispatch_window2`` in 146 s with the states above, and the two new ones as in the table. The whole target took 885 s, compilation included.
+Every configuration but the last ran at 989be8c with three threads and passed, after the message model's, as ``make model`` runs them, on a machine of 15 hardware threads that also ran a sign-off job. The whole target took 1,090 s, compilation included. ``dispatch_ahead_window2`` ran at 1011026, which adds it, with the same model.
+Without far waits no reinsert is due, so ``dispatch_window2`` and ``dispatch_others`` have the states they had before the reinsert.
+The reinsert parks a far-granted victim until its start and brings it back with a victim of its own, which raised ``dispatch`` from 2,303,738 states (211 s at bfaa27b, on the same machine) to 2,730,470, close to the limit, and ``dispatch_others_window1`` from 406,674 states (135 s) to 478,618.
+With a ``DUE_BOUND`` count of 8 cycles, ``dispatch`` ran past five minutes at 2.48 million states.
 The other windows' parks were cut down to reach those times, in runs of the same model.
 With the design's six victims while the flag is clear, two descriptors and the inputs of ``dispatch_window2``, the run passed five minutes at 2.44 million states.
 With three descriptors and no victims while the flag is clear, it passed 240 s at 2.44 million states with two window entries, and five minutes at 2.87 million states with one entry, no far waits and no intake hold.
@@ -254,8 +314,16 @@ What the models leave out
      - one candidate entry is kept. Head bank writes take effect at the clock edge, and a read returns the record as of the cycle after its issue, which is the forwarding the design states. The intake may be held in any cycle, which covers the room that the store's pending writes and the queue state give it. The holds of leaving entries while the head bank write queue is short, and of inserts other than grants while it is short, are left out, as is the flag that keeps the sweep from resending the reserve flit of a queue inserted by its grant, which belongs to the sweep. The holds of the store's park room flag are in the model. The model already evicts a granted entry that has started, as the dispatch RTL now may
    * - start times, chunk numbers and stale responses in the pipeline model
      - a far start passes when the environment says. Matching and staleness are in the message model
-   * - the granted-record sweep, start codes and the handoff of a finished entry to the next message in place
-     - the model returns the queue to the pending set and refills it, which reaches the same tables through the refill path
+   * - the granted-record sweep and start codes
+     - a parked granted queue is due once the environment passes its start, and a reinsert through the refill path stands in for the sweep's (see Reinsert of a due queue). The sweep's delay of up to one tick and one sweep after the start is checked by the bench's ``test=limits`` case ``parked_start``
+   * - the handoff queue of a finished message
+     - a finished entry leaves, and its next message comes back by refill through the pending set, which reaches the same tables. The hand-in of the next plain message in place is in ``dispatch_ahead``
+   * - the read-ahead in the other configurations, a held message that needs a reservation after an ``nmin`` write or is of another class, the grant drop at S1 and the read-ahead's probe that holds a new entry's decision
+     - the read-ahead adds states wherever destination 0 has two messages queued, and with the inputs of ``dispatch`` it ran past five minutes (see Read-ahead). Message kinds are fixed by destination and the model has one class window. The model merges a grant into an operation in flight instead of dropping it, and the read-ahead's destination is never granted. The model has no service stage that offers a new entry to the reservation unit. The bench's ``test=limits`` case ``back_to_back`` checks the rate of one decision a cycle at the ports
+   * - the service pipeline of a window, whose select, stage and offer name an entry by its number
+     - the model has no service stages. An entry leaves or parks in the cycle in which it qualifies, so no stage holds an entry number that an insert or a refill then rewrites. This is covered by the class window's assertion that no entry held by the select or offer stage is written by an insert or reserved by a refill, and by the bench's ``test=limits`` case ``overfull_window``
+   * - a bound on the return of a queue evicted after its start
+     - such a queue comes back by refill, which takes only a free entry or evicts a far start, so by that rule it waits while every entry of its window sends, in the model as in the design. No check covers it
    * - the arbiter's urgent priority: in the pipeline model the arbiter sends a replay first and the candidate otherwise, and no speculative candidate is sent ahead of a replay as urgent
      - not covered by a model. The urgent order after a stop is stated in the specification, section Speculation and replay, and the bench's checks of the decisions that leave after a stop cover it at the ports
 
@@ -354,6 +422,7 @@ Deliberate faults
 -----------------
 
 Each fault below was put into a copy of a model by ``make -C murphi mutants``, and the check found it with the error shown.
+At 989be8c, with three threads, every one of the 25 gave its error trace, in 1,066 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -427,11 +496,22 @@ Each fault below was put into a copy of a model by ``make -C murphi mutants``, a
    * - picks not held while the flag is clear (``dispatch_others_window1`` with three descriptors, no far waits and no intake hold)
      - pipeline
      - park with no free park entry
+   * - sweep's reinsert that takes only a free entry and otherwise sets its queue pending (``reinsert_free_only``, ``dispatch``)
+     - pipeline
+     - due queue kept out of a full window
+   * - read-ahead kept when its entry is written (``ahead_kept_on_write``, ``dispatch_ahead``)
+     - pipeline
+     - read-ahead of an entry that is not plain
+   * - read-ahead not marked stale while it reads (``ahead_never_stale``, ``dispatch_ahead``)
+     - pipeline
+     - held message not of its entry's destination
 
-The traces below of the four faults found at 638f65d are the shortest that Rumur found. Those of the last three rows are described with the faults of the flag above.
+The traces below are the shortest that Rumur found, the first four at 638f65d and the last three at 989be8c. Those of ``no_leave_hold``, ``room_without_park`` and ``no_pick_hold`` are described with the faults of the flag above.
 
 * Pick and leave not held (726,541 states, 18 cycles). Destination 1 sends both of its packets speculatively and parks, and the flag falls. Destination 2 parks while it waits, which takes the second entry, and its grant inserts it. It sends its first packet while the flag is still clear, and the grant insert of destination 1 evicts it as a moved victim, beside destination 0, which a refill wrote in the cycle of the choice. Its park finds both entries held.
 * Moved flag not set by a pick (104,869 states, 26 cycles). The grant of destination 2 inserts it, and the grant insert of destination 1 evicts it in the cycle in which it sends its first packet. Without the moved flag it parks no word, while the store still holds progress 0.
 * Every victim parks its word (511,898 states, 22 cycles). Destination 1 parks after sending both packets speculatively, and the flag falls. Its grant evicts destination 2, which waits and has sent nothing, and the grant of destination 2 then evicts destination 0, which has sent nothing either. Both park their words, and the second finds both entries held.
 * No entry beyond the admitted one (399,008 states, 15 cycles). Destination 2 parks while it waits, in the cycle in which its grant arrives, so the flag falls with one entry held and the grant inserts the queue. At the choice the window holds destination 1, which has sent both packets speculatively and replays, and destination 0, which a refill wrote in that cycle, so destination 1 is evicted as a moved victim and its park finds the one entry held.
-
+* Reinsert that takes only a free entry (101,907 states, 25 cycles). Destination 1 sends both packets speculatively and takes a far grant, and the refill of destination 2 evicts it as a far start, so it parks with its start. Its start passes, and destination 2 takes a grant of wait 0 while the reinsert of destination 1 is in flight. At the write the window holds only destination 2, which sends its first packet, and the reinsert sets destination 1 pending.
+* Read-ahead kept when its entry is written (4,357 states, 22 cycles). The refill of destination 0's second message starts a read-ahead, and in the next cycle the grant insert of destination 2 evicts that entry. The read-ahead still waits to issue the link, now for an entry of destination 2.
+* Read-ahead never stale (124,956 states, 19 cycles). Destination 0's refill starts a read-ahead, which issues in the cycle in which the message's only packet is picked. While it is at S2 the grant insert of destination 1 evicts the done entry, and the read-ahead then holds destination 0's next message for an entry of destination 1.
