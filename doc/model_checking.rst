@@ -120,23 +120,22 @@ The design's two moved victims a window need the flag to fall on a park from ano
 Reinsert of a due queue
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A granted queue that leaves its window before its start stays parked, as its head bank record does in the design, and a queue that has started when it leaves becomes pending and comes back by refill.
+A granted queue that leaves its window before its start stays parked, as its head bank record does in the design. A queue that has started when it leaves becomes pending in the model and comes back by refill; the design parks it as granted and due at once instead (the design review, F7), which the model leaves out (below).
 The model has no sweep and no start codes.
 In their place a parked granted queue is due once the environment has passed its start, and the refill path reinserts it as the sweep does.
 The reinsert takes S0 after grants and before refills, reserves no entry at its issue and reads the head bank record in cycle 2.
 In cycle 5 it takes a free entry, and when none is left it evicts a victim by the insert's rule, chosen as for a grant while the park room flag was clear.
 While it is at S4 no entry leaves the window to park.
 A reinsert that finds no victim is an error ("due queue kept out of a full window"), unless every entry takes a grant update, was written in the cycle of the choice or is reserved by a refill, which only a window of more entries avoids.
-The queue is then pending as started and comes back by refill, as in the design.
+The queue is then pending as started and comes back by refill; the design leaves it parked and due for the sweep's next visit.
 
 With ``DUE_BOUND`` set, the model also counts the cycles from the start to the write of the entry, and reaching the bound is an error.
 Eight cycles let the reinsert wait at S0 for two grants and for the reinsert of the other due queue.
 The count holds states apart, so only ``dispatch_others_window1`` keeps it. With the count, ``dispatch`` ran past five minutes.
 
-A queue that a grant insert evicts after its start comes back by refill, which takes only a free entry or evicts a far start that has not passed.
-While every entry of its window sends, it waits for as long as they do, as the sweep's reinsert did before it took a victim.
-The design does the same, since a victim that sends or waits for its replay start is parked as started and set pending.
-The model has no check of this wait (see What the models leave out).
+In the model a queue that a grant insert evicts after its start comes back by refill, which takes only a free entry or evicts a far start that has not passed, so while every entry of its window sends it waits for as long as they do.
+The design at 12d3428 parks such a victim as granted with a start that is due at once, so the sweep's reinsert brings it back with a victim of its own (the design review, F7; the bench's case ``evicted_start``).
+The model keeps the refill return and has no check of this wait (see What the models leave out).
 
 Read-ahead
 ~~~~~~~~~~
@@ -322,8 +321,8 @@ What the models leave out
      - the read-ahead adds states wherever destination 0 has two messages queued, and with the inputs of ``dispatch`` it ran past five minutes (see Read-ahead). Message kinds are fixed by destination and the model has one class window. The model merges a grant into an operation in flight instead of dropping it, and the read-ahead's destination is never granted. The model has no service stage that offers a new entry to the reservation unit. The bench's ``test=limits`` case ``back_to_back`` checks the rate of one decision a cycle at the ports
    * - the service pipeline of a window, whose select, stage and offer name an entry by its number
      - the model has no service stages. An entry leaves or parks in the cycle in which it qualifies, so no stage holds an entry number that an insert or a refill then rewrites. This is covered by the class window's assertion that no entry held by the select or offer stage is written by an insert or reserved by a refill, and by the bench's ``test=limits`` case ``overfull_window``
-   * - a bound on the return of a queue evicted after its start
-     - such a queue comes back by refill, which takes only a free entry or evicts a far start, so by that rule it waits while every entry of its window sends, in the model as in the design. No check covers it
+   * - a bound on the return of a queue evicted after its start, and the design's return of it as a due parked queue
+     - in the model such a queue comes back by refill, which takes only a free entry or evicts a far start, so it waits while every entry of its window sends. The design parks it as due and the sweep's reinsert brings it back with a victim (the design review, F7); the bench's case ``evicted_start`` covers that at the ports, and no model check does
    * - the arbiter's urgent priority: in the pipeline model the arbiter sends a replay first and the candidate otherwise, and no speculative candidate is sent ahead of a replay as urgent
      - not covered by a model. The urgent order after a stop is stated in the specification, section Speculation and replay, and the bench's checks of the decisions that leave after a stop cover it at the ports
 
@@ -354,7 +353,7 @@ The first four change the protocol as currently specified. The others confirm or
      - mutants ``grant_not_merged`` and ``park_during_grant``
    * - An insert that found no free entry at its issue claims the first entry to become free, oldest insert first, before any later insert or refill. Otherwise it evicts at its write. An operation that carries a grant uses the insert's victim rule.
      - counterexamples 4 and 5
-   * - An insert may evict any entry without a grant (waiting, speculating, plain or new), else a granted entry with the latest start. A queue that waits for its grant stays parked when evicted, and any other evicted queue becomes pending. An entry whose chunk is replaying may be evicted, because the tracker finishes the replay by itself.
+   * - An insert may evict any entry without a grant (waiting, speculating, plain or new), else a granted entry with the latest start. A queue that waits for its grant stays parked when evicted, and any other evicted queue becomes pending (the design now parks a started one as due, the design review, F7). An entry whose chunk is replaying may be evicted, because the tracker finishes the replay by itself.
      - counterexample 6
    * - A refill that finds no free entry may evict only a granted entry whose start has not passed, and only for a queue that can send at once. Otherwise it is dropped and the queue stays pending.
      - a far start evicted by a queue that can send now
