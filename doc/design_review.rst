@@ -346,7 +346,8 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
      - A reinsert takes its entry by the victim rule of a grant insert, a free entry whenever one qualifies, so it evicts only from a window without one. Its class is known only from the head descriptor at S4, so every window arms its victim choice while a reinsert is at S3. No refill of the class reserves an entry beside it at S4, and entries that park wait while a reinsert is at S4, since its victim takes the park port. While the park room flag is clear the choice is the grant's, an entry that has not moved first, so a reinsert counts as a grant insert in the bound of Park entries under grant victims. A started queue that a grant insert or a reinsert evicts is parked as granted with the start code of the current tick, which is due at once, so it comes back through the sweep's reinsert, not a refill, within one tick and one sweep of its eviction. A reinsert that finds neither a free entry nor a victim leaves its queue parked and due for the sweep's next visit, where it set the queue pending. The victim choice, the stalls and the bypasses are unchanged. The bound of Park entries under grant victims still holds: an eviction parks the same descriptor word as before, the reinsert that brings a started queue back chooses its victim as a grant insert does, and the entry it writes is granted, started, replaying, sending, finished or waiting for a new chunk, as the argument asks of an entry written by a grant insert. The fallback writes only a head bank record through port B, in a cycle without a victim, and the write queue's bound (F1) already lets port B write in every cycle.
      - * the stimulus of the failing case with the fix: the first decision of destination 20 61 cycles after its start at ``WINDOW_DEPTH`` 12, and 45, 81 and 73 cycles with waits of 2500, 4000 and 9000, each of which fails on 4b8fc65
        * sign-off's lock, design and bench checks and synthesis, as for F6
-       * not run: the pipeline model, which has no sweep, and any bound on the park entries by simulation
+       * the pipeline model (Model checking, section Reinsert of a due queue): a due parked queue is reinserted through the refill path in the sweep's place, takes a victim by the insert's rule, and one left pending while an entry could be taken is an error; configuration ``dispatch`` passes (2,730,470 states, 253 s at 989be8c) and the fault ``reinsert_free_only``, the rule of 4b8fc65, gives an error trace. The model still returns a started victim by refill, not as the due parked queue of the fix's second part
+       * not run: any bound on the park entries by simulation
        * the bench's rule cases: ``parked_start`` fails on 4b8fc65 at cycle 10,667 with no decision of the parked queue by one tick and one sweep after its start at 6,517, and passes with the fix, its first decision 80 cycles after its start; ``evicted_start`` fails on 32a9b23 (the sweep's reinsert mended, a started victim still set pending) at cycle 8,625 with no decision of destination 97 within one tick and one sweep of its eviction, and passes at 12d3428, destination 97 sending again 118 cycles after its eviction
    * - F8
      - The resend timer of a chunk waiting for its grant was the time base's tick at the park, kept in the waiting record, not the departure of its reserve flit. A reserve flit waits in the reservation unit's queue while channel 0 has no credit, and its chunk parks meanwhile, so a flit held back for more than 8,192 cycles was sent again as soon as it left, and the remote node reserved the chunk twice.
@@ -372,6 +373,7 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
      - * the bench's rule case ``back_to_back_long`` in the whole bench: 8- and 32-packet messages at 1.000 decision a cycle at 12d3428; a copy of the RTL with the read-ahead's capture stuck off fails it at cycle 1,514
        * ``make bench-misses`` at 12d3428: ``back_to_back`` fails, with 0.172, 0.342 and 0.511 decisions a cycle for 1-, 2- and 3-packet messages and 1.000 for 8 and 32; the miss is listed in the README's Status
        * sign-off's lock, design and bench checks on the read-ahead alone (629399f): 20 of 20 items pass
+       * the pipeline model with the read-ahead and the window bypass (Model checking, section Read-ahead): configurations ``dispatch_ahead`` (634,268 states, 37 s) and ``dispatch_ahead_window2`` (2,429,160 states, 199 s) pass, and the faults ``ahead_kept_on_write`` and ``ahead_never_stale`` give error traces (989be8c, 1011026)
 
 Review of F1
 ~~~~~~~~~~~~

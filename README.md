@@ -74,7 +74,7 @@ Figures come from the release run of release 1.0 (commit f32165e, [runs/release_
 | Mutants: 85% of 30, 70% of 20 in control logic | 30 of 30 (100.0%), 18 of 20 (90%); two survivors listed under Status | release 1.0 |
 | Coverage: 90% of lines and branches | 98.52% of lines, 97.42% of branches | release 1.0 |
 | Bench within sign-off's 40 s | 20 of 20 items, 31.4 s of RTL simulation (32.7 s in signoff_13) | release 1.0 |
-| Murphi models of the protocol and the dispatch pipeline | all six configurations pass: the message model (9,504,299 and 6,736,165 states) and the pipeline model with the store's park entries, the park room flag and the holds it drives, with one window entry (2,303,738 states, 207 s), with two entries, the moved flag and the unmoved-first victim choice (2,193,824 states, 147 s), and with the parks of the other three windows as an input (1,271,752 states, 173 s, and 406,674 states, 128 s); 22 planted faults give error traces, three of F4's flag rules among them; the moved-first victim order gives no error when broken, so it rests on the design review's argument (Status) | `make -C murphi -j 4 all mutants` at 50264fe, 529 s |
+| Murphi models of the protocol and the dispatch pipeline | all eight configurations pass: the message model (9,504,299 and 6,736,165 states) and the pipeline model with one window entry (2,730,470 states, 253 s, with the sweep's reinsert of a due queue in the refill path), two entries (2,193,824 states, 156 s), the parks of the other three windows as an input (1,271,752 states, 196 s, and 478,618 states, 164 s), and the read-ahead of a destination's next plain message with one and two entries (634,268 states, 37 s, and 2,429,160 states, 199 s); 25 planted faults give error traces, among them the reinsert that takes only a free entry and two faults of the read-ahead; the moved-first victim order gives no error when broken, so it rests on the design review's argument (Status) | `make -C murphi` (1,090 s) and `make -C murphi mutants` (1,066 s) at 989be8c to 55ea818, 3 threads |
 | CI within 20 minutes | 9 min 23 s on a clean clone of 54f5c08 with an empty HOME (bench part 561 s, layout part 312 s); 13 min 16 s on a clean clone of 2deed65 | clean clones |
 
 ## Status
