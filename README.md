@@ -136,7 +136,6 @@ The first estimate of the block was about 50,000 cells. The frozen RTL had 87,93
 
 Known weaknesses, found in unit runs and by reading the design:
 
-- A chunk that keeps speculating and never parks never sends its reserve flit again, and one that parks long after its flit left sends it 8192 cycles after the park, because the resend timer starts at the park.
 - A parked wait above 8,355,839 cycles starts its chunk at that bound, early. Reserving nodes of this design never grant that much.
 - Five intake entries absorb a bank that is blocked for five cycles at most; `test=limits` drives them to their depth and they hold.
 - Among granted victims the window prefers far starts by a flag, not the latest start.
