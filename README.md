@@ -5,75 +5,72 @@ It queues message descriptors for 256 destinations, reserves bandwidth at each d
 It also grants the reservations that other nodes make to this one, and carries the NIC's 576-bit receive data bus from the MAC on the north edge to the DMA engine on the south edge.
 The block is one flat level, `karaj_cce`, in ASAP7 at 900 MHz, with nine SRAM macros and full scan in 16 chains over four staggered shift groups.
 
-![Floorplan of route_13: standard cells by unit, the nine SRAM macros named, and the receive bus bands along the north and south edges](runs/karaj_cce_floorplan.png)
+![Floorplan of route_14: standard cells by unit, the nine SRAM macros named, and the receive bus bands along the north and south edges](runs/karaj_cce_floorplan.png)
 
-The routed layout of route_13 (the RTL with F1 to F5, with the OAI22 selects), drawn by `make floorplan-picture`: each standard cell in the colour of its unit, the SRAM macros named, and the two bands of the pass-through bus along the north and south edges. [runs/karaj_cce.png](runs/karaj_cce.png) shows the same layout with its clock tree.
+The routed layout of route_14 (the RTL with the mends F1 to F10), drawn by `make floorplan-picture`: each standard cell in the colour of its unit, the SRAM macros named, and the two bands of the pass-through bus along the north and south edges. [runs/karaj_cce.png](runs/karaj_cce.png) shows the same layout with its clock tree.
 
 ## Sign-off
 
-**Release 1.0 is commit f32165e, and it is not signed off.** Its release run, `make signoff SIGNOFF_ARGS=--release` in a clean clone of f32165e with an empty build folder, 6 jobs, 2 h 34 min of sign-off after about 5 minutes of synthesis and layout, ended with **SIGNOFF FAIL** ([runs/release_1_0.rst](runs/release_1_0.rst)):
-- failed: clocks, sdc, constrained and exceptions, each with `error run: openroad had not finished after 60 minutes`, the command's time-out on the per-port timing audit that the four read (below); under the release bars their `tool:` rows in `signoff/pending` do not stand;
-- passed: the other 25 checks, `record` among them (17 of 17: every figure of `runs/signoff.csv` measured again and equal to the recorded value as rounded there) and goals (6 of 6);
-- nothing to judge: frozen, antenna, rebuilt, levels, faults;
-- the own checks passed on it, every figure equal to signoff_13's.
-
-Only SIGNOFF PASS is signed off, so the block is handed over as release 1.0 with these four checks failed. They judge the clock tree at the ports, the constraints' port budgets, that every endpoint is constrained and the path exceptions; what stands in for them is listed below. Every other figure of the release run equals that of signoff_13, the record run of the same layout, apart from the bench's simulation time; the netlist and final DEF that both runs read have the same SHA-256.
-
-The record run before it ran to its verdict on the same layout, route_13, the layout of the RTL with F1 to F5 and of the flow that meets the starting utilization: `make signoff SIGNOFF_ARGS=--record` at commit 9f7cfb6, in a clean clone with an empty build folder, 6 jobs, 2 h 43 min of sign-off after about 4 minutes of synthesis and layout ([runs/route_13_signoff.rst](runs/route_13_signoff.rst)). Its verdict is SIGNOFF OPEN:
-- 24 checks passed, goals among them (6 of 6);
-- clocks, sdc, constrained and exceptions were stopped by the command's time-out and stand open under their `tool:` rows;
+**route_14, the layout of commit 12d3428 (the RTL with the mends F6 to F10), ran the whole sign-off to its verdict, SIGNOFF OPEN, and is not signed off.** `make signoff SIGNOFF_ARGS=--record` in a clean clone of 12d3428, 6 jobs, 2 h 26 min of sign-off ([runs/route_14_signoff.rst](runs/route_14_signoff.rst)):
+- 24 checks passed, goals among them (6 of 6), and nothing else failed;
+- clocks, sdc, constrained and exceptions were stopped by the command's time-out and stand open under their `tool:` rows (below);
 - six checks had nothing to judge (frozen, antenna, rebuilt, levels, faults, record);
 - `runs/signoff.csv` holds the 15 figures that this run recorded;
-- the own checks passed on it, the floorplan check's utilization among them (51.4%).
+- the own checks passed on its final netlist: four-state scan shift (16 of 16 chains), the four-state reset check (3,059 decisions and 272 control flits in 6,000 cycles, no control output unknown), shares, shift IR, floorplan (52.1% starting utilization), bumps and clock arrivals.
 
-route_13 is route_12's RTL built with a changed synthesis and floorplan ([runs/synth_2_utilization_attempts.rst](runs/synth_2_utilization_attempts.rst)). Synthesis and layout may use the two fractional sizes of OAI22, so the two-way selects take a flop's inverted output directly, and 5,800 inverters stand at flop outputs where 11,517 stood; the floorplan script takes the frozen outline for every netlist. The whole run of route_12 before it ended with SIGNOFF OPEN as well, at 53.6% starting utilization, listed ([runs/route_12_signoff.rst](runs/route_12_signoff.rst)). Two builds of each commit in different folders gave the same netlist, placed DEF and final DEF byte for byte, and GDS files that differ only in their date records, so a release run rebuilds the recorded layout.
+A first make in the same clone built synthesis and layout from an empty build folder, and the kernel killed its sign-off for lack of memory 14 minutes in, when an equivalence run of another build was started beside it; the second make reused that build folder, and nothing else ran beside it.
+
+**Release 1.0 is commit f32165e, the layout route_13, and it is not signed off.** Its release run, `make signoff SIGNOFF_ARGS=--release` in a clean clone of f32165e with an empty build folder, ended with **SIGNOFF FAIL** ([runs/release_1_0.rst](runs/release_1_0.rst)): clocks, sdc, constrained and exceptions failed on the command's time-out, under the release bars their `tool:` rows do not stand, and the other 25 checks passed, `record` among them. The record run of route_13 before it, signoff_13 at 9f7cfb6, ended with SIGNOFF OPEN ([runs/route_13_signoff.rst](runs/route_13_signoff.rst)). No release run of route_14 has been made: it would fail on the same four checks, and route_14 still carries the misses listed under Status.
+
+Only SIGNOFF PASS is signed off. What stands in for the four audit-fed checks is listed below.
 
 A whole run takes about 2 h 35 min to 2 h 45 min at 6 jobs.
 
 Four checks cannot end on this design: clocks, sdc, constrained and exceptions.
 - All four wait on one timing audit session a mode, which lists the paths at each of the 1,472 ports one at a time with the parasitics read.
-- The audit goes over the ports twice a mode, before the path exceptions are replayed and after. In release 1.0's run func's first pass wrote 464 of the 1,472 ports in its hour, about 5.1 s a port, and capture's 163 ports at about 3.2 s a port after a census of half an hour; shift wrote none. A mode thus needs about 4 to 5 hours. (route_8's single queries of 10.7 to 16.9 s had given 8.7 to 13.8 hours.)
-- The command's time-out stops each audit after an hour (patience 3). In release 1.0's run it stopped shift's and func's at 20:12 and 20:16 and capture's, which waited an hour for a slot, at 21:11; signoff_13, signoff_12 and route_11's runs went the same way. A patience of about 15 would let the audits end, and a whole run would then last over six hours; no such run was made.
+- The audit goes over the ports twice a mode, before the path exceptions are replayed and after. In release 1.0's run func's first pass wrote 464 of the 1,472 ports in its hour, about 5.1 s a port, and capture's 163 ports at about 3.2 s a port after a census of half an hour; shift wrote none. In signoff_14 the stopped audits held the first pass's lines for 528 ports (func) and 199 (shift and capture). A mode thus needs about 4 to 5 hours. (route_8's single queries of 10.7 to 16.9 s had given 8.7 to 13.8 hours.)
+- The command's time-out stops each audit after an hour (patience 3). In release 1.0's run it stopped shift's and func's at 20:12 and 20:16 and capture's, which waited an hour for a slot, at 21:11; signoff_14, signoff_13, signoff_12 and route_11's runs went the same way. A patience of about 15 would let the audits end, and a whole run would then last over six hours; no such run was made.
 - Each of the four stands in `signoff/pending` with a `tool:` reason, which the record run accepts (OPEN) and the release run does not (FAIL).
 - What stands in for them: `signoff --early` judges sdc, constrained and exceptions in every mode on the placed design in CI, and the own check `make clock-arrivals` judges clock-pin slew and the port registers' clock arrivals on the routed design, with sign-off's extraction when a sign-off run has made one.
 
-Earlier whole runs: route_12 (SIGNOFF OPEN, above); route_11 (the RTL with F1 to F3) ended with SIGNOFF FAIL on electrical's `port_buffers` and the four audit-fed checks ([runs/route_11_signoff.rst](runs/route_11_signoff.rst)); route_8, on the frozen RTL, passed 23 checks and was stopped at 2 h 26 min once the audits had timed out, with no verdict ([runs/route_8_signoff.rst](runs/route_8_signoff.rst)); route_10 ran at 7 jobs, and the kernel killed the command for lack of memory 24 minutes in ([runs/route_10_fill_fix.rst](runs/route_10_fill_fix.rst)). Sign-off runs at 6 jobs.
+Earlier whole runs: route_13 (signoff_13, SIGNOFF OPEN, and release 1.0, SIGNOFF FAIL, above); route_12 (SIGNOFF OPEN, [runs/route_12_signoff.rst](runs/route_12_signoff.rst)); route_11 (the RTL with F1 to F3) ended with SIGNOFF FAIL on electrical's `port_buffers` and the four audit-fed checks ([runs/route_11_signoff.rst](runs/route_11_signoff.rst)); route_8, on the frozen RTL, passed 23 checks and was stopped at 2 h 26 min once the audits had timed out, with no verdict ([runs/route_8_signoff.rst](runs/route_8_signoff.rst)); route_10 ran at 7 jobs, and the kernel killed the command for lack of memory 24 minutes in ([runs/route_10_fill_fix.rst](runs/route_10_fill_fix.rst)). Sign-off runs at 6 jobs.
 
 ## RTL freeze
 
-The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. Six changes followed the freeze, each for a failing bench run, each in its own commit and in the design review's Faults found after freeze: 0c489e6 holds the intake off the queue state's write queue and hold queue by a registered room flag, because `test=fill` seed 25 overflowed the write queue (F1); b2343cf gives the descriptor store a park room flag for leaving entries, and a victim that sent nothing parks no word, because `test=limits` overflowed the park entries (F2); 07cabdf and fea52d8 replace the mark queue, which dropped marks, by a flag for each destination inserted by a grant (F3); and 4075477 moves the write queue's drain to its second entry when a grant reads the head word, because two such reads in `test=limits` overflowed the write queue (F1). 6acca17 drops a grant whose destination a class window offers as a finished message, because `test=limits` case `repeated_grants` inserted a stale second grant of a finished chunk (F5). 4d058af and 6bc04e0 hold the windows' picks, services and leaves while the store's park room flag is clear, take unmoved victims first and give the store 11 park entries, because the `test=limits` grant victim cases overflowed the park entries (F4). The RTL with F1 to F3 synthesizes to 89,167 cells, 17,969 of them flops, at 52.5% starting utilization in the frozen outline (route_11); with F4 and F5 to 91,595 cells, 18,419 of them flops, at 53.6% (route_12), and, with the OAI22 selects open to synthesis and layout, to 91,521 cells at 51.4% (route_13). The floorplan script takes the frozen outline for every netlist. The specification's section Size counts the netlist of route_13 by unit.
+The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. Six changes followed the freeze, each for a failing bench run, each in its own commit and in the design review's Faults found after freeze: 0c489e6 holds the intake off the queue state's write queue and hold queue by a registered room flag, because `test=fill` seed 25 overflowed the write queue (F1); b2343cf gives the descriptor store a park room flag for leaving entries, and a victim that sent nothing parks no word, because `test=limits` overflowed the park entries (F2); 07cabdf and fea52d8 replace the mark queue, which dropped marks, by a flag for each destination inserted by a grant (F3); and 4075477 moves the write queue's drain to its second entry when a grant reads the head word, because two such reads in `test=limits` overflowed the write queue (F1). 6acca17 drops a grant whose destination a class window offers as a finished message, because `test=limits` case `repeated_grants` inserted a stale second grant of a finished chunk (F5). 4d058af and 6bc04e0 hold the windows' picks, services and leaves while the store's park room flag is clear, take unmoved victims first and give the store 11 park entries, because the `test=limits` grant victim cases overflowed the park entries (F4). The RTL with F1 to F3 synthesizes to 89,167 cells, 17,969 of them flops, at 52.5% starting utilization in the frozen outline (route_11); with F4 and F5 to 91,595 cells, 18,419 of them flops, at 53.6% (route_12), and, with the OAI22 selects open to synthesis and layout, to 91,521 cells at 51.4% (route_13). The floorplan script takes the frozen outline for every netlist. The mends F6 to F10 of the design review (a stale eviction, a started queue kept out of a window, the resend timer, a started chunk's time-to-wait and the read-ahead of a destination's next plain message) followed the faults that a drive of the ports found in release 1.0; with them the RTL synthesizes to 95,200 cells, 18,541 of them flops, at 52.1% (route_14, commit 12d3428). The specification's section Size counts the netlist of route_14 by unit.
 
 ## Targets and results
 
-Figures come from the release run of release 1.0 (commit f32165e, [runs/release_1_0.rst](runs/release_1_0.rst)), unless the last column names another run. Each of them equals that of signoff_13, the record run of the same layout (commit 9f7cfb6, [runs/route_13_signoff.rst](runs/route_13_signoff.rst)), except the bench's simulation time. route_13 is the RTL with F1 to F5 and the flow that meets the starting utilization; signoff_12 is the whole sign-off of route_12, the same RTL before the flow change ([runs/route_12_signoff.rst](runs/route_12_signoff.rst)).
+Figures come from signoff_14, the whole sign-off of route_14 (commit 12d3428, the RTL with the mends F6 to F10, [runs/route_14_signoff.rst](runs/route_14_signoff.rst)), unless the last column names another run. Release 1.0 (commit f32165e, route_13) gave the figures of [runs/release_1_0.rst](runs/release_1_0.rst).
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | +36.2 ps worst setup slack (func SS, `grants.first_low[0]` to `grants.second_addend[23]`); +286.1 ps at TT, +363.2 ps at FF; +10.9 ps on the flow's extraction (route_13) | release 1.0; route_13 |
-| Receive bus clock 781.25 MHz, 38 ps uncertainty | met in every session (slack 54 of 54) | release 1.0 |
-| Hold at FF, 8 ps uncertainty, every mode | +11.3 ps at FF in func, shift and capture (`store.bypass_word_done[51]` to `store.parks[0].word[27]`), +16.9 ps at TT, +19.3 ps at SS; +11.1 ps on the flow's extraction after the post-route repair (route_13) | release 1.0; route_13 |
-| Shift and capture at the 10 ns scan clocks, 2 ns stagger | setup +621.5 ps at SS (`dispatch.u_queue_state.s_record[3][4]` to `scan_out[11]`; the worst path into a register, `desc_valid` to `intake.port_valid`, has +651.9 ps), hold +11.3 ps at FF | release 1.0 |
-| Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions fail on the command's time-out in the release run (open under `tool:` rows in the record run); `signoff --early` passes all three in func, shift and capture on the placed design | release 1.0; CI |
-| Clock-pin slew 60 ps at TT; port registers within 5% or 30 ps of the mean arrival | clocks fails on the command's time-out in the release run (open under its `tool:` row in the record run); own check on sign-off's extraction: worst clock-pin slew at TT 28.7 ps, port registers within 18.5, 6.1 and 9.2 ps of the mean at SS, TT and FF on `core_clk` (bound 55.6 ps) and within 3.9 ps on `rx_clk` | release 1.0, own check clock-arrivals |
-| Port buffers, slew, capacitance at every digital port | electrical 19 of 19, `port_buffers` among them (`core_clk` meets only its BUFx4 port buffer) | release 1.0 |
-| 2:1 outline, longer east-west, 52% starting utilization; die at most 36,742 um2 | die 270.00 x 136.08 um (36,741.6 um2, goals 6 of 6), core 267.84 x 133.92 um at 51.4% (0.562 placed); the floorplan check passes. route_12 started the same outline at 53.6% | release 1.0, floorplan check; signoff_12 |
-| Signal routing on M1 to M7, power on M8 and M9 | routing 6 of 6; wire on M2 to M7 only (819,604 um) | release 1.0 |
-| Bumps: one 50 um array, rails alternating | 6 x 3 bumps from (10.00, 18.04) um, nine a rail; own check `bumps` holds the sign-off sources to the straps | release 1.0 |
-| Static IR 2.4% at the workload's power (sign-off) | VSS 1.65% (11.5 mV), VDD 1.36% (9.49 mV) at 92.21 mW | release 1.0 |
-| Static IR 3% at 1.25 times the larger of functional and shift power | shift 36.91 mW, functional 92.21 mW; at 115.27 mW VDD 1.69%, VSS 2.06% | release 1.0, own IR check |
-| SLVT at most 28% of cells | 11.97% | release 1.0, own shares check |
-| Hold buffers under 8% of cell area | 4.02% | release 1.0, own shares check |
-| 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1,232 and 1,233 flops, rx chains 580 and 581 | release 1.0, floorplan check |
-| Lockup latch at every step between shift groups, none between 0 and 3 | four lockup latches; the four-state scan shift simulation of the final netlist passes on all 16 chains; four-state reset check at fd8b460, on the final netlist of that commit's layout built with 3 threads: no control output unknown in 6,000 cycles after reset, with 3,059 transmit decisions (1,941 plain ones inside the lifetime window, 375 speculative, 57 replays) and 272 control flits sent (181 grants, 91 reserve flits), against 181 reserve, 10 configure, 84 grant, 306 ack, 32 nack and 27 stray flits in; the same counts on the RTL and the placed netlist | release 1.0, own scan checks |
-| DRC and LVS | 0 DRC violations on 76 of the die's 378 windows; LVS traces the GDS's metal to the cells' pins (ASAP7 has no LVS deck) | release 1.0 |
-| Equivalence, RTL match, gate simulation, crossings, structure | pass (the RTL match rests on random cycles at 15 of 56,867 compare points) | release 1.0 |
-| Descriptor, control and transmit rates 100% | 100, 100, 100 in `test=workload` (goals 6 of 6) | release 1.0 |
-| Grant selectable within six cycles | the queue state's assertion holds in every bench run, the `test=limits` grant victim cases included; at the ports, the first decision of a wait-0 grant inserted among started queues leaves 17 and 20 cycles after the grant, within the 28 that the documents allow (`test=limits` case `victim_entry`) | release 1.0; 082a306 |
-| Planned size: about 92,000 cells synthesized, 111,000 placed (corrected at trial synthesis from about 50,000 to 88,000 and 108,000, and after the fixes that followed the freeze to the RTL and flow of route_13) | 91,512 synthesized (sign-off's count) and 111,035 placed | release 1.0 |
-| Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | release 1.0 |
-| Mutants: 85% of 30, 70% of 20 in control logic | 30 of 30 (100.0%), 18 of 20 (90%); two survivors listed under Status | release 1.0 |
-| Coverage: 90% of lines and branches | 98.52% of lines, 97.42% of branches | release 1.0 |
-| Bench within sign-off's 40 s | 20 of 20 items, 31.4 s of RTL simulation (32.7 s in signoff_13) | release 1.0 |
+| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | +34.1 ps worst setup slack (func SS, `store.parks[4].slot[8]` to `store.desc3.ram/wd_in[15]`); +291.8 ps at TT, +366.5 ps at FF; +14.0 ps on the flow's extraction (route_14) | signoff_14; route_14 |
+| Receive bus clock 781.25 MHz, 38 ps uncertainty | met in every session (slack 54 of 54) | signoff_14 |
+| Hold at FF, 8 ps uncertainty, every mode | +12.2 ps at FF in func, shift and capture, +20.7 ps at TT, +32.0 ps at SS; +11.1 ps on the flow's extraction (route_14, nothing to repair) | signoff_14; route_14 |
+| Shift and capture at the 10 ns scan clocks, 2 ns stagger | setup +682.8 ps at SS, hold +12.2 ps at FF | signoff_14 |
+| Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions open on the command's time-out under `tool:` rows (they failed release 1.0's run); `signoff --early` passes all three in func, shift and capture on the placed design | signoff_14; CI |
+| Clock-pin slew 60 ps at TT; port registers within 5% or 30 ps of the mean arrival | clocks open on the command's time-out under its `tool:` row; own check on sign-off's extraction: worst clock-pin slew at TT 27.0 ps, port registers within 13.3, 8.7 and 6.1 ps of the mean at SS, TT and FF on `core_clk` (bound 55.6 ps) and within 7.8 ps on `rx_clk` | signoff_14, own check clock-arrivals |
+| Port buffers, slew, capacitance at every digital port | electrical 19 of 19, `port_buffers` among them | signoff_14 |
+| 2:1 outline, longer east-west, 52% starting utilization; die at most 36,742 um2 | die 270.00 x 136.08 um (36,741.6 um2, goals 6 of 6), core 267.84 x 133.92 um at 52.1% (57.0% placed); the floorplan check passes | signoff_14, floorplan check |
+| Signal routing on M1 to M7, power on M8 and M9 | routing 6 of 6; wire on M2 to M7 only (855,480 um) | signoff_14 |
+| Bumps: one 50 um array, rails alternating | 6 x 3 bumps from (10.00, 18.04) um, nine a rail; own check `bumps` holds the sign-off sources to the straps | signoff_14 |
+| Static IR 2.4% at the workload's power (sign-off) | VSS 1.67% (11.7 mV, at the seq bank), VDD 1.18% (8.29 mV) at 91.84 mW | signoff_14 |
+| Static IR 3% at 1.25 times the larger of functional and shift power | shift 36.91 mW, functional 91.84 mW; at 114.80 mW VDD 1.48%, VSS 2.08% | signoff_14, own IR check |
+| SLVT at most 28% of cells | 13.14% | signoff_14, own shares check |
+| Hold buffers under 8% of cell area | 4.02% | signoff_14, own shares check |
+| 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1,241 and 1,242 flops, rx chains 580 and 581 | signoff_14, floorplan check |
+| Lockup latch at every step between shift groups, none between 0 and 3 | four lockup latches; the four-state scan shift simulation of the final netlist passes on all 16 chains; the four-state reset check on the final netlist: no control output unknown in 6,000 cycles after reset, with 3,059 transmit decisions (1,941 plain ones inside the lifetime window, 375 speculative, 57 replays) and 272 control flits sent (181 grants, 91 reserve flits) | signoff_14, own scan checks |
+| DRC and LVS | 0 DRC violations on 76 of the die's 378 windows; LVS traces the GDS's metal to the cells' pins (ASAP7 has no LVS deck) | signoff_14 |
+| Equivalence, RTL match, gate simulation, crossings, structure | pass (the RTL match rests on random cycles at 15 of 57,233 compare points); `make equiv` passes on route_14 | signoff_14; route_14 |
+| Descriptor, control and transmit rates 100% | 100, 100, 100 in `test=workload` (goals 6 of 6) | signoff_14 |
+| One transmit decision a cycle, also for plain messages to one destination (requirements, Function) | missed for messages shorter than six packets: 0.172, 0.342 and 0.511 decisions a cycle for 1, 2 and 3 packets (`make bench-misses`, case `back_to_back`, fails); 1.000 for 8 and 32 packets (case `back_to_back_long` in the bench) | 12d3428 |
+| Grant selectable within six cycles | the queue state's assertion holds in every bench run, the `test=limits` grant victim cases included; at the ports, the first decision of a wait-0 grant inserted among started queues leaves 17 and 20 cycles after the grant, within the 28 that the documents allow (`test=limits` case `victim_entry`) | signoff_14; 082a306 |
+| Planned size: about 95,000 cells synthesized, 115,000 placed (corrected at trial synthesis from about 50,000 to 88,000 and 108,000, and after the fixes and mends that followed the freeze) | 95,191 synthesized (sign-off's count) and 115,360 placed | signoff_14 |
+| Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | signoff_14 |
+| Mutants: 85% of 30, 70% of 20 in control logic | 30 of 30 (100%), 17 of 20 (85%); three survivors listed under Status | signoff_14 |
+| Coverage: 90% of lines and branches | 98.68% of lines, 97.43% of branches | signoff_14 |
+| Bench within sign-off's 40 s | 20 of 20 items, 22.9 s of RTL simulation | signoff_14 |
 | Murphi models of the protocol and the dispatch pipeline | all eight configurations pass: the message model (9,504,299 and 6,736,165 states) and the pipeline model with one window entry (2,730,470 states, 253 s, with the sweep's reinsert of a due queue in the refill path), two entries (2,193,824 states, 156 s), the parks of the other three windows as an input (1,271,752 states, 196 s, and 478,618 states, 164 s), and the read-ahead of a destination's next plain message with one and two entries (634,268 states, 37 s, and 2,429,160 states, 199 s); 25 planted faults give error traces, among them the reinsert that takes only a free entry and two faults of the read-ahead; the moved-first victim order gives no error when broken, so it rests on the design review's argument (Status) | `make -C murphi` (1,090 s) and `make -C murphi mutants` (1,066 s) at 989be8c to 55ea818, 3 threads |
 | CI within 20 minutes | 9 min 23 s on a clean clone of 54f5c08 with an empty HOME (bench part 561 s, layout part 312 s); 13 min 16 s on a clean clone of 2deed65 | clean clones |
 
@@ -124,7 +121,8 @@ Open:
 - A queue that an insert evicts before its chunk has started (a new or plain message) still returns only through a refill, which needs a free entry, and the refill pick takes the lowest pending destination of a group of 16 first; at `WINDOW_DEPTH` 24, the stimulus of F6 left destinations silent for over 6,000 cycles before its runs drained (not traced further; the design review, F6).
 - A sweep reinsert writes its entry's start and far flags from the fields of the pipeline's grant stage, not from the queue's record; this affects only which granted entry a later insert takes as its victim, and was not traced.
 - clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in every whole run; they stand open under their `tool:` rows in the record runs and fail release 1.0's run, so release 1.0 is not signed off (section Sign-off above).
-- Mutants: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). The case `victim_entry` catches the park room flag cleared after every park (store): with it the windows lose a pick in each cycle after a park, and only 171 of 200 cycles carry a decision while class 1 queues park about every seventh cycle beside plain class 0 messages (200 of 200 on the design). In the run at 082a306 (`--only lock,design,mutants -j 3`), 30 of 30 mutants and 18 of 20 in control logic are caught, three others are proved equivalent, and two survive:
+- Mutants in signoff_14: 30 of 30 and 17 of 20 in control logic are caught, and three survive. 92 leaves a window's dirty flags unreset (below). 98 clears window 1's offer stage in every cycle of a victim insert, so the offered service is dropped and chosen again a few cycles later, a delay that no port rule bounds, like the survivor below that drops an offered service in that cycle. 110 takes the read-ahead out of S4's decision valid term; by reading, a read-ahead of the entry's class is an in-place handoff whose valid term is set anyway and one of another class is never held, so nothing at the ports changes, but this was not proven. The read-ahead's capture stuck off survived at ac8386e, and the case `back_to_back_long` now catches it. No better test was written for 98 or 110.
+- Mutants in earlier rounds: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). The case `victim_entry` catches the park room flag cleared after every park (store): with it the windows lose a pick in each cycle after a park, and only 171 of 200 cycles carry a decision while class 1 queues park about every seventh cycle beside plain class 0 messages (200 of 200 on the design). In the run at 082a306 (`--only lock,design,mutants -j 3`), 30 of 30 mutants and 18 of 20 in control logic are caught, three others are proved equivalent, and two survive:
   - One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation).
   - One drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it.
 
