@@ -86,6 +86,9 @@ Closed in this round of work, each with its run. Each fault has a rule case in t
 - Signals used before their declaration (`handoff_valid`, `handoff_destination`, `handoff_room`, `insert_target`): the declarations stand before their first use (4b8fc65), and Yosys's SystemVerilog front end, which stopped on them, elaborates past them.
 - Equivalence of route_14's netlist with the mended RTL: `make equiv` passes on the build of 12d3428.
 - The bench of 12d3428 passes in sign-off's bench check, 20 of 20 items, 26.0 s of RTL simulation (`--only lock,design,bench`).
+- A whole sign-off of route_14 to its verdict, SIGNOFF OPEN, with nothing failed beyond the four audit-fed checks, and the own checks on its final netlist, the four-state reset check among them (section Sign-off; [runs/route_14_signoff.rst](runs/route_14_signoff.rst)).
+- The integration notes, the specification's section Size and the views follow route_14 (`make views views-read` passes its nine reads on the build of 12d3428).
+- The pipeline model follows the mends: the sweep's reinsert of a due queue takes a victim, and the read-ahead and the window bypass are in two new configurations; 25 planted faults give error traces (Model checking).
 
 Closed in earlier rounds:
 
@@ -130,7 +133,7 @@ Open:
 - The pipeline model shows three of F4's flag rules only since it takes the parks of the other three windows as an input: breaking the hold of picks, the hold of leaves, or the flag's count of the park presented in its own cycle now gives an error trace. The fourth, taking moved entries first, still gives none, because a window of one or two entries in the model never holds two moved entries at a grant insert; a window of three entries is over the model's five-minute limit. The other windows' parks are cut down to stay within it (two of their moved victims while the flag is clear, not the design's six, and two descriptors), their limit of two moved victims a window is taken from the design review's argument, and the configuration in which the broken pick hold is found does not finish within five minutes without the fault (2.87 million states, no error). A second working of F4's bound from the RTL finds that 11 park entries are never exceeded, and leaves open whether 10 would do (Model checking, and the design review, F4).
 - Holding refills, handoffs and sweep reinserts on the park room flag as well was tried and dropped: with it `test=fill` seed 57 lost a grant and never drained. On the committed RTL no grant that a chunk still waits for can meet its destination in the handoff queue or as a handoff in S1 to S4, where the queue state drops grants: a message finishes only after its last chunk's grant, start and replay, and the next chunk's reserve flit leaves only after the handoff's insert. The `test=limits` case `handoff_grants` drives grants into that window and passes, with the bench's check that no reserve flit is sent again after the engine has taken its chunk's grant.
 
-The first estimate of the block was about 50,000 cells. The frozen RTL had 87,939 cells after synthesis and 108,206 as placed (route_8); the RTL with the fixes after the freeze has 91,521 after synthesis and 111,035 as placed (route_13), because the four class windows of 133-flop entries take 41% of the netlist, the free and written maps are 2,048 flops, 5,800 flops still drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
+The first estimate of the block was about 50,000 cells. The frozen RTL had 87,939 cells after synthesis and 108,206 as placed (route_8); the RTL with the fixes after the freeze had 91,521 after synthesis and 111,035 as placed (route_13), and with the mends F6 to F10 it has 95,200 after synthesis and 115,360 as placed (route_14), because the four class windows of 133-flop entries take 41% of the netlist, the free and written maps are 2,048 flops, 6,690 flops still drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
 
 Known weaknesses, found in unit runs and by reading the design:
 
@@ -139,7 +142,7 @@ Known weaknesses, found in unit runs and by reading the design:
 - Among granted victims the window prefers far starts by a flag, not the latest start.
 - The refill of an evicted replaying queue waits for its slot's end, but no bench case can tell that wait from the arbiter's replay priority, so a fault in the wait would pass the bench.
 - The speculation slots keep two time-to-wait values, so when `ttw` changes while chunks hold slots with both, a starting chunk does not speculate until the chunks with the older value have ended their replays.
-- The seq bank in the north-west corner and the head bank keep their nearest bump of one rail 41.6 and 42.5 um away, because the six-by-three array puts the same rail on both west corners; the macros stay where the floorplan's logic columns put them (the design review, P3). On route_13 the VSS drop at the seq bank, 1.65%, is the block's worst, and the worst VDD drop, 1.36%, is at a clock leaf buffer near the north edge (signoff_13).
+- The seq bank in the north-west corner and the head bank keep their nearest bump of one rail 41.6 and 42.5 um away, because the six-by-three array puts the same rail on both west corners; the macros stay where the floorplan's logic columns put them (the design review, P3). On route_14 the VSS drop at the seq bank, 1.67%, is the block's worst, and the worst VDD drop, 1.18%, is at a macro clock buffer near the north edge (signoff_14).
 - The scan shift check takes a chain's polarity from its number of flops, which holds while every link has an even number of inverters (true on route_8, route_12 and route_13); the scan chain definition gives the polarity of every cell.
 - DRC ran on 76 of the die's 378 windows that sign-off draws, and 84,266 markers of 12 rules that stock blocks also break are not judged (signoff_13). LVS traces metal to pins and extracts no devices.
 - The layout's dont-use list is not applied by the setup repair after detailed placement nor by the post-route repair, so route_12's placed database holds fractional-size cells that the platform bars for congestion (12,463 INVxp33, 2,289 INVxp67, 2,178 HB1xp67 and 2,011 NOR2xp33, counted in the utilization attempts). Both layouts route with no overflow at the end and 0 router violations.
