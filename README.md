@@ -72,7 +72,7 @@ Figures come from signoff_14, the whole sign-off of route_14 (commit 12d3428, th
 | Coverage: 90% of lines and branches | 98.68% of lines, 97.43% of branches | signoff_14 |
 | Bench within sign-off's 40 s | 20 of 20 items, 22.9 s of RTL simulation | signoff_14 |
 | Murphi models of the protocol and the dispatch pipeline | all eight configurations pass: the message model (9,504,299 and 6,736,165 states) and the pipeline model with one window entry (2,730,470 states, 253 s, with the sweep's reinsert of a due queue in the refill path), two entries (2,193,824 states, 156 s), the parks of the other three windows as an input (1,271,752 states, 196 s, and 478,618 states, 164 s), and the read-ahead of a destination's next plain message with one and two entries (634,268 states, 37 s, and 2,429,160 states, 199 s); 25 planted faults give error traces, among them the reinsert that takes only a free entry and two faults of the read-ahead; the moved-first victim order gives no error when broken, so it rests on the design review's argument (Status) | `make -C murphi` (1,090 s) and `make -C murphi mutants` (1,066 s) at 989be8c to 55ea818, 3 threads |
-| CI within 20 minutes | 9 min 23 s on a clean clone of 54f5c08 with an empty HOME (bench part 561 s, layout part 312 s); 13 min 16 s on a clean clone of 2deed65 | clean clones |
+| CI within 20 minutes | 11 min 19 s on a clean clone of 084b21a with an empty HOME (bench part 676 s, layout part 351 s); 9 min 23 s on a clean clone of 54f5c08 | clean clones |
 
 ## Status
 
