@@ -330,7 +330,6 @@ A longer message is sent in chunks of ``nmax`` packets, the last one shorter.
 Each chunk starts with one reserve flit to the destination, with the chunk's class and size and a chunk number that counts chunks to that destination modulo 4.
 Only reserved chunks are counted, from 0 after initialisation.
 While ``spec_enable`` is set and a speculation slot is free, the chunk also takes a slot and sends speculative decisions, in packet order, each with the slot, its offset in the chunk and the slot's generation as tag.
-The chunks holding slots carry at most two time-to-wait values, so while they carry two and ``ttw`` is not the newer of them, a starting chunk takes no slot.
 Speculation stops at the first of: the grant arrives, a nack for the chunk arrives, the chunk or the slot's 16 tags are used up, the chunk's queue is evicted from its window.
 A grant or nack stops it at most eight cycles after the flit is accepted.
 Speculative decisions of the chunk chosen before then wait in the engine's output buffers while ``tx_ready`` is low, and still leave after it, at most five of them with the one on the port.
@@ -358,8 +357,7 @@ Every response (grant, ack or nack) arrives, or is lost, within 2048 cycles beyo
 A freed speculation slot is not taken again for 512 cycles, so its 3-bit generation cannot come round while a response to its earlier use is in flight.
 
 A chunk that has had no grant 8192 cycles after its reserve flit was sent sends the reserve flit again, with the same chunk number, because the reserving node may have lost it in a core reset.
-The 8192 cycles count only cycles in which no reserve flit waits for a channel 0 credit, and run from the time the chunk's queue leaves its window if that is later, so the repeat can come later by those cycles and by up to 4,300 more (a sweep and the tick of 64 cycles).
-A chunk whose queue stays in its window sends no repeat.
+The 8192 cycles count only cycles in which no reserve flit waits for a channel 0 credit, so the repeat can come later by those cycles and by up to 4,300 more (a sweep and the tick of 64 cycles).
 A second grant for the chunk is then dropped as stale.
 A reserving node grants every reserve flit it takes, a repeated one too.
 

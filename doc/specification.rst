@@ -39,7 +39,7 @@ A chunk whose packets were all sent speculatively and acknowledged is done at it
 Speculation and replay
 ~~~~~~~~~~~~~~~~~~~~~~
 
-When a chunk starts, it queues its reserve flit and takes the lowest free one of 32 speculation slots if ``spec_enable`` is set, a slot is free and no change of ``ttw`` waits for a slot to end (section Retransmit tracker).
+When a chunk starts, it queues its reserve flit and takes the lowest free one of 32 speculation slots if ``spec_enable`` is set and a slot is free; the slot keeps the ``ttw`` of that start for the chunk's speculative decisions (section Retransmit tracker).
 It then sends its packets speculatively in packet order, tagged with the slot, the offset in the chunk and the slot's three-bit generation.
 The reserve flit and the speculative decisions leave on different ports, in any order.
 A chunk that finds no free slot is sent without speculation, and it holds no slot.
@@ -485,8 +485,8 @@ An unwritten slot makes the queue inactive.
 An arrival event leaves the intake only after its slot's written flag is set, so an arrival that races with the test either is seen by it or finds the queue inactive and wakes it again.
 
 Entries leave a window through its service pipeline, which names an entry by its number.
-Each cycle registers the entries that need a service: finished, waiting or far (they park), new (the reservation unit decides), and evictable for a refill.
-The select stage chooses one entry that is not already in the pipeline, the next stage reads it, and the stage after that offers it, a new entry to the reservation unit and any other to the queue state, each of which accepts one offer a cycle across the four windows.
+Each cycle registers the entries that need a service: finished, waiting or far (they park), due for a resend of their reserve flit (section Reservation timeout), new (the reservation unit decides), and evictable for a refill.
+The select stage chooses one entry that is not already in the pipeline, the next stage reads it, and the stage after that offers it, a new entry to the reservation unit, a resend to the reservation unit's resend input behind the sweep's, and any other to the queue state, each of which accepts one offer a cycle across the four windows.
 An entry accepted in one cycle is left out of the needs that choose an entry in the next, so it is never chosen twice.
 An entry that these stages hold is therefore never free, so no insert or refill reservation takes it while a stage still names it by its number, which an assertion checks.
 The offer stands only if the entry still qualifies for its service in the cycle of the offer, and an eviction only if the window is still full, a refill is still wanted and the entry still holds a far start that has not passed or a new chunk held by the lifetime window.
@@ -628,10 +628,8 @@ Retransmit tracker
 ~~~~~~~~~~~~~~~~~~
 
 Each slot holds its owner destination and class, generation, time-to-wait, the counts of decisions issued and written, the ack map, its go and replaying flags, and a nine-bit rest counter.
-The time-to-wait is kept as one of two values, which a bit of each slot selects, so that the chunks holding slots can carry two values.
-When ``ttw`` changes, the tracker moves to the other value and writes ``ttw`` into it, but only once no held slot selects the other value.
-Until then, from the cycle after the change, the reservation unit starts chunks as if ``spec_enable`` were clear, so a chunk that starts meanwhile is reserved without speculation, and no chunk's time-to-wait changes while it holds its slot.
-The tracker passes ``spec_enable`` to the reservation unit through a register that also holds this condition, so a chunk start reads it a cycle later than the windows do, and a chunk that takes a slot in the cycle of the change gets the older value, both within the four cycles that the interface allows.
+The time-to-wait is the 11-bit value of ``ttw`` in the cycle in which the slot is allocated, written into the slot a cycle later with its owner, so every chunk's speculative decisions carry the value it started with however often ``ttw`` changes meanwhile.
+The tracker passes ``spec_enable`` to the reservation unit through a register, so a chunk start reads it a cycle later than the windows do, within the four cycles that the interface allows.
 The reservation unit allocates the lowest free slot whose rest counter has run out when a chunk starts.
 An ack or nack matches a slot that is held, not replaying, owned by the response's source node and of the same generation.
 An ack sets the slot's ack bit, and a nack stops the chunk's speculation through the same window lookup as a grant, one cycle behind it.
@@ -1198,12 +1196,14 @@ Every later path carries the two together as one 28-bit field, and a decision sh
 Reservation timeout
 ~~~~~~~~~~~~~~~~~~~
 
-A waiting head bank record has no start, so its start-code field holds the chunk's class and a nine-bit tick of 64 cycles of the reserve time, taken when the chunk parks.
+A chunk is timed from the tick of 64 cycles of the reserve time in which its reserve flit is queued, a nine-bit value that its window entry keeps from the chunk's start.
 The reserve time is a 15-bit counter that advances in every cycle in which no reserve flit waits for channel 0.
-A flit waits in the reservation unit's queue of two only while that counter stands still, apart from the cycles in which the flit ahead of it leaves, so a record's tick is at most three reserve time cycles before its flit's departure, however long channel 0 credits held the flit back.
-The record is due 130 ticks after its tick, more than 8192 cycles after the departure, and the repeat can be later by the cycles in which reserve flits wait for channel 0 and by up to a sweep.
+A flit waits in the reservation unit's queue of two only while that counter stands still, apart from the cycles in which the flit ahead of it leaves, so a chunk's tick is at most three reserve time cycles before its flit's departure, however long channel 0 credits held the flit back.
+A chunk is due 130 ticks after its tick, more than 8192 cycles after the departure, and the repeat can be later by the cycles in which reserve flits wait for channel 0 and by up to a sweep.
+A waiting head bank record has no start, so its start-code field holds the chunk's class and the tick of its entry when the chunk parks or is evicted.
 The sweep, which visits every record within 4096 cycles, finds a waiting record that is due and has the reservation unit send its reserve flit again with the same chunk number, and writes the tick of that cycle.
-A chunk is timed from its park, so one that stays in its window after its flit has left, while it speculates, sends the flit again only 8192 cycles after it parks, and one that never parks never sends it again.
+A chunk that stays in its window, speculating or waiting, is timed there: each window tests one entry a cycle, so every entry within 12 cycles, and marks a waiting or speculating entry whose tick is 130 ticks old due for a resend.
+The entry's resend service offers the reserve flit again, with the entry's destination, class, chunk number and chunk length, to the reservation unit, which takes it in a cycle in which it starts no chunk and the sweep offers no resend; the entry keeps its picks and its place, and takes the tick of that cycle.
 A queue inserted by its grant keeps its waiting record in the head bank while it is resident, because the victim's record takes the bank's write in that cycle.
 A flag for each destination, set a cycle after the insert and cleared a cycle after the queue's next record write, stops the sweep from sending that queue's reserve flit again.
 A grant that matches the chunk ends the wait, and any later grant for it finds no waiting chunk and is dropped.

@@ -7,6 +7,7 @@ module class_window
   input  logic                  clk,
   input  logic                  reset_n,
   input  logic [11:0]           now_low,
+  input  logic [8:0]            reserve_tick,
   input  logic                  spec_enable,
   input  logic                  quiet,
   input  logic                  refill_wanted,
@@ -67,6 +68,7 @@ module class_window
   output logic [11:0]           read_lead,
   output logic                  read_moved,
   output logic                  read_started,
+  output logic [8:0]            read_tick,
 
   // response lookup, applied in the next cycle
   input  logic                  lookup_valid,
@@ -97,6 +99,7 @@ module class_window
   output logic                  service_dirty,
   output logic [3:0]            service_phase,
   output logic [ENTRY_W-1:0]    service_entry,
+  output logic [8:0]            service_tick,
   output logic                  service_staged_done,
   input  logic                  service_accept,
   input  logic                  service_continue,
@@ -141,6 +144,7 @@ module class_window
   localparam logic [2:0] S_FAR = 3'd2;
   localparam logic [2:0] S_NEW = 3'd3;
   localparam logic [2:0] S_EVICT = 3'd4;
+  localparam logic [2:0] S_RESEND = 3'd5;
 
   localparam logic [1:0] R_PLAIN = 2'd0;
   localparam logic [1:0] R_SPEC = 2'd1;
@@ -155,6 +159,16 @@ module class_window
     for (int shift = 1; shift < WINDOW_DEPTH; shift = shift * 2)
       prefix = prefix | (prefix << shift);
     at_or_above_first = prefix;
+  endfunction
+
+  // a chunk waiting for its grant sends its reserve flit again 8192 cycles after the flit left;
+  // the tick counts 64 cycles of the reserve time, which stands still while a reserve flit waits
+  // for channel 0, and 130 ticks are more than 8192 cycles after a departure up to three reserve
+  // time cycles after the tick
+  function automatic logic wait_expired(input logic [8:0] tick_now, input logic [8:0] tick_sent);
+    logic [8:0] difference;
+    difference = tick_now - tick_sent;
+    wait_expired = difference >= 9'(RESERVE_TIMEOUT / 64 + 2);
   endfunction
 
   function automatic logic [WINDOW_DEPTH-1:0] lowest_one(input logic [WINDOW_DEPTH-1:0] vector);
@@ -181,6 +195,8 @@ module class_window
   logic        dirty [D];
   logic        moved [D];
   logic        blocked [D];
+  logic [8:0]  tick [D];
+  logic [D-1:0] resend_due;
   logic [D-1:0] ready;
 
   logic [3:0]  phase_next [D];
@@ -202,6 +218,7 @@ module class_window
   logic        dirty_next [D];
   logic        moved_next [D];
   logic        blocked_next [D];
+  logic [8:0]  tick_next [D];
   logic [D-1:0] ready_next;
   logic [D-1:0] ready_other;
 
@@ -618,10 +635,12 @@ module class_window
     read_start = '0;
     read_moved = 1'b0;
     read_started = 1'b0;
+    read_tick = '0;
     for (int i = 0; i < D; i++) begin
       if (read_select[i]) begin
         read_moved = read_moved | moved[i];
         read_started = read_started | started[i];
+        read_tick = read_tick | tick[i];
         read_phase = read_phase | phase[i];
         read_destination = read_destination | destination[i];
         read_slot = read_slot | slot[i];
@@ -647,6 +666,7 @@ module class_window
   logic [D-1:0] need_leave;
   logic [D-1:0] need_new;
   logic [D-1:0] need_evict;
+  logic [D-1:0] need_resend;
   logic [D-1:0] service_busy;
   logic [D-1:0] service_vector;
   logic         no_free;
@@ -662,9 +682,44 @@ module class_window
                     && (phase[i] == P_DONE || phase[i] == P_WAIT || phase[i] == P_FAR
                         || (phase[i] == P_SPEC && !ready[i] && spec_over[i]));
       need_new[i] <= !in_buffer[i] && !service_done[i] && phase[i] == P_NEW && !(blocked[i] && quiet);
+      need_resend[i] <= resend_due[i] && !service_done[i] && (phase[i] == P_SPEC || phase[i] == P_WAIT);
       need_evict[i] <= refill_wanted && no_free && !service_done[i]
                     && ((phase[i] == P_GRANT && !started[i] && far[i])
                         || (phase[i] == P_NEW && blocked[i] && quiet));
+    end
+  end
+
+  // resend timer: one entry a cycle is tested for a chunk whose reserve flit left 8192 cycles ago
+  // without a grant; the entry is then due for a resend service, which sends the flit again
+  logic [ENTRY_W-1:0] check_entry;
+  logic [8:0]         check_tick;
+  logic               check_waiting;
+  logic               check_expired;
+
+  always_comb begin
+    check_tick = '0;
+    check_waiting = 1'b0;
+    for (int i = 0; i < D; i++) begin
+      if (check_entry == ENTRY_W'(i)) begin
+        check_tick = tick[i];
+        check_waiting = phase[i] == P_SPEC || phase[i] == P_WAIT;
+      end
+    end
+    check_expired = check_waiting && wait_expired(reserve_tick, check_tick);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      check_entry <= '0;
+      resend_due <= '0;
+    end else begin
+      check_entry <= (check_entry == ENTRY_W'(D - 1)) ? '0 : check_entry + ENTRY_W'(1);
+      for (int i = 0; i < D; i++) begin
+        if (insert_target[i] || (service_done[i] && (stage_kind == S_NEW || stage_kind == S_RESEND)))
+          resend_due[i] <= 1'b0;
+        else if (check_expired && check_entry == ENTRY_W'(i))
+          resend_due[i] <= 1'b1;
+      end
     end
   end
 
@@ -672,6 +727,8 @@ module class_window
     service_busy = select_here | stage_here;
     if ((need_leave & ~service_busy) != '0)
       service_vector = need_leave & ~service_busy;
+    else if ((need_resend & ~service_busy) != '0)
+      service_vector = need_resend & ~service_busy;
     else if ((need_new & ~service_busy) != '0)
       service_vector = need_new & ~service_busy;
     else
@@ -690,6 +747,8 @@ module class_window
       service_pick_kind = S_FAR;
     else if ((service_first & need_leave) != '0)
       service_pick_kind = S_PARK;
+    else if ((service_first & need_resend) != '0)
+      service_pick_kind = S_RESEND;
     else if ((service_first & need_new) != '0)
       service_pick_kind = S_NEW;
     else
@@ -712,6 +771,7 @@ module class_window
   logic [1:0]  stage_chunk;
   logic [11:0] stage_start;
   logic        stage_dirty;
+  logic [8:0]  stage_tick;
 
   // a lookup or update on the selected entry while it is read makes the copy stale
   logic select_touched;
@@ -732,11 +792,15 @@ module class_window
         S_FAR:   stage_current[i] = phase[i] == P_FAR;
         S_PARK:  stage_current[i] = phase[i] == P_WAIT || (phase[i] == P_SPEC && !ready[i] && spec_over[i]);
         S_NEW:   stage_current[i] = phase[i] == P_NEW;
+        S_RESEND: stage_current[i] = phase[i] == P_SPEC || phase[i] == P_WAIT;
         default: stage_current[i] = refill_wanted && no_free
                                  && ((phase[i] == P_GRANT && !started[i] && far[i])
                                      || (phase[i] == P_NEW && blocked[i] && quiet));
       endcase
-      stage_current[i] = stage_current[i] && stage_here[i] && !update_hit[i] && !in_buffer[i];
+      // a resend leaves the entry's picks as they are, so it may be served while a pick of the
+      // entry waits in the candidate buffer
+      stage_current[i] = stage_current[i] && stage_here[i] && !update_hit[i]
+                      && (!in_buffer[i] || stage_kind == S_RESEND);
     end
   end
 
@@ -752,6 +816,7 @@ module class_window
   assign service_offset = stage_offset;
   assign service_chunk = stage_chunk;
   assign service_start = stage_start;
+  assign service_tick = stage_tick;
   assign service_lead = stage_start - now_low;
   assign service_dirty = stage_dirty;
   assign service_phase = stage_phase;
@@ -855,6 +920,7 @@ module class_window
       dirty_next[i] = dirty[i];
       moved_next[i] = moved[i];
       blocked_next[i] = blocked[i] && quiet;
+      tick_next[i] = tick[i];
 
       // start time passed, one cycle ahead
       if (phase[i] == P_GRANT && !started[i] && start[i] == now_plus_one) begin
@@ -928,6 +994,7 @@ module class_window
         has_slot_next[i] = insert_has_slot;
         spec_slot_next[i] = insert_spec_slot;
         dirty_next[i] = insert_dirty;
+        tick_next[i] = reserve_tick;
         if (done_valid && insert_has_slot && insert_spec_slot == done_slot) begin
           has_slot_next[i] = 1'b0;
           if (insert_phase == P_REPLAY || (insert_phase == P_GRANT && insert_started)) begin
@@ -963,6 +1030,7 @@ module class_window
               R_PLAIN: phase_next[i] = P_PLAIN;
               R_SPEC: begin
                 phase_next[i] = P_SPEC;
+                tick_next[i] = reserve_tick;
                 left_next[i] = service_result_left;
                 chunk_next[i] = chunk[i] + 2'd1;
                 has_slot_next[i] = service_result_has_slot;
@@ -972,6 +1040,7 @@ module class_window
               end
               R_WAIT: begin
                 phase_next[i] = P_WAIT;
+                tick_next[i] = reserve_tick;
                 left_next[i] = service_result_left;
                 chunk_next[i] = chunk[i] + 2'd1;
                 has_slot_next[i] = 1'b0;
@@ -981,6 +1050,8 @@ module class_window
               default: blocked_next[i] = quiet;
             endcase
           end
+          // the reserve flit was sent again: the entry stays, timed from now
+          S_RESEND: tick_next[i] = reserve_tick;
           default: phase_next[i] = P_FREE;
         endcase
       end
@@ -1044,6 +1115,7 @@ module class_window
       start[i] <= start_next[i];
       spec_slot[i] <= spec_slot_next[i];
       offset[i] <= offset_next[i];
+      tick[i] <= tick_next[i];
     end
     if (!reset_n) begin
       for (int i = 0; i < D; i++) begin
@@ -1108,6 +1180,7 @@ module class_window
       stage_offset <= read_offset;
       stage_chunk <= read_chunk;
       stage_start <= read_start;
+      stage_tick <= read_tick;
       stage_dirty <= dirty_code[select_entry];
       stage_entry <= select_entry;
       stage_kind <= select_kind;

@@ -75,6 +75,7 @@ module dispatch_core
   assign clk_queue = clk_group[3];
   assign clk_window = {clk_group[2], clk_group[2], clk_group[1], clk_group[1]};
   localparam logic [2:0] S_NEW = 3'd3;
+  localparam logic [2:0] S_RESEND = 3'd5;
 
   // head bank
   logic        head_read_enable;
@@ -167,6 +168,8 @@ module dispatch_core
   logic [3:0][11:0]          window_lead;
   logic [3:0]                window_moved;
   logic [3:0]                window_started;
+  logic [3:0][8:0]           window_tick;
+  logic [8:0]                reserve_tick;
 
   logic [3:0]                lookup_hit;
 
@@ -187,6 +190,7 @@ module dispatch_core
   logic [3:0][3:0]           service_phase;
   logic [3:0][ENTRY_W-1:0]   service_entry;
   logic [3:0]                service_staged_done;
+  logic [3:0][8:0]           service_tick;
   logic [3:0]                leave_accept;
   logic                      service_continue;
   logic [3:0]                new_accept;
@@ -328,6 +332,17 @@ module dispatch_core
   logic [11:0] resend_count;
   logic [1:0]  resend_chunk;
   logic        resend_accept;
+  logic        queue_resend_valid;
+  logic [7:0]  queue_resend_node;
+  logic [1:0]  queue_resend_class;
+  logic [11:0] queue_resend_count;
+  logic [1:0]  queue_resend_chunk;
+  logic        queue_resend_accept;
+  logic [3:0]  window_resend_request;
+  logic [3:0]  window_resend_first;
+  logic [1:0]  window_resend_window;
+  logic [3:0]  window_resend_accept;
+  logic [6:0]  window_resend_length;
   logic [4:0]  info_slot;
   logic [2:0]  info_generation;
   logic [TTW_W-1:0] info_ttw;
@@ -351,6 +366,35 @@ module dispatch_core
   logic [2:0]            held_valid;
   logic [2:0][7:0]       held_destination;
   logic [SPEC_SLOTS-1:0] held_replay_slot;
+
+  // reserve flits sent again: a parked chunk's from the queue state's sweep first, else one of a
+  // chunk in its window, offered by the window's resend service with the chunk's full length
+  always_comb begin
+    for (int w = 0; w < 4; w++)
+      window_resend_request[w] = service_valid[w] && service_kind[w] == S_RESEND;
+    window_resend_first = window_resend_request & (~window_resend_request + 4'd1);
+    window_resend_window = '0;
+    for (int w = 0; w < 4; w++) begin
+      if (window_resend_first[w])
+        window_resend_window = window_resend_window | 2'(w);
+    end
+    window_resend_length = service_left[window_resend_window] + {2'd0, service_offset[window_resend_window]};
+    if (queue_resend_valid) begin
+      resend_valid = 1'b1;
+      resend_node = queue_resend_node;
+      resend_class = queue_resend_class;
+      resend_count = queue_resend_count;
+      resend_chunk = queue_resend_chunk;
+    end else begin
+      resend_valid = window_resend_request != '0;
+      resend_node = service_destination[window_resend_window];
+      resend_class = window_resend_window;
+      resend_count = {5'd0, window_resend_length - 7'd1};
+      resend_chunk = service_chunk[window_resend_window];
+    end
+    queue_resend_accept = resend_accept && queue_resend_valid;
+    window_resend_accept = (resend_accept && !queue_resend_valid) ? window_resend_first : 4'd0;
+  end
 
   reservation_unit u_reservation (
     .clk                 (clk_select),
@@ -442,12 +486,13 @@ module dispatch_core
     .query_hit           (query_hit),
     .query_slot          (query_slot),
     .query_issued        (query_issued),
-    .resend_valid        (resend_valid),
-    .resend_node         (resend_node),
-    .resend_class        (resend_class),
-    .resend_count        (resend_count),
-    .resend_chunk        (resend_chunk),
-    .resend_accept       (resend_accept),
+    .resend_valid        (queue_resend_valid),
+    .resend_node         (queue_resend_node),
+    .resend_class        (queue_resend_class),
+    .resend_count        (queue_resend_count),
+    .resend_chunk        (queue_resend_chunk),
+    .resend_accept       (queue_resend_accept),
+    .reserve_tick        (reserve_tick),
     .reserve_waiting     (reserve_valid && !reserve_ready),
     .early_go_valid      (go_valid[4]),
     .early_go_slot       (go_slot[4]),
@@ -514,6 +559,7 @@ module dispatch_core
     .window_lead         (window_lead),
     .window_moved        (window_moved),
     .window_started      (window_started),
+    .window_tick         (window_tick),
     .service_valid       (service_valid),
     .service_kind        (service_kind),
     .service_destination (service_destination),
@@ -531,6 +577,7 @@ module dispatch_core
     .service_phase       (service_phase),
     .service_entry       (service_entry),
     .service_staged_done (service_staged_done),
+    .service_tick        (service_tick),
     .service_accept      (leave_accept),
     .service_continue    (service_continue)
   );
@@ -543,6 +590,7 @@ module dispatch_core
       .clk                      (clk_window[w]),
       .reset_n                  (reset_n),
       .now_low                  (now[11:0]),
+      .reserve_tick             (reserve_tick),
       .spec_enable              (spec_enable),
       .quiet                    (quiet),
       .refill_wanted            (refill_wanted[w]),
@@ -595,6 +643,7 @@ module dispatch_core
       .read_lead                (window_lead[w]),
       .read_moved               (window_moved[w]),
       .read_started             (window_started[w]),
+      .read_tick                (window_tick[w]),
       .lookup_valid             (lookup_valid),
       .lookup_stop              (lookup_stop),
       .lookup_destination       (lookup_destination),
@@ -622,7 +671,8 @@ module dispatch_core
       .service_phase            (service_phase[w]),
       .service_entry            (service_entry[w]),
       .service_staged_done      (service_staged_done[w]),
-      .service_accept           (leave_accept[w] || new_accept[w]),
+      .service_tick             (service_tick[w]),
+      .service_accept           (leave_accept[w] || new_accept[w] || window_resend_accept[w]),
       .service_continue         (service_continue),
       .service_result           (decide_result),
       .service_result_left      (decide_left),

@@ -81,6 +81,7 @@ module queue_state
   output logic [1:0]                resend_chunk,
   input  logic                      resend_accept,
   input  logic                      reserve_waiting,
+  output logic [8:0]                reserve_tick,
 
   // windows: reservation
   output logic [3:0]                refill_wanted,
@@ -140,6 +141,7 @@ module queue_state
   input  logic [3:0][11:0]          window_lead,
   input  logic [3:0]                window_moved,
   input  logic [3:0]                window_started,
+  input  logic [3:0][8:0]           window_tick,
 
   // windows: leaving entries
   input  logic [3:0]                service_valid,
@@ -159,6 +161,7 @@ module queue_state
   input  logic [3:0][3:0]           service_phase,
   input  logic [3:0][ENTRY_W-1:0]   service_entry,
   input  logic [3:0]                service_staged_done,
+  input  logic [3:0][8:0]           service_tick,
   output logic [3:0]                service_accept,
   output logic                      service_continue
 );
@@ -176,6 +179,7 @@ module queue_state
   localparam logic [2:0] S_PARK = 3'd1;
   localparam logic [2:0] S_FAR = 3'd2;
   localparam logic [2:0] S_NEW = 3'd3;
+  localparam logic [2:0] S_RESEND = 3'd5;
   localparam logic [2:0] S_EVICT = 3'd4;
 
   localparam logic [1:0] R_PLAIN = 2'd0;
@@ -238,6 +242,10 @@ module queue_state
   endfunction
 
   logic [14:0] reserve_time;
+
+  // the windows time a chunk from the reserve time's tick at which its reserve flit was queued,
+  // and a leaving or evicted chunk's wait record keeps that tick
+  assign reserve_tick = reserve_time[14:6];
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -919,6 +927,7 @@ module queue_state
       case (service_kind[w])
         S_DONE:  leave_request[w] = service_valid[w] && handoff_room && port_c_room && !hold_busy && park_room;
         S_NEW:   leave_request[w] = 1'b0;
+        S_RESEND: leave_request[w] = 1'b0;
         S_EVICT: leave_request[w] = service_valid[w] && port_c_room && park_room && !s_valid[4] && !hold_busy;
         default: leave_request[w] = service_valid[w] && !s4_grant && !s4_sweep && port_c_room && park_room;
       endcase
@@ -1076,7 +1085,7 @@ module queue_state
   always_comb begin
     case (leave_kind)
       S_PARK:  leave_record = make_record(leave_slot, leave_chunk, ST_WAIT, leave_left + {2'd0, service_offset[leave_window]},
-                                          {leave_window, reserve_time[14:6]});
+                                          {leave_window, service_tick[leave_window]});
       S_FAR:   leave_record = make_record(leave_slot, leave_chunk, ST_GRANTED, leave_left, leave_start[10:0]);
       S_EVICT: begin
         if (leave_phase == P_NEW)
@@ -1114,7 +1123,7 @@ module queue_state
     case (victim_phase)
       P_WAIT, P_SPEC: victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_WAIT,
                                                   window_left[s4_window] + {2'd0, window_offset[s4_window]},
-                                                  {s4_window, reserve_time[14:6]});
+                                                  {s4_window, window_tick[s4_window]});
       // a started victim is parked as granted with a start that is due now, so that the sweep
       // reinserts it with a victim of its own: a refill needs a free entry, and a window of plain
       // messages may never free one. A replaying victim finds its slot still held at S2 and sends

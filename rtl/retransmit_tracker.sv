@@ -77,7 +77,6 @@ module retransmit_tracker
   logic [15:0]   acked [N];
   logic [N-1:0]  go;
   logic [N-1:0]  replaying;
-  logic [N-1:0]  epoch;
 
   // a freed slot rests three ticks of 256 cycles, at least 513 cycles, before it is taken again
   logic [7:0]    rest_timer;
@@ -86,60 +85,25 @@ module retransmit_tracker
 
   assign rest_tick = rest_timer == 8'd255;
 
-  // time-to-wait of the chunks holding slots: two values, one bit a slot. A value stays as long as
-  // a slot of its epoch is held; while both are held and ttw is neither, starting chunks do not
-  // speculate, so that no chunk speculates with a value other than the one it started with.
-  logic [TTW_W-1:0] ttw_value [2];
+  // time-to-wait of the chunk holding each slot, taken from ttw when the slot is allocated, so
+  // that every chunk keeps the value it started with however often ttw is written
+  logic [TTW_W-1:0] slot_ttw [N];
 
   // an allocation is registered and applied a cycle later, so that the chunk-start decision
   // does not reach every slot's flops; the slot is not offered again meanwhile
-  logic        alloc_held;
-  logic [4:0]  alloc_held_slot;
-  logic [7:0]  alloc_held_destination;
-  logic        alloc_held_epoch;
-  logic        ttw_current;
-  logic        other_in_use;
-  logic        ttw_changed;
-  logic        ttw_blocked;
+  logic             alloc_held;
+  logic [4:0]       alloc_held_slot;
+  logic [7:0]       alloc_held_destination;
+  logic [TTW_W-1:0] alloc_held_ttw;
 
-  always_comb begin
-    other_in_use = 1'b0;
-    for (int s = 0; s < N; s++) begin
-      if (busy[s] && epoch[s] != ttw_current)
-        other_in_use = 1'b1;
-    end
-    if (alloc_held && alloc_held_epoch != ttw_current)
-      other_in_use = 1'b1;
-  end
-
-  assign ttw_changed = ttw != ttw_value[ttw_current];
-  assign ttw_blocked = ttw_changed && other_in_use;
-
-  // chunk starts speculate only while spec_enable is set and no change is blocked; the flag is
-  // registered, so that the chunk-start decision starts from a flop as it does from spec_enable.
-  // In the first cycle of a blocked change a slot may still be taken, with the current epoch's
-  // older value.
+  // chunk starts speculate while spec_enable is set; the flag is registered, so that the
+  // chunk-start decision starts from a flop
   always_ff @(posedge clk) begin
     if (!reset_n)
       spec_allowed <= 1'b0;
     else
-      spec_allowed <= spec_enable && !ttw_blocked;
+      spec_allowed <= spec_enable;
   end
-
-  // a change moves to the other epoch and writes its value, once no held slot keeps it
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      ttw_current <= 1'b0;
-      ttw_value[0] <= ttw;
-      ttw_value[1] <= ttw;
-    end else if (ttw_changed && !ttw_blocked) begin
-      ttw_current <= !ttw_current;
-      ttw_value[!ttw_current] <= ttw;
-    end
-  end
-
-  logic alloc_epoch;
-  assign alloc_epoch = (ttw_changed && !ttw_blocked) ? !ttw_current : ttw_current;
 
   // tag fields
   logic [4:0] tag_slot;
@@ -186,7 +150,7 @@ module retransmit_tracker
 
   assign query_issued = issued[query_slot];
   assign info_generation = generation[info_slot];
-  assign info_ttw = ttw_value[epoch[info_slot]];
+  assign info_ttw = slot_ttw[info_slot];
 
   // decision write, one cycle after the issue
   logic        write_pending;
@@ -397,11 +361,11 @@ module retransmit_tracker
   always_ff @(posedge clk) begin
     alloc_held_slot <= free_slot;
     alloc_held_destination <= alloc_destination;
-    alloc_held_epoch <= alloc_epoch;
+    alloc_held_ttw <= ttw;
     for (int s = 0; s < N; s++) begin
       if (alloc_held && alloc_held_slot == 5'(s)) begin
         owner[s] <= alloc_held_destination;
-        epoch[s] <= alloc_held_epoch;
+        slot_ttw[s] <= alloc_held_ttw;
       end
     end
     if (!reset_n) begin
