@@ -228,8 +228,10 @@ clock-arrivals-fails:
 	else cat $(CHECKS_BUILD)/clocks_stale.log; echo "the clock arrivals check read parasitics older than the layout"; exit 1; fi
 
 # the bench's rule cases that the RTL still misses (README, section Status), each run alone on the
-# RTL; the target fails while either case fails, and is outside CI and the sign-off bench
-BENCH_MISSES := back_to_back resident_reserve
+# RTL; the target fails while any case fails, and is outside CI and the sign-off bench. The grep
+# shows the rate of each size of back_to_back and back_to_back_classes, and the reserve flits of
+# resident_reserve.
+BENCH_MISSES := back_to_back back_to_back_classes resident_reserve
 bench-misses: $(RTL) $(MACRO_MODELS) $(BENCH) $(CHECKS_BUILD)/cells.v
 	@status=0; for c in $(BENCH_MISSES); do \
 	  mkdir -p $(CHECKS_BUILD)/misses/$$c; \

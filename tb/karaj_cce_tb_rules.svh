@@ -5,8 +5,10 @@
   task automatic rule_start(string name, bit reserved, bit [63:0] case_seed = 1);
     env.common.info($sformatf("rule case %s", name));
     env.random.reseed(case_seed);
-    for (int node = 0; node < 256; node++)
+    for (int node = 0; node < 256; node++) begin
       env.sender.nodes[node].grant_hold = 0;
+      env.sender.nodes[node].reserve_drops = 0;
+    end
     env.tx_ready_percent = 100;
     core_reset(4);
     configure(REG_NODE_ID, 8'h2c);
@@ -103,6 +105,17 @@
     wait_drained(8000, "parked start");
   endtask
 
+  // one cycle in which each sender of class 0 is topped up to depth messages of size packets that
+  // have not all left
+  task automatic queued_step(ref int senders[$], ref int pushed[$], input int size, input int depth);
+    foreach (senders[index])
+      if (pushed[index] - env.sender.nodes[senders[index]].fresh_message < depth) begin
+        push(senders[index], 0, size);
+        pushed[index]++;
+      end
+    tick();
+  endtask
+
   // a started chunk evicted from a class window that plain messages keep full. WINDOW_DEPTH + 2
   // destinations of class 0 each open with a 64-packet reserved message, except the last. The first
   // WINDOW_DEPTH are granted a wait of 0 and fill the window with started chunks. Once each has sent,
@@ -119,12 +132,7 @@
   // within six cycles of the grant entering the input buffer at the edge after its acceptance (the
   // interface, section Sending a message), so the eviction is taken at that latest cycle.
   task automatic evicted_step(ref int senders[$], ref int pushed[$]);
-    foreach (senders[index])
-      if (pushed[index] - env.sender.nodes[senders[index]].fresh_message < 3) begin
-        push(senders[index], 0, 63);
-        pushed[index]++;
-      end
-    tick();
+    queued_step(senders, pushed, 63, 3);
   endtask
 
   task automatic rule_evicted_start();
@@ -233,20 +241,22 @@
   // plain messages (nmin 4095) to one destination, queued while tx_ready is low; with tx_ready high
   // they must leave at one decision a cycle, from the first to the last. The whole run sends only the
   // sizes at which the RTL meets the rule, 8 and 32 packets (case back_to_back_long); case back_to_back
-  // sends 1, 2, 3, 8 and 32.
-  task automatic rule_back_to_back(bit long_only);
+  // sends 1, 2, 3, 8 and 32, all in class 1, and case back_to_back_classes sends the same sizes with
+  // the class of each message one above that of the one before it (0, 1, 2, 3, 0 and so on).
+  task automatic rule_back_to_back(bit long_only, bit classes = 0);
     int all_sizes[5] = '{1, 2, 3, 8, 32};
     int all_counts[5] = '{200, 100, 70, 30, 12};
     int sizes[$];
     int counts[$];
     int destination = remote(77);
     string slow = "";
+    string turn = classes ? " in classes 0 to 3 in turn" : "";
     foreach (all_sizes[position])
       if (!long_only || all_sizes[position] >= 8) begin
         sizes.push_back(all_sizes[position]);
         counts.push_back(all_counts[position]);
       end
-    rule_start(long_only ? "back_to_back_long" : "back_to_back", 0);
+    rule_start(long_only ? "back_to_back_long" : (classes ? "back_to_back_classes" : "back_to_back"), 0);
     configure(REG_NMIN, 4095);
     foreach (sizes[position]) begin
       int expected = sizes[position] * counts[position];
@@ -256,7 +266,7 @@
       int waited = 0;
       env.tx_ready_percent = 0;
       for (int index = 0; index < counts[position]; index++)
-        push(destination, 1, sizes[position]);
+        push(destination, classes ? index % 4 : 1, sizes[position]);
       while (!env.host.empty())
         tick();
       tick(64);
@@ -269,12 +279,12 @@
       end
       last = env.common.now;
       if (env.transmits - start < expected) begin
-        env.common.fail($sformatf("back-to-back messages of %0d packets: %0d of %0d decisions in %0d cycles",
-                                  sizes[position], env.transmits - start, expected, waited));
+        env.common.fail($sformatf("back-to-back messages of %0d packets%s: %0d of %0d decisions in %0d cycles",
+                                  sizes[position], turn, env.transmits - start, expected, waited));
         break;
       end
-      env.common.info($sformatf("back-to-back messages of %0d packets to destination %0d: %0d decisions in %0d cycles, %0.3f a cycle",
-                                sizes[position], destination, expected, last - first + 1,
+      env.common.info($sformatf("back-to-back messages of %0d packets%s to destination %0d: %0d decisions in %0d cycles, %0.3f a cycle",
+                                sizes[position], turn, destination, expected, last - first + 1,
                                 real'(expected) / real'(last - first + 1)));
       if (last - first + 1 > expected)
         slow = {slow, $sformatf(" %0d packets: %0d decisions in %0d cycles;", sizes[position], expected,
@@ -282,8 +292,8 @@
       wait_drained(2000, "back-to-back messages");
     end
     if (slow.len() > 0)
-      env.common.fail($sformatf("back-to-back messages to destination %0d not at one decision a cycle:%s", destination,
-                                slow));
+      env.common.fail($sformatf("back-to-back messages%s to destination %0d not at one decision a cycle:%s", turn,
+                                destination, slow));
   endtask
 
   // a reserve flit held back by channel 0 credits: eight reserve flits use them up and the router
@@ -407,6 +417,180 @@
     wait_drained(4000, "ttw rewrite");
   endtask
 
+  // ttw written a third time while two chunks hold slots with the first two values. A 64-packet chunk
+  // to destination 10 speculates with the reset ttw of 1024, ttw is written to 500 and a chunk to
+  // destination 11 speculates with it, and both keep their slots because their grants are held to the
+  // end. ttw is then written to 700, and a 20-packet message goes out every 1000 cycles to destinations
+  // 12 upward in classes 0 to 3 in turn, each granted 300 cycles after its reserve flit with wait 0.
+  // Each of these chunks starts while slots are free, so it must take one and speculate with 700
+  // (the interface, sections Sending a message and Configuration registers), and the two older chunks
+  // must keep 1024 and 500.
+  task automatic rule_ttw_third();
+    int first = remote(10);
+    int second = remote(11);
+    int later[$];
+    int count = 6;
+    int origin;
+    int waited;
+    tb_chunk older[2];
+    int expected[2] = '{1024, 500};
+    string missed = "";
+    int speculated = 0;
+    rule_start("ttw_third", 1);
+    configure(REG_NMAX, 64);
+    configure(REG_SPEC_ENABLE, 1);
+    for (int index = 0; index < count; index++) begin
+      tb_destination node = env.sender.nodes[remote(12 + index)];
+      later.push_back(node.node);
+      node.grant_delay = 300;
+      node.grant_jitter = 0;
+      node.wait_override = 0;
+    end
+    env.sender.nodes[first].grant_hold = 1;
+    env.sender.nodes[second].grant_hold = 1;
+
+    // the two older chunks, with ttw 1024 from reset and then 500
+    origin = env.common.now;
+    push(first, 0, 64);
+    while (env.common.now < origin + 100)
+      tick();
+    configure(REG_TTW, 500);
+    while (env.common.now < origin + 110)
+      tick();
+    push(second, 1, 64);
+    while (env.common.now < origin + 210)
+      tick();
+    configure(REG_TTW, 700);
+
+    // chunks started after the third write
+    for (int index = 0; index < count; index++) begin
+      while (env.common.now < origin + 220 + 1000 * index)
+        tick();
+      push(later[index], index % 4, 20);
+    end
+    waited = 0;
+    while ((!env.host.empty() || env.sender.nodes[later[count - 1]].undelivered() > 0) && waited < 1000) begin
+      tick();
+      waited++;
+    end
+
+    older[0] = env.sender.nodes[first].last_chunk;
+    older[1] = env.sender.nodes[second].last_chunk;
+    foreach (older[index])
+      if (older[index] == null || older[index].spec_count == 0)
+        env.common.fail($sformatf("ttw third: the chunk to destination %0d sent no speculative decision, so no slot holds ttw %0d",
+                                  index == 0 ? first : second, expected[index]));
+      else if (older[index].ttw != expected[index])
+        env.common.fail($sformatf("ttw third: %s speculated with ttw %0d, expected %0d", older[index].describe(),
+                                  older[index].ttw, expected[index]));
+    foreach (later[index]) begin
+      tb_chunk chunk = env.sender.nodes[later[index]].last_chunk;
+      if (chunk == null)
+        missed = {missed, $sformatf(" destination %0d: no chunk;", later[index])};
+      else if (chunk.spec_count == 0 || chunk.ttw != 700)
+        missed = {missed, $sformatf(" destination %0d: %0d speculative decisions%s;", later[index], chunk.spec_count,
+                                    chunk.spec_count == 0 ? "" : $sformatf(" with ttw %0d", chunk.ttw))};
+      else
+        speculated++;
+    end
+    env.common.info($sformatf("ttw third: destination %0d speculated %0d packets with ttw %0d, destination %0d %0d packets with ttw %0d, and %0d of %0d chunks started after ttw 700 was written speculated with it",
+                              first, older[0] == null ? 0 : older[0].spec_count, older[0] == null ? -1 : older[0].ttw,
+                              second, older[1] == null ? 0 : older[1].spec_count, older[1] == null ? -1 : older[1].ttw,
+                              speculated, count));
+    if (missed.len() > 0)
+      env.common.fail($sformatf("ttw third: %0d of %0d chunks started with free slots after ttw 700 was written, while chunks with ttw 1024 and 500 held slots, took no slot with ttw 700:%s",
+                                count - speculated, count, missed));
+
+    env.sender.nodes[first].grant_hold = 0;
+    env.sender.nodes[second].grant_hold = 0;
+    env.sender.release_grants(first, 0, 0);
+    env.sender.release_grants(second, 0, 1);
+    wait_drained(4000, "ttw third");
+    foreach (later[index])
+      env.sender.nodes[later[index]].wait_override = -1;
+  endtask
+
+  // a reserve flit lost by the reserving node while its class never gets a pick. With class 0 over the
+  // others (class_policy 1) and nmin 24, eight destinations of class 0 each keep two 23-packet plain
+  // messages not yet sent, so that class 0 takes a decision in every cycle. A 30-packet message of class
+  // 1 to destination 30 then reserves, and the node ignores that first reserve flit. The chunk has no
+  // grant, so the reserve flit must leave again with the same chunk number 8192 cycles after the first,
+  // and up to 4300 cycles later, plus the cycles that a reserve flit waits for a channel 0 credit (the
+  // interface, section Sending a message). The cycles without a channel 0 credit are added to the bound.
+  task automatic rule_busy_resend();
+    int target = remote(30);
+    int senders[$];
+    int pushed[$];
+    tb_destination node;
+    tb_chunk chunk;
+    int origin;
+    int first_sent;
+    int limit;
+    int waited;
+    int stalled = 0;
+    int class0_start;
+    int class0_cycles;
+    int class0_decisions;
+    bit repeated = 0;
+    rule_start("busy_resend", 1);
+    configure(REG_NMAX, 64);
+    configure(REG_NMIN, 24);
+    configure(REG_CLASS_POLICY, 1);
+    for (int index = 0; index < 8; index++) begin
+      senders.push_back(remote(100 + index));
+      pushed.push_back(0);
+    end
+    node = env.sender.nodes[target];
+    node.reserve_drops = 1;
+    node.wait_override = 0;
+
+    origin = env.common.now;
+    while (env.common.now < origin + 100)
+      queued_step(senders, pushed, 23, 2);
+    push(target, 1, 30);
+    waited = 0;
+    while ((node.last_chunk == null || !node.last_chunk.reserve_seen) && waited < 2000) begin
+      queued_step(senders, pushed, 23, 2);
+      waited++;
+    end
+    if (node.last_chunk == null || !node.last_chunk.reserve_seen)
+      env.common.fail($sformatf("busy resend: no reserve flit to destination %0d within 2000 cycles of its message",
+                                target));
+    else begin
+      chunk = node.last_chunk;
+      first_sent = chunk.reserve_edge;
+      limit = first_sent + RESERVE_TIMEOUT + 4300;
+      class0_start = env.common.now;
+      class0_decisions = env.sender.class_decisions[0];
+      env.common.info($sformatf("busy resend: reserve flit of %s left at cycle %0d and was ignored, repeat due by cycle %0d",
+                                chunk.describe(), first_sent, limit));
+      while (chunk.reserve_edge == first_sent && env.common.now <= limit + stalled) begin
+        queued_step(senders, pushed, 23, 2);
+        if (env.link.engine_view(0) <= 0)
+          stalled++;
+      end
+      repeated = chunk.reserve_edge != first_sent;
+      class0_cycles = env.common.now - class0_start;
+      class0_decisions = env.sender.class_decisions[0] - class0_decisions;
+      env.common.info($sformatf("busy resend: class 0 took %0d decisions in %0d cycles, %0d cycles without a channel 0 credit, %0d speculative decisions of the chunk",
+                                class0_decisions, class0_cycles, stalled, chunk.spec_count));
+      if (repeated)
+        env.common.info($sformatf("busy resend: %s sent its reserve flit again at cycle %0d, %0d cycles after the first",
+                                  chunk.describe(), chunk.reserve_edge, chunk.reserve_edge - first_sent));
+      else
+        env.common.fail($sformatf("busy resend: %s, without a grant, sent no reserve flit again within %0d cycles of the first at cycle %0d (8192 + 4300, and %0d cycles without a channel 0 credit), while class 0 took %0d decisions in %0d cycles",
+                                  chunk.describe(), RESERVE_TIMEOUT + 4300 + stalled, first_sent, stalled,
+                                  class0_decisions, class0_cycles));
+    end
+
+    // the class 0 traffic stops; the chunk drains once granted
+    foreach (senders[index])
+      wait_delivered(senders[index], 4000);
+    if (repeated)
+      wait_drained(4000, "busy resend");
+    node.wait_override = -1;
+  endtask
+
   task automatic rule_cases(string only);
     int cycles = 6000;
     int percent = 4;
@@ -414,10 +598,12 @@
     void'($value$plusargs("overfull_cycles=%d", cycles));
     void'($value$plusargs("overfull_percent=%d", percent));
     void'($value$plusargs("overfull_seed=%d", case_seed));
-    // back_to_back and resident_reserve are the rules that the RTL still misses: they run only alone
-    // (make bench-misses), so that the whole run checks the rest
+    // back_to_back, back_to_back_classes and resident_reserve are rules that the RTL still misses:
+    // they run only alone (make bench-misses), so that the whole run checks the rest
     if (only == "back_to_back")
       rule_back_to_back(0);
+    if (only == "back_to_back_classes")
+      rule_back_to_back(0, 1);
     if (only == "all" || only == "back_to_back_long")
       rule_back_to_back(1);
     if (only == "all" || only == "ttw_rewrite")
@@ -432,4 +618,8 @@
       rule_held_reserve(1);
     if (only == "all" || only == "evicted_start")
       rule_evicted_start();
+    if (only == "all" || only == "ttw_third")
+      rule_ttw_third();
+    if (only == "all" || only == "busy_resend")
+      rule_busy_resend();
   endtask

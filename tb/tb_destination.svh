@@ -29,6 +29,7 @@ class tb_destination;
   longint schedule_free;
   int extra_load;
   int grant_sequence;
+  int reserve_drops;
   tb_chunk held[$];
 
   // network and remote node: data and responses
@@ -58,6 +59,7 @@ class tb_destination;
     schedule_free = 0;
     extra_load = 0;
     grant_sequence = 0;
+    reserve_drops = 0;
     data_delay = 12;
     spec_jitter = 0;
     ack_delay = 40;

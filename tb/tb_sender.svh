@@ -707,10 +707,17 @@ class tb_sender;
     answer_reserve(node, chunk, cycle);
   endfunction
 
-  // the remote node grants every reserve flit it takes, a repeated one too
+  // the remote node grants every reserve flit it takes, a repeated one too. It ignores the first
+  // reserve_drops flits, as a node does that loses them in its own core reset.
   function void answer_reserve(tb_destination node, tb_chunk chunk, int cycle);
     if (link.loopback && node.node == common.node_id())
       return;
+    if (node.reserve_drops > 0) begin
+      node.reserve_drops--;
+      common.info($sformatf("destination %0d ignores the reserve flit of %s that left at cycle %0d", node.node,
+                            chunk.describe(), cycle));
+      return;
+    end
     if (node.grant_hold)
       node.held.push_back(chunk);
     else
