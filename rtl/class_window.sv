@@ -68,7 +68,7 @@ module class_window
   output logic [11:0]           read_lead,
   output logic                  read_moved,
   output logic                  read_started,
-  output logic [8:0]            read_tick,
+  output logic [11:0]           read_start,
 
   // response lookup, applied in the next cycle
   input  logic                  lookup_valid,
@@ -99,7 +99,6 @@ module class_window
   output logic                  service_dirty,
   output logic [3:0]            service_phase,
   output logic [ENTRY_W-1:0]    service_entry,
-  output logic [8:0]            service_tick,
   output logic                  service_staged_done,
   input  logic                  service_accept,
   input  logic                  service_continue,
@@ -195,7 +194,6 @@ module class_window
   logic        dirty [D];
   logic        moved [D];
   logic        blocked [D];
-  logic [8:0]  tick [D];
   logic [D-1:0] resend_due;
   logic [D-1:0] ready;
 
@@ -218,7 +216,6 @@ module class_window
   logic        dirty_next [D];
   logic        moved_next [D];
   logic        blocked_next [D];
-  logic [8:0]  tick_next [D];
   logic [D-1:0] ready_next;
   logic [D-1:0] ready_other;
 
@@ -606,7 +603,6 @@ module class_window
 
   // entry read port
   logic [D-1:0]       read_select;
-  logic [11:0]        read_start;
   logic               victim_read;
 
   logic victim_insert;
@@ -635,12 +631,10 @@ module class_window
     read_start = '0;
     read_moved = 1'b0;
     read_started = 1'b0;
-    read_tick = '0;
     for (int i = 0; i < D; i++) begin
       if (read_select[i]) begin
         read_moved = read_moved | moved[i];
         read_started = read_started | started[i];
-        read_tick = read_tick | tick[i];
         read_phase = read_phase | phase[i];
         read_destination = read_destination | destination[i];
         read_slot = read_slot | slot[i];
@@ -701,7 +695,7 @@ module class_window
     check_waiting = 1'b0;
     for (int i = 0; i < D; i++) begin
       if (check_entry == ENTRY_W'(i)) begin
-        check_tick = tick[i];
+        check_tick = start[i][8:0];
         check_waiting = phase[i] == P_SPEC || phase[i] == P_WAIT;
       end
     end
@@ -771,7 +765,6 @@ module class_window
   logic [1:0]  stage_chunk;
   logic [11:0] stage_start;
   logic        stage_dirty;
-  logic [8:0]  stage_tick;
 
   // a lookup or update on the selected entry while it is read makes the copy stale
   logic select_touched;
@@ -816,7 +809,6 @@ module class_window
   assign service_offset = stage_offset;
   assign service_chunk = stage_chunk;
   assign service_start = stage_start;
-  assign service_tick = stage_tick;
   assign service_lead = stage_start - now_low;
   assign service_dirty = stage_dirty;
   assign service_phase = stage_phase;
@@ -920,7 +912,6 @@ module class_window
       dirty_next[i] = dirty[i];
       moved_next[i] = moved[i];
       blocked_next[i] = blocked[i] && quiet;
-      tick_next[i] = tick[i];
 
       // start time passed, one cycle ahead
       if (phase[i] == P_GRANT && !started[i] && start[i] == now_plus_one) begin
@@ -994,7 +985,9 @@ module class_window
         has_slot_next[i] = insert_has_slot;
         spec_slot_next[i] = insert_spec_slot;
         dirty_next[i] = insert_dirty;
-        tick_next[i] = reserve_tick;
+        // a chunk that starts at its insert keeps its reserve tick in the start field
+        if (insert_phase == P_SPEC || insert_phase == P_WAIT)
+          start_next[i] = {3'd0, reserve_tick};
         if (done_valid && insert_has_slot && insert_spec_slot == done_slot) begin
           has_slot_next[i] = 1'b0;
           if (insert_phase == P_REPLAY || (insert_phase == P_GRANT && insert_started)) begin
@@ -1030,7 +1023,7 @@ module class_window
               R_PLAIN: phase_next[i] = P_PLAIN;
               R_SPEC: begin
                 phase_next[i] = P_SPEC;
-                tick_next[i] = reserve_tick;
+                start_next[i] = {3'd0, reserve_tick};
                 left_next[i] = service_result_left;
                 chunk_next[i] = chunk[i] + 2'd1;
                 has_slot_next[i] = service_result_has_slot;
@@ -1040,7 +1033,7 @@ module class_window
               end
               R_WAIT: begin
                 phase_next[i] = P_WAIT;
-                tick_next[i] = reserve_tick;
+                start_next[i] = {3'd0, reserve_tick};
                 left_next[i] = service_result_left;
                 chunk_next[i] = chunk[i] + 2'd1;
                 has_slot_next[i] = 1'b0;
@@ -1051,7 +1044,7 @@ module class_window
             endcase
           end
           // the reserve flit was sent again: the entry stays, timed from now
-          S_RESEND: tick_next[i] = reserve_tick;
+          S_RESEND: start_next[i] = {3'd0, reserve_tick};
           default: phase_next[i] = P_FREE;
         endcase
       end
@@ -1115,7 +1108,6 @@ module class_window
       start[i] <= start_next[i];
       spec_slot[i] <= spec_slot_next[i];
       offset[i] <= offset_next[i];
-      tick[i] <= tick_next[i];
     end
     if (!reset_n) begin
       for (int i = 0; i < D; i++) begin
@@ -1180,7 +1172,6 @@ module class_window
       stage_offset <= read_offset;
       stage_chunk <= read_chunk;
       stage_start <= read_start;
-      stage_tick <= read_tick;
       stage_dirty <= dirty_code[select_entry];
       stage_entry <= select_entry;
       stage_kind <= select_kind;

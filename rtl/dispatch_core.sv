@@ -168,7 +168,7 @@ module dispatch_core
   logic [3:0][11:0]          window_lead;
   logic [3:0]                window_moved;
   logic [3:0]                window_started;
-  logic [3:0][8:0]           window_tick;
+  logic [3:0][11:0]          window_start;
   logic [8:0]                reserve_tick;
 
   logic [3:0]                lookup_hit;
@@ -190,7 +190,6 @@ module dispatch_core
   logic [3:0][3:0]           service_phase;
   logic [3:0][ENTRY_W-1:0]   service_entry;
   logic [3:0]                service_staged_done;
-  logic [3:0][8:0]           service_tick;
   logic [3:0]                leave_accept;
   logic                      service_continue;
   logic [3:0]                new_accept;
@@ -559,7 +558,7 @@ module dispatch_core
     .window_lead         (window_lead),
     .window_moved        (window_moved),
     .window_started      (window_started),
-    .window_tick         (window_tick),
+    .window_start        (window_start),
     .service_valid       (service_valid),
     .service_kind        (service_kind),
     .service_destination (service_destination),
@@ -577,7 +576,6 @@ module dispatch_core
     .service_phase       (service_phase),
     .service_entry       (service_entry),
     .service_staged_done (service_staged_done),
-    .service_tick        (service_tick),
     .service_accept      (leave_accept),
     .service_continue    (service_continue)
   );
@@ -643,7 +641,7 @@ module dispatch_core
       .read_lead                (window_lead[w]),
       .read_moved               (window_moved[w]),
       .read_started             (window_started[w]),
-      .read_tick                (window_tick[w]),
+      .read_start               (window_start[w]),
       .lookup_valid             (lookup_valid),
       .lookup_stop              (lookup_stop),
       .lookup_destination       (lookup_destination),
@@ -671,7 +669,6 @@ module dispatch_core
       .service_phase            (service_phase[w]),
       .service_entry            (service_entry[w]),
       .service_staged_done      (service_staged_done[w]),
-      .service_tick             (service_tick[w]),
       .service_accept           (leave_accept[w] || new_accept[w] || window_resend_accept[w]),
       .service_continue         (service_continue),
       .service_result           (decide_result),

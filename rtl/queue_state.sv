@@ -141,7 +141,7 @@ module queue_state
   input  logic [3:0][11:0]          window_lead,
   input  logic [3:0]                window_moved,
   input  logic [3:0]                window_started,
-  input  logic [3:0][8:0]           window_tick,
+  input  logic [3:0][11:0]          window_start,
 
   // windows: leaving entries
   input  logic [3:0]                service_valid,
@@ -161,7 +161,6 @@ module queue_state
   input  logic [3:0][3:0]           service_phase,
   input  logic [3:0][ENTRY_W-1:0]   service_entry,
   input  logic [3:0]                service_staged_done,
-  input  logic [3:0][8:0]           service_tick,
   output logic [3:0]                service_accept,
   output logic                      service_continue
 );
@@ -244,7 +243,8 @@ module queue_state
   logic [14:0] reserve_time;
 
   // the windows time a chunk from the reserve time's tick at which its reserve flit was queued,
-  // and a leaving or evicted chunk's wait record keeps that tick
+  // kept in the entry's start field while the chunk waits for its grant, and a parked or evicted
+  // chunk's wait record keeps that tick
   assign reserve_tick = reserve_time[14:6];
 
   always_ff @(posedge clk) begin
@@ -1085,7 +1085,7 @@ module queue_state
   always_comb begin
     case (leave_kind)
       S_PARK:  leave_record = make_record(leave_slot, leave_chunk, ST_WAIT, leave_left + {2'd0, service_offset[leave_window]},
-                                          {leave_window, service_tick[leave_window]});
+                                          {leave_window, leave_start[8:0]});
       S_FAR:   leave_record = make_record(leave_slot, leave_chunk, ST_GRANTED, leave_left, leave_start[10:0]);
       S_EVICT: begin
         if (leave_phase == P_NEW)
@@ -1123,7 +1123,7 @@ module queue_state
     case (victim_phase)
       P_WAIT, P_SPEC: victim_record = make_record(window_slot[s4_window], window_chunk[s4_window], ST_WAIT,
                                                   window_left[s4_window] + {2'd0, window_offset[s4_window]},
-                                                  {s4_window, window_tick[s4_window]});
+                                                  {s4_window, window_start[s4_window][8:0]});
       // a started victim is parked as granted with a start that is due now, so that the sweep
       // reinserts it with a victim of its own: a refill needs a free entry, and a window of plain
       // messages may never free one. A replaying victim finds its slot still held at S2 and sends
