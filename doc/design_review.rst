@@ -353,15 +353,15 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
      - The resend timer of a chunk waiting for its grant was the time base's tick at the park, kept in the waiting record, not the departure of its reserve flit. A reserve flit waits in the reservation unit's queue while channel 0 has no credit, and its chunk parks meanwhile, so a flit held back for more than 8,192 cycles was sent again as soon as it left, and the remote node reserved the chunk twice.
      - A directed stimulus at the ports: after the lifetime window the router forwards no channel 0 flit and returns no credit for 9,700 cycles, eight 16-packet messages of class 1 take the engine's eight credits, and a 20-packet message to destination 40 (class 1) starts 200 cycles later. On 4b8fc65 destination 40's reserve flit leaves at cycle 13,941, when the credits return, and its repeat at 13,942, and the bench fails on a reserve flit repeated 1 cycle after the previous one.
      - moderate: a chunk is reserved twice at the remote node
-     - The waiting record's tick and the expiry test use a reserve time, a 15-bit counter that stands still while a reserve flit waits for channel 0, so a record's tick is at most three of its cycles before the flit's departure, and a record is due 130 ticks of 64 cycles after its tick, more than 8,192 cycles after the departure. A chunk that stays in its window while it speculates is still timed from its park (README, known weaknesses).
+     - The resend timer uses a reserve time, a 15-bit counter that stands still while a reserve flit waits for channel 0, so a chunk's tick is at most three of its cycles before the flit's departure, and a chunk is due 130 ticks of 64 cycles after its tick, more than 8,192 cycles after the departure. The tick is taken when the flit is queued, and a parked chunk's waiting record keeps it (F12).
      - * the directed stimulus on the mend (0928222): destination 40's reserve flit leaves at cycle 13,941 with no repeat, its next chunk's at 14,015, and the run passes
        * sign-off's lock, design and bench checks at 0928222: 2 of 2, 14 of 14 and 20 of 20 items pass, rates 100, 100 and 100 percent, with ``test=grant_window``, which fails when a chunk held without a grant for 8,192 cycles sends no repeat
-       * the bench's rule case ``held_reserve``: on 4b8fc65 it fails at cycle 14,098 on a reserve flit repeated 1 cycle after the previous one, and at 12d3428 the parked chunk's repeat leaves 8,365 cycles after its flit. ``resident_reserve``, which also requires the repeat of the chunk that speculates in its window, fails at 12d3428 at cycle 26,707 (no repeat within 12,608 cycles of the flit that left at 14,098) and runs only in ``make bench-misses``
+       * the bench's rule case ``held_reserve``: on 4b8fc65 it fails at cycle 14,098 on a reserve flit repeated 1 cycle after the previous one, and at 12d3428 the parked chunk's repeat leaves 8,365 cycles after its flit. ``resident_reserve``, which also requires the repeat of the chunk that speculates in its window, is F12's case
    * - F9
      - The tracker keeps two time-to-wait values and an epoch bit a slot. When ``ttw`` changed while a slot of the other epoch was held, it overwrote the current epoch's value in place, so every chunk of that epoch changed the time-to-wait of its speculative decisions in mid-chunk, and chunks that had started but not yet sent a decision carried a value that was never configured for them.
      - A directed stimulus at the ports: ``nmax`` 64, four messages of 30 to 60 packets to 64 destinations per round, grants 20 to 120 cycles after the reserve flit, and ``ttw`` written a random value twice a round, 10 to 120 cycles apart, for 120 rounds. On 4b8fc65 the bench, run on past failures, reaches its limit of 40 failures at cycle 10,772, the first at cycle 6,022: 20 speculative decisions that change their chunk's time-to-wait and 20 first decisions with a value not configured when their chunk started.
      - moderate: the remote node drops speculative packets at the wrong time; replays keep delivery
-     - A change moves to the other epoch and writes its value only once no held slot selects it. Until then the tracker holds a registered flag that the reservation unit reads in place of ``spec_enable``, so chunk starts do not speculate and no held value is rewritten. The flag adds a cycle to ``spec_enable`` at a chunk start, within the interface's four cycles, and keeps the chunk-start decision starting from a flop: gating the slot offer or the reservation unit's test instead, on that decision's path, gave 1,004 and 5,625 cells more in synthesis.
+     - Each slot keeps the ``ttw`` of its allocation (F11). The first fix, two values with an epoch bit a slot and speculation held while a change waited for a value to be freed, brought F11's fault and was replaced. ``spec_enable`` reaches the reservation unit through the tracker's register, a cycle later than the windows read it, within the interface's four cycles, so that the chunk-start decision starts from a flop.
      - * the directed stimulus on the mend (0928222): no failure, the run passing at cycle 26,785
        * the same sign-off run at 0928222, whose ``test=fill`` runs (seeds 25, 1 and 6) write ``ttw`` in mid-traffic
        * the bench's rule case ``ttw_rewrite``: on 4b8fc65 it fails at cycle 4,505 on a speculative decision that changes its chunk's time-to-wait, and it passes at 12d3428
@@ -374,6 +374,21 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
        * ``make bench-misses`` at 12d3428: ``back_to_back`` fails, with 0.172, 0.342 and 0.511 decisions a cycle for 1-, 2- and 3-packet messages and 1.000 for 8 and 32; the miss is listed in the README's Status
        * sign-off's lock, design and bench checks on the read-ahead alone (629399f): 20 of 20 items pass
        * the pipeline model with the read-ahead and the window bypass (Model checking, section Read-ahead): configurations ``dispatch_ahead`` (634,268 states, 37 s) and ``dispatch_ahead_window2`` (2,429,160 states, 199 s) pass, and the faults ``ahead_kept_on_write`` and ``ahead_never_stale`` give error traces (989be8c, 1011026)
+   * - F11
+     - F9's fix kept two time-to-wait values for the 32 slots and an epoch bit a slot. While a slot of each epoch was held and ``ttw`` was neither value, no starting chunk took a slot, for as long as the older value's last slot lasted, which a granted wait can put off without bound. The interface, section Sending a message, lets every starting chunk speculate while a slot is free.
+     - The bench's rule case ``ttw_third``: ``nmax`` 64, a 64-packet message to destination 10 that speculates with ``ttw`` 1024, ``ttw`` written 500, a message to destination 11 that speculates with 500, ``ttw`` written 700, then a 20-packet message every 1,000 cycles to destinations 12 to 17, while the grants of 10 and 11 are held. At 12d3428 it fails at cycle 9,966: none of the six chunks started after the write of 700 speculates.
+     - moderate: speculation stops while chunks with two older values hold slots; every message is still sent after its grant
+     - Each slot keeps the 11-bit value of ``ttw`` of the cycle in which it is allocated, written a cycle later with its owner, and the arbiter reads it by the slot of the speculative decision it takes. The epoch bits, the two values and the hold of speculation are gone.
+     - * ``ttw_third`` in the whole bench: at 6cd7685 destination 10 speculates 16 packets with 1024, destination 11 16 with 500, and the six later chunks speculate with 700
+       * ``ttw_rewrite``, in which every speculative decision must keep its chunk's value, passes
+   * - F12
+     - A chunk waiting for its grant was timed only by the waiting record that a park writes. A chunk that stayed in its window, speculating or waiting while other classes or a low ``tx_ready`` kept it from being picked, never sent its reserve flit again, and one that parked late was timed from the park.
+     - The bench's rule cases ``busy_resend`` (``class_policy`` 1 and eight class 0 destinations with two 23-packet messages queued each, so class 0 takes a decision in every cycle; a 30-packet message of class 1 whose first reserve flit the remote node drops) and ``resident_reserve`` (F8's case with a second chunk that speculates in its window with ``tx_ready`` low). At 12d3428 ``busy_resend`` fails at cycle 17,007, with no repeat within 12,492 cycles of the flit, and ``resident_reserve`` at cycle 26,707.
+     - serious: a chunk whose reserve flit a reserving node lost in a core reset is never sent while its window keeps it
+     - Each window entry keeps the reserve time's tick at which its chunk's reserve flit is queued, in its start field, which a chunk waiting for its grant does not use otherwise. Each window tests one entry a cycle and marks a waiting or speculating entry whose tick is 130 ticks old due. A resend service, chosen after the leaving entries and before the new ones, offers the flit again, with the entry's destination, class, chunk number and chunk length, to the reservation unit's resend input behind the sweep's; it is offered while a pick of the entry waits in the candidate buffer, leaves the entry's picks and place as they are, and takes the tick of that cycle. A park or eviction writes the entry's tick into the waiting record, so the sweep times a parked chunk from its flit.
+     - * ``busy_resend`` and ``resident_reserve`` in the whole bench: at 6cd7685 the repeat leaves 8,312 cycles after the first flit in ``busy_resend`` and 8,304 cycles after it for the chunk in its window in ``resident_reserve``, where the parked chunk's repeat leaves after 8,365
+       * ``test=grant_window``, which fails when a chunk held without a grant for 8,192 cycles sends no repeat, passes
+       * not in the pipeline model: the resend service moves no entry, so the model's stalls, bypasses and victim choice are unchanged
 
 Review of F1
 ~~~~~~~~~~~~

@@ -1196,7 +1196,7 @@ Every later path carries the two together as one 28-bit field, and a decision sh
 Reservation timeout
 ~~~~~~~~~~~~~~~~~~~
 
-A chunk is timed from the tick of 64 cycles of the reserve time in which its reserve flit is queued, a nine-bit value that its window entry keeps from the chunk's start.
+A chunk is timed from the tick of 64 cycles of the reserve time in which its reserve flit is queued, a nine-bit value that its window entry keeps in its start field, which a chunk waiting for its grant does not use otherwise.
 The reserve time is a 15-bit counter that advances in every cycle in which no reserve flit waits for channel 0.
 A flit waits in the reservation unit's queue of two only while that counter stands still, apart from the cycles in which the flit ahead of it leaves, so a chunk's tick is at most three reserve time cycles before its flit's departure, however long channel 0 credits held the flit back.
 A chunk is due 130 ticks after its tick, more than 8192 cycles after the departure, and the repeat can be later by the cycles in which reserve flits wait for channel 0 and by up to a sweep.

@@ -229,9 +229,8 @@ clock-arrivals-fails:
 
 # the bench's rule cases that the RTL still misses (README, section Status), each run alone on the
 # RTL; the target fails while any case fails, and is outside CI and the sign-off bench. The grep
-# shows the rate of each size of back_to_back and back_to_back_classes, and the reserve flits of
-# resident_reserve.
-BENCH_MISSES := back_to_back back_to_back_classes resident_reserve
+# shows the rate of each size of back_to_back and back_to_back_classes.
+BENCH_MISSES := back_to_back back_to_back_classes
 bench-misses: $(RTL) $(MACRO_MODELS) $(BENCH) $(CHECKS_BUILD)/cells.v
 	@status=0; for c in $(BENCH_MISSES); do \
 	  mkdir -p $(CHECKS_BUILD)/misses/$$c; \
@@ -240,5 +239,5 @@ bench-misses: $(RTL) $(MACRO_MODELS) $(BENCH) $(CHECKS_BUILD)/cells.v
 	    +test=limits +case=$$c > run.log 2>&1 ); rc=$$?; \
 	  if [ $$rc -eq 0 ] && grep -q "BENCH PASS" $(CHECKS_BUILD)/misses/$$c/run.log; then echo "PASS $$c"; \
 	  else status=1; echo "FAIL $$c (exit $$rc): $$(grep -m1 -E 'BENCH FAIL|Error' $(CHECKS_BUILD)/misses/$$c/run.log)"; fi; \
-	  grep -h "back-to-back messages of\|held reserve:" $(CHECKS_BUILD)/misses/$$c/run.log | sed 's/^/  /'; \
+	  grep -h "back-to-back messages of" $(CHECKS_BUILD)/misses/$$c/run.log | sed 's/^/  /'; \
 	done; exit $$status

@@ -302,9 +302,8 @@
   // window. Neither gets a grant until it has sent its reserve flit again, which must be at least 8192
   // cycles after the flit left (checked on every reserve flit) and, from the specification's
   // reservation timeout, within a tick of 256 cycles of the start code and a sweep of 4096 cycles more,
-  // with 64 cycles for the flit queue. The repeat of the chunk that stays in its window is required
-  // only with check_resident set (case resident_reserve); the whole run drives it but requires only the
-  // parked chunk's.
+  // with 64 cycles for the flit queue. The whole run requires the repeat of both chunks (case
+  // resident_reserve); case held_reserve, run alone, requires only the parked chunk's.
   task automatic rule_held_reserve(bit check_resident);
     int parked = remote(40);
     int resident = remote(41);
@@ -598,8 +597,8 @@
     void'($value$plusargs("overfull_cycles=%d", cycles));
     void'($value$plusargs("overfull_percent=%d", percent));
     void'($value$plusargs("overfull_seed=%d", case_seed));
-    // back_to_back, back_to_back_classes and resident_reserve are rules that the RTL still misses:
-    // they run only alone (make bench-misses), so that the whole run checks the rest
+    // back_to_back and back_to_back_classes are rules that the RTL still misses: they run only alone
+    // (make bench-misses), so that the whole run checks the rest
     if (only == "back_to_back")
       rule_back_to_back(0);
     if (only == "back_to_back_classes")
@@ -612,9 +611,9 @@
       rule_parked_start();
     if (only == "all" || only == "overfull_window")
       rule_overfull_window(cycles, percent, case_seed);
-    if (only == "all" || only == "held_reserve")
+    if (only == "held_reserve")
       rule_held_reserve(0);
-    if (only == "resident_reserve")
+    if (only == "all" || only == "resident_reserve")
       rule_held_reserve(1);
     if (only == "all" || only == "evicted_start")
       rule_evicted_start();
