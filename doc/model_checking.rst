@@ -323,6 +323,8 @@ What the models leave out
      - the model has no service stages. An entry leaves or parks in the cycle in which it qualifies, so no stage holds an entry number that an insert or a refill then rewrites. This is covered by the class window's assertion that no entry held by the select or offer stage is written by an insert or reserved by a refill, and by the bench's ``test=limits`` case ``overfull_window``
    * - a bound on the return of a queue evicted after its start, and the design's return of it as a due parked queue
      - in the model such a queue comes back by refill, which takes only a free entry or evicts a far start, so it waits while every entry of its window sends. The design parks it as due and the sweep's reinsert brings it back with a victim (the design review, F7); the bench's case ``evicted_start`` covers that at the ports, and no model check does
+   * - the reserve flit's resend timer, and the resend service of a class window
+     - the pipeline model has no clock and no reserve flits. The resend service offers an entry's reserve flit again and moves no entry: the entry keeps its phase and place, and is only not picked while the service stage holds it, as for every service, and the model has no service stages (row on the service pipeline), so the model's stalls, bypasses and victim choice are the same with it. The bench's ``test=limits`` cases ``resident_reserve`` and ``busy_resend`` cover the repeat at the ports
    * - the arbiter's urgent priority: in the pipeline model the arbiter sends a replay first and the candidate otherwise, and no speculative candidate is sent ahead of a replay as urgent
      - not covered by a model. The urgent order after a stop is stated in the specification, section Speculation and replay, and the bench's checks of the decisions that leave after a stop cover it at the ports
 
