@@ -45,3 +45,5 @@ route_14t1,007a0d1 (work tree; trial of the read-ahead with F6 to F9 in part),93
 route_14t2,bfaa27b (work tree; trial with F6 and F7 as merged),93731,routed (flow; starting utilization 51.9%; the post-route repair resized 9 cells),0.2,0.0,12.9,n/a,0,n/a,route_14_rtl_mends.rst
 route_14,12d3428 (built from an empty build folder in a work tree),95200,routed (flow; starting utilization 52.1%; nothing to repair; equiv and views-read pass),14.0,0.0,11.1,1,0,15261,route_14_rtl_mends.rst
 signoff_14,12d3428 (clean clone; layout of route_14),95191,whole sign-off to its verdict (SIGNOFF OPEN: 24 passed; four audit-fed checks open),34.1,0.0,12.2,1,0,15261,route_14_signoff.rst
+route_15t1,600c183 (main work tree; the resend tick in a field of its own),100697,synthesized (about 54% starting utilization by synthesis' area; estimate missed the clock by 127 ps; layout stopped),n/a,n/a,n/a,n/a,n/a,n/a,route_15_rtl_mends.rst
+route_15,6cd7685 (main work tree; build folder of route_14 rerun by stage),95524,routed (flow; starting utilization 52.6%; the post-route repair resized 27 cells; equiv and views-read pass),0.1,0.0,12.4,1,0,15720,route_15_rtl_mends.rst

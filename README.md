@@ -76,19 +76,22 @@ Figures come from signoff_14, the whole sign-off of route_14 (commit 12d3428, th
 
 ## Status
 
-Closed in this round of work, each with its run. Each fault has a rule case in the bench (`test=limits`, after the limit cases) that fails on release 1.0's RTL (4b8fc65 moves only declarations) and passes at 12d3428, except where a miss is listed under Open; the design review's rows F6 to F10 give each fault, its cause, its fix and its runs:
+Closed in this round of work, each with its run. Each fault has a rule case in the bench (`test=limits`, after the limit cases) that fails on the RTL of 12d3428 (route_14) and passes at 6cd7685 (route_15); the design review's rows F11 and F12 give each fault, its cause, its fix and its runs:
 
-- A granted chunk freed from its class window by a stale eviction (F6): an eviction accepted in one cycle was chosen again in the next, an insert took the freed entry, and the stale offer removed the inserted chunk, whose destination never sent again. `need_evict` now leaves out an entry served in the cycle before, the eviction's offer asks for a far start as its need does, and an assertion checks that no entry that a service stage holds is written or reserved. Case `overfull_window` fails on 4b8fc65 at cycle 30,392 (destination 35 never drains) and passes.
-- A started queue kept out of a window full of sending queues (F7): the sweep's reinsert now takes a victim by the grant insert's rule, and a started queue that an insert evicts is parked due at once, so the sweep brings it back instead of a refill that needs a free entry. Case `parked_start` fails on 4b8fc65 at cycle 10,667 and passes, the first decision 80 cycles after the start; case `evicted_start` fails on 32a9b23, before the second part, at cycle 8,625 and passes, the evicted destination sending again 118 cycles after its eviction.
-- The gap between one destination's messages (F10): the queue state reads ahead the next plain message of one entry and the window takes it in place at the last pick. Plain messages of 8 and 32 packets now leave at 1.000 decision a cycle (0.453 and 0.777 on 4b8fc65; case `back_to_back_long` in the whole bench); shorter ones are listed under Open.
-- The reserve flit's resend timer (F8): it runs on a reserve time that stands still while a reserve flit waits for channel 0, so a flit held back by credits is repeated 8,365 cycles after it left, not in the next cycle (case `held_reserve` fails on 4b8fc65 at cycle 14,098 on a repeat 1 cycle after the flit). The chunk that speculates in its window is listed under Open.
-- A started chunk's time-to-wait (F9): a `ttw` change takes the tracker's other value only once no held slot uses it, and meanwhile chunks start without speculation, so no chunk's decisions change their time-to-wait (case `ttw_rewrite` fails on 4b8fc65 at cycle 4,505 and passes).
-- Signals used before their declaration (`handoff_valid`, `handoff_destination`, `handoff_room`, `insert_target`): the declarations stand before their first use (4b8fc65), and Yosys's SystemVerilog front end, which stopped on them, elaborates past them.
-- Equivalence of route_14's netlist with the mended RTL: `make equiv` passes on the build of 12d3428.
-- The bench of 12d3428 passes in sign-off's bench check, 20 of 20 items, 26.0 s of RTL simulation (`--only lock,design,bench`).
-- A whole sign-off of route_14 to its verdict, SIGNOFF OPEN, with nothing failed beyond the four audit-fed checks, and the own checks on its final netlist, the four-state reset check among them (section Sign-off; [runs/route_14_signoff.rst](runs/route_14_signoff.rst)).
-- The integration notes, the specification's section Size and the views follow route_14 (`make views views-read` passes its nine reads on the build of 12d3428).
-- The pipeline model follows the mends: the sweep's reinsert of a due queue takes a victim, and the read-ahead and the window bypass are in two new configurations; 25 planted faults give error traces (Model checking).
+- Speculation stopped by a third `ttw` value (F11): the tracker kept two time-to-wait values for its slots, so while chunks with both held slots and `ttw` was neither, no starting chunk speculated, for as long as the older value's last slot lasted. Each slot now keeps the `ttw` of the cycle in which it is allocated. Case `ttw_third` fails at 12d3428 at cycle 9,966 (none of six chunks started after `ttw` 700 speculates) and passes: the chunks with 1024 and 500 keep their values and the six later chunks speculate with 700.
+- A chunk that stays in its window without a grant never sent its reserve flit again (F12, the part of F8 that was open): each window entry keeps the reserve time's tick of its reserve flit in its start field, a timer tests one entry a cycle, and a resend service of the window offers the flit again to the reservation unit while the chunk keeps its place; a park or eviction keeps the tick in the waiting record, so a parked chunk is timed from its flit, not from its park. Case `busy_resend` (class 0 takes a decision in every cycle under `class_policy` 1, and the remote node drops the first reserve flit of a class 1 chunk) fails at 12d3428 at cycle 17,007 and passes, the repeat 8,312 cycles after the first flit; case `resident_reserve` (a chunk that speculates in its window with `tx_ready` low) fails at 12d3428 at cycle 26,707 and passes, the repeat 8,304 cycles after the first flit, and is back in the whole bench.
+- The interface no longer states either fault as a rule: its sentences on two time-to-wait values, on the resend timer running from the time a chunk leaves its window, and on a chunk in its window sending no repeat are gone; the specification's sections Speculation and replay, Retransmit tracker and Reservation timeout describe the per-slot value and the resend timer.
+- route_15, the layout of 6cd7685: synthesis gives 95,524 cells, 18,960 of them flops, and 52.6% starting utilization in the frozen outline; the flow routes with 0 router violations, and the post-route repair resized 27 cells for setup, leaving +0.1 ps of SS setup and +12.4 ps of FF hold on the flow's extraction ([runs/route_15_rtl_mends.rst](runs/route_15_rtl_mends.rst)). `make equiv` passes on its placed netlist, `make views views-read` passes its nine reads, and the floorplan check and `signoff --early` pass.
+- The bench of 6cd7685 in sign-off's bench check passes 20 of 20 items (`make bench`).
+
+Closed in the round before (route_14, commit 12d3428), each fault with its rule case and its row F6 to F10 in the design review:
+
+- A granted chunk freed from its class window by a stale eviction (F6, case `overfull_window`).
+- A started queue kept out of a window full of sending queues (F7, cases `parked_start` and `evicted_start`).
+- The gap between one destination's messages of one class, for messages of six packets or more (F10, case `back_to_back_long`).
+- The reserve flit's resend timer on a reserve time that stands still while a reserve flit waits for channel 0 (F8, case `held_reserve`).
+- A started chunk's time-to-wait kept through changes of `ttw` (F9, case `ttw_rewrite`; the fix is now F11's).
+- Signals used before their declaration, and a whole sign-off of route_14 to its verdict, SIGNOFF OPEN ([runs/route_14_signoff.rst](runs/route_14_signoff.rst)).
 
 Closed in earlier rounds:
 
@@ -119,8 +122,7 @@ Closed in earlier rounds:
 
 Open:
 
-- Back-to-back plain messages shorter than six packets to one destination leave below one decision a cycle, which the requirements' Function asks for: 0.172, 0.342 and 0.511 decisions a cycle for 1, 2 and 3 packets at 12d3428 (`make bench-misses`, case `back_to_back`, which fails; 0.093, 0.169 and 0.236 on 4b8fc65). The read-ahead takes six cycles from one hand-in to the next held message, so the rate is the message length over six, and one-packet messages cannot pass one in two cycles, because each message's link comes from the store's two-cycle read of the message before it. Three designs were tried: a held copy of the next message for every window entry (a trial whose RTL was not kept: one decision a cycle from two packets and 0.504 for one, but about 8,700 cells more in synthesis, which the frozen outline cannot take), one held message a window (def8690: the rates of 12d3428, but 94,725 to 101,073 cells and the clock missed by 7 to 171 ps in synthesis' estimate), and the one shared read-ahead engine of 629399f, which 12d3428 carries (about 100 flops). A second engine or an earlier request would raise the short messages' rate, within the one-in-two bound, and was not tried; the case stays in the tree and fails.
-- A chunk that keeps speculating in its window and never parks never sends its reserve flit again, and one that parks long after its flit left sends it 8192 cycles after the park (`make bench-misses`, case `resident_reserve`, fails at cycle 26,707). A mend needs a timer for each window entry, or a waiting record written at the chunk's start, and was not made.
+- Back-to-back plain messages to one destination leave below one decision a cycle, which the requirements' Function asks for, when they are shorter than six packets or change class (the design review, F10). At 6cd7685, in `make bench-misses`: case `back_to_back` (class 1 throughout) gives 0.172, 0.342 and 0.511 decisions a cycle for 1, 2 and 3 packets and 1.000 for 8 and 32; case `back_to_back_classes` (the class changing at every message) gives 0.093, 0.169, 0.236, 0.453 and 0.777 for 1, 2, 3, 8 and 32 packets, the figures of release 1.0; both cases fail. What limits them: the read-ahead takes six cycles from one hand-in to the next held message, and each message's link comes from the store's two-cycle read of the message before it, so in this store's organisation one-packet messages to one destination cannot leave faster than one in two cycles; and the read-ahead hands a message in place into its own entry only, since a message of another class would take an entry of another window, whose first pick must not pass the last decision still in the old window's candidate buffer and would have to follow the old window's pick within the cycle. A store that fills with such messages takes descriptors at the rate they leave (not measured in this round). Three designs were tried in the round before: a held copy of the next message for every window entry (about 8,700 cells more, which the frozen outline cannot take), one held message a window (def8690: 94,725 to 101,073 cells and the clock missed by 7 to 171 ps in synthesis' estimate), and the shared read-ahead engine that 12d3428 and 6cd7685 carry. No new design was tried in this round.
 - A queue that an insert evicts before its chunk has started (a new or plain message) still returns only through a refill, which needs a free entry, and the refill pick takes the lowest pending destination of a group of 16 first; at `WINDOW_DEPTH` 24, the stimulus of F6 left destinations silent for over 6,000 cycles before its runs drained (not traced further; the design review, F6).
 - A sweep reinsert writes its entry's start and far flags from the fields of the pipeline's grant stage, not from the queue's record; this affects only which granted entry a later insert takes as its victim, and was not traced.
 - clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in every whole run; they stand open under their `tool:` rows in the record runs and fail release 1.0's run, so release 1.0 is not signed off (section Sign-off above).
@@ -141,7 +143,7 @@ Known weaknesses, found in unit runs and by reading the design:
 - Five intake entries absorb a bank that is blocked for five cycles at most; `test=limits` drives them to their depth and they hold.
 - Among granted victims the window prefers far starts by a flag, not the latest start.
 - The refill of an evicted replaying queue waits for its slot's end, but no bench case can tell that wait from the arbiter's replay priority, so a fault in the wait would pass the bench.
-- The speculation slots keep two time-to-wait values, so when `ttw` changes while chunks hold slots with both, a starting chunk does not speculate until the chunks with the older value have ended their replays.
+- A chunk in its window is due for its resend within 12 cycles of its 130th tick, since each window tests one entry a cycle, and its resend waits behind the sweep's resends and every chunk start at the reservation unit; a grant that arrives after the resend has been taken makes the remote node grant the repeat too, and the second grant is dropped as stale, as the interface states.
 - The seq bank in the north-west corner and the head bank keep their nearest bump of one rail 41.6 and 42.5 um away, because the six-by-three array puts the same rail on both west corners; the macros stay where the floorplan's logic columns put them (the design review, P3). On route_14 the VSS drop at the seq bank, 1.67%, is the block's worst, and the worst VDD drop, 1.18%, is at a macro clock buffer near the north edge (signoff_14).
 - The scan shift check takes a chain's polarity from its number of flops, which holds while every link has an even number of inverters (true on route_8, route_12 and route_13); the scan chain definition gives the polarity of every cell.
 - DRC ran on 76 of the die's 378 windows that sign-off draws, and 84,266 markers of 12 rules that stock blocks also break are not judged (signoff_13). LVS traces metal to pins and extracts no devices.
@@ -165,7 +167,7 @@ Timing across a hierarchy does not apply, because the block is one flat level.
 | `make views-read` | each hand-off view read back by the tool that takes it up; fails on any warning |
 | `make signoff` | the whole sign-off on the routed design, then the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` judges every check under the release bars, as release 1.0 was run |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
-| `make bench-misses` | the bench's two rule cases that the RTL still misses, `back_to_back` and `resident_reserve`, each alone on the RTL in the four-state simulator; it fails while either fails (outside CI and the sign-off bench; section Status) |
+| `make bench-misses` | the bench's two rule cases that the RTL still misses, `back_to_back` and `back_to_back_classes`, each alone on the RTL in the four-state simulator; it fails while either fails (outside CI and the sign-off bench; section Status) |
 | `make own-checks` | four-state scan shift simulation, four-state reset simulation, cell shares, shift IR, the floorplan check and the bump sources, on the placed design (`CHECKS_DEF=` the final DEF after layout) |
 | `make floorplan-picture` | the floorplan picture above, from the final DEF |
 
