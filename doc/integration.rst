@@ -5,9 +5,9 @@ Karaj-CCE is placed once for each port of the NIC, as one flat hard block of 270
 The router's control link enters on the west edge, the host side's descriptor and transmit ports and the core clock on the east edge, and the receive data bus crosses the block from the MAC neighbour on the north edge to the DMA neighbour on the south edge.
 Formats, registers and the rules seen at the ports are given in the Karaj-CCE interface document.
 These notes cover what the chip integration must provide around the block.
-Positions and counts are those of route_14, the layout built at commit 12d3428.
-route_14 is a new layout of the RTL with the mends F6 to F10 of the design review, with the ports, outline and flow of route_13.
-Its figures were read from route_14's build and from the views that ``make views`` wrote for it, and each section says where they differ from route_13's.
+Positions and counts are those of route_15, the layout built at commit 6cd7685.
+route_15 is a new layout of the RTL with the mends F11 and F12 of the design review (a time-to-wait for each speculation slot, and a resend timer for a chunk that stays in its class window), with the ports, outline and flow of route_14.
+Its figures were read from route_15's build and from the views that ``make views`` wrote for it, and each section says where they differ from route_14's.
 Release 1.0, at commit f32165e, handed over route_13 and is not signed off.
 Its release run passed 25 of sign-off's checks and failed clocks, sdc, constrained and exceptions, because the per-port timing audit that these four read cannot end within the sign-off command's one-hour time-out on this design.
 In that run sign-off's checks of the constraints (port budgets, every endpoint constrained, path exceptions) therefore pass only on the placed design (early sign-off, in every mode), and the clock-pin slew and the port registers' clock arrivals are judged by the project's own check on the routed design; the routed block's port paths meet their budgets in sign-off's slack check in every mode and corner.
@@ -18,7 +18,7 @@ Pins
 ----
 
 Pins are placed by the floorplan script from the netlist's port list, and the scan ports are moved at scan stitching.
-The table below was read from the floorplan script's output for route_14 (``pins.tcl`` in the floorplan folder) and, for the scan ports, from route_14's routed DEF (``6_final.def``).
+The table below was read from the floorplan script's output for route_15 (``pins.tcl`` in the floorplan folder) and, for the scan ports, from route_15's routed DEF (``6_final.def``).
 Every other pin of the routed DEF stands where ``pins.tcl`` puts it, and the hand-off LEF (``karaj_cce.lef``) has every signal pin of the routed DEF with the same layer and shape.
 Every pin stands on the die edge (x = 0 or 270.00 um, y = 0 or 136.08 um) and is 0.24 um deep and 0.024 um wide.
 
@@ -68,16 +68,16 @@ Every pin stands on the die edge (x = 0 or 270.00 um, y = 0 or 136.08 um) and is
 
 The bus neighbours should place their bits at the same pitch and order, so the bus runs straight through the block.
 
-route_14 has the same 1,472 signal pins as route_13, with the same names and directions.
-Every position, span and pitch in the table is that of route_13 and was checked against route_14's ``pins.tcl`` and routed DEF, so every pin but the scan ports stands where it stood on route_13.
-route_13's ``pins.tcl`` is no longer at hand, so the two files were not compared line by line.
+route_15 has the same 1,472 signal pins as route_14 (735 inputs and 737 outputs), with the same names and directions.
+Every position, span and pitch in the table is that of route_14 and was checked against route_15's ``pins.tcl`` and routed DEF.
+route_14's ``pins.tcl`` and routed DEF remain in the build of its whole sign-off run, signoff_14, and were compared with route_15's: the two ``pins.tcl`` files are the same line for line, and every pin of the routed DEF but the scan ports stands where it stood on route_14, with the same layer and shape.
 The scan ports are placed beside the ends of their chains, so they move with every new layout.
-31 of the 32 scan ports of route_14 stand elsewhere than on route_13, and only ``scan_out[7]`` kept its place, but every scan port stays on the edge that it had (see the section Scan).
+29 of the 32 scan ports of route_15 stand elsewhere than on route_14, and only ``scan_in[15]``, ``scan_out[7]`` and ``scan_out[14]`` kept their places, but every scan port stays on the edge that it had (see the section Scan).
 
 Power grid
 ----------
 
-The grid below was read from ``flow/pdn.tcl`` and ``flow/config.mk``, and route_14's routed DEF (``6_final.def``) has these widths and pitches, as route_13's had.
+The grid below was read from ``flow/pdn.tcl`` and ``flow/config.mk``, and route_15's routed DEF (``6_final.def``) has these widths and pitches, as route_14's had.
 Signal routing stops at M7, so M8 and M9 carry only the supply.
 
 .. list-table::
@@ -141,7 +141,7 @@ The sites below are in the block's coordinates (um, origin at the die's south-we
 
 Each 16 um pad covers two whole M9 straps and two whole M8 straps of each rail, and must join only the two M9 straps of its own rail: at a site (x, y), VDD straps stand at x - 4.6875 and x + 1.5625 um and VSS straps at x - 1.5625 and x + 4.6875 um, and likewise in y on M8.
 Straps of the other rail pass under every pad.
-On route_14's routed DEF (``6_final.def``) the M8 and M9 straps of both rails stand at these offsets from every site, to the DEF's 1 nm grid, as on route_13.
+On route_15's routed DEF (``6_final.def``) the M8 and M9 straps of both rails stand at these offsets from every site, to the DEF's 1 nm grid, as on route_14.
 
 Sign-off computes the static drop with ideal supplies at 144 points a rail, a point every 2 um along each pad's two straps of its rail, so the drop in the bumps, the pads and above them adds to the block's.
 The IR results of both workloads are in the section IR results below.
@@ -149,7 +149,7 @@ The IR results of both workloads are in the section IR results below.
 Clocks and modes
 ----------------
 
-The clocks, case values and budgets below were read from ``constraints/func.sdc``, ``constraints/shift.sdc`` and ``constraints/capture.sdc``, which are the hand-off SDC files, and the clock pins from route_14's routed DEF (``6_final.def``), where they stand as on route_13.
+The clocks, case values and budgets below were read from ``constraints/func.sdc``, ``constraints/shift.sdc`` and ``constraints/capture.sdc``, which are the hand-off SDC files, and the clock pins from route_15's routed DEF (``6_final.def``), where they stand as on route_14.
 
 .. list-table::
    :header-rows: 1
@@ -204,10 +204,11 @@ The clocks, case values and budgets below were read from ``constraints/func.sdc`
      - one capture pulse for stuck-at tests
 
 Every clock root has a ``clock_mux`` that selects the scan clock of its shift group while ``test_mode`` is high, and the rx root selects ``scan_clk3``.
-On route_14, as on route_13, the only load of the ``core_clk`` pin is a port buffer (``core_clk_buffer14040``, a ``BUFx4_ASAP7_75t_R``), as the scan clocks have port buffers of their own (``scan_clk2`` has two, one for each of its mux's scan clock inputs).
-It drives the core clock mux of shift group 0 directly and the other three through three clock tree buffers (two ``BUFx3_ASAP7_75t_R`` and one ``BUFx2_ASAP7_75t_R``), which between them feed the six inputs of those three muxes that take ``core_clk``.
-On route_13 the port buffer drove three of the four muxes directly and the fourth through two ``BUFx2_ASAP7_75t_R``.
-The timing views of route_14 give ``core_clk`` an input capacitance of 0.7975 fF at the slow corner and 0.8681 fF at the fast corner (``karaj_cce_slow.lib``, ``karaj_cce_fast.lib``, estimates), against 0.681 and 0.752 fF on route_13.
+On route_15, as on route_14, the only load of the ``core_clk`` pin is a port buffer (``core_clk_buffer15155``, a ``BUFx4_ASAP7_75t_R``), as the scan clocks have port buffers of their own.
+``scan_clk0`` and ``scan_clk3`` have two each, one for each of the two scan clock inputs of the muxes that they feed, where on route_14 only ``scan_clk2`` had two.
+The ``core_clk`` port buffer drives both ``core_clk`` inputs of the core clock muxes of shift groups 0, 1 and 2 directly, and those of group 3 through two pairs of clock tree buffers, a ``BUFx5_ASAP7_75t_R`` and a ``BUFx8_ASAP7_75t_R`` to one input and a ``BUFx2_ASAP7_75t_R`` and a ``BUFx4_ASAP7_75t_R`` to the other.
+On route_14 the port buffer drove the mux of group 0 directly and the other three through three clock tree buffers (two ``BUFx3_ASAP7_75t_R`` and one ``BUFx2_ASAP7_75t_R``).
+The timing views of route_15 give ``core_clk`` an input capacitance of 0.7166 fF at the slow corner and 0.7872 fF at the fast corner (``karaj_cce_slow.lib``, ``karaj_cce_fast.lib``, estimates), against 0.7975 and 0.8681 fF on route_14.
 The clocks that a mode does not use must be held low, because the muxes are built of gates whose glitch-free terms would otherwise pass them.
 ``test_mode`` and ``scan_en`` are static within a mode.
 No signal crosses between ``core_clk`` and ``rx_clk``, so the block needs no synchronizer constraint from the chip.
@@ -354,19 +355,19 @@ Scan
 ----
 
 The block has full scan with 16 chains, four for each shift group.
-The chains below were read from route_14's scan chain definition (``karaj_cce_scan.txt`` in the views) and the stitch table beside its database (``scan_chains.tsv``), which agree chain by chain and cell by cell, the scan ports from route_14's routed DEF (``6_final.def``), and the scan flow from ``flow/scan_stitch.tcl``.
+The chains below were read from route_15's scan chain definition (``karaj_cce_scan.txt`` in the views) and the stitch table beside its database (``scan_chains.tsv``), which agree chain by chain and cell by cell, the scan ports from route_15's routed DEF (``6_final.def``), and the scan flow from ``flow/scan_stitch.tcl``.
 Each group's core flops fill its own chains first, and the surplus of a group fills a chain of a group that is short of flops, so that the 14 core-clock chains are equal within 10%. Groups 0 and 3 never share a chain: where only one of them has room for the other's surplus, the middle group next to the giver takes that surplus and passes as many of its own flops on.
 The two rx chains hold only ``rx_clk`` flops and are in group 3.
-On route_14, as on route_13, chain 14 holds the 576 stage-one flops of the north band and chain 15 the 576 stage-two flops of the south band, and the nine rx reset flops are shared between them, four and five.
-route_14 has 18,541 scan flops, 122 more than route_13, all of them on ``core_clk``.
-Its 14 core-clock chains hold 1,241 or 1,242 flops (1,232 or 1,233 on route_13), and the rx chains 580 and 581, as on route_13.
-A test program written for route_13 therefore does not fit route_14, and must be made from route_14's scan chain definition.
-route_13's scan chain definition is no longer at hand, so how many cells kept their chain or position was not counted.
+On route_15, as on route_14, chain 14 holds the 576 stage-one flops of the north band and chain 15 the 576 stage-two flops of the south band, and the nine rx reset flops are shared between them, four and five.
+route_15 has 18,960 scan flops, 419 more than route_14, all of them on ``core_clk``.
+Its 14 core-clock chains hold 1,271 or 1,272 flops (1,241 or 1,242 on route_14), and the rx chains 580 and 581, as on route_14.
+A test program written for route_14 therefore does not fit route_15, and must be made from route_15's scan chain definition.
+route_14's scan chain definition is no longer at hand, but its stitch table remains in the build of signoff_14: of the 17,912 cells that the two stitch tables share by instance name, 9,451 kept their chain and 424 their chain and position, 408 of them in the rx chains.
 ``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``.
 The scan chain definition of the hand-off lists every chain's flops in shift order, the lockup latches between groups and the polarity of every step.
 Every scan flop inverts the bit that it shifts on, because the kit's scan flop has only an inverted output.
 
-.. list-table:: Chains of route_14
+.. list-table:: Chains of route_15
    :header-rows: 1
 
    * - Chain
@@ -377,105 +378,105 @@ Every scan flop inverts the bit that it shifts on, because the kit's scan flop h
      - ``scan_out``
    * - 0
      - 0
-     - 1241
+     - 1271
      - 0
-     - west, y = 61.548 um
-     - west, y = 83.820 um
+     - west, y = 46.668 um
+     - west, y = 103.596 um
    * - 1
      - 0
-     - 1241
+     - 1271
      - 0
-     - west, y = 84.444 um
-     - east, y = 91.260 um
+     - west, y = 103.356 um
+     - east, y = 76.860 um
    * - 2
      - 0
-     - 1242
+     - 1272
      - 0
-     - east, y = 93.180 um
-     - east, y = 29.244 um
+     - east, y = 76.716 um
+     - east, y = 6.876 um
    * - 3
      - 0
-     - 1241
+     - 1271
      - 0
-     - east, y = 28.284 um
-     - east, y = 25.548 um
+     - east, y = 7.068 um
+     - east, y = 60.300 um
    * - 4
      - 1
-     - 1242
+     - 1271
      - 0
-     - west, y = 61.452 um
-     - west, y = 81.420 um
+     - west, y = 2.364 um
+     - west, y = 109.836 um
    * - 5
      - 1
-     - 1241
+     - 1272
      - 0
-     - west, y = 81.516 um
-     - east, y = 82.860 um
+     - west, y = 105.036 um
+     - east, y = 121.932 um
    * - 6
      - 1
-     - 1242
+     - 1271
      - 0
-     - east, y = 84.492 um
-     - east, y = 13.308 um
+     - east, y = 121.212 um
+     - east, y = 99.612 um
    * - 7
      - 1, 0, 1, 3
-     - 1241
+     - 1271
      - 3
-     - east, y = 12.588 um
+     - east, y = 101.100 um
      - west, y = 74.508 um
    * - 8
      - 2
-     - 1241
+     - 1272
      - 0
-     - west, y = 61.356 um
-     - west, y = 111.852 um
+     - west, y = 13.308 um
+     - west, y = 53.148 um
    * - 9
      - 2
-     - 1242
+     - 1271
      - 0
-     - west, y = 111.228 um
-     - east, y = 123.708 um
+     - west, y = 53.292 um
+     - east, y = 37.500 um
    * - 10
      - 2
-     - 1241
+     - 1271
      - 0
-     - east, y = 124.620 um
-     - east, y = 44.940 um
+     - east, y = 36.732 um
+     - east, y = 6.300 um
    * - 11
      - 2, 3
-     - 1242
+     - 1272
      - 1
-     - east, y = 44.700 um
-     - east, y = 57.228 um
+     - east, y = 6.540 um
+     - east, y = 58.428 um
    * - 12
      - 3
-     - 1241
+     - 1271
      - 0
-     - west, y = 1.836 um
-     - west, y = 60.492 um
+     - west, y = 42.828 um
+     - west, y = 10.380 um
    * - 13
      - 3
-     - 1242
+     - 1272
      - 0
-     - west, y = 61.068 um
-     - west, y = 49.308 um
+     - west, y = 11.484 um
+     - west, y = 74.604 um
    * - 14
      - 3 (``rx_clk``)
      - 580
      - 0
-     - west, y = 133.308 um
+     - west, y = 133.404 um
      - east, y = 130.668 um
    * - 15
      - 3 (``rx_clk``)
      - 581
      - 0
      - west, y = 5.100 um
-     - east, y = 3.372 um
+     - east, y = 2.940 um
 
 Every step of a chain from one shift group into another has a lockup latch clocked by the launching group's clock and open while that clock is low.
 Scan stitching inserts ``DLLx1_ASAP7_75t_R``, and timing repair can resize it.
-On route_14 the latches of chain 7, at positions 545, 823 and 825, are a ``DLLx2_ASAP7_75t_R``, a ``DLLx1_ASAP7_75t_L`` and a ``DLLx3_ASAP7_75t_R``, and that of chain 11, at position 825, is a ``DLLx2_ASAP7_75t_L``, so timing repair has changed all four.
-On route_13 they stood at positions 571, 883 and 885 of chain 7 and 851 of chain 11, as a ``DLLx2_ASAP7_75t_R``, a ``DLLx1_ASAP7_75t_R`` as inserted, a ``DLLx3_ASAP7_75t_L`` and a ``DLLx1_ASAP7_75t_SL``.
+On route_15 the latches of chain 7, at positions 512, 977 and 979, are two ``DLLx1_ASAP7_75t_R`` as inserted and a ``DLLx2_ASAP7_75t_SL``, and that of chain 11, at position 791, is a ``DLLx2_ASAP7_75t_SL``, so timing repair has changed two of the four.
+On route_14 they stood at positions 545, 823 and 825 of chain 7 and 825 of chain 11, as a ``DLLx2_ASAP7_75t_R``, a ``DLLx1_ASAP7_75t_L``, a ``DLLx3_ASAP7_75t_R`` and a ``DLLx2_ASAP7_75t_L``, all four changed by timing repair.
 A chain never steps between groups 0 and 3, which is why chain 7 passes a flop of group 1 between its group 0 and group 3 parts.
 A chain's ``scan_in`` is sampled by the clock of its first flop's group, and its ``scan_out`` is launched by that of its last flop's group.
 
@@ -483,10 +484,10 @@ Chains invert, because the kit's scan flop has only an inverted output.
 Each flop takes its scan input from the inverted output of the flop before it, and the lockup latches do not invert.
 Timing repair also leaves buffers and inverters in the links between cells.
 A cell therefore holds the bit applied at ``scan_in`` inverted once for every flop before it and once for every inverter on the way, and ``scan_out`` shows a bit inverted once for every flop of the chain and every inverter in its links.
-On route_14, as on route_13, every link and every entry from ``scan_in`` holds an even number of inverters, so the polarity of each cell and of each chain follows the number of flops before it.
-Chains 0, 1, 3, 5, 7, 8, 10, 12 and 15 have an odd number of flops and return a pattern inverted, and chains 2, 4, 6, 9, 11, 13 and 14 return it as shifted in.
-Against route_13, chains 0, 3, 7 and 10 now invert and chains 2, 4, 6, 9, 11 and 13 no longer do.
-The polarity of a cell follows its position, and the positions of route_13 do not hold on route_14.
+On route_15, as on route_14, every link and every entry from ``scan_in`` holds an even number of inverters, so the polarity of each cell and of each chain follows the number of flops before it.
+Chains 0, 1, 3, 4, 6, 7, 9, 10, 12 and 15 have an odd number of flops and return a pattern inverted, and chains 2, 5, 8, 11, 13 and 14 return it as shifted in.
+Against route_14, chains 4, 6 and 9 now invert and chains 5 and 8 no longer do.
+The polarity of a cell follows its position, and the positions of route_14 do not hold on route_15.
 The scan chain definition gives the polarity of every cell and chain, and the tester must take it from there.
 
 The tester drives ``test_mode`` high in both test modes, holds ``core_rst_n`` and ``rx_rst_n`` high and ``core_clk`` and ``rx_clk`` low, and pulses the four scan clocks with their stagger.
@@ -546,7 +547,7 @@ The bump map is the table in the section Bump array and supply; the VSS drop map
 Hand-off views
 --------------
 
-The files below were read from ``flow/views.mk`` and the ``flow/views_*.tcl`` scripts, and are the files that ``make views`` wrote for route_14 into ``build/views``, the same files as for route_13.
+The files below were read from ``flow/views.mk`` and the ``flow/views_*.tcl`` scripts, and are the files that ``make views`` wrote for route_15 into ``build/views``, the same files as for route_14.
 
 .. list-table::
    :header-rows: 1
@@ -619,9 +620,9 @@ Every session but the GDS read runs in the router with the flow's settings of th
 ``make views-read-fails`` shows the SDC read failing on a port bit that does not exist.
 The other comparisons were seen to fail once, each on a copy of the route_6 views with one fault: a renamed pin in the LEF (netlist and Liberty reads), a library of another name, one net left out of the SPEF, a scan cell of another name, and an outline of 200 by 100 um against the GDS.
 
-The table below was read from the log of ``make views views-read`` on route_14, the minimum periods from the logs of its two Liberty reads, and the nets without parasitics from the logs of its two SPEF reads.
+The table below was read from the log of ``make views views-read`` on route_15, the minimum periods from the logs of its two Liberty reads, and the nets without parasitics from the logs of its two SPEF reads.
 
-.. list-table:: Reads of the route_14 views
+.. list-table:: Reads of the route_15 views
    :header-rows: 1
 
    * - View
@@ -629,22 +630,22 @@ The table below was read from the log of ``make views views-read`` on route_14, 
    * - LEF
      - 270.0 by 136.08 um, 1,472 signal pins and 2 supply pins, 15 obstructions
    * - netlist
-     - 115,369 instances with 9 macros, 116,872 nets, 1,472 ports that match the abstract
+     - 119,028 instances with 9 macros, 120,584 nets, 1,472 ports that match the abstract
    * - scan chain definition
-     - 18,545 cells (18,541 flops and 4 lockup latches), every one an instance of the netlist with its listed master
+     - 18,964 cells (18,960 flops and 4 lockup latches), every one an instance of the netlist with its listed master
    * - Liberty
-     - 705 setup, 705 hold and 1,474 clock-to-output timing groups at each corner; minimum period of ``core_clk`` 1,096.99 ps at the slow corner (14.01 ps below the 1,111 ps period) and 703.07 ps at the fast corner, estimates
+     - 705 setup, 705 hold and 1,474 clock-to-output timing groups at each corner; minimum period of ``core_clk`` 1,110.87 ps at the slow corner (0.13 ps below the 1,111 ps period) and 737.74 ps at the fast corner, estimates
    * - SPEF
-     - 116,784 of 116,872 nets annotated at each corner; the other 88 are outputs that drive no pin (70 unused SRAM read bits, and 17 carries and one sum of full adders), which have no wire, estimates
+     - 120,500 of 120,584 nets annotated at each corner; the other 84 are outputs that drive no pin (70 unused SRAM read bits, and 13 carries and one sum of full adders), which have no wire, estimates
    * - SDC
      - ``func`` with 2 clocks, ``shift`` and ``capture`` with 4, no warning
    * - GDS
-     - top cell ``karaj_cce`` over (0, 0) to (270.0, 136.08) um, 358 cells, 44 layer and datatype pairs
+     - top cell ``karaj_cce`` over (0, 0) to (270.0, 136.08) um, 344 cells, 44 layer and datatype pairs
 
 All nine reads passed.
-The LEF and SDC reads and the timing groups of the Liberty reads are as on route_13.
-Against route_13 the netlist has 4,325 more instances and 4,291 more nets, six more full-adder carries drive no pin, and the GDS holds 13 more cells.
-The minimum period of ``core_clk`` is 9.15 ps longer at the slow corner (1,087.84 ps on route_13) and 2.55 ps shorter at the fast corner (705.62 ps).
+The LEF and SDC reads and the timing groups of the Liberty reads are as on route_14.
+Against route_14 the netlist has 3,659 more instances and 3,712 more nets, four fewer full-adder carries drive no pin, and the GDS holds 14 fewer cells.
+The minimum period of ``core_clk`` is 13.88 ps longer at the slow corner (1,096.99 ps on route_14) and 34.67 ps longer at the fast corner (703.07 ps).
 
 Some things are not read here.
 The GDS is read for its structure only, and its DRC and LVS are left to sign-off.
@@ -719,14 +720,14 @@ To load a value into a cell, the tester applies it at ``scan_in`` inverted where
 A value captured in a cell leaves ``scan_out`` inverted where ``unload`` is odd.
 ``load`` and ``unload`` of a cell add up to the chain's ``inversions``.
 
-The figures below were read from route_14's scan chain definition (``karaj_cce_scan.txt``).
-On route_14 the links hold 3,605 buffers and 604 inverters, and the entries from ``scan_in`` another 86 buffers and 2 inverters, both in the entry of chain 9.
-On route_13 the links held 3,533 buffers and 584 inverters, and the entries 66 buffers and 6 inverters.
+The figures below were read from route_15's scan chain definition (``karaj_cce_scan.txt``).
+On route_15 the links hold 4,098 buffers and 608 inverters, and the entries from ``scan_in`` another 78 buffers and 4 inverters, two in the entry of chain 5 and two in that of chain 9.
+On route_14 the links held 3,605 buffers and 604 inverters, and the entries 86 buffers and 2 inverters.
 Every link and every entry holds an even number of inverters, so the polarity at ``scan_out`` follows the number of flops on that database.
 A later database can differ, and the file, not the length, gives the polarity.
-``make views`` held the traced chains of route_14 to the stitch table and passed (16 chains, 18,541 flops, 4 lockup latches, 9 chains inverted at ``scan_out``, against 11 on route_13).
+``make views`` held the traced chains of route_15 to the stitch table and passed (16 chains, 18,960 flops, 4 lockup latches, 10 chains inverted at ``scan_out``, against 9 on route_14).
 
-.. list-table:: Chains of route_14
+.. list-table:: Chains of route_15
    :header-rows: 1
 
    * - Chain
@@ -739,112 +740,112 @@ A later database can differ, and the file, not the length, gives the polarity.
    * - 0
      - 0
      - ``core_clk``
-     - 1,241
+     - 1,271
      - 0
-     - 1,247
+     - 1,279
      - inverted
    * - 1
      - 0
      - ``core_clk``
-     - 1,241
+     - 1,271
      - 0
-     - 1,241
+     - 1,273
      - inverted
    * - 2
      - 0
      - ``core_clk``
-     - 1,242
+     - 1,272
      - 0
-     - 1,250
+     - 1,286
      - true
    * - 3
      - 0
      - ``core_clk``
-     - 1,241
+     - 1,271
      - 0
-     - 1,243
+     - 1,271
      - inverted
    * - 4
      - 1
      - ``core_clk``
-     - 1,242
+     - 1,271
      - 0
-     - 1,406
-     - true
+     - 1,375
+     - inverted
    * - 5
      - 1
      - ``core_clk``
-     - 1,241
+     - 1,272
      - 0
-     - 1,293
-     - inverted
+     - 1,342
+     - true
    * - 6
      - 1
      - ``core_clk``
-     - 1,242
+     - 1,271
      - 0
-     - 1,298
-     - true
+     - 1,411
+     - inverted
    * - 7
      - 1
      - ``core_clk``
-     - 1,241
+     - 1,271
      - 3
-     - 1,249
+     - 1,275
      - inverted
    * - 8
      - 2
      - ``core_clk``
-     - 1,241
+     - 1,272
      - 0
-     - 1,371
-     - inverted
+     - 1,344
+     - true
    * - 9
      - 2
      - ``core_clk``
-     - 1,242
+     - 1,271
      - 0
-     - 1,276
-     - true
+     - 1,301
+     - inverted
    * - 10
      - 2
      - ``core_clk``
-     - 1,241
+     - 1,271
      - 0
-     - 1,289
+     - 1,375
      - inverted
    * - 11
      - 2
      - ``core_clk``
-     - 1,242
+     - 1,272
      - 1
-     - 1,302
+     - 1,284
      - true
    * - 12
      - 3
      - ``core_clk``
-     - 1,241
+     - 1,271
      - 0
-     - 1,251
+     - 1,279
      - inverted
    * - 13
      - 3
      - ``core_clk``
-     - 1,242
+     - 1,272
      - 0
-     - 1,266
+     - 1,312
      - true
    * - 14
      - 3
      - ``rx_clk``
      - 580
      - 0
-     - 584
+     - 580
      - true
    * - 15
      - 3
      - ``rx_clk``
      - 581
      - 0
-     - 581
+     - 585
      - inverted
