@@ -5,9 +5,9 @@ It queues message descriptors for 256 destinations, reserves bandwidth at each d
 It also grants the reservations that other nodes make to this one, and carries the NIC's 576-bit receive data bus from the MAC on the north edge to the DMA engine on the south edge.
 The block is one flat level, `karaj_cce`, in ASAP7 at 900 MHz, with nine SRAM macros and full scan in 16 chains over four staggered shift groups.
 
-![Floorplan of route_14: standard cells by unit, the nine SRAM macros named, and the receive bus bands along the north and south edges](runs/karaj_cce_floorplan.png)
+![Floorplan of route_15: standard cells by unit, the nine SRAM macros named, and the receive bus bands along the north and south edges](runs/karaj_cce_floorplan.png)
 
-The routed layout of route_14 (the RTL with the mends F1 to F10), drawn by `make floorplan-picture`: each standard cell in the colour of its unit, the SRAM macros named, and the two bands of the pass-through bus along the north and south edges. [runs/karaj_cce.png](runs/karaj_cce.png) shows the same layout with its clock tree.
+The routed layout of route_15 (the RTL with the mends F1 to F12), drawn by `make floorplan-picture`: each standard cell in the colour of its unit, the SRAM macros named, and the two bands of the pass-through bus along the north and south edges. [runs/karaj_cce.png](runs/karaj_cce.png) shows the same layout with its clock tree.
 
 ## Sign-off
 
@@ -37,7 +37,7 @@ Earlier whole runs: route_13 (signoff_13, SIGNOFF OPEN, and release 1.0, SIGNOFF
 
 ## RTL freeze
 
-The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. Six changes followed the freeze, each for a failing bench run, each in its own commit and in the design review's Faults found after freeze: 0c489e6 holds the intake off the queue state's write queue and hold queue by a registered room flag, because `test=fill` seed 25 overflowed the write queue (F1); b2343cf gives the descriptor store a park room flag for leaving entries, and a victim that sent nothing parks no word, because `test=limits` overflowed the park entries (F2); 07cabdf and fea52d8 replace the mark queue, which dropped marks, by a flag for each destination inserted by a grant (F3); and 4075477 moves the write queue's drain to its second entry when a grant reads the head word, because two such reads in `test=limits` overflowed the write queue (F1). 6acca17 drops a grant whose destination a class window offers as a finished message, because `test=limits` case `repeated_grants` inserted a stale second grant of a finished chunk (F5). 4d058af and 6bc04e0 hold the windows' picks, services and leaves while the store's park room flag is clear, take unmoved victims first and give the store 11 park entries, because the `test=limits` grant victim cases overflowed the park entries (F4). The RTL with F1 to F3 synthesizes to 89,167 cells, 17,969 of them flops, at 52.5% starting utilization in the frozen outline (route_11); with F4 and F5 to 91,595 cells, 18,419 of them flops, at 53.6% (route_12), and, with the OAI22 selects open to synthesis and layout, to 91,521 cells at 51.4% (route_13). The floorplan script takes the frozen outline for every netlist. The mends F6 to F10 of the design review (a stale eviction, a started queue kept out of a window, the resend timer, a started chunk's time-to-wait and the read-ahead of a destination's next plain message) followed the faults that a drive of the ports found in release 1.0; with them the RTL synthesizes to 95,200 cells, 18,541 of them flops, at 52.1% (route_14, commit 12d3428). The specification's section Size counts the netlist of route_14 by unit.
+The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. Six changes followed the freeze, each for a failing bench run, each in its own commit and in the design review's Faults found after freeze: 0c489e6 holds the intake off the queue state's write queue and hold queue by a registered room flag, because `test=fill` seed 25 overflowed the write queue (F1); b2343cf gives the descriptor store a park room flag for leaving entries, and a victim that sent nothing parks no word, because `test=limits` overflowed the park entries (F2); 07cabdf and fea52d8 replace the mark queue, which dropped marks, by a flag for each destination inserted by a grant (F3); and 4075477 moves the write queue's drain to its second entry when a grant reads the head word, because two such reads in `test=limits` overflowed the write queue (F1). 6acca17 drops a grant whose destination a class window offers as a finished message, because `test=limits` case `repeated_grants` inserted a stale second grant of a finished chunk (F5). 4d058af and 6bc04e0 hold the windows' picks, services and leaves while the store's park room flag is clear, take unmoved victims first and give the store 11 park entries, because the `test=limits` grant victim cases overflowed the park entries (F4). The RTL with F1 to F3 synthesizes to 89,167 cells, 17,969 of them flops, at 52.5% starting utilization in the frozen outline (route_11); with F4 and F5 to 91,595 cells, 18,419 of them flops, at 53.6% (route_12), and, with the OAI22 selects open to synthesis and layout, to 91,521 cells at 51.4% (route_13). The floorplan script takes the frozen outline for every netlist. The mends F6 to F10 of the design review (a stale eviction, a started queue kept out of a window, the resend timer, a started chunk's time-to-wait and the read-ahead of a destination's next plain message) followed the faults that a drive of the ports found in release 1.0; with them the RTL synthesized to 95,200 cells, 18,541 of them flops, at 52.1% (route_14, commit 12d3428). The mends F11 and F12 (a time-to-wait for each speculation slot, and a resend timer for a chunk that stays in its window) followed faults that a drive of the ports found in route_14; with them the RTL synthesizes to 95,524 cells, 18,960 of them flops, at 52.6% (route_15, commit 6cd7685). The specification's section Size counts the netlist of route_15 by unit.
 
 ## Targets and results
 
@@ -64,7 +64,7 @@ Figures come from signoff_14, the whole sign-off of route_14 (commit 12d3428, th
 | DRC and LVS | 0 DRC violations on 76 of the die's 378 windows; LVS traces the GDS's metal to the cells' pins (ASAP7 has no LVS deck) | signoff_14 |
 | Equivalence, RTL match, gate simulation, crossings, structure | pass (the RTL match rests on random cycles at 15 of 57,233 compare points); `make equiv` passes on route_14 | signoff_14; route_14 |
 | Descriptor, control and transmit rates 100% | 100, 100, 100 in `test=workload` (goals 6 of 6) | signoff_14 |
-| One transmit decision a cycle, also for plain messages to one destination (requirements, Function) | missed for messages shorter than six packets: 0.172, 0.342 and 0.511 decisions a cycle for 1, 2 and 3 packets (`make bench-misses`, case `back_to_back`, fails); 1.000 for 8 and 32 packets (case `back_to_back_long` in the bench) | 12d3428 |
+| One transmit decision a cycle, also for plain messages to one destination (requirements, Function) | missed for messages shorter than six packets and for messages that change class: 0.172, 0.342 and 0.511 decisions a cycle for 1, 2 and 3 packets of one class (`make bench-misses`, case `back_to_back`, fails), and 0.093, 0.169, 0.236, 0.453 and 0.777 for 1, 2, 3, 8 and 32 packets with the class changing at every message (case `back_to_back_classes`, fails); 1.000 for 8 and 32 packets of one class (case `back_to_back_long` in the bench) | 6cd7685 |
 | Grant selectable within six cycles | the queue state's assertion holds in every bench run, the `test=limits` grant victim cases included; at the ports, the first decision of a wait-0 grant inserted among started queues leaves 17 and 20 cycles after the grant, within the 28 that the documents allow (`test=limits` case `victim_entry`) | signoff_14; 082a306 |
 | Planned size: about 95,000 cells synthesized, 115,000 placed (corrected at trial synthesis from about 50,000 to 88,000 and 108,000, and after the fixes and mends that followed the freeze) | 95,191 synthesized (sign-off's count) and 115,360 placed | signoff_14 |
 | Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | signoff_14 |
@@ -135,7 +135,7 @@ Open:
 - The pipeline model shows three of F4's flag rules only since it takes the parks of the other three windows as an input: breaking the hold of picks, the hold of leaves, or the flag's count of the park presented in its own cycle now gives an error trace. The fourth, taking moved entries first, still gives none, because a window of one or two entries in the model never holds two moved entries at a grant insert; a window of three entries is over the model's five-minute limit. The other windows' parks are cut down to stay within it (two of their moved victims while the flag is clear, not the design's six, and two descriptors), their limit of two moved victims a window is taken from the design review's argument, and the configuration in which the broken pick hold is found does not finish within five minutes without the fault (2.87 million states, no error). A second working of F4's bound from the RTL finds that 11 park entries are never exceeded, and leaves open whether 10 would do (Model checking, and the design review, F4).
 - Holding refills, handoffs and sweep reinserts on the park room flag as well was tried and dropped: with it `test=fill` seed 57 lost a grant and never drained. On the committed RTL no grant that a chunk still waits for can meet its destination in the handoff queue or as a handoff in S1 to S4, where the queue state drops grants: a message finishes only after its last chunk's grant, start and replay, and the next chunk's reserve flit leaves only after the handoff's insert. The `test=limits` case `handoff_grants` drives grants into that window and passes, with the bench's check that no reserve flit is sent again after the engine has taken its chunk's grant.
 
-The first estimate of the block was about 50,000 cells. The frozen RTL had 87,939 cells after synthesis and 108,206 as placed (route_8); the RTL with the fixes after the freeze had 91,521 after synthesis and 111,035 as placed (route_13), and with the mends F6 to F10 it has 95,200 after synthesis and 115,360 as placed (route_14), because the four class windows of 133-flop entries take 41% of the netlist, the free and written maps are 2,048 flops, 6,690 flops still drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
+The first estimate of the block was about 50,000 cells. The frozen RTL had 87,939 cells after synthesis and 108,206 as placed (route_8); the RTL with the fixes after the freeze had 91,521 after synthesis and 111,035 as placed (route_13), with the mends F6 to F10 it had 95,200 after synthesis and 115,360 as placed (route_14), and with F11 and F12 it has 95,524 after synthesis and 119,019 as placed (route_15), because the four class windows of 135-flop entries take 42% of the netlist, the free and written maps are 2,048 flops, 5,843 flops still drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
 
 Known weaknesses, found in unit runs and by reading the design:
 
