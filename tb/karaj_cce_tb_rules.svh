@@ -511,26 +511,29 @@
 
   // a reserve flit lost by the reserving node while its class never gets a pick. With class 0 over the
   // others (class_policy 1) and nmin 24, eight destinations of class 0 each keep two 23-packet plain
-  // messages not yet sent, so that class 0 takes a decision in every cycle. A 30-packet message of class
-  // 1 to destination 30 then reserves, and the node ignores that first reserve flit. The chunk has no
-  // grant, so the reserve flit must leave again with the same chunk number 8192 cycles after the first,
+  // messages not yet sent, so that class 0 takes a decision in every cycle. A 30-packet message to each
+  // of destinations 30, 31 and 32, in classes 1, 2 and 3, so one in each of the other class windows,
+  // then reserves, and each node ignores that first reserve flit. No chunk has a grant, so each reserve
+  // flit must leave again with the same chunk number 8192 cycles after the first,
   // and up to 4300 cycles later, plus the cycles that a reserve flit waits for a channel 0 credit (the
   // interface, section Sending a message). The cycles without a channel 0 credit are added to the bound.
   task automatic rule_busy_resend();
-    int target = remote(30);
+    int targets[3];
     int senders[$];
     int pushed[$];
-    tb_destination node;
-    tb_chunk chunk;
+    tb_destination nodes[3];
+    tb_chunk chunks[3];
+    int first_sent[3];
+    int limit[3];
+    bit repeated[3];
     int origin;
-    int first_sent;
-    int limit;
     int waited;
     int stalled = 0;
     int class0_start;
     int class0_cycles;
     int class0_decisions;
-    bit repeated = 0;
+    bit seen;
+    bit waiting;
     rule_start("busy_resend", 1);
     configure(REG_NMAX, 64);
     configure(REG_NMIN, 24);
@@ -539,55 +542,82 @@
       senders.push_back(remote(100 + index));
       pushed.push_back(0);
     end
-    node = env.sender.nodes[target];
-    node.reserve_drops = 1;
-    node.wait_override = 0;
+    foreach (targets[index]) begin
+      targets[index] = remote(30 + index);
+      nodes[index] = env.sender.nodes[targets[index]];
+      nodes[index].reserve_drops = 1;
+      nodes[index].wait_override = 0;
+      repeated[index] = 0;
+    end
 
     origin = env.common.now;
     while (env.common.now < origin + 100)
       queued_step(senders, pushed, 23, 2);
-    push(target, 1, 30);
-    waited = 0;
-    while ((node.last_chunk == null || !node.last_chunk.reserve_seen) && waited < 2000) begin
+    // one chunk in each of the class windows 1 to 3, two cycles apart
+    foreach (targets[index]) begin
+      push(targets[index], index + 1, 30);
       queued_step(senders, pushed, 23, 2);
-      waited++;
+      queued_step(senders, pushed, 23, 2);
     end
-    if (node.last_chunk == null || !node.last_chunk.reserve_seen)
-      env.common.fail($sformatf("busy resend: no reserve flit to destination %0d within 2000 cycles of its message",
-                                target));
+    waited = 0;
+    do begin
+      seen = 1;
+      foreach (nodes[index])
+        if (nodes[index].last_chunk == null || !nodes[index].last_chunk.reserve_seen)
+          seen = 0;
+      if (!seen) begin
+        queued_step(senders, pushed, 23, 2);
+        waited++;
+      end
+    end while (!seen && waited < 2000);
+    if (!seen)
+      env.common.fail($sformatf("busy resend: no reserve flit to each of destinations %0d, %0d and %0d within 2000 cycles of their messages",
+                                targets[0], targets[1], targets[2]));
     else begin
-      chunk = node.last_chunk;
-      first_sent = chunk.reserve_edge;
-      limit = first_sent + RESERVE_TIMEOUT + 4300;
+      foreach (nodes[index]) begin
+        chunks[index] = nodes[index].last_chunk;
+        first_sent[index] = chunks[index].reserve_edge;
+        limit[index] = first_sent[index] + RESERVE_TIMEOUT + 4300;
+        env.common.info($sformatf("busy resend: reserve flit of %s left at cycle %0d and was ignored, repeat due by cycle %0d",
+                                  chunks[index].describe(), first_sent[index], limit[index]));
+      end
       class0_start = env.common.now;
       class0_decisions = env.sender.class_decisions[0];
-      env.common.info($sformatf("busy resend: reserve flit of %s left at cycle %0d and was ignored, repeat due by cycle %0d",
-                                chunk.describe(), first_sent, limit));
-      while (chunk.reserve_edge == first_sent && env.common.now <= limit + stalled) begin
-        queued_step(senders, pushed, 23, 2);
-        if (env.link.engine_view(0) <= 0)
-          stalled++;
-      end
-      repeated = chunk.reserve_edge != first_sent;
+      do begin
+        waiting = 0;
+        foreach (chunks[index])
+          if (chunks[index].reserve_edge == first_sent[index] && env.common.now <= limit[index] + stalled)
+            waiting = 1;
+        if (waiting) begin
+          queued_step(senders, pushed, 23, 2);
+          if (env.link.engine_view(0) <= 0)
+            stalled++;
+        end
+      end while (waiting);
       class0_cycles = env.common.now - class0_start;
       class0_decisions = env.sender.class_decisions[0] - class0_decisions;
-      env.common.info($sformatf("busy resend: class 0 took %0d decisions in %0d cycles, %0d cycles without a channel 0 credit, %0d speculative decisions of the chunk",
-                                class0_decisions, class0_cycles, stalled, chunk.spec_count));
-      if (repeated)
-        env.common.info($sformatf("busy resend: %s sent its reserve flit again at cycle %0d, %0d cycles after the first",
-                                  chunk.describe(), chunk.reserve_edge, chunk.reserve_edge - first_sent));
-      else
-        env.common.fail($sformatf("busy resend: %s, without a grant, sent no reserve flit again within %0d cycles of the first at cycle %0d (8192 + 4300, and %0d cycles without a channel 0 credit), while class 0 took %0d decisions in %0d cycles",
-                                  chunk.describe(), RESERVE_TIMEOUT + 4300 + stalled, first_sent, stalled,
-                                  class0_decisions, class0_cycles));
+      env.common.info($sformatf("busy resend: class 0 took %0d decisions in %0d cycles, %0d cycles without a channel 0 credit",
+                                class0_decisions, class0_cycles, stalled));
+      foreach (chunks[index]) begin
+        repeated[index] = chunks[index].reserve_edge != first_sent[index];
+        if (repeated[index])
+          env.common.info($sformatf("busy resend: %s (%0d speculative decisions) sent its reserve flit again at cycle %0d, %0d cycles after the first",
+                                    chunks[index].describe(), chunks[index].spec_count, chunks[index].reserve_edge,
+                                    chunks[index].reserve_edge - first_sent[index]));
+        else
+          env.common.fail($sformatf("busy resend: %s, without a grant, sent no reserve flit again within %0d cycles of the first at cycle %0d (8192 + 4300, and %0d cycles without a channel 0 credit), while class 0 took %0d decisions in %0d cycles",
+                                    chunks[index].describe(), RESERVE_TIMEOUT + 4300 + stalled, first_sent[index], stalled,
+                                    class0_decisions, class0_cycles));
+      end
     end
 
-    // the class 0 traffic stops; the chunk drains once granted
+    // the class 0 traffic stops; the chunks drain once granted
     foreach (senders[index])
       wait_delivered(senders[index], 4000);
-    if (repeated)
+    if (repeated[0] && repeated[1] && repeated[2])
       wait_drained(4000, "busy resend");
-    node.wait_override = -1;
+    foreach (nodes[index])
+      nodes[index].wait_override = -1;
   endtask
 
   task automatic rule_cases(string only);
