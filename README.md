@@ -79,7 +79,7 @@ Figures come from signoff_14, the whole sign-off of route_14 (commit 12d3428, th
 Closed in this round of work, each with its run. Each fault has a rule case in the bench (`test=limits`, after the limit cases) that fails on the RTL of 12d3428 (route_14) and passes at 6cd7685 (route_15); the design review's rows F11 and F12 give each fault, its cause, its fix and its runs:
 
 - Speculation stopped by a third `ttw` value (F11): the tracker kept two time-to-wait values for its slots, so while chunks with both held slots and `ttw` was neither, no starting chunk speculated, for as long as the older value's last slot lasted. Each slot now keeps the `ttw` of the cycle in which it is allocated. Case `ttw_third` fails at 12d3428 at cycle 9,966 (none of six chunks started after `ttw` 700 speculates) and passes: the chunks with 1024 and 500 keep their values and the six later chunks speculate with 700.
-- A chunk that stays in its window without a grant never sent its reserve flit again (F12, the part of F8 that was open): each window entry keeps the reserve time's tick of its reserve flit in its start field, a timer tests one entry a cycle, and a resend service of the window offers the flit again to the reservation unit while the chunk keeps its place; a park or eviction keeps the tick in the waiting record, so a parked chunk is timed from its flit, not from its park. Case `busy_resend` (class 0 takes a decision in every cycle under `class_policy` 1, and the remote nodes drop the first reserve flits of chunks in classes 1, 2 and 3) fails at 12d3428 at cycle 17,007 and passes, the repeats 8,312, 8,313 and 8,314 cycles after the first flits of a chunk in each of class windows 1 to 3; case `resident_reserve` (a chunk that speculates in its window with `tx_ready` low) fails at 12d3428 at cycle 26,707 and passes, the repeat 8,304 cycles after the first flit, and is back in the whole bench.
+- A chunk that stays in its window without a grant never sent its reserve flit again (F12, the part of F8 that was open): each window entry keeps the reserve time's tick of its reserve flit in its start field, a timer tests one entry a cycle, and a resend service of the window offers the flit again to the reservation unit while the chunk keeps its place; a park or eviction keeps the tick in the waiting record, so a parked chunk is timed from its flit, not from its park. Case `busy_resend` (class 0 takes a decision in every cycle under `class_policy` 1, and the remote nodes drop the first reserve flits of chunks in classes 1, 2 and 3) fails at 12d3428 at cycle 17,011 (17,007 with class 1 alone, as first written) and passes, the repeats 8,312, 8,313 and 8,314 cycles after the first flits of a chunk in each of class windows 1 to 3; case `resident_reserve` (a chunk that speculates in its window with `tx_ready` low) fails at 12d3428 at cycle 26,707 and passes, the repeat 8,304 cycles after the first flit, and is back in the whole bench.
 - The interface no longer states either fault as a rule: its sentences on two time-to-wait values, on the resend timer running from the time a chunk leaves its window, and on a chunk in its window sending no repeat are gone; the specification's sections Speculation and replay, Retransmit tracker and Reservation timeout describe the per-slot value and the resend timer.
 - route_15, the layout of 6cd7685: synthesis gives 95,524 cells, 18,960 of them flops, and 52.6% starting utilization in the frozen outline; the flow routes with 0 router violations, and the post-route repair resized 27 cells for setup, leaving +0.1 ps of SS setup and +12.4 ps of FF hold on the flow's extraction ([runs/route_15_rtl_mends.rst](runs/route_15_rtl_mends.rst)). `make equiv` passes on its placed netlist, `make views views-read` passes its nine reads, and the floorplan check and `signoff --early` pass.
 - The bench of 6cd7685 in sign-off's bench check passes 20 of 20 items (`make bench`).
