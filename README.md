@@ -11,16 +11,18 @@ The routed layout of route_15 (the RTL with the mends F1 to F12), drawn by `make
 
 ## Sign-off
 
-**route_14, the layout of commit 12d3428 (the RTL with the mends F6 to F10), ran the whole sign-off to its verdict, SIGNOFF OPEN, and is not signed off.** `make signoff SIGNOFF_ARGS=--record` in a clean clone of 12d3428, 6 jobs, 2 h 26 min of sign-off ([runs/route_14_signoff.rst](runs/route_14_signoff.rst)):
+**route_15, the layout of commit 6cd7685 (the RTL with the mends F11 and F12), ran the whole sign-off to its verdict, SIGNOFF OPEN, and is not signed off.** `make signoff SIGNOFF_ARGS=--record` in a clean clone of 2a15a70 with an empty build folder, 6 jobs, 2 h 32 min of sign-off and 2 h 45 min for the whole make ([runs/route_15_signoff.rst](runs/route_15_signoff.rst)):
 - 24 checks passed, goals among them (6 of 6), and nothing else failed;
 - clocks, sdc, constrained and exceptions were stopped by the command's time-out and stand open under their `tool:` rows (below);
 - six checks had nothing to judge (frozen, antenna, rebuilt, levels, faults, record);
 - `runs/signoff.csv` holds the 15 figures that this run recorded;
-- the own checks passed on its final netlist: four-state scan shift (16 of 16 chains), the four-state reset check (3,059 decisions and 272 control flits in 6,000 cycles, no control output unknown), shares, shift IR, floorplan (52.1% starting utilization), bumps and clock arrivals.
+- the own checks passed on its final netlist: four-state scan shift (16 of 16 chains), the four-state reset check (3,059 decisions and 272 control flits in 6,000 cycles, no control output unknown), shares, shift IR, floorplan (52.6% starting utilization), bumps and clock arrivals.
 
-A first make in the same clone built synthesis and layout from an empty build folder, and the kernel killed its sign-off for lack of memory 14 minutes in, when an equivalence run of another build was started beside it; the second make reused that build folder, and nothing else ran beside it.
+The clean clone built the same netlist and final DEF, byte for byte, as the work tree's build of route_15. The bench of 2a15a70 is the one this run judged; 25adf43 later widened the case `busy_resend` to three class windows for a mutant that survived the run (Status), and CI's bench part runs that bench.
 
-**Release 1.0 is commit f32165e, the layout route_13, and it is not signed off.** Its release run, `make signoff SIGNOFF_ARGS=--release` in a clean clone of f32165e with an empty build folder, ended with **SIGNOFF FAIL** ([runs/release_1_0.rst](runs/release_1_0.rst)): clocks, sdc, constrained and exceptions failed on the command's time-out, under the release bars their `tool:` rows do not stand, and the other 25 checks passed, `record` among them. The record run of route_13 before it, signoff_13 at 9f7cfb6, ended with SIGNOFF OPEN ([runs/route_13_signoff.rst](runs/route_13_signoff.rst)). No release run of route_14 has been made: it would fail on the same four checks, and route_14 still carries the misses listed under Status.
+route_14 (commit 12d3428, the mends F6 to F10) ended its whole run the same way, SIGNOFF OPEN ([runs/route_14_signoff.rst](runs/route_14_signoff.rst)).
+
+**Release 1.0 is commit f32165e, the layout route_13, and it is not signed off.** Its release run, `make signoff SIGNOFF_ARGS=--release` in a clean clone of f32165e with an empty build folder, ended with **SIGNOFF FAIL** ([runs/release_1_0.rst](runs/release_1_0.rst)): clocks, sdc, constrained and exceptions failed on the command's time-out, under the release bars their `tool:` rows do not stand, and the other 25 checks passed, `record` among them. The record run of route_13 before it, signoff_13 at 9f7cfb6, ended with SIGNOFF OPEN ([runs/route_13_signoff.rst](runs/route_13_signoff.rst)). No release run of route_14 or route_15 has been made: it would fail on the same four checks, and route_15 still carries the misses listed under Status.
 
 Only SIGNOFF PASS is signed off. What stands in for the four audit-fed checks is listed below.
 
@@ -28,12 +30,12 @@ A whole run takes about 2 h 35 min to 2 h 45 min at 6 jobs.
 
 Four checks cannot end on this design: clocks, sdc, constrained and exceptions.
 - All four wait on one timing audit session a mode, which lists the paths at each of the 1,472 ports one at a time with the parasitics read.
-- The audit goes over the ports twice a mode, before the path exceptions are replayed and after. In release 1.0's run func's first pass wrote 464 of the 1,472 ports in its hour, about 5.1 s a port, and capture's 163 ports at about 3.2 s a port after a census of half an hour; shift wrote none. In signoff_14 the stopped audits held the first pass's lines for 528 ports (func) and 199 (shift and capture). A mode thus needs about 4 to 5 hours. (route_8's single queries of 10.7 to 16.9 s had given 8.7 to 13.8 hours.)
-- The command's time-out stops each audit after an hour (patience 3). In release 1.0's run it stopped shift's and func's at 20:12 and 20:16 and capture's, which waited an hour for a slot, at 21:11; signoff_14, signoff_13, signoff_12 and route_11's runs went the same way. A patience of about 15 would let the audits end, and a whole run would then last over six hours; no such run was made.
+- The audit goes over the ports twice a mode, before the path exceptions are replayed and after. In release 1.0's run func's first pass wrote 464 of the 1,472 ports in its hour, about 5.1 s a port, and capture's 163 ports at about 3.2 s a port after a census of half an hour; shift wrote none. In signoff_14 the stopped audits held the first pass's lines for 528 ports (func) and 199 (shift and capture), and in signoff_15 for 373 (func) and none (shift and capture). A mode thus needs about 4 to 5 hours. (route_8's single queries of 10.7 to 16.9 s had given 8.7 to 13.8 hours.)
+- The command's time-out stops each audit after an hour (patience 3). In release 1.0's run it stopped shift's and func's at 20:12 and 20:16 and capture's, which waited an hour for a slot, at 21:11; signoff_15, signoff_14, signoff_13, signoff_12 and route_11's runs went the same way. A patience of about 15 would let the audits end, and a whole run would then last over six hours; no such run was made.
 - Each of the four stands in `signoff/pending` with a `tool:` reason, which the record run accepts (OPEN) and the release run does not (FAIL).
 - What stands in for them: `signoff --early` judges sdc, constrained and exceptions in every mode on the placed design in CI, and the own check `make clock-arrivals` judges clock-pin slew and the port registers' clock arrivals on the routed design, with sign-off's extraction when a sign-off run has made one.
 
-Earlier whole runs: route_13 (signoff_13, SIGNOFF OPEN, and release 1.0, SIGNOFF FAIL, above); route_12 (SIGNOFF OPEN, [runs/route_12_signoff.rst](runs/route_12_signoff.rst)); route_11 (the RTL with F1 to F3) ended with SIGNOFF FAIL on electrical's `port_buffers` and the four audit-fed checks ([runs/route_11_signoff.rst](runs/route_11_signoff.rst)); route_8, on the frozen RTL, passed 23 checks and was stopped at 2 h 26 min once the audits had timed out, with no verdict ([runs/route_8_signoff.rst](runs/route_8_signoff.rst)); route_10 ran at 7 jobs, and the kernel killed the command for lack of memory 24 minutes in ([runs/route_10_fill_fix.rst](runs/route_10_fill_fix.rst)). Sign-off runs at 6 jobs.
+Earlier whole runs: route_14 (signoff_14, SIGNOFF OPEN, above); route_13 (signoff_13, SIGNOFF OPEN, and release 1.0, SIGNOFF FAIL, above); route_12 (SIGNOFF OPEN, [runs/route_12_signoff.rst](runs/route_12_signoff.rst)); route_11 (the RTL with F1 to F3) ended with SIGNOFF FAIL on electrical's `port_buffers` and the four audit-fed checks ([runs/route_11_signoff.rst](runs/route_11_signoff.rst)); route_8, on the frozen RTL, passed 23 checks and was stopped at 2 h 26 min once the audits had timed out, with no verdict ([runs/route_8_signoff.rst](runs/route_8_signoff.rst)); route_10 ran at 7 jobs, and the kernel killed the command for lack of memory 24 minutes in ([runs/route_10_fill_fix.rst](runs/route_10_fill_fix.rst)). Sign-off runs at 6 jobs.
 
 ## RTL freeze
 
@@ -41,38 +43,38 @@ The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netl
 
 ## Targets and results
 
-Figures come from signoff_14, the whole sign-off of route_14 (commit 12d3428, the RTL with the mends F6 to F10, [runs/route_14_signoff.rst](runs/route_14_signoff.rst)), unless the last column names another run. Release 1.0 (commit f32165e, route_13) gave the figures of [runs/release_1_0.rst](runs/release_1_0.rst).
+Figures come from signoff_15, the whole sign-off of route_15 (commit 2a15a70, the RTL of 6cd7685 with the mends F1 to F12, [runs/route_15_signoff.rst](runs/route_15_signoff.rst)), unless the last column names another run. Release 1.0 (commit f32165e, route_13) gave the figures of [runs/release_1_0.rst](runs/release_1_0.rst).
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | +34.1 ps worst setup slack (func SS, `store.parks[4].slot[8]` to `store.desc3.ram/wd_in[15]`); +291.8 ps at TT, +366.5 ps at FF; +14.0 ps on the flow's extraction (route_14) | signoff_14; route_14 |
-| Receive bus clock 781.25 MHz, 38 ps uncertainty | met in every session (slack 54 of 54) | signoff_14 |
-| Hold at FF, 8 ps uncertainty, every mode | +12.2 ps at FF in func, shift and capture, +20.7 ps at TT, +32.0 ps at SS; +11.1 ps on the flow's extraction (route_14, nothing to repair) | signoff_14; route_14 |
-| Shift and capture at the 10 ns scan clocks, 2 ns stagger | setup +682.8 ps at SS, hold +12.2 ps at FF | signoff_14 |
-| Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions open on the command's time-out under `tool:` rows (they failed release 1.0's run); `signoff --early` passes all three in func, shift and capture on the placed design | signoff_14; CI |
-| Clock-pin slew 60 ps at TT; port registers within 5% or 30 ps of the mean arrival | clocks open on the command's time-out under its `tool:` row; own check on sign-off's extraction: worst clock-pin slew at TT 27.0 ps, port registers within 13.3, 8.7 and 6.1 ps of the mean at SS, TT and FF on `core_clk` (bound 55.6 ps) and within 7.8 ps on `rx_clk` | signoff_14, own check clock-arrivals |
-| Port buffers, slew, capacitance at every digital port | electrical 19 of 19, `port_buffers` among them | signoff_14 |
-| 2:1 outline, longer east-west, 52% starting utilization; die at most 36,742 um2 | die 270.00 x 136.08 um (36,741.6 um2, goals 6 of 6), core 267.84 x 133.92 um at 52.1% (57.0% placed); the floorplan check passes | signoff_14, floorplan check |
-| Signal routing on M1 to M7, power on M8 and M9 | routing 6 of 6; wire on M2 to M7 only (855,480 um) | signoff_14 |
-| Bumps: one 50 um array, rails alternating | 6 x 3 bumps from (10.00, 18.04) um, nine a rail; own check `bumps` holds the sign-off sources to the straps | signoff_14 |
-| Static IR 2.4% at the workload's power (sign-off) | VSS 1.67% (11.7 mV, at the seq bank), VDD 1.18% (8.29 mV) at 91.84 mW | signoff_14 |
-| Static IR 3% at 1.25 times the larger of functional and shift power | shift 36.91 mW, functional 91.84 mW; at 114.80 mW VDD 1.48%, VSS 2.08% | signoff_14, own IR check |
-| SLVT at most 28% of cells | 13.14% | signoff_14, own shares check |
-| Hold buffers under 8% of cell area | 4.02% | signoff_14, own shares check |
-| 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1,241 and 1,242 flops, rx chains 580 and 581 | signoff_14, floorplan check |
-| Lockup latch at every step between shift groups, none between 0 and 3 | four lockup latches; the four-state scan shift simulation of the final netlist passes on all 16 chains; the four-state reset check on the final netlist: no control output unknown in 6,000 cycles after reset, with 3,059 transmit decisions (1,941 plain ones inside the lifetime window, 375 speculative, 57 replays) and 272 control flits sent (181 grants, 91 reserve flits) | signoff_14, own scan checks |
-| DRC and LVS | 0 DRC violations on 76 of the die's 378 windows; LVS traces the GDS's metal to the cells' pins (ASAP7 has no LVS deck) | signoff_14 |
-| Equivalence, RTL match, gate simulation, crossings, structure | pass (the RTL match rests on random cycles at 15 of 57,233 compare points); `make equiv` passes on route_14 | signoff_14; route_14 |
-| Descriptor, control and transmit rates 100% | 100, 100, 100 in `test=workload` (goals 6 of 6) | signoff_14 |
+| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | +24.3 ps worst setup slack (func SS, `store.claim_bank[0]` to `store.claim_index[0]`); +262.9 ps at TT, +365.7 ps at FF; +0.1 ps on the flow's extraction after the post-route repair resized 27 cells (route_15) | signoff_15; route_15 |
+| Receive bus clock 781.25 MHz, 38 ps uncertainty | met in every session (slack 54 of 54) | signoff_15 |
+| Hold at FF, 8 ps uncertainty, every mode | +13.8 ps at FF in func, shift and capture, +22.1 ps at TT, +31.9 ps at SS; +12.4 ps on the flow's extraction (route_15) | signoff_15; route_15 |
+| Shift and capture at the 10 ns scan clocks, 2 ns stagger | setup +684.6 ps at SS, hold +13.8 ps at FF | signoff_15 |
+| Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions open on the command's time-out under `tool:` rows (they failed release 1.0's run); `signoff --early` passes all three in func, shift and capture on the placed design | signoff_15; CI |
+| Clock-pin slew 60 ps at TT; port registers within 5% or 30 ps of the mean arrival | clocks open on the command's time-out under its `tool:` row; own check on sign-off's extraction: worst clock-pin slew at TT 28.9 ps, port registers within 27.0, 23.6 and 21.2 ps of the mean at SS, TT and FF on `core_clk` (bound 55.6 ps) and within 4.4 ps on `rx_clk` | signoff_15, own check clock-arrivals |
+| Port buffers, slew, capacitance at every digital port | electrical 19 of 19, `port_buffers` among them | signoff_15 |
+| 2:1 outline, longer east-west, 52% starting utilization; die at most 36,742 um2 | die 270.00 x 136.08 um (36,741.6 um2, goals 6 of 6), core 267.84 x 133.92 um at 52.6% (58.3% placed); the floorplan check passes | signoff_15, floorplan check |
+| Signal routing on M1 to M7, power on M8 and M9 | routing 6 of 6; wire on M2 to M7 only (884,245 um) | signoff_15 |
+| Bumps: one 50 um array, rails alternating | 6 x 3 bumps from (10.00, 18.04) um, nine a rail; own check `bumps` holds the sign-off sources to the straps | signoff_15 |
+| Static IR 2.4% at the workload's power (sign-off) | VSS 1.64% (11.5 mV, at the seq bank), VDD 1.20% (8.39 mV) at 93.45 mW | signoff_15 |
+| Static IR 3% at 1.25 times the larger of functional and shift power | shift 37.11 mW, functional 93.45 mW; at 116.81 mW VDD 1.50%, VSS 2.05% | signoff_15, own IR check |
+| SLVT at most 28% of cells | 12.72% | signoff_15, own shares check |
+| Hold buffers under 8% of cell area | 4.74% | signoff_15, own shares check |
+| 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1,271 and 1,272 flops, rx chains 580 and 581 | signoff_15, floorplan check |
+| Lockup latch at every step between shift groups, none between 0 and 3 | four lockup latches; the four-state scan shift simulation of the final netlist passes on all 16 chains; the four-state reset check on the final netlist: no control output unknown in 6,000 cycles after reset, with 3,059 transmit decisions (1,941 plain ones inside the lifetime window, 375 speculative, 57 replays) and 272 control flits sent (181 grants, 91 reserve flits) | signoff_15, own scan checks |
+| DRC and LVS | 0 DRC violations on 76 of the die's 378 windows; LVS traces the GDS's metal to the cells' pins (ASAP7 has no LVS deck) | signoff_15 |
+| Equivalence, RTL match, gate simulation, crossings, structure | pass (the RTL match rests on random cycles at 14 of 58,490 compare points); `make equiv` passes on route_15 | signoff_15; route_15 |
+| Descriptor, control and transmit rates 100% | 100, 100, 100 in `test=workload` (goals 6 of 6) | signoff_15 |
 | One transmit decision a cycle, also for plain messages to one destination (requirements, Function) | missed for messages shorter than six packets and for messages that change class: 0.172, 0.342 and 0.511 decisions a cycle for 1, 2 and 3 packets of one class (`make bench-misses`, case `back_to_back`, fails), and 0.093, 0.169, 0.236, 0.453 and 0.777 for 1, 2, 3, 8 and 32 packets with the class changing at every message (case `back_to_back_classes`, fails); 1.000 for 8 and 32 packets of one class (case `back_to_back_long` in the bench) | 6cd7685 |
-| Grant selectable within six cycles | the queue state's assertion holds in every bench run, the `test=limits` grant victim cases included; at the ports, the first decision of a wait-0 grant inserted among started queues leaves 17 and 20 cycles after the grant, within the 28 that the documents allow (`test=limits` case `victim_entry`) | signoff_14; 082a306 |
-| Planned size: about 95,000 cells synthesized, 115,000 placed (corrected at trial synthesis from about 50,000 to 88,000 and 108,000, and after the fixes and mends that followed the freeze) | 95,191 synthesized (sign-off's count) and 115,360 placed | signoff_14 |
-| Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | signoff_14 |
-| Mutants: 85% of 30, 70% of 20 in control logic | 30 of 30 (100%), 17 of 20 (85%); three survivors listed under Status | signoff_14 |
-| Coverage: 90% of lines and branches | 98.68% of lines, 97.43% of branches | signoff_14 |
-| Bench within sign-off's 40 s | 20 of 20 items, 22.9 s of RTL simulation | signoff_14 |
+| Grant selectable within six cycles | the queue state's assertion holds in every bench run, the `test=limits` grant victim cases included; at the ports, the first decision of a wait-0 grant inserted among started queues leaves 17 and 20 cycles after the grant, within the 28 that the documents allow (`test=limits` case `victim_entry`) | signoff_15; 082a306 |
+| Planned size: about 95,000 cells synthesized, 119,000 placed (corrected at trial synthesis from about 50,000 to 88,000 and 108,000, and after the fixes and mends that followed the freeze) | 95,515 synthesized (sign-off's count) and 119,019 placed | signoff_15 |
+| Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | signoff_15 |
+| Mutants: 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 17 of 20 (85%); five survivors listed under Status, one of which a bench case added after the run now catches | signoff_15 |
+| Coverage: 90% of lines and branches | 98.80% of lines, 97.60% of branches | signoff_15 |
+| Bench within sign-off's 40 s | 20 of 20 items, 27.4 s of RTL simulation | signoff_15 |
 | Murphi models of the protocol and the dispatch pipeline | all eight configurations pass: the message model (9,504,299 and 6,736,165 states) and the pipeline model with one window entry (2,730,470 states, 253 s, with the sweep's reinsert of a due queue in the refill path), two entries (2,193,824 states, 156 s), the parks of the other three windows as an input (1,271,752 states, 196 s, and 478,618 states, 164 s), and the read-ahead of a destination's next plain message with one and two entries (634,268 states, 37 s, and 2,429,160 states, 199 s); 25 planted faults give error traces, among them the reinsert that takes only a free entry and two faults of the read-ahead; the moved-first victim order gives no error when broken, so it rests on the design review's argument (Status) | `make -C murphi` (1,090 s) and `make -C murphi mutants` (1,066 s) at 989be8c to 55ea818, 3 threads |
-| CI within 20 minutes | 11 min 19 s on a clean clone of 084b21a with an empty HOME (bench part 676 s, layout part 351 s); 9 min 23 s on a clean clone of 54f5c08 | clean clones |
+| CI within 20 minutes | 13 min 16 s on a clean clone of 2a15a70 with an empty HOME (bench part 794 s, layout part 426 s); 11 min 19 s on a clean clone of 084b21a | clean clones |
 
 ## Status
 
@@ -83,6 +85,9 @@ Closed in this round of work, each with its run. Each fault has a rule case in t
 - The interface no longer states either fault as a rule: its sentences on two time-to-wait values, on the resend timer running from the time a chunk leaves its window, and on a chunk in its window sending no repeat are gone; the specification's sections Speculation and replay, Retransmit tracker and Reservation timeout describe the per-slot value and the resend timer.
 - route_15, the layout of 6cd7685: synthesis gives 95,524 cells, 18,960 of them flops, and 52.6% starting utilization in the frozen outline; the flow routes with 0 router violations, and the post-route repair resized 27 cells for setup, leaving +0.1 ps of SS setup and +12.4 ps of FF hold on the flow's extraction ([runs/route_15_rtl_mends.rst](runs/route_15_rtl_mends.rst)). `make equiv` passes on its placed netlist, `make views views-read` passes its nine reads, and the floorplan check and `signoff --early` pass.
 - The bench of 6cd7685 in sign-off's bench check passes 20 of 20 items (`make bench`).
+- A whole sign-off of route_15 to its verdict, SIGNOFF OPEN, with nothing failed beyond the four audit-fed checks, which were tried again and timed out, and the own checks on its final netlist, the four-state reset check among them (section Sign-off; [runs/route_15_signoff.rst](runs/route_15_signoff.rst)).
+- The integration notes, the specification's section Size and the views follow route_15.
+- CI on a clean clone of 2a15a70 with an empty HOME passed its three parts in 13 min 16 s.
 
 Closed in the round before (route_14, commit 12d3428), each fault with its rule case and its row F6 to F10 in the design review:
 
@@ -126,7 +131,7 @@ Open:
 - A queue that an insert evicts before its chunk has started (a new or plain message) still returns only through a refill, which needs a free entry, and the refill pick takes the lowest pending destination of a group of 16 first; at `WINDOW_DEPTH` 24, the stimulus of F6 left destinations silent for over 6,000 cycles before its runs drained (not traced further; the design review, F6).
 - A sweep reinsert writes its entry's start and far flags from the fields of the pipeline's grant stage, not from the queue's record; this affects only which granted entry a later insert takes as its victim, and was not traced.
 - clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in every whole run; they stand open under their `tool:` rows in the record runs and fail release 1.0's run, so release 1.0 is not signed off (section Sign-off above).
-- Mutants in signoff_14: 30 of 30 and 17 of 20 in control logic are caught, and three survive. 92 leaves a window's dirty flags unreset (below). 98 clears window 1's offer stage in every cycle of a victim insert, so the offered service is dropped and chosen again a few cycles later, a delay that no port rule bounds, like the survivor below that drops an offered service in that cycle. 110 takes the read-ahead out of S4's decision valid term; by reading, a read-ahead of the entry's class is an in-place handoff whose valid term is set anyway and one of another class is never held, so nothing at the ports changes, but this was not proven. The read-ahead's capture stuck off survived at ac8386e, and the case `back_to_back_long` now catches it. No better test was written for 98 or 110.
+- Mutants in signoff_15: 28 of 30 and 17 of 20 in control logic are caught (one and two others proved equivalent), and five survive. 0 holds the resend timer's due flag clear in class window 3, which the bench of 2a15a70 did not drive; `busy_resend` of 25adf43 drives a chunk in each of class windows 1 to 3 and fails on a copy of the RTL with that mutant at cycle 17,011, but no sign-off run has judged that bench. 30 lets a park offer stand for an entry granted since it was chosen; by reading, this needs a grant for an entry in the offer stage followed by victim inserts of its window in the two next cycles, and the chunk would then wait for its resend and a second grant; no bench case reaches that pattern and no test was written. 92 leaves a window's dirty flags unreset (below). 98 clears window 1's offer stage in every cycle of a victim insert, so the offered service is dropped and chosen again a few cycles later, a delay that no port rule bounds, like the survivor below that drops an offered service in that cycle. 110 takes the read-ahead out of S4's decision valid term; by reading, a read-ahead of the entry's class is an in-place handoff whose valid term is set anyway and one of another class is never held, so nothing at the ports changes, but this was not proven. No better test was written for 30, 98 or 110.
 - Mutants in earlier rounds: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). The case `victim_entry` catches the park room flag cleared after every park (store): with it the windows lose a pick in each cycle after a park, and only 171 of 200 cycles carry a decision while class 1 queues park about every seventh cycle beside plain class 0 messages (200 of 200 on the design). In the run at 082a306 (`--only lock,design,mutants -j 3`), 30 of 30 mutants and 18 of 20 in control logic are caught, three others are proved equivalent, and two survive:
   - One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation).
   - One drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it.
@@ -144,7 +149,7 @@ Known weaknesses, found in unit runs and by reading the design:
 - Among granted victims the window prefers far starts by a flag, not the latest start.
 - The refill of an evicted replaying queue waits for its slot's end, but no bench case can tell that wait from the arbiter's replay priority, so a fault in the wait would pass the bench.
 - A chunk in its window is due for its resend within 12 cycles of its 130th tick, since each window tests one entry a cycle, and its resend waits behind the sweep's resends and every chunk start at the reservation unit; a grant that arrives after the resend has been taken makes the remote node grant the repeat too, and the second grant is dropped as stale, as the interface states.
-- The seq bank in the north-west corner and the head bank keep their nearest bump of one rail 41.6 and 42.5 um away, because the six-by-three array puts the same rail on both west corners; the macros stay where the floorplan's logic columns put them (the design review, P3). On route_14 the VSS drop at the seq bank, 1.67%, is the block's worst, and the worst VDD drop, 1.18%, is at a macro clock buffer near the north edge (signoff_14).
+- The seq bank in the north-west corner and the head bank keep their nearest bump of one rail 41.6 and 42.5 um away, because the six-by-three array puts the same rail on both west corners; the macros stay where the floorplan's logic columns put them (the design review, P3). On route_15 the VSS drop at the seq bank, 1.64%, is the block's worst, and the worst VDD drop, 1.20%, is at a macro clock buffer near the north edge (signoff_15).
 - The scan shift check takes a chain's polarity from its number of flops, which holds while every link has an even number of inverters (true on route_8, route_12 and route_13); the scan chain definition gives the polarity of every cell.
 - DRC ran on 76 of the die's 378 windows that sign-off draws, and 84,266 markers of 12 rules that stock blocks also break are not judged (signoff_13). LVS traces metal to pins and extracts no devices.
 - The layout's dont-use list is not applied by the setup repair after detailed placement nor by the post-route repair, so route_12's placed database holds fractional-size cells that the platform bars for congestion (12,463 INVxp33, 2,289 INVxp67, 2,178 HB1xp67 and 2,011 NOR2xp33, counted in the utilization attempts). Both layouts route with no overflow at the end and 0 router violations.
