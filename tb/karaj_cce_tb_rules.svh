@@ -512,20 +512,23 @@
   // a reserve flit lost by the reserving node while its class never gets a pick. With class 0 over the
   // others (class_policy 1) and nmin 24, eight destinations of class 0 each keep two 23-packet plain
   // messages not yet sent, so that class 0 takes a decision in every cycle. A 30-packet message to each
-  // of destinations 30, 31 and 32, in classes 1, 2 and 3, so one in each of the other class windows,
-  // then reserves, and each node ignores that first reserve flit. No chunk has a grant, so each reserve
+  // of destinations 30 to 59, ten in each of classes 1, 2 and 3, so that they hold entries 0 to 9 of
+  // each of the other class windows, then reserves and speculates (30 of the 32 slots), and each node
+  // ignores that first reserve flit. No chunk has a grant, so each reserve
   // flit must leave again with the same chunk number 8192 cycles after the first,
   // and up to 4300 cycles later, plus the cycles that a reserve flit waits for a channel 0 credit (the
   // interface, section Sending a message). The cycles without a channel 0 credit are added to the bound.
   task automatic rule_busy_resend();
-    int targets[3];
+    localparam int PER_CLASS = 10;
+    int targets[3 * PER_CLASS];
     int senders[$];
     int pushed[$];
-    tb_destination nodes[3];
-    tb_chunk chunks[3];
-    int first_sent[3];
-    int limit[3];
-    bit repeated[3];
+    tb_destination nodes[3 * PER_CLASS];
+    tb_chunk chunks[3 * PER_CLASS];
+    int first_sent[3 * PER_CLASS];
+    int limit[3 * PER_CLASS];
+    bit repeated[3 * PER_CLASS];
+    bit all_repeated;
     int origin;
     int waited;
     int stalled = 0;
@@ -553,9 +556,10 @@
     origin = env.common.now;
     while (env.common.now < origin + 100)
       queued_step(senders, pushed, 23, 2);
-    // one chunk in each of the class windows 1 to 3, two cycles apart
+    // PER_CLASS chunks in each of the class windows 1 to 3, two cycles apart, so that they hold that
+    // many entries of each window
     foreach (targets[index]) begin
-      push(targets[index], index + 1, 30);
+      push(targets[index], index / PER_CLASS + 1, 30);
       queued_step(senders, pushed, 23, 2);
       queued_step(senders, pushed, 23, 2);
     end
@@ -571,8 +575,8 @@
       end
     end while (!seen && waited < 2000);
     if (!seen)
-      env.common.fail($sformatf("busy resend: no reserve flit to each of destinations %0d, %0d and %0d within 2000 cycles of their messages",
-                                targets[0], targets[1], targets[2]));
+      env.common.fail($sformatf("busy resend: no reserve flit to each of destinations %0d to %0d within 2000 cycles of their messages",
+                                targets[0], targets[3 * PER_CLASS - 1]));
     else begin
       foreach (nodes[index]) begin
         chunks[index] = nodes[index].last_chunk;
@@ -614,7 +618,11 @@
     // the class 0 traffic stops; the chunks drain once granted
     foreach (senders[index])
       wait_delivered(senders[index], 4000);
-    if (repeated[0] && repeated[1] && repeated[2])
+    all_repeated = 1;
+    foreach (repeated[index])
+      if (!repeated[index])
+        all_repeated = 0;
+    if (all_repeated)
       wait_drained(4000, "busy resend");
     foreach (nodes[index])
       nodes[index].wait_override = -1;
