@@ -384,11 +384,11 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
        * ``ttw_rewrite``, in which every speculative decision must keep its chunk's value, passes
    * - F12
      - A chunk waiting for its grant was timed only by the waiting record that a park writes. A chunk that stayed in its window, speculating or waiting while other classes or a low ``tx_ready`` kept it from being picked, never sent its reserve flit again, and one that parked late was timed from the park.
-     - The bench's rule cases ``busy_resend`` (``class_policy`` 1 and eight class 0 destinations with two 23-packet messages queued each, so class 0 takes a decision in every cycle; a 30-packet message of class 1 whose first reserve flit the remote node drops, and at 25adf43 one each of classes 1, 2 and 3) and ``resident_reserve`` (F8's case with a second chunk that speculates in its window with ``tx_ready`` low). At 12d3428 ``busy_resend`` fails at cycle 17,007 with class 1 alone and at 17,011 with the three classes, with no repeat within 12,492 cycles of the flit, and ``resident_reserve`` at cycle 26,707.
+     - The bench's rule cases ``busy_resend`` (``class_policy`` 1 and eight class 0 destinations with two 23-packet messages queued each, so class 0 takes a decision in every cycle; a 30-packet message of class 1 whose first reserve flit the remote node drops, and at e4e16e3 ten of each of classes 1, 2 and 3, which hold entries 0 to 9 of those windows) and ``resident_reserve`` (F8's case with a second chunk that speculates in its window with ``tx_ready`` low). At 12d3428 ``busy_resend`` fails at cycle 17,007 with one class 1 chunk and at 17,063 with the 30 chunks of e4e16e3, with no repeat within 12,492 cycles of the flit, and ``resident_reserve`` at cycle 26,707.
      - serious: a chunk whose reserve flit a reserving node lost in a core reset is never sent while its window keeps it
      - Each window entry keeps the reserve time's tick at which its chunk's reserve flit is queued, in its start field, which a chunk waiting for its grant does not use otherwise. Each window tests one entry a cycle and marks a waiting or speculating entry whose tick is 130 ticks old due. A resend service, chosen after the leaving entries and before the new ones, offers the flit again, with the entry's destination, class, chunk number and chunk length, to the reservation unit's resend input behind the sweep's; it is offered while a pick of the entry waits in the candidate buffer, leaves the entry's picks and place as they are, and takes the tick of that cycle. A park or eviction writes the entry's tick into the waiting record, so the sweep times a parked chunk from its flit.
-     - * ``busy_resend`` and ``resident_reserve`` in the whole bench: at 6cd7685 the repeat leaves 8,312 cycles after the first flit in ``busy_resend`` (8,312, 8,313 and 8,314 in classes 1, 2 and 3 with the bench of 25adf43) and 8,304 cycles after it for the chunk in its window in ``resident_reserve``, where the parked chunk's repeat leaves after 8,365
-       * the mutants check of CI at 2a15a70 left survivor 0, the due flag stuck clear in class window 3, since ``busy_resend`` then drove class 1 only; the case of 25adf43 fails on a copy of the RTL with that mutant at cycle 17,011
+     - * ``busy_resend`` and ``resident_reserve`` in the whole bench: at 6cd7685 the repeat leaves 8,312 cycles after the first flit in ``busy_resend`` (8,288 to 8,327 for the 30 chunks of e4e16e3) and 8,304 cycles after it for the chunk in its window in ``resident_reserve``, where the parked chunk's repeat leaves after 8,365
+       * the mutants check of CI at 2a15a70, and of signoff_15, left survivor 0, the due flag of entry 2 of class window 3 stuck clear, since ``busy_resend`` then held entry 0 of class window 1 only; the case of e4e16e3 fails on a copy of the RTL with that mutant at cycle 17,049
        * ``test=grant_window``, which fails when a chunk held without a grant for 8,192 cycles sends no repeat, passes
        * not in the pipeline model: the resend service moves no entry, so the model's stalls, bypasses and victim choice are unchanged
 

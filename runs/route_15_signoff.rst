@@ -151,11 +151,12 @@ extraction, are not among the worst paths here.
 
 The survivors:
 
-- 0 holds the resend timer's due flag clear in class window 3. The bench of 2a15a70 drove a chunk
-  that stays in its window only in classes 1 (``busy_resend``) and 2 (``resident_reserve``).
-  ``busy_resend`` of 25adf43 drives one chunk in each of classes 1 to 3 and fails on a copy of the
-  RTL with this mutant at cycle 17,011; the whole bench with it was not run by sign-off, only by
-  CI's bench part.
+- 0 holds the resend timer's due flag clear for entry 2 of class window 3. The bench of 2a15a70
+  held a chunk that stays in its window only in classes 1 (``busy_resend``) and 2
+  (``resident_reserve``). ``busy_resend`` of e4e16e3 holds chunks in entries 0 to 9 of class
+  windows 1 to 3 and fails on a copy of the RTL with this mutant at cycle 17,049; the whole bench
+  with it was not run by sign-off, only by CI's bench part. (25adf43, one chunk a window, did not
+  reach entry 2: CI's mutants check at d87d3ea left the survivor.)
 - 30 takes bit 1 of the phase out of the test that a park offer still stands for a speculating
   entry, so the offer also stands for an entry granted in the meantime. By reading, the offer stage
   keeps its entry into the cycle after a grant's update only while a victim insert holds the read

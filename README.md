@@ -18,7 +18,7 @@ The routed layout of route_15 (the RTL with the mends F1 to F12), drawn by `make
 - `runs/signoff.csv` holds the 15 figures that this run recorded;
 - the own checks passed on its final netlist: four-state scan shift (16 of 16 chains), the four-state reset check (3,059 decisions and 272 control flits in 6,000 cycles, no control output unknown), shares, shift IR, floorplan (52.6% starting utilization), bumps and clock arrivals.
 
-The clean clone built the same netlist and final DEF, byte for byte, as the work tree's build of route_15. The bench of 2a15a70 is the one this run judged; 25adf43 later widened the case `busy_resend` to three class windows for a mutant that survived the run (Status), and CI's bench part runs that bench.
+The clean clone built the same netlist and final DEF, byte for byte, as the work tree's build of route_15. The bench of 2a15a70 is the one this run judged; e4e16e3 later widened the case `busy_resend` to ten chunks in each of three class windows for a mutant that survived the run (Status), and CI's bench part runs that bench.
 
 route_14 (commit 12d3428, the mends F6 to F10) ended its whole run the same way, SIGNOFF OPEN ([runs/route_14_signoff.rst](runs/route_14_signoff.rst)).
 
@@ -81,7 +81,7 @@ Figures come from signoff_15, the whole sign-off of route_15 (commit 2a15a70, th
 Closed in this round of work, each with its run. Each fault has a rule case in the bench (`test=limits`, after the limit cases) that fails on the RTL of 12d3428 (route_14) and passes at 6cd7685 (route_15); the design review's rows F11 and F12 give each fault, its cause, its fix and its runs:
 
 - Speculation stopped by a third `ttw` value (F11): the tracker kept two time-to-wait values for its slots, so while chunks with both held slots and `ttw` was neither, no starting chunk speculated, for as long as the older value's last slot lasted. Each slot now keeps the `ttw` of the cycle in which it is allocated. Case `ttw_third` fails at 12d3428 at cycle 9,966 (none of six chunks started after `ttw` 700 speculates) and passes: the chunks with 1024 and 500 keep their values and the six later chunks speculate with 700.
-- A chunk that stays in its window without a grant never sent its reserve flit again (F12, the part of F8 that was open): each window entry keeps the reserve time's tick of its reserve flit in its start field, a timer tests one entry a cycle, and a resend service of the window offers the flit again to the reservation unit while the chunk keeps its place; a park or eviction keeps the tick in the waiting record, so a parked chunk is timed from its flit, not from its park. Case `busy_resend` (class 0 takes a decision in every cycle under `class_policy` 1, and the remote nodes drop the first reserve flits of chunks in classes 1, 2 and 3) fails at 12d3428 at cycle 17,011 (17,007 with class 1 alone, as first written) and passes, the repeats 8,312, 8,313 and 8,314 cycles after the first flits of a chunk in each of class windows 1 to 3; case `resident_reserve` (a chunk that speculates in its window with `tx_ready` low) fails at 12d3428 at cycle 26,707 and passes, the repeat 8,304 cycles after the first flit, and is back in the whole bench.
+- A chunk that stays in its window without a grant never sent its reserve flit again (F12, the part of F8 that was open): each window entry keeps the reserve time's tick of its reserve flit in its start field, a timer tests one entry a cycle, and a resend service of the window offers the flit again to the reservation unit while the chunk keeps its place; a park or eviction keeps the tick in the waiting record, so a parked chunk is timed from its flit, not from its park. Case `busy_resend` (class 0 takes a decision in every cycle under `class_policy` 1, and the remote nodes drop the first reserve flits of ten chunks in each of classes 1, 2 and 3, which hold entries 0 to 9 of those windows) fails at 12d3428 at cycle 17,063 (17,007 with one class 1 chunk, as first written) and passes, the 30 repeats 8,288 to 8,327 cycles after the first flits; case `resident_reserve` (a chunk that speculates in its window with `tx_ready` low) fails at 12d3428 at cycle 26,707 and passes, the repeat 8,304 cycles after the first flit, and is back in the whole bench.
 - The interface no longer states either fault as a rule: its sentences on two time-to-wait values, on the resend timer running from the time a chunk leaves its window, and on a chunk in its window sending no repeat are gone; the specification's sections Speculation and replay, Retransmit tracker and Reservation timeout describe the per-slot value and the resend timer.
 - route_15, the layout of 6cd7685: synthesis gives 95,524 cells, 18,960 of them flops, and 52.6% starting utilization in the frozen outline; the flow routes with 0 router violations, and the post-route repair resized 27 cells for setup, leaving +0.1 ps of SS setup and +12.4 ps of FF hold on the flow's extraction ([runs/route_15_rtl_mends.rst](runs/route_15_rtl_mends.rst)). `make equiv` passes on its placed netlist, `make views views-read` passes its nine reads, and the floorplan check and `signoff --early` pass.
 - The bench of 6cd7685 in sign-off's bench check passes 20 of 20 items (`make bench`).
@@ -131,7 +131,7 @@ Open:
 - A queue that an insert evicts before its chunk has started (a new or plain message) still returns only through a refill, which needs a free entry, and the refill pick takes the lowest pending destination of a group of 16 first; at `WINDOW_DEPTH` 24, the stimulus of F6 left destinations silent for over 6,000 cycles before its runs drained (not traced further; the design review, F6).
 - A sweep reinsert writes its entry's start and far flags from the fields of the pipeline's grant stage, not from the queue's record; this affects only which granted entry a later insert takes as its victim, and was not traced.
 - clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in every whole run; they stand open under their `tool:` rows in the record runs and fail release 1.0's run, so release 1.0 is not signed off (section Sign-off above).
-- Mutants in signoff_15: 28 of 30 and 17 of 20 in control logic are caught (one and two others proved equivalent), and five survive. 0 holds the resend timer's due flag clear in class window 3, which the bench of 2a15a70 did not drive; `busy_resend` of 25adf43 drives a chunk in each of class windows 1 to 3 and fails on a copy of the RTL with that mutant at cycle 17,011, but no sign-off run has judged that bench. 30 lets a park offer stand for an entry granted since it was chosen; by reading, this needs a grant for an entry in the offer stage followed by victim inserts of its window in the two next cycles, and the chunk would then wait for its resend and a second grant; no bench case reaches that pattern and no test was written. 92 leaves a window's dirty flags unreset (below). 98 clears window 1's offer stage in every cycle of a victim insert, so the offered service is dropped and chosen again a few cycles later, a delay that no port rule bounds, like the survivor below that drops an offered service in that cycle. 110 takes the read-ahead out of S4's decision valid term; by reading, a read-ahead of the entry's class is an in-place handoff whose valid term is set anyway and one of another class is never held, so nothing at the ports changes, but this was not proven. No better test was written for 30, 98 or 110.
+- Mutants in signoff_15: 28 of 30 and 17 of 20 in control logic are caught (one and two others proved equivalent), and five survive. 0 holds the resend timer's due flag clear for entry 2 of class window 3, which the bench of 2a15a70 did not drive; `busy_resend` of e4e16e3 fills entries 0 to 9 of class windows 1 to 3 with chunks waiting for their resend and fails on a copy of the RTL with that mutant at cycle 17,049, but no sign-off run has judged that bench (CI's bench part runs it). 30 lets a park offer stand for an entry granted since it was chosen; by reading, this needs a grant for an entry in the offer stage followed by victim inserts of its window in the two next cycles, and the chunk would then wait for its resend and a second grant; no bench case reaches that pattern and no test was written. 92 leaves a window's dirty flags unreset (below). 98 clears window 1's offer stage in every cycle of a victim insert, so the offered service is dropped and chosen again a few cycles later, a delay that no port rule bounds, like the survivor below that drops an offered service in that cycle. 110 takes the read-ahead out of S4's decision valid term; by reading, a read-ahead of the entry's class is an in-place handoff whose valid term is set anyway and one of another class is never held, so nothing at the ports changes, but this was not proven. No better test was written for 30, 98 or 110.
 - Mutants in earlier rounds: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). The case `victim_entry` catches the park room flag cleared after every park (store): with it the windows lose a pick in each cycle after a park, and only 171 of 200 cycles carry a decision while class 1 queues park about every seventh cycle beside plain class 0 messages (200 of 200 on the design). In the run at 082a306 (`--only lock,design,mutants -j 3`), 30 of 30 mutants and 18 of 20 in control logic are caught, three others are proved equivalent, and two survive:
   - One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation).
   - One drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it.
