@@ -74,7 +74,7 @@ Figures come from signoff_15, the whole sign-off of route_15 (commit 2a15a70, th
 | Coverage: 90% of lines and branches | 98.80% of lines, 97.60% of branches | signoff_15 |
 | Bench within sign-off's 40 s | 20 of 20 items, 27.4 s of RTL simulation | signoff_15 |
 | Murphi models of the protocol and the dispatch pipeline | all eight configurations pass: the message model (9,504,299 and 6,736,165 states) and the pipeline model with one window entry (2,730,470 states, 253 s, with the sweep's reinsert of a due queue in the refill path), two entries (2,193,824 states, 156 s), the parks of the other three windows as an input (1,271,752 states, 196 s, and 478,618 states, 164 s), and the read-ahead of a destination's next plain message with one and two entries (634,268 states, 37 s, and 2,429,160 states, 199 s); 25 planted faults give error traces, among them the reinsert that takes only a free entry and two faults of the read-ahead; the moved-first victim order gives no error when broken, so it rests on the design review's argument (Status) | `make -C murphi` (1,090 s) and `make -C murphi mutants` (1,066 s) at 989be8c to 55ea818, 3 threads |
-| CI within 20 minutes | 13 min 16 s on a clean clone of 2a15a70 with an empty HOME (bench part 794 s, layout part 426 s); 11 min 19 s on a clean clone of 084b21a | clean clones |
+| CI within 20 minutes | 11 min 58 s on a clean clone of e4e16e3 with an empty HOME (bench part 715 s); 13 min 16 s on a clean clone of 2a15a70 (bench part 794 s, layout part 426 s) | clean clones |
 
 ## Status
 
@@ -87,7 +87,7 @@ Closed in this round of work, each with its run. Each fault has a rule case in t
 - The bench of 6cd7685 in sign-off's bench check passes 20 of 20 items (`make bench`).
 - A whole sign-off of route_15 to its verdict, SIGNOFF OPEN, with nothing failed beyond the four audit-fed checks, which were tried again and timed out, and the own checks on its final netlist, the four-state reset check among them (section Sign-off; [runs/route_15_signoff.rst](runs/route_15_signoff.rst)).
 - The integration notes, the specification's section Size and the views follow route_15.
-- CI on a clean clone of 2a15a70 with an empty HOME passed its three parts in 13 min 16 s.
+- CI on clean clones with an empty HOME passed its three parts: 13 min 16 s at 2a15a70, 11 min 58 s at e4e16e3.
 
 Closed in the round before (route_14, commit 12d3428), each fault with its rule case and its row F6 to F10 in the design review:
 
@@ -131,7 +131,7 @@ Open:
 - A queue that an insert evicts before its chunk has started (a new or plain message) still returns only through a refill, which needs a free entry, and the refill pick takes the lowest pending destination of a group of 16 first; at `WINDOW_DEPTH` 24, the stimulus of F6 left destinations silent for over 6,000 cycles before its runs drained (not traced further; the design review, F6).
 - A sweep reinsert writes its entry's start and far flags from the fields of the pipeline's grant stage, not from the queue's record; this affects only which granted entry a later insert takes as its victim, and was not traced.
 - clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in every whole run; they stand open under their `tool:` rows in the record runs and fail release 1.0's run, so release 1.0 is not signed off (section Sign-off above).
-- Mutants in signoff_15: 28 of 30 and 17 of 20 in control logic are caught (one and two others proved equivalent), and five survive. 0 holds the resend timer's due flag clear for entry 2 of class window 3, which the bench of 2a15a70 did not drive; `busy_resend` of e4e16e3 fills entries 0 to 9 of class windows 1 to 3 with chunks waiting for their resend and fails on a copy of the RTL with that mutant at cycle 17,049, but no sign-off run has judged that bench (CI's bench part runs it). 30 lets a park offer stand for an entry granted since it was chosen; by reading, this needs a grant for an entry in the offer stage followed by victim inserts of its window in the two next cycles, and the chunk would then wait for its resend and a second grant; no bench case reaches that pattern and no test was written. 92 leaves a window's dirty flags unreset (below). 98 clears window 1's offer stage in every cycle of a victim insert, so the offered service is dropped and chosen again a few cycles later, a delay that no port rule bounds, like the survivor below that drops an offered service in that cycle. 110 takes the read-ahead out of S4's decision valid term; by reading, a read-ahead of the entry's class is an in-place handoff whose valid term is set anyway and one of another class is never held, so nothing at the ports changes, but this was not proven. No better test was written for 30, 98 or 110.
+- Mutants in signoff_15: 28 of 30 and 17 of 20 in control logic are caught (one and two others proved equivalent), and five survive. 0 holds the resend timer's due flag clear for entry 2 of class window 3, which the bench of 2a15a70 did not drive; `busy_resend` of e4e16e3 fills entries 0 to 9 of class windows 1 to 3 with chunks waiting for their resend and fails on a copy of the RTL with that mutant at cycle 17,049, but no sign-off run has judged that bench; CI's mutants check on a clean clone of e4e16e3 catches it (29 of 30, 17 of 20, survivors 30, 92, 98 and 110). 30 lets a park offer stand for an entry granted since it was chosen; by reading, this needs a grant for an entry in the offer stage followed by victim inserts of its window in the two next cycles, and the chunk would then wait for its resend and a second grant; no bench case reaches that pattern and no test was written. 92 leaves a window's dirty flags unreset (below). 98 clears window 1's offer stage in every cycle of a victim insert, so the offered service is dropped and chosen again a few cycles later, a delay that no port rule bounds, like the survivor below that drops an offered service in that cycle. 110 takes the read-ahead out of S4's decision valid term; by reading, a read-ahead of the entry's class is an in-place handoff whose valid term is set anyway and one of another class is never held, so nothing at the ports changes, but this was not proven. No better test was written for 30, 98 or 110.
 - Mutants in earlier rounds: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). The case `victim_entry` catches the park room flag cleared after every park (store): with it the windows lose a pick in each cycle after a park, and only 171 of 200 cycles carry a decision while class 1 queues park about every seventh cycle beside plain class 0 messages (200 of 200 on the design). In the run at 082a306 (`--only lock,design,mutants -j 3`), 30 of 30 mutants and 18 of 20 in control logic are caught, three others are proved equivalent, and two survive:
   - One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation).
   - One drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it.
