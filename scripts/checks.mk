@@ -229,8 +229,9 @@ clock-arrivals-fails:
 
 # the bench's rule cases that the RTL still misses (README, section Status), each run alone on the
 # RTL; the target fails while any case fails, and is outside CI and the sign-off bench. The grep
-# shows the rate of each size of back_to_back and back_to_back_classes.
-BENCH_MISSES := back_to_back back_to_back_classes
+# shows the rate of each size of back_to_back and back_to_back_classes, and of each part of
+# one_destination_intake.
+BENCH_MISSES := back_to_back back_to_back_classes one_destination_intake
 bench-misses: $(RTL) $(MACRO_MODELS) $(BENCH) $(CHECKS_BUILD)/cells.v
 	@status=0; for c in $(BENCH_MISSES); do \
 	  mkdir -p $(CHECKS_BUILD)/misses/$$c; \
@@ -239,5 +240,5 @@ bench-misses: $(RTL) $(MACRO_MODELS) $(BENCH) $(CHECKS_BUILD)/cells.v
 	    +test=limits +case=$$c > run.log 2>&1 ); rc=$$?; \
 	  if [ $$rc -eq 0 ] && grep -q "BENCH PASS" $(CHECKS_BUILD)/misses/$$c/run.log; then echo "PASS $$c"; \
 	  else status=1; echo "FAIL $$c (exit $$rc): $$(grep -m1 -E 'BENCH FAIL|Error' $(CHECKS_BUILD)/misses/$$c/run.log)"; fi; \
-	  grep -h "back-to-back messages of" $(CHECKS_BUILD)/misses/$$c/run.log | sed 's/^/  /'; \
+	  grep -h -E "back-to-back messages of|descriptor intake to" $(CHECKS_BUILD)/misses/$$c/run.log | sed 's/^/  /'; \
 	done; exit $$status

@@ -296,6 +296,59 @@
                                 destination, slow));
   endtask
 
+  // one descriptor taken a cycle (requirements, Function). nmin stays at its reset value of 4, so
+  // one-packet messages are plain, and tx_ready is high throughout. For 3,000 cycles a one-packet
+  // message is offered at every edge, the next one from the cycle after the last is taken, with the
+  // classes 0, 1, 2, 3, 0 and so on in turn. The first part sends every message to destination 77,
+  // the second alternates between destinations 40 and 41, which share one word of queue state (the
+  // interface, section Where requests meet). In each part the descriptors taken from cycle 500 to
+  // cycle 2,999 of the offer are counted, and all 2,500 edges must transfer one. desc_ready is
+  // registered, so the engine decides it an edge ahead, but while the engine keeps up it stays high at
+  // every edge, and its pipeline has filled long before cycle 500, so no shortfall is allowed.
+  task automatic intake_part(string part, int destinations[$], ref string missed);
+    localparam int OFFER_CYCLES = 3000;
+    localparam int COUNT_FROM = 500;
+    int offered = 0;
+    int taken_first = env.descriptors;
+    int taken_before = 0;
+    int taken;
+    int counted = OFFER_CYCLES - COUNT_FROM;
+    for (int cycle = 0; cycle < OFFER_CYCLES; cycle++) begin
+      if (cycle == COUNT_FROM)
+        taken_before = env.descriptors;
+      // refill the host queue, so that desc_valid never drops
+      if (env.host.pending.size() == 0) begin
+        push(destinations[offered % destinations.size()], offered % 4, 1);
+        offered++;
+      end
+      tick();
+    end
+    taken = env.descriptors - taken_before;
+    env.common.info($sformatf("descriptor intake to %s: %0d descriptors taken in %0d cycles (cycles %0d to %0d of %0d offered), %0.3f a cycle",
+                              part, taken, counted, COUNT_FROM, OFFER_CYCLES - 1, OFFER_CYCLES,
+                              real'(taken) / real'(counted)));
+    if (taken < counted)
+      missed = {missed, $sformatf(" %s: %0d descriptors taken in %0d cycles;", part, taken, counted)};
+
+    // decisions may trail the intake, so the drain is given 20 cycles a message, as back_to_back
+    // gives its decisions
+    wait_drained(20 * (env.descriptors - taken_first + 2) + 200, {"descriptor intake to ", part});
+  endtask
+
+  task automatic rule_one_destination_intake();
+    int single[$];
+    int pair[$];
+    string missed = "";
+    single.push_back(remote(77));
+    pair.push_back(remote(40));
+    pair.push_back(remote(41));
+    rule_start("one_destination_intake", 0);
+    intake_part($sformatf("destination %0d", single[0]), single, missed);
+    intake_part($sformatf("destinations %0d and %0d", pair[0], pair[1]), pair, missed);
+    if (missed.len() > 0)
+      env.common.fail({"descriptor intake not at one descriptor a cycle:", missed});
+  endtask
+
   // a reserve flit held back by channel 0 credits: eight reserve flits use them up and the router
   // returns none for 9,700 cycles, while a 20-packet message speculates and parks for its grant. A second
   // chunk starts when the credits come back, with tx_ready low, so that it speculates and stays in its
@@ -635,12 +688,14 @@
     void'($value$plusargs("overfull_cycles=%d", cycles));
     void'($value$plusargs("overfull_percent=%d", percent));
     void'($value$plusargs("overfull_seed=%d", case_seed));
-    // back_to_back and back_to_back_classes are rules that the RTL still misses: they run only alone
-    // (make bench-misses), so that the whole run checks the rest
+    // back_to_back, back_to_back_classes and one_destination_intake are rules that the RTL still
+    // misses: they run only alone (make bench-misses), so that the whole run checks the rest
     if (only == "back_to_back")
       rule_back_to_back(0);
     if (only == "back_to_back_classes")
       rule_back_to_back(0, 1);
+    if (only == "one_destination_intake")
+      rule_one_destination_intake();
     if (only == "all" || only == "back_to_back_long")
       rule_back_to_back(1);
     if (only == "all" || only == "ttw_rewrite")
