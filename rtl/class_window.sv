@@ -45,13 +45,36 @@ module class_window
   input  logic                  victim_arm,
   input  logic                  park_room,
 
-  // next message of a plain entry, read ahead by the queue state and written from the insert bus
+  // plain train: the next messages of one plain entry's destination, read ahead by the queue state
+  // and written from the insert bus, into the entry in place (same class) or into a free entry of
+  // another class's window (cross)
   input  logic [ENTRY_W-1:0]    ahead_entry,
+  input  logic                  ahead_active,
   input  logic                  ahead_kept,
   input  logic                  ahead_use,
-  output logic                  ahead_plain,
+  input  logic                  ahead_next,
+  input  logic                  ahead_free,
+  input  logic                  ahead_guard,
+  input  logic                  next_guard,
+  input  logic [ENTRY_W-1:0]    next_entry,
+  input  logic                  insert_train,
+  input  logic [3:0]            train_epoch,
+  input  logic                  cross_write,
   output logic                  ahead_handin,
+  output logic                  ahead_last,
+  output logic                  ahead_final_now,
+  output logic                  ahead_done_now,
   output logic                  ahead_lost,
+  output logic                  cross_room,
+  output logic [ENTRY_W-1:0]    cross_entry,
+
+  // train order across the windows: the epochs of train segments still open or whose last decision
+  // waits in a candidate buffer, and of followers waiting at a buffer's head, from all four windows
+  output logic [15:0]            train_order,
+  output logic [15:0]            train_wait,
+  input  logic [15:0]            train_busy,
+  input  logic [15:0]            train_waiting,
+  output logic                  candidate_lead,
 
   // entry read port: the evicted victim, or the service stage
   output logic                  evict_valid,
@@ -194,6 +217,9 @@ module class_window
   logic        dirty [D];
   logic        moved [D];
   logic        blocked [D];
+  logic        train [D];
+  logic        follow [D];
+  logic [3:0]  epoch [D];
   logic [D-1:0] resend_due;
   logic [D-1:0] ready;
 
@@ -216,6 +242,9 @@ module class_window
   logic        dirty_next [D];
   logic        moved_next [D];
   logic        blocked_next [D];
+  logic        train_next [D];
+  logic        follow_next [D];
+  logic [3:0]  epoch_next [D];
   logic [D-1:0] ready_next;
   logic [D-1:0] ready_other;
 
@@ -230,6 +259,9 @@ module class_window
   logic [4:0]          buffer_spec_slot [2];
   logic [3:0]          buffer_offset [2];
   logic                buffer_stale [2];
+  logic                buffer_follow [2];
+  logic                buffer_lead [2];
+  logic [3:0]          buffer_epoch [2];
 
   // lookup applied this cycle
   logic [D-1:0]  update_hit;
@@ -293,11 +325,25 @@ module class_window
   logic [D-1:0] ahead_done;
   logic [D-1:0] handin;
   logic [D-1:0] write_target;
+  logic [D-1:0] entry_write;
+
+  // the train's current entry and its pre-handed successor are never victims while both stand,
+  // since each of them holds the destination's next messages
+  logic [D-1:0] guard;
+  logic [D-1:0] next_held;
+  logic [D-1:0] cross_vector;
+
+  // an entry that the train loses (written, served or reserved) is reported a cycle later, and in that
+  // cycle it is no longer the train's: no hand-in, free or guard applies to it
+  logic lost_held;
 
   always_comb begin
     for (int i = 0; i < D; i++) begin
-      ahead_here[i] = ahead_entry == ENTRY_W'(i);
+      ahead_here[i] = ahead_entry == ENTRY_W'(i) && !lost_held;
       ahead_keep[i] = ahead_kept && ahead_here[i];
+      // the successor does not leave when it is done before it becomes current
+      next_held[i] = next_guard && next_entry == ENTRY_W'(i);
+      guard[i] = (ahead_guard && ahead_here[i]) || next_held[i];
     end
   end
 
@@ -350,8 +396,14 @@ module class_window
   logic               winner_spec;
   logic [4:0]         winner_spec_slot;
   logic [3:0]         winner_offset;
+  logic               winner_follow;
+  logic               winner_lead;
+  logic [3:0]         winner_epoch;
 
   always_comb begin
+    winner_follow = 1'b0;
+    winner_lead = 1'b0;
+    winner_epoch = '0;
     winner_entry = '0;
     winner_destination = '0;
     winner_handle = '0;
@@ -370,6 +422,9 @@ module class_window
         winner_spec = winner_spec | (phase[i] == P_SPEC);
         winner_spec_slot = winner_spec_slot | spec_slot[i];
         winner_offset = winner_offset | offset[i][3:0];
+        winner_follow = winner_follow | follow[i];
+        winner_lead = winner_lead | (train[i] && pick_final[i]);
+        winner_epoch = winner_epoch | epoch[i];
       end
     end
   end
@@ -413,7 +468,7 @@ module class_window
   logic [D-1:0] service_first;
   logic [D-1:0] victim_taken;
   logic [D-1:0] victim_free;
-  assign victim_taken = insert_target | (reserve_valid ? reserve_vector : '0) | service_first | lookup_match;
+  assign victim_taken = insert_target | cross_vector | (reserve_valid ? reserve_vector : '0) | service_first | lookup_match | guard;
   assign victim_free = is_free & ~victim_taken;
 
   // any entry without a grant may be a victim: waiting, new, plain, speculating or finished;
@@ -459,7 +514,7 @@ module class_window
       calm_started[i] = calm[i] && phase[i] == P_SEND;
       calm_replaying[i] = calm[i] && phase[i] == P_REPLAY;
     end
-    calm_taken = insert_target | (reserve_valid ? reserve_vector : '0) | service_first | (lookup_match & timed);
+    calm_taken = insert_target | cross_vector | (reserve_valid ? reserve_vector : '0) | service_first | (lookup_match & timed) | guard;
   end
 
   // a sending victim is chosen a cycle before the write, when the pick may still take it: of
@@ -572,9 +627,21 @@ module class_window
   end
 
   assign victim = insert_free_only ? free_highest
-                : (victim_held & victim_eligible & ~(reserve_valid ? reserve_vector : '0));
+                : (victim_held & victim_eligible & ~guard & ~(reserve_valid ? reserve_vector : '0));
 
   assign reserve_vector = lowest_one(is_free);
+
+  // a cross hand-in takes the highest free entry, and only while another is left for a reservation,
+  // which takes the lowest; no insert writes in its cycle
+  assign cross_room = two_or_more(is_free);
+  assign cross_vector = cross_write ? free_highest : '0;
+  always_comb begin
+    cross_entry = '0;
+    for (int i = 0; i < D; i++) begin
+      if (free_highest[i])
+        cross_entry = cross_entry | ENTRY_W'(i);
+    end
+  end
   assign reserve_ready = is_free != '0;
   assign reserve_spare = (is_free & (is_free - D'(1))) != '0;
 
@@ -670,9 +737,9 @@ module class_window
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < D; i++) begin
-      need_done[i] <= !in_buffer[i] && phase[i] == P_DONE && !service_done[i] && !ahead_keep[i];
+      need_done[i] <= !in_buffer[i] && phase[i] == P_DONE && !service_done[i] && !ahead_keep[i] && !next_held[i];
       need_far[i] <= !in_buffer[i] && phase[i] == P_FAR;
-      need_leave[i] <= !in_buffer[i] && !service_done[i] && !ahead_keep[i]
+      need_leave[i] <= !in_buffer[i] && !service_done[i] && !ahead_keep[i] && !next_held[i]
                     && (phase[i] == P_DONE || phase[i] == P_WAIT || phase[i] == P_FAR
                         || (phase[i] == P_SPEC && !ready[i] && spec_over[i]));
       need_new[i] <= !in_buffer[i] && !service_done[i] && phase[i] == P_NEW && !(blocked[i] && quiet);
@@ -864,8 +931,33 @@ module class_window
       stale[k] = buffer_stale[k] || (buffer_spec[k] && touched_code[buffer_entry[k]]);
   end
 
-  assign candidate_valid = buffer_valid[0];
-  assign candidate_urgent = (buffer_valid[0] && buffer_stale[0]) || (buffer_valid[1] && buffer_stale[1]);
+  // a train follower at the buffer's head waits while the segment before it is open or its last
+  // decision waits in a buffer; a buffer that holds such a last decision for a waiting follower is
+  // offered at the policy level
+  logic front_blocked;
+  assign front_blocked = buffer_follow[0] && train_busy[buffer_epoch[0] - 4'd1];
+
+  always_comb begin
+    train_order = '0;
+    train_wait = '0;
+    candidate_lead = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      if (buffer_valid[k] && buffer_lead[k]) begin
+        train_order[buffer_epoch[k]] = 1'b1;
+        if (train_waiting[buffer_epoch[k] + 4'd1])
+          candidate_lead = 1'b1;
+      end
+    end
+    for (int i = 0; i < D; i++) begin
+      if (train[i] && phase[i] == P_PLAIN)
+        train_order[epoch[i]] = 1'b1;
+    end
+    if (buffer_valid[0] && buffer_follow[0])
+      train_wait[buffer_epoch[0]] = 1'b1;
+  end
+
+  assign candidate_valid = buffer_valid[0] && !front_blocked;
+  assign candidate_urgent = ((buffer_valid[0] && buffer_stale[0]) || (buffer_valid[1] && buffer_stale[1])) && !front_blocked;
   assign candidate_destination = buffer_destination[0];
   assign candidate_handle = buffer_handle[0];
   assign candidate_index = buffer_index[0];
@@ -880,15 +972,31 @@ module class_window
     for (int i = 0; i < D; i++) begin
       ahead_final[i] = ahead_use && ahead_here[i] && phase[i] == P_PLAIN && pick_final[i];
       ahead_done[i] = ahead_use && ahead_here[i] && phase[i] == P_DONE;
-      ahead_touched[i] = ahead_here[i] && (insert_target[i] || service_done[i] || (reserve_valid && reserve_vector[i]));
+      ahead_touched[i] = ahead_active && ahead_here[i] && (insert_target[i] || service_done[i] || (reserve_valid && reserve_vector[i]));
     end
     handin = (ahead_final & winner) | ahead_done;
-    write_target = insert_target | ahead_done;
+    write_target = insert_target | ahead_done | cross_vector;
+    entry_write = insert_target | cross_vector;
   end
 
-  assign ahead_plain = (ahead_here & plain_vector) != '0;
   assign ahead_handin = handin != '0;
-  assign ahead_lost = ahead_touched != '0;
+  assign ahead_last = (winner & pick_final & ahead_here & plain_vector) != '0;
+  assign ahead_lost = lost_held;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      lost_held <= 1'b0;
+    else
+      lost_held <= ahead_touched != '0;
+  end
+
+  logic [D-1:0] done_vector;
+  always_comb begin
+    for (int i = 0; i < D; i++)
+      done_vector[i] = phase[i] == P_DONE;
+  end
+  assign ahead_final_now = ((ahead_here & plain_vector & pick_final) | (ahead_here & done_vector)) != '0;
+  assign ahead_done_now = (ahead_here & done_vector) != '0;
 
   // entry next state
   always_comb begin
@@ -912,6 +1020,9 @@ module class_window
       dirty_next[i] = dirty[i];
       moved_next[i] = moved[i];
       blocked_next[i] = blocked[i] && quiet;
+      train_next[i] = train[i];
+      follow_next[i] = follow[i];
+      epoch_next[i] = epoch[i];
 
       // start time passed, one cycle ahead
       if (phase[i] == P_GRANT && !started[i] && start[i] == now_plus_one) begin
@@ -974,7 +1085,22 @@ module class_window
       end
       if (ahead_done[i])
         phase_next[i] = P_PLAIN;
+      // the current entry, done, whose next message has gone to another window
+      if (ahead_free && ahead_here[i] && phase[i] == P_DONE)
+        phase_next[i] = P_FREE;
+      // an insert, or a cross hand-in, whose plain message the insert bus carries with the fields of
+      // a plain entry; the hand-in's entry starts a train segment of the next epoch
       if (insert_target[i]) begin
+        train_next[i] = insert_train;
+        follow_next[i] = 1'b0;
+        epoch_next[i] = train_epoch;
+      end
+      if (cross_vector[i]) begin
+        train_next[i] = 1'b1;
+        follow_next[i] = 1'b1;
+        epoch_next[i] = train_epoch + 4'd1;
+      end
+      if (entry_write[i]) begin
         phase_next[i] = insert_phase;
         destination_next[i] = insert_destination;
         left_next[i] = insert_left;
@@ -1065,6 +1191,8 @@ module class_window
         moved_next[i] = 1'b0;
         blocked_next[i] = 1'b0;
       end
+      if (winner[i])
+        follow_next[i] = 1'b0;
       if (winner[i] && !ahead_final[i]) begin
         index_next[i] = index[i] + 12'd1;
         moved_next[i] = 1'b1;
@@ -1074,7 +1202,8 @@ module class_window
         phase_next[i] = phase[i];
         if (pick_final[i]) begin
           case (phase[i])
-            P_PLAIN: phase_next[i] = P_DONE;
+            // the train's current entry frees at its last pick once its successor stands elsewhere
+            P_PLAIN: phase_next[i] = (ahead_next && ahead_here[i]) ? P_FREE : P_DONE;
             P_SPEC:  phase_next[i] = P_WAIT;
             default: phase_next[i] = (index[i] == size[i]) ? P_DONE : P_NEW;
           endcase
@@ -1108,6 +1237,7 @@ module class_window
       start[i] <= start_next[i];
       spec_slot[i] <= spec_slot_next[i];
       offset[i] <= offset_next[i];
+      epoch[i] <= epoch_next[i];
     end
     if (!reset_n) begin
       for (int i = 0; i < D; i++) begin
@@ -1119,6 +1249,8 @@ module class_window
         dirty[i] <= 1'b0;
         moved[i] <= 1'b0;
         blocked[i] <= 1'b0;
+        train[i] <= 1'b0;
+        follow[i] <= 1'b0;
       end
       ready <= '0;
     end else begin
@@ -1131,6 +1263,8 @@ module class_window
         dirty[i] <= dirty_next[i];
         moved[i] <= moved_next[i];
         blocked[i] <= blocked_next[i];
+        train[i] <= train_next[i];
+        follow[i] <= follow_next[i];
       end
       ready <= ready_next;
     end
@@ -1235,6 +1369,9 @@ module class_window
         buffer_spec[0] <= buffer_spec[1];
         buffer_spec_slot[0] <= buffer_spec_slot[1];
         buffer_offset[0] <= buffer_offset[1];
+        buffer_follow[0] <= buffer_follow[1];
+        buffer_lead[0] <= buffer_lead[1];
+        buffer_epoch[0] <= buffer_epoch[1];
       end else begin
         buffer_entry[0] <= winner_entry;
         buffer_destination[0] <= winner_destination;
@@ -1244,6 +1381,9 @@ module class_window
         buffer_spec[0] <= winner_spec;
         buffer_spec_slot[0] <= winner_spec_slot;
         buffer_offset[0] <= winner_offset;
+        buffer_follow[0] <= winner_follow;
+        buffer_lead[0] <= winner_lead;
+        buffer_epoch[0] <= winner_epoch;
       end
     end
     if (keep_front && !keep_back || !keep_front && keep_back) begin
@@ -1255,6 +1395,9 @@ module class_window
       buffer_spec[1] <= winner_spec;
       buffer_spec_slot[1] <= winner_spec_slot;
       buffer_offset[1] <= winner_offset;
+      buffer_follow[1] <= winner_follow;
+      buffer_lead[1] <= winner_lead;
+      buffer_epoch[1] <= winner_epoch;
     end
   end
 
@@ -1270,6 +1413,15 @@ module class_window
   // insert or reserved by a refill
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     ((select_here | stage_here) & (insert_target | (reserve_valid ? reserve_vector : '0))) == '0);
+
+  // a cross hand-in takes a free entry that no insert, reservation or service stage holds
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !cross_write || (cross_room && (cross_vector & (insert_target | (reserve_valid ? reserve_vector : '0)
+                                                    | select_here | stage_here)) == '0));
+
+  // a guarded entry is never evicted
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !(insert_valid && insert_victim && !insert_free_only && (victim & guard) != '0));
 
   // the pick takes only an eligible entry, and only with room in the candidate buffer
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)

@@ -29,6 +29,17 @@ module descriptor_store #(
   input  logic [9:0]                        read_slot,
   output logic [63:0]                       read_word,
 
+  // chained read of plain messages, data one cycle after the request: the slot of a register, or the
+  // link of the word delivered in the same cycle; the read port goes first. The query tells whether a
+  // slot was written a cycle ago, so that a read answered in the last cycle is judged by it.
+  output logic                              chain_busy,
+  input  logic                              chain_valid,
+  input  logic                              chain_follow,
+  input  logic [9:0]                        chain_slot,
+  input  logic [9:0]                        chain_query_slot,
+  output logic                              chain_query_hit,
+  output logic                              chain_query_new,
+
   // progress write
   input  logic                              park_valid,
   input  logic [9:0]                        park_slot,
@@ -69,13 +80,15 @@ module descriptor_store #(
   logic [INTAKE_ENTRIES-1:0] intake_free;
   logic [BANKS-1:0][ENTRIES-1:0] pending;
   logic [BANKS-1:0][ENTRIES-1:0] first_pending;
-  logic [BANKS-1:0][ENTRIES-1:0] bank_select;
   logic [BANKS-1:0] bank_read;
   logic [BANKS-1:0] drain;
   logic [ENTRIES-1:0] match;
 
   logic read_active;
   logic [9:0] read_active_slot;
+  logic read_now;
+  logic chain_now;
+  logic [9:0] read_now_slot;
   logic [1:0] read_bank;
   logic staged_match;
   logic bypass_hit;
@@ -177,7 +190,13 @@ module descriptor_store #(
     park_staged_word <= park_word;
   end
 
-  assign read_bank = read_active_slot[9:8];
+  // the read port's request waits a cycle in its register; a chained read goes to the banks at once,
+  // in a cycle in which the register holds no request
+  assign chain_busy = read_active;
+  assign chain_now = chain_valid && !read_active;
+  assign read_now = read_active || chain_now;
+  assign read_now_slot = read_active ? read_active_slot : (chain_follow ? read_word[9:0] : chain_slot);
+  assign read_bank = read_now_slot[9:8];
 
   // pending writes
   // park entries come first, then intake entries; a new write to a slot cancels the one still
@@ -212,9 +231,17 @@ module descriptor_store #(
 
   // bank access, reads first
   // a bank that is read does not drain, so its write mux carries the read's pending word
+  // the write data and address of a drain come from registered state only, and the read's slot,
+  // which a chained read takes from the bank's output, selects late
+  logic [BANKS-1:0][7:0] drain_address;
+  logic [63:0] match_word;
+
   always_comb begin
+    match_word = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      match[i] = entry_valid[i] && entry_slot[i] == read_active_slot;
+      match[i] = entry_valid[i] && entry_slot[i] == read_now_slot;
+      if (match[i])
+        match_word = match_word | entry_word[i];
     end
     drained = '0;
     for (int b = 0; b < BANKS; b++) begin
@@ -222,21 +249,19 @@ module descriptor_store #(
         pending[b][i] = entry_valid[i] && entry_slot[i][9:8] == 2'(b);
       end
       first_pending[b] = pending[b] & ~(pending[b] - 1'b1);
-      bank_read[b] = read_active && read_bank == 2'(b);
-      drain[b] = pending[b] != '0 && !bank_read[b];
-      bank_select[b] = bank_read[b] ? match : first_pending[b];
-      bank_enable[b] = bank_read[b] || drain[b];
-      bank_write[b] = !bank_read[b];
-      bank_address[b] = bank_read[b] ? read_active_slot[7:0] : 8'd0;
+      drain_address[b] = '0;
       bank_write_data[b] = '0;
       for (int i = 0; i < ENTRIES; i++) begin
-        if (first_pending[b][i] && !bank_read[b]) begin
-          bank_address[b] = bank_address[b] | entry_slot[i][7:0];
-        end
-        if (bank_select[b][i]) begin
+        if (first_pending[b][i]) begin
+          drain_address[b] = drain_address[b] | entry_slot[i][7:0];
           bank_write_data[b] = bank_write_data[b] | entry_word[i];
         end
       end
+      bank_read[b] = read_now && read_bank == 2'(b);
+      drain[b] = pending[b] != '0 && !bank_read[b];
+      bank_enable[b] = bank_read[b] || drain[b];
+      bank_write[b] = !bank_read[b];
+      bank_address[b] = bank_read[b] ? read_now_slot[7:0] : drain_address[b];
       if (drain[b]) begin
         drained = drained | first_pending[b];
       end
@@ -264,10 +289,21 @@ module descriptor_store #(
   localparam int LOAD_W = $clog2(PARK_ENTRIES + 3);
   logic [LOAD_W-1:0] park_load;
 
+  // a chained read takes its bank from the bank output late in the cycle, so the count takes the
+  // drains as the read port alone leaves them, and one entry more while a chained read may hold a bank
+  logic [ENTRIES-1:0] drained_early;
+  logic [PARK_ENTRIES-1:0] park_held;
   always_comb begin
-    park_load = LOAD_W'(1);
+    drained_early = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (pending[b] != '0 && !(read_active && read_active_slot[9:8] == 2'(b)))
+        drained_early = drained_early | first_pending[b];
+    end
+    park_held = (entry_valid[PARK_ENTRIES-1:0] & ~drained_early[PARK_ENTRIES-1:0] & ~entry_kill[PARK_ENTRIES-1:0])
+              | entry_load[PARK_ENTRIES-1:0];
+    park_load = LOAD_W'(1) + LOAD_W'(chain_now);
     for (int i = 0; i < PARK_ENTRIES; i++)
-      park_load = park_load + LOAD_W'(entry_valid_next[i]);
+      park_load = park_load + LOAD_W'(park_held[i]);
   end
 
   always_ff @(posedge clk) begin
@@ -326,14 +362,25 @@ module descriptor_store #(
   end
 
   // read bypass of pending writes, the staged park being the youngest
-  assign staged_match = park_staged && park_staged_slot == read_active_slot;
+  assign staged_match = park_staged && park_staged_slot == read_now_slot;
   assign bypass_hit = staged_match || match != '0;
-  assign bypass_word = staged_match ? park_staged_word : bank_write_data[read_bank];
+  assign bypass_word = staged_match ? park_staged_word : match_word;
 
   always_ff @(posedge clk) begin
     read_done_bank <= read_bank;
     bypass_hit_done <= bypass_hit;
     bypass_word_done <= bypass_word;
+  end
+
+  // the slot written by the last cycle's enqueue was not yet written when that cycle read it
+  logic       enqueue_last;
+  logic [9:0] enqueue_last_slot;
+  always_ff @(posedge clk) begin
+    enqueue_last_slot <= enqueue_slot;
+    if (!reset_n)
+      enqueue_last <= 1'b0;
+    else
+      enqueue_last <= enqueue_valid;
   end
 
   assign read_word = bypass_hit_done ? bypass_word_done : bank_read_data[read_done_bank];
@@ -374,6 +421,8 @@ module descriptor_store #(
   end
 
   assign written_query_hit = written[written_query_slot];
+  assign chain_query_hit = written[chain_query_slot];
+  assign chain_query_new = enqueue_last && enqueue_last_slot == chain_query_slot;
 
   // free map
   for (genvar group = 0; group < 16; group++) begin : free_groups

@@ -30,6 +30,13 @@ module dispatch_core
   output logic                  read_valid,
   output logic [9:0]            read_slot,
   input  logic [63:0]           read_word,
+  input  logic                  chain_busy,
+  output logic                  chain_valid,
+  output logic                  chain_follow,
+  output logic [9:0]            chain_slot,
+  output logic [9:0]            chain_query_slot,
+  input  logic                  chain_query_hit,
+  input  logic                  chain_query_new,
   output logic                  park_valid,
   output logic [9:0]            park_slot,
   output logic [63:0]           park_word,
@@ -209,6 +216,14 @@ module dispatch_core
   logic [3:0][3:0]           candidate_offset;
   logic [3:0]                candidate_take;
   logic [3:0]                candidate_urgent;
+  logic [3:0]                candidate_lead;
+  logic [3:0][15:0]           train_order;
+  logic [3:0][15:0]           train_wait;
+  logic [15:0]                train_busy;
+  logic [15:0]                train_waiting;
+
+  assign train_busy = train_order[0] | train_order[1] | train_order[2] | train_order[3];
+  assign train_waiting = train_wait[0] | train_wait[1] | train_wait[2] | train_wait[3];
 
   // response lookup: a grant now, or a held stop from a nack
   logic        stop_valid;
@@ -271,17 +286,29 @@ module dispatch_core
   logic [11:0] decide_index;
   logic [11:0] decide_size;
   logic [1:0] decide_chunk;
-  logic       decide_probe;
 
-  // next message of a plain entry, read ahead
+  // plain train
   logic [ENTRY_W-1:0] ahead_entry;
+  logic [3:0]         ahead_active;
   logic [3:0]         ahead_kept;
   logic [3:0]         ahead_use;
-  logic [3:0]         ahead_plain;
+  logic [3:0]         ahead_next;
+  logic [3:0]         ahead_free;
+  logic [3:0]         ahead_guard;
+  logic [3:0]         next_guard;
+  logic [ENTRY_W-1:0] next_entry;
+  logic               insert_train;
+  logic [3:0]         train_epoch;
+  logic [3:0]         cross_write;
   logic [3:0]         ahead_handin;
+  logic [3:0]         ahead_last;
+  logic [3:0]         ahead_final_now;
+  logic [3:0]         ahead_done_now;
   logic [3:0]         ahead_lost;
+  logic [3:0]         cross_room;
+  logic [3:0][ENTRY_W-1:0] cross_entry;
 
-  // a held message was found plain under the nmin of its read, so a write of nmin drops it
+  // the train's queued messages were found plain under the nmin of their reads, so a write of nmin drops them
   logic [11:0] nmin_seen;
   logic        ahead_flush;
 
@@ -408,7 +435,6 @@ module dispatch_core
     .insert_index        (decide_index),
     .insert_size         (decide_size),
     .insert_chunk        (decide_chunk),
-    .insert_probe        (decide_probe),
     .service_valid       (new_valid),
     .service_destination (service_destination[new_window]),
     .service_class       (new_window),
@@ -448,6 +474,7 @@ module dispatch_core
     .init_done           (init_done),
     .now                 (now),
     .class_policy        (class_policy),
+    .nmin                (nmin),
     .bank_read_enable    (head_read_enable),
     .bank_read_address   (head_read_address),
     .bank_read_data      (head_read_data),
@@ -465,6 +492,13 @@ module dispatch_core
     .read_valid          (read_valid),
     .read_slot           (read_slot),
     .read_word           (read_word),
+    .chain_busy          (chain_busy),
+    .chain_valid         (chain_valid),
+    .chain_follow        (chain_follow),
+    .chain_slot          (chain_slot),
+    .chain_query_slot    (chain_query_slot),
+    .chain_query_hit     (chain_query_hit),
+    .chain_query_new     (chain_query_new),
     .park_valid          (park_valid),
     .park_slot           (park_slot),
     .park_word           (park_word),
@@ -538,12 +572,24 @@ module dispatch_core
     .victim_arm          (victim_arm),
     .ahead_flush         (ahead_flush),
     .ahead_entry         (ahead_entry),
+    .ahead_active        (ahead_active),
     .ahead_kept          (ahead_kept),
     .ahead_use           (ahead_use),
-    .ahead_plain         (ahead_plain),
+    .ahead_next          (ahead_next),
+    .ahead_free          (ahead_free),
+    .ahead_guard         (ahead_guard),
+    .next_guard          (next_guard),
+    .next_entry          (next_entry),
+    .insert_train        (insert_train),
+    .train_epoch         (train_epoch),
+    .cross_write         (cross_write),
     .ahead_handin        (ahead_handin),
+    .ahead_last          (ahead_last),
+    .ahead_final_now     (ahead_final_now),
+    .ahead_done_now      (ahead_done_now),
     .ahead_lost          (ahead_lost),
-    .decide_probe        (decide_probe),
+    .cross_room          (cross_room),
+    .cross_entry         (cross_entry),
     .evict_valid         (evict_valid),
     .window_phase        (window_phase),
     .window_destination  (window_destination),
@@ -622,11 +668,29 @@ module dispatch_core
       .victim_arm               (victim_arm[w]),
       .park_room                (park_room),
       .ahead_entry              (ahead_entry),
+      .ahead_active             (ahead_active[w]),
       .ahead_kept               (ahead_kept[w]),
       .ahead_use                (ahead_use[w]),
-      .ahead_plain              (ahead_plain[w]),
+      .ahead_next               (ahead_next[w]),
+      .ahead_free               (ahead_free[w]),
+      .ahead_guard              (ahead_guard[w]),
+      .next_guard               (next_guard[w]),
+      .next_entry               (next_entry),
+      .insert_train             (insert_train),
+      .train_epoch              (train_epoch),
+      .cross_write              (cross_write[w]),
       .ahead_handin             (ahead_handin[w]),
+      .ahead_last               (ahead_last[w]),
+      .ahead_final_now          (ahead_final_now[w]),
+      .ahead_done_now           (ahead_done_now[w]),
       .ahead_lost               (ahead_lost[w]),
+      .cross_room               (cross_room[w]),
+      .cross_entry              (cross_entry[w]),
+      .train_order               (train_order[w]),
+      .train_wait                (train_wait[w]),
+      .train_busy               (train_busy),
+      .train_waiting               (train_waiting),
+      .candidate_lead           (candidate_lead[w]),
       .evict_valid              (evict_valid[w]),
       .read_phase               (window_phase[w]),
       .read_destination         (window_destination[w]),
@@ -755,6 +819,7 @@ module dispatch_core
     .candidate_spec_slot   (candidate_spec_slot),
     .candidate_offset      (candidate_offset),
     .candidate_urgent      (candidate_urgent),
+    .candidate_lead        (candidate_lead),
     .candidate_take        (candidate_take),
     .replay_valid          (replay_valid),
     .replay_destination    (replay_destination),

@@ -99,6 +99,13 @@ module karaj_cce
   logic read_valid;
   logic [9:0] read_slot;
   logic [63:0] read_word;
+  logic chain_busy;
+  logic chain_valid;
+  logic chain_follow;
+  logic [9:0] chain_slot;
+  logic [9:0] chain_query_slot;
+  logic chain_query_hit;
+  logic chain_query_new;
   logic park_valid;
   logic [9:0] park_slot;
   logic [63:0] park_word;
@@ -213,6 +220,13 @@ module karaj_cce
     .read_valid         (read_valid),
     .read_slot          (read_slot),
     .read_word          (read_word),
+    .chain_busy         (chain_busy),
+    .chain_valid        (chain_valid),
+    .chain_follow       (chain_follow),
+    .chain_slot         (chain_slot),
+    .chain_query_slot   (chain_query_slot),
+    .chain_query_hit    (chain_query_hit),
+    .chain_query_new    (chain_query_new),
     .park_valid         (park_valid),
     .park_slot          (park_slot),
     .park_word          (park_word),
@@ -245,6 +259,13 @@ module karaj_cce
     .read_valid          (read_valid),
     .read_slot           (read_slot),
     .read_word           (read_word),
+    .chain_busy          (chain_busy),
+    .chain_valid         (chain_valid),
+    .chain_follow        (chain_follow),
+    .chain_slot          (chain_slot),
+    .chain_query_slot    (chain_query_slot),
+    .chain_query_hit     (chain_query_hit),
+    .chain_query_new     (chain_query_new),
     .park_valid          (park_valid),
     .park_slot           (park_slot),
     .park_word           (park_word),

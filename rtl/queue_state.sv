@@ -9,6 +9,7 @@ module queue_state
   output logic                      init_done,
   input  logic [31:0]               now,
   input  logic [3:0]                class_policy,
+  input  logic [11:0]               nmin,
 
   // head bank
   output logic                      bank_read_enable,
@@ -32,6 +33,13 @@ module queue_state
   output logic                      read_valid,
   output logic [9:0]                read_slot,
   input  logic [63:0]               read_word,
+  input  logic                      chain_busy,
+  output logic                      chain_valid,
+  output logic                      chain_follow,
+  output logic [9:0]                chain_slot,
+  output logic [9:0]                chain_query_slot,
+  input  logic                      chain_query_hit,
+  input  logic                      chain_query_new,
   output logic                      park_valid,
   output logic [9:0]                park_slot,
   output logic [63:0]               park_word,
@@ -116,15 +124,27 @@ module queue_state
   input  logic [3:0]                insert_done,
   output logic [3:0]                victim_arm,
 
-  // windows: next message of a plain entry, read ahead
+  // windows: plain train, the next messages of one plain entry's destination read ahead
   input  logic                      ahead_flush,
   output logic [ENTRY_W-1:0]        ahead_entry,
+  output logic [3:0]                ahead_active,
   output logic [3:0]                ahead_kept,
   output logic [3:0]                ahead_use,
-  input  logic [3:0]                ahead_plain,
+  output logic [3:0]                ahead_next,
+  output logic [3:0]                ahead_free,
+  output logic [3:0]                ahead_guard,
+  output logic [3:0]                next_guard,
+  output logic [ENTRY_W-1:0]        next_entry,
+  output logic                      insert_train,
+  output logic [3:0]                train_epoch,
+  output logic [3:0]                cross_write,
   input  logic [3:0]                ahead_handin,
+  input  logic [3:0]                ahead_last,
+  input  logic [3:0]                ahead_final_now,
+  input  logic [3:0]                ahead_done_now,
   input  logic [3:0]                ahead_lost,
-  output logic                      decide_probe,
+  input  logic [3:0]                cross_room,
+  input  logic [3:0][ENTRY_W-1:0]   cross_entry,
 
   // windows: entry read port
   input  logic [3:0]                evict_valid,
@@ -793,12 +813,9 @@ module queue_state
   logic [31:0]       s0_record;
   logic              s0_dirty;
   logic              s0_reads_bank;
-  logic              s0_ahead;
-  logic [ENTRY_W-1:0] ahead_entry_held;
 
   logic              s_valid [1:4];
   logic [1:0]        s_type [1:4];
-  logic              s_ahead [1:4];
   logic [7:0]        s_destination [1:4];
   logic [1:0]        s_class [1:4];
   logic [ENTRY_W-1:0] s_entry [1:4];
@@ -890,10 +907,10 @@ module queue_state
       if (service_valid[w] && service_kind[w] == S_DONE && service_destination[w] == grant_destination)
         grant_in_flight = 1'b1;
     end
-    if (s_valid[1] && !s_ahead[1] && !s1_drop && s_destination[1] == grant_destination)
+    if (s_valid[1] && !s1_drop && s_destination[1] == grant_destination)
       grant_in_flight = 1'b1;
     for (int k = 2; k <= 4; k++) begin
-      if (s_valid[k] && !s_ahead[k] && s_destination[k] == grant_destination)
+      if (s_valid[k] && s_destination[k] == grant_destination)
         grant_in_flight = 1'b1;
     end
   end
@@ -978,41 +995,56 @@ module queue_state
   // message done: release, then the next message or an inactive queue
   logic leave_done;
   assign leave_done = leave_valid && leave_kind == S_DONE;
-  // read-ahead of the next message of one plain entry in any window: its slot is tested in the
-  // written map and read through S0 to S4 like a handoff, probed for nmin without a reservation,
-  // and held here; the window writes it into the entry in place from the insert bus
-  localparam logic [1:0] A_IDLE = 2'd0;
-  localparam logic [1:0] A_ASK = 2'd1;
-  localparam logic [1:0] A_READ = 2'd2;
-  localparam logic [1:0] A_HELD = 2'd3;
+  // plain train: the destination of a plain entry, whose next messages are read ahead through the
+  // store's chained read, one a cycle, into a queue of three, and handed to the windows from the insert
+  // bus in cycles in which S4 writes no entry. A message of the current entry's class takes the entry
+  // in place at its last pick, or once it is done. A message of another class is handed into the
+  // highest free entry of its own window once the current entry is at its last packet; the current
+  // entry then frees at its last pick, and the new entry becomes current. Each such change of window
+  // starts a segment with the next epoch, and the windows hold a segment's first decision until the
+  // segment before it has no pick left and no decision in a candidate buffer.
+  localparam int TRAIN_DEPTH = 3;
+  logic               train_active;
+  logic [1:0]         cur_window;
+  logic [ENTRY_W-1:0] cur_entry;
+  logic [9:0]         cur_slot;
+  logic [7:0]         train_destination;
+  logic [1:0]         train_chunk;
+  logic [3:0]         epoch;
+  logic               next_valid;
+  logic [1:0]         next_window;
+  logic [ENTRY_W-1:0] next_entry_held;
+  logic [9:0]         next_slot;
+  logic               fetching;
+  logic [9:0]         chase_slot;
+  logic               pend;
+  logic [9:0]         pend_slot;
+  logic [2:0]         fifo_count;
+  logic [9:0]         fifo_slot [TRAIN_DEPTH];
+  logic [9:0]         fifo_link [TRAIN_DEPTH];
+  logic [11:0]        fifo_size [TRAIN_DEPTH];
+  logic [27:0]        fifo_handle [TRAIN_DEPTH];
+  logic [1:0]         fifo_class [TRAIN_DEPTH];
+  logic               head_valid;
+  logic [9:0]         head_slot;
+  logic [9:0]         head_link;
+  logic [11:0]        head_size;
+  logic [27:0]        head_handle;
+  logic [1:0]         head_class;
+  logic               ahead_bus;
 
-  logic [1:0]  ahead_state;
-  logic        ahead_stale;
-  logic [1:0]  ahead_window;
-  logic [9:0]  ahead_current;
-  logic [9:0]  ahead_slot;
-  logic [9:0]  ahead_link;
-  logic [11:0] ahead_size;
-  logic [27:0] ahead_handle;
-  logic        ahead_bus;
-  logic        ahead_request;
-  logic        ahead_query;
-  logic        ahead_issue;
-  logic        ahead_capture;
-  logic        ahead_result;
-  logic        ahead_fits;
-  logic        ahead_dropped;
-  logic        ahead_given;
-  logic        finished_held;
-  logic [9:0]  finished_slot;
+  assign head_valid = fifo_count != 3'd0;
+  assign head_slot = fifo_slot[0];
+  assign head_link = fifo_link[0];
+  assign head_size = fifo_size[0];
+  assign head_handle = fifo_handle[0];
+  assign head_class = fifo_class[0];
+  // the queue's head is on the insert bus in any cycle in which S4 writes no entry
+  assign ahead_bus = train_active && head_valid && !s_valid[4];
 
-  // the port goes to a read-ahead only in a cycle in which no window's service stage holds a
-  // finished message; the slot is an AND-OR of one-hot selects, so that a leave's test takes no
-  // longer than before
-  logic       done_staged;
+  // the written test of a leaving finished message; the slot is an AND-OR of one-hot selects
   logic [9:0] done_link;
   always_comb begin
-    done_staged = service_staged_done != '0;
     done_link = '0;
     for (int w = 0; w < 4; w++) begin
       if (leave_first[w] && service_staged_done[w])
@@ -1020,15 +1052,15 @@ module queue_state
     end
   end
 
-  assign ahead_request = ahead_state == A_ASK && ahead_plain[ahead_window];
-  assign ahead_query = ahead_request && !done_staged;
-  assign written_query_slot = done_link | (ahead_query ? ahead_slot : 10'd0);
-  assign ahead_dropped = ahead_lost[ahead_window] || ahead_flush;
-  assign ahead_given = ahead_handin[ahead_window];
+  assign written_query_slot = done_link;
 
-  // the slot of a message finished by a hand-in is released in a cycle without a leaving message
-  assign release_valid = leave_done || finished_held;
-  assign release_slot = leave_done ? leave_slot : finished_slot;
+  // the slots of messages finished in a train wait in a queue of three and are released in cycles
+  // without a leaving message
+  logic       train_release_valid [3];
+  logic [9:0] train_release_slot [3];
+
+  assign release_valid = leave_done || train_release_valid[0];
+  assign release_slot = leave_done ? leave_slot : train_release_slot[0];
   assign service_continue = written_query_hit;
   assign handoff_take = leave_done && written_query_hit;
 
@@ -1225,8 +1257,6 @@ module queue_state
   assign refill_issue = !grant_valid && !handoff_held && !sweep_reinsert && refill_ready != '0
                      && !sweep_forced && queue_calm && !initialising;
   assign reinsert_pop = !grant_valid && !handoff_held && sweep_reinsert;
-  assign ahead_issue = ahead_query && written_query_hit && !grant_valid && !handoff_held && !sweep_reinsert
-                    && !refill_issue;
   assign candidate_issue = refill_issue ? refill_first : 4'd0;
   assign reserve_valid = candidate_issue;
   assign reserve_destination = candidate_destination[refill_class];
@@ -1240,7 +1270,6 @@ module queue_state
     s0_record = '0;
     s0_dirty = 1'b0;
     s0_reads_bank = 1'b0;
-    s0_ahead = 1'b0;
     if (grant_valid) begin
       s0_valid = 1'b1;
       s0_type = T_GRANT;
@@ -1262,13 +1291,6 @@ module queue_state
     end else if (refill_issue) begin
       s0_valid = 1'b1;
       s0_reads_bank = 1'b1;
-    end else begin
-      // only the valid bit waits for the written test
-      s0_valid = ahead_issue;
-      s0_type = T_HANDOFF;
-      s0_ahead = 1'b1;
-      s0_class = ahead_window;
-      s0_record = make_record(ahead_slot, 2'd0, ST_NONE, 7'd0, 11'd0);
     end
   end
 
@@ -1327,7 +1349,6 @@ module queue_state
 
   always_ff @(posedge clk) begin
     s_type[1] <= s0_type;
-    s_ahead[1] <= s0_ahead;
     s_destination[1] <= s0_destination;
     s_class[1] <= s0_class;
     s_entry[1] <= s0_entry;
@@ -1341,7 +1362,6 @@ module queue_state
     s_distant[1] <= grant_distant;
     for (int k = 2; k <= 4; k++) begin
       s_type[k] <= s_type[k - 1];
-      s_ahead[k] <= s_ahead[k - 1];
       s_destination[k] <= s_destination[k - 1];
       s_class[k] <= s_class[k - 1];
       s_entry[k] <= s_entry[k - 1];
@@ -1425,21 +1445,16 @@ module queue_state
 
   // the insert at S4 may take the highest free entry, a reservation takes the lowest; a grant's
   // or reinsert's victim was chosen a cycle earlier, so no reservation is made beside it
-  assign s4_takes_free = s_valid[4] && !s4_in_place && !s_ahead[4];
+  assign s4_takes_free = s_valid[4] && !s4_in_place;
   assign s4_lands = s4_in_place || (s_type[4] != T_GRANT && reserve_ready[s4_window]);
   assign s4_new_message = s4_state == ST_NONE;
 
-  assign decide_valid = s_valid[4] && s_type[4] != T_GRANT && s4_new_message && (s4_lands || s_ahead[4]);
+  assign decide_valid = s_valid[4] && s_type[4] != T_GRANT && s4_new_message && s4_lands;
 
-  // a read-ahead only asks whether the message is plain: it reserves nothing and writes no entry,
-  // record or pending flag. Its message is held when it is plain, of the window's class and not
-  // started, since only the head message of a queue can have progress.
-  assign decide_probe = s_valid[4] && s_ahead[4];
-  assign ahead_result = s_valid[4] && s_ahead[4];
-  assign ahead_fits = s4_desc_class == s_class[4] && decide_result == R_PLAIN && s4_progress == 12'd0;
-
-  // a plain message inserted in place into its entry starts a read-ahead when none is running
-  assign ahead_capture = ahead_state == A_IDLE && s_valid[4] && !s_ahead[4] && s4_in_place && insert_phase == P_PLAIN;
+  // a plain message inserted in place into its entry starts a train when none runs
+  logic ahead_capture;
+  assign ahead_capture = !train_active && s_valid[4] && s4_in_place && insert_phase == P_PLAIN;
+  assign insert_train = ahead_capture;
   assign decide_destination = s_destination[4];
   assign decide_class = s4_window;
   assign decide_index = s4_progress;
@@ -1474,14 +1489,6 @@ module queue_state
       insert_phase = P_DONE;
     else
       insert_phase = P_NEW;
-    if (ahead_bus) begin
-      insert_slot = ahead_slot;
-      insert_link = ahead_link;
-      insert_size = ahead_size;
-      insert_index = '0;
-      insert_handle = ahead_handle;
-      insert_tail = 1'b0;
-    end
     if (s_type[4] != T_GRANT && s4_new_message) begin
       insert_has_slot = 1'b0;
       insert_tail = 1'b0;
@@ -1505,6 +1512,25 @@ module queue_state
         default: insert_phase = P_NEW;
       endcase
     end
+    // the train's next message, as a plain entry's fields, in a cycle in which S4 writes no entry
+    if (ahead_bus) begin
+      insert_phase = P_PLAIN;
+      insert_destination = train_destination;
+      insert_slot = head_slot;
+      insert_link = head_link;
+      insert_size = head_size;
+      insert_index = '0;
+      insert_handle = head_handle;
+      insert_left = '0;
+      insert_chunk = train_chunk;
+      insert_start = '0;
+      insert_started = 1'b0;
+      insert_far = 1'b0;
+      insert_has_slot = 1'b0;
+      insert_spec_slot = '0;
+      insert_tail = 1'b0;
+      insert_dirty = 1'b1;
+    end
   end
 
   always_comb begin
@@ -1514,7 +1540,7 @@ module queue_state
       insert_free_only[w] = 1'b0;
       insert_release[w] = 1'b0;
       insert_entry[w] = s_entry[4];
-      if (s_valid[4] && !s_ahead[4]) begin
+      if (s_valid[4]) begin
         if (s4_window == 2'(w)) begin
           if (s_type[4] == T_GRANT) begin
             insert_valid[w] = s_match[4] && !s_distant[4];
@@ -1538,7 +1564,7 @@ module queue_state
 
   // S4 record write: the victim, or an insert that found no room
   logic s4_fallback;
-  assign s4_fallback = s_valid[4] && !s_ahead[4] && !insert_done[s4_window]
+  assign s4_fallback = s_valid[4] && !insert_done[s4_window]
                     && (s_type[4] != T_GRANT || s_match[4]);
 
   always_comb begin
@@ -1719,71 +1745,226 @@ module queue_state
     end
   end
 
-  // read-ahead state
-  // the held message is on the insert bus in any cycle in which S4 writes no entry
-  assign ahead_bus = ahead_state == A_HELD && !(s_valid[4] && !s_ahead[4]);
-  assign ahead_entry = ahead_entry_held;
+  // plain train state
+  logic       same_class;
+  logic       release_room;
+  logic       use_same;
+  logic       given;
+  logic       cross_ok;
+  logic       done_cross;
+  logic       successor;
+  logic       last_pick;
+  logic       advance;
+  logic       lost;
+  logic       keep;
+  logic       train_end;
+  logic       release_push;
+  logic       release_pop;
+  logic       fifo_pop;
+  logic       fifo_push;
+  logic       word_plain;
+  logic       word_fits;
+  logic       word_stops;
+  logic [1:0] release_count;
+
+  assign same_class = head_class == cur_window;
+  assign release_count = {1'b0, train_release_valid[0]} + {1'b0, train_release_valid[1]} + {1'b0, train_release_valid[2]};
+  assign release_room = release_count <= 2'd1;
+  assign use_same = ahead_bus && same_class && !next_valid && release_room && !ahead_flush;
+  assign given = ahead_handin[cur_window] && train_active;
+  assign cross_ok = ahead_bus && !same_class && !next_valid && release_room && !ahead_flush
+                 && cross_room[head_class] && ahead_final_now[cur_window];
+  assign done_cross = cross_ok && ahead_done_now[cur_window];
+  assign successor = next_valid || (cross_ok && !done_cross);
+  assign last_pick = train_active && ahead_last[cur_window] && !given;
+  assign advance = last_pick && successor;
+  assign lost = train_active && ahead_lost[cur_window];
+
+  // the entry is kept while a next message stands, is queued or may still come from the store; a done
+  // entry that has none, or whose next message is of a window without room, ends the train and leaves
+  assign keep = next_valid || (head_valid && !(ahead_done_now[cur_window] && !same_class && !cross_room[head_class]))
+             || (fetching && (pend || chain_query_hit));
+  assign train_end = lost || (train_active && ahead_done_now[cur_window] && !keep);
+
+  assign ahead_entry = cur_entry;
+  assign next_entry = next_entry_held;
+  assign train_epoch = epoch;
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      ahead_kept[w] = ahead_window == 2'(w) && ((ahead_state == A_READ && !ahead_stale) || ahead_state == A_HELD);
-      ahead_use[w] = ahead_window == 2'(w) && ahead_bus && !finished_held && !ahead_flush;
+      ahead_active[w] = train_active && cur_window == 2'(w);
+      ahead_kept[w] = train_active && cur_window == 2'(w) && keep;
+      ahead_use[w] = use_same && cur_window == 2'(w);
+      ahead_next[w] = train_active && cur_window == 2'(w) && successor;
+      ahead_free[w] = done_cross && cur_window == 2'(w);
+      ahead_guard[w] = train_active && cur_window == 2'(w) && successor;
+      next_guard[w] = next_valid && next_window == 2'(w);
+      cross_write[w] = cross_ok && head_class == 2'(w);
     end
   end
+
+  // chained read: the link of a word that the store delivers is read in the same cycle, else the slot
+  // waits for its written flag; the queue's count and the read on its way leave room for the word
+  // the slot of a word delivered now is judged by the written map as it stood at the read
+  logic chain_written;
+  assign chain_written = chain_query_hit && !chain_query_new;
+  assign word_plain = {1'b0, read_word[23:12]} + 13'd1 < {1'b0, nmin};
+  assign word_fits = pend && chain_written && read_word[35:24] == 12'd0 && word_plain;
+  assign word_stops = pend && chain_written && !word_fits;
+  assign fifo_pop = given || cross_ok;
+  assign fifo_push = word_fits && fetching && train_active && !ahead_flush;
+  assign chain_query_slot = pend ? pend_slot : chase_slot;
+  always_comb begin
+    logic room;
+    room = {1'b0, fifo_count} + {3'd0, pend} < 4'(TRAIN_DEPTH);
+    chain_valid = 1'b0;
+    chain_follow = 1'b0;
+    chain_slot = chase_slot;
+    // from registered state and the written map only, so that the banks' address does not wait for
+    // the windows; a word read after the train ended or was flushed is dropped
+    if (fetching && room && !chain_busy) begin
+      if (pend && chain_written) begin
+        chain_valid = 1'b1;
+        chain_follow = 1'b1;
+      end else if (!pend && chain_query_hit) begin
+        chain_valid = 1'b1;
+      end
+    end
+  end
+
+  assign release_push = given || done_cross || advance;
+  assign release_pop = !leave_done && train_release_valid[0];
 
   always_ff @(posedge clk) begin
-    if (ahead_capture) begin
-      ahead_current <= s4_record[9:0];
-      ahead_slot <= s4_link;
-    end
-    if (ahead_state == A_READ && ahead_result && ahead_fits) begin
-      ahead_link <= s4_link;
-      ahead_size <= s4_size;
-      ahead_handle <= s4_handle;
-    end
-    if (ahead_state == A_HELD && ahead_given) begin
-      ahead_current <= ahead_slot;
-      ahead_slot <= ahead_link;
-      finished_slot <= ahead_current;
-    end
-    if (!reset_n) begin
-      ahead_state <= A_IDLE;
-      ahead_stale <= 1'b0;
-      ahead_window <= '0;
-      ahead_entry_held <= '0;
-      finished_held <= 1'b0;
-    end else begin
-      if (ahead_capture) begin
-        ahead_window <= s4_window;
-        ahead_entry_held <= s_entry[4];
+    // release queue
+    begin
+      logic [9:0] slots [4];
+      logic       valids [4];
+      int         n;
+      n = 0;
+      for (int k = 0; k < 4; k++) begin
+        slots[k] = '0;
+        valids[k] = 1'b0;
       end
-      finished_held <= (finished_held && leave_done) || (ahead_state == A_HELD && ahead_given);
-      case (ahead_state)
-        A_IDLE: begin
-          if (ahead_capture)
-            ahead_state <= A_ASK;
+      for (int k = 0; k < 3; k++) begin
+        if (train_release_valid[k] && !(k == 0 && release_pop)) begin
+          slots[n] = train_release_slot[k];
+          valids[n] = 1'b1;
+          n++;
         end
-        A_ASK: begin
-          ahead_stale <= ahead_dropped;
-          if (ahead_issue)
-            ahead_state <= A_READ;
-          else if (ahead_dropped || !ahead_request)
-            ahead_state <= A_IDLE;
+      end
+      if (release_push) begin
+        slots[n] = cur_slot;
+        valids[n] = 1'b1;
+      end
+      for (int k = 0; k < 3; k++) begin
+        train_release_slot[k] <= slots[k];
+        if (!reset_n)
+          train_release_valid[k] <= 1'b0;
+        else
+          train_release_valid[k] <= valids[k];
+      end
+    end
+
+    // message queue
+    begin
+      int n;
+      n = int'(fifo_count);
+      if (fifo_pop) begin
+        for (int k = 0; k < TRAIN_DEPTH - 1; k++) begin
+          fifo_slot[k] <= fifo_slot[k + 1];
+          fifo_link[k] <= fifo_link[k + 1];
+          fifo_size[k] <= fifo_size[k + 1];
+          fifo_handle[k] <= fifo_handle[k + 1];
+          fifo_class[k] <= fifo_class[k + 1];
         end
-        A_READ: begin
-          ahead_stale <= ahead_stale || ahead_dropped;
-          if (ahead_result)
-            ahead_state <= (ahead_fits && !ahead_stale && !ahead_dropped) ? A_HELD : A_IDLE;
-        end
-        default: begin
-          if (ahead_given)
-            ahead_state <= A_ASK;
-          else if (ahead_dropped)
-            ahead_state <= A_IDLE;
-        end
-      endcase
+        n = n - 1;
+      end
+      if (fifo_push && n < TRAIN_DEPTH) begin
+        fifo_slot[n] <= pend_slot;
+        fifo_link[n] <= read_word[9:0];
+        fifo_size[n] <= read_word[23:12];
+        fifo_handle[n] <= read_word[63:36];
+        fifo_class[n] <= read_word[11:10];
+        n = n + 1;
+      end
+      if (!reset_n || ahead_capture || !train_active || ahead_flush)
+        fifo_count <= '0;
+      else
+        fifo_count <= 3'(n);
+    end
+
+    // chained read
+    if (chain_valid)
+      pend_slot <= chain_follow ? read_word[9:0] : chase_slot;
+    if (ahead_capture)
+      chase_slot <= s4_link;
+    else if (chain_valid && chain_follow)
+      chase_slot <= read_word[9:0];
+    else if (word_fits)
+      chase_slot <= read_word[9:0];
+    else if (pend && !chain_written)
+      chase_slot <= pend_slot;
+
+    // current and next entries
+    if (ahead_capture) begin
+      cur_window <= s4_window;
+      cur_entry <= s_entry[4];
+      cur_slot <= s4_record[9:0];
+      train_destination <= s_destination[4];
+      train_chunk <= s4_record[11:10];
+    end else if (given) begin
+      cur_slot <= head_slot;
+    end else if (done_cross || (advance && !next_valid)) begin
+      cur_window <= head_class;
+      cur_entry <= cross_entry[head_class];
+      cur_slot <= head_slot;
+    end else if (advance) begin
+      cur_window <= next_window;
+      cur_entry <= next_entry_held;
+      cur_slot <= next_slot;
+    end
+    if (cross_ok && !done_cross && !advance) begin
+      next_window <= head_class;
+      next_entry_held <= cross_entry[head_class];
+      next_slot <= head_slot;
+    end
+
+    if (!reset_n) begin
+      train_active <= 1'b0;
+      next_valid <= 1'b0;
+      fetching <= 1'b0;
+      pend <= 1'b0;
+      epoch <= '0;
+    end else begin
+      pend <= chain_valid;
+      if (ahead_capture) begin
+        train_active <= 1'b1;
+        next_valid <= 1'b0;
+        fetching <= 1'b1;
+      end else begin
+        if (train_end)
+          train_active <= 1'b0;
+        if (train_end || ahead_flush || word_stops)
+          fetching <= 1'b0;
+        if (advance)
+          next_valid <= 1'b0;
+        else if (cross_ok && !done_cross)
+          next_valid <= 1'b1;
+      end
+      if (done_cross || advance)
+        epoch <= epoch + 4'd1;
     end
   end
 
+
+
+  // the current entry holding a successor is guarded, so it is never lost while the successor stands
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !(lost && next_valid));
+
+  // the release queue never overflows
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !(release_push && release_count == 2'd3 && !release_pop));
   // checks
   logic check_hold_full;
   logic check_grant_insert;

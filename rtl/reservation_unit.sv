@@ -17,7 +17,6 @@ module reservation_unit
   input  logic [11:0]   insert_index,
   input  logic [11:0]   insert_size,
   input  logic [1:0]    insert_chunk,
-  input  logic          insert_probe,
 
   // chunk start for a resident entry
   input  logic          service_valid,
@@ -120,10 +119,9 @@ module reservation_unit
     push = 1'b0;
     alloc_valid = 1'b0;
     if (request_valid) begin
-      // a probe of a message read ahead is answered plain or held, and starts nothing
       if (plain) begin
         result = R_PLAIN;
-      end else if (!insert_probe && !quiet && queue_room && !held) begin
+      end else if (!quiet && queue_room && !held) begin
         push = 1'b1;
         if (spec_enable && free_valid) begin
           result = R_SPEC;

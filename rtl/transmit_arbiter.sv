@@ -15,6 +15,7 @@ module transmit_arbiter
   input  logic [3:0][4:0]       candidate_spec_slot,
   input  logic [3:0][3:0]       candidate_offset,
   input  logic [3:0]            candidate_urgent,
+  input  logic [3:0]            candidate_lead,
   output logic [3:0]            candidate_take,
 
   // replays
@@ -52,8 +53,8 @@ module transmit_arbiter
   output logic [TX_W-1:0]       tx_data
 );
 
-  // class choice: stale speculative candidates first, then replays, then policy classes,
-  // round robin inside a level
+  // class choice: stale speculative candidates first, then replays, then policy classes and
+  // awaited train segments, round robin inside a level
   logic [3:0] priority_valid;
   logic       urgent;
   logic [3:0] eligible;
@@ -66,7 +67,9 @@ module transmit_arbiter
   logic       class_valid;
 
   assign urgent = candidate_urgent != '0;
-  assign priority_valid = candidate_valid & class_policy;
+  // a class whose buffer holds the last decision of a train segment that a follower in another
+  // window waits for is chosen at the policy level, so that the follower's class is not held behind it
+  assign priority_valid = candidate_valid & (class_policy | candidate_lead);
   always_comb begin
     if (urgent)
       eligible = candidate_urgent;
