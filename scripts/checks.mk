@@ -229,9 +229,9 @@ clock-arrivals-fails:
 
 # the bench's rule cases that the RTL still misses (README, section Status), each run alone on the
 # RTL; the target fails while any case fails, and is outside CI and the sign-off bench. The grep
-# shows the rate of each size of back_to_back and back_to_back_classes, and of each part of
-# one_destination_intake.
-BENCH_MISSES := back_to_back back_to_back_classes one_destination_intake
+# shows the rate of each part of one_destination_intake (and of each size of back_to_back and
+# back_to_back_classes when they are named).
+BENCH_MISSES := one_destination_intake
 bench-misses: $(RTL) $(MACRO_MODELS) $(BENCH) $(CHECKS_BUILD)/cells.v
 	@status=0; for c in $(BENCH_MISSES); do \
 	  mkdir -p $(CHECKS_BUILD)/misses/$$c; \

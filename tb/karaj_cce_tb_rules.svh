@@ -239,10 +239,10 @@
   endtask
 
   // plain messages (nmin 4095) to one destination, queued while tx_ready is low; with tx_ready high
-  // they must leave at one decision a cycle, from the first to the last. The whole run sends only the
-  // sizes at which the RTL meets the rule, 8 and 32 packets (case back_to_back_long); case back_to_back
-  // sends 1, 2, 3, 8 and 32, all in class 1, and case back_to_back_classes sends the same sizes with
-  // the class of each message one above that of the one before it (0, 1, 2, 3, 0 and so on).
+  // they must leave at one decision a cycle, from the first to the last. Case back_to_back sends
+  // messages of 1, 2, 3, 8 and 32 packets, all in class 1, and case back_to_back_classes sends the
+  // same sizes with the class of each message one above that of the one before it (0, 1, 2, 3, 0 and
+  // so on); both are in the whole run. Case back_to_back_long, by name only, sends 8 and 32 packets.
   task automatic rule_back_to_back(bit long_only, bit classes = 0);
     int all_sizes[5] = '{1, 2, 3, 8, 32};
     int all_counts[5] = '{200, 100, 70, 30, 12};
@@ -688,15 +688,16 @@
     void'($value$plusargs("overfull_cycles=%d", cycles));
     void'($value$plusargs("overfull_percent=%d", percent));
     void'($value$plusargs("overfull_seed=%d", case_seed));
-    // back_to_back, back_to_back_classes and one_destination_intake are rules that the RTL still
-    // misses: they run only alone (make bench-misses), so that the whole run checks the rest
-    if (only == "back_to_back")
+    // one_destination_intake is a rule that the RTL still misses for two destinations that alternate:
+    // it runs only alone (make bench-misses), so that the whole run checks the rest. back_to_back
+    // holds the sizes of back_to_back_long, which runs only by name.
+    if (only == "all" || only == "back_to_back")
       rule_back_to_back(0);
-    if (only == "back_to_back_classes")
+    if (only == "all" || only == "back_to_back_classes")
       rule_back_to_back(0, 1);
     if (only == "one_destination_intake")
       rule_one_destination_intake();
-    if (only == "all" || only == "back_to_back_long")
+    if (only == "back_to_back_long")
       rule_back_to_back(1);
     if (only == "all" || only == "ttw_rewrite")
       rule_ttw_rewrite();
