@@ -75,6 +75,6 @@ Checks on this build
 Pictures
 --------
 
-``runs/karaj_cce.png`` (clock tree, ``make pnr-picture``) and ``runs/karaj_cce_floorplan.png``
+``runs/route_15_karaj_cce.png`` (clock tree, ``make pnr-picture``) and ``runs/route_15_karaj_cce_floorplan.png``
 (cells by unit, ``make floorplan-picture``) are drawn from this build's final DEF; route_14's are
 kept as ``runs/route_14_karaj_cce.png`` and ``runs/route_14_karaj_cce_floorplan.png``.

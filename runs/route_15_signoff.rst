@@ -199,5 +199,5 @@ parasitics, all passed:
 Pictures
 --------
 
-``runs/karaj_cce.png`` (clock tree) and ``runs/karaj_cce_floorplan.png`` (cells by unit) are drawn
+``runs/route_15_karaj_cce.png`` (clock tree) and ``runs/route_15_karaj_cce_floorplan.png`` (cells by unit) are drawn
 from route_15's final DEF, which is byte for byte this run's.
