@@ -5,20 +5,22 @@ Karaj-CCE is placed once for each port of the NIC, as one flat hard block of 270
 The router's control link enters on the west edge, the host side's descriptor and transmit ports and the core clock on the east edge, and the receive data bus crosses the block from the MAC neighbour on the north edge to the DMA neighbour on the south edge.
 Formats, registers and the rules seen at the ports are given in the Karaj-CCE interface document.
 These notes cover what the chip integration must provide around the block.
-Positions and counts are those of route_15, the layout built at commit 6cd7685.
-route_15 is a new layout of the RTL with the mends F11 and F12 of the design review (a time-to-wait for each speculation slot, and a resend timer for a chunk that stays in its class window), with the ports, outline and flow of route_14.
-Its figures were read from route_15's build and from the views that ``make views`` wrote for it, and each section says where they differ from route_14's.
+Positions and counts are those of route_16, the layout built from the RTL of commit 48cc193.
+route_16 is a new layout of the RTL with the plain train of the design review's F10 (one decision a cycle for a destination's plain messages of any size and class), with the ports, outline, constraints and flow of route_15.
+Its figures were read from route_16's build and from the views that ``make views`` wrote for it, and each section says where they differ from route_15's.
 Release 1.0, at commit f32165e, handed over route_13 and is not signed off.
 Its release run passed 25 of sign-off's checks and failed clocks, sdc, constrained and exceptions, because the per-port timing audit that these four read cannot end within the sign-off command's one-hour time-out on this design.
 In that run sign-off's checks of the constraints (port budgets, every endpoint constrained, path exceptions) therefore pass only on the placed design (early sign-off, in every mode), and the clock-pin slew and the port registers' clock arrivals are judged by the project's own check on the routed design; the routed block's port paths meet their budgets in sign-off's slack check in every mode and corner.
 route_15's whole sign-off run, signoff_15 (``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 2a15a70, which carries the RTL of 6cd7685), ended the same way as route_14's, with SIGNOFF OPEN: the same four checks stood open on the time-out under their ``tool:`` rows, and the other 24 passed.
+route_16's whole sign-off run, signoff_16, is running.
+Until it ends, every figure in these notes that comes from a whole sign-off run is route_15's, from signoff_15, and says so.
 Each section names the file that it was read from, in the layout's results (``build/pnr/results/asap7/karaj_cce/base``), its floorplan folder (``build/pnr/floorplan/base``) or the hand-off views (``build/views``).
 
 Pins
 ----
 
 Pins are placed by the floorplan script from the netlist's port list, and the scan ports are moved at scan stitching.
-The table below was read from the floorplan script's output for route_15 (``pins.tcl`` in the floorplan folder) and, for the scan ports, from route_15's routed DEF (``6_final.def``).
+The table below was read from the floorplan script's output for route_16 (``pins.tcl`` in the floorplan folder) and, for the scan ports, from route_16's routed DEF (``6_final.def``).
 Every other pin of the routed DEF stands where ``pins.tcl`` puts it, and the hand-off LEF (``karaj_cce.lef``) has every signal pin of the routed DEF with the same layer and shape.
 Every pin stands on the die edge (x = 0 or 270.00 um, y = 0 or 136.08 um) and is 0.24 um deep and 0.024 um wide.
 
@@ -68,16 +70,18 @@ Every pin stands on the die edge (x = 0 or 270.00 um, y = 0 or 136.08 um) and is
 
 The bus neighbours should place their bits at the same pitch and order, so the bus runs straight through the block.
 
-route_15 has the same 1,472 signal pins as route_14 (735 inputs and 737 outputs), with the same names and directions.
-Every position, span and pitch in the table is that of route_14 and was checked against route_15's ``pins.tcl`` and routed DEF.
-route_14's ``pins.tcl`` and routed DEF remain in the build of its whole sign-off run, signoff_14, and were compared with route_15's: the two ``pins.tcl`` files are the same line for line, and every pin of the routed DEF but the scan ports stands where it stood on route_14, with the same layer and shape.
+route_16 has the same 1,472 signal pins as route_15 (735 inputs and 737 outputs), with the same names and directions.
+route_15's ``pins.tcl`` and routed DEF no longer exist, so route_16's were compared with the table as it stood for route_15.
+Every position, span and pitch in the table is unchanged, and every pin of route_16's routed DEF but the scan ports stands where route_16's ``pins.tcl`` puts it, with the layer and shape above.
 The scan ports are placed beside the ends of their chains, so they move with every new layout.
-29 of the 32 scan ports of route_15 stand elsewhere than on route_14, and only ``scan_in[15]``, ``scan_out[7]`` and ``scan_out[14]`` kept their places, but every scan port stays on the edge that it had (see the section Scan).
+All 32 scan ports of route_16 stand elsewhere than on route_15, but every scan port stays on the edge that it had (see the section Scan).
+Eight of them stand in line with the control link or the descriptor port, on its 0.096 um pitch: ``scan_in[8]``, ``scan_in[4]`` and ``scan_in[0]`` fill the three tracks between ``scan_en`` and ``ctl_in_valid``, ``scan_out[8]`` and ``scan_in[9]`` follow ``ctl_out_credit[1]`` to the north, and ``scan_out[11]``, ``scan_in[7]`` and ``scan_out[6]`` stand just south of ``desc_valid``.
+On route_15 only ``scan_out[7]`` and ``scan_out[13]`` stood in line with these ports, north of ``ctl_out_credit[1]``.
 
 Power grid
 ----------
 
-The grid below was read from ``flow/pdn.tcl`` and ``flow/config.mk``, and route_15's routed DEF (``6_final.def``) has these widths and pitches, as route_14's had.
+The grid below was read from ``flow/pdn.tcl`` and ``flow/config.mk``, which are those of route_15, and route_16's routed DEF (``6_final.def``) has these widths and pitches, as the table gave them for route_15.
 Signal routing stops at M7, so M8 and M9 carry only the supply.
 
 .. list-table::
@@ -141,7 +145,7 @@ The sites below are in the block's coordinates (um, origin at the die's south-we
 
 Each 16 um pad covers two whole M9 straps and two whole M8 straps of each rail, and must join only the two M9 straps of its own rail: at a site (x, y), VDD straps stand at x - 4.6875 and x + 1.5625 um and VSS straps at x - 1.5625 and x + 4.6875 um, and likewise in y on M8.
 Straps of the other rail pass under every pad.
-On route_15's routed DEF (``6_final.def``) the M8 and M9 straps of both rails stand at these offsets from every site, to the DEF's 1 nm grid, as on route_14.
+On route_16's routed DEF (``6_final.def``) the M8 and M9 straps of both rails stand at these offsets from every site, to the DEF's 1 nm grid, as on route_15.
 
 Sign-off computes the static drop with ideal supplies at 144 points a rail, a point every 2 um along each pad's two straps of its rail, so the drop in the bumps, the pads and above them adds to the block's.
 The IR results of both workloads are in the section IR results below.
@@ -149,7 +153,8 @@ The IR results of both workloads are in the section IR results below.
 Clocks and modes
 ----------------
 
-The clocks, case values and budgets below were read from ``constraints/func.sdc``, ``constraints/shift.sdc`` and ``constraints/capture.sdc``, which are the hand-off SDC files, and the clock pins from route_15's routed DEF (``6_final.def``), where they stand as on route_14.
+The clocks, case values and budgets below were read from ``constraints/func.sdc``, ``constraints/shift.sdc`` and ``constraints/capture.sdc``, which are the hand-off SDC files, and the clock pins from route_16's routed DEF (``6_final.def``), where they stand as on route_15.
+The three files have not changed since route_15.
 
 .. list-table::
    :header-rows: 1
@@ -204,11 +209,12 @@ The clocks, case values and budgets below were read from ``constraints/func.sdc`
      - one capture pulse for stuck-at tests
 
 Every clock root has a ``clock_mux`` that selects the scan clock of its shift group while ``test_mode`` is high, and the rx root selects ``scan_clk3``.
-On route_15, as on route_14, the only load of the ``core_clk`` pin is a port buffer (``core_clk_buffer15155``, a ``BUFx4_ASAP7_75t_R``), as the scan clocks have port buffers of their own.
-``scan_clk0`` and ``scan_clk3`` have two each, one for each of the two scan clock inputs of the muxes that they feed, where on route_14 only ``scan_clk2`` had two.
-The ``core_clk`` port buffer drives both ``core_clk`` inputs of the core clock muxes of shift groups 0, 1 and 2 directly, and those of group 3 through two pairs of clock tree buffers, a ``BUFx5_ASAP7_75t_R`` and a ``BUFx8_ASAP7_75t_R`` to one input and a ``BUFx2_ASAP7_75t_R`` and a ``BUFx4_ASAP7_75t_R`` to the other.
-On route_14 the port buffer drove the mux of group 0 directly and the other three through three clock tree buffers (two ``BUFx3_ASAP7_75t_R`` and one ``BUFx2_ASAP7_75t_R``).
-The timing views of route_15 give ``core_clk`` an input capacitance of 0.7166 fF at the slow corner and 0.7872 fF at the fast corner (``karaj_cce_slow.lib``, ``karaj_cce_fast.lib``, estimates), against 0.7975 and 0.8681 fF on route_14.
+The clock buffers below were read from route_16's hand-off netlist (``karaj_cce.v``).
+On route_16, as on route_15, the only load of the ``core_clk`` pin is a port buffer (``core_clk_buffer16714``, a ``BUFx4_ASAP7_75t_R``), as the scan clocks have port buffers of their own.
+``scan_clk0`` and ``scan_clk2`` have two each, one for each of the two scan clock inputs of the muxes that they feed, where on route_15 ``scan_clk0`` and ``scan_clk3`` had two.
+The ``core_clk`` port buffer drives both ``core_clk`` inputs of the core clock muxes of shift groups 0 and 1 directly, and those of groups 2 and 3 through three clock tree buffers: a ``BUFx6f_ASAP7_75t_R`` to one input of each of the two muxes, a ``BUFx3_ASAP7_75t_R`` to the other input of group 2 and a ``BUFx2_ASAP7_75t_R`` to the other input of group 3.
+On route_15 the port buffer drove the muxes of groups 0, 1 and 2 directly and that of group 3 through two pairs of clock tree buffers (a ``BUFx5_ASAP7_75t_R`` and a ``BUFx8_ASAP7_75t_R`` to one input, a ``BUFx2_ASAP7_75t_R`` and a ``BUFx4_ASAP7_75t_R`` to the other).
+The timing views of route_16 give ``core_clk`` an input capacitance of 0.6968 fF at the slow corner and 0.7674 fF at the fast corner (``karaj_cce_slow.lib``, ``karaj_cce_fast.lib``, estimates), against 0.7166 and 0.7872 fF on route_15.
 The clocks that a mode does not use must be held low, because the muxes are built of gates whose glitch-free terms would otherwise pass them.
 ``test_mode`` and ``scan_en`` are static within a mode.
 No signal crosses between ``core_clk`` and ``rx_clk``, so the block needs no synchronizer constraint from the chip.
@@ -219,6 +225,7 @@ Port timing
 
 Every input is taken into a register at its pin, and every output is driven by a register.
 The budgets below are the sign-off limits, and the SDC files set them as input and output delays.
+They were read from the SDC files of route_16, which have not changed since route_15.
 They count from the mean arrival of the clock at the block's registers (``at_mean_arrival``), not from the clock pin, so the block's clock insertion delay is outside them.
 The timing views are written with the built clock tree, so they carry that delay.
 Every input is timed driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF.
@@ -274,7 +281,8 @@ Resets
 ------
 
 ``core_rst_n`` and ``rx_rst_n`` are independent, and each is sampled in a port register of its own domain.
-The behaviour below was read from the interface document, section Resets, and from the RTL (``reset_pipeline``, ``descriptor_intake``, ``control_receiver``, ``control_transmitter`` and ``receive_bus_pipeline``).
+The behaviour below was read from the interface document, section Resets, and from the RTL of 48cc193 that route_16 carries (``reset_pipeline``, ``descriptor_intake``, ``control_receiver``, ``control_transmitter`` and ``receive_bus_pipeline``).
+None of these modules and no part of that section has changed since route_15.
 E is the first rising edge at which a reset is sampled low, and F the first at which it is sampled high again.
 
 .. list-table::
@@ -312,6 +320,7 @@ Control link
 The control link has two virtual channels in each direction, each with eight buffer entries and its own credit bit.
 Channel 0 carries reserve and configure flits, channel 1 grants, acks and nacks.
 The router must keep channel 1 flits from waiting behind channel 0 flits, since the block's deadlock freedom rests on channel 1 always draining.
+The link's rules below were read from the interface document and from the RTL of 48cc193 that route_16 carries, whose control receiver and transmitter have not changed since route_15.
 
 Reset and initial credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -343,7 +352,7 @@ For 4096 core cycles after initialisation (4.55 us) the engine takes channel 1 f
 Network and receiving node
 --------------------------
 
-The engine's rules hold only with these properties of the network and of the NIC's receive path around it:
+The engine's rules hold only with these properties of the network and of the NIC's receive path around it, which were read from the interface document, unchanged since route_15, and hold for route_16 as they did for route_15:
 
 * every response (grant, ack or nack) arrives, or is lost, within 2048 cycles beyond the time-to-wait of the packet or reserve flit that it answers, counted from that one's sending, so that with ``ttw`` at most 2047 every packet and response leaves the network within the 4096-cycle window,
 * the network keeps the order of non-speculative packets between two nodes, and drops only speculative packets,
@@ -355,19 +364,19 @@ Scan
 ----
 
 The block has full scan with 16 chains, four for each shift group.
-The chains below were read from route_15's scan chain definition (``karaj_cce_scan.txt`` in the views) and the stitch table beside its database (``scan_chains.tsv``), which agree chain by chain and cell by cell, the scan ports from route_15's routed DEF (``6_final.def``), and the scan flow from ``flow/scan_stitch.tcl``.
+The chains below were read from route_16's scan chain definition (``karaj_cce_scan.txt`` in the views) and the stitch table beside its database (``scan_chains.tsv``), which agree chain by chain and cell by cell, the scan ports from route_16's routed DEF (``6_final.def``), and the scan flow from ``flow/scan_stitch.tcl``, which has not changed since route_15.
 Each group's core flops fill its own chains first, and the surplus of a group fills a chain of a group that is short of flops, so that the 14 core-clock chains are equal within 10%. Groups 0 and 3 never share a chain: where only one of them has room for the other's surplus, the middle group next to the giver takes that surplus and passes as many of its own flops on.
 The two rx chains hold only ``rx_clk`` flops and are in group 3.
-On route_15, as on route_14, chain 14 holds the 576 stage-one flops of the north band and chain 15 the 576 stage-two flops of the south band, and the nine rx reset flops are shared between them, four and five.
-route_15 has 18,960 scan flops, 419 more than route_14, all of them on ``core_clk``.
-Its 14 core-clock chains hold 1,271 or 1,272 flops (1,241 or 1,242 on route_14), and the rx chains 580 and 581, as on route_14.
-A test program written for route_14 therefore does not fit route_15, and must be made from route_15's scan chain definition.
-route_14's scan chain definition is no longer at hand, but its stitch table remains in the build of signoff_14: of the 17,912 cells that the two stitch tables share by instance name, 9,451 kept their chain and 424 their chain and position, 408 of them in the rx chains.
+On route_16, as on route_15, chain 14 holds the 576 stage-one flops of the north band and chain 15 the 576 stage-two flops of the south band, and the nine rx reset flops are shared between them, four and five.
+route_16 has 19,509 scan flops, 549 more than route_15, all of them on ``core_clk``.
+Its 14 core-clock chains hold 1,310 or 1,311 flops (1,271 or 1,272 on route_15), and the rx chains 580 and 581, as on route_15.
+A test program written for route_15 therefore does not fit route_16, and must be made from route_16's scan chain definition.
+route_15's scan chain definition and stitch table no longer exist, so which cells kept their chain or position on route_16 cannot be counted.
 ``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``.
 The scan chain definition of the hand-off lists every chain's flops in shift order, the lockup latches between groups and the polarity of every step.
 Every scan flop inverts the bit that it shifts on, because the kit's scan flop has only an inverted output.
 
-.. list-table:: Chains of route_15
+.. list-table:: Chains of route_16
    :header-rows: 1
 
    * - Chain
@@ -378,105 +387,105 @@ Every scan flop inverts the bit that it shifts on, because the kit's scan flop h
      - ``scan_out``
    * - 0
      - 0
-     - 1271
+     - 1310
      - 0
-     - west, y = 46.668 um
-     - west, y = 103.596 um
+     - west, y = 61.548 um
+     - west, y = 79.068 um
    * - 1
      - 0
-     - 1271
+     - 1311
      - 0
-     - west, y = 103.356 um
-     - east, y = 76.860 um
+     - west, y = 79.692 um
+     - east, y = 81.372 um
    * - 2
      - 0
-     - 1272
+     - 1310
      - 0
-     - east, y = 76.716 um
-     - east, y = 6.876 um
+     - east, y = 81.468 um
+     - east, y = 11.532 um
    * - 3
      - 0
-     - 1271
+     - 1311
      - 0
-     - east, y = 7.068 um
-     - east, y = 60.300 um
+     - east, y = 10.188 um
+     - east, y = 22.812 um
    * - 4
      - 1
-     - 1271
+     - 1310
      - 0
-     - west, y = 2.364 um
-     - west, y = 109.836 um
+     - west, y = 61.452 um
+     - west, y = 77.484 um
    * - 5
      - 1
-     - 1272
+     - 1311
      - 0
-     - west, y = 105.036 um
-     - east, y = 121.932 um
+     - west, y = 76.524 um
+     - east, y = 84.492 um
    * - 6
      - 1
-     - 1271
+     - 1311
      - 0
-     - east, y = 121.212 um
-     - east, y = 99.612 um
+     - east, y = 83.148 um
+     - east, y = 60.732 um
    * - 7
      - 1, 0, 1, 3
-     - 1271
+     - 1310
      - 3
-     - east, y = 101.100 um
-     - west, y = 74.508 um
+     - east, y = 60.636 um
+     - west, y = 77.052 um
    * - 8
      - 2
-     - 1272
+     - 1311
      - 0
-     - west, y = 13.308 um
-     - west, y = 53.148 um
+     - west, y = 61.356 um
+     - west, y = 74.508 um
    * - 9
      - 2
-     - 1271
+     - 1310
      - 0
-     - west, y = 53.292 um
-     - east, y = 37.500 um
+     - west, y = 74.604 um
+     - east, y = 125.820 um
    * - 10
      - 2
-     - 1271
+     - 1311
      - 0
-     - east, y = 36.732 um
-     - east, y = 6.300 um
+     - east, y = 125.484 um
+     - east, y = 30.972 um
    * - 11
      - 2, 3
-     - 1272
+     - 1310
      - 1
-     - east, y = 6.540 um
-     - east, y = 58.428 um
+     - east, y = 31.548 um
+     - east, y = 60.540 um
    * - 12
      - 3
-     - 1271
+     - 1311
      - 0
-     - west, y = 42.828 um
-     - west, y = 10.380 um
+     - west, y = 1.356 um
+     - west, y = 50.124 um
    * - 13
      - 3
-     - 1272
+     - 1311
      - 0
-     - west, y = 11.484 um
-     - west, y = 74.604 um
+     - west, y = 50.700 um
+     - west, y = 45.372 um
    * - 14
      - 3 (``rx_clk``)
      - 580
      - 0
-     - west, y = 133.404 um
-     - east, y = 130.668 um
+     - west, y = 132.300 um
+     - east, y = 130.764 um
    * - 15
      - 3 (``rx_clk``)
      - 581
      - 0
-     - west, y = 5.100 um
-     - east, y = 2.940 um
+     - west, y = 4.908 um
+     - east, y = 4.572 um
 
 Every step of a chain from one shift group into another has a lockup latch clocked by the launching group's clock and open while that clock is low.
 Scan stitching inserts ``DLLx1_ASAP7_75t_R``, and timing repair can resize it.
-On route_15 the latches of chain 7, at positions 512, 977 and 979, are two ``DLLx1_ASAP7_75t_R`` as inserted and a ``DLLx2_ASAP7_75t_SL``, and that of chain 11, at position 791, is a ``DLLx2_ASAP7_75t_SL``, so timing repair has changed two of the four.
-On route_14 they stood at positions 545, 823 and 825 of chain 7 and 825 of chain 11, as a ``DLLx2_ASAP7_75t_R``, a ``DLLx1_ASAP7_75t_L``, a ``DLLx3_ASAP7_75t_R`` and a ``DLLx2_ASAP7_75t_L``, all four changed by timing repair.
+On route_16 the latches of chain 7, at positions 564, 883 and 885, are a ``DLLx2_ASAP7_75t_R``, a ``DLLx1_ASAP7_75t_R`` as inserted and a ``DLLx2_ASAP7_75t_R``, and that of chain 11, at position 843, is a ``DLLx3_ASAP7_75t_L``, so timing repair has changed three of the four.
+On route_15 they stood at positions 512, 977 and 979 of chain 7 and 791 of chain 11, and timing repair had changed two of them, one in each chain, to ``DLLx2_ASAP7_75t_SL``.
 A chain never steps between groups 0 and 3, which is why chain 7 passes a flop of group 1 between its group 0 and group 3 parts.
 A chain's ``scan_in`` is sampled by the clock of its first flop's group, and its ``scan_out`` is launched by that of its last flop's group.
 
@@ -484,10 +493,10 @@ Chains invert, because the kit's scan flop has only an inverted output.
 Each flop takes its scan input from the inverted output of the flop before it, and the lockup latches do not invert.
 Timing repair also leaves buffers and inverters in the links between cells.
 A cell therefore holds the bit applied at ``scan_in`` inverted once for every flop before it and once for every inverter on the way, and ``scan_out`` shows a bit inverted once for every flop of the chain and every inverter in its links.
-On route_15, as on route_14, every link and every entry from ``scan_in`` holds an even number of inverters, so the polarity of each cell and of each chain follows the number of flops before it.
-Chains 0, 1, 3, 4, 6, 7, 9, 10, 12 and 15 have an odd number of flops and return a pattern inverted, and chains 2, 5, 8, 11, 13 and 14 return it as shifted in.
-Against route_14, chains 4, 6 and 9 now invert and chains 5 and 8 no longer do.
-The polarity of a cell follows its position, and the positions of route_14 do not hold on route_15.
+On route_16, as on route_15, every link and every entry from ``scan_in`` holds an even number of inverters, so the polarity of each cell and of each chain follows the number of flops before it.
+Chains 1, 3, 5, 6, 8, 10, 12, 13 and 15 have an odd number of flops and return a pattern inverted, and chains 0, 2, 4, 7, 9, 11 and 14 return it as shifted in.
+Against route_15, chains 5, 8 and 13 now invert and chains 0, 4, 7 and 9 no longer do.
+The polarity of a cell follows its position, and the positions of route_15 do not hold on route_16.
 The scan chain definition gives the polarity of every cell and chain, and the tester must take it from there.
 
 The tester drives ``test_mode`` high in both test modes, holds ``core_rst_n`` and ``rx_rst_n`` high and ``core_clk`` and ``rx_clk`` low, and pulses the four scan clocks with their stagger.
@@ -496,6 +505,8 @@ IR results
 ----------
 
 The static drop of each rail was computed on route_15 by its whole sign-off run, signoff_15, for both workloads.
+The figures below are route_15's from signoff_15, not route_16's.
+route_16's whole sign-off run, signoff_16, is running, and its figures will take their place.
 The functional workload is the bench's ``test=workload`` on the final netlist at the typical corner, with the macros' power as the specification states it (sign-off's ``power`` and ``ir`` checks).
 The shift workload is the random-fill window of the scan shift simulation on the final netlist (the project's shift IR check), and its drop is the functional drop map scaled by the ratio of the powers, since a static drop grows with the current and the shift current spreads over the same cells.
 The specification's limit is 3% at 1.25 times the larger of the two powers, which is 2.4% at the functional power.
@@ -547,7 +558,7 @@ The bump map is the table in the section Bump array and supply; the VSS drop map
 Hand-off views
 --------------
 
-The files below were read from ``flow/views.mk`` and the ``flow/views_*.tcl`` scripts, and are the files that ``make views`` wrote for route_15 into ``build/views``, the same files as for route_14.
+The files below were read from ``flow/views.mk`` and the ``flow/views_*.tcl`` scripts, and are the files that ``make views`` wrote for route_16 into ``build/views``, the same files as for route_15.
 
 .. list-table::
    :header-rows: 1
@@ -620,9 +631,9 @@ Every session but the GDS read runs in the router with the flow's settings of th
 ``make views-read-fails`` shows the SDC read failing on a port bit that does not exist.
 The other comparisons were seen to fail once, each on a copy of the route_6 views with one fault: a renamed pin in the LEF (netlist and Liberty reads), a library of another name, one net left out of the SPEF, a scan cell of another name, and an outline of 200 by 100 um against the GDS.
 
-The table below was read from the log of ``make views views-read`` on route_15, the minimum periods from the logs of its two Liberty reads, and the nets without parasitics from the logs of its two SPEF reads.
+The table below was read from the log of ``make views views-read`` on route_16, the minimum periods from the logs of its two Liberty reads, and the nets without parasitics from the logs of its two SPEF reads.
 
-.. list-table:: Reads of the route_15 views
+.. list-table:: Reads of the route_16 views
    :header-rows: 1
 
    * - View
@@ -630,22 +641,22 @@ The table below was read from the log of ``make views views-read`` on route_15, 
    * - LEF
      - 270.0 by 136.08 um, 1,472 signal pins and 2 supply pins, 15 obstructions
    * - netlist
-     - 119,028 instances with 9 macros, 120,584 nets, 1,472 ports that match the abstract
+     - 127,414 instances with 9 macros, 128,917 nets, 1,472 ports that match the abstract
    * - scan chain definition
-     - 18,964 cells (18,960 flops and 4 lockup latches), every one an instance of the netlist with its listed master
+     - 19,513 cells (19,509 flops and 4 lockup latches), every one an instance of the netlist with its listed master
    * - Liberty
-     - 705 setup, 705 hold and 1,474 clock-to-output timing groups at each corner; minimum period of ``core_clk`` 1,110.87 ps at the slow corner (0.13 ps below the 1,111 ps period) and 737.74 ps at the fast corner, estimates
+     - 705 setup, 705 hold and 1,474 clock-to-output timing groups at each corner; minimum period of ``core_clk`` 1,102.46 ps at the slow corner (8.54 ps below the 1,111 ps period) and 740.61 ps at the fast corner, estimates
    * - SPEF
-     - 120,500 of 120,584 nets annotated at each corner; the other 84 are outputs that drive no pin (70 unused SRAM read bits, and 13 carries and one sum of full adders), which have no wire, estimates
+     - 128,837 of 128,917 nets annotated at each corner; the other 80 are outputs that drive no pin (70 unused SRAM read bits and 10 carries of full adders), which have no wire, estimates
    * - SDC
      - ``func`` with 2 clocks, ``shift`` and ``capture`` with 4, no warning
    * - GDS
-     - top cell ``karaj_cce`` over (0, 0) to (270.0, 136.08) um, 344 cells, 44 layer and datatype pairs
+     - top cell ``karaj_cce`` over (0, 0) to (270.0, 136.08) um, 361 cells, 44 layer and datatype pairs
 
 All nine reads passed.
-The LEF and SDC reads and the timing groups of the Liberty reads are as on route_14.
-Against route_14 the netlist has 3,659 more instances and 3,712 more nets, four fewer full-adder carries drive no pin, and the GDS holds 14 fewer cells.
-The minimum period of ``core_clk`` is 13.88 ps longer at the slow corner (1,096.99 ps on route_14) and 34.67 ps longer at the fast corner (703.07 ps).
+The LEF and SDC reads and the timing groups of the Liberty reads are as on route_15.
+Against route_15 the netlist has 8,386 more instances and 8,333 more nets, the full adders' outputs that drive no pin are 10 carries instead of 13 carries and one sum, and the GDS holds 17 more cells.
+The minimum period of ``core_clk`` is 8.41 ps shorter at the slow corner (1,110.87 ps on route_15) and 2.87 ps longer at the fast corner (737.74 ps).
 
 Some things are not read here.
 The GDS is read for its structure only, and its DRC and LVS are left to sign-off.
@@ -720,14 +731,14 @@ To load a value into a cell, the tester applies it at ``scan_in`` inverted where
 A value captured in a cell leaves ``scan_out`` inverted where ``unload`` is odd.
 ``load`` and ``unload`` of a cell add up to the chain's ``inversions``.
 
-The figures below were read from route_15's scan chain definition (``karaj_cce_scan.txt``).
-On route_15 the links hold 4,098 buffers and 608 inverters, and the entries from ``scan_in`` another 78 buffers and 4 inverters, two in the entry of chain 5 and two in that of chain 9.
-On route_14 the links held 3,605 buffers and 604 inverters, and the entries 86 buffers and 2 inverters.
+The figures below were read from route_16's scan chain definition (``karaj_cce_scan.txt``).
+On route_16 the links hold 3,986 buffers and 616 inverters, and the entries from ``scan_in`` another 90 buffers and 4 inverters, two in the entry of chain 9 and two in that of chain 11.
+On route_15 the links held 4,098 buffers and 608 inverters, and the entries 78 buffers and 4 inverters, in the entries of chains 5 and 9.
 Every link and every entry holds an even number of inverters, so the polarity at ``scan_out`` follows the number of flops on that database.
 A later database can differ, and the file, not the length, gives the polarity.
-``make views`` held the traced chains of route_15 to the stitch table and passed (16 chains, 18,960 flops, 4 lockup latches, 10 chains inverted at ``scan_out``, against 9 on route_14).
+``make views`` held the traced chains of route_16 to the stitch table and passed (16 chains, 19,509 flops, 4 lockup latches, 9 chains inverted at ``scan_out``, against 10 on route_15).
 
-.. list-table:: Chains of route_15
+.. list-table:: Chains of route_16
    :header-rows: 1
 
    * - Chain
@@ -740,101 +751,101 @@ A later database can differ, and the file, not the length, gives the polarity.
    * - 0
      - 0
      - ``core_clk``
-     - 1,271
+     - 1,310
      - 0
-     - 1,279
-     - inverted
+     - 1,312
+     - true
    * - 1
      - 0
      - ``core_clk``
-     - 1,271
+     - 1,311
      - 0
-     - 1,273
+     - 1,319
      - inverted
    * - 2
      - 0
      - ``core_clk``
-     - 1,272
+     - 1,310
      - 0
-     - 1,286
+     - 1,310
      - true
    * - 3
      - 0
      - ``core_clk``
-     - 1,271
+     - 1,311
      - 0
-     - 1,271
+     - 1,311
      - inverted
    * - 4
      - 1
      - ``core_clk``
-     - 1,271
+     - 1,310
      - 0
-     - 1,375
-     - inverted
+     - 1,378
+     - true
    * - 5
      - 1
      - ``core_clk``
-     - 1,272
+     - 1,311
      - 0
-     - 1,342
-     - true
+     - 1,425
+     - inverted
    * - 6
      - 1
      - ``core_clk``
-     - 1,271
+     - 1,311
      - 0
-     - 1,411
+     - 1,319
      - inverted
    * - 7
      - 1
      - ``core_clk``
-     - 1,271
+     - 1,310
      - 3
-     - 1,275
-     - inverted
+     - 1,384
+     - true
    * - 8
      - 2
      - ``core_clk``
-     - 1,272
+     - 1,311
      - 0
-     - 1,344
-     - true
+     - 1,381
+     - inverted
    * - 9
      - 2
      - ``core_clk``
-     - 1,271
+     - 1,310
      - 0
-     - 1,301
-     - inverted
+     - 1,432
+     - true
    * - 10
      - 2
      - ``core_clk``
-     - 1,271
+     - 1,311
      - 0
-     - 1,375
+     - 1,351
      - inverted
    * - 11
      - 2
      - ``core_clk``
-     - 1,272
+     - 1,310
      - 1
-     - 1,284
+     - 1,402
      - true
    * - 12
      - 3
      - ``core_clk``
-     - 1,271
+     - 1,311
      - 0
-     - 1,279
+     - 1,321
      - inverted
    * - 13
      - 3
      - ``core_clk``
-     - 1,272
+     - 1,311
      - 0
-     - 1,312
-     - true
+     - 1,321
+     - inverted
    * - 14
      - 3
      - ``rx_clk``
@@ -847,5 +858,5 @@ A later database can differ, and the file, not the length, gives the polarity.
      - ``rx_clk``
      - 581
      - 0
-     - 585
+     - 583
      - inverted
