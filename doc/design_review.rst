@@ -369,12 +369,10 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
      - A finished message's window entry left through the class window's service pipeline (registered need, select, stage and acceptance) and the destination's next message came back through the handoff queue and S0 to S4 of the insert pipeline, about ten cycles from the last pick to the next message's first pick. Plain messages to one destination therefore left at far less than the one decision a cycle of the requirements' Function.
      - Plain messages (``nmin`` 4095) to destination 77 (class 1), queued with ``tx_ready`` low, then ``tx_ready`` high. On 4b8fc65 the bench's rule case ``back_to_back`` measures 0.093, 0.169, 0.236, 0.453 and 0.777 decisions a cycle for messages of 1, 2, 3, 8 and 32 packets.
      - serious: the throughput that the requirements state, for one destination
-     - The queue state reads ahead the next message of one plain entry at a time: the entry's next slot is tested in the written map, read through S0 to S4 as an operation that writes nothing, and probed at the reservation unit for ``nmin`` only. A plain message of the entry's class with no progress is held, and the window writes it into the entry in place at the entry's last pick, or in any later cycle once the entry is done, so a done entry whose next message is read or held does not leave (the specification, the dispatch pipeline's handoff). One shared engine in the queue state costs about 100 flops, where a held copy of the next message for every window entry cost about 8,700 cells in a trial and would not fit the frozen outline. The read-ahead takes six cycles from one hand-in to the next held message, so messages shorter than six packets still leave below one decision a cycle, and one-packet messages cannot leave faster than one in two cycles, because each message's link comes from the store's read of the one before.
-     - * the bench's rule case ``back_to_back_long`` in the whole bench: 8- and 32-packet messages at 1.000 decision a cycle at 12d3428; a copy of the RTL with the read-ahead's capture stuck off fails it at cycle 1,514
-       * ``make bench-misses`` at 12d3428 and at 6cd7685: ``back_to_back`` fails, with 0.172, 0.342 and 0.511 decisions a cycle for 1-, 2- and 3-packet messages and 1.000 for 8 and 32; the miss is listed in the README's Status
-       * ``make bench-misses`` at 6cd7685: ``back_to_back_classes``, the same messages with the class changing at every message, fails with 0.093, 0.169, 0.236, 0.453 and 0.777 decisions a cycle for 1, 2, 3, 8 and 32 packets, the figures of 4b8fc65, because the read-ahead holds only a message of its entry's class and one of another class leaves through the service stage and comes back through the handoff queue; a message of another class would take an entry of another window, whose first pick must not pass the last decision still in the old window's candidate buffer. The miss is listed in the README's Status
-       * sign-off's lock, design and bench checks on the read-ahead alone (629399f): 20 of 20 items pass
-       * the pipeline model with the read-ahead and the window bypass (Model checking, section Read-ahead): configurations ``dispatch_ahead`` (634,268 states, 37 s) and ``dispatch_ahead_window2`` (2,429,160 states, 199 s) pass, and the faults ``ahead_kept_on_write`` and ``ahead_never_stale`` give error traces (989be8c, 1011026)
+     - A plain train in the queue state serves one destination at a time (the specification, the dispatch pipeline's handoff). It reads the destination's next messages through a chained read of the descriptor store, which reads a bank in the cycle of its request and takes the link of the word that the store delivers in that cycle, so a list is read one slot a cycle, and keeps up to three written plain messages with nothing sent. A message of the current entry's class takes the entry in place at its last pick. A message of another class is handed into a free entry of its own window once the current entry is at its last packet; the current entry frees at its last pick and the new entry becomes current. Each change of window starts a segment with the next of sixteen epochs, and a segment's first decision waits at its candidate buffer's head while the segment before it has picks to come or a last decision in any buffer, so one destination's decisions leave in order across the windows. The former read-ahead (12d3428 to 6cd7685), which held one message of the entry's class through S0 to S4, is gone. Only one train runs, so two destinations whose plain messages alternate are served at one decision a cycle only for the train's destination.
+     - * the bench's rule cases ``back_to_back`` (messages of 1, 2, 3, 8 and 32 packets, class 1) and ``back_to_back_classes`` (the same with the class changing at every message), in the whole bench from 3e68de1: both fail on 6cd7685 (0.172, 0.342, 0.511, 1.000 and 1.000, and 0.093, 0.169, 0.236, 0.453 and 0.777 decisions a cycle), and both give 1.000 for every size at 48cc193
+       * the bench's rule case ``one_destination_intake`` (one-packet plain messages offered in every cycle with ``tx_ready`` high, classes in turn, descriptors counted from cycle 500 to cycle 3,000): on 6cd7685 it fails with 0.214 descriptors a cycle for destination 77 and 0.322 for destinations 40 and 41 in turn; at 48cc193 it takes 1.000 for destination 77 and 0.624 for destinations 40 and 41, so the case still fails and runs only by ``make bench-misses``; the miss is listed in the README's Status
+       * the pipeline model of Model checking holds the former read-ahead and not the train; the train is not modelled
    * - F11
      - F9's fix kept two time-to-wait values for the 32 slots and an epoch bit a slot. While a slot of each epoch was held and ``ttw`` was neither value, no starting chunk took a slot, for as long as the older value's last slot lasted, which a granted wait can put off without bound. The interface, section Sending a message, lets every starting chunk speculate while a slot is free.
      - The bench's rule case ``ttw_third``: ``nmax`` 64, a 64-packet message to destination 10 that speculates with ``ttw`` 1024, ``ttw`` written 500, a message to destination 11 that speculates with 500, ``ttw`` written 700, then a 20-packet message every 1,000 cycles to destinations 12 to 17, while the grants of 10 and 11 are held. At 12d3428 it fails at cycle 9,966: none of the six chunks started after the write of 700 speculates.
@@ -692,8 +690,8 @@ Bench runs
      - S5
    * - ``test=scan_clocks``
      - none; it runs the engine and the pass-through bus on the scan clocks with ``test_mode`` high
-   * - ``test=limits``, rule cases after the limit cases (``case=NAME`` runs one alone): ``back_to_back_long`` (plain messages of 8 and 32 packets to one destination, queued with ``tx_ready`` low, must leave at one decision a cycle); ``ttw_rewrite`` (``ttw`` written while one chunk holds a slot from before the previous write and another still speculates, whose decisions must keep the ``ttw`` that it started with); ``parked_start`` (a queue parked by a grant of wait 2100 beside a class window held by plain messages of ``WINDOW_DEPTH`` + 2 destinations, whose first decision must come within one tick and one sweep of its start, plus the picks that may go ahead of it); ``overfull_window`` (class 3 alone with three times ``WINDOW_DEPTH`` destinations, one-packet chunks that speculate and grants with short and far waits, so that refills evict far granted queues while other grants are inserted, and every message must be sent); ``resident_reserve`` (a reserve flit of a parked chunk held back for 9,700 cycles by channel 0 credits is sent again no sooner than 8192 cycles after it left, and within the start code's tick and a sweep after that, and so is that of a second chunk that speculates in its window with ``tx_ready`` low; ``held_reserve``, run alone, requires only the parked chunk's); ``evicted_start`` (a started chunk evicted by a wait-0 grant into a class window of started chunks, which plain messages of ``WINDOW_DEPTH`` + 2 destinations then keep full, must send again within one tick and one sweep of its eviction, plus the picks that may go ahead of it); ``ttw_third`` (``ttw`` written twice while two chunks hold slots with the older values, after which every starting chunk must take a free slot and speculate with the newest value); ``busy_resend`` (a class 1 chunk whose first reserve flit the remote node drops, while class 0 takes a decision in every cycle under ``class_policy`` 1, must send the flit again within 8192 + 4,300 cycles). Two rule cases run only alone, by ``make bench-misses``, because the RTL misses them: ``back_to_back`` (the same as ``back_to_back_long`` with messages of 1, 2, 3, 8 and 32 packets) and ``back_to_back_classes`` (the same with the class changing at every message)
-     - F6 (``overfull_window``), F7 (``parked_start``, ``evicted_start``), F8 (``resident_reserve``, ``held_reserve``), F9 (``ttw_rewrite``), F10 (``back_to_back_long``; ``back_to_back`` and ``back_to_back_classes`` misses), F11 (``ttw_third``), F12 (``busy_resend``, ``resident_reserve``); interface rules: a grant applied once (Where requests meet), a parked queue's start, a message below ``nmin`` sent at once, a starting chunk's speculation while a slot is free, and the reserve flit sent again (Sending a message), and chunks keeping their time-to-wait (Configuration registers)
+   * - ``test=limits``, rule cases after the limit cases (``case=NAME`` runs one alone): ``back_to_back`` (plain messages of 1, 2, 3, 8 and 32 packets to one destination, queued with ``tx_ready`` low, must leave at one decision a cycle); ``back_to_back_classes`` (the same with the class changing at every message); ``ttw_rewrite`` (``ttw`` written while one chunk holds a slot from before the previous write and another still speculates, whose decisions must keep the ``ttw`` that it started with); ``parked_start`` (a queue parked by a grant of wait 2100 beside a class window held by plain messages of ``WINDOW_DEPTH`` + 2 destinations, whose first decision must come within one tick and one sweep of its start, plus the picks that may go ahead of it); ``overfull_window`` (class 3 alone with three times ``WINDOW_DEPTH`` destinations, one-packet chunks that speculate and grants with short and far waits, so that refills evict far granted queues while other grants are inserted, and every message must be sent); ``resident_reserve`` (a reserve flit of a parked chunk held back for 9,700 cycles by channel 0 credits is sent again no sooner than 8192 cycles after it left, and within the start code's tick and a sweep after that, and so is that of a second chunk that speculates in its window with ``tx_ready`` low; ``held_reserve``, run alone, requires only the parked chunk's); ``evicted_start`` (a started chunk evicted by a wait-0 grant into a class window of started chunks, which plain messages of ``WINDOW_DEPTH`` + 2 destinations then keep full, must send again within one tick and one sweep of its eviction, plus the picks that may go ahead of it); ``ttw_third`` (``ttw`` written twice while two chunks hold slots with the older values, after which every starting chunk must take a free slot and speculate with the newest value); ``busy_resend`` (a class 1 chunk whose first reserve flit the remote node drops, while class 0 takes a decision in every cycle under ``class_policy`` 1, must send the flit again within 8192 + 4,300 cycles). One rule case runs only alone, by ``make bench-misses``, because the RTL misses it: ``one_destination_intake`` (one-packet plain messages offered in every cycle with ``tx_ready`` high must be taken at one descriptor a cycle, for destination 77 and for destinations 40 and 41 in turn). ``back_to_back_long`` (8 and 32 packets) runs by name only
+     - F6 (``overfull_window``), F7 (``parked_start``, ``evicted_start``), F8 (``resident_reserve``, ``held_reserve``), F9 (``ttw_rewrite``), F10 (``back_to_back``, ``back_to_back_classes``; ``one_destination_intake`` miss), F11 (``ttw_third``), F12 (``busy_resend``, ``resident_reserve``); interface rules: a grant applied once (Where requests meet), a parked queue's start, a message below ``nmin`` sent at once, a starting chunk's speculation while a slot is free, and the reserve flit sent again (Sending a message), and chunks keeping their time-to-wait (Configuration registers)
    * - scan shift simulation and floorplan check
      - R10, R13, C1
 
