@@ -12,8 +12,7 @@ Release 1.0, at commit f32165e, handed over route_13 and is not signed off.
 Its release run passed 25 of sign-off's checks and failed clocks, sdc, constrained and exceptions, because the per-port timing audit that these four read cannot end within the sign-off command's one-hour time-out on this design.
 In that run sign-off's checks of the constraints (port budgets, every endpoint constrained, path exceptions) therefore pass only on the placed design (early sign-off, in every mode), and the clock-pin slew and the port registers' clock arrivals are judged by the project's own check on the routed design; the routed block's port paths meet their budgets in sign-off's slack check in every mode and corner.
 route_15's whole sign-off run, signoff_15 (``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 2a15a70, which carries the RTL of 6cd7685), ended the same way as route_14's, with SIGNOFF OPEN: the same four checks stood open on the time-out under their ``tool:`` rows, and the other 24 passed.
-route_16's whole sign-off run, signoff_16, is running.
-Until it ends, every figure in these notes that comes from a whole sign-off run is route_15's, from signoff_15, and says so.
+route_16's whole sign-off run, signoff_16 (``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` in a clean clone of 312162d, which carries the RTL of 48cc193), ended the same way, with SIGNOFF OPEN: the same four checks stood open on the time-out, and the other 24 passed; the figures in these notes that come from a whole sign-off run are its own.
 Each section names the file that it was read from, in the layout's results (``build/pnr/results/asap7/karaj_cce/base``), its floorplan folder (``build/pnr/floorplan/base``) or the hand-off views (``build/views``).
 
 Pins
@@ -504,15 +503,13 @@ The tester drives ``test_mode`` high in both test modes, holds ``core_rst_n`` an
 IR results
 ----------
 
-The static drop of each rail was computed on route_15 by its whole sign-off run, signoff_15, for both workloads.
-The figures below are route_15's from signoff_15, not route_16's.
-route_16's whole sign-off run, signoff_16, is running, and its figures will take their place.
+The static drop of each rail was computed on route_16 by its whole sign-off run, signoff_16, for both workloads.
 The functional workload is the bench's ``test=workload`` on the final netlist at the typical corner, with the macros' power as the specification states it (sign-off's ``power`` and ``ir`` checks).
 The shift workload is the random-fill window of the scan shift simulation on the final netlist (the project's shift IR check), and its drop is the functional drop map scaled by the ratio of the powers, since a static drop grows with the current and the shift current spreads over the same cells.
 The specification's limit is 3% at 1.25 times the larger of the two powers, which is 2.4% at the functional power.
 The average drops are those of sign-off's ``ir`` logs (``VDD.log``, ``VSS.log``), and the shift rows scale them by 1.25.
 
-.. list-table:: Static IR per rail (route_15, its whole sign-off run signoff_15)
+.. list-table:: Static IR per rail (route_16, its whole sign-off run signoff_16)
    :header-rows: 1
 
    * - Workload
@@ -523,35 +520,35 @@ The average drops are those of sign-off's ``ir`` logs (``VDD.log``, ``VSS.log``)
      - Average drop
      - Place of the worst drop
    * - functional (sign-off)
-     - 93.4 mW
+     - 94.6 mW
      - 1
      - VDD
-     - 1.20% (8.39 mV)
+     - 1.21% (8.44 mV)
      - 0.42%
-     - ``clkbuf_macro18016``, a macro clock buffer, at (41.1, 128.3) um
+     - ``clkbuf_macro19488``, a macro clock buffer, at (41.1, 128.3) um
    * - functional (sign-off)
-     - 93.4 mW
+     - 94.6 mW
      - 1
      - VSS
      - 1.64% (11.5 mV)
-     - 0.36%
-     - ``grants.seq_bank.ram`` at (5.5, 109.4) um, as on route_13 and route_14
+     - 0.37%
+     - ``grants.seq_bank.ram`` at (5.5, 109.4) um, as on route_13 to route_15
    * - shift, random fill (own check)
-     - 37.11 mW, taken at 1.25 x 93.45 = 116.81 mW
+     - 37.61 mW, taken at 1.25 x 94.63 = 118.29 mW
      - 1.25 x the functional power, the larger
      - VDD
-     - 1.50%
-     - 0.52%
+     - 1.51%
+     - 0.53%
      - as functional
    * - shift, random fill (own check)
-     - 37.11 mW, taken at 116.81 mW
+     - 37.61 mW, taken at 118.29 mW
      - 1.25 x the functional power
      - VSS
      - 2.05%
-     - 0.45%
+     - 0.46%
      - as functional
 
-On route_14 (signoff_14) the functional drops were VDD 1.18% and VSS 1.67% at 91.8 mW, and on route_13 (signoff_13) VDD 1.36% and VSS 1.65% at 92.2 mW.
+On route_15 (signoff_15) the functional drops were VDD 1.20% and VSS 1.64% at 93.4 mW, on route_14 (signoff_14) VDD 1.18% and VSS 1.67% at 91.8 mW, and on route_13 (signoff_13) VDD 1.36% and VSS 1.65% at 92.2 mW.
 
 The bump map is the table in the section Bump array and supply; the VSS drop map of the layout is in the project's run records (route_7).
 

@@ -5,33 +5,33 @@ It queues message descriptors for 256 destinations, reserves bandwidth at each d
 It also grants the reservations that other nodes make to this one, and carries the NIC's 576-bit receive data bus from the MAC on the north edge to the DMA engine on the south edge.
 The block is one flat level, `karaj_cce`, in ASAP7 at 900 MHz, with nine SRAM macros and full scan in 16 chains over four staggered shift groups.
 
-![Floorplan of route_15: standard cells by unit, the nine SRAM macros named, and the receive bus bands along the north and south edges](runs/karaj_cce_floorplan.png)
+![Floorplan of route_16: standard cells by unit, the nine SRAM macros named, and the receive bus bands along the north and south edges](runs/karaj_cce_floorplan.png)
 
-The routed layout of route_15 (the RTL with the mends F1 to F12), drawn by `make floorplan-picture`: each standard cell in the colour of its unit, the SRAM macros named, and the two bands of the pass-through bus along the north and south edges. [runs/karaj_cce.png](runs/karaj_cce.png) shows the same layout with its clock tree.
+The routed layout of route_16 (the RTL with the mends F1 to F12 and the plain train of F10, commit 48cc193), drawn by `make floorplan-picture`: each standard cell in the colour of its unit, the SRAM macros named, and the two bands of the pass-through bus along the north and south edges. [runs/karaj_cce.png](runs/karaj_cce.png) shows the same layout with its clock tree.
 
 ## Sign-off
 
-**route_15, the layout of commit 6cd7685 (the RTL with the mends F11 and F12), ran the whole sign-off to its verdict, SIGNOFF OPEN, and is not signed off.** `make signoff SIGNOFF_ARGS=--record` in a clean clone of 2a15a70 with an empty build folder, 6 jobs, 2 h 32 min of sign-off and 2 h 45 min for the whole make ([runs/route_15_signoff.rst](runs/route_15_signoff.rst)):
+**route_16, the layout of commit 48cc193 (the RTL with the mends F1 to F12 and the plain train of F10), ran the whole sign-off to its verdict, SIGNOFF OPEN, and is not signed off.** `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4` in a clean clone of 312162d with an empty build folder, 3 h 12 min of sign-off ([runs/route_16_signoff.rst](runs/route_16_signoff.rst)):
 - 24 checks passed, goals among them (6 of 6), and nothing else failed;
 - clocks, sdc, constrained and exceptions were stopped by the command's time-out and stand open under their `tool:` rows (below);
 - six checks had nothing to judge (frozen, antenna, rebuilt, levels, faults, record);
 - `runs/signoff.csv` holds the 15 figures that this run recorded;
-- the own checks passed on its final netlist: four-state scan shift (16 of 16 chains), the four-state reset check (3,059 decisions and 272 control flits in 6,000 cycles, no control output unknown), shares, shift IR, floorplan (52.6% starting utilization), bumps and clock arrivals.
+- the own checks on its final netlist: four-state scan shift (16 of 16 chains), the four-state reset check (3,059 decisions and 272 control flits in 6,000 cycles, no control output unknown), shares, shift IR and bumps passed; the floorplan check passed with its one open item, the starting utilization of 55.1%; clock arrivals passed, with the farthest port register, `intake.port_data[6]`, 54.1 ps from the mean arrival at SS against the 55.6 ps bound. The make took 3 h 20 min and exited 0.
 
-The clean clone built the same netlist and final DEF, byte for byte, as the work tree's build of route_15. The bench of 2a15a70 is the one this run judged; e4e16e3 later widened the case `busy_resend` to ten chunks in each of three class windows for a mutant that survived the run (Status), and CI's bench part runs that bench.
+The clean clone built the same netlist and final DEF, byte for byte, as the work tree's build of route_16. Two earlier starts of that clone were killed by the kernel for lack of memory, the first with an early run of the placed design beside it and the second at 6 jobs alone: at this size a timing session takes 10 to 13 GB. The run above used 4 jobs, with 32 GB of swap added to the machine.
 
-route_14 (commit 12d3428, the mends F6 to F10) ended its whole run the same way, SIGNOFF OPEN ([runs/route_14_signoff.rst](runs/route_14_signoff.rst)).
+route_15 (commit 6cd7685, the mends F11 and F12) and route_14 (commit 12d3428, the mends F6 to F10) ended their whole runs the same way, SIGNOFF OPEN ([runs/route_15_signoff.rst](runs/route_15_signoff.rst), [runs/route_14_signoff.rst](runs/route_14_signoff.rst)).
 
-**Release 1.0 is commit f32165e, the layout route_13, and it is not signed off.** Its release run, `make signoff SIGNOFF_ARGS=--release` in a clean clone of f32165e with an empty build folder, ended with **SIGNOFF FAIL** ([runs/release_1_0.rst](runs/release_1_0.rst)): clocks, sdc, constrained and exceptions failed on the command's time-out, under the release bars their `tool:` rows do not stand, and the other 25 checks passed, `record` among them. The record run of route_13 before it, signoff_13 at 9f7cfb6, ended with SIGNOFF OPEN ([runs/route_13_signoff.rst](runs/route_13_signoff.rst)). No release run of route_14 or route_15 has been made: it would fail on the same four checks, and route_15 still carries the misses listed under Status.
+**Release 1.0 is commit f32165e, the layout route_13, and it is not signed off.** Its release run, `make signoff SIGNOFF_ARGS=--release` in a clean clone of f32165e with an empty build folder, ended with **SIGNOFF FAIL** ([runs/release_1_0.rst](runs/release_1_0.rst)): clocks, sdc, constrained and exceptions failed on the command's time-out, under the release bars their `tool:` rows do not stand, and the other 25 checks passed, `record` among them. The record run of route_13 before it, signoff_13 at 9f7cfb6, ended with SIGNOFF OPEN ([runs/route_13_signoff.rst](runs/route_13_signoff.rst)). No release run of route_14, route_15 or route_16 has been made: it would fail on the same four checks, and route_16 still carries the misses listed under Status.
 
 Only SIGNOFF PASS is signed off. What stands in for the four audit-fed checks is listed below.
 
-A whole run takes about 2 h 35 min to 2 h 45 min at 6 jobs.
+A whole run took 2 h 35 min to 2 h 45 min at 6 jobs up to route_15, and 3 h 12 min at 4 jobs on route_16, whose timing sessions do not fit the machine's memory six at a time.
 
 Four checks cannot end on this design: clocks, sdc, constrained and exceptions.
 - All four wait on one timing audit session a mode, which lists the paths at each of the 1,472 ports one at a time with the parasitics read.
-- The audit goes over the ports twice a mode, before the path exceptions are replayed and after. In release 1.0's run func's first pass wrote 464 of the 1,472 ports in its hour, about 5.1 s a port, and capture's 163 ports at about 3.2 s a port after a census of half an hour; shift wrote none. In signoff_14 the stopped audits held the first pass's lines for 528 ports (func) and 199 (shift and capture), and in signoff_15 for 373 (func) and none (shift and capture). A mode thus needs about 4 to 5 hours. (route_8's single queries of 10.7 to 16.9 s had given 8.7 to 13.8 hours.)
-- The command's time-out stops each audit after an hour (patience 3). In release 1.0's run it stopped shift's and func's at 20:12 and 20:16 and capture's, which waited an hour for a slot, at 21:11; signoff_15, signoff_14, signoff_13, signoff_12 and route_11's runs went the same way. A patience of about 15 would let the audits end, and a whole run would then last over six hours; no such run was made.
+- The audit goes over the ports twice a mode, before the path exceptions are replayed and after. In release 1.0's run func's first pass wrote 464 of the 1,472 ports in its hour, about 5.1 s a port, and capture's 163 ports at about 3.2 s a port after a census of half an hour; shift wrote none. In signoff_14 the stopped audits held the first pass's lines for 528 ports (func) and 199 (shift and capture), in signoff_15 for 373 (func) and none (shift and capture), and in signoff_16, with its timing sessions partly in swap, for 29 (func) and none. A mode thus needs about 4 to 5 hours. (route_8's single queries of 10.7 to 16.9 s had given 8.7 to 13.8 hours.)
+- The command's time-out stops each audit after an hour (patience 3). In release 1.0's run it stopped shift's and func's at 20:12 and 20:16 and capture's, which waited an hour for a slot, at 21:11; signoff_16, signoff_15, signoff_14, signoff_13, signoff_12 and route_11's runs went the same way. A patience of about 15 would let the audits end, and a whole run would then last over six hours; no such run was made.
 - Each of the four stands in `signoff/pending` with a `tool:` reason, which the record run accepts (OPEN) and the release run does not (FAIL).
 - What stands in for them: `signoff --early` judges sdc, constrained and exceptions in every mode on the placed design in CI, and the own check `make clock-arrivals` judges clock-pin slew and the port registers' clock arrivals on the routed design, with sign-off's extraction when a sign-off run has made one.
 
@@ -39,61 +39,61 @@ Earlier whole runs: route_14 (signoff_14, SIGNOFF OPEN, above); route_13 (signof
 
 ## RTL freeze
 
-The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. Six changes followed the freeze, each for a failing bench run, each in its own commit and in the design review's Faults found after freeze: 0c489e6 holds the intake off the queue state's write queue and hold queue by a registered room flag, because `test=fill` seed 25 overflowed the write queue (F1); b2343cf gives the descriptor store a park room flag for leaving entries, and a victim that sent nothing parks no word, because `test=limits` overflowed the park entries (F2); 07cabdf and fea52d8 replace the mark queue, which dropped marks, by a flag for each destination inserted by a grant (F3); and 4075477 moves the write queue's drain to its second entry when a grant reads the head word, because two such reads in `test=limits` overflowed the write queue (F1). 6acca17 drops a grant whose destination a class window offers as a finished message, because `test=limits` case `repeated_grants` inserted a stale second grant of a finished chunk (F5). 4d058af and 6bc04e0 hold the windows' picks, services and leaves while the store's park room flag is clear, take unmoved victims first and give the store 11 park entries, because the `test=limits` grant victim cases overflowed the park entries (F4). The RTL with F1 to F3 synthesizes to 89,167 cells, 17,969 of them flops, at 52.5% starting utilization in the frozen outline (route_11); with F4 and F5 to 91,595 cells, 18,419 of them flops, at 53.6% (route_12), and, with the OAI22 selects open to synthesis and layout, to 91,521 cells at 51.4% (route_13). The floorplan script takes the frozen outline for every netlist. The mends F6 to F10 of the design review (a stale eviction, a started queue kept out of a window, the resend timer, a started chunk's time-to-wait and the read-ahead of a destination's next plain message) followed the faults that a drive of the ports found in release 1.0; with them the RTL synthesized to 95,200 cells, 18,541 of them flops, at 52.1% (route_14, commit 12d3428). The mends F11 and F12 (a time-to-wait for each speculation slot, and a resend timer for a chunk that stays in its window) followed faults that a drive of the ports found in route_14; with them the RTL synthesizes to 95,524 cells, 18,960 of them flops, at 52.6% (route_15, commit 6cd7685). The specification's section Size counts the netlist of route_15 by unit.
+The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. Six changes followed the freeze, each for a failing bench run, each in its own commit and in the design review's Faults found after freeze: 0c489e6 holds the intake off the queue state's write queue and hold queue by a registered room flag, because `test=fill` seed 25 overflowed the write queue (F1); b2343cf gives the descriptor store a park room flag for leaving entries, and a victim that sent nothing parks no word, because `test=limits` overflowed the park entries (F2); 07cabdf and fea52d8 replace the mark queue, which dropped marks, by a flag for each destination inserted by a grant (F3); and 4075477 moves the write queue's drain to its second entry when a grant reads the head word, because two such reads in `test=limits` overflowed the write queue (F1). 6acca17 drops a grant whose destination a class window offers as a finished message, because `test=limits` case `repeated_grants` inserted a stale second grant of a finished chunk (F5). 4d058af and 6bc04e0 hold the windows' picks, services and leaves while the store's park room flag is clear, take unmoved victims first and give the store 11 park entries, because the `test=limits` grant victim cases overflowed the park entries (F4). The RTL with F1 to F3 synthesizes to 89,167 cells, 17,969 of them flops, at 52.5% starting utilization in the frozen outline (route_11); with F4 and F5 to 91,595 cells, 18,419 of them flops, at 53.6% (route_12), and, with the OAI22 selects open to synthesis and layout, to 91,521 cells at 51.4% (route_13). The floorplan script takes the frozen outline for every netlist. The mends F6 to F10 of the design review (a stale eviction, a started queue kept out of a window, the resend timer, a started chunk's time-to-wait and the read-ahead of a destination's next plain message) followed the faults that a drive of the ports found in release 1.0; with them the RTL synthesized to 95,200 cells, 18,541 of them flops, at 52.1% (route_14, commit 12d3428). The mends F11 and F12 (a time-to-wait for each speculation slot, and a resend timer for a chunk that stays in its window) followed faults that a drive of the ports found in route_14; with them the RTL synthesized to 95,524 cells, 18,960 of them flops, at 52.6% (route_15, commit 6cd7685). The plain train that mends F10 for every size and class of message (commit 48cc193) brings it to 103,646 cells, 19,509 of them flops, at 55.1%, over the 52% target and outside the floorplan check's 1%, which stands as an open item (route_16). The specification's section Size counts the netlist of route_16 by unit.
 
 ## Targets and results
 
-Figures come from signoff_15, the whole sign-off of route_15 (commit 2a15a70, the RTL of 6cd7685 with the mends F1 to F12, [runs/route_15_signoff.rst](runs/route_15_signoff.rst)), unless the last column names another run. Release 1.0 (commit f32165e, route_13) gave the figures of [runs/release_1_0.rst](runs/release_1_0.rst).
+Figures come from signoff_16, the whole sign-off of route_16 (commit 312162d, the RTL of 48cc193 with the mends F1 to F12 and the plain train of F10, [runs/route_16_signoff.rst](runs/route_16_signoff.rst)), unless the last column names another run. Release 1.0 (commit f32165e, route_13) gave the figures of [runs/release_1_0.rst](runs/release_1_0.rst).
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | +24.3 ps worst setup slack (func SS, `store.claim_bank[0]` to `store.claim_index[0]`); +262.9 ps at TT, +365.7 ps at FF; +0.1 ps on the flow's extraction after the post-route repair resized 27 cells (route_15) | signoff_15; route_15 |
-| Receive bus clock 781.25 MHz, 38 ps uncertainty | met in every session (slack 54 of 54) | signoff_15 |
-| Hold at FF, 8 ps uncertainty, every mode | +13.8 ps at FF in func, shift and capture, +22.1 ps at TT, +31.9 ps at SS; +12.4 ps on the flow's extraction (route_15) | signoff_15; route_15 |
-| Shift and capture at the 10 ns scan clocks, 2 ns stagger | setup +684.6 ps at SS, hold +13.8 ps at FF | signoff_15 |
-| Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions open on the command's time-out under `tool:` rows (they failed release 1.0's run); `signoff --early` passes all three in func, shift and capture on the placed design | signoff_15; CI |
-| Clock-pin slew 60 ps at TT; port registers within 5% or 30 ps of the mean arrival | clocks open on the command's time-out under its `tool:` row; own check on sign-off's extraction: worst clock-pin slew at TT 28.9 ps, port registers within 27.0, 23.6 and 21.2 ps of the mean at SS, TT and FF on `core_clk` (bound 55.6 ps) and within 4.4 ps on `rx_clk` | signoff_15, own check clock-arrivals |
-| Port buffers, slew, capacitance at every digital port | electrical 19 of 19, `port_buffers` among them | signoff_15 |
-| 2:1 outline, longer east-west, 52% starting utilization; die at most 36,742 um2 | die 270.00 x 136.08 um (36,741.6 um2, goals 6 of 6), core 267.84 x 133.92 um at 52.6% (58.3% placed); the floorplan check passes | signoff_15, floorplan check |
-| Signal routing on M1 to M7, power on M8 and M9 | routing 6 of 6; wire on M2 to M7 only (884,245 um) | signoff_15 |
-| Bumps: one 50 um array, rails alternating | 6 x 3 bumps from (10.00, 18.04) um, nine a rail; own check `bumps` holds the sign-off sources to the straps | signoff_15 |
-| Static IR 2.4% at the workload's power (sign-off) | VSS 1.64% (11.5 mV, at the seq bank), VDD 1.20% (8.39 mV) at 93.45 mW | signoff_15 |
-| Static IR 3% at 1.25 times the larger of functional and shift power | shift 37.11 mW, functional 93.45 mW; at 116.81 mW VDD 1.50%, VSS 2.05% | signoff_15, own IR check |
-| SLVT at most 28% of cells | 12.72% | signoff_15, own shares check |
-| Hold buffers under 8% of cell area | 4.74% | signoff_15, own shares check |
-| 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1,271 and 1,272 flops, rx chains 580 and 581 | signoff_15, floorplan check |
-| Lockup latch at every step between shift groups, none between 0 and 3 | four lockup latches; the four-state scan shift simulation of the final netlist passes on all 16 chains; the four-state reset check on the final netlist: no control output unknown in 6,000 cycles after reset, with 3,059 transmit decisions (1,941 plain ones inside the lifetime window, 375 speculative, 57 replays) and 272 control flits sent (181 grants, 91 reserve flits) | signoff_15, own scan checks |
-| DRC and LVS | 0 DRC violations on 76 of the die's 378 windows; LVS traces the GDS's metal to the cells' pins (ASAP7 has no LVS deck) | signoff_15 |
-| Equivalence, RTL match, gate simulation, crossings, structure | pass (the RTL match rests on random cycles at 14 of 58,490 compare points); `make equiv` passes on route_15 | signoff_15; route_15 |
-| Descriptor, control and transmit rates 100% | 100, 100, 100 in `test=workload` (goals 6 of 6) | signoff_15 |
-| One transmit decision a cycle, also for plain messages to one destination (requirements, Function) | missed for messages shorter than six packets and for messages that change class: 0.172, 0.342 and 0.511 decisions a cycle for 1, 2 and 3 packets of one class (`make bench-misses`, case `back_to_back`, fails), and 0.093, 0.169, 0.236, 0.453 and 0.777 for 1, 2, 3, 8 and 32 packets with the class changing at every message (case `back_to_back_classes`, fails); 1.000 for 8 and 32 packets of one class (case `back_to_back_long` in the bench) | 6cd7685 |
-| Grant selectable within six cycles | the queue state's assertion holds in every bench run, the `test=limits` grant victim cases included; at the ports, the first decision of a wait-0 grant inserted among started queues leaves 17 and 20 cycles after the grant, within the 28 that the documents allow (`test=limits` case `victim_entry`) | signoff_15; 082a306 |
-| Planned size: about 95,000 cells synthesized, 119,000 placed (corrected at trial synthesis from about 50,000 to 88,000 and 108,000, and after the fixes and mends that followed the freeze) | 95,515 synthesized (sign-off's count) and 119,019 placed | signoff_15 |
-| Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | signoff_15 |
-| Mutants: 85% of 30, 70% of 20 in control logic | 28 of 30 (93.3%), 17 of 20 (85%); five survivors listed under Status, one of which a bench case added after the run now catches | signoff_15 |
-| Coverage: 90% of lines and branches | 98.80% of lines, 97.60% of branches | signoff_15 |
-| Bench within sign-off's 40 s | 20 of 20 items, 27.4 s of RTL simulation | signoff_15 |
-| Murphi models of the protocol and the dispatch pipeline | all eight configurations pass: the message model (9,504,299 and 6,736,165 states) and the pipeline model with one window entry (2,730,470 states, 253 s, with the sweep's reinsert of a due queue in the refill path), two entries (2,193,824 states, 156 s), the parks of the other three windows as an input (1,271,752 states, 196 s, and 478,618 states, 164 s), and the read-ahead of a destination's next plain message with one and two entries (634,268 states, 37 s, and 2,429,160 states, 199 s); 25 planted faults give error traces, among them the reinsert that takes only a free entry and two faults of the read-ahead; the moved-first victim order gives no error when broken, so it rests on the design review's argument (Status) | `make -C murphi` (1,090 s) and `make -C murphi mutants` (1,066 s) at 989be8c to 55ea818, 3 threads |
+| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | +20.7 ps worst setup slack (func SS, `store.entry_valid[1]` to the write data of `store.desc3`); +262.2 ps at TT, +363.8 ps at FF; +0.2 ps on the flow's extraction after the post-route repair resized 63 cells (route_16) | signoff_16; route_16 |
+| Receive bus clock 781.25 MHz, 38 ps uncertainty | met in every session (slack 54 of 54) | signoff_16 |
+| Hold at FF, 8 ps uncertainty, every mode | +13.2 ps at FF in func, shift and capture, +23.5 ps at TT, +31.8 ps at SS; +14.5 ps on the flow's extraction (route_16) | signoff_16; route_16 |
+| Shift and capture at the 10 ns scan clocks, 2 ns stagger | setup +645.1 ps at SS, hold +13.2 ps at FF | signoff_16 |
+| Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions open on the command's time-out under `tool:` rows (they failed release 1.0's run); `signoff --early` passes all three in func, shift and capture on the placed design (route_16) | signoff_16; route_16; CI |
+| Clock-pin slew 60 ps at TT; port registers within 5% or 30 ps of the mean arrival | clocks open on the command's time-out under its `tool:` row; own check on sign-off's extraction: worst clock-pin slew at TT 28.2 ps, port registers within 54.1, 32.3 and 20.3 ps of the mean at SS, TT and FF on `core_clk` (bound 55.6 ps; `intake.port_data[6]` is the farthest, 1.5 ps inside the bound at SS) and within 5.6 ps on `rx_clk` | signoff_16, own check clock-arrivals |
+| Port buffers, slew, capacitance at every digital port | electrical 19 of 19, `port_buffers` among them | signoff_16 |
+| 2:1 outline, longer east-west, 52% starting utilization; die at most 36,742 um2 | die 270.00 x 136.08 um (36,741.6 um2, goals 6 of 6), core 267.84 x 133.92 um; missed: 55.1% starting utilization (57.8% after detailed placement), open in `signoff/pending` as `floorplan_utilization`, since the die goal leaves no larger outline | signoff_16, floorplan check |
+| Signal routing on M1 to M7, power on M8 and M9 | routing 6 of 6; wire on M2 to M7 only (939,677 um) | signoff_16 |
+| Bumps: one 50 um array, rails alternating | 6 x 3 bumps from (10.00, 18.04) um, nine a rail; own check `bumps` holds the sign-off sources to the straps | signoff_16 |
+| Static IR 2.4% at the workload's power (sign-off) | VSS 1.64% (11.5 mV, at the seq bank), VDD 1.21% (8.44 mV) at 94.63 mW | signoff_16 |
+| Static IR 3% at 1.25 times the larger of functional and shift power | shift 37.61 mW, functional 94.63 mW; at 118.29 mW VDD 1.51%, VSS 2.05% | signoff_16, own IR check |
+| SLVT at most 28% of cells | 16.03% | signoff_16, own shares check |
+| Hold buffers under 8% of cell area | 4.41% | signoff_16, own shares check |
+| 16 scan chains, four a shift group, core chains within 10% | 16 chains; core chains 1,310 and 1,311 flops, rx chains 580 and 581 | signoff_16, floorplan check |
+| Lockup latch at every step between shift groups, none between 0 and 3 | four lockup latches; the four-state scan shift simulation of the final netlist passes on all 16 chains; the four-state reset check on the final netlist: no control output unknown in 6,000 cycles after reset, with 3,059 transmit decisions (1,941 plain ones inside the lifetime window, 375 speculative, 57 replays) and 272 control flits sent (181 grants, 91 reserve flits) | signoff_16, own scan checks |
+| DRC and LVS | 0 DRC violations on 76 of the die's 378 windows; LVS traces the GDS's metal to the cells' pins (ASAP7 has no LVS deck) | signoff_16 |
+| Equivalence, RTL match, gate simulation, crossings, structure | pass (the RTL match rests on random cycles at 16 of 60,137 compare points); `make equiv` passes on route_16 | signoff_16; route_16 |
+| Descriptor, control and transmit rates 100% | 100, 100, 100 in `test=workload` (goals 6 of 6) | signoff_16 |
+| One transmit decision a cycle, also for plain messages to one destination (requirements, Function) | met for one destination: 1.000 decisions a cycle for plain messages of 1, 2, 3, 8 and 32 packets, of one class (case `back_to_back`) and with the class changing at every message (case `back_to_back_classes`), both in the whole bench; one-packet messages offered in every cycle to destination 77 are taken at 1.000 descriptors a cycle; missed for two destinations in turn (40 and 41): 0.624 (case `one_destination_intake`, `make bench-misses`, fails) | 48cc193, 3e68de1 |
+| Grant selectable within six cycles | the queue state's assertion holds in every bench run, the `test=limits` grant victim cases included; at the ports, the first decision of a wait-0 grant inserted among started queues leaves 17 and 20 cycles after the grant, within the 28 that the documents allow (`test=limits` case `victim_entry`) | signoff_16; 082a306 |
+| Planned size: about 104,000 cells synthesized, 127,000 placed (corrected at trial synthesis from about 50,000 to 88,000 and 108,000, and after the fixes and mends that followed the freeze) | 103,637 synthesized (sign-off's count) and 127,405 placed | signoff_16 |
+| Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | signoff_16 |
+| Mutants: 85% of 30, 70% of 20 in control logic | 29 of 30 (96.7%), 17 of 20 (85%); four survivors listed under Status | signoff_16 |
+| Coverage: 90% of lines and branches | 98.88% of lines, 97.75% of branches | signoff_16 |
+| Bench within sign-off's 40 s | 20 of 20 items, 34.1 s of RTL simulation | signoff_16 |
+| Murphi models of the protocol and the dispatch pipeline | all eight configurations pass: the message model (9,504,299 and 6,736,165 states) and the pipeline model with one window entry (2,730,470 states, 253 s, with the sweep's reinsert of a due queue in the refill path), two entries (2,193,824 states, 156 s), the parks of the other three windows as an input (1,271,752 states, 196 s, and 478,618 states, 164 s), and the read-ahead of a destination's next plain message with one and two entries (634,268 states, 37 s, and 2,429,160 states, 199 s); 25 planted faults give error traces, among them the reinsert that takes only a free entry and two faults of the read-ahead; the moved-first victim order gives no error when broken, so it rests on the design review's argument (Status); the read-ahead configurations model the design before 48cc193, and the plain train that replaced it is not modelled | `make -C murphi` (1,090 s) and `make -C murphi mutants` (1,066 s) at 989be8c to 55ea818, 3 threads |
 | CI within 20 minutes | 11 min 58 s on a clean clone of e4e16e3 with an empty HOME (bench part 715 s); 13 min 16 s on a clean clone of 2a15a70 (bench part 794 s, layout part 426 s) | clean clones |
 
 ## Status
 
-Closed in this round of work, each with its run. Each fault has a rule case in the bench (`test=limits`, after the limit cases) that fails on the RTL of 12d3428 (route_14) and passes at 6cd7685 (route_15); the design review's rows F11 and F12 give each fault, its cause, its fix and its runs:
+Closed in this round of work (route_16, commit 48cc193), with the design review's row F10, which gives the fault, its cause, its fix and its runs:
 
-- Speculation stopped by a third `ttw` value (F11): the tracker kept two time-to-wait values for its slots, so while chunks with both held slots and `ttw` was neither, no starting chunk speculated, for as long as the older value's last slot lasted. Each slot now keeps the `ttw` of the cycle in which it is allocated. Case `ttw_third` fails at 12d3428 at cycle 9,966 (none of six chunks started after `ttw` 700 speculates) and passes: the chunks with 1024 and 500 keep their values and the six later chunks speculate with 700.
-- A chunk that stays in its window without a grant never sent its reserve flit again (F12, the part of F8 that was open): each window entry keeps the reserve time's tick of its reserve flit in its start field, a timer tests one entry a cycle, and a resend service of the window offers the flit again to the reservation unit while the chunk keeps its place; a park or eviction keeps the tick in the waiting record, so a parked chunk is timed from its flit, not from its park. Case `busy_resend` (class 0 takes a decision in every cycle under `class_policy` 1, and the remote nodes drop the first reserve flits of ten chunks in each of classes 1, 2 and 3, which hold entries 0 to 9 of those windows) fails at 12d3428 at cycle 17,063 (17,007 with one class 1 chunk, as first written) and passes, the 30 repeats 8,288 to 8,327 cycles after the first flits; case `resident_reserve` (a chunk that speculates in its window with `tx_ready` low) fails at 12d3428 at cycle 26,707 and passes, the repeat 8,304 cycles after the first flit, and is back in the whole bench.
-- The interface no longer states either fault as a rule: its sentences on two time-to-wait values, on the resend timer running from the time a chunk leaves its window, and on a chunk in its window sending no repeat are gone; the specification's sections Speculation and replay, Retransmit tracker and Reservation timeout describe the per-slot value and the resend timer.
-- route_15, the layout of 6cd7685: synthesis gives 95,524 cells, 18,960 of them flops, and 52.6% starting utilization in the frozen outline; the flow routes with 0 router violations, and the post-route repair resized 27 cells for setup, leaving +0.1 ps of SS setup and +12.4 ps of FF hold on the flow's extraction ([runs/route_15_rtl_mends.rst](runs/route_15_rtl_mends.rst)). `make equiv` passes on its placed netlist, `make views views-read` passes its nine reads, and the floorplan check and `signoff --early` pass.
-- The bench of 6cd7685 in sign-off's bench check passes 20 of 20 items (`make bench`).
-- A whole sign-off of route_15 to its verdict, SIGNOFF OPEN, with nothing failed beyond the four audit-fed checks, which were tried again and timed out, and the own checks on its final netlist, the four-state reset check among them (section Sign-off; [runs/route_15_signoff.rst](runs/route_15_signoff.rst)).
-- The integration notes, the specification's section Size and the views follow route_15.
-- CI on clean clones with an empty HOME passed its three parts: 13 min 16 s at 2a15a70, 11 min 58 s at e4e16e3.
+- Plain messages to one destination at one decision a cycle, for every size and class (F10): a plain train in the queue state reads the destination's next messages through the descriptor store's chained read, one slot a cycle, hands a message of the current entry's class into the entry in place at its last pick, and one of another class into a free entry of its own window, and orders the windows' decisions by epochs (the specification, section Dispatch). The cases `back_to_back` (class 1) and `back_to_back_classes` (the class changing at every message) fail on 6cd7685 (0.172, 0.342, 0.511, 1.000 and 1.000, and 0.093, 0.169, 0.236, 0.453 and 0.777 decisions a cycle for 1, 2, 3, 8 and 32 packets) and give 1.000 for every size at 48cc193; both are back in the whole bench (3e68de1).
+- Descriptors to one destination at one a cycle: the new case `one_destination_intake` offers a one-packet plain message in every cycle with `tx_ready` high; for destination 77 it counts 0.214 descriptors a cycle on 6cd7685 and 1.000 at 48cc193. Its second part, two destinations in turn, is still open (below).
+- The two sentences of the specification that gave the read-ahead's rates as the design's, and the README's target row and Status item that did, are gone; the design review's row F10 gives the train and its tests.
+- route_16, the layout of 48cc193: synthesis gives 103,646 cells, 19,509 of them flops, and 55.1% starting utilization in the frozen outline (open, below); the flow routes with 0 router violations, and the post-route repair resized 63 cells, leaving +0.2 ps of SS setup and +14.5 ps of FF hold on the flow's extraction ([runs/route_16_plain_train.rst](runs/route_16_plain_train.rst)). `make equiv`, `make views views-read` (nine reads), `signoff --early` on the placed design, the four-state reset check and the four-state scan shift simulation pass on it.
+- A whole sign-off of route_16 to its verdict, SIGNOFF OPEN, with nothing failed beyond the four audit-fed checks, which were tried again and timed out, and the own checks on its final netlist (section Sign-off; [runs/route_16_signoff.rst](runs/route_16_signoff.rst)). Its bench judged the bench of 3e68de1, with both `back_to_back` cases in the whole run: 20 of 20 items in 34.1 s of RTL simulation, under the 40 s limit.
+- The integration notes, the specification's sections Dispatch, Size and Outline, the design review and Model checking follow route_16.
+
+Closed in the round of route_15 (commit 6cd7685), each fault with its rule case and its row F11 or F12 in the design review: speculation stopped by a third `ttw` value (F11, case `ttw_third`), and a chunk that stays in its window without a grant never sending its reserve flit again (F12, cases `busy_resend` and `resident_reserve`); its whole sign-off, signoff_15, ended SIGNOFF OPEN ([runs/route_15_signoff.rst](runs/route_15_signoff.rst)).
 
 Closed in the round before (route_14, commit 12d3428), each fault with its rule case and its row F6 to F10 in the design review:
 
 - A granted chunk freed from its class window by a stale eviction (F6, case `overfull_window`).
 - A started queue kept out of a window full of sending queues (F7, cases `parked_start` and `evicted_start`).
-- The gap between one destination's messages of one class, for messages of six packets or more (F10, case `back_to_back_long`).
+- The gap between one destination's messages of one class, for messages of six packets or more (F10, case `back_to_back_long`; the plain train of route_16 replaced that read-ahead).
 - The reserve flit's resend timer on a reserve time that stands still while a reserve flit waits for channel 0 (F8, case `held_reserve`).
 - A started chunk's time-to-wait kept through changes of `ttw` (F9, case `ttw_rewrite`; the fix is now F11's).
 - Signals used before their declaration, and a whole sign-off of route_14 to its verdict, SIGNOFF OPEN ([runs/route_14_signoff.rst](runs/route_14_signoff.rst)).
@@ -127,11 +127,13 @@ Closed in earlier rounds:
 
 Open:
 
-- Back-to-back plain messages to one destination leave below one decision a cycle, which the requirements' Function asks for, when they are shorter than six packets or change class (the design review, F10). At 6cd7685, in `make bench-misses`: case `back_to_back` (class 1 throughout) gives 0.172, 0.342 and 0.511 decisions a cycle for 1, 2 and 3 packets and 1.000 for 8 and 32; case `back_to_back_classes` (the class changing at every message) gives 0.093, 0.169, 0.236, 0.453 and 0.777 for 1, 2, 3, 8 and 32 packets, the figures of release 1.0; both cases fail. What limits them: the read-ahead takes six cycles from one hand-in to the next held message, and each message's link comes from the store's two-cycle read of the message before it, so in this store's organisation one-packet messages to one destination cannot leave faster than one in two cycles; and the read-ahead hands a message in place into its own entry only, since a message of another class would take an entry of another window, whose first pick must not pass the last decision still in the old window's candidate buffer and would have to follow the old window's pick within the cycle. A store that fills with such messages takes descriptors at the rate they leave (not measured in this round). Three designs were tried in the round before: a held copy of the next message for every window entry (about 8,700 cells more, which the frozen outline cannot take), one held message a window (def8690: 94,725 to 101,073 cells and the clock missed by 7 to 171 ps in synthesis' estimate), and the shared read-ahead engine that 12d3428 and 6cd7685 carry. No new design was tried in this round.
+- Plain messages of two destinations in turn: only one train runs, so a second destination's plain messages take the handoff path of about ten cycles a message (the specification, section Dispatch). At 48cc193 the second part of `one_destination_intake`, one-packet messages offered in every cycle to destinations 40 and 41 in turn (which share a head bank word), takes 0.624 descriptors a cycle (0.322 on 6cd7685), so the case fails and runs only by `make bench-misses`. A second train would need a second set of hand-in, keep and guard ports in every window, epochs for each train, and a share of the chained read, the insert bus and the release port; it was not tried in this round.
+- The starting utilization: the plain train brings the netlist to 103,646 cells and 18,226.3 um2 (17,393.8 for route_15), 55.1% of the frozen outline, whose die the specification's 36,742 um2 goal and the locked limits hold; the floorplan check's 52% +- 1% is missed and stands in `signoff/pending` as `floorplan_utilization`. One attempt to win area back (the cross hand-in through the insert path, a queue of three messages) gave no smaller netlist; route_16 still places at 57.8% and routes with 0 violations.
+- The plain train is not model-checked: the pipeline model holds the former read-ahead (Model checking, section Read-ahead), and the train rests on the bench's rule cases and the whole bench.
 - A queue that an insert evicts before its chunk has started (a new or plain message) still returns only through a refill, which needs a free entry, and the refill pick takes the lowest pending destination of a group of 16 first; at `WINDOW_DEPTH` 24, the stimulus of F6 left destinations silent for over 6,000 cycles before its runs drained (not traced further; the design review, F6).
 - A sweep reinsert writes its entry's start and far flags from the fields of the pipeline's grant stage, not from the queue's record; this affects only which granted entry a later insert takes as its victim, and was not traced.
 - clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in every whole run; they stand open under their `tool:` rows in the record runs and fail release 1.0's run, so release 1.0 is not signed off (section Sign-off above).
-- Mutants in signoff_15: 28 of 30 and 17 of 20 in control logic are caught (one and two others proved equivalent), and five survive. 0 holds the resend timer's due flag clear for entry 2 of class window 3, which the bench of 2a15a70 did not drive; `busy_resend` of e4e16e3 fills entries 0 to 9 of class windows 1 to 3 with chunks waiting for their resend and fails on a copy of the RTL with that mutant at cycle 17,049, but no sign-off run has judged that bench; CI's mutants check on a clean clone of e4e16e3 catches it (29 of 30, 17 of 20, survivors 30, 92, 98 and 110). 30 lets a park offer stand for an entry granted since it was chosen; by reading, this needs a grant for an entry in the offer stage followed by victim inserts of its window in the two next cycles, and the chunk would then wait for its resend and a second grant; no bench case reaches that pattern and no test was written. 92 leaves a window's dirty flags unreset (below). 98 clears window 1's offer stage in every cycle of a victim insert, so the offered service is dropped and chosen again a few cycles later, a delay that no port rule bounds, like the survivor below that drops an offered service in that cycle. 110 takes the read-ahead out of S4's decision valid term; by reading, a read-ahead of the entry's class is an in-place handoff whose valid term is set anyway and one of another class is never held, so nothing at the ports changes, but this was not proven. No better test was written for 30, 98 or 110.
+- Mutants in signoff_16: 29 of 30 and 17 of 20 in control logic are caught (one and two others proved equivalent), and four survive. 26 takes park entry 5 out of bank 0's drain select, so that entry's drain writes a zero word into slot 0 of bank 0 and its parked progress word is lost; it needs six park entries waiting at once with the sixth for bank 0, and a later read of that message; no bench case drives the park entries that deep into one bank, and no test was written in this round. 91 resets the class windows' follower flags to 1, which by reading no pick can see, since an insert or a cross hand-in writes the flag before an entry can be picked; not proven. 93 leaves a window's dirty flags unreset (below). 99 clears window 1's offer stage in every cycle of a victim insert, so the offered service is dropped and chosen again a few cycles later, a delay that no port rule bounds, like the survivor below that drops an offered service in that cycle. The mutant set was drawn on the RTL of 48cc193: signoff_15's survivors 92 and 98 are the same mutations as 93 and 99 here, its 110 is gone with the read-ahead, and this run does not show whether its 0 and 30 were drawn again. No better test was written for 26, 91 or 99.
 - Mutants in earlier rounds: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). The case `victim_entry` catches the park room flag cleared after every park (store): with it the windows lose a pick in each cycle after a park, and only 171 of 200 cycles carry a decision while class 1 queues park about every seventh cycle beside plain class 0 messages (200 of 200 on the design). In the run at 082a306 (`--only lock,design,mutants -j 3`), 30 of 30 mutants and 18 of 20 in control logic are caught, three others are proved equivalent, and two survive:
   - One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation).
   - One drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it.
@@ -140,16 +142,19 @@ Open:
 - The pipeline model shows three of F4's flag rules only since it takes the parks of the other three windows as an input: breaking the hold of picks, the hold of leaves, or the flag's count of the park presented in its own cycle now gives an error trace. The fourth, taking moved entries first, still gives none, because a window of one or two entries in the model never holds two moved entries at a grant insert; a window of three entries is over the model's five-minute limit. The other windows' parks are cut down to stay within it (two of their moved victims while the flag is clear, not the design's six, and two descriptors), their limit of two moved victims a window is taken from the design review's argument, and the configuration in which the broken pick hold is found does not finish within five minutes without the fault (2.87 million states, no error). A second working of F4's bound from the RTL finds that 11 park entries are never exceeded, and leaves open whether 10 would do (Model checking, and the design review, F4).
 - Holding refills, handoffs and sweep reinserts on the park room flag as well was tried and dropped: with it `test=fill` seed 57 lost a grant and never drained. On the committed RTL no grant that a chunk still waits for can meet its destination in the handoff queue or as a handoff in S1 to S4, where the queue state drops grants: a message finishes only after its last chunk's grant, start and replay, and the next chunk's reserve flit leaves only after the handoff's insert. The `test=limits` case `handoff_grants` drives grants into that window and passes, with the bench's check that no reserve flit is sent again after the engine has taken its chunk's grant.
 
-The first estimate of the block was about 50,000 cells. The frozen RTL had 87,939 cells after synthesis and 108,206 as placed (route_8); the RTL with the fixes after the freeze had 91,521 after synthesis and 111,035 as placed (route_13), with the mends F6 to F10 it had 95,200 after synthesis and 115,360 as placed (route_14), and with F11 and F12 it has 95,524 after synthesis and 119,019 as placed (route_15), because the four class windows of 135-flop entries take 42% of the netlist, the free and written maps are 2,048 flops, 5,843 flops still drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
+The first estimate of the block was about 50,000 cells. The frozen RTL had 87,939 cells after synthesis and 108,206 as placed (route_8); the RTL with the fixes after the freeze had 91,521 after synthesis and 111,035 as placed (route_13), with the mends F6 to F10 it had 95,200 after synthesis and 115,360 as placed (route_14), with F11 and F12 95,524 and 119,019 (route_15), and with the plain train it has 103,646 after synthesis and 127,405 as placed (route_16), because the four class windows of 141-flop entries take 42% of the netlist, the free and written maps are 2,048 flops, 6,468 flops still drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
 
 Known weaknesses, found in unit runs and by reading the design:
+
+- The farthest `core_clk` port register, `intake.port_data[6]`, arrives 54.1 ps from the mean at SS on sign-off's extraction of route_16 (57.3 ps on the flow's own extraction), against the 55.6 ps bound; route_15 held its port registers within 27.0 ps. The clock tree was not rebalanced for it in this round.
+- The plain train's chained read goes from a descriptor bank's output to the banks' address in one cycle; route_16 meets it with +262.2 ps at TT on the path from `store.desc3`'s read data into the train's message queue, and the SS setup margin of the block is 20.7 ps.
 
 - A parked wait above 8,355,839 cycles starts its chunk at that bound, early. Reserving nodes of this design never grant that much.
 - Five intake entries absorb a bank that is blocked for five cycles at most; `test=limits` drives them to their depth and they hold.
 - Among granted victims the window prefers far starts by a flag, not the latest start.
 - The refill of an evicted replaying queue waits for its slot's end, but no bench case can tell that wait from the arbiter's replay priority, so a fault in the wait would pass the bench.
 - A chunk in its window is due for its resend within 12 cycles of its 130th tick, since each window tests one entry a cycle, and its resend waits behind the sweep's resends and every chunk start at the reservation unit; a grant that arrives after the resend has been taken makes the remote node grant the repeat too, and the second grant is dropped as stale, as the interface states.
-- The seq bank in the north-west corner and the head bank keep their nearest bump of one rail 41.6 and 42.5 um away, because the six-by-three array puts the same rail on both west corners; the macros stay where the floorplan's logic columns put them (the design review, P3). On route_15 the VSS drop at the seq bank, 1.64%, is the block's worst, and the worst VDD drop, 1.20%, is at a macro clock buffer near the north edge (signoff_15).
+- The seq bank in the north-west corner and the head bank keep their nearest bump of one rail 41.6 and 42.5 um away, because the six-by-three array puts the same rail on both west corners; the macros stay where the floorplan's logic columns put them (the design review, P3). On route_16 the VSS drop at the seq bank, 1.64%, is the block's worst, and the worst VDD drop, 1.21%, is at a macro clock buffer near the north edge (signoff_16).
 - The scan shift check takes a chain's polarity from its number of flops, which holds while every link has an even number of inverters (true on route_8, route_12 and route_13); the scan chain definition gives the polarity of every cell.
 - DRC ran on 76 of the die's 378 windows that sign-off draws, and 84,266 markers of 12 rules that stock blocks also break are not judged (signoff_13). LVS traces metal to pins and extracts no devices.
 - The layout's dont-use list is not applied by the setup repair after detailed placement nor by the post-route repair, so route_12's placed database holds fractional-size cells that the platform bars for congestion (12,463 INVxp33, 2,289 INVxp67, 2,178 HB1xp67 and 2,011 NOR2xp33, counted in the utilization attempts). Both layouts route with no overflow at the end and 0 router violations.
@@ -172,7 +177,7 @@ Timing across a hierarchy does not apply, because the block is one flat level.
 | `make views-read` | each hand-off view read back by the tool that takes it up; fails on any warning |
 | `make signoff` | the whole sign-off on the routed design, then the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` judges every check under the release bars, as release 1.0 was run |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
-| `make bench-misses` | the bench's two rule cases that the RTL still misses, `back_to_back` and `back_to_back_classes`, each alone on the RTL in the four-state simulator; it fails while either fails (outside CI and the sign-off bench; section Status) |
+| `make bench-misses` | the bench's rule case that the RTL still misses, `one_destination_intake`, alone on the RTL in the four-state simulator; it fails while the case fails (outside CI and the sign-off bench; section Status) |
 | `make own-checks` | four-state scan shift simulation, four-state reset simulation, cell shares, shift IR, the floorplan check and the bump sources, on the placed design (`CHECKS_DEF=` the final DEF after layout) |
 | `make floorplan-picture` | the floorplan picture above, from the final DEF |
 
