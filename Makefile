@@ -17,8 +17,10 @@ EARLY_THREADS := 9
 # The timing audits of the three modes are taken up by the jobs in the order func, shift, capture, three jobs
 # a mode: at 6 jobs route_8 ran func's and shift's side by side and capture's only after func's had ended. At 7
 # jobs the three audits would run together, but so do seven of the nine timing sessions: a whole run at 3b63450
-# left 0.5 GB of memory free and the kernel killed the sign-off command 24 minutes in. 6 jobs peaked at 39 GB.
-SIGNOFF_JOBS := 6
+# left 0.5 GB of memory free and the kernel killed the sign-off command 24 minutes in. 6 jobs peaked at 39 GB
+# up to route_15; route_16's timing sessions take 10 to 13 GB each, and at 6 jobs the kernel killed the command,
+# so a whole run takes 4 (signoff_16: 3 h 12 min with 32 GB of swap on the machine).
+SIGNOFF_JOBS := 4
 SIGNOFF_ARGS :=
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
