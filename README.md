@@ -74,7 +74,7 @@ Figures come from signoff_16, the whole sign-off of route_16 (commit 312162d, th
 | Coverage: 90% of lines and branches | 98.88% of lines, 97.75% of branches | signoff_16 |
 | Bench within sign-off's 40 s | 20 of 20 items, 34.1 s of RTL simulation | signoff_16 |
 | Murphi models of the protocol and the dispatch pipeline | all eight configurations pass: the message model (9,504,299 and 6,736,165 states) and the pipeline model with one window entry (2,730,470 states, 253 s, with the sweep's reinsert of a due queue in the refill path), two entries (2,193,824 states, 156 s), the parks of the other three windows as an input (1,271,752 states, 196 s, and 478,618 states, 164 s), and the read-ahead of a destination's next plain message with one and two entries (634,268 states, 37 s, and 2,429,160 states, 199 s); 25 planted faults give error traces, among them the reinsert that takes only a free entry and two faults of the read-ahead; the moved-first victim order gives no error when broken, so it rests on the design review's argument (Status); the read-ahead configurations model the design before 48cc193, and the plain train that replaced it is not modelled | `make -C murphi` (1,090 s) and `make -C murphi mutants` (1,066 s) at 989be8c to 55ea818, 3 threads |
-| CI within 20 minutes | 11 min 58 s on a clean clone of e4e16e3 with an empty HOME (bench part 715 s); 13 min 16 s on a clean clone of 2a15a70 (bench part 794 s, layout part 426 s) | clean clones |
+| CI within 20 minutes | 12 min 15 s on a clean clone of 5a6b72b with an empty HOME (bench part 731 s, layout part 406 s), the RTL and bench of route_16 | clean clone |
 
 ## Status
 
@@ -86,6 +86,7 @@ Closed in this round of work (route_16, commit 48cc193), with the design review'
 - route_16, the layout of 48cc193: synthesis gives 103,646 cells, 19,509 of them flops, and 55.1% starting utilization in the frozen outline (open, below); the flow routes with 0 router violations, and the post-route repair resized 63 cells, leaving +0.2 ps of SS setup and +14.5 ps of FF hold on the flow's extraction ([runs/route_16_plain_train.rst](runs/route_16_plain_train.rst)). `make equiv`, `make views views-read` (nine reads), `signoff --early` on the placed design, the four-state reset check and the four-state scan shift simulation pass on it.
 - A whole sign-off of route_16 to its verdict, SIGNOFF OPEN, with nothing failed beyond the four audit-fed checks, which were tried again and timed out, and the own checks on its final netlist (section Sign-off; [runs/route_16_signoff.rst](runs/route_16_signoff.rst)). Its bench judged the bench of 3e68de1, with both `back_to_back` cases in the whole run: 20 of 20 items in 34.1 s of RTL simulation, under the 40 s limit.
 - The integration notes, the specification's sections Dispatch, Size and Outline, the design review and Model checking follow route_16.
+- CI on a clean clone of 5a6b72b with an empty HOME passed its three parts in 12 min 15 s.
 
 Closed in the round of route_15 (commit 6cd7685), each fault with its rule case and its row F11 or F12 in the design review: speculation stopped by a third `ttw` value (F11, case `ttw_third`), and a chunk that stays in its window without a grant never sending its reserve flit again (F12, cases `busy_resend` and `resident_reserve`); its whole sign-off, signoff_15, ended SIGNOFF OPEN ([runs/route_15_signoff.rst](runs/route_15_signoff.rst)).
 
