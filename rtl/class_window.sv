@@ -259,9 +259,23 @@ module class_window
   logic [4:0]          buffer_spec_slot [2];
   logic [3:0]          buffer_offset [2];
   logic                buffer_stale [2];
-  logic                buffer_follow [2];
+  logic                buffer_behind [2];
   logic                buffer_lead [2];
   logic [3:0]          buffer_epoch [2];
+
+  // follower hold: a train segment's first decision, which waits here, beside the candidate buffer,
+  // until the segment before it has no pick left and no decision in any buffer or hold, so that it
+  // holds only its own destination; its entry gives at most one more decision to the buffer while it
+  // waits, marked behind, and the class offers the rest of its buffer past that one
+  logic                hold_valid;
+  logic [ENTRY_W-1:0]  hold_entry;
+  logic [7:0]          hold_destination;
+  logic [27:0]         hold_handle;
+  logic [11:0]         hold_index;
+  logic                hold_last;
+  logic [3:0]          hold_offset;
+  logic                hold_lead;
+  logic [3:0]          hold_epoch;
 
   // lookup applied this cycle
   logic [D-1:0]  update_hit;
@@ -294,6 +308,7 @@ module class_window
   logic [D-1:0] plain_vector;
   logic [D-1:0] is_free;
   logic [D-1:0] in_buffer;
+  logic [D-1:0] hold_vector;
   logic [D-1:0] pick_final;
   logic [D-1:0] lookup_match;
   logic [D-1:0] spec_over;
@@ -303,7 +318,9 @@ module class_window
       is_free[i] = phase[i] == P_FREE;
       plain_vector[i] = phase[i] == P_PLAIN;
       in_buffer[i] = (buffer_valid[0] && buffer_entry[0] == ENTRY_W'(i))
-                   || (buffer_valid[1] && buffer_entry[1] == ENTRY_W'(i));
+                   || (buffer_valid[1] && buffer_entry[1] == ENTRY_W'(i))
+                   || (hold_valid && hold_entry == ENTRY_W'(i));
+      hold_vector[i] = hold_valid && hold_entry == ENTRY_W'(i);
       lookup_match[i] = lookup_valid && phase[i] != P_FREE && destination[i] == lookup_destination;
       spec_over[i] = offset[i][4] || left[i] == 7'd0 || !spec_enable;
       case (phase[i])
@@ -370,8 +387,18 @@ module class_window
   // no pick while the store's park room flag is clear, so that no entry becomes a victim that
   // parks its word until the flag is set again
   assign pick_enable = !buffer_valid[1] && park_room;
-  assign request = ready;
-  assign request_high = ready & rr_mask;
+
+  // while the hold is full, no other follower is picked, and the hold's entry is picked again only
+  // while no decision of it waits behind the hold in the buffer; all from registers
+  logic          behind_any;
+  logic [D-1:0]  pick_mask;
+  assign behind_any = (buffer_valid[0] && buffer_behind[0]) || (buffer_valid[1] && buffer_behind[1]);
+  always_comb begin
+    for (int i = 0; i < D; i++)
+      pick_mask[i] = hold_valid && (follow[i] || (hold_vector[i] && behind_any));
+  end
+  assign request = ready & ~pick_mask;
+  assign request_high = request & rr_mask;
   assign request_both = {request, request_high};
   always_comb begin
     prefix_both = request_both;
@@ -397,11 +424,13 @@ module class_window
   logic [4:0]         winner_spec_slot;
   logic [3:0]         winner_offset;
   logic               winner_follow;
+  logic               winner_behind;
   logic               winner_lead;
   logic [3:0]         winner_epoch;
 
   always_comb begin
     winner_follow = 1'b0;
+    winner_behind = 1'b0;
     winner_lead = 1'b0;
     winner_epoch = '0;
     winner_entry = '0;
@@ -423,6 +452,7 @@ module class_window
         winner_spec_slot = winner_spec_slot | spec_slot[i];
         winner_offset = winner_offset | offset[i][3:0];
         winner_follow = winner_follow | follow[i];
+        winner_behind = winner_behind | hold_vector[i];
         winner_lead = winner_lead | (train[i] && pick_final[i]);
         winner_epoch = winner_epoch | epoch[i];
       end
@@ -931,12 +961,29 @@ module class_window
       stale[k] = buffer_stale[k] || (buffer_spec[k] && touched_code[buffer_entry[k]]);
   end
 
-  // a train follower at the buffer's head waits while the segment before it is open or its last
-  // decision waits in a buffer; a buffer that holds such a last decision for a waiting follower is
-  // offered at the policy level
-  logic front_blocked;
-  assign front_blocked = buffer_follow[0] && train_busy[buffer_epoch[0] - 4'd1];
+  // the hold offers its decision once the segment before it has no pick left and no decision in any
+  // buffer or hold; while it waits, the class offers its buffer's head, or the second decision when
+  // the head waits behind the hold, so that the follower holds only its own destination
+  logic hold_blocked;
+  logic offer_hold;
+  logic front_ok;
+  logic back_ok;
+  logic offer_back;
+  logic take_hold;
+  logic take_front;
+  logic take_back;
+  assign hold_blocked = train_busy[hold_epoch - 4'd1];
+  assign offer_hold = hold_valid && !hold_blocked;
+  assign front_ok = buffer_valid[0] && !(hold_valid && buffer_behind[0]);
+  assign back_ok = buffer_valid[1] && !(hold_valid && buffer_behind[1]);
+  assign offer_back = !offer_hold && !front_ok && back_ok;
+  assign take_hold = candidate_take && offer_hold;
+  assign take_front = candidate_take && !offer_hold && front_ok;
+  assign take_back = candidate_take && offer_back;
 
+  // train order: a segment is open while its entry is plain, or while its last decision waits in a
+  // buffer or the hold; a waiting follower marks its epoch, and a class whose buffer or offered hold
+  // holds the last decision of the segment that a follower waits for is raised to the policy level
   always_comb begin
     train_order = '0;
     train_wait = '0;
@@ -948,23 +995,48 @@ module class_window
           candidate_lead = 1'b1;
       end
     end
+    if (hold_valid && hold_lead) begin
+      train_order[hold_epoch] = 1'b1;
+      if (train_waiting[hold_epoch + 4'd1] && !hold_blocked)
+        candidate_lead = 1'b1;
+    end
     for (int i = 0; i < D; i++) begin
       if (train[i] && phase[i] == P_PLAIN)
         train_order[epoch[i]] = 1'b1;
     end
-    if (buffer_valid[0] && buffer_follow[0])
-      train_wait[buffer_epoch[0]] = 1'b1;
+    if (hold_valid)
+      train_wait[hold_epoch] = 1'b1;
   end
 
-  assign candidate_valid = buffer_valid[0] && !front_blocked;
-  assign candidate_urgent = ((buffer_valid[0] && buffer_stale[0]) || (buffer_valid[1] && buffer_stale[1])) && !front_blocked;
-  assign candidate_destination = buffer_destination[0];
-  assign candidate_handle = buffer_handle[0];
-  assign candidate_index = buffer_index[0];
-  assign candidate_last = buffer_last[0];
-  assign candidate_spec = buffer_spec[0];
-  assign candidate_spec_slot = buffer_spec_slot[0];
-  assign candidate_offset = buffer_offset[0];
+  assign candidate_valid = offer_hold || front_ok || back_ok;
+  assign candidate_urgent = (buffer_valid[0] && buffer_stale[0]) || (buffer_valid[1] && buffer_stale[1]);
+  always_comb begin
+    if (offer_hold) begin
+      candidate_destination = hold_destination;
+      candidate_handle = hold_handle;
+      candidate_index = hold_index;
+      candidate_last = hold_last;
+      candidate_spec = 1'b0;
+      candidate_spec_slot = '0;
+      candidate_offset = hold_offset;
+    end else if (offer_back) begin
+      candidate_destination = buffer_destination[1];
+      candidate_handle = buffer_handle[1];
+      candidate_index = buffer_index[1];
+      candidate_last = buffer_last[1];
+      candidate_spec = buffer_spec[1];
+      candidate_spec_slot = buffer_spec_slot[1];
+      candidate_offset = buffer_offset[1];
+    end else begin
+      candidate_destination = buffer_destination[0];
+      candidate_handle = buffer_handle[0];
+      candidate_index = buffer_index[0];
+      candidate_last = buffer_last[0];
+      candidate_spec = buffer_spec[0];
+      candidate_spec_slot = buffer_spec_slot[0];
+      candidate_offset = buffer_offset[0];
+    end
+  end
 
   // hand-in of the held message, whose fields are on the insert bus while ahead_use is set
   logic [D-1:0] ahead_touched;
@@ -1323,41 +1395,69 @@ module class_window
     end
   end
 
-  // candidate buffer
+  // candidate buffer and hold; a follower's first pick goes to the hold, every other pick to the buffer
   logic keep_front;
   logic keep_back;
+  logic to_buffer;
+  logic to_hold;
+  logic new_behind;
 
-  assign keep_front = buffer_valid[0] && !(candidate_take && candidate_valid);
-  assign keep_back = buffer_valid[1];
+  assign to_hold = winner_valid && winner_follow;
+  assign to_buffer = winner_valid && !winner_follow;
+  assign new_behind = winner_behind && !take_hold;
+  assign keep_front = buffer_valid[0] && !take_front;
+  assign keep_back = buffer_valid[1] && !take_back;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       buffer_valid[0] <= 1'b0;
       buffer_valid[1] <= 1'b0;
+      hold_valid <= 1'b0;
     end else begin
       if (keep_front) begin
         buffer_valid[0] <= 1'b1;
-        buffer_valid[1] <= keep_back || winner_valid;
+        buffer_valid[1] <= keep_back || to_buffer;
       end else if (keep_back) begin
         buffer_valid[0] <= 1'b1;
-        buffer_valid[1] <= winner_valid;
+        buffer_valid[1] <= to_buffer;
       end else begin
-        buffer_valid[0] <= winner_valid;
+        buffer_valid[0] <= to_buffer;
         buffer_valid[1] <= 1'b0;
       end
+      hold_valid <= to_hold || (hold_valid && !take_hold);
     end
   end
 
   always_ff @(posedge clk) begin
+    if (to_hold) begin
+      hold_entry <= winner_entry;
+      hold_destination <= winner_destination;
+      hold_handle <= winner_handle;
+      hold_index <= winner_index;
+      hold_last <= winner_last;
+      hold_offset <= winner_offset;
+      hold_lead <= winner_lead;
+      hold_epoch <= winner_epoch;
+    end
+  end
+
+  // a decision is behind the hold while the hold stands; the flags clear when the hold leaves
+  always_ff @(posedge clk) begin
     if (keep_front) begin
       buffer_stale[0] <= stale[0];
       buffer_stale[1] <= keep_back ? stale[1] : 1'b0;
+      buffer_behind[0] <= buffer_behind[0] && !take_hold;
+      buffer_behind[1] <= keep_back ? buffer_behind[1] && !take_hold : new_behind;
     end else if (keep_back) begin
       buffer_stale[0] <= stale[1];
       buffer_stale[1] <= 1'b0;
+      buffer_behind[0] <= buffer_behind[1] && !take_hold;
+      buffer_behind[1] <= new_behind;
     end else begin
       buffer_stale[0] <= 1'b0;
       buffer_stale[1] <= 1'b0;
+      buffer_behind[0] <= new_behind;
+      buffer_behind[1] <= 1'b0;
     end
     if (!keep_front) begin
       if (keep_back) begin
@@ -1369,7 +1469,6 @@ module class_window
         buffer_spec[0] <= buffer_spec[1];
         buffer_spec_slot[0] <= buffer_spec_slot[1];
         buffer_offset[0] <= buffer_offset[1];
-        buffer_follow[0] <= buffer_follow[1];
         buffer_lead[0] <= buffer_lead[1];
         buffer_epoch[0] <= buffer_epoch[1];
       end else begin
@@ -1381,7 +1480,6 @@ module class_window
         buffer_spec[0] <= winner_spec;
         buffer_spec_slot[0] <= winner_spec_slot;
         buffer_offset[0] <= winner_offset;
-        buffer_follow[0] <= winner_follow;
         buffer_lead[0] <= winner_lead;
         buffer_epoch[0] <= winner_epoch;
       end
@@ -1395,7 +1493,6 @@ module class_window
       buffer_spec[1] <= winner_spec;
       buffer_spec_slot[1] <= winner_spec_slot;
       buffer_offset[1] <= winner_offset;
-      buffer_follow[1] <= winner_follow;
       buffer_lead[1] <= winner_lead;
       buffer_epoch[1] <= winner_epoch;
     end
@@ -1426,5 +1523,14 @@ module class_window
   // the pick takes only an eligible entry, and only with room in the candidate buffer
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !winner_valid || (check_room && (winner & ready) == winner));
+
+  // a follower's first pick finds the hold empty, and is a plain decision
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !to_hold || (!hold_valid && !winner_spec));
+
+  // at most one decision waits behind the hold, and none once the hold is empty
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !(buffer_valid[0] && buffer_behind[0] && buffer_valid[1] && buffer_behind[1])
+    && (hold_valid || !((buffer_valid[0] && buffer_behind[0]) || (buffer_valid[1] && buffer_behind[1]))));
 
 endmodule
