@@ -1451,9 +1451,16 @@ module queue_state
 
   assign decide_valid = s_valid[4] && s_type[4] != T_GRANT && s4_new_message && s4_lands;
 
-  // a plain message inserted in place into its entry starts a train when none runs
+  // a plain message that a refill or handoff writes starts a train when none runs, in place or in
+  // the highest free entry of another class. The size is compared here, as the reservation unit
+  // does, so that the capture does not wait for its decision.
   logic ahead_capture;
-  assign ahead_capture = !train_active && s_valid[4] && s4_in_place && insert_phase == P_PLAIN;
+  logic s4_plain;
+  logic [ENTRY_W-1:0] capture_entry;
+  assign s4_plain = {1'b0, s4_size} + 13'd1 < {1'b0, nmin};
+  assign ahead_capture = !train_active && s_valid[4] && s_type[4] != T_GRANT && s_type[4] != T_SWEEP
+                      && s4_new_message && s4_lands && s4_plain;
+  assign capture_entry = s4_in_place ? s_entry[4] : cross_entry[s4_window];
   assign insert_train = ahead_capture;
   assign decide_destination = s_destination[4];
   assign decide_class = s4_window;
@@ -1908,7 +1915,7 @@ module queue_state
     // current and next entries
     if (ahead_capture) begin
       cur_window <= s4_window;
-      cur_entry <= s_entry[4];
+      cur_entry <= capture_entry;
       cur_slot <= s4_record[9:0];
       train_destination <= s_destination[4];
       train_chunk <= s4_record[11:10];
