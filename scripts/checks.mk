@@ -229,9 +229,11 @@ clock-arrivals-fails:
 
 # the bench's rule cases that the RTL still misses (README, section Status), each run alone on the
 # RTL; the target fails while any case fails, and is outside CI and the sign-off bench. The grep
-# shows the rate of each part of one_destination_intake (and of each size of back_to_back and
-# back_to_back_classes when they are named).
-BENCH_MISSES := one_destination_intake
+# shows the rate of each part of one_destination_intake and of the other intake cases, the decisions by
+# class of follower_class_share and the delay of urgent_behind_follower (and of each size of
+# back_to_back and back_to_back_classes when they are named).
+BENCH_MISSES := one_destination_intake follower_class_share urgent_behind_follower class_change_intake pair_classes_intake \
+  random_intake
 bench-misses: $(RTL) $(MACRO_MODELS) $(BENCH) $(CHECKS_BUILD)/cells.v
 	@status=0; for c in $(BENCH_MISSES); do \
 	  mkdir -p $(CHECKS_BUILD)/misses/$$c; \
@@ -240,5 +242,5 @@ bench-misses: $(RTL) $(MACRO_MODELS) $(BENCH) $(CHECKS_BUILD)/cells.v
 	    +test=limits +case=$$c > run.log 2>&1 ); rc=$$?; \
 	  if [ $$rc -eq 0 ] && grep -q "BENCH PASS" $(CHECKS_BUILD)/misses/$$c/run.log; then echo "PASS $$c"; \
 	  else status=1; echo "FAIL $$c (exit $$rc): $$(grep -m1 -E 'BENCH FAIL|Error' $(CHECKS_BUILD)/misses/$$c/run.log)"; fi; \
-	  grep -h -E "back-to-back messages of|descriptor intake to" $(CHECKS_BUILD)/misses/$$c/run.log | sed 's/^/  /'; \
+	  grep -h -E "back-to-back messages of|descriptor intake to|decisions by class|urgent speculative decision" $(CHECKS_BUILD)/misses/$$c/run.log | sed 's/^/  /'; \
 	done; exit $$status

@@ -681,6 +681,388 @@
       nodes[index].wait_override = -1;
   endtask
 
+  // the class share under class_policy 7 while destination 77's plain train alternates between
+  // classes 2 and 3 (the interface, section Configuration registers; the specification, sections Dispatch
+  // and Class select). nmin is 4095, so every message is plain, and tx_ready is high throughout. From
+  // cycle 0 a descriptor is queued behind the one offered, so that each is offered as soon as the one
+  // before is taken: three one-packet messages to destination 77 in class 3, six 150-packet messages to
+  // destinations 100 to 105 in class 3, and then 600 one-packet messages to destination 77 in classes 2
+  // and 3 in turn. From cycle 180, 24 messages of 150 packets to destinations 20 to 43 (eight each in
+  // classes 0, 1 and 2) are offered among destination 77's. Classes 0, 1 and 2 have priority and always
+  // have a message to send, so over the 1,000 cycles that begin 200 cycles after the last of the 24 is
+  // taken each must take about a third of the decisions, at least 300, and class 3 takes what they leave.
+  // A train follower of class 2 that waits for a class 3 segment must not hold class 2 back.
+  task automatic rule_follower_class_share();
+    localparam int INSERT_CYCLE = 180;
+    localparam int COUNT_DELAY = 200;
+    localparam int COUNT_CYCLES = 1000;
+    localparam int SHARE = 300;
+    int train = remote(77);
+    int destinations[$];
+    int classes[$];
+    int sizes[$];
+    int long_messages[$];
+    int next = 0;
+    int next_long = 0;
+    int offered = 0;
+    int last_long = -1;
+    int taken_first;
+    int count_from = -1;
+    int class_start[4];
+    int counted[4];
+    int total = 0;
+    bit counted_all = 0;
+    string missed = "";
+    rule_start("follower_class_share", 0);
+    configure(REG_NMIN, 4095);
+    configure(REG_CLASS_POLICY, 7);
+    for (int index = 0; index < 3; index++) begin
+      destinations.push_back(train);
+      classes.push_back(3);
+      sizes.push_back(1);
+    end
+    for (int index = 0; index < 6; index++) begin
+      destinations.push_back(remote(100 + index));
+      classes.push_back(3);
+      sizes.push_back(150);
+    end
+    for (int index = 0; index < 600; index++) begin
+      destinations.push_back(train);
+      classes.push_back(index % 2 == 0 ? 2 : 3);
+      sizes.push_back(1);
+    end
+    for (int index = 0; index < 24; index++)
+      long_messages.push_back(remote(20 + index));
+    taken_first = env.descriptors;
+
+    // the offer, with the count inside it
+    for (int cycle = 0; !counted_all || next < destinations.size(); cycle++) begin
+      if (env.host.pending.size() == 0) begin
+        if (cycle >= INSERT_CYCLE && next_long < long_messages.size()) begin
+          push(long_messages[next_long], next_long / 8, 150);
+          next_long++;
+          offered++;
+          if (next_long == long_messages.size())
+            last_long = offered;
+        end else if (next < destinations.size()) begin
+          push(destinations[next], classes[next], sizes[next]);
+          next++;
+          offered++;
+        end
+      end
+      if (count_from < 0 && last_long > 0 && env.descriptors - taken_first >= last_long) begin
+        count_from = cycle + COUNT_DELAY;
+        env.common.info($sformatf("follower class share: the last of the 24 messages of classes 0 to 2 taken at cycle %0d of the offer, decisions counted from cycle %0d",
+                                  cycle, count_from));
+      end
+      if (count_from >= 0 && cycle == count_from)
+        foreach (class_start[traffic_class])
+          class_start[traffic_class] = env.sender.class_decisions[traffic_class];
+      if (count_from >= 0 && cycle == count_from + COUNT_CYCLES) begin
+        foreach (counted[traffic_class]) begin
+          counted[traffic_class] = env.sender.class_decisions[traffic_class] - class_start[traffic_class];
+          total += counted[traffic_class];
+        end
+        counted_all = 1;
+      end
+      if (count_from < 0 && cycle >= 20000) begin
+        env.common.fail($sformatf("follower class share: the 24 messages of classes 0 to 2 were not all taken within %0d cycles",
+                                  cycle));
+        break;
+      end
+      tick();
+    end
+    env.common.info($sformatf("decisions by class under class_policy 7, destination %0d's train in classes 2 and 3: %0d, %0d, %0d and %0d of %0d decisions in %0d cycles for classes 0, 1, 2 and 3",
+                              train, counted[0], counted[1], counted[2], counted[3], total, COUNT_CYCLES));
+    for (int traffic_class = 0; traffic_class < 3; traffic_class++)
+      if (counted[traffic_class] < SHARE)
+        missed = {missed, $sformatf(" class %0d: %0d;", traffic_class, counted[traffic_class])};
+    if (missed.len() > 0)
+      env.common.fail($sformatf("classes 0, 1 and 2 have priority under class_policy 7 and a message to send, but do not each take %0d of %0d decisions:%s",
+                                SHARE, COUNT_CYCLES, missed));
+
+    // about 4,500 packets of the 24 and the six, and destination 77's messages behind them
+    wait_drained(30000, "follower class share");
+  endtask
+
+  // an urgent speculative decision behind a train follower in its class's candidate buffer. With
+  // class_policy 0 and nmin 64, plain messages of 63 packets keep classes 0 and 1 busy and fill the
+  // class 3 window beside destination 90, whose 1-packet and 8-packet plain messages of class 3 make it
+  // the train, so that class 3's round robin picks its packets WINDOW_DEPTH picks apart. Its next
+  // message, one packet of class 2, is handed into class window 2 once the 8-packet message is at its
+  // last packet, and its decision waits at the head of class 2's buffer until that last packet has
+  // left class 3's buffer (the specification, section Dispatch). Two 64-packet messages of class 2, whose
+  // grants are held, start to speculate just before the hand-in, so that one of their decisions is
+  // picked behind the follower. Once class 2 has sent nothing for six cycles, both grants are released
+  // with wait 0.
+  //
+  // A speculative decision that waits in the candidate buffer when its grant stops speculation is
+  // marked urgent, and the arbiter serves its class ahead of the others and of replays (the
+  // specification, sections Speculation and replay and Class select). The stop, and with it the mark,
+  // comes within eight cycles of the grant's acceptance. With tx_ready high, the mark takes a cycle to
+  // reach the arbiter, only the other entry of its buffer and the three decisions past the arbiter (two
+  // skid entries and the output register) can be ahead of it, one leaving a cycle, and it takes two
+  // cycles from the arbiter to tx_data. That is seven cycles, so the case allows eight from the mark,
+  // and every speculative decision of the chunk must leave within 16 cycles of the grant's acceptance.
+  task automatic rule_urgent_behind_follower();
+    localparam int TRAIN_SIZE = 8;
+    localparam int SPECULATING = 2;
+    localparam int LEAD = 24;
+    localparam int SILENT = 6;
+    localparam int LIMIT = 8 + 8;
+    int follower = remote(90);
+    int speculating[$];
+    tb_chunk chunks[$];
+    tb_destination node = env.sender.nodes[follower];
+    int last_class2 = -1;
+    int seen;
+    int reserved;
+    int period;
+    int origin;
+    int worst = -1;
+    int worst_destination = -1;
+    string late = "";
+    rule_start("urgent_behind_follower", 1);
+    configure(REG_NMIN, 64);
+    configure(REG_CLASS_POLICY, 0);
+    for (int index = 0; index < SPECULATING; index++) begin
+      speculating.push_back(remote(8'h50 + index));
+      env.sender.nodes[speculating[index]].grant_hold = 1;
+    end
+
+    // the follower's destination first, so that it holds an entry of class window 3
+    push(follower, 3, 1);
+    push(follower, 3, TRAIN_SIZE);
+    push(follower, 2, 1);
+    for (int index = 0; index < WINDOW_DEPTH - 1; index++)
+      push(remote(8'h60 + index), 3, 63);
+    for (int index = 0; index < 8; index++) begin
+      push(remote(8'h20 + index), 0, 63);
+      push(remote(8'h30 + index), 1, 63);
+    end
+
+    // the speculating messages are offered so that their first picks come a few cycles before the
+    // pick of packet 6 of the train's message, which hands the follower in. The period of destination
+    // 90's picks is taken from the departures of its packets 4 and 5.
+    origin = env.common.now;
+    while (node.fresh_message < 1 || (node.fresh_message == 1 && node.fresh_index < TRAIN_SIZE - 3)) begin
+      tick();
+      if (env.common.now > origin + 200 * WINDOW_DEPTH) begin
+        env.common.fail($sformatf("urgent behind follower: destination %0d sent %0d packets of its %0d-packet message in %0d cycles",
+                                  follower, node.fresh_index, TRAIN_SIZE, 200 * WINDOW_DEPTH));
+        break;
+      end
+    end
+    period = env.common.now;
+    while (node.fresh_message == 1 && node.fresh_index < TRAIN_SIZE - 2)
+      tick();
+    period = env.common.now - period;
+    origin = env.common.now;
+    while (env.common.now < origin + period - LEAD && node.fresh_message == 1 && node.fresh_index < TRAIN_SIZE - 1)
+      tick();
+    foreach (speculating[index])
+      push(speculating[index], 2, 64);
+    seen = env.sender.class_decisions[2];
+    env.common.info($sformatf("urgent behind follower: destination %0d's packets %0d cycles apart, speculating messages offered at cycle %0d",
+                              follower, period, env.common.now));
+
+    // the grants are released once class 2, after its first speculative decisions, has sent nothing for
+    // SILENT cycles, or else when the train's last class 3 packet leaves
+    while (node.fresh_message < 2) begin
+      tick();
+      if (env.sender.class_decisions[2] != seen) begin
+        seen = env.sender.class_decisions[2];
+        last_class2 = env.common.now;
+      end
+      reserved = 0;
+      foreach (speculating[index])
+        if (env.sender.nodes[speculating[index]].held.size() > 0)
+          reserved++;
+      if (reserved == SPECULATING && last_class2 >= 0 && env.common.now - last_class2 >= SILENT)
+        break;
+    end
+    if (node.fresh_message < 2)
+      env.common.info($sformatf("urgent behind follower: no class 2 decision since cycle %0d, grants released at cycle %0d, %0d of %0d packets of destination %0d's class 3 message sent",
+                                last_class2, env.common.now, node.fresh_index, TRAIN_SIZE, follower));
+    else
+      env.common.info($sformatf("urgent behind follower: class 2 was not seen silent before the last class 3 packet of destination %0d left, grants released at cycle %0d",
+                                follower, env.common.now));
+
+    // grants for every held chunk
+    foreach (speculating[index]) begin
+      tb_destination holder = env.sender.nodes[speculating[index]];
+      holder.grant_hold = 0;
+      if (holder.held.size() > 0)
+        chunks.push_back(holder.held[0]);
+      env.sender.release_grants(speculating[index], 0, 0);
+    end
+    origin = env.common.now;
+    while (env.common.now < origin + 400 && node.fresh_message < 3)
+      tick();
+    tick(100);
+    foreach (chunks[index]) begin
+      int last_after = -1;
+      for (int offset = 0; offset < chunks[index].spec_count; offset++)
+        if (chunks[index].granted && chunks[index].spec_edge[offset] > chunks[index].grant_edge &&
+            chunks[index].spec_edge[offset] - chunks[index].grant_edge > last_after)
+          last_after = chunks[index].spec_edge[offset] - chunks[index].grant_edge;
+      if (last_after > worst) begin
+        worst = last_after;
+        worst_destination = chunks[index].destination;
+      end
+      if (last_after > LIMIT)
+        late = {late, $sformatf(" %s granted at cycle %0d: %0d cycles;", chunks[index].describe(),
+                                chunks[index].grant_edge, last_after)};
+    end
+    env.common.info($sformatf("urgent speculative decision behind a train follower: %0d chunks granted, the last speculative decision after a grant left %0d cycles after it (destination %0d), limit %0d",
+                              chunks.size(), worst, worst_destination, LIMIT));
+    if (chunks.size() == 0)
+      env.common.fail("urgent behind follower: no speculating chunk had its grant held");
+    if (late.len() > 0)
+      env.common.fail($sformatf("speculative decisions chosen before their grant left more than %0d cycles after its acceptance, with tx_ready high:%s",
+                                LIMIT, late));
+    wait_drained(20000, "urgent behind follower");
+  endtask
+
+  // one-packet plain messages offered in every cycle with tx_ready high and nmin at its reset value,
+  // as in one_destination_intake. Cycles 0 to 499 alternate between destination 40 in class 0 and
+  // destination 41 in classes 1 and 3 in turn, and from cycle 500 to 3,499 only destination 41's
+  // messages are offered, in classes 1 and 3 in turn. By cycle 2,500 the plain train must serve
+  // destination 41 alone, so over cycles 2,500 to 3,499 the engine must take one descriptor and one
+  // decision in every cycle (requirements, Function; the specification, section Dispatch).
+  task automatic rule_class_change_intake();
+    localparam int SWITCH_CYCLE = 500;
+    localparam int OFFER_CYCLES = 3500;
+    localparam int COUNT_FROM = 2500;
+    int first = remote(40);
+    int second = remote(41);
+    int offered = 0;
+    int turn = 0;
+    int taken_first;
+    int taken_before;
+    int decided_before;
+    int taken;
+    int decided;
+    int counted = OFFER_CYCLES - COUNT_FROM;
+    rule_start("class_change_intake", 0);
+    taken_first = env.descriptors;
+    for (int cycle = 0; cycle < OFFER_CYCLES; cycle++) begin
+      if (cycle == COUNT_FROM) begin
+        taken_before = env.descriptors;
+        decided_before = env.transmits;
+      end
+      // the next descriptor is queued behind the one offered, so that desc_valid never drops
+      if (env.host.pending.size() == 0) begin
+        if (cycle < SWITCH_CYCLE && offered % 2 == 0)
+          push(first, 0, 1);
+        else begin
+          push(second, turn % 2 == 0 ? 1 : 3, 1);
+          turn++;
+        end
+        offered++;
+      end
+      tick();
+    end
+    taken = env.descriptors - taken_before;
+    decided = env.transmits - decided_before;
+    env.common.info($sformatf("descriptor intake to destination %0d in classes 1 and 3 after destinations %0d and %0d in turn: %0d descriptors and %0d decisions in %0d cycles (cycles %0d to %0d), %0.3f and %0.3f a cycle",
+                              second, first, second, taken, decided, counted, COUNT_FROM, OFFER_CYCLES - 1,
+                              real'(taken) / real'(counted), real'(decided) / real'(counted)));
+    if (taken < counted || decided < counted)
+      env.common.fail($sformatf("one-packet messages to destination %0d in classes 1 and 3 in turn: %0d descriptors and %0d decisions in %0d cycles, not one a cycle",
+                                second, taken, decided, counted));
+    wait_drained(20 * (env.descriptors - taken_first + 2) + 200, "class change intake");
+  endtask
+
+  // one-packet plain messages offered in every cycle with tx_ready high, to destinations 40 and 41 in
+  // turn, 40's in classes 1 and 3 in turn and 41's in classes 2 and 0 in turn, so that each message
+  // changes both the destination and the class. Every descriptor offered from cycle 500 to 2,999 must be
+  // taken (requirements, Function); the rate over the last 500 cycles is shown too.
+  task automatic rule_pair_classes_intake();
+    localparam int OFFER_CYCLES = 3000;
+    localparam int COUNT_FROM = 500;
+    localparam int LAST_FROM = 2500;
+    int pair[2];
+    int pair_classes[4] = '{1, 2, 3, 0};
+    int offered = 0;
+    int taken_first;
+    int taken_before;
+    int last_before;
+    int taken;
+    int last_taken;
+    int counted = OFFER_CYCLES - COUNT_FROM;
+    pair[0] = remote(40);
+    pair[1] = remote(41);
+    rule_start("pair_classes_intake", 0);
+    taken_first = env.descriptors;
+    for (int cycle = 0; cycle < OFFER_CYCLES; cycle++) begin
+      if (cycle == COUNT_FROM)
+        taken_before = env.descriptors;
+      if (cycle == LAST_FROM)
+        last_before = env.descriptors;
+      if (env.host.pending.size() == 0) begin
+        push(pair[offered % 2], pair_classes[offered % 4], 1);
+        offered++;
+      end
+      tick();
+    end
+    taken = env.descriptors - taken_before;
+    last_taken = env.descriptors - last_before;
+    env.common.info($sformatf("descriptor intake to destinations %0d (classes 1 and 3) and %0d (classes 2 and 0) in turn: %0d descriptors taken in %0d cycles (cycles %0d to %0d), %0.3f a cycle; %0.3f a cycle over cycles %0d to %0d",
+                              pair[0], pair[1], taken, counted, COUNT_FROM, OFFER_CYCLES - 1,
+                              real'(taken) / real'(counted), real'(last_taken) / real'(OFFER_CYCLES - LAST_FROM),
+                              LAST_FROM, OFFER_CYCLES - 1));
+    if (taken < counted)
+      env.common.fail($sformatf("one-packet messages to destinations %0d and %0d in turn, with the class changing at every message: %0d descriptors taken in %0d cycles",
+                                pair[0], pair[1], taken, counted));
+    wait_drained(20 * (env.descriptors - taken_first + 2) + 200, "pair classes intake");
+  endtask
+
+  // one-packet plain messages offered in every cycle with tx_ready high, to destinations drawn at
+  // random from 1 to 239, in classes 1, 2, 3, 0 and so on in turn. Each sequence starts from a core
+  // reset with a seed of its own, so that it repeats, and every descriptor offered from cycle 500 to
+  // 2,999 must be taken (requirements, Function). Seeds 1, 3, 9 and 47 are sequences in which the
+  // engine was seen to refuse descriptors. +random_intake_seed=N runs the sequence of seed N alone.
+  task automatic rule_random_intake();
+    localparam int OFFER_CYCLES = 3000;
+    localparam int COUNT_FROM = 500;
+    int seeds[$] = '{1, 3, 4, 5, 6, 9, 10, 47};
+    int counted = OFFER_CYCLES - COUNT_FROM;
+    int chosen;
+    string missed = "";
+    if ($value$plusargs("random_intake_seed=%d", chosen)) begin
+      seeds.delete();
+      seeds.push_back(chosen);
+    end
+    foreach (seeds[position]) begin
+      int offered = 0;
+      int taken_first;
+      int taken_before;
+      int taken;
+      rule_start("random_intake", 0, seeds[position]);
+      taken_first = env.descriptors;
+      for (int cycle = 0; cycle < OFFER_CYCLES; cycle++) begin
+        if (cycle == COUNT_FROM)
+          taken_before = env.descriptors;
+        if (env.host.pending.size() == 0) begin
+          int destination = remote(env.random.range(1, 239));
+          push(destination, (offered + 1) % 4, 1);
+          offered++;
+        end
+        tick();
+      end
+      taken = env.descriptors - taken_before;
+      env.common.info($sformatf("descriptor intake to random destinations, seed %0d: %0d descriptors taken in %0d cycles (cycles %0d to %0d), %0.4f a cycle",
+                                seeds[position], taken, counted, COUNT_FROM, OFFER_CYCLES - 1,
+                                real'(taken) / real'(counted)));
+      if (taken < counted)
+        missed = {missed, $sformatf(" seed %0d: %0d of %0d;", seeds[position], taken, counted)};
+      wait_drained(20 * (env.descriptors - taken_first + 2) + 200, $sformatf("random intake, seed %0d", seeds[position]));
+    end
+    if (missed.len() > 0)
+      env.common.fail({"one-packet messages to random destinations not taken at one descriptor a cycle:", missed});
+  endtask
+
   task automatic rule_cases(string only);
     int cycles = 6000;
     int percent = 4;
@@ -689,8 +1071,10 @@
     void'($value$plusargs("overfull_percent=%d", percent));
     void'($value$plusargs("overfull_seed=%d", case_seed));
     // one_destination_intake is a rule that the RTL still misses for two destinations that alternate:
-    // it runs only alone (make bench-misses), so that the whole run checks the rest. back_to_back
-    // holds the sizes of back_to_back_long, which runs only by name.
+    // it runs only alone (make bench-misses), so that the whole run checks the rest. So do
+    // follower_class_share, urgent_behind_follower, class_change_intake, pair_classes_intake and
+    // random_intake, which the RTL misses too. back_to_back holds the sizes of back_to_back_long,
+    // which runs only by name.
     if (only == "all" || only == "back_to_back")
       rule_back_to_back(0);
     if (only == "all" || only == "back_to_back_classes")
@@ -715,4 +1099,14 @@
       rule_ttw_third();
     if (only == "all" || only == "busy_resend")
       rule_busy_resend();
+    if (only == "follower_class_share")
+      rule_follower_class_share();
+    if (only == "urgent_behind_follower")
+      rule_urgent_behind_follower();
+    if (only == "class_change_intake")
+      rule_class_change_intake();
+    if (only == "pair_classes_intake")
+      rule_pair_classes_intake();
+    if (only == "random_intake")
+      rule_random_intake();
   endtask
