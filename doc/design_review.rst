@@ -690,7 +690,7 @@ Bench runs
      - S5
    * - ``test=scan_clocks``
      - none; it runs the engine and the pass-through bus on the scan clocks with ``test_mode`` high
-   * - ``test=limits``, rule cases after the limit cases (``case=NAME`` runs one alone): ``back_to_back`` (plain messages of 1, 2, 3, 8 and 32 packets to one destination, queued with ``tx_ready`` low, must leave at one decision a cycle); ``back_to_back_classes`` (the same with the class changing at every message); ``ttw_rewrite`` (``ttw`` written while one chunk holds a slot from before the previous write and another still speculates, whose decisions must keep the ``ttw`` that it started with); ``parked_start`` (a queue parked by a grant of wait 2100 beside a class window held by plain messages of ``WINDOW_DEPTH`` + 2 destinations, whose first decision must come within one tick and one sweep of its start, plus the picks that may go ahead of it); ``overfull_window`` (class 3 alone with three times ``WINDOW_DEPTH`` destinations, one-packet chunks that speculate and grants with short and far waits, so that refills evict far granted queues while other grants are inserted, and every message must be sent); ``resident_reserve`` (a reserve flit of a parked chunk held back for 9,700 cycles by channel 0 credits is sent again no sooner than 8192 cycles after it left, and within the start code's tick and a sweep after that, and so is that of a second chunk that speculates in its window with ``tx_ready`` low; ``held_reserve``, run alone, requires only the parked chunk's); ``evicted_start`` (a started chunk evicted by a wait-0 grant into a class window of started chunks, which plain messages of ``WINDOW_DEPTH`` + 2 destinations then keep full, must send again within one tick and one sweep of its eviction, plus the picks that may go ahead of it); ``ttw_third`` (``ttw`` written twice while two chunks hold slots with the older values, after which every starting chunk must take a free slot and speculate with the newest value); ``busy_resend`` (a class 1 chunk whose first reserve flit the remote node drops, while class 0 takes a decision in every cycle under ``class_policy`` 1, must send the flit again within 8192 + 4,300 cycles). One rule case runs only alone, by ``make bench-misses``, because the RTL misses it: ``one_destination_intake`` (one-packet plain messages offered in every cycle with ``tx_ready`` high must be taken at one descriptor a cycle, for destination 77 and for destinations 40 and 41 in turn). ``back_to_back_long`` (8 and 32 packets) runs by name only
+   * - ``test=limits``, rule cases after the limit cases (``case=NAME`` runs one alone): ``back_to_back`` (plain messages of 1, 2, 3, 8 and 32 packets to one destination, queued with ``tx_ready`` low, must leave at one decision a cycle); ``back_to_back_classes`` (the same with the class changing at every message); ``ttw_rewrite`` (``ttw`` written while one chunk holds a slot from before the previous write and another still speculates, whose decisions must keep the ``ttw`` that it started with); ``parked_start`` (a queue parked by a grant of wait 2100 beside a class window held by plain messages of ``WINDOW_DEPTH`` + 2 destinations, whose first decision must come within one tick and one sweep of its start, plus the picks that may go ahead of it); ``overfull_window`` (class 3 alone with three times ``WINDOW_DEPTH`` destinations, one-packet chunks that speculate and grants with short and far waits, so that refills evict far granted queues while other grants are inserted, and every message must be sent); ``resident_reserve`` (a reserve flit of a parked chunk held back for 9,700 cycles by channel 0 credits is sent again no sooner than 8192 cycles after it left, and within the start code's tick and a sweep after that, and so is that of a second chunk that speculates in its window with ``tx_ready`` low; ``held_reserve``, run alone, requires only the parked chunk's); ``evicted_start`` (a started chunk evicted by a wait-0 grant into a class window of started chunks, which plain messages of ``WINDOW_DEPTH`` + 2 destinations then keep full, must send again within one tick and one sweep of its eviction, plus the picks that may go ahead of it); ``ttw_third`` (``ttw`` written twice while two chunks hold slots with the older values, after which every starting chunk must take a free slot and speculate with the newest value); ``busy_resend`` (a class 1 chunk whose first reserve flit the remote node drops, while class 0 takes a decision in every cycle under ``class_policy`` 1, must send the flit again within 8192 + 4,300 cycles). Six rule cases run only alone, by ``make bench-misses``, because the RTL misses them: ``one_destination_intake`` (one-packet plain messages offered in every cycle with ``tx_ready`` high must be taken at one descriptor a cycle, for destination 77 and for destinations 40 and 41 in turn); ``follower_class_share`` (under ``class_policy`` 7, with every message plain and destination 77's one-packet messages alternating between classes 2 and 3, 150-packet messages of classes 0, 1 and 2 must each take at least 300 of 1,000 decisions); ``urgent_behind_follower`` (a speculative decision marked urgent by its grant while a train follower waits ahead of it in its class's candidate buffer must leave within 16 cycles of the grant's acceptance, eight after the latest mark); ``class_change_intake`` (one-packet plain messages offered in every cycle to destinations 40 and 41 in turn and then to destination 41 alone in classes 1 and 3 in turn must be taken and sent at one a cycle over cycles 2,500 to 3,499); ``pair_classes_intake`` (one-packet plain messages to destinations 40 and 41 in turn, with the class changing at every message, must be taken at one descriptor a cycle); ``random_intake`` (one-packet plain messages to random destinations, in eight sequences of fixed seeds, must be taken at one descriptor a cycle). ``back_to_back_long`` (8 and 32 packets) runs by name only
      - F6 (``overfull_window``), F7 (``parked_start``, ``evicted_start``), F8 (``resident_reserve``, ``held_reserve``), F9 (``ttw_rewrite``), F10 (``back_to_back``, ``back_to_back_classes``; ``one_destination_intake`` miss), F11 (``ttw_third``), F12 (``busy_resend``, ``resident_reserve``); interface rules: a grant applied once (Where requests meet), a parked queue's start, a message below ``nmin`` sent at once, a starting chunk's speculation while a slot is free, and the reserve flit sent again (Sending a message), and chunks keeping their time-to-wait (Configuration registers)
    * - scan shift simulation and floorplan check
      - R10, R13, C1

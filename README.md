@@ -66,7 +66,7 @@ Figures come from signoff_16, the whole sign-off of route_16 (commit 312162d, th
 | DRC and LVS | 0 DRC violations on 76 of the die's 378 windows; LVS traces the GDS's metal to the cells' pins (ASAP7 has no LVS deck) | signoff_16 |
 | Equivalence, RTL match, gate simulation, crossings, structure | pass (the RTL match rests on random cycles at 16 of 60,137 compare points); `make equiv` passes on route_16 | signoff_16; route_16 |
 | Descriptor, control and transmit rates 100% | 100, 100, 100 in `test=workload` (goals 6 of 6) | signoff_16 |
-| One transmit decision a cycle, also for plain messages to one destination (requirements, Function) | met for one destination: 1.000 decisions a cycle for plain messages of 1, 2, 3, 8 and 32 packets, of one class (case `back_to_back`) and with the class changing at every message (case `back_to_back_classes`), both in the whole bench; one-packet messages offered in every cycle to destination 77 are taken at 1.000 descriptors a cycle; missed for two destinations in turn (40 and 41): 0.624 (case `one_destination_intake`, `make bench-misses`, fails) | 48cc193, 3e68de1 |
+| One transmit decision a cycle, also for plain messages to one destination (requirements, Function) | met for one destination: 1.000 decisions a cycle for plain messages of 1, 2, 3, 8 and 32 packets, of one class (case `back_to_back`) and with the class changing at every message (case `back_to_back_classes`), both in the whole bench; one-packet messages offered in every cycle to destination 77 are taken at 1.000 descriptors a cycle; missed for two destinations in turn (40 and 41): 0.624 (case `one_destination_intake`), for destination 41 alone in classes 1 and 3 after 40 and 41 in turn: 0.088 (case `class_change_intake`), for 40 and 41 in turn with the class changing at every message: 0.621 (case `pair_classes_intake`), and for random destinations: 0.9968 at worst of eight sequences (case `random_intake`); all by `make bench-misses`, which fails | 48cc193, 3e68de1 |
 | Grant selectable within six cycles | the queue state's assertion holds in every bench run, the `test=limits` grant victim cases included; at the ports, the first decision of a wait-0 grant inserted among started queues leaves 17 and 20 cycles after the grant, within the 28 that the documents allow (`test=limits` case `victim_entry`) | signoff_16; 082a306 |
 | Planned size: about 104,000 cells synthesized, 127,000 placed (corrected at trial synthesis from about 50,000 to 88,000 and 108,000, and after the fixes and mends that followed the freeze) | 103,637 synthesized (sign-off's count) and 127,405 placed | signoff_16 |
 | Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | signoff_16 |
@@ -129,6 +129,12 @@ Closed in earlier rounds:
 Open:
 
 - Plain messages of two destinations in turn: only one train runs, so a second destination's plain messages take the handoff path of about ten cycles a message (the specification, section Dispatch). At 48cc193 the second part of `one_destination_intake`, one-packet messages offered in every cycle to destinations 40 and 41 in turn (which share a head bank word), takes 0.624 descriptors a cycle (0.322 on 6cd7685), so the case fails and runs only by `make bench-misses`. A second train would need a second set of hand-in, keep and guard ports in every window, epochs for each train, and a share of the chained read, the insert bus and the release port; it was not tried in this round.
+- Five more rule cases that the RTL of 48cc193 misses, run only by `make bench-misses`:
+  - `follower_class_share`: under `class_policy` 7, classes 0, 1, 2 and 3 take 500, 500, 0 and 0 of 1,000 decisions, since classes 2 and 3 send nothing once destination 77's train alternates between them (at least 300 each for classes 0 to 2 required).
+  - `urgent_behind_follower`: a speculative decision marked urgent behind a waiting train follower leaves 28 cycles after its grant at `WINDOW_DEPTH` 12 and 64 at 24 (at most 16 allowed).
+  - `class_change_intake`: destination 41 alone in classes 1 and 3, after 40 and 41 in turn, gets 0.088 descriptors and 0.091 decisions a cycle over cycles 2,500 to 3,499 (1.000 required).
+  - `pair_classes_intake`: destinations 40 and 41 in turn, with the class changing at every message, get 0.621 descriptors a cycle, 0.178 over the last 500 cycles (1.000 required).
+  - `random_intake`: one-packet messages to random destinations lose 1, 5, 3 and 8 of 2,500 descriptors with seeds 1, 3, 9 and 47, and none with seeds 4, 5, 6 and 10.
 - The starting utilization: the plain train brings the netlist to 103,646 cells and 18,226.3 um2 (17,393.8 for route_15), 55.1% of the frozen outline, whose die the specification's 36,742 um2 goal and the locked limits hold; the floorplan check's 52% +- 1% is missed and stands in `signoff/pending` as `floorplan_utilization`. One attempt to win area back (the cross hand-in through the insert path, a queue of three messages) gave no smaller netlist; route_16 still places at 57.8% and routes with 0 violations.
 - The plain train is not model-checked: the pipeline model holds the former read-ahead (Model checking, section Read-ahead), and the train rests on the bench's rule cases and the whole bench.
 - A queue that an insert evicts before its chunk has started (a new or plain message) still returns only through a refill, which needs a free entry, and the refill pick takes the lowest pending destination of a group of 16 first; at `WINDOW_DEPTH` 24, the stimulus of F6 left destinations silent for over 6,000 cycles before its runs drained (not traced further; the design review, F6).
@@ -178,7 +184,7 @@ Timing across a hierarchy does not apply, because the block is one flat level.
 | `make views-read` | each hand-off view read back by the tool that takes it up; fails on any warning |
 | `make signoff` | the whole sign-off on the routed design, then the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` judges every check under the release bars, as release 1.0 was run |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
-| `make bench-misses` | the bench's rule case that the RTL still misses, `one_destination_intake`, alone on the RTL in the four-state simulator; it fails while the case fails (outside CI and the sign-off bench; section Status) |
+| `make bench-misses` | the bench's rule cases that the RTL still misses, `one_destination_intake`, `follower_class_share`, `urgent_behind_follower`, `class_change_intake`, `pair_classes_intake` and `random_intake`, each alone on the RTL in the four-state simulator; it fails while any case fails (outside CI and the sign-off bench; section Status) |
 | `make own-checks` | four-state scan shift simulation, four-state reset simulation, cell shares, shift IR, the floorplan check and the bump sources, on the placed design (`CHECKS_DEF=` the final DEF after layout) |
 | `make floorplan-picture` | the floorplan picture above, from the final DEF |
 
