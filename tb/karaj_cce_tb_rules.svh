@@ -1070,11 +1070,10 @@
     void'($value$plusargs("overfull_cycles=%d", cycles));
     void'($value$plusargs("overfull_percent=%d", percent));
     void'($value$plusargs("overfull_seed=%d", case_seed));
-    // one_destination_intake is a rule that the RTL still misses for two destinations that alternate:
-    // it runs only alone (make bench-misses), so that the whole run checks the rest. So do
-    // follower_class_share, urgent_behind_follower, class_change_intake, pair_classes_intake and
-    // random_intake, which the RTL misses too. back_to_back holds the sizes of back_to_back_long,
-    // which runs only by name.
+    // one_destination_intake and pair_classes_intake are rules that the RTL still misses for two
+    // destinations that alternate, and random_intake one that it misses for some destination
+    // patterns: they run only alone (make bench-misses), so that the whole run checks the rest.
+    // back_to_back holds the sizes of back_to_back_long, which runs only by name.
     if (only == "all" || only == "back_to_back")
       rule_back_to_back(0);
     if (only == "all" || only == "back_to_back_classes")
@@ -1099,11 +1098,11 @@
       rule_ttw_third();
     if (only == "all" || only == "busy_resend")
       rule_busy_resend();
-    if (only == "follower_class_share")
+    if (only == "all" || only == "follower_class_share")
       rule_follower_class_share();
-    if (only == "urgent_behind_follower")
+    if (only == "all" || only == "urgent_behind_follower")
       rule_urgent_behind_follower();
-    if (only == "class_change_intake")
+    if (only == "all" || only == "class_change_intake")
       rule_class_change_intake();
     if (only == "pair_classes_intake")
       rule_pair_classes_intake();
