@@ -86,7 +86,6 @@ module descriptor_store #(
 
   logic read_active;
   logic [9:0] read_active_slot;
-  logic read_now;
   logic chain_now;
   logic [9:0] read_now_slot;
   logic [1:0] read_bank;
@@ -194,7 +193,6 @@ module descriptor_store #(
   // in a cycle in which the register holds no request
   assign chain_busy = read_active;
   assign chain_now = chain_valid && !read_active;
-  assign read_now = read_active || chain_now;
   assign read_now_slot = read_active ? read_active_slot : (chain_follow ? read_word[9:0] : chain_slot);
   assign read_bank = read_now_slot[9:8];
 
@@ -229,6 +227,23 @@ module descriptor_store #(
 
   assign intake_room = intake_free != '0;
 
+  // a request of the read port whose slot has an intake write pending is answered from the pool, so
+  // it leaves its bank to a drain. The compare is on registered state only, apart from the bypass
+  // compare, which also serves the chained read's late slot.
+  logic read_active_pooled;
+  logic [BANKS-1:0] read_active_bank;
+
+  always_comb begin
+    read_active_pooled = 1'b0;
+    for (int i = PARK_ENTRIES; i < ENTRIES; i++) begin
+      if (entry_valid[i] && entry_slot[i] == read_active_slot)
+        read_active_pooled = 1'b1;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      read_active_bank[b] = read_active && !read_active_pooled && read_active_slot[9:8] == 2'(b);
+    end
+  end
+
   // bank access, reads first
   // a bank that is read does not drain, so its write mux carries the read's pending word
   // the write data and address of a drain come from registered state only, and the read's slot,
@@ -257,7 +272,7 @@ module descriptor_store #(
           bank_write_data[b] = bank_write_data[b] | entry_word[i];
         end
       end
-      bank_read[b] = read_now && read_bank == 2'(b);
+      bank_read[b] = read_active_bank[b] || (chain_now && read_bank == 2'(b));
       drain[b] = pending[b] != '0 && !bank_read[b];
       bank_enable[b] = bank_read[b] || drain[b];
       bank_write[b] = !bank_read[b];
@@ -296,7 +311,7 @@ module descriptor_store #(
   always_comb begin
     drained_early = '0;
     for (int b = 0; b < BANKS; b++) begin
-      if (pending[b] != '0 && !(read_active && read_active_slot[9:8] == 2'(b)))
+      if (pending[b] != '0 && !read_active_bank[b])
         drained_early = drained_early | first_pending[b];
     end
     park_held = (entry_valid[PARK_ENTRIES-1:0] & ~drained_early[PARK_ENTRIES-1:0] & ~entry_kill[PARK_ENTRIES-1:0])
