@@ -1,5 +1,5 @@
 module descriptor_store #(
-  parameter int INTAKE_ENTRIES = 5,
+  parameter int INTAKE_ENTRIES = 16,
   parameter int PARK_RESERVE = 8,
   parameter int PARK_ENTRIES = PARK_RESERVE + 3
 ) (
@@ -227,6 +227,21 @@ module descriptor_store #(
 
   assign intake_room = intake_free != '0;
 
+  // intake entries drain oldest first, so that an entry tends to stay until the insert of its
+  // message reads it, and that read then leaves the bank to a drain; older[i][j] for i < j
+  logic [INTAKE_ENTRIES-1:0][INTAKE_ENTRIES-1:0] older;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < INTAKE_ENTRIES; i++) begin
+      for (int j = i + 1; j < INTAKE_ENTRIES; j++) begin
+        if (entry_load[PARK_ENTRIES + i])
+          older[i][j] <= 1'b0;
+        else if (entry_load[PARK_ENTRIES + j])
+          older[i][j] <= 1'b1;
+      end
+    end
+  end
+
   // a request of the read port whose slot has an intake write pending is answered from the pool, so
   // it leaves its bank to a drain. The compare is on registered state only, apart from the bypass
   // compare, which also serves the chained read's late slot.
@@ -241,6 +256,26 @@ module descriptor_store #(
     end
     for (int b = 0; b < BANKS; b++) begin
       read_active_bank[b] = read_active && !read_active_pooled && read_active_slot[9:8] == 2'(b);
+    end
+  end
+
+  // pending writes by bank, parks in entry order before intake writes by age
+  logic [BANKS-1:0][INTAKE_ENTRIES-1:0] oldest_intake;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        pending[b][i] = entry_valid[i] && entry_slot[i][9:8] == 2'(b);
+      end
+      for (int i = 0; i < INTAKE_ENTRIES; i++) begin
+        oldest_intake[b][i] = pending[b][PARK_ENTRIES + i];
+        for (int j = 0; j < INTAKE_ENTRIES; j++) begin
+          if (j < i && pending[b][PARK_ENTRIES + j] && older[j][i])
+            oldest_intake[b][i] = 1'b0;
+          if (j > i && pending[b][PARK_ENTRIES + j] && !older[i][j])
+            oldest_intake[b][i] = 1'b0;
+        end
+      end
     end
   end
 
@@ -260,10 +295,11 @@ module descriptor_store #(
     end
     drained = '0;
     for (int b = 0; b < BANKS; b++) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        pending[b][i] = entry_valid[i] && entry_slot[i][9:8] == 2'(b);
-      end
-      first_pending[b] = pending[b] & ~(pending[b] - 1'b1);
+      first_pending[b] = '0;
+      if (pending[b][PARK_ENTRIES-1:0] != '0)
+        first_pending[b][PARK_ENTRIES-1:0] = pending[b][PARK_ENTRIES-1:0] & ~(pending[b][PARK_ENTRIES-1:0] - 1'b1);
+      else
+        first_pending[b][ENTRIES-1:PARK_ENTRIES] = oldest_intake[b];
       drain_address[b] = '0;
       bank_write_data[b] = '0;
       for (int i = 0; i < ENTRIES; i++) begin
