@@ -199,9 +199,9 @@ module descriptor_store #(
   // pending writes
   // park entries come first, then intake entries; a new write to a slot cancels the one still
   // pending for it, so a slot has at most one entry and the order between entries is free
-  // an intake entry that drains in this cycle takes the next descriptor at once, so that a bank
-  // held by reads and parks costs the intake no extra cycle; the drain depends on registered state only
-  assign intake_free = ~entry_valid[ENTRIES-1:PARK_ENTRIES] | drained[ENTRIES-1:PARK_ENTRIES];
+  // the pool has room to spare, so an entry that drains in this cycle is left free until the next,
+  // which keeps the drains, and with them the chained read's late bank, out of the intake's room
+  assign intake_free = ~entry_valid[ENTRIES-1:PARK_ENTRIES];
 
   always_comb begin
     entry_load = '0;
