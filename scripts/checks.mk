@@ -232,7 +232,7 @@ clock-arrivals-fails:
 # shows the rate of each part of one_destination_intake and of the other intake cases, the decisions by
 # class of follower_class_share and the delay of urgent_behind_follower (and of each size of
 # back_to_back and back_to_back_classes when they are named).
-BENCH_MISSES := one_destination_intake pair_classes_intake random_intake
+BENCH_MISSES := one_destination_intake pair_classes_intake
 bench-misses: $(RTL) $(MACRO_MODELS) $(BENCH) $(CHECKS_BUILD)/cells.v
 	@status=0; for c in $(BENCH_MISSES); do \
 	  mkdir -p $(CHECKS_BUILD)/misses/$$c; \

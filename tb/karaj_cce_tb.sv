@@ -380,7 +380,9 @@ module karaj_cce_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace = $test$plusargs("trace");
-    cycle_limit = test_name == "long_wait" ? 330000 : (test_name == "limits" ? 300000 : 80000);
+    // a watchdog on runs that hang, not a rule: the whole limits run, with its rule cases, ends near
+    // cycle 324,000
+    cycle_limit = test_name == "long_wait" ? 330000 : (test_name == "limits" ? 360000 : 80000);
     env = new(seed, trace);
     env.common.keep_going = $test$plusargs("continue");
     $display("INFO run %s seed %0d clock period %0.3f ns", test_name, seed, engine_period);

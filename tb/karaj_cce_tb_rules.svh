@@ -1071,8 +1071,8 @@
     void'($value$plusargs("overfull_percent=%d", percent));
     void'($value$plusargs("overfull_seed=%d", case_seed));
     // one_destination_intake and pair_classes_intake are rules that the RTL still misses for two
-    // destinations that alternate, and random_intake one that it misses for some destination
-    // patterns: they run only alone (make bench-misses), so that the whole run checks the rest.
+    // destinations that alternate: they run only alone (make bench-misses), so that the whole run
+    // checks the rest.
     // back_to_back holds the sizes of back_to_back_long, which runs only by name.
     if (only == "all" || only == "back_to_back")
       rule_back_to_back(0);
@@ -1106,6 +1106,6 @@
       rule_class_change_intake();
     if (only == "pair_classes_intake")
       rule_pair_classes_intake();
-    if (only == "random_intake")
+    if (only == "all" || only == "random_intake")
       rule_random_intake();
   endtask
