@@ -108,7 +108,7 @@ Units
      - accepts one descriptor a cycle, allocates a slot, links it behind its destination's tail and signals an arrival to the dispatch side
      - tail bank
    * - ``descriptor_store``
-     - four single-port descriptor banks behind sixteen pending-write entries (eleven for parks, five for the intake) with read bypass, the 1024-bit free map and the 1024-bit written map
+     - four single-port descriptor banks behind 27 pending-write entries (eleven for parks, sixteen for the intake, drained oldest first) with read bypass, the 1024-bit free map and the 1024-bit written map
      - desc0 to desc3
    * - ``queue_state``
      - dispatch record of each destination, the active flags and the per-class pending sets
@@ -437,8 +437,10 @@ Forwarding compares word addresses (``destination[7:1]``), because two destinati
    * - T + 3
      - arrival with the old tail's slot at the dispatch core, whose reads of that slot see the descriptor
 
-Pending writes wait in eleven entries for parks and five for the intake, and a slot has at most one, because a new write to a slot cancels the entry still pending for it.
-Every bank that is not read in a cycle writes its first pending entry, parks before intake writes, so a read always has its bank, and a read whose slot has a pending entry is answered from that entry.
+Pending writes wait in eleven entries for parks and sixteen for the intake, and a slot has at most one, because a new write to a slot cancels the entry still pending for it.
+Every bank that is not read in a cycle writes one pending entry, its first park entry or else its oldest intake entry, so a read always has its bank, and a read whose slot has a pending entry is answered from that entry.
+An intake write is the old tail of a message, which the insert of that message reads soon after, so a bank that takes the writes of many destinations also takes their reads.
+The intake entries therefore drain oldest first, so that an entry tends to stay until its read, and a read port request whose slot has an intake entry pending, judged on registered state, is answered from the pool and leaves its bank to a drain in the cycle of its read.
 Parks and releases from the dispatch core take effect one cycle after they are presented.
 A bank that is read in every cycle cannot drain, and grants, whose inserts read the banks and park their victims, cannot be stalled.
 The store therefore gives the dispatch core a registered park room flag, which is set while at most two park entries are held or on their way, so that at most three are when it falls.
@@ -449,7 +451,7 @@ The store keeps its assertion that a park always finds a free entry.
 A stalled second stage holds its word and retries, and descriptors admitted meanwhile wait in a two-entry skid.
 The second stage also waits while the dispatch side has no room for an arrival.
 The victims of grant inserts enter the head bank's write queue and the hold queue of pending-set requests without a stall, so the queue state gives the intake a registered room flag, which is cleared while the arrivals already on their way could fill either queue.
-``desc_ready`` is registered, and is high only when an intake entry is free, the skid will have room for the descriptor that may transfer now and the next one, and at least nine free slots remain (eight of headroom and the one that may be taken in the same cycle), so it never admits a descriptor without a slot and a pending entry.
+``desc_ready`` is registered, and is high only when an intake entry is free (an entry that drains in a cycle is free from the next), the skid will have room for the descriptor that may transfer now and the next one, and at least nine free slots remain (eight of headroom and the one that may be taken in the same cycle), so it never admits a descriptor without a slot and a pending entry.
 The free-slot search serves one bank a cycle, in turn among the banks whose prefetch is empty, and sustains one slot a cycle.
 The store's read port takes a request into a register and reads the bank in the next cycle, so its word comes two cycles after the request.
 A chained read goes to the banks in the cycle of its request, in a cycle in which the register holds no request, and takes either a slot from a register or the link of the word that the store delivers in that cycle, so that a list is read one slot a cycle.
@@ -501,7 +503,7 @@ A next message of another class takes a free entry of its own window, and the ol
 This handoff takes about ten cycles from the last pick to the next message's first pick.
 
 So that the plain messages of a destination leave at one decision a cycle, whatever their sizes and classes, the queue state runs a plain train for one destination at a time.
-A train starts when an insert writes a plain message into its entry in place and no train runs, and that entry becomes the train's current entry.
+A train starts when a refill or a handoff writes a plain message into a window entry, in place or into the highest free entry of its class's window, and no train runs, and that entry becomes the train's current entry.
 The train reads the destination's next messages through the store's chained read, one a cycle, and keeps up to three of them, in order, each written, plain under ``nmin`` and with nothing sent.
 A slot that is not yet written is tested in the written map every cycle until it is, and a message that needs a reservation or has progress ends the reading.
 In a cycle in which S4 writes no entry, the first kept message is on the insert bus as a plain entry's fields.
@@ -511,10 +513,13 @@ The slot of each finished message waits in a queue of three and is released in a
 The current entry and its successor are never victims while both stand, and a done current entry or successor does not leave while the train keeps it.
 A train ends, and its done entry leaves as above, when its current entry is written, served or reserved, and when the entry is done with no message kept and none to come; a write of ``nmin`` drops the kept messages and ends the reading.
 
-Each change of window starts a train segment with the next of sixteen epochs, kept in the entry, and the last pick of a train entry's message marks its decision in the candidate buffer as a segment's last.
-The first decision of a segment waits at the head of its candidate buffer while a train entry of the epoch before is still plain with picks to come, or a last decision of that epoch waits in any candidate buffer, so the decisions of one destination leave in order across the windows.
-A buffer that holds such a last decision is chosen at the policy level while a first decision waits for it.
-At most ten segments are in flight, eight in the candidate buffers and the current entry and its successor, so sixteen epochs never name two of them alike.
+Each change of window starts a train segment with the next of sixteen epochs, kept in the entry, and the last pick of a train entry's message marks its decision as a segment's last.
+The first decision of a segment goes from the pick into its window's follower hold, a one-decision register beside the candidate buffer, and waits there while a train entry of the epoch before is still plain with picks to come, or a last decision of that epoch waits in any candidate buffer or hold.
+While it waits, no other follower of that window is picked, and the hold's entry gives at most one more decision to the buffer, marked as behind the hold; the class offers the first decision of its buffer that is not behind.
+Once the hold may leave, the class offers it ahead of its buffer, and the marks clear when it leaves.
+A waiting first decision therefore holds only its own destination: the other destinations of its class go on, at one decision in two cycles at most while a decision waits behind the hold at the buffer's head, and the decisions of one destination leave in order across the windows.
+A buffer, or a hold that may leave, that holds such a last decision is chosen at the policy level while a first decision waits for it.
+At most fourteen segments are in flight, eight in the candidate buffers, four in the holds, and the current entry and its successor, so sixteen epochs never name two of them alike.
 A destination's plain messages therefore leave at one decision a cycle while they are queued and the port is ready, and the store takes one descriptor a cycle for them, as long as the train serves that destination.
 Only one train runs: a second destination's plain messages, such as those of a destination that alternates with the train's, take the handoff path above.
 
@@ -549,7 +554,7 @@ Other grants for queues that are not resident are inserted.
 Victim and residency are decided in the cycle of the write, against the window as written and the inserts still in flight, and an entry is reserved from the cycle its insert or refill read is issued.
 An insert that finds no free entry at its issue claims the first entry to become free, oldest insert first, before any later insert or refill, and otherwise evicts at its write.
 Its victim is any entry without a grant (waiting, speculating, sending without a reservation or new), else the granted entry with the latest start, and an entry whose chunk is replaying may be evicted, because the tracker finishes the replay by itself.
-An entry whose decision waits in the candidate buffer, or which is being served, is never a victim.
+An entry whose decision waits in the candidate buffer or the follower hold, or which is being served, is never a victim.
 While the store's park room flag is clear, the victim is an entry that has sent nothing since its insert whenever one qualifies, by the same order, because it parks no descriptor word.
 No pick is made then, so this choice passes over only the entry written in that cycle, an entry that a refill reserves, an entry being served and a speculating or waiting entry whose destination a grant or nack looks up in that cycle or the one before, because a response changes no entry in another phase.
 It may take a granted entry that starts in the next cycle, and an entry that has started and waits for its replay start, which is parked as due so that its reinsert hands the slot to the tracker.
@@ -609,10 +614,10 @@ An entry is eligible when it sends a message without a reservation, speculates w
 Eligibility is a flop computed one cycle ahead, and so is the ``started`` flag, set when the start equals ``now + 1`` and held once set, so no start-time compare is in the loop.
 The loop that must close in one cycle is the eligibility vector, a round-robin pick over ``WINDOW_DEPTH`` entries (a mask of the entries above the last winner and two find-first circuits), the winner's update (next index, packets left, tags used, phase on its last pick) and the write back.
 The winner's next eligibility is computed from its own flops in parallel with the pick.
-The winner's fields go through a one-hot AND-OR select into the class's two-entry candidate buffer.
+The winner's fields go through a one-hot AND-OR select into the class's two-entry candidate buffer, or, for a train segment's first decision, into the class's follower hold (section Dispatch).
 A class picks only while the second entry of its buffer is empty, so it never depends on the arbiter's choice in the same cycle, and only while the store's park room flag is set.
-The arbiter serves the classes with an urgent speculative decision first (section Speculation and replay), then replays, then the classes whose ``class_policy`` bit is set or whose buffer holds a train segment's last decision that a first decision in another window waits for, then the others, round robin within each group.
-A class whose buffer head is a train segment's first decision that still waits offers no candidate (section Dispatch).
+The arbiter serves the classes with an urgent speculative decision first (section Speculation and replay), then replays, then the classes whose ``class_policy`` bit is set or whose buffer or hold holds a train segment's last decision that a first decision in another window waits for, then the others, round robin within each group.
+A class offers its follower hold once the hold may leave, and otherwise the first decision in its buffer that is not behind the hold (section Dispatch).
 
 .. list-table:: Window entry
    :header-rows: 1
