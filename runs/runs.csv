@@ -50,3 +50,4 @@ route_15,6cd7685 (main work tree; build folder of route_14 rerun by stage),95524
 signoff_15,2a15a70 (clean clone; layout of route_15),95515,whole sign-off to its verdict (SIGNOFF OPEN: 24 passed; four audit-fed checks open),24.3,0.0,13.8,1,0,15720,route_15_signoff.rst
 route_16,48cc193 (main work tree; build folder of route_15's flow rerun by stage),103646,routed (flow; starting utilization 55.1%, listed in pending; the post-route repair resized 63 cells; equiv and views-read pass),0.2,0.0,14.5,0,0,16630,route_16_plain_train.rst
 signoff_16,312162d (clean clone; layout of route_16),103637,whole sign-off to its verdict (SIGNOFF OPEN: 24 passed; four audit-fed checks open),20.7,0.0,13.2,0,0,16630,route_16_signoff.rst
+route_17,30b9b05 (main work tree at 0d7a061; flow of route_16),108722,routed (flow; setup missed at SS after the post-route repair; starting utilization 57.3% listed in pending; no sign-off run),-38.4,-4.6,12.7,0,0,17508,route_17_follower_hold.rst

@@ -5,11 +5,13 @@ It queues message descriptors for 256 destinations, reserves bandwidth at each d
 It also grants the reservations that other nodes make to this one, and carries the NIC's 576-bit receive data bus from the MAC on the north edge to the DMA engine on the south edge.
 The block is one flat level, `karaj_cce`, in ASAP7 at 900 MHz, with nine SRAM macros and full scan in 16 chains over four staggered shift groups.
 
-![Floorplan of route_16: standard cells by unit, the nine SRAM macros named, and the receive bus bands along the north and south edges](runs/karaj_cce_floorplan.png)
+![Floorplan of route_17: standard cells by unit, the nine SRAM macros named, and the receive bus bands along the north and south edges](runs/karaj_cce_floorplan.png)
 
-The routed layout of route_16 (the RTL with the mends F1 to F12 and the plain train of F10, commit 48cc193), drawn by `make floorplan-picture`: each standard cell in the colour of its unit, the SRAM macros named, and the two bands of the pass-through bus along the north and south edges. [runs/karaj_cce.png](runs/karaj_cce.png) shows the same layout with its clock tree.
+The routed layout of route_17 (the RTL of commit 30b9b05, with the mends F1 to F14), drawn by `make floorplan-picture`: each standard cell in the colour of its unit, the SRAM macros named, and the two bands of the pass-through bus along the north and south edges. [runs/karaj_cce.png](runs/karaj_cce.png) shows the same layout with its clock tree. route_17 misses setup at the slow corner and has no sign-off run (section Sign-off); route_16's pictures are kept as [runs/route_16_karaj_cce_floorplan.png](runs/route_16_karaj_cce_floorplan.png) and [runs/route_16_karaj_cce.png](runs/route_16_karaj_cce.png).
 
 ## Sign-off
+
+**The RTL of this commit (30b9b05: the follower hold of F13, and the train's start at a handoff and the store's sixteen intake entries of F14) is laid out as route_17, which misses setup and has no sign-off run.** `make synth pnr-final` routes it with 0 router violations, but after the post-route repair its worst setup slack at SS is -38.4 ps at 489 endpoints on the flow's extraction, against +0.2 ps for route_16; the worst paths start at the phase flops of class window 1, whose clock arrives 107 ps after that of the capturing flops in another scan group's clock tree, on the train's hand-in path between windows ([runs/route_17_follower_hold.rst](runs/route_17_follower_hold.rst)). The last layout with a whole sign-off is route_16, of the RTL of 48cc193, below; the figures of the targets table are route_16's unless a row names route_17.
 
 **route_16, the layout of commit 48cc193 (the RTL with the mends F1 to F12 and the plain train of F10), ran the whole sign-off to its verdict, SIGNOFF OPEN, and is not signed off.** `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4` in a clean clone of 312162d with an empty build folder, 3 h 12 min of sign-off ([runs/route_16_signoff.rst](runs/route_16_signoff.rst)):
 - 24 checks passed, goals among them (6 of 6), and nothing else failed;
@@ -39,7 +41,7 @@ Earlier whole runs: route_14 (signoff_14, SIGNOFF OPEN, above); route_13 (signof
 
 ## RTL freeze
 
-The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. Six changes followed the freeze, each for a failing bench run, each in its own commit and in the design review's Faults found after freeze: 0c489e6 holds the intake off the queue state's write queue and hold queue by a registered room flag, because `test=fill` seed 25 overflowed the write queue (F1); b2343cf gives the descriptor store a park room flag for leaving entries, and a victim that sent nothing parks no word, because `test=limits` overflowed the park entries (F2); 07cabdf and fea52d8 replace the mark queue, which dropped marks, by a flag for each destination inserted by a grant (F3); and 4075477 moves the write queue's drain to its second entry when a grant reads the head word, because two such reads in `test=limits` overflowed the write queue (F1). 6acca17 drops a grant whose destination a class window offers as a finished message, because `test=limits` case `repeated_grants` inserted a stale second grant of a finished chunk (F5). 4d058af and 6bc04e0 hold the windows' picks, services and leaves while the store's park room flag is clear, take unmoved victims first and give the store 11 park entries, because the `test=limits` grant victim cases overflowed the park entries (F4). The RTL with F1 to F3 synthesizes to 89,167 cells, 17,969 of them flops, at 52.5% starting utilization in the frozen outline (route_11); with F4 and F5 to 91,595 cells, 18,419 of them flops, at 53.6% (route_12), and, with the OAI22 selects open to synthesis and layout, to 91,521 cells at 51.4% (route_13). The floorplan script takes the frozen outline for every netlist. The mends F6 to F10 of the design review (a stale eviction, a started queue kept out of a window, the resend timer, a started chunk's time-to-wait and the read-ahead of a destination's next plain message) followed the faults that a drive of the ports found in release 1.0; with them the RTL synthesized to 95,200 cells, 18,541 of them flops, at 52.1% (route_14, commit 12d3428). The mends F11 and F12 (a time-to-wait for each speculation slot, and a resend timer for a chunk that stays in its window) followed faults that a drive of the ports found in route_14; with them the RTL synthesized to 95,524 cells, 18,960 of them flops, at 52.6% (route_15, commit 6cd7685). The plain train that mends F10 for every size and class of message (commit 48cc193) brings it to 103,646 cells, 19,509 of them flops, at 55.1%, over the 52% target and outside the floorplan check's 1%, which stands as an open item (route_16). The specification's section Size counts the netlist of route_16 by unit.
+The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. Six changes followed the freeze, each for a failing bench run, each in its own commit and in the design review's Faults found after freeze: 0c489e6 holds the intake off the queue state's write queue and hold queue by a registered room flag, because `test=fill` seed 25 overflowed the write queue (F1); b2343cf gives the descriptor store a park room flag for leaving entries, and a victim that sent nothing parks no word, because `test=limits` overflowed the park entries (F2); 07cabdf and fea52d8 replace the mark queue, which dropped marks, by a flag for each destination inserted by a grant (F3); and 4075477 moves the write queue's drain to its second entry when a grant reads the head word, because two such reads in `test=limits` overflowed the write queue (F1). 6acca17 drops a grant whose destination a class window offers as a finished message, because `test=limits` case `repeated_grants` inserted a stale second grant of a finished chunk (F5). 4d058af and 6bc04e0 hold the windows' picks, services and leaves while the store's park room flag is clear, take unmoved victims first and give the store 11 park entries, because the `test=limits` grant victim cases overflowed the park entries (F4). The RTL with F1 to F3 synthesizes to 89,167 cells, 17,969 of them flops, at 52.5% starting utilization in the frozen outline (route_11); with F4 and F5 to 91,595 cells, 18,419 of them flops, at 53.6% (route_12), and, with the OAI22 selects open to synthesis and layout, to 91,521 cells at 51.4% (route_13). The floorplan script takes the frozen outline for every netlist. The mends F6 to F10 of the design review (a stale eviction, a started queue kept out of a window, the resend timer, a started chunk's time-to-wait and the read-ahead of a destination's next plain message) followed the faults that a drive of the ports found in release 1.0; with them the RTL synthesized to 95,200 cells, 18,541 of them flops, at 52.1% (route_14, commit 12d3428). The mends F11 and F12 (a time-to-wait for each speculation slot, and a resend timer for a chunk that stays in its window) followed faults that a drive of the ports found in route_14; with them the RTL synthesized to 95,524 cells, 18,960 of them flops, at 52.6% (route_15, commit 6cd7685). The plain train that mends F10 for every size and class of message (commit 48cc193) brings it to 103,646 cells, 19,509 of them flops, at 55.1%, over the 52% target and outside the floorplan check's 1%, which stands as an open item (route_16). The follower hold of F13 and the store's sixteen intake entries of F14 (RTL at 30b9b05) bring it to 108,722 cells, 20,574 of them flops, at 57.3% (route_17). The specification's section Size counts the netlist of route_17 by unit.
 
 ## Targets and results
 
@@ -47,14 +49,14 @@ Figures come from signoff_16, the whole sign-off of route_16 (commit 312162d, th
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | +20.7 ps worst setup slack (func SS, `store.entry_valid[1]` to the write data of `store.desc3`); +262.2 ps at TT, +363.8 ps at FF; +0.2 ps on the flow's extraction after the post-route repair resized 63 cells (route_16) | signoff_16; route_16 |
+| Core clock 900 MHz (1111 ps) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | missed on route_17: -38.4 ps at SS on the flow's extraction after the post-route repair (489 endpoints; no sign-off run). route_16: +20.7 ps worst setup slack (func SS, `store.entry_valid[1]` to the write data of `store.desc3`); +262.2 ps at TT, +363.8 ps at FF; +0.2 ps on the flow's extraction after the post-route repair resized 63 cells (route_16) | route_17; signoff_16; route_16 |
 | Receive bus clock 781.25 MHz, 38 ps uncertainty | met in every session (slack 54 of 54) | signoff_16 |
 | Hold at FF, 8 ps uncertainty, every mode | +13.2 ps at FF in func, shift and capture, +23.5 ps at TT, +31.8 ps at SS; +14.5 ps on the flow's extraction (route_16) | signoff_16; route_16 |
 | Shift and capture at the 10 ns scan clocks, 2 ns stagger | setup +645.1 ps at SS, hold +13.2 ps at FF | signoff_16 |
 | Port budgets 555, 445 and 575 ps from the mean clock arrival | sdc, constrained and exceptions open on the command's time-out under `tool:` rows (they failed release 1.0's run); `signoff --early` passes all three in func, shift and capture on the placed design (route_16) | signoff_16; route_16; CI |
 | Clock-pin slew 60 ps at TT; port registers within 5% or 30 ps of the mean arrival | clocks open on the command's time-out under its `tool:` row; own check on sign-off's extraction: worst clock-pin slew at TT 28.2 ps, port registers within 54.1, 32.3 and 20.3 ps of the mean at SS, TT and FF on `core_clk` (bound 55.6 ps; `intake.port_data[6]` is the farthest, 1.5 ps inside the bound at SS) and within 5.6 ps on `rx_clk` | signoff_16, own check clock-arrivals |
 | Port buffers, slew, capacitance at every digital port | electrical 19 of 19, `port_buffers` among them | signoff_16 |
-| 2:1 outline, longer east-west, 52% starting utilization; die at most 36,742 um2 | die 270.00 x 136.08 um (36,741.6 um2, goals 6 of 6), core 267.84 x 133.92 um; missed: 55.1% starting utilization (57.8% after detailed placement), open in `signoff/pending` as `floorplan_utilization`, since the die goal leaves no larger outline | signoff_16, floorplan check |
+| 2:1 outline, longer east-west, 52% starting utilization; die at most 36,742 um2 | die 270.00 x 136.08 um (36,741.6 um2, goals 6 of 6), core 267.84 x 133.92 um; missed: 57.3% starting utilization for route_17 (58% after detailed placement; 55.1% for route_16), open in `signoff/pending` as `floorplan_utilization`, since the die goal leaves no larger outline | signoff_16; route_17, floorplan check |
 | Signal routing on M1 to M7, power on M8 and M9 | routing 6 of 6; wire on M2 to M7 only (939,677 um) | signoff_16 |
 | Bumps: one 50 um array, rails alternating | 6 x 3 bumps from (10.00, 18.04) um, nine a rail; own check `bumps` holds the sign-off sources to the straps | signoff_16 |
 | Static IR 2.4% at the workload's power (sign-off) | VSS 1.64% (11.5 mV, at the seq bank), VDD 1.21% (8.44 mV) at 94.63 mW | signoff_16 |
@@ -66,26 +68,35 @@ Figures come from signoff_16, the whole sign-off of route_16 (commit 312162d, th
 | DRC and LVS | 0 DRC violations on 76 of the die's 378 windows; LVS traces the GDS's metal to the cells' pins (ASAP7 has no LVS deck) | signoff_16 |
 | Equivalence, RTL match, gate simulation, crossings, structure | pass (the RTL match rests on random cycles at 16 of 60,137 compare points); `make equiv` passes on route_16 | signoff_16; route_16 |
 | Descriptor, control and transmit rates 100% | 100, 100, 100 in `test=workload` (goals 6 of 6) | signoff_16 |
-| One transmit decision a cycle, also for plain messages to one destination (requirements, Function) | met for one destination: 1.000 decisions a cycle for plain messages of 1, 2, 3, 8 and 32 packets, of one class (case `back_to_back`) and with the class changing at every message (case `back_to_back_classes`), both in the whole bench; one-packet messages offered in every cycle to destination 77 are taken at 1.000 descriptors a cycle; missed for two destinations in turn (40 and 41): 0.624 (case `one_destination_intake`), for destination 41 alone in classes 1 and 3 after 40 and 41 in turn: 0.088 (case `class_change_intake`), for 40 and 41 in turn with the class changing at every message: 0.621 (case `pair_classes_intake`), and for random destinations: 0.9968 at worst of eight sequences (case `random_intake`); all by `make bench-misses`, which fails | 48cc193, 3e68de1 |
+| One transmit decision a cycle, also for plain messages to one destination (requirements, Function) | met in the whole bench at 30b9b05 for one destination and for classes and patterns that change: 1.000 decisions a cycle for plain messages of 1, 2, 3, 8 and 32 packets, of one class (`back_to_back`) and with the class changing at every message (`back_to_back_classes`); destination 41 alone in classes 1 and 3 after 40 and 41 in turn, 1.000 descriptors and 1.000 decisions a cycle (`class_change_intake`); random destinations, 2,500 of 2,500 descriptors in each of eight sequences (`random_intake`); under `class_policy` 7 with a train in classes 2 and 3, classes 0 to 3 take 333, 333, 334 and 0 of 1,000 decisions (`follower_class_share`). Missed for two destinations in turn: 0.828 descriptors a cycle for 40 and 41 with classes in turn (`one_destination_intake`), 0.828 from cycle 500 and 0.916 over the last 500 cycles of the offer with the class changing at every message (`pair_classes_intake`); both by `make bench-misses`, which fails | 30b9b05, 0d7a061 |
 | Grant selectable within six cycles | the queue state's assertion holds in every bench run, the `test=limits` grant victim cases included; at the ports, the first decision of a wait-0 grant inserted among started queues leaves 17 and 20 cycles after the grant, within the 28 that the documents allow (`test=limits` case `victim_entry`) | signoff_16; 082a306 |
-| Planned size: about 104,000 cells synthesized, 127,000 placed (corrected at trial synthesis from about 50,000 to 88,000 and 108,000, and after the fixes and mends that followed the freeze) | 103,637 synthesized (sign-off's count) and 127,405 placed | signoff_16 |
+| Planned size: about 109,000 cells synthesized, 134,000 placed (corrected at trial synthesis from about 50,000 to 88,000 and 108,000, and after the fixes and mends that followed the freeze) | 108,722 synthesized and 133,512 placed (route_17); 103,637 synthesized (sign-off's count) and 127,405 placed (route_16) | route_17; signoff_16 |
 | Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | signoff_16 |
-| Mutants: 85% of 30, 70% of 20 in control logic | 29 of 30 (96.7%), 17 of 20 (85%); four survivors listed under Status | signoff_16 |
+| Mutants: 85% of 30, 70% of 20 in control logic | 29 of 30 (96.7%), 17 of 20 (85%) at 57f1496 and in signoff_16; four survivors listed under Status | CI at 57f1496; signoff_16 |
 | Coverage: 90% of lines and branches | 98.88% of lines, 97.75% of branches | signoff_16 |
-| Bench within sign-off's 40 s | 20 of 20 items, 34.1 s of RTL simulation | signoff_16 |
+| Bench within sign-off's 40 s | missed at 57f1496: 20 of 20 items, but 41 s of RTL simulation in CI (58 s in a work-tree run beside a layout), since the whole `test=limits` run now ends at cycle 323,802 with the four rule cases of F13 and F14; 34.1 s in signoff_16 | CI at 57f1496; signoff_16 |
 | Murphi models of the protocol and the dispatch pipeline | all eight configurations pass: the message model (9,504,299 and 6,736,165 states) and the pipeline model with one window entry (2,730,470 states, 253 s, with the sweep's reinsert of a due queue in the refill path), two entries (2,193,824 states, 156 s), the parks of the other three windows as an input (1,271,752 states, 196 s, and 478,618 states, 164 s), and the read-ahead of a destination's next plain message with one and two entries (634,268 states, 37 s, and 2,429,160 states, 199 s); 25 planted faults give error traces, among them the reinsert that takes only a free entry and two faults of the read-ahead; the moved-first victim order gives no error when broken, so it rests on the design review's argument (Status); the read-ahead configurations model the design before 48cc193, and the plain train that replaced it is not modelled | `make -C murphi` (1,090 s) and `make -C murphi mutants` (1,066 s) at 989be8c to 55ea818, 3 threads |
-| CI within 20 minutes | 12 min 15 s on a clean clone of 5a6b72b with an empty HOME (bench part 731 s, layout part 406 s), the RTL and bench of route_16 | clean clone |
+| CI within 20 minutes | 13 min 27 s on a clean clone of 57f1496 with an empty HOME (bench part 804 s, layout part 433 s, checks 8 s), the RTL and bench of route_17 | clean clone |
 
 ## Status
 
-Closed in this round of work (route_16, commit 48cc193), with the design review's row F10, which gives the fault, its cause, its fix and its runs:
+Closed in this round of work (RTL at 30b9b05, bench at 0d7a061), with the design review's rows F13 and F14, which give each fault, its cause, its fix and its runs:
+
+- A train follower no longer holds its class (F13): a segment's first decision waits in its window's follower hold beside the candidate buffer, so the other destinations of its class, urgent speculative decisions among them, go on (the specification, section Dispatch). The cases `follower_class_share` (500, 500, 0 and 0 of 1,000 decisions for classes 0 to 3 on 48cc193; 333, 333, 334 and 0 at c7968ca) and `urgent_behind_follower` (the urgent decision leaves 28 cycles after its grant's acceptance on 48cc193, 6 at c7968ca; at most 16 allowed) are in the whole bench.
+- A train starts at a handoff into a free entry of another class too (F14): `class_change_intake` takes and sends 0.088 and 0.091 a cycle on 48cc193 and 1.000 and 1.000 at 6c3b95f, in the whole bench.
+- The store takes a descriptor a cycle for random destinations (F14): sixteen intake entries drained oldest first, a pooled read that leaves its bank to a drain, and the intake's room from registered entry flags; `random_intake` loses 1, 5, 3 and 8 of 2,500 descriptors with seeds 1, 3, 9 and 47 on 48cc193, and none in its eight sequences at 30b9b05, in the whole bench.
+- These cases pass at window depth 24 as well (a scratch copy with `WINDOW_DEPTH` 24 in the RTL and the bench), and `back_to_back` and `back_to_back_classes` still give 1.000 for every size.
+- The specification's sections Dispatch, Descriptor path, Class select, Size and Outline, the design review and `signoff/pending` follow the RTL of 30b9b05 and route_17; the integration notes still describe route_16, the last layout signed off to a verdict.
+- CI on a clean clone of 57f1496 with an empty HOME passed its three parts in 13 min 27 s.
+
+Closed in the round of route_16 (commit 48cc193), with the design review's row F10, which gives the fault, its cause, its fix and its runs:
 
 - Plain messages to one destination at one decision a cycle, for every size and class (F10): a plain train in the queue state reads the destination's next messages through the descriptor store's chained read, one slot a cycle, hands a message of the current entry's class into the entry in place at its last pick, and one of another class into a free entry of its own window, and orders the windows' decisions by epochs (the specification, section Dispatch). The cases `back_to_back` (class 1) and `back_to_back_classes` (the class changing at every message) fail on 6cd7685 (0.172, 0.342, 0.511, 1.000 and 1.000, and 0.093, 0.169, 0.236, 0.453 and 0.777 decisions a cycle for 1, 2, 3, 8 and 32 packets) and give 1.000 for every size at 48cc193; both are back in the whole bench (3e68de1).
 - Descriptors to one destination at one a cycle: the new case `one_destination_intake` offers a one-packet plain message in every cycle with `tx_ready` high; for destination 77 it counts 0.214 descriptors a cycle on 6cd7685 and 1.000 at 48cc193. Its second part, two destinations in turn, is still open (below).
 - The two sentences of the specification that gave the read-ahead's rates as the design's, and the README's target row and Status item that did, are gone; the design review's row F10 gives the train and its tests.
 - route_16, the layout of 48cc193: synthesis gives 103,646 cells, 19,509 of them flops, and 55.1% starting utilization in the frozen outline (open, below); the flow routes with 0 router violations, and the post-route repair resized 63 cells, leaving +0.2 ps of SS setup and +14.5 ps of FF hold on the flow's extraction ([runs/route_16_plain_train.rst](runs/route_16_plain_train.rst)). `make equiv`, `make views views-read` (nine reads), `signoff --early` on the placed design, the four-state reset check and the four-state scan shift simulation pass on it.
 - A whole sign-off of route_16 to its verdict, SIGNOFF OPEN, with nothing failed beyond the four audit-fed checks, which were tried again and timed out, and the own checks on its final netlist (section Sign-off; [runs/route_16_signoff.rst](runs/route_16_signoff.rst)). Its bench judged the bench of 3e68de1, with both `back_to_back` cases in the whole run: 20 of 20 items in 34.1 s of RTL simulation, under the 40 s limit.
-- The integration notes, the specification's sections Dispatch, Size and Outline, the design review and Model checking follow route_16.
+- The integration notes and Model checking follow route_16.
 - CI on a clean clone of 5a6b72b with an empty HOME passed its three parts in 12 min 15 s.
 
 Closed in the round of route_15 (commit 6cd7685), each fault with its rule case and its row F11 or F12 in the design review: speculation stopped by a third `ttw` value (F11, case `ttw_third`), and a chunk that stays in its window without a grant never sending its reserve flit again (F12, cases `busy_resend` and `resident_reserve`); its whole sign-off, signoff_15, ended SIGNOFF OPEN ([runs/route_15_signoff.rst](runs/route_15_signoff.rst)).
@@ -128,19 +139,15 @@ Closed in earlier rounds:
 
 Open:
 
-- Plain messages of two destinations in turn: only one train runs, so a second destination's plain messages take the handoff path of about ten cycles a message (the specification, section Dispatch). At 48cc193 the second part of `one_destination_intake`, one-packet messages offered in every cycle to destinations 40 and 41 in turn (which share a head bank word), takes 0.624 descriptors a cycle (0.322 on 6cd7685), so the case fails and runs only by `make bench-misses`. A second train would need a second set of hand-in, keep and guard ports in every window, epochs for each train, and a share of the chained read, the insert bus and the release port; it was not tried in this round.
-- Five more rule cases that the RTL of 48cc193 misses, run only by `make bench-misses`:
-  - `follower_class_share`: under `class_policy` 7, classes 0, 1, 2 and 3 take 500, 500, 0 and 0 of 1,000 decisions, since classes 2 and 3 send nothing once destination 77's train alternates between them (at least 300 each for classes 0 to 2 required).
-  - `urgent_behind_follower`: a speculative decision marked urgent behind a waiting train follower leaves 28 cycles after its grant at `WINDOW_DEPTH` 12 and 64 at 24 (at most 16 allowed).
-  - `class_change_intake`: destination 41 alone in classes 1 and 3, after 40 and 41 in turn, gets 0.088 descriptors and 0.091 decisions a cycle over cycles 2,500 to 3,499 (1.000 required).
-  - `pair_classes_intake`: destinations 40 and 41 in turn, with the class changing at every message, get 0.621 descriptors a cycle, 0.178 over the last 500 cycles (1.000 required).
-  - `random_intake`: one-packet messages to random destinations lose 1, 5, 3 and 8 of 2,500 descriptors with seeds 1, 3, 9 and 47, and none with seeds 4, 5, 6 and 10.
-- The starting utilization: the plain train brings the netlist to 103,646 cells and 18,226.3 um2 (17,393.8 for route_15), 55.1% of the frozen outline, whose die the specification's 36,742 um2 goal and the locked limits hold; the floorplan check's 52% +- 1% is missed and stands in `signoff/pending` as `floorplan_utilization`. One attempt to win area back (the cross hand-in through the insert path, a queue of three messages) gave no smaller netlist; route_16 still places at 57.8% and routes with 0 violations.
-- The plain train is not model-checked: the pipeline model holds the former read-ahead (Model checking, section Read-ahead), and the train rests on the bench's rule cases and the whole bench.
+- route_17's setup at the slow corner: -38.4 ps at 489 endpoints on the flow's extraction after the post-route repair (-50.8 ps at 400 before it), where route_16 had +0.2 ps; no sign-off run was made of it, so it is not signed off and no hand-off views or integration notes were written for it. The worst paths run from class window 1's phase flops through the train's hand-in test into another window's entry update, and their launch clock arrives 107 ps after the capture clock, through another scan group's clock tree; the arbiter's skid data (-26.1 ps) and the queue state's active flags (-14.0 ps) start there too. A second, hand-run repair on the repaired database reached -35.9 ps. The tree was not rebalanced between the groups' clock trees and the hand-in was not cut by a register in this round ([runs/route_17_follower_hold.rst](runs/route_17_follower_hold.rst)).
+- Plain messages of two destinations in turn: only one train runs, so while it serves one destination the other's plain messages take the handoff path of about ten cycles a message (the specification, section Dispatch). At 30b9b05 the second part of `one_destination_intake` (destinations 40 and 41 in turn, classes 0 to 3 in turn) takes 0.828 descriptors a cycle (0.624 at 48cc193), and `pair_classes_intake` (40 in classes 1 and 3, 41 in classes 2 and 0) 0.828 from cycle 500 and 0.916 over the last 500 cycles of the offer (0.621 and 0.178 at 48cc193); both fail and run only by `make bench-misses`. A second train would need a second set of hand-in, keep and guard ports in every window, epochs for each train, and a share of the chained read, the insert bus and the release port; it was not tried.
+- The bench's time: sign-off's bench check took 41 s of RTL simulation in CI at 57f1496, over its 40 s, with the four new rule cases in the whole `test=limits` run (which ends at cycle 323,802; its watchdog rose to 360,000 cycles).
+- The starting utilization: the follower hold and the sixteen intake entries bring the netlist to 108,722 cells and 18,951.5 um2 (18,226.3 for route_16), 57.3% of the frozen outline, whose die the specification's 36,742 um2 goal and the locked limits hold; the floorplan check's 52% +- 1% is missed and stands in `signoff/pending` as `floorplan_utilization`. One attempt to win area back was made on 48cc193 and gave no smaller netlist; route_17 places at 58% and routes with 0 violations.
+- The plain train and the follower hold are not model-checked, nor the store's intake entries: the pipeline model holds the former read-ahead (Model checking, section Read-ahead) and the store's park entries, and the train rests on the bench's rule cases and the whole bench. The store's sixteen intake entries rest on measured read delays: a pattern whose reads come much later while one bank takes every write could still fill them.
 - A queue that an insert evicts before its chunk has started (a new or plain message) still returns only through a refill, which needs a free entry, and the refill pick takes the lowest pending destination of a group of 16 first; at `WINDOW_DEPTH` 24, the stimulus of F6 left destinations silent for over 6,000 cycles before its runs drained (not traced further; the design review, F6).
 - A sweep reinsert writes its entry's start and far flags from the fields of the pipeline's grant stage, not from the queue's record; this affects only which granted entry a later insert takes as its victim, and was not traced.
 - clocks, sdc, constrained and exceptions: stopped by the sign-off command's time-out in every whole run; they stand open under their `tool:` rows in the record runs and fail release 1.0's run, so release 1.0 is not signed off (section Sign-off above).
-- Mutants in signoff_16: 29 of 30 and 17 of 20 in control logic are caught (one and two others proved equivalent), and four survive. 26 takes park entry 5 out of bank 0's drain select, so that entry's drain writes a zero word into slot 0 of bank 0 and its parked progress word is lost; it needs six park entries waiting at once with the sixth for bank 0, and a later read of that message; no bench case drives the park entries that deep into one bank, and no test was written in this round. 91 resets the class windows' follower flags to 1, which by reading no pick can see, since an insert or a cross hand-in writes the flag before an entry can be picked; not proven. 93 leaves a window's dirty flags unreset (below). 99 clears window 1's offer stage in every cycle of a victim insert, so the offered service is dropped and chosen again a few cycles later, a delay that no port rule bounds, like the survivor below that drops an offered service in that cycle. The mutant set was drawn on the RTL of 48cc193: signoff_15's survivors 92 and 98 are the same mutations as 93 and 99 here, its 110 is gone with the read-ahead, and this run does not show whether its 0 and 30 were drawn again. No better test was written for 26, 91 or 99.
+- Mutants in CI at 57f1496 (the RTL of 30b9b05): 29 of 30 and 17 of 20 in control logic are caught (one and two others proved equivalent), and four survive. 14 inverts the clock input of the clock gate of intake entry 9 (of 16) in the descriptor store; no bench run fills the intake entries that deep, and no test was written for it. 92 resets the class windows' follower flags to 1, which by reading no pick can see, since an insert or a cross hand-in writes the flag before an entry can be picked; not proven. 94 leaves a window's dirty flags unreset (below). 100 clears window 1's offer stage in every cycle of a victim insert, so the offered service is dropped and chosen again a few cycles later, a delay that no port rule bounds, like the survivor below that drops an offered service in that cycle. signoff_16's survivors 91, 93 and 99 are the same mutations as 92, 94 and 100, and its 26 (park entry 5 out of bank 0's drain select) was not drawn again. No better test was written for 14, 92 or 100.
 - Mutants in earlier rounds: the `test=limits` case `turnover` (185 queues' tails moved into one bank, 6,000 messages at its edge, then a fill) catches the search-rotation mutant that random traffic could not (32 slots leak and the fill takes 739 of at least 760). The case `victim_entry` catches the park room flag cleared after every park (store): with it the windows lose a pick in each cycle after a park, and only 171 of 200 cycles carry a decision while class 1 queues park about every seventh cycle beside plain class 0 messages (200 of 200 on the design). In the run at 082a306 (`--only lock,design,mutants -j 3`), 30 of 30 mutants and 18 of 20 in control logic are caught, three others are proved equivalent, and two survive:
   - One leaves the class window's dirty flags unreset, which no served phase can read before an insert writes them (equivalent in two-state simulation).
   - One drops a class window's offered service in the cycle of a victim insert: it only delays a finished message's handoff, a park, an eviction or a new message's start by about three cycles, and the interface bounds decision latency only from a wait-0 grant with no other work (section Sending a message, checked by `test=grant_window`), which this mutant does not delay, and leaves the order between destinations free, so no port check can catch it.
@@ -157,7 +164,7 @@ Known weaknesses, found in unit runs and by reading the design:
 - The plain train's chained read goes from a descriptor bank's output to the banks' address in one cycle; route_16 meets it with +262.2 ps at TT on the path from `store.desc3`'s read data into the train's message queue, and the SS setup margin of the block is 20.7 ps.
 
 - A parked wait above 8,355,839 cycles starts its chunk at that bound, early. Reserving nodes of this design never grant that much.
-- Five intake entries absorb a bank that is blocked for five cycles at most; `test=limits` drives them to their depth and they hold.
+- Sixteen intake entries hold a bank's writes until the inserts read them back. How many a pattern needs was measured only with a probe of the pool that is not in the repository, and no bench run is known to fill all sixteen (mutant 14 under Status); `desc_ready` is high only while an intake entry is free, so a full pool refuses descriptors and loses none.
 - Among granted victims the window prefers far starts by a flag, not the latest start.
 - The refill of an evicted replaying queue waits for its slot's end, but no bench case can tell that wait from the arbiter's replay priority, so a fault in the wait would pass the bench.
 - A chunk in its window is due for its resend within 12 cycles of its 130th tick, since each window tests one entry a cycle, and its resend waits behind the sweep's resends and every chunk start at the reservation unit; a grant that arrives after the resend has been taken makes the remote node grant the repeat too, and the second grant is dropped as stale, as the interface states.
@@ -184,7 +191,7 @@ Timing across a hierarchy does not apply, because the block is one flat level.
 | `make views-read` | each hand-off view read back by the tool that takes it up; fails on any warning |
 | `make signoff` | the whole sign-off on the routed design, then the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` judges every check under the release bars, as release 1.0 was run |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
-| `make bench-misses` | the bench's rule cases that the RTL still misses, `one_destination_intake`, `follower_class_share`, `urgent_behind_follower`, `class_change_intake`, `pair_classes_intake` and `random_intake`, each alone on the RTL in the four-state simulator; it fails while any case fails (outside CI and the sign-off bench; section Status) |
+| `make bench-misses` | the bench's rule cases that the RTL still misses, `one_destination_intake` and `pair_classes_intake`, each alone on the RTL in the four-state simulator; it fails while any case fails (outside CI and the sign-off bench; section Status) |
 | `make own-checks` | four-state scan shift simulation, four-state reset simulation, cell shares, shift IR, the floorplan check and the bump sources, on the placed design (`CHECKS_DEF=` the final DEF after layout) |
 | `make floorplan-picture` | the floorplan picture above, from the final DEF |
 
