@@ -6,7 +6,7 @@ The router's control link enters on the west edge, the host side's descriptor an
 Formats, registers and the rules seen at the ports are given in the Karaj-CCE interface document.
 These notes cover what the chip integration must provide around the block.
 Positions and counts are those of route_16, the layout built from the RTL of commit 48cc193.
-The RTL of commit 30b9b05 (the design review's F13 and F14) is laid out as route_17, which misses setup at the slow corner and has no sign-off run, so no views were written for it and these notes do not describe it; the block to hand over remains route_16 until a layout of the current RTL is signed off.
+The RTL of commit 30b9b05 (the design review's F13 and F14) is laid out as route_17, which misses setup at the slow corner and has no sign-off run, so these notes do not describe it; the block to hand over remains route_16 until a layout of the current RTL is signed off.
 route_16 is a new layout of the RTL with the plain train of the design review's F10 (one decision a cycle for a destination's plain messages of any size and class), with the ports, outline, constraints and flow of route_15.
 Its figures were read from route_16's build and from the views that ``make views`` wrote for it, and each section says where they differ from route_15's.
 Release 1.0, at commit f32165e, handed over route_13 and is not signed off.

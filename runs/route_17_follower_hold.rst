@@ -106,8 +106,12 @@ Checks on this build
   ``back_to_back`` and ``back_to_back_classes`` 1.000 for every size; ``pair_classes_intake`` 0.828
   (0.916 over the last 500 cycles) and the second part of ``one_destination_intake`` 0.828, both
   failing.
-- Not run on this layout: ``make views views-read``, the four-state reset and scan shift
-  simulations of the final netlist, the shares and IR checks, and any sign-off run.
+- ``make scan-sim xcheck CHECKS_DEF=`` the final DEF: the four-state scan shift simulation of the
+  final netlist passes on 16 of 16 chains, and the four-state reset check finds no control output
+  unknown in the 6,000 cycles after reset, with 3,059 transmit decisions and 272 control flits.
+- ``make views views-read``: the hand-off views of this layout, nine reads passed. They are not
+  handed over, since the layout misses setup.
+- Not run on this layout: the shares and IR checks, and any sign-off run.
 
 Pictures
 --------

@@ -139,7 +139,7 @@ Closed in earlier rounds:
 
 Open:
 
-- route_17's setup at the slow corner: -38.4 ps at 489 endpoints on the flow's extraction after the post-route repair (-50.8 ps at 400 before it), where route_16 had +0.2 ps; no sign-off run was made of it, so it is not signed off and no hand-off views or integration notes were written for it. The worst paths run from class window 1's phase flops through the train's hand-in test into another window's entry update, and their launch clock arrives 107 ps after the capture clock, through another scan group's clock tree; the arbiter's skid data (-26.1 ps) and the queue state's active flags (-14.0 ps) start there too. A second, hand-run repair on the repaired database reached -35.9 ps. The tree was not rebalanced between the groups' clock trees and the hand-in was not cut by a register in this round ([runs/route_17_follower_hold.rst](runs/route_17_follower_hold.rst)).
+- route_17's setup at the slow corner: -38.4 ps at 489 endpoints on the flow's extraction after the post-route repair (-50.8 ps at 400 before it), where route_16 had +0.2 ps; no sign-off run was made of it, so it is not signed off; its views were written and read back (nine reads) and the four-state scan shift and reset checks pass on its final netlist, but it is not handed over and the integration notes do not describe it. The worst paths run from class window 1's phase flops through the train's hand-in test into another window's entry update, and their launch clock arrives 107 ps after the capture clock, through another scan group's clock tree; the arbiter's skid data (-26.1 ps) and the queue state's active flags (-14.0 ps) start there too. A second, hand-run repair on the repaired database reached -35.9 ps. The tree was not rebalanced between the groups' clock trees and the hand-in was not cut by a register in this round ([runs/route_17_follower_hold.rst](runs/route_17_follower_hold.rst)).
 - Plain messages of two destinations in turn: only one train runs, so while it serves one destination the other's plain messages take the handoff path of about ten cycles a message (the specification, section Dispatch). At 30b9b05 the second part of `one_destination_intake` (destinations 40 and 41 in turn, classes 0 to 3 in turn) takes 0.828 descriptors a cycle (0.624 at 48cc193), and `pair_classes_intake` (40 in classes 1 and 3, 41 in classes 2 and 0) 0.828 from cycle 500 and 0.916 over the last 500 cycles of the offer (0.621 and 0.178 at 48cc193); both fail and run only by `make bench-misses`. A second train would need a second set of hand-in, keep and guard ports in every window, epochs for each train, and a share of the chained read, the insert bus and the release port; it was not tried.
 - The bench's time: sign-off's bench check took 41 s of RTL simulation in CI at 57f1496, over its 40 s, with the four new rule cases in the whole `test=limits` run (which ends at cycle 323,802; its watchdog rose to 360,000 cycles).
 - The starting utilization: the follower hold and the sixteen intake entries bring the netlist to 108,722 cells and 18,951.5 um2 (18,226.3 for route_16), 57.3% of the frozen outline, whose die the specification's 36,742 um2 goal and the locked limits hold; the floorplan check's 52% +- 1% is missed and stands in `signoff/pending` as `floorplan_utilization`. One attempt to win area back was made on 48cc193 and gave no smaller netlist; route_17 places at 58% and routes with 0 violations.
