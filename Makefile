@@ -79,7 +79,7 @@ CI_LOGS := $(BUILD)/ci
 CI_PARTS := bench layout checks
 CI_GOALS_bench := bench
 CI_GOALS_layout := equiv early check
-CI_GOALS_checks := lint model-test check-fails scan-sim-fails scan-view-fails shares-fails ir-shift-fails xcheck-fails bumps-fails clock-arrivals-fails
+CI_GOALS_checks := lint model-test xcheck-rtl check-fails scan-sim-fails scan-view-fails shares-fails ir-shift-fails xcheck-fails bumps-fails clock-arrivals-fails
 CI_FLAGS_layout := --output-sync=target EARLY_AFTER=$(BUILD)/equiv/exit
 CI_FLAGS_checks := -j1 CHECKS_THREADS=1
 # job slots, not threads: three parts, and the floorplan check beside the proof

@@ -103,7 +103,8 @@ xcheck: $(CHECKS_SIM_FILES)
 	  $(XCHECK_RESULT)
 
 # the same bench on the RTL, where an if on an unknown takes its else branch, so only the netlist run
-# shows every unknown
+# shows every unknown. CI runs it, since it still shows a flop left unreset whose unknown reaches a
+# control output, which the bench, starting every flop at zero, cannot show
 xcheck-rtl: $(RTL) $(MACRO_MODELS) $(CHECKS_BUILD)/cells.v
 	@mkdir -p $(CHECKS_XCHECK)-rtl
 	$(call XCHECK_RUN,$(CHECKS_XCHECK)-rtl,300,$(RTL) $(MACRO_MODELS) tb_xcheck/reset_x_tb.sv $(CHECKS_BUILD)/cells.v,+cycles=$(XCHECK_CYCLES)); \
@@ -127,6 +128,14 @@ xcheck-fails: $(CHECKS_BUILD)/cells.v
 	  && grep -q "^XCHECK FAIL: no control flit was sent" run.log && ! grep -q "^XCHECK FAIL: a control output was unknown" run.log; then \
 	  echo "the four-state check rejects a run of the RTL with no descriptors or flits offered, as it must"; \
 	else tail -n 20 run.log; echo "the four-state check passed a run that exercised nothing"; exit 1; fi
+	@mkdir -p $(CHECKS_XCHECK)-unreset
+	@sed 's/^\( *\)entry_valid <= .0;$$/\1;/' rtl/descriptor_store.sv > $(CHECKS_XCHECK)-unreset/descriptor_store.sv; \
+	if [ "$$(diff rtl/descriptor_store.sv $(CHECKS_XCHECK)-unreset/descriptor_store.sv | grep -c '^>')" -ne 1 ]; then \
+	  echo "the four-state check cannot run its unreset case: rtl/descriptor_store.sv has not exactly one reset of entry_valid to remove"; exit 1; fi
+	@$(call XCHECK_RUN,$(CHECKS_XCHECK)-unreset,300,$(filter-out rtl/descriptor_store.sv,$(RTL)) $(CHECKS_XCHECK)-unreset/descriptor_store.sv $(MACRO_MODELS) tb_xcheck/reset_x_tb.sv $(CHECKS_BUILD)/cells.v,+cycles=$(XCHECK_CYCLES)); \
+	if [ $$? -ne 0 ] && grep -q "^XCHECK FAIL: a control output was unknown" run.log; then \
+	  echo "the four-state check rejects the RTL with the descriptor store's entry flags left unreset, as it must"; \
+	else tail -n 20 run.log; echo "the four-state check passed the RTL with the descriptor store's entry flags left unreset"; exit 1; fi
 
 # SLVT share of cells and hold-buffer share of cell area
 shares:
