@@ -1268,3 +1268,5 @@ It keeps both credit loops, sends reserve flits from other nodes, grants every r
 The check fails when ``ctl_in_credit``, ``ctl_out_valid``, ``desc_ready`` or ``tx_valid`` is unknown in any cycle after reset, or ``tx_data`` or ``ctl_out_flit`` while its valid is high.
 It also fails when the run takes no transmit decision, sends no control flit, or has no speculative decision, replay, reserve flit or grant flit.
 On the RTL an if on an unknown takes its else branch and can hide the unknown, so the check is judged on the netlist.
+CI runs it on the RTL as well, where a flop left unreset is still seen once its unknown reaches a control output: with the descriptor store's entry flags unreset, ``desc_ready`` is unknown from core cycle 195 after reset, and the check's rejection of that RTL runs in CI too.
+The bench's runs start every flop at zero, and a lost reset whose stale value the initialisation after a core reset washes out is seen only from an unknown start, here or in the netlist run.

@@ -163,6 +163,8 @@ Known weaknesses, found in unit runs and by reading the design:
 - The farthest `core_clk` port register, `intake.port_data[6]`, arrives 54.1 ps from the mean at SS on sign-off's extraction of route_16 (57.3 ps on the flow's own extraction), against the 55.6 ps bound; route_15 held its port registers within 27.0 ps. The clock tree was not rebalanced for it in this round.
 - The plain train's chained read goes from a descriptor bank's output to the banks' address in one cycle; route_16 meets it with +262.2 ps at TT on the path from `store.desc3`'s read data into the train's message queue, and the SS setup margin of the block is 20.7 ps.
 
+- The sign-off bench's simulator starts every flop at zero, so its runs cannot show a lost reset whose stale value the 128 cycles of initialisation after a core reset wash out. With the descriptor store's entry flags unreset, eight core resets in mid-traffic with one to three intake writes pending give the same port values in every cycle as the design, from a zero start in the four-state simulator; from random starts in the bench's simulator the engine stalls in 7 of 16 runs of `test=workload` and `test=resets` (seeds 1 to 8, RTL assertions off), where the design passes all 16. These were scratch runs on the RTL of 3a47736 and are not in the repository. CI runs the four-state reset check on the RTL (`make xcheck-rtl`), which shows that fault as `desc_ready` unknown from core cycle 195 after reset, and `make xcheck-fails` holds that it rejects the RTL with those flags unreset. A lost reset whose unknown an if on the RTL hides shows only from an unknown or random start of a netlist: in the four-state check of the netlist and in sign-off's gate simulation, which runs the bench from random starts; both run in a sign-off run and not in CI.
+- From a random two-state start the queue state's assertions fire at time 1, before the reset has acted, since their disable term reads the reset pipeline's output, which starts at random too; no check runs the RTL from random starts.
 - A parked wait above 8,355,839 cycles starts its chunk at that bound, early. Reserving nodes of this design never grant that much.
 - Sixteen intake entries hold a bank's writes until the inserts read them back. How many a pattern needs was measured only with a probe of the pool that is not in the repository, and no bench run is known to fill all sixteen (mutant 14 under Status); `desc_ready` is high only while an intake entry is free, so a full pool refuses descriptors and loses none.
 - Among granted victims the window prefers far starts by a flag, not the latest start.
@@ -185,7 +187,7 @@ Timing across a hierarchy does not apply, because the block is one flat level.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs: RTL lint, reference model tests, the bench, mutants and coverage through `signoff --only lock,design,bench,mutants,coverage`, synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, the floorplan and scan check, and each own check's rejection of its bad input, in three parts side by side, each with its log in `build/ci` |
+| `make ci` | the test command that CI runs: RTL lint, reference model tests, the bench, mutants and coverage through `signoff --only lock,design,bench,mutants,coverage`, synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, the floorplan and scan check, the four-state reset check on the RTL (`make xcheck-rtl`), and each own check's rejection of its bad input, in three parts side by side, each with its log in `build/ci` |
 | `make` | everything from a clean checkout to GDS and the hand-off views, which it then reads back |
 | `make views` | the hand-off views in `build/views`, from the final routed database, as the integration notes list them, with the scan chain definition held to the stitch table |
 | `make views-read` | each hand-off view read back by the tool that takes it up; fails on any warning |
