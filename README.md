@@ -76,7 +76,7 @@ Figures come from signoff_16, the whole sign-off of route_16 (commit 312162d, th
 | Coverage: 90% of lines and branches | 98.88% of lines, 97.75% of branches | signoff_16 |
 | Bench within sign-off's 40 s | missed at 57f1496: 20 of 20 items, but 41 s of RTL simulation in CI (58 s in a work-tree run beside a layout), since the whole `test=limits` run now ends at cycle 323,802 with the four rule cases of F13 and F14; 34.1 s in signoff_16 | CI at 57f1496; signoff_16 |
 | Murphi models of the protocol and the dispatch pipeline | all eight configurations pass: the message model (9,504,299 and 6,736,165 states) and the pipeline model with one window entry (2,730,470 states, 253 s, with the sweep's reinsert of a due queue in the refill path), two entries (2,193,824 states, 156 s), the parks of the other three windows as an input (1,271,752 states, 196 s, and 478,618 states, 164 s), and the read-ahead of a destination's next plain message with one and two entries (634,268 states, 37 s, and 2,429,160 states, 199 s); 25 planted faults give error traces, among them the reinsert that takes only a free entry and two faults of the read-ahead; the moved-first victim order gives no error when broken, so it rests on the design review's argument (Status); the read-ahead configurations model the design before 48cc193, and the plain train that replaced it is not modelled | `make -C murphi` (1,090 s) and `make -C murphi mutants` (1,066 s) at 989be8c to 55ea818, 3 threads |
-| CI within 20 minutes | 13 min 27 s on a clean clone of 57f1496 with an empty HOME (bench part 804 s, layout part 433 s, checks 8 s), the RTL and bench of route_17 | clean clone |
+| CI within 20 minutes | 14 min 50 s on a clean clone of 0083cee with an empty HOME (bench part 888 s, layout part 594 s, checks 14 s with the four-state reset check on the RTL), the RTL and bench of route_17 | clean clone |
 
 ## Status
 
