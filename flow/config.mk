@@ -70,7 +70,7 @@ export PRE_FINAL_REPORT_TCL = $(PNR_FLOW_DIR)/final_report_rc.tcl
 
 # post-route repair on the routed parasitics; flow/eco.tcl derives the margins (setup and hold in
 # ps, as the SDC; slew and capacitance in percent of each limit)
-export ECO_SETUP_MARGIN = 0
+export ECO_SETUP_MARGIN = 2
 export ECO_HOLD_MARGIN = 11
 export ECO_SLEW_MARGIN = 0
 export ECO_CAP_MARGIN = 0

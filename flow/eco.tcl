@@ -3,8 +3,10 @@
 # The margins (ps as the SDC, percent of each limit) come from route_8, where this stage's own
 # extraction was compared with sign-off's endpoint by endpoint on the same routed database, the
 # flow's constraints against the worst of func, shift and capture at sign-off:
-#   setup        0  every endpoint within 100 ps of failing read 10 to 37 ps worse here at SS
-#                   (worst +32.6 against +49.8), so setup met here is met at sign-off.
+#   setup        2  every endpoint within 100 ps of failing read 10 to 37 ps worse here at SS
+#                   (worst +32.6 against +49.8), so setup met here is met at sign-off. The
+#                   repair stops at its aim: aimed at 0 it left one end of route_18 at -0.0 ps
+#                   through four rounds, so it aims 2 ps over.
 #   hold        11  at FF, endpoints within 25 ps of failing read up to 4.4 ps better here
 #                   (worst +13.2 against +10.8), and a top level takes 4 to 6 ps more from hold
 #                   inside a block: 4.4 + 6, rounded up.

@@ -134,22 +134,35 @@ $(PNR_STAMPS)/route.done: $(PNR_STAMPS)/route.sig
 	touch $@
 
 # post-route repair on the routed parasitics. Its database is the 5_route that the final stage
-# reads, and where nothing is left to fix it is the routed database unchanged.
+# reads, and where nothing is left to fix it is the routed database unchanged. A repair works on the
+# parasitics of the wires before it, so while ends stay under the margins a further round starts,
+# in a process of its own, from the database that the round before wrote and routed, up to
+# PNR_ECO_ROUNDS rounds; the report holds every round.
 PNR_ECO_INPUTS = $(PNR_RESULTS)/5_3_fillcell.odb $(PNR_RESULTS)/5_1_grt.sdc $(PNR_COMMON_INPUTS) \
   $(PNR_FLOW_DIR)/eco.tcl
 PNR_ECO_REPORT = $(PNR_REPORTS)/5_4_eco.rpt
+PNR_ECO_ROUNDS = 4
 
 pnr-eco: $(PNR_STAMPS)/eco.done
 
 $(PNR_STAMPS)/eco.sig: $(PNR_STAMPS)/route.done pnr-force
-	$(call pnr_signature,$(PNR_ECO_INPUTS))
+	$(call pnr_signature,$(PNR_ECO_INPUTS) $(PNR_FLOW_DIR)/flow.mk)
 
 $(PNR_STAMPS)/eco.done: $(PNR_STAMPS)/eco.sig
 	@mkdir -p $(PNR_REPORTS)
-	export ECO_INPUT=5_3_fillcell.odb ECO_SDC=5_1_grt.sdc ECO_OUTPUT=$(PNR_RESULTS)/5_4_eco.odb \
-	  ECO_REPORT=$(PNR_ECO_REPORT) ECO_DRC_REPORT=$(PNR_REPORTS)/5_4_eco_drc.rpt; \
-	$(PNR_ORFS) run RUN_SCRIPT=$(PNR_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
-	  || { tail -n 20 $(PNR_LOGS)/5_4_eco.log; exit 1; }
+	rm -f $(PNR_ECO_REPORT) $(PNR_RESULTS)/5_4_eco_*.odb
+	input=5_3_fillcell.odb; \
+	for round in $$(seq 1 $(PNR_ECO_ROUNDS)); do \
+	  export ECO_INPUT=$$input ECO_SDC=5_1_grt.sdc ECO_OUTPUT=$(PNR_RESULTS)/5_4_eco_$$round.odb \
+	    ECO_REPORT=$(PNR_REPORTS)/5_4_eco_$$round.rpt ECO_DRC_REPORT=$(PNR_REPORTS)/5_4_eco_$${round}_drc.rpt; \
+	  $(PNR_ORFS) run RUN_SCRIPT=$(PNR_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round > /dev/null \
+	    || { tail -n 20 $(PNR_LOGS)/5_4_eco_$$round.log; exit 1; }; \
+	  { echo "round $$round"; cat $(PNR_REPORTS)/5_4_eco_$$round.rpt; } >> $(PNR_ECO_REPORT); \
+	  input=5_4_eco_$$round.odb; \
+	  grep -q "^nothing to fix" $(PNR_REPORTS)/5_4_eco_$$round.rpt && break; \
+	  tail -n 4 $(PNR_REPORTS)/5_4_eco_$$round.rpt | grep -q "^endpoints under the margin, both corners counted: setup 0, hold 0$$" && break; \
+	done; \
+	cp $(PNR_RESULTS)/$$input $(PNR_RESULTS)/5_4_eco.odb
 	cat $(PNR_ECO_REPORT)
 	cp $(PNR_RESULTS)/5_4_eco.odb $(PNR_RESULTS)/5_route.odb
 	cp $(PNR_RESULTS)/5_1_grt.sdc $(PNR_RESULTS)/5_route.sdc
