@@ -116,6 +116,6 @@ Checks on this build
 Pictures
 --------
 
-``runs/karaj_cce.png`` (clock tree, ``make pnr-picture``) and ``runs/karaj_cce_floorplan.png``
-(cells by unit, ``make floorplan-picture``) are drawn from this build's final DEF; route_16's are
-kept as ``runs/route_16_karaj_cce.png`` and ``runs/route_16_karaj_cce_floorplan.png``.
+This build's pictures were committed as ``runs/karaj_cce.png`` and ``runs/karaj_cce_floorplan.png``
+until route_18's replaced them (route_18 has the same netlist and outline); route_16's are kept as
+``runs/route_16_karaj_cce.png`` and ``runs/route_16_karaj_cce_floorplan.png``.
