@@ -401,7 +401,7 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
      - Three limits kept plain messages from one decision and one descriptor a cycle. A train started only at an insert in place, so a destination whose next message always had another class reached its windows by handoffs into a free entry and never started a train, even while none ran. Only one train runs, so while it served one destination another took the handoff path, about ten cycles a message. And with random destinations the store's five intake entries filled: a bank takes the intake write of a message's old tail and, soon after, the insert's read of it; a read whose slot had a pending write, answered from the pool, still held its bank, and the entries drained lowest first, so entries whose reads were still to come were written early and their reads then kept the bank from draining.
      - The bench's rule cases, each with ``tx_ready`` high and a one-packet message offered in every cycle. ``class_change_intake``: destinations 40 and 41 in turn, then 41 alone in classes 1 and 3 in turn; on 48cc193 0.088 descriptors and 0.091 decisions a cycle over cycles 2,500 to 3,499. ``pair_classes_intake``: 40 in classes 1 and 3, 41 in classes 2 and 0, in turn; on 48cc193 0.621 descriptors a cycle from cycle 500, 0.178 over the last 500 cycles. ``random_intake``: random destinations 1 to 239 in eight sequences; on 48cc193 seeds 1, 3, 9 and 47 lose 1, 5, 3 and 8 of 2,500 descriptors.
      - moderate: the throughput that the requirements state, for destinations whose classes change and for patterns that crowd one bank
-     - A train also starts at a handoff into the highest free entry of another class's window, which becomes its current entry (the specification, section Dispatch). The store has sixteen intake entries, drained oldest first, and a read port request whose slot has an intake write pending leaves its bank to a drain; the intake's room comes from registered entry flags only (the specification, section Descriptor path). A second train was not tried.
+     - A train also starts at a handoff into the highest free entry of another class's window, which becomes its current entry (the specification, section Dispatch). The store has sixteen intake entries, drained oldest first, and a read port request whose slot has an intake write pending leaves its bank to a drain; the intake's room comes from registered entry flags only (the specification, section Descriptor path). Two destinations in turn are not mended: a second train, tried as a patch (run record trial_second_train), takes both pair cases at 1.000 a cycle in the four-state simulator, but its layout misses setup at SS by 23.7 ps and its netlist starts the frozen outline at 59.7%, so it is not in the RTL.
      - * ``class_change_intake`` and ``random_intake`` in the whole bench from 0d7a061: at 6c3b95f ``class_change_intake`` takes and sends 1.000 a cycle, and at 30b9b05 every sequence of ``random_intake`` takes 2,500 of 2,500
        * ``pair_classes_intake`` at 30b9b05: 0.828 descriptors a cycle from cycle 500, 0.916 over the last 500 cycles; it fails and runs only by ``make bench-misses``, as does ``one_destination_intake``, whose second part (40 and 41 in turn, classes in turn) takes 0.828
        * not in the models of Model checking, whose pipeline model holds the store's park entries and park room flag but not its intake entries

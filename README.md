@@ -5,9 +5,9 @@ It queues message descriptors for 256 destinations, reserves bandwidth at each d
 It also grants the reservations that other nodes make to this one, and carries the NIC's 576-bit receive data bus from the MAC on the north edge to the DMA engine on the south edge.
 The block is one flat level, `karaj_cce`, in ASAP7 at 900 MHz, with nine SRAM macros and full scan in 16 chains over four staggered shift groups.
 
-![Floorplan of route_17: standard cells by unit, the nine SRAM macros named, and the receive bus bands along the north and south edges](runs/karaj_cce_floorplan.png)
+![Floorplan of route_18: standard cells by unit, the nine SRAM macros named, and the receive bus bands along the north and south edges](runs/karaj_cce_floorplan.png)
 
-The routed layout of route_17 (the RTL of commit 30b9b05, with the mends F1 to F14), drawn by `make floorplan-picture`: each standard cell in the colour of its unit, the SRAM macros named, and the two bands of the pass-through bus along the north and south edges. [runs/karaj_cce.png](runs/karaj_cce.png) shows the same layout with its clock tree. route_17 misses setup at the slow corner and has no sign-off run (section Sign-off); route_16's pictures are kept as [runs/route_16_karaj_cce_floorplan.png](runs/route_16_karaj_cce_floorplan.png) and [runs/route_16_karaj_cce.png](runs/route_16_karaj_cce.png).
+The routed layout of route_18 (the RTL of commit 30b9b05, with the mends F1 to F14, and the flow of commit 3cedd8c), drawn by `make floorplan-picture`: each standard cell in the colour of its unit, the SRAM macros named, and the two bands of the pass-through bus along the north and south edges. [runs/karaj_cce.png](runs/karaj_cce.png) shows the same layout with its clock tree. route_16's pictures are kept as [runs/route_16_karaj_cce_floorplan.png](runs/route_16_karaj_cce_floorplan.png) and [runs/route_16_karaj_cce.png](runs/route_16_karaj_cce.png).
 
 ## Sign-off
 
@@ -41,7 +41,7 @@ Earlier whole runs: route_14 (signoff_14, SIGNOFF OPEN, above); route_13 (signof
 
 ## RTL freeze
 
-The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. Six changes followed the freeze, each for a failing bench run, each in its own commit and in the design review's Faults found after freeze: 0c489e6 holds the intake off the queue state's write queue and hold queue by a registered room flag, because `test=fill` seed 25 overflowed the write queue (F1); b2343cf gives the descriptor store a park room flag for leaving entries, and a victim that sent nothing parks no word, because `test=limits` overflowed the park entries (F2); 07cabdf and fea52d8 replace the mark queue, which dropped marks, by a flag for each destination inserted by a grant (F3); and 4075477 moves the write queue's drain to its second entry when a grant reads the head word, because two such reads in `test=limits` overflowed the write queue (F1). 6acca17 drops a grant whose destination a class window offers as a finished message, because `test=limits` case `repeated_grants` inserted a stale second grant of a finished chunk (F5). 4d058af and 6bc04e0 hold the windows' picks, services and leaves while the store's park room flag is clear, take unmoved victims first and give the store 11 park entries, because the `test=limits` grant victim cases overflowed the park entries (F4). The RTL with F1 to F3 synthesizes to 89,167 cells, 17,969 of them flops, at 52.5% starting utilization in the frozen outline (route_11); with F4 and F5 to 91,595 cells, 18,419 of them flops, at 53.6% (route_12), and, with the OAI22 selects open to synthesis and layout, to 91,521 cells at 51.4% (route_13). The floorplan script takes the frozen outline for every netlist. The mends F6 to F10 of the design review (a stale eviction, a started queue kept out of a window, the resend timer, a started chunk's time-to-wait and the read-ahead of a destination's next plain message) followed the faults that a drive of the ports found in release 1.0; with them the RTL synthesized to 95,200 cells, 18,541 of them flops, at 52.1% (route_14, commit 12d3428). The mends F11 and F12 (a time-to-wait for each speculation slot, and a resend timer for a chunk that stays in its window) followed faults that a drive of the ports found in route_14; with them the RTL synthesized to 95,524 cells, 18,960 of them flops, at 52.6% (route_15, commit 6cd7685). The plain train that mends F10 for every size and class of message (commit 48cc193) brings it to 103,646 cells, 19,509 of them flops, at 55.1%, over the 52% target and outside the floorplan check's 1%, which stands as an open item (route_16). The follower hold of F13 and the store's sixteen intake entries of F14 (RTL at 30b9b05) bring it to 108,722 cells, 20,574 of them flops, at 57.3% (route_17). The specification's section Size counts the netlist of route_17 by unit.
+The RTL was frozen at commit 63adb7c. The floorplan script gives the frozen netlist (87,939 cells, 17,820 flops) a die of 270.00 x 136.08 um and a core of 267.84 x 133.92 um at (1.08, 1.08), at 51.9% utilization for the 52% target. Six changes followed the freeze, each for a failing bench run, each in its own commit and in the design review's Faults found after freeze: 0c489e6 holds the intake off the queue state's write queue and hold queue by a registered room flag, because `test=fill` seed 25 overflowed the write queue (F1); b2343cf gives the descriptor store a park room flag for leaving entries, and a victim that sent nothing parks no word, because `test=limits` overflowed the park entries (F2); 07cabdf and fea52d8 replace the mark queue, which dropped marks, by a flag for each destination inserted by a grant (F3); and 4075477 moves the write queue's drain to its second entry when a grant reads the head word, because two such reads in `test=limits` overflowed the write queue (F1). 6acca17 drops a grant whose destination a class window offers as a finished message, because `test=limits` case `repeated_grants` inserted a stale second grant of a finished chunk (F5). 4d058af and 6bc04e0 hold the windows' picks, services and leaves while the store's park room flag is clear, take unmoved victims first and give the store 11 park entries, because the `test=limits` grant victim cases overflowed the park entries (F4). The RTL with F1 to F3 synthesizes to 89,167 cells, 17,969 of them flops, at 52.5% starting utilization in the frozen outline (route_11); with F4 and F5 to 91,595 cells, 18,419 of them flops, at 53.6% (route_12), and, with the OAI22 selects open to synthesis and layout, to 91,521 cells at 51.4% (route_13). The floorplan script takes the frozen outline for every netlist. The mends F6 to F10 of the design review (a stale eviction, a started queue kept out of a window, the resend timer, a started chunk's time-to-wait and the read-ahead of a destination's next plain message) followed the faults that a drive of the ports found in release 1.0; with them the RTL synthesized to 95,200 cells, 18,541 of them flops, at 52.1% (route_14, commit 12d3428). The mends F11 and F12 (a time-to-wait for each speculation slot, and a resend timer for a chunk that stays in its window) followed faults that a drive of the ports found in route_14; with them the RTL synthesized to 95,524 cells, 18,960 of them flops, at 52.6% (route_15, commit 6cd7685). The plain train that mends F10 for every size and class of message (commit 48cc193) brings it to 103,646 cells, 19,509 of them flops, at 55.1%, over the 52% target and outside the floorplan check's 1%, which stands as an open item (route_16). The follower hold of F13 and the store's sixteen intake entries of F14 (RTL at 30b9b05) bring it to 108,722 cells, 20,574 of them flops, at 57.3% (route_17, and route_18, which lays out the same netlist with the flow of 3cedd8c). The specification's section Size counts the netlist of route_18 by unit.
 
 ## Targets and results
 
@@ -140,7 +140,7 @@ Closed in earlier rounds:
 Open:
 
 - route_17's setup at the slow corner: -38.4 ps at 489 endpoints on the flow's extraction after the post-route repair (-50.8 ps at 400 before it), where route_16 had +0.2 ps; no sign-off run was made of it, so it is not signed off; its views were written and read back (nine reads) and the four-state scan shift and reset checks pass on its final netlist, but it is not handed over and the integration notes do not describe it. The worst paths run from class window 1's phase flops through the train's hand-in test into another window's entry update, and their launch clock arrives 107 ps after the capture clock, through another scan group's clock tree; the arbiter's skid data (-26.1 ps) and the queue state's active flags (-14.0 ps) start there too. A second, hand-run repair on the repaired database reached -35.9 ps. The tree was not rebalanced between the groups' clock trees and the hand-in was not cut by a register in this round ([runs/route_17_follower_hold.rst](runs/route_17_follower_hold.rst)).
-- Plain messages of two destinations in turn: only one train runs, so while it serves one destination the other's plain messages take the handoff path of about ten cycles a message (the specification, section Dispatch). At 30b9b05 the second part of `one_destination_intake` (destinations 40 and 41 in turn, classes 0 to 3 in turn) takes 0.828 descriptors a cycle (0.624 at 48cc193), and `pair_classes_intake` (40 in classes 1 and 3, 41 in classes 2 and 0) 0.828 from cycle 500 and 0.916 over the last 500 cycles of the offer (0.621 and 0.178 at 48cc193); both fail and run only by `make bench-misses`. A second train would need a second set of hand-in, keep and guard ports in every window, epochs for each train, and a share of the chained read, the insert bus and the release port; it was not tried.
+- Plain messages of two destinations in turn: only one train runs, so while it serves one destination the other's plain messages take the handoff path of about ten cycles a message (the specification, section Dispatch). At 30b9b05 the second part of `one_destination_intake` (destinations 40 and 41 in turn, classes 0 to 3 in turn) takes 0.828 descriptors a cycle (0.624 at 48cc193), and `pair_classes_intake` (40 in classes 1 and 3, 41 in classes 2 and 0) 0.828 from cycle 500 and 0.916 over the last 500 cycles of the offer (0.621 and 0.178 at 48cc193); both fail and run only by `make bench-misses`. A second train, tried as a patch to the RTL of 30b9b05 and kept as [runs/trial_second_train_rtl.patch](runs/trial_second_train_rtl.patch), takes both cases at 1.000 in the four-state simulator with the other rule cases and the twelve bench runs passing there, but adds 389 flops and about 9,000 cells (117,700 synthesized, 59.7% starting utilization), and its layout with route_18's flow misses setup at SS by 23.7 ps at 469 endpoints after four rounds of post-route repair; it is not in the RTL ([runs/trial_second_train.rst](runs/trial_second_train.rst)).
 - The bench's time: sign-off's bench check took 41 s of RTL simulation in CI at 57f1496, over its 40 s, with the four new rule cases in the whole `test=limits` run (which ends at cycle 323,802; its watchdog rose to 360,000 cycles).
 - The starting utilization: the follower hold and the sixteen intake entries bring the netlist to 108,722 cells and 18,951.5 um2 (18,226.3 for route_16), 57.3% of the frozen outline, whose die the specification's 36,742 um2 goal and the locked limits hold; the floorplan check's 52% +- 1% is missed and stands in `signoff/pending` as `floorplan_utilization`. One attempt to win area back was made on 48cc193 and gave no smaller netlist; route_17 places at 58% and routes with 0 violations.
 - The plain train and the follower hold are not model-checked, nor the store's intake entries: the pipeline model holds the former read-ahead (Model checking, section Read-ahead) and the store's park entries, and the train rests on the bench's rule cases and the whole bench. The store's sixteen intake entries rest on measured read delays: a pattern whose reads come much later while one bank takes every write could still fill them.
@@ -156,7 +156,7 @@ Open:
 - The pipeline model shows three of F4's flag rules only since it takes the parks of the other three windows as an input: breaking the hold of picks, the hold of leaves, or the flag's count of the park presented in its own cycle now gives an error trace. The fourth, taking moved entries first, still gives none, because a window of one or two entries in the model never holds two moved entries at a grant insert; a window of three entries is over the model's five-minute limit. The other windows' parks are cut down to stay within it (two of their moved victims while the flag is clear, not the design's six, and two descriptors), their limit of two moved victims a window is taken from the design review's argument, and the configuration in which the broken pick hold is found does not finish within five minutes without the fault (2.87 million states, no error). A second working of F4's bound from the RTL finds that 11 park entries are never exceeded, and leaves open whether 10 would do (Model checking, and the design review, F4).
 - Holding refills, handoffs and sweep reinserts on the park room flag as well was tried and dropped: with it `test=fill` seed 57 lost a grant and never drained. On the committed RTL no grant that a chunk still waits for can meet its destination in the handoff queue or as a handoff in S1 to S4, where the queue state drops grants: a message finishes only after its last chunk's grant, start and replay, and the next chunk's reserve flit leaves only after the handoff's insert. The `test=limits` case `handoff_grants` drives grants into that window and passes, with the bench's check that no reserve flit is sent again after the engine has taken its chunk's grant.
 
-The first estimate of the block was about 50,000 cells. The frozen RTL had 87,939 cells after synthesis and 108,206 as placed (route_8); the RTL with the fixes after the freeze had 91,521 after synthesis and 111,035 as placed (route_13), with the mends F6 to F10 it had 95,200 after synthesis and 115,360 as placed (route_14), with F11 and F12 95,524 and 119,019 (route_15), and with the plain train it has 103,646 after synthesis and 127,405 as placed (route_16), because the four class windows of 141-flop entries take 42% of the netlist, the free and written maps are 2,048 flops, 6,468 flops still drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
+The first estimate of the block was about 50,000 cells. The frozen RTL had 87,939 cells after synthesis and 108,206 as placed (route_8); the RTL with the fixes after the freeze had 91,521 after synthesis and 111,035 as placed (route_13), with the mends F6 to F10 it had 95,200 after synthesis and 115,360 as placed (route_14), with F11 and F12 95,524 and 119,019 (route_15), with the plain train 103,646 and 127,405 (route_16), and with the follower hold and the sixteen intake entries it has 108,722 after synthesis and 133,333 as placed (route_18), because the four class windows of 141-flop entries take 41% of the netlist, the free and written maps are 2,048 flops, 7,102 flops still drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
 
 Known weaknesses, found in unit runs and by reading the design:
 
