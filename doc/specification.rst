@@ -1018,6 +1018,7 @@ Clock structure
 The core clock enters at the east edge and drives the four shift groups' ``clock_mux`` selects, which stand beside its port buffer; each select takes the group's scan clock while ``test_mode`` is high.
 The rx clock enters beside the bus pins and drives the two bands from its own mux.
 The wires from the port buffers to the five selects carry no tree cells: each group's tree starts at its select, and the tree builder balances the four groups of the core clock behind their selects.
+The scan stitch buffers ``core_clk`` and the scan clocks at their pins; ``rx_clk``, whose select stands by the others far from its pin, gets its port buffer at the pin after the post-route repair (section Post-route repair).
 A path between two groups thus parts at the selects, and carries the timing derates of the two trees behind them, not of the whole clock network; a tree balanced in front of the selects put a different chain of buffers before each select and cost the paths between groups 70 to 90 ps of skew (run record route_18).
 Both clocks are balanced only within their own domain, since no path crosses between them.
 
@@ -1158,6 +1159,7 @@ Only new and resized cells are placed, while every other cell is held in place (
 The nets of changed cells lose their wires and are routed again, by an incremental global route and detailed routing, and fill is then placed again.
 A database with nothing to fix is passed on unchanged, and the final database, DEF and GDS are always made from this stage's database.
 A repair reads the parasitics of the wires before it, so while endpoints stay under the margins the stage runs again on the database that the round before repaired and routed, up to four rounds, and hands on the last.
+The stage then puts a buffer at the pin of any clock port whose net has no buffer as its only load (``rx_clk``), places it with every other cell held in place, and routes the port's net and the new net again (``5_4_ports.rpt`` gives the worst slacks before and after).
 Its report (``5_4_eco.rpt`` among the layout reports) gives, for each round, the worst slack and total negative slack before and after at both corners, the cells added, resized and moved, the nets routed anew and the router's violations.
 
 The margins were derived on route_8, by comparing endpoint by endpoint the slack that this stage reads with sign-off's slack, taken as the worst of the three modes.

@@ -133,13 +133,13 @@ $(PNR_STAMPS)/route.done: $(PNR_STAMPS)/route.sig
 	$(PNR_ORFS) do-5_2_route do-5_3_fillcell
 	touch $@
 
-# post-route repair on the routed parasitics. Its database is the 5_route that the final stage
-# reads, and where nothing is left to fix it is the routed database unchanged. A repair works on the
-# parasitics of the wires before it, so while ends stay under the margins a further round starts,
-# in a process of its own, from the database that the round before wrote and routed, up to
-# PNR_ECO_ROUNDS rounds; the report holds every round.
+# post-route repair on the routed parasitics, then a buffer at the pin of any clock port that drives
+# no buffer (flow/port_buffers.tcl); its database is the 5_route that the final stage reads. A repair
+# works on the parasitics of the wires before it, so while ends stay under the margins a further
+# round starts, in a process of its own, from the database that the round before wrote and routed,
+# up to PNR_ECO_ROUNDS rounds; the report holds every round.
 PNR_ECO_INPUTS = $(PNR_RESULTS)/5_3_fillcell.odb $(PNR_RESULTS)/5_1_grt.sdc $(PNR_COMMON_INPUTS) \
-  $(PNR_FLOW_DIR)/eco.tcl
+  $(PNR_FLOW_DIR)/eco.tcl $(PNR_FLOW_DIR)/port_buffers.tcl
 PNR_ECO_REPORT = $(PNR_REPORTS)/5_4_eco.rpt
 PNR_ECO_ROUNDS = 4
 
@@ -162,8 +162,11 @@ $(PNR_STAMPS)/eco.done: $(PNR_STAMPS)/eco.sig
 	  grep -q "^nothing to fix" $(PNR_REPORTS)/5_4_eco_$$round.rpt && break; \
 	  tail -n 4 $(PNR_REPORTS)/5_4_eco_$$round.rpt | grep -q "^endpoints under the margin, both corners counted: setup 0, hold 0$$" && break; \
 	done; \
-	cp $(PNR_RESULTS)/$$input $(PNR_RESULTS)/5_4_eco.odb
-	cat $(PNR_ECO_REPORT)
+	export PORTS_INPUT=$$input PORTS_SDC=5_1_grt.sdc PORTS_OUTPUT=$(PNR_RESULTS)/5_4_eco.odb \
+	  PORTS_REPORT=$(PNR_REPORTS)/5_4_ports.rpt PORTS_DRC_REPORT=$(PNR_REPORTS)/5_4_ports_drc.rpt; \
+	$(PNR_ORFS) run RUN_SCRIPT=$(PNR_FLOW_DIR)/port_buffers.tcl RUN_LOG_NAME_STEM=5_4_ports > /dev/null \
+	  || { tail -n 20 $(PNR_LOGS)/5_4_ports.log; exit 1; }
+	cat $(PNR_ECO_REPORT) $(PNR_REPORTS)/5_4_ports.rpt
 	cp $(PNR_RESULTS)/5_4_eco.odb $(PNR_RESULTS)/5_route.odb
 	cp $(PNR_RESULTS)/5_1_grt.sdc $(PNR_RESULTS)/5_route.sdc
 	touch $@

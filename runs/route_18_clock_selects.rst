@@ -54,6 +54,30 @@ process of its own, on the database that the round before repaired and routed, w
 under its margins, up to four rounds. Its setup aim is 2 ps over zero: aimed at zero, a trial of the
 same database ran four rounds and left one end at -0.0 ps in the last two.
 
+The bus clock's port
+--------------------
+
+``rx_clk`` has no port buffer: its select stands by the other four, beside the core clock's port
+buffer on the east edge, 283 um from its pin on the north edge. Route_17's tree builder had buffered
+that long wire and so given the port a buffer; with the net kept as it is, the pin drove the select's
+two inputs directly, which sign-off's electrical check refuses (a buffer at each port that
+switches). A whole sign-off of this layout was started at 3cedd8c and stopped 34 minutes after its start, before
+its electrical check, once this was read from the layout.
+
+A first mend left a net driven straight from a port to the tree builder. The builder then buffered
+``rx_clk`` as before, but the layout moved with it: after four rounds of repair it missed setup at SS
+by 19.4 ps at 48 endpoints, the same paths between class windows, with 70 to 77 ps of skew. A second
+layout, with the tree also allowed 80 ps of skew and 40 ps of it on purpose, missed by 21.5 ps; its
+builder found nothing to gain by skew on purpose. A trial of the router's own tree repair on the
+routed database with skew on purpose read -17.4 ps with FF hold at +1.2 ps. None of these was kept.
+
+The flow now keeps the nets into the selects as before and puts the port buffer in afterwards: a
+new step after the post-route repair (``flow/port_buffers.tcl``) puts a ``BUFx12f_ASAP7_75t_R`` at
+the pin of each clock port whose net has no buffer as its only load, places it with every other
+cell held in place, and routes the port's net and the new net again. On route_18 it adds
+``rx_clk_port_buffer43398``, which drives the select's two inputs; the worst slacks are +1.0 ps
+setup and +11.1 ps hold on the flow's extraction before and after it, with 0 router violations.
+
 Results
 -------
 
