@@ -4,9 +4,9 @@ Layout with the clock groups parted at their selects
 route_18 is a new layout of the RTL of commit 30b9b05, route_17's: the follower hold of the design
 review's row F13 and the train's start at a handoff and the descriptor store's sixteen intake entries
 of row F14. The netlist is route_17's byte for byte (SHA-256 beginning 2d8a26ef8bed5572). The flow is
-that of commit 3cedd8c, which changes two stages of route_17's flow: the clock tree and the
-post-route repair. It was built in the main work tree, ``make synth pnr-final`` at 8 threads; the
-final DEF's SHA-256 begins a81af8ec3512047c.
+that of commit 2b4b60b, which changes two stages of route_17's flow: the clock tree and the
+post-route repair, with a port buffer step after the repair. It was built in the main work tree,
+``make synth pnr-final`` at 8 threads; the final DEF's SHA-256 begins b30a4b47eec72539.
 
 Its whole sign-off run is signoff_18 (``runs/route_18_signoff.rst``).
 
@@ -117,12 +117,12 @@ route_17 had -50.8 ps at 400 endpoints before its single repair and -38.4 ps at 
 Round 2 lost what round 1 had gained on a few ends, since each round's resizing moves the wires
 that the next round's extraction reads; the flow keeps the last round, which here is also the best.
 
-The layout has 133,333 standard cells of 17,581.7 um2 as routed (route_17: 133,512 and 17,508.3 um2;
+The layout has 133,334 standard cells of 17,582.0 um2 as routed (route_17: 133,512 and 17,508.3 um2;
 ``make unit-cells UNIT_CELLS_RUN=route_18``): 107,166 kept from synthesis, 10,319 hold buffers,
 1,146 clock tree buffers, 13,068 cells of timing and slew repair, 1,411 port buffers, four lockup
-latches, 20 scan port buffers, 198 tie cells and one other. The starting utilization in the frozen
-outline is route_17's, 57.3% (same netlist), 5.3 points over the 52% target, open in
-``signoff/pending`` as ``floorplan_utilization``.
+latches, 20 scan port buffers, 198 tie cells and two others, one of them the ``rx_clk`` port buffer.
+The starting utilization in the frozen outline is route_17's, 57.3% (same netlist), 5.3 points over
+the 52% target, open in ``signoff/pending`` as ``floorplan_utilization``.
 
 What limits it
 --------------

@@ -156,7 +156,7 @@ Open:
 - The pipeline model shows three of F4's flag rules only since it takes the parks of the other three windows as an input: breaking the hold of picks, the hold of leaves, or the flag's count of the park presented in its own cycle now gives an error trace. The fourth, taking moved entries first, still gives none, because a window of one or two entries in the model never holds two moved entries at a grant insert; a window of three entries is over the model's five-minute limit. The other windows' parks are cut down to stay within it (two of their moved victims while the flag is clear, not the design's six, and two descriptors), their limit of two moved victims a window is taken from the design review's argument, and the configuration in which the broken pick hold is found does not finish within five minutes without the fault (2.87 million states, no error). A second working of F4's bound from the RTL finds that 11 park entries are never exceeded, and leaves open whether 10 would do (Model checking, and the design review, F4).
 - Holding refills, handoffs and sweep reinserts on the park room flag as well was tried and dropped: with it `test=fill` seed 57 lost a grant and never drained. On the committed RTL no grant that a chunk still waits for can meet its destination in the handoff queue or as a handoff in S1 to S4, where the queue state drops grants: a message finishes only after its last chunk's grant, start and replay, and the next chunk's reserve flit leaves only after the handoff's insert. The `test=limits` case `handoff_grants` drives grants into that window and passes, with the bench's check that no reserve flit is sent again after the engine has taken its chunk's grant.
 
-The first estimate of the block was about 50,000 cells. The frozen RTL had 87,939 cells after synthesis and 108,206 as placed (route_8); the RTL with the fixes after the freeze had 91,521 after synthesis and 111,035 as placed (route_13), with the mends F6 to F10 it had 95,200 after synthesis and 115,360 as placed (route_14), with F11 and F12 95,524 and 119,019 (route_15), with the plain train 103,646 and 127,405 (route_16), and with the follower hold and the sixteen intake entries it has 108,722 after synthesis and 133,333 as placed (route_18), because the four class windows of 141-flop entries take 41% of the netlist, the free and written maps are 2,048 flops, 7,102 flops still drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
+The first estimate of the block was about 50,000 cells. The frozen RTL had 87,939 cells after synthesis and 108,206 as placed (route_8); the RTL with the fixes after the freeze had 91,521 after synthesis and 111,035 as placed (route_13), with the mends F6 to F10 it had 95,200 after synthesis and 115,360 as placed (route_14), with F11 and F12 95,524 and 119,019 (route_15), with the plain train 103,646 and 127,405 (route_16), and with the follower hold and the sixteen intake entries it has 108,722 after synthesis and 133,334 as placed (route_18), because the four class windows of 141-flop entries take 41% of the netlist, the free and written maps are 2,048 flops, 7,102 flops still drive an inverter at their only, inverted output, and layout adds repair, hold, clock tree and port buffers (the specification, section Size, counts them by unit). The specification's planned size is now that figure.
 
 Known weaknesses, found in unit runs and by reading the design:
 
