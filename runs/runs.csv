@@ -53,3 +53,4 @@ signoff_16,312162d (clean clone; layout of route_16),103637,whole sign-off to it
 route_17,30b9b05 (main work tree at 0d7a061; flow of route_16),108722,routed (flow; setup missed at SS after the post-route repair; starting utilization 57.3% listed in pending; no sign-off run),-38.4,-4.6,12.7,0,0,17508,route_17_follower_hold.rst
 route_18,2b4b60b (main work tree; RTL of 30b9b05),108722,routed (flow; clock groups parted at their selects; four rounds of post-route repair; rx_clk port buffer; starting utilization 57.3% listed in pending),1.0,0.0,11.1,0,0,17582,route_18_clock_selects.rst
 trial_second_train,patch on the RTL of 30b9b05 (runs/trial_second_train_rtl.patch; flow of 3cedd8c),117700,routed (flow; a second plain train; setup missed at SS after four rounds of post-route repair; starting utilization 59.7%; not in the RTL),-23.7,-4.7,11.6,0,0,n/a,trial_second_train.rst
+signoff_18,869f351 (clean clone; layout of route_18),108713,whole sign-off to its verdict (SIGNOFF OPEN: 24 passed; four audit-fed checks open),17.0,0.0,10.9,0,0,17582,route_18_signoff.rst
