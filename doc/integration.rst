@@ -5,22 +5,20 @@ Karaj-CCE is placed once for each port of the NIC, as one flat hard block of 270
 The router's control link enters on the west edge, the host side's descriptor and transmit ports and the core clock on the east edge, and the receive data bus crosses the block from the MAC neighbour on the north edge to the DMA neighbour on the south edge.
 Formats, registers and the rules seen at the ports are given in the Karaj-CCE interface document.
 These notes cover what the chip integration must provide around the block.
-Positions and counts are those of route_16, the layout built from the RTL of commit 48cc193.
-The RTL of commit 30b9b05 (the design review's F13 and F14) is laid out as route_17, which misses setup at the slow corner and has no sign-off run, so these notes do not describe it; the block to hand over remains route_16 until a layout of the current RTL is signed off.
-route_16 is a new layout of the RTL with the plain train of the design review's F10 (one decision a cycle for a destination's plain messages of any size and class), with the ports, outline, constraints and flow of route_15.
-Its figures were read from route_16's build and from the views that ``make views`` wrote for it, and each section says where they differ from route_15's.
+Positions and counts are those of route_18, the layout of the RTL of commit 30b9b05 (the design review's F13 and F14) with the flow of commit 2b4b60b, and route_18 is the block to hand over.
+In that flow the clock nets from the port buffers to the five clock muxes carry no tree cells, so each shift group's clock tree starts at its mux, the post-route repair runs up to four rounds, and a last step puts a buffer at the pin of a clock port that drives none (``rx_clk``).
+The figures in these notes were read from route_18's build and from the views that ``make views`` wrote for it.
 Release 1.0, at commit f32165e, handed over route_13 and is not signed off.
-Its release run passed 25 of sign-off's checks and failed clocks, sdc, constrained and exceptions, because the per-port timing audit that these four read cannot end within the sign-off command's one-hour time-out on this design.
-In that run sign-off's checks of the constraints (port budgets, every endpoint constrained, path exceptions) therefore pass only on the placed design (early sign-off, in every mode), and the clock-pin slew and the port registers' clock arrivals are judged by the project's own check on the routed design; the routed block's port paths meet their budgets in sign-off's slack check in every mode and corner.
-route_15's whole sign-off run, signoff_15 (``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 2a15a70, which carries the RTL of 6cd7685), ended the same way as route_14's, with SIGNOFF OPEN: the same four checks stood open on the time-out under their ``tool:`` rows, and the other 24 passed.
-route_16's whole sign-off run, signoff_16 (``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` in a clean clone of 312162d, which carries the RTL of 48cc193), ended the same way, with SIGNOFF OPEN: the same four checks stood open on the time-out, and the other 24 passed; the figures in these notes that come from a whole sign-off run are its own.
+Four of sign-off's checks (clocks, sdc, constrained and exceptions) read a per-port timing audit that cannot end within the sign-off command's one-hour time-out on this design, so they stand open in every whole run under their ``tool:`` rows.
+Their subjects are judged elsewhere: the checks of the constraints (port budgets, every endpoint constrained, path exceptions) pass on the placed design (early sign-off, in every mode), and the clock-pin slew and the port registers' clock arrivals are judged by the project's own check on the routed design.
+route_18's whole sign-off run, signoff_18 (``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` in a clean clone of 869f351, which carries the RTL of 30b9b05), ended with SIGNOFF OPEN: 24 checks passed, and only the four audit-fed checks stood open, stopped by the command's time-out, and in its slack check all 54 items passed, setup and hold in every mode and corner; the figures in these notes that come from a whole sign-off run are its own.
 Each section names the file that it was read from, in the layout's results (``build/pnr/results/asap7/karaj_cce/base``), its floorplan folder (``build/pnr/floorplan/base``) or the hand-off views (``build/views``).
 
 Pins
 ----
 
 Pins are placed by the floorplan script from the netlist's port list, and the scan ports are moved at scan stitching.
-The table below was read from the floorplan script's output for route_16 (``pins.tcl`` in the floorplan folder) and, for the scan ports, from route_16's routed DEF (``6_final.def``).
+The table below was read from the floorplan script's output for route_18 (``pins.tcl`` in the floorplan folder) and, for the scan ports, from route_18's routed DEF (``6_final.def``).
 Every other pin of the routed DEF stands where ``pins.tcl`` puts it, and the hand-off LEF (``karaj_cce.lef``) has every signal pin of the routed DEF with the same layer and shape.
 Every pin stands on the die edge (x = 0 or 270.00 um, y = 0 or 136.08 um) and is 0.24 um deep and 0.024 um wide.
 
@@ -70,18 +68,14 @@ Every pin stands on the die edge (x = 0 or 270.00 um, y = 0 or 136.08 um) and is
 
 The bus neighbours should place their bits at the same pitch and order, so the bus runs straight through the block.
 
-route_16 has the same 1,472 signal pins as route_15 (735 inputs and 737 outputs), with the same names and directions.
-route_15's ``pins.tcl`` and routed DEF no longer exist, so route_16's were compared with the table as it stood for route_15.
-Every position, span and pitch in the table is unchanged, and every pin of route_16's routed DEF but the scan ports stands where route_16's ``pins.tcl`` puts it, with the layer and shape above.
+route_18 has 1,472 signal pins (735 inputs and 737 outputs).
 The scan ports are placed beside the ends of their chains, so they move with every new layout.
-All 32 scan ports of route_16 stand elsewhere than on route_15, but every scan port stays on the edge that it had (see the section Scan).
-Eight of them stand in line with the control link or the descriptor port, on its 0.096 um pitch: ``scan_in[8]``, ``scan_in[4]`` and ``scan_in[0]`` fill the three tracks between ``scan_en`` and ``ctl_in_valid``, ``scan_out[8]`` and ``scan_in[9]`` follow ``ctl_out_credit[1]`` to the north, and ``scan_out[11]``, ``scan_in[7]`` and ``scan_out[6]`` stand just south of ``desc_valid``.
-On route_15 only ``scan_out[7]`` and ``scan_out[13]`` stood in line with these ports, north of ``ctl_out_credit[1]``.
+Ten of them stand in line with the control link or the descriptor port, on its 0.096 um pitch: ``scan_in[13]`` and ``scan_in[8]`` take the two tracks south of ``scan_en``, ``scan_out[7]``, ``scan_in[4]`` and ``scan_in[0]`` fill the three tracks between ``scan_en`` and ``ctl_in_valid``, ``scan_out[0]`` and ``scan_in[1]`` follow ``ctl_out_credit[1]`` to the north, ``scan_out[11]`` and ``scan_out[3]`` stand just south of ``desc_valid``, and ``scan_out[5]`` just north of ``tx_data[75]``.
 
 Power grid
 ----------
 
-The grid below was read from ``flow/pdn.tcl`` and ``flow/config.mk``, which are those of route_15, and route_16's routed DEF (``6_final.def``) has these widths and pitches, as the table gave them for route_15.
+The grid below was read from ``flow/pdn.tcl`` and ``flow/config.mk``, and route_18's routed DEF (``6_final.def``) has these widths and pitches.
 Signal routing stops at M7, so M8 and M9 carry only the supply.
 
 .. list-table::
@@ -145,7 +139,7 @@ The sites below are in the block's coordinates (um, origin at the die's south-we
 
 Each 16 um pad covers two whole M9 straps and two whole M8 straps of each rail, and must join only the two M9 straps of its own rail: at a site (x, y), VDD straps stand at x - 4.6875 and x + 1.5625 um and VSS straps at x - 1.5625 and x + 4.6875 um, and likewise in y on M8.
 Straps of the other rail pass under every pad.
-On route_16's routed DEF (``6_final.def``) the M8 and M9 straps of both rails stand at these offsets from every site, to the DEF's 1 nm grid, as on route_15.
+On route_18's routed DEF (``6_final.def``) the M8 and M9 straps of both rails stand at these offsets from every site, to the DEF's 1 nm grid.
 
 Sign-off computes the static drop with ideal supplies at 144 points a rail, a point every 2 um along each pad's two straps of its rail, so the drop in the bumps, the pads and above them adds to the block's.
 The IR results of both workloads are in the section IR results below.
@@ -153,8 +147,7 @@ The IR results of both workloads are in the section IR results below.
 Clocks and modes
 ----------------
 
-The clocks, case values and budgets below were read from ``constraints/func.sdc``, ``constraints/shift.sdc`` and ``constraints/capture.sdc``, which are the hand-off SDC files, and the clock pins from route_16's routed DEF (``6_final.def``), where they stand as on route_15.
-The three files have not changed since route_15.
+The clocks, case values and budgets below were read from ``constraints/func.sdc``, ``constraints/shift.sdc`` and ``constraints/capture.sdc``, which are the hand-off SDC files, and the clock pins from route_18's routed DEF (``6_final.def``).
 
 .. list-table::
    :header-rows: 1
@@ -209,12 +202,14 @@ The three files have not changed since route_15.
      - one capture pulse for stuck-at tests
 
 Every clock root has a ``clock_mux`` that selects the scan clock of its shift group while ``test_mode`` is high, and the rx root selects ``scan_clk3``.
-The clock buffers below were read from route_16's hand-off netlist (``karaj_cce.v``).
-On route_16, as on route_15, the only load of the ``core_clk`` pin is a port buffer (``core_clk_buffer16714``, a ``BUFx4_ASAP7_75t_R``), as the scan clocks have port buffers of their own.
-``scan_clk0`` and ``scan_clk2`` have two each, one for each of the two scan clock inputs of the muxes that they feed, where on route_15 ``scan_clk0`` and ``scan_clk3`` had two.
-The ``core_clk`` port buffer drives both ``core_clk`` inputs of the core clock muxes of shift groups 0 and 1 directly, and those of groups 2 and 3 through three clock tree buffers: a ``BUFx6f_ASAP7_75t_R`` to one input of each of the two muxes, a ``BUFx3_ASAP7_75t_R`` to the other input of group 2 and a ``BUFx2_ASAP7_75t_R`` to the other input of group 3.
-On route_15 the port buffer drove the muxes of groups 0, 1 and 2 directly and that of group 3 through two pairs of clock tree buffers (a ``BUFx5_ASAP7_75t_R`` and a ``BUFx8_ASAP7_75t_R`` to one input, a ``BUFx2_ASAP7_75t_R`` and a ``BUFx4_ASAP7_75t_R`` to the other).
-The timing views of route_16 give ``core_clk`` an input capacitance of 0.6968 fF at the slow corner and 0.7674 fF at the fast corner (``karaj_cce_slow.lib``, ``karaj_cce_fast.lib``, estimates), against 0.7166 and 0.7872 fF on route_15.
+The clock buffers below were read from route_18's hand-off netlist (``karaj_cce.v``), and their places and wires from its routed DEF (``6_final.def``).
+The five muxes are ``OA222x2_ASAP7_75t_SL`` cells that stand together beside the ``core_clk`` port buffer, within 5 um of the east edge and level with the clock pins.
+The only load of the ``core_clk`` pin is a port buffer (``core_clk_buffer15887``, a ``BUFx4_ASAP7_75t_R``).
+Each scan clock has one port buffer of its own, also a ``BUFx4_ASAP7_75t_R``, which drives both scan clock inputs of every mux that the clock feeds.
+The ``core_clk`` port buffer drives the eight ``core_clk`` inputs of the four shift groups' muxes on one net, with no clock tree buffer in front of any mux, because the flow keeps the nets from the port buffers to the muxes as they are and builds each group's tree behind its mux (the specification, section Clock structure).
+``rx_clk`` drives one port buffer at its pin on the north edge (``rx_clk_port_buffer43398``, a ``BUFx12f_ASAP7_75t_R``, put in after the post-route repair), and that buffer drives both ``rx_clk`` inputs of the rx mux over 283 um of wire, with no tree cell between, for the same reason as above.
+The timing views of route_18 give ``core_clk`` an input capacitance of 0.6365 fF at the slow corner and 0.7071 fF at the fast corner (``karaj_cce_slow.lib``, ``karaj_cce_fast.lib``, estimates).
+They give ``rx_clk`` 2.6682 fF at the slow corner and 3.0942 fF at the fast corner, the port buffer's input and the wire to it (estimates).
 The clocks that a mode does not use must be held low, because the muxes are built of gates whose glitch-free terms would otherwise pass them.
 ``test_mode`` and ``scan_en`` are static within a mode.
 No signal crosses between ``core_clk`` and ``rx_clk``, so the block needs no synchronizer constraint from the chip.
@@ -225,7 +220,7 @@ Port timing
 
 Every input is taken into a register at its pin, and every output is driven by a register.
 The budgets below are the sign-off limits, and the SDC files set them as input and output delays.
-They were read from the SDC files of route_16, which have not changed since route_15.
+They were read from the SDC files of route_18.
 They count from the mean arrival of the clock at the block's registers (``at_mean_arrival``), not from the clock pin, so the block's clock insertion delay is outside them.
 The timing views are written with the built clock tree, so they carry that delay.
 Every input is timed driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF.
@@ -281,8 +276,7 @@ Resets
 ------
 
 ``core_rst_n`` and ``rx_rst_n`` are independent, and each is sampled in a port register of its own domain.
-The behaviour below was read from the interface document, section Resets, and from the RTL of 48cc193 that route_16 carries (``reset_pipeline``, ``descriptor_intake``, ``control_receiver``, ``control_transmitter`` and ``receive_bus_pipeline``).
-None of these modules and no part of that section has changed since route_15.
+The behaviour below was read from the interface document, section Resets, and from the RTL of 30b9b05 that route_18 carries (``reset_pipeline``, ``descriptor_intake``, ``control_receiver``, ``control_transmitter`` and ``receive_bus_pipeline``).
 E is the first rising edge at which a reset is sampled low, and F the first at which it is sampled high again.
 
 .. list-table::
@@ -320,7 +314,7 @@ Control link
 The control link has two virtual channels in each direction, each with eight buffer entries and its own credit bit.
 Channel 0 carries reserve and configure flits, channel 1 grants, acks and nacks.
 The router must keep channel 1 flits from waiting behind channel 0 flits, since the block's deadlock freedom rests on channel 1 always draining.
-The link's rules below were read from the interface document and from the RTL of 48cc193 that route_16 carries, whose control receiver and transmitter have not changed since route_15.
+The link's rules below were read from the interface document and from the RTL of 30b9b05 that route_18 carries.
 
 Reset and initial credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,7 +346,7 @@ For 4096 core cycles after initialisation (4.55 us) the engine takes channel 1 f
 Network and receiving node
 --------------------------
 
-The engine's rules hold only with these properties of the network and of the NIC's receive path around it, which were read from the interface document, unchanged since route_15, and hold for route_16 as they did for route_15:
+The engine's rules hold only with these properties of the network and of the NIC's receive path around it, which were read from the interface document and hold for route_18:
 
 * every response (grant, ack or nack) arrives, or is lost, within 2048 cycles beyond the time-to-wait of the packet or reserve flit that it answers, counted from that one's sending, so that with ``ttw`` at most 2047 every packet and response leaves the network within the 4096-cycle window,
 * the network keeps the order of non-speculative packets between two nodes, and drops only speculative packets,
@@ -364,19 +358,18 @@ Scan
 ----
 
 The block has full scan with 16 chains, four for each shift group.
-The chains below were read from route_16's scan chain definition (``karaj_cce_scan.txt`` in the views) and the stitch table beside its database (``scan_chains.tsv``), which agree chain by chain and cell by cell, the scan ports from route_16's routed DEF (``6_final.def``), and the scan flow from ``flow/scan_stitch.tcl``, which has not changed since route_15.
+The chains below were read from route_18's scan chain definition (``karaj_cce_scan.txt`` in the views) and the stitch table beside its database (``scan_chains.tsv``), which agree chain by chain and cell by cell, the scan ports from route_18's routed DEF (``6_final.def``), and the scan flow from ``flow/scan_stitch.tcl``.
 Each group's core flops fill its own chains first, and the surplus of a group fills a chain of a group that is short of flops, so that the 14 core-clock chains are equal within 10%. Groups 0 and 3 never share a chain: where only one of them has room for the other's surplus, the middle group next to the giver takes that surplus and passes as many of its own flops on.
 The two rx chains hold only ``rx_clk`` flops and are in group 3.
-On route_16, as on route_15, chain 14 holds the 576 stage-one flops of the north band and chain 15 the 576 stage-two flops of the south band, and the nine rx reset flops are shared between them, four and five.
-route_16 has 19,509 scan flops, 549 more than route_15, all of them on ``core_clk``.
-Its 14 core-clock chains hold 1,310 or 1,311 flops (1,271 or 1,272 on route_15), and the rx chains 580 and 581, as on route_15.
-A test program written for route_15 therefore does not fit route_16, and must be made from route_16's scan chain definition.
-route_15's scan chain definition and stitch table no longer exist, so which cells kept their chain or position on route_16 cannot be counted.
+On route_18 chain 14 holds the 576 stage-one flops of the north band and chain 15 the 576 stage-two flops of the south band, and the nine rx reset flops are shared between them, four and five.
+route_18 has 20,574 scan flops.
+Its 14 core-clock chains hold 1,386 or 1,387 flops, and the rx chains 580 and 581.
+A test program must be made from route_18's scan chain definition.
 ``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``.
 The scan chain definition of the hand-off lists every chain's flops in shift order, the lockup latches between groups and the polarity of every step.
 Every scan flop inverts the bit that it shifts on, because the kit's scan flop has only an inverted output.
 
-.. list-table:: Chains of route_16
+.. list-table:: Chains of route_18
    :header-rows: 1
 
    * - Chain
@@ -387,105 +380,104 @@ Every scan flop inverts the bit that it shifts on, because the kit's scan flop h
      - ``scan_out``
    * - 0
      - 0
-     - 1310
+     - 1386
      - 0
      - west, y = 61.548 um
-     - west, y = 79.068 um
+     - west, y = 74.508 um
    * - 1
      - 0
-     - 1311
-     - 0
-     - west, y = 79.692 um
-     - east, y = 81.372 um
-   * - 2
-     - 0
-     - 1310
-     - 0
-     - east, y = 81.468 um
-     - east, y = 11.532 um
-   * - 3
-     - 0
-     - 1311
-     - 0
-     - east, y = 10.188 um
-     - east, y = 22.812 um
-   * - 4
-     - 1
-     - 1310
-     - 0
-     - west, y = 61.452 um
-     - west, y = 77.484 um
-   * - 5
-     - 1
-     - 1311
-     - 0
-     - west, y = 76.524 um
-     - east, y = 84.492 um
-   * - 6
-     - 1
-     - 1311
-     - 0
-     - east, y = 83.148 um
-     - east, y = 60.732 um
-   * - 7
-     - 1, 0, 1, 3
-     - 1310
-     - 3
-     - east, y = 60.636 um
-     - west, y = 77.052 um
-   * - 8
-     - 2
-     - 1311
-     - 0
-     - west, y = 61.356 um
-     - west, y = 74.508 um
-   * - 9
-     - 2
-     - 1310
+     - 1387
      - 0
      - west, y = 74.604 um
-     - east, y = 125.820 um
+     - east, y = 90.636 um
+   * - 2
+     - 0
+     - 1386
+     - 0
+     - east, y = 90.540 um
+     - east, y = 5.868 um
+   * - 3
+     - 0
+     - 1387
+     - 0
+     - east, y = 5.964 um
+     - east, y = 60.732 um
+   * - 4
+     - 1
+     - 1387
+     - 0
+     - west, y = 61.452 um
+     - west, y = 89.196 um
+   * - 5
+     - 1
+     - 1386
+     - 0
+     - west, y = 91.068 um
+     - east, y = 75.324 um
+   * - 6
+     - 1
+     - 1387
+     - 0
+     - east, y = 76.044 um
+     - east, y = 52.812 um
+   * - 7
+     - 1, 0, 1, 3
+     - 1387
+     - 3
+     - east, y = 52.572 um
+     - west, y = 61.356 um
+   * - 8
+     - 2
+     - 1386
+     - 0
+     - west, y = 61.164 um
+     - west, y = 103.692 um
+   * - 9
+     - 2
+     - 1387
+     - 0
+     - west, y = 102.780 um
+     - east, y = 123.900 um
    * - 10
      - 2
-     - 1311
+     - 1387
      - 0
-     - east, y = 125.484 um
-     - east, y = 30.972 um
+     - east, y = 124.716 um
+     - east, y = 16.716 um
    * - 11
      - 2, 3
-     - 1310
+     - 1386
      - 1
-     - east, y = 31.548 um
-     - east, y = 60.540 um
+     - east, y = 16.284 um
+     - east, y = 60.636 um
    * - 12
      - 3
-     - 1311
+     - 1387
      - 0
-     - west, y = 1.356 um
-     - west, y = 50.124 um
+     - west, y = 1.260 um
+     - west, y = 60.684 um
    * - 13
      - 3
-     - 1311
+     - 1387
      - 0
-     - west, y = 50.700 um
-     - west, y = 45.372 um
+     - west, y = 61.068 um
+     - west, y = 58.236 um
    * - 14
      - 3 (``rx_clk``)
      - 580
      - 0
-     - west, y = 132.300 um
-     - east, y = 130.764 um
+     - west, y = 132.924 um
+     - east, y = 130.668 um
    * - 15
      - 3 (``rx_clk``)
      - 581
      - 0
-     - west, y = 4.908 um
-     - east, y = 4.572 um
+     - west, y = 5.100 um
+     - east, y = 5.100 um
 
 Every step of a chain from one shift group into another has a lockup latch clocked by the launching group's clock and open while that clock is low.
 Scan stitching inserts ``DLLx1_ASAP7_75t_R``, and timing repair can resize it.
-On route_16 the latches of chain 7, at positions 564, 883 and 885, are a ``DLLx2_ASAP7_75t_R``, a ``DLLx1_ASAP7_75t_R`` as inserted and a ``DLLx2_ASAP7_75t_R``, and that of chain 11, at position 843, is a ``DLLx3_ASAP7_75t_L``, so timing repair has changed three of the four.
-On route_15 they stood at positions 512, 977 and 979 of chain 7 and 791 of chain 11, and timing repair had changed two of them, one in each chain, to ``DLLx2_ASAP7_75t_SL``.
+On route_18 the latches of chain 7, at positions 462, 1290 and 1292, are a ``DLLx1_ASAP7_75t_R`` as inserted, a ``DLLx2_ASAP7_75t_SL`` and a ``DLLx2_ASAP7_75t_L``, and that of chain 11, at position 741, is a ``DLLx2_ASAP7_75t_R``, so timing repair has changed three of the four.
 A chain never steps between groups 0 and 3, which is why chain 7 passes a flop of group 1 between its group 0 and group 3 parts.
 A chain's ``scan_in`` is sampled by the clock of its first flop's group, and its ``scan_out`` is launched by that of its last flop's group.
 
@@ -493,10 +485,8 @@ Chains invert, because the kit's scan flop has only an inverted output.
 Each flop takes its scan input from the inverted output of the flop before it, and the lockup latches do not invert.
 Timing repair also leaves buffers and inverters in the links between cells.
 A cell therefore holds the bit applied at ``scan_in`` inverted once for every flop before it and once for every inverter on the way, and ``scan_out`` shows a bit inverted once for every flop of the chain and every inverter in its links.
-On route_16, as on route_15, every link and every entry from ``scan_in`` holds an even number of inverters, so the polarity of each cell and of each chain follows the number of flops before it.
-Chains 1, 3, 5, 6, 8, 10, 12, 13 and 15 have an odd number of flops and return a pattern inverted, and chains 0, 2, 4, 7, 9, 11 and 14 return it as shifted in.
-Against route_15, chains 5, 8 and 13 now invert and chains 0, 4, 7 and 9 no longer do.
-The polarity of a cell follows its position, and the positions of route_15 do not hold on route_16.
+On route_18 every link and every entry from ``scan_in`` holds an even number of inverters, so the polarity of each cell and of each chain follows the number of flops before it.
+Chains 1, 3, 4, 6, 7, 9, 10, 12, 13 and 15 have an odd number of flops and return a pattern inverted, and chains 0, 2, 5, 8, 11 and 14 return it as shifted in.
 The scan chain definition gives the polarity of every cell and chain, and the tester must take it from there.
 
 The tester drives ``test_mode`` high in both test modes, holds ``core_rst_n`` and ``rx_rst_n`` high and ``core_clk`` and ``rx_clk`` low, and pulses the four scan clocks with their stagger.
@@ -504,13 +494,13 @@ The tester drives ``test_mode`` high in both test modes, holds ``core_rst_n`` an
 IR results
 ----------
 
-The static drop of each rail was computed on route_16 by its whole sign-off run, signoff_16, for both workloads.
+The static drop of each rail was computed on route_18 by its whole sign-off run, signoff_18, for both workloads.
 The functional workload is the bench's ``test=workload`` on the final netlist at the typical corner, with the macros' power as the specification states it (sign-off's ``power`` and ``ir`` checks).
 The shift workload is the random-fill window of the scan shift simulation on the final netlist (the project's shift IR check), and its drop is the functional drop map scaled by the ratio of the powers, since a static drop grows with the current and the shift current spreads over the same cells.
 The specification's limit is 3% at 1.25 times the larger of the two powers, which is 2.4% at the functional power.
 The average drops are those of sign-off's ``ir`` logs (``VDD.log``, ``VSS.log``), and the shift rows scale them by 1.25.
 
-.. list-table:: Static IR per rail (route_16, its whole sign-off run signoff_16)
+.. list-table:: Static IR per rail (route_18, its whole sign-off run signoff_18)
    :header-rows: 1
 
    * - Workload
@@ -521,42 +511,40 @@ The average drops are those of sign-off's ``ir`` logs (``VDD.log``, ``VSS.log``)
      - Average drop
      - Place of the worst drop
    * - functional (sign-off)
-     - 94.6 mW
+     - 95.80 mW
      - 1
      - VDD
-     - 1.21% (8.44 mV)
-     - 0.42%
-     - ``clkbuf_macro19488``, a macro clock buffer, at (41.1, 128.3) um
+     - 1.38% (9.68 mV)
+     - 0.45% (3.13 mV)
+     - ``clkbuf_leaf_9__030072_``, a clock leaf buffer, at (67.8, 40.8) um
    * - functional (sign-off)
-     - 94.6 mW
+     - 95.80 mW
      - 1
      - VSS
-     - 1.64% (11.5 mV)
-     - 0.37%
-     - ``grants.seq_bank.ram`` at (5.5, 109.4) um, as on route_13 to route_15
+     - 1.68% (11.8 mV)
+     - 0.38% (2.67 mV)
+     - the seq bank, ``grants.seq_bank.ram``, at (5.5, 109.4) um
    * - shift, random fill (own check)
-     - 37.61 mW, taken at 1.25 x 94.63 = 118.29 mW
-     - 1.25 x the functional power, the larger
+     - 37.91 mW, taken at 1.25 x 95.80 mW = 119.75 mW
+     - 1.25 x the larger of the two powers
      - VDD
-     - 1.51%
-     - 0.53%
+     - 1.73%
+     - 0.56%
      - as functional
    * - shift, random fill (own check)
-     - 37.61 mW, taken at 118.29 mW
-     - 1.25 x the functional power
+     - 37.91 mW, taken at 119.75 mW
+     - 1.25 x the larger of the two powers
      - VSS
-     - 2.05%
-     - 0.46%
+     - 2.10%
+     - 0.48%
      - as functional
 
-On route_15 (signoff_15) the functional drops were VDD 1.20% and VSS 1.64% at 93.4 mW, on route_14 (signoff_14) VDD 1.18% and VSS 1.67% at 91.8 mW, and on route_13 (signoff_13) VDD 1.36% and VSS 1.65% at 92.2 mW.
-
-The bump map is the table in the section Bump array and supply; the VSS drop map of the layout is in the project's run records (route_7).
+The bump map is the table in the section Bump array and supply.
 
 Hand-off views
 --------------
 
-The files below were read from ``flow/views.mk`` and the ``flow/views_*.tcl`` scripts, and are the files that ``make views`` wrote for route_16 into ``build/views``, the same files as for route_15.
+The files below were read from ``flow/views.mk`` and the ``flow/views_*.tcl`` scripts, and are the files that ``make views`` wrote for route_18 into ``build/views``.
 
 .. list-table::
    :header-rows: 1
@@ -629,9 +617,9 @@ Every session but the GDS read runs in the router with the flow's settings of th
 ``make views-read-fails`` shows the SDC read failing on a port bit that does not exist.
 The other comparisons were seen to fail once, each on a copy of the route_6 views with one fault: a renamed pin in the LEF (netlist and Liberty reads), a library of another name, one net left out of the SPEF, a scan cell of another name, and an outline of 200 by 100 um against the GDS.
 
-The table below was read from the log of ``make views views-read`` on route_16, the minimum periods from the logs of its two Liberty reads, and the nets without parasitics from the logs of its two SPEF reads.
+The table below was read from the log of ``make views views-read`` on route_18, the minimum periods from the logs of its two Liberty reads, and the nets without parasitics from the logs of its two SPEF reads.
 
-.. list-table:: Reads of the route_16 views
+.. list-table:: Reads of the route_18 views
    :header-rows: 1
 
    * - View
@@ -639,22 +627,19 @@ The table below was read from the log of ``make views views-read`` on route_16, 
    * - LEF
      - 270.0 by 136.08 um, 1,472 signal pins and 2 supply pins, 15 obstructions
    * - netlist
-     - 127,414 instances with 9 macros, 128,917 nets, 1,472 ports that match the abstract
+     - 133,343 instances with 9 macros, 134,888 nets, 1,472 ports that match the abstract
    * - scan chain definition
-     - 19,513 cells (19,509 flops and 4 lockup latches), every one an instance of the netlist with its listed master
+     - 20,578 cells (20,574 flops and 4 lockup latches), every one an instance of the netlist with its listed master
    * - Liberty
-     - 705 setup, 705 hold and 1,474 clock-to-output timing groups at each corner; minimum period of ``core_clk`` 1,102.46 ps at the slow corner (8.54 ps below the 1,111 ps period) and 740.61 ps at the fast corner, estimates
+     - 705 setup, 705 hold and 1,474 clock-to-output timing groups at each corner; minimum period of ``core_clk`` 1,107.23 ps at the slow corner (3.77 ps below the 1,111 ps period) and 738.14 ps at the fast corner, estimates
    * - SPEF
-     - 128,837 of 128,917 nets annotated at each corner; the other 80 are outputs that drive no pin (70 unused SRAM read bits and 10 carries of full adders), which have no wire, estimates
+     - 134,805 of 134,888 nets annotated at each corner; the other 83 are outputs that drive no pin (70 unused SRAM read bits and 13 carries of full adders), which have no wire, estimates
    * - SDC
      - ``func`` with 2 clocks, ``shift`` and ``capture`` with 4, no warning
    * - GDS
-     - top cell ``karaj_cce`` over (0, 0) to (270.0, 136.08) um, 361 cells, 44 layer and datatype pairs
+     - top cell ``karaj_cce`` over (0, 0) to (270.0, 136.08) um, 357 cells, 44 layer and datatype pairs
 
 All nine reads passed.
-The LEF and SDC reads and the timing groups of the Liberty reads are as on route_15.
-Against route_15 the netlist has 8,386 more instances and 8,333 more nets, the full adders' outputs that drive no pin are 10 carries instead of 13 carries and one sum, and the GDS holds 17 more cells.
-The minimum period of ``core_clk`` is 8.41 ps shorter at the slow corner (1,110.87 ps on route_15) and 2.87 ps longer at the fast corner (737.74 ps).
 
 Some things are not read here.
 The GDS is read for its structure only, and its DRC and LVS are left to sign-off.
@@ -729,14 +714,13 @@ To load a value into a cell, the tester applies it at ``scan_in`` inverted where
 A value captured in a cell leaves ``scan_out`` inverted where ``unload`` is odd.
 ``load`` and ``unload`` of a cell add up to the chain's ``inversions``.
 
-The figures below were read from route_16's scan chain definition (``karaj_cce_scan.txt``).
-On route_16 the links hold 3,986 buffers and 616 inverters, and the entries from ``scan_in`` another 90 buffers and 4 inverters, two in the entry of chain 9 and two in that of chain 11.
-On route_15 the links held 4,098 buffers and 608 inverters, and the entries 78 buffers and 4 inverters, in the entries of chains 5 and 9.
+The figures below were read from route_18's scan chain definition (``karaj_cce_scan.txt``).
+On route_18 the links hold 4,777 buffers and 628 inverters, and the entries from ``scan_in`` another 82 buffers and 6 inverters, two in each of the entries of chains 7, 9 and 11.
 Every link and every entry holds an even number of inverters, so the polarity at ``scan_out`` follows the number of flops on that database.
 A later database can differ, and the file, not the length, gives the polarity.
-``make views`` held the traced chains of route_16 to the stitch table and passed (16 chains, 19,509 flops, 4 lockup latches, 9 chains inverted at ``scan_out``, against 10 on route_15).
+``make views`` held the traced chains of route_18 to the stitch table and passed (16 chains, 20,574 flops, 4 lockup latches, 10 chains inverted at ``scan_out``).
 
-.. list-table:: Chains of route_16
+.. list-table:: Chains of route_18
    :header-rows: 1
 
    * - Chain
@@ -749,100 +733,100 @@ A later database can differ, and the file, not the length, gives the polarity.
    * - 0
      - 0
      - ``core_clk``
-     - 1,310
+     - 1,386
      - 0
-     - 1,312
+     - 1,388
      - true
    * - 1
      - 0
      - ``core_clk``
-     - 1,311
+     - 1,387
      - 0
-     - 1,319
+     - 1,391
      - inverted
    * - 2
      - 0
      - ``core_clk``
-     - 1,310
+     - 1,386
      - 0
-     - 1,310
+     - 1,406
      - true
    * - 3
      - 0
      - ``core_clk``
-     - 1,311
+     - 1,387
      - 0
-     - 1,311
+     - 1,393
      - inverted
    * - 4
      - 1
      - ``core_clk``
-     - 1,310
+     - 1,387
      - 0
-     - 1,378
-     - true
+     - 1,559
+     - inverted
    * - 5
      - 1
      - ``core_clk``
-     - 1,311
+     - 1,386
      - 0
-     - 1,425
-     - inverted
+     - 1,436
+     - true
    * - 6
      - 1
      - ``core_clk``
-     - 1,311
+     - 1,387
      - 0
-     - 1,319
+     - 1,413
      - inverted
    * - 7
      - 1
      - ``core_clk``
-     - 1,310
+     - 1,387
      - 3
-     - 1,384
-     - true
+     - 1,443
+     - inverted
    * - 8
      - 2
      - ``core_clk``
-     - 1,311
+     - 1,386
      - 0
-     - 1,381
-     - inverted
+     - 1,500
+     - true
    * - 9
      - 2
      - ``core_clk``
-     - 1,310
+     - 1,387
      - 0
-     - 1,432
-     - true
+     - 1,439
+     - inverted
    * - 10
      - 2
      - ``core_clk``
-     - 1,311
+     - 1,387
      - 0
-     - 1,351
+     - 1,467
      - inverted
    * - 11
      - 2
      - ``core_clk``
-     - 1,310
+     - 1,386
      - 1
-     - 1,402
+     - 1,404
      - true
    * - 12
      - 3
      - ``core_clk``
-     - 1,311
+     - 1,387
      - 0
-     - 1,321
+     - 1,391
      - inverted
    * - 13
      - 3
      - ``core_clk``
-     - 1,311
+     - 1,387
      - 0
-     - 1,321
+     - 1,409
      - inverted
    * - 14
      - 3
@@ -856,5 +840,5 @@ A later database can differ, and the file, not the length, gives the polarity.
      - ``rx_clk``
      - 581
      - 0
-     - 583
+     - 589
      - inverted
