@@ -12,6 +12,8 @@
 #                   inside a block: 4.4 + 6, rounded up.
 #   slew, load   0  sign-off's worst pins read higher here (257.5 against 243.4 ps at SS on
 #                   output1940/Y, 11.20 against 10.53 fF on _099943_/Y), so no margin is needed.
+# The route_8 comparison was made with every mode's paths in one view. Setup is now judged and
+# repaired in the functional view (func_case below), and hold in every mode's.
 # A database that meets all four is handed on as it came, with no wire touched.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -37,11 +39,21 @@ proc extract_routed { spef } {
   read_spef $spef
 }
 
+# Setup binds only in the functional mode (the scan clocks have 10 ns), where the functional
+# constraints hold test_mode, scan_en and the scan clocks at 0. With them free, the clock selects'
+# delays are taken over every state of their other inputs, so each group's tree starts from the
+# select's least delay on the capture side and its greatest on the launch side.
+proc func_case { on } {
+  set ports [get_ports {test_mode scan_en scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
+  if { $on } { set_case_analysis 0 $ports } else { unset_case_analysis $ports }
+}
+
 # worst slack, failing endpoints and their total, for each corner and check
 proc slack_table { } {
   set rows {}
   foreach corner $::env(CORNERS) {
     foreach delay {max min} {
+      func_case [expr { $delay == "max" }]
       set worst {}
       foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack] {
         set slack [get_property $path slack]
@@ -62,6 +74,7 @@ proc slack_table { } {
 }
 
 proc endpoints_under { delay margin } {
+  func_case [expr { $delay == "max" }]
   set count 0
   foreach corner $::env(CORNERS) {
     incr count [llength [find_timing_paths -path_delay $delay -corner $corner -slack_max $margin \
@@ -142,7 +155,9 @@ if { $needs_design } {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 if { $setup_ends > 0 } {
+  func_case 1
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_args
+  func_case 0
 }
 if { [endpoints_under min $hold_margin] > 0 } {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose {*}$hold_args

@@ -75,10 +75,17 @@ source $::env(PNR_LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# setup and hold, both corners, functional and test paths
-report_worst_slack -max -digits 1
+# Setup binds only in the functional mode (the scan clocks have 10 ns), where the functional
+# constraints hold test_mode, scan_en and the scan clocks at 0; with them free the clock selects'
+# delays are taken over every state of their other inputs. Setup is repaired in that view, hold
+# with every mode's paths.
+set func_ports [get_ports {test_mode scan_en scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
 report_worst_slack -min -digits 1
-repair_timing_helper
+set_case_analysis 0 $func_ports
+report_worst_slack -max -digits 1
+repair_timing_helper -setup
+unset_case_analysis $func_ports
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
