@@ -45,35 +45,41 @@ module class_window
   input  logic                  victim_arm,
   input  logic                  park_room,
 
-  // plain train: the next messages of one plain entry's destination, read ahead by the queue state
-  // and written from the insert bus, into the entry in place (same class) or into a free entry of
-  // another class's window (cross)
-  input  logic [ENTRY_W-1:0]    ahead_entry,
-  input  logic                  ahead_active,
-  input  logic                  ahead_kept,
+  // plain trains: the next messages of two plain entries' destinations, read ahead by the queue
+  // state and written from the insert bus, for the train that owns it, into the entry in place (same
+  // class) or into a free entry of another class's window (cross)
+  input  logic [1:0][ENTRY_W-1:0] ahead_entry,
+  input  logic [1:0]            ahead_active,
+  input  logic [1:0]            ahead_kept,
+  input  logic [1:0]            ahead_next,
+  input  logic [1:0]            ahead_guard,
+  input  logic [1:0]            next_guard,
+  input  logic [1:0][ENTRY_W-1:0] next_entry,
+  input  logic [1:0]            succ_guard,
+  input  logic [1:0][ENTRY_W-1:0] succ_entry,
+  input  logic                  bus_train,
+  input  logic [ENTRY_W-1:0]    bus_entry,
   input  logic                  ahead_use,
-  input  logic                  ahead_next,
   input  logic                  ahead_free,
-  input  logic                  ahead_guard,
-  input  logic                  next_guard,
-  input  logic [ENTRY_W-1:0]    next_entry,
   input  logic                  insert_train,
-  input  logic [3:0]            train_epoch,
+  input  logic [4:0]            train_epoch,
   input  logic                  cross_write,
   output logic                  ahead_handin,
-  output logic                  ahead_last,
+  output logic [1:0]            ahead_last,
   output logic                  ahead_final_now,
   output logic                  ahead_done_now,
-  output logic                  ahead_lost,
+  output logic [1:0]            train_done_now,
+  output logic [1:0]            ahead_lost,
   output logic                  cross_room,
   output logic [ENTRY_W-1:0]    cross_entry,
 
   // train order across the windows: the epochs of train segments still open or whose last decision
-  // waits in a candidate buffer, and of followers waiting at a buffer's head, from all four windows
-  output logic [15:0]            train_order,
-  output logic [15:0]            train_wait,
-  input  logic [15:0]            train_busy,
-  input  logic [15:0]            train_waiting,
+  // waits in a candidate buffer, and of followers waiting at a buffer's head, from all four windows;
+  // an epoch's top bit names its train
+  output logic [31:0]            train_order,
+  output logic [31:0]            train_wait,
+  input  logic [31:0]            train_busy,
+  input  logic [31:0]            train_waiting,
   output logic                  candidate_lead,
 
   // entry read port: the evicted victim, or the service stage
@@ -219,7 +225,7 @@ module class_window
   logic        blocked [D];
   logic        train [D];
   logic        follow [D];
-  logic [3:0]  epoch [D];
+  logic [4:0]  epoch [D];
   logic [D-1:0] resend_due;
   logic [D-1:0] ready;
 
@@ -244,7 +250,7 @@ module class_window
   logic        blocked_next [D];
   logic        train_next [D];
   logic        follow_next [D];
-  logic [3:0]  epoch_next [D];
+  logic [4:0]  epoch_next [D];
   logic [D-1:0] ready_next;
   logic [D-1:0] ready_other;
 
@@ -261,7 +267,7 @@ module class_window
   logic                buffer_stale [2];
   logic                buffer_behind [2];
   logic                buffer_lead [2];
-  logic [3:0]          buffer_epoch [2];
+  logic [4:0]          buffer_epoch [2];
 
   // follower hold: a train segment's first decision, which waits here, beside the candidate buffer,
   // until the segment before it has no pick left and no decision in any buffer or hold, so that it
@@ -275,7 +281,7 @@ module class_window
   logic                hold_last;
   logic [3:0]          hold_offset;
   logic                hold_lead;
-  logic [3:0]          hold_epoch;
+  logic [4:0]          hold_epoch;
 
   // lookup applied this cycle
   logic [D-1:0]  update_hit;
@@ -334,8 +340,10 @@ module class_window
   // entries that an insert writes this cycle, set below with the victim choice
   logic [D-1:0] insert_target;
 
-  // the entry whose next message is read ahead or held: it does not leave when it is done, and the
-  // held message takes it in place at its last pick, or once it is done
+  // the entries whose next message is read ahead or held, one a train: they do not leave when they
+  // are done, and the held message takes its entry in place at its last pick, or once it is done;
+  // ahead_here is the entry of the train that owns the insert bus
+  logic [D-1:0] train_here [2];
   logic [D-1:0] ahead_here;
   logic [D-1:0] ahead_keep;
   logic [D-1:0] ahead_final;
@@ -350,18 +358,44 @@ module class_window
   logic [D-1:0] next_held;
   logic [D-1:0] cross_vector;
 
-  // an entry that the train loses (written, served or reserved) is reported a cycle later, and in that
+  // an entry that a train loses (written, served or reserved) is reported a cycle later, and in that
   // cycle it is no longer the train's: no hand-in, free or guard applies to it
-  logic lost_held;
+  logic [1:0] lost_held;
+  logic [D-1:0] train_next_free;
+
+  // the successors, registered here from the queue state's next state, so that the pick's mask
+  // starts from local flops
+  logic [D-1:0] succ_held;
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < D; i++) begin
+      if (!reset_n)
+        succ_held[i] <= 1'b0;
+      else
+        succ_held[i] <= (succ_guard[0] && succ_entry[0] == ENTRY_W'(i)) || (succ_guard[1] && succ_entry[1] == ENTRY_W'(i));
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < D; i++) begin
-      ahead_here[i] = ahead_entry == ENTRY_W'(i) && !lost_held;
-      ahead_keep[i] = ahead_kept && ahead_here[i];
-      // the successor does not leave when it is done before it becomes current
-      next_held[i] = next_guard && next_entry == ENTRY_W'(i);
-      guard[i] = (ahead_guard && ahead_here[i]) || next_held[i];
+      for (int t = 0; t < 2; t++)
+        train_here[t][i] = ahead_entry[t] == ENTRY_W'(i) && !lost_held[t];
+      ahead_here[i] = bus_entry == ENTRY_W'(i) && !lost_held[bus_train];
     end
+  end
+
+  always_comb begin
+    for (int i = 0; i < D; i++) begin
+      ahead_keep[i] = (ahead_kept[0] && train_here[0][i]) || (ahead_kept[1] && train_here[1][i]);
+      // the successor does not leave when it is done before it becomes current
+      next_held[i] = (next_guard[0] && next_entry[0] == ENTRY_W'(i)) || (next_guard[1] && next_entry[1] == ENTRY_W'(i));
+      guard[i] = (ahead_guard[0] && train_here[0][i]) || (ahead_guard[1] && train_here[1][i]) || next_held[i];
+    end
+  end
+
+  // the current entry frees at its last pick once its successor stands elsewhere
+  always_comb begin
+    for (int i = 0; i < D; i++)
+      train_next_free[i] = (ahead_next[0] && train_here[0][i]) || (ahead_next[1] && train_here[1][i]);
   end
 
   // a response for a queue that is evicted or leaves in the same cycle finds it parked, not
@@ -389,13 +423,15 @@ module class_window
   assign pick_enable = !buffer_valid[1] && park_room;
 
   // while the hold is full, no other follower is picked, and the hold's entry is picked again only
-  // while no decision of it waits behind the hold in the buffer; all from registers
+  // while no decision of it waits behind the hold in the buffer; all from registers. A successor is
+  // picked only once it is current, so that a hold never waits for a segment that another train's
+  // hold keeps from its first pick; two trains that share two windows would otherwise deadlock.
   logic          behind_any;
   logic [D-1:0]  pick_mask;
   assign behind_any = (buffer_valid[0] && buffer_behind[0]) || (buffer_valid[1] && buffer_behind[1]);
   always_comb begin
     for (int i = 0; i < D; i++)
-      pick_mask[i] = hold_valid && (follow[i] || (hold_vector[i] && behind_any));
+      pick_mask[i] = (hold_valid && (follow[i] || (hold_vector[i] && behind_any))) || succ_held[i];
   end
   assign request = ready & ~pick_mask;
   assign request_high = request & rr_mask;
@@ -426,7 +462,7 @@ module class_window
   logic               winner_follow;
   logic               winner_behind;
   logic               winner_lead;
-  logic [3:0]         winner_epoch;
+  logic [4:0]         winner_epoch;
 
   always_comb begin
     winner_follow = 1'b0;
@@ -972,7 +1008,7 @@ module class_window
   logic take_hold;
   logic take_front;
   logic take_back;
-  assign hold_blocked = train_busy[hold_epoch - 4'd1];
+  assign hold_blocked = train_busy[{hold_epoch[4], hold_epoch[3:0] - 4'd1}];
   assign offer_hold = hold_valid && !hold_blocked;
   assign front_ok = buffer_valid[0] && !(hold_valid && buffer_behind[0]);
   assign back_ok = buffer_valid[1] && !(hold_valid && buffer_behind[1]);
@@ -991,13 +1027,13 @@ module class_window
     for (int k = 0; k < 2; k++) begin
       if (buffer_valid[k] && buffer_lead[k]) begin
         train_order[buffer_epoch[k]] = 1'b1;
-        if (train_waiting[buffer_epoch[k] + 4'd1])
+        if (train_waiting[{buffer_epoch[k][4], buffer_epoch[k][3:0] + 4'd1}])
           candidate_lead = 1'b1;
       end
     end
     if (hold_valid && hold_lead) begin
       train_order[hold_epoch] = 1'b1;
-      if (train_waiting[hold_epoch + 4'd1] && !hold_blocked)
+      if (train_waiting[{hold_epoch[4], hold_epoch[3:0] + 4'd1}] && !hold_blocked)
         candidate_lead = 1'b1;
     end
     for (int i = 0; i < D; i++) begin
@@ -1039,12 +1075,14 @@ module class_window
   end
 
   // hand-in of the held message, whose fields are on the insert bus while ahead_use is set
-  logic [D-1:0] ahead_touched;
+  logic [D-1:0] ahead_touched [2];
   always_comb begin
     for (int i = 0; i < D; i++) begin
       ahead_final[i] = ahead_use && ahead_here[i] && phase[i] == P_PLAIN && pick_final[i];
       ahead_done[i] = ahead_use && ahead_here[i] && phase[i] == P_DONE;
-      ahead_touched[i] = ahead_active && ahead_here[i] && (insert_target[i] || service_done[i] || (reserve_valid && reserve_vector[i]));
+      for (int t = 0; t < 2; t++)
+        ahead_touched[t][i] = ahead_active[t] && train_here[t][i]
+                           && (insert_target[i] || service_done[i] || (reserve_valid && reserve_vector[i]));
     end
     handin = (ahead_final & winner) | ahead_done;
     write_target = insert_target | ahead_done | cross_vector;
@@ -1052,14 +1090,15 @@ module class_window
   end
 
   assign ahead_handin = handin != '0;
-  assign ahead_last = (winner & pick_final & ahead_here & plain_vector) != '0;
   assign ahead_lost = lost_held;
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
-      lost_held <= 1'b0;
-    else
-      lost_held <= ahead_touched != '0;
+    for (int t = 0; t < 2; t++) begin
+      if (!reset_n)
+        lost_held[t] <= 1'b0;
+      else
+        lost_held[t] <= ahead_touched[t] != '0;
+    end
   end
 
   logic [D-1:0] done_vector;
@@ -1069,6 +1108,12 @@ module class_window
   end
   assign ahead_final_now = ((ahead_here & plain_vector & pick_final) | (ahead_here & done_vector)) != '0;
   assign ahead_done_now = (ahead_here & done_vector) != '0;
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      ahead_last[t] = (winner & pick_final & train_here[t] & plain_vector) != '0;
+      train_done_now[t] = (train_here[t] & done_vector) != '0;
+    end
+  end
 
   // entry next state
   always_comb begin
@@ -1170,7 +1215,7 @@ module class_window
       if (cross_vector[i]) begin
         train_next[i] = 1'b1;
         follow_next[i] = 1'b1;
-        epoch_next[i] = train_epoch + 4'd1;
+        epoch_next[i] = {train_epoch[4], train_epoch[3:0] + 4'd1};
       end
       if (entry_write[i]) begin
         phase_next[i] = insert_phase;
@@ -1275,7 +1320,7 @@ module class_window
         if (pick_final[i]) begin
           case (phase[i])
             // the train's current entry frees at its last pick once its successor stands elsewhere
-            P_PLAIN: phase_next[i] = (ahead_next && ahead_here[i]) ? P_FREE : P_DONE;
+            P_PLAIN: phase_next[i] = train_next_free[i] ? P_FREE : P_DONE;
             P_SPEC:  phase_next[i] = P_WAIT;
             default: phase_next[i] = (index[i] == size[i]) ? P_DONE : P_NEW;
           endcase
@@ -1515,6 +1560,10 @@ module class_window
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !cross_write || (cross_room && (cross_vector & (insert_target | (reserve_valid ? reserve_vector : '0)
                                                     | select_here | stage_here)) == '0));
+
+  // the registered successors are the queue state's
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    succ_held == next_held);
 
   // a guarded entry is never evicted
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)

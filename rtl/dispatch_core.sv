@@ -217,10 +217,10 @@ module dispatch_core
   logic [3:0]                candidate_take;
   logic [3:0]                candidate_urgent;
   logic [3:0]                candidate_lead;
-  logic [3:0][15:0]           train_order;
-  logic [3:0][15:0]           train_wait;
-  logic [15:0]                train_busy;
-  logic [15:0]                train_waiting;
+  logic [3:0][31:0]           train_order;
+  logic [3:0][31:0]           train_wait;
+  logic [31:0]                train_busy;
+  logic [31:0]                train_waiting;
 
   assign train_busy = train_order[0] | train_order[1] | train_order[2] | train_order[3];
   assign train_waiting = train_wait[0] | train_wait[1] | train_wait[2] | train_wait[3];
@@ -287,26 +287,56 @@ module dispatch_core
   logic [11:0] decide_size;
   logic [1:0] decide_chunk;
 
-  // plain train
-  logic [ENTRY_W-1:0] ahead_entry;
-  logic [3:0]         ahead_active;
-  logic [3:0]         ahead_kept;
+  // plain trains, by train and window at the queue state and by window and train at the windows
+  logic [1:0][ENTRY_W-1:0] ahead_entry;
+  logic [1:0][3:0]    ahead_active;
+  logic [1:0][3:0]    ahead_kept;
+  logic [1:0][3:0]    ahead_next;
+  logic [1:0][3:0]    ahead_guard;
+  logic [1:0][3:0]    next_guard;
+  logic [1:0][ENTRY_W-1:0] next_entry;
+  logic [1:0][3:0]    succ_guard;
+  logic [1:0][ENTRY_W-1:0] succ_entry;
+  logic [3:0][1:0]    window_succ_guard;
+  logic               bus_train;
+  logic [ENTRY_W-1:0] bus_entry;
   logic [3:0]         ahead_use;
-  logic [3:0]         ahead_next;
   logic [3:0]         ahead_free;
-  logic [3:0]         ahead_guard;
-  logic [3:0]         next_guard;
-  logic [ENTRY_W-1:0] next_entry;
   logic               insert_train;
-  logic [3:0]         train_epoch;
+  logic [4:0]         train_epoch;
   logic [3:0]         cross_write;
   logic [3:0]         ahead_handin;
-  logic [3:0]         ahead_last;
+  logic [1:0][3:0]    ahead_last;
   logic [3:0]         ahead_final_now;
   logic [3:0]         ahead_done_now;
-  logic [3:0]         ahead_lost;
+  logic [1:0][3:0]    train_done_now;
+  logic [1:0][3:0]    ahead_lost;
   logic [3:0]         cross_room;
   logic [3:0][ENTRY_W-1:0] cross_entry;
+  logic [3:0][1:0]    window_ahead_active;
+  logic [3:0][1:0]    window_ahead_kept;
+  logic [3:0][1:0]    window_ahead_next;
+  logic [3:0][1:0]    window_ahead_guard;
+  logic [3:0][1:0]    window_next_guard;
+  logic [3:0][1:0]    window_ahead_last;
+  logic [3:0][1:0]    window_train_done_now;
+  logic [3:0][1:0]    window_ahead_lost;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      for (int t = 0; t < 2; t++) begin
+        window_ahead_active[w][t] = ahead_active[t][w];
+        window_ahead_kept[w][t] = ahead_kept[t][w];
+        window_ahead_next[w][t] = ahead_next[t][w];
+        window_ahead_guard[w][t] = ahead_guard[t][w];
+        window_next_guard[w][t] = next_guard[t][w];
+        window_succ_guard[w][t] = succ_guard[t][w];
+        ahead_last[t][w] = window_ahead_last[w][t];
+        train_done_now[t][w] = window_train_done_now[w][t];
+        ahead_lost[t][w] = window_ahead_lost[w][t];
+      end
+    end
+  end
 
   // the train's queued messages were found plain under the nmin of their reads, so a write of nmin drops them
   logic [11:0] nmin_seen;
@@ -574,12 +604,16 @@ module dispatch_core
     .ahead_entry         (ahead_entry),
     .ahead_active        (ahead_active),
     .ahead_kept          (ahead_kept),
-    .ahead_use           (ahead_use),
     .ahead_next          (ahead_next),
-    .ahead_free          (ahead_free),
     .ahead_guard         (ahead_guard),
     .next_guard          (next_guard),
     .next_entry          (next_entry),
+    .succ_guard          (succ_guard),
+    .succ_entry          (succ_entry),
+    .bus_train           (bus_train),
+    .bus_entry           (bus_entry),
+    .ahead_use           (ahead_use),
+    .ahead_free          (ahead_free),
     .insert_train        (insert_train),
     .train_epoch         (train_epoch),
     .cross_write         (cross_write),
@@ -587,6 +621,7 @@ module dispatch_core
     .ahead_last          (ahead_last),
     .ahead_final_now     (ahead_final_now),
     .ahead_done_now      (ahead_done_now),
+    .train_done_now      (train_done_now),
     .ahead_lost          (ahead_lost),
     .cross_room          (cross_room),
     .cross_entry         (cross_entry),
@@ -668,22 +703,27 @@ module dispatch_core
       .victim_arm               (victim_arm[w]),
       .park_room                (park_room),
       .ahead_entry              (ahead_entry),
-      .ahead_active             (ahead_active[w]),
-      .ahead_kept               (ahead_kept[w]),
-      .ahead_use                (ahead_use[w]),
-      .ahead_next               (ahead_next[w]),
-      .ahead_free               (ahead_free[w]),
-      .ahead_guard              (ahead_guard[w]),
-      .next_guard               (next_guard[w]),
+      .ahead_active             (window_ahead_active[w]),
+      .ahead_kept               (window_ahead_kept[w]),
+      .ahead_next               (window_ahead_next[w]),
+      .ahead_guard              (window_ahead_guard[w]),
+      .next_guard               (window_next_guard[w]),
       .next_entry               (next_entry),
+      .succ_guard               (window_succ_guard[w]),
+      .succ_entry               (succ_entry),
+      .bus_train                (bus_train),
+      .bus_entry                (bus_entry),
+      .ahead_use                (ahead_use[w]),
+      .ahead_free               (ahead_free[w]),
       .insert_train             (insert_train),
       .train_epoch              (train_epoch),
       .cross_write              (cross_write[w]),
       .ahead_handin             (ahead_handin[w]),
-      .ahead_last               (ahead_last[w]),
+      .ahead_last               (window_ahead_last[w]),
       .ahead_final_now          (ahead_final_now[w]),
       .ahead_done_now           (ahead_done_now[w]),
-      .ahead_lost               (ahead_lost[w]),
+      .train_done_now           (window_train_done_now[w]),
+      .ahead_lost               (window_ahead_lost[w]),
       .cross_room               (cross_room[w]),
       .cross_entry              (cross_entry[w]),
       .train_order               (train_order[w]),

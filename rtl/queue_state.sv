@@ -124,25 +124,31 @@ module queue_state
   input  logic [3:0]                insert_done,
   output logic [3:0]                victim_arm,
 
-  // windows: plain train, the next messages of one plain entry's destination read ahead
+  // windows: two plain trains, each reading ahead the next messages of one plain entry's
+  // destination; pairs are indexed by train first, and the insert bus carries one train's message
   input  logic                      ahead_flush,
-  output logic [ENTRY_W-1:0]        ahead_entry,
-  output logic [3:0]                ahead_active,
-  output logic [3:0]                ahead_kept,
+  output logic [1:0][ENTRY_W-1:0]   ahead_entry,
+  output logic [1:0][3:0]           ahead_active,
+  output logic [1:0][3:0]           ahead_kept,
+  output logic [1:0][3:0]           ahead_next,
+  output logic [1:0][3:0]           ahead_guard,
+  output logic [1:0][3:0]           next_guard,
+  output logic [1:0][ENTRY_W-1:0]   next_entry,
+  output logic [1:0][3:0]           succ_guard,
+  output logic [1:0][ENTRY_W-1:0]   succ_entry,
+  output logic                      bus_train,
+  output logic [ENTRY_W-1:0]        bus_entry,
   output logic [3:0]                ahead_use,
-  output logic [3:0]                ahead_next,
   output logic [3:0]                ahead_free,
-  output logic [3:0]                ahead_guard,
-  output logic [3:0]                next_guard,
-  output logic [ENTRY_W-1:0]        next_entry,
   output logic                      insert_train,
-  output logic [3:0]                train_epoch,
+  output logic [4:0]                train_epoch,
   output logic [3:0]                cross_write,
   input  logic [3:0]                ahead_handin,
-  input  logic [3:0]                ahead_last,
+  input  logic [1:0][3:0]           ahead_last,
   input  logic [3:0]                ahead_final_now,
   input  logic [3:0]                ahead_done_now,
-  input  logic [3:0]                ahead_lost,
+  input  logic [1:0][3:0]           train_done_now,
+  input  logic [1:0][3:0]           ahead_lost,
   input  logic [3:0]                cross_room,
   input  logic [3:0][ENTRY_W-1:0]   cross_entry,
 
@@ -995,52 +1001,53 @@ module queue_state
   // message done: release, then the next message or an inactive queue
   logic leave_done;
   assign leave_done = leave_valid && leave_kind == S_DONE;
-  // plain train: the destination of a plain entry, whose next messages are read ahead through the
-  // store's chained read, one a cycle, into a queue of three, and handed to the windows from the insert
+  // plain trains: each holds the destination of a plain entry, whose next messages are read ahead
+  // through the store's chained read into a queue of three, and handed to the windows from the insert
   // bus in cycles in which S4 writes no entry. A message of the current entry's class takes the entry
   // in place at its last pick, or once it is done. A message of another class is handed into the
   // highest free entry of its own window once the current entry is at its last packet; the current
   // entry then frees at its last pick, and the new entry becomes current. Each such change of window
-  // starts a segment with the next epoch, and the windows hold a segment's first decision until the
-  // segment before it has no pick left and no decision in a candidate buffer.
+  // starts a segment with the train's next epoch, and the windows hold a segment's first decision
+  // until the segment before it has no pick left and no decision in a candidate buffer. Two trains
+  // run, so that two destinations whose plain messages alternate both leave at one decision a cycle.
   localparam int TRAIN_DEPTH = 3;
-  logic               train_active;
-  logic [1:0]         cur_window;
-  logic [ENTRY_W-1:0] cur_entry;
-  logic [9:0]         cur_slot;
-  logic [7:0]         train_destination;
-  logic [1:0]         train_chunk;
-  logic [3:0]         epoch;
-  logic               next_valid;
-  logic [1:0]         next_window;
-  logic [ENTRY_W-1:0] next_entry_held;
-  logic [9:0]         next_slot;
-  logic               fetching;
-  logic [9:0]         chase_slot;
-  logic               pend;
-  logic [9:0]         pend_slot;
-  logic [2:0]         fifo_count;
-  logic [9:0]         fifo_slot [TRAIN_DEPTH];
-  logic [9:0]         fifo_link [TRAIN_DEPTH];
-  logic [11:0]        fifo_size [TRAIN_DEPTH];
-  logic [27:0]        fifo_handle [TRAIN_DEPTH];
-  logic [1:0]         fifo_class [TRAIN_DEPTH];
-  logic               head_valid;
-  logic [9:0]         head_slot;
-  logic [9:0]         head_link;
-  logic [11:0]        head_size;
-  logic [27:0]        head_handle;
-  logic [1:0]         head_class;
+  logic [1:0]         train_active;
+  logic [1:0]         cur_window [2];
+  logic [ENTRY_W-1:0] cur_entry [2];
+  logic [9:0]         cur_slot [2];
+  logic [7:0]         train_destination [2];
+  logic [1:0]         train_chunk [2];
+  logic [3:0]         epoch [2];
+  logic [1:0]         next_valid;
+  logic [1:0]         next_window [2];
+  logic [ENTRY_W-1:0] next_entry_held [2];
+  logic [9:0]         next_slot [2];
+  logic [1:0]         fetching;
+  logic [9:0]         chase_slot [2];
+  logic [1:0]         pend;
+  logic [9:0]         pend_slot [2];
+  logic [2:0]         fifo_count [2];
+  logic [9:0]         fifo_slot [2][TRAIN_DEPTH];
+  logic [9:0]         fifo_link [2][TRAIN_DEPTH];
+  logic [11:0]        fifo_size [2][TRAIN_DEPTH];
+  logic [27:0]        fifo_handle [2][TRAIN_DEPTH];
+  logic [1:0]         fifo_class [2][TRAIN_DEPTH];
+  logic [1:0]         head_valid;
+  logic [1:0]         head_class [2];
   logic               ahead_bus;
+  logic               chain_owner;
+  logic [9:0]         chain_test_slot;
 
-  assign head_valid = fifo_count != 3'd0;
-  assign head_slot = fifo_slot[0];
-  assign head_link = fifo_link[0];
-  assign head_size = fifo_size[0];
-  assign head_handle = fifo_handle[0];
-  assign head_class = fifo_class[0];
-  // the queue's head is on the insert bus in any cycle in which S4 writes no entry
-  assign ahead_bus = train_active && head_valid && !s_valid[4];
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      head_valid[t] = fifo_count[t] != 3'd0;
+      head_class[t] = fifo_class[t][0];
+    end
+  end
+
+  // the owner's head is on the insert bus in any cycle in which S4 writes no entry; the owner is
+  // chosen a cycle ahead, so that no hand-in test waits for the other train
+  assign ahead_bus = train_active[bus_train] && head_valid[bus_train] && !s_valid[4];
 
   // the written test of a leaving finished message; the slot is an AND-OR of one-hot selects
   logic [9:0] done_link;
@@ -1451,14 +1458,16 @@ module queue_state
 
   assign decide_valid = s_valid[4] && s_type[4] != T_GRANT && s4_new_message && s4_lands;
 
-  // a plain message that a refill or handoff writes starts a train when none runs, in place or in
+  // a plain message that a refill or handoff writes starts a train when one is idle, in place or in
   // the highest free entry of another class. The size is compared here, as the reservation unit
   // does, so that the capture does not wait for its decision.
   logic ahead_capture;
+  logic capture_train;
   logic s4_plain;
   logic [ENTRY_W-1:0] capture_entry;
   assign s4_plain = {1'b0, s4_size} + 13'd1 < {1'b0, nmin};
-  assign ahead_capture = !train_active && s_valid[4] && s_type[4] != T_GRANT && s_type[4] != T_SWEEP
+  assign capture_train = train_active[0];
+  assign ahead_capture = train_active != 2'b11 && s_valid[4] && s_type[4] != T_GRANT && s_type[4] != T_SWEEP
                       && s4_new_message && s4_lands && s4_plain;
   assign capture_entry = s4_in_place ? s_entry[4] : cross_entry[s4_window];
   assign insert_train = ahead_capture;
@@ -1522,14 +1531,14 @@ module queue_state
     // the train's next message, as a plain entry's fields, in a cycle in which S4 writes no entry
     if (ahead_bus) begin
       insert_phase = P_PLAIN;
-      insert_destination = train_destination;
-      insert_slot = head_slot;
-      insert_link = head_link;
-      insert_size = head_size;
+      insert_destination = train_destination[bus_train];
+      insert_slot = fifo_slot[bus_train][0];
+      insert_link = fifo_link[bus_train][0];
+      insert_size = fifo_size[bus_train][0];
       insert_index = '0;
-      insert_handle = head_handle;
+      insert_handle = fifo_handle[bus_train][0];
       insert_left = '0;
-      insert_chunk = train_chunk;
+      insert_chunk = train_chunk[bus_train];
       insert_start = '0;
       insert_started = 1'b0;
       insert_far = 1'b0;
@@ -1752,103 +1761,212 @@ module queue_state
     end
   end
 
-  // plain train state
+  // plain train state; the owner of the insert bus makes the hand-ins, and either train advances
+  // at its current entry's last pick
   logic       same_class;
   logic       release_room;
   logic       use_same;
-  logic       given;
   logic       cross_ok;
   logic       done_cross;
-  logic       successor;
-  logic       last_pick;
-  logic       advance;
-  logic       lost;
-  logic       keep;
-  logic       train_end;
-  logic       release_push;
+  logic [1:0] given;
+  logic [1:0] cross_mine;
+  logic [1:0] free_mine;
+  logic [1:0] successor;
+  logic [1:0] last_pick;
+  logic [1:0] advance;
+  logic [1:0] lost;
+  logic [1:0] keep;
+  logic [1:0] train_end;
+  logic [1:0] release_push;
   logic       release_pop;
-  logic       fifo_pop;
-  logic       fifo_push;
+  logic [1:0] fifo_pop;
+  logic [1:0] fifo_push;
   logic       word_plain;
-  logic       word_fits;
-  logic       word_stops;
+  logic [1:0] word_fits;
+  logic [1:0] word_stops;
   logic [1:0] release_count;
+  logic       chain_train;
+  logic       chain_both;
+  logic       owner_next;
+  logic [9:0] chase_next [2];
+  logic       chain_written;
+  logic [1:0] pend_known;
+  logic [1:0] word_written;
+  logic [1:0] chain_room;
 
-  assign same_class = head_class == cur_window;
+  assign same_class = head_class[bus_train] == cur_window[bus_train];
   assign release_count = {1'b0, train_release_valid[0]} + {1'b0, train_release_valid[1]} + {1'b0, train_release_valid[2]};
   assign release_room = release_count <= 2'd1;
-  assign use_same = ahead_bus && same_class && !next_valid && release_room && !ahead_flush;
-  assign given = ahead_handin[cur_window] && train_active;
-  assign cross_ok = ahead_bus && !same_class && !next_valid && release_room && !ahead_flush
-                 && cross_room[head_class] && ahead_final_now[cur_window];
-  assign done_cross = cross_ok && ahead_done_now[cur_window];
-  assign successor = next_valid || (cross_ok && !done_cross);
-  assign last_pick = train_active && ahead_last[cur_window] && !given;
-  assign advance = last_pick && successor;
-  assign lost = train_active && ahead_lost[cur_window];
+  assign use_same = ahead_bus && same_class && !next_valid[bus_train] && release_room && !ahead_flush;
+  assign cross_ok = ahead_bus && !same_class && !next_valid[bus_train] && release_room && !ahead_flush
+                 && cross_room[head_class[bus_train]] && ahead_final_now[cur_window[bus_train]];
+  assign done_cross = cross_ok && ahead_done_now[cur_window[bus_train]];
 
-  // the entry is kept while a next message stands, is queued or may still come from the store; a done
-  // entry that has none, or whose next message is of a window without room, ends the train and leaves
-  assign keep = next_valid || (head_valid && !(ahead_done_now[cur_window] && !same_class && !cross_room[head_class]))
-             || (fetching && (pend || chain_query_hit));
-  assign train_end = lost || (train_active && ahead_done_now[cur_window] && !keep);
-
-  assign ahead_entry = cur_entry;
-  assign next_entry = next_entry_held;
-  assign train_epoch = epoch;
   always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      ahead_active[w] = train_active && cur_window == 2'(w);
-      ahead_kept[w] = train_active && cur_window == 2'(w) && keep;
-      ahead_use[w] = use_same && cur_window == 2'(w);
-      ahead_next[w] = train_active && cur_window == 2'(w) && successor;
-      ahead_free[w] = done_cross && cur_window == 2'(w);
-      ahead_guard[w] = train_active && cur_window == 2'(w) && successor;
-      next_guard[w] = next_valid && next_window == 2'(w);
-      cross_write[w] = cross_ok && head_class == 2'(w);
+    for (int t = 0; t < 2; t++) begin
+      cross_mine[t] = cross_ok && bus_train == 1'(t);
+      free_mine[t] = done_cross && bus_train == 1'(t);
+      successor[t] = next_valid[t] || (cross_mine[t] && !free_mine[t]);
     end
   end
 
-  // chained read: the link of a word that the store delivers is read in the same cycle, else the slot
-  // waits for its written flag; the queue's count and the read on its way leave room for the word
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      given[t] = bus_train == 1'(t) && ahead_handin[cur_window[t]] && train_active[t];
+      last_pick[t] = train_active[t] && ahead_last[t][cur_window[t]] && !given[t];
+      advance[t] = last_pick[t] && successor[t];
+      lost[t] = train_active[t] && ahead_lost[t][cur_window[t]];
+      // the entry is kept while a next message stands, is queued or may still come from the store; a
+      // done entry that has none, or whose next message is of a window without room, ends the train
+      // and leaves. The written map answers for one train a cycle, so the other waits for its turn.
+      keep[t] = next_valid[t]
+             || (head_valid[t] && !(train_done_now[t][cur_window[t]] && head_class[t] != cur_window[t]
+                                    && !cross_room[head_class[t]]))
+             || (fetching[t] && (pend[t] || chain_train != 1'(t) || chain_query_hit));
+      train_end[t] = lost[t] || (train_active[t] && train_done_now[t][cur_window[t]] && !keep[t]);
+      fifo_pop[t] = given[t] || cross_mine[t];
+      release_push[t] = given[t] || free_mine[t] || advance[t];
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      ahead_entry[t] = cur_entry[t];
+      next_entry[t] = next_entry_held[t];
+      for (int w = 0; w < 4; w++) begin
+        ahead_active[t][w] = train_active[t] && cur_window[t] == 2'(w);
+        ahead_kept[t][w] = train_active[t] && cur_window[t] == 2'(w) && keep[t];
+        ahead_next[t][w] = train_active[t] && cur_window[t] == 2'(w) && successor[t];
+        ahead_guard[t][w] = train_active[t] && cur_window[t] == 2'(w) && successor[t];
+        next_guard[t][w] = next_valid[t] && next_window[t] == 2'(w);
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      ahead_use[w] = use_same && cur_window[bus_train] == 2'(w);
+      ahead_free[w] = done_cross && cur_window[bus_train] == 2'(w);
+      cross_write[w] = cross_ok && head_class[bus_train] == 2'(w);
+    end
+  end
+
+  // a capture at S4 and a hand-in from the bus never meet, since the bus waits for a cycle without S4
+  assign train_epoch = s_valid[4] ? {capture_train, epoch[capture_train]} : {bus_train, epoch[bus_train]};
+
+  // chained read, one train a cycle: the train whose word the store delivers now, else the turn.
+  // The link of a word that the store delivers is read in the same cycle, else the slot waits for its
+  // written flag; the queue's count and the read on its way leave room for the word.
   // the slot of a word delivered now is judged by the written map as it stood at the read
-  logic chain_written;
+  // While both trains fetch they take the port in turn and read no link in the cycle of its word, so
+  // that a word's slot was already tested written at its request and the map answers the other train.
+  // The port's train and the slot that the written map tests are registered, so that the banks'
+  // address starts from flops as with one train.
+  assign chain_train = chain_owner;
+  assign chain_both = fetching == 2'b11;
   assign chain_written = chain_query_hit && !chain_query_new;
   assign word_plain = {1'b0, read_word[23:12]} + 13'd1 < {1'b0, nmin};
-  assign word_fits = pend && chain_written && read_word[35:24] == 12'd0 && word_plain;
-  assign word_stops = pend && chain_written && !word_fits;
-  assign fifo_pop = given || cross_ok;
-  assign fifo_push = word_fits && fetching && train_active && !ahead_flush;
-  assign chain_query_slot = pend ? pend_slot : chase_slot;
+  assign chain_query_slot = chain_test_slot;
   always_comb begin
-    logic room;
-    room = {1'b0, fifo_count} + {3'd0, pend} < 4'(TRAIN_DEPTH);
+    for (int t = 0; t < 2; t++) begin
+      word_written[t] = pend[t] && (pend_known[t] || chain_written);
+      word_fits[t] = word_written[t] && read_word[35:24] == 12'd0 && word_plain;
+      word_stops[t] = word_written[t] && !word_fits[t];
+      fifo_push[t] = word_fits[t] && fetching[t] && train_active[t] && !ahead_flush;
+      chain_room[t] = {1'b0, fifo_count[t]} + {3'd0, pend[t]} < 4'(TRAIN_DEPTH);
+    end
+  end
+  always_comb begin
     chain_valid = 1'b0;
     chain_follow = 1'b0;
-    chain_slot = chase_slot;
+    chain_slot = chase_slot[chain_train];
     // from registered state and the written map only, so that the banks' address does not wait for
     // the windows; a word read after the train ended or was flushed is dropped
-    if (fetching && room && !chain_busy) begin
-      if (pend && chain_written) begin
-        chain_valid = 1'b1;
+    if (fetching[chain_train] && chain_room[chain_train] && !chain_busy) begin
+      if (pend[chain_train] && !pend_known[chain_train] && chain_written) begin
+        chain_valid = !chain_both;
         chain_follow = 1'b1;
-      end else if (!pend && chain_query_hit) begin
+      end else if (!pend[chain_train] && chain_query_hit) begin
         chain_valid = 1'b1;
       end
     end
   end
 
-  assign release_push = given || done_cross || advance;
   assign release_pop = !leave_done && train_release_valid[0];
 
+  // the successor of the next cycle, which the windows register to keep it from being picked
+  logic [1:0]         next_valid_d;
+  logic [1:0]         next_window_d [2];
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      next_valid_d[t] = next_valid[t];
+      next_window_d[t] = next_window[t];
+      succ_entry[t] = next_entry_held[t];
+      if (cross_mine[t] && !free_mine[t] && !advance[t]) begin
+        next_window_d[t] = head_class[t];
+        succ_entry[t] = cross_entry[head_class[t]];
+      end
+      if (ahead_capture && capture_train == 1'(t))
+        next_valid_d[t] = 1'b0;
+      else if (advance[t])
+        next_valid_d[t] = 1'b0;
+      else if (cross_mine[t] && !free_mine[t])
+        next_valid_d[t] = 1'b1;
+      for (int w = 0; w < 4; w++)
+        succ_guard[t][w] = next_valid_d[t] && next_window_d[t] == 2'(w);
+    end
+  end
+
+  // a word read now, outside the turns, is judged next cycle by the map at its slot, so its train
+  // keeps the port; else the trains take it in turn while both fetch
+  assign owner_next = (chain_valid && !chain_both) ? chain_owner : (chain_both ? !chain_owner : fetching[1]);
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      if (ahead_capture && capture_train == 1'(t))
+        chase_next[t] = s4_link;
+      else if (chain_valid && chain_train == 1'(t) && chain_follow)
+        chase_next[t] = read_word[9:0];
+      else if (word_fits[t])
+        chase_next[t] = read_word[9:0];
+      else if (pend[t] && !word_written[t])
+        chase_next[t] = pend_slot[t];
+      else
+        chase_next[t] = chase_slot[t];
+    end
+  end
+
+  // the bus goes to the other train when that one will have a message queued in the next cycle or
+  // this one will not, judged without this cycle's hand-in, and stays with a train that runs alone;
+  // the chained read alternates while both trains fetch
+  logic               own_want;
+  logic               other_want;
+  logic               bus_next;
+  logic [ENTRY_W-1:0] entry_next [2];
+  assign own_want = fifo_count[bus_train] >= 3'd2 || (fifo_count[bus_train] == 3'd1 && pend[bus_train]);
+  assign other_want = fifo_count[!bus_train] != 3'd0 || pend[!bus_train];
+  assign bus_next = (train_active[!bus_train] && (other_want || !own_want || !train_active[bus_train])) ? !bus_train : bus_train;
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      if (ahead_capture && capture_train == 1'(t))
+        entry_next[t] = capture_entry;
+      else if (given[t])
+        entry_next[t] = cur_entry[t];
+      else if (free_mine[t] || (advance[t] && !next_valid[t]))
+        entry_next[t] = cross_entry[head_class[t]];
+      else if (advance[t])
+        entry_next[t] = next_entry_held[t];
+      else
+        entry_next[t] = cur_entry[t];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    // release queue
+    // release queue, which takes the slots of both trains
     begin
-      logic [9:0] slots [4];
-      logic       valids [4];
+      logic [9:0] slots [5];
+      logic       valids [5];
       int         n;
       n = 0;
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 5; k++) begin
         slots[k] = '0;
         valids[k] = 1'b0;
       end
@@ -1859,9 +1977,12 @@ module queue_state
           n++;
         end
       end
-      if (release_push) begin
-        slots[n] = cur_slot;
-        valids[n] = 1'b1;
+      for (int t = 0; t < 2; t++) begin
+        if (release_push[t]) begin
+          slots[n] = cur_slot[t];
+          valids[n] = 1'b1;
+          n++;
+        end
       end
       for (int k = 0; k < 3; k++) begin
         train_release_slot[k] <= slots[k];
@@ -1872,106 +1993,114 @@ module queue_state
       end
     end
 
-    // message queue
-    begin
-      int n;
-      n = int'(fifo_count);
-      if (fifo_pop) begin
+    for (int t = 0; t < 2; t++) begin
+      logic captured;
+      int   n;
+      captured = ahead_capture && capture_train == 1'(t);
+
+      // message queue
+      n = int'(fifo_count[t]);
+      if (fifo_pop[t]) begin
         for (int k = 0; k < TRAIN_DEPTH - 1; k++) begin
-          fifo_slot[k] <= fifo_slot[k + 1];
-          fifo_link[k] <= fifo_link[k + 1];
-          fifo_size[k] <= fifo_size[k + 1];
-          fifo_handle[k] <= fifo_handle[k + 1];
-          fifo_class[k] <= fifo_class[k + 1];
+          fifo_slot[t][k] <= fifo_slot[t][k + 1];
+          fifo_link[t][k] <= fifo_link[t][k + 1];
+          fifo_size[t][k] <= fifo_size[t][k + 1];
+          fifo_handle[t][k] <= fifo_handle[t][k + 1];
+          fifo_class[t][k] <= fifo_class[t][k + 1];
         end
         n = n - 1;
       end
-      if (fifo_push && n < TRAIN_DEPTH) begin
-        fifo_slot[n] <= pend_slot;
-        fifo_link[n] <= read_word[9:0];
-        fifo_size[n] <= read_word[23:12];
-        fifo_handle[n] <= read_word[63:36];
-        fifo_class[n] <= read_word[11:10];
+      if (fifo_push[t] && n < TRAIN_DEPTH) begin
+        fifo_slot[t][n] <= pend_slot[t];
+        fifo_link[t][n] <= read_word[9:0];
+        fifo_size[t][n] <= read_word[23:12];
+        fifo_handle[t][n] <= read_word[63:36];
+        fifo_class[t][n] <= read_word[11:10];
         n = n + 1;
       end
-      if (!reset_n || ahead_capture || !train_active || ahead_flush)
-        fifo_count <= '0;
+      if (!reset_n || captured || !train_active[t] || ahead_flush)
+        fifo_count[t] <= '0;
       else
-        fifo_count <= 3'(n);
-    end
+        fifo_count[t] <= 3'(n);
 
-    // chained read
-    if (chain_valid)
-      pend_slot <= chain_follow ? read_word[9:0] : chase_slot;
-    if (ahead_capture)
-      chase_slot <= s4_link;
-    else if (chain_valid && chain_follow)
-      chase_slot <= read_word[9:0];
-    else if (word_fits)
-      chase_slot <= read_word[9:0];
-    else if (pend && !chain_written)
-      chase_slot <= pend_slot;
+      // chained read
+      if (chain_valid && chain_train == 1'(t))
+        pend_slot[t] <= chain_follow ? read_word[9:0] : chase_slot[t];
+      chase_slot[t] <= chase_next[t];
 
-    // current and next entries
-    if (ahead_capture) begin
-      cur_window <= s4_window;
-      cur_entry <= capture_entry;
-      cur_slot <= s4_record[9:0];
-      train_destination <= s_destination[4];
-      train_chunk <= s4_record[11:10];
-    end else if (given) begin
-      cur_slot <= head_slot;
-    end else if (done_cross || (advance && !next_valid)) begin
-      cur_window <= head_class;
-      cur_entry <= cross_entry[head_class];
-      cur_slot <= head_slot;
-    end else if (advance) begin
-      cur_window <= next_window;
-      cur_entry <= next_entry_held;
-      cur_slot <= next_slot;
-    end
-    if (cross_ok && !done_cross && !advance) begin
-      next_window <= head_class;
-      next_entry_held <= cross_entry[head_class];
-      next_slot <= head_slot;
-    end
-
-    if (!reset_n) begin
-      train_active <= 1'b0;
-      next_valid <= 1'b0;
-      fetching <= 1'b0;
-      pend <= 1'b0;
-      epoch <= '0;
-    end else begin
-      pend <= chain_valid;
-      if (ahead_capture) begin
-        train_active <= 1'b1;
-        next_valid <= 1'b0;
-        fetching <= 1'b1;
-      end else begin
-        if (train_end)
-          train_active <= 1'b0;
-        if (train_end || ahead_flush || word_stops)
-          fetching <= 1'b0;
-        if (advance)
-          next_valid <= 1'b0;
-        else if (cross_ok && !done_cross)
-          next_valid <= 1'b1;
+      // current and next entries
+      cur_entry[t] <= entry_next[t];
+      if (captured) begin
+        cur_window[t] <= s4_window;
+        cur_slot[t] <= s4_record[9:0];
+        train_destination[t] <= s_destination[4];
+        train_chunk[t] <= s4_record[11:10];
+      end else if (given[t]) begin
+        cur_slot[t] <= fifo_slot[t][0];
+      end else if (free_mine[t] || (advance[t] && !next_valid[t])) begin
+        cur_window[t] <= head_class[t];
+        cur_slot[t] <= fifo_slot[t][0];
+      end else if (advance[t]) begin
+        cur_window[t] <= next_window[t];
+        cur_slot[t] <= next_slot[t];
       end
-      if (done_cross || advance)
-        epoch <= epoch + 4'd1;
+      next_window[t] <= next_window_d[t];
+      next_entry_held[t] <= succ_entry[t];
+      if (cross_mine[t] && !free_mine[t] && !advance[t])
+        next_slot[t] <= fifo_slot[t][0];
+
+      if (!reset_n) begin
+        train_active[t] <= 1'b0;
+        next_valid[t] <= 1'b0;
+        fetching[t] <= 1'b0;
+        pend[t] <= 1'b0;
+        pend_known[t] <= 1'b0;
+        epoch[t] <= '0;
+      end else begin
+        pend[t] <= chain_valid && chain_train == 1'(t);
+        pend_known[t] <= fetching == 2'b11;
+        next_valid[t] <= next_valid_d[t];
+        if (captured) begin
+          train_active[t] <= 1'b1;
+          fetching[t] <= 1'b1;
+        end else begin
+          if (train_end[t])
+            train_active[t] <= 1'b0;
+          if (train_end[t] || ahead_flush || word_stops[t])
+            fetching[t] <= 1'b0;
+        end
+        if (free_mine[t] || advance[t])
+          epoch[t] <= epoch[t] + 4'd1;
+      end
+    end
+
+    // the owner's entry is registered apart, so that the windows' hand-in test starts from flops
+    bus_entry <= entry_next[bus_next];
+    if (chain_valid && !chain_both)
+      chain_test_slot <= chain_follow ? read_word[9:0] : chase_slot[chain_train];
+    else
+      chain_test_slot <= chase_next[owner_next];
+    if (!reset_n) begin
+      bus_train <= 1'b0;
+      chain_owner <= 1'b0;
+    end else begin
+      bus_train <= bus_next;
+      chain_owner <= owner_next;
     end
   end
 
-
-
   // the current entry holding a successor is guarded, so it is never lost while the successor stands
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    !(lost && next_valid));
+    !(lost[0] && next_valid[0]) && !(lost[1] && next_valid[1]));
 
   // the release queue never overflows
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    !(release_push && release_count == 2'd3 && !release_pop));
+    3'(release_count) + 3'(release_push[0]) + 3'(release_push[1]) <= 3'd3 + 3'(release_pop));
+
+  // a train never starts for the destination of the train that runs
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    !(ahead_capture && train_active[!capture_train] && train_destination[!capture_train] == s_destination[4]));
+
   // checks
   logic check_hold_full;
   logic check_grant_insert;

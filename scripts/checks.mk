@@ -23,7 +23,7 @@ CHECKS_LIBERTY := $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach flavor,LVT 
 CHECKS_MACRO_LIBERTY := $(CHECKS_LIBERTY_DIR)/fakeram_256x64.lib $(CHECKS_LIBERTY_DIR)/fakeregfile_128x64.lib
 CHECKS_MACRO_MODELS := rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_128x64.v
 
-.PHONY: own-checks own-checks-fail scan-sim xcheck xcheck-rtl bench-misses shares ir-shift chains bumps clock-arrivals \
+.PHONY: own-checks own-checks-fail scan-sim xcheck xcheck-rtl shares ir-shift chains bumps clock-arrivals \
         scan-sim-fails scan-view-fails xcheck-fails shares-fails ir-shift-fails bumps-fails clock-arrivals-fails
 
 own-checks: scan-sim xcheck shares ir-shift chains bumps
@@ -236,19 +236,3 @@ clock-arrivals-fails:
 	  echo "the clock arrivals check refuses sign-off's parasitics of an older layout, as it must"; \
 	else cat $(CHECKS_BUILD)/clocks_stale.log; echo "the clock arrivals check read parasitics older than the layout"; exit 1; fi
 
-# the bench's rule cases that the RTL still misses (README, section Status), each run alone on the
-# RTL; the target fails while any case fails, and is outside CI and the sign-off bench. The grep
-# shows the rate of each part of one_destination_intake and of the other intake cases, the decisions by
-# class of follower_class_share and the delay of urgent_behind_follower (and of each size of
-# back_to_back and back_to_back_classes when they are named).
-BENCH_MISSES := one_destination_intake pair_classes_intake
-bench-misses: $(RTL) $(MACRO_MODELS) $(BENCH) $(CHECKS_BUILD)/cells.v
-	@status=0; for c in $(BENCH_MISSES); do \
-	  mkdir -p $(CHECKS_BUILD)/misses/$$c; \
-	  ( cd $(CHECKS_BUILD)/misses/$$c && timeout 900 $(call XSIM_BENCH_RUN) \
-	    $(addprefix $(CURDIR)/,$(RTL) $(MACRO_MODELS) $(BENCH)) $(abspath $(CHECKS_BUILD))/cells.v \
-	    +test=limits +case=$$c > run.log 2>&1 ); rc=$$?; \
-	  if [ $$rc -eq 0 ] && grep -q "BENCH PASS" $(CHECKS_BUILD)/misses/$$c/run.log; then echo "PASS $$c"; \
-	  else status=1; echo "FAIL $$c (exit $$rc): $$(grep -m1 -E 'BENCH FAIL|Error' $(CHECKS_BUILD)/misses/$$c/run.log)"; fi; \
-	  grep -h -E "back-to-back messages of|descriptor intake to|decisions by class|urgent speculative decision" $(CHECKS_BUILD)/misses/$$c/run.log | sed 's/^/  /'; \
-	done; exit $$status

@@ -1070,15 +1070,12 @@
     void'($value$plusargs("overfull_cycles=%d", cycles));
     void'($value$plusargs("overfull_percent=%d", percent));
     void'($value$plusargs("overfull_seed=%d", case_seed));
-    // one_destination_intake and pair_classes_intake are rules that the RTL still misses for two
-    // destinations that alternate: they run only alone (make bench-misses), so that the whole run
-    // checks the rest.
     // back_to_back holds the sizes of back_to_back_long, which runs only by name.
     if (only == "all" || only == "back_to_back")
       rule_back_to_back(0);
     if (only == "all" || only == "back_to_back_classes")
       rule_back_to_back(0, 1);
-    if (only == "one_destination_intake")
+    if (only == "all" || only == "one_destination_intake")
       rule_one_destination_intake();
     if (only == "back_to_back_long")
       rule_back_to_back(1);
@@ -1104,7 +1101,7 @@
       rule_urgent_behind_follower();
     if (only == "all" || only == "class_change_intake")
       rule_class_change_intake();
-    if (only == "pair_classes_intake")
+    if (only == "all" || only == "pair_classes_intake")
       rule_pair_classes_intake();
     if (only == "all" || only == "random_intake")
       rule_random_intake();
