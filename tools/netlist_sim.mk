@@ -6,7 +6,3 @@ XSIM := poppy
 XSIM_VERSION = $(shell $(XSIM) --version)
 XSIM_RUN = $(XSIM) sim --top $(1) --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)
 SCAN_SIM_SCOPE := scan_shift_tb/dut
-
-# the bench on the RTL in the four-state simulator, for the rule cases that run only alone
-XSIM_BENCH_RUN = $(XSIM) sim --timescale 1ns/1ps -I$(CURDIR)/tb --top karaj_cce_tb --threads $(CHECKS_THREADS) \
-  --build-threads $(CHECKS_THREADS)
