@@ -16,7 +16,13 @@ set block [ord::get_db_block]
 set buffer_cell BUFx12f_ASAP7_75t_R
 set report [open $::env(PORTS_REPORT) w]
 
+# setup in the functional view, as the post-route repair judges it (flow/eco.tcl), hold in every
+# mode's
 proc worst { delay } {
+  set func_ports [get_ports {test_mode scan_en scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
+  if { $delay == "max" } {
+    set_case_analysis 0 $func_ports
+  }
   set worst {}
   foreach corner $::env(CORNERS) {
     foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack] {
@@ -25,6 +31,9 @@ proc worst { delay } {
         set worst $slack
       }
     }
+  }
+  if { $delay == "max" } {
+    unset_case_analysis $func_ports
   }
   return $worst
 }
