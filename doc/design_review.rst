@@ -369,9 +369,9 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
      - A finished message's window entry left through the class window's service pipeline (registered need, select, stage and acceptance) and the destination's next message came back through the handoff queue and S0 to S4 of the insert pipeline, about ten cycles from the last pick to the next message's first pick. Plain messages to one destination therefore left at far less than the one decision a cycle of the requirements' Function.
      - Plain messages (``nmin`` 4095) to destination 77 (class 1), queued with ``tx_ready`` low, then ``tx_ready`` high. On 4b8fc65 the bench's rule case ``back_to_back`` measures 0.093, 0.169, 0.236, 0.453 and 0.777 decisions a cycle for messages of 1, 2, 3, 8 and 32 packets.
      - serious: the throughput that the requirements state, for one destination
-     - A plain train in the queue state serves one destination at a time (the specification, the dispatch pipeline's handoff). It reads the destination's next messages through a chained read of the descriptor store, which reads a bank in the cycle of its request and takes the link of the word that the store delivers in that cycle, so a list is read one slot a cycle, and keeps up to three written plain messages with nothing sent. A message of the current entry's class takes the entry in place at its last pick. A message of another class is handed into a free entry of its own window once the current entry is at its last packet; the current entry frees at its last pick and the new entry becomes current. Each change of window starts a segment with the next of sixteen epochs, and a segment's first decision waits in its window's follower hold while the segment before it has picks to come or a last decision in any buffer or hold, so one destination's decisions leave in order across the windows (F13). The former read-ahead (12d3428 to 6cd7685), which held one message of the entry's class through S0 to S4, is gone. A train also starts at a handoff into a free entry of another class (F14). Only one train runs, so two destinations whose plain messages alternate are served at one decision a cycle only for the train's destination.
+     - A plain train in the queue state serves one destination at a time (the specification, the dispatch pipeline's handoff). It reads the destination's next messages through a chained read of the descriptor store, which reads a bank in the cycle of its request and takes the link of the word that the store delivers in that cycle, so a list is read one slot a cycle, and keeps up to three written plain messages with nothing sent. A message of the current entry's class takes the entry in place at its last pick. A message of another class is handed into a free entry of its own window once the current entry is at its last packet; the current entry frees at its last pick and the new entry becomes current. Each change of window starts a segment with the next of sixteen epochs, and a segment's first decision waits in its window's follower hold while the segment before it has picks to come or a last decision in any buffer or hold, so one destination's decisions leave in order across the windows (F13). The former read-ahead (12d3428 to 6cd7685), which held one message of the entry's class through S0 to S4, is gone. A train also starts at a handoff into a free entry of another class (F14). Since fdabf8b two trains run, each for one destination, so two destinations whose plain messages alternate are served by one train each (F14).
      - * the bench's rule cases ``back_to_back`` (messages of 1, 2, 3, 8 and 32 packets, class 1) and ``back_to_back_classes`` (the same with the class changing at every message), in the whole bench from 3e68de1: both fail on 6cd7685 (0.172, 0.342, 0.511, 1.000 and 1.000, and 0.093, 0.169, 0.236, 0.453 and 0.777 decisions a cycle), and both give 1.000 for every size at 48cc193
-       * the bench's rule case ``one_destination_intake`` (one-packet plain messages offered in every cycle with ``tx_ready`` high, classes in turn, descriptors counted from cycle 500 to cycle 3,000): on 6cd7685 it fails with 0.214 descriptors a cycle for destination 77 and 0.322 for destinations 40 and 41 in turn; at 48cc193 it takes 1.000 for destination 77 and 0.624 for destinations 40 and 41, so the case still fails and runs only by ``make bench-misses``; the miss is listed in the README's Status
+       * the bench's rule case ``one_destination_intake`` (one-packet plain messages offered in every cycle with ``tx_ready`` high, classes in turn, descriptors counted from cycle 500 to cycle 3,000): on 6cd7685 it fails with 0.214 descriptors a cycle for destination 77 and 0.322 for destinations 40 and 41 in turn; at 48cc193 it takes 1.000 for destination 77 and 0.624 for destinations 40 and 41; with the second train it runs in the whole bench from fdabf8b and takes 1.000 for both (F14)
        * the pipeline model of Model checking holds the former read-ahead and not the train; the train is not modelled
    * - F11
      - F9's fix kept two time-to-wait values for the 32 slots and an epoch bit a slot. While a slot of each epoch was held and ``ttw`` was neither value, no starting chunk took a slot, for as long as the older value's last slot lasted, which a granted wait can put off without bound. The interface, section Sending a message, lets every starting chunk speculate while a slot is free.
@@ -398,13 +398,13 @@ A fault found in the frozen RTL is kept here in the same form, with the runs tha
        * ``back_to_back`` and ``back_to_back_classes`` still give 1.000 decisions a cycle for every size at c7968ca
        * the train, and with it the hold, is not in the pipeline model of Model checking
    * - F14
-     - Three limits kept plain messages from one decision and one descriptor a cycle. A train started only at an insert in place, so a destination whose next message always had another class reached its windows by handoffs into a free entry and never started a train, even while none ran. Only one train runs, so while it served one destination another took the handoff path, about ten cycles a message. And with random destinations the store's five intake entries filled: a bank takes the intake write of a message's old tail and, soon after, the insert's read of it; a read whose slot had a pending write, answered from the pool, still held its bank, and the entries drained lowest first, so entries whose reads were still to come were written early and their reads then kept the bank from draining.
+     - Three limits kept plain messages from one decision and one descriptor a cycle. A train started only at an insert in place, so a destination whose next message always had another class reached its windows by handoffs into a free entry and never started a train, even while none ran. Only one train ran, so while it served one destination another took the handoff path, about ten cycles a message. And with random destinations the store's five intake entries filled: a bank takes the intake write of a message's old tail and, soon after, the insert's read of it; a read whose slot had a pending write, answered from the pool, still held its bank, and the entries drained lowest first, so entries whose reads were still to come were written early and their reads then kept the bank from draining.
      - The bench's rule cases, each with ``tx_ready`` high and a one-packet message offered in every cycle. ``class_change_intake``: destinations 40 and 41 in turn, then 41 alone in classes 1 and 3 in turn; on 48cc193 0.088 descriptors and 0.091 decisions a cycle over cycles 2,500 to 3,499. ``pair_classes_intake``: 40 in classes 1 and 3, 41 in classes 2 and 0, in turn; on 48cc193 0.621 descriptors a cycle from cycle 500, 0.178 over the last 500 cycles. ``random_intake``: random destinations 1 to 239 in eight sequences; on 48cc193 seeds 1, 3, 9 and 47 lose 1, 5, 3 and 8 of 2,500 descriptors.
      - moderate: the throughput that the requirements state, for destinations whose classes change and for patterns that crowd one bank
-     - A train also starts at a handoff into the highest free entry of another class's window, which becomes its current entry (the specification, section Dispatch). The store has sixteen intake entries, drained oldest first, and a read port request whose slot has an intake write pending leaves its bank to a drain; the intake's room comes from registered entry flags only (the specification, section Descriptor path). Two destinations in turn are not mended: a second train, tried as a patch (run record trial_second_train), takes both pair cases at 1.000 a cycle in the four-state simulator, but its layout misses setup at SS by 23.7 ps and its netlist starts the frozen outline at 59.7%, so it is not in the RTL.
+     - A train also starts at a handoff into the highest free entry of another class's window, which becomes its current entry (the specification, section Dispatch). The store has sixteen intake entries, drained oldest first, and a read port request whose slot has an intake write pending leaves its bank to a drain; the intake's room comes from registered entry flags only (the specification, section Descriptor path). From fdabf8b a second train serves a second destination, and the two trains share the insert bus and the store's chained read (the specification, section Dispatch).
      - * ``class_change_intake`` and ``random_intake`` in the whole bench from 0d7a061: at 6c3b95f ``class_change_intake`` takes and sends 1.000 a cycle, and at 30b9b05 every sequence of ``random_intake`` takes 2,500 of 2,500
-       * ``pair_classes_intake`` at 30b9b05: 0.828 descriptors a cycle from cycle 500, 0.916 over the last 500 cycles; it fails and runs only by ``make bench-misses``, as does ``one_destination_intake``, whose second part (40 and 41 in turn, classes in turn) takes 0.828
-       * not in the models of Model checking, whose pipeline model holds the store's park entries and park room flag but not its intake entries
+       * ``pair_classes_intake`` and ``one_destination_intake`` in the whole bench from fdabf8b: in sign-off's bench (20 of 20 items) ``pair_classes_intake`` takes 1.000 descriptors a cycle from cycle 500 and 1.000 over cycles 2,500 to 2,999, and ``one_destination_intake`` 1.000 for destination 77 and 1.000 for destinations 40 and 41 in turn; both fail at 30b9b05 (0.828 from cycle 500 and 0.916 over the last 500 cycles; 0.828 for 40 and 41)
+       * not in the models of Model checking, whose pipeline model holds the store's park entries and park room flag but not its intake entries, and which hold neither train
 
 Review of F1
 ~~~~~~~~~~~~
@@ -706,8 +706,8 @@ Bench runs
      - S5
    * - ``test=scan_clocks``
      - none; it runs the engine and the pass-through bus on the scan clocks with ``test_mode`` high
-   * - ``test=limits``, rule cases after the limit cases (``case=NAME`` runs one alone): ``back_to_back`` (plain messages of 1, 2, 3, 8 and 32 packets to one destination, queued with ``tx_ready`` low, must leave at one decision a cycle); ``back_to_back_classes`` (the same with the class changing at every message); ``ttw_rewrite`` (``ttw`` written while one chunk holds a slot from before the previous write and another still speculates, whose decisions must keep the ``ttw`` that it started with); ``parked_start`` (a queue parked by a grant of wait 2100 beside a class window held by plain messages of ``WINDOW_DEPTH`` + 2 destinations, whose first decision must come within one tick and one sweep of its start, plus the picks that may go ahead of it); ``overfull_window`` (class 3 alone with three times ``WINDOW_DEPTH`` destinations, one-packet chunks that speculate and grants with short and far waits, so that refills evict far granted queues while other grants are inserted, and every message must be sent); ``resident_reserve`` (a reserve flit of a parked chunk held back for 9,700 cycles by channel 0 credits is sent again no sooner than 8192 cycles after it left, and within the start code's tick and a sweep after that, and so is that of a second chunk that speculates in its window with ``tx_ready`` low; ``held_reserve``, run alone, requires only the parked chunk's); ``evicted_start`` (a started chunk evicted by a wait-0 grant into a class window of started chunks, which plain messages of ``WINDOW_DEPTH`` + 2 destinations then keep full, must send again within one tick and one sweep of its eviction, plus the picks that may go ahead of it); ``ttw_third`` (``ttw`` written twice while two chunks hold slots with the older values, after which every starting chunk must take a free slot and speculate with the newest value); ``busy_resend`` (a class 1 chunk whose first reserve flit the remote node drops, while class 0 takes a decision in every cycle under ``class_policy`` 1, must send the flit again within 8192 + 4,300 cycles). ``follower_class_share`` (under ``class_policy`` 7, with every message plain and destination 77's one-packet messages alternating between classes 2 and 3, 150-packet messages of classes 0, 1 and 2 must each take at least 300 of 1,000 decisions); ``urgent_behind_follower`` (a speculative decision marked urgent by its grant while a train follower waits ahead of it in its class must leave within 16 cycles of the grant's acceptance, eight after the latest mark); ``class_change_intake`` (one-packet plain messages offered in every cycle to destinations 40 and 41 in turn and then to destination 41 alone in classes 1 and 3 in turn must be taken and sent at one a cycle over cycles 2,500 to 3,499); ``random_intake`` (one-packet plain messages to random destinations, in eight sequences of fixed seeds, must be taken at one descriptor a cycle). Two rule cases run only alone, by ``make bench-misses``, because the RTL misses them: ``one_destination_intake`` (one-packet plain messages offered in every cycle with ``tx_ready`` high must be taken at one descriptor a cycle, for destination 77 and for destinations 40 and 41 in turn); ``pair_classes_intake`` (one-packet plain messages to destinations 40 and 41 in turn, with the class changing at every message, must be taken at one descriptor a cycle). ``back_to_back_long`` (8 and 32 packets) runs by name only
-     - F6 (``overfull_window``), F7 (``parked_start``, ``evicted_start``), F8 (``resident_reserve``, ``held_reserve``), F9 (``ttw_rewrite``), F10 (``back_to_back``, ``back_to_back_classes``; ``one_destination_intake`` miss), F11 (``ttw_third``), F12 (``busy_resend``, ``resident_reserve``), F13 (``follower_class_share``, ``urgent_behind_follower``), F14 (``class_change_intake``, ``random_intake``; ``pair_classes_intake`` and ``one_destination_intake`` misses); interface rules: a grant applied once (Where requests meet), a parked queue's start, a message below ``nmin`` sent at once, a starting chunk's speculation while a slot is free, and the reserve flit sent again (Sending a message), and chunks keeping their time-to-wait (Configuration registers)
+   * - ``test=limits``, rule cases after the limit cases (``case=NAME`` runs one alone): ``back_to_back`` (plain messages of 1, 2, 3, 8 and 32 packets to one destination, queued with ``tx_ready`` low, must leave at one decision a cycle); ``back_to_back_classes`` (the same with the class changing at every message); ``one_destination_intake`` (one-packet plain messages offered in every cycle with ``tx_ready`` high must be taken at one descriptor a cycle, for destination 77 and for destinations 40 and 41 in turn); ``ttw_rewrite`` (``ttw`` written while one chunk holds a slot from before the previous write and another still speculates, whose decisions must keep the ``ttw`` that it started with); ``parked_start`` (a queue parked by a grant of wait 2100 beside a class window held by plain messages of ``WINDOW_DEPTH`` + 2 destinations, whose first decision must come within one tick and one sweep of its start, plus the picks that may go ahead of it); ``overfull_window`` (class 3 alone with three times ``WINDOW_DEPTH`` destinations, one-packet chunks that speculate and grants with short and far waits, so that refills evict far granted queues while other grants are inserted, and every message must be sent); ``resident_reserve`` (a reserve flit of a parked chunk held back for 9,700 cycles by channel 0 credits is sent again no sooner than 8192 cycles after it left, and within the start code's tick and a sweep after that, and so is that of a second chunk that speculates in its window with ``tx_ready`` low; ``held_reserve``, run alone, requires only the parked chunk's); ``evicted_start`` (a started chunk evicted by a wait-0 grant into a class window of started chunks, which plain messages of ``WINDOW_DEPTH`` + 2 destinations then keep full, must send again within one tick and one sweep of its eviction, plus the picks that may go ahead of it); ``ttw_third`` (``ttw`` written twice while two chunks hold slots with the older values, after which every starting chunk must take a free slot and speculate with the newest value); ``busy_resend`` (a class 1 chunk whose first reserve flit the remote node drops, while class 0 takes a decision in every cycle under ``class_policy`` 1, must send the flit again within 8192 + 4,300 cycles). ``follower_class_share`` (under ``class_policy`` 7, with every message plain and destination 77's one-packet messages alternating between classes 2 and 3, 150-packet messages of classes 0, 1 and 2 must each take at least 300 of 1,000 decisions); ``urgent_behind_follower`` (a speculative decision marked urgent by its grant while a train follower waits ahead of it in its class must leave within 16 cycles of the grant's acceptance, eight after the latest mark); ``class_change_intake`` (one-packet plain messages offered in every cycle to destinations 40 and 41 in turn and then to destination 41 alone in classes 1 and 3 in turn must be taken and sent at one a cycle over cycles 2,500 to 3,499); ``pair_classes_intake`` (one-packet plain messages to destinations 40 and 41 in turn, with the class changing at every message, must be taken at one descriptor a cycle); ``random_intake`` (one-packet plain messages to random destinations, in eight sequences of fixed seeds, must be taken at one descriptor a cycle). ``back_to_back_long`` (8 and 32 packets) runs by name only
+     - F6 (``overfull_window``), F7 (``parked_start``, ``evicted_start``), F8 (``resident_reserve``, ``held_reserve``), F9 (``ttw_rewrite``), F10 (``back_to_back``, ``back_to_back_classes``, ``one_destination_intake``), F11 (``ttw_third``), F12 (``busy_resend``, ``resident_reserve``), F13 (``follower_class_share``, ``urgent_behind_follower``), F14 (``class_change_intake``, ``pair_classes_intake``, ``random_intake``, ``one_destination_intake``); interface rules: a grant applied once (Where requests meet), a parked queue's start, a message below ``nmin`` sent at once, a starting chunk's speculation while a slot is free, and the reserve flit sent again (Sending a message), and chunks keeping their time-to-wait (Configuration registers)
    * - scan shift simulation and floorplan check
      - R10, R13, C1
 

@@ -503,26 +503,49 @@ If it is written, the entry stays reserved and the queue passes through the two-
 A next message of another class takes a free entry of its own window, and the old entry is freed.
 This handoff takes about ten cycles from the last pick to the next message's first pick.
 
-So that the plain messages of a destination leave at one decision a cycle, whatever their sizes and classes, the queue state runs a plain train for one destination at a time.
-A train starts when a refill or a handoff writes a plain message into a window entry, in place or into the highest free entry of its class's window, and no train runs, and that entry becomes the train's current entry.
-The train reads the destination's next messages through the store's chained read, one a cycle, and keeps up to three of them, in order, each written, plain under ``nmin`` and with nothing sent.
-A slot that is not yet written is tested in the written map every cycle until it is, and a message that needs a reservation or has progress ends the reading.
-In a cycle in which S4 writes no entry, the first kept message is on the insert bus as a plain entry's fields.
-A message of the current entry's class takes the current entry in place at its last pick, so that it is picked in the next cycle, or in any later cycle once the entry is done.
-A message of another class is handed into the highest free entry of its own window once the current entry is at its last packet or done, if that window has another free entry left for a reservation; that entry becomes the successor, and the current entry frees at its last pick without leaving through the service stage, and the successor becomes current.
-The slot of each finished message waits in a queue of three and is released in a cycle without a leaving message.
-The current entry and its successor are never victims while both stand, and a done current entry or successor does not leave while the train keeps it.
-A train ends, and its done entry leaves as above, when its current entry is written, served or reserved, and when the entry is done with no message kept and none to come; a write of ``nmin`` drops the kept messages and ends the reading.
+So that the plain messages of a destination leave at one decision a cycle, whatever their sizes and classes, the queue state runs two plain trains, 0 and 1, each for one destination.
+A train starts when a refill or a handoff writes a plain message into a window entry, in place or into the highest free entry of its class's window, while a train is idle, and that entry becomes the train's current entry.
+Train 0 starts if it is idle, and train 1 otherwise.
+A train never starts for the destination of the other train.
+Each train reads its destination's next messages through the store's chained read and keeps up to three of them, in order, each written, plain under ``nmin`` and with nothing sent.
+A slot that is not yet written is tested in the written map in every cycle in which the train has the chained read, until it is, and a message that needs a reservation or has progress ends the reading.
+A train that reads alone has the chained read in every cycle and reads one message a cycle.
+While both trains read, they take the chained read and the written map in turn, a cycle each.
+A train then requests only a slot that the map has shown written, and the word comes in the other train's cycle, so its link is tested in the train's next cycle and each train reads one message in two cycles.
 
-Each change of window starts a train segment with the next of sixteen epochs, kept in the entry, and the last pick of a train entry's message marks its decision as a segment's last.
-The first decision of a segment goes from the pick into its window's follower hold, a one-decision register beside the candidate buffer, and waits there while a train entry of the epoch before is still plain with picks to come, or a last decision of that epoch waits in any candidate buffer or hold.
-While it waits, no other follower of that window is picked, and the hold's entry gives at most one more decision to the buffer, marked as behind the hold; the class offers the first decision of its buffer that is not behind.
+The two trains share the insert bus, and only the bus's owner hands a message in.
+In a cycle in which S4 writes no entry, the owner's first kept message is on the insert bus as a plain entry's fields.
+The owner is chosen a cycle ahead from registered state.
+The bus passes to the other train when that train runs and has a message kept or a read on its way, or when the owner will have neither once its first kept message is handed in, and it stays with a train that runs alone.
+A message of the current entry's class takes the current entry in place at its last pick, so that it is picked in the next cycle, or in any later cycle once the entry is done.
+A message of another class is handed into the highest free entry of its own window once the current entry is at its last packet or done, if that window has another free entry left for a reservation.
+That entry becomes the train's successor.
+At its last pick the current entry frees without leaving through the service stage, and the successor becomes current, whether or not the train owns the bus.
+The slots of both trains' finished messages wait in one queue of three, which can take two in a cycle, and one is released in each cycle without a leaving message.
+The owner hands a message in only while that queue holds at most one slot.
+The current entry and successor of each train are never victims while both stand, and a done current entry or successor does not leave while its train keeps it.
+A train ends, and its done entry leaves as above, when its current entry is written, served or reserved, and when the entry is done with no message kept and none to come.
+A write of ``nmin`` drops the kept messages of both trains and ends their reading.
+
+Each change of window starts a train segment with the train's next epoch, kept in the entry, and the last pick of a train entry's message marks its decision as a segment's last.
+An epoch is five bits, the train's number above a four-bit count of that train's segments, so each train has sixteen epochs.
+The first decision of a segment goes from the pick into its window's follower hold, a one-decision register beside the candidate buffer, and waits there while a train entry of the epoch before it in the same train is still plain with picks to come, or a last decision of that epoch waits in any candidate buffer or hold.
+While it waits, no other follower of that window, of either train, is picked, and the hold's entry gives at most one more decision to the buffer, marked as behind the hold; the class offers the first decision of its buffer that is not behind.
 Once the hold may leave, the class offers it ahead of its buffer, and the marks clear when it leaves.
 A waiting first decision therefore holds only its own destination: the other destinations of its class go on, at one decision in two cycles at most while a decision waits behind the hold at the buffer's head, and the decisions of one destination leave in order across the windows.
 A buffer, or a hold that may leave, that holds such a last decision is chosen at the policy level while a first decision waits for it.
-At most fourteen segments are in flight, eight in the candidate buffers, four in the holds, and the current entry and its successor, so sixteen epochs never name two of them alike.
-A destination's plain messages therefore leave at one decision a cycle while they are queued and the port is ready, and the store takes one descriptor a cycle for them, as long as the train serves that destination.
-Only one train runs: a second destination's plain messages, such as those of a destination that alternates with the train's, take the handoff path above.
+A successor is not picked before it becomes current, so that no hold waits for a segment whose first decision the other train's hold keeps from being picked.
+Two trains whose destinations share two windows would otherwise deadlock.
+At most fourteen segments of one train are in flight, eight in the candidate buffers, four in the holds, and the current entry and its successor, so the train's sixteen epochs never name two of them alike.
+The windows exchange the epochs of open segments and of waiting first decisions through the dispatch core as 32-bit vectors, one bit for each epoch of either train (``train_order`` and ``train_wait`` from each window, combined into ``train_busy`` and ``train_waiting``).
+
+The bus's owner (``bus_train``) and its current entry (``bus_entry``), the train that has the chained read (``chain_owner``) and the slot that the written map tests for it (``chain_test_slot``), and each window's mask of successors (``succ_held``) are registered.
+The windows' hand-in test, the banks' address and the pick's mask therefore start from flops.
+Assertions check that the release queue never overflows when both trains push a slot in one cycle, that no train starts for the other train's destination, and that each window's registered successor mask equals the successors that the queue state holds.
+
+A destination's plain messages therefore leave at one decision a cycle while they are queued and the port is ready, and the store takes one descriptor a cycle for them, as long as a train serves that destination.
+Two destinations whose plain messages alternate are served by one train each, and the store takes one descriptor a cycle for the two together (the design review, F14).
+While both trains run, the plain messages of a third destination take the handoff path above.
 
 .. list-table:: Head bank record, two destinations a word (even destination in bits 31:0)
    :header-rows: 1
@@ -640,7 +663,7 @@ A class offers its follower hold once the hold may leave, and otherwise the firs
    * - tail, dirty, blocked, eligible
      - last packet dispatched, record changed, held by the lifetime window, eligible in the next cycle
    * - train, follower, epoch
-     - an entry of the plain train, whose first decision waits for the segment before it, and the train segment's epoch (section Dispatch)
+     - an entry of a plain train, whose first decision waits for the segment before it, and the train segment's epoch with the train's number (section Dispatch)
 
 Retransmit tracker
 ~~~~~~~~~~~~~~~~~~
