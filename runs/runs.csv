@@ -52,4 +52,5 @@ route_16,48cc193 (main work tree; build folder of route_15's flow rerun by stage
 signoff_16,312162d (clean clone; layout of route_16),103637,whole sign-off to its verdict (SIGNOFF OPEN: 24 passed; four audit-fed checks open),20.7,0.0,13.2,0,0,16630,route_16_signoff.rst
 route_17,30b9b05 (main work tree at 0d7a061; flow of route_16),108722,routed (flow; setup missed at SS after the post-route repair; starting utilization 57.3% listed in pending; no sign-off run),-38.4,-4.6,12.7,0,0,17508,route_17_follower_hold.rst
 route_18,2b4b60b (main work tree; RTL of 30b9b05),108722,routed (flow; clock groups parted at their selects; four rounds of post-route repair; rx_clk port buffer; starting utilization 57.3% listed in pending),1.0,0.0,11.1,0,0,17582,route_18_clock_selects.rst
-trial_second_train,patch on the RTL of 30b9b05 (runs/trial_second_train_rtl.patch; flow of 3cedd8c),117700,routed (flow; a second plain train; setup missed at SS after four rounds of post-route repair; starting utilization 59.7%; not in the RTL),-23.7,-4.7,11.6,0,0,n/a,trial_second_train.rst
+trial_second_train,patch on the RTL of 30b9b05 (in the RTL since fdabf8b; flow of 3cedd8c),117700,routed (flow; a second plain train; setup missed at SS after four rounds of post-route repair; starting utilization 59.7%),-23.7,-4.7,11.6,0,0,n/a,trial_second_train.rst
+route_19,a7dc7e9 (RTL of fdabf8b; flow of f21ac06),117700,routed (flow; a second plain train; setup repaired in the functional view; starting utilization 59.7% listed in pending),0.3,0.0,11.6,0,0,18498,route_19_second_train.rst

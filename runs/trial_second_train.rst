@@ -1,6 +1,10 @@
 Trial: a second plain train
 ===========================
 
+The change of this trial is in the RTL since commit fdabf8b, and its patch file has left the tree;
+its layout with the flow that repairs setup in the functional view is route_19
+(``runs/route_19_second_train.rst``). What follows is the trial as it was run on 30b9b05.
+
 Plain messages of two destinations in turn leave at 0.82 to 0.92 descriptors a cycle, because only
 one plain train runs (the specification, section Dispatch; the README, section Status). This trial
 gave the queue state a second train. It is not in the RTL: its layout misses setup at SS by more than
