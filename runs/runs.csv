@@ -55,3 +55,4 @@ route_18,2b4b60b (main work tree; RTL of 30b9b05),108722,routed (flow; clock gro
 trial_second_train,patch on the RTL of 30b9b05 (in the RTL since fdabf8b; flow of 3cedd8c),117700,routed (flow; a second plain train; setup missed at SS after four rounds of post-route repair; starting utilization 59.7%),-23.7,-4.7,11.6,0,0,n/a,trial_second_train.rst
 signoff_18,869f351 (clean clone; layout of route_18),108713,whole sign-off to its verdict (SIGNOFF OPEN: 24 passed; four audit-fed checks open),17.0,0.0,10.9,0,0,17582,route_18_signoff.rst
 route_19,a7dc7e9 (RTL of fdabf8b; flow of f21ac06),117700,routed (flow; a second plain train; setup repaired in the functional view; starting utilization 59.7% listed in pending),0.3,0.0,11.6,0,0,18498,route_19_second_train.rst
+signoff_19,a7dc7e9 (clean clone; layout of route_19),117691,whole sign-off to its verdict (SIGNOFF OPEN: 24 passed; four audit-fed checks open),15.4,0.0,11.5,0,0,18498,route_19_signoff.rst
