@@ -5,20 +5,22 @@ Karaj-CCE is placed once for each port of the NIC, as one flat hard block of 270
 The router's control link enters on the west edge, the host side's descriptor and transmit ports and the core clock on the east edge, and the receive data bus crosses the block from the MAC neighbour on the north edge to the DMA neighbour on the south edge.
 Formats, registers and the rules seen at the ports are given in the Karaj-CCE interface document.
 These notes cover what the chip integration must provide around the block.
-Positions and counts are those of route_18, the layout of the RTL of commit 30b9b05 (the design review's F13 and F14) with the flow of commit 2b4b60b, and route_18 is the block to hand over.
-In that flow the clock nets from the port buffers to the five clock muxes carry no tree cells, so each shift group's clock tree starts at its mux, the post-route repair runs up to four rounds, and a last step puts a buffer at the pin of a clock port that drives none (``rx_clk``).
-The figures in these notes were read from route_18's build and from the views that ``make views`` wrote for it.
+Positions and counts are those of route_19, the layout of the RTL of commit fdabf8b with the flow of commit f21ac06, and route_19 is the block to hand over.
+In that flow the clock nets from the port buffers to the five clock muxes carry no tree cells, so each shift group's clock tree starts at its mux.
+Setup is judged and repaired after the tree and after routing with ``test_mode``, ``scan_en`` and the scan clocks held at 0, as in the functional mode, and hold with every mode's paths.
+The post-route repair runs up to four rounds, and a last step puts a buffer at the pin of a clock port that drives none (``rx_clk``).
+The figures in these notes were read from route_19's build and from the views that ``make views`` wrote for it.
 Release 1.0, at commit f32165e, handed over route_13 and is not signed off.
 Four of sign-off's checks (clocks, sdc, constrained and exceptions) read a per-port timing audit that cannot end within the sign-off command's one-hour time-out on this design, so they stand open in every whole run under their ``tool:`` rows.
 Their subjects are judged elsewhere: the checks of the constraints (port budgets, every endpoint constrained, path exceptions) pass on the placed design (early sign-off, in every mode), and the clock-pin slew and the port registers' clock arrivals are judged by the project's own check on the routed design.
-route_18's whole sign-off run, signoff_18 (``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` in a clean clone of 869f351, which carries the RTL of 30b9b05), ended with SIGNOFF OPEN: 24 checks passed, and only the four audit-fed checks stood open, stopped by the command's time-out, and in its slack check all 54 items passed, setup and hold in every mode and corner; the figures in these notes that come from a whole sign-off run are its own.
+route_19's whole sign-off run, signoff_19 (``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` in a clean clone of a7dc7e9, which carries the RTL of fdabf8b), ended with SIGNOFF OPEN: 24 checks passed, and only the four audit-fed checks stood open, stopped by the command's time-out, and in its slack check all 54 items passed, setup and hold in every mode and corner; the figures in these notes that come from a whole sign-off run are its own.
 Each section names the file that it was read from, in the layout's results (``build/pnr/results/asap7/karaj_cce/base``), its floorplan folder (``build/pnr/floorplan/base``) or the hand-off views (``build/views``).
 
 Pins
 ----
 
 Pins are placed by the floorplan script from the netlist's port list, and the scan ports are moved at scan stitching.
-The table below was read from the floorplan script's output for route_18 (``pins.tcl`` in the floorplan folder) and, for the scan ports, from route_18's routed DEF (``6_final.def``).
+The table below was read from the floorplan script's output for route_19 (``pins.tcl`` in the floorplan folder) and, for the scan ports, from route_19's routed DEF (``6_final.def``).
 Every other pin of the routed DEF stands where ``pins.tcl`` puts it, and the hand-off LEF (``karaj_cce.lef``) has every signal pin of the routed DEF with the same layer and shape.
 Every pin stands on the die edge (x = 0 or 270.00 um, y = 0 or 136.08 um) and is 0.24 um deep and 0.024 um wide.
 
@@ -68,14 +70,14 @@ Every pin stands on the die edge (x = 0 or 270.00 um, y = 0 or 136.08 um) and is
 
 The bus neighbours should place their bits at the same pitch and order, so the bus runs straight through the block.
 
-route_18 has 1,472 signal pins (735 inputs and 737 outputs).
+route_19 has 1,472 signal pins (735 inputs and 737 outputs).
 The scan ports are placed beside the ends of their chains, so they move with every new layout.
-Ten of them stand in line with the control link or the descriptor port, on its 0.096 um pitch: ``scan_in[13]`` and ``scan_in[8]`` take the two tracks south of ``scan_en``, ``scan_out[7]``, ``scan_in[4]`` and ``scan_in[0]`` fill the three tracks between ``scan_en`` and ``ctl_in_valid``, ``scan_out[0]`` and ``scan_in[1]`` follow ``ctl_out_credit[1]`` to the north, ``scan_out[11]`` and ``scan_out[3]`` stand just south of ``desc_valid``, and ``scan_out[5]`` just north of ``tx_data[75]``.
+Seven of them stand in line with the control link or the descriptor port, on its 0.096 um pitch: ``scan_out[12]``, ``scan_in[8]`` and ``scan_in[4]`` fill the three tracks between ``scan_en`` and ``ctl_in_valid``, ``scan_out[0]``, ``scan_in[1]`` and ``scan_out[7]`` follow ``ctl_out_credit[1]`` to the north, and ``scan_out[11]`` stands just south of ``desc_valid``.
 
 Power grid
 ----------
 
-The grid below was read from ``flow/pdn.tcl`` and ``flow/config.mk``, and route_18's routed DEF (``6_final.def``) has these widths and pitches.
+The grid below was read from ``flow/pdn.tcl`` and ``flow/config.mk``, and route_19's routed DEF (``6_final.def``) has these widths and pitches.
 Signal routing stops at M7, so M8 and M9 carry only the supply.
 
 .. list-table::
@@ -139,7 +141,7 @@ The sites below are in the block's coordinates (um, origin at the die's south-we
 
 Each 16 um pad covers two whole M9 straps and two whole M8 straps of each rail, and must join only the two M9 straps of its own rail: at a site (x, y), VDD straps stand at x - 4.6875 and x + 1.5625 um and VSS straps at x - 1.5625 and x + 4.6875 um, and likewise in y on M8.
 Straps of the other rail pass under every pad.
-On route_18's routed DEF (``6_final.def``) the M8 and M9 straps of both rails stand at these offsets from every site, to the DEF's 1 nm grid.
+On route_19's routed DEF (``6_final.def``) the M8 and M9 straps of both rails stand at these offsets from every site, to the DEF's 1 nm grid.
 
 Sign-off computes the static drop with ideal supplies at 144 points a rail, a point every 2 um along each pad's two straps of its rail, so the drop in the bumps, the pads and above them adds to the block's.
 The IR results of both workloads are in the section IR results below.
@@ -147,7 +149,7 @@ The IR results of both workloads are in the section IR results below.
 Clocks and modes
 ----------------
 
-The clocks, case values and budgets below were read from ``constraints/func.sdc``, ``constraints/shift.sdc`` and ``constraints/capture.sdc``, which are the hand-off SDC files, and the clock pins from route_18's routed DEF (``6_final.def``).
+The clocks, case values and budgets below were read from ``constraints/func.sdc``, ``constraints/shift.sdc`` and ``constraints/capture.sdc``, which are the hand-off SDC files, and the clock pins from route_19's routed DEF (``6_final.def``).
 
 .. list-table::
    :header-rows: 1
@@ -202,14 +204,14 @@ The clocks, case values and budgets below were read from ``constraints/func.sdc`
      - one capture pulse for stuck-at tests
 
 Every clock root has a ``clock_mux`` that selects the scan clock of its shift group while ``test_mode`` is high, and the rx root selects ``scan_clk3``.
-The clock buffers below were read from route_18's hand-off netlist (``karaj_cce.v``), and their places and wires from its routed DEF (``6_final.def``).
+The clock buffers below were read from route_19's hand-off netlist (``karaj_cce.v``), and their places and wires from its routed DEF (``6_final.def``).
 The five muxes are ``OA222x2_ASAP7_75t_SL`` cells that stand together beside the ``core_clk`` port buffer, within 5 um of the east edge and level with the clock pins.
-The only load of the ``core_clk`` pin is a port buffer (``core_clk_buffer15887``, a ``BUFx4_ASAP7_75t_R``).
+The only load of the ``core_clk`` pin is a port buffer (``core_clk_buffer19403``, a ``BUFx4_ASAP7_75t_R``).
 Each scan clock has one port buffer of its own, also a ``BUFx4_ASAP7_75t_R``, which drives both scan clock inputs of every mux that the clock feeds.
 The ``core_clk`` port buffer drives the eight ``core_clk`` inputs of the four shift groups' muxes on one net, with no clock tree buffer in front of any mux, because the flow keeps the nets from the port buffers to the muxes as they are and builds each group's tree behind its mux (the specification, section Clock structure).
-``rx_clk`` drives one port buffer at its pin on the north edge (``rx_clk_port_buffer43398``, a ``BUFx12f_ASAP7_75t_R``, put in after the post-route repair), and that buffer drives both ``rx_clk`` inputs of the rx mux over 283 um of wire, with no tree cell between, for the same reason as above.
-The timing views of route_18 give ``core_clk`` an input capacitance of 0.6365 fF at the slow corner and 0.7071 fF at the fast corner (``karaj_cce_slow.lib``, ``karaj_cce_fast.lib``, estimates).
-They give ``rx_clk`` 2.6682 fF at the slow corner and 3.0942 fF at the fast corner, the port buffer's input and the wire to it (estimates).
+``rx_clk`` drives one port buffer at its pin on the north edge (``rx_clk_port_buffer50621``, a ``BUFx12f_ASAP7_75t_R``, put in after the post-route repair), and that buffer drives both ``rx_clk`` inputs of the rx mux over 285 um of wire, with no tree cell between, for the same reason as above.
+The timing views of route_19 give ``core_clk`` an input capacitance of 0.7017 fF at the slow corner and 0.7723 fF at the fast corner (``karaj_cce_slow.lib``, ``karaj_cce_fast.lib``, estimates).
+They give ``rx_clk`` 2.6458 fF at the slow corner and 3.0718 fF at the fast corner, the port buffer's input and the wire to it (estimates).
 The clocks that a mode does not use must be held low, because the muxes are built of gates whose glitch-free terms would otherwise pass them.
 ``test_mode`` and ``scan_en`` are static within a mode.
 No signal crosses between ``core_clk`` and ``rx_clk``, so the block needs no synchronizer constraint from the chip.
@@ -220,7 +222,7 @@ Port timing
 
 Every input is taken into a register at its pin, and every output is driven by a register.
 The budgets below are the sign-off limits, and the SDC files set them as input and output delays.
-They were read from the SDC files of route_18.
+They were read from the SDC files of route_19.
 They count from the mean arrival of the clock at the block's registers (``at_mean_arrival``), not from the clock pin, so the block's clock insertion delay is outside them.
 The timing views are written with the built clock tree, so they carry that delay.
 Every input is timed driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF.
@@ -276,7 +278,7 @@ Resets
 ------
 
 ``core_rst_n`` and ``rx_rst_n`` are independent, and each is sampled in a port register of its own domain.
-The behaviour below was read from the interface document, section Resets, and from the RTL of 30b9b05 that route_18 carries (``reset_pipeline``, ``descriptor_intake``, ``control_receiver``, ``control_transmitter`` and ``receive_bus_pipeline``).
+The behaviour below was read from the interface document, section Resets, and from the RTL of fdabf8b that route_19 carries (``reset_pipeline``, ``descriptor_intake``, ``control_receiver``, ``control_transmitter`` and ``receive_bus_pipeline``).
 E is the first rising edge at which a reset is sampled low, and F the first at which it is sampled high again.
 
 .. list-table::
@@ -314,7 +316,7 @@ Control link
 The control link has two virtual channels in each direction, each with eight buffer entries and its own credit bit.
 Channel 0 carries reserve and configure flits, channel 1 grants, acks and nacks.
 The router must keep channel 1 flits from waiting behind channel 0 flits, since the block's deadlock freedom rests on channel 1 always draining.
-The link's rules below were read from the interface document and from the RTL of 30b9b05 that route_18 carries.
+The link's rules below were read from the interface document and from the RTL of fdabf8b that route_19 carries.
 
 Reset and initial credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,7 +348,7 @@ For 4096 core cycles after initialisation (4.55 us) the engine takes channel 1 f
 Network and receiving node
 --------------------------
 
-The engine's rules hold only with these properties of the network and of the NIC's receive path around it, which were read from the interface document and hold for route_18:
+The engine's rules hold only with these properties of the network and of the NIC's receive path around it, which were read from the interface document and hold for route_19:
 
 * every response (grant, ack or nack) arrives, or is lost, within 2048 cycles beyond the time-to-wait of the packet or reserve flit that it answers, counted from that one's sending, so that with ``ttw`` at most 2047 every packet and response leaves the network within the 4096-cycle window,
 * the network keeps the order of non-speculative packets between two nodes, and drops only speculative packets,
@@ -358,18 +360,18 @@ Scan
 ----
 
 The block has full scan with 16 chains, four for each shift group.
-The chains below were read from route_18's scan chain definition (``karaj_cce_scan.txt`` in the views) and the stitch table beside its database (``scan_chains.tsv``), which agree chain by chain and cell by cell, the scan ports from route_18's routed DEF (``6_final.def``), and the scan flow from ``flow/scan_stitch.tcl``.
+The chains below were read from route_19's scan chain definition (``karaj_cce_scan.txt`` in the views) and the stitch table beside its database (``scan_chains.tsv``), which agree chain by chain and cell by cell, the scan ports from route_19's routed DEF (``6_final.def``), and the scan flow from ``flow/scan_stitch.tcl``.
 Each group's core flops fill its own chains first, and the surplus of a group fills a chain of a group that is short of flops, so that the 14 core-clock chains are equal within 10%. Groups 0 and 3 never share a chain: where only one of them has room for the other's surplus, the middle group next to the giver takes that surplus and passes as many of its own flops on.
 The two rx chains hold only ``rx_clk`` flops and are in group 3.
-On route_18 chain 14 holds the 576 stage-one flops of the north band and chain 15 the 576 stage-two flops of the south band, and the nine rx reset flops are shared between them, four and five.
-route_18 has 20,574 scan flops.
-Its 14 core-clock chains hold 1,386 or 1,387 flops, and the rx chains 580 and 581.
-A test program must be made from route_18's scan chain definition.
+On route_19 chain 14 holds the 576 stage-one flops of the north band and chain 15 the 576 stage-two flops of the south band, and the nine rx reset flops are shared between them, four and five.
+route_19 has 20,963 scan flops.
+Its 14 core-clock chains hold 1,414 or 1,415 flops, and the rx chains 580 and 581.
+A test program must be made from route_19's scan chain definition.
 ``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``.
 The scan chain definition of the hand-off lists every chain's flops in shift order, the lockup latches between groups and the polarity of every step.
 Every scan flop inverts the bit that it shifts on, because the kit's scan flop has only an inverted output.
 
-.. list-table:: Chains of route_18
+.. list-table:: Chains of route_19
    :header-rows: 1
 
    * - Chain
@@ -380,104 +382,104 @@ Every scan flop inverts the bit that it shifts on, because the kit's scan flop h
      - ``scan_out``
    * - 0
      - 0
-     - 1386
+     - 1414
      - 0
-     - west, y = 61.548 um
+     - west, y = 48.300 um
      - west, y = 74.508 um
    * - 1
      - 0
-     - 1387
+     - 1414
      - 0
      - west, y = 74.604 um
-     - east, y = 90.636 um
+     - east, y = 87.996 um
    * - 2
      - 0
-     - 1386
+     - 1415
      - 0
-     - east, y = 90.540 um
-     - east, y = 5.868 um
+     - east, y = 87.516 um
+     - east, y = 12.396 um
    * - 3
      - 0
-     - 1387
+     - 1414
      - 0
-     - east, y = 5.964 um
-     - east, y = 60.732 um
+     - east, y = 11.580 um
+     - east, y = 53.532 um
    * - 4
      - 1
-     - 1387
+     - 1415
      - 0
-     - west, y = 61.452 um
-     - west, y = 89.196 um
+     - west, y = 61.548 um
+     - west, y = 111.996 um
    * - 5
      - 1
-     - 1386
+     - 1414
      - 0
-     - west, y = 91.068 um
-     - east, y = 75.324 um
+     - west, y = 111.084 um
+     - east, y = 93.372 um
    * - 6
      - 1
-     - 1387
+     - 1415
      - 0
-     - east, y = 76.044 um
-     - east, y = 52.812 um
+     - east, y = 93.468 um
+     - east, y = 17.676 um
    * - 7
      - 1, 0, 1, 3
-     - 1387
+     - 1414
      - 3
-     - east, y = 52.572 um
-     - west, y = 61.356 um
+     - east, y = 16.812 um
+     - west, y = 74.700 um
    * - 8
      - 2
-     - 1386
+     - 1414
      - 0
-     - west, y = 61.164 um
-     - west, y = 103.692 um
+     - west, y = 61.452 um
+     - west, y = 86.124 um
    * - 9
      - 2
-     - 1387
+     - 1415
      - 0
-     - west, y = 102.780 um
-     - east, y = 123.900 um
+     - west, y = 85.692 um
+     - east, y = 117.228 um
    * - 10
      - 2
-     - 1387
+     - 1414
      - 0
-     - east, y = 124.716 um
-     - east, y = 16.716 um
+     - east, y = 117.612 um
+     - east, y = 55.884 um
    * - 11
      - 2, 3
-     - 1386
+     - 1415
      - 1
-     - east, y = 16.284 um
-     - east, y = 60.636 um
+     - east, y = 54.108 um
+     - east, y = 60.732 um
    * - 12
      - 3
-     - 1387
+     - 1414
      - 0
-     - west, y = 1.260 um
-     - west, y = 60.684 um
+     - west, y = 1.212 um
+     - west, y = 61.356 um
    * - 13
      - 3
-     - 1387
+     - 1415
      - 0
-     - west, y = 61.068 um
-     - west, y = 58.236 um
+     - west, y = 59.964 um
+     - west, y = 41.628 um
    * - 14
      - 3 (``rx_clk``)
      - 580
      - 0
-     - west, y = 132.924 um
+     - west, y = 131.676 um
      - east, y = 130.668 um
    * - 15
      - 3 (``rx_clk``)
      - 581
      - 0
      - west, y = 5.100 um
-     - east, y = 5.100 um
+     - east, y = 2.892 um
 
 Every step of a chain from one shift group into another has a lockup latch clocked by the launching group's clock and open while that clock is low.
 Scan stitching inserts ``DLLx1_ASAP7_75t_R``, and timing repair can resize it.
-On route_18 the latches of chain 7, at positions 462, 1290 and 1292, are a ``DLLx1_ASAP7_75t_R`` as inserted, a ``DLLx2_ASAP7_75t_SL`` and a ``DLLx2_ASAP7_75t_L``, and that of chain 11, at position 741, is a ``DLLx2_ASAP7_75t_R``, so timing repair has changed three of the four.
+On route_19 the latches of chain 7, at positions 434, 1151 and 1153, are a ``DLLx2_ASAP7_75t_R``, a ``DLLx1_ASAP7_75t_L`` and a ``DLLx1_ASAP7_75t_R`` as inserted, and that of chain 11, at position 714, is a ``DLLx1_ASAP7_75t_L``, so timing repair has changed three of the four.
 A chain never steps between groups 0 and 3, which is why chain 7 passes a flop of group 1 between its group 0 and group 3 parts.
 A chain's ``scan_in`` is sampled by the clock of its first flop's group, and its ``scan_out`` is launched by that of its last flop's group.
 
@@ -485,8 +487,8 @@ Chains invert, because the kit's scan flop has only an inverted output.
 Each flop takes its scan input from the inverted output of the flop before it, and the lockup latches do not invert.
 Timing repair also leaves buffers and inverters in the links between cells.
 A cell therefore holds the bit applied at ``scan_in`` inverted once for every flop before it and once for every inverter on the way, and ``scan_out`` shows a bit inverted once for every flop of the chain and every inverter in its links.
-On route_18 every link and every entry from ``scan_in`` holds an even number of inverters, so the polarity of each cell and of each chain follows the number of flops before it.
-Chains 1, 3, 4, 6, 7, 9, 10, 12, 13 and 15 have an odd number of flops and return a pattern inverted, and chains 0, 2, 5, 8, 11 and 14 return it as shifted in.
+On route_19 every link and every entry from ``scan_in`` holds an even number of inverters, so the polarity of each cell and of each chain follows the number of flops before it.
+Chains 2, 4, 6, 9, 11, 13 and 15 have an odd number of flops and return a pattern inverted, and chains 0, 1, 3, 5, 7, 8, 10, 12 and 14 return it as shifted in.
 The scan chain definition gives the polarity of every cell and chain, and the tester must take it from there.
 
 The tester drives ``test_mode`` high in both test modes, holds ``core_rst_n`` and ``rx_rst_n`` high and ``core_clk`` and ``rx_clk`` low, and pulses the four scan clocks with their stagger.
@@ -494,13 +496,13 @@ The tester drives ``test_mode`` high in both test modes, holds ``core_rst_n`` an
 IR results
 ----------
 
-The static drop of each rail was computed on route_18 by its whole sign-off run, signoff_18, for both workloads.
+The static drop of each rail was computed on route_19 by its whole sign-off run, signoff_19, for both workloads.
 The functional workload is the bench's ``test=workload`` on the final netlist at the typical corner, with the macros' power as the specification states it (sign-off's ``power`` and ``ir`` checks).
 The shift workload is the random-fill window of the scan shift simulation on the final netlist (the project's shift IR check), and its drop is the functional drop map scaled by the ratio of the powers, since a static drop grows with the current and the shift current spreads over the same cells.
 The specification's limit is 3% at 1.25 times the larger of the two powers, which is 2.4% at the functional power.
 The average drops are those of sign-off's ``ir`` logs (``VDD.log``, ``VSS.log``), and the shift rows scale them by 1.25.
 
-.. list-table:: Static IR per rail (route_18, its whole sign-off run signoff_18)
+.. list-table:: Static IR per rail (route_19, its whole sign-off run signoff_19)
    :header-rows: 1
 
    * - Workload
@@ -511,32 +513,32 @@ The average drops are those of sign-off's ``ir`` logs (``VDD.log``, ``VSS.log``)
      - Average drop
      - Place of the worst drop
    * - functional (sign-off)
-     - 95.80 mW
+     - 97.06 mW
      - 1
      - VDD
-     - 1.38% (9.68 mV)
-     - 0.45% (3.13 mV)
-     - ``clkbuf_leaf_9__030072_``, a clock leaf buffer, at (67.8, 40.8) um
+     - 1.19% (8.31 mV)
+     - 0.46% (3.19 mV)
+     - the head bank, ``dispatch.u_head_bank.ram``, at (60.3, 25.6) um
    * - functional (sign-off)
-     - 95.80 mW
+     - 97.06 mW
      - 1
      - VSS
-     - 1.68% (11.8 mV)
-     - 0.38% (2.67 mV)
+     - 1.69% (11.8 mV)
+     - 0.39% (2.72 mV)
      - the seq bank, ``grants.seq_bank.ram``, at (5.5, 109.4) um
    * - shift, random fill (own check)
-     - 37.91 mW, taken at 1.25 x 95.80 mW = 119.75 mW
+     - 38.21 mW, taken at 1.25 x 97.06 mW = 121.33 mW
      - 1.25 x the larger of the two powers
      - VDD
-     - 1.73%
-     - 0.56%
+     - 1.484%
+     - 0.57%
      - as functional
    * - shift, random fill (own check)
-     - 37.91 mW, taken at 119.75 mW
+     - 38.21 mW, taken at 121.33 mW
      - 1.25 x the larger of the two powers
      - VSS
-     - 2.10%
-     - 0.48%
+     - 2.115%
+     - 0.49%
      - as functional
 
 The bump map is the table in the section Bump array and supply.
@@ -544,7 +546,7 @@ The bump map is the table in the section Bump array and supply.
 Hand-off views
 --------------
 
-The files below were read from ``flow/views.mk`` and the ``flow/views_*.tcl`` scripts, and are the files that ``make views`` wrote for route_18 into ``build/views``.
+The files below were read from ``flow/views.mk`` and the ``flow/views_*.tcl`` scripts, and are the files that ``make views`` wrote for route_19 into ``build/views``.
 
 .. list-table::
    :header-rows: 1
@@ -579,6 +581,7 @@ The SDC files source ``/opt/signoff/sdc.tcl`` for the port budgets (``at_mean_ar
 The SRAMs are the kit's ``fakeram_256x64`` and ``fakeregfile_128x64``.
 Their Liberty models are typical-only, so the slow and fast timing views take the same SRAM tables, and their LEF views are abstracts, against which the wires to the macro pins are extracted.
 Every figure of the Liberty and SPEF views therefore rests on typical-only SRAM models and is an estimate, including the minimum periods and the parasitics quoted below.
+The slow view gives ``core_clk`` a minimum period of 1,112.78 ps, 1.78 ps above the 1,111 ps period, while sign-off's timing of the routed block, on its own extraction, gives +15.4 ps of setup at SS in the functional mode (signoff_19); the two figures were not reconciled, and a top level that times the block through the view sees the view's figure.
 
 Reading the views back
 ----------------------
@@ -617,9 +620,9 @@ Every session but the GDS read runs in the router with the flow's settings of th
 ``make views-read-fails`` shows the SDC read failing on a port bit that does not exist.
 The other comparisons were seen to fail once, each on a copy of the route_6 views with one fault: a renamed pin in the LEF (netlist and Liberty reads), a library of another name, one net left out of the SPEF, a scan cell of another name, and an outline of 200 by 100 um against the GDS.
 
-The table below was read from the log of ``make views views-read`` on route_18, the minimum periods from the logs of its two Liberty reads, and the nets without parasitics from the logs of its two SPEF reads.
+The table below was read from the log of ``make views views-read`` on route_19, the minimum periods from the logs of its two Liberty reads, and the nets without parasitics from the logs of its two SPEF reads.
 
-.. list-table:: Reads of the route_18 views
+.. list-table:: Reads of the route_19 views
    :header-rows: 1
 
    * - View
@@ -627,17 +630,17 @@ The table below was read from the log of ``make views views-read`` on route_18, 
    * - LEF
      - 270.0 by 136.08 um, 1,472 signal pins and 2 supply pins, 15 obstructions
    * - netlist
-     - 133,343 instances with 9 macros, 134,888 nets, 1,472 ports that match the abstract
+     - 145,017 instances with 9 macros, 146,552 nets, 1,472 ports that match the abstract
    * - scan chain definition
-     - 20,578 cells (20,574 flops and 4 lockup latches), every one an instance of the netlist with its listed master
+     - 20,967 cells (20,963 flops and 4 lockup latches), every one an instance of the netlist with its listed master
    * - Liberty
-     - 705 setup, 705 hold and 1,474 clock-to-output timing groups at each corner; minimum period of ``core_clk`` 1,107.23 ps at the slow corner (3.77 ps below the 1,111 ps period) and 738.14 ps at the fast corner, estimates
+     - 705 setup, 705 hold and 1,474 clock-to-output timing groups at each corner; minimum period of ``core_clk`` 1,112.78 ps at the slow corner (1.78 ps above the 1,111 ps period) and 761.15 ps at the fast corner, estimates
    * - SPEF
-     - 134,805 of 134,888 nets annotated at each corner; the other 83 are outputs that drive no pin (70 unused SRAM read bits and 13 carries of full adders), which have no wire, estimates
+     - 146,473 of 146,552 nets annotated at each corner; the other 79 are outputs that drive no pin (70 unused SRAM read bits and 9 carries of full adders), which have no wire, estimates
    * - SDC
      - ``func`` with 2 clocks, ``shift`` and ``capture`` with 4, no warning
    * - GDS
-     - top cell ``karaj_cce`` over (0, 0) to (270.0, 136.08) um, 357 cells, 44 layer and datatype pairs
+     - top cell ``karaj_cce`` over (0, 0) to (270.0, 136.08) um, 356 cells, 44 layer and datatype pairs
 
 All nine reads passed.
 
@@ -714,13 +717,13 @@ To load a value into a cell, the tester applies it at ``scan_in`` inverted where
 A value captured in a cell leaves ``scan_out`` inverted where ``unload`` is odd.
 ``load`` and ``unload`` of a cell add up to the chain's ``inversions``.
 
-The figures below were read from route_18's scan chain definition (``karaj_cce_scan.txt``).
-On route_18 the links hold 4,777 buffers and 628 inverters, and the entries from ``scan_in`` another 82 buffers and 6 inverters, two in each of the entries of chains 7, 9 and 11.
+The figures below were read from route_19's scan chain definition (``karaj_cce_scan.txt``).
+On route_19 the links hold 4,173 buffers and 796 inverters, and the entries from ``scan_in`` another 76 buffers and 4 inverters, two in each of the entries of chains 6 and 10.
 Every link and every entry holds an even number of inverters, so the polarity at ``scan_out`` follows the number of flops on that database.
 A later database can differ, and the file, not the length, gives the polarity.
-``make views`` held the traced chains of route_18 to the stitch table and passed (16 chains, 20,574 flops, 4 lockup latches, 10 chains inverted at ``scan_out``).
+``make views`` held the traced chains of route_19 to the stitch table and passed (16 chains, 20,963 flops, 4 lockup latches, 7 chains inverted at ``scan_out``).
 
-.. list-table:: Chains of route_18
+.. list-table:: Chains of route_19
    :header-rows: 1
 
    * - Chain
@@ -733,100 +736,100 @@ A later database can differ, and the file, not the length, gives the polarity.
    * - 0
      - 0
      - ``core_clk``
-     - 1,386
+     - 1,414
      - 0
-     - 1,388
+     - 1,420
      - true
    * - 1
      - 0
      - ``core_clk``
-     - 1,387
+     - 1,414
      - 0
-     - 1,391
-     - inverted
+     - 1,416
+     - true
    * - 2
      - 0
      - ``core_clk``
-     - 1,386
+     - 1,415
      - 0
-     - 1,406
-     - true
+     - 1,423
+     - inverted
    * - 3
      - 0
      - ``core_clk``
-     - 1,387
+     - 1,414
      - 0
-     - 1,393
-     - inverted
+     - 1,418
+     - true
    * - 4
      - 1
      - ``core_clk``
-     - 1,387
+     - 1,415
      - 0
-     - 1,559
+     - 1,545
      - inverted
    * - 5
      - 1
      - ``core_clk``
-     - 1,386
+     - 1,414
      - 0
-     - 1,436
+     - 1,438
      - true
    * - 6
      - 1
      - ``core_clk``
-     - 1,387
+     - 1,415
      - 0
-     - 1,413
+     - 1,573
      - inverted
    * - 7
      - 1
      - ``core_clk``
-     - 1,387
+     - 1,414
      - 3
-     - 1,443
-     - inverted
+     - 1,478
+     - true
    * - 8
      - 2
      - ``core_clk``
-     - 1,386
+     - 1,414
      - 0
-     - 1,500
+     - 1,488
      - true
    * - 9
      - 2
      - ``core_clk``
-     - 1,387
+     - 1,415
      - 0
-     - 1,439
+     - 1,535
      - inverted
    * - 10
      - 2
      - ``core_clk``
-     - 1,387
+     - 1,414
      - 0
-     - 1,467
-     - inverted
+     - 1,488
+     - true
    * - 11
      - 2
      - ``core_clk``
-     - 1,386
+     - 1,415
      - 1
-     - 1,404
-     - true
+     - 1,513
+     - inverted
    * - 12
      - 3
      - ``core_clk``
-     - 1,387
+     - 1,414
      - 0
-     - 1,391
-     - inverted
+     - 1,420
+     - true
    * - 13
      - 3
      - ``core_clk``
-     - 1,387
+     - 1,415
      - 0
-     - 1,409
+     - 1,441
      - inverted
    * - 14
      - 3
@@ -840,5 +843,5 @@ A later database can differ, and the file, not the length, gives the polarity.
      - ``rx_clk``
      - 581
      - 0
-     - 589
+     - 587
      - inverted
