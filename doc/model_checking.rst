@@ -141,7 +141,7 @@ Read-ahead
 ~~~~~~~~~~
 
 With ``READ_AHEAD`` the model holds the read-ahead of the queue state and the window bypass as the design had them from 12d3428 to 6cd7685.
-From 48cc193 the design replaces that read-ahead by the plain train (the specification, the dispatch pipeline's handoff), which reads the next messages through the store's chained read, hands a message of another class into another window and orders the windows' decisions by epochs; the model has not been changed to it, so its read-ahead configurations check the former design only, and the train is not model-checked.
+From 48cc193 the design replaces that read-ahead by a plain train, and from fdabf8b by two plain trains (the specification, section Dispatch), each of which reads its destination's next messages through the store's chained read, hands a message of another class into another window and orders the windows' decisions by epochs; the model has not been changed to them, so its read-ahead configurations check the former design only, and the trains are not model-checked.
 A refill that writes a plain message with nothing sent into its entry starts the read-ahead when none runs, and the read-ahead then waits to issue the message's link.
 While the entry is plain and not done, it issues in a cycle in which the link is written in the written map, no leave tests the map and no grant, reinsert or refill takes S0.
 It passes S1 to S4, writes nothing there, and then holds the next message.
