@@ -79,7 +79,7 @@ Figures come from signoff_19, the whole sign-off of route_19 (a clean clone of a
 
 route_19 is the block to hand over: the layout of the RTL of commit fdabf8b with the flow of commit f21ac06, whose whole sign-off run, signoff_19, ended SIGNOFF OPEN on the four audit-fed checks alone (section Sign-off). The integration notes, the specification's sections Dispatch, Size, Outline, Clock structure and Post-route repair, the design review and `signoff/pending` follow it.
 
-- Plain messages of two destinations in turn are taken at one descriptor a cycle: the queue state runs two plain trains, each for one destination, sharing the insert bus and the store's chained read (the specification, section Dispatch; the design review, F14). In the whole bench, `pair_classes_intake` takes 1.000 descriptors a cycle from cycle 500 and 1.000 over its last 500 cycles, and `one_destination_intake` 1.000 for destination 77 and 1.000 for destinations 40 and 41 in turn (0.828 for both at 30b9b05); `back_to_back` and `back_to_back_classes` give 1.000 decisions a cycle for every size, `class_change_intake` 1.000 and 1.000, `random_intake` 2,500 of 2,500 in all eight sequences, `follower_class_share` 333, 333, 334 and 0, and `urgent_behind_follower` 6 cycles.
+- Plain messages of two destinations in turn are taken at one descriptor a cycle: the queue state runs two plain trains, each for one destination, sharing the insert bus and the store's chained read (the specification, section Dispatch; the design review, F14). In the whole bench of signoff_19, `pair_classes_intake` takes 1.000 descriptors a cycle from cycle 500 and 1.000 over its last 500 cycles, and `one_destination_intake` 1.000 for destination 77 and 1.000 for destinations 40 and 41 in turn (0.828 for both at 30b9b05); `back_to_back` and `back_to_back_classes` give 1.000 decisions a cycle for every size, `class_change_intake` 1.000 and 1.000, `random_intake` 2,500 of 2,500 in all eight sequences, `follower_class_share` 333, 333, 334 and 0, and `urgent_behind_follower` 6 cycles.
 - Setup at SS is judged and repaired in the functional view after the clock tree and after routing: with `test_mode`, `scan_en` and the scan clocks free, the timer took each clock select's delay over every state of its other inputs, which put about 85 ps of false skew on the paths between shift groups; the second train's layout then went from -23.7 ps at 469 ends to +0.3 ps ([runs/route_19_second_train.rst](runs/route_19_second_train.rst)).
 
 Open:
