@@ -71,9 +71,9 @@ Figures come from signoff_19, the whole sign-off of route_19 (a clean clone of a
 | Nine SRAM macros, 5,056.1 um2 | nine macros, 5,056.13 um2 | signoff_19 |
 | Mutants: 85% of 30, 70% of 20 in control logic | 29 of 30 (96.7%), 17 of 20 (85%); survivors listed under Status | signoff_19; CI at 2255cb7 |
 | Coverage: 90% of lines and branches | 98.96% of lines, 97.86% of branches | signoff_19 |
-| Bench within sign-off's 40 s | missed on this machine: 20 of 20 items, but 43.5 s of RTL simulation in signoff_19, 49.1 s in CI on a clean clone of 2255cb7, and 48.0 s in a bench-only run with one other timing session on the machine, where route_18's RTL took 46.7 s; 27.7 s for route_18's RTL in CI on a clean clone of 5a85855 on an earlier machine | signoff_19; CI at 2255cb7; bench-only runs |
+| Bench within sign-off's 40 s | missed on this machine: 20 of 20 items, but 43.5 s of RTL simulation in signoff_19, 49.1 s in CI on a clean clone of 2255cb7 and 40.3 s on one of 8f6c1df, and 48.0 s in a bench-only run with one other timing session on the machine, where route_18's RTL took 46.7 s; 27.7 s for route_18's RTL in CI on a clean clone of 5a85855 on an earlier machine | signoff_19; CI at 2255cb7; bench-only runs |
 | Murphi models of the protocol and the dispatch pipeline | all eight configurations pass: the message model (9,504,299 and 6,736,165 states) and the pipeline model with one window entry (2,730,470 states, 253 s, with the sweep's reinsert of a due queue in the refill path), two entries (2,193,824 states, 156 s), the parks of the other three windows as an input (1,271,752 states, 196 s, and 478,618 states, 164 s), and the read-ahead of a destination's next plain message with one and two entries (634,268 states, 37 s, and 2,429,160 states, 199 s); 25 planted faults give error traces, among them the reinsert that takes only a free entry and two faults of the read-ahead; the moved-first victim order gives no error when broken, so it rests on the design review's argument (Status); the read-ahead configurations model the design before 48cc193, and the plain trains that replaced it are not modelled | `make -C murphi` (1,090 s) and `make -C murphi mutants` (1,066 s) at 989be8c to 55ea818, 3 threads |
-| CI within 20 minutes | on a clean clone of 2255cb7 (the RTL, bench and flow of route_19) with an empty HOME, its three parts side by side took 944 s (bench), 555 s (layout) and 17 s (checks) | clean clone |
+| CI within 20 minutes | on a clean clone of 8f6c1df (the RTL, bench and flow of route_19) with an empty HOME, its three parts side by side took 720 s (bench), 389 s (layout) and 10 s (checks); 944 s, 555 s and 17 s on a clean clone of 2255cb7 beside route_19's sign-off | clean clones |
 
 ## Status
 
@@ -84,7 +84,7 @@ route_19 is the block to hand over: the layout of the RTL of commit fdabf8b with
 
 Open:
 
-- The bench's time: sign-off's bench check took 43.5 s of RTL simulation in signoff_19, with route_18's whole run on the machine, over the 40 s that sign-off asks of it; CI on a clean clone of 2255cb7 took 49.1 s, and a bench-only run 48.0 s, where the RTL of route_18 took 46.7 s in the same conditions (27.7 s in CI at 5a85855 on an earlier machine). The whole `test=limits` run ends at cycle 332,895 with the rule cases of F13 and F14.
+- The bench's time: sign-off's bench check took 43.5 s of RTL simulation in signoff_19, with route_18's whole run on the machine, over the 40 s that sign-off asks of it; CI on a clean clone of 2255cb7 took 49.1 s beside route_19's sign-off and on a clean clone of 8f6c1df 40.3 s, and a bench-only run 48.0 s, where the RTL of route_18 took 46.7 s in the same conditions (27.7 s in CI at 5a85855 on an earlier machine). The whole `test=limits` run ends at cycle 332,895 with the rule cases of F13 and F14.
 - The starting utilization: the follower hold, the sixteen intake entries and the second plain train bring the netlist to 117,700 cells and 19,799.9 um2 with the macros, 59.7% of the frozen outline, whose die the specification's 36,742 um2 goal and the locked limits hold; the floorplan check's 52% +- 1% is missed and stands in `signoff/pending` as `floorplan_utilization`. The placed utilization, 66.0%, is over the floorplan check's 65% bound, and is held under the same pending row. One attempt to win area back was made on 48cc193 and gave no smaller netlist; route_19 routes with 0 router violations and meets setup at SS.
 - The plain trains and the follower hold are not model-checked, nor the store's intake entries: the pipeline model holds the former read-ahead (Model checking, section Read-ahead) and the store's park entries, and the trains rest on the bench's rule cases, the whole bench and the queue state's assertions. The store's sixteen intake entries rest on measured read delays: a pattern whose reads come much later while one bank takes every write could still fill them.
 - A queue that an insert evicts before its chunk has started (a new or plain message) still returns only through a refill, which needs a free entry, and the refill pick takes the lowest pending destination of a group of 16 first; at `WINDOW_DEPTH` 24, the stimulus of F6 left destinations silent for over 6,000 cycles before its runs drained (not traced further; the design review, F6).
